@@ -173,24 +173,28 @@ module mce_port_session #(
       low_written   <= '0;
       high_written  <= '0;
       reg_ack       <= 1'b0;
-      reg_rdata     <= '0;
     end else begin
       if (reg_own && reg_write && reg_offset == 2'd0) token_written[reg_session] <= 1'b1;
       if (reg_own && reg_write && reg_offset == 2'd1) low_written[reg_session]   <= 1'b1;
       if (reg_own && reg_write && reg_offset == 2'd2) high_written[reg_session]  <= 1'b1;
 
       reg_ack   <= reg_own;
-      reg_rdata <= '0;
-      if (reg_own && !reg_write) begin
-        case (reg_offset)
-          2'd0: reg_rdata <= token_written[reg_session] ? token_store[reg_session] : 32'h0;
-          2'd1: reg_rdata <= low_written[reg_session] ? limit_low_store[reg_session] : 32'hFFFF_FFFF;
-          2'd2: reg_rdata <= {16'h0, high_written[reg_session] ? limit_high_store[reg_session] : 16'hFFFF};
-          default: reg_rdata <= {duplicate_written[reg_session] ? duplicate_store[reg_session] : 16'h0,
-                                 reason_of(kill_code[reg_session]), 6'h00,
-                                 state[reg_session]};
-        endcase
-      end
+    end
+  end
+
+  // data registers here and below have no reset, so that their constant fields
+  // fold into the flip-flops' own set and clear
+  always_ff @(posedge clk) begin
+    reg_rdata <= '0;
+    if (reg_own && !reg_write) begin
+      case (reg_offset)
+        2'd0: reg_rdata <= token_written[reg_session] ? token_store[reg_session] : 32'h0;
+        2'd1: reg_rdata <= low_written[reg_session] ? limit_low_store[reg_session] : 32'hFFFF_FFFF;
+        2'd2: reg_rdata <= {16'h0, high_written[reg_session] ? limit_high_store[reg_session] : 16'hFFFF};
+        default: reg_rdata <= {duplicate_written[reg_session] ? duplicate_store[reg_session] : 16'h0,
+                               reason_of(kill_code[reg_session]), 6'h00,
+                               state[reg_session]};
+      endcase
     end
   end
 
@@ -560,14 +564,14 @@ module mce_port_session #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_hold_valid <= 1'b0;
-      dispatch_req    <= '0;
     end else begin
       if (lane_hold_valid && dispatch_ready) lane_hold_valid <= 1'b0;
-      if (barrier_fire || (decide_fire && action_q == ACT_DISPATCH)) begin
-        lane_hold_valid <= 1'b1;
-        dispatch_req    <= next_request;
-      end
+      if (barrier_fire || (decide_fire && action_q == ACT_DISPATCH)) lane_hold_valid <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (barrier_fire || (decide_fire && action_q == ACT_DISPATCH)) dispatch_req <= next_request;
   end
 
   assign dispatch_valid = lane_hold_valid;
@@ -623,22 +627,15 @@ module mce_port_session #(
       login_replay       <= 1'b0;
       instrument_ok      <= 1'b0;
       side_ok            <= 1'b0;
-      pending_first      <= '0;
       pending_completion <= 1'b0;
       record_valid       <= 1'b0;
-      record_data        <= '0;
     end else begin
       if (record_valid && record_ready) record_valid <= 1'b0;
 
       case (step)
         IDLE: begin
-          if (logout_push) begin
+          if (logout_push || heartbeat_push) begin
             record_valid <= 1'b1;
-            record_data  <= make_record(REC_LOGOUT, {2'(PORT), logout_pick},
-                                         reason_of(kill_code[logout_pick]), '0);
-          end else if (heartbeat_push) begin
-            record_valid <= 1'b1;
-            record_data  <= make_record(REC_HEARTBEAT, {2'(PORT), heartbeat_pick}, 8'h00, '0);
           end else if (rx_msg_valid && rx_msg_ready) begin
             message <= rx_msg_data;
             step    <= LOOKUP;
@@ -670,24 +667,14 @@ module mce_port_session #(
           case (action_q)
             ACT_REJECT: begin
               record_valid <= 1'b1;
-              record_data  <= make_record(REC_REJECT, global_session, reject_q,
-                                {order_message ? client_ref : 32'h0,
-                                 reject_q == RJ_SEQ_GAP ? expected :
-                                 message_type == MSG_CANCEL ? order_id : 32'h0});
             end
             ACT_LOGIN: begin
-              record_valid <= 1'b1;
-              record_data  <= make_record(REC_LOGIN_ACK, global_session, 8'h00,
-                                          {message_sequence + 32'd1, 32'h0});
-              // the replay engine clamps a first number past the newest record, so
-              // all ones asks for the completion record alone
-              pending_first      <= login_replay ? login_next : 32'hFFFF_FFFF;
+              record_valid       <= 1'b1;
               pending_completion <= completion_pending[session];
               if (login_replay || completion_pending[session])
                 step <= REPLAY;
             end
             ACT_REPLAY: begin
-              pending_first      <= replay_start;
               pending_completion <= 1'b0;
               step               <= REPLAY;
             end
@@ -700,6 +687,29 @@ module mce_port_session #(
         default: step <= IDLE;
       endcase
     end
+  end
+
+  // records and replay requests
+  always_ff @(posedge clk) begin
+    if (logout_push) begin
+      record_data <= make_record(REC_LOGOUT, {2'(PORT), logout_pick},
+                                 reason_of(kill_code[logout_pick]), '0);
+    end else if (heartbeat_push) begin
+      record_data <= make_record(REC_HEARTBEAT, {2'(PORT), heartbeat_pick}, 8'h00, '0);
+    end else if (decide_fire && action_q == ACT_REJECT) begin
+      record_data <= make_record(REC_REJECT, global_session, reject_q,
+                                 {order_message ? client_ref : 32'h0,
+                                  reject_q == RJ_SEQ_GAP ? expected :
+                                  message_type == MSG_CANCEL ? order_id : 32'h0});
+    end else if (decide_fire && action_q == ACT_LOGIN) begin
+      record_data <= make_record(REC_LOGIN_ACK, global_session, 8'h00,
+                                 {message_sequence + 32'd1, 32'h0});
+    end
+
+    // the replay engine clamps a first number past the newest record, so all ones
+    // asks for the completion record alone
+    if (decide_fire && action_q == ACT_LOGIN)  pending_first <= login_replay ? login_next : 32'hFFFF_FFFF;
+    if (decide_fire && action_q == ACT_REPLAY) pending_first <= replay_start;
   end
 
   // session state
