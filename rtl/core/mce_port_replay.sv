@@ -10,29 +10,44 @@ module mce_port_replay #(
   input  logic [3:0]          req_session,
   input  logic [31:0]         req_first,
   input  logic                req_completion,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]          req_reason,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]         req_cancelled,
   input  logic [31:0]         req_traded,
   output logic [15:0]         replaying,
+  output logic                finishing,
 
   input  logic                ring_write,
-  input  mce_pkg::record_t    ring_data,
+  input  logic [115:0]        ring_data,
   output logic                ring_room,
   output logic [3:0]          next_session,
+  output logic [3:0]          lookup_session,
   input  logic [31:0]         next_number,
 
   output logic                out_valid,
   input  logic                out_ready,
-  output mce_pkg::record_t    out_data,
+  output logic [115:0]        out_data,
   output logic                out_stamped
 );
 
   localparam int AW = $clog2(DEPTH);
-  localparam int REQ_W = 4 + 32 + 1 + 8 + 32 + 32;
+  localparam int REQ_W = 4 + 32 + 1 + 3 + 32 + 32;
 
-  // ring of sequenced records
-  mce_pkg::record_t ring [DEPTH];
-  mce_pkg::record_t ring_q;
+  // records without the port bits and byte 3, as the report unit keeps them
+  typedef struct packed {
+    logic [7:0]  kind;
+    logic [3:0]  session;
+    logic [7:0]  reason;
+    logic [31:0] number;
+    logic [63:0] body;
+  } entry_t;
+
+  // ring of sequenced records; the scan never reads the entry being written, so
+  // synthesis is told to leave out the bypass for that case
+  (* no_rw_check *)
+  entry_t           ring [DEPTH];
+  entry_t           ring_q;
   logic [AW:0]      write_pointer;
   logic [AW:0]      held;
   logic [AW:0]      read_pointer;
@@ -52,25 +67,34 @@ module mce_port_replay #(
     end
   end
 
-  // request queue, one place per session
+  // request queue, one place per session; a kill reason fits in three bits, and
+  // the pointers are compared rather than subtracted to keep the start path short
   logic             queued;
   logic             take;
   logic [REQ_W-1:0] head;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0]       queue_count;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [REQ_W-1:0] requests [16];
+  logic [4:0]       request_in;
+  logic [4:0]       request_out;
 
-  mce_fifo #(.WIDTH(REQ_W), .DEPTH(16)) u_requests (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (req_valid),
-    .in_ready (req_ready),
-    .in_data  ({req_session, req_first, req_completion, req_reason, req_cancelled, req_traded}),
-    .out_valid(queued),
-    .out_ready(take),
-    .out_data (head),
-    .count    (queue_count)
-  );
+  assign queued    = request_in != request_out;
+  assign req_ready = request_in != {~request_out[4], request_out[3:0]};
+  assign head      = requests[request_out[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (req_valid && req_ready)
+      requests[request_in[3:0]] <= {req_session, req_first, req_completion, req_reason[2:0],
+                                    req_cancelled, req_traded};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_in  <= '0;
+      request_out <= '0;
+    end else begin
+      if (req_valid && req_ready) request_in  <= request_in + 1'b1;
+      if (take)                   request_out <= request_out + 1'b1;
+    end
+  end
 
   // scan from the oldest held record towards the newest
   typedef enum logic [2:0] {
@@ -83,26 +107,27 @@ module mce_port_replay #(
   logic [31:0] resume;
   logic        resume_here;
   logic        completion;
-  logic [7:0]  reason;
+  logic [2:0]  reason;
   logic [31:0] cancelled;
   logic [31:0] traded;
   logic        caught_up;
   logic        finish;
   logic [31:0] entry_sequence;
   logic        entry_mine;
-  logic [AW:0] behind;
-  mce_pkg::record_t entry;
+  entry_t      entry;
 
   assign take           = phase == IDLE && queued;
   assign next_session   = session;
-  assign entry_sequence = entry[95:64];
-  assign entry_mine     = entry[115:112] == session;
-  assign behind         = write_pointer - read_pointer;
+  assign lookup_session = phase == IDLE ? head[REQ_W-1 -: 4] : session;
+  assign entry_sequence = entry.number;
+  assign entry_mine     = entry.session == session;
   assign caught_up      = read_pointer == write_pointer && !ring_write;
   assign finish         = phase == SCAN && caught_up && expected >= next_number && !completion;
+  assign finishing      = finish;
 
-  // a write that would land on the record the scan has not passed yet waits
-  assign ring_room = phase == IDLE || behind != (AW+1)'(DEPTH);
+  // a write that would land on the record the scan has not passed yet waits; the
+  // scan is never more than the ring behind, so that is a pointer compare
+  assign ring_room = phase == IDLE || write_pointer != {~read_pointer[AW], read_pointer[AW-1:0]};
 
   always_ff @(posedge clk) begin
     if (phase == LATCH) entry <= ring_q;
@@ -202,24 +227,30 @@ module mce_port_replay #(
     end
   end
 
-  // output record
-  logic [5:0] global_session;
+  // output record; an emitted entry is always of this session, and the number of
+  // the completion record is stamped later
+  entry_t out_entry;
 
-  assign global_session = {2'(PORT), session};
-
-  // reject 15 carries the number the replay goes on with and consumes none
   always_comb begin
+    out_entry         = entry;
+    out_entry.session = session;
     case (phase)
       REFUSE: begin
-        out_data = mce_pkg::make_record(mce_pkg::REC_REJECT, global_session,
-                                        mce_pkg::RJ_REPLAY_RANGE, {32'h0, expected});
-        out_data[95:64] = resume;
+        out_entry.kind   = mce_pkg::REC_REJECT;
+        out_entry.reason = mce_pkg::RJ_REPLAY_RANGE;
+        out_entry.number = resume;
+        out_entry.body   = {32'h0, expected};
       end
-      COMPLETE: out_data = mce_pkg::make_record(mce_pkg::REC_COMPLETION, global_session,
-                                                reason, {cancelled, traded});
-      default:  out_data = entry;
+      COMPLETE: begin
+        out_entry.kind   = mce_pkg::REC_COMPLETION;
+        out_entry.reason = 8'(reason);
+        out_entry.body   = {cancelled, traded};
+      end
+      default: ;
     endcase
   end
+
+  assign out_data = out_entry;
 
   assign out_valid   = phase == EMIT || phase == REFUSE || phase == COMPLETE;
   assign out_stamped = phase != COMPLETE;

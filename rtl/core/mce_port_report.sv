@@ -35,6 +35,15 @@ module mce_port_report #(
 
   import mce_pkg::record_t;
 
+  // records are kept without the port bits and byte 3, which are fixed
+  typedef struct packed {
+    logic [7:0]  kind;
+    logic [3:0]  session;
+    logic [7:0]  reason;
+    logic [31:0] number;
+    logic [63:0] body;
+  } entry_t;
+
   function automatic logic [1:0] class_of(input logic [7:0] kind);
     case (kind)
       mce_pkg::REC_ACK, mce_pkg::REC_REJECT, mce_pkg::REC_LOGIN_ACK: return 2'd0;
@@ -43,8 +52,7 @@ module mce_port_report #(
     endcase
   endfunction
 
-  // records are queued without the port bits, byte 3 and the sequence number, which
-  // are zero or fixed until the record is stamped
+  // the queues also leave out the sequence number, which is stamped later
   localparam int QW = 84;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -52,10 +60,6 @@ module mce_port_report #(
     return {r[127:120], r[115:112], r[111:104], r[63:0]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-
-  function automatic record_t expand(input logic [QW-1:0] q);
-    return {q[83:76], 2'b00, 2'(PORT), q[75:72], q[71:64], 8'h00, 32'h0, q[63:0]};
-  endfunction
 
   logic running;
 
@@ -73,6 +77,7 @@ module mce_port_report #(
   logic          slot_valid;
   logic [QW-1:0] slot;
   logic [1:0]    slot_class;
+  logic [1:0]    slot_code;
   logic          slot_move;
   logic [2:0]    class_room;
   logic [2:0]    class_push;
@@ -97,12 +102,15 @@ module mce_port_report #(
     if (slot_move)            class_push[slot_class] = 1'b1;
   end
 
+  // class 0 keeps its type as a code: acknowledgement, reject, login accepted, and
+  // reject 15, which is told apart because it takes no number
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn       <= '0;
       slot_valid <= 1'b0;
       slot       <= '0;
       slot_class <= '0;
+      slot_code  <= '0;
     end else begin
       turn <= (turn == 3'd4) ? 3'd0 : turn + 3'd1;
       if (slot_move) slot_valid <= 1'b0;
@@ -110,50 +118,83 @@ module mce_port_report #(
         slot_valid <= 1'b1;
         slot       <= offered;
         slot_class <= class_of(offered[83:76]);
+        slot_code  <= offered[83:76] == mce_pkg::REC_ACK       ? 2'd0 :
+                      offered[83:76] == mce_pkg::REC_LOGIN_ACK ? 2'd2 :
+                      offered[71:64] == mce_pkg::RJ_REPLAY_RANGE ? 2'd3 : 2'd1;
       end
     end
   end
 
-  // class queues
+  // class queues, each storing only the fields that vary in its class
+  localparam int CW = $clog2(CLASS_DEPTH);
+
   logic [2:0]         class_valid;
   logic [2:0]         class_pop;
-  logic [2:0][QW-1:0] class_head;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0][QW-1:0] class_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]         head_code;
+  logic [7:0]         head_kind;
+  logic [2:0][75:0]   class_head;
+
+  assign head_code = class_out[0][77:76];
+  assign head_kind = class_out[2][83:76];
 
   for (genvar c = 0; c < 3; c++) begin : g_class
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic                         space;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [$clog2(CLASS_DEPTH):0] count;
+    localparam int WIDTH = c == 0 ? 78 : c == 1 ? 76 : 84;
 
-    // registered room for two, so a push in this cycle still finds one free
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) class_room[c] <= 1'b0;
-      else        class_room[c] <= count < ($clog2(CLASS_DEPTH) + 1)'(CLASS_DEPTH - 1);
+    logic [WIDTH-1:0] store [CLASS_DEPTH];
+    logic [WIDTH-1:0] in_data;
+    logic [WIDTH-1:0] out_data;
+    logic [CW:0]      write_pointer;
+    logic [CW:0]      read_pointer;
+    logic [CW:0]      count;
+
+    always_comb begin
+      in_data = WIDTH'(slot);
+      if (c == 0) in_data = WIDTH'({slot_code, slot[75:0]});
+      if (c == 1) in_data = WIDTH'(slot[75:0]);
     end
 
-    mce_fifo #(.WIDTH(QW), .DEPTH(CLASS_DEPTH)) u_fifo (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .in_valid (class_push[c]),
-      .in_ready (space),
-      .in_data  (slot),
-      .out_valid(class_valid[c]),
-      .out_ready(class_pop[c]),
-      .out_data (class_head[c]),
-      .count    (count)
-    );
+    assign out_data      = store[read_pointer[CW-1:0]];
+    assign class_out[c]  = QW'(out_data);
+    assign class_head[c] = out_data[75:0];
+
+    always_ff @(posedge clk) begin
+      if (class_push[c]) store[write_pointer[CW-1:0]] <= in_data;
+    end
+
+    assign count = write_pointer - read_pointer;
+
+    // registered room for two, so a push in this cycle still finds one free; the
+    // queue state is registered as well, because the pick that follows is long
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer  <= '0;
+        read_pointer   <= '0;
+        class_room[c]  <= 1'b0;
+        class_valid[c] <= 1'b0;
+      end else begin
+        if (class_push[c]) write_pointer <= write_pointer + 1'b1;
+        if (class_pop[c])  read_pointer  <= read_pointer + 1'b1;
+        class_room[c]  <= count < (CW + 1)'(CLASS_DEPTH - 1);
+        class_valid[c] <= class_push[c] || count > (CW + 1)'(1) || (count == (CW + 1)'(1) && !class_pop[c]);
+      end
+    end
   end
 
   // replay ring and engine
   logic        ring_write;
-  record_t     ring_data;
+  entry_t      ring_data;
   logic        ring_room;
   logic [3:0]  replay_next_session;
+  logic [3:0]  replay_lookup_session;
   logic [31:0] replay_next_number;
   logic        replay_out_valid;
   logic        replay_out_ready;
-  record_t     replay_out_data;
+  entry_t      replay_out_data;
   logic        replay_out_stamped;
+  logic        replay_finishing;
 
   mce_port_replay #(.PORT(PORT), .DEPTH(RING_DEPTH)) u_replay (
     .clk           (clk),
@@ -167,10 +208,12 @@ module mce_port_report #(
     .req_cancelled (replay_cancelled),
     .req_traded    (replay_traded),
     .replaying     (replaying),
+    .finishing     (replay_finishing),
     .ring_write    (ring_write),
     .ring_data     (ring_data),
     .ring_room     (ring_room),
     .next_session  (replay_next_session),
+    .lookup_session(replay_lookup_session),
     .next_number   (replay_next_number),
     .out_valid     (replay_out_valid),
     .out_ready     (replay_out_ready),
@@ -189,16 +232,7 @@ module mce_port_report #(
     return written[s] ? stored : 32'd1;
   endfunction
 
-  // the heartbeat, the login accepted record and reject 15 carry the next number
-  // without taking it
-  function automatic logic consumes(input logic [7:0] kind, input logic [7:0] reason);
-    return kind != mce_pkg::REC_HEARTBEAT && kind != mce_pkg::REC_LOGIN_ACK &&
-           !(kind == mce_pkg::REC_REJECT && reason == mce_pkg::RJ_REPLAY_RANGE);
-  endfunction
-
-  assign lookup_next        = next_of(lookup_session, sequence_written, sequence_store[lookup_session]);
-  assign replay_next_number = next_of(replay_next_session, sequence_written,
-                                      sequence_store[replay_next_session]);
+  assign lookup_next = next_of(lookup_session, sequence_written, sequence_store[lookup_session]);
 
   // the best record waiting is picked and stamped every cycle, two stages ahead of
   // the transfer that pops it; after a transfer the next one waits until both
@@ -207,13 +241,21 @@ module mce_port_report #(
   logic        pick_valid;
   logic [1:0]  pick_source;
   logic        pick_stamped;
-  record_t     pick;
+  logic        pick_consume;
+  logic        pick_login;
+  entry_t      pick;
   logic        stamp_valid;
   logic [1:0]  stamp_source;
   logic        stamp_consume;
   logic [3:0]  stamp_session;
+  logic        stamp_replaying;
+  logic        was_replaying;
+  logic        began;
+  logic [3:0]  began_session;
+  logic        ended;
+  logic [3:0]  ended_session;
   logic [31:0] stamp_after;
-  record_t     stamp;
+  entry_t      stamp;
   logic [3:0]  pick_session;
   logic [31:0] pick_next;
   logic [31:0] pick_after;
@@ -222,72 +264,113 @@ module mce_port_report #(
   logic        stamp_clear;
   logic        load;
 
-  // a record that would overwrite the replay's next record is passed over, so
-  // the replay can still send
-  for (genvar c = 0; c < 3; c++) begin : g_ready
-    assign class_ready[c] = class_valid[c] && (ring_room || !consumes(class_head[c][83:76], class_head[c][71:64]));
-  end
+  // a record that would overwrite the replay's next record is passed over, so the
+  // replay can still send; the heartbeat, the login accepted record and reject 15
+  // carry the next number without taking it
+  assign class_ready[0] = class_valid[0] && (ring_room || head_code[1]);
+  assign class_ready[1] = class_valid[1] && ring_room;
+  assign class_ready[2] = class_valid[2] && (ring_room || head_kind == mce_pkg::REC_HEARTBEAT);
 
+  // a replayed record keeps its own number, so that field is taken from the replay
+  // whatever the source
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid   <= 1'b0;
       pick_source  <= '0;
       pick_stamped <= 1'b0;
-      pick         <= '0;
+      pick_consume <= 1'b0;
+      pick_login   <= 1'b0;
     end else begin
       pick_valid   <= |class_ready || replay_out_valid;
       pick_stamped <= 1'b0;
+      pick_login   <= 1'b0;
       if (class_ready[0]) begin
-        pick_source <= 2'd0;
-        pick        <= expand(class_head[0]);
+        pick_source  <= 2'd0;
+        pick_consume <= !head_code[1];
+        pick_login   <= head_code == 2'd2;
       end else if (class_ready[1]) begin
-        pick_source <= 2'd1;
-        pick        <= expand(class_head[1]);
+        pick_source  <= 2'd1;
+        pick_consume <= 1'b1;
       end else if (class_ready[2]) begin
-        pick_source <= 2'd2;
-        pick        <= expand(class_head[2]);
+        pick_source  <= 2'd2;
+        pick_consume <= head_kind != mce_pkg::REC_HEARTBEAT;
       end else begin
         pick_source  <= 2'd3;
-        pick         <= replay_out_data;
         pick_stamped <= replay_out_stamped;
+        pick_consume <= !replay_out_stamped;
       end
     end
   end
 
-  assign pick_session = pick[115:112];
+  always_ff @(posedge clk) begin
+    pick.number <= replay_out_data.number;
+    if (class_ready[0]) begin
+      pick.kind <= head_code[0] ? mce_pkg::REC_REJECT :
+                   head_code[1] ? mce_pkg::REC_LOGIN_ACK : mce_pkg::REC_ACK;
+      {pick.session, pick.reason, pick.body} <= class_head[0];
+    end else if (class_ready[1]) begin
+      pick.kind <= mce_pkg::REC_FILL;
+      {pick.session, pick.reason, pick.body} <= class_head[1];
+    end else if (class_ready[2]) begin
+      pick.kind <= head_kind;
+      {pick.session, pick.reason, pick.body} <= class_head[2];
+    end else begin
+      pick.kind <= replay_out_data.kind;
+      {pick.session, pick.reason, pick.body} <= {replay_out_data.session, replay_out_data.reason,
+                                                 replay_out_data.body};
+    end
+  end
+
+  assign pick_session = pick.session;
   assign pick_next    = next_of(pick_session, sequence_written, sequence_store[pick_session]);
   assign pick_after   = sequence_written[pick_session] ? after_store[pick_session] : 32'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stamp_valid   <= 1'b0;
-      stamp_source  <= '0;
-      stamp_consume <= 1'b0;
-      stamp_session <= '0;
-      stamp_after   <= '0;
-      stamp         <= '0;
+      stamp_valid     <= 1'b0;
+      stamp_source    <= '0;
+      stamp_consume   <= 1'b0;
+      stamp_session   <= '0;
+      was_replaying   <= 1'b0;
+      began           <= 1'b0;
+      began_session   <= '0;
+      ended           <= 1'b0;
+      ended_session   <= '0;
     end else begin
-      stamp_valid   <= pick_valid;
-      stamp_source  <= pick_source;
-      stamp_consume <= !pick_stamped && consumes(pick[127:120], pick[111:104]);
-      stamp_session <= pick_session;
-      stamp_after   <= pick_after;
-      stamp         <= pick;
-      if (!pick_stamped) stamp[95:64] <= pick_next;
-      if (pick[127:120] == mce_pkg::REC_LOGIN_ACK) stamp[31:0] <= pick_next;
+      stamp_valid     <= pick_valid;
+      stamp_source    <= pick_source;
+      stamp_consume   <= pick_consume;
+      stamp_session   <= pick_session;
+      was_replaying   <= replaying[pick_session];
+      began           <= replay_valid && replay_ready;
+      began_session   <= replay_session;
+      ended           <= replay_finishing;
+      ended_session   <= replay_next_session;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stamp_after <= pick_after;
+    stamp       <= pick;
+    if (!pick_stamped) stamp.number <= pick_next;
+    if (pick_login)    stamp.body[31:0] <= pick_next;
   end
 
   // a record of a replaying session goes to the ring alone and the replay sends it
   // later, so new records never pass older ones; this is decided in the cycle of
-  // the transfer because a replay ends only in a cycle without a ring write
-  assign stamp_send  = !(stamp_consume && replaying[stamp_session]);
+  // the transfer because a replay ends only in a cycle without a ring write. The
+  // session's replay state is read a cycle early and brought up to date with that
+  // cycle's start and end, which keeps the wide lookup off the ring write path.
+  assign stamp_replaying = (was_replaying && !(ended && ended_session == stamp_session)) ||
+                           (began && began_session == stamp_session);
+  assign stamp_send      = !(stamp_consume && stamp_replaying);
   assign stamp_clear = running && stamp_valid && settle == '0 && (ring_room || !stamp_consume);
 
   // the record is offered while the mac is not ready and can still be replaced by
   // a better one, so a waiting record meets the first cycle the mac has room
   assign tx_rec_valid = stamp_clear && stamp_send;
-  assign tx_rec_data  = stamp;
+  assign tx_rec_data  = {stamp.kind, 2'b00, 2'(PORT), stamp.session, stamp.reason, 8'h00,
+                         stamp.number, stamp.body};
   assign load         = stamp_clear && (!stamp_send || tx_rec_ready);
 
   always_comb begin
@@ -298,6 +381,16 @@ module mce_port_report #(
   assign replay_out_ready = load && stamp_source == 2'd3;
   assign ring_write       = load && stamp_consume;
   assign ring_data        = stamp;
+
+  // the replay's next number is read a cycle ahead, for the session that the replay
+  // will hold, with this cycle's ring write forwarded; its compares are then short
+  always_ff @(posedge clk) begin
+    if (ring_write && stamp_session == replay_lookup_session)
+      replay_next_number <= stamp_after;
+    else
+      replay_next_number <= next_of(replay_lookup_session, sequence_written,
+                                    sequence_store[replay_lookup_session]);
+  end
 
   always_ff @(posedge clk) begin
     if (ring_write) sequence_store[stamp_session] <= stamp_after;
