@@ -125,24 +125,9 @@ module mce_port_session #(
   logic [31:0] traded_store    [16];
   logic [15:0] duplicate_store [16];
 
-  // a kill reason is one of 3, 4, 5 and 7, kept as a code with 0 for none yet
+  // a kill reason is one of 3, 4, 5 and 7, so it is kept in three bits, 0 for none yet
   function automatic logic [7:0] reason_of(input logic [2:0] code);
-    case (code)
-      3'd1:    return CX_KILL;
-      3'd2:    return CX_LINK_DOWN;
-      3'd3:    return CX_HEARTBEAT;
-      3'd4:    return CX_CLIENT_LOGOUT;
-      default: return 8'd0;
-    endcase
-  endfunction
-
-  function automatic logic [2:0] code_of(input logic [7:0] reason);
-    case (reason)
-      CX_KILL:      return 3'd1;
-      CX_LINK_DOWN: return 3'd2;
-      CX_HEARTBEAT: return 3'd3;
-      default:      return 3'd4;
-    endcase
+    return {5'd0, code};
   endfunction
 
   function automatic logic [47:0] limit_of(input logic low_ok, input logic high_ok,
@@ -434,20 +419,20 @@ module mce_port_session #(
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       raise[s]      = 1'b0;
-      raise_code[s] = code_of(CX_KILL);
+      raise_code[s] = 3'(CX_KILL);
       if (state[s] == LOGGED_IN) begin
         if (down_rise) begin
           raise[s]      = 1'b1;
-          raise_code[s] = code_of(CX_LINK_DOWN);
+          raise_code[s] = 3'(CX_LINK_DOWN);
         end else if (kill_valid && kill_session == {2'(PORT), 4'(s)}) begin
           raise[s]      = 1'b1;
-          raise_code[s] = code_of(CX_KILL);
+          raise_code[s] = 3'(CX_KILL);
         end else if (lapse_valid && lapse_session == 4'(s)) begin
           raise[s]      = 1'b1;
-          raise_code[s] = code_of(CX_HEARTBEAT);
+          raise_code[s] = 3'(CX_HEARTBEAT);
         end else if (logout_kill && logout_session == 4'(s)) begin
           raise[s]      = 1'b1;
-          raise_code[s] = code_of(CX_CLIENT_LOGOUT);
+          raise_code[s] = 3'(CX_CLIENT_LOGOUT);
         end
       end
     end
@@ -504,22 +489,29 @@ module mce_port_session #(
                           heartbeat_pending[heartbeat_pick] && !record_valid;
   assign rx_msg_ready   = risk_ready && step == IDLE && !barrier_chosen && !logout_chosen && !heartbeat_chosen;
 
-  // barrier acknowledgements arrive in barrier order from every lane
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0] barrier_count;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // barrier acknowledgements arrive in barrier order from every lane; the queue
+  // pointers are compared rather than subtracted, because barrier_fire is late
+  logic [3:0] barrier_queue [16];
+  logic [4:0] barrier_in;
+  logic [4:0] barrier_out;
 
-  mce_fifo #(.WIDTH(4), .DEPTH(16)) u_barriers (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (barrier_fire),
-    .in_ready (barrier_space),
-    .in_data  (barrier_pick),
-    .out_valid(barrier_head_valid),
-    .out_ready(barrier_done),
-    .out_data (barrier_head),
-    .count    (barrier_count)
-  );
+  assign barrier_space      = barrier_in != {~barrier_out[4], barrier_out[3:0]};
+  assign barrier_head_valid = barrier_in != barrier_out;
+  assign barrier_head       = barrier_queue[barrier_out[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (barrier_fire) barrier_queue[barrier_in[3:0]] <= barrier_pick;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      barrier_in  <= '0;
+      barrier_out <= '0;
+    end else begin
+      if (barrier_fire) barrier_in  <= barrier_in + 1'b1;
+      if (barrier_done) barrier_out <= barrier_out + 1'b1;
+    end
+  end
 
   always_comb begin
     barrier_done = barrier_head_valid;
