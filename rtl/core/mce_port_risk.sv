@@ -65,7 +65,6 @@ module mce_port_risk #(
   logic [15:0] stored;
   logic [15:0] factor;
   logic [31:0] base, base_2;
-  logic [47:0] limit_1, limit_2, limit_3;
   logic [31:0] high_part, low_part;
 
   always_ff @(posedge clk) begin
@@ -79,23 +78,17 @@ module mce_port_risk #(
       base_2    <= '0;
       high_part <= '0;
       low_part  <= '0;
-      limit_1   <= '0;
-      limit_2   <= '0;
-      limit_3   <= '0;
       over      <= 1'b0;
     end else begin
       base      <= price * quantity;
-      limit_1   <= limit;
 
       factor    <= stored;
       base_2    <= base;
-      limit_2   <= limit_1;
 
       high_part <= base_2[31:16] * factor;
       low_part  <= base_2[15:0] * factor;
-      limit_3   <= limit_2;
 
-      over      <= ({high_part, 16'h0000} + {16'h0000, low_part}) > limit_3;
+      over      <= ({high_part, 16'h0000} + {16'h0000, low_part}) > limit;
     end
   end
 

@@ -130,11 +130,6 @@ module mce_port_session #(
     return {5'd0, code};
   endfunction
 
-  function automatic logic [47:0] limit_of(input logic low_ok, input logic high_ok,
-                                           input logic [31:0] low, input logic [15:0] high);
-    return {high_ok ? high : 16'hFFFF, low_ok ? low : 32'hFFFF_FFFF};
-  endfunction
-
   // register access
   logic       reg_own;
   logic [3:0] reg_session;
@@ -145,6 +140,22 @@ module mce_port_session #(
   assign reg_session    = reg_addr[5:2];
   assign reg_offset     = reg_addr[1:0];
   assign global_session = {2'(PORT), session};
+
+  // register reads and the message steps share one read port of each session table;
+  // a message read that meets a register read is taken in the next cycle without one
+  logic [3:0]  table_session;
+  logic [31:0] token_read;
+  logic [31:0] low_read;
+  logic [15:0] high_read;
+  logic [15:0] duplicate_read;
+  logic [47:0] limit_held;
+  logic [15:0] duplicate_held;
+
+  assign table_session  = (reg_own && !reg_write) ? reg_session : session;
+  assign token_read     = token_written[table_session] ? token_store[table_session] : 32'h0;
+  assign low_read       = low_written[table_session] ? limit_low_store[table_session] : 32'hFFFF_FFFF;
+  assign high_read      = high_written[table_session] ? limit_high_store[table_session] : 16'hFFFF;
+  assign duplicate_read = duplicate_written[table_session] ? duplicate_store[table_session] : 16'h0;
 
   always_ff @(posedge clk) begin
     if (reg_own && reg_write && reg_offset == 2'd0) token_store[reg_session]      <= reg_wdata;
@@ -173,11 +184,10 @@ module mce_port_session #(
     reg_rdata <= '0;
     if (reg_own && !reg_write) begin
       case (reg_offset)
-        2'd0: reg_rdata <= token_written[reg_session] ? token_store[reg_session] : 32'h0;
-        2'd1: reg_rdata <= low_written[reg_session] ? limit_low_store[reg_session] : 32'hFFFF_FFFF;
-        2'd2: reg_rdata <= {16'h0, high_written[reg_session] ? limit_high_store[reg_session] : 16'hFFFF};
-        default: reg_rdata <= {duplicate_written[reg_session] ? duplicate_store[reg_session] : 16'h0,
-                               reason_of(kill_code[reg_session]), 6'h00,
+        2'd0:    reg_rdata <= token_read;
+        2'd1:    reg_rdata <= low_read;
+        2'd2:    reg_rdata <= {16'h0, high_read};
+        default: reg_rdata <= {duplicate_read, reason_of(kill_code[reg_session]), 6'h00,
                                state[reg_session]};
       endcase
     end
@@ -197,8 +207,7 @@ module mce_port_session #(
     .instrument(instrument[IW-1:0]),
     .price     (price),
     .quantity  (quantity),
-    .limit     (limit_of(low_written[session], high_written[session],
-                         limit_low_store[session], limit_high_store[session])),
+    .limit     (limit_held),
     .over      (over),
     .ready     (risk_ready)
   );
@@ -596,13 +605,37 @@ module mce_port_session #(
   end
 
   // duplicate counts in distributed ram read as zero until written after a reset
-  logic [15:0] duplicates;
+  always_ff @(posedge clk) begin
+    if (decide_fire && action_q == ACT_DUPLICATE && duplicate_held != 16'hFFFF)
+      duplicate_store[session] <= duplicate_held + 16'd1;
+  end
 
-  assign duplicates = duplicate_written[session] ? duplicate_store[session] : 16'h0;
+  // token, limit and duplicate count of the message's session; a register write in
+  // a cycle without a register read still lands after the retry, so the values are
+  // those of the cycle after the message was taken
+  logic table_pending;
+  logic table_load;
+
+  assign table_load = !(reg_own && !reg_write) && (step == LOOKUP || (step == WAIT && table_pending));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_pending <= 1'b0;
+      token_match   <= 1'b0;
+    end else begin
+      if (step == LOOKUP) table_pending <= 1'b1;
+      if (table_load) begin
+        table_pending <= 1'b0;
+        token_match   <= token_read == login_token;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (decide_fire && action_q == ACT_DUPLICATE && duplicates != 16'hFFFF)
-      duplicate_store[session] <= duplicates + 16'd1;
+    if (table_load) begin
+      limit_held     <= {high_read, low_read};
+      duplicate_held <= duplicate_read;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -611,7 +644,6 @@ module mce_port_session #(
       wait_count         <= '0;
       message            <= '0;
       expected           <= '0;
-      token_match        <= 1'b0;
       sequence_low       <= 1'b0;
       sequence_high      <= 1'b0;
       held_last          <= '0;
@@ -636,7 +668,6 @@ module mce_port_session #(
 
         LOOKUP: begin
           expected      <= inbound_store[session];
-          token_match   <= (token_written[session] ? token_store[session] : 32'h0) == login_token;
           instrument_ok <= instrument < 16'(INSTRUMENTS);
           side_ok       <= side <= 8'd1;
           wait_count    <= 3'd3;

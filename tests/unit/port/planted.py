@@ -17,7 +17,7 @@ SOURCES = [
 # check that must fail, file, original text, planted text
 BUGS = [
     ("login", "rtl/core/mce_port_session.sv",
-     "token_store[session] : 32'h0) == login_token", "token_store[session] : 32'h0) != login_token"),
+     "token_match   <= token_read == login_token;", "token_match   <= token_read != login_token;"),
     ("sequence gap", "rtl/core/mce_port_session.sv",
      "reject_q == RJ_SEQ_GAP ? expected :", "reject_q == RJ_SEQ_GAP ? message_sequence :"),
     ("duplicate", "rtl/core/mce_port_session.sv",
@@ -25,7 +25,7 @@ BUGS = [
     ("reject reasons", "rtl/core/mce_port_session.sv",
      "side_ok       <= side <= 8'd1;", "side_ok       <= side <= 8'd2;"),
     ("notional limit", "rtl/core/mce_port_risk.sv",
-     "low_part}) > limit_3;", "low_part}) >= limit_3;"),
+     "low_part}) > limit;", "low_part}) >= limit;"),
     ("notional limit", "rtl/core/mce_port_risk.sv",
      "multiplier[fill[IW-1:0]] <= 16'd1;", "multiplier[fill[IW-1:0]] <= 16'd0;"),
     ("dispatch", "rtl/core/mce_port_dispatch.sv",
@@ -100,6 +100,9 @@ BUGS = [
      "assign rx_msg_ready   = risk_ready && step == IDLE", "assign rx_msg_ready   = step == IDLE"),
     ("reset", "rtl/core/mce_port_report.sv",
      "assign take      = running && offered_valid", "assign take      = offered_valid"),
+    ("shared read", "rtl/core/mce_port_session.sv",
+     "assign table_load = !(reg_own && !reg_write) && (step == LOOKUP || (step == WAIT && table_pending));",
+     "assign table_load = step == LOOKUP;"),
     ("market data", "rtl/core/mce_mdpack.sv",
      "sequence_number <= sequence_number + 32'd1;", "sequence_number <= sequence_number + 32'd2;"),
 ]

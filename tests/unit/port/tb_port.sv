@@ -854,6 +854,26 @@ module tb_port;
     check(md_log[1] == {8'hC1, 8'h00, 8'h00, 8'h00, 32'd2, 16'd6, 16'd99, 32'd0}, "market data",
           $sformatf("second level update %h", md_log[1]));
 
+    // a register read in the cycle after a message is taken, which shares the read
+    // port of the session tables, leaves the message with its own session's limit
+    reg_put(session_reg(8, 1), 32'd5);
+    reg_put(session_reg(8, 2), 32'd0);
+    send(MSG_LOGIN, 7, 32'd1, login_body(32'h0, 32'd0));
+    expect_record("login", REC_LOGIN_ACK, 7, 8'd0, {32'd2, next_out[7]}, 1'b1);
+    for (int k = 0; k < 4; k++) start_lane[k] = lane_count[k];
+    send(MSG_NEW_ORDER, 7, 32'd2, order_body(16'd4, 8'd0, 8'd0, 16'd100, 16'd10, 32'd41));
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = session_reg(8, 1);
+    @(negedge clk);
+    reg_valid = 1'b0;
+    check(cycle == taken_cycle + 2 && reg_ack && reg_rdata == 32'd5, "shared read",
+          $sformatf("read %0d cycles after the message, ack %0d, value %0d", cycle - taken_cycle,
+                    reg_ack, reg_rdata));
+    wait_cycles(20);
+    check(lane_count[0] == start_lane[0] + 1, "shared read", "order not dispatched under its own limit");
+    expect_quiet("shared read", 20);
+
     // reset in mid-traffic closes every port
     lane_record(1, lane_rec(REC_ACK, 6, 8'd0, 64'h1));
     @(negedge clk);
