@@ -19,6 +19,7 @@ module mce_port_replay #(
   output logic                finishing,
 
   input  logic                ring_write,
+  input  logic                ring_write_if_room,
   input  logic [115:0]        ring_data,
   output logic                ring_room,
   output logic [3:0]          next_session,
@@ -121,7 +122,9 @@ module mce_port_replay #(
   assign lookup_session = phase == IDLE ? head[REQ_W-1 -: 4] : session;
   assign entry_sequence = entry.number;
   assign entry_mine     = entry.session == session;
-  assign caught_up      = read_pointer == write_pointer && !ring_write;
+  // with the scan caught up the ring always has room, so the write is known without
+  // ring_room, which keeps the ring compare off the path to the replay's end
+  assign caught_up      = read_pointer == write_pointer && !ring_write_if_room;
   assign finish         = phase == SCAN && caught_up && expected >= next_number && !completion;
   assign finishing      = finish;
 

@@ -185,6 +185,7 @@ module mce_port_report #(
 
   // replay ring and engine
   logic        ring_write;
+  logic        ring_write_if_room;
   entry_t      ring_data;
   logic        ring_room;
   logic [3:0]  replay_next_session;
@@ -210,6 +211,7 @@ module mce_port_report #(
     .replaying     (replaying),
     .finishing     (replay_finishing),
     .ring_write    (ring_write),
+    .ring_write_if_room(ring_write_if_room),
     .ring_data     (ring_data),
     .ring_room     (ring_room),
     .next_session  (replay_next_session),
@@ -380,6 +382,8 @@ module mce_port_report #(
 
   assign replay_out_ready = load && stamp_source == 2'd3;
   assign ring_write       = load && stamp_consume;
+  assign ring_write_if_room = running && stamp_valid && settle == '0 && stamp_consume &&
+                              (!stamp_send || tx_rec_ready);
   assign ring_data        = stamp;
 
   // the replay's next number is read a cycle ahead, for the session that the replay
