@@ -35,7 +35,7 @@ module mce_port_replay #(
   localparam int AW = $clog2(DEPTH);
   localparam int REQ_W = 4 + 32 + 1 + 3 + 32 + 32;
 
-  // records without the port bits and byte 3, as the report unit keeps them
+  // ring entry without the fixed port bits and byte 3
   typedef struct packed {
     logic [7:0]  kind;
     logic [3:0]  session;
@@ -44,8 +44,8 @@ module mce_port_replay #(
     logic [63:0] body;
   } entry_t;
 
-  // ring of sequenced records; the scan never reads the entry being written, so
-  // synthesis is told to leave out the bypass for that case
+  // ring of sequenced records, with no collision bypass because the scan never
+  // reads the entry being written
   (* no_rw_check *)
   entry_t           ring [DEPTH];
   entry_t           ring_q;
@@ -68,8 +68,9 @@ module mce_port_replay #(
     end
   end
 
-  // request queue, one place per session; a kill reason fits in three bits, and
-  // the pointers are compared rather than subtracted to keep the start path short
+  // request queue, one place per session
+  // a kill reason fits in three bits, and the pointers are compared rather than
+  // subtracted to keep the start path short
   logic             queued;
   logic             take;
   logic [REQ_W-1:0] head;
@@ -122,14 +123,14 @@ module mce_port_replay #(
   assign lookup_session = phase == IDLE ? head[REQ_W-1 -: 4] : session;
   assign entry_sequence = entry.number;
   assign entry_mine     = entry.session == session;
-  // with the scan caught up the ring always has room, so the write is known without
-  // ring_room, which keeps the ring compare off the path to the replay's end
+  // ring_room is left out because the ring always has room once the scan has
+  // caught up, and that keeps the ring compare off the path to the replay's end
   assign caught_up      = read_pointer == write_pointer && !ring_write_if_room;
   assign finish         = phase == SCAN && caught_up && expected >= next_number && !completion;
   assign finishing      = finish;
 
-  // a write that would land on the record the scan has not passed yet waits; the
-  // scan is never more than the ring behind, so that is a pointer compare
+  // a write that would land on the record the scan has not passed yet waits
+  // the scan is never more than the ring behind, so a pointer compare is enough
   assign ring_room = phase == IDLE || write_pointer != {~read_pointer[AW], read_pointer[AW-1:0]};
 
   always_ff @(posedge clk) begin
@@ -230,8 +231,9 @@ module mce_port_replay #(
     end
   end
 
-  // output record; an emitted entry is always of this session, and the number of
-  // the completion record is stamped later
+  // output record
+  // an emitted entry is always of this session, and the completion record gets its
+  // number when it is stamped
   entry_t out_entry;
 
   always_comb begin

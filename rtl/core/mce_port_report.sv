@@ -166,8 +166,8 @@ module mce_port_report #(
 
     assign count = write_pointer - read_pointer;
 
-    // registered room for two, so a push in this cycle still finds one free; the
-    // queue state is registered as well, because the pick that follows is long
+    // registered room for two, so a push in this cycle still finds one free
+    // the valid flag is registered too, because the pick behind it is long
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer  <= '0;
@@ -267,8 +267,9 @@ module mce_port_report #(
   logic        load;
 
   // a record that would overwrite the replay's next record is passed over, so the
-  // replay can still send; the heartbeat, the login accepted record and reject 15
-  // carry the next number without taking it
+  // replay can still send
+  // the heartbeat, the login accepted record and reject 15 take no number and are
+  // never held back
   assign class_ready[0] = class_valid[0] && (ring_room || head_code[1]);
   assign class_ready[1] = class_valid[1] && ring_room;
   assign class_ready[2] = class_valid[2] && (ring_room || head_kind == mce_pkg::REC_HEARTBEAT);
@@ -360,9 +361,9 @@ module mce_port_report #(
 
   // a record of a replaying session goes to the ring alone and the replay sends it
   // later, so new records never pass older ones; this is decided in the cycle of
-  // the transfer because a replay ends only in a cycle without a ring write. The
-  // session's replay state is read a cycle early and brought up to date with that
-  // cycle's start and end, which keeps the wide lookup off the ring write path.
+  // the transfer because a replay ends only in a cycle without a ring write
+  // the replay state is looked up a cycle early and updated with that cycle's start
+  // and end, to keep the 16-way lookup off the ring write path
   assign stamp_replaying = (was_replaying && !(ended && ended_session == stamp_session)) ||
                            (began && began_session == stamp_session);
   assign stamp_send      = !(stamp_consume && stamp_replaying);
@@ -386,8 +387,9 @@ module mce_port_report #(
                               (!stamp_send || tx_rec_ready);
   assign ring_data        = stamp;
 
-  // the replay's next number is read a cycle ahead, for the session that the replay
-  // will hold, with this cycle's ring write forwarded; its compares are then short
+  // the replay's next number is read a cycle ahead for the session that the replay
+  // will hold, with this cycle's ring write forwarded, so its compares start from a
+  // register
   always_ff @(posedge clk) begin
     if (ring_write && stamp_session == replay_lookup_session)
       replay_next_number <= stamp_after;

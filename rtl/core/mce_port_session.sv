@@ -141,8 +141,8 @@ module mce_port_session #(
   assign reg_offset     = reg_addr[1:0];
   assign global_session = {2'(PORT), session};
 
-  // register reads and the message steps share one read port of each session table;
-  // a message read that meets a register read is taken in the next cycle without one
+  // register reads and the message steps share one read port of each session table,
+  // and a message read that meets a register read is taken in the next cycle without one
   logic [3:0]  table_session;
   logic [31:0] token_read;
   logic [31:0] low_read;
@@ -498,8 +498,8 @@ module mce_port_session #(
                           heartbeat_pending[heartbeat_pick] && !record_valid;
   assign rx_msg_ready   = risk_ready && step == IDLE && !barrier_chosen && !logout_chosen && !heartbeat_chosen;
 
-  // barrier acknowledgements arrive in barrier order from every lane; the queue
-  // pointers are compared rather than subtracted, because barrier_fire is late
+  // barrier acknowledgements arrive in barrier order from every lane
+  // the queue pointers are compared rather than subtracted, because barrier_fire is late
   logic [3:0] barrier_queue [16];
   logic [4:0] barrier_in;
   logic [4:0] barrier_out;
@@ -610,9 +610,10 @@ module mce_port_session #(
       duplicate_store[session] <= duplicate_held + 16'd1;
   end
 
-  // token, limit and duplicate count of the message's session; a register write in
-  // a cycle without a register read still lands after the retry, so the values are
-  // those of the cycle after the message was taken
+  // token, limit and duplicate count of the message's session
+  // a retried read still sees the values of the cycle after the message was taken,
+  // because a register write comes only in a cycle without a register read and the
+  // retry takes the first such cycle
   logic table_pending;
   logic table_load;
 
