@@ -26,14 +26,15 @@ in the same way for level updates.
      - three class queues of 16 records, distributed RAM
    * - Replay ring and engine
      - ``mce_port_replay``
-     - 1024 records, 8 EBR, queue of 16 requests
+     - 1024 records, 7 EBR, queue of 16 requests
 
 Messages
 --------
 
 The session unit takes one message at a time from the MAC. It reads the
 session's expected sequence number, token and limit in the cycle after the
-message is taken, has the notional at the end of the fifth cycle, and acts in
+message is taken (a register read of the same tables in that cycle moves the
+message's read to the next cycle), has the notional at the end of the fifth cycle, and acts in
 the sixth. A new order or cancel passes through one output register and is written
 to its lane queue 7 cycles (78 ns) after the handshake with the MAC. The unit
 takes a message every 7 cycles (12.9 M messages/s against the 1.488 M/s of one
@@ -333,10 +334,11 @@ lost between them.
 Replay ring
 -----------
 
-The ring holds the last 1024 sequenced records of the port's 16 sessions. It is
-eight EBR, each used as 1024 x 18, giving 1024 x 144 bits for the 128-bit
-records. This is the 8 block RAMs per port that the requirements allow the
-session units (32 for four ports). At the full record rate of one link
+The ring holds the last 1024 sequenced records of the port's 16 sessions. A
+ring entry keeps 116 of a record's 128 bits, because the port bits and byte 3
+of the header are fixed for the port, so the ring is seven EBR, each used as
+1024 x 18 (1024 x 126 bits). This is within the 8 block RAMs per port that the
+requirements allow the session units (32 for four ports). At the full record rate of one link
 (7.53 M records/s) the ring covers the last 136 us of a port's reports, and a
 session alone on its port can always replay its last 1024 records.
 
