@@ -122,12 +122,12 @@ module mce_lane_nodes #(
     E_ADJUST,
     E_FREE,
     E_DONE,
-    E_INS_0, E_INS_1, E_INS_2, E_INS_3, E_INS_4,
-    E_CH_0, E_CH_1, E_CH_2, E_CH_3, E_CH_4, E_CH_5, E_CH_6, E_CH_7, E_CH_8,
-    E_CX_0, E_CX_1, E_CX_2, E_CX_3, E_CX_4, E_CX_REJ,
-    E_WC_0, E_WC_1, E_WC_2, E_WC_3, E_WC_4, E_WC_5, E_WC_6,
+    E_INS_2,
+    E_CH_0, E_CH_1, E_CH_2, E_CH_3, E_CH_4, E_CH_6, E_CH_7, E_CH_8,
+    E_CX_0, E_CX_1, E_CX_3, E_CX_4, E_CX_REJ,
+    E_WC_0, E_WC_1, E_WC_3, E_WC_4, E_WC_5, E_WC_6,
     E_RT_0, E_RT_1,
-    E_JR_0, E_JR_1, E_JR_2, E_JR_3, E_JR_4
+    E_JR_1, E_JR_2, E_JR_3, E_JR_4
   } state_e;
 
   // work queue
@@ -181,6 +181,7 @@ module mce_lane_nodes #(
   state_e      state, ret_state, after_emit;
   work_t       item;
   logic [2:0]  table_step;
+  logic [2:0]  table_last;
   logic [39:0] queue_entry;
   logic [39:0] journal_entry;
   logic [1:0]  chain_pick;
@@ -234,7 +235,7 @@ module mce_lane_nodes #(
   logic [ENTRIES-1:0] entry_drop;
   logic [63:0] entry_data [ENTRIES];
 
-  // a lookup takes three cycles: pick the slot, compare, act
+  // a lookup takes two cycles, compare then act, and the next slot is picked in the act cycle
   logic [1:0]  lookup_phase;
   logic [2:0]  lookup_slot;
   logic [20:0] lookup_addr;
@@ -244,7 +245,9 @@ module mce_lane_nodes #(
   logic        lookup_hit;
   logic [3:0]  lookup_index;
   logic [ENTRIES-1:0] victim_ok;
+  logic [ENTRIES-1:0] victim_upper;
   logic [ENTRIES-1:0] victim_hot;
+  logic [3:0]  victim_ptr;
   logic        victim_any;
   logic [3:0]  victim_pick;
   logic        victim_found;
@@ -259,8 +262,11 @@ module mce_lane_nodes #(
       lookup_match[e] = entry_state[e] != CE_FREE && entry_addr[e] == lookup_addr;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
+    // victims are taken round robin from the entry after the last one taken, so that the words of the last
+    // few items stay cached
+    victim_upper = victim_ok & (16'hffff << victim_ptr);
+    victim_hot   = victim_upper != '0 ? victim_upper & (~victim_upper + 1'b1) : victim_ok & (~victim_ok + 1'b1);
     // at most one entry matches, so its index is the or of the matching indices
-    victim_hot = victim_ok & (~victim_ok + 1'b1);
     match_hit  = lookup_match != '0;
     victim_any = victim_ok != '0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -381,30 +387,29 @@ module mce_lane_nodes #(
   );
 
   // slot selection
-  logic [SLOTS-1:0] slot_need;
+  // one pick serves the lookups and the writes, leaving out the slot that is being looked up or written
   logic [SLOTS-1:0] slot_busy;
-  logic             any_need;
-  logic [2:0]       need_index;
-  logic             any_dirty;
-  logic [2:0]       dirty_index;
+  logic [SLOTS-1:0] pick_from;
+  logic             pick_any;
+  logic [2:0]       pick_index;
+  logic [20:0]      pick_addr;
+  logic             fetch_done;
+  logic             lookup_act;
 
   always_comb begin
-    any_need    = 1'b0;
-    need_index  = '0;
-    any_dirty   = 1'b0;
-    dirty_index = '0;
+    pick_any   = 1'b0;
+    pick_index = '0;
     for (int k = SLOTS - 1; k >= 0; k--) begin
-      slot_need[k] = slot_state[k] == SL_NEED;
       slot_busy[k] = slot_state[k] == SL_NEED || slot_state[k] == SL_WAIT;
-      if (slot_need[k]) begin
-        any_need   = 1'b1;
-        need_index = 3'(k);
-      end
-      if (slot_dirty[k]) begin
-        any_dirty   = 1'b1;
-        dirty_index = 3'(k);
+      pick_from[k] = (state == E_WRITE ? slot_dirty[k] : slot_state[k] == SL_NEED)
+                     && !(lookup_phase[1] && lookup_slot == 3'(k));
+      if (pick_from[k]) begin
+        pick_any   = 1'b1;
+        pick_index = 3'(k);
       end
     end
+    pick_addr  = slot_addr[pick_index];
+    fetch_done = slot_busy == '0;
   end
 
   // unlink a node from a session chain, returns the new chain entry
@@ -423,6 +428,8 @@ module mce_lane_nodes #(
   chain_t      chain_after;
   chain_t      chain_read;
   logic [19:0] chain_least;
+  logic [19:0] chain_tail;
+  logic [19:0] tail_least;
   logic [19:0] node_cprev, node_cnext, node_qprev, node_qnext;
 
   assign node_cprev = w_prev(slot_data[S_W0]);
@@ -442,6 +449,7 @@ module mce_lane_nodes #(
   assign chain_step  = 2'(table_step - 3'd2);
   assign chain_end   = (node_first && chain_read.head == item.node) || (node_last && chain_read.tail == item.node);
   assign chain_after = chain_remove(chain_read, node_cprev, node_cnext, node_first, node_last);
+  assign tail_least  = chain_read.length < chain_least ? chain_read.tail : chain_tail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -450,16 +458,18 @@ module mce_lane_nodes #(
       node_last   <= 1'b0;
       chain_pick  <= '0;
       chain_least <= '0;
+      chain_tail  <= '0;
       chain_hit   <= '0;
     end else begin
       chain_read <= chain_t'(chain_rdata);
       node_first <= node_cprev == 20'd0;
       node_last  <= node_cnext == 20'd0;
       if (state == E_TABLES && table_step == 3'd0) chain_hit <= '0;
-      if (state == E_TABLES && table_step >= 3'd2) begin
+      if (state == E_TABLES && table_step >= 3'd2 && table_step <= 3'd5) begin
         if (table_step == 3'd2 || chain_read.length < chain_least) begin
           chain_pick  <= chain_step;
           chain_least <= chain_read.length;
+          chain_tail  <= chain_read.tail;
         end
         if (!chain_hit[2] && chain_end) chain_hit <= {1'b1, chain_step};
       end
@@ -504,9 +514,11 @@ module mce_lane_nodes #(
       lookup_index   <= '0;
       victim_found   <= 1'b0;
       victim_index   <= '0;
+      victim_ptr     <= '0;
       after_emit     <= E_IDLE;
       item           <= '0;
       table_step     <= '0;
+      table_last     <= '0;
       table_session  <= '0;
       queue_entry    <= '0;
       journal_entry  <= '0;
@@ -575,105 +587,140 @@ module mce_lane_nodes #(
           entry_state[victim_index] <= CE_PENDING;
           entry_pin[victim_index]   <= 1'b1;
           entry_drop[victim_index]  <= 1'b0;
+          victim_ptr                <= victim_index + 4'd1;
         end
+      end
+
+      // lookups run beside the sequencer, which waits for them where it needs the words
+      if (!halted && !init_busy && state != E_WRITE) begin
+        case (lookup_phase)
+          2'd0: begin
+            lookup_slot  <= pick_index;
+            lookup_addr  <= pick_addr;
+            if (pick_any) lookup_phase <= 2'd1;
+          end
+          2'd1: lookup_phase <= 2'd2;
+          default: begin
+            if (lookup_act) begin
+              slot_entry[lookup_slot] <= lookup_hit ? lookup_index : victim_index;
+              if (lookup_hit) entry_pin[lookup_index] <= 1'b1;
+              if (slot_wonly[lookup_slot]) begin
+                // a new word takes its entry now and is written before the item ends
+                slot_state[lookup_slot] <= SL_HAVE;
+                if (lookup_hit && entry_state[lookup_index] == CE_PENDING) entry_drop[lookup_index] <= 1'b1;
+                if (!lookup_hit) begin
+                  entry_addr[victim_index]  <= lookup_addr;
+                  entry_state[victim_index] <= CE_VALID;
+                  entry_pin[victim_index]   <= 1'b1;
+                  entry_drop[victim_index]  <= 1'b0;
+                  victim_ptr                <= victim_index + 4'd1;
+                end
+              end else if (lookup_hit && entry_state[lookup_index] == CE_VALID) begin
+                slot_state[lookup_slot] <= SL_HAVE;
+                if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
+                if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
+              end else begin
+                slot_state[lookup_slot] <= SL_WAIT;
+              end
+              lookup_slot  <= pick_index;
+              lookup_addr  <= pick_addr;
+              lookup_phase <= pick_any ? 2'd1 : 2'd0;
+            end
+          end
+        endcase
       end
 
       if (!halted && !init_busy) begin
         case (state)
 
-          E_IDLE: begin
+          // the next item is taken in the cycle that retires the last one, and its table read starts at once
+          E_IDLE, E_DONE: begin
+            if (state == E_DONE) begin
+              items_retired <= items_retired + 16'd1;
+              entry_pin     <= '0;
+              slot_state    <= '0;
+              lookup_phase  <= '0;
+              state         <= E_IDLE;
+            end
             if (work_out_valid) begin
-              item      <= work_head;
-              slot_state <= '0;
-              slot_dirty <= '0;
-              slot_wonly <= '0;
+              item          <= work_head;
+              slot_state    <= '0;
+              slot_dirty    <= '0;
+              slot_wonly    <= '0;
+              table_step    <= 3'd1;
+              table_last    <= 3'd7;
+              table_session <= work_head.session;
               case (work_head.kind)
                 W_BARRIER: state <= E_DONE;
-                W_INSERT:  state <= E_INS_0;
-                W_CHASE:   state <= E_CH_0;
+                W_INSERT: begin
+                  slot_addr[S_W0]  <= word0(work_head.node);
+                  slot_state[S_W0] <= SL_NEED;
+                  slot_wonly[S_W0] <= 1'b1;
+                  slot_addr[S_W1]  <= word1(work_head.node);
+                  slot_state[S_W1] <= SL_NEED;
+                  slot_wonly[S_W1] <= 1'b1;
+                  ret_state        <= E_INS_2;
+                  state            <= E_TABLES;
+                end
+                W_CHASE: begin
+                  table_last <= 3'd1;
+                  ret_state  <= E_CH_1;
+                  state      <= E_TABLES;
+                end
                 W_CANCEL:  state <= E_CX_0;
                 W_WCANCEL: state <= E_WC_0;
                 W_RETIRE:  state <= E_RT_0;
-                default:   state <= E_JR_0;
+                default: begin
+                  table_last <= 3'd5;
+                  ret_state  <= E_JR_1;
+                  state      <= E_TABLES;
+                end
               endcase
             end
           end
 
-          // queue entry, four chains and the journal of the session
+          // queue entry, four chains and the journal of the session, then the picked chain entry read again
           E_TABLES: begin
             table_step <= table_step + 3'd1;
-            case (table_step)
-              3'd1: begin
-                queue_entry <= queue_rdata;
+            if (table_step == 3'd1) queue_entry <= queue_rdata;
+            if (table_step == 3'd2 && item.kind == W_INSERT) begin
+              slot_addr[S_QPREV]  <= word1(queue_entry[19:0]);
+              slot_state[S_QPREV] <= queue_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
+            end
+            if (table_step == 3'd5) begin
+              journal_entry <= chain_rdata[59:20];
+              if (item.kind == W_INSERT) begin
+                slot_addr[S_CPREV]  <= word0(tail_least);
+                slot_state[S_CPREV] <= tail_least != 20'd0 ? SL_NEED : SL_NONE;
               end
-              3'd5: begin
-                journal_entry <= chain_rdata[59:20];
-                state         <= ret_state;
-              end
-              default: ;
-            endcase
+            end
+            if (table_step == table_last) state <= ret_state;
           end
 
-          // gather every needed word through the cache
+          // wait for the lookups
           E_FETCH: begin
-            case (lookup_phase)
-              2'd0: begin
-                if (any_need) begin
-                  lookup_slot  <= need_index;
-                  lookup_addr  <= slot_addr[need_index];
-                  lookup_phase <= 2'd1;
-                end else if (slot_busy == '0) begin
-                  state <= ret_state;
-                end
-              end
-              2'd1: lookup_phase <= 2'd2;
-              default: begin
-                if (!rsp_read) begin
-                  if (lookup_hit && entry_state[lookup_index] == CE_VALID) begin
-                    slot_state[lookup_slot] <= SL_HAVE;
-                    slot_entry[lookup_slot] <= lookup_index;
-                    if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
-                    if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
-                    entry_pin[lookup_index] <= 1'b1;
-                    lookup_phase <= 2'd0;
-                  end else if (lookup_hit) begin
-                    slot_state[lookup_slot] <= SL_WAIT;
-                    slot_entry[lookup_slot] <= lookup_index;
-                    entry_pin[lookup_index] <= 1'b1;
-                    lookup_phase <= 2'd0;
-                  end else if (req_push) begin
-                    slot_state[lookup_slot] <= SL_WAIT;
-                    slot_entry[lookup_slot] <= victim_index;
-                    lookup_phase <= 2'd0;
-                  end
-                end
-              end
-            endcase
+            if (fetch_done) state <= ret_state;
           end
 
-          // write every changed word to the cache and the sram
+          // write every changed word to the cache and the sram, one a cycle
           E_WRITE: begin
-            case (lookup_phase)
-              2'd0: begin
-                if (any_dirty) begin
-                  lookup_slot  <= dirty_index;
-                  lookup_addr  <= slot_addr[dirty_index];
-                  // a word the item has read already has its entry, so it skips the compare
-                  lookup_phase <= slot_wonly[dirty_index] ? 2'd1 : 2'd3;
-                end else begin
-                  state <= ret_state;
-                end
+            if (lookup_phase != 2'd3) begin
+              lookup_slot  <= pick_index;
+              lookup_addr  <= pick_addr;
+              lookup_phase <= 2'd3;
+              if (!pick_any) begin
+                lookup_phase <= 2'd0;
+                state        <= ret_state;
               end
-              2'd1: lookup_phase <= 2'd2;
-              default: begin
-                if (req_push) begin
-                  slot_dirty[lookup_slot] <= 1'b0;
-                  if (slot_wonly[lookup_slot] && lookup_hit && entry_state[lookup_index] == CE_PENDING)
-                    entry_drop[lookup_index] <= 1'b1;
-                  lookup_phase <= 2'd0;
-                end
+            end else if (req_push) begin
+              slot_dirty[lookup_slot] <= 1'b0;
+              lookup_slot <= pick_index;
+              lookup_addr <= pick_addr;
+              if (!pick_any) begin
+                lookup_phase <= 2'd0;
+                state        <= ret_state;
               end
-            endcase
+            end
           end
 
           E_EMIT: begin
@@ -688,58 +735,30 @@ module mce_lane_nodes #(
             if (free_in_ready) state <= state_e'((item.kind == W_CHASE || item.kind == W_JOURNAL) ? ret_state : E_DONE);
           end
 
-          E_DONE: begin
-            items_retired <= items_retired + 16'd1;
-            entry_pin     <= '0;
-            slot_state    <= '0;
-            state         <= E_IDLE;
-          end
-
           // insert at the tail of the level and of the shortest chain
-          E_INS_0: begin
-            table_step    <= '0;
-            table_session <= item.session;
-            ret_state  <= E_INS_1;
-            state      <= E_TABLES;
-          end
-
-          // the picked chain entry is read again and registered before it is used
-          E_INS_1: state <= E_INS_4;
-          E_INS_4: state <= E_INS_3;
-
-          E_INS_3: begin
-            slot_addr[S_CPREV]  <= word0(chain_read.tail);
-            slot_state[S_CPREV] <= chain_read.tail != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_QPREV]  <= word1(queue_entry[19:0]);
-            slot_state[S_QPREV] <= queue_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
-            ret_state           <= E_INS_2;
-            state               <= E_FETCH;
-          end
-
           E_INS_2: begin
-            if (slot_state[S_CPREV] == SL_HAVE) begin
-              slot_link[S_CPREV] <= item.node;
-              slot_dirty[S_CPREV] <= 1'b1;
+            if (fetch_done) begin
+              if (slot_state[S_CPREV] == SL_HAVE) begin
+                slot_link[S_CPREV] <= item.node;
+                slot_dirty[S_CPREV] <= 1'b1;
+              end
+              if (slot_state[S_QPREV] == SL_HAVE) begin
+                slot_link[S_QPREV] <= item.node;
+                slot_dirty[S_QPREV] <= 1'b1;
+              end
+              slot_data[S_W0]  <= {chain_read.tail, 20'd0, item.level, item.tag};
+              slot_dirty[S_W0] <= 1'b1;
+              slot_data[S_W1]  <= {queue_entry[19:0], 20'd0, item.qty, item.session, NODE_RESTING};
+              slot_dirty[S_W1] <= 1'b1;
+              ret_state        <= E_DONE;
+              state            <= E_WRITE;
             end
-            if (slot_state[S_QPREV] == SL_HAVE) begin
-              slot_link[S_QPREV] <= item.node;
-              slot_dirty[S_QPREV] <= 1'b1;
-            end
-            slot_addr[S_W0]  <= word0(item.node);
-            slot_data[S_W0]  <= {chain_read.tail, 20'd0, item.level, item.tag};
-            slot_wonly[S_W0] <= 1'b1;
-            slot_dirty[S_W0] <= 1'b1;
-            slot_addr[S_W1]  <= word1(item.node);
-            slot_data[S_W1]  <= {queue_entry[19:0], 20'd0, item.qty, item.session, NODE_RESTING};
-            slot_wonly[S_W1] <= 1'b1;
-            slot_dirty[S_W1] <= 1'b1;
-            ret_state        <= E_DONE;
-            state            <= E_WRITE;
           end
 
           // one chase step takes the head of the level
           E_CH_0: begin
             table_step    <= '0;
+            table_last    <= 3'd1;
             table_session <= item.session;
             ret_state     <= E_CH_1;
             state         <= E_TABLES;
@@ -751,9 +770,9 @@ module mce_lane_nodes #(
             slot_dirty  <= '0;
             item.node   <= queue_entry[39:20];
             slot_addr[S_W0]  <= word0(queue_entry[39:20]);
-            slot_state[S_W0] <= SL_NEED;
+            slot_state[S_W0] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             slot_addr[S_W1]  <= word1(queue_entry[39:20]);
-            slot_state[S_W1] <= SL_NEED;
+            slot_state[S_W1] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             ret_state        <= E_CH_2;
             state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_DONE : E_FETCH);
           end
@@ -788,26 +807,22 @@ module mce_lane_nodes #(
               ret_state        <= E_DONE;
               state            <= E_WRITE;
             end else begin
+              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_state[S_CPREV] <= (!kill_node && node_cprev != 20'd0) ? SL_NEED : SL_NONE;
+              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_state[S_CNEXT] <= (!kill_node && node_cnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
+              table_last    <= 3'd7;
               table_session <= slot_data[S_W1][7:2];
-              ret_state     <= E_CH_5;
-              state         <= state_e'(kill_node ? E_CH_5 : E_TABLES);
+              ret_state     <= E_CH_6;
+              state         <= state_e'(kill_node ? E_CH_6 : E_TABLES);
             end
           end
 
-          E_CH_5: begin
-            slot_addr[S_QNEXT]  <= word1(node_qnext);
-            slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_CPREV]  <= word0(node_cprev);
-            slot_state[S_CPREV] <= (!kill_node && node_cprev != 20'd0) ? SL_NEED : SL_NONE;
-            slot_addr[S_CNEXT]  <= word0(node_cnext);
-            slot_state[S_CNEXT] <= (!kill_node && node_cnext != 20'd0) ? SL_NEED : SL_NONE;
-            ret_state           <= E_CH_6;
-            state               <= E_FETCH;
-          end
-
           // queue and chain tables are written in this cycle
-          E_CH_6: begin
+          E_CH_6: if (fetch_done) begin
             if (slot_state[S_QNEXT] == SL_HAVE) begin
               slot_link[S_QNEXT] <= 20'd0;
               slot_dirty[S_QNEXT] <= 1'b1;
@@ -843,16 +858,18 @@ module mce_lane_nodes #(
           E_CX_0: begin
             reject_reason <= 8'd8;
             slot_addr[S_W0]  <= word0(item.node);
-            slot_state[S_W0] <= SL_NEED;
             slot_addr[S_W1]  <= word1(item.node);
-            slot_state[S_W1] <= SL_NEED;
             ret_state        <= E_CX_1;
-            state            <= state_e'((item.node == 20'd0 || item.node > node_limit) ? E_CX_REJ : E_FETCH);
-
-            // the tag names the lane that allocated the node
-            if (item.node != 20'd0 && item.tag[1:0] != 2'(LANE)) begin
+            if (item.node == 20'd0 || item.node > node_limit) begin
+              state <= E_CX_REJ;
+            end else if (item.tag[1:0] != 2'(LANE)) begin
+              // the tag names the lane that allocated the node
               reject_reason <= 8'd9;
               state         <= E_CX_REJ;
+            end else begin
+              slot_state[S_W0] <= SL_NEED;
+              slot_state[S_W1] <= SL_NEED;
+              state            <= E_FETCH;
             end
           end
 
@@ -865,28 +882,24 @@ module mce_lane_nodes #(
               reject_reason <= 8'd9;
               state         <= E_CX_REJ;
             end else begin
+              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_QPREV]  <= word1(node_qprev);
+              slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
               item.level    <= slot_data[S_W0][23:12];
               table_step    <= '0;
+              table_last    <= 3'd7;
               table_session <= item.session;
-              ret_state  <= E_CX_2;
-              state      <= E_TABLES;
+              ret_state     <= E_CX_3;
+              state         <= E_TABLES;
             end
           end
 
-          E_CX_2: begin
-            slot_addr[S_CPREV]  <= word0(node_cprev);
-            slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_CNEXT]  <= word0(node_cnext);
-            slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_QPREV]  <= word1(node_qprev);
-            slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_QNEXT]  <= word1(node_qnext);
-            slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
-            ret_state           <= E_CX_3;
-            state               <= E_FETCH;
-          end
-
-          E_CX_3: begin
+          E_CX_3: if (fetch_done) begin
             if (slot_state[S_CPREV] == SL_HAVE) begin
               slot_link[S_CPREV] <= node_cnext;
               slot_dirty[S_CPREV] <= 1'b1;
@@ -936,9 +949,9 @@ module mce_lane_nodes #(
           // walker cancel
           E_WC_0: begin
             slot_addr[S_W0]  <= word0(item.node);
-            slot_state[S_W0] <= SL_NEED;
+            slot_state[S_W0] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
             slot_addr[S_W1]  <= word1(item.node);
-            slot_state[S_W1] <= SL_NEED;
+            slot_state[S_W1] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
             adj_qty          <= '0;
             adj_level        <= item.level;
             adj_walker       <= 1'b1;
@@ -955,27 +968,23 @@ module mce_lane_nodes #(
               walker_faults <= walker_faults + 16'd1;
               state         <= E_ADJUST;
             end else begin
+              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_QPREV]  <= word1(node_qprev);
+              slot_state[S_QPREV] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
+              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_state[S_QNEXT] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
+              table_last    <= 3'd7;
               table_session <= item.session;
-              ret_state     <= E_WC_2;
-              state      <= E_TABLES;
+              ret_state     <= E_WC_3;
+              state         <= E_TABLES;
             end
           end
 
-          E_WC_2: begin
-            slot_addr[S_CPREV]  <= word0(node_cprev);
-            slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_CNEXT]  <= word0(node_cnext);
-            slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_QPREV]  <= word1(node_qprev);
-            slot_state[S_QPREV] <= (node_state != NODE_FILLED && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
-            slot_addr[S_QNEXT]  <= word1(node_qnext);
-            slot_state[S_QNEXT] <= (node_state != NODE_FILLED && node_qnext != 20'd0) ? SL_NEED : SL_NONE;
-            ret_state           <= E_WC_3;
-            state               <= E_FETCH;
-          end
-
-          E_WC_3: begin
+          E_WC_3: if (fetch_done) begin
             if (slot_state[S_CPREV] == SL_HAVE) begin
               slot_link[S_CPREV] <= node_cnext;
               slot_dirty[S_CPREV] <= 1'b1;
@@ -1040,6 +1049,7 @@ module mce_lane_nodes #(
           // node of an order that did not rest
           E_RT_0: begin
             slot_addr[S_W1]  <= word1(item.node);
+            slot_state[S_W1] <= SL_NEED;
             slot_data[S_W1]  <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_wonly[S_W1] <= 1'b1;
             slot_dirty[S_W1] <= 1'b1;
@@ -1047,35 +1057,25 @@ module mce_lane_nodes #(
             free_tag_pending  <= item.tag;
             emit_record <= make_record(REC_CANCEL, item.session, CX_IOC, {item.node, item.tag, item.qty, 16'd0});
             after_emit  <= E_RT_1;
-            ret_state   <= E_RT_1;
-            state       <= state_e'(item.qty != 16'd0 ? E_EMIT : E_WRITE);
+            state       <= state_e'(item.qty != 16'd0 ? E_EMIT : E_RT_1);
           end
 
           E_RT_1: begin
-            if (slot_dirty[S_W1]) begin
+            if (fetch_done) begin
               ret_state <= E_FREE;
               state     <= E_WRITE;
-            end else begin
-              state <= E_FREE;
             end
           end
 
           // execution summaries of a journal, each node freed after it
-          E_JR_0: begin
-            table_step    <= '0;
-            table_session <= item.session;
-            ret_state  <= E_JR_1;
-            state      <= E_TABLES;
-          end
-
           E_JR_1: begin
             slot_state       <= '0;
             entry_pin        <= '0;
             item.node        <= journal_entry[39:20];
             slot_addr[S_W0]  <= word0(journal_entry[39:20]);
-            slot_state[S_W0] <= SL_NEED;
+            slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             slot_addr[S_W1]  <= word1(journal_entry[39:20]);
-            slot_state[S_W1] <= SL_NEED;
+            slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             ret_state        <= E_JR_2;
             state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_DONE : E_FETCH);
           end
@@ -1116,7 +1116,7 @@ module mce_lane_nodes #(
     kill_we    = init_busy;
     kill_waddr = init_index[5:0];
     kill_wdata = '0;
-    if (!init_busy && !halted && state == E_IDLE && work_out_valid) begin
+    if (work_pop) begin
       kill_waddr = work_head.session;
       kill_wdata = {1'b1, work_head.qty[2:0]};
       if (work_head.kind == W_BARRIER) kill_we = 1'b1;
@@ -1128,7 +1128,7 @@ module mce_lane_nodes #(
   end
 
   // engine outputs
-  assign work_pop = !halted && !init_busy && state == E_IDLE && work_out_valid;
+  assign work_pop = !halted && !init_busy && (state == E_IDLE || state == E_DONE) && work_out_valid;
   assign rec_valid = state == E_EMIT && !halted && !init_busy;
   assign rec_data  = emit_record;
   assign adj_push  = state == E_ADJUST && !halted && !init_busy;
@@ -1145,33 +1145,31 @@ module mce_lane_nodes #(
       cache_windex = rsp_entry;
       cache_wdata  = rsp_data_q;
     end
-    if (!halted && !init_busy && req_in_ready && !rsp_read && lookup_phase[1]) begin
-      if (state == E_FETCH && !lookup_hit && victim_found) begin
+    if (!halted && !init_busy && req_in_ready && !rsp_read) begin
+      if (state != E_WRITE && lookup_phase == 2'd2 && !lookup_hit && !slot_wonly[lookup_slot] && victim_found) begin
         req_push = 1'b1;
         req_in   = {1'b0, lookup_addr, 64'd0, req_live, victim_index};
       end
-      if (state == E_WRITE) begin
-        req_push = 1'b1;
-        req_in   = {1'b1, lookup_addr, write_data, req_live, 4'd0};
-        if (!slot_wonly[lookup_slot]) begin
-          cache_we     = 1'b1;
-          cache_windex = slot_entry[lookup_slot];
-          cache_wdata  = write_data;
-        end else if (lookup_hit) begin
-          cache_we     = 1'b1;
-          cache_windex = lookup_index;
-          cache_wdata  = write_data;
-        end
+      if (state == E_WRITE && lookup_phase == 2'd3) begin
+        req_push     = 1'b1;
+        req_in       = {1'b1, lookup_addr, write_data, req_live, 4'd0};
+        cache_we     = 1'b1;
+        cache_windex = slot_entry[lookup_slot];
+        cache_wdata  = write_data;
       end
     end
   end
 
+  assign lookup_act = !halted && !init_busy && state != E_WRITE && lookup_phase == 2'd2 && !rsp_read
+                      && (lookup_hit || (victim_found && (slot_wonly[lookup_slot] || req_in_ready)));
+
   // table ports
   always_comb begin
-    queue_raddr = item.level;
+    queue_raddr = work_pop ? work_head.level : item.level;
     chain_raddr = {1'b0, table_session, item.kind == W_INSERT ? chain_pick : chain_hit[1:0]};
     if (state == E_TABLES && table_step <= 3'd3) chain_raddr = {1'b0, table_session, table_step[1:0]};
     if (state == E_TABLES && table_step == 3'd4) chain_raddr = {3'b100, table_session};
+    if (work_pop) chain_raddr = {1'b0, work_head.session, 2'd0};
 
     queue_we    = 1'b0;
     queue_waddr = item.level;
@@ -1187,7 +1185,7 @@ module mce_lane_nodes #(
       chain_waddr = init_index[8:0];
     end else if (!halted) begin
       case (state)
-        E_INS_2: begin
+        E_INS_2: if (fetch_done) begin
           queue_we    = 1'b1;
           queue_wdata = {queue_entry[39:20] == 20'd0 ? item.node : queue_entry[39:20], item.node};
           chain_we    = 1'b1;
@@ -1195,7 +1193,7 @@ module mce_lane_nodes #(
           chain_wdata = {chain_read.head == 20'd0 ? item.node : chain_read.head,
                          item.node, chain_read.length + 20'd1};
         end
-        E_CH_6: begin
+        E_CH_6: if (fetch_done) begin
           queue_we    = 1'b1;
           queue_wdata = {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
           if (!kill_node && chain_hit[2]) begin
@@ -1204,7 +1202,7 @@ module mce_lane_nodes #(
             chain_wdata = chain_after;
           end
         end
-        E_CX_3: begin
+        E_CX_3: if (fetch_done) begin
           queue_we    = 1'b1;
           queue_wdata = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                          node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
@@ -1214,7 +1212,7 @@ module mce_lane_nodes #(
             chain_wdata = chain_after;
           end
         end
-        E_WC_3: begin
+        E_WC_3: if (fetch_done) begin
           queue_we    = node_state != NODE_FILLED;
           queue_wdata = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                          node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
