@@ -179,6 +179,7 @@ module mce_lane_nodes #(
 
   // engine registers
   state_e      state, ret_state, after_emit;
+  logic        was_idle;
   work_t       item;
   logic [2:0]  table_step;
   logic [2:0]  table_last;
@@ -245,7 +246,6 @@ module mce_lane_nodes #(
   logic        lookup_hit;
   logic [3:0]  lookup_index;
   logic [ENTRIES-1:0] victim_ok;
-  logic [ENTRIES-1:0] victim_upper;
   logic [ENTRIES-1:0] victim_hot;
   logic [3:0]  victim_ptr;
   logic        victim_any;
@@ -262,10 +262,7 @@ module mce_lane_nodes #(
       lookup_match[e] = entry_state[e] != CE_FREE && entry_addr[e] == lookup_addr;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
-    // victims are taken round robin from the entry after the last one taken, so that the words of the last
-    // few items stay cached
-    victim_upper = victim_ok & (16'hffff << victim_ptr);
-    victim_hot   = victim_upper != '0 ? victim_upper & (~victim_upper + 1'b1) : victim_ok & (~victim_ok + 1'b1);
+    victim_hot   = victim_ok & (~victim_ok + 1'b1);
     // at most one entry matches, so its index is the or of the matching indices
     match_hit  = lookup_match != '0;
     victim_any = victim_ok != '0;
@@ -273,12 +270,16 @@ module mce_lane_nodes #(
       if (lookup_match[e]) match_index = match_index | 4'(e);
       if (victim_hot[e])   victim_pick = victim_pick | 4'(e);
     end
+    // victims are taken round robin while the next entry in turn can be taken, so that the words of the last
+    // few items stay cached
+    if (victim_ok[victim_ptr]) victim_pick = victim_ptr;
   end
 
   // sram requests
   localparam int REQ_W = 1 + 21 + 64 + 1 + 4;
 
   logic             req_push;
+  logic             write_push;
   logic [REQ_W-1:0] req_in;
   logic             req_in_ready;
   logic             req_out_valid;
@@ -338,6 +339,41 @@ module mce_lane_nodes #(
   logic req_live;
   assign req_live = item.live || live_queued != 8'd0;
 
+  // An insert whose chain tail word misses does not wait for it. The new link is kept here and merged into the
+  // word in the cycle its read returns, when the write is queued. One fifo place is kept free for that write,
+  // lookups of the word wait for it, and a barrier is not taken before it.
+  logic        lookup_act;
+  logic        fix_valid;
+  logic [3:0]  fix_entry;
+  logic [20:0] fix_addr;
+  logic [19:0] fix_link;
+  logic        fix_post;
+  logic        fix_done;
+  logic        fix_block;
+  logic [63:0] rsp_merged;
+
+  assign fix_post   = item.kind == W_INSERT && lookup_slot == 3'(S_CPREV) && !lookup_hit;
+  assign fix_done   = rsp_read && fix_valid && rsp_entry == fix_entry && !rsp_bad_q && !halted;
+  assign fix_block  = fix_valid && (req_count >= 4'd7 || (lookup_hit && lookup_index == fix_entry) || fix_post);
+  assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link, rsp_data_q[23:0]} : rsp_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fix_valid <= 1'b0;
+      fix_entry <= '0;
+      fix_addr  <= '0;
+      fix_link  <= '0;
+    end else begin
+      if (fix_done) fix_valid <= 1'b0;
+      if (lookup_act && fix_post) begin
+        fix_valid <= 1'b1;
+        fix_entry <= victim_index;
+        fix_addr  <= lookup_addr;
+        fix_link  <= item.node;
+      end
+    end
+  end
+
   // freed nodes wait for their writes to be granted
   logic        free_push;
   logic        free_in_ready;
@@ -394,7 +430,6 @@ module mce_lane_nodes #(
   logic [2:0]       pick_index;
   logic [20:0]      pick_addr;
   logic             fetch_done;
-  logic             lookup_act;
 
   always_comb begin
     pick_any   = 1'b0;
@@ -429,7 +464,6 @@ module mce_lane_nodes #(
   chain_t      chain_read;
   logic [19:0] chain_least;
   logic [19:0] chain_tail;
-  logic [19:0] tail_least;
   logic [19:0] node_cprev, node_cnext, node_qprev, node_qnext;
 
   assign node_cprev = w_prev(slot_data[S_W0]);
@@ -449,7 +483,6 @@ module mce_lane_nodes #(
   assign chain_step  = 2'(table_step - 3'd2);
   assign chain_end   = (node_first && chain_read.head == item.node) || (node_last && chain_read.tail == item.node);
   assign chain_after = chain_remove(chain_read, node_cprev, node_cnext, node_first, node_last);
-  assign tail_least  = chain_read.length < chain_least ? chain_read.tail : chain_tail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -483,6 +516,10 @@ module mce_lane_nodes #(
   logic [3:0]  cache_rindex;
   logic [63:0] cache_rdata;
   logic [63:0] write_data;
+  logic [63:0] store_data;
+
+  // a read response and an engine write never meet in the same cycle
+  assign store_data = rsp_read ? rsp_merged : write_data;
 
   always_ff @(posedge clk) begin
     if (cache_we) entry_data[cache_windex] <= cache_wdata;
@@ -506,6 +543,7 @@ module mce_lane_nodes #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= E_IDLE;
+      was_idle       <= 1'b1;
       ret_state      <= E_IDLE;
       lookup_phase   <= '0;
       lookup_slot    <= '0;
@@ -553,6 +591,7 @@ module mce_lane_nodes #(
       walker_faults  <= '0;
       halted         <= 1'b0;
     end else begin
+      was_idle <= state == E_IDLE;
 
       // responses
       if (rsp_write_q) writes_granted <= writes_granted + 16'd1;
@@ -619,6 +658,8 @@ module mce_lane_nodes #(
                 slot_state[lookup_slot] <= SL_HAVE;
                 if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
                 if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
+              end else if (fix_post) begin
+                slot_state[lookup_slot] <= SL_NONE;
               end else begin
                 slot_state[lookup_slot] <= SL_WAIT;
               end
@@ -633,16 +674,15 @@ module mce_lane_nodes #(
       if (!halted && !init_busy) begin
         case (state)
 
-          // the next item is taken in the cycle that retires the last one, and its table read starts at once
-          E_IDLE, E_DONE: begin
-            if (state == E_DONE) begin
+          // an item ends by returning here, and the next one is taken in the cycle that retires it
+          E_IDLE: begin
+            if (!was_idle) begin
               items_retired <= items_retired + 16'd1;
               entry_pin     <= '0;
               slot_state    <= '0;
               lookup_phase  <= '0;
-              state         <= E_IDLE;
             end
-            if (work_out_valid) begin
+            if (work_pop) begin
               item          <= work_head;
               slot_state    <= '0;
               slot_dirty    <= '0;
@@ -687,12 +727,10 @@ module mce_lane_nodes #(
               slot_addr[S_QPREV]  <= word1(queue_entry[19:0]);
               slot_state[S_QPREV] <= queue_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
             end
-            if (table_step == 3'd5) begin
-              journal_entry <= chain_rdata[59:20];
-              if (item.kind == W_INSERT) begin
-                slot_addr[S_CPREV]  <= word0(tail_least);
-                slot_state[S_CPREV] <= tail_least != 20'd0 ? SL_NEED : SL_NONE;
-              end
+            if (table_step == 3'd5) journal_entry <= chain_rdata[59:20];
+            if (table_step == 3'd6 && item.kind == W_INSERT) begin
+              slot_addr[S_CPREV]  <= word0(chain_tail);
+              slot_state[S_CPREV] <= chain_tail != 20'd0 ? SL_NEED : SL_NONE;
             end
             if (table_step == table_last) state <= ret_state;
           end
@@ -712,7 +750,7 @@ module mce_lane_nodes #(
                 lookup_phase <= 2'd0;
                 state        <= ret_state;
               end
-            end else if (req_push) begin
+            end else if (write_push) begin
               slot_dirty[lookup_slot] <= 1'b0;
               lookup_slot <= pick_index;
               lookup_addr <= pick_addr;
@@ -723,16 +761,18 @@ module mce_lane_nodes #(
             end
           end
 
+          E_DONE: state <= E_IDLE;
+
           E_EMIT: begin
             if (rec_ready) state <= after_emit;
           end
 
           E_ADJUST: begin
-            if (adj_in_ready) state <= state_e'(do_free ? E_FREE : E_DONE);
+            if (adj_in_ready) state <= state_e'(do_free ? E_FREE : E_IDLE);
           end
 
           E_FREE: begin
-            if (free_in_ready) state <= state_e'((item.kind == W_CHASE || item.kind == W_JOURNAL) ? ret_state : E_DONE);
+            if (free_in_ready) state <= state_e'((item.kind == W_CHASE || item.kind == W_JOURNAL) ? ret_state : E_IDLE);
           end
 
           // insert at the tail of the level and of the shortest chain
@@ -750,7 +790,7 @@ module mce_lane_nodes #(
               slot_dirty[S_W0] <= 1'b1;
               slot_data[S_W1]  <= {queue_entry[19:0], 20'd0, item.qty, item.session, NODE_RESTING};
               slot_dirty[S_W1] <= 1'b1;
-              ret_state        <= E_DONE;
+              ret_state        <= E_IDLE;
               state            <= E_WRITE;
             end
           end
@@ -774,7 +814,7 @@ module mce_lane_nodes #(
             slot_addr[S_W1]  <= word1(queue_entry[39:20]);
             slot_state[S_W1] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             ret_state        <= E_CH_2;
-            state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_DONE : E_FETCH);
+            state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_IDLE : E_FETCH);
           end
 
           E_CH_2: begin
@@ -804,7 +844,7 @@ module mce_lane_nodes #(
               slot_data[S_W1][23:8] <= slot_data[S_W1][23:8] - fill;
               if (kill_node && node_state == NODE_RESTING) slot_data[S_W1][1:0] <= NODE_JOURNAL;
               slot_dirty[S_W1] <= 1'b1;
-              ret_state        <= E_DONE;
+              ret_state        <= E_IDLE;
               state            <= E_WRITE;
             end else begin
               slot_addr[S_QNEXT]  <= word1(node_qnext);
@@ -851,7 +891,7 @@ module mce_lane_nodes #(
 
           E_CH_8: begin
             entry_pin <= '0;
-            state     <= state_e'(item.qty == 16'd0 ? E_DONE : E_CH_0);
+            state     <= state_e'(item.qty == 16'd0 ? E_IDLE : E_CH_0);
           end
 
           // client cancel
@@ -1077,7 +1117,7 @@ module mce_lane_nodes #(
             slot_addr[S_W1]  <= word1(journal_entry[39:20]);
             slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             ret_state        <= E_JR_2;
-            state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_DONE : E_FETCH);
+            state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_FETCH);
           end
 
           E_JR_2: begin
@@ -1116,10 +1156,10 @@ module mce_lane_nodes #(
     kill_we    = init_busy;
     kill_waddr = init_index[5:0];
     kill_wdata = '0;
-    if (work_pop) begin
+    if (!init_busy && !halted && state == E_IDLE && work_out_valid) begin
       kill_waddr = work_head.session;
       kill_wdata = {1'b1, work_head.qty[2:0]};
-      if (work_head.kind == W_BARRIER) kill_we = 1'b1;
+      if (work_head.kind == W_BARRIER && !fix_valid) kill_we = 1'b1;
       if (work_head.kind == W_INSERT || work_head.kind == W_CANCEL || work_head.kind == W_JOURNAL) begin
         kill_we    = 1'b1;
         kill_wdata = '0;
@@ -1128,39 +1168,45 @@ module mce_lane_nodes #(
   end
 
   // engine outputs
-  assign work_pop = !halted && !init_busy && (state == E_IDLE || state == E_DONE) && work_out_valid;
+  assign work_pop = !halted && !init_busy && state == E_IDLE && work_out_valid
+                    && !(work_head.kind == W_BARRIER && fix_valid);
   assign rec_valid = state == E_EMIT && !halted && !init_busy;
   assign rec_data  = emit_record;
   assign adj_push  = state == E_ADJUST && !halted && !init_busy;
   assign free_push = state == E_FREE && !halted && !init_busy;
 
   always_comb begin
-    req_push = 1'b0;
-    req_in   = '0;
+    req_push   = 1'b0;
+    write_push = 1'b0;
+    req_in     = '0;
     cache_we = 1'b0;
     cache_windex = '0;
     cache_wdata  = '0;
+    cache_wdata = store_data;
     if (rsp_read && !entry_drop[rsp_entry]) begin
       cache_we     = 1'b1;
       cache_windex = rsp_entry;
-      cache_wdata  = rsp_data_q;
     end
-    if (!halted && !init_busy && req_in_ready && !rsp_read) begin
-      if (state != E_WRITE && lookup_phase == 2'd2 && !lookup_hit && !slot_wonly[lookup_slot] && victim_found) begin
+    if (fix_done) begin
+      req_push = 1'b1;
+      req_in   = {1'b1, fix_addr, store_data, req_live, 4'd0};
+    end
+    if (!halted && !init_busy && req_in_ready && !rsp_read && !(fix_valid && req_count >= 4'd7)) begin
+      if (lookup_act && !lookup_hit && !slot_wonly[lookup_slot]) begin
         req_push = 1'b1;
         req_in   = {1'b0, lookup_addr, 64'd0, req_live, victim_index};
       end
       if (state == E_WRITE && lookup_phase == 2'd3) begin
+        write_push   = 1'b1;
         req_push     = 1'b1;
-        req_in       = {1'b1, lookup_addr, write_data, req_live, 4'd0};
+        req_in       = {1'b1, lookup_addr, store_data, req_live, 4'd0};
         cache_we     = 1'b1;
         cache_windex = slot_entry[lookup_slot];
-        cache_wdata  = write_data;
       end
     end
   end
 
-  assign lookup_act = !halted && !init_busy && state != E_WRITE && lookup_phase == 2'd2 && !rsp_read
+  assign lookup_act = !halted && !init_busy && state != E_WRITE && lookup_phase == 2'd2 && !rsp_read && !fix_block
                       && (lookup_hit || (victim_found && (slot_wonly[lookup_slot] || req_in_ready)));
 
   // table ports

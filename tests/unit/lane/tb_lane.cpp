@@ -375,6 +375,33 @@ static bool model_enabled = true;
 static uint64_t last_admit_cycle;
 static std::deque<Request> admitted;
 
+// a word may sit in one node cache entry only, or a younger item can read a stale image
+static void check_cache_unique() {
+  uint32_t states = R(u_nodes__DOT__entry_state);
+  for (int a = 0; a < 16; a++) {
+    if ((states >> (2 * a) & 3) == 0) continue;
+    for (int b = a + 1; b < 16; b++) {
+      if ((states >> (2 * b) & 3) == 0) continue;
+      if (get_bits(R(u_nodes__DOT__entry_addr), 21 * a, 21) == get_bits(R(u_nodes__DOT__entry_addr), 21 * b, 21))
+        fail("cache entries %d and %d both hold word %llx", a, b,
+             (unsigned long long)get_bits(R(u_nodes__DOT__entry_addr), 21 * a, 21));
+    }
+  }
+}
+
+// with nothing in flight every valid cache entry holds the word as the sram has it
+static void check_cache_images() {
+  uint32_t states = R(u_nodes__DOT__entry_state);
+  for (int e = 0; e < 16; e++) {
+    if ((states >> (2 * e) & 3) != 2) continue;
+    uint32_t addr = get_bits(R(u_nodes__DOT__entry_addr), 21 * e, 21);
+    uint64_t data = R(u_nodes__DOT__entry_data)[e];
+    if (data != sram[addr])
+      fail("cache entry %d holds %016llx for word %x, the sram %016llx", e, (unsigned long long)data, addr,
+           (unsigned long long)sram[addr]);
+  }
+}
+
 static void tick() {
   // inputs for this cycle
   drive_requests();
@@ -532,6 +559,7 @@ static void tick() {
   top->clk = 1;
   top->eval();
   cycle_count++;
+  check_cache_unique();
 }
 
 static void run(int cycles) {
@@ -552,7 +580,10 @@ static void settle(int limit = 400000) {
   for (int i = 0; i < limit; i++) {
     tick();
     quiet = lane_idle() ? quiet + 1 : 0;
-    if (quiet > 64) return;
+    if (quiet > 64) {
+      check_cache_images();
+      return;
+    }
   }
   fail("lane did not settle");
   std::printf("  engine state %d work %d agg %d held %x queues %zu %zu %zu %zu walker %zu responses %zu req_valid %d wc_count %d\n",
