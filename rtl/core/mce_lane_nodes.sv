@@ -423,9 +423,12 @@ module mce_lane_nodes #(
   );
 
   // slot selection
-  // one pick serves the lookups and the writes, leaving out the slot that is being looked up or written
+  // One pick serves the lookups and the writes, leaving out the slot that is being looked up or written. An
+  // insert knows its writes before its lookups end, so it moves on to the writes from its last lookup.
   logic [SLOTS-1:0] slot_busy;
-  logic [SLOTS-1:0] pick_from;
+  logic [SLOTS-1:0] need_rest;
+  logic [SLOTS-1:0] dirty_rest;
+  logic             pick_write;
   logic             pick_any;
   logic [2:0]       pick_index;
   logic [20:0]      pick_addr;
@@ -434,11 +437,14 @@ module mce_lane_nodes #(
   always_comb begin
     pick_any   = 1'b0;
     pick_index = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_busy[k]  = slot_state[k] == SL_NEED || slot_state[k] == SL_WAIT;
+      need_rest[k]  = slot_state[k] == SL_NEED && !(lookup_phase[1] && lookup_slot == 3'(k));
+      dirty_rest[k] = slot_dirty[k] && !(lookup_phase[1] && lookup_slot == 3'(k));
+    end
+    pick_write = state == E_WRITE || (state == E_INS_2 && need_rest == '0);
     for (int k = SLOTS - 1; k >= 0; k--) begin
-      slot_busy[k] = slot_state[k] == SL_NEED || slot_state[k] == SL_WAIT;
-      pick_from[k] = (state == E_WRITE ? slot_dirty[k] : slot_state[k] == SL_NEED)
-                     && !(lookup_phase[1] && lookup_slot == 3'(k));
-      if (pick_from[k]) begin
+      if (pick_write ? dirty_rest[k] : need_rest[k]) begin
         pick_any   = 1'b1;
         pick_index = 3'(k);
       end
@@ -636,7 +642,7 @@ module mce_lane_nodes #(
           2'd0: begin
             lookup_slot  <= pick_index;
             lookup_addr  <= pick_addr;
-            if (pick_any) lookup_phase <= 2'd1;
+            if (pick_any) lookup_phase <= pick_write ? 2'd3 : 2'd1;
           end
           2'd1: lookup_phase <= 2'd2;
           default: begin
@@ -660,15 +666,27 @@ module mce_lane_nodes #(
                 if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
               end else if (fix_post) begin
                 slot_state[lookup_slot] <= SL_NONE;
+                slot_dirty[lookup_slot] <= 1'b0;
               end else begin
                 slot_state[lookup_slot] <= SL_WAIT;
               end
               lookup_slot  <= pick_index;
               lookup_addr  <= pick_addr;
-              lookup_phase <= pick_any ? 2'd1 : 2'd0;
+              lookup_phase <= !pick_any ? 2'd0 : pick_write ? 2'd3 : 2'd1;
             end
           end
         endcase
+      end
+
+      // each write picks the next, and the last one returns
+      if (write_push) begin
+        slot_dirty[lookup_slot] <= 1'b0;
+        lookup_slot <= pick_index;
+        lookup_addr <= pick_addr;
+        if (!pick_any) begin
+          lookup_phase <= 2'd0;
+          state        <= ret_state;
+        end
       end
 
       if (!halted && !init_busy) begin
@@ -679,8 +697,6 @@ module mce_lane_nodes #(
             if (!was_idle) begin
               items_retired <= items_retired + 16'd1;
               entry_pin     <= '0;
-              slot_state    <= '0;
-              lookup_phase  <= '0;
             end
             if (work_pop) begin
               item          <= work_head;
@@ -696,9 +712,11 @@ module mce_lane_nodes #(
                   slot_addr[S_W0]  <= word0(work_head.node);
                   slot_state[S_W0] <= SL_NEED;
                   slot_wonly[S_W0] <= 1'b1;
+                  slot_dirty[S_W0] <= 1'b1;
                   slot_addr[S_W1]  <= word1(work_head.node);
                   slot_state[S_W1] <= SL_NEED;
                   slot_wonly[S_W1] <= 1'b1;
+                  slot_dirty[S_W1] <= 1'b1;
                   ret_state        <= E_INS_2;
                   state            <= E_TABLES;
                 end
@@ -726,11 +744,17 @@ module mce_lane_nodes #(
             if (table_step == 3'd2 && item.kind == W_INSERT) begin
               slot_addr[S_QPREV]  <= word1(queue_entry[19:0]);
               slot_state[S_QPREV] <= queue_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
+              slot_link[S_QPREV]  <= item.node;
+              slot_dirty[S_QPREV] <= queue_entry[19:0] != 20'd0;
+              slot_data[S_W1]     <= {queue_entry[19:0], 20'd0, item.qty, item.session, NODE_RESTING};
             end
             if (table_step == 3'd5) journal_entry <= chain_rdata[59:20];
             if (table_step == 3'd6 && item.kind == W_INSERT) begin
               slot_addr[S_CPREV]  <= word0(chain_tail);
               slot_state[S_CPREV] <= chain_tail != 20'd0 ? SL_NEED : SL_NONE;
+              slot_link[S_CPREV]  <= item.node;
+              slot_dirty[S_CPREV] <= chain_tail != 20'd0;
+              slot_data[S_W0]     <= {chain_tail, 20'd0, item.level, item.tag};
             end
             if (table_step == table_last) state <= ret_state;
           end
@@ -746,14 +770,6 @@ module mce_lane_nodes #(
               lookup_slot  <= pick_index;
               lookup_addr  <= pick_addr;
               lookup_phase <= 2'd3;
-              if (!pick_any) begin
-                lookup_phase <= 2'd0;
-                state        <= ret_state;
-              end
-            end else if (write_push) begin
-              slot_dirty[lookup_slot] <= 1'b0;
-              lookup_slot <= pick_index;
-              lookup_addr <= pick_addr;
               if (!pick_any) begin
                 lookup_phase <= 2'd0;
                 state        <= ret_state;
@@ -776,22 +792,11 @@ module mce_lane_nodes #(
           end
 
           // insert at the tail of the level and of the shortest chain
+          // the tables are written here, and the first word if the lookups have picked it already
           E_INS_2: begin
             if (fetch_done) begin
-              if (slot_state[S_CPREV] == SL_HAVE) begin
-                slot_link[S_CPREV] <= item.node;
-                slot_dirty[S_CPREV] <= 1'b1;
-              end
-              if (slot_state[S_QPREV] == SL_HAVE) begin
-                slot_link[S_QPREV] <= item.node;
-                slot_dirty[S_QPREV] <= 1'b1;
-              end
-              slot_data[S_W0]  <= {chain_read.tail, 20'd0, item.level, item.tag};
-              slot_dirty[S_W0] <= 1'b1;
-              slot_data[S_W1]  <= {queue_entry[19:0], 20'd0, item.qty, item.session, NODE_RESTING};
-              slot_dirty[S_W1] <= 1'b1;
-              ret_state        <= E_IDLE;
-              state            <= E_WRITE;
+              ret_state <= E_IDLE;
+              state     <= E_WRITE;
             end
           end
 
@@ -1196,7 +1201,7 @@ module mce_lane_nodes #(
         req_push = 1'b1;
         req_in   = {1'b0, lookup_addr, 64'd0, req_live, victim_index};
       end
-      if (state == E_WRITE && lookup_phase == 2'd3) begin
+      if ((state == E_WRITE || (state == E_INS_2 && fetch_done)) && lookup_phase == 2'd3) begin
         write_push   = 1'b1;
         req_push     = 1'b1;
         req_in       = {1'b1, lookup_addr, store_data, req_live, 4'd0};
