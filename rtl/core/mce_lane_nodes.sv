@@ -531,7 +531,7 @@ module mce_lane_nodes #(
     if (cache_we) entry_data[cache_windex] <= cache_wdata;
   end
 
-  assign cache_rindex = state == E_WRITE ? slot_entry[lookup_slot] : lookup_index;
+  assign cache_rindex = lookup_phase == 2'd3 ? slot_entry[lookup_slot] : lookup_index;
   assign cache_rdata  = entry_data[cache_rindex];
 
   always_comb begin
