@@ -116,7 +116,6 @@ module mce_lane_nodes #(
   typedef enum logic [5:0] {
     E_IDLE,
     E_TABLES,
-    E_FETCH,
     E_WRITE,
     E_EMIT,
     E_ADJUST,
@@ -280,6 +279,7 @@ module mce_lane_nodes #(
 
   logic             req_push;
   logic             write_push;
+  logic             read_push;
   logic [REQ_W-1:0] req_in;
   logic             req_in_ready;
   logic             req_out_valid;
@@ -319,6 +319,9 @@ module mce_lane_nodes #(
   logic        rsp_write_q;
   logic [63:0] rsp_data_q;
   logic        rsp_bad_q;
+  logic        rsp_fix;
+  logic        fix_valid;
+  logic [3:0]  fix_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,43 +330,59 @@ module mce_lane_nodes #(
       rsp_entry   <= '0;
       rsp_data_q  <= '0;
       rsp_bad_q   <= 1'b0;
+      rsp_fix     <= 1'b0;
     end else begin
       rsp_read    <= sram_rsp_valid && !sram_rsp_write;
       rsp_write_q <= sram_rsp_valid && sram_rsp_write;
       rsp_entry   <= track_out[3:0];
       rsp_data_q  <= sram_rsp_rdata;
       rsp_bad_q   <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable;
+      rsp_fix     <= sram_rsp_valid && !sram_rsp_write && !sram_rsp_uncorrectable && fix_valid && track_out == fix_entry;
     end
   end
 
   logic req_live;
   assign req_live = item.live || live_queued != 8'd0;
 
-  // An insert whose chain tail word misses does not wait for it. The new link is kept here and merged into the
-  // word in the cycle its read returns, when the write is queued. One fifo place is kept free for that write,
-  // lookups of the word wait for it, and a barrier is not taken before it.
+  // an insert whose chain tail word misses does not wait for it: the new link is kept here and merged into the
+  // word in the cycle its read returns, when its write is queued. one fifo place is kept free for that write,
+  // lookups of the word wait for it, and a barrier item is not taken before it.
   logic        lookup_act;
-  logic        fix_valid;
-  logic [3:0]  fix_entry;
   logic [20:0] fix_addr;
   logic [19:0] fix_link;
   logic        fix_post;
+  logic        req_room_any, req_room_fix, req_room;
+  logic        lookup_wonly, lookup_post, lookup_fix;
   logic        fix_done;
   logic        fix_block;
   logic [63:0] rsp_merged;
 
-  assign fix_post   = item.kind == W_INSERT && lookup_slot == 3'(S_CPREV) && !lookup_hit;
-  assign fix_done   = rsp_read && fix_valid && rsp_entry == fix_entry && !rsp_bad_q && !halted;
-  assign fix_block  = fix_valid && (req_count >= 4'd7 || (lookup_hit && lookup_index == fix_entry) || fix_post);
+  assign fix_post   = lookup_post && !lookup_hit;
+  assign fix_done   = rsp_fix && !halted;
+  assign fix_block  = fix_valid && (lookup_fix || fix_post);
+  assign req_room   = fix_valid ? req_room_fix : req_room_any;
   assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link, rsp_data_q[23:0]} : rsp_data_q;
 
+  // at most one request is queued a cycle, so a fifo that held at most six has room now, and one that held at
+  // most five leaves a place for the fix write as well. the terms of the lookup in flight are registered beside
+  // its compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fix_valid <= 1'b0;
-      fix_entry <= '0;
-      fix_addr  <= '0;
-      fix_link  <= '0;
+      req_room_any <= 1'b0;
+      req_room_fix <= 1'b0;
+      lookup_wonly <= 1'b0;
+      lookup_post  <= 1'b0;
+      lookup_fix   <= 1'b0;
+      fix_valid    <= 1'b0;
+      fix_entry    <= '0;
+      fix_addr     <= '0;
+      fix_link     <= '0;
     end else begin
+      req_room_any <= req_count <= 4'd6;
+      req_room_fix <= req_count <= 4'd5;
+      lookup_wonly <= slot_wonly[lookup_slot];
+      lookup_post  <= item.kind == W_INSERT && lookup_slot == 3'(S_CPREV);
+      lookup_fix   <= lookup_match[fix_entry];
       if (fix_done) fix_valid <= 1'b0;
       if (lookup_act && fix_post) begin
         fix_valid <= 1'b1;
@@ -422,13 +441,13 @@ module mce_lane_nodes #(
     .raddr (chain_raddr), .rdata (chain_rdata)
   );
 
-  // slot selection
-  // One pick serves the lookups and the writes, leaving out the slot that is being looked up or written. An
+  // one pick serves the lookups and the writes, leaving out the slot that is being looked up or written. an
   // insert knows its writes before its lookups end, so it moves on to the writes from its last lookup.
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] need_rest;
   logic [SLOTS-1:0] dirty_rest;
   logic             pick_write;
+  logic             need_none;
   logic             pick_any;
   logic [2:0]       pick_index;
   logic [20:0]      pick_addr;
@@ -439,10 +458,10 @@ module mce_lane_nodes #(
     pick_index = '0;
     for (int k = 0; k < SLOTS; k++) begin
       slot_busy[k]  = slot_state[k] == SL_NEED || slot_state[k] == SL_WAIT;
-      need_rest[k]  = slot_state[k] == SL_NEED && !(lookup_phase[1] && lookup_slot == 3'(k));
+      need_rest[k]  = slot_state[k] == SL_NEED && !(lookup_phase != 2'd0 && lookup_slot == 3'(k));
       dirty_rest[k] = slot_dirty[k] && !(lookup_phase[1] && lookup_slot == 3'(k));
     end
-    pick_write = state == E_WRITE || (state == E_INS_2 && need_rest == '0);
+    pick_write = state == E_WRITE || (state == E_INS_2 && need_none);
     for (int k = SLOTS - 1; k >= 0; k--) begin
       if (pick_write ? dirty_rest[k] : need_rest[k]) begin
         pick_any   = 1'b1;
@@ -451,6 +470,12 @@ module mce_lane_nodes #(
     end
     pick_addr  = slot_addr[pick_index];
     fetch_done = slot_busy == '0;
+  end
+
+  // no slot is marked for a lookup while an insert waits for its last ones, so this may be a cycle old
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) need_none <= 1'b0;
+    else        need_none <= need_rest == '0;
   end
 
   // unlink a node from a session chain, returns the new chain entry
@@ -522,6 +547,7 @@ module mce_lane_nodes #(
   logic [3:0]  cache_rindex;
   logic [63:0] cache_rdata;
   logic [63:0] write_data;
+  logic [3:0]  write_entry;
   logic [63:0] store_data;
 
   // a read response and an engine write never meet in the same cycle
@@ -531,7 +557,7 @@ module mce_lane_nodes #(
     if (cache_we) entry_data[cache_windex] <= cache_wdata;
   end
 
-  assign cache_rindex = lookup_phase == 2'd3 ? slot_entry[lookup_slot] : lookup_index;
+  assign cache_rindex = lookup_phase == 2'd3 ? write_entry : lookup_index;
   assign cache_rdata  = entry_data[cache_rindex];
 
   always_comb begin
@@ -553,6 +579,7 @@ module mce_lane_nodes #(
       ret_state      <= E_IDLE;
       lookup_phase   <= '0;
       lookup_slot    <= '0;
+      write_entry    <= '0;
       lookup_addr    <= '0;
       lookup_hit     <= 1'b0;
       lookup_index   <= '0;
@@ -625,15 +652,13 @@ module mce_lane_nodes #(
       victim_found <= victim_any;
       victim_index <= victim_pick;
 
-      if (req_push) begin
-        if (req_in[REQ_W-1]) writes_pushed <= writes_pushed + 16'd1;
-        else begin
-          entry_addr[victim_index]  <= lookup_addr;
-          entry_state[victim_index] <= CE_PENDING;
-          entry_pin[victim_index]   <= 1'b1;
-          entry_drop[victim_index]  <= 1'b0;
-          victim_ptr                <= victim_index + 4'd1;
-        end
+      if (write_push || fix_done) writes_pushed <= writes_pushed + 16'd1;
+      if (read_push) begin
+        entry_addr[victim_index]  <= lookup_addr;
+        entry_state[victim_index] <= CE_PENDING;
+        entry_pin[victim_index]   <= 1'b1;
+        entry_drop[victim_index]  <= 1'b0;
+        victim_ptr                <= victim_index + 4'd1;
       end
 
       // lookups run beside the sequencer, which waits for them where it needs the words
@@ -641,6 +666,7 @@ module mce_lane_nodes #(
         case (lookup_phase)
           2'd0: begin
             lookup_slot  <= pick_index;
+            write_entry <= slot_entry[pick_index];
             lookup_addr  <= pick_addr;
             if (pick_any) lookup_phase <= pick_write ? 2'd3 : 2'd1;
           end
@@ -649,7 +675,7 @@ module mce_lane_nodes #(
             if (lookup_act) begin
               slot_entry[lookup_slot] <= lookup_hit ? lookup_index : victim_index;
               if (lookup_hit) entry_pin[lookup_index] <= 1'b1;
-              if (slot_wonly[lookup_slot]) begin
+              if (lookup_wonly) begin
                 // a new word takes its entry now and is written before the item ends
                 slot_state[lookup_slot] <= SL_HAVE;
                 if (lookup_hit && entry_state[lookup_index] == CE_PENDING) entry_drop[lookup_index] <= 1'b1;
@@ -671,6 +697,7 @@ module mce_lane_nodes #(
                 slot_state[lookup_slot] <= SL_WAIT;
               end
               lookup_slot  <= pick_index;
+              write_entry <= slot_entry[pick_index];
               lookup_addr  <= pick_addr;
               lookup_phase <= !pick_any ? 2'd0 : pick_write ? 2'd3 : 2'd1;
             end
@@ -682,6 +709,7 @@ module mce_lane_nodes #(
       if (write_push) begin
         slot_dirty[lookup_slot] <= 1'b0;
         lookup_slot <= pick_index;
+        write_entry <= slot_entry[pick_index];
         lookup_addr <= pick_addr;
         if (!pick_any) begin
           lookup_phase <= 2'd0;
@@ -759,15 +787,11 @@ module mce_lane_nodes #(
             if (table_step == table_last) state <= ret_state;
           end
 
-          // wait for the lookups
-          E_FETCH: begin
-            if (fetch_done) state <= ret_state;
-          end
-
           // write every changed word to the cache and the sram, one a cycle
           E_WRITE: begin
             if (lookup_phase != 2'd3) begin
               lookup_slot  <= pick_index;
+              write_entry <= slot_entry[pick_index];
               lookup_addr  <= pick_addr;
               lookup_phase <= 2'd3;
               if (!pick_any) begin
@@ -791,8 +815,8 @@ module mce_lane_nodes #(
             if (free_in_ready) state <= state_e'((item.kind == W_CHASE || item.kind == W_JOURNAL) ? ret_state : E_IDLE);
           end
 
-          // insert at the tail of the level and of the shortest chain
-          // the tables are written here, and the first word if the lookups have picked it already
+          // insert at the tail of the level and of the shortest chain, with the first word written beside the
+          // tables when the lookups have picked it already
           E_INS_2: begin
             if (fetch_done) begin
               ret_state <= E_IDLE;
@@ -818,11 +842,10 @@ module mce_lane_nodes #(
             slot_state[S_W0] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             slot_addr[S_W1]  <= word1(queue_entry[39:20]);
             slot_state[S_W1] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            ret_state        <= E_CH_2;
-            state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_IDLE : E_FETCH);
+            state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_IDLE : E_CH_2);
           end
 
-          E_CH_2: begin
+          E_CH_2: if (fetch_done) begin
             fill        <= item.qty < slot_data[S_W1][23:8] ? item.qty : slot_data[S_W1][23:8];
             full_fill   <= item.qty >= slot_data[S_W1][23:8];
             kill_node   <= node_kill[3];
@@ -904,7 +927,6 @@ module mce_lane_nodes #(
             reject_reason <= 8'd8;
             slot_addr[S_W0]  <= word0(item.node);
             slot_addr[S_W1]  <= word1(item.node);
-            ret_state        <= E_CX_1;
             if (item.node == 20'd0 || item.node > node_limit) begin
               state <= E_CX_REJ;
             end else if (item.tag[1:0] != 2'(LANE)) begin
@@ -914,11 +936,11 @@ module mce_lane_nodes #(
             end else begin
               slot_state[S_W0] <= SL_NEED;
               slot_state[S_W1] <= SL_NEED;
-              state            <= E_FETCH;
+              state            <= E_CX_1;
             end
           end
 
-          E_CX_1: begin
+          E_CX_1: if (fetch_done) begin
             if (slot_data[S_W1][1:0] != NODE_RESTING || slot_data[S_W0][11:0] != item.tag) begin
               reject_reason <= 8'd8;
               state         <= E_CX_REJ;
@@ -1001,12 +1023,11 @@ module mce_lane_nodes #(
             adj_level        <= item.level;
             adj_walker       <= 1'b1;
             do_free          <= 1'b0;
-            ret_state        <= E_WC_1;
-            state            <= state_e'(item.node == 20'd0 ? E_ADJUST : E_FETCH);
+            state            <= state_e'(item.node == 20'd0 ? E_ADJUST : E_WC_1);
             if (item.node == 20'd0) walker_faults <= walker_faults + 16'd1;
           end
 
-          E_WC_1: begin
+          E_WC_1: if (fetch_done) begin
             node_state <= slot_data[S_W1][1:0];
             if (slot_data[S_W0][11:0] != item.tag || slot_data[S_W0][23:12] != item.level
                 || slot_data[S_W1][7:2] != item.session || slot_data[S_W1][1:0] == NODE_FREE) begin
@@ -1075,11 +1096,10 @@ module mce_lane_nodes #(
             slot_addr[S_QPREV]  <= word1(journal_entry[19:0]);
             slot_state[S_QPREV] <= journal_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
             slot_dirty          <= '0;
-            ret_state           <= E_WC_6;
-            state               <= E_FETCH;
+            state               <= E_WC_6;
           end
 
-          E_WC_6: begin
+          E_WC_6: if (fetch_done) begin
             if (slot_state[S_QPREV] == SL_HAVE) begin
               slot_link[S_QPREV] <= item.node;
               slot_dirty[S_QPREV] <= 1'b1;
@@ -1121,11 +1141,10 @@ module mce_lane_nodes #(
             slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             slot_addr[S_W1]  <= word1(journal_entry[39:20]);
             slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            ret_state        <= E_JR_2;
-            state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_FETCH);
+            state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_JR_2);
           end
 
-          E_JR_2: begin
+          E_JR_2: if (fetch_done) begin
             emit_record <= make_record(REC_SUMMARY, item.session, 8'h00,
                                        {item.node, slot_data[S_W0][11:0], slot_data[S_W1][23:8], 16'd0});
             free_node_pending <= item.node;
@@ -1196,8 +1215,8 @@ module mce_lane_nodes #(
       req_push = 1'b1;
       req_in   = {1'b1, fix_addr, store_data, req_live, 4'd0};
     end
-    if (!halted && !init_busy && req_in_ready && !rsp_read && !(fix_valid && req_count >= 4'd7)) begin
-      if (lookup_act && !lookup_hit && !slot_wonly[lookup_slot]) begin
+    if (!halted && !init_busy && req_room && !rsp_read) begin
+      if (read_push) begin
         req_push = 1'b1;
         req_in   = {1'b0, lookup_addr, 64'd0, req_live, victim_index};
       end
@@ -1206,13 +1225,40 @@ module mce_lane_nodes #(
         req_push     = 1'b1;
         req_in       = {1'b1, lookup_addr, store_data, req_live, 4'd0};
         cache_we     = 1'b1;
-        cache_windex = slot_entry[lookup_slot];
+        cache_windex = write_entry;
       end
     end
   end
 
+  assign read_push  = lookup_act && !lookup_hit && !lookup_wonly;
   assign lookup_act = !halted && !init_busy && state != E_WRITE && lookup_phase == 2'd2 && !rsp_read && !fix_block
-                      && (lookup_hit || (victim_found && (slot_wonly[lookup_slot] || req_in_ready)));
+                      && (lookup_hit || (victim_found && (lookup_wonly || req_room)));
+
+  // table writes are registered on their way to the block rams, and no table is read within two cycles of a
+  // write to it
+  logic        queue_we_next, chain_we_next;
+  logic [11:0] queue_waddr_next;
+  logic [39:0] queue_wdata_next;
+  logic [8:0]  chain_waddr_next;
+  logic [59:0] chain_wdata_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_we    <= 1'b0;
+      queue_waddr <= '0;
+      queue_wdata <= '0;
+      chain_we    <= 1'b0;
+      chain_waddr <= '0;
+      chain_wdata <= '0;
+    end else begin
+      queue_we    <= queue_we_next;
+      queue_waddr <= queue_waddr_next;
+      queue_wdata <= queue_wdata_next;
+      chain_we    <= chain_we_next;
+      chain_waddr <= chain_waddr_next;
+      chain_wdata <= chain_wdata_next;
+    end
+  end
 
   // table ports
   always_comb begin
@@ -1222,66 +1268,61 @@ module mce_lane_nodes #(
     if (state == E_TABLES && table_step == 3'd4) chain_raddr = {3'b100, table_session};
     if (work_pop) chain_raddr = {1'b0, work_head.session, 2'd0};
 
-    queue_we    = 1'b0;
-    queue_waddr = item.level;
-    queue_wdata = '0;
-    chain_we    = 1'b0;
-    chain_waddr = '0;
-    chain_wdata = '0;
+    queue_we_next    = 1'b0;
+    queue_waddr_next = item.level;
+    queue_wdata_next = '0;
+    chain_we_next    = 1'b0;
+    chain_waddr_next = '0;
+    chain_wdata_next = '0;
 
     if (init_busy) begin
-      queue_we    = 1'b1;
-      queue_waddr = init_index;
-      chain_we    = 1'b1;
-      chain_waddr = init_index[8:0];
+      queue_we_next    = 1'b1;
+      queue_waddr_next = init_index;
+      chain_we_next    = 1'b1;
+      chain_waddr_next = init_index[8:0];
     end else if (!halted) begin
       case (state)
-        E_INS_2: if (fetch_done) begin
-          queue_we    = 1'b1;
-          queue_wdata = {queue_entry[39:20] == 20'd0 ? item.node : queue_entry[39:20], item.node};
-          chain_we    = 1'b1;
-          chain_waddr = {1'b0, item.session, chain_pick};
-          chain_wdata = {chain_read.head == 20'd0 ? item.node : chain_read.head,
+        // the compute states wait for their words, and only the write enables wait with them
+        E_INS_2: begin
+          queue_we_next    = fetch_done;
+          queue_wdata_next = {queue_entry[39:20] == 20'd0 ? item.node : queue_entry[39:20], item.node};
+          chain_we_next    = fetch_done;
+          chain_waddr_next = {1'b0, item.session, chain_pick};
+          chain_wdata_next = {chain_read.head == 20'd0 ? item.node : chain_read.head,
                          item.node, chain_read.length + 20'd1};
         end
-        E_CH_6: if (fetch_done) begin
-          queue_we    = 1'b1;
-          queue_wdata = {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
-          if (!kill_node && chain_hit[2]) begin
-            chain_we    = 1'b1;
-            chain_waddr = {1'b0, table_session, chain_hit[1:0]};
-            chain_wdata = chain_after;
-          end
+        E_CH_6: begin
+          queue_we_next    = fetch_done;
+          queue_wdata_next = {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
+          chain_we_next    = fetch_done && !kill_node && chain_hit[2];
+          chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
+          chain_wdata_next = chain_after;
         end
-        E_CX_3: if (fetch_done) begin
-          queue_we    = 1'b1;
-          queue_wdata = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
+        E_CX_3: begin
+          queue_we_next    = fetch_done;
+          queue_wdata_next = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                          node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
-          if (chain_hit[2]) begin
-            chain_we    = 1'b1;
-            chain_waddr = {1'b0, table_session, chain_hit[1:0]};
-            chain_wdata = chain_after;
-          end
+          chain_we_next    = fetch_done && chain_hit[2];
+          chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
+          chain_wdata_next = chain_after;
         end
-        E_WC_3: if (fetch_done) begin
-          queue_we    = node_state != NODE_FILLED;
-          queue_wdata = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
+        E_WC_3: begin
+          queue_we_next    = fetch_done && node_state != NODE_FILLED;
+          queue_wdata_next = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                          node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
-          if (chain_hit[2]) begin
-            chain_we    = 1'b1;
-            chain_waddr = {1'b0, table_session, chain_hit[1:0]};
-            chain_wdata = chain_after;
-          end
+          chain_we_next    = fetch_done && chain_hit[2];
+          chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
+          chain_wdata_next = chain_after;
         end
         E_WC_6: begin
-          chain_we    = 1'b1;
-          chain_waddr = {3'b100, table_session};
-          chain_wdata = {journal_entry[39:20] == 20'd0 ? item.node : journal_entry[39:20], item.node, 20'd0};
+          chain_we_next    = fetch_done;
+          chain_waddr_next = {3'b100, table_session};
+          chain_wdata_next = {journal_entry[39:20] == 20'd0 ? item.node : journal_entry[39:20], item.node, 20'd0};
         end
         E_JR_1: begin
-          chain_we    = journal_entry[39:20] == 20'd0;
-          chain_waddr = {3'b100, table_session};
-          chain_wdata = '0;
+          chain_we_next    = journal_entry[39:20] == 20'd0;
+          chain_waddr_next = {3'b100, table_session};
+          chain_wdata_next = '0;
         end
         default: ;
       endcase
@@ -1290,7 +1331,7 @@ module mce_lane_nodes #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{work_in, work_room, req_count, track_out_valid, track_count, free_wait[14:0], free_count,
+  assign unused = ^{work_in, work_room, req_in_ready, track_out_valid, track_count, free_wait[14:0], free_count,
                     adj_count};
   /* verilator lint_on UNUSEDSIGNAL */
 
