@@ -239,6 +239,7 @@ module mce_lane_nodes #(
   logic [1:0]  lookup_phase;
   logic [2:0]  lookup_slot;
   logic [20:0] lookup_addr;
+  logic [3:0]  write_entry;
   logic [ENTRIES-1:0] lookup_match;
   logic        match_hit;
   logic [3:0]  match_index;
@@ -478,6 +479,19 @@ module mce_lane_nodes #(
     else        need_none <= need_rest == '0;
   end
 
+  // the next slot is taken when the lookups are idle and when a lookup or a write has gone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_slot <= '0;
+      lookup_addr <= '0;
+      write_entry <= '0;
+    end else if (lookup_phase == 2'd0 || lookup_act || write_push) begin
+      lookup_slot <= pick_index;
+      lookup_addr <= pick_addr;
+      write_entry <= slot_entry[pick_index];
+    end
+  end
+
   // unlink a node from a session chain, returns the new chain entry
   function automatic chain_t chain_remove(input chain_t entry, input logic [19:0] prev, input logic [19:0] next,
                                           input logic first, input logic last);
@@ -547,7 +561,6 @@ module mce_lane_nodes #(
   logic [3:0]  cache_rindex;
   logic [63:0] cache_rdata;
   logic [63:0] write_data;
-  logic [3:0]  write_entry;
   logic [63:0] store_data;
 
   // a read response and an engine write never meet in the same cycle
@@ -578,9 +591,6 @@ module mce_lane_nodes #(
       was_idle       <= 1'b1;
       ret_state      <= E_IDLE;
       lookup_phase   <= '0;
-      lookup_slot    <= '0;
-      write_entry    <= '0;
-      lookup_addr    <= '0;
       lookup_hit     <= 1'b0;
       lookup_index   <= '0;
       victim_found   <= 1'b0;
@@ -665,9 +675,6 @@ module mce_lane_nodes #(
       if (!halted && !init_busy && state != E_WRITE) begin
         case (lookup_phase)
           2'd0: begin
-            lookup_slot  <= pick_index;
-            write_entry <= slot_entry[pick_index];
-            lookup_addr  <= pick_addr;
             if (pick_any) lookup_phase <= pick_write ? 2'd3 : 2'd1;
           end
           2'd1: lookup_phase <= 2'd2;
@@ -696,9 +703,6 @@ module mce_lane_nodes #(
               end else begin
                 slot_state[lookup_slot] <= SL_WAIT;
               end
-              lookup_slot  <= pick_index;
-              write_entry <= slot_entry[pick_index];
-              lookup_addr  <= pick_addr;
               lookup_phase <= !pick_any ? 2'd0 : pick_write ? 2'd3 : 2'd1;
             end
           end
@@ -708,9 +712,6 @@ module mce_lane_nodes #(
       // each write picks the next, and the last one returns
       if (write_push) begin
         slot_dirty[lookup_slot] <= 1'b0;
-        lookup_slot <= pick_index;
-        write_entry <= slot_entry[pick_index];
-        lookup_addr <= pick_addr;
         if (!pick_any) begin
           lookup_phase <= 2'd0;
           state        <= ret_state;
@@ -790,9 +791,6 @@ module mce_lane_nodes #(
           // write every changed word to the cache and the sram, one a cycle
           E_WRITE: begin
             if (lookup_phase != 2'd3) begin
-              lookup_slot  <= pick_index;
-              write_entry <= slot_entry[pick_index];
-              lookup_addr  <= pick_addr;
               lookup_phase <= 2'd3;
               if (!pick_any) begin
                 lookup_phase <= 2'd0;
