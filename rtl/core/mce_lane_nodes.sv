@@ -116,18 +116,17 @@ module mce_lane_nodes #(
   typedef enum logic [5:0] {
     E_IDLE,
     E_TABLES,
-    E_FETCH,
     E_WRITE,
     E_EMIT,
     E_ADJUST,
     E_FREE,
     E_DONE,
-    E_INS_0, E_INS_1, E_INS_2, E_INS_3, E_INS_4,
-    E_CH_0, E_CH_1, E_CH_2, E_CH_3, E_CH_4, E_CH_5, E_CH_6, E_CH_7, E_CH_8,
-    E_CX_0, E_CX_1, E_CX_2, E_CX_3, E_CX_4, E_CX_REJ,
-    E_WC_0, E_WC_1, E_WC_2, E_WC_3, E_WC_4, E_WC_5, E_WC_6,
+    E_INS_2,
+    E_CH_0, E_CH_1, E_CH_2, E_CH_3, E_CH_4, E_CH_6, E_CH_7, E_CH_8,
+    E_CX_0, E_CX_1, E_CX_3, E_CX_4, E_CX_REJ,
+    E_WC_0, E_WC_1, E_WC_3, E_WC_4, E_WC_5, E_WC_6,
     E_RT_0, E_RT_1,
-    E_JR_0, E_JR_1, E_JR_2, E_JR_3, E_JR_4
+    E_JR_1, E_JR_2, E_JR_3, E_JR_4
   } state_e;
 
   // work queue
@@ -179,8 +178,10 @@ module mce_lane_nodes #(
 
   // engine registers
   state_e      state, ret_state, after_emit;
+  logic        was_idle;
   work_t       item;
   logic [2:0]  table_step;
+  logic [2:0]  table_last;
   logic [39:0] queue_entry;
   logic [39:0] journal_entry;
   logic [1:0]  chain_pick;
@@ -234,10 +235,11 @@ module mce_lane_nodes #(
   logic [ENTRIES-1:0] entry_drop;
   logic [63:0] entry_data [ENTRIES];
 
-  // a lookup takes three cycles: pick the slot, compare, act
+  // a lookup takes two cycles, compare then act, and the next slot is picked in the act cycle
   logic [1:0]  lookup_phase;
   logic [2:0]  lookup_slot;
   logic [20:0] lookup_addr;
+  logic [3:0]  write_entry;
   logic [ENTRIES-1:0] lookup_match;
   logic        match_hit;
   logic [3:0]  match_index;
@@ -245,6 +247,7 @@ module mce_lane_nodes #(
   logic [3:0]  lookup_index;
   logic [ENTRIES-1:0] victim_ok;
   logic [ENTRIES-1:0] victim_hot;
+  logic [3:0]  victim_ptr;
   logic        victim_any;
   logic [3:0]  victim_pick;
   logic        victim_found;
@@ -259,20 +262,25 @@ module mce_lane_nodes #(
       lookup_match[e] = entry_state[e] != CE_FREE && entry_addr[e] == lookup_addr;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
+    victim_hot   = victim_ok & (~victim_ok + 1'b1);
     // at most one entry matches, so its index is the or of the matching indices
-    victim_hot = victim_ok & (~victim_ok + 1'b1);
     match_hit  = lookup_match != '0;
     victim_any = victim_ok != '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (lookup_match[e]) match_index = match_index | 4'(e);
       if (victim_hot[e])   victim_pick = victim_pick | 4'(e);
     end
+    // victims are taken round robin while the next entry in turn can be taken, so that the words of the last
+    // few items stay cached
+    if (victim_ok[victim_ptr]) victim_pick = victim_ptr;
   end
 
   // sram requests
   localparam int REQ_W = 1 + 21 + 64 + 1 + 4;
 
   logic             req_push;
+  logic             write_push;
+  logic             read_push;
   logic [REQ_W-1:0] req_in;
   logic             req_in_ready;
   logic             req_out_valid;
@@ -312,6 +320,9 @@ module mce_lane_nodes #(
   logic        rsp_write_q;
   logic [63:0] rsp_data_q;
   logic        rsp_bad_q;
+  logic        rsp_fix;
+  logic        fix_valid;
+  logic [3:0]  fix_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,17 +331,68 @@ module mce_lane_nodes #(
       rsp_entry   <= '0;
       rsp_data_q  <= '0;
       rsp_bad_q   <= 1'b0;
+      rsp_fix     <= 1'b0;
     end else begin
       rsp_read    <= sram_rsp_valid && !sram_rsp_write;
       rsp_write_q <= sram_rsp_valid && sram_rsp_write;
       rsp_entry   <= track_out[3:0];
       rsp_data_q  <= sram_rsp_rdata;
       rsp_bad_q   <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable;
+      rsp_fix     <= sram_rsp_valid && !sram_rsp_write && !sram_rsp_uncorrectable && fix_valid && track_out == fix_entry;
     end
   end
 
   logic req_live;
   assign req_live = item.live || live_queued != 8'd0;
+
+  // an insert whose chain tail word misses does not wait for it: the new link is kept here and merged into the
+  // word in the cycle its read returns, when its write is queued. one fifo place is kept free for that write,
+  // lookups of the word wait for it, and a barrier item is not taken before it.
+  logic        lookup_act;
+  logic [20:0] fix_addr;
+  logic [19:0] fix_link;
+  logic        fix_post;
+  logic        req_room_any, req_room_fix, req_room;
+  logic        lookup_wonly, lookup_post, lookup_fix;
+  logic        fix_done;
+  logic        fix_block;
+  logic [63:0] rsp_merged;
+
+  assign fix_post   = lookup_post && !lookup_hit;
+  assign fix_done   = rsp_fix && !halted;
+  assign fix_block  = fix_valid && (lookup_fix || fix_post);
+  assign req_room   = fix_valid ? req_room_fix : req_room_any;
+  assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link, rsp_data_q[23:0]} : rsp_data_q;
+
+  // at most one request is queued a cycle, so a fifo that held at most six has room now, and one that held at
+  // most five leaves a place for the fix write as well. the terms of the lookup in flight are registered beside
+  // its compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_room_any <= 1'b0;
+      req_room_fix <= 1'b0;
+      lookup_wonly <= 1'b0;
+      lookup_post  <= 1'b0;
+      lookup_fix   <= 1'b0;
+      fix_valid    <= 1'b0;
+      fix_entry    <= '0;
+      fix_addr     <= '0;
+      fix_link     <= '0;
+    end else begin
+      req_room_any <= req_count <= 4'd6;
+      req_room_fix <= req_count <= 4'd5;
+      lookup_wonly <= slot_wonly[lookup_slot];
+      lookup_post  <= item.kind == W_INSERT && lookup_slot == 3'(S_CPREV);
+      lookup_fix   <= lookup_match[fix_entry];
+      if (fix_done) fix_valid <= 1'b0;
+      if (lookup_act && fix_post) begin
+        fix_valid <= 1'b1;
+        fix_entry <= victim_index;
+        fix_addr  <= lookup_addr;
+        fix_link  <= item.node;
+      end
+    end
+  end
 
   // freed nodes wait for their writes to be granted
   logic        free_push;
@@ -380,30 +442,53 @@ module mce_lane_nodes #(
     .raddr (chain_raddr), .rdata (chain_rdata)
   );
 
-  // slot selection
-  logic [SLOTS-1:0] slot_need;
+  // one pick serves the lookups and the writes, leaving out the slot that is being looked up or written. an
+  // insert knows its writes before its lookups end, so it moves on to the writes from its last lookup.
   logic [SLOTS-1:0] slot_busy;
-  logic             any_need;
-  logic [2:0]       need_index;
-  logic             any_dirty;
-  logic [2:0]       dirty_index;
+  logic [SLOTS-1:0] need_rest;
+  logic [SLOTS-1:0] dirty_rest;
+  logic             pick_write;
+  logic             need_none;
+  logic             pick_any;
+  logic [2:0]       pick_index;
+  logic [20:0]      pick_addr;
+  logic             fetch_done;
 
   always_comb begin
-    any_need    = 1'b0;
-    need_index  = '0;
-    any_dirty   = 1'b0;
-    dirty_index = '0;
+    pick_any   = 1'b0;
+    pick_index = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_busy[k]  = slot_state[k] == SL_NEED || slot_state[k] == SL_WAIT;
+      need_rest[k]  = slot_state[k] == SL_NEED && !(lookup_phase != 2'd0 && lookup_slot == 3'(k));
+      dirty_rest[k] = slot_dirty[k] && !(lookup_phase[1] && lookup_slot == 3'(k));
+    end
+    pick_write = state == E_WRITE || (state == E_INS_2 && need_none);
     for (int k = SLOTS - 1; k >= 0; k--) begin
-      slot_need[k] = slot_state[k] == SL_NEED;
-      slot_busy[k] = slot_state[k] == SL_NEED || slot_state[k] == SL_WAIT;
-      if (slot_need[k]) begin
-        any_need   = 1'b1;
-        need_index = 3'(k);
+      if (pick_write ? dirty_rest[k] : need_rest[k]) begin
+        pick_any   = 1'b1;
+        pick_index = 3'(k);
       end
-      if (slot_dirty[k]) begin
-        any_dirty   = 1'b1;
-        dirty_index = 3'(k);
-      end
+    end
+    pick_addr  = slot_addr[pick_index];
+    fetch_done = slot_busy == '0;
+  end
+
+  // no slot is marked for a lookup while an insert waits for its last ones, so this may be a cycle old
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) need_none <= 1'b0;
+    else        need_none <= need_rest == '0;
+  end
+
+  // the next slot is taken when the lookups are idle and when a lookup or a write has gone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_slot <= '0;
+      lookup_addr <= '0;
+      write_entry <= '0;
+    end else if (lookup_phase == 2'd0 || lookup_act || write_push) begin
+      lookup_slot <= pick_index;
+      lookup_addr <= pick_addr;
+      write_entry <= slot_entry[pick_index];
     end
   end
 
@@ -423,6 +508,7 @@ module mce_lane_nodes #(
   chain_t      chain_after;
   chain_t      chain_read;
   logic [19:0] chain_least;
+  logic [19:0] chain_tail;
   logic [19:0] node_cprev, node_cnext, node_qprev, node_qnext;
 
   assign node_cprev = w_prev(slot_data[S_W0]);
@@ -450,16 +536,18 @@ module mce_lane_nodes #(
       node_last   <= 1'b0;
       chain_pick  <= '0;
       chain_least <= '0;
+      chain_tail  <= '0;
       chain_hit   <= '0;
     end else begin
       chain_read <= chain_t'(chain_rdata);
       node_first <= node_cprev == 20'd0;
       node_last  <= node_cnext == 20'd0;
       if (state == E_TABLES && table_step == 3'd0) chain_hit <= '0;
-      if (state == E_TABLES && table_step >= 3'd2) begin
+      if (state == E_TABLES && table_step >= 3'd2 && table_step <= 3'd5) begin
         if (table_step == 3'd2 || chain_read.length < chain_least) begin
           chain_pick  <= chain_step;
           chain_least <= chain_read.length;
+          chain_tail  <= chain_read.tail;
         end
         if (!chain_hit[2] && chain_end) chain_hit <= {1'b1, chain_step};
       end
@@ -473,12 +561,16 @@ module mce_lane_nodes #(
   logic [3:0]  cache_rindex;
   logic [63:0] cache_rdata;
   logic [63:0] write_data;
+  logic [63:0] store_data;
+
+  // a read response and an engine write never meet in the same cycle
+  assign store_data = rsp_read ? rsp_merged : write_data;
 
   always_ff @(posedge clk) begin
     if (cache_we) entry_data[cache_windex] <= cache_wdata;
   end
 
-  assign cache_rindex = state == E_WRITE ? slot_entry[lookup_slot] : lookup_index;
+  assign cache_rindex = lookup_phase == 2'd3 ? write_entry : lookup_index;
   assign cache_rdata  = entry_data[cache_rindex];
 
   always_comb begin
@@ -496,17 +588,18 @@ module mce_lane_nodes #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= E_IDLE;
+      was_idle       <= 1'b1;
       ret_state      <= E_IDLE;
       lookup_phase   <= '0;
-      lookup_slot    <= '0;
-      lookup_addr    <= '0;
       lookup_hit     <= 1'b0;
       lookup_index   <= '0;
       victim_found   <= 1'b0;
       victim_index   <= '0;
+      victim_ptr     <= '0;
       after_emit     <= E_IDLE;
       item           <= '0;
       table_step     <= '0;
+      table_last     <= '0;
       table_session  <= '0;
       queue_entry    <= '0;
       journal_entry  <= '0;
@@ -541,6 +634,7 @@ module mce_lane_nodes #(
       walker_faults  <= '0;
       halted         <= 1'b0;
     end else begin
+      was_idle <= state == E_IDLE;
 
       // responses
       if (rsp_write_q) writes_granted <= writes_granted + 16'd1;
@@ -568,178 +662,170 @@ module mce_lane_nodes #(
       victim_found <= victim_any;
       victim_index <= victim_pick;
 
-      if (req_push) begin
-        if (req_in[REQ_W-1]) writes_pushed <= writes_pushed + 16'd1;
-        else begin
-          entry_addr[victim_index]  <= lookup_addr;
-          entry_state[victim_index] <= CE_PENDING;
-          entry_pin[victim_index]   <= 1'b1;
-          entry_drop[victim_index]  <= 1'b0;
+      if (write_push || fix_done) writes_pushed <= writes_pushed + 16'd1;
+      if (read_push) begin
+        entry_addr[victim_index]  <= lookup_addr;
+        entry_state[victim_index] <= CE_PENDING;
+        entry_pin[victim_index]   <= 1'b1;
+        entry_drop[victim_index]  <= 1'b0;
+        victim_ptr                <= victim_index + 4'd1;
+      end
+
+      // lookups run beside the sequencer, which waits for them where it needs the words
+      if (!halted && !init_busy && state != E_WRITE) begin
+        case (lookup_phase)
+          2'd0: begin
+            if (pick_any) lookup_phase <= pick_write ? 2'd3 : 2'd1;
+          end
+          2'd1: lookup_phase <= 2'd2;
+          default: begin
+            if (lookup_act) begin
+              slot_entry[lookup_slot] <= lookup_hit ? lookup_index : victim_index;
+              if (lookup_hit) entry_pin[lookup_index] <= 1'b1;
+              if (lookup_wonly) begin
+                // a new word takes its entry now and is written before the item ends
+                slot_state[lookup_slot] <= SL_HAVE;
+                if (lookup_hit && entry_state[lookup_index] == CE_PENDING) entry_drop[lookup_index] <= 1'b1;
+                if (!lookup_hit) begin
+                  entry_addr[victim_index]  <= lookup_addr;
+                  entry_state[victim_index] <= CE_VALID;
+                  entry_pin[victim_index]   <= 1'b1;
+                  entry_drop[victim_index]  <= 1'b0;
+                  victim_ptr                <= victim_index + 4'd1;
+                end
+              end else if (lookup_hit && entry_state[lookup_index] == CE_VALID) begin
+                slot_state[lookup_slot] <= SL_HAVE;
+                if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
+                if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
+              end else if (fix_post) begin
+                slot_state[lookup_slot] <= SL_NONE;
+                slot_dirty[lookup_slot] <= 1'b0;
+              end else begin
+                slot_state[lookup_slot] <= SL_WAIT;
+              end
+              lookup_phase <= !pick_any ? 2'd0 : pick_write ? 2'd3 : 2'd1;
+            end
+          end
+        endcase
+      end
+
+      // each write picks the next, and the last one returns
+      if (write_push) begin
+        slot_dirty[lookup_slot] <= 1'b0;
+        if (!pick_any) begin
+          lookup_phase <= 2'd0;
+          state        <= ret_state;
         end
       end
 
       if (!halted && !init_busy) begin
         case (state)
 
+          // an item ends by returning here, and the next one is taken in the cycle that retires it
           E_IDLE: begin
-            if (work_out_valid) begin
-              item      <= work_head;
-              slot_state <= '0;
-              slot_dirty <= '0;
-              slot_wonly <= '0;
+            if (!was_idle) begin
+              items_retired <= items_retired + 16'd1;
+              entry_pin     <= '0;
+            end
+            if (work_pop) begin
+              item          <= work_head;
+              slot_state    <= '0;
+              slot_dirty    <= '0;
+              slot_wonly    <= '0;
+              table_step    <= 3'd1;
+              table_last    <= 3'd7;
+              table_session <= work_head.session;
               case (work_head.kind)
                 W_BARRIER: state <= E_DONE;
-                W_INSERT:  state <= E_INS_0;
-                W_CHASE:   state <= E_CH_0;
+                W_INSERT: begin
+                  slot_addr[S_W0]  <= word0(work_head.node);
+                  slot_state[S_W0] <= SL_NEED;
+                  slot_wonly[S_W0] <= 1'b1;
+                  slot_dirty[S_W0] <= 1'b1;
+                  slot_addr[S_W1]  <= word1(work_head.node);
+                  slot_state[S_W1] <= SL_NEED;
+                  slot_wonly[S_W1] <= 1'b1;
+                  slot_dirty[S_W1] <= 1'b1;
+                  ret_state        <= E_INS_2;
+                  state            <= E_TABLES;
+                end
+                W_CHASE: begin
+                  table_last <= 3'd1;
+                  ret_state  <= E_CH_1;
+                  state      <= E_TABLES;
+                end
                 W_CANCEL:  state <= E_CX_0;
                 W_WCANCEL: state <= E_WC_0;
                 W_RETIRE:  state <= E_RT_0;
-                default:   state <= E_JR_0;
+                default: begin
+                  table_last <= 3'd5;
+                  ret_state  <= E_JR_1;
+                  state      <= E_TABLES;
+                end
               endcase
             end
           end
 
-          // queue entry, four chains and the journal of the session
+          // queue entry, four chains and the journal of the session, then the picked chain entry read again
           E_TABLES: begin
             table_step <= table_step + 3'd1;
-            case (table_step)
-              3'd1: begin
-                queue_entry <= queue_rdata;
-              end
-              3'd5: begin
-                journal_entry <= chain_rdata[59:20];
-                state         <= ret_state;
-              end
-              default: ;
-            endcase
+            if (table_step == 3'd1) queue_entry <= queue_rdata;
+            if (table_step == 3'd2 && item.kind == W_INSERT) begin
+              slot_addr[S_QPREV]  <= word1(queue_entry[19:0]);
+              slot_state[S_QPREV] <= queue_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
+              slot_link[S_QPREV]  <= item.node;
+              slot_dirty[S_QPREV] <= queue_entry[19:0] != 20'd0;
+              slot_data[S_W1]     <= {queue_entry[19:0], 20'd0, item.qty, item.session, NODE_RESTING};
+            end
+            if (table_step == 3'd5) journal_entry <= chain_rdata[59:20];
+            if (table_step == 3'd6 && item.kind == W_INSERT) begin
+              slot_addr[S_CPREV]  <= word0(chain_tail);
+              slot_state[S_CPREV] <= chain_tail != 20'd0 ? SL_NEED : SL_NONE;
+              slot_link[S_CPREV]  <= item.node;
+              slot_dirty[S_CPREV] <= chain_tail != 20'd0;
+              slot_data[S_W0]     <= {chain_tail, 20'd0, item.level, item.tag};
+            end
+            if (table_step == table_last) state <= ret_state;
           end
 
-          // gather every needed word through the cache
-          E_FETCH: begin
-            case (lookup_phase)
-              2'd0: begin
-                if (any_need) begin
-                  lookup_slot  <= need_index;
-                  lookup_addr  <= slot_addr[need_index];
-                  lookup_phase <= 2'd1;
-                end else if (slot_busy == '0) begin
-                  state <= ret_state;
-                end
-              end
-              2'd1: lookup_phase <= 2'd2;
-              default: begin
-                if (!rsp_read) begin
-                  if (lookup_hit && entry_state[lookup_index] == CE_VALID) begin
-                    slot_state[lookup_slot] <= SL_HAVE;
-                    slot_entry[lookup_slot] <= lookup_index;
-                    if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
-                    if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
-                    entry_pin[lookup_index] <= 1'b1;
-                    lookup_phase <= 2'd0;
-                  end else if (lookup_hit) begin
-                    slot_state[lookup_slot] <= SL_WAIT;
-                    slot_entry[lookup_slot] <= lookup_index;
-                    entry_pin[lookup_index] <= 1'b1;
-                    lookup_phase <= 2'd0;
-                  end else if (req_push) begin
-                    slot_state[lookup_slot] <= SL_WAIT;
-                    slot_entry[lookup_slot] <= victim_index;
-                    lookup_phase <= 2'd0;
-                  end
-                end
-              end
-            endcase
-          end
-
-          // write every changed word to the cache and the sram
+          // write every changed word to the cache and the sram, one a cycle
           E_WRITE: begin
-            case (lookup_phase)
-              2'd0: begin
-                if (any_dirty) begin
-                  lookup_slot  <= dirty_index;
-                  lookup_addr  <= slot_addr[dirty_index];
-                  // a word the item has read already has its entry, so it skips the compare
-                  lookup_phase <= slot_wonly[dirty_index] ? 2'd1 : 2'd3;
-                end else begin
-                  state <= ret_state;
-                end
+            if (lookup_phase != 2'd3) begin
+              lookup_phase <= 2'd3;
+              if (!pick_any) begin
+                lookup_phase <= 2'd0;
+                state        <= ret_state;
               end
-              2'd1: lookup_phase <= 2'd2;
-              default: begin
-                if (req_push) begin
-                  slot_dirty[lookup_slot] <= 1'b0;
-                  if (slot_wonly[lookup_slot] && lookup_hit && entry_state[lookup_index] == CE_PENDING)
-                    entry_drop[lookup_index] <= 1'b1;
-                  lookup_phase <= 2'd0;
-                end
-              end
-            endcase
+            end
           end
+
+          E_DONE: state <= E_IDLE;
 
           E_EMIT: begin
             if (rec_ready) state <= after_emit;
           end
 
           E_ADJUST: begin
-            if (adj_in_ready) state <= state_e'(do_free ? E_FREE : E_DONE);
+            if (adj_in_ready) state <= state_e'(do_free ? E_FREE : E_IDLE);
           end
 
           E_FREE: begin
-            if (free_in_ready) state <= state_e'((item.kind == W_CHASE || item.kind == W_JOURNAL) ? ret_state : E_DONE);
+            if (free_in_ready) state <= state_e'((item.kind == W_CHASE || item.kind == W_JOURNAL) ? ret_state : E_IDLE);
           end
 
-          E_DONE: begin
-            items_retired <= items_retired + 16'd1;
-            entry_pin     <= '0;
-            slot_state    <= '0;
-            state         <= E_IDLE;
-          end
-
-          // insert at the tail of the level and of the shortest chain
-          E_INS_0: begin
-            table_step    <= '0;
-            table_session <= item.session;
-            ret_state  <= E_INS_1;
-            state      <= E_TABLES;
-          end
-
-          // the picked chain entry is read again and registered before it is used
-          E_INS_1: state <= E_INS_4;
-          E_INS_4: state <= E_INS_3;
-
-          E_INS_3: begin
-            slot_addr[S_CPREV]  <= word0(chain_read.tail);
-            slot_state[S_CPREV] <= chain_read.tail != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_QPREV]  <= word1(queue_entry[19:0]);
-            slot_state[S_QPREV] <= queue_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
-            ret_state           <= E_INS_2;
-            state               <= E_FETCH;
-          end
-
+          // insert at the tail of the level and of the shortest chain, with the first word written beside the
+          // tables when the lookups have picked it already
           E_INS_2: begin
-            if (slot_state[S_CPREV] == SL_HAVE) begin
-              slot_link[S_CPREV] <= item.node;
-              slot_dirty[S_CPREV] <= 1'b1;
+            if (fetch_done) begin
+              ret_state <= E_IDLE;
+              state     <= E_WRITE;
             end
-            if (slot_state[S_QPREV] == SL_HAVE) begin
-              slot_link[S_QPREV] <= item.node;
-              slot_dirty[S_QPREV] <= 1'b1;
-            end
-            slot_addr[S_W0]  <= word0(item.node);
-            slot_data[S_W0]  <= {chain_read.tail, 20'd0, item.level, item.tag};
-            slot_wonly[S_W0] <= 1'b1;
-            slot_dirty[S_W0] <= 1'b1;
-            slot_addr[S_W1]  <= word1(item.node);
-            slot_data[S_W1]  <= {queue_entry[19:0], 20'd0, item.qty, item.session, NODE_RESTING};
-            slot_wonly[S_W1] <= 1'b1;
-            slot_dirty[S_W1] <= 1'b1;
-            ret_state        <= E_DONE;
-            state            <= E_WRITE;
           end
 
           // one chase step takes the head of the level
           E_CH_0: begin
             table_step    <= '0;
+            table_last    <= 3'd1;
             table_session <= item.session;
             ret_state     <= E_CH_1;
             state         <= E_TABLES;
@@ -751,14 +837,13 @@ module mce_lane_nodes #(
             slot_dirty  <= '0;
             item.node   <= queue_entry[39:20];
             slot_addr[S_W0]  <= word0(queue_entry[39:20]);
-            slot_state[S_W0] <= SL_NEED;
+            slot_state[S_W0] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             slot_addr[S_W1]  <= word1(queue_entry[39:20]);
-            slot_state[S_W1] <= SL_NEED;
-            ret_state        <= E_CH_2;
-            state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_DONE : E_FETCH);
+            slot_state[S_W1] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
+            state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_IDLE : E_CH_2);
           end
 
-          E_CH_2: begin
+          E_CH_2: if (fetch_done) begin
             fill        <= item.qty < slot_data[S_W1][23:8] ? item.qty : slot_data[S_W1][23:8];
             full_fill   <= item.qty >= slot_data[S_W1][23:8];
             kill_node   <= node_kill[3];
@@ -785,29 +870,25 @@ module mce_lane_nodes #(
               slot_data[S_W1][23:8] <= slot_data[S_W1][23:8] - fill;
               if (kill_node && node_state == NODE_RESTING) slot_data[S_W1][1:0] <= NODE_JOURNAL;
               slot_dirty[S_W1] <= 1'b1;
-              ret_state        <= E_DONE;
+              ret_state        <= E_IDLE;
               state            <= E_WRITE;
             end else begin
+              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_state[S_CPREV] <= (!kill_node && node_cprev != 20'd0) ? SL_NEED : SL_NONE;
+              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_state[S_CNEXT] <= (!kill_node && node_cnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
+              table_last    <= 3'd7;
               table_session <= slot_data[S_W1][7:2];
-              ret_state     <= E_CH_5;
-              state         <= state_e'(kill_node ? E_CH_5 : E_TABLES);
+              ret_state     <= E_CH_6;
+              state         <= state_e'(kill_node ? E_CH_6 : E_TABLES);
             end
           end
 
-          E_CH_5: begin
-            slot_addr[S_QNEXT]  <= word1(node_qnext);
-            slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_CPREV]  <= word0(node_cprev);
-            slot_state[S_CPREV] <= (!kill_node && node_cprev != 20'd0) ? SL_NEED : SL_NONE;
-            slot_addr[S_CNEXT]  <= word0(node_cnext);
-            slot_state[S_CNEXT] <= (!kill_node && node_cnext != 20'd0) ? SL_NEED : SL_NONE;
-            ret_state           <= E_CH_6;
-            state               <= E_FETCH;
-          end
-
           // queue and chain tables are written in this cycle
-          E_CH_6: begin
+          E_CH_6: if (fetch_done) begin
             if (slot_state[S_QNEXT] == SL_HAVE) begin
               slot_link[S_QNEXT] <= 20'd0;
               slot_dirty[S_QNEXT] <= 1'b1;
@@ -836,27 +917,28 @@ module mce_lane_nodes #(
 
           E_CH_8: begin
             entry_pin <= '0;
-            state     <= state_e'(item.qty == 16'd0 ? E_DONE : E_CH_0);
+            state     <= state_e'(item.qty == 16'd0 ? E_IDLE : E_CH_0);
           end
 
           // client cancel
           E_CX_0: begin
             reject_reason <= 8'd8;
             slot_addr[S_W0]  <= word0(item.node);
-            slot_state[S_W0] <= SL_NEED;
             slot_addr[S_W1]  <= word1(item.node);
-            slot_state[S_W1] <= SL_NEED;
-            ret_state        <= E_CX_1;
-            state            <= state_e'((item.node == 20'd0 || item.node > node_limit) ? E_CX_REJ : E_FETCH);
-
-            // the tag names the lane that allocated the node
-            if (item.node != 20'd0 && item.tag[1:0] != 2'(LANE)) begin
+            if (item.node == 20'd0 || item.node > node_limit) begin
+              state <= E_CX_REJ;
+            end else if (item.tag[1:0] != 2'(LANE)) begin
+              // the tag names the lane that allocated the node
               reject_reason <= 8'd9;
               state         <= E_CX_REJ;
+            end else begin
+              slot_state[S_W0] <= SL_NEED;
+              slot_state[S_W1] <= SL_NEED;
+              state            <= E_CX_1;
             end
           end
 
-          E_CX_1: begin
+          E_CX_1: if (fetch_done) begin
             if (slot_data[S_W1][1:0] != NODE_RESTING || slot_data[S_W0][11:0] != item.tag) begin
               reject_reason <= 8'd8;
               state         <= E_CX_REJ;
@@ -865,28 +947,24 @@ module mce_lane_nodes #(
               reject_reason <= 8'd9;
               state         <= E_CX_REJ;
             end else begin
+              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_QPREV]  <= word1(node_qprev);
+              slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
               item.level    <= slot_data[S_W0][23:12];
               table_step    <= '0;
+              table_last    <= 3'd7;
               table_session <= item.session;
-              ret_state  <= E_CX_2;
-              state      <= E_TABLES;
+              ret_state     <= E_CX_3;
+              state         <= E_TABLES;
             end
           end
 
-          E_CX_2: begin
-            slot_addr[S_CPREV]  <= word0(node_cprev);
-            slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_CNEXT]  <= word0(node_cnext);
-            slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_QPREV]  <= word1(node_qprev);
-            slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_QNEXT]  <= word1(node_qnext);
-            slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
-            ret_state           <= E_CX_3;
-            state               <= E_FETCH;
-          end
-
-          E_CX_3: begin
+          E_CX_3: if (fetch_done) begin
             if (slot_state[S_CPREV] == SL_HAVE) begin
               slot_link[S_CPREV] <= node_cnext;
               slot_dirty[S_CPREV] <= 1'b1;
@@ -936,46 +1014,41 @@ module mce_lane_nodes #(
           // walker cancel
           E_WC_0: begin
             slot_addr[S_W0]  <= word0(item.node);
-            slot_state[S_W0] <= SL_NEED;
+            slot_state[S_W0] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
             slot_addr[S_W1]  <= word1(item.node);
-            slot_state[S_W1] <= SL_NEED;
+            slot_state[S_W1] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
             adj_qty          <= '0;
             adj_level        <= item.level;
             adj_walker       <= 1'b1;
             do_free          <= 1'b0;
-            ret_state        <= E_WC_1;
-            state            <= state_e'(item.node == 20'd0 ? E_ADJUST : E_FETCH);
+            state            <= state_e'(item.node == 20'd0 ? E_ADJUST : E_WC_1);
             if (item.node == 20'd0) walker_faults <= walker_faults + 16'd1;
           end
 
-          E_WC_1: begin
+          E_WC_1: if (fetch_done) begin
             node_state <= slot_data[S_W1][1:0];
             if (slot_data[S_W0][11:0] != item.tag || slot_data[S_W0][23:12] != item.level
                 || slot_data[S_W1][7:2] != item.session || slot_data[S_W1][1:0] == NODE_FREE) begin
               walker_faults <= walker_faults + 16'd1;
               state         <= E_ADJUST;
             end else begin
+              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
+              slot_addr[S_QPREV]  <= word1(node_qprev);
+              slot_state[S_QPREV] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
+              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_state[S_QNEXT] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
+              table_last    <= 3'd7;
               table_session <= item.session;
-              ret_state     <= E_WC_2;
-              state      <= E_TABLES;
+              ret_state     <= E_WC_3;
+              state         <= E_TABLES;
             end
           end
 
-          E_WC_2: begin
-            slot_addr[S_CPREV]  <= word0(node_cprev);
-            slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_CNEXT]  <= word0(node_cnext);
-            slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_QPREV]  <= word1(node_qprev);
-            slot_state[S_QPREV] <= (node_state != NODE_FILLED && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
-            slot_addr[S_QNEXT]  <= word1(node_qnext);
-            slot_state[S_QNEXT] <= (node_state != NODE_FILLED && node_qnext != 20'd0) ? SL_NEED : SL_NONE;
-            ret_state           <= E_WC_3;
-            state               <= E_FETCH;
-          end
-
-          E_WC_3: begin
+          E_WC_3: if (fetch_done) begin
             if (slot_state[S_CPREV] == SL_HAVE) begin
               slot_link[S_CPREV] <= node_cnext;
               slot_dirty[S_CPREV] <= 1'b1;
@@ -1021,11 +1094,10 @@ module mce_lane_nodes #(
             slot_addr[S_QPREV]  <= word1(journal_entry[19:0]);
             slot_state[S_QPREV] <= journal_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
             slot_dirty          <= '0;
-            ret_state           <= E_WC_6;
-            state               <= E_FETCH;
+            state               <= E_WC_6;
           end
 
-          E_WC_6: begin
+          E_WC_6: if (fetch_done) begin
             if (slot_state[S_QPREV] == SL_HAVE) begin
               slot_link[S_QPREV] <= item.node;
               slot_dirty[S_QPREV] <= 1'b1;
@@ -1040,6 +1112,7 @@ module mce_lane_nodes #(
           // node of an order that did not rest
           E_RT_0: begin
             slot_addr[S_W1]  <= word1(item.node);
+            slot_state[S_W1] <= SL_NEED;
             slot_data[S_W1]  <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_wonly[S_W1] <= 1'b1;
             slot_dirty[S_W1] <= 1'b1;
@@ -1047,40 +1120,29 @@ module mce_lane_nodes #(
             free_tag_pending  <= item.tag;
             emit_record <= make_record(REC_CANCEL, item.session, CX_IOC, {item.node, item.tag, item.qty, 16'd0});
             after_emit  <= E_RT_1;
-            ret_state   <= E_RT_1;
-            state       <= state_e'(item.qty != 16'd0 ? E_EMIT : E_WRITE);
+            state       <= state_e'(item.qty != 16'd0 ? E_EMIT : E_RT_1);
           end
 
           E_RT_1: begin
-            if (slot_dirty[S_W1]) begin
+            if (fetch_done) begin
               ret_state <= E_FREE;
               state     <= E_WRITE;
-            end else begin
-              state <= E_FREE;
             end
           end
 
           // execution summaries of a journal, each node freed after it
-          E_JR_0: begin
-            table_step    <= '0;
-            table_session <= item.session;
-            ret_state  <= E_JR_1;
-            state      <= E_TABLES;
-          end
-
           E_JR_1: begin
             slot_state       <= '0;
             entry_pin        <= '0;
             item.node        <= journal_entry[39:20];
             slot_addr[S_W0]  <= word0(journal_entry[39:20]);
-            slot_state[S_W0] <= SL_NEED;
+            slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             slot_addr[S_W1]  <= word1(journal_entry[39:20]);
-            slot_state[S_W1] <= SL_NEED;
-            ret_state        <= E_JR_2;
-            state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_DONE : E_FETCH);
+            slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
+            state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_JR_2);
           end
 
-          E_JR_2: begin
+          E_JR_2: if (fetch_done) begin
             emit_record <= make_record(REC_SUMMARY, item.session, 8'h00,
                                        {item.node, slot_data[S_W0][11:0], slot_data[S_W1][23:8], 16'd0});
             free_node_pending <= item.node;
@@ -1119,7 +1181,7 @@ module mce_lane_nodes #(
     if (!init_busy && !halted && state == E_IDLE && work_out_valid) begin
       kill_waddr = work_head.session;
       kill_wdata = {1'b1, work_head.qty[2:0]};
-      if (work_head.kind == W_BARRIER) kill_we = 1'b1;
+      if (work_head.kind == W_BARRIER && !fix_valid) kill_we = 1'b1;
       if (work_head.kind == W_INSERT || work_head.kind == W_CANCEL || work_head.kind == W_JOURNAL) begin
         kill_we    = 1'b1;
         kill_wdata = '0;
@@ -1128,111 +1190,137 @@ module mce_lane_nodes #(
   end
 
   // engine outputs
-  assign work_pop = !halted && !init_busy && state == E_IDLE && work_out_valid;
+  assign work_pop = !halted && !init_busy && state == E_IDLE && work_out_valid
+                    && !(work_head.kind == W_BARRIER && fix_valid);
   assign rec_valid = state == E_EMIT && !halted && !init_busy;
   assign rec_data  = emit_record;
   assign adj_push  = state == E_ADJUST && !halted && !init_busy;
   assign free_push = state == E_FREE && !halted && !init_busy;
 
   always_comb begin
-    req_push = 1'b0;
-    req_in   = '0;
+    req_push   = 1'b0;
+    write_push = 1'b0;
+    req_in     = '0;
     cache_we = 1'b0;
     cache_windex = '0;
     cache_wdata  = '0;
+    cache_wdata = store_data;
     if (rsp_read && !entry_drop[rsp_entry]) begin
       cache_we     = 1'b1;
       cache_windex = rsp_entry;
-      cache_wdata  = rsp_data_q;
     end
-    if (!halted && !init_busy && req_in_ready && !rsp_read && lookup_phase[1]) begin
-      if (state == E_FETCH && !lookup_hit && victim_found) begin
+    if (fix_done) begin
+      req_push = 1'b1;
+      req_in   = {1'b1, fix_addr, store_data, req_live, 4'd0};
+    end
+    if (!halted && !init_busy && req_room && !rsp_read) begin
+      if (read_push) begin
         req_push = 1'b1;
         req_in   = {1'b0, lookup_addr, 64'd0, req_live, victim_index};
       end
-      if (state == E_WRITE) begin
-        req_push = 1'b1;
-        req_in   = {1'b1, lookup_addr, write_data, req_live, 4'd0};
-        if (!slot_wonly[lookup_slot]) begin
-          cache_we     = 1'b1;
-          cache_windex = slot_entry[lookup_slot];
-          cache_wdata  = write_data;
-        end else if (lookup_hit) begin
-          cache_we     = 1'b1;
-          cache_windex = lookup_index;
-          cache_wdata  = write_data;
-        end
+      if ((state == E_WRITE || (state == E_INS_2 && fetch_done)) && lookup_phase == 2'd3) begin
+        write_push   = 1'b1;
+        req_push     = 1'b1;
+        req_in       = {1'b1, lookup_addr, store_data, req_live, 4'd0};
+        cache_we     = 1'b1;
+        cache_windex = write_entry;
       end
+    end
+  end
+
+  assign read_push  = lookup_act && !lookup_hit && !lookup_wonly;
+  assign lookup_act = !halted && !init_busy && state != E_WRITE && lookup_phase == 2'd2 && !rsp_read && !fix_block
+                      && (lookup_hit || (victim_found && (lookup_wonly || req_room)));
+
+  // table writes are registered on their way to the block rams, and no table is read within two cycles of a
+  // write to it
+  logic        queue_we_next, chain_we_next;
+  logic [11:0] queue_waddr_next;
+  logic [39:0] queue_wdata_next;
+  logic [8:0]  chain_waddr_next;
+  logic [59:0] chain_wdata_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_we    <= 1'b0;
+      queue_waddr <= '0;
+      queue_wdata <= '0;
+      chain_we    <= 1'b0;
+      chain_waddr <= '0;
+      chain_wdata <= '0;
+    end else begin
+      queue_we    <= queue_we_next;
+      queue_waddr <= queue_waddr_next;
+      queue_wdata <= queue_wdata_next;
+      chain_we    <= chain_we_next;
+      chain_waddr <= chain_waddr_next;
+      chain_wdata <= chain_wdata_next;
     end
   end
 
   // table ports
   always_comb begin
-    queue_raddr = item.level;
+    queue_raddr = work_pop ? work_head.level : item.level;
     chain_raddr = {1'b0, table_session, item.kind == W_INSERT ? chain_pick : chain_hit[1:0]};
     if (state == E_TABLES && table_step <= 3'd3) chain_raddr = {1'b0, table_session, table_step[1:0]};
     if (state == E_TABLES && table_step == 3'd4) chain_raddr = {3'b100, table_session};
+    if (work_pop) chain_raddr = {1'b0, work_head.session, 2'd0};
 
-    queue_we    = 1'b0;
-    queue_waddr = item.level;
-    queue_wdata = '0;
-    chain_we    = 1'b0;
-    chain_waddr = '0;
-    chain_wdata = '0;
+    queue_we_next    = 1'b0;
+    queue_waddr_next = item.level;
+    queue_wdata_next = '0;
+    chain_we_next    = 1'b0;
+    chain_waddr_next = '0;
+    chain_wdata_next = '0;
 
     if (init_busy) begin
-      queue_we    = 1'b1;
-      queue_waddr = init_index;
-      chain_we    = 1'b1;
-      chain_waddr = init_index[8:0];
+      queue_we_next    = 1'b1;
+      queue_waddr_next = init_index;
+      chain_we_next    = 1'b1;
+      chain_waddr_next = init_index[8:0];
     end else if (!halted) begin
       case (state)
+        // the compute states wait for their words, and only the write enables wait with them
         E_INS_2: begin
-          queue_we    = 1'b1;
-          queue_wdata = {queue_entry[39:20] == 20'd0 ? item.node : queue_entry[39:20], item.node};
-          chain_we    = 1'b1;
-          chain_waddr = {1'b0, item.session, chain_pick};
-          chain_wdata = {chain_read.head == 20'd0 ? item.node : chain_read.head,
+          queue_we_next    = fetch_done;
+          queue_wdata_next = {queue_entry[39:20] == 20'd0 ? item.node : queue_entry[39:20], item.node};
+          chain_we_next    = fetch_done;
+          chain_waddr_next = {1'b0, item.session, chain_pick};
+          chain_wdata_next = {chain_read.head == 20'd0 ? item.node : chain_read.head,
                          item.node, chain_read.length + 20'd1};
         end
         E_CH_6: begin
-          queue_we    = 1'b1;
-          queue_wdata = {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
-          if (!kill_node && chain_hit[2]) begin
-            chain_we    = 1'b1;
-            chain_waddr = {1'b0, table_session, chain_hit[1:0]};
-            chain_wdata = chain_after;
-          end
+          queue_we_next    = fetch_done;
+          queue_wdata_next = {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
+          chain_we_next    = fetch_done && !kill_node && chain_hit[2];
+          chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
+          chain_wdata_next = chain_after;
         end
         E_CX_3: begin
-          queue_we    = 1'b1;
-          queue_wdata = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
+          queue_we_next    = fetch_done;
+          queue_wdata_next = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                          node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
-          if (chain_hit[2]) begin
-            chain_we    = 1'b1;
-            chain_waddr = {1'b0, table_session, chain_hit[1:0]};
-            chain_wdata = chain_after;
-          end
+          chain_we_next    = fetch_done && chain_hit[2];
+          chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
+          chain_wdata_next = chain_after;
         end
         E_WC_3: begin
-          queue_we    = node_state != NODE_FILLED;
-          queue_wdata = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
+          queue_we_next    = fetch_done && node_state != NODE_FILLED;
+          queue_wdata_next = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                          node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
-          if (chain_hit[2]) begin
-            chain_we    = 1'b1;
-            chain_waddr = {1'b0, table_session, chain_hit[1:0]};
-            chain_wdata = chain_after;
-          end
+          chain_we_next    = fetch_done && chain_hit[2];
+          chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
+          chain_wdata_next = chain_after;
         end
         E_WC_6: begin
-          chain_we    = 1'b1;
-          chain_waddr = {3'b100, table_session};
-          chain_wdata = {journal_entry[39:20] == 20'd0 ? item.node : journal_entry[39:20], item.node, 20'd0};
+          chain_we_next    = fetch_done;
+          chain_waddr_next = {3'b100, table_session};
+          chain_wdata_next = {journal_entry[39:20] == 20'd0 ? item.node : journal_entry[39:20], item.node, 20'd0};
         end
         E_JR_1: begin
-          chain_we    = journal_entry[39:20] == 20'd0;
-          chain_waddr = {3'b100, table_session};
-          chain_wdata = '0;
+          chain_we_next    = journal_entry[39:20] == 20'd0;
+          chain_waddr_next = {3'b100, table_session};
+          chain_wdata_next = '0;
         end
         default: ;
       endcase
@@ -1241,7 +1329,7 @@ module mce_lane_nodes #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{work_in, work_room, req_count, track_out_valid, track_count, free_wait[14:0], free_count,
+  assign unused = ^{work_in, work_room, req_in_ready, track_out_valid, track_count, free_wait[14:0], free_count,
                     adj_count};
   /* verilator lint_on UNUSEDSIGNAL */
 
