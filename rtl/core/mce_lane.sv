@@ -65,6 +65,8 @@ module mce_lane #(
   localparam int ADJ_W  = 35;
   localparam int REP_DEPTH  = 16;
   localparam int WORK_DEPTH = 32;
+  // the 128-level bitmaps are distributed ram, read in stage 1 and written in stage 2
+  localparam bit LUT_BITMAP = L > 32;
 
   typedef enum logic [3:0] {
     K_NONE, K_NEW, K_CANCEL, K_BARRIER, K_JOURNAL, K_WCANCEL, K_ADJ,
@@ -211,14 +213,17 @@ module mce_lane #(
   logic [L-1:0]    cross_rdata;
   logic [WB-1:0]   cross_raddr;
 
-  assign cross_raddr = {s0.level[11:XB+1], ~s0.level[XB]};
+  logic [WB-1:0]   bitmap_raddr;
 
-  mce_lane_ram #(.WIDTH(2 * L), .DEPTH(NWORD), .OUTREG(1'b1)) u_bitmap (
+  assign bitmap_raddr = LUT_BITMAP ? word_of(s1.level) : word_of(s0.level);
+  assign cross_raddr  = LUT_BITMAP ? {s1.level[11:XB+1], ~s1.level[XB]} : {s0.level[11:XB+1], ~s0.level[XB]};
+
+  mce_lane_ram #(.WIDTH(2 * L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
-    .raddr (word_of(s0.level)), .rdata (bitmap_rdata)
+    .raddr (bitmap_raddr), .rdata (bitmap_rdata)
   );
 
-  mce_lane_ram #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(1'b1)) u_cross (
+  mce_lane_ram #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_cross (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata[L-1:0]),
     .raddr (cross_raddr), .rdata (cross_rdata)
   );
@@ -778,6 +783,10 @@ module mce_lane #(
   logic           s2_hold_busy;
   logic [7:0]     hold_next;
   logic           live2, accept_new, add_new, add_final, sub_adj, sub_take;
+  logic [2*L-1:0] word_q;
+  logic [L-1:0]   cross_q;
+  logic           cross_rest_q, cross_bit_q, nonzero_q;
+  logic           own_hit, cross_hit;
 
   // one-hot index, kind flags and the hold count of the instrument, all decoded a stage early
   always_comb begin
@@ -817,14 +826,20 @@ module mce_lane #(
   // the sum, the difference and the equality run side by side so the zero test does not follow the adder
   always_comb begin
     total_cur   = hit1_total ? fwd1_total : hit2_total ? fwd2_total : hit3_total ? fwd3_total : commit_rdata;
-    word_cur    = hit1_word ? fwd1_word : hit2_word ? fwd2_word : hit3_word ? fwd3_word : bitmap_rdata;
-    cross_cur   = hit1_cross ? fwd1_word[L-1:0] : hit2_cross ? fwd2_word[L-1:0]
+    if (LUT_BITMAP) begin
+      word_cur  = word_q;
+      cross_cur = cross_q;
+      crossing  = cross_rest_q || (cross_bit_q && nonzero_q);
+    end else begin
+      word_cur  = hit1_word ? fwd1_word : hit2_word ? fwd2_word : hit3_word ? fwd3_word : bitmap_rdata;
+      cross_cur = hit1_cross ? fwd1_word[L-1:0] : hit2_cross ? fwd2_word[L-1:0]
                 : hit3_cross ? fwd3_word[L-1:0] : cross_rdata;
-    // crossing and overflow are evaluated on every forwarding source before the selection
-    crossing    = hit1_cross ? (fwd1_word[L-1:0] & s2_mask) != '0
+      // crossing is evaluated on every forwarding source before the selection
+      crossing  = hit1_cross ? (fwd1_word[L-1:0] & s2_mask) != '0
                 : hit2_cross ? (fwd2_word[L-1:0] & s2_mask) != '0
                 : hit3_cross ? (fwd3_word[L-1:0] & s2_mask) != '0
                 : (cross_rdata & s2_mask) != '0;
+    end
     addend      = s2.kind == K_FINAL ? agg_rem : s2.qty;
     subtrahend  = s2.kind == K_TAKE ? agg_rem : s2.qty;
     total_sum   = total_cur + 32'(addend);
@@ -967,14 +982,36 @@ module mce_lane #(
     end
   end
 
-  // the tables are written a cycle after the commit, from the first forwarding register
+  // Distributed bitmaps are read in stage 1 and take the word of the op in stage 2 when it names the same
+  // word. Its bit is left out of the crossing test there and added from a register, to keep the reduction
+  // out of stage 2.
+  assign own_hit   = s2_has_level && word_of(s2.level) == word_of(s1.level);
+  assign cross_hit = s2_has_level && word_of(s2.level) == {s1.level[11:XB+1], ~s1.level[XB]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_q       <= '0;
+      cross_q      <= '0;
+      cross_rest_q <= 1'b0;
+      cross_bit_q  <= 1'b0;
+      nonzero_q    <= 1'b0;
+    end else begin
+      word_q       <= own_hit ? word_new : bitmap_rdata;
+      cross_q      <= cross_hit ? word_new[L-1:0] : cross_rdata;
+      cross_rest_q <= (cross_rdata & s1_mask & ~(cross_hit ? s2_index_hot : '0)) != '0;
+      cross_bit_q  <= cross_hit && (s1_mask & s2_index_hot) != '0;
+      nonzero_q    <= nonzero_new;
+    end
+  end
+
+  // the block rams are written a cycle after the commit, from the first forwarding register
   assign commit_we    = init_busy || fwd1_we;
   assign commit_waddr = init_busy ? init_index : fwd1_level;
   assign commit_wdata = init_busy ? 32'd0 : fwd1_total;
 
-  assign bitmap_we    = init_busy || fwd1_we;
-  assign bitmap_waddr = init_busy ? init_index[WB-1:0] : word_of(fwd1_level);
-  assign bitmap_wdata = init_busy ? '0 : fwd1_word;
+  assign bitmap_we    = init_busy || (LUT_BITMAP ? s2_has_level : fwd1_we);
+  assign bitmap_waddr = init_busy ? init_index[WB-1:0] : LUT_BITMAP ? word_of(s2.level) : word_of(fwd1_level);
+  assign bitmap_wdata = init_busy ? '0 : LUT_BITMAP ? word_new : fwd1_word;
 
   // stage 2 side effects reach their queues one cycle later
   logic          record_push_q;

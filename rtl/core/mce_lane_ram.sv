@@ -1,7 +1,8 @@
 module mce_lane_ram #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 128,
-  parameter bit OUTREG = 1'b0
+  parameter bit OUTREG = 1'b0,
+  parameter bit ASYNC = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     we,
@@ -17,7 +18,12 @@ module mce_lane_ram #(
 
   always_ff @(posedge clk) begin
     if (we) mem[waddr] <= wdata;
-    read <= mem[raddr];
+  end
+
+  if (ASYNC) begin : g_async
+    assign read = mem[raddr];
+  end else begin : g_sync
+    always_ff @(posedge clk) read <= mem[raddr];
   end
 
   if (OUTREG) begin : g_outreg
