@@ -265,15 +265,15 @@ module mce_lane #(
 
   assign agg_busy = agg_phase != A_IDLE;
 
-  // candidates rotated into band order, offset 0 at the floor
-  logic [L-1:0] band_order;
+  // Candidates stay in level index order, reversed for a sell, so the walk runs upwards from the position
+  // of the best offset and wraps to position 0 once.
+  logic [L-1:0]  walk_order;
+  logic [XB-1:0] walk_first;
+  logic [L-1:0]  agg_start;
+
   always_comb begin
-    logic [2*L-1:0] wide;
-    band_order = agg_cands;
-    for (int b = 0; b < XB; b++) begin
-      wide = {band_order, band_order};
-      if (agg_floor[b]) band_order = wide[(1 << b) +: L];
-    end
+    for (int o = 0; o < L; o++) walk_order[o] = agg.side ? agg_cands[L - 1 - o] : agg_cands[o];
+    walk_first = agg.side ? XB'(0) - agg_floor[XB-1:0] : agg_floor[XB-1:0];
   end
 
   // holding registers of the inputs
@@ -426,7 +426,7 @@ module mce_lane #(
   logic [3:0]  port_ok;
   logic [1:0]  port_pick;
   logic        port_any;
-  logic [XB-1:0] agg_offset;
+  logic [XB-1:0] agg_position, agg_index, agg_offset;
   logic        agg_found;
 
   assign pipe_empty = !s0_valid && !s1_valid && !s2_valid;
@@ -478,30 +478,29 @@ module mce_lane #(
     end
   end
 
-  // best candidate level of the aggressor, in band order: the lowest set bit is isolated with the carry
-  // chain (v & -v), the highest by reversing the vector first. The pick is registered one cycle ahead of
-  // its issue, from the candidates that remain after the previous pick.
+  // Next candidate at or above the start position: subtracting the one-hot start borrows up to the first
+  // set bit, which is the only bit that the subtraction clears. A borrow out of the top means none is left
+  // above the start, and the walk retries from position 0 in the next cycle. The pick is registered one
+  // cycle ahead of its issue, from the candidates that remain after the previous pick.
   logic [L-1:0] agg_pick;
-  logic [L-1:0] pick_from, pick_reversed, pick_lowest, pick_highest_reversed, pick_next;
+  logic [L-1:0] pick_from, pick_diff, pick_next;
+  logic         pick_borrow, pick_wrap;
 
   always_comb begin
     pick_from = (agg_phase == A_PICK) ? agg_cands : agg_cands & ~agg_pick;
-    for (int o = 0; o < L; o++) pick_reversed[o] = pick_from[L - 1 - o];
-    pick_lowest           = pick_from & (~pick_from + 1'b1);
-    pick_highest_reversed = pick_reversed & (~pick_reversed + 1'b1);
-    if (!agg.side) begin
-      pick_next = pick_lowest;
-    end else begin
-      for (int o = 0; o < L; o++) pick_next[o] = pick_highest_reversed[L - 1 - o];
-    end
+    {pick_borrow, pick_diff} = {1'b0, pick_from} - {1'b0, agg_start};
+    pick_next = pick_borrow ? '0 : pick_from & ~pick_diff;
+    pick_wrap = pick_borrow && !agg_start[0];
   end
 
   always_comb begin
-    agg_found     = agg_pick != '0;
-    agg_offset    = '0;
+    agg_found    = agg_pick != '0;
+    agg_position = '0;
     for (int o = 0; o < L; o++) begin
-      if (agg_pick[o]) agg_offset = agg_offset | XB'(o);
+      if (agg_pick[o]) agg_position = agg_position | XB'(o);
     end
+    agg_index  = agg.side ? ~agg_position : agg_position;
+    agg_offset = agg_index - agg_floor[XB-1:0];
   end
 
   always_comb begin
@@ -551,7 +550,7 @@ module mce_lane #(
         issue_op.kind  = K_FINAL;
       end else begin
         issue_op.kind  = K_TAKE;
-        issue_op.level = {agg.instr[IB-1:0], ~agg.side, XB'(agg_offset + agg_floor[XB-1:0])};
+        issue_op.level = {agg.instr[IB-1:0], ~agg.side, agg_index};
         issue_op.price = agg_floor + 16'(agg_offset);
       end
     end else if (issue_port != '0) begin
@@ -1116,6 +1115,7 @@ module mce_lane #(
       agg_phase <= A_IDLE;
       agg_cands <= '0;
       agg_pick  <= '0;
+      agg_start <= '0;
       agg_rem   <= '0;
       agg_stop  <= 1'b0;
       agg       <= '0;
@@ -1164,17 +1164,27 @@ module mce_lane #(
         agg_phase <= A_SETUP;
       end else begin
         if (agg_phase == A_SETUP) begin
-          agg_cands <= band_order;
+          agg_cands <= walk_order;
+          agg_start <= '0;
+          agg_start[walk_first] <= 1'b1;
           agg_phase <= A_PICK;
         end else if (agg_phase == A_PICK) begin
           agg_pick  <= pick_next;
-          agg_phase <= A_ISSUE;
+          if (pick_wrap) begin
+            agg_start <= L'(1);
+          end else begin
+            agg_phase <= A_ISSUE;
+          end
         end else if (issue_walk) begin
           if (agg_stop || !agg_found) begin
             agg_phase <= A_IDLE;
           end else begin
             agg_cands <= agg_cands & ~agg_pick;
             agg_pick  <= pick_next;
+            if (pick_wrap) begin
+              agg_start <= L'(1);
+              agg_phase <= A_PICK;
+            end
           end
         end
         if (s2_valid && !s2_sq && s2.kind == K_TAKE && sub_total) begin
