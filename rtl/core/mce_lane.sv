@@ -305,7 +305,7 @@ module mce_lane #(
   logic [15:0] band_floor;
   logic        band_full0, band_dirty0, band_full1, band_dirty1;
   logic        band_done;
-  logic [L-1:0] band_leaving;
+  logic        band_invert;
   logic [1:0]  band_wait;
   logic [IB-1:0] band_instr_q;
   logic [15:0] band_floor_q;
@@ -595,6 +595,15 @@ module mce_lane #(
 
   assign s0_floor = floor_mem[s0.instr[IB-1:0]];
 
+  // levels that a pending band move would remove, prepared while the move waits for the pipeline, where
+  // the offsets [low, high) that stay in the band are the circular index interval [start, stop)
+  logic [15:0]   band_old_floor;
+  logic [16:0]   band_delta;
+  logic [XB:0]   band_low, band_high;
+  logic [XB-1:0] band_start, band_stop;
+  logic          band_none;
+  logic          floor_write;
+
   // stage 1: band check and price mask. The mask of an order is a circular interval of level indices from
   // the floor to its price, found by comparing each index with the two ends, so no subtraction precedes it.
   logic [16:0]   s1_offset;
@@ -607,41 +616,28 @@ module mce_lane #(
   assign floor_index = s1_floor[XB-1:0];
   assign price_index = s1.price[XB-1:0];
 
-  // the index comparisons are thermometer codes made by shifts, because a compare against each index
-  // would take a carry chain per level
-  logic [L-1:0] from_floor, from_price, above_price;
-  logic         wrapped;
+  // Each mask is the exclusive or of two thermometer codes, inverted when the interval wraps. A buy takes
+  // the indices from the floor to its price, a sell those from its price to below the floor, and a band move
+  // the indices outside [band_start, band_stop). The codes are shifts, because synthesis turns a compare per
+  // index into a carry chain.
+  logic [L-1:0]  from_first, from_second, second_shifted;
+  logic [XB-1:0] first_index, second_index;
+  logic          s1_band, wrapped, mask_invert;
 
   always_comb begin
-    s1_in_band  = !s1_offset[16] && s1_offset[15:0] < 16'(L);
-    from_floor  = {L{1'b1}} << floor_index;
-    from_price  = {L{1'b1}} << price_index;
-    above_price = from_price << 1;
-    wrapped     = floor_index > price_index;
-    if (s1.kind == K_BAND0 || s1.kind == K_BAND1)
-      s1_mask = band_leaving;
-    else if (!s1.side)
-      s1_mask = wrapped ? (from_floor | ~above_price) : (from_floor & ~above_price);
-    else
-      s1_mask = wrapped ? ~(from_floor | ~from_price) : ~(from_floor & ~from_price);
-    s1_md_offset = index_of(s1.level) - s1_floor[XB-1:0];
+    s1_band      = s1.kind == K_BAND0 || s1.kind == K_BAND1;
+    s1_in_band   = !s1_offset[16] && s1_offset[15:0] < 16'(L);
+    wrapped      = floor_index > price_index;
+    first_index  = s1_band ? band_start : floor_index;
+    second_index = s1_band ? band_stop : price_index;
+    from_first     = {L{1'b1}} << first_index;
+    from_second    = {L{1'b1}} << second_index;
+    second_shifted = (s1_band || s1.side) ? from_second : from_second << 1;
+    mask_invert    = s1_band ? band_invert : s1.side ? !wrapped : wrapped;
+    s1_mask        = from_first ^ second_shifted ^ {L{mask_invert}};
+    s1_md_offset   = index_of(s1.level) - s1_floor[XB-1:0];
   end
 
-  // levels that a pending band move would remove, prepared while the move waits for the pipeline, where
-  // the offsets [low, high) that stay in the band are the circular index interval [start, stop)
-  logic [15:0]   band_old_floor;
-  logic [16:0]   band_delta;
-  logic [XB:0]   band_low, band_high;
-  logic [XB-1:0] band_start, band_stop;
-  logic          band_all, band_none;
-  logic [L-1:0]  from_start, from_stop, band_inside;
-  logic          floor_write;
-
-  always_comb begin
-    from_start  = {L{1'b1}} << band_start;
-    from_stop   = {L{1'b1}} << band_stop;
-    band_inside = band_start < band_stop ? (from_start & ~from_stop) : (from_start | ~from_stop);
-  end
 
   assign floor_write = band_done && !band_full0 && !band_dirty0 && !band_full1 && !band_dirty1;
 
@@ -653,9 +649,8 @@ module mce_lane #(
       band_high    <= '0;
       band_start   <= '0;
       band_stop    <= '0;
-      band_all     <= 1'b1;
       band_none    <= 1'b0;
-      band_leaving <= '0;
+      band_invert  <= 1'b0;
       band_wait    <= '0;
     end else begin
       // the floor in effect is taken when the move is written, and again if a finishing move changes it
@@ -674,9 +669,8 @@ module mce_lane #(
         band_high <= ((-band_delta) >= 17'(L)) ? '0 : (XB+1)'(17'(L) + band_delta);
       band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0];
       band_stop    <= band_old_floor[XB-1:0] + band_high[XB-1:0];
-      band_all     <= band_low == '0 && band_high == (XB+1)'(L);
       band_none    <= band_low == band_high;
-      band_leaving <= band_all ? '0 : band_none ? '1 : ~band_inside;
+      band_invert  <= band_none || band_start < band_stop;
       band_wait <= (reg_hit && reg_write && reg_addr[1:0] == 2'd0) ? 2'd3
                  : (band_wait != 2'd0 ? band_wait - 2'd1 : 2'd0);
     end
