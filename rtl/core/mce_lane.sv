@@ -605,39 +605,37 @@ module mce_lane #(
   logic          band_none;
   logic          floor_write;
 
-  // stage 1: band check and price mask. The mask of an order is a circular interval of level indices from
-  // the floor to its price, found by comparing each index with the two ends, so no subtraction precedes it.
-  logic [16:0]   s1_offset;
-  logic          s1_in_band;
-  logic [L-1:0]  s1_mask;
-  logic [XB-1:0] s1_md_offset;
-  logic [XB-1:0] floor_index, price_index;
-
-  assign s1_offset   = {1'b0, s1.price} - {1'b0, s1_floor};
-  assign floor_index = s1_floor[XB-1:0];
-  assign price_index = s1.price[XB-1:0];
-
-  // Each mask is the exclusive or of two thermometer codes, inverted when the interval wraps. A buy takes
-  // the indices from the floor to its price, a sell those from its price to below the floor, and a band move
-  // the indices outside [band_start, band_stop). The codes are shifts, because synthesis turns a compare per
-  // index into a carry chain.
+  // Price and band masks, made in stage 0. Each mask is the exclusive or of two thermometer codes, inverted
+  // when the interval wraps. A buy takes the level indices from the floor to its price, a sell those from
+  // its price to below the floor, and a band move the indices outside [band_start, band_stop). The codes
+  // are shifts, because synthesis turns a compare per index into a carry chain.
+  logic [L-1:0]  s1_mask, mask_next;
   logic [L-1:0]  from_first, from_second, second_shifted;
-  logic [XB-1:0] first_index, second_index;
-  logic          s1_band, wrapped, mask_invert;
+  logic [XB-1:0] floor_index, price_index, first_index, second_index;
+  logic          s0_band, wrapped, mask_invert;
 
   always_comb begin
-    s1_band      = s1.kind == K_BAND0 || s1.kind == K_BAND1;
-    s1_in_band   = !s1_offset[16] && s1_offset[15:0] < 16'(L);
-    wrapped      = floor_index > price_index;
-    first_index  = s1_band ? band_start : floor_index;
-    second_index = s1_band ? band_stop : price_index;
+    floor_index    = s0_floor[XB-1:0];
+    price_index    = s0.price[XB-1:0];
+    s0_band        = s0.kind == K_BAND0 || s0.kind == K_BAND1;
+    wrapped        = floor_index > price_index;
+    first_index    = s0_band ? band_start : floor_index;
+    second_index   = s0_band ? band_stop : price_index;
     from_first     = {L{1'b1}} << first_index;
     from_second    = {L{1'b1}} << second_index;
-    second_shifted = (s1_band || s1.side) ? from_second : from_second << 1;
-    mask_invert    = s1_band ? band_invert : s1.side ? !wrapped : wrapped;
-    s1_mask        = from_first ^ second_shifted ^ {L{mask_invert}};
-    s1_md_offset   = index_of(s1.level) - s1_floor[XB-1:0];
+    second_shifted = (s0_band || s0.side) ? from_second : from_second << 1;
+    mask_invert    = s0_band ? band_invert : s0.side ? !wrapped : wrapped;
+    mask_next      = from_first ^ second_shifted ^ {L{mask_invert}};
   end
+
+  // stage 1: band check
+  logic [16:0]   s1_offset;
+  logic          s1_in_band;
+  logic [XB-1:0] s1_md_offset;
+
+  assign s1_offset    = {1'b0, s1.price} - {1'b0, s1_floor};
+  assign s1_in_band   = !s1_offset[16] && s1_offset[15:0] < 16'(L);
+  assign s1_md_offset = index_of(s1.level) - s1_floor[XB-1:0];
 
 
   assign floor_write = band_done && !band_full0 && !band_dirty0 && !band_full1 && !band_dirty1;
@@ -693,7 +691,7 @@ module mce_lane #(
       s0_valid <= 1'b0; s1_valid <= 1'b0; s2_valid <= 1'b0;
       s0_squash <= 1'b0; s1_squash <= 1'b0; s2_squash <= 1'b0; squash_q <= 1'b0;
       s0 <= '0; s1 <= '0; s2 <= '0;
-      s1_floor <= '0; s1_enable <= 1'b0;
+      s1_floor <= '0; s1_enable <= 1'b0; s1_mask <= '0;
       s2_mask <= '0; s2_enable <= 1'b0; s2_in_band <= 1'b0; s2_floor <= '0; s2_md_price <= '0;
       hit1_total <= 1'b0; hit2_total <= 1'b0; hit3_total <= 1'b0;
       hit1_cross <= 1'b0; hit2_cross <= 1'b0; hit3_cross <= 1'b0;
@@ -707,6 +705,7 @@ module mce_lane #(
       s1         <= s0;
       s1_squash  <= s0_sq;
       s1_floor   <= s0_floor;
+      s1_mask    <= mask_next;
       s1_enable  <= enable[s0.instr[IB-1:0]];
 
       s2_valid    <= s1_valid;
