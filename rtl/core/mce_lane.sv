@@ -68,6 +68,7 @@ module mce_lane #(
   // the 128-level bitmaps are distributed ram, written in stage 2 and read in stage 2 (own side) or stage 1
   // (opposite side)
   localparam bit LUT_BITMAP = L > 32;
+  localparam int ROWS = L / 32;
 
   typedef enum logic [3:0] {
     K_NONE, K_NEW, K_CANCEL, K_BARRIER, K_JOURNAL, K_WCANCEL, K_ADJ,
@@ -206,11 +207,11 @@ module mce_lane #(
     .queue_raddr, .queue_rdata, .queue_we, .queue_waddr, .queue_wdata
   );
 
-  // best-price bitmaps with the dirty bits beside them, and a copy for the opposite side
+  // best-price bitmaps, and a copy for the opposite side
   logic            bitmap_we;
   logic [WB-1:0]   bitmap_waddr;
-  logic [2*L-1:0]  bitmap_wdata;
-  logic [2*L-1:0]  bitmap_rdata;
+  logic [L-1:0]    bitmap_wdata;
+  logic [L-1:0]    bitmap_rdata;
   logic [L-1:0]    cross_rdata;
   logic [WB-1:0]   cross_raddr;
 
@@ -219,20 +220,29 @@ module mce_lane #(
   assign bitmap_raddr = LUT_BITMAP ? word_of(s2.level) : word_of(s0.level);
   assign cross_raddr  = LUT_BITMAP ? {s1.level[11:XB+1], ~s1.level[XB]} : {s0.level[11:XB+1], ~s0.level[XB]};
 
-  mce_lane_ram #(.WIDTH(2 * L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
+  mce_lane_ram #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
     .raddr (bitmap_raddr), .rdata (bitmap_rdata)
   );
 
   mce_lane_ram #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_cross (
-    .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata[L-1:0]),
+    .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
     .raddr (cross_raddr), .rdata (cross_rdata)
+  );
+
+  // dirty bits in rows of 32 levels, so a band move reads a side in L / 32 operations
+  logic         dirty_we;
+  logic [6:0]   dirty_waddr;
+  logic [31:0]  dirty_wdata;
+  logic [31:0]  dirty_rdata;
+
+  mce_lane_ram #(.WIDTH(32), .DEPTH(128), .OUTREG(1'b1)) u_dirty_rows (
+    .clk, .we (dirty_we), .waddr (dirty_waddr), .wdata (dirty_wdata),
+    .raddr (s0.level[11:5]), .rdata (dirty_rdata)
   );
 
   // instrument settings
   logic [15:0] floor_mem [NINST];
-  // the multiplier is only read by the register bus, so it is kept in block ram and its reads take a cycle more
-  (* ram_style = "block" *) logic [15:0] multiplier_mem [NINST];
   logic [15:0] multiplier_read;
   logic [7:0]  hold_mem [NINST];
   logic [NINST-1:0] enable;
@@ -242,7 +252,8 @@ module mce_lane #(
   logic            fwd1_we, fwd2_we;
   logic [11:0]     fwd1_level, fwd2_level;
   logic [31:0]     fwd1_total, fwd2_total, fwd3_total;
-  logic [2*L-1:0]  fwd1_word, fwd2_word, fwd3_word;
+  logic [L-1:0]    fwd1_word, fwd2_word, fwd3_word;
+  logic [31:0]     fwd1_dirty, fwd2_dirty, fwd3_dirty;
   logic            hit1_total, hit2_total, hit3_total, hit1_cross, hit2_cross, hit3_cross;
 
   // stage 1 results
@@ -302,6 +313,8 @@ module mce_lane #(
   // band moves
   logic        band_pending;
   logic        band_active;
+  logic [3:0]  band_step, band_index, band_row;
+  logic        band_side;
   logic [5:0]  band_instr;
   logic [15:0] band_floor;
   logic        band_full0, band_dirty0, band_full1, band_dirty1;
@@ -310,6 +323,11 @@ module mce_lane #(
   logic [1:0]  band_wait;
   logic [IB-1:0] band_instr_q;
   logic [15:0] band_floor_q;
+
+  // a band move reads each side row by row, the bid side first
+  assign band_index = band_active ? band_step : 4'd0;
+  assign band_side  = band_index >= 4'(ROWS);
+  assign band_row   = band_side ? band_index - 4'(ROWS) : band_index;
 
   // node engine
   logic              work_push;
@@ -517,7 +535,7 @@ module mce_lane #(
       if (band_pending && !band_active && pipe_empty && !agg_busy && band_wait == 2'd0) begin
         issue_band = 1'b1;
       end else if (band_active) begin
-        issue_band = s0_valid && s0.kind == K_BAND0;
+        issue_band = band_step != 4'(2 * ROWS);
       end else if (adj_valid) begin
         issue_adj = 1'b1;
       end else if (agg_phase == A_ISSUE) begin
@@ -534,11 +552,11 @@ module mce_lane #(
     end
 
     if (issue_band) begin
-      issue_op.kind  = kind_e'(band_active ? K_BAND1 : K_BAND0);
+      issue_op.kind  = kind_e'(band_side ? K_BAND1 : K_BAND0);
       issue_op.instr = band_instr;
-      issue_op.side  = band_active;
+      issue_op.side  = band_side;
       issue_op.price = band_floor;
-      issue_op.level = {band_instr[IB-1:0], band_active, XB'(0)};
+      issue_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};
     end else if (issue_adj) begin
       issue_op.kind   = K_ADJ;
       issue_op.level  = adj_head.level;
@@ -740,13 +758,27 @@ module mce_lane #(
       hit3_word_q <= fwd2_we && word_of(fwd2_level) == word_of(s1.level);
     end
   end
+
+  logic hit1_row, hit2_row, hit3_row;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit1_row <= 1'b0;
+      hit2_row <= 1'b0;
+      hit3_row <= 1'b0;
+    end else begin
+      hit1_row <= s2_has_level && s2.level[11:5] == s1.level[11:5];
+      hit2_row <= fwd1_we && fwd1_level[11:5] == s1.level[11:5];
+      hit3_row <= fwd2_we && fwd2_level[11:5] == s1.level[11:5];
+    end
+  end
   assign hit1_word = hit1_word_q;
   assign hit2_word = hit2_word_q;
   assign hit3_word = hit3_word_q;
 
   // stage 2: commit
   logic [31:0]    total_cur, total_new;
-  logic [2*L-1:0] word_cur, word_new;
+  logic [L-1:0]   word_cur, word_new;
+  logic [31:0]    dirty_cur, dirty_new, s2_row_hot, s2_row_mask;
   logic [L-1:0]   cross_cur;
   logic [7:0]     hold_cur;
   logic           crossing;
@@ -790,6 +822,8 @@ module mce_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_index_hot <= '0;
+      s2_row_hot   <= '0;
+      s2_row_mask  <= '0;
       s2_is_new    <= 1'b0;
       s2_is_take   <= 1'b0;
       s2_is_adj    <= 1'b0;
@@ -800,6 +834,9 @@ module mce_lane #(
     end else begin
       s2_index_hot <= '0;
       s2_index_hot[index_of(s1.level)] <= 1'b1;
+      s2_row_hot   <= '0;
+      s2_row_hot[s1.level[4:0]] <= 1'b1;
+      s2_row_mask  <= 32'(s1_mask >> (index_of(s1.level) & ~XB'(31)));
       s2_is_new    <= s1.kind == K_NEW;
       s2_is_take   <= s1.kind == K_TAKE;
       s2_is_adj    <= s1.kind == K_ADJ;
@@ -818,18 +855,18 @@ module mce_lane #(
   // the sum, the difference and the equality run side by side so the zero test does not follow the adder
   always_comb begin
     total_cur   = hit1_total ? fwd1_total : hit2_total ? fwd2_total : hit3_total ? fwd3_total : commit_rdata;
+    dirty_cur = hit1_row ? fwd1_dirty : hit2_row ? fwd2_dirty : hit3_row ? fwd3_dirty : dirty_rdata;
     if (LUT_BITMAP) begin
       word_cur  = bitmap_rdata;
       cross_cur = cross_q;
       crossing  = cross_rest_q || (cross_bit_q && nonzero_q);
     end else begin
       word_cur  = hit1_word ? fwd1_word : hit2_word ? fwd2_word : hit3_word ? fwd3_word : bitmap_rdata;
-      cross_cur = hit1_cross ? fwd1_word[L-1:0] : hit2_cross ? fwd2_word[L-1:0]
-                : hit3_cross ? fwd3_word[L-1:0] : cross_rdata;
+      cross_cur = hit1_cross ? fwd1_word : hit2_cross ? fwd2_word : hit3_cross ? fwd3_word : cross_rdata;
       // crossing is evaluated on every forwarding source before the selection
-      crossing  = hit1_cross ? (fwd1_word[L-1:0] & s2_mask) != '0
-                : hit2_cross ? (fwd2_word[L-1:0] & s2_mask) != '0
-                : hit3_cross ? (fwd3_word[L-1:0] & s2_mask) != '0
+      crossing  = hit1_cross ? (fwd1_word & s2_mask) != '0
+                : hit2_cross ? (fwd2_word & s2_mask) != '0
+                : hit3_cross ? (fwd3_word & s2_mask) != '0
                 : (cross_rdata & s2_mask) != '0;
     end
     addend      = s2.kind == K_FINAL ? agg_rem : s2.qty;
@@ -965,13 +1002,12 @@ module mce_lane #(
       nonzero_new = !total_equal;
     end else begin
       total_new   = total_cur;
-      nonzero_new = (word_cur[L-1:0] & s2_index_hot) != '0;
+      nonzero_new = (word_cur & s2_index_hot) != '0;
     end
 
-    for (int x = 0; x < L; x++) begin
-      word_new[x]     = s2_index_hot[x] ? nonzero_new : word_cur[x];
-      word_new[L + x] = s2_index_hot[x] ? (total_changed || (word_cur[L + x] && s2.kind != K_MD)) : word_cur[L + x];
-    end
+    for (int x = 0; x < L; x++) word_new[x] = s2_index_hot[x] ? nonzero_new : word_cur[x];
+    for (int x = 0; x < 32; x++)
+      dirty_new[x] = s2_row_hot[x] ? (total_changed || (dirty_cur[x] && s2.kind != K_MD)) : dirty_cur[x];
   end
 
   // The opposite side's distributed bitmap is read in stage 1 and takes the word of the op in stage 2 when it
@@ -986,7 +1022,7 @@ module mce_lane #(
       cross_bit_q  <= 1'b0;
       nonzero_q    <= 1'b0;
     end else begin
-      cross_q      <= cross_hit ? word_new[L-1:0] : cross_rdata;
+      cross_q      <= cross_hit ? word_new : cross_rdata;
       cross_rest_q <= (cross_rdata & s1_mask & ~(cross_hit ? s2_index_hot : '0)) != '0;
       cross_bit_q  <= cross_hit && (s1_mask & s2_index_hot) != '0;
       nonzero_q    <= nonzero_new;
@@ -1001,6 +1037,10 @@ module mce_lane #(
   assign bitmap_we    = init_busy || (LUT_BITMAP ? s2_has_level : fwd1_we);
   assign bitmap_waddr = init_busy ? init_index[WB-1:0] : LUT_BITMAP ? word_of(s2.level) : word_of(fwd1_level);
   assign bitmap_wdata = init_busy ? '0 : LUT_BITMAP ? word_new : fwd1_word;
+
+  assign dirty_we    = init_busy || fwd1_we;
+  assign dirty_waddr = init_busy ? init_index[6:0] : fwd1_level[11:5];
+  assign dirty_wdata = init_busy ? '0 : fwd1_dirty;
 
   // stage 2 side effects reach their queues one cycle later
   logic          record_push_q;
@@ -1019,7 +1059,7 @@ module mce_lane #(
       md_push       <= 1'b0;
       md_in         <= '0;
     end else begin
-      dirty_push    <= s2_has_level && total_changed && (word_cur[2*L-1:L] & s2_index_hot) == '0;
+      dirty_push    <= s2_has_level && total_changed && (dirty_cur & s2_row_hot) == '0;
       dirty_level   <= s2.level;
       work_push     <= do_work;
       work_item     <= work_next;
@@ -1084,16 +1124,12 @@ module mce_lane #(
   always_ff @(posedge clk) begin
     if (init_busy) begin
       floor_mem[init_index[IB-1:0]]      <= '0;
-      multiplier_mem[init_index[IB-1:0]] <= 16'd1;
       hold_mem[init_index[IB-1:0]]       <= '0;
     end else begin
       if (hold_inc) hold_mem[s2.instr[IB-1:0]] <= hold_cur + 8'd1;
       if (hold_dec) hold_mem[s2.instr[IB-1:0]] <= hold_cur - 8'd1;
       if (floor_write) floor_mem[band_instr_q] <= band_floor_q;
-      if (reg_hit && reg_write && reg_addr[1:0] == 2'd1)
-        multiplier_mem[reg_instr] <= reg_wdata[15:0];
     end
-    multiplier_read <= multiplier_mem[reg_instr];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1102,6 +1138,7 @@ module mce_lane #(
       fwd1_level <= '0; fwd2_level <= '0;
       fwd1_total <= '0; fwd2_total <= '0; fwd3_total <= '0;
       fwd1_word <= '0; fwd2_word <= '0; fwd3_word <= '0;
+      fwd1_dirty <= '0; fwd2_dirty <= '0; fwd3_dirty <= '0;
       agg_phase <= A_IDLE;
       agg_cands <= '0;
       agg_pick  <= '0;
@@ -1117,6 +1154,7 @@ module mce_lane #(
       bar_state   <= '0;
       bar_target  <= '0;
       band_active <= 1'b0;
+      band_step   <= '0;
       band_full0  <= 1'b0;
       band_dirty0 <= 1'b0;
       band_full1  <= 1'b0;
@@ -1130,12 +1168,15 @@ module mce_lane #(
       fwd1_level <= s2.level;
       fwd1_total <= total_new;
       fwd1_word  <= word_new;
+      fwd1_dirty <= dirty_new;
       fwd2_we    <= fwd1_we;
       fwd2_level <= fwd1_level;
       fwd2_total <= fwd1_total;
       fwd2_word  <= fwd1_word;
+      fwd2_dirty <= fwd1_dirty;
       fwd3_total <= fwd2_total;
       fwd3_word  <= fwd2_word;
+      fwd3_dirty <= fwd2_dirty;
 
       if (issue_port != '0) rr_next <= port_pick + 2'd1;
 
@@ -1209,16 +1250,23 @@ module mce_lane #(
 
       // band move
       if (issue_band && !band_active) band_active <= 1'b1;
+      if (issue_band) band_step <= band_index + 4'd1;
       // each side's check is registered, and the floor is written in the cycle after the second one, before
       // any later operation can read it
-      if (s2_valid && s2.kind == K_BAND0) begin
-        band_full0  <= (word_cur[L-1:0] & s2_mask) != '0;
-        band_dirty0 <= (word_cur[2*L-1:L] & s2_mask) != '0;
+      if (issue_band && !band_active) begin
+        band_full0  <= 1'b0;
+        band_dirty0 <= 1'b0;
+        band_full1  <= 1'b0;
+        band_dirty1 <= 1'b0;
       end
-      band_done <= s2_valid && s2.kind == K_BAND1;
+      if (s2_valid && s2.kind == K_BAND0) begin
+        band_full0  <= band_full0 || (word_cur & s2_mask) != '0;
+        band_dirty0 <= band_dirty0 || (dirty_cur & s2_row_mask) != '0;
+      end
+      band_done <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(ROWS - 1);
       if (s2_valid && s2.kind == K_BAND1) begin
-        band_full1   <= (word_cur[L-1:0] & s2_mask) != '0;
-        band_dirty1  <= (word_cur[2*L-1:L] & s2_mask) != '0;
+        band_full1   <= band_full1 || (word_cur & s2_mask) != '0;
+        band_dirty1  <= band_dirty1 || (dirty_cur & s2_row_mask) != '0;
         band_instr_q <= s2.instr[IB-1:0];
         band_floor_q <= s2.price;
       end
@@ -1312,6 +1360,30 @@ module mce_lane #(
           default: ;
         endcase
       end
+    end
+  end
+
+  // The multiplier is only read by the register bus, and its reads take a cycle more. Variant A keeps it in
+  // block ram. Variant B keeps it in distributed ram, because its dirty rows take that block.
+  logic multiplier_we;
+  logic [IB-1:0] multiplier_waddr;
+  logic [15:0]   multiplier_wdata;
+
+  assign multiplier_we    = init_busy || (reg_hit && reg_write && reg_addr[1:0] == 2'd1);
+  assign multiplier_waddr = init_busy ? init_index[IB-1:0] : reg_instr;
+  assign multiplier_wdata = init_busy ? 16'd1 : reg_wdata[15:0];
+
+  if (LUT_BITMAP) begin : g_multiplier_lut
+    logic [15:0] multiplier_mem [NINST];
+    always_ff @(posedge clk) begin
+      if (multiplier_we) multiplier_mem[multiplier_waddr] <= multiplier_wdata;
+      multiplier_read <= multiplier_mem[reg_instr];
+    end
+  end else begin : g_multiplier_block
+    (* ram_style = "block" *) logic [15:0] multiplier_mem [NINST];
+    always_ff @(posedge clk) begin
+      if (multiplier_we) multiplier_mem[multiplier_waddr] <= multiplier_wdata;
+      multiplier_read <= multiplier_mem[reg_instr];
     end
   end
 
