@@ -38,7 +38,6 @@ module mce_lane_reports #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       want[p]  = wr_ptr[p] != rd_ptr[p] && !pending[p] && (!out_valid[p] || out_ready[p]);
-      count[p] = wr_ptr[p] - rd_ptr[p] + (AW+1)'(pending[p]) + (AW+1)'(out_valid[p]);
     end
     fetch      = want != '0;
     fetch_port = rr_next;
@@ -60,6 +59,7 @@ module mce_lane_reports #(
       rd_ptr    <= '0;
       pending   <= '0;
       out_valid <= '0;
+      count     <= '0;
       rr_next   <= '0;
     end else begin
       if (stored) wr_ptr[push_port] <= push_ptr + 1'b1;
@@ -69,6 +69,9 @@ module mce_lane_reports #(
         pending[fetch_port] <= 1'b1;
         rr_next             <= fetch_port + 2'd1;
       end
+      // the count includes the fetch in flight and the head register, so only a push and a pop change it
+      for (int p = 0; p < 4; p++)
+        count[p] <= count[p] + (AW+1)'(stored && push_port == 2'(p)) - (AW+1)'(out_valid[p] && out_ready[p]);
       for (int p = 0; p < 4; p++) begin
         if (pending[p]) out_valid[p] <= 1'b1;
         else if (out_valid[p] && out_ready[p]) out_valid[p] <= 1'b0;
