@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 variant=${1:-A}
-out=${LANE_OUT:-$root/build/lane}/timing_$variant
+out=${LANE_OUT:-$root/build/lane}/timing_$variant${LANE_SEED:+_seed$LANE_SEED}
 mkdir -p "$out"
 rtl=$root/rtl
 yosys -l "$out/yosys.log" -q -p "
@@ -13,7 +13,11 @@ yosys -l "$out/yosys.log" -q -p "
   synth_ecp5 -nowidelut -top mce_lane -json $out/mce_lane.json
   tee -o $out/utilisation.txt stat
 "
+# logic cells as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4, flip-flops and block ram apart
+awk '$2 == "LUT4" {l = $1} $2 == "CCU2C" {c = $1} $2 == "TRELLIS_DPR16X4" {d = $1} $2 == "TRELLIS_FF" {f = $1}
+  $2 == "DP16KD" {e = $1} END {printf "cells %d (LUT4 %d, CCU2C %d, DPR16X4 %d), FF %d, DP16KD %d\n", l + 2 * c + 4 * d, l, c, d, f, e}' \
+  "$out/utilisation.txt"
 echo 'ctx.addClock("clk", 120)' > "$out/clock.py"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$out/mce_lane.json" \
-  --pre-pack "$out/clock.py" --seed 1 --report "$out/report.json" --detailed-timing-report -l "$out/nextpnr.log" --quiet
+  --pre-pack "$out/clock.py" --seed "${LANE_SEED:-1}" --report "$out/report.json" --detailed-timing-report -l "$out/nextpnr.log" --quiet
 grep -E "Max frequency|Device utilisation" -A12 "$out/nextpnr.log" | grep -E "MHz|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18|RAMW" || true
