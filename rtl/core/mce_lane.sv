@@ -65,8 +65,7 @@ module mce_lane #(
   localparam int ADJ_W  = 35;
   localparam int REP_DEPTH  = 16;
   localparam int WORK_DEPTH = 32;
-  // the 128-level bitmaps are distributed ram, written in stage 2 and read in stage 2 (own side) or stage 1
-  // (opposite side)
+  // the 128-level bitmaps are distributed ram, read in stage 1 and written in stage 2
   localparam bit LUT_BITMAP = L > 32;
   localparam int ROWS = L / 32;
 
@@ -217,7 +216,7 @@ module mce_lane #(
 
   logic [WB-1:0]   bitmap_raddr;
 
-  assign bitmap_raddr = LUT_BITMAP ? word_of(s2.level) : word_of(s0.level);
+  assign bitmap_raddr = LUT_BITMAP ? word_of(s1.level) : word_of(s0.level);
   assign cross_raddr  = LUT_BITMAP ? {s1.level[11:XB+1], ~s1.level[XB]} : {s0.level[11:XB+1], ~s0.level[XB]};
 
   mce_lane_ram #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
@@ -810,7 +809,8 @@ module mce_lane #(
   logic           live2, accept_new, add_new, add_final, sub_adj, sub_take;
   logic [L-1:0]   cross_q;
   logic           cross_rest_q, cross_bit_q, nonzero_q;
-  logic           cross_hit;
+  logic [L-1:0]   word_q;
+  logic           own_hit, cross_hit;
 
   // one-hot index, kind flags and the hold count of the instrument, all decoded a stage early
   always_comb begin
@@ -857,7 +857,7 @@ module mce_lane #(
     total_cur   = hit1_total ? fwd1_total : hit2_total ? fwd2_total : hit3_total ? fwd3_total : commit_rdata;
     dirty_cur = hit1_row ? fwd1_dirty : hit2_row ? fwd2_dirty : hit3_row ? fwd3_dirty : dirty_rdata;
     if (LUT_BITMAP) begin
-      word_cur  = bitmap_rdata;
+      word_cur  = word_q;
       cross_cur = cross_q;
       crossing  = cross_rest_q || (cross_bit_q && nonzero_q);
     end else begin
@@ -1010,18 +1010,21 @@ module mce_lane #(
       dirty_new[x] = s2_row_hot[x] ? (total_changed || (dirty_cur[x] && s2.kind != K_MD)) : dirty_cur[x];
   end
 
-  // The opposite side's distributed bitmap is read in stage 1 and takes the word of the op in stage 2 when it
-  // names the same word. That op's bit is left out of the crossing test and added from a register, to keep
-  // the reduction out of stage 2.
+  // Distributed bitmaps are read in stage 1 and take the word of the op in stage 2 when it names the same
+  // word. That op's bit is left out of the crossing test and added from a register, to keep the reduction
+  // out of stage 2.
+  assign own_hit   = s2_has_level && word_of(s2.level) == word_of(s1.level);
   assign cross_hit = s2_has_level && word_of(s2.level) == {s1.level[11:XB+1], ~s1.level[XB]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_q       <= '0;
       cross_q      <= '0;
       cross_rest_q <= 1'b0;
       cross_bit_q  <= 1'b0;
       nonzero_q    <= 1'b0;
     end else begin
+      word_q       <= own_hit ? word_new : bitmap_rdata;
       cross_q      <= cross_hit ? word_new : cross_rdata;
       cross_rest_q <= (cross_rdata & s1_mask & ~(cross_hit ? s2_index_hot : '0)) != '0;
       cross_bit_q  <= cross_hit && (s1_mask & s2_index_hot) != '0;
