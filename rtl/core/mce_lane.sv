@@ -206,27 +206,32 @@ module mce_lane #(
     .queue_raddr, .queue_rdata, .queue_we, .queue_waddr, .queue_wdata
   );
 
-  // best-price bitmaps, and a copy for the opposite side
+  // Best-price bitmaps, read for the op's own side and for the opposite side. The distributed bitmaps read
+  // both sides of the instrument, which synthesis keeps as one word of 2 L bits, and pick them by side.
   logic            bitmap_we;
   logic [WB-1:0]   bitmap_waddr;
   logic [L-1:0]    bitmap_wdata;
-  logic [L-1:0]    bitmap_rdata;
-  logic [L-1:0]    cross_rdata;
-  logic [WB-1:0]   cross_raddr;
+  logic [L-1:0]    bitmap_rdata, cross_rdata;
+  logic [WB-1:0]   bitmap_raddr, cross_raddr;
+  logic [L-1:0]    port_a_rdata, port_b_rdata;
 
-  logic [WB-1:0]   bitmap_raddr;
+  always_comb begin
+    if (LUT_BITMAP) begin
+      bitmap_raddr = {s1.level[11:XB+1], 1'b0};
+      cross_raddr  = {s1.level[11:XB+1], 1'b1};
+      bitmap_rdata = s1.level[XB] ? port_b_rdata : port_a_rdata;
+      cross_rdata  = s1.level[XB] ? port_a_rdata : port_b_rdata;
+    end else begin
+      bitmap_raddr = word_of(s0.level);
+      cross_raddr  = {s0.level[11:XB+1], ~s0.level[XB]};
+      bitmap_rdata = port_a_rdata;
+      cross_rdata  = port_b_rdata;
+    end
+  end
 
-  assign bitmap_raddr = LUT_BITMAP ? word_of(s1.level) : word_of(s0.level);
-  assign cross_raddr  = LUT_BITMAP ? {s1.level[11:XB+1], ~s1.level[XB]} : {s0.level[11:XB+1], ~s0.level[XB]};
-
-  mce_lane_ram #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
+  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
-    .raddr (bitmap_raddr), .rdata (bitmap_rdata)
-  );
-
-  mce_lane_ram #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_cross (
-    .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
-    .raddr (cross_raddr), .rdata (cross_rdata)
+    .raddr_a (bitmap_raddr), .rdata_a (port_a_rdata), .raddr_b (cross_raddr), .rdata_b (port_b_rdata)
   );
 
   // dirty bits in rows of 32 levels, so a band move reads a side in L / 32 operations

@@ -678,7 +678,7 @@ static void integrity(bool against_model = true) {
     int word = level >> XB, idx = level & (L - 1);
     bool occupied = bit_at(R(u_bitmap__DOT__mem)[word], idx);
     if (occupied != (total != 0)) fail("level %03x bitmap bit %d with total %llu", level, occupied, (unsigned long long)total);
-    if (bit_at(R(u_cross__DOT__mem)[word], idx) != (total != 0)) fail("level %03x opposite bitmap copy wrong", level);
+    if (bit_at(R(u_bitmap__DOT__mem)[word], idx) != (total != 0)) fail("level %03x opposite bitmap copy wrong", level);
     if (against_model) {
       int instrument = ((level >> (XB + 1)) << 2), side = (level >> XB) & 1;
       int floor = model_floor[instrument];
