@@ -83,8 +83,6 @@ module mce_lane #(
     logic        ioc;
     logic [15:0] price;
     logic [15:0] qty;
-    logic [31:0] id;
-    logic [31:0] ref_data;
     logic [11:0] level;
     logic        walker;
   } op_t;
@@ -276,6 +274,7 @@ module mce_lane #(
   logic [15:0]  agg_rem;
   logic         agg_stop;
   op_t          agg;
+  logic [31:0]  agg_id;
   logic [15:0]  agg_floor;
   logic         agg_busy;
 
@@ -584,8 +583,6 @@ module mce_lane #(
       issue_op.ioc        = in_req[port_pick].ioc;
       issue_op.price      = in_req[port_pick].price;
       issue_op.qty        = in_req[port_pick].quantity;
-      issue_op.id         = in_req[port_pick].order_id;
-      issue_op.ref_data   = in_req[port_pick].client_ref;
       issue_op.level      = {in_req[port_pick].instrument[IB+1:2], in_req[port_pick].side,
                              in_req[port_pick].price[XB-1:0]};
       case (in_req[port_pick].op)
@@ -598,7 +595,6 @@ module mce_lane #(
       issue_op.kind    = K_WCANCEL;
       issue_op.session = wc_held.session;
       issue_op.instr   = 6'(wc_held.level[11:12-IB]);
-      issue_op.id      = {wc_held.node, wc_held.tag};
       issue_op.level   = wc_held.level;
     end else if (issue_md) begin
       issue_op.kind  = K_MD;
@@ -816,6 +812,7 @@ module mce_lane #(
   logic           cross_rest_q, cross_bit_q, nonzero_q;
   logic [L-1:0]   word_q;
   logic           own_hit, cross_hit;
+  logic [31:0]    s2_id, s2_ref;
 
   // one-hot index, kind flags and the hold count of the instrument, all decoded a stage early
   always_comb begin
@@ -851,6 +848,12 @@ module mce_lane #(
       hold_cur     <= hold_next;
     end
   end
+
+  // Order IDs and client references stay in their holding registers, which are emptied in stage 2 at the
+  // earliest, and are read there instead of passing the pipeline.
+  assign s2_ref = in_req[s2.port].client_ref;
+  assign s2_id  = (s2_is_take || s2_is_final) ? agg_id
+                : s2.kind == K_WCANCEL ? {wc_held.node, wc_held.tag} : in_req[s2.port].order_id;
 
   // an order of at most 65535 lots can only overflow a total whose upper half is all ones
   function automatic logic overflow_of(input logic [31:0] total, input logic [15:0] qty);
@@ -911,8 +914,8 @@ module mce_lane #(
     work_next.session    = s2.session;
     work_next.level      = s2.level;
     work_next.hold_instr = s2.instr;
-    work_next.node       = s2.id[31:12];
-    work_next.tag        = s2.id[11:0];
+    work_next.node       = s2_id[31:12];
+    work_next.tag        = s2_id[11:0];
     work_next.qty        = s2.qty;
 
     if (s2_valid && !s2_sq) begin
@@ -950,13 +953,13 @@ module mce_lane #(
           hold_inc = 1'b1;
           do_work  = 1'b1;
           work_next.kind = W_CANCEL;
-          work_next.id   = s2.ref_data;
+          work_next.id   = s2_ref;
         end
         K_BARRIER: begin
           pop_port = 1'b1;
           do_work  = 1'b1;
           work_next.kind = W_BARRIER;
-          work_next.qty  = 16'(s2.ref_data[2:0] != 3'd0 ? s2.ref_data[2:0] : 3'(CX_KILL));
+          work_next.qty  = 16'(s2_ref[2:0] != 3'd0 ? s2_ref[2:0] : 3'(CX_KILL));
         end
         K_JOURNAL: begin
           pop_port = 1'b1;
@@ -975,7 +978,7 @@ module mce_lane #(
             do_work = 1'b1;
             work_next.kind  = W_CHASE;
             work_next.qty   = take_fill;
-            work_next.id    = s2.id;
+            work_next.id    = s2_id;
             work_next.price = s2.price;
           end
         end
@@ -1073,8 +1076,8 @@ module mce_lane #(
       work_item     <= work_next;
       record_push_q <= do_ack || do_reject;
       record_port_q <= s2.session[5:4];
-      record_q      <= do_ack ? make_record(REC_ACK, s2.session, 8'h00, {spare_node, spare_tag, s2.ref_data})
-                              : make_record(REC_REJECT, s2.session, reject_code, {s2.ref_data, 32'd0});
+      record_q      <= do_ack ? make_record(REC_ACK, s2.session, 8'h00, {spare_node, spare_tag, s2_ref})
+                              : make_record(REC_REJECT, s2.session, reject_code, {s2_ref, 32'd0});
       md_push       <= s2_valid && !s2_sq && s2.kind == K_MD;
       md_in.instrument <= 8'({s2.level[11:12-IB], 2'(LANE)});
       md_in.side       <= s2.level[XB];
@@ -1154,6 +1157,7 @@ module mce_lane #(
       agg_rem   <= '0;
       agg_stop  <= 1'b0;
       agg       <= '0;
+      agg_id    <= '0;
       agg_floor <= '0;
       held      <= '0;
       wc_count  <= '0;
@@ -1195,7 +1199,7 @@ module mce_lane #(
         agg_rem   <= s2.qty;
         agg_stop  <= 1'b0;
         agg       <= s2;
-        agg.id    <= {spare_node, spare_tag};
+        agg_id    <= {spare_node, spare_tag};
         agg.level <= s2.level;
         agg_floor <= s2_floor;
       end
