@@ -1054,9 +1054,12 @@ module mce_lane #(
   assign dirty_wdata = init_busy ? '0 : fwd1_dirty;
 
   // stage 2 side effects reach their queues one cycle later
+  // the record is assembled after the register, to keep the decision's load small
   logic          record_push_q;
-  logic [1:0]    record_port_q;
-  record_t       record_q;
+  logic          record_ack_q;
+  logic [7:0]    record_code_q;
+  logic [5:0]    record_session_q;
+  logic [31:0]   record_id_q, record_ref_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1065,8 +1068,11 @@ module mce_lane #(
       work_push     <= 1'b0;
       work_item     <= '0;
       record_push_q <= 1'b0;
-      record_port_q <= '0;
-      record_q      <= '0;
+      record_ack_q  <= 1'b0;
+      record_code_q <= '0;
+      record_session_q <= '0;
+      record_id_q   <= '0;
+      record_ref_q  <= '0;
       md_push       <= 1'b0;
       md_in         <= '0;
     end else begin
@@ -1075,9 +1081,11 @@ module mce_lane #(
       work_push     <= do_work;
       work_item     <= work_next;
       record_push_q <= do_ack || do_reject;
-      record_port_q <= s2.session[5:4];
-      record_q      <= do_ack ? make_record(REC_ACK, s2.session, 8'h00, {spare_node, spare_tag, s2_ref})
-                              : make_record(REC_REJECT, s2.session, reject_code, {s2_ref, 32'd0});
+      record_ack_q  <= do_ack;
+      record_code_q <= reject_code;
+      record_session_q <= s2.session;
+      record_id_q   <= {spare_node, spare_tag};
+      record_ref_q  <= s2_ref;
       md_push       <= s2_valid && !s2_sq && s2.kind == K_MD;
       md_in.instrument <= 8'({s2.level[11:12-IB], 2'(LANE)});
       md_in.side       <= s2.level[XB];
@@ -1098,8 +1106,9 @@ module mce_lane #(
 
   always_comb begin
     commit_rep_push = '0;
-    if (record_push_q) commit_rep_push[record_port_q] = 1'b1;
-    commit_rec = record_q;
+    if (record_push_q) commit_rep_push[record_session_q[5:4]] = 1'b1;
+    commit_rec = record_ack_q ? make_record(REC_ACK, record_session_q, 8'h00, {record_id_q, record_ref_q})
+                              : make_record(REC_REJECT, record_session_q, record_code_q, {record_ref_q, 32'd0});
   end
 
   // inputs are taken into holding registers, so every ready is a register
