@@ -1212,38 +1212,36 @@ module mce_lane #(
         agg.level <= s2.level;
         agg_floor <= s2_floor;
       end
-      if (start_agg) begin
-        agg_phase <= A_SETUP;
-      end else begin
-        if (agg_phase == A_SETUP) begin
-          agg_cands <= walk_order;
-          agg_start <= '0;
-          agg_start[walk_first] <= 1'b1;
-          agg_phase <= A_PICK;
-        end else if (agg_phase == A_PICK) begin
+      if (agg_phase == A_SETUP) begin
+        agg_cands <= walk_order;
+        agg_start <= '0;
+        agg_start[walk_first] <= 1'b1;
+        agg_phase <= A_PICK;
+      end else if (agg_phase == A_PICK) begin
+        agg_pick  <= pick_next;
+        if (pick_wrap) begin
+          agg_start <= L'(1);
+        end else begin
+          agg_phase <= A_ISSUE;
+        end
+      end else if (issue_walk) begin
+        if (agg_stop || !agg_found) begin
+          agg_phase <= A_IDLE;
+        end else begin
+          agg_cands <= agg_cands & ~agg_pick;
           agg_pick  <= pick_next;
           if (pick_wrap) begin
             agg_start <= L'(1);
-          end else begin
-            agg_phase <= A_ISSUE;
+            agg_phase <= A_PICK;
           end
-        end else if (issue_walk) begin
-          if (agg_stop || !agg_found) begin
-            agg_phase <= A_IDLE;
-          end else begin
-            agg_cands <= agg_cands & ~agg_pick;
-            agg_pick  <= pick_next;
-            if (pick_wrap) begin
-              agg_start <= L'(1);
-              agg_phase <= A_PICK;
-            end
-          end
-        end
-        if (s2_valid && !s2_sq && s2.kind == K_TAKE && sub_total) begin
-          agg_rem <= take_all ? agg_rem - total_cur[15:0] : 16'd0;
-          if (!take_all || total_equal) agg_stop <= 1'b1;
         end
       end
+      if (s2_valid && !s2_sq && s2.kind == K_TAKE && sub_total) begin
+        agg_rem <= take_all ? agg_rem - total_cur[15:0] : 16'd0;
+        if (!take_all || total_equal) agg_stop <= 1'b1;
+      end
+      // a walk starts only from idle, where nothing above changes
+      if (start_agg) agg_phase <= A_SETUP;
 
       // holds and walker cancels
       for (int p = 0; p < 4; p++) begin
