@@ -655,7 +655,6 @@ module mce_lane #(
   assign s1_in_band   = !s1_offset[16] && s1_offset[15:0] < 16'(L);
   assign s1_md_offset = index_of(s1.level) - s1_floor[XB-1:0];
 
-
   assign floor_write = band_done && !band_full0 && !band_dirty0 && !band_full1 && !band_dirty1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -758,7 +757,11 @@ module mce_lane #(
       hit3_word_q <= fwd2_we && word_of(fwd2_level) == word_of(s1.level);
     end
   end
+  assign hit1_word = hit1_word_q;
+  assign hit2_word = hit2_word_q;
+  assign hit3_word = hit3_word_q;
 
+  // the dirty rows match on 32 levels
   logic hit1_row, hit2_row, hit3_row;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -771,9 +774,6 @@ module mce_lane #(
       hit3_row <= fwd2_we && fwd2_level[11:5] == s1.level[11:5];
     end
   end
-  assign hit1_word = hit1_word_q;
-  assign hit2_word = hit2_word_q;
-  assign hit3_word = hit3_word_q;
 
   // stage 2: commit
   logic [31:0]    total_cur, total_new;
@@ -1053,8 +1053,7 @@ module mce_lane #(
   assign dirty_waddr = init_busy ? init_index[6:0] : fwd1_level[11:5];
   assign dirty_wdata = init_busy ? '0 : fwd1_dirty;
 
-  // stage 2 side effects reach their queues one cycle later
-  // the record is assembled after the register, to keep the decision's load small
+  // stage 2 side effects reach their queues one cycle later, and a record is assembled after its register
   logic          record_push_q;
   logic          record_ack_q;
   logic [7:0]    record_code_q;
@@ -1067,12 +1066,12 @@ module mce_lane #(
       dirty_level   <= '0;
       work_push     <= 1'b0;
       work_item     <= '0;
-      record_push_q <= 1'b0;
-      record_ack_q  <= 1'b0;
-      record_code_q <= '0;
+      record_push_q    <= 1'b0;
+      record_ack_q     <= 1'b0;
+      record_code_q    <= '0;
       record_session_q <= '0;
-      record_id_q   <= '0;
-      record_ref_q  <= '0;
+      record_id_q      <= '0;
+      record_ref_q     <= '0;
       md_push       <= 1'b0;
       md_in         <= '0;
     end else begin
@@ -1080,12 +1079,12 @@ module mce_lane #(
       dirty_level   <= s2.level;
       work_push     <= do_work;
       work_item     <= work_next;
-      record_push_q <= do_ack || do_reject;
-      record_ack_q  <= do_ack;
-      record_code_q <= reject_code;
+      record_push_q    <= do_ack || do_reject;
+      record_ack_q     <= do_ack;
+      record_code_q    <= reject_code;
       record_session_q <= s2.session;
-      record_id_q   <= {spare_node, spare_tag};
-      record_ref_q  <= s2_ref;
+      record_id_q      <= {spare_node, spare_tag};
+      record_ref_q     <= s2_ref;
       md_push       <= s2_valid && !s2_sq && s2.kind == K_MD;
       md_in.instrument <= 8'({s2.level[11:12-IB], 2'(LANE)});
       md_in.side       <= s2.level[XB];
@@ -1270,7 +1269,7 @@ module mce_lane #(
       // band move
       if (issue_band && !band_active) band_active <= 1'b1;
       if (issue_band) band_step <= band_index + 4'd1;
-      // each side's check is registered, and the floor is written in the cycle after the second one, before
+      // each side's check gathers its rows, and the floor is written in the cycle after the last row, before
       // any later operation can read it
       if (issue_band && !band_active) begin
         band_full0  <= 1'b0;
