@@ -784,8 +784,8 @@ module mce_lane #(
   logic           crossing;
   logic [15:0]    addend, subtrahend;
   logic [31:0]    total_sum;
-  logic [32:0]    total_diff;
-  logic           total_equal;
+  logic [31:0]    total_diff;
+  logic           total_equal, total_high_zero;
   logic           total_overflow;
   logic           take_all;
   logic [15:0]    take_fill;
@@ -880,11 +880,13 @@ module mce_lane #(
     addend      = s2.kind == K_FINAL ? agg_rem : s2.qty;
     subtrahend  = s2.kind == K_TAKE ? agg_rem : s2.qty;
     total_sum   = total_cur + 32'(addend);
-    total_diff  = {1'b0, total_cur} - 33'(subtrahend);
-    total_equal = total_cur == 32'(subtrahend);
+    total_diff  = total_cur - 32'(subtrahend);
+    // a quantity has 16 bits, so the take and the zero test need only a 16-bit compare beside the upper half
+    total_high_zero = total_cur[31:16] == 16'd0;
+    total_equal = total_high_zero && total_cur[15:0] == subtrahend;
     total_overflow = hit1_total ? overflow_of(fwd1_total, s2.qty) : hit2_total ? overflow_of(fwd2_total, s2.qty)
                    : hit3_total ? overflow_of(fwd3_total, s2.qty) : overflow_of(commit_rdata, s2.qty);
-    take_all    = total_diff[32] || total_equal;
+    take_all    = total_high_zero && total_cur[15:0] <= subtrahend;
     take_fill   = take_all ? total_cur[15:0] : agg_rem;
     final_rest  = s2_is_final && agg_rem != 16'd0 && !s2.ioc;
 
@@ -1006,7 +1008,7 @@ module mce_lane #(
       total_new   = '0;
       nonzero_new = 1'b0;
     end else if (sub_total) begin
-      total_new   = total_diff[31:0];
+      total_new   = total_diff;
       nonzero_new = !total_equal;
     end else begin
       total_new   = total_cur;
