@@ -276,6 +276,7 @@ module mce_lane #(
   op_t          agg;
   logic [31:0]  agg_id;
   logic [15:0]  agg_floor;
+  logic [15-XB:0] agg_floor_up;
   logic         agg_busy;
 
   assign agg_busy = agg_phase != A_IDLE;
@@ -448,7 +449,8 @@ module mce_lane #(
   logic [3:0]  port_ok;
   logic [1:0]  port_pick;
   logic        port_any;
-  logic [XB-1:0] agg_position, agg_index, agg_offset;
+  logic [XB-1:0] agg_position, agg_index;
+  logic          agg_wrapped;
   logic        agg_found;
 
   assign pipe_empty = !s0_valid && !s1_valid && !s2_valid;
@@ -521,8 +523,8 @@ module mce_lane #(
     for (int o = 0; o < L; o++) begin
       if (agg_pick[o]) agg_position = agg_position | XB'(o);
     end
-    agg_index  = agg.side ? ~agg_position : agg_position;
-    agg_offset = agg_index - agg_floor[XB-1:0];
+    agg_index   = agg.side ? ~agg_position : agg_position;
+    agg_wrapped = agg_index < agg_floor[XB-1:0];
   end
 
   always_comb begin
@@ -573,7 +575,8 @@ module mce_lane #(
       end else begin
         issue_op.kind  = K_TAKE;
         issue_op.level = {agg.instr[IB-1:0], ~agg.side, agg_index};
-        issue_op.price = agg_floor + 16'(agg_offset);
+        // the level index is the low part of the price, and an index below the floor's is in the next block
+        issue_op.price = {agg_wrapped ? agg_floor_up : agg_floor[15:XB], agg_index};
       end
     end else if (issue_port != '0) begin
       issue_op.port       = port_pick;
@@ -1169,6 +1172,7 @@ module mce_lane #(
       agg       <= '0;
       agg_id    <= '0;
       agg_floor <= '0;
+      agg_floor_up <= '0;
       held      <= '0;
       wc_count  <= '0;
       rr_next   <= '0;
@@ -1212,6 +1216,7 @@ module mce_lane #(
         agg_id    <= {spare_node, spare_tag};
         agg.level <= s2.level;
         agg_floor <= s2_floor;
+        agg_floor_up <= s2_floor[15:XB] + 1'b1;
       end
       if (agg_phase == A_SETUP) begin
         agg_cands <= walk_order;
