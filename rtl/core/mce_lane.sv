@@ -788,7 +788,7 @@ module mce_lane #(
   logic [15:0]    addend, subtrahend;
   logic [31:0]    total_sum;
   logic [31:0]    total_diff;
-  logic           total_equal;
+  logic           total_equal, total_high_zero;
   logic           total_overflow;
   logic           take_all;
   logic [15:0]    take_fill;
@@ -863,14 +863,6 @@ module mce_lane #(
     return (&total[31:16]) && 17'(total[15:0]) + 17'(qty) > 17'h0FFFF;
   endfunction
 
-  function automatic logic equal_of(input logic [31:0] total, input logic [15:0] qty);
-    return total[31:16] == 16'd0 && total[15:0] == qty;
-  endfunction
-
-  function automatic logic within_of(input logic [31:0] total, input logic [15:0] qty);
-    return total[31:16] == 16'd0 && total[15:0] <= qty;
-  endfunction
-
   // the sum, the difference and the equality run side by side so the zero test does not follow the adder
   always_comb begin
     total_cur   = hit1_total ? fwd1_total : hit2_total ? fwd2_total : hit3_total ? fwd3_total : commit_rdata;
@@ -892,14 +884,12 @@ module mce_lane #(
     subtrahend  = s2.kind == K_TAKE ? agg_rem : s2.qty;
     total_sum   = total_cur + 32'(addend);
     total_diff  = total_cur - 32'(subtrahend);
-    // A quantity has 16 bits, so the take and the zero test need only a 16-bit compare beside the upper
-    // half's zero test. Both are made on every forwarding source before the selection.
-    total_equal = hit1_total ? equal_of(fwd1_total, subtrahend) : hit2_total ? equal_of(fwd2_total, subtrahend)
-                : hit3_total ? equal_of(fwd3_total, subtrahend) : equal_of(commit_rdata, subtrahend);
+    // a quantity has 16 bits, so the take and the zero test need only a 16-bit compare beside the upper half
+    total_high_zero = total_cur[31:16] == 16'd0;
+    total_equal = total_high_zero && total_cur[15:0] == subtrahend;
     total_overflow = hit1_total ? overflow_of(fwd1_total, s2.qty) : hit2_total ? overflow_of(fwd2_total, s2.qty)
                    : hit3_total ? overflow_of(fwd3_total, s2.qty) : overflow_of(commit_rdata, s2.qty);
-    take_all    = hit1_total ? within_of(fwd1_total, subtrahend) : hit2_total ? within_of(fwd2_total, subtrahend)
-                : hit3_total ? within_of(fwd3_total, subtrahend) : within_of(commit_rdata, subtrahend);
+    take_all    = total_high_zero && total_cur[15:0] <= subtrahend;
     take_fill   = take_all ? total_cur[15:0] : agg_rem;
     final_rest  = s2_is_final && agg_rem != 16'd0 && !s2.ioc;
 
