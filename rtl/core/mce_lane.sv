@@ -884,13 +884,12 @@ module mce_lane #(
     subtrahend  = s2.kind == K_TAKE ? agg_rem : s2.qty;
     total_sum   = total_cur + 32'(addend);
     total_diff  = total_cur - 32'(subtrahend);
-    // A quantity has 16 bits, so the take and the zero test need only a 16-bit compare beside the upper half.
-    // Both quantities are compared, so no selection precedes the compare.
+    // a quantity has 16 bits, so the take and the zero test need only a 16-bit compare beside the upper half
     total_high_zero = total_cur[31:16] == 16'd0;
-    total_equal = total_high_zero && (s2_is_take ? total_cur[15:0] == agg_rem : total_cur[15:0] == s2.qty);
+    total_equal = total_high_zero && total_cur[15:0] == subtrahend;
     total_overflow = hit1_total ? overflow_of(fwd1_total, s2.qty) : hit2_total ? overflow_of(fwd2_total, s2.qty)
                    : hit3_total ? overflow_of(fwd3_total, s2.qty) : overflow_of(commit_rdata, s2.qty);
-    take_all    = total_high_zero && (s2_is_take ? total_cur[15:0] <= agg_rem : total_cur[15:0] <= s2.qty);
+    take_all    = total_high_zero && total_cur[15:0] <= subtrahend;
     take_fill   = take_all ? total_cur[15:0] : agg_rem;
     final_rest  = s2_is_final && agg_rem != 16'd0 && !s2.ioc;
 
