@@ -24,13 +24,13 @@ module mce_lane_reports #(
   logic [1:0]        push_port, fetch_port, rr_next;
   logic              fetch;
   logic              stored;
-  logic [AW-1:0]     push_ptr, fetch_ptr;
+  logic [AW:0]       push_ptr, fetch_ptr;
 
   always_comb begin
     push_port = '0;
     for (int p = 0; p < 4; p++)
       if (push[p]) push_port = 2'(p);
-    push_ptr = AW'(wr_ptr[push_port]);
+    push_ptr = wr_ptr[push_port];
     stored   = push != '0 && count[push_port] != (AW+1)'(DEPTH);
   end
 
@@ -43,12 +43,12 @@ module mce_lane_reports #(
     fetch_port = rr_next;
     for (int k = 3; k >= 0; k--)
       if (want[2'(rr_next + 2'(k))]) fetch_port = 2'(rr_next + 2'(k));
-    fetch_ptr  = AW'(rd_ptr[fetch_port]);
+    fetch_ptr  = rd_ptr[fetch_port];
   end
 
   always_ff @(posedge clk) begin
-    if (stored) mem[{push_port, push_ptr}] <= push_data;
-    read_data <= mem[{fetch_port, fetch_ptr}];
+    if (stored) mem[{push_port, push_ptr[AW-1:0]}] <= push_data;
+    read_data <= mem[{fetch_port, fetch_ptr[AW-1:0]}];
     for (int p = 0; p < 4; p++)
       if (pending[p]) out_data[p] <= read_data;
   end
@@ -62,13 +62,10 @@ module mce_lane_reports #(
       count     <= '0;
       rr_next   <= '0;
     end else begin
-      // each pointer steps on its own, so no pointer selection precedes an increment
-      for (int p = 0; p < 4; p++) begin
-        if (stored && push_port == 2'(p)) wr_ptr[p] <= wr_ptr[p] + 1'b1;
-        if (fetch && fetch_port == 2'(p)) rd_ptr[p] <= rd_ptr[p] + 1'b1;
-      end
+      if (stored) wr_ptr[push_port] <= push_ptr + 1'b1;
       pending <= '0;
       if (fetch) begin
+        rd_ptr[fetch_port]  <= fetch_ptr + 1'b1;
         pending[fetch_port] <= 1'b1;
         rr_next             <= fetch_port + 2'd1;
       end
