@@ -65,6 +65,9 @@ module mce_lane #(
   localparam int ADJ_W  = 35;
   localparam int REP_DEPTH  = 16;
   localparam int WORK_DEPTH = 32;
+  // the 128-level bitmaps are distributed ram, read in stage 1 and written in stage 2
+  localparam bit LUT_BITMAP = L > 32;
+  localparam int ROWS = L / 32;
 
   typedef enum logic [3:0] {
     K_NONE, K_NEW, K_CANCEL, K_BARRIER, K_JOURNAL, K_WCANCEL, K_ADJ,
@@ -80,8 +83,6 @@ module mce_lane #(
     logic        ioc;
     logic [15:0] price;
     logic [15:0] qty;
-    logic [31:0] id;
-    logic [31:0] ref_data;
     logic [11:0] level;
     logic        walker;
   } op_t;
@@ -203,30 +204,47 @@ module mce_lane #(
     .queue_raddr, .queue_rdata, .queue_we, .queue_waddr, .queue_wdata
   );
 
-  // best-price bitmaps with the dirty bits beside them, and a copy for the opposite side
+  // Best-price bitmaps, read for the op's own side and for the opposite side. The distributed bitmaps read
+  // both sides of the instrument, which synthesis keeps as one word of 2 L bits, and pick them by side.
   logic            bitmap_we;
   logic [WB-1:0]   bitmap_waddr;
-  logic [2*L-1:0]  bitmap_wdata;
-  logic [2*L-1:0]  bitmap_rdata;
-  logic [L-1:0]    cross_rdata;
-  logic [WB-1:0]   cross_raddr;
+  logic [L-1:0]    bitmap_wdata;
+  logic [L-1:0]    bitmap_rdata, cross_rdata;
+  logic [WB-1:0]   bitmap_raddr, cross_raddr;
+  logic [L-1:0]    port_a_rdata, port_b_rdata;
 
-  assign cross_raddr = {s0.level[11:XB+1], ~s0.level[XB]};
+  always_comb begin
+    if (LUT_BITMAP) begin
+      bitmap_raddr = {s1.level[11:XB+1], 1'b0};
+      cross_raddr  = {s1.level[11:XB+1], 1'b1};
+      bitmap_rdata = s1.level[XB] ? port_b_rdata : port_a_rdata;
+      cross_rdata  = s1.level[XB] ? port_a_rdata : port_b_rdata;
+    end else begin
+      bitmap_raddr = word_of(s0.level);
+      cross_raddr  = {s0.level[11:XB+1], ~s0.level[XB]};
+      bitmap_rdata = port_a_rdata;
+      cross_rdata  = port_b_rdata;
+    end
+  end
 
-  mce_lane_ram #(.WIDTH(2 * L), .DEPTH(NWORD), .OUTREG(1'b1)) u_bitmap (
+  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
-    .raddr (word_of(s0.level)), .rdata (bitmap_rdata)
+    .raddr_a (bitmap_raddr), .rdata_a (port_a_rdata), .raddr_b (cross_raddr), .rdata_b (port_b_rdata)
   );
 
-  mce_lane_ram #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(1'b1)) u_cross (
-    .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata[L-1:0]),
-    .raddr (cross_raddr), .rdata (cross_rdata)
+  // dirty bits in rows of 32 levels, so a band move reads a side in L / 32 operations
+  logic         dirty_we;
+  logic [6:0]   dirty_waddr;
+  logic [31:0]  dirty_wdata;
+  logic [31:0]  dirty_rdata;
+
+  mce_lane_ram #(.WIDTH(32), .DEPTH(128), .OUTREG(1'b1)) u_dirty_rows (
+    .clk, .we (dirty_we), .waddr (dirty_waddr), .wdata (dirty_wdata),
+    .raddr (s0.level[11:5]), .rdata (dirty_rdata)
   );
 
   // instrument settings
   logic [15:0] floor_mem [NINST];
-  // the multiplier is only read by the register bus, so it is kept in block ram and its reads take a cycle more
-  (* ram_style = "block" *) logic [15:0] multiplier_mem [NINST];
   logic [15:0] multiplier_read;
   logic [7:0]  hold_mem [NINST];
   logic [NINST-1:0] enable;
@@ -236,7 +254,8 @@ module mce_lane #(
   logic            fwd1_we, fwd2_we;
   logic [11:0]     fwd1_level, fwd2_level;
   logic [31:0]     fwd1_total, fwd2_total, fwd3_total;
-  logic [2*L-1:0]  fwd1_word, fwd2_word, fwd3_word;
+  logic [L-1:0]    fwd1_word, fwd2_word, fwd3_word;
+  logic [31:0]     fwd1_dirty, fwd2_dirty, fwd3_dirty;
   logic            hit1_total, hit2_total, hit3_total, hit1_cross, hit2_cross, hit3_cross;
 
   // stage 1 results
@@ -255,20 +274,22 @@ module mce_lane #(
   logic [15:0]  agg_rem;
   logic         agg_stop;
   op_t          agg;
+  logic [31:0]  agg_id;
   logic [15:0]  agg_floor;
+  logic [15-XB:0] agg_floor_up;
   logic         agg_busy;
 
   assign agg_busy = agg_phase != A_IDLE;
 
-  // candidates rotated into band order, offset 0 at the floor
-  logic [L-1:0] band_order;
+  // Candidates stay in level index order, reversed for a sell, so the walk runs upwards from the position
+  // of the best offset and wraps to position 0 once.
+  logic [L-1:0]  walk_order;
+  logic [XB-1:0] walk_first;
+  logic [L-1:0]  agg_start;
+
   always_comb begin
-    logic [2*L-1:0] wide;
-    band_order = agg_cands;
-    for (int b = 0; b < XB; b++) begin
-      wide = {band_order, band_order};
-      if (agg_floor[b]) band_order = wide[(1 << b) +: L];
-    end
+    for (int o = 0; o < L; o++) walk_order[o] = agg.side ? agg_cands[L - 1 - o] : agg_cands[o];
+    walk_first = agg.side ? XB'(0) - agg_floor[XB-1:0] : agg_floor[XB-1:0];
   end
 
   // holding registers of the inputs
@@ -296,14 +317,21 @@ module mce_lane #(
   // band moves
   logic        band_pending;
   logic        band_active;
+  logic [3:0]  band_step, band_index, band_row;
+  logic        band_side;
   logic [5:0]  band_instr;
   logic [15:0] band_floor;
   logic        band_full0, band_dirty0, band_full1, band_dirty1;
   logic        band_done;
-  logic [L-1:0] band_leaving;
+  logic        band_invert;
   logic [1:0]  band_wait;
   logic [IB-1:0] band_instr_q;
   logic [15:0] band_floor_q;
+
+  // a band move reads each side row by row, the bid side first
+  assign band_index = band_active ? band_step : 4'd0;
+  assign band_side  = band_index >= 4'(ROWS);
+  assign band_row   = band_side ? band_index - 4'(ROWS) : band_index;
 
   // node engine
   logic              work_push;
@@ -421,7 +449,8 @@ module mce_lane #(
   logic [3:0]  port_ok;
   logic [1:0]  port_pick;
   logic        port_any;
-  logic [XB-1:0] agg_offset;
+  logic [XB-1:0] agg_position, agg_index;
+  logic          agg_wrapped;
   logic        agg_found;
 
   assign pipe_empty = !s0_valid && !s1_valid && !s2_valid;
@@ -473,30 +502,29 @@ module mce_lane #(
     end
   end
 
-  // best candidate level of the aggressor, in band order: the lowest set bit is isolated with the carry
-  // chain (v & -v), the highest by reversing the vector first. The pick is registered one cycle ahead of
-  // its issue, from the candidates that remain after the previous pick.
+  // Next candidate at or above the start position: subtracting the one-hot start borrows up to the first
+  // set bit, which is the only bit that the subtraction clears. A borrow out of the top means none is left
+  // above the start, and the walk retries from position 0 in the next cycle. The pick is registered one
+  // cycle ahead of its issue, from the candidates that remain after the previous pick.
   logic [L-1:0] agg_pick;
-  logic [L-1:0] pick_from, pick_reversed, pick_lowest, pick_highest_reversed, pick_next;
+  logic [L-1:0] pick_from, pick_diff, pick_next;
+  logic         pick_borrow, pick_wrap;
 
   always_comb begin
     pick_from = (agg_phase == A_PICK) ? agg_cands : agg_cands & ~agg_pick;
-    for (int o = 0; o < L; o++) pick_reversed[o] = pick_from[L - 1 - o];
-    pick_lowest           = pick_from & (~pick_from + 1'b1);
-    pick_highest_reversed = pick_reversed & (~pick_reversed + 1'b1);
-    if (!agg.side) begin
-      pick_next = pick_lowest;
-    end else begin
-      for (int o = 0; o < L; o++) pick_next[o] = pick_highest_reversed[L - 1 - o];
-    end
+    {pick_borrow, pick_diff} = {1'b0, pick_from} - {1'b0, agg_start};
+    pick_next = pick_borrow ? '0 : pick_from & ~pick_diff;
+    pick_wrap = pick_borrow && !agg_start[0];
   end
 
   always_comb begin
-    agg_found     = agg_pick != '0;
-    agg_offset    = '0;
+    agg_found    = agg_pick != '0;
+    agg_position = '0;
     for (int o = 0; o < L; o++) begin
-      if (agg_pick[o]) agg_offset = agg_offset | XB'(o);
+      if (agg_pick[o]) agg_position = agg_position | XB'(o);
     end
+    agg_index   = agg.side ? ~agg_position : agg_position;
+    agg_wrapped = agg_index < agg_floor[XB-1:0];
   end
 
   always_comb begin
@@ -512,7 +540,7 @@ module mce_lane #(
       if (band_pending && !band_active && pipe_empty && !agg_busy && band_wait == 2'd0) begin
         issue_band = 1'b1;
       end else if (band_active) begin
-        issue_band = s0_valid && s0.kind == K_BAND0;
+        issue_band = band_step != 4'(2 * ROWS);
       end else if (adj_valid) begin
         issue_adj = 1'b1;
       end else if (agg_phase == A_ISSUE) begin
@@ -529,11 +557,11 @@ module mce_lane #(
     end
 
     if (issue_band) begin
-      issue_op.kind  = kind_e'(band_active ? K_BAND1 : K_BAND0);
+      issue_op.kind  = kind_e'(band_side ? K_BAND1 : K_BAND0);
       issue_op.instr = band_instr;
-      issue_op.side  = band_active;
+      issue_op.side  = band_side;
       issue_op.price = band_floor;
-      issue_op.level = {band_instr[IB-1:0], band_active, XB'(0)};
+      issue_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};
     end else if (issue_adj) begin
       issue_op.kind   = K_ADJ;
       issue_op.level  = adj_head.level;
@@ -546,8 +574,9 @@ module mce_lane #(
         issue_op.kind  = K_FINAL;
       end else begin
         issue_op.kind  = K_TAKE;
-        issue_op.level = {agg.instr[IB-1:0], ~agg.side, XB'(agg_offset + agg_floor[XB-1:0])};
-        issue_op.price = agg_floor + 16'(agg_offset);
+        issue_op.level = {agg.instr[IB-1:0], ~agg.side, agg_index};
+        // the level index is the low part of the price, and an index below the floor's is in the next block
+        issue_op.price = {agg_wrapped ? agg_floor_up : agg_floor[15:XB], agg_index};
       end
     end else if (issue_port != '0) begin
       issue_op.port       = port_pick;
@@ -557,8 +586,6 @@ module mce_lane #(
       issue_op.ioc        = in_req[port_pick].ioc;
       issue_op.price      = in_req[port_pick].price;
       issue_op.qty        = in_req[port_pick].quantity;
-      issue_op.id         = in_req[port_pick].order_id;
-      issue_op.ref_data   = in_req[port_pick].client_ref;
       issue_op.level      = {in_req[port_pick].instrument[IB+1:2], in_req[port_pick].side,
                              in_req[port_pick].price[XB-1:0]};
       case (in_req[port_pick].op)
@@ -571,7 +598,6 @@ module mce_lane #(
       issue_op.kind    = K_WCANCEL;
       issue_op.session = wc_held.session;
       issue_op.instr   = 6'(wc_held.level[11:12-IB]);
-      issue_op.id      = {wc_held.node, wc_held.tag};
       issue_op.level   = wc_held.level;
     end else if (issue_md) begin
       issue_op.kind  = K_MD;
@@ -591,53 +617,46 @@ module mce_lane #(
 
   assign s0_floor = floor_mem[s0.instr[IB-1:0]];
 
-  // stage 1: band check and price mask. The mask of an order is a circular interval of level indices from
-  // the floor to its price, found by comparing each index with the two ends, so no subtraction precedes it.
-  logic [16:0]   s1_offset;
-  logic          s1_in_band;
-  logic [L-1:0]  s1_mask;
-  logic [XB-1:0] s1_md_offset;
-  logic [XB-1:0] floor_index, price_index;
-
-  assign s1_offset   = {1'b0, s1.price} - {1'b0, s1_floor};
-  assign floor_index = s1_floor[XB-1:0];
-  assign price_index = s1.price[XB-1:0];
-
-  // the index comparisons are thermometer codes made by shifts, because a compare against each index
-  // would take a carry chain per level
-  logic [L-1:0] from_floor, from_price, above_price;
-  logic         wrapped;
-
-  always_comb begin
-    s1_in_band  = !s1_offset[16] && s1_offset[15:0] < 16'(L);
-    from_floor  = {L{1'b1}} << floor_index;
-    from_price  = {L{1'b1}} << price_index;
-    above_price = from_price << 1;
-    wrapped     = floor_index > price_index;
-    if (s1.kind == K_BAND0 || s1.kind == K_BAND1)
-      s1_mask = band_leaving;
-    else if (!s1.side)
-      s1_mask = wrapped ? (from_floor | ~above_price) : (from_floor & ~above_price);
-    else
-      s1_mask = wrapped ? ~(from_floor | ~from_price) : ~(from_floor & ~from_price);
-    s1_md_offset = index_of(s1.level) - s1_floor[XB-1:0];
-  end
-
   // levels that a pending band move would remove, prepared while the move waits for the pipeline, where
   // the offsets [low, high) that stay in the band are the circular index interval [start, stop)
   logic [15:0]   band_old_floor;
   logic [16:0]   band_delta;
   logic [XB:0]   band_low, band_high;
   logic [XB-1:0] band_start, band_stop;
-  logic          band_all, band_none;
-  logic [L-1:0]  from_start, from_stop, band_inside;
+  logic          band_none;
   logic          floor_write;
 
+  // Price and band masks, made in stage 0. Each mask is the exclusive or of two thermometer codes, inverted
+  // when the interval wraps. A buy takes the level indices from the floor to its price, a sell those from
+  // its price to below the floor, and a band move the indices outside [band_start, band_stop). The codes
+  // are shifts, because synthesis turns a compare per index into a carry chain.
+  logic [L-1:0]  s1_mask, mask_next;
+  logic [L-1:0]  from_first, from_second, second_shifted;
+  logic [XB-1:0] floor_index, price_index, first_index, second_index;
+  logic          s0_band, wrapped, mask_invert;
+
   always_comb begin
-    from_start  = {L{1'b1}} << band_start;
-    from_stop   = {L{1'b1}} << band_stop;
-    band_inside = band_start < band_stop ? (from_start & ~from_stop) : (from_start | ~from_stop);
+    floor_index    = s0_floor[XB-1:0];
+    price_index    = s0.price[XB-1:0];
+    s0_band        = s0.kind == K_BAND0 || s0.kind == K_BAND1;
+    wrapped        = floor_index > price_index;
+    first_index    = s0_band ? band_start : floor_index;
+    second_index   = s0_band ? band_stop : price_index;
+    from_first     = {L{1'b1}} << first_index;
+    from_second    = {L{1'b1}} << second_index;
+    second_shifted = (s0_band || s0.side) ? from_second : from_second << 1;
+    mask_invert    = s0_band ? band_invert : s0.side ? !wrapped : wrapped;
+    mask_next      = from_first ^ second_shifted ^ {L{mask_invert}};
   end
+
+  // stage 1: band check
+  logic [16:0]   s1_offset;
+  logic          s1_in_band;
+  logic [XB-1:0] s1_md_offset;
+
+  assign s1_offset    = {1'b0, s1.price} - {1'b0, s1_floor};
+  assign s1_in_band   = !s1_offset[16] && s1_offset[15:0] < 16'(L);
+  assign s1_md_offset = index_of(s1.level) - s1_floor[XB-1:0];
 
   assign floor_write = band_done && !band_full0 && !band_dirty0 && !band_full1 && !band_dirty1;
 
@@ -649,9 +668,8 @@ module mce_lane #(
       band_high    <= '0;
       band_start   <= '0;
       band_stop    <= '0;
-      band_all     <= 1'b1;
       band_none    <= 1'b0;
-      band_leaving <= '0;
+      band_invert  <= 1'b0;
       band_wait    <= '0;
     end else begin
       // the floor in effect is taken when the move is written, and again if a finishing move changes it
@@ -670,9 +688,8 @@ module mce_lane #(
         band_high <= ((-band_delta) >= 17'(L)) ? '0 : (XB+1)'(17'(L) + band_delta);
       band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0];
       band_stop    <= band_old_floor[XB-1:0] + band_high[XB-1:0];
-      band_all     <= band_low == '0 && band_high == (XB+1)'(L);
       band_none    <= band_low == band_high;
-      band_leaving <= band_all ? '0 : band_none ? '1 : ~band_inside;
+      band_invert  <= band_none || band_start < band_stop;
       band_wait <= (reg_hit && reg_write && reg_addr[1:0] == 2'd0) ? 2'd3
                  : (band_wait != 2'd0 ? band_wait - 2'd1 : 2'd0);
     end
@@ -694,7 +711,7 @@ module mce_lane #(
       s0_valid <= 1'b0; s1_valid <= 1'b0; s2_valid <= 1'b0;
       s0_squash <= 1'b0; s1_squash <= 1'b0; s2_squash <= 1'b0; squash_q <= 1'b0;
       s0 <= '0; s1 <= '0; s2 <= '0;
-      s1_floor <= '0; s1_enable <= 1'b0;
+      s1_floor <= '0; s1_enable <= 1'b0; s1_mask <= '0;
       s2_mask <= '0; s2_enable <= 1'b0; s2_in_band <= 1'b0; s2_floor <= '0; s2_md_price <= '0;
       hit1_total <= 1'b0; hit2_total <= 1'b0; hit3_total <= 1'b0;
       hit1_cross <= 1'b0; hit2_cross <= 1'b0; hit3_cross <= 1'b0;
@@ -708,6 +725,7 @@ module mce_lane #(
       s1         <= s0;
       s1_squash  <= s0_sq;
       s1_floor   <= s0_floor;
+      s1_mask    <= mask_next;
       s1_enable  <= enable[s0.instr[IB-1:0]];
 
       s2_valid    <= s1_valid;
@@ -746,16 +764,31 @@ module mce_lane #(
   assign hit2_word = hit2_word_q;
   assign hit3_word = hit3_word_q;
 
+  // the dirty rows match on 32 levels
+  logic hit1_row, hit2_row, hit3_row;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit1_row <= 1'b0;
+      hit2_row <= 1'b0;
+      hit3_row <= 1'b0;
+    end else begin
+      hit1_row <= s2_has_level && s2.level[11:5] == s1.level[11:5];
+      hit2_row <= fwd1_we && fwd1_level[11:5] == s1.level[11:5];
+      hit3_row <= fwd2_we && fwd2_level[11:5] == s1.level[11:5];
+    end
+  end
+
   // stage 2: commit
   logic [31:0]    total_cur, total_new;
-  logic [2*L-1:0] word_cur, word_new;
+  logic [L-1:0]   word_cur, word_new;
+  logic [31:0]    dirty_cur, dirty_new, s2_row_hot, s2_row_mask;
   logic [L-1:0]   cross_cur;
   logic [7:0]     hold_cur;
   logic           crossing;
   logic [15:0]    addend, subtrahend;
   logic [31:0]    total_sum;
-  logic [32:0]    total_diff;
-  logic           total_equal;
+  logic [31:0]    total_diff;
+  logic           total_equal, total_high_zero;
   logic           total_overflow;
   logic           take_all;
   logic [15:0]    take_fill;
@@ -778,6 +811,11 @@ module mce_lane #(
   logic           s2_hold_busy;
   logic [7:0]     hold_next;
   logic           live2, accept_new, add_new, add_final, sub_adj, sub_take;
+  logic [L-1:0]   cross_q;
+  logic           cross_rest_q, cross_bit_q, nonzero_q;
+  logic [L-1:0]   word_q;
+  logic           own_hit, cross_hit;
+  logic [31:0]    s2_id, s2_ref;
 
   // one-hot index, kind flags and the hold count of the instrument, all decoded a stage early
   always_comb begin
@@ -789,6 +827,8 @@ module mce_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_index_hot <= '0;
+      s2_row_hot   <= '0;
+      s2_row_mask  <= '0;
       s2_is_new    <= 1'b0;
       s2_is_take   <= 1'b0;
       s2_is_adj    <= 1'b0;
@@ -799,6 +839,9 @@ module mce_lane #(
     end else begin
       s2_index_hot <= '0;
       s2_index_hot[index_of(s1.level)] <= 1'b1;
+      s2_row_hot   <= '0;
+      s2_row_hot[s1.level[4:0]] <= 1'b1;
+      s2_row_mask  <= 32'(s1_mask >> (index_of(s1.level) & ~XB'(31)));
       s2_is_new    <= s1.kind == K_NEW;
       s2_is_take   <= s1.kind == K_TAKE;
       s2_is_adj    <= s1.kind == K_ADJ;
@@ -809,6 +852,12 @@ module mce_lane #(
     end
   end
 
+  // Order IDs and client references stay in their holding registers, which are emptied in stage 2 at the
+  // earliest, and are read there instead of passing the pipeline.
+  assign s2_ref = in_req[s2.port].client_ref;
+  assign s2_id  = (s2_is_take || s2_is_final) ? agg_id
+                : s2.kind == K_WCANCEL ? {wc_held.node, wc_held.tag} : in_req[s2.port].order_id;
+
   // an order of at most 65535 lots can only overflow a total whose upper half is all ones
   function automatic logic overflow_of(input logic [31:0] total, input logic [15:0] qty);
     return (&total[31:16]) && 17'(total[15:0]) + 17'(qty) > 17'h0FFFF;
@@ -817,22 +866,30 @@ module mce_lane #(
   // the sum, the difference and the equality run side by side so the zero test does not follow the adder
   always_comb begin
     total_cur   = hit1_total ? fwd1_total : hit2_total ? fwd2_total : hit3_total ? fwd3_total : commit_rdata;
-    word_cur    = hit1_word ? fwd1_word : hit2_word ? fwd2_word : hit3_word ? fwd3_word : bitmap_rdata;
-    cross_cur   = hit1_cross ? fwd1_word[L-1:0] : hit2_cross ? fwd2_word[L-1:0]
-                : hit3_cross ? fwd3_word[L-1:0] : cross_rdata;
-    // crossing and overflow are evaluated on every forwarding source before the selection
-    crossing    = hit1_cross ? (fwd1_word[L-1:0] & s2_mask) != '0
-                : hit2_cross ? (fwd2_word[L-1:0] & s2_mask) != '0
-                : hit3_cross ? (fwd3_word[L-1:0] & s2_mask) != '0
+    dirty_cur = hit1_row ? fwd1_dirty : hit2_row ? fwd2_dirty : hit3_row ? fwd3_dirty : dirty_rdata;
+    if (LUT_BITMAP) begin
+      word_cur  = word_q;
+      cross_cur = cross_q;
+      crossing  = cross_rest_q || (cross_bit_q && nonzero_q);
+    end else begin
+      word_cur  = hit1_word ? fwd1_word : hit2_word ? fwd2_word : hit3_word ? fwd3_word : bitmap_rdata;
+      cross_cur = hit1_cross ? fwd1_word : hit2_cross ? fwd2_word : hit3_cross ? fwd3_word : cross_rdata;
+      // crossing is evaluated on every forwarding source before the selection
+      crossing  = hit1_cross ? (fwd1_word & s2_mask) != '0
+                : hit2_cross ? (fwd2_word & s2_mask) != '0
+                : hit3_cross ? (fwd3_word & s2_mask) != '0
                 : (cross_rdata & s2_mask) != '0;
+    end
     addend      = s2.kind == K_FINAL ? agg_rem : s2.qty;
     subtrahend  = s2.kind == K_TAKE ? agg_rem : s2.qty;
     total_sum   = total_cur + 32'(addend);
-    total_diff  = {1'b0, total_cur} - 33'(subtrahend);
-    total_equal = total_cur == 32'(subtrahend);
+    total_diff  = total_cur - 32'(subtrahend);
+    // a quantity has 16 bits, so the take and the zero test need only a 16-bit compare beside the upper half
+    total_high_zero = total_cur[31:16] == 16'd0;
+    total_equal = total_high_zero && total_cur[15:0] == subtrahend;
     total_overflow = hit1_total ? overflow_of(fwd1_total, s2.qty) : hit2_total ? overflow_of(fwd2_total, s2.qty)
                    : hit3_total ? overflow_of(fwd3_total, s2.qty) : overflow_of(commit_rdata, s2.qty);
-    take_all    = total_diff[32] || total_equal;
+    take_all    = total_high_zero && total_cur[15:0] <= subtrahend;
     take_fill   = take_all ? total_cur[15:0] : agg_rem;
     final_rest  = s2_is_final && agg_rem != 16'd0 && !s2.ioc;
 
@@ -862,8 +919,8 @@ module mce_lane #(
     work_next.session    = s2.session;
     work_next.level      = s2.level;
     work_next.hold_instr = s2.instr;
-    work_next.node       = s2.id[31:12];
-    work_next.tag        = s2.id[11:0];
+    work_next.node       = s2_id[31:12];
+    work_next.tag        = s2_id[11:0];
     work_next.qty        = s2.qty;
 
     if (s2_valid && !s2_sq) begin
@@ -901,13 +958,13 @@ module mce_lane #(
           hold_inc = 1'b1;
           do_work  = 1'b1;
           work_next.kind = W_CANCEL;
-          work_next.id   = s2.ref_data;
+          work_next.id   = s2_ref;
         end
         K_BARRIER: begin
           pop_port = 1'b1;
           do_work  = 1'b1;
           work_next.kind = W_BARRIER;
-          work_next.qty  = 16'(s2.ref_data[2:0] != 3'd0 ? s2.ref_data[2:0] : 3'(CX_KILL));
+          work_next.qty  = 16'(s2_ref[2:0] != 3'd0 ? s2_ref[2:0] : 3'(CX_KILL));
         end
         K_JOURNAL: begin
           pop_port = 1'b1;
@@ -926,7 +983,7 @@ module mce_lane #(
             do_work = 1'b1;
             work_next.kind  = W_CHASE;
             work_next.qty   = take_fill;
-            work_next.id    = s2.id;
+            work_next.id    = s2_id;
             work_next.price = s2.price;
           end
         end
@@ -954,32 +1011,59 @@ module mce_lane #(
       total_new   = '0;
       nonzero_new = 1'b0;
     end else if (sub_total) begin
-      total_new   = total_diff[31:0];
+      total_new   = total_diff;
       nonzero_new = !total_equal;
     end else begin
       total_new   = total_cur;
-      nonzero_new = (word_cur[L-1:0] & s2_index_hot) != '0;
+      nonzero_new = (word_cur & s2_index_hot) != '0;
     end
 
-    for (int x = 0; x < L; x++) begin
-      word_new[x]     = s2_index_hot[x] ? nonzero_new : word_cur[x];
-      word_new[L + x] = s2_index_hot[x] ? (total_changed || (word_cur[L + x] && s2.kind != K_MD)) : word_cur[L + x];
+    for (int x = 0; x < L; x++) word_new[x] = s2_index_hot[x] ? nonzero_new : word_cur[x];
+    for (int x = 0; x < 32; x++)
+      dirty_new[x] = s2_row_hot[x] ? (total_changed || (dirty_cur[x] && s2.kind != K_MD)) : dirty_cur[x];
+  end
+
+  // Distributed bitmaps are read in stage 1 and take the word of the op in stage 2 when it names the same
+  // word. That op's bit is left out of the crossing test and added from a register, to keep the reduction
+  // out of stage 2.
+  assign own_hit   = s2_has_level && word_of(s2.level) == word_of(s1.level);
+  assign cross_hit = s2_has_level && word_of(s2.level) == {s1.level[11:XB+1], ~s1.level[XB]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_q       <= '0;
+      cross_q      <= '0;
+      cross_rest_q <= 1'b0;
+      cross_bit_q  <= 1'b0;
+      nonzero_q    <= 1'b0;
+    end else begin
+      word_q       <= own_hit ? word_new : bitmap_rdata;
+      cross_q      <= cross_hit ? word_new : cross_rdata;
+      cross_rest_q <= (cross_rdata & s1_mask & ~(cross_hit ? s2_index_hot : '0)) != '0;
+      cross_bit_q  <= cross_hit && (s1_mask & s2_index_hot) != '0;
+      nonzero_q    <= nonzero_new;
     end
   end
 
-  // the tables are written a cycle after the commit, from the first forwarding register
+  // the block rams are written a cycle after the commit, from the first forwarding register
   assign commit_we    = init_busy || fwd1_we;
   assign commit_waddr = init_busy ? init_index : fwd1_level;
   assign commit_wdata = init_busy ? 32'd0 : fwd1_total;
 
-  assign bitmap_we    = init_busy || fwd1_we;
-  assign bitmap_waddr = init_busy ? init_index[WB-1:0] : word_of(fwd1_level);
-  assign bitmap_wdata = init_busy ? '0 : fwd1_word;
+  assign bitmap_we    = init_busy || (LUT_BITMAP ? s2_has_level : fwd1_we);
+  assign bitmap_waddr = init_busy ? init_index[WB-1:0] : LUT_BITMAP ? word_of(s2.level) : word_of(fwd1_level);
+  assign bitmap_wdata = init_busy ? '0 : LUT_BITMAP ? word_new : fwd1_word;
 
-  // stage 2 side effects reach their queues one cycle later
+  assign dirty_we    = init_busy || fwd1_we;
+  assign dirty_waddr = init_busy ? init_index[6:0] : fwd1_level[11:5];
+  assign dirty_wdata = init_busy ? '0 : fwd1_dirty;
+
+  // stage 2 side effects reach their queues one cycle later, and a record is assembled after its register
   logic          record_push_q;
-  logic [1:0]    record_port_q;
-  record_t       record_q;
+  logic          record_ack_q;
+  logic [7:0]    record_code_q;
+  logic [5:0]    record_session_q;
+  logic [31:0]   record_id_q, record_ref_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -987,20 +1071,25 @@ module mce_lane #(
       dirty_level   <= '0;
       work_push     <= 1'b0;
       work_item     <= '0;
-      record_push_q <= 1'b0;
-      record_port_q <= '0;
-      record_q      <= '0;
+      record_push_q    <= 1'b0;
+      record_ack_q     <= 1'b0;
+      record_code_q    <= '0;
+      record_session_q <= '0;
+      record_id_q      <= '0;
+      record_ref_q     <= '0;
       md_push       <= 1'b0;
       md_in         <= '0;
     end else begin
-      dirty_push    <= s2_has_level && total_changed && (word_cur[2*L-1:L] & s2_index_hot) == '0;
+      dirty_push    <= s2_has_level && total_changed && (dirty_cur & s2_row_hot) == '0;
       dirty_level   <= s2.level;
       work_push     <= do_work;
       work_item     <= work_next;
-      record_push_q <= do_ack || do_reject;
-      record_port_q <= s2.session[5:4];
-      record_q      <= do_ack ? make_record(REC_ACK, s2.session, 8'h00, {spare_node, spare_tag, s2.ref_data})
-                              : make_record(REC_REJECT, s2.session, reject_code, {s2.ref_data, 32'd0});
+      record_push_q    <= do_ack || do_reject;
+      record_ack_q     <= do_ack;
+      record_code_q    <= reject_code;
+      record_session_q <= s2.session;
+      record_id_q      <= {spare_node, spare_tag};
+      record_ref_q     <= s2_ref;
       md_push       <= s2_valid && !s2_sq && s2.kind == K_MD;
       md_in.instrument <= 8'({s2.level[11:12-IB], 2'(LANE)});
       md_in.side       <= s2.level[XB];
@@ -1021,8 +1110,9 @@ module mce_lane #(
 
   always_comb begin
     commit_rep_push = '0;
-    if (record_push_q) commit_rep_push[record_port_q] = 1'b1;
-    commit_rec = record_q;
+    if (record_push_q) commit_rep_push[record_session_q[5:4]] = 1'b1;
+    commit_rec = record_ack_q ? make_record(REC_ACK, record_session_q, 8'h00, {record_id_q, record_ref_q})
+                              : make_record(REC_REJECT, record_session_q, record_code_q, {record_ref_q, 32'd0});
   end
 
   // inputs are taken into holding registers, so every ready is a register
@@ -1058,16 +1148,12 @@ module mce_lane #(
   always_ff @(posedge clk) begin
     if (init_busy) begin
       floor_mem[init_index[IB-1:0]]      <= '0;
-      multiplier_mem[init_index[IB-1:0]] <= 16'd1;
       hold_mem[init_index[IB-1:0]]       <= '0;
     end else begin
       if (hold_inc) hold_mem[s2.instr[IB-1:0]] <= hold_cur + 8'd1;
       if (hold_dec) hold_mem[s2.instr[IB-1:0]] <= hold_cur - 8'd1;
       if (floor_write) floor_mem[band_instr_q] <= band_floor_q;
-      if (reg_hit && reg_write && reg_addr[1:0] == 2'd1)
-        multiplier_mem[reg_instr] <= reg_wdata[15:0];
     end
-    multiplier_read <= multiplier_mem[reg_instr];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1076,13 +1162,17 @@ module mce_lane #(
       fwd1_level <= '0; fwd2_level <= '0;
       fwd1_total <= '0; fwd2_total <= '0; fwd3_total <= '0;
       fwd1_word <= '0; fwd2_word <= '0; fwd3_word <= '0;
+      fwd1_dirty <= '0; fwd2_dirty <= '0; fwd3_dirty <= '0;
       agg_phase <= A_IDLE;
       agg_cands <= '0;
       agg_pick  <= '0;
+      agg_start <= '0;
       agg_rem   <= '0;
       agg_stop  <= 1'b0;
       agg       <= '0;
+      agg_id    <= '0;
       agg_floor <= '0;
+      agg_floor_up <= '0;
       held      <= '0;
       wc_count  <= '0;
       rr_next   <= '0;
@@ -1090,6 +1180,7 @@ module mce_lane #(
       bar_state   <= '0;
       bar_target  <= '0;
       band_active <= 1'b0;
+      band_step   <= '0;
       band_full0  <= 1'b0;
       band_dirty0 <= 1'b0;
       band_full1  <= 1'b0;
@@ -1103,12 +1194,15 @@ module mce_lane #(
       fwd1_level <= s2.level;
       fwd1_total <= total_new;
       fwd1_word  <= word_new;
+      fwd1_dirty <= dirty_new;
       fwd2_we    <= fwd1_we;
       fwd2_level <= fwd1_level;
       fwd2_total <= fwd1_total;
       fwd2_word  <= fwd1_word;
+      fwd2_dirty <= fwd1_dirty;
       fwd3_total <= fwd2_total;
       fwd3_word  <= fwd2_word;
+      fwd3_dirty <= fwd2_dirty;
 
       if (issue_port != '0) rr_next <= port_pick + 2'd1;
 
@@ -1119,32 +1213,41 @@ module mce_lane #(
         agg_rem   <= s2.qty;
         agg_stop  <= 1'b0;
         agg       <= s2;
-        agg.id    <= {spare_node, spare_tag};
+        agg_id    <= {spare_node, spare_tag};
         agg.level <= s2.level;
         agg_floor <= s2_floor;
+        agg_floor_up <= s2_floor[15:XB] + 1'b1;
       end
-      if (start_agg) begin
-        agg_phase <= A_SETUP;
-      end else begin
-        if (agg_phase == A_SETUP) begin
-          agg_cands <= band_order;
-          agg_phase <= A_PICK;
-        end else if (agg_phase == A_PICK) begin
-          agg_pick  <= pick_next;
+      if (agg_phase == A_SETUP) begin
+        agg_cands <= walk_order;
+        agg_start <= '0;
+        agg_start[walk_first] <= 1'b1;
+        agg_phase <= A_PICK;
+      end else if (agg_phase == A_PICK) begin
+        agg_pick  <= pick_next;
+        if (pick_wrap) begin
+          agg_start <= L'(1);
+        end else begin
           agg_phase <= A_ISSUE;
-        end else if (issue_walk) begin
-          if (agg_stop || !agg_found) begin
-            agg_phase <= A_IDLE;
-          end else begin
-            agg_cands <= agg_cands & ~agg_pick;
-            agg_pick  <= pick_next;
+        end
+      end else if (issue_walk) begin
+        if (agg_stop || !agg_found) begin
+          agg_phase <= A_IDLE;
+        end else begin
+          agg_cands <= agg_cands & ~agg_pick;
+          agg_pick  <= pick_next;
+          if (pick_wrap) begin
+            agg_start <= L'(1);
+            agg_phase <= A_PICK;
           end
         end
-        if (s2_valid && !s2_sq && s2.kind == K_TAKE && sub_total) begin
-          agg_rem <= take_all ? agg_rem - total_cur[15:0] : 16'd0;
-          if (!take_all || total_equal) agg_stop <= 1'b1;
-        end
       end
+      if (s2_valid && !s2_sq && s2.kind == K_TAKE && sub_total) begin
+        agg_rem <= take_all ? agg_rem - total_cur[15:0] : 16'd0;
+        if (!take_all || total_equal) agg_stop <= 1'b1;
+      end
+      // a walk starts only from idle, where nothing above changes
+      if (start_agg) agg_phase <= A_SETUP;
 
       // holds and walker cancels
       for (int p = 0; p < 4; p++) begin
@@ -1172,16 +1275,23 @@ module mce_lane #(
 
       // band move
       if (issue_band && !band_active) band_active <= 1'b1;
-      // each side's check is registered, and the floor is written in the cycle after the second one, before
+      if (issue_band) band_step <= band_index + 4'd1;
+      // each side's check gathers its rows, and the floor is written in the cycle after the last row, before
       // any later operation can read it
-      if (s2_valid && s2.kind == K_BAND0) begin
-        band_full0  <= (word_cur[L-1:0] & s2_mask) != '0;
-        band_dirty0 <= (word_cur[2*L-1:L] & s2_mask) != '0;
+      if (issue_band && !band_active) begin
+        band_full0  <= 1'b0;
+        band_dirty0 <= 1'b0;
+        band_full1  <= 1'b0;
+        band_dirty1 <= 1'b0;
       end
-      band_done <= s2_valid && s2.kind == K_BAND1;
+      if (s2_valid && s2.kind == K_BAND0) begin
+        band_full0  <= band_full0 || (word_cur & s2_mask) != '0;
+        band_dirty0 <= band_dirty0 || (dirty_cur & s2_row_mask) != '0;
+      end
+      band_done <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(ROWS - 1);
       if (s2_valid && s2.kind == K_BAND1) begin
-        band_full1   <= (word_cur[L-1:0] & s2_mask) != '0;
-        band_dirty1  <= (word_cur[2*L-1:L] & s2_mask) != '0;
+        band_full1   <= band_full1 || (word_cur & s2_mask) != '0;
+        band_dirty1  <= band_dirty1 || (dirty_cur & s2_row_mask) != '0;
         band_instr_q <= s2.instr[IB-1:0];
         band_floor_q <= s2.price;
       end
@@ -1275,6 +1385,30 @@ module mce_lane #(
           default: ;
         endcase
       end
+    end
+  end
+
+  // The multiplier is only read by the register bus, and its reads take a cycle more. Variant A keeps it in
+  // block ram. Variant B keeps it in distributed ram, because its dirty rows take that block.
+  logic multiplier_we;
+  logic [IB-1:0] multiplier_waddr;
+  logic [15:0]   multiplier_wdata;
+
+  assign multiplier_we    = init_busy || (reg_hit && reg_write && reg_addr[1:0] == 2'd1);
+  assign multiplier_waddr = init_busy ? init_index[IB-1:0] : reg_instr;
+  assign multiplier_wdata = init_busy ? 16'd1 : reg_wdata[15:0];
+
+  if (LUT_BITMAP) begin : g_multiplier_lut
+    logic [15:0] multiplier_mem [NINST];
+    always_ff @(posedge clk) begin
+      if (multiplier_we) multiplier_mem[multiplier_waddr] <= multiplier_wdata;
+      multiplier_read <= multiplier_mem[reg_instr];
+    end
+  end else begin : g_multiplier_block
+    (* ram_style = "block" *) logic [15:0] multiplier_mem [NINST];
+    always_ff @(posedge clk) begin
+      if (multiplier_we) multiplier_mem[multiplier_waddr] <= multiplier_wdata;
+      multiplier_read <= multiplier_mem[reg_instr];
     end
   end
 
