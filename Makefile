@@ -80,7 +80,7 @@ SHELL_RTL := $(filter-out rtl/core/%,$(RTL)) flow/shell_check/mce_core.sv
 
 pack-shell:
 	mkdir -p $(BUILD)/shell_check
-	$(STAGE) $(BUILD)/shell_check -i $(SHELL_RTL) flow/synth.tcl flow/pnr.sh $(LPF) -o $(BUILD)/shell_check/mce_top.bit -- \
+	$(STAGE) $(BUILD)/shell_check -i $(SHELL_RTL) flow/synth.tcl flow/pnr.sh flow/floorplan.py $(LPF) -o $(BUILD)/shell_check/mce_top.bit -- \
 	  sh -c 'env VARIANT_CODE=65 OUT=$(BUILD)/shell_check RTL="$(SHELL_RTL)" yosys -c flow/synth.tcl > $(BUILD)/shell_check/yosys.log 2>&1 && \
 	         sh flow/pnr.sh $(BUILD)/shell_check/mce_top.json $(LPF) $(BUILD)/shell_check 1 --timing-allow-fail > /dev/null 2>&1 && \
 	         ecppack --compress $(BUILD)/shell_check/mce_top.config $(BUILD)/shell_check/mce_top.bit'
@@ -90,7 +90,7 @@ pack-shell:
 pack: pack-$(VARIANT)
 
 pack-%: fit-%
-	$(STAGE) $(BUILD)/pack_$* -i $(BUILD)/synth_$*/mce_top.json $(LPF) flow/pnr.sh -o $(BUILD)/pack_$*/mce_top.bit -- \
+	$(STAGE) $(BUILD)/pack_$* -i $(BUILD)/synth_$*/mce_top.json $(LPF) flow/pnr.sh flow/floorplan.py -o $(BUILD)/pack_$*/mce_top.bit -- \
 	  sh -c 'sh flow/pnr.sh $(BUILD)/synth_$*/mce_top.json $(LPF) $(BUILD)/pack_$* $(SEED) --timing-allow-fail > /dev/null && \
 	         ecppack --compress $(BUILD)/pack_$*/mce_top.config $(BUILD)/pack_$*/mce_top.bit'
 

@@ -109,6 +109,83 @@ seed 1 and on at least one of seeds 2, 3 and 4. A run that exits with an
 error, stops without ``Program finished normally``, or lacks its report,
 routed netlist, SDF or configuration fails its seed.
 
+Floorplan
+=========
+
+``flow/pnr.sh`` gives ``flow/floorplan.py`` to nextpnr with ``--pre-place``.
+The script confines the logic cells (TRELLIS_COMB, TRELLIS_FF and
+TRELLIS_RAMW) of the shell's pin-side units to regions of tiles, chosen by
+the longest matching prefix of the cell name. The regions are the same for
+both variants. Coordinates are nextpnr tile coordinates, x to the east and y
+to the south, and the logic tiles run from x 2 to 124 and from y 2 to 93.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles (x, y)
+     - Cells
+     - Pins beside it
+   * - mac_west
+     - 2 to 27, 11 to 47
+     - ``u_rx`` and ``u_tx`` of ``g_link[0]``, ``g_link[1]``, ``g_link[4]``
+     - RGMII of links 0, 1 and 4 (west side, y 14 to 44)
+   * - mac_east
+     - 99 to 124, 11 to 47
+     - ``u_rx`` and ``u_tx`` of ``g_link[2]``, ``g_link[3]``
+     - RGMII of links 2 and 3 (east side, y 23 to 44)
+   * - sram
+     - 2 to 124, 59 to 93
+     - ``u_sram``
+     - data on both sides (y 59 to 89), address and control along the bottom
+
+The core, the clock unit, the registers and the core side of each MAC are not
+constrained, and the core fills whatever the shell leaves. The regions do not
+reserve area, so core cells can also be placed inside them.
+
+Only the halves of the MACs that run on the PHY clocks are boxed. The record
+FIFOs, the link status synchronizers and the shared transmit reset connect the
+MACs of both sides to the core, and boxing whole MACs stretched those paths
+across the die. The ports and lanes are free because every port exchanges
+requests and reports with every lane (3,830 signals in variant A), so no
+placement of ports beside their MACs shortens the crossbar. The SRAM region
+covers the lower band of the SRAM pins and keeps the capture, reset and ECC
+logic there. Without it the register that resets the SRAM I/O cells was
+placed in the upper half of the die, pulled by the clock unit.
+
+Block RAM and multipliers are not constrained. Variant A uses 200 of the 208
+DP16KD, and a fixed share per region would fail whenever a unit gains or loses
+a block.
+
+Cells that nextpnr places as one cluster must share a region, or the
+legaliser can never place them. A carry chain, a distributed RAM with its
+write port, and a flip-flop with the LUT on its data input therefore form one
+group, and the whole group takes the region that most of its named cells
+belong to. Note that a cell is named after the net it drives, which can
+belong to another unit.
+
+The script writes the fill of every region to ``floorplan.txt`` in the run's
+folder, counting the cells assigned to the region against its TRELLIS_COMB
+sites, and stops the run when one exceeds 75%. Variant A fills mac_west to
+22%, mac_east to 15% and sram to 8%. The MAC boxes are wider than that fill
+needs, which costs nothing because they reserve no area.
+
+The placer stays the static placer (``--placer static``). Its global solve
+ignores regions, its legaliser moves each cell into its region, and the
+annealing refinement keeps it there. The analytic placer (``--placer heap``)
+honours regions from its first solve, but on variant A its wirelength after
+legalisation was 45% above the static placer's and its clk_core estimate
+lower, so it is not used. Both legalisers search outward from the position
+that the global solve gave a cell, so they stall when many cells of a region
+were solved far outside it or when a box is too full for its control sets.
+Whole MACs in 18-column boxes (80% full) stalled both placers in the shell
+run. Port regions beside the MACs, with whole MACs in boxes that kept the
+core out, moved many cells to the region edges and raised the wirelength
+after legalisation by 29% on a reduced variant A and by 112% on the full
+one. The router is router2
+(``--router router2``), because router1 stalls on a congested core (see the
+run record Variant A at full size, Placement on seed 1).
+
 Clock crossings
 ===============
 

@@ -8,8 +8,11 @@ seed=$4
 shift 4
 
 mkdir -p "$out"
+
+# router2, because router1 stalls on the congestion of the full core
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$json" --lpf "$lpf" --textcfg "$out/mce_top.config" \
-  --placer static --seed "$seed" \
+  --pre-place "$(dirname "$0")/floorplan.py" \
+  --placer static --router router2 --seed "$seed" \
   --report "$out/report.json" --log "$out/nextpnr.log" \
-  --placed-svg "$out/placed.svg" "$@"
+  --placed-svg "$out/placed.svg" "$@" > "$out/floorplan.txt"
