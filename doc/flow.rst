@@ -173,18 +173,17 @@ needs, which costs nothing because they reserve no area.
 The placer stays the static placer (``--placer static``). Its global solve
 ignores regions, its legaliser moves each cell into its region, and the
 annealing refinement keeps it there. The analytic placer (``--placer heap``)
-honours regions from its first solve, but on variant A its wirelength after
-legalisation was 45% above the static placer's and its clk_core estimate
-lower, so it is not used. Both legalisers search outward from the position
-that the global solve gave a cell, so they stall when many cells of a region
-were solved far outside it or when a box is too full for its control sets.
-Whole MACs in 18-column boxes (80% full) stalled both placers in the shell
-run. Port regions beside the MACs, with whole MACs in boxes that kept the
-core out, moved many cells to the region edges and raised the wirelength
-after legalisation by 29% on a reduced variant A and by 112% on the full
-one. The router is router2
-(``--router router2``), because router1 stalls on a congested core (see the
-run record Variant A at full size, Placement on seed 1).
+honours regions from its first solve, but on variant A its wirelength entering
+refinement was 45% above the static placer's and its clk_core estimate lower,
+so it is not used. Both legalisers search outward from the position that the
+global solve gave a cell, so they stall when many cells of a region were solved
+far outside it or when a box is too full for its control sets. Whole MACs in
+18-column boxes (80% full) stalled both placers in the shell run. Port regions
+beside the MACs, with whole MACs in boxes that kept the core out, moved many
+cells to the region edges and raised the wirelength after legalisation by 29%
+on a reduced variant A and by 112% on the full one. The router is router2
+(``--router router2``), because router1 stalls on a congested core (see the run
+record Variant A at full size, Placement on seed 1).
 
 Clock crossings
 ===============
