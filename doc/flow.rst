@@ -76,8 +76,9 @@ Every run uses the committed constraints (``constraints/mce.lpf``) with
 
 .. code-block:: sh
 
-   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static \
-     --seed N --report report.json --write routed.json --sdf routed.sdf \
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+     --pre-place flow/floorplan.py --placer static --router router2 \
+     --seed N --report report.json --textcfg mce_top.config \
      --placed-svg placed.svg
 
 and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. The
