@@ -28,16 +28,30 @@ plant() {
     python3 -c "import sys; p=sys.argv[1]; s=open(p).read(); open(p,'w').write(s.replace(sys.argv[2], sys.argv[3], 1))" \
       "$dir/rtl/core/$file" "$from2" "$to2"
   fi
-  if LANE_RTL=$dir/rtl LANE_BUILD=$dir/obj "$here/run.sh" > "$dir/run.log" 2>&1; then
+  if LANE_VARIANT=${plant_variant:-A} LANE_RTL=$dir/rtl LANE_BUILD=$dir/obj "$here/run.sh" > "$dir/run.log" 2>&1; then
     echo "$name: not detected"
     status=1
   elif ! grep -q "LANE TESTS FAILED" "$dir/run.log"; then
     echo "$name: did not build or run"
     status=1
+  elif [ -n "$plant_expect" ] && ! grep -qF -- "$plant_expect" "$dir/run.log"; then
+    echo "$name: failed, but not with \"$plant_expect\" (first: $(grep -m1 FAIL "$dir/run.log" | cut -c1-100))"
+    status=1
   else
     echo "$name: detected ($(grep -c FAIL "$dir/run.log") failures, first: $(grep -m1 FAIL "$dir/run.log" | cut -c1-100))"
   fi
 }
+
+# variant, then the failure that must appear, then plant's arguments
+plant_in() {
+  plant_variant=$1 plant_expect=$2
+  shift 2
+  plant "$@"
+  plant_variant= plant_expect=
+}
+
+plant_in A "sees opposite index" opposite_word_unforwarded mce_lane.sv \
+  "hit2_cross <= fwd1_we && word_of(fwd1_level) == {s1.level[11:XB+1], ~s1.level[XB]};" "hit2_cross <= 1'b0;"
 
 plant no_forwarding mce_lane.sv "hit1_total <= s2_has_level && s2.level == s1.level;" "hit1_total <= 1'b0;"
 plant no_hold mce_lane.sv "s2_hold_busy <= hold_next != 8'd0;" "s2_hold_busy <= 1'b0;"

@@ -402,6 +402,25 @@ static void check_cache_images() {
   }
 }
 
+// the opposite side's word from the second read port, forwarded, against the book at commit
+// a cancel reaches the total only with its adjustment, so the word is compared while no hold is counted
+static int opposite_checks;
+
+static void check_opposite_word(const Request& q) {
+  if (R(s2_hold_busy)) return;
+  std::vector<bool> expect(L, false);
+  for (auto& kv : books[q.instrument].side[!q.side])
+    if (!kv.second.empty()) expect[kv.first % L] = true;
+  for (int x = 0; x < L; x++) {
+    if (bit_at(R(cross_cur), x) != expect[x]) {
+      fail("order at price %d of instrument %d sees opposite index %d as %d, the book has %d", q.price, q.instrument,
+           x, (int)bit_at(R(cross_cur), x), (int)expect[x]);
+      break;
+    }
+  }
+  opposite_checks++;
+}
+
 static void tick() {
   // inputs for this cycle
   drive_requests();
@@ -511,6 +530,7 @@ static void tick() {
         barrier_nodes[p] = allocated;
       }
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
+      if (model_enabled && q.op == LOP_NEW) check_opposite_word(q);
       if (model_enabled) model_apply(q, R(spare_valid));
     }
   }
@@ -709,7 +729,6 @@ static void integrity(bool against_model = true) {
     int word = level >> XB, idx = level & (L - 1);
     bool occupied = bit_at(R(u_bitmap__DOT__mem)[word], idx);
     if (occupied != (total != 0)) fail("level %03x bitmap bit %d with total %llu", level, occupied, (unsigned long long)total);
-    if (bit_at(R(u_bitmap__DOT__mem)[word], idx) != (total != 0)) fail("level %03x opposite bitmap copy wrong", level);
     if (against_model) {
       int instrument = ((level >> (XB + 1)) << 2), side = (level >> XB) & 1;
       int floor = model_floor[instrument];
@@ -1330,6 +1349,7 @@ int main(int argc, char** argv) {
   test_random_kill(22, 5);
   test_random_kill(23, 4);
   rep_stall = false;
+  if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
   test_uncorrectable();
