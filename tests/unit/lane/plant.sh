@@ -50,6 +50,21 @@ plant_in() {
   plant_variant= plant_expect=
 }
 
+plant_in B "dirty level below the new floor, side 1 index 32:" band_ask_first_row mce_lane.sv \
+  "band_done <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(ROWS - 1);" \
+  "band_done <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(0);"
+plant_in B "dirty level below the new floor, side 0 index 32:" band_bid_first_row mce_lane.sv \
+  "assign band_row   = band_side ? band_index - 4'(ROWS) : band_index;" \
+  "assign band_row   = band_side ? band_index - 4'(ROWS) : 4'd0;"
+plant_in A "resting level below the new floor, side 1 index 0:" band_ask_unread mce_lane.sv \
+  "issue_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};" \
+  "issue_op.level = {band_instr[IB-1:0], 1'b0, XB'(32 * band_row)};"
+plant_in A "resting level below the new floor, side 0 index 0:" band_bid_unread mce_lane.sv \
+  "issue_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};" \
+  "issue_op.level = {band_instr[IB-1:0], 1'b1, XB'(32 * band_row)};"
+plant_in B "resting level kept as the lowest price" band_keep_boundary mce_lane.sv \
+  "band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0];" \
+  "band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0] + 1'b1;"
 plant_in A "sees opposite index" opposite_word_unforwarded mce_lane.sv \
   "hit2_cross <= fwd1_we && word_of(fwd1_level) == {s1.level[11:XB+1], ~s1.level[XB]};" "hit2_cross <= 1'b0;"
 

@@ -1283,6 +1283,72 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
   end_test();
 }
 
+static int price_of_index(int floor, int index) { return floor + ((index - floor) % L + L) % L; }
+
+static bool book_empty(int instrument) {
+  return books[instrument].side[0].empty() && books[instrument].side[1].empty();
+}
+
+// writes BAND_FLOOR, then reads back the status and the floor in effect
+static void expect_move(const char* what, int instrument, int side, int index, int to, uint32_t want_status,
+                        int want_floor) {
+  uint32_t status = 0, floor = 0;
+  reg_access(true, 0x1000 + 4 * instrument, to);
+  settle();
+  reg_access(false, 0x1000 + 4 * instrument + 3, 0, &status);
+  reg_access(false, 0x1000 + 4 * instrument, 0, &floor);
+  if (status != want_status || (int)floor != want_floor)
+    fail("%s, side %d index %d: move to %d gave status %u floor %u, expected %u and %d", what, side, index, to,
+         status, floor, want_status, want_floor);
+  model_floor[instrument] = want_floor;
+}
+
+static void test_band_rows() {
+  begin("band moves over every row of both sides");
+  const int instrument = 0, filler = 24, base = 1000;
+  if (!book_empty(instrument) || !book_empty(filler)) fail("instruments %d and %d not empty", instrument, filler);
+  expect_move("initial move", instrument, 0, 0, base, 0, base);
+  for (int side = 0; side < 2; side++) {
+    for (int row = 0; row < L / 32; row++) {
+      for (int index : {32 * row, 32 * row + 31}) {
+        const int price = price_of_index(base, index);
+        order(0, 13, instrument, side, price, 5);
+        settle();
+        const uint32_t id = id_of(client_ref_counter - 1);
+
+        // resting level
+        expect_move("resting level below the new floor", instrument, side, index, price + 1, 1, base);
+        expect_move("resting level above the new band", instrument, side, index, price - L, 1, base);
+        expect_move("resting level kept as the lowest price", instrument, side, index, price, 0, price);
+        expect_move("back to the base floor", instrument, side, index, base, 0, base);
+        expect_move("resting level kept as the highest price", instrument, side, index, price - L + 1, 0,
+                    price - L + 1);
+        expect_move("back to the base floor", instrument, side, index, base, 0, base);
+
+        // emptied level whose update waits behind six others
+        md_stall = true;
+        std::vector<uint32_t> fillers;
+        for (int k = 0; k < 6; k++) {
+          order(1, 29, filler, 0, k, 1);
+          fillers.push_back(client_ref_counter - 1);
+        }
+        settle();
+        cancel(0, 13, instrument, id);
+        settle();
+        expect_move("dirty level below the new floor", instrument, side, index, price + 1, 2, base);
+        expect_move("dirty level above the new band", instrument, side, index, price - L, 2, base);
+        md_stall = false;
+        settle();
+        expect_move("level sent, below the new floor", instrument, side, index, price + 1, 0, price + 1);
+        expect_move("back to the base floor", instrument, side, index, base, 0, base);
+        for (uint32_t ref : fillers) cancel(1, 29, filler, id_of(ref));
+        settle();
+      }
+    }
+  }
+  end_test();
+}
+
 // an uncorrectable word stops the node engine before anything is written on the strength of it
 static void test_uncorrectable() {
   begin("uncorrectable read stops the engine");
@@ -1349,6 +1415,7 @@ int main(int argc, char** argv) {
   test_random_kill(22, 5);
   test_random_kill(23, 4);
   rep_stall = false;
+  test_band_rows();
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
