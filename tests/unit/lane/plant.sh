@@ -65,6 +65,10 @@ plant_in A "resting level below the new floor, side 0 index 0:" band_bid_unread 
 plant_in B "resting level kept as the lowest price" band_keep_boundary mce_lane.sv \
   "band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0];" \
   "band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0] + 1'b1;"
+plant_in A "floor 1000: aggressor fills at" take_price_unwrapped mce_lane.sv \
+  "agg_wrapped = agg_index < agg_floor[XB-1:0];" "agg_wrapped = 1'b0;"
+plant_in B "floor 1000: aggressor fills at" take_price_unwrapped_b mce_lane.sv \
+  "agg_wrapped = agg_index < agg_floor[XB-1:0];" "agg_wrapped = 1'b0;"
 plant_in A "sees opposite index" opposite_word_unforwarded mce_lane.sv \
   "hit2_cross <= fwd1_we && word_of(fwd1_level) == {s1.level[11:XB+1], ~s1.level[XB]};" "hit2_cross <= 1'b0;"
 

@@ -1349,6 +1349,78 @@ static void test_band_rows() {
   end_test();
 }
 
+// the aggressor's fills, in order, and each resting order's own fill, priced by the band rule
+static void check_fill_prices(int floor, uint32_t aggressor_ref, const std::vector<int>& taken,
+                              const std::vector<std::pair<uint32_t, int>>& resting_refs) {
+  const uint32_t id = id_of(aggressor_ref);
+  std::vector<int> got, want;
+  for (int price : taken) want.push_back(price_of_index(floor, price % L));
+  for (auto& r : design_records)
+    if (r.type == 0x83 && r.flags == 1 && (uint32_t)(r.body >> 32) == id) got.push_back(r.body & 0xFFFF);
+  if (got != want) {
+    std::string got_text, want_text;
+    for (int price : got) got_text += " " + std::to_string(price);
+    for (int price : want) want_text += " " + std::to_string(price);
+    fail("floor %d: aggressor fills at%s, expected at%s", floor, got_text.c_str(), want_text.c_str());
+  }
+  for (auto& entry : resting_refs) {
+    const uint32_t passive = id_of(entry.first);
+    const int expect = price_of_index(floor, entry.second % L);
+    int fills = 0;
+    for (auto& r : design_records) {
+      if (r.type != 0x83 || r.flags != 0 || (uint32_t)(r.body >> 32) != passive) continue;
+      fills++;
+      if ((int)(r.body & 0xFFFF) != expect)
+        fail("floor %d: resting order at %d filled at %d", floor, entry.second, (int)(r.body & 0xFFFF));
+    }
+    if (fills != 1) fail("floor %d: resting order at %d filled %d times, expected once", floor, entry.second, fills);
+  }
+}
+
+static void test_wrapped_takes() {
+  begin("takes priced past the block boundary");
+  const int instrument = 12;
+  if (!book_empty(instrument)) fail("instrument %d not empty", instrument);
+  for (int floor : {1000, 60013}) {
+    expect_move("band for the takes", instrument, 0, 0, floor, 0, floor);
+    const int block = (floor / L + 1) * L;
+
+    // a buy takes asks from the lowest price, across the block boundary
+    const std::vector<int> asks = {floor + 1, block - 1, block, block + 1, floor + L - 1};
+    std::vector<std::pair<uint32_t, int>> refs;
+    for (size_t i = 0; i < asks.size(); i++) {
+      order(2, 40, instrument, 1, asks[i], 3 + i);
+      refs.push_back({client_ref_counter - 1, asks[i]});
+    }
+    settle();
+    order(3, 50, instrument, 0, block, 3 + 4 + 5 + 2, true);
+    const uint32_t first_buy = client_ref_counter - 1;
+    order(3, 50, instrument, 0, floor + L - 1, 6 + 7);
+    const uint32_t second_buy = client_ref_counter - 1;
+    settle();
+    check_fill_prices(floor, first_buy, {asks[0], asks[1], asks[2]}, refs);
+    check_fill_prices(floor, second_buy, {asks[3], asks[4]}, refs);
+
+    // a sell takes bids from the highest price
+    const std::vector<int> bids = {floor, block - 1, block, block + 1, floor + L - 2};
+    refs.clear();
+    for (size_t i = 0; i < bids.size(); i++) {
+      order(2, 40, instrument, 0, bids[i], 3 + i);
+      refs.push_back({client_ref_counter - 1, bids[i]});
+    }
+    settle();
+    order(3, 50, instrument, 1, block, 7 + 6 + 5 + 2, true);
+    const uint32_t first_sell = client_ref_counter - 1;
+    order(3, 50, instrument, 1, floor, 4 + 3);
+    const uint32_t second_sell = client_ref_counter - 1;
+    settle();
+    check_fill_prices(floor, first_sell, {bids[4], bids[3], bids[2]}, refs);
+    check_fill_prices(floor, second_sell, {bids[1], bids[0]}, refs);
+    if (!book_empty(instrument)) fail("floor %d: orders left after the takes", floor);
+  }
+  end_test();
+}
+
 // an uncorrectable word stops the node engine before anything is written on the strength of it
 static void test_uncorrectable() {
   begin("uncorrectable read stops the engine");
@@ -1416,6 +1488,7 @@ int main(int argc, char** argv) {
   test_random_kill(23, 4);
   rep_stall = false;
   test_band_rows();
+  test_wrapped_takes();
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
