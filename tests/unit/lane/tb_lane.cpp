@@ -402,6 +402,25 @@ static void check_cache_images() {
   }
 }
 
+// the opposite side's word from the second read port, forwarded, against the book at commit
+// a cancel reaches the total only with its adjustment, so the word is compared while no hold is counted
+static int opposite_checks;
+
+static void check_opposite_word(const Request& q) {
+  if (R(s2_hold_busy)) return;
+  std::vector<bool> expect(L, false);
+  for (auto& kv : books[q.instrument].side[!q.side])
+    if (!kv.second.empty()) expect[kv.first % L] = true;
+  for (int x = 0; x < L; x++) {
+    if (bit_at(R(cross_cur), x) != expect[x]) {
+      fail("order at price %d of instrument %d sees opposite index %d as %d, the book has %d", q.price, q.instrument,
+           x, (int)bit_at(R(cross_cur), x), (int)expect[x]);
+      break;
+    }
+  }
+  opposite_checks++;
+}
+
 static void tick() {
   // inputs for this cycle
   drive_requests();
@@ -511,6 +530,7 @@ static void tick() {
         barrier_nodes[p] = allocated;
       }
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
+      if (model_enabled && q.op == LOP_NEW) check_opposite_word(q);
       if (model_enabled) model_apply(q, R(spare_valid));
     }
   }
@@ -709,7 +729,6 @@ static void integrity(bool against_model = true) {
     int word = level >> XB, idx = level & (L - 1);
     bool occupied = bit_at(R(u_bitmap__DOT__mem)[word], idx);
     if (occupied != (total != 0)) fail("level %03x bitmap bit %d with total %llu", level, occupied, (unsigned long long)total);
-    if (bit_at(R(u_bitmap__DOT__mem)[word], idx) != (total != 0)) fail("level %03x opposite bitmap copy wrong", level);
     if (against_model) {
       int instrument = ((level >> (XB + 1)) << 2), side = (level >> XB) & 1;
       int floor = model_floor[instrument];
@@ -1264,6 +1283,144 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
   end_test();
 }
 
+static int price_of_index(int floor, int index) { return floor + ((index - floor) % L + L) % L; }
+
+static bool book_empty(int instrument) {
+  return books[instrument].side[0].empty() && books[instrument].side[1].empty();
+}
+
+// writes BAND_FLOOR, then reads back the status and the floor in effect
+static void expect_move(const char* what, int instrument, int side, int index, int to, uint32_t want_status,
+                        int want_floor) {
+  uint32_t status = 0, floor = 0;
+  reg_access(true, 0x1000 + 4 * instrument, to);
+  settle();
+  reg_access(false, 0x1000 + 4 * instrument + 3, 0, &status);
+  reg_access(false, 0x1000 + 4 * instrument, 0, &floor);
+  if (status != want_status || (int)floor != want_floor)
+    fail("%s, side %d index %d: move to %d gave status %u floor %u, expected %u and %d", what, side, index, to,
+         status, floor, want_status, want_floor);
+  model_floor[instrument] = want_floor;
+}
+
+static void test_band_rows() {
+  begin("band moves over every row of both sides");
+  const int instrument = 0, filler = 24, base = 1000;
+  if (!book_empty(instrument) || !book_empty(filler)) fail("instruments %d and %d not empty", instrument, filler);
+  expect_move("initial move", instrument, 0, 0, base, 0, base);
+  for (int side = 0; side < 2; side++) {
+    for (int row = 0; row < L / 32; row++) {
+      for (int index : {32 * row, 32 * row + 31}) {
+        const int price = price_of_index(base, index);
+        order(0, 13, instrument, side, price, 5);
+        settle();
+        const uint32_t id = id_of(client_ref_counter - 1);
+
+        // resting level
+        expect_move("resting level below the new floor", instrument, side, index, price + 1, 1, base);
+        expect_move("resting level above the new band", instrument, side, index, price - L, 1, base);
+        expect_move("resting level kept as the lowest price", instrument, side, index, price, 0, price);
+        expect_move("back to the base floor", instrument, side, index, base, 0, base);
+        expect_move("resting level kept as the highest price", instrument, side, index, price - L + 1, 0,
+                    price - L + 1);
+        expect_move("back to the base floor", instrument, side, index, base, 0, base);
+
+        // emptied level whose update waits behind six others
+        md_stall = true;
+        std::vector<uint32_t> fillers;
+        for (int k = 0; k < 6; k++) {
+          order(1, 29, filler, 0, k, 1);
+          fillers.push_back(client_ref_counter - 1);
+        }
+        settle();
+        cancel(0, 13, instrument, id);
+        settle();
+        expect_move("dirty level below the new floor", instrument, side, index, price + 1, 2, base);
+        expect_move("dirty level above the new band", instrument, side, index, price - L, 2, base);
+        md_stall = false;
+        settle();
+        expect_move("level sent, below the new floor", instrument, side, index, price + 1, 0, price + 1);
+        expect_move("back to the base floor", instrument, side, index, base, 0, base);
+        for (uint32_t ref : fillers) cancel(1, 29, filler, id_of(ref));
+        settle();
+      }
+    }
+  }
+  end_test();
+}
+
+// the aggressor's fills, in order, and each resting order's own fill, priced by the band rule
+static void check_fill_prices(int floor, uint32_t aggressor_ref, const std::vector<int>& taken,
+                              const std::vector<std::pair<uint32_t, int>>& resting_refs) {
+  const uint32_t id = id_of(aggressor_ref);
+  std::vector<int> got, want;
+  for (int price : taken) want.push_back(price_of_index(floor, price % L));
+  for (auto& r : design_records)
+    if (r.type == 0x83 && r.flags == 1 && (uint32_t)(r.body >> 32) == id) got.push_back(r.body & 0xFFFF);
+  if (got != want) {
+    std::string got_text, want_text;
+    for (int price : got) got_text += " " + std::to_string(price);
+    for (int price : want) want_text += " " + std::to_string(price);
+    fail("floor %d: aggressor fills at%s, expected at%s", floor, got_text.c_str(), want_text.c_str());
+  }
+  for (auto& entry : resting_refs) {
+    const uint32_t passive = id_of(entry.first);
+    const int expect = price_of_index(floor, entry.second % L);
+    int fills = 0;
+    for (auto& r : design_records) {
+      if (r.type != 0x83 || r.flags != 0 || (uint32_t)(r.body >> 32) != passive) continue;
+      fills++;
+      if ((int)(r.body & 0xFFFF) != expect)
+        fail("floor %d: resting order at %d filled at %d", floor, entry.second, (int)(r.body & 0xFFFF));
+    }
+    if (fills != 1) fail("floor %d: resting order at %d filled %d times, expected once", floor, entry.second, fills);
+  }
+}
+
+static void test_wrapped_takes() {
+  begin("takes priced past the block boundary");
+  const int instrument = 12;
+  if (!book_empty(instrument)) fail("instrument %d not empty", instrument);
+  for (int floor : {1000, 60013}) {
+    expect_move("band for the takes", instrument, 0, 0, floor, 0, floor);
+    const int block = (floor / L + 1) * L;
+
+    // a buy takes asks from the lowest price, across the block boundary
+    const std::vector<int> asks = {floor + 1, block - 1, block, block + 1, floor + L - 1};
+    std::vector<std::pair<uint32_t, int>> refs;
+    for (size_t i = 0; i < asks.size(); i++) {
+      order(2, 40, instrument, 1, asks[i], 3 + i);
+      refs.push_back({client_ref_counter - 1, asks[i]});
+    }
+    settle();
+    order(3, 50, instrument, 0, block, 3 + 4 + 5 + 2, true);
+    const uint32_t first_buy = client_ref_counter - 1;
+    order(3, 50, instrument, 0, floor + L - 1, 6 + 7);
+    const uint32_t second_buy = client_ref_counter - 1;
+    settle();
+    check_fill_prices(floor, first_buy, {asks[0], asks[1], asks[2]}, refs);
+    check_fill_prices(floor, second_buy, {asks[3], asks[4]}, refs);
+
+    // a sell takes bids from the highest price
+    const std::vector<int> bids = {floor, block - 1, block, block + 1, floor + L - 2};
+    refs.clear();
+    for (size_t i = 0; i < bids.size(); i++) {
+      order(2, 40, instrument, 0, bids[i], 3 + i);
+      refs.push_back({client_ref_counter - 1, bids[i]});
+    }
+    settle();
+    order(3, 50, instrument, 1, block, 7 + 6 + 5 + 2, true);
+    const uint32_t first_sell = client_ref_counter - 1;
+    order(3, 50, instrument, 1, floor, 4 + 3);
+    const uint32_t second_sell = client_ref_counter - 1;
+    settle();
+    check_fill_prices(floor, first_sell, {bids[4], bids[3], bids[2]}, refs);
+    check_fill_prices(floor, second_sell, {bids[1], bids[0]}, refs);
+    if (!book_empty(instrument)) fail("floor %d: orders left after the takes", floor);
+  }
+  end_test();
+}
+
 // an uncorrectable word stops the node engine before anything is written on the strength of it
 static void test_uncorrectable() {
   begin("uncorrectable read stops the engine");
@@ -1330,6 +1487,9 @@ int main(int argc, char** argv) {
   test_random_kill(22, 5);
   test_random_kill(23, 4);
   rep_stall = false;
+  test_band_rows();
+  test_wrapped_takes();
+  if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
   test_uncorrectable();
