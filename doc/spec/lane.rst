@@ -38,18 +38,20 @@ issue.
    * - issue
      - source selection, operation registered into stage 0
    * - 0
-     - commit table and both bitmaps addressed, band floor and enable read
+     - commit table, dirty row and (variant A) both bitmap ports addressed,
+       band floor and enable read, price and band masks made and registered
    * - 1
-     - block RAM read, price offset, band check and price mask, forwarding
-       matches, hold count and the one-hot level index registered
+     - block RAM read, band check, forwarding matches, hold count and the
+       one-hot level index registered, (variant B) bitmap word of the
+       instrument read and the opposite side reduced against the mask
    * - 2
-     - commit: forwarded total and bitmap word, decision, new total and
-       bitmap word registered for forwarding, holding register emptied, hold
-       count updated
+     - commit: forwarded total, dirty row and bitmap word, decision, new
+       values registered for forwarding, holding register emptied, hold count
+       updated, (variant B) bitmap word written
    * - 2 + 1
-     - total and bitmap word written to block RAM, acknowledgement or reject
-       enters its report queue, node work item enters the work queue, dirty
-       level and level update queued
+     - total, dirty row and (variant A) bitmap word written to block RAM,
+       acknowledgement or reject enters its report queue, node work item
+       enters the work queue, dirty level queued
 
 A port's holding register is emptied in stage 2, so an operation that is sent
 back (see holds and squashes) simply stays there and issues again.
@@ -72,8 +74,9 @@ Issue priority
      - Condition
    * - 1
      - band move
-     - pending, pipeline empty and no aggressor walking; it then owns the
-       pipeline for two operations (bid word, ask word)
+     - pending, pipeline empty and no aggressor walking. It then owns the
+       pipeline for 2 x L / 32 operations (one per row of 32 levels, the bid
+       side first)
    * - 2
      - total adjustment from the node engine
      - always
@@ -96,20 +99,21 @@ Issue priority
 The work queue has room when it held at most 26 of its 32 items in the cycle
 before. A pending band
 move stops issue from sources 3 to 6 until the pipeline is empty, which takes
-at most three cycles.
+at most three cycles. The move then takes 2 x L / 32 issue cycles.
 
 Commit loop and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The commit table and the bitmaps are read in stage 0 with the output register
-of the block RAM, so the data arrives in stage 2. Stage 2 registers its result
-in the first forwarding register, and the block RAM is written from that
-register one cycle later, which keeps the block RAM write setup out of the
-loop. A read registered at or before that write is stale, so the results of
-the three operations before an operation are kept in forwarding registers and
-replace the block RAM data when their address matches, the newest first. The
-address comparisons are made in stage 1 and registered. The same forwarding
-serves the total, the bitmap word of the level and the opposite side's bitmap
+The commit table and the dirty rows are read in stage 0 with the output
+register of the block RAM, so the data arrives in stage 2. Stage 2 registers
+its result in the first forwarding register, and the block RAM is written from
+that register one cycle later, which keeps the block RAM write setup out of
+the loop. A read registered at or before that write is stale, so the results
+of the three operations before an operation are kept in forwarding registers
+and replace the block RAM data when their address matches, the newest first.
+The address comparisons are made in stage 1 and registered. The same
+forwarding serves the total, the dirty row (matched on the row address) and,
+in variant A, the bitmap word of the level and the opposite side's bitmap
 word.
 
 In stage 2 the sum, the difference and the equality of the forwarded total
@@ -118,12 +122,22 @@ follows from the equality rather than from a zero test of the result. The
 overflow test of a new order looks at the upper half of the total and the carry
 of the lower half only, because an order has at most 65,535 lots.
 
-The bitmap block RAM word of an instrument side holds the occupied bits in
-``[L-1:0]`` and the dirty bits in ``[2L-1:L]``. A second block RAM holds a
-copy of the occupied bits and is read with the opposite side's address, so a
-new order sees both its own level and the levels it can cross in one pass.
-Every operation that has a level writes its total and its bitmap word back,
-changed or not, so the bitmaps are exact after every commit.
+The occupied bits of an instrument side form one bitmap word of L bits, in
+one memory (``u_bitmap``) with two read ports. One port reads the operation's
+own side and the other the opposite side, so a new order sees both its own
+level and the levels it can cross in one pass. In variant A the memory is
+block RAM, kept once per read port. In variant B it is distributed RAM, and
+the two sides of an instrument are read as one word of 2L bits in stage 1 and
+written in stage 2. A variant B read that names the word of the operation in
+stage 2 takes that operation's new word instead, and that operation's bit is
+added to the crossing test from a register, which keeps the reduction out of
+stage 2.
+
+The dirty bits are kept apart from the occupied bits, in a block RAM of 128
+rows of 32 levels (``u_dirty_rows``), which is read and forwarded like the
+totals. Every operation that has a level writes its total, its dirty row and
+its bitmap word back, changed or not, so the bitmaps are exact after every
+commit.
 
 New orders
 ~~~~~~~~~~
@@ -152,10 +166,15 @@ they could otherwise commit between the decision and the walk. The squash is
 taken from a register in the next cycle and then applies to the operations in
 stages 0 to 2, which are exactly the ones that were behind the order. The
 candidate levels are the occupied bits of the opposite side inside the order's
-price limit, rotated into band order in the next cycle. The best candidate
-(lowest offset for a buy, highest for a sell) is isolated in the cycle after
-that and registered, and from then on the walk issues one take per cycle while
-the next candidate is isolated beside it. A take commits
+price limit. They stay in level index order (reversed for a sell), and the
+walk starts at the position of the best offset (the floor's index for a buy,
+the index below it for a sell) and runs upwards. The next candidate at or above the start position is found
+with one borrow chain: subtracting the one-hot start position from the
+candidates clears exactly that candidate's bit. A borrow out of the top means
+that no candidate is left above the start, and the walk then wraps to position
+0, once, at the cost of one cycle. The first candidate is picked in the cycle
+after the walk is set up and registered, and from then on the walk issues one
+take per cycle while the next candidate is picked beside it. A take commits
 ``min(remaining, total)`` against the forwarded total and queues a chase of
 that quantity. When a take leaves nothing to trade, or no
 candidate is left, the final operation is issued. It inserts the remainder on
@@ -173,9 +192,9 @@ quantity is cancelled with reason 2.
    * - resting order, acknowledgement offered on ``rep_valid``
      - 7
    * - crossing order, first take committed
-     - 9
+     - 9, or 10 when the walk wraps before its first candidate
    * - sweep of 32 levels, final operation committed
-     - 41 (456 ns at 90 MHz)
+     - 41 (456 ns at 90 MHz), one more when the walk wraps
    * - sweep of 128 levels (variant B), final operation committed
      - 137 (1.52 us) when the node engine keeps up, 396 measured
 
@@ -204,14 +223,19 @@ While any port waits, no walker cancel issues.
 Node engine
 ~~~~~~~~~~~
 
-The node engine takes one item at a time from its work queue (32 items) and
-runs it to the end before the next one. The work queue is a block RAM with a
-registered read, and its oldest item is fetched into an output register, so an
-item that enters an empty queue reaches the engine three cycles later. The
-engine needs at least two cycles per item, so the fetch never holds it up
-while items are queued. An item reads what it needs of the queue entry, the
-four chain entries and the journal entry of one session (6 cycles), gathers
-its words through the node cache, computes the new words and writes them.
+The node engine applies the items of its work queue (32 items) in order. The
+work queue is a block RAM with a registered read, and its oldest item is
+fetched into an output register, so an item that enters an empty queue reaches
+the engine three cycles later. An item ends by returning to the idle state,
+which retires it and takes the next item in the same cycle. The table read
+covers the queue entry, the four chain entries and the journal entry of one
+session (6 cycles). An insert, a chase step and a journal read start it in the
+cycle that takes the item. A cancel first gathers its node's two words, and
+then reads its tables while the lookups of its neighbours' words run beside
+the read. The item then computes its new words and writes each changed word in
+one cycle. An insert knows its words and links once the table read has
+delivered the queue tail and the chain tail, so its first write follows its
+last lookup, and the queue and chain tables are written beside it.
 
 .. list-table:: Items
    :header-rows: 1
@@ -258,16 +282,21 @@ Node cache
 The cache has 16 fully associative entries of one SRAM word each. An entry is
 free, pending (read in flight) or valid, and a valid entry always holds the
 newest image of its word, because every engine write goes to the cache and to
-the SRAM request queue in the same cycle. A lookup takes three cycles: the
-word is picked, its address is compared with every entry, and the hit is used
-or a read is issued into a victim entry. The victim is the lowest-numbered
-entry that is free or valid and not pinned. Entries that the current item has
-looked up are pinned until the item ends (a chase step and a journal node end
-their own pins), and an item pins at most seven, so a victim always exists. A
-word that the item has already read is written without the compare, in one
-cycle. A write of a word that the item did not read (the words
-of a new node, a retired node) updates the entry if the word is cached. If
-that entry is pending, the read response is dropped when it arrives.
+the SRAM request queue in the same cycle. A lookup takes two cycles. Its
+address is compared with every entry in the first, and in the second the hit
+is used or a read is issued into a victim entry, while the next word is
+picked. Victims are taken round robin: the entry after the last one taken is
+used if it is free or valid and not pinned, otherwise the lowest-numbered such
+entry. Entries that the current item has looked up are pinned until the item
+ends (a chase step and a journal node end their own pins), and an item pins at
+most seven, so a victim always exists.
+
+The words of a new node (an insert's two words, a retired node's word 1) take
+an entry without a read. On a hit the entry is reused, and if it is pending
+its read response is dropped when it arrives. On a miss the victim entry is
+made valid with the new word. The words stay cached after the item until
+round robin reaches their entries, so a cancel or chase soon after an insert
+can find them.
 
 The engine holds the two words of the item's own node in registers. A word of
 a neighbour is not copied out of the cache. It stays in its pinned entry, and
@@ -280,6 +309,58 @@ Because the lane's requests are granted in issue order, an entry can be
 replaced as soon as it is not pending. At most 16 requests are outstanding.
 Requests of a walker cancel are marked live while any live item waits in the
 work queue.
+
+Posted chain tail update
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An insert whose chain tail word misses the cache does not wait for it. The
+read is issued into a victim entry as usual, and the new next link (the
+inserted node) is kept in one register with the entry and the word address.
+The insert then writes its other words and ends. In the cycle that the read
+returns, the link is merged into the word, and the merged word is written to
+the entry and queued as an SRAM write. The rules that keep this safe are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - one update is open at a time, and a second insert whose chain tail
+       misses waits until it closes
+     - the link register holds one update
+   * - a lookup that hits the entry of the open update waits until the read
+       returns, and then finds the merged word
+     - the read's data alone lacks the new link
+   * - a chain tail word that is pending for another read is waited for, not
+       posted
+     - only a miss allocates the entry that the merge writes
+   * - the SRAM request FIFO keeps one place free while an update is open
+       (a lookup or write is queued only if the FIFO held at most 5 of its 8
+       requests, instead of 6)
+     - the merged write is queued in the cycle the read returns, without a
+       ready check
+   * - a barrier item is not taken while an update is open
+     - the barrier is acknowledged once the writes queued before it are
+       granted, and the merged write must be one of them
+   * - no node is freed with an update open on its word
+     - freeing a node or its chain neighbour needs a lookup of that word,
+       which waits for the read, so the merged write is queued before the
+       free's count is taken
+
+An uncorrectable read response stops the engine before the merge, as it does
+for every other read.
+
+The lane pipeline model in the Protocol models section contains the posted
+update at one lane, one level and one chain. It checks that every word the
+oldest item computes with and every valid entry equals the newest image, with
+the posted word counted as a write pending until its merged write is queued.
+The model passes, and it reports ``invariant "cache holds the latest image"
+failed`` when a lookup of the posted word takes the read's data without the
+link (cancel A and C, sell 1 lot, which takes node 1 and posts B's chain word
+because B's entry has been released, then cancel B before the read returns).
+The model keeps the FIFO place as well, but its request queue is 10 deep and
+an item computes only with five places free, so it passes without the place
+too and does not show that the place is needed.
 
 .. list-table:: SRAM word accesses per item
    :header-rows: 1
@@ -322,28 +403,40 @@ work queue.
      - 1
 
 Every read is saved when the word is cached, so a cancel of a node next to one
-the engine has just handled costs up to 4 reads fewer. A lookup costs 3
-cycles, the write of a word read before 1 cycle and of a new word 3 cycles.
-Read responses are registered before use. Every read miss adds one SRAM round
-trip for the words gathered in one phase, and a cancel has two dependent phases
-(the node, then its neighbours).
+the engine has just handled costs up to 4 reads fewer. The chain tail read of
+an insert is not waited for when it is posted. Every other read miss adds one
+SRAM round trip for the words gathered in one phase, and a cancel has two
+dependent phases (the node, then its neighbours).
 
-.. list-table:: Measured engine rate, SRAM answering in 6 to 20 cycles with 80 % of cycles granted
+Engine rate
+~~~~~~~~~~~
+
+The rates below were measured in the lane unit testbench
+(``sh tests/unit/lane/run.sh``, then ``LANE_RATES=1 build/lane/tb_A/tb_lane``,
+and the same for variant B), with the SRAM answering in 6 to 20 cycles and 80 %
+of cycles granted. They are the same in both variants.
+
+.. list-table:: Cycles per item
    :header-rows: 1
 
    * - Item stream
-     - Cycles per item
+     - Overlapped engine
+     - One item at a time
    * - 64 inserts at one level
+     - 14.3
      - 47.5
    * - 32 client cancels
+     - 41.9
      - 68.6
    * - 32 walker cancels
+     - 38.2
      - 63.4
 
-At 90 MHz a lane retires about 1.4 M walker cancels a second, so a 64K-order
-session held in one lane takes about 46 ms, against the requirement's 10 ms.
-The engine works on one item at a time, and reaching the target needs the
-next items' reads issued while the current item computes.
+At 90 MHz a lane retires about 2.36 M walker cancels a second, so a 64K-order
+session held in one lane takes about 27.8 ms, against the requirement's 10 ms
+(about 46 ms before the items overlapped). Four ports inserting on one level
+of one lane no longer back up the commit, and the case ``r3_four_ports`` has a
+worst acknowledgement of 724 ns (2,566 ns with one item at a time).
 
 Frees and the barrier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +451,9 @@ session and its kill reason, taken from ``client_ref[2:0]`` of the marker (3
 when zero). The port queue is then blocked. The lane waits until the engine has
 retired every item up to and including the barrier item, then until every write
 queued up to that moment has been granted, and then pulses ``barrier_ack`` for
-one cycle and unblocks the port.
+one cycle and unblocks the port. The engine takes the barrier item only when no posted chain
+tail update is open, so the writes counted for the barrier include every
+merged write of the items before it.
 
 The engine marks the session killing when it reaches the barrier item, and
 clears the mark when it reaches the session's next insert, cancel or journal
@@ -434,15 +529,18 @@ Band moves
 
 A write of BAND_FLOOR sets the instrument's band status to 3 and queues the
 move. A second write before the move executes replaces it. The move runs alone
-in the pipeline as two operations, one per side, and the result is applied in
-the cycle after the second one, before any later operation reads the floor. A level leaves the band when
+in the pipeline as 2 x L / 32 operations (2 in variant A, 8 in variant B). Each
+reads one row of 32 levels of a side, its occupied bits and its dirty bits,
+the bid side first. The result is applied in the cycle after the last row,
+before any later operation reads the floor. A level leaves the band when
 its price is below the new floor or above the new floor plus L - 1. The move
 is refused with status 1 if a leaving level is not empty on either side,
 otherwise with status 2 if a leaving level is dirty, and otherwise the floor is
 written and the status becomes 0. A read of BAND_FLOOR returns the floor in
 effect. MULTIPLIER, ENABLE and BAND_STATUS behave as the register map states,
-and every register is answered two cycles after ``reg_valid``, because the
-multipliers are in block RAM.
+and every register is answered two cycles after ``reg_valid``, because a
+multiplier read is registered (block RAM in variant A, distributed RAM in
+variant B).
 
 The floor in effect is read when BAND_FLOOR is written and kept beside the
 pending move, and replaced if a finishing move of the same instrument changes
@@ -466,7 +564,7 @@ Variant B
 
 With ``VARIANT`` "B" the lane has 16 instruments of 128 levels a side, the
 level address splits as the specification's variant table gives, and the
-bitmap words are 128 bits (256 with the dirty bits). The pro-rata allocation is
+bitmap words are 128 bits, read as 256 bits for both sides of an instrument. The pro-rata allocation is
 not built: variant B matches in price-time order exactly as variant A, and
 passes the same unit tests.
 
@@ -495,12 +593,12 @@ Resources
    * - queue table
      - 4096 x 40
      - 10, 10
-   * - bitmaps with dirty bits
-     - 128 x 64, 32 x 256
+   * - bitmaps, two read ports
+     - 128 x 32, 16 x 256
      - 2, 0
-   * - opposite-side bitmap copy
-     - 128 x 32, 32 x 128
-     - 1, 0
+   * - dirty rows
+     - 128 x 32
+     - 1, 1
    * - dirty level queue
      - 4096 x 12
      - 3, 3
@@ -515,28 +613,49 @@ Resources
      - 3, 3
    * - multipliers
      - 64 x 16, 16 x 16
-     - 1, 1
+     - 1, 0
    * - total
      -
      - 34, 31
 
 The level tables alone need 18 EBR, two more than the plan's 16 per lane,
 because a 72-bit entry split into a 32-bit and a 40-bit table rounds up to 8
-and 10 blocks of 4096 x 4. The bitmaps of variant A use EBR because the
-commit reads two words and writes one every cycle. Those of variant B are only
-32 words deep, and synthesis places them in distributed RAM. The work queue,
-the report queues and the multipliers use eight EBR per lane that would
-otherwise be distributed RAM with wide read multiplexers. The band floors, the
-hold counts, the kill table, the node cache data and the small queues (SRAM
-requests and their tags, frees, total adjustments, allocations, level updates)
-are in distributed RAM. The enable bits and the band status are registers.
+and 10 blocks of 4096 x 4. The bitmap memory of variant A is block RAM, and
+synthesis keeps one copy per read port because the commit reads two words and
+writes one every cycle. That of variant B is only 16 words deep and is placed
+in distributed RAM, as one copy of twice the width, because its two read
+addresses differ only in the lowest bit. The dirty rows take one EBR in both
+variants. The work queue and the report queues use seven EBR per lane, and
+variant A's multipliers one more, that would otherwise be distributed RAM with
+wide read multiplexers. Variant B keeps its multipliers in distributed RAM to
+leave that EBR to the dirty rows. The band floors, the hold counts, the kill
+table, the node cache data and the small queues (SRAM requests and their tags,
+frees, total adjustments, allocations, level updates) are in distributed RAM.
+The enable bits and the band status are registers.
 
 Area
 ~~~~
 
+The figures below are for one lane synthesized alone (``synth_ecp5
+-nowidelut``), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
+
+.. list-table:: One lane as built
+   :header-rows: 1
+
+   * - Figure
+     - Variant A
+     - Variant B
+   * - logic cells
+     - 8,565
+     - 10,575
+   * - DP16KD
+     - 34
+     - 31
+
 The area changes leave the lane's behaviour at its ports as it was, apart from
-the latencies given above. The figures below are for one lane synthesized alone
-(``synth_ecp5 -nowidelut``) and placed and routed out of context by
+the latencies given above. The packed and placed figures below were taken
+before the bitmap, dirty row, walk and node engine changes and have not been
+taken again. They are for the lane placed and routed out of context by
 ``nextpnr-ecp5`` at a 120 MHz constraint with seed 1, as the lane's timing
 script does.
 
@@ -637,6 +756,9 @@ LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
    * - chain entries and the zero tests of the node's chain links
        registered, testbench hooks kept
      - 8,905
+   * - masks from thermometer codes made in stage 0, walk in index order,
+       one bitmap memory, dirty rows, node engine items overlapped
+     - 8,565
 
 The converted count leaves out the cells that packing adds, so it is lower
 than the packed count. With seed 1 the critical path of variant A ends at the
