@@ -40,17 +40,19 @@ the README's known issues list it.
      - serious
      - Every operation commits at admission with forwarding, no operation holds
        a level, walker operations that block a live one take live priority.
-     - case ``r3_four_ports`` (1.5 us, a known miss: the node engine takes
-       one item at a time); full-load kill runs (10 ms and 60 ms, open, need
-       the walker)
+     - case ``r3_four_ports`` (1.5 us, passes in both variants with a worst
+       acknowledgement of 724 ns); full-load kill runs (10 ms and 60 ms, open,
+       need the walker)
    * - R4
      - A 50-order sweep holds its level for about 4.3 us, and a 200-order
        pro-rata pass for about 17 us, so a resting order on that level waits.
      - serious
      - Fills are fixed per level at commit and the chase runs behind, a
        pro-rata pass pins only its snapshot.
-     - cases ``r4_join_sweep`` and ``r4_prorata`` (variant B, a known miss:
-       pro-rata not built); pro-rata pass bound in Rates and budgets
+     - cases ``r4_join_sweep`` and ``r4_prorata`` (variant B passes because
+       its orders are of one lot, for which pro-rata and price-time give the
+       same fills; the pro-rata rule is not built, open); pro-rata pass bound
+       in Rates and budgets
    * - R5
      - Fills against a down port's orders during its walk are sequenced and
        dropped, and the session can log in while the walk runs.

@@ -102,9 +102,12 @@ second) and one held in one lane has 4 (22.5 M nodes a second), both above the
 7.8 M walker cancels a second that the access share allows in the worst case
 above. The lane admits at most four unresolved walker cancels at once, and a
 walker cancel is resolved after one round trip and a few cycles of the node
-engine (about 20 cycles), which gives 4 / 222 ns = 18 M walker cancels a second
-per lane, for a session held in one lane on one level too. The access share is
-therefore the bound in every case.
+engine (about 20 cycles), which would give 4 / 222 ns = 18 M walker cancels a
+second per lane. The node engine as built takes 38.2 cycles per walker cancel
+(Matching lane implementation, Engine rate), or 2.36 M a second per lane. A
+session held in one lane is therefore bound by its engine and takes about
+27.8 ms for 64K orders, against 10 ms. Spread over four lanes the engines
+give 9.4 M a second, and the access share is the bound.
 
 Acknowledgement path
 --------------------
@@ -145,8 +148,9 @@ cancels of four ports ahead of it, this is about 8 items, 28 cycles with
 overlapped reads, or 311 ns, which the 126 ns margin does not cover. A
 crossing order behind a cancel can therefore miss 1.5 us; the requirement
 names resting orders, which never wait on a hold. The node engine as built
-applies one item at a time in about 65 cycles, so the same wait is about
-5.8 us until it overlaps its items. The testbench measures the path at the pins.
+takes about 40 cycles per cancel (41.9 for a client cancel, 38.2 for a walker
+cancel), so the same wait is 8 x 40 = 320 cycles, about 3.6 us. The testbench
+measures the path at the pins.
 
 Fairness
 --------
@@ -155,9 +159,9 @@ A mass cancel can delay another session's operation only through the walker
 cancel being admitted in that cycle (11 ns), a hold on the same instrument
 (311 ns, above), one walker access already granted at the SRAM (7 ns), and one
 cancel record on the wire ahead of an acknowledgement on a shared port
-(128 ns). The sum, 457 ns, is under the 1 us fairness limit for a node engine
-that overlaps its items. With the node engine as built, the hold alone can
-last about 5.8 us, so the fairness limit is not met for a crossing order on an
+(128 ns). The sum, 457 ns, is under the 1 us fairness limit for an 8-item
+backlog of 28 cycles. With the node engine as built, the hold alone can last
+about 3.6 us, so the fairness limit is not met for a crossing order on an
 instrument that the walk is cancelling.
 
 Report capacity
