@@ -16,6 +16,8 @@ const
   --   2 a read response for an entry written since the read is not dropped
   --   3 a cancel adjusts the level total at commit, without the hold
   --   4 a cache entry is released while a read of it is in flight
+  --   5 a lookup of a posted chain tail word takes the read without the new link
+  --   6 the posted link is not merged into the returned word
   BUG: 0;
 
 type
@@ -94,6 +96,11 @@ var
   chain_head: link_t;
   chain_tail: link_t;
 
+  -- posted chain tail update
+  posted: boolean;
+  posted_node: node_t;
+  posted_link: node_t;
+
   -- sram and its request queue
   sram: array [node_t] of array [word_t] of image_t;
   request: array [1..REQQ] of request_t;
@@ -143,12 +150,21 @@ begin
   return false;
 end;
 
+-- one place is kept for the posted write while its read is in flight
+function room(): 0..REQQ;
+begin
+  if posted then
+    return REQQ - 1 - requests;
+  endif;
+  return REQQ - requests;
+end;
+
 -- node cache
 
 -- a lookup that finds the request queue full is made again by the oldest item
 procedure lookup(n: node_t; w: word_t);
 begin
-  if !cache[n][w].present & requests < REQQ then
+  if !cache[n][w].present & room() > 0 then
     cache[n][w].present := true;
     cache[n][w].valid := false;
     cache[n][w].reading := true;
@@ -221,7 +237,8 @@ begin
   alias e: item[1] do
   switch e.kind
   case IT_INSERT:
-    return (w = 1 & n = queue_tail) | (w = 0 & n = chain_tail);
+    -- a chain tail word that misses is posted, not looked up
+    return (w = 1 & n = queue_tail) | (w = 0 & n = chain_tail & cache[n][w].present);
   case IT_CHASE:
     if queue_head = 0 then
       return false;
@@ -268,6 +285,11 @@ begin
       endif;
     endfor;
   endfor;
+
+  -- one posted update at a time
+  if item[1].kind = IT_INSERT & chain_tail != 0 & posted then
+    return cache[chain_tail][0].present;
+  endif;
   return true;
 end;
 
@@ -337,7 +359,7 @@ begin
     if queue_tail != 0 then
       use(queue_tail, 1);
     endif;
-    if chain_tail != 0 then
+    if chain_tail != 0 & usable(chain_tail, 0) then
       use(chain_tail, 0);
     endif;
     cache[n][0].image.prev := chain_tail;
@@ -361,9 +383,17 @@ begin
     queue_tail := n;
     if chain_tail = 0 then
       chain_head := n;
-    else
+    elsif usable(chain_tail, 0) then
       cache[chain_tail][0].image.next := n;
       store(chain_tail, 0);
+    else
+      -- the read goes out and the new link waits in the register
+      assert !posted "second posted update";
+      lookup(chain_tail, 0);
+      posted := true;
+      posted_node := chain_tail;
+      posted_link := n;
+      latest[chain_tail][0].next := n;
     endif;
     chain_tail := n;
     pop_item();
@@ -512,7 +542,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return items = 0 & requests = 0 & !response.valid & !adjust.valid
+  return items = 0 & requests = 0 & !response.valid & !adjust.valid & !posted
          & !commit[1].valid & !commit[2].valid & !commit[3].valid;
 end;
 
@@ -535,6 +565,20 @@ begin
           c.valid := true;
         endif;
         c.written := false;
+
+        -- posted link merged and written in the cycle the read returns
+        if posted & response.node = posted_node & response.word = 0 then
+          if BUG != 6 then
+            c.image.next := posted_link;
+          endif;
+          issue(posted_node, 0, true);
+          if BUG = 5 & (named(posted_node, 0) | needs(posted_node, 0)) then
+            c.image.next := response.data.next;
+          endif;
+          posted := false;
+          undefine posted_node;
+          undefine posted_link;
+        endif;
       elsif BUG != 4 then
         error "read response for an entry not waiting for it";
       endif;
@@ -572,7 +616,7 @@ begin
         endif;
       endfor;
     endfor;
-    if head_ready() & !(adjust.valid & item[1].kind = IT_CANCEL) & requests + 5 <= REQQ then
+    if head_ready() & !(adjust.valid & item[1].kind = IT_CANCEL) & room() >= 5 then
       progress := true;
       compute();
     endif;
@@ -784,6 +828,9 @@ begin
   queue_tail := NODES - 1;
   chain_head := 1;
   chain_tail := NODES - 1;
+  posted := false;
+  undefine posted_node;
+  undefine posted_link;
   total := 4;
   hold := 0;
   frees := 0;
@@ -876,7 +923,7 @@ invariant "cache holds the latest image"
 
 invariant "sram image"
   forall n: node_t do forall w: word_t do
-    (!write_pending(n) & !isundefined(latest[n][w].next))
+    (!write_pending(n) & !(posted & posted_node = n & w = 0) & !isundefined(latest[n][w].next))
       -> (sram[n][w].prev = latest[n][w].prev & sram[n][w].next = latest[n][w].next)
   endforall endforall;
 

@@ -41,6 +41,8 @@ expected() {
     pipeline:2) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
     pipeline:3) echo 'invariant "queues, chains and totals" failed|level total negative|chase past the end of its price queue' ;;
     pipeline:4) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
+    pipeline:5) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
+    pipeline:6) echo 'stale image used|invariant "cache holds the latest image" failed|invariant "sram image" failed' ;;
     link:1) echo 'record delivered out of order' ;;
     link:2) echo 'invariant "replay ring holds no counted cancel" failed' ;;
     link:3) echo 'replay skipped records that are no longer held' ;;
