@@ -33,11 +33,11 @@ each for 6.4 MB of C).
      - 1,069,958
      - 4,384,479
      - 53 s
-   * - lane pipeline
-     - 104 bytes
-     - 3,127,345
-     - 10,116,040
-     - 127 s
+   * - lane pipeline, with the posted chain tail update
+     - 105 bytes
+     - 3,417,273
+     - 10,964,230
+     - 145 s
    * - link
      - 15 bytes
      - 19,067,526
@@ -83,6 +83,13 @@ each for 6.4 MB of C).
    * - pipeline 4, entry released with a read in flight
      - stale image used
      - 820,741
+   * - pipeline 5, lookup of a posted chain tail word takes the read without
+       the link
+     - invariant "cache holds the latest image" failed
+     - 814,782
+   * - pipeline 6, posted link not merged
+     - invariant "sram image" failed
+     - 824,818
    * - link 1, records stamped during a replay sent directly
      - record delivered out of order
      - 584,018
@@ -171,10 +178,75 @@ items it reported ``node engine overflow``, because every operation of the
 scenario can be in the engine at once. Eight items hold all of them. The model
 then explored 3,127,345 states in 124 s without an error.
 
+Posted chain tail update
+------------------------
+
+The node engine now lets an insert whose chain tail word misses the cache go
+on without it. The read is issued, the new link waits in a register and is
+merged into the word when the read returns, and the merged word is written in
+that cycle. The lane pipeline model had no such bypass, so it was added with
+the rules of the Posted chain tail update section of the lane implementation:
+one update open at a time, a lookup of the word waits for the read in flight,
+a chain tail word that is already pending is waited for, and one request
+queue place is kept while the update is open. Cache capacity and victim order
+are still left out, because every word of the model has its own entry.
+
+The pipeline model and its planted bugs were run alone with
+``MODELS=pipeline:off sh model/murphi/run.sh build/murphi``. The pipeline rows
+above and the two new bugs are from that run, the other rows from the final
+run. The run printed::
+
+  PASS pipeline: 3417273 states, 10964230 rules fired in 145s, 145 s wall
+  PASS pipeline bug 5 caught: invariant "cache holds the latest image" failed
+  PASS pipeline bug 6 caught: invariant "sram image" failed
+  run.sh: every model passed and every planted bug was caught
+
+.. list-table:: Lane pipeline model before and after
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - state size
+     - 104 bytes
+     - 105 bytes
+   * - states
+     - 3,127,345
+     - 3,417,273
+   * - rules fired
+     - 10,116,040
+     - 10,964,230
+   * - time
+     - 127 s
+     - 145 s
+   * - planted bugs
+     - 4
+     - 6
+
+Bug 5 is found on cancel A, cancel C, a sell of 1 lot that takes node 1 again
+and posts B's chain word, and a cancel of B while that read is in flight. A
+third bug, no request queue place kept for the merged write, was tried and not
+caught: the model explored 3,431,921 states in 146 s without an error, because
+its request queue is 10 deep and an item computes only with five places free.
+It was left out of the list, and the model does not show that the place is
+needed.
+
+A first run of the script stopped with ``o: not found`` after every check had
+passed, because ``run.sh`` was edited while it ran. The run above is a fresh
+one.
+
+In the lane unit testbench, a planted fault that drops the merge is caught.
+Three faults of the same bypass were tried and not caught, and were left out of
+the list: a lookup that does not wait for the posted word, no request FIFO
+place kept for the merged write, and a barrier item taken with an update open.
+
 Not run
 -------
 
 The models do not cover the parts listed under What the models leave out in
 the Protocol models section of the specification. The rule there on keeping a
 killing session's fill records in the replay ring until every barrier is
-acknowledged is derived by hand and has no model run behind it.
+acknowledged is derived by hand and has no model run behind it. The same holds
+for the rule that no barrier item is taken while a posted chain tail update is
+open, because the ownership model, which has the barriers, does not contain
+the update, and only the lane pipeline model was run again.

@@ -169,8 +169,8 @@ candidate levels are the occupied bits of the opposite side inside the order's
 price limit. They stay in level index order (reversed for a sell), and the
 walk starts at the position of the best offset (the floor's index for a buy,
 the index below it for a sell) and runs upwards. The next candidate at or above the start position is found
-with one borrow chain: subtracting the one-hot start position from the
-candidates clears exactly that candidate's bit. A borrow out of the top means
+with one borrow chain, because subtracting the one-hot start position from
+the candidates clears exactly that candidate's bit. A borrow out of the top means
 that no candidate is left above the start, and the walk then wraps to position
 0, once, at the cost of one cycle. The first candidate is picked in the cycle
 after the walk is set up and registered, and from then on the walk issues one
@@ -285,7 +285,7 @@ newest image of its word, because every engine write goes to the cache and to
 the SRAM request queue in the same cycle. A lookup takes two cycles. Its
 address is compared with every entry in the first, and in the second the hit
 is used or a read is issued into a victim entry, while the next word is
-picked. Victims are taken round robin: the entry after the last one taken is
+picked. Victims are taken round robin. The entry after the last one taken is
 used if it is free or valid and not pinned, otherwise the lowest-numbered such
 entry. Entries that the current item has looked up are pinned until the item
 ends (a chase step and a journal node end their own pins), and an item pins at
@@ -354,10 +354,11 @@ The lane pipeline model in the Protocol models section contains the posted
 update at one lane, one level and one chain. It checks that every word the
 oldest item computes with and every valid entry equals the newest image, with
 the posted word counted as a write pending until its merged write is queued.
-The model passes, and it reports ``invariant "cache holds the latest image"
+The model passes. It reports ``invariant "cache holds the latest image"
 failed`` when a lookup of the posted word takes the read's data without the
 link (cancel A and C, sell 1 lot, which takes node 1 and posts B's chain word
-because B's entry has been released, then cancel B before the read returns).
+because B's entry has been released, then cancel B before the read returns),
+and ``invariant "sram image" failed`` when the link is not merged at all.
 The model keeps the FIFO place as well, but its request queue is 10 deep and
 an item computes only with five places free, so it passes without the place
 too and does not show that the place is needed.
