@@ -637,8 +637,9 @@ The enable bits and the band status are registers.
 Area
 ~~~~
 
-The figures below are for one lane synthesized alone (``synth_ecp5
--nowidelut``), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
+The figures below are for one lane synthesized alone with Yosys
+(``read_slang`` and ``synth_ecp5 -nowidelut``, as the lane's timing script
+does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
 
 .. list-table:: One lane as built
    :header-rows: 1
@@ -646,9 +647,21 @@ The figures below are for one lane synthesized alone (``synth_ecp5
    * - Figure
      - Variant A
      - Variant B
+   * - LUT4
+     - 7,138
+     - 8,810
+   * - CCU2C
+     - 457
+     - 508
+   * - TRELLIS_DPR16X4
+     - 131
+     - 169
    * - logic cells
-     - 8,565
-     - 10,575
+     - 8,576
+     - 10,502
+   * - TRELLIS_FF
+     - 4,578
+     - 5,138
    * - DP16KD
      - 34
      - 31
@@ -759,7 +772,7 @@ LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - 8,905
    * - masks from thermometer codes made in stage 0, walk in index order,
        one bitmap memory, dirty rows, node engine items overlapped
-     - 8,565
+     - 8,576
 
 The converted count leaves out the cells that packing adds, so it is lower
 than the packed count. With seed 1 the critical path of variant A ends at the
