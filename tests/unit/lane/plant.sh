@@ -59,6 +59,7 @@ plant report_head_mixup mce_lane_reports.sv "if (pending[p]) out_data[p] <= read
 plant work_fetch_overlap mce_lane_fifo.sv "assign fetch     = wr_ptr != rd_ptr && !pending && (!out_valid || pop);" \
   "assign fetch     = wr_ptr != rd_ptr && (!out_valid || pop);"
 plant early_barrier mce_lane.sv "if (bar_state[p] == 2'd1 && !gap_negative(items_retired, bar_target[p])) begin" "if (bar_state[p] == 2'd1) begin"
+plant posted_link_lost mce_lane_nodes.sv "assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link, rsp_data_q[23:0]} : rsp_data_q;" "assign rsp_merged = rsp_data_q;"
 
 [ -n "$PLANT_ONLY" ] && [ "$PLANT_ONLY" != corrupt_image ] && exit $status
 dir=$out/plant/image
