@@ -92,7 +92,11 @@ decrements the hold count at admission.
 The node engine, the node cache and the SRAM follow the specification's Node
 engine section. The SRAM executes the lane's requests in issue order, one in a
 granted cycle, and returns a read in the following cycle. The cache holds up to
-all eight words of the four nodes.
+all eight words of the four nodes. An insert whose chain tail word misses posts
+its update as the Posted chain tail update section of the lane describes: the
+read is issued, the new link is held, and the merged word is written when the
+read returns. One update can be open at a time, and a lookup of the posted word
+waits for the read.
 
 The checks are:
 
@@ -307,6 +311,15 @@ consequences.
      - stale image used
      - cancel A, B and C, sell 1 lot (node 1 again), the stale cancel of A in
        the next cycle, then a buy of 1 lot. The buy must fill the new node 1.
+   * - 5, a lookup of a posted chain tail word takes the read without the
+       new link
+     - cache holds the latest image
+     - cancel A and C, sell 1 lot (it posts B's chain word), then cancel B while
+       that read is in flight. The cancel must see the sell's node as B's next
+       node.
+   * - 6, the posted link is not merged into the returned word
+     - SRAM image
+     - as for bug 5. The word written back must carry the new link.
 
 .. list-table:: Link model
    :header-rows: 1
