@@ -61,11 +61,22 @@ module mce_port_report #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic running;
+  // the sequence table is filled with 1 after a reset, and nothing is taken until
+  // the fill is done; the fill starts a cycle late, once its data register holds 1
+  logic       running;
+  logic       primed;
+  logic [4:0] fill;
+
+  assign running = fill[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) running <= 1'b0;
-    else        running <= 1'b1;
+    if (!rst_n) begin
+      primed <= 1'b0;
+      fill   <= '0;
+    end else begin
+      primed <= 1'b1;
+      if (primed && !running) fill <= fill + 5'd1;
+    end
   end
 
   // admission, one source per cycle in turn (lanes 0 to 3, then the session unit),
@@ -223,18 +234,10 @@ module mce_port_report #(
     .out_stamped   (replay_out_stamped)
   );
 
-  // next outbound sequence number and the one after it, kept apart so that stamping
-  // needs no adder; they read as 1 and 2 until first written
+  // next outbound sequence number of each session
   logic [31:0] sequence_store [16];
-  logic [31:0] after_store    [16];
-  logic [15:0] sequence_written;
 
-  function automatic logic [31:0] next_of(input logic [3:0] s, input logic [15:0] written,
-                                          input logic [31:0] stored);
-    return written[s] ? stored : 32'd1;
-  endfunction
-
-  assign lookup_next = next_of(lookup_session, sequence_written, sequence_store[lookup_session]);
+  assign lookup_next = sequence_store[lookup_session];
 
   // the best record waiting is picked and stamped every cycle, two stages ahead of
   // the transfer that pops it; after a transfer the next one waits until both
@@ -260,7 +263,6 @@ module mce_port_report #(
   entry_t      stamp;
   logic [3:0]  pick_session;
   logic [31:0] pick_next;
-  logic [31:0] pick_after;
   logic [1:0]  settle;
   logic        stamp_send;
   logic        stamp_clear;
@@ -325,8 +327,7 @@ module mce_port_report #(
   end
 
   assign pick_session = pick.session;
-  assign pick_next    = next_of(pick_session, sequence_written, sequence_store[pick_session]);
-  assign pick_after   = sequence_written[pick_session] ? after_store[pick_session] : 32'd2;
+  assign pick_next    = sequence_store[pick_session];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,8 +353,13 @@ module mce_port_report #(
     end
   end
 
+  // the number after the stamp is what the fill writes while it runs
   always_ff @(posedge clk) begin
-    stamp_after <= pick_after;
+    if (!running) stamp_after <= 32'd1;
+    else          stamp_after <= pick_next + 32'd1;
+  end
+
+  always_ff @(posedge clk) begin
     stamp       <= pick;
     if (!pick_stamped) stamp.number <= pick_next;
     if (pick_login)    stamp.body[31:0] <= pick_next;
@@ -394,23 +400,20 @@ module mce_port_report #(
     if (ring_write && stamp_session == replay_lookup_session)
       replay_next_number <= stamp_after;
     else
-      replay_next_number <= next_of(replay_lookup_session, sequence_written,
-                                    sequence_store[replay_lookup_session]);
+      replay_next_number <= sequence_store[replay_lookup_session];
   end
 
   always_ff @(posedge clk) begin
-    if (ring_write) sequence_store[stamp_session] <= stamp_after;
-    if (ring_write) after_store[stamp_session]    <= stamp_after + 32'd1;
+    if (primed && !running) sequence_store[fill[3:0]] <= stamp_after;
+    else if (ring_write)    sequence_store[stamp_session] <= stamp_after;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sequence_written <= '0;
       settle           <= '0;
       sent_valid       <= 1'b0;
       sent_session     <= '0;
     end else begin
-      if (ring_write) sequence_written[stamp_session] <= 1'b1;
       if (load)                settle <= 2'd2;
       else if (settle != '0)   settle <= settle - 2'd1;
       sent_valid   <= load && stamp_send;
