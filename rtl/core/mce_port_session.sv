@@ -291,7 +291,9 @@ module mce_port_session #(
   logic        sequence_high;
   logic        instrument_ok;
   logic        side_ok;
-  logic [31:0] held_last;
+  logic [31:0] held_next;
+  logic [31:0] sequence_after;
+  logic [32:0] sequence_difference;
   logic [31:0] replay_start;
   logic        replay_wanted;
   logic        login_replay;
@@ -310,6 +312,11 @@ module mce_port_session #(
 
   assign lookup_session = session;
   assign replay_start   = (replay_from == '0) ? 32'd1 : replay_from;
+
+  // an in-sequence message has the expected number, so both table updates add one to
+  // the message's own number
+  assign sequence_after      = message_sequence + 32'd1;
+  assign sequence_difference = {1'b0, message_sequence} - {1'b0, expected};
 
   // the action is decided a cycle ahead from a copy of the session's state taken
   // the cycle before; a kill landing in those two cycles is seen as coming after
@@ -596,10 +603,9 @@ module mce_port_session #(
                            state[walk_done_index] == KILLING;
 
   always_ff @(posedge clk) begin
-    if (decide_fire && action_q == ACT_LOGIN)
-      inbound_store[session] <= message_sequence + 32'd1;
-    else if (decide_fire && current_state == LOGGED_IN && !sequence_low && !sequence_high)
-      inbound_store[session] <= expected + 32'd1;
+    if (decide_fire && (action_q == ACT_LOGIN ||
+                        (current_state == LOGGED_IN && !sequence_low && !sequence_high)))
+      inbound_store[session] <= sequence_after;
     if (walk_done_hit) cancelled_store[walk_done_index] <= walk_cancelled;
     if (walk_done_hit) traded_store[walk_done_index]    <= walk_traded;
   end
@@ -647,7 +653,7 @@ module mce_port_session #(
       expected           <= '0;
       sequence_low       <= 1'b0;
       sequence_high      <= 1'b0;
-      held_last          <= '0;
+      held_next          <= '0;
       replay_wanted      <= 1'b0;
       login_replay       <= 1'b0;
       instrument_ok      <= 1'b0;
@@ -677,11 +683,11 @@ module mce_port_session #(
 
         // the replay range settles over the three wait cycles, one step per cycle
         WAIT: begin
-          sequence_low  <= message_sequence < expected;
-          sequence_high <= message_sequence > expected;
-          held_last     <= lookup_next - 32'd1;
-          replay_wanted <= replay_count != '0 && replay_start <= held_last;
-          login_replay  <= login_next != '0 && login_next <= held_last;
+          sequence_low  <= sequence_difference[32];
+          sequence_high <= !sequence_difference[32] && message_sequence != expected;
+          held_next     <= lookup_next;
+          replay_wanted <= replay_count != '0 && replay_start < held_next;
+          login_replay  <= login_next != '0 && login_next < held_next;
           wait_count    <= wait_count - 3'd1;
           if (wait_count == '0) step <= DECIDE;
         end
@@ -727,7 +733,7 @@ module mce_port_session #(
                                   message_type == MSG_CANCEL ? order_id : 32'h0});
     end else if (decide_fire && action_q == ACT_LOGIN) begin
       record_data <= make_record(REC_LOGIN_ACK, global_session, 8'h00,
-                                 {message_sequence + 32'd1, 32'h0});
+                                 {sequence_after, 32'h0});
     end
 
     // the replay engine clamps a first number past the newest record, so all ones
