@@ -475,8 +475,13 @@ Session registers
 
 The port answers the registers of its 16 sessions (``0x0100 + 4s`` for global
 session ``s``) with ``reg_ack`` in the cycle after ``reg_valid``. TOKEN,
-LIMIT_LO and LIMIT_HI are read from distributed RAM with a written flag per
-session, so they read as their reset values until written after a reset.
+LIMIT_LO, LIMIT_HI and the duplicate counts are kept in distributed RAM, which
+has no reset. The tables are filled with their reset values in the 17 cycles
+after a reset, and a register read of an entry that the fill has not reached
+returns the reset value, so every register reads as its reset value until it
+is written. A register write is registered and reaches its table at the end of
+the cycle after ``reg_valid``. The write that can arrive during the fill (an SPI
+write frame lasts 5.6 us) is kept from being overwritten.
 SESSION_STATUS also holds, in bits [31:16], the number of duplicate messages
 dropped for the session since reset (saturating at 65,535).
 

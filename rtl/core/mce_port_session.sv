@@ -105,7 +105,6 @@ module mce_port_session #(
   // session tables
   logic [15:0][1:0]  state;
   logic [15:0][2:0]  kill_code;
-  logic [15:0]       duplicate_written;
   logic [15:0]       barrier_pending;
   logic [15:0]       walk_pending;
   logic [15:0]       logout_pending;
@@ -113,9 +112,6 @@ module mce_port_session #(
   logic [15:0]       heartbeat_pending;
   logic [15:0]       sent_flag;
   logic [15:0]       heard_flag;
-  logic [15:0]       token_written;
-  logic [15:0]       low_written;
-  logic [15:0]       high_written;
 
   logic [31:0] inbound_store   [16];
   logic [31:0] token_store     [16];
@@ -149,34 +145,92 @@ module mce_port_session #(
   logic [15:0] high_read;
   logic [15:0] duplicate_read;
   logic [47:0] limit_held;
-  logic [15:0] duplicate_held;
+  logic [15:0] duplicate_next;
+  logic        duplicate_full;
 
   assign table_session  = (reg_own && !reg_write) ? reg_session : session;
-  assign token_read     = token_written[table_session] ? token_store[table_session] : 32'h0;
-  assign low_read       = low_written[table_session] ? limit_low_store[table_session] : 32'hFFFF_FFFF;
-  assign high_read      = high_written[table_session] ? limit_high_store[table_session] : 16'hFFFF;
-  assign duplicate_read = duplicate_written[table_session] ? duplicate_store[table_session] : 16'h0;
+  assign token_read     = token_store[table_session];
+  assign low_read       = limit_low_store[table_session];
+  assign high_read      = limit_high_store[table_session];
+  assign duplicate_read = duplicate_store[table_session];
+
+  // the tables have no reset and are filled with their reset values after one
+  // register writes are registered, and the data registers hold the reset values
+  // during the fill, so the fill needs no data selection
+  logic       primed;
+  logic [4:0] fill;
+  logic       filling;
+  logic       fill_write;
+  logic       write_valid;
+  logic [3:0] write_session;
+  logic [1:0] write_offset;
+  logic [31:0] write_zero;
+  logic [31:0] write_ones;
+  logic       kept;
+  logic [3:0] kept_session;
+  logic [1:0] kept_offset;
+  logic [3:0] table_address;
+  logic       unfilled;
+
+  assign filling       = !fill[4];
+  assign fill_write    = primed && filling && !write_valid;
+  assign table_address = write_valid ? write_session : fill[3:0];
 
   always_ff @(posedge clk) begin
-    if (reg_own && reg_write && reg_offset == 2'd0) token_store[reg_session]      <= reg_wdata;
-    if (reg_own && reg_write && reg_offset == 2'd1) limit_low_store[reg_session]  <= reg_wdata;
-    if (reg_own && reg_write && reg_offset == 2'd2) limit_high_store[reg_session] <= reg_wdata[15:0];
+    if (filling && !(reg_own && reg_write)) begin
+      write_zero <= '0;
+      write_ones <= '1;
+    end else begin
+      write_zero <= reg_wdata;
+      write_ones <= reg_wdata;
+    end
+    write_session <= reg_session;
+    write_offset  <= reg_offset;
   end
 
+  // one register write at most lands during the fill, because an spi write frame is
+  // far longer, and an entry that it writes ahead of the fill is kept
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_written <= '0;
-      low_written   <= '0;
-      high_written  <= '0;
-      reg_ack       <= 1'b0;
+      primed       <= 1'b0;
+      fill         <= '0;
+      write_valid  <= 1'b0;
+      kept         <= 1'b0;
+      kept_session <= '0;
+      kept_offset  <= '0;
+      reg_ack      <= 1'b0;
     end else begin
-      if (reg_own && reg_write && reg_offset == 2'd0) token_written[reg_session] <= 1'b1;
-      if (reg_own && reg_write && reg_offset == 2'd1) low_written[reg_session]   <= 1'b1;
-      if (reg_own && reg_write && reg_offset == 2'd2) high_written[reg_session]  <= 1'b1;
+      primed      <= 1'b1;
+      write_valid <= reg_own && reg_write;
+      if (fill_write) fill <= fill + 5'd1;
+      if (write_valid && filling && write_session >= fill[3:0]) begin
+        kept         <= 1'b1;
+        kept_session <= write_session;
+        kept_offset  <= write_offset;
+      end
 
       reg_ack   <= reg_own;
     end
   end
+
+  // table writes
+  logic [2:0] table_write;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      table_write[k] = write_valid ? write_offset == 2'(k) :
+                       fill_write && !(kept && kept_session == fill[3:0] && kept_offset == 2'(k));
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_write[0]) token_store[table_address]      <= write_zero;
+    if (table_write[1]) limit_low_store[table_address]  <= write_ones;
+    if (table_write[2]) limit_high_store[table_address] <= write_ones[15:0];
+  end
+
+  // a register read of an entry that the fill has not reached returns the reset value
+  assign unfilled = filling && reg_session >= fill[3:0] &&
+                    !(kept && kept_session == reg_session && kept_offset == reg_offset);
 
   // data registers here and below have no reset, so that their constant fields
   // fold into the flip-flops' own set and clear
@@ -184,10 +238,10 @@ module mce_port_session #(
     reg_rdata <= '0;
     if (reg_own && !reg_write) begin
       case (reg_offset)
-        2'd0:    reg_rdata <= token_read;
-        2'd1:    reg_rdata <= low_read;
-        2'd2:    reg_rdata <= {16'h0, high_read};
-        default: reg_rdata <= {duplicate_read, reason_of(kill_code[reg_session]), 6'h00,
+        2'd0:    reg_rdata <= unfilled ? 32'h0 : token_read;
+        2'd1:    reg_rdata <= unfilled ? 32'hFFFF_FFFF : low_read;
+        2'd2:    reg_rdata <= {16'h0, unfilled ? 16'hFFFF : high_read};
+        default: reg_rdata <= {unfilled ? 16'h0 : duplicate_read, reason_of(kill_code[reg_session]), 6'h00,
                                state[reg_session]};
       endcase
     end
@@ -612,8 +666,8 @@ module mce_port_session #(
 
   // duplicate counts in distributed ram read as zero until written after a reset
   always_ff @(posedge clk) begin
-    if (decide_fire && action_q == ACT_DUPLICATE && duplicate_held != 16'hFFFF)
-      duplicate_store[session] <= duplicate_held + 16'd1;
+    if ((decide_fire && action_q == ACT_DUPLICATE && !duplicate_full) || fill_write)
+      duplicate_store[filling ? fill[3:0] : session] <= duplicate_next;
   end
 
   // token, limit and duplicate count of the message's session
@@ -641,7 +695,16 @@ module mce_port_session #(
   always_ff @(posedge clk) begin
     if (table_load) begin
       limit_held     <= {high_read, low_read};
-      duplicate_held <= duplicate_read;
+      duplicate_full <= duplicate_read == 16'hFFFF;
+    end
+  end
+
+  // the next duplicate count is zero during the fill, which writes it
+  always_ff @(posedge clk) begin
+    if (filling) begin
+      duplicate_next <= '0;
+    end else if (table_load) begin
+      duplicate_next <= duplicate_read + 16'd1;
     end
   end
 
@@ -747,7 +810,6 @@ module mce_port_session #(
     if (!rst_n) begin
       state              <= '0;
       kill_code          <= '0;
-      duplicate_written  <= '0;
       barrier_pending    <= '0;
       walk_pending       <= '0;
       logout_pending     <= '0;
@@ -762,7 +824,6 @@ module mce_port_session #(
     end else begin
       down_seen <= port_down;
 
-      if (decide_fire && action_q == ACT_DUPLICATE) duplicate_written[session] <= 1'b1;
 
       for (int s = 0; s < 16; s++) begin
         if (visit == 4'(s)) begin

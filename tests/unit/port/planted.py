@@ -103,6 +103,13 @@ BUGS = [
     ("shared read", "rtl/core/mce_port_session.sv",
      "assign table_load = !(reg_own && !reg_write) && (step == LOOKUP || (step == WAIT && table_pending));",
      "assign table_load = step == LOOKUP;"),
+    ("table fill", "rtl/core/mce_port_session.sv",
+     "assign unfilled = filling && reg_session >= fill[3:0] &&",
+     "assign unfilled = 1'b0 && reg_session >= fill[3:0] &&"),
+    ("register bus", "rtl/core/mce_port_session.sv",
+     "if (write_valid && filling && write_session >= fill[3:0]) begin", "if (1'b0) begin"),
+    ("login", "rtl/core/mce_port_session.sv",
+     "      write_zero <= '0;", "      write_zero <= 32'h1;"),
     ("market data", "rtl/core/mce_mdpack.sv",
      "sequence_number <= sequence_number + 32'd1;", "sequence_number <= sequence_number + 32'd2;"),
 ]

@@ -874,6 +874,11 @@ module tb_port;
     check(lane_count[0] == start_lane[0] + 1, "shared read", "order not dispatched under its own limit");
     expect_quiet("shared read", 20);
 
+    // values that the table fill after the next reset must clear
+    reg_put(session_reg(15, 1), 32'd77);
+    reg_put(session_reg(14, 0), 32'h0000_1414);
+    reg_put(session_reg(12, 0), 32'h0000_1212);
+
     // reset in mid-traffic closes every port
     lane_record(1, lane_rec(REC_ACK, 6, 8'd0, 64'h1));
     @(negedge clk);
@@ -881,7 +886,37 @@ module tb_port;
     @(negedge clk);
     check(!rx_msg_ready && rep_ready == '0 && !tx_rec_valid && lane_req_valid == '0 && !walk_valid &&
           killing == '0, "reset", "a port is open in reset");
-    rst_n = 1'b1;
+    rep_tail[1] = rep_head[1];
+
+    // a read in the first cycle after the reset, before the table fill reaches its
+    // entry, and a write ahead of the fill that the fill must keep
+    rst_n     = 1'b1;
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = session_reg(15, 1);
+    @(negedge clk);
+    check(reg_ack && reg_rdata == 32'hFFFF_FFFF, "table fill",
+          $sformatf("limit low %h in the first cycle after a reset", reg_rdata));
+    reg_write = 1'b1;
+    reg_addr  = session_reg(12, 0);
+    reg_wdata = 32'h0000_CAFE;
+    @(negedge clk);
+    reg_valid = 1'b0;
+    wait_cycles(2);
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = session_reg(12, 0);
+    @(negedge clk);
+    reg_valid = 1'b0;
+    check(reg_ack && reg_rdata == 32'h0000_CAFE, "table fill",
+          $sformatf("token %h written during the fill", reg_rdata));
+    wait_cycles(30);
+    reg_get(session_reg(12, 0), value);
+    check(value == 32'h0000_CAFE, "table fill", $sformatf("token %h after the fill", value));
+    reg_get(session_reg(14, 0), value);
+    check(value == 32'h0, "table fill", $sformatf("token %h not cleared by the fill", value));
+    reg_get(session_reg(15, 1), value);
+    check(value == 32'hFFFF_FFFF, "table fill", $sformatf("limit low %h not set by the fill", value));
 
     $display("tb_port: %0d checks, %0d failures", checks, failures);
     if (failures == 0) $display("PASS tb_port");
