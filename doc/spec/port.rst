@@ -167,8 +167,10 @@ A kill marks the session killing at once, so that its later messages are
 rejected. Between messages, two cycles after the kill at the earliest, the
 session unit places a barrier marker in all four lane registers in one cycle,
 behind every request already decided, including a request of the killed session
-decided before the kill. When more than one session is waiting, the
-lowest-numbered one goes first.
+decided before the kill. Barrier markers share one choice of session with the
+logout and heartbeat records that the session unit sends. The lowest-numbered
+session with any of them waiting goes first, and its barrier marker goes ahead
+of its logout or heartbeat record.
 
 .. list-table:: Barrier marker fields (``lane_req_t``)
    :header-rows: 1

@@ -524,40 +524,41 @@ module mce_port_session #(
     return index;
   endfunction
 
-  // the session for each job is chosen a cycle ahead and used only while its bit is
-  // still set; a job never runs in two cycles in a row, because its output register
-  // is full in the second, so the choice has caught up by the next time it runs
-  logic barrier_chosen, logout_chosen, heartbeat_chosen, walk_chosen;
+  // barriers, logout records and heartbeats share one choice of session, the lowest
+  // with any of them waiting, and the session's first job in that order runs
+  // the choice is made a cycle ahead and used only while the job's bit is still set;
+  // a job never runs in two cycles in a row, because its output register is full in
+  // the second, so the choice has caught up by the next time it runs
+  logic [3:0]  job_pick;
+  logic        job_chosen, walk_chosen;
+  logic [15:0] job_pending;
+
+  assign job_pending    = barrier_pending | logout_pending | heartbeat_pending;
+  assign barrier_pick   = job_pick;
+  assign logout_pick    = job_pick;
+  assign heartbeat_pick = job_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      barrier_chosen   <= 1'b0;
-      logout_chosen    <= 1'b0;
-      heartbeat_chosen <= 1'b0;
-      walk_chosen      <= 1'b0;
-      barrier_pick     <= '0;
-      logout_pick      <= '0;
-      heartbeat_pick   <= '0;
-      walk_pick        <= '0;
+      job_chosen  <= 1'b0;
+      walk_chosen <= 1'b0;
+      job_pick    <= '0;
+      walk_pick   <= '0;
     end else begin
-      barrier_chosen   <= |barrier_pending;
-      logout_chosen    <= |logout_pending;
-      heartbeat_chosen <= |heartbeat_pending;
-      walk_chosen      <= |walk_pending;
-      barrier_pick     <= lowest(barrier_pending);
-      logout_pick      <= lowest(logout_pending);
-      heartbeat_pick   <= lowest(heartbeat_pending);
-      walk_pick        <= lowest(walk_pending);
+      job_chosen  <= |job_pending;
+      walk_chosen <= |walk_pending;
+      job_pick    <= lowest(job_pending);
+      walk_pick   <= lowest(walk_pending);
     end
   end
 
-  assign barrier_fire   = step == IDLE && barrier_chosen && barrier_pending[barrier_pick] &&
+  assign barrier_fire   = step == IDLE && job_chosen && barrier_pending[barrier_pick] &&
                           barrier_space && !lane_hold_valid;
-  assign logout_push    = step == IDLE && !barrier_chosen && logout_chosen && logout_pending[logout_pick] &&
-                          !record_valid;
-  assign heartbeat_push = step == IDLE && !barrier_chosen && !logout_chosen && heartbeat_chosen &&
-                          heartbeat_pending[heartbeat_pick] && !record_valid;
-  assign rx_msg_ready   = risk_ready && step == IDLE && !barrier_chosen && !logout_chosen && !heartbeat_chosen;
+  assign logout_push    = step == IDLE && job_chosen && !barrier_pending[job_pick] &&
+                          logout_pending[logout_pick] && !record_valid;
+  assign heartbeat_push = step == IDLE && job_chosen && !barrier_pending[job_pick] &&
+                          !logout_pending[job_pick] && heartbeat_pending[heartbeat_pick] && !record_valid;
+  assign rx_msg_ready   = risk_ready && step == IDLE && !job_chosen;
 
   // barrier acknowledgements arrive in barrier order from every lane
   // the queue pointers are compared rather than subtracted, because barrier_fire is late
