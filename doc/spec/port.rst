@@ -503,7 +503,10 @@ Resets
 A core reset clears every session to logged out with no kill reason, empties
 the queues and the ring, and restarts sequence numbers at 1. No message, record
 or request is taken while the reset is asserted. A register access in the first
-cycle after the reset is answered.
+cycle after the reset is answered. The report unit fills its table of next
+sequence numbers in the 17 cycles after a reset and takes no record until the
+fill is done. No record can be waiting then, because no message is taken until
+the multiplier copy is filled.
 
 A reset of a MAC's clk_tx domain keeps ``tx_rec_ready`` low and leaves the port
 running. The report unit keeps offering its best waiting record, which the MAC
