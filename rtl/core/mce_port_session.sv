@@ -157,20 +157,20 @@ module mce_port_session #(
   // the tables have no reset and are filled with their reset values after one
   // register writes are registered, and the data registers hold the reset values
   // during the fill, so the fill needs no data selection
-  logic       primed;
-  logic [4:0] fill;
-  logic       filling;
-  logic       fill_write;
-  logic       write_valid;
-  logic [3:0] write_session;
-  logic [1:0] write_offset;
+  logic        primed;
+  logic [4:0]  fill;
+  logic        filling;
+  logic        fill_write;
+  logic        write_valid;
+  logic [3:0]  write_session;
+  logic [1:0]  write_offset;
   logic [31:0] write_zero;
   logic [31:0] write_ones;
-  logic       kept;
-  logic [3:0] kept_session;
-  logic [1:0] kept_offset;
-  logic [3:0] table_address;
-  logic       unfilled;
+  logic        kept;
+  logic [3:0]  kept_session;
+  logic [1:0]  kept_offset;
+  logic [3:0]  table_address;
+  logic        unfilled;
 
   assign filling       = !fill[4];
   assign fill_write    = primed && filling && !write_valid;
@@ -241,7 +241,8 @@ module mce_port_session #(
         2'd0:    reg_rdata <= unfilled ? 32'h0 : token_read;
         2'd1:    reg_rdata <= unfilled ? 32'hFFFF_FFFF : low_read;
         2'd2:    reg_rdata <= {16'h0, unfilled ? 16'hFFFF : high_read};
-        default: reg_rdata <= {unfilled ? 16'h0 : duplicate_read, reason_of(kill_code[reg_session]), 6'h00,
+        default: reg_rdata <= {unfilled ? 16'h0 : duplicate_read,
+                               reason_of(kill_code[reg_session]), 6'h00,
                                state[reg_session]};
       endcase
     end
