@@ -2,9 +2,9 @@ Order ports
 ===========
 
 Each of the four order ports has a session unit, a decoder with its risk check,
-a dispatcher with one request register per lane, and a report unit with the port's replay
-ring. All of them run on clk_core (90 MHz). The market data packer serves link 4
-in the same way for level updates.
+a dispatcher with one request register per lane, and a report unit with the
+port's replay ring. All of them run on clk_core (90 MHz). The market data packer
+serves link 4 in the same way for level updates.
 
 .. list-table:: Port units
    :header-rows: 1
@@ -263,11 +263,10 @@ therefore reach each lane in the order in which the session unit decided them.
 The lane keeps one request of each port in its own holding register, so a port
 has at most two requests waiting for a lane. The session unit takes a message
 at most every 7 cycles and the lane serves the ports in turn, so the register is
-normally empty again before the next request. A request
-that its lane cannot admit (a crossing order on a hold) keeps the next request
-for that lane in the register, and a third request for that lane stops the
-session unit, which then delays the port's messages to every lane until the
-hold ends.
+normally empty again before the next request. A request that its lane cannot
+admit (a crossing order on a hold) keeps the next request for that lane in the
+register, and a third request for that lane stops the session unit, which then
+delays the port's messages to every lane until the hold ends.
 
 Report unit
 -----------
@@ -560,6 +559,9 @@ rules above, including its sequence number, and every lane request.
      - ring writes wait, then every record sent in order without reject 15
    * - link down, market data, core reset in mid-traffic
      - reason 4 kills, level update records, every port closed in reset
+   * - register read in the first cycle after a reset, register write during
+       the table fill
+     - reset value ahead of the fill, written value kept by the fill
 
 ``tests/unit/port/planted.py`` plants one fault at a time in a copy of the RTL
 and fails unless the check named for it reports it. The testbench stops after
