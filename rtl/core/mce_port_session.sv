@@ -348,7 +348,10 @@ module mce_port_session #(
   logic        side_ok;
   logic [31:0] held_next;
   logic [31:0] sequence_after;
+  // only the borrow of the difference is used
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] sequence_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] replay_start;
   logic        replay_wanted;
   logic        login_replay;
