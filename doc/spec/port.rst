@@ -2,9 +2,9 @@ Order ports
 ===========
 
 Each of the four order ports has a session unit, a decoder with its risk check,
-a dispatcher with one queue per lane, and a report unit with the port's replay
-ring. All of them run on clk_core (90 MHz). The market data packer serves link 4
-in the same way for level updates.
+a dispatcher with one request register per lane, and a report unit with the
+port's replay ring. All of them run on clk_core (90 MHz). The market data packer
+serves link 4 in the same way for level updates.
 
 .. list-table:: Port units
    :header-rows: 1
@@ -20,7 +20,7 @@ in the same way for level updates.
      - multiplier copies, 1 EBR, 3 MULT18X18D
    * - Dispatcher
      - ``mce_port_dispatch``
-     - four queues of 16 lane requests, distributed RAM
+     - one lane request per lane, flip-flops
    * - Report unit
      - ``mce_port_report``
      - three class queues of 16 records, distributed RAM
@@ -36,7 +36,7 @@ session's expected sequence number, token and limit in the cycle after the
 message is taken (a register read of the same tables in that cycle moves the
 message's read to the next cycle), has the notional at the end of the fifth cycle, and acts in
 the sixth. A new order or cancel passes through one output register and is written
-to its lane queue 7 cycles (78 ns) after the handshake with the MAC. The unit
+to its lane register 7 cycles (78 ns) after the handshake with the MAC. The unit
 takes a message every 7 cycles (12.9 M messages/s against the 1.488 M/s of one
 link).
 
@@ -165,10 +165,12 @@ Kill sequence
 
 A kill marks the session killing at once, so that its later messages are
 rejected. Between messages, two cycles after the kill at the earliest, the
-session unit places a barrier marker in all four lane queues in one cycle,
-behind every request already queued, including a request of the killed session
-decided before the kill. When more than one session is waiting, the
-lowest-numbered one goes first.
+session unit places a barrier marker in all four lane registers in one cycle,
+behind every request already decided, including a request of the killed session
+decided before the kill. Barrier markers share one choice of session with the
+logout and heartbeat records that the session unit sends. The lowest-numbered
+session with any of them waiting goes first, and its barrier marker goes ahead
+of its logout or heartbeat record.
 
 .. list-table:: Barrier marker fields (``lane_req_t``)
    :header-rows: 1
@@ -252,11 +254,19 @@ replay and the completion record are not sent, and journal nodes are not freed.
 Dispatcher
 ----------
 
-The dispatcher has one queue of 16 requests per lane. A new order or cancel
-goes to lane ``instrument mod 4`` when that queue had two free places in the
-cycle before, and a barrier marker goes to all four queues in one cycle when all
-four had. The session unit waits otherwise. Requests of one port therefore reach each lane in the order in
-which the session unit decided them.
+The dispatcher holds one request per lane in a register until the lane takes
+it. A new order or cancel goes to lane ``instrument mod 4`` when that lane's
+register is empty, and a barrier marker goes to all four registers in one cycle
+when all four are empty. The session unit waits otherwise. Requests of one port
+therefore reach each lane in the order in which the session unit decided them.
+
+The lane keeps one request of each port in its own holding register, so a port
+has at most two requests waiting for a lane. The session unit takes a message
+at most every 7 cycles and the lane serves the ports in turn, so the register is
+normally empty again before the next request. A request that its lane cannot
+admit (a crossing order on a hold) keeps the next request for that lane in the
+register, and a third request for that lane stops the session unit, which then
+delays the port's messages to every lane until the hold ends.
 
 Report unit
 -----------
@@ -466,8 +476,13 @@ Session registers
 
 The port answers the registers of its 16 sessions (``0x0100 + 4s`` for global
 session ``s``) with ``reg_ack`` in the cycle after ``reg_valid``. TOKEN,
-LIMIT_LO and LIMIT_HI are read from distributed RAM with a written flag per
-session, so they read as their reset values until written after a reset.
+LIMIT_LO, LIMIT_HI and the duplicate counts are kept in distributed RAM, which
+has no reset. The tables are filled with their reset values in the 17 cycles
+after a reset, and a register read of an entry that the fill has not reached
+returns the reset value, so every register reads as its reset value until it
+is written. A register write is registered and reaches its table at the end of
+the cycle after ``reg_valid``. The write that can arrive during the fill (an SPI
+write frame lasts 5.6 us) is kept from being overwritten.
 SESSION_STATUS also holds, in bits [31:16], the number of duplicate messages
 dropped for the session since reset (saturating at 65,535).
 
@@ -487,7 +502,10 @@ Resets
 A core reset clears every session to logged out with no kill reason, empties
 the queues and the ring, and restarts sequence numbers at 1. No message, record
 or request is taken while the reset is asserted. A register access in the first
-cycle after the reset is answered.
+cycle after the reset is answered. The report unit fills its table of next
+sequence numbers in the 17 cycles after a reset and takes no record until the
+fill is done. No record can be waiting then, because no message is taken until
+the multiplier copy is filled.
 
 A reset of a MAC's clk_tx domain keeps ``tx_rec_ready`` low and leaves the port
 running. The report unit keeps offering its best waiting record, which the MAC
@@ -541,6 +559,9 @@ rules above, including its sequence number, and every lane request.
      - ring writes wait, then every record sent in order without reject 15
    * - link down, market data, core reset in mid-traffic
      - reason 4 kills, level update records, every port closed in reset
+   * - register read in the first cycle after a reset, register write during
+       the table fill
+     - reset value ahead of the fill, written value kept by the fill
 
 ``tests/unit/port/planted.py`` plants one fault at a time in a copy of the RTL
 and fails unless the check named for it reports it. The testbench stops after

@@ -105,7 +105,6 @@ module mce_port_session #(
   // session tables
   logic [15:0][1:0]  state;
   logic [15:0][2:0]  kill_code;
-  logic [15:0]       duplicate_written;
   logic [15:0]       barrier_pending;
   logic [15:0]       walk_pending;
   logic [15:0]       logout_pending;
@@ -113,9 +112,6 @@ module mce_port_session #(
   logic [15:0]       heartbeat_pending;
   logic [15:0]       sent_flag;
   logic [15:0]       heard_flag;
-  logic [15:0]       token_written;
-  logic [15:0]       low_written;
-  logic [15:0]       high_written;
 
   logic [31:0] inbound_store   [16];
   logic [31:0] token_store     [16];
@@ -149,34 +145,92 @@ module mce_port_session #(
   logic [15:0] high_read;
   logic [15:0] duplicate_read;
   logic [47:0] limit_held;
-  logic [15:0] duplicate_held;
+  logic [15:0] duplicate_next;
+  logic        duplicate_full;
 
   assign table_session  = (reg_own && !reg_write) ? reg_session : session;
-  assign token_read     = token_written[table_session] ? token_store[table_session] : 32'h0;
-  assign low_read       = low_written[table_session] ? limit_low_store[table_session] : 32'hFFFF_FFFF;
-  assign high_read      = high_written[table_session] ? limit_high_store[table_session] : 16'hFFFF;
-  assign duplicate_read = duplicate_written[table_session] ? duplicate_store[table_session] : 16'h0;
+  assign token_read     = token_store[table_session];
+  assign low_read       = limit_low_store[table_session];
+  assign high_read      = limit_high_store[table_session];
+  assign duplicate_read = duplicate_store[table_session];
+
+  // the tables have no reset and are filled with their reset values after one
+  // register writes are registered, and the data registers hold the reset values
+  // during the fill, so the fill needs no data selection
+  logic        primed;
+  logic [4:0]  fill;
+  logic        filling;
+  logic        fill_write;
+  logic        write_valid;
+  logic [3:0]  write_session;
+  logic [1:0]  write_offset;
+  logic [31:0] write_zero;
+  logic [31:0] write_ones;
+  logic        kept;
+  logic [3:0]  kept_session;
+  logic [1:0]  kept_offset;
+  logic [3:0]  table_address;
+  logic        unfilled;
+
+  assign filling       = !fill[4];
+  assign fill_write    = primed && filling && !write_valid;
+  assign table_address = write_valid ? write_session : fill[3:0];
 
   always_ff @(posedge clk) begin
-    if (reg_own && reg_write && reg_offset == 2'd0) token_store[reg_session]      <= reg_wdata;
-    if (reg_own && reg_write && reg_offset == 2'd1) limit_low_store[reg_session]  <= reg_wdata;
-    if (reg_own && reg_write && reg_offset == 2'd2) limit_high_store[reg_session] <= reg_wdata[15:0];
+    if (filling && !(reg_own && reg_write)) begin
+      write_zero <= '0;
+      write_ones <= '1;
+    end else begin
+      write_zero <= reg_wdata;
+      write_ones <= reg_wdata;
+    end
+    write_session <= reg_session;
+    write_offset  <= reg_offset;
   end
 
+  // one register write at most lands during the fill, because an spi write frame is
+  // far longer, and an entry that it writes ahead of the fill is kept
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_written <= '0;
-      low_written   <= '0;
-      high_written  <= '0;
-      reg_ack       <= 1'b0;
+      primed       <= 1'b0;
+      fill         <= '0;
+      write_valid  <= 1'b0;
+      kept         <= 1'b0;
+      kept_session <= '0;
+      kept_offset  <= '0;
+      reg_ack      <= 1'b0;
     end else begin
-      if (reg_own && reg_write && reg_offset == 2'd0) token_written[reg_session] <= 1'b1;
-      if (reg_own && reg_write && reg_offset == 2'd1) low_written[reg_session]   <= 1'b1;
-      if (reg_own && reg_write && reg_offset == 2'd2) high_written[reg_session]  <= 1'b1;
+      primed      <= 1'b1;
+      write_valid <= reg_own && reg_write;
+      if (fill_write) fill <= fill + 5'd1;
+      if (write_valid && filling && write_session >= fill[3:0]) begin
+        kept         <= 1'b1;
+        kept_session <= write_session;
+        kept_offset  <= write_offset;
+      end
 
       reg_ack   <= reg_own;
     end
   end
+
+  // table writes
+  logic [2:0] table_write;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      table_write[k] = write_valid ? write_offset == 2'(k) :
+                       fill_write && !(kept && kept_session == fill[3:0] && kept_offset == 2'(k));
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_write[0]) token_store[table_address]      <= write_zero;
+    if (table_write[1]) limit_low_store[table_address]  <= write_ones;
+    if (table_write[2]) limit_high_store[table_address] <= write_ones[15:0];
+  end
+
+  // a register read of an entry that the fill has not reached returns the reset value
+  assign unfilled = filling && reg_session >= fill[3:0] &&
+                    !(kept && kept_session == reg_session && kept_offset == reg_offset);
 
   // data registers here and below have no reset, so that their constant fields
   // fold into the flip-flops' own set and clear
@@ -184,10 +238,11 @@ module mce_port_session #(
     reg_rdata <= '0;
     if (reg_own && !reg_write) begin
       case (reg_offset)
-        2'd0:    reg_rdata <= token_read;
-        2'd1:    reg_rdata <= low_read;
-        2'd2:    reg_rdata <= {16'h0, high_read};
-        default: reg_rdata <= {duplicate_read, reason_of(kill_code[reg_session]), 6'h00,
+        2'd0:    reg_rdata <= unfilled ? 32'h0 : token_read;
+        2'd1:    reg_rdata <= unfilled ? 32'hFFFF_FFFF : low_read;
+        2'd2:    reg_rdata <= {16'h0, unfilled ? 16'hFFFF : high_read};
+        default: reg_rdata <= {unfilled ? 16'h0 : duplicate_read,
+                               reason_of(kill_code[reg_session]), 6'h00,
                                state[reg_session]};
       endcase
     end
@@ -291,7 +346,12 @@ module mce_port_session #(
   logic        sequence_high;
   logic        instrument_ok;
   logic        side_ok;
-  logic [31:0] held_last;
+  logic [31:0] held_next;
+  logic [31:0] sequence_after;
+  // only the borrow of the difference is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] sequence_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] replay_start;
   logic        replay_wanted;
   logic        login_replay;
@@ -310,6 +370,11 @@ module mce_port_session #(
 
   assign lookup_session = session;
   assign replay_start   = (replay_from == '0) ? 32'd1 : replay_from;
+
+  // an in-sequence message has the expected number, so both table updates add one to
+  // the message's own number
+  assign sequence_after      = message_sequence + 32'd1;
+  assign sequence_difference = {1'b0, message_sequence} - {1'b0, expected};
 
   // the action is decided a cycle ahead from a copy of the session's state taken
   // the cycle before; a kill landing in those two cycles is seen as coming after
@@ -463,40 +528,41 @@ module mce_port_session #(
     return index;
   endfunction
 
-  // the session for each job is chosen a cycle ahead and used only while its bit is
-  // still set; a job never runs in two cycles in a row, because its output register
-  // is full in the second, so the choice has caught up by the next time it runs
-  logic barrier_chosen, logout_chosen, heartbeat_chosen, walk_chosen;
+  // barriers, logout records and heartbeats share one choice of session, the lowest
+  // with any of them waiting, and the session's first job in that order runs
+  // the choice is made a cycle ahead and used only while the job's bit is still set;
+  // a job never runs in two cycles in a row, because its output register is full in
+  // the second, so the choice has caught up by the next time it runs
+  logic [3:0]  job_pick;
+  logic        job_chosen, walk_chosen;
+  logic [15:0] job_pending;
+
+  assign job_pending    = barrier_pending | logout_pending | heartbeat_pending;
+  assign barrier_pick   = job_pick;
+  assign logout_pick    = job_pick;
+  assign heartbeat_pick = job_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      barrier_chosen   <= 1'b0;
-      logout_chosen    <= 1'b0;
-      heartbeat_chosen <= 1'b0;
-      walk_chosen      <= 1'b0;
-      barrier_pick     <= '0;
-      logout_pick      <= '0;
-      heartbeat_pick   <= '0;
-      walk_pick        <= '0;
+      job_chosen  <= 1'b0;
+      walk_chosen <= 1'b0;
+      job_pick    <= '0;
+      walk_pick   <= '0;
     end else begin
-      barrier_chosen   <= |barrier_pending;
-      logout_chosen    <= |logout_pending;
-      heartbeat_chosen <= |heartbeat_pending;
-      walk_chosen      <= |walk_pending;
-      barrier_pick     <= lowest(barrier_pending);
-      logout_pick      <= lowest(logout_pending);
-      heartbeat_pick   <= lowest(heartbeat_pending);
-      walk_pick        <= lowest(walk_pending);
+      job_chosen  <= |job_pending;
+      walk_chosen <= |walk_pending;
+      job_pick    <= lowest(job_pending);
+      walk_pick   <= lowest(walk_pending);
     end
   end
 
-  assign barrier_fire   = step == IDLE && barrier_chosen && barrier_pending[barrier_pick] &&
+  assign barrier_fire   = step == IDLE && job_chosen && barrier_pending[barrier_pick] &&
                           barrier_space && !lane_hold_valid;
-  assign logout_push    = step == IDLE && !barrier_chosen && logout_chosen && logout_pending[logout_pick] &&
-                          !record_valid;
-  assign heartbeat_push = step == IDLE && !barrier_chosen && !logout_chosen && heartbeat_chosen &&
-                          heartbeat_pending[heartbeat_pick] && !record_valid;
-  assign rx_msg_ready   = risk_ready && step == IDLE && !barrier_chosen && !logout_chosen && !heartbeat_chosen;
+  assign logout_push    = step == IDLE && job_chosen && !barrier_pending[job_pick] &&
+                          logout_pending[logout_pick] && !record_valid;
+  assign heartbeat_push = step == IDLE && job_chosen && !barrier_pending[job_pick] &&
+                          !logout_pending[job_pick] && heartbeat_pending[heartbeat_pick] && !record_valid;
+  assign rx_msg_ready   = risk_ready && step == IDLE && !job_chosen;
 
   // barrier acknowledgements arrive in barrier order from every lane
   // the queue pointers are compared rather than subtracted, because barrier_fire is late
@@ -596,18 +662,17 @@ module mce_port_session #(
                            state[walk_done_index] == KILLING;
 
   always_ff @(posedge clk) begin
-    if (decide_fire && action_q == ACT_LOGIN)
-      inbound_store[session] <= message_sequence + 32'd1;
-    else if (decide_fire && current_state == LOGGED_IN && !sequence_low && !sequence_high)
-      inbound_store[session] <= expected + 32'd1;
+    if (decide_fire && (action_q == ACT_LOGIN ||
+                        (current_state == LOGGED_IN && !sequence_low && !sequence_high)))
+      inbound_store[session] <= sequence_after;
     if (walk_done_hit) cancelled_store[walk_done_index] <= walk_cancelled;
     if (walk_done_hit) traded_store[walk_done_index]    <= walk_traded;
   end
 
   // duplicate counts in distributed ram read as zero until written after a reset
   always_ff @(posedge clk) begin
-    if (decide_fire && action_q == ACT_DUPLICATE && duplicate_held != 16'hFFFF)
-      duplicate_store[session] <= duplicate_held + 16'd1;
+    if ((decide_fire && action_q == ACT_DUPLICATE && !duplicate_full) || fill_write)
+      duplicate_store[filling ? fill[3:0] : session] <= duplicate_next;
   end
 
   // token, limit and duplicate count of the message's session
@@ -635,7 +700,16 @@ module mce_port_session #(
   always_ff @(posedge clk) begin
     if (table_load) begin
       limit_held     <= {high_read, low_read};
-      duplicate_held <= duplicate_read;
+      duplicate_full <= duplicate_read == 16'hFFFF;
+    end
+  end
+
+  // the next duplicate count is zero during the fill, which writes it
+  always_ff @(posedge clk) begin
+    if (filling) begin
+      duplicate_next <= '0;
+    end else if (table_load) begin
+      duplicate_next <= duplicate_read + 16'd1;
     end
   end
 
@@ -647,7 +721,7 @@ module mce_port_session #(
       expected           <= '0;
       sequence_low       <= 1'b0;
       sequence_high      <= 1'b0;
-      held_last          <= '0;
+      held_next          <= '0;
       replay_wanted      <= 1'b0;
       login_replay       <= 1'b0;
       instrument_ok      <= 1'b0;
@@ -677,11 +751,11 @@ module mce_port_session #(
 
         // the replay range settles over the three wait cycles, one step per cycle
         WAIT: begin
-          sequence_low  <= message_sequence < expected;
-          sequence_high <= message_sequence > expected;
-          held_last     <= lookup_next - 32'd1;
-          replay_wanted <= replay_count != '0 && replay_start <= held_last;
-          login_replay  <= login_next != '0 && login_next <= held_last;
+          sequence_low  <= sequence_difference[32];
+          sequence_high <= !sequence_difference[32] && message_sequence != expected;
+          held_next     <= lookup_next;
+          replay_wanted <= replay_count != '0 && replay_start < held_next;
+          login_replay  <= login_next != '0 && login_next < held_next;
           wait_count    <= wait_count - 3'd1;
           if (wait_count == '0) step <= DECIDE;
         end
@@ -727,7 +801,7 @@ module mce_port_session #(
                                   message_type == MSG_CANCEL ? order_id : 32'h0});
     end else if (decide_fire && action_q == ACT_LOGIN) begin
       record_data <= make_record(REC_LOGIN_ACK, global_session, 8'h00,
-                                 {message_sequence + 32'd1, 32'h0});
+                                 {sequence_after, 32'h0});
     end
 
     // the replay engine clamps a first number past the newest record, so all ones
@@ -741,7 +815,6 @@ module mce_port_session #(
     if (!rst_n) begin
       state              <= '0;
       kill_code          <= '0;
-      duplicate_written  <= '0;
       barrier_pending    <= '0;
       walk_pending       <= '0;
       logout_pending     <= '0;
@@ -756,7 +829,6 @@ module mce_port_session #(
     end else begin
       down_seen <= port_down;
 
-      if (decide_fire && action_q == ACT_DUPLICATE) duplicate_written[session] <= 1'b1;
 
       for (int s = 0; s < 16; s++) begin
         if (visit == 4'(s)) begin
