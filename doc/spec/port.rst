@@ -2,9 +2,9 @@ Order ports
 ===========
 
 Each of the four order ports has a session unit, a decoder with its risk check,
-a dispatcher with one request register per lane, and a report unit with the
-port's replay ring. All of them run on clk_core (90 MHz). The market data packer
-serves link 4 in the same way for level updates.
+a dispatcher with one queue per lane, and a report unit with the port's replay
+ring. All of them run on clk_core (90 MHz). The market data packer serves link 4
+in the same way for level updates.
 
 .. list-table:: Port units
    :header-rows: 1
@@ -20,7 +20,7 @@ serves link 4 in the same way for level updates.
      - multiplier copies, 1 EBR, 3 MULT18X18D
    * - Dispatcher
      - ``mce_port_dispatch``
-     - one lane request per lane, flip-flops
+     - four queues of 16 lane requests, distributed RAM
    * - Report unit
      - ``mce_port_report``
      - three class queues of 16 records, distributed RAM
@@ -36,7 +36,7 @@ session's expected sequence number, token and limit in the cycle after the
 message is taken (a register read of the same tables in that cycle moves the
 message's read to the next cycle), has the notional at the end of the fifth cycle, and acts in
 the sixth. A new order or cancel passes through one output register and is written
-to its lane register 7 cycles (78 ns) after the handshake with the MAC. The unit
+to its lane queue 7 cycles (78 ns) after the handshake with the MAC. The unit
 takes a message every 7 cycles (12.9 M messages/s against the 1.488 M/s of one
 link).
 
@@ -165,12 +165,10 @@ Kill sequence
 
 A kill marks the session killing at once, so that its later messages are
 rejected. Between messages, two cycles after the kill at the earliest, the
-session unit places a barrier marker in all four lane registers in one cycle,
-behind every request already decided, including a request of the killed session
-decided before the kill. Barrier markers share one choice of session with the
-logout and heartbeat records that the session unit sends. The lowest-numbered
-session with any of them waiting goes first, and its barrier marker goes ahead
-of its logout or heartbeat record.
+session unit places a barrier marker in all four lane queues in one cycle,
+behind every request already queued, including a request of the killed session
+decided before the kill. When more than one session is waiting, the
+lowest-numbered one goes first.
 
 .. list-table:: Barrier marker fields (``lane_req_t``)
    :header-rows: 1
@@ -254,19 +252,18 @@ replay and the completion record are not sent, and journal nodes are not freed.
 Dispatcher
 ----------
 
-The dispatcher holds one request per lane in a register until the lane takes
-it. A new order or cancel goes to lane ``instrument mod 4`` when that lane's
-register is empty, and a barrier marker goes to all four registers in one cycle
-when all four are empty. The session unit waits otherwise. Requests of one port
-therefore reach each lane in the order in which the session unit decided them.
+The dispatcher has one queue of 16 requests per lane. A new order or cancel
+goes to lane ``instrument mod 4`` when that queue had two free places in the
+cycle before, and a barrier marker goes to all four queues in one cycle when all
+four had. The session unit waits otherwise. Requests of one port therefore reach each lane in the order in
+which the session unit decided them.
 
-The lane keeps one request of each port in its own holding register, so a port
-has at most two requests waiting for a lane. The session unit takes a message
-at most every 7 cycles and the lane serves the ports in turn, so the register is
-normally empty again before the next request. A request that its lane cannot
-admit (a crossing order on a hold) keeps the next request for that lane in the
-register, and a third request for that lane stops the session unit, which then
-delays the port's messages to every lane until the hold ends.
+The queues are kept, although one register per lane would save about 570 logic
+cells a port, because a lane that does not admit for a while (an aggressor
+walk over many levels, or a crossing order on a hold) would then stop the
+session unit after two requests and delay the port's orders to every other
+lane. With 16 places, 10.7 us of one link's messages to one lane are absorbed,
+which is longer than the longest walk.
 
 Report unit
 -----------

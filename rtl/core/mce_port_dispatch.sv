@@ -1,4 +1,6 @@
-module mce_port_dispatch (
+module mce_port_dispatch #(
+  parameter int DEPTH = 16
+) (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         in_valid,
@@ -9,28 +11,43 @@ module mce_port_dispatch (
   output mce_pkg::lane_req_t [3:0]     lane_req
 );
 
+  localparam int WIDTH = $bits(mce_pkg::lane_req_t);
+
   logic       barrier;
   logic [1:0] lane;
+  logic [3:0] room;
   logic [3:0] push;
 
-  // barrier markers enter all four lane registers in one cycle
+  // barrier markers enter all four queues in one cycle
   assign barrier  = in_req.op == mce_pkg::LOP_BARRIER;
   assign lane     = in_req.instrument[1:0];
-  assign in_ready = barrier ? !(|lane_req_valid) : !lane_req_valid[lane];
+  assign in_ready = barrier ? &room : room[lane];
 
-  // one request per lane, held until the lane takes it
-  for (genvar k = 0; k < 4; k++) begin : g_lane
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                   space;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [$clog2(DEPTH):0] count;
+
     assign push[k] = in_valid && in_ready && (barrier || lane == 2'(k));
 
+    // registered room for two, so a push in this cycle still finds one free
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)                 lane_req_valid[k] <= 1'b0;
-      else if (push[k])           lane_req_valid[k] <= 1'b1;
-      else if (lane_req_ready[k]) lane_req_valid[k] <= 1'b0;
+      if (!rst_n) room[k] <= 1'b0;
+      else        room[k] <= count < ($clog2(DEPTH) + 1)'(DEPTH - 1);
     end
 
-    always_ff @(posedge clk) begin
-      if (push[k]) lane_req[k] <= in_req;
-    end
+    mce_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_fifo (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .in_valid (push[k]),
+      .in_ready (space),
+      .in_data  (in_req),
+      .out_valid(lane_req_valid[k]),
+      .out_ready(lane_req_ready[k]),
+      .out_data (lane_req[k]),
+      .count    (count)
+    );
   end
 
 endmodule

@@ -110,8 +110,6 @@ BUGS = [
      "if (write_valid && filling && write_session >= fill[3:0]) begin", "if (1'b0) begin"),
     ("login", "rtl/core/mce_port_session.sv",
      "      write_zero <= '0;", "      write_zero <= 32'h1;"),
-    ("barrier markers", "rtl/core/mce_port_dispatch.sv",
-     "else if (lane_req_ready[k]) lane_req_valid[k] <= 1'b0;", "else lane_req_valid[k] <= 1'b0;"),
     ("sequence stamping", "rtl/core/mce_port_report.sv",
      "if (primed && !running) sequence_store[fill[3:0]] <= stamp_after;",
      "if (1'b0) sequence_store[fill[3:0]] <= stamp_after;"),
