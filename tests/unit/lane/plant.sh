@@ -94,6 +94,15 @@ plant work_fetch_overlap mce_lane_fifo.sv "assign fetch     = wr_ptr != rd_ptr &
 plant early_barrier mce_lane.sv "if (bar_state[p] == 2'd1 && !gap_negative(items_retired, bar_target[p])) begin" "if (bar_state[p] == 2'd1) begin"
 plant posted_link_lost mce_lane_nodes.sv "assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link, rsp_data_q[23:0]} : rsp_data_q;" "assign rsp_merged = rsp_data_q;"
 
+# posted chain tail update
+plant_in A "after the cancel of node" posted_lookup_unblocked mce_lane_nodes.sv \
+  "assign fix_block  = fix_valid && (lookup_fix || fix_post);" "assign fix_block  = fix_valid && fix_post;"
+plant_in A "sram request pushed into a full request fifo" posted_no_fifo_place mce_lane_nodes.sv \
+  "assign req_room   = fix_valid ? req_room_fix : req_room_any;" "assign req_room   = req_room_any;"
+plant_in A "barrier on port 2 acknowledged with session 42 chain 0 broken" posted_barrier_taken mce_lane_nodes.sv \
+  "                    && !(work_head.kind == W_BARRIER && fix_valid);" "                    ;" \
+  "if (work_head.kind == W_BARRIER && !fix_valid) kill_we = 1'b1;" "if (work_head.kind == W_BARRIER) kill_we = 1'b1;"
+
 [ -n "$PLANT_ONLY" ] && [ "$PLANT_ONLY" != corrupt_image ] && exit $status
 dir=$out/plant/image
 mkdir -p "$dir"

@@ -138,6 +138,8 @@ struct Response {
   bool write;
   uint64_t data;
   uint32_t node;
+  uint32_t addr;
+  uint64_t wdata;
 };
 static std::deque<Response> responses;
 static int sram_latency_min = 6, sram_latency_max = 20;
@@ -145,6 +147,13 @@ static int sram_ready_percent = 80;
 static bool inject_uncorrectable = false;
 static uint64_t sram_writes = 0;
 static std::map<uint32_t, int> writes_in_flight;   // by node, not yet granted
+static std::vector<uint64_t> granted_image(1u << 21, 0);   // the sram as its write responses have reached the lane
+static std::vector<std::pair<uint32_t, bool>> sram_trace;   // word address and write, in grant order
+static bool trace_sram = false;
+static uint32_t hold_after_read = 0;   // a grant of a read of this word withholds the next grants
+static int hold_cycles = 0;
+static uint64_t hold_until = 0;
+static int fifo_peak = 0;
 
 static uint64_t random_pad() { return ((uint64_t)rng() << 32) | rng(); }
 
@@ -421,6 +430,36 @@ static void check_opposite_word(const Request& q) {
   opposite_checks++;
 }
 
+// every queue and chain of the lane's tables must walk from head to tail in the words granted so far
+static void check_granted_links(int port) {
+  for (int level = 0; level < 4096; level++) {
+    uint64_t qt = R(u_tables__DOT__queue_table)[level];
+    uint32_t tail = qt & 0xFFFFF, prev = 0, n = qt >> 20;
+    int guard = 0;
+    while (n != 0 && guard++ < 100000 && (granted_image[2 * n + 1] >> 44) == prev) {
+      prev = n;
+      n = (granted_image[2 * n + 1] >> 24) & 0xFFFFF;
+    }
+    if (n != 0 || prev != tail)
+      fail("barrier on port %d acknowledged with level %03x broken at node %u as granted, its tail is %u", port, level,
+           prev, tail);
+  }
+  for (int s = 0; s < 64; s++) {
+    for (int c = 0; c < 4; c++) {
+      uint64_t entry = R(u_nodes__DOT__u_chains__DOT__mem)[s * 4 + c];
+      uint32_t tail = (entry >> 20) & 0xFFFFF, prev = 0, n = (entry >> 40) & 0xFFFFF;
+      int guard = 0;
+      while (n != 0 && guard++ < 100000 && (granted_image[2 * n] >> 44) == prev) {
+        prev = n;
+        n = (granted_image[2 * n] >> 24) & 0xFFFFF;
+      }
+      if (n != 0 || prev != tail)
+        fail("barrier on port %d acknowledged with session %d chain %d broken at node %u as granted, its tail is %u",
+             port, s, c, prev, tail);
+    }
+  }
+}
+
 static void tick() {
   // inputs for this cycle
   drive_requests();
@@ -429,6 +468,7 @@ static void tick() {
   top->alloc_node = alloc_offer_node;
   top->alloc_tag = alloc_offer_tag;
   bool ready_now = (int)(rng() % 100) < sram_ready_percent;
+  if (cycle_count < hold_until) ready_now = false;
   top->sram_req_ready = ready_now;
   top->sram_rsp_valid = 0;
   top->sram_rsp_write = 0;
@@ -453,6 +493,9 @@ static void tick() {
   top->eval();
 
   // handshakes seen before the edge
+  if (R(u_nodes__DOT__req_push) && R(u_nodes__DOT__req_count) >= 8)
+    fail("sram request pushed into a full request fifo");
+  fifo_peak = std::max(fifo_peak, (int)R(u_nodes__DOT__req_count));
   for (int p = 0; p < 4; p++) {
     if ((top->rep_valid >> p & 1) && (top->rep_ready >> p & 1)) {
       Record r;
@@ -505,6 +548,7 @@ static void tick() {
         for (uint32_t n : barrier_nodes[p])
           if (std::none_of(handed.begin(), handed.end(), [&](const std::pair<uint32_t, int>& h) { return h.first == n; }) &&
               allocated.count(n) && !written_since_alloc.count(n)) fail("barrier acknowledged before node %u was written", n);
+        check_granted_links(p);
       }
       if (!barrier_open[p]) fail("barrier acknowledged on port %d without a barrier", p);
       barrier_open[p] = false;
@@ -548,7 +592,10 @@ static void tick() {
     walker_queue.pop_front();
   }
   if (respond) {
-    if (responses.front().write) writes_in_flight[responses.front().node]--;
+    if (responses.front().write) {
+      writes_in_flight[responses.front().node]--;
+      granted_image[responses.front().addr] = responses.front().wdata;
+    }
     responses.pop_front();
   }
   if (top->sram_req_valid && ready_now) {
@@ -559,6 +606,13 @@ static void tick() {
     r.write = top->sram_req_write;
     r.data = 0;
     r.node = addr >> 1;
+    r.addr = addr;
+    r.wdata = top->sram_req_wdata;
+    if (trace_sram) sram_trace.push_back({addr, (bool)top->sram_req_write});
+    if (!top->sram_req_write && hold_cycles && addr == hold_after_read) {
+      hold_until = cycle_count + 1 + hold_cycles;
+      hold_cycles = 0;
+    }
     if (r.write) {
       writes_in_flight[r.node]++;
       sram_writes++;
@@ -1421,6 +1475,126 @@ static void test_wrapped_takes() {
   end_test();
 }
 
+// posted chain tail updates
+static bool word_cached(uint32_t addr) {
+  uint32_t states = R(u_nodes__DOT__entry_state);
+  for (int e = 0; e < 16; e++)
+    if ((states >> (2 * e) & 3) != 0 && get_bits(R(u_nodes__DOT__entry_addr), 21 * e, 21) == addr) return true;
+  return false;
+}
+
+static uint64_t chain_entry(int session, int chain) { return R(u_nodes__DOT__u_chains__DOT__mem)[session * 4 + chain]; }
+
+// bids of instrument 16 stay below 13 and its asks above 16, so no order of these cases trades
+// four orders put one node on each chain of the session, then twelve orders of another session push the
+// first node's chain word out of the node cache, so the session's next insert posts it
+static uint32_t posted_setup(int port, int session, int evictor, int instrument, int price, int evict_price) {
+  for (int c = 0; c < 4; c++)
+    if (chain_entry(session, c) != 0 || chain_entry(evictor, c) != 0)
+      fail("case set-up: sessions %d and %d hold nodes on chain %d", session, evictor, c);
+  uint32_t first = client_ref_counter;
+  for (int i = 0; i < 4; i++) order(port, session, instrument, 1, price + i, 10 + i);
+  settle();
+  for (int i = 0; i < 12; i++) order(port, evictor, instrument, 0, evict_price + i % 2, 1 + i);
+  settle();
+  uint32_t id = id_of(first);
+  uint32_t node = id >> 12;
+  if (((chain_entry(session, 0) >> 20) & 0xFFFFF) != node)
+    fail("case set-up: session %d chain 0 tail %llu, expected node %u", session,
+         (unsigned long long)((chain_entry(session, 0) >> 20) & 0xFFFFF), node);
+  if (word_cached(2 * node)) fail("case set-up: chain word of node %u still cached", node);
+  sram_trace.clear();
+  trace_sram = true;
+  return id;
+}
+
+// the chain word is read and then written once with the new link
+static void check_posted(uint32_t tail, uint32_t inserted) {
+  trace_sram = false;
+  auto read = std::find(sram_trace.begin(), sram_trace.end(), std::make_pair(2 * tail, false));
+  if (read == sram_trace.end() || std::find(read, sram_trace.end(), std::make_pair(2 * tail, true)) == sram_trace.end())
+    fail("chain word of node %u not read and then written", tail);
+  uint64_t w0 = sram[2 * tail];
+  if (((w0 >> 24) & 0xFFFFF) != inserted && allocated.count(tail) && resting.count(tail))
+    fail("node %u chain next %llu, expected the inserted node %u", tail, (unsigned long long)((w0 >> 24) & 0xFFFFF),
+         inserted);
+}
+
+// the cancel looks up the old tail's chain word while its read is in flight and must take the merged word
+static void test_posted_cancel() {
+  begin("posted chain tail, cancel of the old tail");
+  const int session = 11, instrument = 16;
+  uint32_t tail_id = posted_setup(0, session, 14, instrument, 17, 0);
+  uint32_t tail = tail_id >> 12;
+  sram_latency_min = 80;
+  sram_latency_max = 100;
+  order(0, session, instrument, 1, 21, 15);
+  uint32_t ref = client_ref_counter - 1;
+  cancel(0, session, instrument, tail_id);
+  settle();
+  sram_latency_min = 6;
+  sram_latency_max = 20;
+  uint32_t node = id_of(ref) >> 12;
+  check_posted(tail, node);
+  uint64_t entry = chain_entry(session, 0);
+  uint32_t head = entry >> 40 & 0xFFFFF, last = entry >> 20 & 0xFFFFF;
+  if (head != node || last != node)
+    fail("session %d chain 0 runs from %u to %u after the cancel of node %u, expected node %u alone", session, head,
+         last, tail, node);
+  if ((sram[2 * node] >> 44) != 0)
+    fail("node %u chain prev %llu after the cancel of node %u", node, (unsigned long long)(sram[2 * node] >> 44), tail);
+  end_test();
+}
+
+// grants are withheld from the posted read's grant on, so the fifo fills while the update is open
+static void test_posted_full_fifo() {
+  begin("posted chain tail, request fifo filled");
+  const int session = 53, instrument = 16;
+  uint32_t tail = posted_setup(3, session, 54, instrument, 22, 2) >> 12;
+  sram_latency_min = 100;
+  sram_latency_max = 120;
+  hold_after_read = 2 * tail;
+  hold_cycles = 400;
+  fifo_peak = 0;
+  order(3, session, instrument, 1, 26, 15);
+  uint32_t ref = client_ref_counter - 1;
+  for (int i = 0; i < 6; i++) order(3, 55 + i, instrument, 0, 4 + i, 3);
+  settle();
+  sram_latency_min = 6;
+  sram_latency_max = 20;
+  if (hold_cycles != 0) fail("case set-up: no read of the chain word of node %u", tail);
+  hold_cycles = 0;
+  if (fifo_peak < 6) fail("case set-up: request fifo held at most %d requests", fifo_peak);
+  uint32_t node = id_of(ref) >> 12;
+  check_posted(tail, node);
+  end_test();
+}
+
+// the barrier behind the insert is acknowledged only once the merged write has been granted
+static void test_posted_barrier() {
+  begin("posted chain tail, barrier behind the insert");
+  const int session = 42, instrument = 16;
+  uint32_t tail = posted_setup(2, session, 43, instrument, 27, 10) >> 12;
+  const int acks_before = barrier_acks[2];
+  sram_latency_min = 80;
+  sram_latency_max = 100;
+  order(2, session, instrument, 1, 31, 15);
+  uint32_t ref = client_ref_counter - 1;
+  Request b;
+  b.op = LOP_BARRIER;
+  b.session = session;
+  b.client_ref = 3;
+  port_queue[2].push_back(b);
+  check_barrier_writes = true;
+  settle();
+  check_barrier_writes = false;
+  sram_latency_min = 6;
+  sram_latency_max = 20;
+  if (barrier_acks[2] != acks_before + 1) fail("barrier acknowledged %d times", barrier_acks[2] - acks_before);
+  check_posted(tail, id_of(ref) >> 12);
+  end_test();
+}
+
 // an uncorrectable word stops the node engine before anything is written on the strength of it
 static void test_uncorrectable() {
   begin("uncorrectable read stops the engine");
@@ -1489,6 +1663,9 @@ int main(int argc, char** argv) {
   rep_stall = false;
   test_band_rows();
   test_wrapped_takes();
+  test_posted_cancel();
+  test_posted_full_fifo();
+  test_posted_barrier();
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
