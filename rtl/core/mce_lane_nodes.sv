@@ -584,6 +584,42 @@ module mce_lane_nodes #(
     endcase
   end
 
+  // cache entries, each written on its own enables
+  logic entry_alloc;
+  logic entry_unpin;
+
+  assign entry_alloc = lookup_act && !lookup_hit;
+  assign entry_unpin = !halted && !init_busy && ((state == E_IDLE && !was_idle) || state == E_CH_8 || state == E_JR_1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_addr  <= '0;
+      entry_state <= '0;
+      entry_pin   <= '0;
+      entry_drop  <= '0;
+      victim_ptr  <= '0;
+    end else begin
+      if (entry_alloc) victim_ptr <= victim_index + 4'd1;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (rsp_read && rsp_entry == 4'(e)) begin
+          entry_state[e] <= CE_VALID;
+          entry_drop[e]  <= 1'b0;
+        end
+        if (entry_alloc && victim_index == 4'(e)) begin
+          entry_addr[e]  <= lookup_addr;
+          entry_state[e] <= lookup_wonly ? CE_VALID : CE_PENDING;
+          entry_pin[e]   <= 1'b1;
+          entry_drop[e]  <= 1'b0;
+        end
+        if (lookup_act && lookup_hit && lookup_index == 4'(e)) begin
+          entry_pin[e] <= 1'b1;
+          if (lookup_wonly && entry_state[e] == CE_PENDING) entry_drop[e] <= 1'b1;
+        end
+        if (entry_unpin) entry_pin[e] <= 1'b0;
+      end
+    end
+  end
+
   // main sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -595,7 +631,6 @@ module mce_lane_nodes #(
       lookup_index   <= '0;
       victim_found   <= 1'b0;
       victim_index   <= '0;
-      victim_ptr     <= '0;
       after_emit     <= E_IDLE;
       item           <= '0;
       table_step     <= '0;
@@ -610,10 +645,6 @@ module mce_lane_nodes #(
       slot_link      <= '0;
       slot_dirty     <= '0;
       slot_wonly     <= '0;
-      entry_addr     <= '0;
-      entry_state    <= '0;
-      entry_pin      <= '0;
-      entry_drop     <= '0;
       fill           <= '0;
       full_fill      <= 1'b0;
       kill_node      <= 1'b0;
@@ -640,8 +671,6 @@ module mce_lane_nodes #(
       if (rsp_write_q) writes_granted <= writes_granted + 16'd1;
       if (rsp_read) begin
         if (rsp_bad_q) halted <= 1'b1;
-        entry_state[rsp_entry] <= CE_VALID;
-        entry_drop[rsp_entry]  <= 1'b0;
         for (int k = 0; k < SLOTS; k++) begin
           if (slot_state[k] == SL_WAIT && slot_entry[k] == rsp_entry) begin
             if (entry_drop[rsp_entry]) begin
@@ -663,13 +692,6 @@ module mce_lane_nodes #(
       victim_index <= victim_pick;
 
       if (write_push || fix_done) writes_pushed <= writes_pushed + 16'd1;
-      if (read_push) begin
-        entry_addr[victim_index]  <= lookup_addr;
-        entry_state[victim_index] <= CE_PENDING;
-        entry_pin[victim_index]   <= 1'b1;
-        entry_drop[victim_index]  <= 1'b0;
-        victim_ptr                <= victim_index + 4'd1;
-      end
 
       // lookups run beside the sequencer, which waits for them where it needs the words
       if (!halted && !init_busy && state != E_WRITE) begin
@@ -681,18 +703,9 @@ module mce_lane_nodes #(
           default: begin
             if (lookup_act) begin
               slot_entry[lookup_slot] <= lookup_hit ? lookup_index : victim_index;
-              if (lookup_hit) entry_pin[lookup_index] <= 1'b1;
               if (lookup_wonly) begin
                 // a new word takes its entry now and is written before the item ends
                 slot_state[lookup_slot] <= SL_HAVE;
-                if (lookup_hit && entry_state[lookup_index] == CE_PENDING) entry_drop[lookup_index] <= 1'b1;
-                if (!lookup_hit) begin
-                  entry_addr[victim_index]  <= lookup_addr;
-                  entry_state[victim_index] <= CE_VALID;
-                  entry_pin[victim_index]   <= 1'b1;
-                  entry_drop[victim_index]  <= 1'b0;
-                  victim_ptr                <= victim_index + 4'd1;
-                end
               end else if (lookup_hit && entry_state[lookup_index] == CE_VALID) begin
                 slot_state[lookup_slot] <= SL_HAVE;
                 if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
@@ -723,10 +736,7 @@ module mce_lane_nodes #(
 
           // an item ends by returning here, and the next one is taken in the cycle that retires it
           E_IDLE: begin
-            if (!was_idle) begin
-              items_retired <= items_retired + 16'd1;
-              entry_pin     <= '0;
-            end
+            if (!was_idle) items_retired <= items_retired + 16'd1;
             if (work_pop) begin
               item          <= work_head;
               slot_state    <= '0;
@@ -916,7 +926,6 @@ module mce_lane_nodes #(
           end
 
           E_CH_8: begin
-            entry_pin <= '0;
             state     <= state_e'(item.qty == 16'd0 ? E_IDLE : E_CH_0);
           end
 
@@ -1133,7 +1142,6 @@ module mce_lane_nodes #(
           // execution summaries of a journal, each node freed after it
           E_JR_1: begin
             slot_state       <= '0;
-            entry_pin        <= '0;
             item.node        <= journal_entry[39:20];
             slot_addr[S_W0]  <= word0(journal_entry[39:20]);
             slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
