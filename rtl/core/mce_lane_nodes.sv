@@ -253,13 +253,18 @@ module mce_lane_nodes #(
   logic        victim_found;
   logic [3:0]  victim_index;
 
+  // two address bits a lut, kept apart because synthesis maps the whole compare to about 1.5 times the luts
+  (* keep *) logic [ENTRIES-1:0][10:0] match_pair;
+
   always_comb begin
     match_hit   = 1'b0;
     match_index = '0;
     victim_any  = 1'b0;
     victim_pick = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      lookup_match[e] = entry_state[e] != CE_FREE && entry_addr[e] == lookup_addr;
+      for (int b = 0; b < 10; b++) match_pair[e][b] = entry_addr[e][2*b+:2] == lookup_addr[2*b+:2];
+      match_pair[e][10] = entry_addr[e][20] == lookup_addr[20];
+      lookup_match[e] = entry_state[e] != CE_FREE && match_pair[e] == '1;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
     victim_hot   = victim_ok & (~victim_ok + 1'b1);
