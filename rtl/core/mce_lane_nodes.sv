@@ -187,7 +187,8 @@ module mce_lane_nodes #(
   logic [1:0]  chain_pick;
   logic [5:0]  table_session;
 
-  logic [SLOTS-1:0][20:0] slot_addr;
+  // the word bit of a slot address follows from its role, and both own words use the node of the second
+  logic [SLOTS-1:0][19:0] slot_node;
   logic [SLOTS-1:0][1:0] slot_state;
   logic [SLOTS-1:0][3:0]  slot_entry;
   // only the item's own words are held here, a neighbour word stays in its pinned cache entry and is
@@ -221,12 +222,6 @@ module mce_lane_nodes #(
     return w[43:24];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-  function automatic logic [20:0] word0(input logic [19:0] node);
-    return {node, 1'b0};
-  endfunction
-  function automatic logic [20:0] word1(input logic [19:0] node);
-    return {node, 1'b1};
-  endfunction
 
   // node cache
   logic [ENTRIES-1:0][20:0] entry_addr;
@@ -474,7 +469,7 @@ module mce_lane_nodes #(
         pick_index = 3'(k);
       end
     end
-    pick_addr  = slot_addr[pick_index];
+    pick_addr  = {slot_node[pick_index == 3'(S_W0) ? 3'(S_W1) : pick_index], pick_index[0]};
     fetch_done = slot_busy == '0;
   end
 
@@ -643,7 +638,7 @@ module mce_lane_nodes #(
       table_session  <= '0;
       queue_entry    <= '0;
       journal_entry  <= '0;
-      slot_addr      <= '0;
+      slot_node      <= '0;
       slot_state     <= '0;
       slot_entry     <= '0;
       slot_data      <= '0;
@@ -753,11 +748,10 @@ module mce_lane_nodes #(
               case (work_head.kind)
                 W_BARRIER: state <= E_DONE;
                 W_INSERT: begin
-                  slot_addr[S_W0]  <= word0(work_head.node);
                   slot_state[S_W0] <= SL_NEED;
                   slot_wonly[S_W0] <= 1'b1;
                   slot_dirty[S_W0] <= 1'b1;
-                  slot_addr[S_W1]  <= word1(work_head.node);
+                  slot_node[S_W1]  <= work_head.node;
                   slot_state[S_W1] <= SL_NEED;
                   slot_wonly[S_W1] <= 1'b1;
                   slot_dirty[S_W1] <= 1'b1;
@@ -786,7 +780,7 @@ module mce_lane_nodes #(
             table_step <= table_step + 3'd1;
             if (table_step == 3'd1) queue_entry <= queue_rdata;
             if (table_step == 3'd2 && item.kind == W_INSERT) begin
-              slot_addr[S_QPREV]  <= word1(queue_entry[19:0]);
+              slot_node[S_QPREV]  <= queue_entry[19:0];
               slot_state[S_QPREV] <= queue_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
               slot_link[S_QPREV]  <= item.node;
               slot_dirty[S_QPREV] <= queue_entry[19:0] != 20'd0;
@@ -794,7 +788,7 @@ module mce_lane_nodes #(
             end
             if (table_step == 3'd5) journal_entry <= chain_rdata[59:20];
             if (table_step == 3'd6 && item.kind == W_INSERT) begin
-              slot_addr[S_CPREV]  <= word0(chain_tail);
+              slot_node[S_CPREV]  <= chain_tail;
               slot_state[S_CPREV] <= chain_tail != 20'd0 ? SL_NEED : SL_NONE;
               slot_link[S_CPREV]  <= item.node;
               slot_dirty[S_CPREV] <= chain_tail != 20'd0;
@@ -851,9 +845,8 @@ module mce_lane_nodes #(
             slot_wonly  <= '0;
             slot_dirty  <= '0;
             item.node   <= queue_entry[39:20];
-            slot_addr[S_W0]  <= word0(queue_entry[39:20]);
             slot_state[S_W0] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_W1]  <= word1(queue_entry[39:20]);
+            slot_node[S_W1]  <= queue_entry[39:20];
             slot_state[S_W1] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_IDLE : E_CH_2);
           end
@@ -888,11 +881,11 @@ module mce_lane_nodes #(
               ret_state        <= E_IDLE;
               state            <= E_WRITE;
             end else begin
-              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_node[S_CPREV]  <= node_cprev;
               slot_state[S_CPREV] <= (!kill_node && node_cprev != 20'd0) ? SL_NEED : SL_NONE;
-              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_node[S_CNEXT]  <= node_cnext;
               slot_state[S_CNEXT] <= (!kill_node && node_cnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
               table_last    <= 3'd7;
@@ -937,8 +930,7 @@ module mce_lane_nodes #(
           // client cancel
           E_CX_0: begin
             reject_reason <= 8'd8;
-            slot_addr[S_W0]  <= word0(item.node);
-            slot_addr[S_W1]  <= word1(item.node);
+            slot_node[S_W1]  <= item.node;
             if (item.node == 20'd0 || item.node > node_limit) begin
               state <= E_CX_REJ;
             end else if (item.tag[1:0] != 2'(LANE)) begin
@@ -961,13 +953,13 @@ module mce_lane_nodes #(
               reject_reason <= 8'd9;
               state         <= E_CX_REJ;
             end else begin
-              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_node[S_CPREV]  <= node_cprev;
               slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_node[S_CNEXT]  <= node_cnext;
               slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_QPREV]  <= word1(node_qprev);
+              slot_node[S_QPREV]  <= node_qprev;
               slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
               item.level    <= slot_data[S_W0][23:12];
               table_step    <= '0;
@@ -1027,9 +1019,8 @@ module mce_lane_nodes #(
 
           // walker cancel
           E_WC_0: begin
-            slot_addr[S_W0]  <= word0(item.node);
             slot_state[S_W0] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_W1]  <= word1(item.node);
+            slot_node[S_W1]  <= item.node;
             slot_state[S_W1] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
             adj_qty          <= '0;
             adj_level        <= item.level;
@@ -1046,13 +1037,13 @@ module mce_lane_nodes #(
               walker_faults <= walker_faults + 16'd1;
               state         <= E_ADJUST;
             end else begin
-              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_node[S_CPREV]  <= node_cprev;
               slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_node[S_CNEXT]  <= node_cnext;
               slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_QPREV]  <= word1(node_qprev);
+              slot_node[S_QPREV]  <= node_qprev;
               slot_state[S_QPREV] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
-              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
               table_last    <= 3'd7;
@@ -1105,7 +1096,7 @@ module mce_lane_nodes #(
 
           // traded since the barrier, so the node joins the session's journal
           E_WC_5: begin
-            slot_addr[S_QPREV]  <= word1(journal_entry[19:0]);
+            slot_node[S_QPREV]  <= journal_entry[19:0];
             slot_state[S_QPREV] <= journal_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
             slot_dirty          <= '0;
             state               <= E_WC_6;
@@ -1125,7 +1116,7 @@ module mce_lane_nodes #(
 
           // node of an order that did not rest
           E_RT_0: begin
-            slot_addr[S_W1]  <= word1(item.node);
+            slot_node[S_W1]  <= item.node;
             slot_state[S_W1] <= SL_NEED;
             slot_data[S_W1]  <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_wonly[S_W1] <= 1'b1;
@@ -1148,9 +1139,8 @@ module mce_lane_nodes #(
           E_JR_1: begin
             slot_state       <= '0;
             item.node        <= journal_entry[39:20];
-            slot_addr[S_W0]  <= word0(journal_entry[39:20]);
             slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_W1]  <= word1(journal_entry[39:20]);
+            slot_node[S_W1]  <= journal_entry[39:20];
             slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_JR_2);
           end
