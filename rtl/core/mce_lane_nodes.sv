@@ -494,13 +494,13 @@ module mce_lane_nodes #(
 
   // unlink a node from a session chain, returns the new chain entry
   function automatic chain_t chain_remove(input chain_t entry, input logic [19:0] prev, input logic [19:0] next,
-                                          input logic first, input logic last);
+                                          input logic first, input logic last, input logic [19:0] shorter);
     chain_t updated;
     updated = entry;
     if (first) updated.head = next;
     if (last) updated.tail = prev;
     if (first ? last : entry.head == 20'd0) updated.length = '0;
-    else if (entry.length != 20'd0) updated.length = entry.length - 20'd1;
+    else if (entry.length != 20'd0) updated.length = shorter;
     return updated;
   endfunction
 
@@ -527,7 +527,10 @@ module mce_lane_nodes #(
 
   assign chain_step  = 2'(table_step - 3'd2);
   assign chain_end   = (node_first && chain_read.head == item.node) || (node_last && chain_read.tail == item.node);
-  assign chain_after = chain_remove(chain_read, node_cprev, node_cnext, node_first, node_last);
+  // one adder counts a chain up for an insert and down for a removal
+  logic [19:0] chain_length;
+  assign chain_length = chain_read.length + (state == E_INS_2 ? 20'd1 : 20'hfffff);
+  assign chain_after  = chain_remove(chain_read, node_cprev, node_cnext, node_first, node_last, chain_length);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1290,7 +1293,7 @@ module mce_lane_nodes #(
           chain_we_next    = fetch_done;
           chain_waddr_next = {1'b0, item.session, chain_pick};
           chain_wdata_next = {chain_read.head == 20'd0 ? item.node : chain_read.head,
-                         item.node, chain_read.length + 20'd1};
+                         item.node, chain_length};
         end
         E_CH_6: begin
           queue_we_next    = fetch_done;
