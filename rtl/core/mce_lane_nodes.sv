@@ -1291,7 +1291,7 @@ module mce_lane_nodes #(
           queue_we_next    = fetch_done;
           queue_wdata_next = {queue_entry[39:20] == 20'd0 ? item.node : queue_entry[39:20], item.node};
           chain_we_next    = fetch_done;
-          chain_waddr_next = {1'b0, item.session, chain_pick};
+          chain_waddr_next = {1'b0, table_session, chain_pick};
           chain_wdata_next = {chain_read.head == 20'd0 ? item.node : chain_read.head,
                          item.node, chain_length};
         end
