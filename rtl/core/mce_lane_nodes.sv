@@ -250,6 +250,8 @@ module mce_lane_nodes #(
 
   // two address bits a lut, kept apart because synthesis maps the whole compare to about 1.5 times the luts
   (* keep *) logic [ENTRIES-1:0][10:0] match_pair;
+  logic [20:0] entry_word;
+  logic [10:0] word_pair;
 
   always_comb begin
     match_hit   = 1'b0;
@@ -257,8 +259,10 @@ module mce_lane_nodes #(
     victim_any  = 1'b0;
     victim_pick = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int b = 0; b < 10; b++) match_pair[e][b] = entry_addr[e][2*b+:2] == lookup_addr[2*b+:2];
-      match_pair[e][10] = entry_addr[e][20] == lookup_addr[20];
+      entry_word = entry_addr[e];
+      for (int b = 0; b < 10; b++) word_pair[b] = entry_word[2*b+:2] == lookup_addr[2*b+:2];
+      word_pair[10] = entry_word[20] == lookup_addr[20];
+      match_pair[e] = word_pair;
       lookup_match[e] = entry_state[e] != CE_FREE && match_pair[e] == '1;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
