@@ -187,7 +187,8 @@ module mce_lane_nodes #(
   logic [1:0]  chain_pick;
   logic [5:0]  table_session;
 
-  logic [SLOTS-1:0][20:0] slot_addr;
+  // the word bit of a slot address follows from its role, and both own words use the node of the second
+  logic [SLOTS-1:0][19:0] slot_node;
   logic [SLOTS-1:0][1:0] slot_state;
   logic [SLOTS-1:0][3:0]  slot_entry;
   // only the item's own words are held here, a neighbour word stays in its pinned cache entry and is
@@ -221,12 +222,6 @@ module mce_lane_nodes #(
     return w[43:24];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-  function automatic logic [20:0] word0(input logic [19:0] node);
-    return {node, 1'b0};
-  endfunction
-  function automatic logic [20:0] word1(input logic [19:0] node);
-    return {node, 1'b1};
-  endfunction
 
   // node cache
   logic [ENTRIES-1:0][20:0] entry_addr;
@@ -253,13 +248,22 @@ module mce_lane_nodes #(
   logic        victim_found;
   logic [3:0]  victim_index;
 
+  // two address bits a lut, kept apart because synthesis maps the whole compare to about 1.5 times the luts
+  (* keep *) logic [ENTRIES-1:0][10:0] match_pair;
+  logic [20:0] entry_word;
+  logic [10:0] word_pair;
+
   always_comb begin
     match_hit   = 1'b0;
     match_index = '0;
     victim_any  = 1'b0;
     victim_pick = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      lookup_match[e] = entry_state[e] != CE_FREE && entry_addr[e] == lookup_addr;
+      entry_word = entry_addr[e];
+      for (int b = 0; b < 10; b++) word_pair[b] = entry_word[2*b+:2] == lookup_addr[2*b+:2];
+      word_pair[10] = entry_word[20] == lookup_addr[20];
+      match_pair[e] = word_pair;
+      lookup_match[e] = entry_state[e] != CE_FREE && match_pair[e] == '1;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
     victim_hot   = victim_ok & (~victim_ok + 1'b1);
@@ -469,7 +473,7 @@ module mce_lane_nodes #(
         pick_index = 3'(k);
       end
     end
-    pick_addr  = slot_addr[pick_index];
+    pick_addr  = {slot_node[pick_index == 3'(S_W0) ? 3'(S_W1) : pick_index], pick_index[0]};
     fetch_done = slot_busy == '0;
   end
 
@@ -494,13 +498,13 @@ module mce_lane_nodes #(
 
   // unlink a node from a session chain, returns the new chain entry
   function automatic chain_t chain_remove(input chain_t entry, input logic [19:0] prev, input logic [19:0] next,
-                                          input logic first, input logic last);
+                                          input logic first, input logic last, input logic [19:0] shorter);
     chain_t updated;
     updated = entry;
     if (first) updated.head = next;
     if (last) updated.tail = prev;
     if (first ? last : entry.head == 20'd0) updated.length = '0;
-    else if (entry.length != 20'd0) updated.length = entry.length - 20'd1;
+    else if (entry.length != 20'd0) updated.length = shorter;
     return updated;
   endfunction
 
@@ -527,7 +531,10 @@ module mce_lane_nodes #(
 
   assign chain_step  = 2'(table_step - 3'd2);
   assign chain_end   = (node_first && chain_read.head == item.node) || (node_last && chain_read.tail == item.node);
-  assign chain_after = chain_remove(chain_read, node_cprev, node_cnext, node_first, node_last);
+  // one adder counts a chain up for an insert and down for a removal
+  logic [19:0] chain_length;
+  assign chain_length = chain_read.length + (state == E_INS_2 ? 20'd1 : 20'hfffff);
+  assign chain_after  = chain_remove(chain_read, node_cprev, node_cnext, node_first, node_last, chain_length);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -584,6 +591,42 @@ module mce_lane_nodes #(
     endcase
   end
 
+  // cache entries, each written on its own enables
+  logic entry_alloc;
+  logic entry_unpin;
+
+  assign entry_alloc = lookup_act && !lookup_hit;
+  assign entry_unpin = !halted && !init_busy && ((state == E_IDLE && !was_idle) || state == E_CH_8 || state == E_JR_1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_addr  <= '0;
+      entry_state <= '0;
+      entry_pin   <= '0;
+      entry_drop  <= '0;
+      victim_ptr  <= '0;
+    end else begin
+      if (entry_alloc) victim_ptr <= victim_index + 4'd1;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (rsp_read && rsp_entry == 4'(e)) begin
+          entry_state[e] <= CE_VALID;
+          entry_drop[e]  <= 1'b0;
+        end
+        if (entry_alloc && victim_index == 4'(e)) begin
+          entry_addr[e]  <= lookup_addr;
+          entry_state[e] <= lookup_wonly ? CE_VALID : CE_PENDING;
+          entry_pin[e]   <= 1'b1;
+          entry_drop[e]  <= 1'b0;
+        end
+        if (lookup_act && lookup_hit && lookup_index == 4'(e)) begin
+          entry_pin[e] <= 1'b1;
+          if (lookup_wonly && entry_state[e] == CE_PENDING) entry_drop[e] <= 1'b1;
+        end
+        if (entry_unpin) entry_pin[e] <= 1'b0;
+      end
+    end
+  end
+
   // main sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -595,7 +638,6 @@ module mce_lane_nodes #(
       lookup_index   <= '0;
       victim_found   <= 1'b0;
       victim_index   <= '0;
-      victim_ptr     <= '0;
       after_emit     <= E_IDLE;
       item           <= '0;
       table_step     <= '0;
@@ -603,17 +645,13 @@ module mce_lane_nodes #(
       table_session  <= '0;
       queue_entry    <= '0;
       journal_entry  <= '0;
-      slot_addr      <= '0;
+      slot_node      <= '0;
       slot_state     <= '0;
       slot_entry     <= '0;
       slot_data      <= '0;
       slot_link      <= '0;
       slot_dirty     <= '0;
       slot_wonly     <= '0;
-      entry_addr     <= '0;
-      entry_state    <= '0;
-      entry_pin      <= '0;
-      entry_drop     <= '0;
       fill           <= '0;
       full_fill      <= 1'b0;
       kill_node      <= 1'b0;
@@ -640,8 +678,6 @@ module mce_lane_nodes #(
       if (rsp_write_q) writes_granted <= writes_granted + 16'd1;
       if (rsp_read) begin
         if (rsp_bad_q) halted <= 1'b1;
-        entry_state[rsp_entry] <= CE_VALID;
-        entry_drop[rsp_entry]  <= 1'b0;
         for (int k = 0; k < SLOTS; k++) begin
           if (slot_state[k] == SL_WAIT && slot_entry[k] == rsp_entry) begin
             if (entry_drop[rsp_entry]) begin
@@ -663,13 +699,6 @@ module mce_lane_nodes #(
       victim_index <= victim_pick;
 
       if (write_push || fix_done) writes_pushed <= writes_pushed + 16'd1;
-      if (read_push) begin
-        entry_addr[victim_index]  <= lookup_addr;
-        entry_state[victim_index] <= CE_PENDING;
-        entry_pin[victim_index]   <= 1'b1;
-        entry_drop[victim_index]  <= 1'b0;
-        victim_ptr                <= victim_index + 4'd1;
-      end
 
       // lookups run beside the sequencer, which waits for them where it needs the words
       if (!halted && !init_busy && state != E_WRITE) begin
@@ -681,18 +710,9 @@ module mce_lane_nodes #(
           default: begin
             if (lookup_act) begin
               slot_entry[lookup_slot] <= lookup_hit ? lookup_index : victim_index;
-              if (lookup_hit) entry_pin[lookup_index] <= 1'b1;
               if (lookup_wonly) begin
                 // a new word takes its entry now and is written before the item ends
                 slot_state[lookup_slot] <= SL_HAVE;
-                if (lookup_hit && entry_state[lookup_index] == CE_PENDING) entry_drop[lookup_index] <= 1'b1;
-                if (!lookup_hit) begin
-                  entry_addr[victim_index]  <= lookup_addr;
-                  entry_state[victim_index] <= CE_VALID;
-                  entry_pin[victim_index]   <= 1'b1;
-                  entry_drop[victim_index]  <= 1'b0;
-                  victim_ptr                <= victim_index + 4'd1;
-                end
               end else if (lookup_hit && entry_state[lookup_index] == CE_VALID) begin
                 slot_state[lookup_slot] <= SL_HAVE;
                 if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
@@ -723,10 +743,7 @@ module mce_lane_nodes #(
 
           // an item ends by returning here, and the next one is taken in the cycle that retires it
           E_IDLE: begin
-            if (!was_idle) begin
-              items_retired <= items_retired + 16'd1;
-              entry_pin     <= '0;
-            end
+            if (!was_idle) items_retired <= items_retired + 16'd1;
             if (work_pop) begin
               item          <= work_head;
               slot_state    <= '0;
@@ -738,11 +755,10 @@ module mce_lane_nodes #(
               case (work_head.kind)
                 W_BARRIER: state <= E_DONE;
                 W_INSERT: begin
-                  slot_addr[S_W0]  <= word0(work_head.node);
                   slot_state[S_W0] <= SL_NEED;
                   slot_wonly[S_W0] <= 1'b1;
                   slot_dirty[S_W0] <= 1'b1;
-                  slot_addr[S_W1]  <= word1(work_head.node);
+                  slot_node[S_W1]  <= work_head.node;
                   slot_state[S_W1] <= SL_NEED;
                   slot_wonly[S_W1] <= 1'b1;
                   slot_dirty[S_W1] <= 1'b1;
@@ -771,7 +787,7 @@ module mce_lane_nodes #(
             table_step <= table_step + 3'd1;
             if (table_step == 3'd1) queue_entry <= queue_rdata;
             if (table_step == 3'd2 && item.kind == W_INSERT) begin
-              slot_addr[S_QPREV]  <= word1(queue_entry[19:0]);
+              slot_node[S_QPREV]  <= queue_entry[19:0];
               slot_state[S_QPREV] <= queue_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
               slot_link[S_QPREV]  <= item.node;
               slot_dirty[S_QPREV] <= queue_entry[19:0] != 20'd0;
@@ -779,7 +795,7 @@ module mce_lane_nodes #(
             end
             if (table_step == 3'd5) journal_entry <= chain_rdata[59:20];
             if (table_step == 3'd6 && item.kind == W_INSERT) begin
-              slot_addr[S_CPREV]  <= word0(chain_tail);
+              slot_node[S_CPREV]  <= chain_tail;
               slot_state[S_CPREV] <= chain_tail != 20'd0 ? SL_NEED : SL_NONE;
               slot_link[S_CPREV]  <= item.node;
               slot_dirty[S_CPREV] <= chain_tail != 20'd0;
@@ -836,9 +852,8 @@ module mce_lane_nodes #(
             slot_wonly  <= '0;
             slot_dirty  <= '0;
             item.node   <= queue_entry[39:20];
-            slot_addr[S_W0]  <= word0(queue_entry[39:20]);
             slot_state[S_W0] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_W1]  <= word1(queue_entry[39:20]);
+            slot_node[S_W1]  <= queue_entry[39:20];
             slot_state[S_W1] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_IDLE : E_CH_2);
           end
@@ -873,11 +888,11 @@ module mce_lane_nodes #(
               ret_state        <= E_IDLE;
               state            <= E_WRITE;
             end else begin
-              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_node[S_CPREV]  <= node_cprev;
               slot_state[S_CPREV] <= (!kill_node && node_cprev != 20'd0) ? SL_NEED : SL_NONE;
-              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_node[S_CNEXT]  <= node_cnext;
               slot_state[S_CNEXT] <= (!kill_node && node_cnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
               table_last    <= 3'd7;
@@ -916,15 +931,13 @@ module mce_lane_nodes #(
           end
 
           E_CH_8: begin
-            entry_pin <= '0;
             state     <= state_e'(item.qty == 16'd0 ? E_IDLE : E_CH_0);
           end
 
           // client cancel
           E_CX_0: begin
             reject_reason <= 8'd8;
-            slot_addr[S_W0]  <= word0(item.node);
-            slot_addr[S_W1]  <= word1(item.node);
+            slot_node[S_W1]  <= item.node;
             if (item.node == 20'd0 || item.node > node_limit) begin
               state <= E_CX_REJ;
             end else if (item.tag[1:0] != 2'(LANE)) begin
@@ -947,13 +960,13 @@ module mce_lane_nodes #(
               reject_reason <= 8'd9;
               state         <= E_CX_REJ;
             end else begin
-              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_node[S_CPREV]  <= node_cprev;
               slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_node[S_CNEXT]  <= node_cnext;
               slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_QPREV]  <= word1(node_qprev);
+              slot_node[S_QPREV]  <= node_qprev;
               slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
               item.level    <= slot_data[S_W0][23:12];
               table_step    <= '0;
@@ -1013,9 +1026,8 @@ module mce_lane_nodes #(
 
           // walker cancel
           E_WC_0: begin
-            slot_addr[S_W0]  <= word0(item.node);
             slot_state[S_W0] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_W1]  <= word1(item.node);
+            slot_node[S_W1]  <= item.node;
             slot_state[S_W1] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
             adj_qty          <= '0;
             adj_level        <= item.level;
@@ -1032,13 +1044,13 @@ module mce_lane_nodes #(
               walker_faults <= walker_faults + 16'd1;
               state         <= E_ADJUST;
             end else begin
-              slot_addr[S_CPREV]  <= word0(node_cprev);
+              slot_node[S_CPREV]  <= node_cprev;
               slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_CNEXT]  <= word0(node_cnext);
+              slot_node[S_CNEXT]  <= node_cnext;
               slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
-              slot_addr[S_QPREV]  <= word1(node_qprev);
+              slot_node[S_QPREV]  <= node_qprev;
               slot_state[S_QPREV] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
-              slot_addr[S_QNEXT]  <= word1(node_qnext);
+              slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
               table_last    <= 3'd7;
@@ -1091,7 +1103,7 @@ module mce_lane_nodes #(
 
           // traded since the barrier, so the node joins the session's journal
           E_WC_5: begin
-            slot_addr[S_QPREV]  <= word1(journal_entry[19:0]);
+            slot_node[S_QPREV]  <= journal_entry[19:0];
             slot_state[S_QPREV] <= journal_entry[19:0] != 20'd0 ? SL_NEED : SL_NONE;
             slot_dirty          <= '0;
             state               <= E_WC_6;
@@ -1111,7 +1123,7 @@ module mce_lane_nodes #(
 
           // node of an order that did not rest
           E_RT_0: begin
-            slot_addr[S_W1]  <= word1(item.node);
+            slot_node[S_W1]  <= item.node;
             slot_state[S_W1] <= SL_NEED;
             slot_data[S_W1]  <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_wonly[S_W1] <= 1'b1;
@@ -1133,11 +1145,9 @@ module mce_lane_nodes #(
           // execution summaries of a journal, each node freed after it
           E_JR_1: begin
             slot_state       <= '0;
-            entry_pin        <= '0;
             item.node        <= journal_entry[39:20];
-            slot_addr[S_W0]  <= word0(journal_entry[39:20]);
             slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            slot_addr[S_W1]  <= word1(journal_entry[39:20]);
+            slot_node[S_W1]  <= journal_entry[39:20];
             slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_JR_2);
           end
@@ -1285,9 +1295,9 @@ module mce_lane_nodes #(
           queue_we_next    = fetch_done;
           queue_wdata_next = {queue_entry[39:20] == 20'd0 ? item.node : queue_entry[39:20], item.node};
           chain_we_next    = fetch_done;
-          chain_waddr_next = {1'b0, item.session, chain_pick};
+          chain_waddr_next = {1'b0, table_session, chain_pick};
           chain_wdata_next = {chain_read.head == 20'd0 ? item.node : chain_read.head,
-                         item.node, chain_read.length + 20'd1};
+                         item.node, chain_length};
         end
         E_CH_6: begin
           queue_we_next    = fetch_done;
