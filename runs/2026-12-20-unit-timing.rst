@@ -78,3 +78,47 @@ The lane is about three times its share of the estimate (4,000 LUTs a lane)
 and the port about one and a half times (4,000 LUTs for session, decoder and
 packer a port). Four lanes of variant A alone take about 55,000 of the
 device's 83,640 LUTs, so the whole design does not fit (next record).
+
+After the area and throughput changes
+-------------------------------------
+
+The lane, its node engine and the port were restructured to fit both variants
+on the device and to let the node engine overlap its items. The figures below
+were taken on the RTL of commit 92bb0ed with the units' own scripts
+(``LANE_SEED=n sh tests/unit/lane/timing.sh A|B`` and ``SEEDS=1 sh
+tests/unit/port/timing.sh A``), which synthesize with ``synth_ecp5
+-nowidelut`` and run nextpnr out of context at a 120 MHz constraint. Logic
+cells are LUT4 + 2 CCU2C + 4 DPR16X4 from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells before
+     - Logic cells after
+     - Achieved MHz after, seeds 1, 2, 3
+   * - lane, variant A
+     - 8,905
+     - 7,943 (34 DP16KD)
+     - 99.9, 99.7, 101.2
+   * - lane, variant B
+     - 14,174
+     - 9,941 (31 DP16KD)
+     - 89.6, 87.1, 85.5
+   * - node engine alone (in both lanes)
+     - 4,206
+     - 3,616
+     - not run alone
+   * - port, variant A
+     - 5,745
+     - 4,671 (8 DP16KD, 3 MULT18X18D)
+     - 127.9 (seed 1 only)
+
+The lane now misses the third of margin in both variants, and variant B's lane
+is under the 90 MHz clock on every seed. Its critical paths are in the commit
+stage (the forwarded total through the take and zero tests into the level's
+bitmap bit) and in the report queues' pointers, not in the node engine. Seed
+to seed the same netlist moves by 3 to 6 MHz. The port meets 120 MHz on seed
+1; its four 16-deep dispatcher queues were kept (see the specification's
+Dispatcher section), which costs about 570 logic cells against a version with
+one register per lane that reached 4,107 cells and 124.9 to 134.4 MHz.

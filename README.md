@@ -60,38 +60,34 @@ checkout). All output goes to build/.
 
 ## Status
 
-Figures are from commit c094e46 unless a record says otherwise.
+Figures are from commit 92bb0ed unless a record says otherwise.
 
 | Item | State | Figure | Record |
 |---|---|---|---|
 | Specification, interface, review table, test plan | written | | doc/ |
-| Protocol models | pass, all 17 planted bugs caught | 28 min for `make model` | runs/models.rst |
+| Protocol models | pass, all 19 planted bugs caught | 28 min for `make model` at its last full run; the lane pipeline model alone 145 s | runs/models.rst |
 | Reference model tests | pass | 31 + 15 cases, 16 planted bugs caught | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, port | `make unit` |
-| Top-level cases, variant A | 18 pass, 3 known misses | `full_insert`: 1,200 acknowledgements at line rate, worst 690 ns | `make tb-A` |
-| Top-level cases, variant B | 14 pass, 6 known misses | | `make tb-B` |
-| Variant A fits the device | yes | 75,872 of 83,640 TRELLIS_COMB (90.7%), 200 of 208 DP16KD | runs/2026-12-20-full-a.rst |
-| Variant B fits the device | **no** | 98,095 TRELLIS_COMB (117%) | runs/2026-12-20-full-a.rst |
-| Variant A placed and routed | placed on seed 1; routing did not finish | estimate after placement: clk_core 46.5 MHz, clk_sram 79.1 MHz, against 90 and 150 | runs/2026-12-20-full-a.rst |
-| Shell alone on the device | places, routes and packs | clk_sram 157.0 and 150.6 MHz on seeds 1 and 2 | runs/2026-12-20-shell-check.rst |
-| Unit timing out of context | lane and SRAM controller short of the third of margin | lane A 105.7 MHz, SRAM 190 to 197 MHz | runs/2026-12-20-unit-timing.rst |
+| Top-level cases, variant A | 19 pass, 2 known misses | `r3_four_ports` worst acknowledgement 724 ns, `r6_fanin` 971 ns | `make tb-A` |
+| Top-level cases, variant B | 16 pass, 4 known misses | | `make tb-B` |
+| Node engine rate | measured | insert 14.3, cancel 41.9, walker cancel 38.2 cycles per item | doc/spec/lane.rst, Engine rate |
+| Variant A fits the device | yes | 67,365 of 83,640 TRELLIS_COMB (80.5%), 196 of 208 DP16KD | runs/2026-12-20-full-a-routed.rst |
+| Variant B fits the device | yes | FITB | runs/2026-12-20-full-a-routed.rst |
+| Variant A placed and routed | ROUTESTATE | ROUTEFIG | runs/2026-12-20-full-a-routed.rst |
+| Shell alone on the device | places, routes and packs | clk_sram 157.0 and 150.6 MHz on seeds 1 and 2 (before the floorplan) | runs/2026-12-20-shell-check.rst |
+| Unit timing out of context | lane, port and SRAM controller short of the third of margin | lane A 99.7 to 101.2 MHz, lane B 85.5 to 89.6 MHz, port 127.9 MHz, SRAM 190 to 197 MHz, at constraints of 120 and 200 MHz | runs/2026-12-20-unit-timing.rst |
 | Full-load kill rates (10 ms, 60 ms) | **not run**, walker not built | | |
-| Line coverage 90% | **not met** | 86.2% (variant A, before the last lane and port changes) | doc/flow.rst |
+| Line coverage 90% | **not met** | 86.2% (variant A, measured before the area and throughput changes) | doc/flow.rst |
 
 ## Known issues
 
 Each is open. CI reports the listed ones as known misses, never as passes.
 
-1. Variant B does not fit the device (117% of the logic cells); `fit-B` is a
-   known miss. Its lanes are 15,038 logic cells each out of context, and the
-   pro-rata allocation, which will add to them, is not built.
-2. Variant A fits (90.7%) but misses timing by about half: nextpnr's
-   estimate after placement is 46.5 MHz for clk_core and 79.1 MHz for
-   clk_sram, and its routing on seed 1 did not finish. No routed timing, hold
-   or crossing figure of the whole design exists, and no full bitstream was
-   made. CI therefore checks the fit after packing and packs a bitstream of
-   the shell with a stand-in core; `make pack-A` builds the full bitstream
-   outside CI.
+1. Variant B fits the device (FITBSHORT) but was not placed or routed, and at
+   that fill it would not route (variant A at 85.5% did not). Its lanes are
+   9,941 logic cells each alone, and the pro-rata allocation, which will add to
+   them, is not built.
+2. ROUTEISSUE
 3. The mass-cancel walker is not built. Kills place their barriers but no node
    is cancelled, the session stays killing, and the 10 ms and 60 ms targets
    are not shown. The `kill` and `link_down` cases are known misses, and the
@@ -99,36 +95,40 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    yet.
 4. The port does not issue journal reads at login, so execution summaries are
    never sent and journal nodes are not freed.
-5. The lane's node engine applies one item at a time (insert 47.5 cycles,
-   cancel 68.6, walker cancel 63.4), so four ports inserting at line rate into
-   one lane back up the commit and `r3_four_ports` misses 1.5 us (2,566 ns). A
-   64K-order session held in one lane would take about 46 ms to cancel, and a
-   crossing order that waits on a walk's cancels on its instrument can wait
-   about 5.8 us, against the 1 us fairness limit.
+5. The node engine overlaps its items (insert 14.3 cycles, cancel 41.9, walker
+   cancel 38.2), but a 64K-order session held in one lane would still take
+   about 27.8 ms to cancel against 10 ms, and a crossing order that waits on a
+   walk's cancels on its instrument can wait about 3.6 us, against the 1 us
+   fairness limit.
 6. Variant B allocates in price-time order; the pro-rata rule and the group
-   totals for 128-level sweeps are not built. `cancel_chase_b`, `r4_prorata`,
-   `line_rate` and `kill` are known misses in variant B, and its lane reaches
-   84.8 MHz out of context, under the 90 MHz clock.
-7. The lane out of context reaches 105.7 MHz at a 120 MHz constraint and the
-   SRAM controller 190 to 197 MHz against 200 MHz, so both have less than the
-   third of margin that the full device takes back.
-8. The lane and the port are over the requirements' LUT estimates (about 9,400
-   and 6,800 logic cells against about 4,000 each).
+   totals for 128-level sweeps are not built. `cancel_chase_b`, `line_rate`
+   and `kill` are known misses in variant B (`r4_prorata` passes only because
+   its one-lot orders make pro-rata equal to price-time), and its lane reaches
+   85.5 to 89.6 MHz out of context, under the 90 MHz clock.
+7. Out of context at a 120 MHz constraint the lane reaches 99.7 to 101.2 MHz
+   (variant A) and the SRAM controller 190 to 197 MHz against 200 MHz, so
+   both have less than the third of margin that the full device takes back.
+8. The lane and the port are over the requirements' LUT estimates: lane 7,943
+   (A) and 9,941 (B) logic cells, port 4,671, against about 4,000 each.
+   `tests/unit/port/timing.sh` therefore fails its 4,300-cell limit. The
+   port keeps its four 16-deep dispatcher queues (about 570 cells) so that a
+   lane that stops admitting does not stop the port's orders to the other
+   lanes.
 9. A kill by command of a 64K-order session on a fully loaded port is derived
    at 10.8 ms against 10 ms, because its cancels share the port's link.
 10. The acknowledgement path is derived at 1,378 ns against 1.5 us; the
-    testbench measures at most 690 ns at line rate on four ports spread over
-    the lanes, but the derived worst case leaves only 122 ns of margin.
-11. Line coverage is 86.2% against 90%, measured before the last lane and
-    port changes.
+    testbench measures at most 971 ns (`r6_fanin`), but the derived worst case
+    leaves only 122 ns of margin.
+11. Line coverage is 86.2% against 90%, measured before the area and
+    throughput changes of the lane, the node engine and the port.
 12. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
     data sheet figures; nextpnr gives the global clock network no delay, so no
     tool checks the receive window.
 13. The SRAM controller leaves one idle slot at each change between reads and
     writes (92.7% efficiency under a read-modify-write mix in its unit
     testbench, against the 80% that the budgets need).
-14. A BAND_FLOOR write that arrives during the four cycles in which a band
-    move executes is lost, and that instrument's band status stays at 3.
+14. A BAND_FLOOR write that arrives while a band move executes (2 x L/32 row
+    operations) is lost, and that instrument's band status stays at 3.
 15. After a core reset each lane clears its tables for 4096 cycles (45.5 us)
     and takes nothing meanwhile.
 16. The directed cases of review rows R19 (heartbeat-lapse kill of a
@@ -136,3 +136,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     (variant B sweep of 128 levels) and R23 (cancel-only full load during a
     walk) are in the test plan but not written yet; R19 and R23 need the
     walker and R22 the variant B lane.
+17. The lane pipeline model keeps the node engine's request place for a posted
+    chain tail update but passes without it, because its request queue is
+    deeper than the engine's; only the lane unit testbench shows the place is
+    needed. The planted faults of the lane and port unit testbenches
+    (`tests/unit/lane/plant.sh`, about 20 minutes, and
+    `tests/unit/port/planted.py`) run by hand, not in CI.
