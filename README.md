@@ -71,9 +71,9 @@ Figures are from commit 92bb0ed unless a record says otherwise.
 | Top-level cases, variant A | 19 pass, 2 known misses | `r3_four_ports` worst acknowledgement 724 ns, `r6_fanin` 971 ns | `make tb-A` |
 | Top-level cases, variant B | 16 pass, 4 known misses | | `make tb-B` |
 | Node engine rate | measured | insert 14.3, cancel 41.9, walker cancel 38.2 cycles per item | doc/spec/lane.rst, Engine rate |
-| Variant A fits the device | yes | 67,365 of 83,640 TRELLIS_COMB (80.5%), 196 of 208 DP16KD | runs/2026-12-20-full-a-routed.rst |
-| Variant B fits the device | yes | FITB | runs/2026-12-20-full-a-routed.rst |
-| Variant A placed and routed | ROUTESTATE | ROUTEFIG | runs/2026-12-20-full-a-routed.rst |
+| Variant A fits the device | yes | 67,365 of 83,640 TRELLIS_COMB (80.5%), 196 of 208 DP16KD | runs/2026-12-20-full-a-cut.rst |
+| Variant B fits the device | yes | 75,942 of 83,640 TRELLIS_COMB (90.8%), 180 of 208 DP16KD | runs/2026-12-20-full-a-cut.rst |
+| Variant A placed and routed | **no**: places on seeds 1 and 2, router2 does not converge | estimates after placement: clk_core 49.1 and 58.1 MHz, clk_sram 93.3 and 86.3 MHz, against 90 and 150 | runs/2026-12-20-full-a-cut.rst |
 | Shell alone on the device | places, routes and packs | clk_sram 157.0 and 150.6 MHz on seeds 1 and 2 (before the floorplan) | runs/2026-12-20-shell-check.rst |
 | Unit timing out of context | lane, port and SRAM controller short of the third of margin | lane A 99.7 to 101.2 MHz, lane B 85.5 to 89.6 MHz, port 127.9 MHz, SRAM 190 to 197 MHz, at constraints of 120 and 200 MHz | runs/2026-12-20-unit-timing.rst |
 | Full-load kill rates (10 ms, 60 ms) | **not run**, walker not built | | |
@@ -83,11 +83,24 @@ Figures are from commit 92bb0ed unless a record says otherwise.
 
 Each is open. CI reports the listed ones as known misses, never as passes.
 
-1. Variant B fits the device (FITBSHORT) but was not placed or routed, and at
+1. Variant B fits the device (90.8% of the logic cells) but was not placed or routed, and at
    that fill it would not route (variant A at 85.5% did not). Its lanes are
    9,941 logic cells each alone, and the pro-rata allocation, which will add to
    them, is not built.
-2. ROUTEISSUE
+2. Variant A fits (80.5%) and places, but router2 does not converge on any
+   seed or floorplan tried (overused wires rise again after 12 to 15
+   iterations), at 85.5%, 80.5% or 76.6% (the last with one register per lane
+   in the dispatchers, not committed). A netlist without lane 3 routes at
+   77.9%, so the cause is taken to be the crossbar between the four ports and
+   the four lanes (about 3,800 signals), not the fill; the fix that follows is
+   to narrow or register that crossbar. No routed timing, hold or crossing
+   figure of the whole design exists, and no full bitstream was made. The
+   estimates after placement are about half the clk_core target and two thirds
+   of clk_sram's; the lanes' commit paths, the SRAM I/O reset net and the
+   transmit reset that yosys merges into one synchronizer for all five MACs
+   are the known causes (runs/2026-12-20-full-a-route.rst and
+   runs/2026-12-20-full-a-cut.rst). CI therefore checks the fit after packing
+   and packs a bitstream of the shell with a stand-in core.
 3. The mass-cancel walker is not built. Kills place their barriers but no node
    is cancelled, the session stays killing, and the 10 ms and 60 ms targets
    are not shown. The `kill` and `link_down` cases are known misses, and the
