@@ -34,6 +34,9 @@ at small sizes.
    * - planted faults
      - tests/mutants.tsv
      - ``make mutants``
+   * - planted faults of the lane and port unit testbenches
+     - tests/unit/lane/plant.sh, tests/unit/port/planted.py
+     - by hand (outside CI, about 20 minutes for the lane)
    * - full-size runs
      - place and route, full-load simulation
      - ``make release`` (outside CI)
