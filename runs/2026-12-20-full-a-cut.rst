@@ -51,7 +51,8 @@ Runs
 
 Times are wall-clock, and figures marked (est) are nextpnr's estimates after
 placement. Every run below was stopped by hand once router2's count of
-overused wires had been rising for several iterations. The netlists routed in
+overused wires had been rising, or had stayed near 10,000, for several
+iterations. The netlists routed in
 the routing record (77.9% without lane 3) had fallen to about 1,500 overused
 wires by iteration 9.
 
@@ -94,6 +95,21 @@ wires by iteration 9.
      - 47.3 (est)
      - 83.2 (est)
      - 102.0 (est)
+   * - commit 92bb0ed
+     - 67,365 (80.5%)
+     - none, 1
+     - 11,032 at iteration 9, 10,875 at 11 (wirelength after placement
+       507,450)
+     - 41.9 (est)
+     - 69.6 (est)
+     - 99.0 (est)
+   * - commit 92bb0ed
+     - 67,365 (80.5%)
+     - none, 2
+     - 10,569 at iteration 9, 10,404 at 10
+     - 50.1 (est)
+     - 84.9 (est)
+     - 108.3 (est)
    * - 92bb0ed with one register per lane in each port's dispatcher (not
        committed)
      - 64,028 (76.6%)
@@ -111,7 +127,8 @@ wires by iteration 9.
      - 99.5 (est)
 
 Placement took 12 to 15 minutes a run and each router2 iteration 1 to 2
-minutes. Every receive clock was estimated above 125 MHz except
+minutes. Without the floorplan the placement used 6% less wire but routed no
+better, and clk_sram fell further, so the floorplan stays. Every receive clock was estimated above 125 MHz except
 rgmii_rxc[3] on seed 1 of 92bb0ed (103.4 MHz) and rgmii_rxc[0] in the two
 runs at 76.6% (116.9 and 122.2 MHz).
 

@@ -88,8 +88,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    9,941 logic cells each alone, and the pro-rata allocation, which will add to
    them, is not built.
 2. Variant A fits (80.5%) and places, but router2 does not converge on any
-   seed or floorplan tried (overused wires rise again after 12 to 15
-   iterations), at 85.5%, 80.5% or 76.6% (the last with one register per lane
+   seed or floorplan tried (without a floorplan, with the committed one, or
+   with a column strip for each lane and its port; about 10,000 overused wires
+   stay after 9 to 21 iterations), at 85.5%, 80.5% or 76.6% (the last with one register per lane
    in the dispatchers, not committed). A netlist without lane 3 routes at
    77.9%, so the cause is taken to be the crossbar between the four ports and
    the four lanes (about 3,800 signals), not the fill; the fix that follows is
