@@ -4,7 +4,10 @@ Protocol model runs
 The models were run with ``sh model/murphi/run.sh build/murphi``, the command
 that ``make model`` calls, and then once more with ``make model`` itself
 (28 minutes 31 seconds of wall time, every model passed and every planted bug
-was caught). The script generates each verifier
+was caught). After the posted chain tail update was added to the lane pipeline
+model, ``make model`` was run again at commit 4f92598 (32 minutes 7 seconds of
+wall time on a loaded machine): every model passed and all 19 planted bugs were
+caught, the pipeline model in 140 s with 3,417,273 states. The script generates each verifier
 with rumur v2025.02.02 (Debian package 2025.02.02-1) using two threads,
 compiles it with gcc 12 as ``cc -O2 -mcx16``, and stops a verifier after
 300 s.
