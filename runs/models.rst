@@ -5,7 +5,7 @@ The models were run with ``sh model/murphi/run.sh build/murphi``, the command
 that ``make model`` calls, and then once more with ``make model`` itself
 (28 minutes 31 seconds of wall time, every model passed and every planted bug
 was caught). After the posted chain tail update was added to the lane pipeline
-model, ``make model`` was run again at commit 4f92598 (32 minutes 7 seconds of
+model, ``make model`` was run again at commit f3b16a0 (32 minutes 7 seconds of
 wall time on a loaded machine): every model passed and all 19 planted bugs were
 caught, the pipeline model in 140 s with 3,417,273 states. The script generates each verifier
 with rumur v2025.02.02 (Debian package 2025.02.02-1) using two threads,

@@ -65,7 +65,7 @@ Figures are from commit 92bb0ed unless a record says otherwise.
 | Item | State | Figure | Record |
 |---|---|---|---|
 | Specification, interface, review table, test plan | written | | doc/ |
-| Protocol models | pass, all 19 planted bugs caught | 32 min for `make model` at commit 4f92598 | runs/models.rst |
+| Protocol models | pass, all 19 planted bugs caught | 32 min for `make model` at commit f3b16a0 | runs/models.rst |
 | Reference model tests | pass | 31 + 15 cases, 16 planted bugs caught | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, port | `make unit` |
 | Top-level cases, variant A | 19 pass, 2 known misses | `r3_four_ports` worst acknowledgement 724 ns, `r6_fanin` 971 ns | `make tb-A` |
