@@ -22,6 +22,17 @@ in a small FIFO. Every ready output of the lane is therefore a register, and an
 operation reaches the issue cycle one cycle after the handshake at the
 earliest.
 
+A request crosses from a port to a lane in an 80-bit form (``lane_wire_t``,
+made by ``lane_pack`` and read by ``lane_unpack`` in ``mce_pkg``) rather than
+as the 114-bit ``lane_req_t``. A cancel's order ID and a new order's price and
+quantity share one 32-bit field, because the port never sets both, and the
+instrument's two lowest bits are left out, because they are the lane's number
+(zero in a barrier marker, which goes to every lane). The holding registers
+keep this form, and the lane reads the fields through ``lane_unpack``, so
+every field has the value that the port gave it. The narrower form cuts the
+wires that cross the die between the four ports and the four lanes (see the
+release flow, Floorplan).
+
 Commit pipeline
 ~~~~~~~~~~~~~~~
 
@@ -486,7 +497,9 @@ Report queues
 Each destination port has a 16-record queue, filled with the records of the
 sessions of that port (session bits [5:4]) with the sequence field zero. One
 record enters the queues per cycle. The four queues share one block RAM of 64
-records of 86 bits (the fields that vary). Each port has an output register
+records of 79 bits, the fields that vary: the low three bits of the type (a
+lane sends only types 81h to 85h), the session within its port (the queue
+gives the port), the reason and the body. Each port has an output register
 for its oldest record, and one block RAM read a cycle refills the registers
 of the ports whose register is empty or being emptied, in round-robin order.
 A record therefore reaches ``rep_valid`` three cycles after it enters an empty

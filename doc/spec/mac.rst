@@ -250,6 +250,12 @@ sides, so the pointers and event counts of each crossing always restart
 together. A far side whose clock is stopped stays in reset until the clock
 returns, and its crossing reads empty to clk_core meanwhile.
 
+The transmit reset request is one register bit for all five links, so the
+transmit side synchronizers of the five MACs have the same input. Their stages
+are FD1S3DX cells (``mce_reset_sync`` with ``CELLS`` set), because synthesis
+merges identical flip-flops into one, which would leave one synchronizer
+driving the transmit logic on both sides of the die. Each MAC keeps its own.
+
 .. list-table:: Reset effects
    :header-rows: 1
 

@@ -252,7 +252,8 @@ replay and the completion record are not sent, and journal nodes are not freed.
 Dispatcher
 ----------
 
-The dispatcher has one queue of 16 requests per lane. A new order or cancel
+The dispatcher has one queue of 16 requests per lane, each request in the
+80-bit crossing form of the lane specification (``lane_pack``). A new order or cancel
 goes to lane ``instrument mod 4`` when that queue had two free places in the
 cycle before, and a barrier marker goes to all four queues in one cycle when all
 four had. The session unit waits otherwise. Requests of one port therefore reach each lane in the order in

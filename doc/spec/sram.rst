@@ -355,6 +355,15 @@ until both sides are out of reset. A write whose data slot falls after the
 reset is asserted leaves an undefined word in the SRAM, which the empty book
 never reads.
 
+The I/O registers of the address, control and data pins have no reset input,
+so that no reset net has to reach the pins of three banks within one clk_sram
+cycle. Configuration sets CE#, WE#, OE# and the data output enables high (the
+bus is not driven) and the other I/O registers low, and from the first clock
+edge each follows the controller register in front of it, which a reset
+clears, one cycle later. During a reset the bus therefore stops being driven
+and the SRAM is deselected one cycle after the controller's registers clear,
+rather than at once.
+
 Clock crossings
 ---------------
 

@@ -148,6 +148,46 @@ package mce_pkg;
     logic [31:0]       client_ref;
   } lane_req_t;
 
+  // The request as it crosses from a port to a lane. A cancel's order ID and a
+  // new order's price and quantity share one field, because a port never sets
+  // both, and the instrument's two lowest bits, which pick the lane, are left
+  // out (a barrier, which goes to every lane, has instrument 0).
+  typedef struct packed {
+    lane_op_e          op;
+    logic [5:0]        session;
+    logic [5:0]        instrument_high;
+    logic              side;
+    logic              ioc;
+    logic [31:0]       payload;
+    logic [31:0]       client_ref;
+  } lane_wire_t;
+
+  function automatic lane_wire_t lane_pack(input lane_req_t r);
+    lane_wire_t w;
+    w.op              = r.op;
+    w.session         = r.session;
+    w.instrument_high = r.instrument[7:2];
+    w.side            = r.side;
+    w.ioc             = r.ioc;
+    w.payload         = (r.op == LOP_NEW) ? {r.price, r.quantity} : r.order_id;
+    w.client_ref      = r.client_ref;
+    return w;
+  endfunction
+
+  function automatic lane_req_t lane_unpack(input lane_wire_t w, input logic [1:0] lane);
+    lane_req_t r;
+    r            = '0;
+    r.op         = w.op;
+    r.session    = w.session;
+    r.instrument = {w.instrument_high, (w.op == LOP_BARRIER) ? 2'b00 : lane};
+    r.side       = w.side;
+    r.ioc        = w.ioc;
+    r.client_ref = w.client_ref;
+    if (w.op == LOP_NEW) {r.price, r.quantity} = w.payload;
+    else                 r.order_id = w.payload;
+    return r;
+  endfunction
+
   // walker to lane
   typedef struct packed {
     logic [NODE_W-1:0]       node;

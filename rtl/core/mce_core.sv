@@ -45,7 +45,7 @@ module mce_core #(
   // port to lane crossbar, indexed [port][lane]
   logic [3:0][3:0]  lane_req_valid;
   logic [3:0][3:0]  lane_req_ready;
-  lane_req_t [3:0][3:0] lane_req;
+  lane_wire_t [3:0][3:0] lane_req;
   logic [3:0][3:0]  barrier_ack;
 
   // lane to port reports, indexed [lane][port]
@@ -137,7 +137,7 @@ module mce_core #(
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic [3:0]        lane_in_valid;
     logic [3:0]        lane_in_ready;
-    lane_req_t [3:0]   lane_in;
+    lane_wire_t [3:0]  lane_in;
     logic [3:0]        lane_barrier_ack;
 
     for (genvar p = 0; p < 4; p++) begin : g_cross

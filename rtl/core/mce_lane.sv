@@ -7,7 +7,7 @@ module mce_lane #(
 
   input  logic [3:0] req_valid,
   output logic [3:0] req_ready,
-  input  mce_pkg::lane_req_t [3:0] req,
+  input  mce_pkg::lane_wire_t [3:0] req,
   output logic [3:0] barrier_ack,
 
   input  logic wc_valid,
@@ -294,7 +294,13 @@ module mce_lane #(
 
   // holding registers of the inputs
   logic [3:0]       in_valid;
+  lane_wire_t [3:0] in_wire;
   lane_req_t [3:0]  in_req;
+
+  // the holding registers keep the crossing form, and its fields are read through the unpacking
+  for (genvar p = 0; p < 4; p++) begin : g_unpack
+    assign in_req[p] = lane_unpack(in_wire[p], 2'(LANE));
+  end
   logic             wc_held_valid;
   walker_cancel_t   wc_held;
   logic             spare_valid, spare_ready;
@@ -363,8 +369,10 @@ module mce_lane #(
     .walker_faults, .halted
   );
 
-  // report queues, one per destination port, holding only the fields that vary
-  localparam int REC_W = 86;
+  // report queues, one per destination port, holding only the fields that vary: the
+  // low three bits of the type (a lane sends types 81h to 85h only), the session
+  // within its port (the queue is the port), the reason and the body
+  localparam int REC_W = 79;
 
   logic [3:0]             rep_push;
   logic [REC_W-1:0]       rep_in;
@@ -372,7 +380,9 @@ module mce_lane #(
   logic [3:0][$clog2(REP_DEPTH):0] rep_count;
   logic [3:0]             commit_rep_push;
   record_t                commit_rec;
+  /* verilator lint_off UNUSEDSIGNAL */
   record_t                rep_sel;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   mce_lane_reports #(.WIDTH(REC_W), .DEPTH(REP_DEPTH)) u_reports (
     .clk, .rst_n,
@@ -381,8 +391,8 @@ module mce_lane #(
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_rep
-    assign rep_data[p] = {rep_out[p][85:78], 2'b00, rep_out[p][77:72], rep_out[p][71:64], 40'd0,
-                          rep_out[p][63:0]};
+    assign rep_data[p] = {5'b10000, rep_out[p][78:76], 2'b00, 2'(p), rep_out[p][75:72], rep_out[p][71:64],
+                          40'd0, rep_out[p][63:0]};
   end
 
   // one record a cycle, the commit stage first
@@ -392,7 +402,7 @@ module mce_lane #(
 
   always_comb begin
     rep_sel = commit_rep_push != '0 ? commit_rec : eng_rec;
-    rep_in  = {rep_sel[127:120], rep_sel[117:112], rep_sel[111:104], rep_sel[63:0]};
+    rep_in  = {rep_sel[122:120], rep_sel[115:112], rep_sel[111:104], rep_sel[63:0]};
     for (int p = 0; p < 4; p++)
       rep_push[p] = commit_rep_push[p] || (eng_rec_valid && eng_rec_ready && eng_rec_port == 2'(p));
   end
@@ -1119,14 +1129,14 @@ module mce_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid      <= '0;
-      in_req        <= '0;
+      in_wire       <= '0;
       wc_held_valid <= 1'b0;
       wc_held       <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (req_valid[p] && req_ready[p]) begin
           in_valid[p] <= 1'b1;
-          in_req[p]   <= req[p];
+          in_wire[p]  <= req[p];
         end
       end
       if (pop_port) in_valid[s2.port] <= 1'b0;

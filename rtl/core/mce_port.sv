@@ -12,7 +12,7 @@ module mce_port #(
   output logic [127:0]                 tx_rec_data,
   output logic [3:0]                   lane_req_valid,
   input  logic [3:0]                   lane_req_ready,
-  output mce_pkg::lane_req_t [3:0]     lane_req,
+  output mce_pkg::lane_wire_t [3:0]    lane_req,
   input  logic [3:0]                   barrier_ack,
   input  logic [3:0]                   rep_valid,
   output logic [3:0]                   rep_ready,

@@ -8,10 +8,14 @@ module mce_port_dispatch #(
   input  mce_pkg::lane_req_t           in_req,
   output logic [3:0]                   lane_req_valid,
   input  logic [3:0]                   lane_req_ready,
-  output mce_pkg::lane_req_t [3:0]     lane_req
+  output mce_pkg::lane_wire_t [3:0]    lane_req
 );
 
-  localparam int WIDTH = $bits(mce_pkg::lane_req_t);
+  // the queues hold the request in its crossing form
+  localparam int WIDTH = $bits(mce_pkg::lane_wire_t);
+
+  mce_pkg::lane_wire_t in_wire;
+  assign in_wire = mce_pkg::lane_pack(in_req);
 
   logic       barrier;
   logic [1:0] lane;
@@ -42,7 +46,7 @@ module mce_port_dispatch #(
       .rst_n    (rst_n),
       .in_valid (push[k]),
       .in_ready (space),
-      .in_data  (in_req),
+      .in_data  (in_wire),
       .out_valid(lane_req_valid[k]),
       .out_ready(lane_req_ready[k]),
       .out_data (lane_req[k]),

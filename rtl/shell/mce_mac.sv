@@ -46,8 +46,8 @@ module mce_mac #(
 
   mce_reset_sync rst_rx_side (.clk(rx_clk), .rst_in_n(rx_rst_n && core_rst_n), .rst_out_n(rx_side_rst_n));
   mce_reset_sync rst_rx_core (.clk(clk_core), .rst_in_n(rx_rst_n && core_rst_n), .rst_out_n(rx_core_rst_n));
-  mce_reset_sync rst_tx_side (.clk(clk_tx), .rst_in_n(tx_rst_n && core_rst_n), .rst_out_n(tx_side_rst_n));
-  mce_reset_sync rst_tx_core (.clk(clk_core), .rst_in_n(tx_rst_n && core_rst_n), .rst_out_n(tx_core_rst_n));
+  mce_reset_sync #(.CELLS(1)) rst_tx_side (.clk(clk_tx), .rst_in_n(tx_rst_n && core_rst_n), .rst_out_n(tx_side_rst_n));
+  mce_reset_sync #(.CELLS(1)) rst_tx_core (.clk(clk_core), .rst_in_n(tx_rst_n && core_rst_n), .rst_out_n(tx_core_rst_n));
 
   // receive pins
   logic [4:0] rx_pin, rx_delayed, rx_rise, rx_fall;

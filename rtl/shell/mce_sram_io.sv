@@ -41,11 +41,18 @@ module mce_sram_io #(
   assign oe_n = 1'b0;
 
   if (IO_PRIMITIVES) begin : g_cells
-    logic        reset;
     logic [71:0] dq_out, dq_in;
     logic [71:0] dq_off;
 
-    assign reset = !rst_n;
+    // The I/O registers have no reset input, so no reset net has to reach the
+    // pins of three banks in one clk_sram cycle. Configuration sets CE#, WE#,
+    // OE# and the output enables high (the B cells) and the others low, and
+    // from the first clock edge they follow the controller's registers, which
+    // a reset clears, one cycle later.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_rst_n;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign unused_rst_n = rst_n;
 
     // The forwarded clocks rise on the falling edge of clk_sram, half a cycle
     // after the registers below launch address, control and data.
@@ -54,18 +61,18 @@ module mce_sram_io #(
     end
 
     for (genvar i = 0; i < 21; i++) begin : g_address
-      OFS1P3DX u_reg (.SCLK(clk), .CD(reset), .SP(1'b1), .D(slot_addr[i]), .Q(sram_a[i]));
+      OFS1P3DX u_reg (.SCLK(clk), .CD(1'b0), .SP(1'b1), .D(slot_addr[i]), .Q(sram_a[i]));
     end
 
-    OFS1P3BX u_ce (.SCLK(clk), .PD(reset), .SP(1'b1), .D(ce_n), .Q(sram_ce_n));
-    OFS1P3BX u_we (.SCLK(clk), .PD(reset), .SP(1'b1), .D(we_n), .Q(sram_we_n));
-    OFS1P3BX u_oe (.SCLK(clk), .PD(reset), .SP(1'b1), .D(oe_n), .Q(sram_oe_n));
+    OFS1P3BX u_ce (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(ce_n), .Q(sram_ce_n));
+    OFS1P3BX u_we (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(we_n), .Q(sram_we_n));
+    OFS1P3BX u_oe (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(oe_n), .Q(sram_oe_n));
 
     for (genvar i = 0; i < 72; i++) begin : g_data
-      OFS1P3DX u_out (.SCLK(clk), .CD(reset), .SP(1'b1), .D(wdata[i]), .Q(dq_out[i]));
-      OFS1P3BX u_off (.SCLK(clk), .PD(reset), .SP(1'b1), .D(!drive), .Q(dq_off[i]));
+      OFS1P3DX u_out (.SCLK(clk), .CD(1'b0), .SP(1'b1), .D(wdata[i]), .Q(dq_out[i]));
+      OFS1P3BX u_off (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(!drive), .Q(dq_off[i]));
       BB       u_pad (.I(dq_out[i]), .T(dq_off[i]), .O(dq_in[i]), .B(sram_dq[i]));
-      IFS1P3DX u_in  (.SCLK(clk), .CD(reset), .SP(1'b1), .D(dq_in[i]), .Q(rdata[i]));
+      IFS1P3DX u_in  (.SCLK(clk), .CD(1'b0), .SP(1'b1), .D(dq_in[i]), .Q(rdata[i]));
     end
   end else begin : g_fabric
     // Out-of-context timing runs have no pads to hold I/O cells.

@@ -9,6 +9,9 @@ module IFS1P3DX #(
   output logic Q
 );
 
+  // the value that configuration (GSR) gives the register
+  initial Q = 1'b0;
+
   always @(posedge SCLK or posedge CD) begin
     if (CD)      Q <= 1'b0;
     else if (SP) Q <= D;

@@ -9,6 +9,9 @@ module OFS1P3BX #(
   output logic Q
 );
 
+  // the value that configuration (GSR) gives the register
+  initial Q = 1'b1;
+
   always @(posedge SCLK or posedge PD) begin
     if (PD)      Q <= 1'b1;
     else if (SP) Q <= D;

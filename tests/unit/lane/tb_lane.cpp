@@ -85,21 +85,22 @@ static std::deque<Request> port_queue[4];
 
 static void drive_requests() {
   for (int p = 0; p < 4; p++) {
-    int lsb = p * 114;
+    // the crossing form of the specification: a new order's price and quantity
+    // or another request's order ID in one field, the instrument without its lane bits
+    int lsb = p * 80;
     if (port_queue[p].empty()) {
       top->req_valid &= ~(1u << p);
       continue;
     }
     const Request& q = port_queue[p].front();
+    uint32_t payload = q.op == 0 ? (uint32_t(q.price) << 16 | uint32_t(q.quantity)) : q.order_id;
     top->req_valid |= 1u << p;
-    set_bits(top->req, lsb + 112, 2, q.op);
-    set_bits(top->req, lsb + 106, 6, q.session);
-    set_bits(top->req, lsb + 98, 8, q.instrument);
-    set_bits(top->req, lsb + 97, 1, q.side);
-    set_bits(top->req, lsb + 96, 1, q.ioc);
-    set_bits(top->req, lsb + 80, 16, q.price);
-    set_bits(top->req, lsb + 64, 16, q.quantity);
-    set_bits(top->req, lsb + 32, 32, q.order_id);
+    set_bits(top->req, lsb + 78, 2, q.op);
+    set_bits(top->req, lsb + 72, 6, q.session);
+    set_bits(top->req, lsb + 66, 6, q.instrument >> 2);
+    set_bits(top->req, lsb + 65, 1, q.side);
+    set_bits(top->req, lsb + 64, 1, q.ioc);
+    set_bits(top->req, lsb + 32, 32, payload);
     set_bits(top->req, lsb + 0, 32, q.client_ref);
   }
 }

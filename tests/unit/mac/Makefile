@@ -5,7 +5,7 @@ RTL := $(ROOT)/rtl/common/mce_sync.sv $(ROOT)/rtl/common/mce_reset_sync.sv \
        $(ROOT)/rtl/common/mce_async_fifo.sv $(ROOT)/rtl/shell/mce_crc32.sv \
        $(ROOT)/rtl/shell/mce_mac_event.sv $(ROOT)/rtl/shell/mce_mac_rx.sv \
        $(ROOT)/rtl/shell/mce_mac_tx.sv $(ROOT)/rtl/shell/mce_mac.sv
-MODELS := $(ROOT)/tb/sim/IDDRX1F.sv $(ROOT)/tb/sim/ODDRX1F.sv $(ROOT)/tb/sim/DELAYG.sv
+MODELS := $(ROOT)/tb/sim/FD1S3DX.sv $(ROOT)/tb/sim/IDDRX1F.sv $(ROOT)/tb/sim/ODDRX1F.sv $(ROOT)/tb/sim/DELAYG.sv
 
 .PHONY: test lint sim sim-verilator mutants timing
 
@@ -15,7 +15,7 @@ lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps $(RTL) $(MODELS) --top-module mce_mac -GORDER_PORT=1
 	verilator --lint-only -Wall --timescale 1ns/1ps $(RTL) $(MODELS) --top-module mce_mac -GORDER_PORT=0
 	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth.log -p "read_slang -v $$(yosys-config --datdir)/lattice/cells_bb_ecp5.v --empty-blackboxes --top mce_mac $(RTL); synth_ecp5 -top mce_mac -nowidelut -json $(BUILD)/mce_mac.json; tee -q -o $(BUILD)/utilisation.txt stat"
+	yosys -q -l $(BUILD)/synth.log -p "read_verilog -lib $$(yosys-config --datdir)/lattice/cells_sim_ecp5.v; read_slang -v $$(yosys-config --datdir)/lattice/cells_bb_ecp5.v --empty-blackboxes --top mce_mac $(RTL); synth_ecp5 -top mce_mac -nowidelut -json $(BUILD)/mce_mac.json; tee -q -o $(BUILD)/utilisation.txt stat"
 
 sim:
 	mkdir -p $(BUILD)

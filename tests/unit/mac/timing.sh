@@ -8,7 +8,7 @@ rtl="$root/rtl/common/mce_sync.sv $root/rtl/common/mce_reset_sync.sv $root/rtl/c
 rtl="$rtl $root/rtl/shell/mce_crc32.sv $root/rtl/shell/mce_mac_event.sv $root/rtl/shell/mce_mac_rx.sv"
 rtl="$rtl $root/rtl/shell/mce_mac_tx.sv $root/rtl/shell/mce_mac.sv"
 
-yosys -q -l "$out/ooc_synth.log" -p "read_slang --top mce_mac ooc_cells.sv $rtl; synth_ecp5 -top mce_mac -nowidelut -json $out/mce_mac_ooc.json; tee -q -o $out/ooc_utilisation.txt stat"
+yosys -q -l "$out/ooc_synth.log" -p "read_verilog -lib $(yosys-config --datdir)/lattice/cells_sim_ecp5.v; read_slang --top mce_mac ooc_cells.sv $rtl; synth_ecp5 -top mce_mac -nowidelut -json $out/mce_mac_ooc.json; tee -q -o $out/ooc_utilisation.txt stat"
 
 cat > "$out/ooc.sdc" <<SDC
 create_clock -period 6.024 -name rx_clk [get_ports rgmii_rxc]

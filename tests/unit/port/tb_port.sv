@@ -21,7 +21,7 @@ module tb_port;
   logic [127:0]       tx_rec_data;
   logic [3:0]         lane_req_valid;
   logic [3:0]         lane_req_ready;
-  lane_req_t [3:0]    lane_req;
+  lane_wire_t [3:0]   lane_req;
   logic [3:0]         barrier_ack;
   logic [3:0]         rep_valid;
   logic [3:0]         rep_ready;
@@ -111,7 +111,7 @@ module tb_port;
   always @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (lane_req_valid[k] && lane_req_ready[k]) begin
-        lane_log[512 * (k) + lane_count[k]] = lane_req[k];
+        lane_log[512 * (k) + lane_count[k]] = lane_unpack(lane_req[k], 2'(k));
         lane_cycle[512 * (k) + lane_count[k]] = cycle;
         lane_count[k] = lane_count[k] + 1;
         if (lane_req[k].op == LOP_BARRIER) barrier_owed[k] = barrier_owed[k] + 1;
