@@ -1,3 +1,5 @@
+import re
+
 # pin-side shell units, the same for both variants, in tile coordinates with
 # x to the east and y to the south
 MAC_WEST = (2, 11, 27, 47)
@@ -15,8 +17,6 @@ REGIONS = [
     ("sram", SRAM_BAND, ["u_sram."]),
 ]
 
-# block RAM and multipliers stay free, because 200 of 208 DP16KD are used and
-# a fixed share per region would fail whenever a unit gains or loses one
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
 # A box 80% full stalled the legaliser on its control sets, so a run stops
@@ -41,6 +41,63 @@ def find(parent, name):
 
 for name, (x0, y0, x1, y1), _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+# Block RAM plan. The device has four rows of 52 DP16KD. Left to the placer,
+# the 196 blocks of variant A were spread so that each lane's tables lay
+# across the whole width of the die, and the lanes' own wiring crossed the
+# middle of it. Each lane therefore gets one quarter of the three lower rows
+# (13 sites a row): its commit pipeline's memories first, from the top row,
+# then its node engine's. The MACs' receive buffers and the ports' replay
+# rings take the upper row, west and east by link, and the free list and the
+# SRAM controller take what the lanes leave in the lowest row. A block that
+# the plan does not name stays free.
+ebr = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        ebr.setdefault(ctx.getBelLocation(bel).y, []).append((ctx.getBelLocation(bel).x, bel))
+if sorted(len(sites) for sites in ebr.values()) != [52, 52, 52, 52]:
+    raise SystemExit("floorplan: expected four rows of 52 DP16KD, found %s" % {y: len(s) for y, s in ebr.items()})
+ebr_rows = [[bel for _, bel in sorted(ebr[y])] for y in sorted(ebr)]
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+unplanned = {}
+for cell_name, cell in ctx.cells:
+    if cell.type == "DP16KD":
+        unplanned[cell_name] = cell
+block_rams = len(unplanned)
+
+
+def take(prefix):
+    names = sorted((name for name in unplanned if name.startswith(prefix)), key=natural)
+    return [unplanned.pop(name) for name in names]
+
+
+def put(cells, sites):
+    if len(cells) > len(sites):
+        raise SystemExit("floorplan: %d block RAMs for %d sites, first %s" % (len(cells), len(sites), cells[0].name))
+    for cell, bel in zip(cells, sites):
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+    return sites[len(cells):]
+
+
+lane_spare = []
+for lane in range(4):
+    prefix = "u_core.g_lane[%d].u_lane." % lane
+    commit = [take(prefix + unit) for unit in ("u_reports.", "u_tables.commit_table.", "u_bitmap.", "u_dirty.",
+                                               "u_dirty_rows.", "g_multiplier_block.")]
+    node = [take(prefix + unit) for unit in ("u_nodes.u_work.", "u_nodes.u_chains.", "u_tables.queue_table.")]
+    cells = sum(commit, []) + sum(node, []) + take(prefix)
+    quarter = [row[13 * lane:13 * lane + 13] for row in ebr_rows[1:]]
+    lane_spare.append(put(cells, sum(quarter, [])))
+put(take("g_link[1].") + take("g_link[0].") + take("u_core.g_port[1].") + take("u_core.g_port[0]."), ebr_rows[0][:26])
+put(take("u_core.g_port[3].") + take("g_link[3].") + take("g_link[2].") + take("u_core.g_port[2]."), ebr_rows[0][26:])
+put(take("u_core.u_freelist."), lane_spare[1] + lane_spare[2] + lane_spare[0])
+put(take("u_sram."), lane_spare[3])
+print("floorplan: %d block RAMs placed by the plan, %d free" % (block_rams - len(unplanned), len(unplanned)))
 
 sites = {name: 0 for name, _, _ in REGIONS}
 for bel in ctx.getBels():
