@@ -72,6 +72,41 @@ module mce_core #(
   logic [8:0]       unit_ack;
   logic [8:0][31:0] unit_rdata;
 
+  // The register bus reaches every unit through a register of its own, loaded
+  // only for the addresses that the unit decodes, so that the wires across the
+  // die have a cycle to themselves and no unit shares decode logic with
+  // another. A port takes its sessions' registers and every instrument
+  // register (for its copy of the multipliers), a lane its instruments'
+  // registers and the free list 0x0090 to 0x0093.
+  logic [8:0]       unit_sel;
+  logic [8:0]       unit_valid;
+  logic [8:0]       unit_write;
+  logic [8:0][15:0] unit_addr;
+  logic [8:0][31:0] unit_wdata;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      unit_sel[p] = reg_addr[15:6] == 10'(4 + p) || reg_addr[15:12] == 4'h1;
+    for (int k = 0; k < 4; k++)
+      unit_sel[4 + k] = reg_addr[15:12] == 4'h1 && reg_addr[3:2] == 2'(k);
+    unit_sel[8] = reg_addr[15:2] == 14'h0024;
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) unit_valid <= '0;
+    else             unit_valid <= {9{reg_valid}} & unit_sel;
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int u = 0; u < 9; u++) begin
+      if (reg_valid && unit_sel[u]) begin
+        unit_write[u] <= reg_write;
+        unit_addr[u]  <= reg_addr;
+        unit_wdata[u] <= reg_wdata;
+      end
+    end
+  end
+
   // walk requests wait for the walker, which is not built yet
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]       walk_valid;
@@ -124,10 +159,10 @@ module mce_core #(
       .walk_done_session(6'd0),
       .walk_cancelled   (32'd0),
       .walk_traded      (32'd0),
-      .reg_valid        (reg_valid),
-      .reg_write        (reg_write),
-      .reg_addr         (reg_addr),
-      .reg_wdata        (reg_wdata),
+      .reg_valid        (unit_valid[p]),
+      .reg_write        (unit_write[p]),
+      .reg_addr         (unit_addr[p]),
+      .reg_wdata        (unit_wdata[p]),
       .reg_ack          (unit_ack[p]),
       .reg_rdata        (unit_rdata[p])
     );
@@ -182,10 +217,10 @@ module mce_core #(
       .sram_rsp_rdata         (sram_rsp_rdata[RQ_LANE0 + k]),
       .sram_rsp_corrected     (sram_rsp_corrected[RQ_LANE0 + k]),
       .sram_rsp_uncorrectable (sram_rsp_uncorrectable[RQ_LANE0 + k]),
-      .reg_valid              (reg_valid),
-      .reg_write              (reg_write),
-      .reg_addr               (reg_addr),
-      .reg_wdata              (reg_wdata),
+      .reg_valid              (unit_valid[4 + k]),
+      .reg_write              (unit_write[4 + k]),
+      .reg_addr               (unit_addr[4 + k]),
+      .reg_wdata              (unit_wdata[4 + k]),
       .reg_ack                (unit_ack[4 + k]),
       .reg_rdata              (unit_rdata[4 + k])
     );
@@ -214,10 +249,10 @@ module mce_core #(
     .sram_rsp_rdata         (sram_rsp_rdata[RQ_FREELIST]),
     .sram_rsp_corrected     (sram_rsp_corrected[RQ_FREELIST]),
     .sram_rsp_uncorrectable (sram_rsp_uncorrectable[RQ_FREELIST]),
-    .reg_valid              (reg_valid),
-    .reg_write              (reg_write),
-    .reg_addr               (reg_addr),
-    .reg_wdata              (reg_wdata),
+    .reg_valid              (unit_valid[8]),
+    .reg_write              (unit_write[8]),
+    .reg_addr               (unit_addr[8]),
+    .reg_wdata              (unit_wdata[8]),
     .reg_ack                (unit_ack[8]),
     .reg_rdata              (unit_rdata[8])
   );
