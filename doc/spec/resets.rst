@@ -343,6 +343,14 @@ write to such an address has no effect. While the core is in reset, nothing
 is forwarded and the same value is returned at once. Unlisted addresses
 below 0x0010 read as 0xDEAD0000 plus the address.
 
+Inside the core, each port, each lane and the free list takes the forwarded
+request through a register of its own, loaded only for the addresses that the
+unit decodes: a port its sessions' registers and every instrument register
+(for its copy of the multipliers), a lane its instruments' registers, and the
+free list 0x0090 to 0x0093. Each unit therefore sees a request one cycle
+after ``reg_valid``, and the wires that cross the die to the nine units have
+that cycle to themselves.
+
 The following rules complete the register map.
 
 * KILL reads as zero.
