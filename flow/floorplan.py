@@ -8,7 +8,9 @@ SRAM_BAND = (2, 59, 124, 93)
 
 
 def phy_side(links):
-    return [f"g_link[{link}].u_mac.{unit}." for link in links for unit in ("u_rx", "u_tx")]
+    # the receive and transmit units and the reset synchronizers of their clocks
+    return [f"g_link[{link}].u_mac.{unit}." for link in links
+            for unit in ("u_rx", "u_tx", "rst_rx_side", "rst_tx_side")]
 
 
 REGIONS = [

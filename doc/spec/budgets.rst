@@ -2,7 +2,7 @@ Rates and budgets
 =================
 
 Figures marked *assumed* are not yet shown by a simulation or a data sheet
-that the design is held to. The SRAM round trip is 14 to 15 clk_core cycles (167 ns) from a read request to its data on an idle controller, as the controller's unit testbench measures it, and 16 cycles (178 ns) is used below to leave room for the node engine's own stages.
+that the design is held to. The SRAM round trip is 15 clk_core cycles (173 ns) from a read request to its data on an idle controller, as the controller's unit testbench measures it, and 16 cycles (178 ns) is used below to leave room for the node engine's own stages.
 
 SRAM accesses per operation
 ---------------------------

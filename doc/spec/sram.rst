@@ -116,17 +116,24 @@ which the arbiter grants it.
    * - ``k + 4``
      - read data in the landing register
    * - ``k + 5``
-     - syndrome
+     - partial syndromes of bits 0 to 35 and of bits 36 to 71
    * - ``k + 6``
-     - corrected data, partial sums of the single-error test
+     - syndrome
    * - ``k + 7``
-     - error flags
+     - corrected data, partial sums of the single-error test
    * - ``k + 8``
+     - error flags
+   * - ``k + 9``
      - response in the return buffer
 
 The input registers sit in the I/O cells of banks 6, 4 and 3, so the landing
 register gives the read word a whole cycle to reach the check logic, with no
-logic in that cycle.
+logic in that cycle. Bits 0 to 35 come from the west bank and bits 36 to 71,
+with the check bits, from the east bank, so each half is reduced to an 8-bit
+partial syndrome on its own side and only the two partial syndromes cross the
+die. With the syndrome taken from the whole word in one cycle, the routing
+from the west landing registers to the east took 5.4 to 6.0 ns of the 6.67 ns
+cycle in the routed runs of variant A.
 
 The forwarded clocks ``sram_clk[1:0]`` come from ODDRX1F cells that drive
 low while clk_sram is high, so they rise on the falling edge of clk_sram.
@@ -277,20 +284,21 @@ Round trip
    * - grant, payload, address edge
      -
      - 3
-   * - capture at ``k + 3``, landing, syndrome, correction, flags, buffer
-       write
+   * - capture at ``k + 3``, landing, partial syndromes, syndrome,
+       correction, flags, buffer write
      -
-     - 8
+     - 9
    * - buffer pointer synchronized and converted, block RAM read, output
        register
      - 5
      -
    * - total
      - 6
-     - 15
+     - 16
 
-This comes to about 167 ns. The unit testbench measures 14 or 15 clk_core
-cycles, depending on the phase of the two clocks. Under load the arbiter's
+This comes to about 173 ns. The unit testbench measures 15 clk_core
+cycles on an idle controller; the phase of the two clocks can move it by one.
+Under load the arbiter's
 waiting adds to it.
 
 Efficiency

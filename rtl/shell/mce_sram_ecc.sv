@@ -37,17 +37,39 @@ module mce_sram_ecc #(
 
   localparam logic [255:0] SINGLE = single_syndromes();
 
-  // syndrome
+  // Partial syndromes. Bits 0 to 35 of the word come from the pins of the
+  // west bank and bits 36 to 71 (with the check bits) from the east bank, so
+  // each half is reduced on its own side first, and only the two 8-bit
+  // partial syndromes cross the die in the next cycle.
+  logic            partial_valid, partial_check;
+  logic [META-1:0] partial_meta;
+  logic [63:0]     partial_data;
+  logic [7:0]      partial_west, partial_east;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) syndrome_valid <= 1'b0;
-    else        syndrome_valid <= in_valid;
+    if (!rst_n) partial_valid <= 1'b0;
+    else        partial_valid <= in_valid;
   end
 
   always_ff @(posedge clk) begin
-    syndrome_meta  <= in_meta;
-    syndrome_check <= in_check;
-    syndrome_data  <= in_word[63:0];
-    syndrome       <= in_word[71:64] ^ ecc_check(in_word[63:0]);
+    partial_meta  <= in_meta;
+    partial_check <= in_check;
+    partial_data  <= in_word[63:0];
+    partial_west  <= ecc_check({28'd0, in_word[35:0]});
+    partial_east  <= in_word[71:64] ^ ecc_check({in_word[63:36], 36'd0});
+  end
+
+  // syndrome
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) syndrome_valid <= 1'b0;
+    else        syndrome_valid <= partial_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    syndrome_meta  <= partial_meta;
+    syndrome_check <= partial_check;
+    syndrome_data  <= partial_data;
+    syndrome       <= partial_west ^ partial_east;
   end
 
   // decode, the syndrome split into nibbles
