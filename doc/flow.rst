@@ -42,8 +42,7 @@ Stages
        ``flow/crossings.py``
      - ``crossings_selftest/``
    * - placement picture
-     - ``flow/placement_png.py`` and ImageMagick ``magick`` from the seed 1
-       SVG
+     - ``flow/unit_map.py`` from the seed 1 placement (``placement.csv``)
      - ``placement_A.png``
    * - bitstream
      - ``ecppack --compress`` on seed 1
@@ -77,7 +76,8 @@ Every run uses the committed constraints (``constraints/mce.lpf``) with
 .. code-block:: sh
 
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-     --pre-place flow/floorplan.py --placer static --router router2 \
+     --pre-place flow/floorplan.py --pre-route flow/place_dump.py \
+     --placer static --router router2 \
      --seed N --report report.json --textcfg mce_top.config \
      --placed-svg placed.svg
 
@@ -147,16 +147,45 @@ reserve area, so core cells can also be placed inside them.
 Only the halves of the MACs that run on the PHY clocks are boxed. The record
 FIFOs, the link status synchronizers and the shared transmit reset connect the
 MACs of both sides to the core, and boxing whole MACs stretched those paths
-across the die. The ports and lanes are free because every port exchanges
-requests and reports with every lane (3,830 signals in variant A), so no
-placement of ports beside their MACs shortens the crossbar. The SRAM region
-covers the lower band of the SRAM pins and keeps the capture, reset and ECC
-logic there. Without it the register that resets the SRAM I/O cells was
-placed in the upper half of the die, pulled by the clock unit.
+across the die. The SRAM region covers the lower band of the SRAM pins and
+keeps the capture, reset and ECC logic there. Without it the register that
+reset the SRAM I/O cells was placed in the upper half of the die, pulled by
+the clock unit.
 
-Block RAM and multipliers are not constrained. Variant A uses 200 of the 208
-DP16KD, and a fixed share per region would fail whenever a unit gains or loses
-a block.
+The script also binds every block RAM (DP16KD) to a site. The device has four
+rows of 52 sites (y 22, 46, 70 and 82). Left to the placer, the blocks of each
+lane were spread over the whole width of the die, because 196 of the 208 sites
+are used, and the lanes' own wiring between their tables and their pipelines
+crossed the middle of the die; router2 did not converge on any such
+placement (see the run record Variant A routed). The plan is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sites
+     - Blocks
+   * - row y 22, west half (x 4 to 64)
+     - receive buffers of links 1 and 0, replay rings and risk multipliers of
+       ports 1 and 0
+   * - row y 22, east half (x 69 to 120)
+     - ports 3, links 3 and 2, port 2
+   * - rows y 46, 70 and 82, quarter ``k`` (13 sites a row: x 4 to 31, 33 to
+       60, 62 to 91, 93 to 120)
+     - lane ``k``: report queue, commit table, bitmaps, dirty rows and
+       multipliers from the top row, then the node engine's work queue,
+       chain table and queue table
+   * - the sites that the lanes leave in row y 82
+     - free list (quarters 1, 2, 0) and the SRAM controller's return buffers
+       (quarter 3)
+
+Blocks are taken in the natural order of their names, so the blocks of one
+memory sit side by side. A block that the plan does not name stays free; in
+the shell run with the stand-in core only the MAC buffers and the SRAM
+controller's blocks are named. Variant B's lanes use fewer blocks and fit the
+same quarters. Which lane takes which quarter does not matter, because every
+port exchanges requests and reports with every lane. The ports and lanes are
+otherwise free; column strips that also confined each lane's logic to its
+quarter did not help (see the run record).
 
 Cells that nextpnr places as one cluster must share a region, or the
 legaliser can never place them. A carry chain, a distributed RAM with its
@@ -259,12 +288,16 @@ the other, and the check must fail on exactly that row.
 Placement picture
 =================
 
-The seed 1 placement SVG of each variant holds about 350,000 rectangles, one
-per site, which ImageMagick did not render within 30 minutes.
-``flow/placement_png.py`` therefore draws the rectangles into an 800 pixel
-wide raster itself (used sites dark red, empty sites light grey), and
-``magick`` converts the raster to a PNG of 16 colours. The step fails when the
-file exceeds 300 KB.
+``flow/pnr.sh`` runs ``flow/place_dump.py`` after placement (``--pre-route``),
+which writes ``placement.csv``: the number of logic cells, block RAMs and
+multipliers of each unit in each tile (lanes, ports, MACs, the SRAM
+controller, the free list, the market data packer and the rest, by cell
+name). ``flow/unit_map.py`` draws it as a PNG of 4 pixels a tile, each tile in
+the colour of the unit with most cells there, and writes the colours and cell
+counts to a text file beside it. The step fails when the file exceeds 300 KB
+or the CSV has a line it cannot read. ``flow/placement_png.py`` still draws
+the placement SVG with used sites dark, but at 80% of the device that picture
+shows little more than an even fill.
 
 Gate-level smoke test
 =====================

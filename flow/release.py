@@ -291,15 +291,15 @@ def crossings_selftest(out):
 
 def placement_png(out, variant, seed):
     step = Step("placement picture %s" % variant)
-    svg = os.path.join(out, "pnr_%s_s%d" % (variant, seed), "placed.svg")
+    placement = os.path.join(out, "pnr_%s_s%d" % (variant, seed), "placement.csv")
     png = os.path.join(out, "placement_%s.png" % variant)
-    if not os.path.isfile(svg):
-        step.set(False, "no placed.svg for seed %d" % seed)
+    if not os.path.isfile(placement):
+        step.set(False, "no placement.csv for seed %d" % seed)
         return step
-    code, step.seconds = run([sys.executable, "flow/placement_png.py", svg, png],
+    code, step.seconds = run([sys.executable, "flow/unit_map.py", placement, png],
                              os.path.join(out, "logs", "placement_%s.log" % variant), 1800)
     if code != 0 or not os.path.isfile(png):
-        step.set(False, "placement_png.py failed (exit %d), see logs/placement_%s.log" % (code, variant))
+        step.set(False, "unit_map.py failed (exit %d), see logs/placement_%s.log" % (code, variant))
         return step
     size = os.path.getsize(png)
     step.set(size <= PNG_LIMIT, "placement_%s.png, %d KB" % (variant, size // 1024))
