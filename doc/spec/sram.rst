@@ -363,6 +363,12 @@ until both sides are out of reset. A write whose data slot falls after the
 reset is asserted leaves an undefined word in the SRAM, which the empty book
 never reads.
 
+The output enables of the data pins come from two FD1S3AY registers, one for
+each bank (bits 0 to 35 west, 36 to 71 east), loaded one cycle before the I/O
+registers take them, so that no single net has to reach the output enables of
+both sides in one cycle. They are cells rather than inferred flip-flops
+because synthesis merges identical flip-flops.
+
 The I/O registers of the address, control and data pins have no reset input,
 so that no reset net has to reach the pins of three banks within one clk_sram
 cycle. Configuration sets CE#, WE#, OE# and the data output enables high (the

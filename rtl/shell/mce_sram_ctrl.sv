@@ -207,7 +207,7 @@ module mce_sram_ctrl #(
     .slot_valid    (slot_valid),
     .slot_write    (slot_write),
     .slot_addr     (slot_addr),
-    .drive         (bus[1].valid && bus[1].access.write),
+    .drive_next    (bus[0].valid && bus[0].access.write),
     .wdata         (encoded),
     .rdata         (captured),
     .sram_clk      (sram_clk),

@@ -9,8 +9,9 @@ module mce_sram_io #(
   input  logic        slot_write,
   input  logic [20:0] slot_addr,
 
-  // data slot, two cycles later
-  input  logic        drive,
+  // data slot, two cycles later; the output enable one cycle before the
+  // I/O registers take it
+  input  logic        drive_next,
   input  logic [71:0] wdata,
   output logic [71:0] rdata,
 
@@ -68,16 +69,26 @@ module mce_sram_io #(
     OFS1P3BX u_we (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(we_n), .Q(sram_we_n));
     OFS1P3BX u_oe (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(oe_n), .Q(sram_oe_n));
 
+    // One register of the inverted output enable for each bank (bits 0 to 35
+    // west, 36 to 71 east), so that no net has to reach both sides' output
+    // enables in one cycle. They are FD1S3AY cells, which synthesis does not
+    // merge, and configuration sets them (not driving).
+    logic [1:0] off_side;
+
+    for (genvar b = 0; b < 2; b++) begin : g_off
+      FD1S3AY u_reg (.CK(clk), .D(!drive_next), .Q(off_side[b]));
+    end
+
     for (genvar i = 0; i < 72; i++) begin : g_data
       OFS1P3DX u_out (.SCLK(clk), .CD(1'b0), .SP(1'b1), .D(wdata[i]), .Q(dq_out[i]));
-      OFS1P3BX u_off (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(!drive), .Q(dq_off[i]));
+      OFS1P3BX u_off (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(off_side[i / 36]), .Q(dq_off[i]));
       BB       u_pad (.I(dq_out[i]), .T(dq_off[i]), .O(dq_in[i]), .B(sram_dq[i]));
       IFS1P3DX u_in  (.SCLK(clk), .CD(1'b0), .SP(1'b1), .D(dq_in[i]), .Q(rdata[i]));
     end
   end else begin : g_fabric
     // Out-of-context timing runs have no pads to hold I/O cells.
     logic [71:0] dq_out;
-    logic        dq_drive;
+    logic        drive, dq_drive;
 
     assign sram_clk = {2{!clk}};
 
@@ -88,6 +99,7 @@ module mce_sram_io #(
         sram_we_n <= 1'b1;
         sram_oe_n <= 1'b1;
         dq_out    <= '0;
+        drive     <= 1'b0;
         dq_drive  <= 1'b0;
         rdata     <= '0;
       end else begin
@@ -96,6 +108,7 @@ module mce_sram_io #(
         sram_we_n <= we_n;
         sram_oe_n <= oe_n;
         dq_out    <= wdata;
+        drive     <= drive_next;
         dq_drive  <= drive;
         rdata     <= sram_dq;
       end
