@@ -501,10 +501,13 @@ records of 79 bits, the fields that vary: the low three bits of the type (a
 lane sends only types 81h to 85h), the session within its port (the queue
 gives the port), the reason and the body. Each port has an output register
 for its oldest record, and one block RAM read a cycle refills the registers
-of the ports whose register is empty or being emptied, in round-robin order.
-A record therefore reaches ``rep_valid`` three cycles after it enters an empty
-queue, and one port can take at most one record every second cycle, far above
-the rate of its link. The queue count includes the fetched record and the one
+of the ports whose register is empty, in round-robin order. The refill does
+not look at ``rep_ready``, so no path runs from a port's report unit into the
+block RAM address (in a routed run of variant A that path was the worst of
+clk_core). A record therefore reaches ``rep_valid`` three cycles after it
+enters an empty queue, and one port can take at most one record every third
+cycle from one lane; a port's report unit offers each lane a turn once in five
+cycles, and both are far above the rate of its link. The queue count includes the fetched record and the one
 in its register. The commit stage has priority and the node engine waits for
 a cycle in which the commit stage writes nothing and its record's queue is not
 full. A port whose report unit stops taking records

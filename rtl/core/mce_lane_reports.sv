@@ -34,10 +34,11 @@ module mce_lane_reports #(
     stored   = push != '0 && count[push_port] != (AW+1)'(DEPTH);
   end
 
-  // a port may fetch when its head register is free by the time the record arrives
+  // a port may fetch when its head register is empty; out_ready is not used here,
+  // so that no path runs from a port's report unit into the block RAM address
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      want[p]  = wr_ptr[p] != rd_ptr[p] && !pending[p] && (!out_valid[p] || out_ready[p]);
+      want[p]  = wr_ptr[p] != rd_ptr[p] && !pending[p] && !out_valid[p];
     end
     fetch      = want != '0;
     fetch_port = rr_next;
