@@ -129,11 +129,12 @@ to the south, and the logic tiles run from x 2 to 124 and from y 2 to 93.
      - Pins beside it
    * - mac_west
      - 2 to 27, 11 to 47
-     - ``u_rx`` and ``u_tx`` of ``g_link[0]``, ``g_link[1]``, ``g_link[4]``
+     - ``u_rx``, ``u_tx``, ``rst_rx_side``, ``rst_tx_side`` and
+       ``sync_address`` of ``g_link[0]``, ``g_link[1]``, ``g_link[4]``
      - RGMII of links 0, 1 and 4 (west side, y 14 to 44)
    * - mac_east
      - 99 to 124, 11 to 47
-     - ``u_rx`` and ``u_tx`` of ``g_link[2]``, ``g_link[3]``
+     - the same units of ``g_link[2]``, ``g_link[3]``
      - RGMII of links 2 and 3 (east side, y 23 to 44)
    * - sram
      - 2 to 124, 59 to 93
@@ -144,7 +145,12 @@ The core, the clock unit, the registers and the core side of each MAC are not
 constrained, and the core fills whatever the shell leaves. The regions do not
 reserve area, so core cells can also be placed inside them.
 
-Only the halves of the MACs that run on the PHY clocks are boxed. The record
+Only the halves of the MACs that run on the PHY clocks are boxed, with the
+reset synchronizers of those clocks and the transmit side's address
+synchronizers, which the transmit reset clears. Left free, link 4's
+transmit reset synchronizer was placed between the MACs and link 3's address
+synchronizers in the middle of the die, and each was the worst clk_tx path of
+a routed run (see the run record Variant A routed). The record
 FIFOs, the link status synchronizers and the shared transmit reset connect the
 MACs of both sides to the core, and boxing whole MACs stretched those paths
 across the die. The SRAM region covers the lower band of the SRAM pins and

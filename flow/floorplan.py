@@ -8,9 +8,10 @@ SRAM_BAND = (2, 59, 124, 93)
 
 
 def phy_side(links):
-    # the receive and transmit units and the reset synchronizers of their clocks
+    # the receive and transmit units, the reset synchronizers of their clocks
+    # and the transmit side's address synchronizers, which that reset clears
     return [f"g_link[{link}].u_mac.{unit}." for link in links
-            for unit in ("u_rx", "u_tx", "rst_rx_side", "rst_tx_side")]
+            for unit in ("u_rx", "u_tx", "rst_rx_side", "rst_tx_side", "sync_address")]
 
 
 REGIONS = [
