@@ -129,8 +129,9 @@ to the south, and the logic tiles run from x 2 to 124 and from y 2 to 93.
      - Pins beside it
    * - mac_west
      - 2 to 27, 11 to 47
-     - ``u_rx``, ``u_tx``, ``rst_rx_side``, ``rst_tx_side`` and
-       ``sync_address`` of ``g_link[0]``, ``g_link[1]``, ``g_link[4]``
+     - ``u_rx``, ``u_tx``, ``rst_rx_side``, ``rst_tx_side``,
+       ``sync_address`` and ``event_taken`` of ``g_link[0]``, ``g_link[1]``,
+       ``g_link[4]``
      - RGMII of links 0, 1 and 4 (west side, y 14 to 44)
    * - mac_east
      - 99 to 124, 11 to 47
@@ -140,21 +141,35 @@ to the south, and the logic tiles run from x 2 to 124 and from y 2 to 93.
      - 2 to 124, 59 to 93
      - ``u_sram``
      - data on both sides (y 59 to 89), address and control along the bottom
+   * - sram_west
+     - 2 to 40, 59 to 93
+     - ``u_sram.u_ecc.partial_west`` (partial syndrome of bits 0 to 35),
+       ``u_sram.u_io.g_cells.g_off[0]`` (output enable of bank 6)
+     - data bits 0 to 35 (bank 6)
+   * - sram_east
+     - 86 to 124, 59 to 93
+     - ``u_sram.u_ecc.partial_east``, ``u_sram.u_io.g_cells.g_off[1]``
+     - data bits 36 to 71 (bank 3)
 
 The core, the clock unit, the registers and the core side of each MAC are not
 constrained, and the core fills whatever the shell leaves. The regions do not
 reserve area, so core cells can also be placed inside them.
 
 Only the halves of the MACs that run on the PHY clocks are boxed, with the
-reset synchronizers of those clocks and the transmit side's address
-synchronizers, which the transmit reset clears. Left free, link 4's
+reset synchronizers of those clocks, the transmit side's address
+synchronizers, which the transmit reset clears, and the event that tells the
+core a record was taken. Left free, link 4's
 transmit reset synchronizer was placed between the MACs and link 3's address
 synchronizers in the middle of the die, and each was the worst clk_tx path of
 a routed run (see the run record Variant A routed). The record
 FIFOs, the link status synchronizers and the shared transmit reset connect the
 MACs of both sides to the core, and boxing whole MACs stretched those paths
 across the die. The SRAM region covers the lower band of the SRAM pins and
-keeps the capture, reset and ECC logic there. Without it the register that
+keeps the capture, reset and ECC logic there, and the two half regions keep
+the logic of each half of the data word by its bank; without them the placer
+put the west half's partial syndrome and output enable register on the east
+side in routed runs (see the run record Variant A routed). Without the SRAM
+region the register that
 reset the SRAM I/O cells was placed in the upper half of the die, pulled by
 the clock unit.
 
@@ -174,7 +189,8 @@ placement (see the run record Variant A routed). The plan is:
      - receive buffers of links 1 and 0, replay rings and risk multipliers of
        ports 1 and 0
    * - row y 22, east half (x 69 to 120)
-     - ports 3, links 3 and 2, port 2
+     - from the east end: receive buffers of links 2 and 3, then ports 2
+       and 3
    * - rows y 46, 70 and 82, quarter ``k`` (13 sites a row: x 4 to 31, 33 to
        60, 62 to 91, 93 to 120)
      - lane ``k``: report queue, commit table, bitmaps, dirty rows and

@@ -8,16 +8,26 @@ SRAM_BAND = (2, 59, 124, 93)
 
 
 def phy_side(links):
-    # the receive and transmit units, the reset synchronizers of their clocks
-    # and the transmit side's address synchronizers, which that reset clears
+    # the receive and transmit units, the reset synchronizers of their clocks,
+    # the transmit side's address synchronizers, which that reset clears, and
+    # the event of a record taken by the transmitter
     return [f"g_link[{link}].u_mac.{unit}." for link in links
-            for unit in ("u_rx", "u_tx", "rst_rx_side", "rst_tx_side", "sync_address")]
+            for unit in ("u_rx", "u_tx", "rst_rx_side", "rst_tx_side", "sync_address", "event_taken")]
 
+
+# The SRAM data pins are split between the west bank (bits 0 to 35) and the
+# east bank (36 to 71, with the check bits). The logic that works on one half
+# only, the partial syndrome and the output enable register of each bank,
+# stays on that half's side.
+SRAM_WEST = (2, 59, 40, 93)
+SRAM_EAST = (86, 59, 124, 93)
 
 REGIONS = [
     ("mac_west", MAC_WEST, phy_side([0, 1, 4])),
     ("mac_east", MAC_EAST, phy_side([2, 3])),
     ("sram", SRAM_BAND, ["u_sram."]),
+    ("sram_west", SRAM_WEST, ["u_sram.u_ecc.partial_west", "u_sram.u_io.g_cells.g_off[0]."]),
+    ("sram_east", SRAM_EAST, ["u_sram.u_ecc.partial_east", "u_sram.u_io.g_cells.g_off[1]."]),
 ]
 
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
@@ -51,7 +61,8 @@ for name, (x0, y0, x1, y1), _ in REGIONS:
 # middle of it. Each lane therefore gets one quarter of the three lower rows
 # (13 sites a row): its commit pipeline's memories first, from the top row,
 # then its node engine's. The MACs' receive buffers and the ports' replay
-# rings take the upper row, west and east by link, and the free list and the
+# rings take the upper row, west and east by link, the buffers at the ends
+# nearest their pins, and the free list and the
 # SRAM controller take what the lanes leave in the lowest row. A block that
 # the plan does not name stays free.
 ebr = {}
@@ -97,7 +108,8 @@ for lane in range(4):
     quarter = [row[13 * lane:13 * lane + 13] for row in ebr_rows[1:]]
     lane_spare.append(put(cells, sum(quarter, [])))
 put(take("g_link[1].") + take("g_link[0].") + take("u_core.g_port[1].") + take("u_core.g_port[0]."), ebr_rows[0][:26])
-put(take("u_core.g_port[3].") + take("g_link[3].") + take("g_link[2].") + take("u_core.g_port[2]."), ebr_rows[0][26:])
+put(take("g_link[2].") + take("g_link[3].") + take("u_core.g_port[2].") + take("u_core.g_port[3]."),
+    ebr_rows[0][26:][::-1])
 put(take("u_core.u_freelist."), lane_spare[1] + lane_spare[2] + lane_spare[0])
 put(take("u_sram."), lane_spare[3])
 print("floorplan: %d block RAMs placed by the plan, %d free" % (block_rams - len(unplanned), len(unplanned)))

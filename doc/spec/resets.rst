@@ -347,9 +347,10 @@ Inside the core, each port, each lane and the free list takes the forwarded
 request through a register of its own, loaded only for the addresses that the
 unit decodes: a port its sessions' registers and every instrument register
 (for its copy of the multipliers), a lane its instruments' registers, and the
-free list 0x0090 to 0x0093. Each unit therefore sees a request one cycle
-after ``reg_valid``, and the wires that cross the die to the nine units have
-that cycle to themselves.
+free list 0x0090 to 0x0093. The SRAM controller likewise takes 0x0080 to
+0x0087 through a register of its own. Each unit therefore sees a request one
+cycle after ``reg_valid``, and the wires that cross the die to the ten units
+have that cycle to themselves.
 
 The following rules complete the register map.
 

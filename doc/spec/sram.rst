@@ -365,7 +365,8 @@ never reads.
 
 The output enables of the data pins come from two FD1S3AY registers, one for
 each bank (bits 0 to 35 west, 36 to 71 east), loaded one cycle before the I/O
-registers take them, so that no single net has to reach the output enables of
+registers take them from a flip-flop of the controller (``off_next``, set
+when the next slot does not write), so that no single net has to reach the output enables of
 both sides in one cycle. They are cells rather than inferred flip-flops
 because synthesis merges identical flip-flops.
 

@@ -184,12 +184,18 @@ module mce_sram_ctrl #(
 
   slot_t [CAPTURE+1:0] bus;
   logic [71:0] encoded;
+  // the data bus is not driven in the slot after bus[0], kept as its own
+  // flip-flop so that the output enable registers of the I/O unit load from a
+  // register and not from logic
+  logic        off_next;
 
   always_ff @(posedge clk_sram or negedge sram_side_rst_n) begin
     if (!sram_side_rst_n) begin
       for (int i = 0; i <= CAPTURE + 1; i++) bus[i] <= '0;
+      off_next <= 1'b1;
     end else begin
       bus[0] <= {slot_valid, slot_write, slot_id, slot_addr};
+      off_next <= !(slot_valid && slot_write);
       for (int i = 1; i <= CAPTURE + 1; i++) bus[i] <= bus[i-1];
     end
   end
@@ -207,7 +213,7 @@ module mce_sram_ctrl #(
     .slot_valid    (slot_valid),
     .slot_write    (slot_write),
     .slot_addr     (slot_addr),
-    .drive_next    (bus[0].valid && bus[0].access.write),
+    .off_next      (off_next),
     .wdata         (encoded),
     .rdata         (captured),
     .sram_clk      (sram_clk),

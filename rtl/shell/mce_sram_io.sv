@@ -9,9 +9,9 @@ module mce_sram_io #(
   input  logic        slot_write,
   input  logic [20:0] slot_addr,
 
-  // data slot, two cycles later; the output enable one cycle before the
-  // I/O registers take it
-  input  logic        drive_next,
+  // data slot, two cycles later; the output enable, inverted, one cycle
+  // before the I/O registers take it
+  input  logic        off_next,
   input  logic [71:0] wdata,
   output logic [71:0] rdata,
 
@@ -76,7 +76,7 @@ module mce_sram_io #(
     logic [1:0] off_side;
 
     for (genvar b = 0; b < 2; b++) begin : g_off
-      FD1S3AY u_reg (.CK(clk), .D(!drive_next), .Q(off_side[b]));
+      FD1S3AY u_reg (.CK(clk), .D(off_next), .Q(off_side[b]));
     end
 
     for (genvar i = 0; i < 72; i++) begin : g_data
@@ -108,7 +108,7 @@ module mce_sram_io #(
         sram_we_n <= we_n;
         sram_oe_n <= oe_n;
         dq_out    <= wdata;
-        drive     <= drive_next;
+        drive     <= !off_next;
         dq_drive  <= drive;
         rdata     <= sram_dq;
       end

@@ -110,6 +110,28 @@ module mce_top #(
   assign reg_ack   = core_reg_ack | sram_reg_ack;
   assign reg_rdata = core_reg_rdata | sram_reg_rdata;
 
+  // The SRAM controller takes the register bus through a register of its own,
+  // loaded only for its addresses (0x0080 to 0x0087), as each core unit does.
+  logic             sram_reg_valid, sram_reg_write;
+  logic [15:0]      sram_reg_addr;
+  logic [31:0]      sram_reg_wdata;
+  logic             sram_reg_sel;
+
+  assign sram_reg_sel = reg_addr[15:3] == 13'h0010;
+
+  always_ff @(posedge clk_core or negedge control_rst_n) begin
+    if (!control_rst_n) sram_reg_valid <= 1'b0;
+    else                sram_reg_valid <= reg_valid && sram_reg_sel;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reg_valid && sram_reg_sel) begin
+      sram_reg_write <= reg_write;
+      sram_reg_addr  <= reg_addr;
+      sram_reg_wdata <= reg_wdata;
+    end
+  end
+
   mce_regs #(.VARIANT(VARIANT)) u_regs (
     .clk_core       (clk_core),
     .control_rst_n  (control_rst_n),
@@ -250,10 +272,10 @@ module mce_top #(
     .rsp_rdata         (sram_rsp_rdata),
     .rsp_corrected     (sram_rsp_corrected),
     .rsp_uncorrectable (sram_rsp_uncorrectable),
-    .reg_valid         (reg_valid),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
+    .reg_valid         (sram_reg_valid),
+    .reg_write         (sram_reg_write),
+    .reg_addr          (sram_reg_addr),
+    .reg_wdata         (sram_reg_wdata),
     .reg_ack           (sram_reg_ack),
     .reg_rdata         (sram_reg_rdata),
     .sram_clk          (sram_clk),
