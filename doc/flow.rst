@@ -129,9 +129,8 @@ to the south, and the logic tiles run from x 2 to 124 and from y 2 to 93.
      - Pins beside it
    * - mac_west
      - 2 to 27, 11 to 47
-     - ``u_rx``, ``u_tx``, ``rst_rx_side``, ``rst_tx_side``,
-       ``sync_address`` and ``event_taken`` of ``g_link[0]``, ``g_link[1]``,
-       ``g_link[4]``
+     - ``u_rx``, ``u_tx``, ``rst_rx_side``, ``rst_tx_side`` and
+       ``sync_address`` of ``g_link[0]``, ``g_link[1]``, ``g_link[4]``
      - RGMII of links 0, 1 and 4 (west side, y 14 to 44)
    * - mac_east
      - 99 to 124, 11 to 47
@@ -156,9 +155,10 @@ constrained, and the core fills whatever the shell leaves. The regions do not
 reserve area, so core cells can also be placed inside them.
 
 Only the halves of the MACs that run on the PHY clocks are boxed, with the
-reset synchronizers of those clocks, the transmit side's address
-synchronizers, which the transmit reset clears, and the event that tells the
-core a record was taken. Left free, link 4's
+reset synchronizers of those clocks and the transmit side's address
+synchronizers, which the transmit reset clears. Boxing also the event that
+tells the core a record was taken made router2 diverge on all four seeds
+(see the run record Variant A routed). Left free, link 4's
 transmit reset synchronizer was placed between the MACs and link 3's address
 synchronizers in the middle of the die, and each was the worst clk_tx path of
 a routed run (see the run record Variant A routed). The record

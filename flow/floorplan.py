@@ -12,7 +12,7 @@ def phy_side(links):
     # the transmit side's address synchronizers, which that reset clears, and
     # the event of a record taken by the transmitter
     return [f"g_link[{link}].u_mac.{unit}." for link in links
-            for unit in ("u_rx", "u_tx", "rst_rx_side", "rst_tx_side", "sync_address", "event_taken")]
+            for unit in ("u_rx", "u_tx", "rst_rx_side", "rst_tx_side", "sync_address")]
 
 
 # The SRAM data pins are split between the west bank (bits 0 to 35) and the
