@@ -137,9 +137,9 @@ the README's known issues list it.
      - Bitmaps and chain tables do not fit the 16 EBR per lane.
      - lesser
      - Distributed RAM, or spare EBR with the reason recorded.
-     - utilisation in the variant A routing record (196 of 208 EBR, 80.5% of
-       the logic cells after the lane and port area cuts); the lane's own count
-       and reason are in its section of the specification
+     - utilisation in the run record Variant A routed (196 of 208 EBR, 80% of
+       the logic cells, routed with every block RAM at a planned site); the
+       lane's own count and reason are in its section of the specification
    * - R18
      - Level X (100) then Y (100), a buy of 60 is chasing X, a cancel of X is
        admitted, then a buy of 140. Subtracting X's stored 100 leaves 40 for

@@ -60,7 +60,7 @@ checkout). All output goes to build/.
 
 ## Status
 
-Figures are from commit 92bb0ed unless a record says otherwise.
+Figures of the whole design's place and route are from commit 17fd721 (`make pnr-A`, runs/2026-12-21-full-a-routed.rst), the fit figures from `make fit-A` and `make fit-B` at 00435a9, which has the same RTL; the others are from commit 92bb0ed unless a record says otherwise.
 
 | Item | State | Figure | Record |
 |---|---|---|---|
@@ -71,10 +71,10 @@ Figures are from commit 92bb0ed unless a record says otherwise.
 | Top-level cases, variant A | 19 pass, 2 known misses | `r3_four_ports` worst acknowledgement 724 ns, `r6_fanin` 971 ns | `make tb-A` |
 | Top-level cases, variant B | 16 pass, 4 known misses | | `make tb-B` |
 | Node engine rate | measured | insert 14.3, cancel 41.9, walker cancel 38.2 cycles per item | doc/spec/lane.rst, Engine rate |
-| Variant A fits the device | yes | 67,365 of 83,640 TRELLIS_COMB (80.5%), 196 of 208 DP16KD | runs/2026-12-20-full-a-cut.rst |
-| Variant B fits the device | yes | 75,942 of 83,640 TRELLIS_COMB (90.8%), 180 of 208 DP16KD | runs/2026-12-20-full-a-cut.rst |
-| Variant A placed and routed | **no**: places on seeds 1 and 2, router2 does not converge | estimates after placement: clk_core 49.1 and 58.1 MHz, clk_sram 93.3 and 86.3 MHz, against 90 and 150 | runs/2026-12-20-full-a-cut.rst |
-| Shell alone on the device | places, routes and packs | clk_sram 157.0 and 150.6 MHz on seeds 1 and 2 (before the floorplan) | runs/2026-12-20-shell-check.rst |
+| Variant A fits the device | yes | 67,344 of 83,640 TRELLIS_COMB (80.5%), 196 of 208 DP16KD (`make fit-A` at commit 00435a9) | runs/2026-12-21-full-a-routed.rst |
+| Variant B fits the device | yes | 75,961 of 83,640 TRELLIS_COMB (90.8%), 180 of 208 DP16KD (`make fit-B` at commit 00435a9) | runs/2026-12-20-full-a-cut.rst |
+| Variant A placed and routed | **routed, timing not met** (`make pnr-A` at 17fd721: seeds 1 and 2 routed, seeds 3 and 4 diverged) | seed 1: clk_core 58.9 MHz (target 90), clk_sram 131.5 (150), clk_tx 118.5 (125), clk_reg 164.6 (50), receive clocks 138.5 to 170.4 (125), no hold violation; seed 2: 67.2, 147.3, 119.2; 67,344 of 83,640 TRELLIS_COMB, 196 of 208 DP16KD, 12 of 156 MULT18X18D, 2 of 4 PLLs, 188 I/O | runs/2026-12-21-full-a-routed.rst |
+| Shell alone on the device | places, routes and packs | clk_sram 157.0 and 150.6 MHz on seeds 1 and 2 (before the floorplan); `make pack-shell` at 97fa1a5: clk_core 77.4, clk_sram 136.7, clk_tx 135.7 MHz | runs/2026-12-20-shell-check.rst |
 | Unit timing out of context | lane, port and SRAM controller short of the third of margin | lane A 99.7 to 101.2 MHz, lane B 85.5 to 89.6 MHz, port 127.9 MHz, SRAM 190 to 197 MHz, at constraints of 120 and 200 MHz | runs/2026-12-20-unit-timing.rst |
 | Full-load kill rates (10 ms, 60 ms) | **not run**, walker not built | | |
 | Line coverage 90% | **not met** | 86.2% (variant A, measured before the area and throughput changes) | doc/flow.rst |
@@ -83,25 +83,32 @@ Figures are from commit 92bb0ed unless a record says otherwise.
 
 Each is open. CI reports the listed ones as known misses, never as passes.
 
-1. Variant B fits the device (90.8% of the logic cells) but was not placed or routed, and at
-   that fill it would not route (variant A at 85.5% did not). Its lanes are
-   9,941 logic cells each alone, and the pro-rata allocation, which will add to
+1. Variant B fits the device (90.8% of the logic cells at 00435a9) but was
+   not placed or routed. In one run of its ee3e20e netlist with the block RAM
+   plan (`make pnr-B SEED=1`), the static placer's strict legalisation of
+   71,181 cells had not finished after 21 minutes and the run was stopped
+   (runs/2026-12-21-full-a-routed.rst). Its lanes are 9,941
+   logic cells each alone, and the pro-rata allocation, which will add to
    them, is not built.
-2. Variant A fits (80.5%) and places, but router2 does not converge on any
-   seed or floorplan tried (without a floorplan, with the committed one, or
-   with a column strip for each lane and its port; about 10,000 overused wires
-   stay after 9 to 21 iterations), at 85.5%, 80.5% or 76.6% (the last with one register per lane
-   in the dispatchers, not committed). A netlist without lane 3 routes at
-   77.9%, so the cause is taken to be the crossbar between the four ports and
-   the four lanes (about 3,800 signals), not the fill; the fix that follows is
-   to narrow or register that crossbar. No routed timing, hold or crossing
-   figure of the whole design exists, and no full bitstream was made. The
-   estimates after placement are about half the clk_core target and two thirds
-   of clk_sram's; the lanes' commit paths, the SRAM I/O reset net and the
-   transmit reset that yosys merges into one synchronizer for all five MACs
-   are the known causes (runs/2026-12-20-full-a-route.rst and
-   runs/2026-12-20-full-a-cut.rst). CI therefore checks the fit after packing
-   and packs a bitstream of the shell with a stand-in core.
+2. Variant A places and routes from `make pnr-A`, but no clock domain of the
+   core meets its target: at commit 17fd721 clk_core reaches 58.9 and 67.2
+   MHz against 90, clk_sram 131.5 and 147.3 against 150 and clk_tx 118.5 and
+   119.2 against 125 (seeds 1 and 2). The worst clk_core paths are in the
+   register unit and the clock unit, which are not constrained and are spread
+   between the MACs (17.0 and 14.9 ns), and next inside the lanes' commit
+   stage (the forwarded total's carry chain, the decision, the work and
+   dirty-row updates, 11 or more logic levels, 16 ns), which needs the
+   pipelining that the lane's out-of-context figures already call for.
+   clk_sram is limited by the arbiter's grant through the queues' flags and
+   clk_tx by each MAC's taken event (a constraint on it by name made router2
+   diverge). Routing convergence depends on the seed: seed 3 diverged at
+   17fd721 and seed 4 after coming down to 59 overused wires, as seed 1 did
+   at 80374a5. No clock crossing report, full
+   bitstream or release run of the whole design exists yet. The runs and the
+   changes each led to (the block RAM plan, the narrower crossbar, the
+   register bus registers, the SRAM check in two halves, the output enable per
+   bank, the report refill, the boxed synchronizers, the SRAM half regions)
+   are in runs/2026-12-21-full-a-routed.rst.
 3. The mass-cancel walker is not built. Kills place their barriers but no node
    is cancelled, the session stays killing, and the 10 ms and 60 ms targets
    are not shown. The `kill` and `link_down` cases are known misses, and the
