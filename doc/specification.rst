@@ -170,6 +170,10 @@ Outbound records
      - logout
      - cancel reason
      - zero
+   * - 0x8A
+     - walk cancel (two orders, see Mass-cancel walkers)
+     - cancel reason of the kill
+     - 8 to 11 order ID, 12 to 15 order ID
    * - 0xC1
      - level update (link 4)
      - side
@@ -461,7 +465,9 @@ adjusted as for a cancel, and a cancel record with the kill's reason is sent or
 counted. If the node is filled, it is only retired. A node that has traded
 since the barrier goes to the session's journal instead of the free list. A
 walker cancel whose tag or session does not match the node is dropped and
-counted as a walker fault.
+counted as a walker fault. A walker cancel never changes a session chain. The
+walker's chain read empties the session's chain entries in the lane when the
+walk starts (see Mass-cancel walkers).
 
 For a killing session, a fill that empties a node unlinks it from its price
 queue and sets its state to filled. The node stays on its session chain until
@@ -658,6 +664,8 @@ request (``reg_valid`` for one cycle, ``reg_write``, ``reg_addr[15:0]``,
 .. include:: spec/freelist.rst
 
 .. include:: spec/lane.rst
+
+.. include:: spec/walker.rst
 
 .. include:: spec/port.rst
 

@@ -1,0 +1,220 @@
+Mass-cancel walkers
+-------------------
+
+Two walkers run in clk_core, each with its own SRAM request port (requesters 5
+and 6). A walker takes one session at a time from the walk requests of the four
+ports, in round-robin order over the ports, and cancels every node on the
+session's chains in all four lanes. When both walkers are busy, a port's walk
+request waits, and the port keeps its other killed sessions pending behind it.
+
+A walk has three phases. In the first, the walker asks each lane for the
+session's chains. In the second, it follows the chains through the SRAM and
+sends one walker cancel per node to the node's lane. In the third, once every
+cancel has been answered, it hands the counts to the session's port with
+``walk_done``.
+
+Walker requests
+~~~~~~~~~~~~~~~
+
+A walker request enters a lane through the lane's walker queue (see Admission)
+and is applied by the node engine in admission order. Both walkers share one
+walker input per lane, which the core gives to the two walkers in turn. Every
+request is answered once on the lane's walker answer output, which has no
+ready signal, so a walker takes every answer in the cycle it is given.
+
+.. list-table:: Walker request (``walker_cancel_t``)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - kind
+     - 1
+     - 0 walker cancel, 1 chain read
+   * - walker
+     - 1
+     - walker that sent the request, returned in the answer
+   * - node
+     - 20
+     - node to cancel (zero for a chain read)
+   * - level
+     - 12
+     - level address from the node's word 0 (zero for a chain read)
+   * - tag
+     - 12
+     - tag from the node's word 0 (zero for a chain read)
+   * - session
+     - 6
+     - global session number
+
+.. list-table:: Walker answer
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - walker
+     - 1
+     - from the request
+   * - outcome
+     - 2
+     - 0 cancelled, 1 kept on the journal, 2 fault, 3 chain entry
+   * - chain
+     - 2
+     - chain number of a chain entry
+   * - head, tail
+     - 20 each
+     - chain entry (zero when the chain is empty)
+
+A chain read takes no hold and sends no record. The node engine reads the
+session's four chain entries in this lane, answers each with outcome 3 in chain
+order, and writes each entry back empty. After its barrier, a lane changes a
+killing session's chains only through this read, so the entries that the
+walker receives are the whole of the session's chains, and the chains are
+empty when the session logs in again.
+
+A walker cancel is applied as the specification's Kill barrier and walker
+interface gives, with one change: it never reads or writes word 0 of any node.
+The node leaves its price queue, its chain links are left as they are, and the
+node is freed or put on the journal through word 1. The answer is outcome 0
+for a resting node (its cancel record is sent or, for a silent kill, counted
+only), outcome 1 for a node that has traded since the barrier, and outcome 2
+when the node is free or its tag, level or session does not match.
+
+Chase
+~~~~~
+
+A walk has up to 16 chains, four in each lane. Each chain has a cursor, which
+starts at the chain's head. For each chain whose cursor is not zero, the walker
+reads word 0 of the cursor's node (word address ``2n``) as a walker-class
+request. At most one read per chain is in flight, so at most 16 reads are in
+flight, which is the request port's limit. When the read returns, the walker
+queues a walker cancel with the node, the level and the tag from the word for
+the chain's lane, and moves the cursor to the word's chain next link. The chain
+ends after its tail node has been read. A chain's next read is issued in the
+cycle after its response, without waiting for the cancel to be answered, since
+a node's next link does not change while its session is killing.
+
+Walker cancels of one lane leave the walker in the order in which their reads
+returned. The lane keeps at most four walker cancels unresolved (see Holds), and
+a walker cancel waits in the walker while the lane's walker input is not ready.
+Each lane has a queue of eight walker cancels in the walker, and a read for a
+chain of that lane is issued only when the queue has a place for it and for
+every read of the lane already in flight.
+
+A node's word 0 is read by the walker before its walker cancel leaves the
+walker, and a node is freed only by that cancel, so the word has not been
+reused by the free list when it is read. The barrier guarantees that every
+write of an item admitted before it has been granted, and the SRAM executes
+accesses in grant order, so the read sees the node's final chain links.
+
+Walk end and counts
+~~~~~~~~~~~~~~~~~~~
+
+The walk ends when every chain has ended, no read is in flight and every walker
+cancel sent has been answered. The walker counts the answers with outcome 0 as
+cancelled and those with outcome 1 as traded, and presents both counts with
+``walk_done``, ``walk_done_session`` and the session's port for one cycle. The
+port logs the session out as given under Kill sequence.
+
+Uncorrectable chain word
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of word 0 that returns ``rsp_uncorrectable`` stops the forward chase of
+that chain. The walker records the bad node and follows the chain backwards
+from its tail through the chain previous links, sending a walker cancel for
+each node, until it reads a node whose chain previous link is the bad node, or
+the tail itself is the bad node. A second uncorrectable read on the way back
+ends the chain there. The bad node is quarantined: no cancel is sent for it,
+it keeps its place and quantity on its price queue, and it is never freed. It
+can still trade, and its fills are kept on the journal while the session is
+marked killing in its lane. The walker counts quarantined nodes in
+WALK_QUARANTINED and keeps the last one in WALK_LAST_FAULT. A quarantined node
+stays on the book until a core reset, because its level address is in the
+word that cannot be read.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: Walker registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0010
+     - WALK_STATUS
+     - RO
+     - 0
+     - [0] walker 0 busy, [1] walker 1 busy, [13:8] session of walker 0,
+       [21:16] session of walker 1
+   * - 0x0011
+     - WALK_FAULTS
+     - counter
+     - 0
+     - walker answers with outcome 2
+   * - 0x0012
+     - WALK_QUARANTINED
+     - counter
+     - 0
+     - nodes quarantined after an uncorrectable chain word
+   * - 0x0013
+     - WALK_LAST_FAULT
+     - RO
+     - 0
+     - [19:0] last quarantined node
+
+Login after a walk
+~~~~~~~~~~~~~~~~~~
+
+When a session with a completion record held logs in, the session unit places
+a journal read (lane operation 3) for the session in all four lane queues,
+after the login accepted record has been queued. Each lane sends an execution
+summary (0x85) for every node on the session's journal in this lane, frees the
+node, and ends with a journal end record (type 0x86 from a lane, session in
+byte 1, body zero). The report unit takes a journal end record from a lane but
+does not send it. The session unit queues the completion record once it has
+seen the four journal end records of the login. The summaries are stamped as
+they arrive, so the replay sends them after the records that preceded the
+login, and the completion record follows them. A login during the walk is
+rejected with reason 13.
+
+Walker cancel records
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane sends a walker cancel of a kill with reason 3 or 7 as a cancel record
+(0x84) with the kill's reason in byte 2. The report unit carries class 2 records
+two to a frame slot where it can: when it takes a cancel record with reason 3
+or 7 and the next record of class 2 is also one, of the same session, it sends
+both as one walk cancel record (0x8A), which consumes one sequence number. A
+cancel record that finds no such partner waiting is sent as it is, so no
+record waits for a partner.
+
+.. list-table:: Walk cancel record (0x8A)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 2
+     - cancel reason of the kill
+   * - 8 to 11
+     - order ID of the first cancelled order
+   * - 12 to 15
+     - order ID of the second cancelled order
+
+The cancelled quantity is not sent: it is the order's quantity less the fills
+already reported to the session, all of which precede the record in sequence
+order.
+
+Delay of other sessions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fairness limit is checked on two runs with the same stimulus at the pins,
+one with the kill and one without. For each message of any other session, the
+delay is the time from the last bit of the message in to the last bit of its
+first record out (acknowledgement, reject, fill or cancel), and the walk's
+delay of the message is its delay in the run with the kill less its delay in
+the run without. The largest such difference over all messages received
+during the walk must not exceed 1 us.
