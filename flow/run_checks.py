@@ -4,6 +4,10 @@
 A check listed in tests/known_misses.txt is expected to fail for the reason
 given there. It still runs; its failure is reported as a known miss, and its
 passing is reported as a failure so that the list stays exact.
+
+A name of the form check/part lists one part of a check that the check judges
+itself: the check must print "known miss check/part" and pass, and it fails
+by itself if the part passes.
 """
 import os
 import subprocess
@@ -46,7 +50,7 @@ def read_known():
             known[name] = reason.strip()
     names = {name for name, _ in BACKGROUND + CHECKS}
     for name in known:
-        if name not in names:
+        if name.split("/")[0] not in names:
             sys.exit("%s: %s is not a check" % (KNOWN, name))
     return known
 
@@ -63,10 +67,21 @@ def report(name, code, seconds, log, known, results):
     else:
         verdict = "passed" if code == 0 else "FAILED"
         ok = code == 0
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    parts = sorted(part for part in known if part.startswith(name + "/"))
+    unreported = [part for part in parts if "known miss " + part not in text]
+    if unreported:
+        verdict = "FAILED (known miss %s not reported)" % ", ".join(unreported)
+        ok = False
     results.append((name, ok, name in known and code != 0))
     print("check %-11s %s  %5.0f s" % (name, verdict, seconds), flush=True)
     if name in known and code != 0:
         print("  reason: " + known[name], flush=True)
+    for part in parts:
+        if part not in unreported:
+            results.append((part, True, True))
+            print("  known miss %s: %s" % (part, known[part]), flush=True)
     if not ok or name in known:
         print(tail(log, 25 if ok else 40), flush=True)
 

@@ -14,4 +14,4 @@ verilator --cc --exe --build -j "${LANE_JOBS:-2}" -O2 --public-flat-rw -Wno-fata
   "$rtl/common/mce_pkg.sv" "$rtl/common/mce_fifo.sv" \
   "$rtl/core/mce_lane_ram.sv" "$rtl/core/mce_lane_fifo.sv" "$rtl/core/mce_lane_reports.sv" "$rtl/core/mce_lane_tables.sv" "$rtl/core/mce_lane_nodes.sv" "$rtl/core/mce_lane.sv" \
   "$root/tests/unit/lane/tb_lane.cpp" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
-"$out/tb_lane"
+"$out/tb_lane" "+known_misses=$root/tests/known_misses.txt"

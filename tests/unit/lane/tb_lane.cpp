@@ -1614,6 +1614,140 @@ static void test_uncorrectable() {
   std::printf("%-40s %s\n", test_name.c_str(), failures ? "FAILED" : "ok");
 }
 
+// known misses of this testbench are listed in the file given by +known_misses=, as unit/lane/<name>
+static std::string known_miss_reason(const std::string& name) {
+  const std::string arg = Verilated::commandArgsPlusMatch("known_misses=");
+  if (arg.empty()) return "";
+  const std::string path = arg.substr(arg.find('=') + 1);
+  FILE* list = std::fopen(path.c_str(), "r");
+  if (!list) {
+    fail("known miss list %s cannot be read", path.c_str());
+    return "";
+  }
+  std::string reason;
+  char line[512];
+  while (std::fgets(line, sizeof line, list)) {
+    std::string text(line);
+    text = text.substr(0, text.find_first_of("#\r\n"));
+    const size_t space = text.find(' ');
+    if (space != std::string::npos && text.substr(0, space) == "unit/lane/" + name)
+      reason = text.substr(text.find_first_not_of(' ', space));
+  }
+  std::fclose(list);
+  return reason;
+}
+
+// a BAND_FLOOR write that meets a move in progress must never be lost, and the last write wins
+static void test_band_write_during_move() {
+  begin("band floor written during a move");
+  const std::string name = "band_write_during_move";
+  const int session = 9, base = 100, resting_price = 110;
+  std::vector<int> empty;
+  for (int instrument = 4 * ((1 << IB) - 1); instrument >= 0 && empty.size() < 2; instrument -= 4)
+    if (book_empty(instrument)) empty.push_back(instrument);
+  if (empty.size() < 2 || killing_sessions.count(session)) {
+    fail("case set-up: no two empty instruments or session %d killing", session);
+    return;
+  }
+  const int first = empty[0], second = empty[1];
+  const int first_floor = model_floor[first], second_floor = model_floor[second];
+  expect_move("base floor", first, 0, 0, base, 0, base);
+  expect_move("base floor", second, 0, 0, base, 0, base);
+  order(0, session, first, 0, resting_price, 10);
+  settle();
+  uint32_t resting_id = id_of(client_ref_counter - 1);
+
+  std::vector<std::string> misses;
+  auto observe = [&](const std::string& what, int instrument, int want_status, int want_floor, int other_floor) {
+    uint32_t status = 0, floor = 0;
+    reg_access(false, 0x1000 + 4 * instrument + 3, 0, &status);
+    reg_access(false, 0x1000 + 4 * instrument, 0, &floor);
+    if ((int)status == want_status && ((int)floor == want_floor || (int)floor == other_floor)) return;
+    std::string want = std::to_string(want_floor);
+    if (other_floor >= 0) want += " or " + std::to_string(other_floor);
+    char text[240];
+    std::snprintf(text, sizeof text, "%s: instrument %d status %u floor %u, expected %d and %s", what.c_str(),
+                  instrument, status, floor, want_status, want.c_str());
+    misses.push_back(text);
+  };
+
+  // a move to 120 would leave the resting order below the band, and a refused last write leaves in effect
+  // whichever floor came before it
+  struct Scenario {
+    const char* what;
+    int first_to, other, other_to;
+    int first_status, first_floor, first_floor_too, other_status, other_floor;
+  };
+  const Scenario scenarios[] = {
+      {"same instrument, both allowed", 104, first, 108, 0, 108, -1, 0, 108},
+      {"other instrument, both allowed", 104, second, 200, 0, 104, -1, 0, 200},
+      {"same instrument, first refused", 120, first, 108, 0, 108, -1, 0, 108},
+      {"other instrument, first refused", 120, second, 200, 1, base, -1, 0, 200},
+      {"same instrument, second refused", 104, first, 120, 1, base, 104, 1, base},
+  };
+  int runs = 0, missed_runs = 0;
+  std::vector<std::string> first_misses;
+  for (const Scenario& s : scenarios) {
+    bool shown = false;
+    for (int gap = 0; gap <= 24; gap++) {
+      const size_t misses_before = misses.size();
+      const std::string what = std::string(s.what) + ", second write " + std::to_string(gap) + " cycles after the first";
+      reg_access(true, 0x1000 + 4 * first, s.first_to);
+      run(gap);
+      reg_access(true, 0x1000 + 4 * s.other, s.other_to);
+      settle();
+
+      observe(what, first, s.first_status, s.first_floor, s.first_floor_too);
+      if (s.other != first) observe(what, s.other, s.other_status, s.other_floor, -1);
+
+      for (int instrument : {first, second}) {
+        reg_access(true, 0x1000 + 4 * instrument, base);
+        settle();
+        observe(what + ", then back to the base floor", instrument, 0, base, -1);
+        model_floor[instrument] = base;
+      }
+
+      // a floor moved past the resting order keeps it out of the band, so the order is placed afresh
+      uint32_t floor = 0;
+      reg_access(false, 0x1000 + 4 * first, 0, &floor);
+      if ((int)floor != base) {
+        cancel(0, session, first, resting_id);
+        settle();
+        expect_move("base floor after the resting order left", first, 0, 0, base, 0, base);
+        order(0, session, first, 0, resting_price, 10);
+        settle();
+        resting_id = id_of(client_ref_counter - 1);
+      }
+      runs++;
+      if (misses.size() != misses_before) {
+        missed_runs++;
+        if (!shown) first_misses.push_back(misses[misses_before]);
+        shown = true;
+      }
+    }
+  }
+  cancel(0, session, first, resting_id);
+  settle();
+  expect_move("floor before the test", first, 0, 0, first_floor, 0, first_floor);
+  expect_move("floor before the test", second, 0, 0, second_floor, 0, second_floor);
+
+  const std::string reason = known_miss_reason(name);
+  if (misses.empty() && !reason.empty()) fail("unit/lane/%s passes but is listed as a known miss", name.c_str());
+  if (!misses.empty() && reason.empty())
+    for (auto& text : misses) fail("%s", text.c_str());
+  compare_records();
+  integrity();
+  check_market_data();
+  const bool known = !misses.empty() && !reason.empty();
+  std::printf("%-40s %s (%zu records, cycle %llu)\n", test_name.c_str(), failures ? "FAILED" : known ? "known miss" : "ok",
+              design_records.size(), (unsigned long long)cycle_count);
+  if (known) {
+    std::printf("known miss unit/lane/%s: %s\n", name.c_str(), reason.c_str());
+    for (auto& text : first_misses) std::printf("  expected failure: %s\n", text.c_str());
+    std::printf("  %d of %d write pairs failed as expected, the first of each kind shown\n", missed_runs, runs);
+  }
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   top = new Vmce_lane;
@@ -1667,6 +1801,7 @@ int main(int argc, char** argv) {
   test_posted_cancel();
   test_posted_full_fifo();
   test_posted_barrier();
+  test_band_write_during_move();
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
