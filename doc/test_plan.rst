@@ -69,6 +69,15 @@ Cases that the plan requires
      - a resting order joins a level while a 50-order sweep (variant A) or a
        200-order pro-rata pass (variant B) runs on it
      - acknowledgement within 1.5 us
+   * - R4
+     - variant B: a client cancel admitted before a pro-rata aggressor and
+       two admitted behind it, while its pass runs
+     - the aggressor's shares exact, each cancel carries what the pass left
+   * - R4
+     - variant B: a kill whose walker cancels reach nodes of a pro-rata
+       pass's snapshot
+     - fills and cancels of the snapshot's nodes as the model orders them,
+       execution summaries at login
    * - R5
      - lost port with fills during the walk, then login
      - every execution reconstructed from the records
@@ -82,6 +91,11 @@ Cases that the plan requires
      - band move with resting orders; move refused because a leaving level is
        not empty
      - band status, prices of later fills
+   * - R7
+     - BAND_FLOOR written again while a band move of the same or of another
+       instrument runs, 0 to 24 cycles after the first write
+     - no write lost and the last write wins, read back from BAND_FLOOR and
+       BAND_STATUS
    * - R8
      - kill of a session that cancels three of every four inserts
      - walk within 10 ms
@@ -124,3 +138,106 @@ Cases that the plan requires
    * - R23
      - cancel-only load on four ports at line rate during a walk
      - walk within 10 ms and 60 ms (full-load, release)
+
+Variant B allocation
+====================
+
+The pro-rata allocation is checked exactly against the reference model in
+every case through the record checker. The cases below also fix the queue
+order of each level, by sending its orders from one session or with a wait
+between sessions, so that each can state every order's fill in its
+expectations. The comment beside each aggressor gives the fills that
+price-time would give instead, which differ from the pro-rata fills in every
+case except ``prorata_whole_level``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covers
+     - Check
+   * - ``prorata_mixed_sizes``
+     - allocation rule
+     - shares of orders of different sizes on both sides, a sweep that takes
+       one level whole and shares the next, products of two 65,535-lot
+       quantities with level totals above 2^16, a share just below a whole
+       lot and shares that divide exactly
+   * - ``prorata_remainders``
+     - allocation rule
+     - the lots left over given one at a time in queue order, also across
+       sessions and ports, and orders whose share is zero
+   * - ``prorata_whole_level``
+     - allocation rule
+     - a fill equal to the level total fills every order in full, also for an
+       immediate-or-cancel order. The fills equal those of price-time, so the
+       case passes before the allocation is built.
+   * - ``prorata_cancel``
+     - R4, R18
+     - a cancel ahead of the aggressor takes the whole order out of the
+       pass, and two cancels behind it carry 2 and 3 lots
+   * - ``prorata_kill``
+     - R4
+     - the aggressor sent 2 us after the KILL write, so that the walk and
+       the pass meet on the snapshot, the aggressor's 150 lots, the logout
+       record and the summaries at the next login
+   * - ``r22_sweep_b``
+     - R22
+     - 128 one-lot asks swept by one buy, and four resting orders of the same
+       lane arriving 100 to 772 ns behind it, each acknowledged within
+       1.5 us
+
+Every case above except ``prorata_whole_level`` is a known miss until the
+allocation, the group totals and the walker are built, with its reason in
+``tests/cases/known_misses.txt``. Each was seen to fail for that reason. The
+four pro-rata cases fail on their first fill at a shared level, where the
+design gives price-time fills and the model pro-rata ones (``prorata_kill``
+fails there before its walk can be judged). ``r22_sweep_b`` fails on the
+acknowledgement of ``rest1`` after 68,313 ns. Its takes are issued only while
+the work queue has room, so they follow the node engine's chase, which sends
+one level's fills about every 530 ns against the testbench's SRAM (68.3 us for
+128 levels), far above the lane's own figures for a 128-level sweep.
+
+The testbench gives walker cancels to the model at the lane's handshake (see
+the testbench's Limits), so ``prorata_kill`` can be ordered differently in the
+model than in the design when the aggressor is admitted between a walker
+cancel's handshake and its admission.
+
+The lane unit testbench's band test writes BAND_FLOOR for one instrument and
+then again for the same or another instrument after 0 to 24 cycles, which
+places the second write before, during and after the first move in both
+variants. Five pairs are run at each offset: both moves allowed, or one of
+them refused because a resting order would leave the band, on one instrument
+and on two. After each pair both floors are written back and read, and an
+order that a wrong move has left outside the band is cancelled and placed
+again, so every pair starts from the same book.
+
+The test is listed in ``tests/known_misses.txt`` as
+``unit/lane/band_write_during_move``. ``run.sh`` passes that list to the
+testbench, which prints ``known miss`` with the reason and the first failure
+of each kind of pair while the test fails, and fails once the test passes.
+``make test`` fails the unit check when a listed part is not reported.
+
+.. list-table:: Band writes during a move, offsets in cycles that fail as built
+   :header-rows: 1
+
+   * - Pair
+     - Variant A
+     - Variant B
+   * - same instrument, both allowed (second write lost)
+     - 2 to 5
+     - 8 to 11
+   * - other instrument, both allowed (one write lost, status 3)
+     - 0 to 5
+     - 0 to 11
+   * - same instrument, first refused (second write lost)
+     - 1 to 5
+     - 1 to 11
+   * - other instrument, first refused (one write lost, status 3)
+     - 0 to 5
+     - 0 to 11
+   * - same instrument, second refused (floor moved past the resting order)
+     - 1
+     - 2 to 7
+   * - same instrument, second refused (second write lost)
+     - 2 to 5
+     - 8 to 11

@@ -468,6 +468,30 @@ Cases
      - B
      - the same under pro-rata: X and Y get 30 each, X is cancelled with 70
        and the second buy gets 70
+   * - ``prorata_mixed_sizes``
+     - B
+     - pro-rata shares of orders of different sizes on both sides, 65,535-lot
+       orders on levels above 2^16 lots, shares just below a whole lot and
+       shares that divide exactly
+   * - ``prorata_remainders``
+     - B
+     - the lots left over after the first pass given one at a time in queue
+       order, across sessions and ports, and orders whose share is zero
+   * - ``prorata_whole_level``
+     - B
+     - fills equal to the level total, every order filled in full
+   * - ``prorata_cancel``
+     - B
+     - client cancels admitted before a pro-rata aggressor and behind it,
+       carrying what the pass left
+   * - ``prorata_kill``
+     - B
+     - a walk that meets a pro-rata pass on the nodes of its snapshot, then
+       the login with its execution summaries
+   * - ``r22_sweep_b``
+     - B
+     - one buy sweeping 128 one-lot levels, with resting orders of its lane
+       behind it acknowledged within 1.5 us
    * - ``frame_errors``
      - A, B
      - bad FCS, runts of 60 and 63 bytes, a foreign EtherType and a 1600-byte
