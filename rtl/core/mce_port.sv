@@ -48,11 +48,9 @@ module mce_port #(
   logic                replay_ready;
   logic [3:0]          replay_session;
   logic [31:0]         replay_first;
-  logic                replay_completion;
-  logic [7:0]          replay_reason;
-  logic [31:0]         replay_cancelled;
-  logic [31:0]         replay_traded;
   logic [15:0]         replaying;
+  logic                journal_end_valid;
+  logic [3:0]          journal_end_session;
   logic [3:0]          lookup_session;
   logic [31:0]         lookup_next;
   logic                sent_valid;
@@ -75,15 +73,13 @@ module mce_port #(
     .replay_ready       (replay_ready),
     .replay_session     (replay_session),
     .replay_first       (replay_first),
-    .replay_completion  (replay_completion),
-    .replay_reason      (replay_reason),
-    .replay_cancelled   (replay_cancelled),
-    .replay_traded      (replay_traded),
     .replaying          (replaying),
     .lookup_session     (lookup_session),
     .lookup_next        (lookup_next),
     .sent_valid         (sent_valid),
     .sent_session       (sent_session),
+    .journal_end_valid  (journal_end_valid),
+    .journal_end_session(journal_end_session),
     .port_down          (port_down),
     .kill_valid         (kill_valid),
     .kill_session       (kill_session),
@@ -125,6 +121,8 @@ module mce_port #(
     .session_valid      (record_valid),
     .session_ready      (record_ready),
     .session_data       (record_data),
+    .journal_end_valid  (journal_end_valid),
+    .journal_end_session(journal_end_session),
     .sent_valid         (sent_valid),
     .sent_session       (sent_session),
     .lookup_session     (lookup_session),
@@ -133,10 +131,6 @@ module mce_port #(
     .replay_ready       (replay_ready),
     .replay_session     (replay_session),
     .replay_first       (replay_first),
-    .replay_completion  (replay_completion),
-    .replay_reason      (replay_reason),
-    .replay_cancelled   (replay_cancelled),
-    .replay_traded      (replay_traded),
     .replaying          (replaying),
     .tx_rec_valid       (tx_rec_valid),
     .tx_rec_ready       (tx_rec_ready),

@@ -17,15 +17,15 @@ module mce_port_dispatch #(
   mce_pkg::lane_wire_t in_wire;
   assign in_wire = mce_pkg::lane_pack(in_req);
 
-  logic       barrier;
+  logic       every_lane;
   logic [1:0] lane;
   logic [3:0] room;
   logic [3:0] push;
 
-  // barrier markers enter all four queues in one cycle
-  assign barrier  = in_req.op == mce_pkg::LOP_BARRIER;
-  assign lane     = in_req.instrument[1:0];
-  assign in_ready = barrier ? &room : room[lane];
+  // barrier markers and journal reads enter all four queues in one cycle
+  assign every_lane = in_req.op == mce_pkg::LOP_BARRIER || in_req.op == mce_pkg::LOP_JOURNAL;
+  assign lane       = in_req.instrument[1:0];
+  assign in_ready   = every_lane ? &room : room[lane];
 
   for (genvar k = 0; k < 4; k++) begin : g_queue
     /* verilator lint_off UNUSEDSIGNAL */
@@ -33,7 +33,7 @@ module mce_port_dispatch #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic [$clog2(DEPTH):0] count;
 
-    assign push[k] = in_valid && in_ready && (barrier || lane == 2'(k));
+    assign push[k] = in_valid && in_ready && (every_lane || lane == 2'(k));
 
     // registered room for two, so a push in this cycle still finds one free
     always_ff @(posedge clk or negedge rst_n) begin

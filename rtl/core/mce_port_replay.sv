@@ -9,12 +9,6 @@ module mce_port_replay #(
   output logic                req_ready,
   input  logic [3:0]          req_session,
   input  logic [31:0]         req_first,
-  input  logic                req_completion,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]          req_reason,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [31:0]         req_cancelled,
-  input  logic [31:0]         req_traded,
   output logic [15:0]         replaying,
   output logic                finishing,
 
@@ -28,12 +22,11 @@ module mce_port_replay #(
 
   output logic                out_valid,
   input  logic                out_ready,
-  output logic [115:0]        out_data,
-  output logic                out_stamped
+  output logic [115:0]        out_data
 );
 
   localparam int AW = $clog2(DEPTH);
-  localparam int REQ_W = 4 + 32 + 1 + 3 + 32 + 32;
+  localparam int REQ_W = 4 + 32;
 
   // ring entry without the fixed port bits and byte 3
   typedef struct packed {
@@ -69,8 +62,7 @@ module mce_port_replay #(
   end
 
   // request queue, one place per session
-  // a kill reason fits in three bits, and the pointers are compared rather than
-  // subtracted to keep the start path short
+  // the pointers are compared rather than subtracted to keep the start path short
   logic             queued;
   logic             take;
   logic [REQ_W-1:0] head;
@@ -84,8 +76,7 @@ module mce_port_replay #(
 
   always_ff @(posedge clk) begin
     if (req_valid && req_ready)
-      requests[request_in[3:0]] <= {req_session, req_first, req_completion, req_reason[2:0],
-                                    req_cancelled, req_traded};
+      requests[request_in[3:0]] <= {req_session, req_first};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,7 +91,7 @@ module mce_port_replay #(
 
   // scan from the oldest held record towards the newest
   typedef enum logic [2:0] {
-    IDLE, START, SCAN, LATCH, CHECK, EMIT, REFUSE, COMPLETE
+    IDLE, START, SCAN, LATCH, CHECK, EMIT, REFUSE
   } phase_e;
 
   phase_e      phase;
@@ -108,10 +99,6 @@ module mce_port_replay #(
   logic [31:0] expected;
   logic [31:0] resume;
   logic        resume_here;
-  logic        completion;
-  logic [2:0]  reason;
-  logic [31:0] cancelled;
-  logic [31:0] traded;
   logic        caught_up;
   logic        finish;
   logic [31:0] entry_sequence;
@@ -126,7 +113,7 @@ module mce_port_replay #(
   // ring_room is left out because the ring always has room once the scan has
   // caught up, and that keeps the ring compare off the path to the replay's end
   assign caught_up      = read_pointer == write_pointer && !ring_write_if_room;
-  assign finish         = phase == SCAN && caught_up && expected >= next_number && !completion;
+  assign finish         = phase == SCAN && caught_up && expected >= next_number;
   assign finishing      = finish;
 
   // a write that would land on the record the scan has not passed yet waits
@@ -145,14 +132,10 @@ module mce_port_replay #(
       expected     <= '0;
       resume       <= '0;
       resume_here  <= 1'b0;
-      completion   <= 1'b0;
-      reason       <= '0;
-      cancelled    <= '0;
-      traded       <= '0;
     end else begin
       case (phase)
         IDLE: if (queued) begin
-          {session, expected, completion, reason, cancelled, traded} <= head;
+          {session, expected} <= head;
           phase <= START;
         end
 
@@ -176,8 +159,6 @@ module mce_port_replay #(
             resume      <= next_number;
             resume_here <= 1'b0;
             phase       <= REFUSE;
-          end else if (completion) begin
-            phase <= COMPLETE;
           end else begin
             phase <= IDLE;
           end
@@ -211,11 +192,6 @@ module mce_port_replay #(
           else             phase <= SCAN;
         end
 
-        COMPLETE: if (out_ready) begin
-          completion <= 1'b0;
-          phase      <= SCAN;
-        end
-
         default: phase <= IDLE;
       endcase
     end
@@ -231,33 +207,22 @@ module mce_port_replay #(
     end
   end
 
-  // output record
-  // an emitted entry is always of this session, and the completion record gets its
-  // number when it is stamped
+  // output record, an emitted entry is always of this session
   entry_t out_entry;
 
   always_comb begin
     out_entry         = entry;
     out_entry.session = session;
-    case (phase)
-      REFUSE: begin
-        out_entry.kind   = mce_pkg::REC_REJECT;
-        out_entry.reason = mce_pkg::RJ_REPLAY_RANGE;
-        out_entry.number = resume;
-        out_entry.body   = {32'h0, expected};
-      end
-      COMPLETE: begin
-        out_entry.kind   = mce_pkg::REC_COMPLETION;
-        out_entry.reason = 8'(reason);
-        out_entry.body   = {cancelled, traded};
-      end
-      default: ;
-    endcase
+    if (phase == REFUSE) begin
+      out_entry.kind   = mce_pkg::REC_REJECT;
+      out_entry.reason = mce_pkg::RJ_REPLAY_RANGE;
+      out_entry.number = resume;
+      out_entry.body   = {32'h0, expected};
+    end
   end
 
   assign out_data = out_entry;
 
-  assign out_valid   = phase == EMIT || phase == REFUSE || phase == COMPLETE;
-  assign out_stamped = phase != COMPLETE;
+  assign out_valid = phase == EMIT || phase == REFUSE;
 
 endmodule

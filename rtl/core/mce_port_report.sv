@@ -13,6 +13,9 @@ module mce_port_report #(
   output logic                      session_ready,
   input  mce_pkg::record_t          session_data,
 
+  output logic                      journal_end_valid,
+  output logic [3:0]                journal_end_session,
+
   output logic                      sent_valid,
   output logic [3:0]                sent_session,
   input  logic [3:0]                lookup_session,
@@ -22,10 +25,6 @@ module mce_port_report #(
   output logic                      replay_ready,
   input  logic [3:0]                replay_session,
   input  logic [31:0]               replay_first,
-  input  logic                      replay_completion,
-  input  logic [7:0]                replay_reason,
-  input  logic [31:0]               replay_cancelled,
-  input  logic [31:0]               replay_traded,
   output logic [15:0]               replaying,
 
   output logic                      tx_rec_valid,
@@ -50,6 +49,13 @@ module mce_port_report #(
       mce_pkg::REC_FILL:                                             return 2'd1;
       default:                                                       return 2'd2;
     endcase
+  endfunction
+
+  // a walker cancel is a cancel record with the reason of a kill that sends its records
+  localparam logic [7:0] WALK_CANCEL = 8'h8A;
+
+  function automatic logic walker_cancel(input logic [7:0] kind, input logic [7:0] reason);
+    return kind == mce_pkg::REC_CANCEL && (reason == mce_pkg::CX_KILL || reason == mce_pkg::CX_CLIENT_LOGOUT);
   endfunction
 
   // the queues also leave out the sequence number, which is stamped later
@@ -85,6 +91,7 @@ module mce_port_report #(
   logic [QW-1:0] offered;
   logic          offered_valid;
   logic          take;
+  logic          journal_end;
   logic          slot_valid;
   logic [QW-1:0] slot;
   logic [1:0]    slot_class;
@@ -102,8 +109,9 @@ module mce_port_report #(
     end
   end
 
-  assign slot_move = slot_valid && class_room[slot_class];
-  assign take      = running && offered_valid && (!slot_valid || slot_move);
+  assign slot_move   = slot_valid && class_room[slot_class];
+  assign take        = running && offered_valid && (!slot_valid || slot_move);
+  assign journal_end = turn != 3'd4 && offered[83:76] == mce_pkg::REC_COMPLETION;
 
   always_comb begin
     rep_ready     = '0;
@@ -115,18 +123,24 @@ module mce_port_report #(
 
   // class 0 keeps its type as a code: acknowledgement, reject, login accepted, and
   // reject 15, which is told apart because it takes no number
+  // a lane's journal end record is taken but never queued; only the session unit
+  // hears of it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn       <= '0;
-      slot_valid <= 1'b0;
-      slot       <= '0;
-      slot_class <= '0;
-      slot_code  <= '0;
+      turn                <= '0;
+      slot_valid          <= 1'b0;
+      slot                <= '0;
+      slot_class          <= '0;
+      slot_code           <= '0;
+      journal_end_valid   <= 1'b0;
+      journal_end_session <= '0;
     end else begin
       turn <= (turn == 3'd4) ? 3'd0 : turn + 3'd1;
+      journal_end_valid   <= take && journal_end;
+      journal_end_session <= offered[75:72];
       if (slot_move) slot_valid <= 1'b0;
       if (take) begin
-        slot_valid <= 1'b1;
+        slot_valid <= !journal_end;
         slot       <= offered;
         slot_class <= class_of(offered[83:76]);
         slot_code  <= offered[83:76] == mce_pkg::REC_ACK       ? 2'd0 :
@@ -141,6 +155,9 @@ module mce_port_report #(
 
   logic [2:0]         class_valid;
   logic [2:0]         class_pop;
+  logic               stamp_pair;
+  logic               pair_ready;
+  logic [31:0]        partner_id;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][QW-1:0] class_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -152,7 +169,7 @@ module mce_port_report #(
   assign head_kind = class_out[2][83:76];
 
   for (genvar c = 0; c < 3; c++) begin : g_class
-    localparam int WIDTH = c == 0 ? 78 : c == 1 ? 76 : 84;
+    localparam int WIDTH = c == 0 ? 78 : c == 1 ? 76 : 85;
 
     logic [WIDTH-1:0] store [CLASS_DEPTH];
     logic [WIDTH-1:0] in_data;
@@ -160,11 +177,13 @@ module mce_port_report #(
     logic [CW:0]      write_pointer;
     logic [CW:0]      read_pointer;
     logic [CW:0]      count;
+    logic [1:0]       popped;
 
     always_comb begin
       in_data = WIDTH'(slot);
       if (c == 0) in_data = WIDTH'({slot_code, slot[75:0]});
       if (c == 1) in_data = WIDTH'(slot[75:0]);
+      if (c == 2) in_data = WIDTH'({walker_cancel(slot[83:76], slot[71:64]), slot});
     end
 
     assign out_data      = store[read_pointer[CW-1:0]];
@@ -175,7 +194,8 @@ module mce_port_report #(
       if (class_push[c]) store[write_pointer[CW-1:0]] <= in_data;
     end
 
-    assign count = write_pointer - read_pointer;
+    assign count  = write_pointer - read_pointer;
+    assign popped = !class_pop[c] ? 2'd0 : (c == 2 && stamp_pair) ? 2'd2 : 2'd1;
 
     // registered room for two, so a push in this cycle still finds one free
     // the valid flag is registered too, because the pick behind it is long
@@ -187,9 +207,34 @@ module mce_port_report #(
         class_valid[c] <= 1'b0;
       end else begin
         if (class_push[c]) write_pointer <= write_pointer + 1'b1;
-        if (class_pop[c])  read_pointer  <= read_pointer + 1'b1;
+        read_pointer   <= read_pointer + (CW + 1)'(popped);
         class_room[c]  <= count < (CW + 1)'(CLASS_DEPTH - 1);
-        class_valid[c] <= class_push[c] || count > (CW + 1)'(1) || (count == (CW + 1)'(1) && !class_pop[c]);
+        class_valid[c] <= class_push[c] || count > (CW + 1)'(popped);
+      end
+    end
+
+    // a walker cancel leaves together with the next entry when that is a walker
+    // cancel of the same session, so the fields that pairing needs are kept a second
+    // time and read one entry behind the head, from a pointer of its own; class 2
+    // entries carry the walker cancel flag in their top bit
+    if (c == 2) begin : g_partner
+      logic [36:0] partner_store [CLASS_DEPTH];
+      logic [36:0] partner;
+      logic [CW:0] partner_pointer;
+
+      assign partner    = partner_store[partner_pointer[CW-1:0]];
+      assign partner_id = partner[31:0];
+      assign pair_ready = partner_pointer != write_pointer && out_data[WIDTH-1] && partner[36] &&
+                          partner[35:32] == out_data[75:72];
+
+      always_ff @(posedge clk) begin
+        if (class_push[c])
+          partner_store[write_pointer[CW-1:0]] <= {in_data[WIDTH-1], slot[75:72], slot[63:32]};
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) partner_pointer <= (CW + 1)'(1);
+        else        partner_pointer <= partner_pointer + (CW + 1)'(popped);
       end
     end
   end
@@ -205,7 +250,6 @@ module mce_port_report #(
   logic        replay_out_valid;
   logic        replay_out_ready;
   entry_t      replay_out_data;
-  logic        replay_out_stamped;
   logic        replay_finishing;
 
   mce_port_replay #(.PORT(PORT), .DEPTH(RING_DEPTH)) u_replay (
@@ -215,10 +259,6 @@ module mce_port_report #(
     .req_ready     (replay_ready),
     .req_session   (replay_session),
     .req_first     (replay_first),
-    .req_completion(replay_completion),
-    .req_reason    (replay_reason),
-    .req_cancelled (replay_cancelled),
-    .req_traded    (replay_traded),
     .replaying     (replaying),
     .finishing     (replay_finishing),
     .ring_write    (ring_write),
@@ -230,8 +270,7 @@ module mce_port_report #(
     .next_number   (replay_next_number),
     .out_valid     (replay_out_valid),
     .out_ready     (replay_out_ready),
-    .out_data      (replay_out_data),
-    .out_stamped   (replay_out_stamped)
+    .out_data      (replay_out_data)
   );
 
   // next outbound sequence number of each session
@@ -248,6 +287,7 @@ module mce_port_report #(
   logic        pick_stamped;
   logic        pick_consume;
   logic        pick_login;
+  logic        pick_pair;
   entry_t      pick;
   logic        stamp_valid;
   logic [1:0]  stamp_source;
@@ -285,10 +325,12 @@ module mce_port_report #(
       pick_stamped <= 1'b0;
       pick_consume <= 1'b0;
       pick_login   <= 1'b0;
+      pick_pair    <= 1'b0;
     end else begin
       pick_valid   <= |class_ready || replay_out_valid;
       pick_stamped <= 1'b0;
       pick_login   <= 1'b0;
+      pick_pair    <= 1'b0;
       if (class_ready[0]) begin
         pick_source  <= 2'd0;
         pick_consume <= !head_code[1];
@@ -299,10 +341,11 @@ module mce_port_report #(
       end else if (class_ready[2]) begin
         pick_source  <= 2'd2;
         pick_consume <= head_kind != mce_pkg::REC_HEARTBEAT;
+        pick_pair    <= pair_ready;
       end else begin
         pick_source  <= 2'd3;
-        pick_stamped <= replay_out_stamped;
-        pick_consume <= !replay_out_stamped;
+        pick_stamped <= 1'b1;
+        pick_consume <= 1'b0;
       end
     end
   end
@@ -317,8 +360,9 @@ module mce_port_report #(
       pick.kind <= mce_pkg::REC_FILL;
       {pick.session, pick.reason, pick.body} <= class_head[1];
     end else if (class_ready[2]) begin
-      pick.kind <= head_kind;
+      pick.kind <= pair_ready ? WALK_CANCEL : head_kind;
       {pick.session, pick.reason, pick.body} <= class_head[2];
+      if (pair_ready) pick.body[31:0] <= partner_id;
     end else begin
       pick.kind <= replay_out_data.kind;
       {pick.session, pick.reason, pick.body} <= {replay_out_data.session, replay_out_data.reason,
@@ -334,6 +378,7 @@ module mce_port_report #(
       stamp_valid     <= 1'b0;
       stamp_source    <= '0;
       stamp_consume   <= 1'b0;
+      stamp_pair      <= 1'b0;
       stamp_session   <= '0;
       was_replaying   <= 1'b0;
       began           <= 1'b0;
@@ -344,6 +389,7 @@ module mce_port_report #(
       stamp_valid     <= pick_valid;
       stamp_source    <= pick_source;
       stamp_consume   <= pick_consume;
+      stamp_pair      <= pick_pair;
       stamp_session   <= pick_session;
       was_replaying   <= replaying[pick_session];
       began           <= replay_valid && replay_ready;

@@ -23,16 +23,14 @@ module mce_port_session #(
   input  logic                replay_ready,
   output logic [3:0]          replay_session,
   output logic [31:0]         replay_first,
-  output logic                replay_completion,
-  output logic [7:0]          replay_reason,
-  output logic [31:0]         replay_cancelled,
-  output logic [31:0]         replay_traded,
   input  logic [15:0]         replaying,
 
   output logic [3:0]          lookup_session,
   input  logic [31:0]         lookup_next,
   input  logic                sent_valid,
   input  logic [3:0]          sent_session,
+  input  logic                journal_end_valid,
+  input  logic [3:0]          journal_end_session,
 
   input  logic                port_down,
   input  logic                kill_valid,
@@ -109,6 +107,8 @@ module mce_port_session #(
   logic [15:0]       walk_pending;
   logic [15:0]       logout_pending;
   logic [15:0]       completion_pending;
+  logic [15:0]       journal_wait;
+  logic [15:0]       completion_due;
   logic [15:0]       heartbeat_pending;
   logic [15:0]       sent_flag;
   logic [15:0]       heard_flag;
@@ -119,6 +119,8 @@ module mce_port_session #(
   logic [15:0] limit_high_store[16];
   logic [31:0] cancelled_store [16];
   logic [31:0] traded_store    [16];
+  logic [2:0]  ended_store     [16];
+  logic [1:0]  journal_count   [16];
   logic [15:0] duplicate_store [16];
 
   // a kill reason is one of 3, 4, 5 and 7, so it is kept in three bits, 0 for none yet
@@ -331,7 +333,7 @@ module mce_port_session #(
 
   // message steps
   typedef enum logic [2:0] {
-    IDLE, LOOKUP, WAIT, DECIDE, REPLAY
+    IDLE, LOOKUP, WAIT, DECIDE, REPLAY, JOURNAL
   } step_e;
 
   typedef enum logic [2:0] {
@@ -366,7 +368,8 @@ module mce_port_session #(
   logic        lane_hold_valid;
 
   logic [31:0] pending_first;
-  logic        pending_completion;
+  logic        pending_journal;
+  logic        journal_fire;
 
   assign lookup_session = session;
   assign replay_start   = (replay_from == '0) ? 32'd1 : replay_from;
@@ -513,8 +516,9 @@ module mce_port_session #(
   end
 
   // housekeeping ahead of the next message
-  logic [3:0]  barrier_pick, logout_pick, heartbeat_pick, walk_pick;
-  logic        barrier_fire, logout_push, heartbeat_push;
+  logic [3:0]  barrier_pick, completion_pick, logout_pick, heartbeat_pick, walk_pick;
+  logic        barrier_fire, completion_push, logout_push, heartbeat_push;
+  logic [15:0] walk_allowed;
   logic        barrier_space;
   logic        barrier_head_valid;
   logic [3:0]  barrier_head;
@@ -528,8 +532,9 @@ module mce_port_session #(
     return index;
   endfunction
 
-  // barriers, logout records and heartbeats share one choice of session, the lowest
-  // with any of them waiting, and the session's first job in that order runs
+  // barriers, completion records, logout records and heartbeats share one choice of
+  // session, the lowest with any of them waiting, and the session's first job in that
+  // order runs
   // the choice is made a cycle ahead and used only while the job's bit is still set;
   // a job never runs in two cycles in a row, because its output register is full in
   // the second, so the choice has caught up by the next time it runs
@@ -537,10 +542,11 @@ module mce_port_session #(
   logic        job_chosen, walk_chosen;
   logic [15:0] job_pending;
 
-  assign job_pending    = barrier_pending | logout_pending | heartbeat_pending;
-  assign barrier_pick   = job_pick;
-  assign logout_pick    = job_pick;
-  assign heartbeat_pick = job_pick;
+  assign job_pending     = barrier_pending | completion_due | logout_pending | heartbeat_pending;
+  assign barrier_pick    = job_pick;
+  assign completion_pick = job_pick;
+  assign logout_pick     = job_pick;
+  assign heartbeat_pick  = job_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -550,19 +556,25 @@ module mce_port_session #(
       walk_pick   <= '0;
     end else begin
       job_chosen  <= |job_pending;
-      walk_chosen <= |walk_pending;
+      walk_chosen <= |walk_allowed;
       job_pick    <= lowest(job_pending);
-      walk_pick   <= lowest(walk_pending);
+      walk_pick   <= lowest(walk_allowed);
     end
   end
 
-  assign barrier_fire   = step == IDLE && job_chosen && barrier_pending[barrier_pick] &&
-                          barrier_space && !lane_hold_valid;
-  assign logout_push    = step == IDLE && job_chosen && !barrier_pending[job_pick] &&
-                          logout_pending[logout_pick] && !record_valid;
-  assign heartbeat_push = step == IDLE && job_chosen && !barrier_pending[job_pick] &&
-                          !logout_pending[job_pick] && heartbeat_pending[heartbeat_pick] && !record_valid;
-  assign rx_msg_ready   = risk_ready && step == IDLE && !job_chosen;
+  assign barrier_fire    = step == IDLE && job_chosen && barrier_pending[barrier_pick] &&
+                           barrier_space && !lane_hold_valid;
+  assign completion_push = step == IDLE && job_chosen && !barrier_pending[job_pick] &&
+                           completion_due[completion_pick] && !record_valid;
+  assign logout_push     = step == IDLE && job_chosen && !barrier_pending[job_pick] && !completion_due[job_pick] &&
+                           logout_pending[logout_pick] && !record_valid;
+  assign heartbeat_push  = step == IDLE && job_chosen && !barrier_pending[job_pick] && !completion_due[job_pick] &&
+                           !logout_pending[job_pick] && heartbeat_pending[heartbeat_pick] && !record_valid;
+
+  // a walk waits while the session's login journal reads are out, so that it cannot
+  // end and overwrite the counts before the completion record of that login is queued
+  assign walk_allowed = walk_pending & ~journal_wait & ~completion_due;
+  assign rx_msg_ready    = risk_ready && step == IDLE && !job_chosen;
 
   // barrier acknowledgements arrive in barrier order from every lane
   // the queue pointers are compared rather than subtracted, because barrier_fire is late
@@ -602,8 +614,11 @@ module mce_port_session #(
     end
   end
 
-  // lane requests leave through one register, barriers and orders in decision order
+  // lane requests leave through one register, barriers, journal reads and orders in
+  // decision order
   lane_req_t next_request;
+
+  assign journal_fire = step == JOURNAL && !lane_hold_valid && !record_valid;
 
   always_comb begin
     next_request = '0;
@@ -611,6 +626,9 @@ module mce_port_session #(
       next_request.op              = LOP_BARRIER;
       next_request.session         = {2'(PORT), barrier_pick};
       next_request.client_ref[7:0] = reason_of(kill_code[barrier_pick]);
+    end else if (step == JOURNAL) begin
+      next_request.op      = LOP_JOURNAL;
+      next_request.session = global_session;
     end else begin
       next_request.op         = LOP_NEW;
       if (message_type == MSG_CANCEL) next_request.op = LOP_CANCEL;
@@ -633,25 +651,23 @@ module mce_port_session #(
       lane_hold_valid <= 1'b0;
     end else begin
       if (lane_hold_valid && dispatch_ready) lane_hold_valid <= 1'b0;
-      if (barrier_fire || (decide_fire && action_q == ACT_DISPATCH)) lane_hold_valid <= 1'b1;
+      if (barrier_fire || journal_fire || (decide_fire && action_q == ACT_DISPATCH)) lane_hold_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (barrier_fire || (decide_fire && action_q == ACT_DISPATCH)) dispatch_req <= next_request;
+    if (barrier_fire || journal_fire || (decide_fire && action_q == ACT_DISPATCH)) dispatch_req <= next_request;
   end
 
   assign dispatch_valid = lane_hold_valid;
 
   // replay requests, queued behind the login accepted record; a login waits for
   // an earlier replay of the session to end
-  assign replay_valid      = step == REPLAY && !record_valid && !replaying[session];
-  assign replay_session    = session;
-  assign replay_first      = pending_first;
-  assign replay_completion = pending_completion;
-  assign replay_reason     = reason_of(kill_code[session]);
-  assign replay_cancelled  = cancelled_store[session];
-  assign replay_traded     = traded_store[session];
+  // journal reads follow the replay request, so that the summaries stamped meanwhile
+  // are sent by the replay after the older records
+  assign replay_valid   = step == REPLAY && !record_valid && !replaying[session];
+  assign replay_session = session;
+  assign replay_first   = pending_first;
 
   // tables written by the message steps and the walk end
   logic walk_done_hit;
@@ -667,6 +683,22 @@ module mce_port_session #(
       inbound_store[session] <= sequence_after;
     if (walk_done_hit) cancelled_store[walk_done_index] <= walk_cancelled;
     if (walk_done_hit) traded_store[walk_done_index]    <= walk_traded;
+    if (walk_done_hit) ended_store[walk_done_index]     <= kill_code[walk_done_index];
+  end
+
+  // journal end records of a login, counted modulo four, so the count is back at
+  // zero when the fourth arrives; the table is cleared by the fill after a reset
+  logic [1:0] journal_seen;
+  logic       journal_counted;
+  logic       journal_last;
+
+  assign journal_seen    = journal_count[journal_end_session];
+  assign journal_counted = journal_end_valid && journal_wait[journal_end_session];
+  assign journal_last    = journal_counted && journal_seen == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (filling)              journal_count[fill[3:0]]           <= 2'd0;
+    else if (journal_counted) journal_count[journal_end_session] <= journal_seen + 2'd1;
   end
 
   // duplicate counts in distributed ram read as zero until written after a reset
@@ -726,14 +758,14 @@ module mce_port_session #(
       login_replay       <= 1'b0;
       instrument_ok      <= 1'b0;
       side_ok            <= 1'b0;
-      pending_completion <= 1'b0;
+      pending_journal    <= 1'b0;
       record_valid       <= 1'b0;
     end else begin
       if (record_valid && record_ready) record_valid <= 1'b0;
 
       case (step)
         IDLE: begin
-          if (logout_push || heartbeat_push) begin
+          if (completion_push || logout_push || heartbeat_push) begin
             record_valid <= 1'b1;
           end else if (rx_msg_valid && rx_msg_ready) begin
             message <= rx_msg_data;
@@ -767,20 +799,25 @@ module mce_port_session #(
               record_valid <= 1'b1;
             end
             ACT_LOGIN: begin
-              record_valid       <= 1'b1;
-              pending_completion <= completion_pending[session];
-              if (login_replay || completion_pending[session])
-                step <= REPLAY;
+              record_valid    <= 1'b1;
+              pending_journal <= completion_pending[session];
+              if (login_replay)                    step <= REPLAY;
+              else if (completion_pending[session]) step <= JOURNAL;
             end
             ACT_REPLAY: begin
-              pending_completion <= 1'b0;
-              step               <= REPLAY;
+              pending_journal <= 1'b0;
+              step            <= REPLAY;
             end
             default: ;
           endcase
         end
 
-        REPLAY: if (replay_valid && replay_ready) step <= IDLE;
+        REPLAY: if (replay_valid && replay_ready) begin
+          if (pending_journal) step <= JOURNAL;
+          else                 step <= IDLE;
+        end
+
+        JOURNAL: if (journal_fire) step <= IDLE;
 
         default: step <= IDLE;
       endcase
@@ -789,7 +826,11 @@ module mce_port_session #(
 
   // records and replay requests
   always_ff @(posedge clk) begin
-    if (logout_push) begin
+    if (completion_push) begin
+      record_data <= make_record(REC_COMPLETION, {2'(PORT), completion_pick},
+                                 reason_of(ended_store[completion_pick]),
+                                 {cancelled_store[completion_pick], traded_store[completion_pick]});
+    end else if (logout_push) begin
       record_data <= make_record(REC_LOGOUT, {2'(PORT), logout_pick},
                                  reason_of(kill_code[logout_pick]), '0);
     end else if (heartbeat_push) begin
@@ -804,9 +845,7 @@ module mce_port_session #(
                                  {sequence_after, 32'h0});
     end
 
-    // the replay engine clamps a first number past the newest record, so all ones
-    // asks for the completion record alone
-    if (decide_fire && action_q == ACT_LOGIN)  pending_first <= login_replay ? login_next : 32'hFFFF_FFFF;
+    if (decide_fire && action_q == ACT_LOGIN)  pending_first <= login_next;
     if (decide_fire && action_q == ACT_REPLAY) pending_first <= replay_start;
   end
 
@@ -819,6 +858,8 @@ module mce_port_session #(
       walk_pending       <= '0;
       logout_pending     <= '0;
       completion_pending <= '0;
+      journal_wait       <= '0;
+      completion_due     <= '0;
       heartbeat_pending  <= '0;
       sent_flag          <= '0;
       heard_flag         <= '0;
@@ -854,11 +895,18 @@ module mce_port_session #(
         heard_flag[session]         <= 1'b1;
       end
 
+      if (journal_fire) journal_wait[session] <= 1'b1;
+      if (journal_last) begin
+        journal_wait[journal_end_session]   <= 1'b0;
+        completion_due[journal_end_session] <= 1'b1;
+      end
+      if (completion_push) completion_due[completion_pick] <= 1'b0;
+
       if (barrier_fire) barrier_pending[barrier_pick] <= 1'b0;
       if (barrier_done) walk_pending[barrier_head] <= 1'b1;
 
       if (walk_valid && walk_ready) walk_valid <= 1'b0;
-      if (!walk_valid && walk_chosen && walk_pending[walk_pick]) begin
+      if (!walk_valid && walk_chosen && walk_allowed[walk_pick]) begin
         walk_valid                <= 1'b1;
         walk_session              <= {2'(PORT), walk_pick};
         walk_reason               <= reason_of(kill_code[walk_pick]);

@@ -29,7 +29,7 @@ BUGS = [
     ("notional limit", "rtl/core/mce_port_risk.sv",
      "multiplier[fill[IW-1:0]] <= 16'd1;", "multiplier[fill[IW-1:0]] <= 16'd0;"),
     ("dispatch", "rtl/core/mce_port_dispatch.sv",
-     "assign lane     = in_req.instrument[1:0];", "assign lane     = in_req.instrument[2:1];"),
+     "assign lane       = in_req.instrument[1:0];", "assign lane       = in_req.instrument[2:1];"),
     ("class priority", "rtl/core/mce_port_report.sv",
      "mce_pkg::REC_FILL:                                             return 2'd1;",
      "mce_pkg::REC_FILL:                                             return 2'd0;"),
@@ -70,8 +70,7 @@ BUGS = [
      "assign slot_move = slot_valid && class_room[slot_class];",
      "assign slot_move = slot_valid && class_room[slot_class] && turn == 3'd2;"),
     ("login replay", "rtl/core/mce_port_session.sv",
-     "pending_first <= login_replay ? login_next : 32'hFFFF_FFFF;",
-     "pending_first <= login_replay ? login_next + 32'd1 : 32'hFFFF_FFFF;"),
+     "pending_first <= login_next;", "pending_first <= login_next + 32'd1;"),
     ("lapse kill", "rtl/core/mce_port_session.sv",
      "lapse_valid   <= !heard_flag[visit] && lapse_due;", "lapse_valid   <= 1'b0;"),
     ("barrier markers", "rtl/core/mce_port_session.sv",
@@ -97,7 +96,7 @@ BUGS = [
     ("register bus", "rtl/core/mce_port_session.sv",
      "reg_ack   <= reg_own;", "reg_ack   <= reg_own || reg_ack;"),
     ("reset", "rtl/core/mce_port_session.sv",
-     "assign rx_msg_ready   = risk_ready && step == IDLE", "assign rx_msg_ready   = step == IDLE"),
+     "assign rx_msg_ready    = risk_ready && step == IDLE", "assign rx_msg_ready    = step == IDLE"),
     ("reset", "rtl/core/mce_port_report.sv",
      "assign take      = running && offered_valid", "assign take      = offered_valid"),
     ("shared read", "rtl/core/mce_port_session.sv",
@@ -113,6 +112,32 @@ BUGS = [
     ("sequence stamping", "rtl/core/mce_port_report.sv",
      "if (primed && !running) sequence_store[fill[3:0]] <= stamp_after;",
      "if (1'b0) sequence_store[fill[3:0]] <= stamp_after;"),
+    ("journal reads", "rtl/core/mce_port_session.sv",
+     "else if (completion_pending[session]) step <= JOURNAL;", "else if (1'b0) step <= JOURNAL;"),
+    ("journal reads", "rtl/core/mce_port_session.sv",
+     "next_request.op      = LOP_JOURNAL;", "next_request.op      = LOP_NEW;"),
+    ("journal reads", "rtl/core/mce_port_dispatch.sv",
+     "|| in_req.op == mce_pkg::LOP_JOURNAL;", ";"),
+    ("journal completion", "rtl/core/mce_port_session.sv",
+     "assign journal_last    = journal_counted && journal_seen == 2'd3;",
+     "assign journal_last    = journal_counted && journal_seen == 2'd2;"),
+    ("journal completion", "rtl/core/mce_port_report.sv",
+     "slot_valid <= !journal_end;", "slot_valid <= 1'b1;"),
+    ("journal completion", "rtl/core/mce_port_session.sv",
+     "assign walk_allowed = walk_pending & ~journal_wait & ~completion_due;",
+     "assign walk_allowed = walk_pending;"),
+    ("pair", "rtl/core/mce_port_report.sv",
+     "(c == 2 && stamp_pair) ? 2'd2 : 2'd1;", "(c == 2 && stamp_pair) ? 2'd1 : 2'd1;"),
+    ("pair", "rtl/core/mce_port_report.sv",
+     "if (pair_ready) pick.body[31:0] <= partner_id;", ""),
+    ("pair alone", "rtl/core/mce_port_report.sv",
+     "assign class_ready[2] = class_valid[2] && (ring_room || head_kind == mce_pkg::REC_HEARTBEAT);",
+     "assign class_ready[2] = class_valid[2] && (ring_room || head_kind == mce_pkg::REC_HEARTBEAT) &&\n"
+     "                          (pair_ready || !walker_cancel(head_kind, class_out[2][71:64]));"),
+    ("pair session", "rtl/core/mce_port_report.sv",
+     "partner[35:32] == out_data[75:72];", "1'b1;"),
+    ("pair class", "rtl/core/mce_port_report.sv",
+     "(reason == mce_pkg::CX_KILL || reason == mce_pkg::CX_CLIENT_LOGOUT)", "reason != 8'd0"),
     ("market data", "rtl/core/mce_mdpack.sv",
      "sequence_number <= sequence_number + 32'd1;", "sequence_number <= sequence_number + 32'd2;"),
 ]
@@ -146,13 +171,18 @@ def run(index, bug):
 
 
 def main():
+    # names on the command line pick the checks whose faults are planted
+    chosen = [(index, bug) for index, bug in enumerate(BUGS) if len(sys.argv) < 2 or bug[0] in sys.argv[1:]]
+    if not chosen:
+        print("planted: no fault for %s" % ", ".join(sys.argv[1:]))
+        return 1
     missed = 0
-    for index, bug in enumerate(BUGS):
+    for index, bug in chosen:
         outcome = run(index, bug)
         print("%2d %-18s %-28s %s" % (index, bug[0], os.path.basename(bug[1]), outcome))
         if outcome != "caught":
             missed += 1
-    print("planted: %d of %d caught" % (len(BUGS) - missed, len(BUGS)))
+    print("planted: %d of %d caught" % (len(chosen) - missed, len(chosen)))
     return 1 if missed else 0
 
 

@@ -428,6 +428,19 @@ module tb_port;
     return r.client_ref[7:0];
   endfunction
 
+  function automatic int count_ops(input int k, input int s, input lane_op_e op);
+    int n;
+    n = 0;
+    for (int i = 0; i < lane_count[k]; i++)
+      if (field_op(lane_log[512 * (k) + i]) == op && field_session(lane_log[512 * (k) + i]) == 6'(BASE + s)) n++;
+    return n;
+  endfunction
+
+  // a lane ends its journal read with a journal end record, which the port never sends
+  task automatic journal_end(input int k, input int s);
+    lane_record(k, lane_rec(REC_COMPLETION, s, 8'd0, 64'h0));
+  endtask
+
   function automatic int count_barriers(input int k, input int s);
     int n;
     n = 0;
@@ -440,6 +453,7 @@ module tb_port;
   logic [31:0] value;
   record_t     r;
   int          start_lane [4];
+  int          journal_lane [4];
   int          mark;
   int          worst;
   bit          seen [1100];
@@ -706,13 +720,62 @@ module tb_port;
     expect_record("lapse kill", REC_LOGOUT, 0, CX_HEARTBEAT, 64'h0, 1'b1);
     reg_get(session_reg(0, 3), value);
     check(value[1:0] == 2'd0 && value[15:8] == CX_HEARTBEAT, "lapse kill", $sformatf("status %h", value));
+    // login after the walk: a journal read in every lane queue behind the login
+    // accepted record, and the completion record only after four journal ends
+    for (int k = 0; k < 4; k++) start_lane[k] = lane_count[k];
     send(MSG_LOGIN, 0, 32'd100, login_body(32'h1234_5678, 32'd0));
     expect_record("login", REC_LOGIN_ACK, 0, 8'd0, {32'd101, next_out[0]}, 1'b1);
-    expect_record("completion", REC_COMPLETION, 0, CX_HEARTBEAT, {32'd7, 32'd1}, 1'b1);
+    mark = out_cycle[out_read - 1];
+    wait_cycles(10);
+    for (int k = 0; k < 4; k++) begin
+      check(lane_count[k] == start_lane[k] + 1 && field_op(lane_log[512 * k + start_lane[k]]) == LOP_JOURNAL &&
+            field_session(lane_log[512 * k + start_lane[k]]) == 6'(BASE), "journal reads",
+            $sformatf("lane %0d: %0d requests, first %h", k, lane_count[k] - start_lane[k],
+                      lane_log[512 * k + start_lane[k]]));
+      journal_lane[k] = lane_cycle[512 * k + start_lane[k]];
+    end
+    check(journal_lane[0] == journal_lane[1] && journal_lane[0] == journal_lane[2] &&
+          journal_lane[0] == journal_lane[3], "journal reads", "journal reads not placed in one cycle");
+    lane_record(2, lane_rec(REC_SUMMARY, 0, 8'd0, {32'h0000_7002, 32'h0005_0000}));
+    journal_end(2, 0);
+    journal_end(0, 0);
+    lane_record(3, lane_rec(REC_SUMMARY, 0, 8'd0, {32'h0000_7003, 32'h0000_0000}));
+    journal_end(3, 0);
+    expect_record("journal completion", REC_SUMMARY, 0, 8'd0, {32'h0000_7002, 32'h0005_0000}, 1'b1);
+    expect_record("journal completion", REC_SUMMARY, 0, 8'd0, {32'h0000_7003, 32'h0000_0000}, 1'b1);
+    expect_quiet("journal completion", 60);
+
+    // a kill while the journal reads are out places its barriers behind them, and
+    // its walk is requested only once the completion record is queued
+    send(MSG_LOGOUT, 0, 32'd101, 192'h0);
+    wait_cycles(60);
+    check(killing[0], "journal completion", "logout did not kill the session");
+    for (int k = 0; k < 4; k++)
+      check(count_ops(k, 0, LOP_BARRIER) == 2 && field_op(lane_log[512 * k + lane_count[k] - 1]) == LOP_BARRIER,
+            "journal completion", $sformatf("lane %0d barrier", k));
+    check(!walk_valid, "journal completion", "walk requested before the completion record");
+    lane_record(1, lane_rec(REC_SUMMARY, 0, 8'd0, {32'h0000_7001, 32'h0001_0000}));
+    journal_end(1, 0);
+    expect_record("journal completion", REC_SUMMARY, 0, 8'd0, {32'h0000_7001, 32'h0001_0000}, 1'b1);
+    check(!walk_valid, "journal completion", "walk requested before the completion record");
+    expect_record("journal completion", REC_COMPLETION, 0, CX_HEARTBEAT, {32'd7, 32'd1}, 1'b1);
+    wait_walk("journal completion", 0, CX_CLIENT_LOGOUT);
+    finish_walk(0, 32'd0, 32'd0);
+    expect_record("journal completion", REC_LOGOUT, 0, CX_CLIENT_LOGOUT, 64'h0, 1'b1);
+    for (int k = 0; k < 4; k++) start_lane[k] = lane_count[k];
+    send(MSG_LOGIN, 0, 32'd200, login_body(32'h1234_5678, 32'd0));
+    expect_record("login", REC_LOGIN_ACK, 0, 8'd0, {32'd201, next_out[0]}, 1'b1);
+    wait_cycles(10);
+    for (int k = 0; k < 4; k++) journal_end(k, 0);
+    expect_record("journal completion", REC_COMPLETION, 0, CX_CLIENT_LOGOUT, {32'd0, 32'd0}, 1'b1);
 
     // kill command: barrier behind queued orders, walk after all four acknowledgements
     send(MSG_LOGIN, 2, 32'd1, login_body(32'h0, 32'd0));
     expect_record("login", REC_LOGIN_ACK, 2, 8'd0, {32'd2, next_out[2]}, 1'b1);
+    wait_cycles(10);
+    for (int k = 0; k < 4; k++)
+      check(count_ops(k, 2, LOP_JOURNAL) == 0, "journal reads",
+            $sformatf("lane %0d has a journal read of a login without a completion record", k));
     lane_stall = 4'b1111;
     for (int k = 0; k < 4; k++) start_lane[k] = lane_count[k];
     send(MSG_NEW_ORDER, 2, 32'd2, order_body(16'd8, 8'd0, 8'd0, 16'd1, 16'd1, 32'd51));
@@ -748,19 +811,71 @@ module tb_port;
     for (int k = 0; k < 4; k++)
       check(count_barriers(k, 2) == 1, "second kill", $sformatf("lane %0d saw another barrier", k));
     check(killing == 16'h0004, "second kill", $sformatf("killing %h", killing));
+    // walker cancels waiting together leave two to a walk cancel record
+    mac_on = 1'b0;
+    wait_cycles(10);
     lane_record(0, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h81, 32'd1}));
     lane_record(1, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h82, 32'd1}));
     lane_record(2, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h83, 32'd1}));
-    expect_record("kill command", REC_CANCEL, 2, CX_KILL, {32'h81, 32'd1}, 1'b1);
-    expect_record("kill command", REC_CANCEL, 2, CX_KILL, {32'h82, 32'd1}, 1'b1);
-    expect_record("kill command", REC_CANCEL, 2, CX_KILL, {32'h83, 32'd1}, 1'b1);
+    wait_cycles(20);
+    mac_on = 1'b1;
+    expect_record("pair", 8'h8A, 2, CX_KILL, {32'h81, 32'h82}, 1'b1);
+    expect_record("pair", REC_CANCEL, 2, CX_KILL, {32'h83, 32'd1}, 1'b1);
+    expect_quiet("pair", 40);
+
+    // one with no partner waiting leaves at once
+    lane_record(3, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h84, 32'd1}));
+    mark = cycle;
+    expect_record("pair alone", REC_CANCEL, 2, CX_KILL, {32'h84, 32'd1}, 1'b1);
+    check(out_cycle[out_read - 1] - mark <= 9, "pair alone",
+          $sformatf("walker cancel to mac in %0d cycles", out_cycle[out_read - 1] - mark));
+
+    // no pair with another session's walker cancel
+    mac_on = 1'b0;
+    wait_cycles(10);
+    lane_record(0, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h85, 32'd1}));
+    lane_record(1, lane_rec(REC_CANCEL, 3, CX_KILL, {32'h86, 32'd1}));
+    lane_record(2, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h87, 32'd1}));
+    wait_cycles(20);
+    mac_on = 1'b1;
+    expect_record("pair session", REC_CANCEL, 2, CX_KILL, {32'h85, 32'd1}, 1'b1);
+    expect_record("pair session", REC_CANCEL, 3, CX_KILL, {32'h86, 32'd1}, 1'b1);
+    expect_record("pair session", REC_CANCEL, 2, CX_KILL, {32'h87, 32'd1}, 1'b1);
+
+    // nor with a record of another class or another kind of cancel
+    mac_on = 1'b0;
+    wait_cycles(10);
+    lane_record(0, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h88, 32'd1}));
+    lane_record(1, lane_rec(REC_FILL, 2, 8'd0, {32'h89, 32'h0001_0064}));
+    lane_record(2, lane_rec(REC_CANCEL, 2, CX_CLIENT, {32'h8A, 32'd1}));
+    lane_record(3, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h8B, 32'd1}));
+    wait_cycles(20);
+    mac_on = 1'b1;
+    expect_record("pair class", REC_FILL, 2, 8'd0, {32'h89, 32'h0001_0064}, 1'b1);
+    expect_record("pair class", REC_CANCEL, 2, CX_KILL, {32'h88, 32'd1}, 1'b1);
+    expect_record("pair class", REC_CANCEL, 2, CX_CLIENT, {32'h8A, 32'd1}, 1'b1);
+    expect_record("pair class", REC_CANCEL, 2, CX_KILL, {32'h8B, 32'd1}, 1'b1);
     finish_walk(2, 32'd11, 32'd2);
     expect_record("kill command", REC_LOGOUT, 2, CX_KILL, 64'h0, 1'b1);
 
-    // login with replay from the session's second record, then the completion record
+    // login with replay from the session's second record: the journal reads follow
+    // the replay request, so summaries come after the replayed records (the walk
+    // cancel record among them), and the completion record last
+    for (int k = 0; k < 4; k++) start_lane[k] = lane_count[k];
     send(MSG_LOGIN, 2, 32'd40, login_body(32'h0, 32'd2));
+    mark = 0;
+    while (lane_count[0] == start_lane[0] && mark < 100) begin
+      @(negedge clk);
+      mark++;
+    end
+    for (int k = 0; k < 4; k++)
+      check(lane_count[k] == start_lane[k] + 1 && count_ops(k, 2, LOP_JOURNAL) == 1, "journal reads",
+            $sformatf("lane %0d journal read after a login with a replay", k));
+    lane_record(1, lane_rec(REC_SUMMARY, 2, 8'd0, {32'h0000_9001, 32'h0002_0000}));
+    for (int k = 0; k < 4; k++) journal_end(k, 2);
     expect_record("login replay", REC_LOGIN_ACK, 2, 8'd0, {32'd41, next_out[2]}, 1'b1);
     expect_replay("login replay", 2, 32'd2);
+    expect_record("login replay", REC_SUMMARY, 2, 8'd0, {32'h0000_9001, 32'h0002_0000}, 1'b1);
     expect_record("completion", REC_COMPLETION, 2, CX_KILL, {32'd11, 32'd2}, 1'b1);
     expect_quiet("login replay", 50);
 
