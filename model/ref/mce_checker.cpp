@@ -237,6 +237,14 @@ bool Checker::match(int s, const Record& r, const std::string& context) {
     return fail(context + ": unexpected login accepted; pending:" + pending_text(s));
   }
 
+  // a walk cancel record carries two walker cancels of the session, in order, without
+  // their quantities
+  if (r.type == REC_WALK_CANCEL) {
+    if (r.reason != CX_KILL && r.reason != CX_CLIENT_LOGOUT)
+      return fail(context + ": walk cancel record with reason " + std::to_string(r.reason));
+    return match_walker_cancel(s, r.word8, r.reason, context) && match_walker_cancel(s, r.word12, r.reason, context);
+  }
+
   if (r.type == REC_FILL || r.type == REC_CANCEL) {
     bool named = false;
     std::string out_of_order;
@@ -283,11 +291,36 @@ bool Checker::match(int s, const Record& r, const std::string& context) {
     if (e.control != 0) continue;
     if (e.summary != (r.type == REC_SUMMARY)) continue;
     if (resolves(e, r)) {
+      // the completion record follows the execution summaries of its login
+      if (r.type == REC_COMPLETION)
+        for (const auto& other : track.pending)
+          if (other.second.summary && other.first < entry.first)
+            return fail(context + ": completion ahead of the execution summary " + expected_text(other.second));
       consume(s, entry.first);
       return true;
     }
   }
   return fail(context + ": unexpected; pending:" + pending_text(s));
+}
+
+bool Checker::match_walker_cancel(int s, uint32_t order_id, uint8_t reason, const std::string& context) {
+  SessionTrack& track = sessions_[size_t(s)];
+  for (auto& entry : track.pending) {
+    const Expected& e = entry.second;
+    if (!e.walker || e.record.reason != reason) continue;
+    const Order* o = model_.order(e.order);
+    if (o == nullptr || !o->bound || o->design_id != order_id) continue;
+    auto queue = order_pending_.find(e.order);
+    if (queue == order_pending_.end() || queue->second.empty() || queue->second.front() != entry.first) {
+      auto first = queue == order_pending_.end() || queue->second.empty() ? track.pending.end()
+                                                                            : track.pending.find(queue->second.front());
+      return fail(context + ": walker cancel of " + hex32(order_id) + " out of order for its order, the model expects first " +
+                  (first == track.pending.end() ? std::string("?") : expected_text(first->second)));
+    }
+    consume(s, entry.first);
+    return true;
+  }
+  return fail(context + ": names " + hex32(order_id) + ", an order that was not walked; pending:" + pending_text(s));
 }
 
 bool Checker::market_data(const uint8_t bytes[16]) { return market_data(Record::decode(bytes)); }

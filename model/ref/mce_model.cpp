@@ -123,6 +123,10 @@ std::string Record::text() const {
   case REC_LOGOUT:
     std::snprintf(text, sizeof text, "logout s=%u seq=%u reason=%u", session, sequence, reason);
     break;
+  case REC_WALK_CANCEL:
+    std::snprintf(text, sizeof text, "walk cancel s=%u seq=%u reason=%u id=%s id=%s", session, sequence, reason,
+                  hex32(word8).c_str(), hex32(word12).c_str());
+    break;
   case REC_LEVEL:
     std::snprintf(text, sizeof text, "level seq=%u instrument=%u side=%u price=%u total=%u", sequence, word8 >> 16,
                   reason, word8 & 0xFFFF, word12);
@@ -209,15 +213,33 @@ void BookModel::core_reset() {
 
 void BookModel::fault(const std::string& text) { faults_.push_back(text); }
 
-void BookModel::emit(const Record& record, uint64_t order, bool summary) {
+void BookModel::emit(const Record& record, uint64_t order, bool summary, bool walker) {
   const Session& session = sessions_[record.session & 63];
   if (in_lane_ && session.dropping && lane_ >= 0 && session.lane_killing[size_t(lane_)]) return;
   Expected e;
   e.record = record;
   e.order = order;
   e.summary = summary;
+  e.walker = walker;
   e.serial = next_serial_++;
   expected_.push_back(e);
+}
+
+// the completion record comes from the session unit, so it is never dropped
+void BookModel::complete(int s) {
+  Session& session = sessions_[size_t(s)];
+  if (!session.completion_pending) return;
+  Record r;
+  r.type = REC_COMPLETION;
+  r.session = uint8_t(s);
+  r.reason = session.completion_reason;
+  r.word8 = session.done_cancelled;
+  r.word12 = session.done_traded;
+  bool in_lane = in_lane_;
+  in_lane_ = false;
+  emit(r);
+  in_lane_ = in_lane;
+  session.completion_pending = false;
 }
 
 void BookModel::reject(int session, uint8_t reason, uint32_t client_ref, uint32_t detail) {
@@ -278,6 +300,9 @@ void BookModel::message(int port, const uint8_t bytes[32]) {
     e.serial = next_serial_++;
     expected_.push_back(e);
 
+    // the port places journal reads only for a login with a completion record held,
+    // and queues that record once all four have been read
+    if (!session.completion_pending) return;
     if (options_.journal_read_via_port_queue) {
       for (int lane = 0; lane < LANES; lane++) {
         Item item{};
@@ -285,26 +310,17 @@ void BookModel::message(int port, const uint8_t bytes[32]) {
         item.session = s;
         queues_[size_t(port)][size_t(lane)].push_back(item);
       }
-    } else {
-      in_lane_ = true;
-      for (int lane = 0; lane < LANES; lane++) {
-        lane_ = lane;
-        read_journal(lane, s);
-      }
-      in_lane_ = false;
-      lane_ = -1;
+      session.journal_reads = LANES;
+      return;
     }
-
-    if (session.completion_pending) {
-      Record r;
-      r.type = REC_COMPLETION;
-      r.session = uint8_t(s);
-      r.reason = session.completion_reason;
-      r.word8 = session.done_cancelled;
-      r.word12 = session.done_traded;
-      emit(r);
-      session.completion_pending = false;
+    in_lane_ = true;
+    for (int lane = 0; lane < LANES; lane++) {
+      lane_ = lane;
+      read_journal(lane, s);
     }
+    in_lane_ = false;
+    lane_ = -1;
+    complete(s);
     return;
   }
 
@@ -448,6 +464,7 @@ void BookModel::apply(int lane, int port, const Item& item) {
     break;
   case Work::Journal:
     read_journal(lane, item.session);
+    if (--sessions_[size_t(item.session)].journal_reads == 0) complete(item.session);
     break;
   }
   in_lane_ = false;
@@ -829,7 +846,7 @@ void BookModel::walker_admitted(int lane, uint32_t order_id) {
     r.word12 = order.remaining << 16;
     in_lane_ = true;
     lane_ = lane;
-    emit(r, order.number);
+    emit(r, order.number, false, true);
     in_lane_ = false;
     lane_ = -1;
   }

@@ -18,7 +18,7 @@ enum : uint8_t {
 
   REC_ACK = 0x81, REC_REJECT = 0x82, REC_FILL = 0x83, REC_CANCEL = 0x84,
   REC_SUMMARY = 0x85, REC_COMPLETION = 0x86, REC_HEARTBEAT = 0x87,
-  REC_LOGIN_ACK = 0x88, REC_LOGOUT = 0x89, REC_LEVEL = 0xC1,
+  REC_LOGIN_ACK = 0x88, REC_LOGOUT = 0x89, REC_WALK_CANCEL = 0x8A, REC_LEVEL = 0xC1,
 
   RJ_NOT_LOGGED = 1, RJ_SEQ_GAP = 2, RJ_BAD_TYPE = 3, RJ_INSTRUMENT = 4,
   RJ_BAND = 5, RJ_QUANTITY = 6, RJ_NOTIONAL = 7, RJ_UNKNOWN = 8,
@@ -72,6 +72,7 @@ struct Expected {
   uint64_t order = 0;
   uint64_t serial = 0;     // model generation order
   bool summary = false;    // execution summary, exempt from per-order ordering
+  bool walker = false;     // cancel record of a walker cancel, which a walk cancel record can carry
   int control = 0;         // 0 record, 1 login accepted, 3 replay request, 4 core reset
   uint32_t replay_first = 0, replay_count = 0;
 };
@@ -98,7 +99,7 @@ struct Options {
   bool drop_records_while_link_killed = true;  // reasons 4 and 5 drop lane records until the next login
   bool logout_kills = true;                 // a logout message kills the session with reason 7
   bool logout_record_at_walk_end = true;    // the logout record of a kill is sent when its walk ends
-  bool journal_read_via_port_queue = false; // a login queues a journal read to each lane (lane_req op 3)
+  bool journal_read_via_port_queue = true;  // a login queues a journal read to each lane (lane_req op 3)
   bool tag_names_lane = true;               // the tag's two low bits are the allocating lane
   uint32_t node_capacity = NODES - 1;
 };
@@ -187,6 +188,7 @@ private:
     int barriers = 0;                // lanes that have taken the barrier
     bool walking = false;
     bool completion_pending = false;
+    int journal_reads = 0;           // journal reads of the login not yet admitted
     bool dropping = false;           // lane records dropped after a link-down or heartbeat kill
     bool logged_in_at_kill = false;
     uint8_t completion_reason = 0;
@@ -203,7 +205,8 @@ private:
     std::vector<Level> bid, ask;     // by level index
   };
 
-  void emit(const Record& record, uint64_t order = 0, bool summary = false);
+  void emit(const Record& record, uint64_t order = 0, bool summary = false, bool walker = false);
+  void complete(int session);
   void reject(int session, uint8_t reason, uint32_t client_ref, uint32_t detail);
   void apply(int lane, int port, const Item& item);
   void apply_new(const Item& item);
@@ -271,6 +274,7 @@ private:
   bool fail(const std::string& text);
   bool match(int session, const Record& record, const std::string& context);
   bool resolves(const Expected& expected, const Record& record) const;
+  bool match_walker_cancel(int session, uint32_t order_id, uint8_t reason, const std::string& context);
   void consume(int session, uint64_t serial);
   std::string expected_text(const Expected& expected) const;
   std::string pending_text(int session) const;

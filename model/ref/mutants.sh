@@ -102,5 +102,20 @@ mutant checker-login-consumes mce_checker.cpp \
 mutant walk-tag-lane-unchecked mce_integrity.cpp \
   "      if (int(node.w0.tag & 3) != lane)" \
   "      if (false)"
+mutant completion-at-login mce_model.cpp \
+  "      session.journal_reads = LANES;
+      return;" \
+  "      session.journal_reads = LANES;
+      complete(s);
+      return;"
+mutant checker-completion-order-free mce_checker.cpp \
+  "          if (other.second.summary && other.first < entry.first)" \
+  "          if (false)"
+mutant checker-pair-second-unchecked mce_checker.cpp \
+  "match_walker_cancel(s, r.word8, r.reason, context) && match_walker_cancel(s, r.word12, r.reason, context);" \
+  "match_walker_cancel(s, r.word8, r.reason, context);"
+mutant checker-pair-any-cancel mce_checker.cpp \
+  "    if (!e.walker || e.record.reason != reason) continue;" \
+  "    if (e.record.type != REC_CANCEL) continue;"
 
 exit $status

@@ -469,6 +469,129 @@ void kill_walk_and_login(bool journal_via_queue) {
   must_pass(b);
 }
 
+// walker cancels of one session sent two to a walk cancel record
+void walk_cancel_records() {
+  Bench b('A');
+  band(b, 1, 90);
+  CHECK(b.login(seller));
+  b.order(seller, 1, 1, 100, 10, 1);
+  b.order(seller, 1, 1, 101, 20, 2);
+  b.order(seller, 1, 1, 102, 30, 3);
+  b.admit(1, 1);
+  for (uint32_t n = 1; n <= 3; n++) CHECK(b.ack(seller, id(n, 1), n));
+  b.model.reg_write(0x0004, seller);
+  b.admit_all();
+  b.model.walker_admitted(1, id(2, 1));
+  b.model.walker_admitted(1, id(1, 1));
+  b.model.walker_admitted(1, id(3, 1));
+  CHECK_TEXT(b.simple(seller, REC_WALK_CANCEL, CX_KILL, id(2, 1), id(1, 1)), b.checker.first_error());
+  CHECK_TEXT(b.cancelled(seller, id(3, 1), 30, CX_KILL), b.checker.first_error());
+  b.model.walk_done(seller, 3, 0);
+  CHECK(b.model.faults().empty());
+  CHECK(b.simple(seller, REC_LOGOUT, CX_KILL));
+
+  // the record is replayed as it was sent
+  b.in[seller] = 1;
+  b.model.message(1, msg::login(0, b.in[seller]++, 0, 1));
+  b.admit_all();
+  Record accepted;
+  accepted.type = REC_LOGIN_ACK;
+  accepted.session = seller;
+  accepted.sequence = b.out[seller];
+  accepted.word8 = b.in[seller];
+  accepted.word12 = accepted.sequence;
+  CHECK_TEXT(b.checker.record(1, accepted), b.checker.first_error());
+  for (uint32_t n = 1; n < b.out[seller]; n++) {
+    Record again;
+    again.session = seller;
+    again.sequence = n;
+    if (n <= 3) {
+      again.type = REC_ACK;
+      again.word8 = id(n, 1);
+      again.word12 = n;
+    } else if (n == 4) {
+      again.type = REC_WALK_CANCEL;
+      again.reason = CX_KILL;
+      again.word8 = id(2, 1);
+      again.word12 = id(1, 1);
+    } else if (n == 5) {
+      again.type = REC_CANCEL;
+      again.reason = CX_KILL;
+      again.word8 = id(3, 1);
+      again.word12 = 30 << 16;
+    } else {
+      again.type = REC_LOGOUT;
+      again.reason = CX_KILL;
+    }
+    CHECK_TEXT(b.checker.record(1, again), b.checker.first_error());
+  }
+  CHECK_TEXT(b.simple(seller, REC_COMPLETION, CX_KILL, 3, 0), b.checker.first_error());
+  CHECK(b.level(1, 1, 100, 0));
+  CHECK(b.level(1, 1, 101, 0));
+  CHECK(b.level(1, 1, 102, 0));
+  must_pass(b);
+}
+
+// a walk cancel record that names a resting order, or one cancelled by its client
+void checker_catches_unwalked_pair() {
+  for (int client : {0, 1}) {
+    Bench b('A');
+    band(b, 1, 90);
+    CHECK(b.login(seller));
+    b.order(seller, 1, 1, 100, 10, 1);
+    b.order(seller, 1, 1, 101, 20, 2);
+    b.admit(1, 1);
+    CHECK(b.ack(seller, id(1, 1), 1));
+    CHECK(b.ack(seller, id(2, 1), 2));
+    if (client) {
+      b.cancel(seller, 1, id(2, 1), 3);
+      b.admit(1, 1);
+    }
+    b.model.reg_write(0x0004, seller);
+    b.admit_all();
+    b.model.walker_admitted(1, id(1, 1));
+    CHECK(b.simple(seller, REC_WALK_CANCEL, CX_KILL, id(1, 1), id(2, 1)) == false);
+    CHECK_TEXT(b.checker.first_error().find("not walked") != std::string::npos, b.checker.first_error());
+  }
+}
+
+// after a login, the completion record waits for the journal reads of all four lanes
+// and then follows the summaries
+void completion_after_journal(bool early) {
+  Bench b('A');
+  band(b, 1, 90);
+  CHECK(b.login(buyer));
+  CHECK(b.login(seller));
+  b.order(seller, 1, 1, 100, 10, 1);
+  b.admit(1, 1);
+  CHECK(b.ack(seller, id(1, 1), 1));
+  b.model.reg_write(0x0004, seller);
+  b.admit_all();
+  b.order(buyer, 1, 0, 100, 4, 2);
+  b.admit(1, 0);
+  CHECK(b.ack(buyer, id(2, 1), 2));
+  CHECK(b.fill(buyer, id(2, 1), 4, 100, true));
+  CHECK(b.fill(seller, id(1, 1), 4, 100, false));
+  b.model.walker_admitted(1, id(1, 1));
+  CHECK(b.cancelled(seller, id(1, 1), 6, CX_KILL));
+  b.model.walk_done(seller, 1, 1);
+  CHECK(b.simple(seller, REC_LOGOUT, CX_KILL));
+  b.in[seller] = 1;
+  CHECK(b.login(seller));
+  for (int lane : {0, 2, 3}) b.admit(lane, 1);
+  if (early) {
+    b.admit(1, 1);
+    CHECK(b.simple(seller, REC_COMPLETION, CX_KILL, 1, 1) == false);
+    CHECK_TEXT(b.checker.first_error().find("completion ahead") != std::string::npos, b.checker.first_error());
+    return;
+  }
+  CHECK(b.simple(seller, REC_COMPLETION, CX_KILL, 1, 1) == false);
+  CHECK(b.checker.first_error().find("unexpected") != std::string::npos);
+  b.admit(1, 1);
+  CHECK(b.simple(seller, REC_SUMMARY, 0, id(1, 1), 6 << 16));
+  CHECK(b.simple(seller, REC_COMPLETION, CX_KILL, 1, 1));
+}
+
 void link_down_counts_cancels() {
   Bench b('A');
   band(b, 1, 90);
@@ -512,6 +635,7 @@ void link_down_counts_cancels() {
   CHECK(b.simple(seller + 1, REC_LOGOUT, CX_LINK_DOWN));
   b.in[seller] = 1;
   CHECK(b.login(seller));
+  b.admit_all();
   CHECK_TEXT(b.simple(seller, REC_SUMMARY, 0, id(1, 1), 6 << 16), b.checker.first_error());
   CHECK(b.simple(seller, REC_COMPLETION, CX_LINK_DOWN, 2, 1));
   CHECK(b.level(1, 1, 100, 0));
@@ -535,6 +659,7 @@ void replay() {
 
   // login asking for 2 onwards: login accepted carries 4 without consuming it, then 2 and 3 again
   b.model.message(0, msg::login(0, 10, 0, 2));
+  b.admit_all();
   Record accepted;
   accepted.type = REC_LOGIN_ACK;
   accepted.session = 0;
@@ -722,6 +847,7 @@ void random_loopback(char variant, unsigned seed, bool with_kill) {
   std::map<int, std::vector<uint32_t>> known;
   std::map<int, std::vector<Expected>> outgoing;
   uint32_t next_ref = 1;
+  int walk_pairs = 0;
 
   auto both = [&](int port, const Message& m) {
     b.model.message(port, m);
@@ -739,14 +865,24 @@ void random_loopback(char variant, unsigned seed, bool with_kill) {
       outgoing[e.record.session].push_back(e);
     }
   };
+  // the report unit never moves a completion record ahead of a summary, and sends two
+  // walker cancels that meet in its cancel queue as one walk cancel record
   auto flush = [&](int s) {
     std::vector<Expected>& list = outgoing[s];
     for (size_t i = 0; i + 1 < list.size(); i++)
-      if (pick(3) == 0 && list[i].order != list[i + 1].order && list[i].control == 0 && list[i + 1].control == 0)
+      if (pick(3) == 0 && list[i].order != list[i + 1].order && list[i].control == 0 && list[i + 1].control == 0 &&
+          list[i].record.type != REC_COMPLETION && list[i + 1].record.type != REC_COMPLETION)
         std::swap(list[i], list[i + 1]);
-    for (const Expected& e : list) {
+    for (size_t i = 0; i < list.size(); i++) {
+      const Expected& e = list[i];
       Record r = e.record;
       if (e.order != 0) r.word8 = oracle.order(e.order)->design_id;
+      if (e.walker && i + 1 < list.size() && list[i + 1].walker && pick(2) == 0) {
+        r.type = REC_WALK_CANCEL;
+        r.word12 = oracle.order(list[i + 1].order)->design_id;
+        i++;
+        walk_pairs++;
+      }
       if (e.control == 1) {
         r.sequence = b.out[size_t(s)];
         r.word12 = r.sequence;
@@ -833,7 +969,7 @@ void random_loopback(char variant, unsigned seed, bool with_kill) {
   for (const auto& level : oracle.touched_levels())
     CHECK(b.level(int(level.first >> 17), int(level.first >> 16) & 1, level.first & 0xFFFF, uint32_t(level.second)));
   CHECK(b.checker.records_checked() > 20000);
-  CHECK(!with_kill || walked);
+  CHECK(!with_kill || (walked && walk_pairs > 0));
   CHECK_TEXT(b.model.faults().empty(), b.model.faults().empty() ? "" : b.model.faults()[0]);
   must_pass(b);
 }
@@ -882,6 +1018,10 @@ int main() {
   test::run("band moves", band_moves);
   test::run("kill, walk and login summary", [] { kill_walk_and_login(false); });
   test::run("kill, walk and journal read through the lanes", [] { kill_walk_and_login(true); });
+  test::run("walk cancel records", walk_cancel_records);
+  test::run("checker catches a walk cancel record naming an order that was not walked", checker_catches_unwalked_pair);
+  test::run("completion record after the four journal reads", [] { completion_after_journal(false); });
+  test::run("checker catches a completion record ahead of a summary", [] { completion_after_journal(true); });
   test::run("link down counts cancels", link_down_counts_cancels);
   test::run("replay", replay);
   test::run("core reset restarts the book and numbering", core_reset_restarts);
