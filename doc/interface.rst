@@ -68,6 +68,23 @@ outcome against it.
        session is ignored until its walk has ended.
    * - A login during the session's walk
      - Rejected with reason 13.
+   * - Two walker cancel records of one session at the session's port
+     - When the second is waiting in the cancel class as the first is picked,
+       both leave as one walk cancel record (0x8A) with the first order ID in
+       bytes 8 to 11, the second in bytes 12 to 15 and one sequence number.
+       Otherwise each leaves as a cancel record, and the first never waits for
+       the second. A record of another session or another kind between them
+       keeps them apart. The cancelled quantity of each order is its quantity
+       less the fills already reported to the session.
+   * - A login after a walk and the journal reads it places
+     - The journal reads enter the lane queues before any request of the
+       session's later messages. The execution summaries are sent in the
+       order the lanes send them, and the completion record after all of
+       them.
+   * - A kill of a session whose login journal reads are still out
+     - The barrier markers are placed behind the journal reads at once. The
+       walk starts only after the completion record of that login has been
+       queued.
    * - Messages of a session queued when it is killed
      - Messages already dispatched to a lane are applied before the barrier.
        Messages decoded after the kill are rejected with reason 10.

@@ -179,8 +179,10 @@ that load.
 A session killed by command on a port that stays up has its cancels sent on
 its own port. At the 7.8 M cancels a second of the worst access share the port
 cannot keep up (7.53 M records a second, less its acknowledgements), so the
-walker is held by report credit, and a 64K-order walk then takes 65,536 / 7.53
-M = 8.7 ms, inside the 10 ms limit.
+walker is held by report credit. Its cancels then wait in the cancel class and
+leave two to a walk cancel record, and a 64K-order walk takes 32,768 / 7.53 M
+= 4.4 ms, or 5.4 ms beside a full order load (Order ports, Killed session's
+own port), inside the 10 ms limit.
 
 Variant B sweeps
 ----------------

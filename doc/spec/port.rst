@@ -54,7 +54,8 @@ is queued ahead of the session's barrier marker.
      - Result
    * - logged out
      - login with the session's token
-     - logged in, login accepted record, replay and completion (see Login)
+     - logged in, login accepted record, replay, execution summaries and
+       completion (see Login)
    * - logged out
      - login with another token
      - reject 12
@@ -194,8 +195,13 @@ When ``walk_done`` arrives for a killing session, the session is logged out,
 a logout record with the kill's reason is queued for it, and a completion
 record is held for its next login. The completion record carries the kill's
 reason in byte 2, ``walk_cancelled`` in bytes 8 to 11 and ``walk_traded`` in
-bytes 12 to 15, both taken in the cycle of ``walk_done``. The port does not
+bytes 12 to 15, all three kept in the cycle of ``walk_done``. The port does not
 count cancel records itself.
+
+A session killed while the journal reads of its last login are still out gets
+its barrier markers at once, behind those reads, but its walk is requested only
+after the completion record of that login has been queued. The walk therefore
+cannot end and replace the kept counts before they are sent.
 
 The port never drops a record. Every record that a lane sends for a killed
 session is sequenced, written to the ring and handed to the MAC, whatever the
@@ -230,24 +236,31 @@ Login
 A login carries the next outbound sequence number that the gateway expects. The
 login accepted record carries the session's next number ``N`` in bytes 4 to 7
 and again in bytes 12 to 15, and does not consume it. The session then receives
-its records from the number in the login up to ``N - 1`` as a replay, and the
-completion record if a kill has ended since its last login. A next number of 0,
-or one of ``N`` or above, asks for no replay. A login with a completion record
-to deliver and no replay wanted still starts a replay, which holds only the
-completion record.
+its records from the number in the login up to ``N - 1`` as a replay. A next
+number of 0, or one of ``N`` or above, asks for no replay.
 
 The replay runs up to the newest record of the session (see Replay ring), so
-records of the session's new messages that are stamped while it runs, and the
-completion record, are sent by the replay in sequence order after the older
-ones. The gateway therefore sees one unbroken run of sequence numbers after the
-login accepted record. A login of a session whose earlier replay is still
-running (a session killed during a replay and logged in again) waits for that
-replay to end before its own is queued, and the session unit takes no message
-meanwhile.
+records of the session's new messages that are stamped while it runs are sent
+by the replay in sequence order after the older ones. The gateway therefore
+sees one unbroken run of sequence numbers after the login accepted record. A
+login of a session whose earlier replay is still running (a session killed
+during a replay and logged in again) waits for that replay to end before its
+own is queued, and the session unit takes no message meanwhile.
 
-The port does not place journal reads (lane operation 3) in the lane queues at
-login, so the execution summaries that the specification orders between the
-replay and the completion record are not sent, and journal nodes are not freed.
+When a completion record is held for the session, the login also places a
+journal read (``LOP_JOURNAL``, the session in the request, every other field
+zero) in all four lane queues in one cycle, after the login accepted record has
+been handed to the report unit and after the replay request, if any, has been
+queued. The session unit takes no message until the journal reads are placed,
+so they are ahead of every request of the session's new messages. Each lane
+sends the execution summaries of the session's journal in that lane and then a
+journal end record (type 0x86, session in byte 1, body zero). The summaries are
+stamped as they arrive, so a running replay sends them after the older records.
+The report unit takes each journal end record from its lane but never queues or
+sends it, and tells the session unit of it. Once the session unit has heard the
+four journal end records of the login, it queues the completion record in class
+2, behind every summary that the lanes sent before their journal end records.
+A login without a completion record held places no journal read.
 
 Dispatcher
 ----------
@@ -273,7 +286,8 @@ The report unit takes records from the four lanes and from the session unit, one
 source per cycle in turn (lanes 0 to 3, then the session unit), so each source
 is served at least every 5 cycles. A record taken passes through one register
 into one of three class queues of 16 records. It waits in that register while
-its class queue has fewer than two free places.
+its class queue has fewer than two free places. A journal end record from a
+lane is taken like any other but goes to no queue (see Login).
 
 .. list-table:: Report classes, highest first
    :header-rows: 1
@@ -288,7 +302,7 @@ its class queue has fewer than two free places.
      - cancel, execution summary, completion, heartbeat, logout
    * - replay
      - records from the replay engine (replayed records, and the rejects 15
-       and completion records it produces)
+       it produces)
 
 The oldest record of the highest class waiting is picked every cycle and
 stamped in the next, and the stamped record is offered to the MAC on
@@ -332,6 +346,39 @@ the cycle in which it leaves the report unit, so the ring holds exactly the
 sequenced records in the order numbered. Sequence numbers start at 1 after a
 reset and continue across logins.
 
+A walker cancel is a cancel record (0x84) with reason 3 or 7, which only the
+walker cancels of a kill by command or by logout carry. When the oldest class 2
+record is a walker cancel and the next class 2 record is already waiting and is
+a walker cancel of the same session, both leave as one walk cancel record
+(0x8A). It carries the reason of the first, the order ID of the first in bytes
+8 to 11 and that of the second in bytes 12 to 15, consumes one sequence number
+and takes one ring entry. Otherwise a walker cancel leaves as it is and never
+waits for a partner. The choice is made from the queue as it stands when the
+record is picked, so a partner that enters the queue after that is sent in the
+next record.
+
+.. list-table:: Walker cancel pairing
+   :header-rows: 1
+
+   * - Oldest class 2 record
+     - Next class 2 record
+     - Sent
+   * - walker cancel of session ``s``
+     - walker cancel of session ``s``
+     - one walk cancel record with both order IDs
+   * - walker cancel of session ``s``
+     - none waiting
+     - the cancel record at once
+   * - walker cancel of session ``s``
+     - walker cancel of another session
+     - two cancel records
+   * - walker cancel of session ``s``
+     - any other record (client cancel, summary, heartbeat)
+     - the cancel record, then the other record
+
+Records of the session in classes 0 and 1 never pair, and they leave ahead of
+both cancels as usual.
+
 While a replay of its session is queued or running, a record that consumes a
 number is not offered to the MAC. It leaves the report unit as a ring write
 alone, at most one every 3 cycles, and the replay sends it later. Whether a
@@ -367,12 +414,9 @@ wanted, the records in between are no longer held. The engine then sends reject
 found in bytes 4 to 7, and goes on from that record. When it reaches the newest
 record and the session's next number is still above the one wanted, it sends
 reject 15 with the session's next number in bytes 4 to 7. Reject 15 consumes
-no number, so the records that follow it stay in sequence order. When the scan
-has caught up and a completion record is due, the engine hands it to the
-stamping stage, which writes it to the ring like any other record of the
-session, and the scan then sends it. The replay ends in the first cycle in
-which the scan has caught up, nothing more is due and no record is written to
-the ring.
+no number, so the records that follow it stay in sequence order. The replay
+ends in the first cycle in which the scan has caught up, nothing more is due
+and no record is written to the ring.
 
 Stamping waits while the next ring write would overwrite the record that the
 scan has not yet passed. Because the ring is shared by the port's sessions,
@@ -384,9 +428,7 @@ behind another has its new records kept in the ring alone, and if they are
 overwritten before its replay starts, the replay reports them with reject 15.
 
 A scan takes 3 cycles per record, at most 3072 cycles (34 us) for the whole
-ring, plus the time to send the records found. A replay that asks for no
-record but a completion record starts at the newest record and takes no scan.
-While a replay runs, the new records of its session wait for it, so their
+ring, plus the time to send the records found. While a replay runs, the new records of its session wait for it, so their
 latency is not bounded by the acknowledgement latency below.
 
 Acknowledgement latency
@@ -461,13 +503,23 @@ Killed session's own port
 
 A kill by command leaves the port up, and its cancels are sent in class 2
 behind the port's acknowledgements and fills. With the port at full order load
-(1.488 M acknowledgements/s) 6.05 M records/s are left for cancels, so the
-cancel records of a 64K-order session take 65,536 / 6.05 M/s = 10.8 ms. Since a
-walker cancel is admitted only when its report credit is free, the walk of that
-session takes as long, against the requirements' 10 ms. A port without other
-load carries the same cancels in 8.7 ms. After a kill by link down or heartbeat
-lapse the lanes send no record of the session from their barriers on, so its
-walk is not limited by the link.
+(1.488 M acknowledgements/s) 7.53 - 1.488 = 6.05 M records/s are left for
+class 2. A walker cancel is admitted only when its report credit is free, so
+while the link limits the walk the class 2 queue is full of the session's
+walker cancels, and every record picked from it finds its partner waiting.
+Each record then carries two cancels, 12.1 M cancels/s, and the 65,536 cancels
+of a 64K-order session take 32,768 records, 32,768 / 6.05 M/s = 5.4 ms, against
+the requirements' 10 ms. A port without other load carries them in
+32,768 / 7.53 M/s = 4.4 ms. The link then no longer sets the time of the kill,
+which is set by the walker and the lanes (see Rates and budgets).
+
+The figure holds while the killed session's walker cancels follow one another
+in class 2. Records of other sessions in class 2 between them (heartbeats, or
+the cancels of a second walk on the same port) split pairs, and with another
+record between every two of them no pair forms and the cancels alone take
+65,536 / 6.05 M/s = 10.8 ms.
+After a kill by link down or heartbeat lapse the lanes send no record of the
+session from their barriers on, so its walk is not limited by the link.
 
 Session registers
 -----------------
@@ -541,15 +593,28 @@ rules above, including its sequence number, and every lane request.
      - records sent with consecutive sequence numbers
    * - walk end and login
      - logout record, login accepted record with the next number in bytes 4 to
-       7 and 12 to 15, completion record with ``walk_cancelled`` and
-       ``walk_traded``
+       7 and 12 to 15, one journal read in every lane queue in one cycle,
+       summaries sent and journal end records not, completion record with
+       ``walk_cancelled`` and ``walk_traded`` only after the fourth journal end
+   * - logout while the journal reads are out, walk end and login again
+     - barrier markers at once, walk request only after the completion record,
+       completion record of the second kill after four journal ends
+   * - walker cancels with the MAC stopped
+     - two of one session waiting leave as one walk cancel record with one
+       sequence number, and none pairs with a cancel of another session, a
+       client cancel or a fill
+   * - one walker cancel alone
+     - sent as a cancel record within 9 cycles of the lane's offer
    * - kill command with orders queued and a lane holding its acknowledgement
      - barrier order, walk request only after four acknowledgements, second
        kill ignored
-   * - login with a replay, then the ring overwritten by 1100 records of
-       another session
-     - replay then completion, reject 15 ahead of the held remainder with the
-       number it goes on with
+   * - login without a completion record held
+     - no journal read
+   * - login with a replay and a completion record held, then the ring
+       overwritten by 1100 records of another session
+     - journal reads after the replay request, replay (with the walk cancel
+       record as sent) then summary then completion, reject 15 ahead of the
+       held remainder with the number it goes on with
    * - lane records and a second request during a replay
      - nothing sent before the replayed record, new records sent by the replay
        in order, second request ignored
@@ -562,5 +627,6 @@ rules above, including its sequence number, and every lane request.
      - reset value ahead of the fill, written value kept by the fill
 
 ``tests/unit/port/planted.py`` plants one fault at a time in a copy of the RTL
-and fails unless the check named for it reports it. The testbench stops after
-50 failures, because a broken design can leave it waiting on every record.
+and fails unless the check named for it reports it. Names of checks given on
+its command line restrict it to their faults. The testbench stops after 50
+failures, because a broken design can leave it waiting on every record.

@@ -31,7 +31,7 @@ testbench reports that a lane admitted the head of one of these queues.
      - a 32-byte message is taken by the port, in each port's arrival order
    * - ``lane_admitted(lane, port)``
      - the lane admits an operation from the port's queue (``trace_admit_valid``,
-       ``trace_admit_port``), barrier markers included
+       ``trace_admit_port``), barrier markers and journal reads included
    * - ``walker_admitted(lane, order_id)``
      - the lane admits a walker cancel (``wc_valid`` and ``wc_ready``), with
        ``{node, tag}``
@@ -123,9 +123,12 @@ A walker cancel of a resting order removes it from its level and gives a cancel
 record with the kill's reason. A walker cancel of an order that traded after
 the barrier also puts it on the session's journal, which gives an execution
 summary with the remaining quantity at the walk (zero for an order filled in
-full) at the next login. The completion record at that login carries the kill's
-reason, the number of walker cancels of resting orders and the number of
-journal orders. ``walk_done`` is checked against both counts and against every
+full) at the next login. That login queues a journal read behind its other
+work in each of its port's four lane queues, and each read gives the summaries
+of the lane's journal orders when its lane admits it. The completion record is
+expected once the fourth has been admitted. It carries the kill's reason, the
+number of walker cancels of resting orders and the number of journal orders.
+A login with no completion record to deliver queues no journal read. ``walk_done`` is checked against both counts and against every
 order of the session having been walked. The logout record of a kill is sent
 when the walk ends.
 
@@ -191,6 +194,15 @@ the following.
 * The acknowledgement of an order comes before its fills and cancel, its fills
   come in the model's order, and nothing follows its last fill or its cancel.
   Execution summaries are exempt from the last rule.
+* A walk cancel record (0x8A) must carry reason 3 or 7. It stands for two
+  cancel records of walker cancels of its session, the order in bytes 8 to 11
+  first and the one in bytes 12 to 15 second. Each must match an expected
+  walker cancel of that order with the record's reason, under the rules above,
+  and its quantity is not compared. A walk cancel record that names an order
+  with no walker cancel expected (one not walked, or cancelled by its client)
+  fails.
+* A completion record fails while an execution summary that the model
+  expected before it has not arrived.
 * ``finish()`` reports every expected record that has not arrived, and every
   stimulus that the model could not apply.
 
@@ -302,9 +314,11 @@ node engine make.
      - on
      - a logout message kills the session with reason 7
    * - ``journal_read_via_port_queue``
-     - off
-     - a login queues a journal read to each lane, which ``lane_admitted``
-       takes, instead of giving the summaries at once
+     - on
+     - a login with a completion record to deliver queues a journal read to
+       each lane, which ``lane_admitted`` takes, and the completion record
+       follows the fourth; when off, the summaries and the completion record
+       are given at the login
    * - ``tag_names_lane``
      - on
      - the tag's two low bits name the allocating lane, checked at every
@@ -350,19 +364,23 @@ sequence gap and duplicates, band moves, kills by command and by link down with
 their summaries and completion records (a link-down kill with one fill before
 and one after a lane's barrier, and an acknowledgement that arrives after the
 walker took its order), replay at login and on request with an unconsumed
-reject 15, a cancel naming another lane's tag, core reset, and the checker's
-answer to a swapped field, an out-of-order fill, a wrong order ID, a record
-after an order's cancel, a fill before its acknowledgement, a sequence gap, a
-missing record, a stale level total, a reused live order ID, a replayed record
-that differs from the original and a new record ahead of the rest of a
-replay. It also
-corrects every single-bit error and detects every double-bit error of one word.
-Four runs of 20,000 random messages on five sessions (both variants, two of
-them with a kill, a walk in random order against live fills and a login) drive
-a second model that stands in for the design, swap records of different orders
-at random as the report unit may, and must pass the checker. They show that the
-checker accepts every legal order and that the model stays consistent, not that
-its rules are right, which the hand-worked cases show.
+reject 15, a cancel naming another lane's tag, core reset, walker cancels
+carried two to a walk cancel record and replayed as sent, a completion record
+that waits for the fourth journal read, and the checker's answer to a swapped
+field, an out-of-order fill, a wrong order ID, a record after an order's
+cancel, a fill before its acknowledgement, a sequence gap, a missing record, a
+stale level total, a reused live order ID, a replayed record that differs from
+the original, a new record ahead of the rest of a replay, a walk cancel record
+naming an order that was not walked (one resting, one cancelled by its client)
+and a completion record ahead of a summary. It also corrects every single-bit
+error and detects every double-bit error of one word. Four runs of 20,000
+random messages on five sessions (both variants, two of them with a kill, a
+walk in random order against live fills and a login) drive a second model that
+stands in for the design, swap records of different orders at random as the
+report unit may (never moving a completion record), join neighbouring walker
+cancels into walk cancel records at random, and must pass the checker. They
+show that the checker accepts every legal order and that the model stays
+consistent, not that its rules are right, which the hand-worked cases show.
 ``test_integrity`` builds small SRAM images and breaks them one way at a time,
 including a tag that names another lane.
 
@@ -408,3 +426,13 @@ planted change no longer applies.
      - every case that logs in
    * - walk ignores a tag of another lane
      - tag of another lane
+   * - completion record expected at the login instead of after the journal
+       reads
+     - completion record after the four journal reads
+   * - checker lets a completion record pass a summary
+     - checker catches a completion record ahead of a summary
+   * - checker reads only the first order of a walk cancel record
+     - walk cancel records
+   * - checker takes any cancel for an order of a walk cancel record
+     - checker catches a walk cancel record naming an order that was not
+       walked
