@@ -353,9 +353,9 @@ a walker cancel of the same session, both leave as one walk cancel record
 (0x8A). It carries the reason of the first, the order ID of the first in bytes
 8 to 11 and that of the second in bytes 12 to 15, consumes one sequence number
 and takes one ring entry. Otherwise a walker cancel leaves as it is and never
-waits for a partner. The choice is made from the queue as it stands when the
-record is picked, so a partner that enters the queue after that is sent in the
-next record.
+waits for a partner. Because the pick is made again in every cycle until the
+MAC takes the record, a partner that arrives while the first waits for the MAC
+leaves with it.
 
 .. list-table:: Walker cancel pairing
    :header-rows: 1

@@ -288,6 +288,7 @@ module mce_port_report #(
   logic        pick_consume;
   logic        pick_login;
   logic        pick_pair;
+  logic [31:0] pick_partner;
   entry_t      pick;
   logic        stamp_valid;
   logic [1:0]  stamp_source;
@@ -360,9 +361,8 @@ module mce_port_report #(
       pick.kind <= mce_pkg::REC_FILL;
       {pick.session, pick.reason, pick.body} <= class_head[1];
     end else if (class_ready[2]) begin
-      pick.kind <= pair_ready ? WALK_CANCEL : head_kind;
+      pick.kind <= head_kind;
       {pick.session, pick.reason, pick.body} <= class_head[2];
-      if (pair_ready) pick.body[31:0] <= partner_id;
     end else begin
       pick.kind <= replay_out_data.kind;
       {pick.session, pick.reason, pick.body} <= {replay_out_data.session, replay_out_data.reason,
@@ -405,10 +405,18 @@ module mce_port_report #(
     else          stamp_after <= pick_next + 32'd1;
   end
 
+  // a pair is built in the stamp stage, to keep the pairing decision out of the
+  // wide pick multiplexer
+  always_ff @(posedge clk) pick_partner <= partner_id;
+
   always_ff @(posedge clk) begin
     stamp       <= pick;
     if (!pick_stamped) stamp.number <= pick_next;
     if (pick_login)    stamp.body[31:0] <= pick_next;
+    if (pick_pair) begin
+      stamp.kind       <= WALK_CANCEL;
+      stamp.body[31:0] <= pick_partner;
+    end
   end
 
   // a record of a replaying session goes to the ring alone and the replay sends it
