@@ -354,7 +354,8 @@ module mce_lane #(
 
   assign adj_head = adj_t'(adj_bits);
 
-  mce_lane_nodes #(.LANE(LANE), .IB(IB), .ITEM_W(ITEM_W), .ADJ_W(ADJ_W), .WORK_DEPTH(WORK_DEPTH)) u_nodes (
+  mce_lane_nodes #(.LANE(LANE), .IB(IB), .ITEM_W(ITEM_W), .ADJ_W(ADJ_W), .WORK_DEPTH(WORK_DEPTH),
+                   .PRORATA(VARIANT == "B")) u_nodes (
     .clk, .rst_n,
     .init_busy, .init_index,
     .work_valid (work_push), .work_data (work_item), .work_count,
@@ -995,6 +996,8 @@ module mce_lane #(
             work_next.qty   = take_fill;
             work_next.id    = s2_id;
             work_next.price = s2.price;
+            // the node engine takes a fill below the level total pro rata, and a chase needs no node or tag
+            if (VARIANT == "B") {work_next.node, work_next.tag} = total_cur;
           end
         end
         K_FINAL: begin

@@ -1,17 +1,20 @@
 #!/bin/sh
-# builds and runs the lane unit testbench, LANE_VARIANT=B for the second image
+# builds and runs the lane unit testbench for both images, or for LANE_VARIANT alone
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-variant=${LANE_VARIANT:-A}
-out=${LANE_BUILD:-$root/build/lane/tb_$variant}
 rtl=${LANE_RTL:-$root/rtl}
-mkdir -p "$out"
-if [ "$variant" = B ]; then
-  set -- -GVARIANT=8\'h42 -CFLAGS -DLANE_VARIANT_B "$@"
-fi
-verilator --cc --exe --build -j "${LANE_JOBS:-2}" -O2 --public-flat-rw -Wno-fatal -Wno-lint -Wno-style \
-  --top-module mce_lane --Mdir "$out" -o tb_lane "$@" \
-  "$rtl/common/mce_pkg.sv" "$rtl/common/mce_fifo.sv" \
-  "$rtl/core/mce_lane_ram.sv" "$rtl/core/mce_lane_fifo.sv" "$rtl/core/mce_lane_reports.sv" "$rtl/core/mce_lane_tables.sv" "$rtl/core/mce_lane_nodes.sv" "$rtl/core/mce_lane.sv" \
-  "$root/tests/unit/lane/tb_lane.cpp" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
-"$out/tb_lane"
+for variant in ${LANE_VARIANT:-A B}; do
+  out=${LANE_BUILD:-$root/build/lane/tb}_$variant
+  flags=
+  if [ "$variant" = B ]; then
+    flags="-GVARIANT=8'h42 -CFLAGS -DLANE_VARIANT_B"
+  fi
+  mkdir -p "$out"
+  verilator --cc --exe --build -j "${LANE_JOBS:-2}" -O2 --public-flat-rw -Wno-fatal -Wno-lint -Wno-style \
+    --top-module mce_lane --Mdir "$out" -o tb_lane $flags "$@" \
+    "$rtl/common/mce_pkg.sv" "$rtl/common/mce_fifo.sv" \
+    "$rtl/core/mce_lane_ram.sv" "$rtl/core/mce_lane_fifo.sv" "$rtl/core/mce_lane_reports.sv" "$rtl/core/mce_lane_tables.sv" "$rtl/core/mce_lane_share.sv" "$rtl/core/mce_lane_nodes.sv" "$rtl/core/mce_lane.sv" \
+    "$root/tests/unit/lane/tb_lane.cpp" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+  echo "lane testbench, variant $variant"
+  "$out/tb_lane"
+done

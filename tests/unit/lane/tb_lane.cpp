@@ -233,6 +233,43 @@ static uint64_t level_total(int instrument, int side, int price) {
   return t;
 }
 
+// variant B: a fill below the level total is shared out pro rata over the queue, floor(fill * size / total) in
+// queue order, then one lot a node from the head until the rest is given
+static int model_prorata(int session, uint32_t id, int price, std::deque<Order>& dq, int fill) {
+  uint64_t total = 0;
+  for (auto& o : dq) total += o.qty;
+  std::vector<int> share(dq.size());
+  int left = fill;
+  for (size_t i = 0; i < dq.size(); i++) {
+    share[i] = (int)((uint64_t)fill * dq[i].qty / total);
+    left -= share[i];
+  }
+  std::vector<int> extra(dq.size(), 0);
+  for (size_t i = 0; i < dq.size() && left > 0; i++, left--) extra[i] = 1;
+  if (left != 0) fail("pro-rata remainder of %d lots left over", left);
+  for (const std::vector<int>* pass : {&share, &extra}) {
+    for (size_t i = 0; i < dq.size(); i++) {
+      int f = (*pass)[i];
+      if (f == 0) continue;
+      Order& o = dq[i];
+      uint32_t pid = (o.node << 12) | o.tag;
+      model_records.push_back(rec(0x83, session, 1, ((uint64_t)id << 32) | ((uint64_t)f << 16) | price));
+      if (model_silent(o.session))
+        silenced_fills++;
+      else
+        model_records.push_back(rec(0x83, o.session, 0, ((uint64_t)pid << 32) | ((uint64_t)f << 16) | price));
+      o.qty -= f;
+      if (killing_sessions.count(o.session)) traded_since_barrier.insert(o.node);
+      if (o.qty == 0) {
+        if (killing_sessions.count(o.session)) filled_killing[o.node] = {o.session, o.tag};
+        resting.erase(o.node);
+      }
+    }
+  }
+  dq.erase(std::remove_if(dq.begin(), dq.end(), [](const Order& o) { return o.qty == 0; }), dq.end());
+  return 0;
+}
+
 // applies one operation in the lane's commit order
 static void model_apply(const Request& q, bool alloc_available) {
   bool alloc_taken = false;
@@ -281,6 +318,7 @@ static void model_apply(const Request& q, bool alloc_available) {
       int price = it->first;
       if (q.side == 0 ? price > q.price : price < q.price) break;
       auto& dq = it->second;
+      if (L > 32 && rem < level_total(q.instrument, !q.side, price)) rem = model_prorata(q.session, id, price, dq, rem);
       while (rem > 0 && !dq.empty()) {
         Order& o = dq.front();
         int f = std::min(rem, o.qty);
@@ -991,7 +1029,9 @@ static void test_hold() {
   for (auto& r : design_records)
     if (r.type == 0x83 && r.session == 9 && r.flags == 1 && (r.body >> 32) == id_of(client_ref_counter - 1))
       got += (r.body >> 16) & 0xFFFF;
-  if (got != 100) fail("second buy traded %d, expected 100", got);
+  // pro rata the first buy takes 30 of each order, so X is cancelled with 70 and the second buy gets Y's 70
+  const int want = L > 32 ? 70 : 100;
+  if (got != want) fail("second buy traded %d, expected %d", got, want);
 }
 
 static void test_overflow() {
@@ -1152,13 +1192,15 @@ static void test_kill(int reason) {
   if (!kill_marked(s)) fail("session %d not marked killing", s);
   const size_t before_fills = design_records.size();
   order(2, 37, instrument, 1, 11, 10);       // fills k3 in full
-  order(2, 37, instrument, 1, 10, 5);        // fills k1 in part
+  order(2, 37, instrument, 1, 10, 5);        // fills k1 in part, pro rata k1 2 and k2 3
   settle();
+  const bool prorata = L > 32;
+  const int k1_left = prorata ? 18 : 15, k2_left = prorata ? 27 : 30;
   int passive_fills = 0;
   for (size_t i = before_fills; i < design_records.size(); i++)
     if (design_records[i].session == s) passive_fills++;
-  if (passive_fills != (silent ? 0 : 2)) fail("%d records of the killed session after its barrier, expected %d",
-                                              passive_fills, silent ? 0 : 2);
+  if (passive_fills != (silent ? 0 : prorata ? 3 : 2))
+    fail("%d records of the killed session after its barrier, expected %d", passive_fills, silent ? 0 : prorata ? 3 : 2);
   integrity(false);
   uint64_t w1 = sram[2 * (id3 >> 12) + 1];
   if ((w1 & 3) != 2) fail("filled node of a killing session has state %llu", (unsigned long long)(w1 & 3));
@@ -1176,14 +1218,14 @@ static void test_kill(int reason) {
     if (c1 || c2 || c4) fail("cancel record of a session killed with reason %d", reason);
   } else {
     if (!c4 || ((c4->body >> 16) & 0xFFFF) != 8) fail("walker cancel of the node traded before the barrier wrong");
-    if (!c1 || c1->flags != reason || ((c1->body >> 16) & 0xFFFF) != 15) fail("walker cancel of the traded node wrong");
-    if (!c2 || c2->flags != reason || ((c2->body >> 16) & 0xFFFF) != 30) fail("walker cancel of the resting node wrong");
+    if (!c1 || c1->flags != reason || ((c1->body >> 16) & 0xFFFF) != k1_left) fail("walker cancel of the traded node wrong");
+    if (!c2 || c2->flags != reason || ((c2->body >> 16) & 0xFFFF) != k2_left) fail("walker cancel of the resting node wrong");
   }
   if (allocated.count(id4 >> 12)) fail("node traded only before the barrier was not freed");
   if (R(walker_faults) != walker_faults_before + 1)
     fail("walker faults %d, expected %d", R(walker_faults), walker_faults_before + 1);
   if (find_record(0x84, s, id3)) fail("cancel record for a filled node");
-  if (allocated.count(id2 >> 12)) fail("cancelled node not freed");
+  if (allocated.count(id2 >> 12) != prorata) fail(prorata ? "traded node not kept" : "cancelled node not freed");
   if (!allocated.count(id1 >> 12) || (sram[2 * (id1 >> 12) + 1] & 3) != 3) fail("traded node not on the journal");
   if (R(u_tables__DOT__commit_table)[level10] != 0 || R(u_tables__DOT__commit_table)[level11] != 0)
     fail("totals not cleared by the walker cancels");
@@ -1194,7 +1236,9 @@ static void test_kill(int reason) {
   settle();
   const Record* j1 = find_record(0x85, s, id1);
   const Record* j3 = find_record(0x85, s, id3);
-  if (!j1 || ((j1->body >> 16) & 0xFFFF) != 15) fail("execution summary of the traded node wrong");
+  if (!j1 || ((j1->body >> 16) & 0xFFFF) != k1_left) fail("execution summary of the traded node wrong");
+  const Record* j2 = find_record(0x85, s, id2);
+  if (prorata ? !j2 || ((j2->body >> 16) & 0xFFFF) != k2_left : j2 != nullptr) fail("execution summary of k2 wrong");
   if (!j3 || ((j3->body >> 16) & 0xFFFF) != 0) fail("execution summary of the filled node wrong");
   if (allocated.count(id1 >> 12) || allocated.count(id3 >> 12)) fail("journal nodes not freed");
   if (find_record(0x85, s, id4)) fail("execution summary for a node traded before the barrier");
@@ -1596,6 +1640,208 @@ static void test_posted_barrier() {
   end_test();
 }
 
+// pro-rata allocation (variant B)
+// an instrument of lane 0 that neither the model nor the lane's totals hold an order of, some cases run
+// without the model
+static int prorata_instrument() {
+  for (int instrument = 0; instrument < 64; instrument += 4) {
+    bool empty = book_empty(instrument) && model_floor[instrument] == 0;
+    for (int side = 0; side < 2; side++)
+      for (int index = 0; index < L; index++)
+        if (R(u_tables__DOT__commit_table)[level_of(instrument, side, index)] != 0) empty = false;
+    if (empty) {
+      if (getenv("LANE_WATCH")) std::printf("  pro-rata case on instrument %d\n", instrument);
+      return instrument;
+    }
+  }
+  fail("no empty instrument left for the pro-rata cases");
+  return 0;
+}
+
+// cancels every order that the model holds on the instrument
+static void clear_instrument(int instrument) {
+  for (int side = 0; side < 2; side++)
+    for (auto& level : books[instrument].side[side])
+      for (auto& o : level.second) cancel(o.session >> 4, o.session, instrument, (o.node << 12) | o.tag);
+  settle();
+}
+
+// passive fill quantities of one order, in the order the lane sent them
+static std::vector<int> fills_of(uint32_t ref) {
+  std::vector<int> got;
+  const uint32_t id = id_of(ref);
+  for (auto& r : design_records)
+    if (r.type == 0x83 && r.flags == 0 && (uint32_t)(r.body >> 32) == id) got.push_back((r.body >> 16) & 0xFFFF);
+  return got;
+}
+
+static void expect_fills(const char* what, uint32_t ref, const std::vector<int>& want) {
+  std::vector<int> got = fills_of(ref);
+  if (got != want) {
+    std::string got_text, want_text;
+    for (int f : got) got_text += " " + std::to_string(f);
+    for (int f : want) want_text += " " + std::to_string(f);
+    fail("%s: fills%s, expected%s", what, got_text.empty() ? " none" : got_text.c_str(),
+         want_text.empty() ? " none" : want_text.c_str());
+  }
+}
+
+static void test_prorata_shares() {
+  begin("pro-rata shares and remainders");
+  const int instrument = prorata_instrument();
+
+  // mixed sizes from several sessions: 101 of 205 lots
+  const std::vector<int> sizes = {7, 13, 29, 1, 50, 3, 100, 2};
+  std::vector<uint32_t> refs;
+  for (size_t i = 0; i < sizes.size(); i++) {
+    order(i % 3, 16 * (i % 3) + 2, instrument, 1, 110, sizes[i]);
+    refs.push_back(client_ref_counter - 1);
+  }
+  settle();
+  order(3, 50, instrument, 0, 110, 101);
+  settle();
+  // floor shares 3 6 14 0 24 1 49 0 give 97, and the 4 left go one each to the first four orders, which empties
+  // the fourth
+  const std::vector<int> first = {3, 6, 14, 0, 24, 1, 49, 0};
+  for (size_t i = 0; i < sizes.size(); i++) {
+    std::vector<int> want;
+    if (first[i]) want.push_back(first[i]);
+    if (i < 4) want.push_back(1);
+    expect_fills("mixed sizes", refs[i], want);
+  }
+
+  // 5 of 7 to the first order, then one lot each to the first and second, which empties the second with the
+  // first still resting before it
+  refs.clear();
+  for (int size : {10, 1, 1, 1}) {
+    order(0, 3, instrument, 1, 105, size);
+    refs.push_back(client_ref_counter - 1);
+  }
+  settle();
+  order(3, 50, instrument, 0, 105, 7);
+  settle();
+  expect_fills("remainder, first order", refs[0], {5, 1});
+  expect_fills("remainder, second order", refs[1], {1});
+  expect_fills("remainder, third order", refs[2], {});
+  if (resting.count(id_of(refs[1]) >> 12)) fail("order emptied by the remainder still rests");
+
+  // totals above 2^16, with shares near 2^16
+  refs.clear();
+  for (int size : {65535, 65535, 40000, 3}) {
+    order(1, 18, instrument, 1, 100, size);
+    refs.push_back(client_ref_counter - 1);
+  }
+  settle();
+  order(3, 50, instrument, 0, 100, 65535);
+  order(3, 50, instrument, 0, 100, 65534);
+  settle();
+  expect_fills("wide total, first order", refs[0], {25105, 1, 25104, 1});
+  expect_fills("wide total, last order", refs[3], {1, 1});
+  clear_instrument(instrument);
+  end_test();
+}
+
+static void test_prorata_whole() {
+  begin("pro-rata fill of the whole level");
+  const int instrument = prorata_instrument();
+  std::vector<uint32_t> refs;
+  for (int size : {4, 9, 2}) {
+    order(0, 4, instrument, 0, 60, size);
+    refs.push_back(client_ref_counter - 1);
+  }
+  settle();
+  order(2, 35, instrument, 1, 60, 15);      // exactly the total
+  settle();
+  expect_fills("fill equal to the total", refs[1], {9});
+  for (int size : {4, 9, 2}) order(0, 4, instrument, 0, 61, size);
+  for (int size : {6, 1}) order(1, 19, instrument, 0, 59, size);
+  settle();
+  order(2, 35, instrument, 1, 59, 30);      // the level at 61 in full, then the 7 at 59, and 8 rest
+  settle();
+  expect_fills("fill above the total", refs[1], {9});
+  clear_instrument(instrument);
+  end_test();
+}
+
+// a cancel of an order in the snapshot, admitted before or after the aggressor; the slow sram keeps the pass
+// running when the later cancel is admitted
+static void test_prorata_cancels(bool walker, bool before) {
+  char name[80];
+  std::snprintf(name, sizeof name, "pro-rata pass and a %s cancel %s it", walker ? "walker" : "client",
+                before ? "before" : "after");
+  begin(name);
+  const int instrument = prorata_instrument(), price = 40, killed = 5;
+  const int level = level_of(instrument, 1, price);
+  std::vector<uint32_t> refs;
+  for (int i = 0; i < 12; i++) {
+    order(0, i % 2 ? killed : 6, instrument, 1, price, 3 + 5 * (i % 4));
+    refs.push_back(client_ref_counter - 1);
+  }
+  settle();
+  if (walker) {
+    Request b;
+    b.op = LOP_BARRIER;
+    b.session = killed;
+    b.client_ref = 3;
+    port_queue[0].push_back(b);
+    settle();
+  }
+  const uint32_t target = id_of(refs[5]);
+  auto send_cancel = [&]() {
+    if (walker) walker_cancel(target, level, killed);
+    else cancel(0, killed, instrument, target);
+  };
+  sram_latency_min = 30;
+  sram_latency_max = 40;
+  if (before) {
+    send_cancel();
+    for (int i = 0; i < 200 && (!walker_queue.empty() || !wc_in_lane.empty() || !port_queue[0].empty() ||
+                                !in_lane[0].empty()); i++)
+      tick();
+    order(3, 50, instrument, 0, price, 40);
+  } else {
+    order(3, 50, instrument, 0, price, 40);
+    int wait = 0;
+    while (!(R(u_nodes__DOT__pass_prorata) && R(u_nodes__DOT__state) != 0) && wait++ < 2000) tick();
+    send_cancel();
+  }
+  bool during = false;
+  for (int i = 0; i < 20000 && !during; i++) {
+    bool pending = walker ? !walker_queue.empty() || !wc_in_lane.empty() : !port_queue[0].empty() || !in_lane[0].empty();
+    tick();
+    bool admitted = pending && (walker ? walker_queue.empty() && wc_in_lane.empty() : port_queue[0].empty() && in_lane[0].empty());
+    if (admitted) during = R(u_nodes__DOT__pass_prorata) && R(u_nodes__DOT__state) != 0;
+    if (!pending) break;
+  }
+  if (!before && !during) fail("the cancel was not admitted during the pass");
+  settle();
+  sram_latency_min = 6;
+  sram_latency_max = 20;
+  int filled = 0;
+  for (int f : fills_of(refs[5])) filled += f;
+  if (before && filled != 0) fail("order cancelled before the aggressor was filled %d", filled);
+  const Record* c = find_record(0x84, killed, target);
+  if (!c) fail("no cancel record for the order in the snapshot");
+  else if ((int)((c->body >> 16) & 0xFFFF) != 8 - filled)
+    fail("cancel of %d lots, the order had %d left", (int)((c->body >> 16) & 0xFFFF), 8 - filled);
+
+  // the rest of the level is cancelled, and a killed session's traded orders are read from its journal
+  for (size_t i = 0; i < refs.size(); i++) {
+    if (i == 5) continue;
+    if (walker && i % 2) walker_cancel(id_of(refs[i]), level, killed);
+    else cancel(0, i % 2 ? killed : 6, instrument, id_of(refs[i]));
+  }
+  settle();
+  if (walker) {
+    Request j;
+    j.op = LOP_JOURNAL;
+    j.session = killed;
+    port_queue[0].push_back(j);
+  }
+  end_test();
+  if (!book_empty(instrument)) fail("orders left on instrument %d", instrument);
+}
+
 // an uncorrectable word stops the node engine before anything is written on the strength of it
 static void test_uncorrectable() {
   begin("uncorrectable read stops the engine");
@@ -1667,6 +1913,12 @@ int main(int argc, char** argv) {
   test_posted_cancel();
   test_posted_full_fifo();
   test_posted_barrier();
+  if (L > 32) {
+    test_prorata_shares();
+    test_prorata_whole();
+    for (bool walker : {false, true})
+      for (bool before : {true, false}) test_prorata_cancels(walker, before);
+  }
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);

@@ -1,0 +1,121 @@
+module mce_lane_share (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic        start,
+  input  logic [31:0] total,
+  output logic        ready,
+
+  input  logic        in_valid,
+  input  logic [15:0] quantity,
+  input  logic [15:0] size,
+  output logic        out_valid,
+  output logic [15:0] share
+);
+
+  // reciprocal floor((2^33 - 1) / total), one quotient bit a cycle. the quotient's bit 32 is zero for every
+  // total above 1, so the division starts at bit 31 with the remainder 1.
+  logic [31:0] level_total;
+  logic [31:0] reciprocal;
+  logic [31:0] remainder;
+  logic [5:0]  bits_left;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] trial;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign trial = {1'b0, remainder, 1'b1} - {2'b00, level_total};
+  assign ready = bits_left == 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_total <= '0;
+      reciprocal  <= '0;
+      remainder   <= '0;
+      bits_left   <= '0;
+    end else if (start) begin
+      level_total <= total;
+      reciprocal  <= '0;
+      remainder   <= 32'd1;
+      bits_left   <= 6'd32;
+    end else if (bits_left != 6'd0) begin
+      reciprocal <= {reciprocal[30:0], !trial[33]};
+      remainder  <= trial[33] ? {remainder[30:0], 1'b1} : trial[31:0];
+      bits_left  <= bits_left - 6'd1;
+    end
+  end
+
+  // share pipeline, one adder or one rank of multipliers a stage. the share is below 2^16, so only bits 48 to
+  // 33 of the product with the reciprocal are formed, and the product with the total only modulo 2^33.
+  logic [8:0]       valid;
+  logic [7:1][31:0] product;
+  logic [4:2][16:0] high_part;
+  logic [3:2][15:0] low_part;
+  logic [31:0]      high_low, low_high;
+  logic [32:0]      middle;
+  logic [16:0]      summed;
+  logic [8:5][15:0] estimate;
+  logic [31:0]      back_low;
+  logic [16:0]      back_high;
+  logic [32:0]      back;
+  logic [32:0]      rest;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] high_high, low_low, back_full;
+  logic [32:0] summed_full;
+  logic [16:0] upper;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign high_high   = product[1][31:16] * reciprocal[31:16];
+  assign low_low     = product[1][15:0] * reciprocal[15:0];
+  assign summed_full = middle + 33'(low_part[3]);
+  assign upper       = high_part[4] + summed;
+  assign back_full   = estimate[5] * level_total[31:16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) valid <= '0;
+    else        valid <= {valid[7:0], in_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    // quantity times size
+    product[1] <= quantity * size;
+
+    // times the reciprocal, as four 16 x 16 products
+    high_part[2] <= high_high[16:0];
+    high_low     <= product[1][31:16] * reciprocal[15:0];
+    low_high     <= product[1][15:0] * reciprocal[31:16];
+    low_part[2]  <= low_low[31:16];
+    product[2]   <= product[1];
+
+    middle       <= 33'(high_low) + 33'(low_high);
+    high_part[3] <= high_part[2];
+    low_part[3]  <= low_part[2];
+    product[3]   <= product[2];
+
+    summed       <= summed_full[32:16];
+    high_part[4] <= high_part[3];
+    product[4]   <= product[3];
+
+    estimate[5] <= upper[16:1];
+    product[5]  <= product[4];
+
+    // estimate times the total
+    back_low    <= estimate[5] * level_total[15:0];
+    back_high   <= back_full[16:0];
+    estimate[6] <= estimate[5];
+    product[6]  <= product[5];
+
+    back        <= 33'(back_low) + {back_high, 16'd0};
+    estimate[7] <= estimate[6];
+    product[7]  <= product[6];
+
+    rest        <= 33'(product[7]) - back;
+    estimate[8] <= estimate[7];
+
+    // the estimate is the share or one less
+    share <= estimate[8] + 16'(rest >= 33'(level_total));
+  end
+
+  assign out_valid = valid[8];
+
+endmodule
