@@ -124,11 +124,11 @@ module mce_lane_nodes #(
     E_DONE,
     E_INS_2,
     E_CH_0, E_CH_1, E_CH_2, E_CH_3, E_CH_4, E_CH_6, E_CH_7, E_CH_8,
-    E_PR_0, E_PR_1, E_PR_2, E_PR_3, E_PR_4,
     E_CX_0, E_CX_1, E_CX_3, E_CX_4, E_CX_REJ,
     E_WC_0, E_WC_1, E_WC_3, E_WC_4, E_WC_5, E_WC_6,
     E_RT_0, E_RT_1,
-    E_JR_1, E_JR_2, E_JR_3, E_JR_4
+    E_JR_1, E_JR_2, E_JR_3, E_JR_4,
+    E_PR_0, E_PR_1, E_PR_2, E_PR_3, E_PR_4, E_PR_5
   } state_e;
 
   // work queue
@@ -223,14 +223,15 @@ module mce_lane_nodes #(
   logic [19:0] pass_next;
   logic [16:0] pass_given;
   logic [15:0] pass_left;
+  logic        pass_state;
+  logic        head_prorata;
   logic        prefetch_busy;
+  logic [39:0] queue_unlinked;
   logic        share_start;
   logic        share_ready;
   logic        share_in;
   logic        share_valid;
   logic [15:0] share_value;
-  logic        head_prorata;
-  logic [39:0] queue_unlinked;
 
   // node word fields
   /* verilator lint_off UNUSEDSIGNAL */
@@ -616,7 +617,7 @@ module mce_lane_nodes #(
 
   assign entry_alloc = lookup_act && !lookup_hit;
   assign entry_unpin = !halted && !init_busy && ((state == E_IDLE && !was_idle) || state == E_CH_8 || state == E_JR_1
-                                                 || (PRORATA && state == E_PR_4));
+                                                 || (pass_state && state == E_PR_4));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -793,12 +794,9 @@ module mce_lane_nodes #(
                   state            <= E_TABLES;
                 end
                 W_CHASE: begin
-                  table_last   <= 3'd1;
-                  ret_state    <= state_e'(head_prorata ? E_PR_0 : E_CH_1);
-                  state        <= E_TABLES;
-                  pass_prorata <= head_prorata;
-                  pass_second  <= 1'b0;
-                  pass_given   <= '0;
+                  table_last <= 3'd1;
+                  ret_state  <= E_CH_1;
+                  state      <= E_TABLES;
                 end
                 W_CANCEL:  state <= E_CX_0;
                 W_WCANCEL: state <= E_WC_0;
@@ -910,17 +908,14 @@ module mce_lane_nodes #(
             state <= state_e'((second_fill && kill_silent) ? E_CH_4 : E_EMIT);
           end
 
-          // a pass writes only once the next node's lookups have gone, because the writes take the lookup port
-          E_CH_4: if (!(pass_prorata && prefetch_busy)) begin
+          E_CH_4: begin
             if (!full_fill) begin
               slot_data[S_W1][23:8] <= slot_data[S_W1][23:8] - fill;
               if (kill_node && node_state == NODE_RESTING) slot_data[S_W1][1:0] <= NODE_JOURNAL;
               slot_dirty[S_W1] <= 1'b1;
-              ret_state        <= state_e'(pass_prorata ? E_PR_4 : E_IDLE);
+              ret_state        <= E_IDLE;
               state            <= E_WRITE;
             end else begin
-              if (PRORATA) slot_node[S_QPREV] <= node_qprev;
-              slot_state[S_QPREV] <= (pass_prorata && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
               slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
               slot_node[S_CPREV]  <= node_cprev;
@@ -938,14 +933,9 @@ module mce_lane_nodes #(
           // queue and chain tables are written in this cycle
           E_CH_6: if (fetch_done) begin
             if (slot_state[S_QNEXT] == SL_HAVE) begin
-              slot_link[S_QNEXT] <= pass_prorata ? node_qprev : 20'd0;
+              slot_link[S_QNEXT] <= 20'd0;
               slot_dirty[S_QNEXT] <= 1'b1;
             end
-            if (PRORATA && slot_state[S_QPREV] == SL_HAVE) begin
-              slot_link[S_QPREV] <= node_qnext;
-              slot_dirty[S_QPREV] <= 1'b1;
-            end
-            if (pass_prorata) queue_entry <= queue_unlinked;
             if (slot_state[S_CPREV] == SL_HAVE) begin
               slot_link[S_CPREV] <= node_cnext;
               slot_dirty[S_CPREV] <= 1'b1;
@@ -956,7 +946,7 @@ module mce_lane_nodes #(
             end
             slot_data[S_W1]  <= {40'd0, 16'd0, slot_data[S_W1][7:2], kill_node ? NODE_FILLED : NODE_FREE};
             slot_dirty[S_W1] <= 1'b1;
-            if (!pass_prorata) item.qty <= item.qty - fill;
+            item.qty         <= item.qty - fill;
             ret_state        <= E_CH_7;
             state            <= E_WRITE;
           end
@@ -969,67 +959,7 @@ module mce_lane_nodes #(
           end
 
           E_CH_8: begin
-            state     <= state_e'(pass_prorata ? E_PR_4 : item.qty == 16'd0 ? E_IDLE : E_CH_0);
-          end
-
-          // the pass runs from the head to the tail that the queue has now, which was its tail at the commit
-          E_PR_0: begin
-            pass_head <= queue_entry[39:20];
-            pass_tail <= queue_entry[19:0];
-            pass_next <= queue_entry[39:20];
-            state     <= E_PR_1;
-          end
-
-          E_PR_1: begin
-            slot_state       <= '0;
-            slot_wonly       <= '0;
-            slot_dirty       <= '0;
-            item.node        <= pass_next;
-            slot_state[S_W0] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
-            slot_node[S_W1]  <= pass_next;
-            slot_state[S_W1] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
-            state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
-          end
-
-          // the next node's words are looked up behind this one, except where a lot empties the node in the
-          // second pass, whose unlink needs every slot
-          E_PR_2: if (fetch_done && (pass_second || share_ready)) begin
-            kill_node   <= node_kill[3];
-            kill_silent <= silent(node_kill);
-            node_state  <= slot_data[S_W1][1:0];
-            second_fill <= 1'b0;
-            fill        <= 16'd1;
-            full_fill   <= slot_data[S_W1][23:8] == 16'd1;
-            pass_next   <= node_qnext;
-            if (node_qnext != 20'd0 && (pass_second ? pass_left != 16'd1 && slot_data[S_W1][23:8] != 16'd1
-                                                    : item.node != pass_tail)) begin
-              slot_node[S_QNEXT]  <= node_qnext;
-              slot_state[S_QNEXT] <= SL_NEED;
-              slot_node[S_CPREV]  <= node_qnext;
-              slot_state[S_CPREV] <= SL_NEED;
-            end
-            state <= state_e'(pass_second ? E_CH_3 : E_PR_3);
-          end
-
-          // first pass share, which is below the node's quantity because the fill is below the total
-          E_PR_3: if (share_valid) begin
-            fill       <= share_value;
-            full_fill  <= 1'b0;
-            pass_given <= pass_given + 17'(share_value);
-            state      <= state_e'(share_value == 16'd0 ? E_PR_4 : E_CH_3);
-          end
-
-          // the remainder is given one lot a node from the head, and is below the number of nodes
-          E_PR_4: if (!prefetch_busy) begin
-            if (!pass_second && item.node == pass_tail) begin
-              pass_second <= 1'b1;
-              pass_left   <= item.qty - pass_given[15:0];
-              pass_next   <= pass_head;
-              state       <= state_e'(17'(item.qty) == pass_given ? E_IDLE : E_PR_1);
-            end else begin
-              if (pass_second) pass_left <= pass_left - 16'd1;
-              state <= state_e'((pass_second && pass_left == 16'd1) ? E_IDLE : E_PR_1);
-            end
+            state     <= state_e'(item.qty == 16'd0 ? E_IDLE : E_CH_0);
           end
 
           // client cancel
@@ -1274,6 +1204,112 @@ module mce_lane_nodes #(
 
           default: state <= E_IDLE;
         endcase
+
+        // pro-rata pass. its own states are here, and in the chase states that it shares, the assignments below
+        // take the place of the chase's, so variant a keeps its sequencer as it was.
+        if (PRORATA && work_pop) begin
+          pass_prorata <= head_prorata;
+          pass_second  <= 1'b0;
+          pass_given   <= '0;
+          if (head_prorata) ret_state <= E_PR_0;
+        end
+
+        if (PRORATA && pass_prorata) begin
+          // a pass state holds unless it moves on below, the case above sends it to idle
+          if (pass_state) state <= state;
+          case (state)
+            E_CH_3: if (second_fill) begin
+              after_emit <= E_PR_5;
+              if (kill_silent) state <= E_PR_5;
+            end
+
+            // an order that the second pass empties leaves the middle of its queue
+            E_CH_4: begin
+              if (!full_fill) ret_state <= E_PR_4;
+              if (full_fill) begin
+                slot_node[S_QPREV]  <= node_qprev;
+                slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
+              end
+            end
+
+            E_CH_6: if (fetch_done) begin
+              if (slot_state[S_QNEXT] == SL_HAVE) slot_link[S_QNEXT] <= node_qprev;
+              if (slot_state[S_QPREV] == SL_HAVE) begin
+                slot_link[S_QPREV]  <= node_qnext;
+                slot_dirty[S_QPREV] <= 1'b1;
+              end
+              queue_entry <= queue_unlinked;
+              item.qty    <= item.qty;
+            end
+
+            E_CH_8: state <= E_PR_4;
+
+            // the pass runs from the head to the tail that the queue has now, which was its tail at the commit
+            E_PR_0: begin
+              pass_head <= queue_entry[39:20];
+              pass_tail <= queue_entry[19:0];
+              pass_next <= queue_entry[39:20];
+              state     <= E_PR_1;
+            end
+
+            E_PR_1: begin
+              slot_state       <= '0;
+              slot_wonly       <= '0;
+              slot_dirty       <= '0;
+              item.node        <= pass_next;
+              slot_state[S_W0] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
+              slot_node[S_W1]  <= pass_next;
+              slot_state[S_W1] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
+              state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
+            end
+
+            // the next node's words are looked up behind this one, except where a lot empties the node in the
+            // second pass, whose unlink needs every slot
+            E_PR_2: if (fetch_done && (pass_second || share_ready)) begin
+              kill_node   <= node_kill[3];
+              kill_silent <= silent(node_kill);
+              node_state  <= slot_data[S_W1][1:0];
+              second_fill <= 1'b0;
+              fill        <= 16'd1;
+              full_fill   <= slot_data[S_W1][23:8] == 16'd1;
+              pass_next   <= node_qnext;
+              if (node_qnext != 20'd0 && (pass_second ? pass_left != 16'd1 && slot_data[S_W1][23:8] != 16'd1
+                                                      : item.node != pass_tail)) begin
+                slot_node[S_QNEXT]  <= node_qnext;
+                slot_state[S_QNEXT] <= SL_NEED;
+                slot_node[S_CPREV]  <= node_qnext;
+                slot_state[S_CPREV] <= SL_NEED;
+              end
+              state <= state_e'(pass_second ? E_CH_3 : E_PR_3);
+            end
+
+            // first pass share, which is below the node's quantity because the fill is below the total
+            E_PR_3: if (share_valid) begin
+              fill       <= share_value;
+              full_fill  <= 1'b0;
+              pass_given <= pass_given + 17'(share_value);
+              state      <= state_e'(share_value == 16'd0 ? E_PR_4 : E_CH_3);
+            end
+
+            // the remainder is given one lot a node from the head, and is below the number of nodes
+            E_PR_4: if (!prefetch_busy) begin
+              if (!pass_second && item.node == pass_tail) begin
+                pass_second <= 1'b1;
+                pass_left   <= item.qty - pass_given[15:0];
+                pass_next   <= pass_head;
+                state       <= state_e'(17'(item.qty) == pass_given ? E_IDLE : E_PR_1);
+              end else begin
+                if (pass_second) pass_left <= pass_left - 16'd1;
+                state <= state_e'((pass_second && pass_left == 16'd1) ? E_IDLE : E_PR_1);
+              end
+            end
+
+            // the writes take the lookup port, so they wait for the next node's lookups to go
+            E_PR_5: if (!prefetch_busy) state <= E_CH_4;
+
+            default: ;
+          endcase
+        end
       end
     end
   end
@@ -1346,6 +1382,7 @@ module mce_lane_nodes #(
                           && 32'(work_head.qty) < {work_head.node, work_head.tag};
   assign share_start    = work_pop && head_prorata;
   assign share_in       = !halted && !init_busy && state == E_PR_2 && fetch_done && !pass_second && share_ready;
+  assign pass_state     = PRORATA && state >= E_PR_0 && state <= E_PR_5;
   assign prefetch_busy  = slot_state[S_QNEXT] == SL_NEED || slot_state[S_CPREV] == SL_NEED || lookup_phase != 2'd0;
   assign queue_unlinked = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                            node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
@@ -1426,7 +1463,7 @@ module mce_lane_nodes #(
         end
         E_CH_6: begin
           queue_we_next    = fetch_done;
-          queue_wdata_next = pass_prorata ? queue_unlinked : {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
+          queue_wdata_next = {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
           chain_we_next    = fetch_done && !kill_node && chain_hit[2];
           chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
           chain_wdata_next = chain_after;
@@ -1459,6 +1496,7 @@ module mce_lane_nodes #(
         end
         default: ;
       endcase
+      if (PRORATA && pass_prorata && state == E_CH_6) queue_wdata_next = queue_unlinked;
     end
   end
 

@@ -1842,6 +1842,33 @@ static void test_prorata_cancels(bool walker, bool before) {
   if (!book_empty(instrument)) fail("orders left on instrument %d", instrument);
 }
 
+// cycles per order of each pass, from the cycle the pass reads its level to the second pass and to the end
+static void measure_prorata(const char* what, int instrument, const std::vector<int>& sizes, int quantity) {
+  model_enabled = false;
+  for (size_t i = 0; i < sizes.size(); i++) order(i % 3, 16 * (i % 3) + 7, instrument, 1, 20, sizes[i]);
+  settle();
+  order(3, 57, instrument, 0, 20, quantity);
+  uint64_t start = 0, second = 0, end = 0;
+  int extra = 0;
+  for (int i = 0; i < 400000 && !end; i++) {
+    tick();
+    bool pass = R(u_nodes__DOT__pass_prorata) && R(u_nodes__DOT__state) != 0;
+    if (pass && !start) start = cycle_count;
+    if (pass && R(u_nodes__DOT__pass_second) && !second) {
+      second = cycle_count;
+      extra = R(u_nodes__DOT__pass_left);
+    }
+    if (start && R(u_nodes__DOT__state) == 0) end = cycle_count;
+  }
+  if (!second) second = end;
+  std::printf("%s: first pass %.1f cycles per order over %zu, second pass %.1f per order over %d\n", what,
+              (double)(second - start) / sizes.size(), sizes.size(), extra ? (double)(end - second) / extra : 0.0,
+              extra);
+  settle();
+  clear_instrument(instrument);
+  model_enabled = true;
+}
+
 // an uncorrectable word stops the node engine before anything is written on the strength of it
 static void test_uncorrectable() {
   begin("uncorrectable read stops the engine");
@@ -1877,6 +1904,12 @@ int main(int argc, char** argv) {
   for (int i = 0; i < 100; i++) tick();
 
   if (getenv("LANE_RATES")) {
+    if (L > 32) {
+      std::vector<int> mixed, single(200, 1);
+      for (int i = 0; i < 64; i++) mixed.push_back(20 + i);
+      measure_prorata("64 orders of 20 to 83 lots, fill 1,615", 8, mixed, 1615);
+      measure_prorata("200 one-lot orders, fill 100", 12, single, 100);
+    }
     measure_rates();
     return failures ? 1 : 0;
   }
