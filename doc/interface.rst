@@ -48,6 +48,15 @@ outcome against it.
        aggressor admitted first fills the node first, and the cancel then
        cancels what remains, or is rejected with reason 8 if the node was
        filled in full.
+   * - A cancel and a pro-rata pass on the same node (variant B)
+     - In admission order, as above, for a client cancel and a walker cancel
+       alike. A cancel admitted first removes the order before the aggressor
+       commits, so the level total of the pass leaves it out and it receives
+       no share. A cancel admitted after the aggressor is applied after both
+       passes. It cancels what the order has left, or a client cancel is
+       rejected with reason 8 and a walker cancel retires the node when the
+       pass filled the order in full. An order that joins the level during
+       the pass takes no part in it.
    * - Cancels of neighbouring nodes (price queue or session chain), in
        consecutive cycles
      - Applied in admission order, each to the other's result. The outcome is

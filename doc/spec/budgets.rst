@@ -200,12 +200,22 @@ cycles in each of the two partial groups, 40 cycles (444 ns).
 Pro-rata pass
 -------------
 
-A pro-rata allocation over a snapshot of ``N`` orders applies ``N`` first-pass
-steps and at most ``N`` second-pass steps, each a read-modify-write of word 1
-that overlaps its read with the previous step. With about 3 node engine cycles
-a step, a pass over ``N`` orders takes about ``6N + 16`` cycles, 13.5 us for
-200 orders. The pass runs behind the commit, so it delays fill reports and
-never an acknowledgement.
+A pro-rata allocation over a snapshot of ``N`` orders reads every order once in
+its first pass and at most ``N - 1`` of them again in its second. The address
+of each order is in word 1 of the order before it, so the first pass costs one
+SRAM round trip an order, measured at 23 to 27 cycles (Matching lane
+implementation, Engine rate). A lot that empties its order in the second pass
+adds the unlink of a chase step, 48 cycles an order. A pass over 200 one-lot
+orders with a fill of 100 therefore takes about 9,500 cycles (105 us), and
+sends no record in its first 52 us.
+
+The pass runs behind the commit, so it delays fill reports, and an
+acknowledgement only once the work queue is full behind it. One lane completes
+about 90 M / (24 N) passes a second over ``N`` orders, 94,000 a second for
+``N = 40``. Aggressors that arrive faster than that against deep levels fill
+the work queue and then hold the lane's commit, so the acknowledgement bound
+does not hold for variant B under such a stream. An aggressor of one lot is
+chased, not passed, and costs one chase step.
 
 Link down detection
 -------------------

@@ -450,6 +450,31 @@ session held in one lane takes about 27.8 ms, against the requirement's 10 ms
 of one lane no longer back up the commit, and the case ``r3_four_ports`` has a
 worst acknowledgement of 724 ns (2,566 ns with one item at a time).
 
+The same run in variant B then times two pro-rata passes, from the cycle that
+the pass reads its level to the start of its second pass and to its end.
+
+.. list-table:: Cycles per order of a pro-rata pass
+   :header-rows: 1
+
+   * - Level and fill
+     - First pass
+     - Second pass
+   * - 64 orders of 20 to 83 lots, fill 1,615 (every share above zero, a
+       remainder of 32 lots)
+     - 26.3
+     - 23.6
+   * - 200 orders of one lot, fill 100 (every share zero, every lot empties
+       its order)
+     - 23.3
+     - 48.2
+
+An order of the first pass costs about one SRAM round trip, because its
+address is in word 1 of the order before it. The next order's words are looked
+up while the share of the current one is formed, which hides the nine-stage
+share pipeline. A lot that empties its order adds the unlink of a chase step.
+The pass of the case ``r4_prorata`` (the second row) takes about 9,500 cycles
+(105 us), and its first pass sends nothing for the first 52 us.
+
 Frees and the barrier
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -581,9 +606,123 @@ Variant B
 
 With ``VARIANT`` "B" the lane has 16 instruments of 128 levels a side, the
 level address splits as the specification's variant table gives, and the
-bitmap words are 128 bits, read as 256 bits for both sides of an instrument. The pro-rata allocation is
-not built: variant B matches in price-time order exactly as variant A, and
-passes the same unit tests.
+bitmap words are 128 bits, read as 256 bits for both sides of an instrument.
+A take whose fill is below the level total is allocated pro rata, and every
+other take is chased as in variant A.
+
+The commit fixes the fill ``Q`` of a take as in variant A, and the chase item
+also carries the level total ``T`` before the take, in its node and tag
+fields, which a chase does not use. The node engine applies the item as a
+pro-rata pass when ``2 <= Q < T``. With ``Q >= T`` every order is filled in
+full. A single lot below the total goes to the head order under both rules
+(with one order its share is ``floor(q / q) = 1``, with more every share is
+zero and the remainder's one lot goes to the head), so it is chased as well.
+
+The pass reads the level's queue entry when it starts and keeps its head and
+tail. Because the engine applies items in admission order and the pass is one
+item, the queue then holds exactly the orders that ``T`` counts, and the kept
+tail is the tail at commit. The pass walks this snapshot twice:
+
+1. From the head to the kept tail, order ``i`` of quantity ``q_i`` receives
+   ``floor(Q * q_i / T)``. A share of zero sends no record and writes nothing.
+   Every share is below its order's quantity because ``Q < T``, so no order
+   leaves its queue in this pass.
+2. The remainder, ``Q`` less the sum of the shares, goes one lot each to as
+   many orders from the head. It is below the number of orders, because each
+   share falls short of ``Q * q_i / T`` by less than one lot. An order that its
+   lot empties leaves its queue and its chain as in a chase step, or only its
+   queue with state 2 for a killing session, and may sit in the middle of the
+   queue.
+
+Each share and each lot sends the aggressor's fill and the passive fill, as a
+chase step does. The fills of one aggressor therefore come in queue order for
+the first pass and then in queue order for the second, which is the order that
+the reference model gives with its default options. A traded order of a
+killing session takes state 3, and the passive fill of a silent kill is held
+back, as in a chase.
+
+Pro-rata shares
+~~~~~~~~~~~~~~~
+
+The share unit (``mce_lane_share``, instance ``g_share.u_share`` of the node
+engine) divides by a reciprocal of the total, formed once per pass, and an
+exact correction. The reciprocal ``R = floor((2^33 - 1) / T)`` is formed one
+quotient bit a cycle in 32 cycles from the cycle that the engine takes the
+item, beside the read of the first order. Each share then passes a pipeline of
+nine stages with one adder or one rank of multipliers each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Work
+     - MULT18X18D
+   * - 1
+     - ``P = Q * q``
+     - 1
+   * - 2 to 5
+     - ``E = floor(P * R / 2^33)`` from four 16 x 16 products
+     - 4
+   * - 6 and 7
+     - ``E * T`` modulo ``2^33`` from two 16 x 16 products
+     - 2
+   * - 8 and 9
+     - ``P - E * T``, and the share ``E + 1`` when this is at least ``T``,
+       otherwise ``E``
+     -
+
+The correction is exact. ``P`` is below ``2^32`` because ``Q`` and ``q`` are
+below ``2^16``. Since ``(2^33 - 1) / T - 1 < R <= (2^33 - 1) / T``,
+
+``0 < P / T - P * R / 2^33 < P * (1 + 1 / T) / 2^33 < 3 / 4``
+
+for every ``T >= 2``, so ``E`` is the exact quotient ``floor(P / T)`` or one
+less. The rest ``P - E * T`` then lies in ``[0, T)`` or in ``[T, 2T)``, and the
+comparison with ``T`` tells the two apart. The rest is below ``2^33``, so
+``E * T`` is needed only modulo ``2^33``, and since the quotient is below
+``Q`` only bits 48 to 33 of ``P * R`` are formed.
+
+The unit's own testbench (``tests/unit/share``, part of ``make unit``) checks
+every share against plain integer division, and every estimate against
+``floor(P * R / 2^33)`` computed in C++, for every ``Q < T`` and ``q <= T``
+with ``T`` from 2 to 256 (5,592,320 shares) and for 256 random or extreme
+pairs at each of 20,156 totals of every length, the powers of two and their
+neighbours among them (5,159,936 shares). 1,149,462 of the shares needed the
+correction. With the correction removed the testbench fails (``4 x 3 / 6:
+share 1, expected 2``), and with the lowest of the four products left out it
+fails on the estimate (``57 x 57 / 58: estimate 55, expected 56``).
+
+Pro-rata snapshot
+~~~~~~~~~~~~~~~~~
+
+No order of the snapshot is unlinked or freed under the pass, because every
+item behind it (cancel, walker cancel, insert, chase, journal read) waits in
+the work queue until the pass ends. An insert committed during the pass is
+appended behind the kept tail when the engine reaches it, and a later pass on
+the level sees it. Within the pass the words of the current order stay pinned
+in the node cache until its step ends, and the next order's words are looked
+up beside it.
+
+.. list-table:: A cancel of an order in the snapshot
+   :header-rows: 1
+
+   * - Cancel admitted
+     - Outcome
+   * - before the aggressor
+     - The cancel's hold stops the aggressor until the cancel's adjustment
+       commits, so ``T`` leaves the order out and the pass does not see it.
+   * - after the aggressor
+     - The cancel is applied after both passes. A client cancel cancels what
+       the order has left, or is rejected with reason 8 when the pass filled
+       it in full. A walker cancel cancels what is left (to the journal if
+       the order traded since the barrier), or retires an order that the pass
+       filled in full.
+
+Both orders hold for a client cancel and for a walker cancel. The lane unit
+testbench runs all four, with the later cancel admitted while the pass runs,
+beside cases of mixed sizes, remainders that empty an order in the middle of
+its queue, totals above ``2^16`` and fills of a whole level, each against the
+testbench's own pro-rata model and the integrity walk.
 
 Uncorrectable errors
 ~~~~~~~~~~~~~~~~~~~~

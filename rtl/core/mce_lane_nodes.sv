@@ -1263,8 +1263,8 @@ module mce_lane_nodes #(
               state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
             end
 
-            // the next node's words are looked up behind this one, except where a lot empties the node in the
-            // second pass, whose unlink needs every slot
+            // the next node's words are looked up behind this one. where a lot empties the node, its unlink takes
+            // the slots over, and the words stay in the cache for the next step.
             E_PR_2: if (fetch_done && (pass_second || share_ready)) begin
               kill_node   <= node_kill[3];
               kill_silent <= silent(node_kill);
@@ -1273,8 +1273,7 @@ module mce_lane_nodes #(
               fill        <= 16'd1;
               full_fill   <= slot_data[S_W1][23:8] == 16'd1;
               pass_next   <= node_qnext;
-              if (node_qnext != 20'd0 && (pass_second ? pass_left != 16'd1 && slot_data[S_W1][23:8] != 16'd1
-                                                      : item.node != pass_tail)) begin
+              if (node_qnext != 20'd0 && (pass_second ? pass_left != 16'd1 : item.node != pass_tail)) begin
                 slot_node[S_QNEXT]  <= node_qnext;
                 slot_state[S_QNEXT] <= SL_NEED;
                 slot_node[S_CPREV]  <= node_qnext;

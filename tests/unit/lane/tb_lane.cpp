@@ -1904,13 +1904,13 @@ int main(int argc, char** argv) {
   for (int i = 0; i < 100; i++) tick();
 
   if (getenv("LANE_RATES")) {
+    measure_rates();
     if (L > 32) {
       std::vector<int> mixed, single(200, 1);
       for (int i = 0; i < 64; i++) mixed.push_back(20 + i);
       measure_prorata("64 orders of 20 to 83 lots, fill 1,615", 8, mixed, 1615);
       measure_prorata("200 one-lot orders, fill 100", 12, single, 100);
     }
-    measure_rates();
     return failures ? 1 : 0;
   }
   if (getenv("LANE_KILL_SEEDS")) {
