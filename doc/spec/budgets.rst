@@ -203,11 +203,11 @@ Pro-rata pass
 A pro-rata allocation over a snapshot of ``N`` orders reads every order once in
 its first pass and at most ``N - 1`` of them again in its second. The address
 of each order is in word 1 of the order before it, so the first pass costs one
-SRAM round trip an order, measured at 23 to 27 cycles (Matching lane
+SRAM round trip an order, measured at 24 to 27 cycles (Matching lane
 implementation, Engine rate). A lot that empties its order in the second pass
-adds the unlink of a chase step, 48 cycles an order. A pass over 200 one-lot
+adds the unlink of a chase step, 47 cycles an order. A pass over 200 one-lot
 orders with a fill of 100 therefore takes about 9,500 cycles (105 us), and
-sends no record in its first 52 us.
+sends no record in its first 53 us.
 
 The pass runs behind the commit, so it delays fill reports, and an
 acknowledgement only once the work queue is full behind it. One lane completes

@@ -461,19 +461,19 @@ the pass reads its level to the start of its second pass and to its end.
      - Second pass
    * - 64 orders of 20 to 83 lots, fill 1,615 (every share above zero, a
        remainder of 32 lots)
-     - 26.3
+     - 27.1
      - 23.6
    * - 200 orders of one lot, fill 100 (every share zero, every lot empties
        its order)
-     - 23.3
-     - 48.2
+     - 23.7
+     - 47.4
 
 An order of the first pass costs about one SRAM round trip, because its
 address is in word 1 of the order before it. The next order's words are looked
-up while the share of the current one is formed, which hides the nine-stage
+up while the share of the current one is formed, which hides the ten-stage
 share pipeline. A lot that empties its order adds the unlink of a chase step.
 The pass of the case ``r4_prorata`` (the second row) takes about 9,500 cycles
-(105 us), and its first pass sends nothing for the first 52 us.
+(105 us), and its first pass sends nothing for the first 53 us.
 
 Frees and the barrier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -649,7 +649,7 @@ engine) divides by a reciprocal of the total, formed once per pass, and an
 exact correction. The reciprocal ``R = floor((2^33 - 1) / T)`` is formed one
 quotient bit a cycle in 32 cycles from the cycle that the engine takes the
 item, beside the read of the first order. Each share then passes a pipeline of
-nine stages with one adder or one rank of multipliers each:
+ten stages with one adder or one rank of multipliers each:
 
 .. list-table::
    :header-rows: 1
@@ -658,18 +658,25 @@ nine stages with one adder or one rank of multipliers each:
      - Work
      - MULT18X18D
    * - 1
+     - ``Q`` and ``q`` taken into the unit's own registers
+     -
+   * - 2
      - ``P = Q * q``
      - 1
-   * - 2 to 5
+   * - 3 to 6
      - ``E = floor(P * R / 2^33)`` from four 16 x 16 products
      - 4
-   * - 6 and 7
+   * - 7 and 8
      - ``E * T`` modulo ``2^33`` from two 16 x 16 products
      - 2
-   * - 8 and 9
+   * - 9 and 10
      - ``P - E * T``, and the share ``E + 1`` when this is at least ``T``,
        otherwise ``E``
      -
+
+The operands are registered in the unit so that the multipliers, which sit in
+the device's DSP rows, need not be placed beside the node engine's word
+registers.
 
 The correction is exact. ``P`` is below ``2^32`` because ``Q`` and ``q`` are
 below ``2^16``. Since ``(2^33 - 1) / T - 1 < R <= (2^33 - 1) / T``,
@@ -787,7 +794,8 @@ wide read multiplexers. Variant B keeps its multipliers in distributed RAM to
 leave that EBR to the dirty rows. The band floors, the hold counts, the kill
 table, the node cache data and the small queues (SRAM requests and their tags,
 frees, total adjustments, allocations, level updates) are in distributed RAM.
-The enable bits and the band status are registers.
+The enable bits and the band status are registers. Variant B's share unit
+uses seven MULT18X18D of the 16 that a lane may use, and variant A uses none.
 
 Area
 ~~~~

@@ -46,7 +46,8 @@ module mce_lane_share (
 
   // share pipeline, one adder or one rank of multipliers a stage. the share is below 2^16, so only bits 48 to
   // 33 of the product with the reciprocal are formed, and the product with the total only modulo 2^33.
-  logic [8:0]       valid;
+  logic [9:0]       valid;
+  logic [15:0]      quantity_in, size_in;
   logic [7:1][31:0] product;
   logic [4:2][16:0] high_part;
   logic [3:2][15:0] low_part;
@@ -73,12 +74,15 @@ module mce_lane_share (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) valid <= '0;
-    else        valid <= {valid[7:0], in_valid};
+    else        valid <= {valid[8:0], in_valid};
   end
 
+  // the operands are taken into registers of the unit's own, so the multipliers need not sit by the node engine
   always_ff @(posedge clk) begin
-    // quantity times size
-    product[1] <= quantity * size;
+    quantity_in <= quantity;
+    size_in     <= size;
+
+    product[1] <= quantity_in * size_in;
 
     // times the reciprocal, as four 16 x 16 products
     high_part[2] <= high_high[16:0];
@@ -116,6 +120,6 @@ module mce_lane_share (
     share <= estimate[8] + 16'(rest >= 33'(level_total));
   end
 
-  assign out_valid = valid[8];
+  assign out_valid = valid[9];
 
 endmodule

@@ -103,10 +103,16 @@ plant_in A "barrier on port 2 acknowledged with session 42 chain 0 broken" poste
   "                    && !(work_head.kind == W_BARRIER && fix_valid);" "                    ;" \
   "if (work_head.kind == W_BARRIER && !fix_valid) kill_we = 1'b1;" "if (work_head.kind == W_BARRIER) kill_we = 1'b1;"
 
+# pro-rata pass
+plant_in B "records differ" prorata_remainder_from_tail mce_lane_nodes.sv \
+  "pass_next   <= pass_head;" "pass_next   <= pass_tail;"
+plant_in B "records differ" prorata_no_correction mce_lane_share.sv \
+  "share <= estimate[8] + 16'(rest >= 33'(level_total));" "share <= estimate[8];"
+
 [ -n "$PLANT_ONLY" ] && [ "$PLANT_ONLY" != corrupt_image ] && exit $status
 dir=$out/plant/image
 mkdir -p "$dir"
-if LANE_PLANT_IMAGE=1 LANE_BUILD=$out/tb_A "$here/run.sh" > "$dir/run.log" 2>&1; then
+if LANE_PLANT_IMAGE=1 LANE_VARIANT=A LANE_BUILD=$out/tb "$here/run.sh" > "$dir/run.log" 2>&1; then
   echo "corrupt_image: not detected"
   status=1
 elif ! grep -q "LANE TESTS FAILED" "$dir/run.log"; then

@@ -34,7 +34,7 @@ static void tick() {
   }
   // the rest stage holds the oldest vector still in flight, with the estimate floor(P * R / 2^33) exactly
   auto* root = top->rootp;
-  if ((root->mce_lane_share__DOT__valid >> 7 & 1) && !in_flight.empty()) {
+  if ((root->mce_lane_share__DOT__valid >> 8 & 1) && !in_flight.empty()) {
     const Vector& v = in_flight.front();
     uint64_t reciprocal = ((uint64_t(1) << 33) - 1) / v.total;
     uint64_t estimate = (uint64_t)((unsigned __int128)((uint64_t)v.quantity * v.size) * reciprocal >> 33);
