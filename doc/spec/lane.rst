@@ -940,3 +940,98 @@ LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
 The converted count leaves out the cells that packing adds, so it is lower
 than the packed count. With seed 1 the critical path of variant A ends at the
 node engine's word registers, before and after the changes.
+
+The pro-rata allocation was measured with the lane's timing script
+(``sh tests/unit/lane/timing.sh A`` and ``B``, seed 1, and for variant B seeds
+2 and 3 as well by ``LANE_SEED``), once before it was built and once with it.
+The clock is the lane's maximum frequency after routing out of context at a
+120 MHz constraint.
+
+.. list-table:: One lane before and with the pro-rata allocation
+   :header-rows: 1
+
+   * - Figure
+     - A before
+     - A with
+     - B before
+     - B with
+   * - logic cells (LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4)
+     - 8,098
+     - 8,151
+     - 10,016
+     - 11,044
+   * - LUT4
+     - 6,680
+     - 6,733
+     - 8,344
+     - 9,080
+   * - CCU2C
+     - 447
+     - 447
+     - 498
+     - 652
+   * - TRELLIS_DPR16X4
+     - 131
+     - 131
+     - 169
+     - 165
+   * - TRELLIS_FF
+     - 4,397
+     - 4,397
+     - 4,957
+     - 5,817
+   * - DP16KD
+     - 34
+     - 34
+     - 31
+     - 31
+   * - MULT18X18D
+     - 0
+     - 0
+     - 0
+     - 7
+   * - TRELLIS_COMB after packing
+     - 8,642
+     - 8,695
+     - 10,636
+     - 11,708
+   * - clock, seed 1 (MHz)
+     - 104.94
+     - 102.63
+     - 92.15
+     - 80.80
+   * - clock, seed 2 (MHz)
+     -
+     -
+     - 92.66
+     - 84.00
+   * - clock, seed 3 (MHz)
+     -
+     -
+     - 88.50
+     -
+
+Variant A's logic is unchanged. Every statement of the pass is conditional on
+the node engine's ``PRORATA`` parameter, its states are numbered after the
+existing ones, and before LUT mapping the lane has the same number of cells of
+every type as before (16,632). The 53 more cells after mapping come from ABC,
+which maps the same logic differently when dead statements shift its input.
+
+Variant B grows by 1,028 logic cells (10 %) and 860 flip-flops. Synthesized
+alone, the node engine grows from 3,618 to 4,715 cells. Of this, the share
+unit takes 301 cells (75 LUT4, 113 CCU2C), 760 of the flip-flops and the seven
+MULT18X18D, and most of its flip-flops are the registers that carry the
+product and the estimate down its pipeline, which need no LUT. The other 796
+cells are the pass control. They are for the most part multiplexer inputs
+that the pass adds to registers that the chase already writes (the slot nodes
+and states, the item's node, the queue entry, the fill and the link fields),
+with the pass registers and the comparisons of the node with the kept tail
+and of the fill with the total. A lane of variant B is therefore 2.8 times the
+requirements' estimate of about 4,000, against 2.5 times before.
+
+With the allocation the lane's clock in variant B drops by 9 to 11 MHz. The
+critical path on both seeds is the commit loop, as before (the commit table
+read through the forwarded total and the bitmap bit into the bitmap write),
+with 8.6 to 10.0 ns of its 11.9 to 12.4 ns in routing, so the larger
+placement lengthens it rather than logic of the pass. The pipelining of the
+commit stage is what can recover it.
