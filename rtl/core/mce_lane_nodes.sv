@@ -1215,7 +1215,7 @@ module mce_lane_nodes #(
         end
 
         if (PRORATA && pass_prorata) begin
-          // a pass state holds unless it moves on below, the case above sends it to idle
+          // the case above sends a pass state to idle, so it holds here unless it moves on below
           if (pass_state) state <= state;
           case (state)
             E_CH_3: if (second_fill) begin
@@ -1223,13 +1223,12 @@ module mce_lane_nodes #(
               if (kill_silent) state <= E_PR_5;
             end
 
-            // an order that the second pass empties leaves the middle of its queue
-            E_CH_4: begin
-              if (!full_fill) ret_state <= E_PR_4;
-              if (full_fill) begin
-                slot_node[S_QPREV]  <= node_qprev;
-                slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
-              end
+            // an order that the second pass empties can leave the middle of its queue
+            E_CH_4: if (!full_fill) begin
+              ret_state <= E_PR_4;
+            end else begin
+              slot_node[S_QPREV]  <= node_qprev;
+              slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
             end
 
             E_CH_6: if (fetch_done) begin
@@ -1239,6 +1238,7 @@ module mce_lane_nodes #(
                 slot_dirty[S_QPREV] <= 1'b1;
               end
               queue_entry <= queue_unlinked;
+              // every share is formed from the item's quantity, which the chase would count down
               item.qty    <= item.qty;
             end
 
