@@ -1016,6 +1016,9 @@ the node engine's ``PRORATA`` parameter, its states are numbered after the
 existing ones, and before LUT mapping the lane has the same number of cells of
 every type as before (16,632). The 53 more cells after mapping come from ABC,
 which maps the same logic differently when dead statements shift its input.
+The same holds for variant B, where one branch of the pass written as if and
+else instead of two conditions moved the count by 101 cells, so differences
+of about a hundred cells between builds are not a change of logic.
 
 Variant B grows by 1,028 logic cells (10 %) and 860 flip-flops. Synthesized
 alone, the node engine grows from 3,618 to 4,715 cells. Of this, the share

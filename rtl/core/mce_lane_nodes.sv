@@ -1224,11 +1224,12 @@ module mce_lane_nodes #(
             end
 
             // an order that the second pass empties can leave the middle of its queue
-            E_CH_4: if (!full_fill) begin
-              ret_state <= E_PR_4;
-            end else begin
-              slot_node[S_QPREV]  <= node_qprev;
-              slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
+            E_CH_4: begin
+              if (!full_fill) ret_state <= E_PR_4;
+              if (full_fill) begin
+                slot_node[S_QPREV]  <= node_qprev;
+                slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
+              end
             end
 
             E_CH_6: if (fetch_done) begin
