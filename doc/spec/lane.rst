@@ -1009,7 +1009,7 @@ The clock is the lane's maximum frequency after routing out of context at a
      -
      -
      - 88.50
-     -
+     - 77.47
 
 Variant A's logic is unchanged. Every statement of the pass is conditional on
 the node engine's ``PRORATA`` parameter, its states are numbered after the
@@ -1033,8 +1033,8 @@ and of the fill with the total. A lane of variant B is therefore 2.8 times the
 requirements' estimate of about 4,000, against 2.5 times before.
 
 With the allocation the lane's clock in variant B drops by 9 to 11 MHz. The
-critical path on both seeds is the commit loop, as before (the commit table
-read through the forwarded total and the bitmap bit into the bitmap write),
-with 8.6 to 10.0 ns of its 11.9 to 12.4 ns in routing, so the larger
-placement lengthens it rather than logic of the pass. The pipelining of the
+critical path on all three seeds is the commit loop, as before (the commit
+table read or the stage 2 register through the forwarded total and the bitmap
+bit into the bitmap write), with 8.6 to 10.0 ns of its 11.9 to 12.9 ns in
+routing, so the larger placement lengthens it rather than logic of the pass. The pipelining of the
 commit stage is what can recover it.
