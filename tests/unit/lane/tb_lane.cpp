@@ -235,7 +235,7 @@ static uint64_t level_total(int instrument, int side, int price) {
 
 // variant B: a fill below the level total is shared out pro rata over the queue, floor(fill * size / total) in
 // queue order, then one lot a node from the head until the rest is given
-static int model_prorata(int session, uint32_t id, int price, std::deque<Order>& dq, int fill) {
+static void model_prorata(int session, uint32_t id, int price, std::deque<Order>& dq, int fill) {
   uint64_t total = 0;
   for (auto& o : dq) total += o.qty;
   std::vector<int> share(dq.size());
@@ -267,7 +267,6 @@ static int model_prorata(int session, uint32_t id, int price, std::deque<Order>&
     }
   }
   dq.erase(std::remove_if(dq.begin(), dq.end(), [](const Order& o) { return o.qty == 0; }), dq.end());
-  return 0;
 }
 
 // applies one operation in the lane's commit order
@@ -318,7 +317,10 @@ static void model_apply(const Request& q, bool alloc_available) {
       int price = it->first;
       if (q.side == 0 ? price > q.price : price < q.price) break;
       auto& dq = it->second;
-      if (L > 32 && rem < level_total(q.instrument, !q.side, price)) rem = model_prorata(q.session, id, price, dq, rem);
+      if (L > 32 && rem < level_total(q.instrument, !q.side, price)) {
+        model_prorata(q.session, id, price, dq, rem);
+        rem = 0;
+      }
       while (rem > 0 && !dq.empty()) {
         Order& o = dq.front();
         int f = std::min(rem, o.qty);
