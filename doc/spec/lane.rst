@@ -621,7 +621,7 @@ zero and the remainder's one lot goes to the head), so it is chased as well.
 The pass reads the level's queue entry when it starts and keeps its head and
 tail. Because the engine applies items in admission order and the pass is one
 item, the queue then holds exactly the orders that ``T`` counts, and the kept
-tail is the tail at commit. The pass walks this snapshot twice:
+tail is the tail at commit. The pass walks this snapshot in two passes:
 
 1. From the head to the kept tail, order ``i`` of quantity ``q_i`` receives
    ``floor(Q * q_i / T)``. A share of zero sends no record and writes nothing.
@@ -704,8 +704,9 @@ Pro-rata snapshot
 
 No order of the snapshot is unlinked or freed under the pass, because every
 item behind it (cancel, walker cancel, insert, chase, journal read) waits in
-the work queue until the pass ends. An insert committed during the pass is
-appended behind the kept tail when the engine reaches it, and a later pass on
+the work queue until the pass ends. The kept tail is therefore also the end of
+the queue while the first pass runs. An insert committed during the pass is
+appended behind it when the engine reaches the insert, and a later pass on
 the level sees it. Within the pass the words of the current order stay pinned
 in the node cache until its step ends, and the next order's words are looked
 up beside it.
