@@ -3,7 +3,8 @@ module mce_lane_nodes #(
   parameter int IB = 6,
   parameter int ITEM_W = 124,
   parameter int ADJ_W = 35,
-  parameter int WORK_DEPTH = 32
+  parameter int WORK_DEPTH = 32,
+  parameter bit PRORATA = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -126,7 +127,8 @@ module mce_lane_nodes #(
     E_CX_0, E_CX_1, E_CX_3, E_CX_4, E_CX_REJ,
     E_WC_0, E_WC_1, E_WC_3, E_WC_4, E_WC_5, E_WC_6,
     E_RT_0, E_RT_1,
-    E_JR_1, E_JR_2, E_JR_3, E_JR_4
+    E_JR_1, E_JR_2, E_JR_3, E_JR_4,
+    E_PR_0, E_PR_1, E_PR_2, E_PR_3, E_PR_4, E_PR_5
   } state_e;
 
   // work queue
@@ -212,6 +214,24 @@ module mce_lane_nodes #(
   logic [11:0] free_tag_pending;
   record_t     emit_record;
   logic        second_fill;
+
+  // pro-rata pass over the queue from its head to the tail it had when the pass began
+  logic        pass_prorata;
+  logic        pass_second;
+  logic [19:0] pass_head;
+  logic [19:0] pass_tail;
+  logic [19:0] pass_next;
+  logic [16:0] pass_given;
+  logic [15:0] pass_left;
+  logic        pass_state;
+  logic        head_prorata;
+  logic        prefetch_busy;
+  logic [39:0] queue_unlinked;
+  logic        share_start;
+  logic        share_ready;
+  logic        share_in;
+  logic        share_valid;
+  logic [15:0] share_value;
 
   // node word fields
   /* verilator lint_off UNUSEDSIGNAL */
@@ -596,7 +616,8 @@ module mce_lane_nodes #(
   logic entry_unpin;
 
   assign entry_alloc = lookup_act && !lookup_hit;
-  assign entry_unpin = !halted && !init_busy && ((state == E_IDLE && !was_idle) || state == E_CH_8 || state == E_JR_1);
+  assign entry_unpin = !halted && !init_busy && ((state == E_IDLE && !was_idle) || state == E_CH_8 || state == E_JR_1
+                                                 || (pass_state && state == E_PR_4));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -666,6 +687,13 @@ module mce_lane_nodes #(
       free_tag_pending  <= '0;
       emit_record    <= '0;
       second_fill    <= 1'b0;
+      pass_prorata   <= 1'b0;
+      pass_second    <= 1'b0;
+      pass_head      <= '0;
+      pass_tail      <= '0;
+      pass_next      <= '0;
+      pass_given     <= '0;
+      pass_left      <= '0;
       items_retired  <= '0;
       writes_pushed  <= '0;
       writes_granted <= '0;
@@ -1176,6 +1204,112 @@ module mce_lane_nodes #(
 
           default: state <= E_IDLE;
         endcase
+
+        // pro-rata pass. its own states are here, and in the chase states that it shares, the assignments below
+        // take the place of the chase's, so variant a keeps its sequencer as it was.
+        if (PRORATA && work_pop) begin
+          pass_prorata <= head_prorata;
+          pass_second  <= 1'b0;
+          pass_given   <= '0;
+          if (head_prorata) ret_state <= E_PR_0;
+        end
+
+        if (PRORATA && pass_prorata) begin
+          // the case above sends a pass state to idle, so it holds here unless it moves on below
+          if (pass_state) state <= state;
+          case (state)
+            E_CH_3: if (second_fill) begin
+              after_emit <= E_PR_5;
+              if (kill_silent) state <= E_PR_5;
+            end
+
+            // an order that the second pass empties can leave the middle of its queue
+            E_CH_4: begin
+              if (!full_fill) ret_state <= E_PR_4;
+              if (full_fill) begin
+                slot_node[S_QPREV]  <= node_qprev;
+                slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
+              end
+            end
+
+            E_CH_6: if (fetch_done) begin
+              if (slot_state[S_QNEXT] == SL_HAVE) slot_link[S_QNEXT] <= node_qprev;
+              if (slot_state[S_QPREV] == SL_HAVE) begin
+                slot_link[S_QPREV]  <= node_qnext;
+                slot_dirty[S_QPREV] <= 1'b1;
+              end
+              queue_entry <= queue_unlinked;
+              // every share is formed from the item's quantity, which the chase would count down
+              item.qty    <= item.qty;
+            end
+
+            E_CH_8: state <= E_PR_4;
+
+            // the pass runs from the head to the tail that the queue has now, which was its tail at the commit
+            E_PR_0: begin
+              pass_head <= queue_entry[39:20];
+              pass_tail <= queue_entry[19:0];
+              pass_next <= queue_entry[39:20];
+              state     <= E_PR_1;
+            end
+
+            E_PR_1: begin
+              slot_state       <= '0;
+              slot_wonly       <= '0;
+              slot_dirty       <= '0;
+              item.node        <= pass_next;
+              slot_state[S_W0] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
+              slot_node[S_W1]  <= pass_next;
+              slot_state[S_W1] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
+              state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
+            end
+
+            // the next node's words are looked up behind this one. where a lot empties the node, its unlink takes
+            // the slots over, and the words stay in the cache for the next step.
+            E_PR_2: if (fetch_done && (pass_second || share_ready)) begin
+              kill_node   <= node_kill[3];
+              kill_silent <= silent(node_kill);
+              node_state  <= slot_data[S_W1][1:0];
+              second_fill <= 1'b0;
+              fill        <= 16'd1;
+              full_fill   <= slot_data[S_W1][23:8] == 16'd1;
+              pass_next   <= node_qnext;
+              if (node_qnext != 20'd0 && (pass_second ? pass_left != 16'd1 : item.node != pass_tail)) begin
+                slot_node[S_QNEXT]  <= node_qnext;
+                slot_state[S_QNEXT] <= SL_NEED;
+                slot_node[S_CPREV]  <= node_qnext;
+                slot_state[S_CPREV] <= SL_NEED;
+              end
+              state <= state_e'(pass_second ? E_CH_3 : E_PR_3);
+            end
+
+            // first pass share, which is below the node's quantity because the fill is below the total
+            E_PR_3: if (share_valid) begin
+              fill       <= share_value;
+              full_fill  <= 1'b0;
+              pass_given <= pass_given + 17'(share_value);
+              state      <= state_e'(share_value == 16'd0 ? E_PR_4 : E_CH_3);
+            end
+
+            // the remainder is given one lot a node from the head, and is below the number of nodes
+            E_PR_4: if (!prefetch_busy) begin
+              if (!pass_second && item.node == pass_tail) begin
+                pass_second <= 1'b1;
+                pass_left   <= item.qty - pass_given[15:0];
+                pass_next   <= pass_head;
+                state       <= state_e'(17'(item.qty) == pass_given ? E_IDLE : E_PR_1);
+              end else begin
+                if (pass_second) pass_left <= pass_left - 16'd1;
+                state <= state_e'((pass_second && pass_left == 16'd1) ? E_IDLE : E_PR_1);
+              end
+            end
+
+            // the writes take the lookup port, so they wait for the next node's lookups to go
+            E_PR_5: if (!prefetch_busy) state <= E_CH_4;
+
+            default: ;
+          endcase
+        end
       end
     end
   end
@@ -1241,6 +1375,34 @@ module mce_lane_nodes #(
   assign read_push  = lookup_act && !lookup_hit && !lookup_wonly;
   assign lookup_act = !halted && !init_busy && state != E_WRITE && lookup_phase == 2'd2 && !rsp_read && !fix_block
                       && (lookup_hit || (victim_found && (lookup_wonly || req_room)));
+
+  // pro-rata shares
+  // one lot below the total always goes to the head node, as in a chase, so it takes no pass
+  assign head_prorata   = PRORATA && work_head.kind == W_CHASE && work_head.qty != 16'd1
+                          && 32'(work_head.qty) < {work_head.node, work_head.tag};
+  assign share_start    = work_pop && head_prorata;
+  assign share_in       = !halted && !init_busy && state == E_PR_2 && fetch_done && !pass_second && share_ready;
+  assign pass_state     = PRORATA && state >= E_PR_0 && state <= E_PR_5;
+  assign prefetch_busy  = slot_state[S_QNEXT] == SL_NEED || slot_state[S_CPREV] == SL_NEED || lookup_phase != 2'd0;
+  assign queue_unlinked = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
+                           node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
+
+  if (PRORATA) begin : g_share
+    mce_lane_share u_share (
+      .clk, .rst_n,
+      .start (share_start), .total ({work_head.node, work_head.tag}), .ready (share_ready),
+      .in_valid (share_in), .quantity (item.qty), .size (slot_data[S_W1][23:8]),
+      .out_valid (share_valid), .share (share_value)
+    );
+  end else begin : g_no_share
+    assign share_ready = 1'b0;
+    assign share_valid = 1'b0;
+    assign share_value = '0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_share;
+    assign unused_share = ^{share_start, share_in};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end
 
   // table writes are registered on their way to the block rams, and no table is read within two cycles of a
   // write to it
@@ -1334,6 +1496,7 @@ module mce_lane_nodes #(
         end
         default: ;
       endcase
+      if (PRORATA && pass_prorata && state == E_CH_6) queue_wdata_next = queue_unlinked;
     end
   end
 
