@@ -2082,13 +2082,13 @@ int main(int argc, char** argv) {
   test_posted_cancel();
   test_posted_full_fifo();
   test_posted_barrier();
-  test_band_write_during_move();
   if (L > 32) {
     test_prorata_shares();
     test_prorata_whole();
     for (bool walker : {false, true})
       for (bool before : {true, false}) test_prorata_cancels(walker, before);
   }
+  test_band_write_during_move();
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
