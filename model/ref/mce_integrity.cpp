@@ -258,7 +258,8 @@ public:
   void walk_journals() {
     for (uint32_t head = 1; head < in.node_limit; head++) {
       const Node& first = nodes[head];
-      if (first.bad || first.w1.state != NODE_JOURNAL || first.w1.queue_prev != 0) continue;
+      // a node traded since its kill keeps state 3 while it still rests, and can head its price queue
+      if (first.bad || first.on_queue || first.w1.state != NODE_JOURNAL || first.w1.queue_prev != 0) continue;
       uint32_t previous = 0;
       for (uint32_t n = head; n != 0; n = nodes[n].w1.queue_next) {
         if (!usable(n)) {

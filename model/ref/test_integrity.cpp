@@ -159,6 +159,14 @@ void filled_and_journal_nodes() {
   CHECK_TEXT(has(faults, "journal"), all(faults));
 }
 
+void traded_node_heads_its_queue() {
+  Image image;
+  // node 1 traded since its kill and still rests at the head of its queue with state 3
+  image.put1(1, {0, 2, 10, 16, NODE_JOURNAL});
+  auto faults = image.walk();
+  CHECK_TEXT(!has(faults, "journal") && !has(faults, "state"), all(faults));
+}
+
 void ecc_errors() {
   Image image;
   image.words[2 * 2 + 1].data ^= 1ull << 30;
@@ -244,6 +252,7 @@ int main() {
   test::run("tag of another lane", tag_of_another_lane);
   test::run("orphan node and wrong state", orphan_and_state);
   test::run("filled and journal nodes", filled_and_journal_nodes);
+  test::run("traded node at the head of its queue", traded_node_heads_its_queue);
   test::run("ecc errors", ecc_errors);
   test::run("chain table", chain_table);
   test::run("node on two queues", node_on_two_queues);
