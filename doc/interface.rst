@@ -74,6 +74,13 @@ outcome against it.
    * - A band move and orders on the instrument
      - In the lane's admission order. An order admitted before the move is
        checked against the old band, one after it against the new band.
+   * - A band move and a BAND_FLOOR write
+     - Every write is executed as a move of its own, one move at a time. A
+       write of an instrument whose move has not yet been loaded replaces the
+       requested floor. A write that arrives while a move of the same or
+       another instrument is pending or executing runs after that move,
+       against the floor that it left. BAND_STATUS reads 3 from the write
+       until the move of the instrument's last write has finished.
    * - A MULTIPLIER, LIMIT or TOKEN write and traffic
      - The decoder uses the new value for messages that it decodes after the
        write reaches it. The order relative to messages in flight is free.

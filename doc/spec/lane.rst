@@ -544,27 +544,36 @@ carries the total at the time of its read.
 Band moves
 ~~~~~~~~~~
 
-A write of BAND_FLOOR sets the instrument's band status to 3 and queues the
-move. A second write before the move executes replaces it. The move runs alone
-in the pipeline as 2 x L / 32 operations (2 in variant A, 8 in variant B). Each
-reads one row of 32 levels of a side, its occupied bits and its dirty bits,
-the bid side first. The result is applied in the cycle after the last row,
-before any later operation reads the floor. A level leaves the band when
-its price is below the new floor or above the new floor plus L - 1. The move
-is refused with status 1 if a leaving level is not empty on either side,
-otherwise with status 2 if a leaving level is dirty, and otherwise the floor is
-written and the status becomes 0. A read of BAND_FLOOR returns the floor in
-effect. MULTIPLIER, ENABLE and BAND_STATUS behave as the register map states,
-and every register is answered two cycles after ``reg_valid``, because a
-multiplier read is registered (block RAM in variant A, distributed RAM in
-variant B).
+A write of BAND_FLOOR sets the instrument's band status to 3 and records the
+requested floor beside the instrument's request bit. Every write ends in a
+move. A second write of the same instrument before its move is loaded
+replaces the requested floor. Moves run one at a time. When no move is
+pending, the lowest-numbered instrument with a request is picked, and in the
+next cycle its request bit is cleared and its requested floor and the floor
+in effect are read. The move's masks then take three cycles to form.
 
-The floor in effect is read when BAND_FLOOR is written and kept beside the
-pending move, and replaced if a finishing move of the same instrument changes
-it. The band status takes one write a cycle. A write of BAND_FLOOR (status 3)
-goes first, and a move result that meets it waits one cycle, or is dropped if
-the write names the same instrument. A read in that cycle returns the waiting
-result.
+The move runs alone in the pipeline as 2 x L / 32 operations (2 in variant A,
+8 in variant B). Each reads one row of 32 levels of a side, its occupied bits
+and its dirty bits, the bid side first. The result is applied in the cycle
+after the last row, before any later operation reads the floor. A level
+leaves the band when its price is below the new floor or above the new floor
+plus L - 1. The move is refused with status 1 if a leaving level is not empty
+on either side, otherwise with status 2 if a leaving level is dirty, and
+otherwise the floor is written and the status becomes 0. A read of BAND_FLOOR
+returns the floor in effect. MULTIPLIER, ENABLE and BAND_STATUS behave as the
+register map states, and every register is answered two cycles after
+``reg_valid``, because a multiplier read is registered (block RAM in variant
+A, distributed RAM in variant B).
+
+A write that arrives while a move is pending or executing is not lost. It
+sets its request bit and runs as a move of its own once that move has
+finished, measured against the floor that the finished move left. If the
+write names the instrument of the finishing move, that move's result is not
+written to the band status, so the status reads 3 until the move of the last
+write has finished. The band status takes one write a cycle. A write of
+BAND_FLOOR (status 3) goes first, and a move result that meets it waits one
+cycle, or is dropped if the write names the same instrument. A read in that
+cycle returns the waiting result.
 
 Client cancel validation
 ~~~~~~~~~~~~~~~~~~~~~~~~

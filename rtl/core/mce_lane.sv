@@ -250,13 +250,27 @@ module mce_lane #(
   logic [NINST-1:0] enable;
   logic [NINST-1:0][1:0] band_status;
 
-  // forwarding of the last three commit results
+  // Forwarding of the last three commit results. The newest keeps its bitmap word and dirty row as they were
+  // read, with the one bit that it changes applied by every reader, so the decision does not fan out to
+  // every bit. The two older results are selected in stage 1.
   logic            fwd1_we, fwd2_we;
   logic [11:0]     fwd1_level, fwd2_level;
-  logic [31:0]     fwd1_total, fwd2_total, fwd3_total;
-  logic [L-1:0]    fwd1_word, fwd2_word, fwd3_word;
-  logic [31:0]     fwd1_dirty, fwd2_dirty, fwd3_dirty;
-  logic            hit1_total, hit2_total, hit3_total, hit1_cross, hit2_cross, hit3_cross;
+  logic [31:0]     fwd1_total, fwd2_total;
+  logic [L-1:0]    fwd1_word, fwd2_word, fwd1_hot;
+  logic [31:0]     fwd1_dirty, fwd2_dirty, fwd1_row_hot;
+  logic            fwd1_nonzero, fwd1_changed, fwd1_md;
+  logic [L-1:0]    fwd1_word_fixed;
+  logic [31:0]     fwd1_dirty_fixed;
+  logic            hit1_total, hit1_cross, hit_old_total, hit_old_cross;
+  logic [31:0]     old_total;
+  logic [L-1:0]    old_word, old_cross;
+  logic [31:0]     old_dirty;
+
+  always_comb begin
+    for (int x = 0; x < L; x++) fwd1_word_fixed[x] = fwd1_hot[x] ? fwd1_nonzero : fwd1_word[x];
+    for (int x = 0; x < 32; x++)
+      fwd1_dirty_fixed[x] = fwd1_row_hot[x] ? (fwd1_changed || (fwd1_dirty[x] && !fwd1_md)) : fwd1_dirty[x];
+  end
 
   // stage 1 results
   logic [15:0]  s1_floor;
@@ -321,7 +335,17 @@ module mce_lane #(
   logic [3:0] [15:0] bar_target;
 
   // band moves
-  logic        band_pending;
+  logic        band_pending, band_load;
+  logic [NINST-1:0] band_wanted, band_lowest;
+  logic [IB-1:0] band_pick, band_first;
+
+  // the lowest instrument with a request, from one carry chain and an encoder
+  always_comb begin
+    band_lowest = band_wanted & (~band_wanted + 1'b1);
+    band_first  = '0;
+    for (int i = 0; i < NINST; i++) band_first = band_first | (band_lowest[i] ? IB'(i) : '0);
+  end
+  logic [15:0] band_request [NINST];
   logic        band_active;
   logic [3:0]  band_step, band_index, band_row;
   logic        band_side;
@@ -374,8 +398,8 @@ module mce_lane #(
   // within its port (the queue is the port), the reason and the body
   localparam int REC_W = 79;
 
-  logic [3:0]             rep_push;
-  logic [REC_W-1:0]       rep_in;
+  logic [3:0]             rep_push, rep_push_q, rep_room;
+  logic [REC_W-1:0]       rep_in, rep_in_q;
   logic [3:0][REC_W-1:0]  rep_out;
   logic [3:0][$clog2(REP_DEPTH):0] rep_count;
   logic [3:0]             commit_rep_push;
@@ -386,7 +410,7 @@ module mce_lane #(
 
   mce_lane_reports #(.WIDTH(REC_W), .DEPTH(REP_DEPTH)) u_reports (
     .clk, .rst_n,
-    .push (rep_push), .push_data (rep_in), .count (rep_count),
+    .push (rep_push_q), .push_data (rep_in_q), .count (rep_count),
     .out_valid (rep_valid), .out_ready (rep_ready), .out_data (rep_out)
   );
 
@@ -395,10 +419,23 @@ module mce_lane #(
                           40'd0, rep_out[p][63:0]};
   end
 
-  // one record a cycle, the commit stage first
+  // One record a cycle, the commit stage first. The record is registered before it enters its queue, so the
+  // node engine's room is judged on a count that can lag three records behind.
   logic [1:0] eng_rec_port;
   assign eng_rec_port  = eng_rec[117:116];
-  assign eng_rec_ready = rep_count[eng_rec_port] < ($clog2(REP_DEPTH)+1)'(REP_DEPTH) && commit_rep_push == '0;
+  assign eng_rec_ready = rep_room[eng_rec_port] && commit_rep_push == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_push_q <= '0;
+      rep_in_q   <= '0;
+      rep_room   <= '0;
+    end else begin
+      rep_push_q <= rep_push;
+      rep_in_q   <= rep_in;
+      for (int p = 0; p < 4; p++) rep_room[p] <= rep_count[p] <= ($clog2(REP_DEPTH)+1)'(REP_DEPTH - 3);
+    end
+  end
 
   always_comb begin
     rep_sel = commit_rep_push != '0 ? commit_rec : eng_rec;
@@ -459,8 +496,8 @@ module mce_lane #(
   logic [3:0]  port_ok;
   logic [1:0]  port_pick;
   logic        port_any;
-  logic [XB-1:0] agg_position, agg_index;
-  logic          agg_wrapped;
+  logic [XB-1:0] agg_position, agg_index, pick_position;
+  logic          agg_wrapped, agg_lap2;
   logic        agg_found;
 
   assign pipe_empty = !s0_valid && !s1_valid && !s2_valid;
@@ -473,7 +510,7 @@ module mce_lane #(
       rep_open  <= '0;
     end else begin
       work_room <= work_count <= ($clog2(WORK_DEPTH)+1)'(WORK_DEPTH - 6);
-      for (int p = 0; p < 4; p++) rep_open[p] <= rep_count[p] <= ($clog2(REP_DEPTH)+1)'(REP_DEPTH - 6);
+      for (int p = 0; p < 4; p++) rep_open[p] <= rep_count[p] <= ($clog2(REP_DEPTH)+1)'(REP_DEPTH - 7);
     end
   end
 
@@ -512,29 +549,47 @@ module mce_lane #(
     end
   end
 
-  // Next candidate at or above the start position: subtracting the one-hot start borrows up to the first
-  // set bit, which is the only bit that the subtraction clears. A borrow out of the top means none is left
-  // above the start, and the walk retries from position 0 in the next cycle. The pick is registered one
-  // cycle ahead of its issue, from the candidates that remain after the previous pick.
+  // Next candidate at or above the start position, where agg_start keeps the positions from the start
+  // upwards. Each segment of 32 positions finds its lowest candidate with its own carry chain (x & -x), and
+  // the lowest segment that has one wins, so no chain runs over the whole bitmap. When none is left above
+  // the start, the walk retries from position 0 in the next cycle. The pick is registered one cycle ahead
+  // of its issue, from the candidates that remain after the previous pick.
+  localparam int SEGMENTS = L / 32;
+
   logic [L-1:0] agg_pick;
-  logic [L-1:0] pick_from, pick_diff, pick_next;
-  logic         pick_borrow, pick_wrap;
+  logic [L-1:0] pick_from, pick_next;
+  logic [SEGMENTS-1:0][31:0] pick_segment, pick_lowest;
+  logic [SEGMENTS-1:0] pick_any;
+  logic         pick_borrow, pick_wrap, pick_taken;
 
   always_comb begin
-    pick_from = (agg_phase == A_PICK) ? agg_cands : agg_cands & ~agg_pick;
-    {pick_borrow, pick_diff} = {1'b0, pick_from} - {1'b0, agg_start};
-    pick_next = pick_borrow ? '0 : pick_from & ~pick_diff;
-    pick_wrap = pick_borrow && !agg_start[0];
+    pick_from = ((agg_phase == A_PICK) ? agg_cands : agg_cands & ~agg_pick) & agg_start;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      pick_segment[k] = pick_from[32 * k +: 32];
+      pick_lowest[k]  = pick_segment[k] & (~pick_segment[k] + 32'd1);
+      pick_any[k]     = pick_segment[k] != '0;
+    end
+    pick_next     = '0;
+    pick_position = '0;
+    pick_taken    = 1'b0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (pick_any[k] && !pick_taken) begin
+        pick_next[32 * k +: 32] = pick_lowest[k];
+        for (int o = 0; o < 32; o++)
+          if (pick_lowest[k][o]) pick_position = pick_position | XB'(32 * k + o);
+      end
+      pick_taken = pick_taken || pick_any[k];
+    end
+    pick_borrow = !pick_taken;
+    pick_wrap   = pick_borrow && !agg_start[0];
   end
 
   always_comb begin
-    agg_found    = agg_pick != '0;
-    agg_position = '0;
-    for (int o = 0; o < L; o++) begin
-      if (agg_pick[o]) agg_position = agg_position | XB'(o);
-    end
     agg_index   = agg.side ? ~agg_position : agg_position;
-    agg_wrapped = agg_index < agg_floor[XB-1:0];
+    // A buy's second lap and a sell's first lap take indices below the floor's, except for a sell from a
+    // floor at index 0, which has only one lap. This replaces a compare of the index with the floor's.
+    agg_lap2    = agg_start[0] && walk_first != '0;
+    agg_wrapped = agg.side ? !agg_lap2 && agg_floor[XB-1:0] != '0 : agg_lap2;
   end
 
   always_comb begin
@@ -544,7 +599,6 @@ module mce_lane #(
     issue_wc   = 1'b0;
     issue_md   = 1'b0;
     issue_port = '0;
-    issue_op   = '0;
 
     if (!init_busy) begin
       if (band_pending && !band_active && pipe_empty && !agg_busy && band_wait == 2'd0) begin
@@ -566,57 +620,72 @@ module mce_lane #(
       end
     end
 
-    if (issue_band) begin
-      issue_op.kind  = kind_e'(band_side ? K_BAND1 : K_BAND0);
-      issue_op.instr = band_instr;
-      issue_op.side  = band_side;
-      issue_op.price = band_floor;
-      issue_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};
-    end else if (issue_adj) begin
-      issue_op.kind   = K_ADJ;
-      issue_op.level  = adj_head.level;
-      issue_op.qty    = adj_head.qty;
-      issue_op.instr  = adj_head.hold_instr;
-      issue_op.walker = adj_head.walker;
-    end else if (issue_walk) begin
-      issue_op = agg;
-      if (agg_stop || !agg_found) begin
-        issue_op.kind  = K_FINAL;
-      end else begin
-        issue_op.kind  = K_TAKE;
-        issue_op.level = {agg.instr[IB-1:0], ~agg.side, agg_index};
-        // the level index is the low part of the price, and an index below the floor's is in the next block
-        issue_op.price = {agg_wrapped ? agg_floor_up : agg_floor[15:XB], agg_index};
-      end
-    end else if (issue_port != '0) begin
-      issue_op.port       = port_pick;
-      issue_op.session    = in_req[port_pick].session;
-      issue_op.instr      = 6'(in_req[port_pick].instrument[IB+1:2]);
-      issue_op.side       = in_req[port_pick].side;
-      issue_op.ioc        = in_req[port_pick].ioc;
-      issue_op.price      = in_req[port_pick].price;
-      issue_op.qty        = in_req[port_pick].quantity;
-      issue_op.level      = {in_req[port_pick].instrument[IB+1:2], in_req[port_pick].side,
-                             in_req[port_pick].price[XB-1:0]};
-      case (in_req[port_pick].op)
-        LOP_NEW:     issue_op.kind = K_NEW;
-        LOP_CANCEL:  issue_op.kind = K_CANCEL;
-        LOP_BARRIER: issue_op.kind = K_BARRIER;
-        default:     issue_op.kind = K_JOURNAL;
-      endcase
-    end else if (issue_wc) begin
-      issue_op.kind    = K_WCANCEL;
-      issue_op.session = wc_held.session;
-      issue_op.instr   = 6'(wc_held.level[11:12-IB]);
-      issue_op.level   = wc_held.level;
-    end else if (issue_md) begin
-      issue_op.kind  = K_MD;
-      issue_op.level = dirty_head;
-      issue_op.instr = 6'(dirty_head[11:12-IB]);
-      issue_op.side  = dirty_head[XB];
+    issue = issue_band || issue_adj || issue_walk || issue_port != '0 || issue_wc || issue_md;
+  end
+
+  // Every source's operation is made apart from the selection, and the winner is taken by an and-or of the
+  // one-hot selects, so the priority chain does not run through the fields.
+  op_t       band_op, adj_op, walk_op, wc_op, md_op;
+  op_t [3:0] port_op;
+
+  always_comb begin
+    band_op       = '0;
+    band_op.kind  = kind_e'(band_side ? K_BAND1 : K_BAND0);
+    band_op.instr = band_instr;
+    band_op.side  = band_side;
+    band_op.price = band_floor;
+    band_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};
+
+    adj_op        = '0;
+    adj_op.kind   = K_ADJ;
+    adj_op.level  = adj_head.level;
+    adj_op.qty    = adj_head.qty;
+    adj_op.instr  = adj_head.hold_instr;
+    adj_op.walker = adj_head.walker;
+
+    walk_op = agg;
+    if (agg_stop || !agg_found) begin
+      walk_op.kind  = K_FINAL;
+    end else begin
+      walk_op.kind  = K_TAKE;
+      walk_op.level = {agg.instr[IB-1:0], ~agg.side, agg_index};
+      // the level index is the low part of the price, and an index below the floor's is in the next block
+      walk_op.price = {agg_wrapped ? agg_floor_up : agg_floor[15:XB], agg_index};
     end
 
-    issue = issue_band || issue_adj || issue_walk || issue_port != '0 || issue_wc || issue_md;
+    for (int p = 0; p < 4; p++) begin
+      port_op[p]         = '0;
+      port_op[p].port    = 2'(p);
+      port_op[p].session = in_req[p].session;
+      port_op[p].instr   = 6'(in_req[p].instrument[IB+1:2]);
+      port_op[p].side    = in_req[p].side;
+      port_op[p].ioc     = in_req[p].ioc;
+      port_op[p].price   = in_req[p].price;
+      port_op[p].qty     = in_req[p].quantity;
+      port_op[p].level   = {in_req[p].instrument[IB+1:2], in_req[p].side, in_req[p].price[XB-1:0]};
+      case (in_req[p].op)
+        LOP_NEW:     port_op[p].kind = K_NEW;
+        LOP_CANCEL:  port_op[p].kind = K_CANCEL;
+        LOP_BARRIER: port_op[p].kind = K_BARRIER;
+        default:     port_op[p].kind = K_JOURNAL;
+      endcase
+    end
+
+    wc_op         = '0;
+    wc_op.kind    = K_WCANCEL;
+    wc_op.session = wc_held.session;
+    wc_op.instr   = 6'(wc_held.level[11:12-IB]);
+    wc_op.level   = wc_held.level;
+
+    md_op       = '0;
+    md_op.kind  = K_MD;
+    md_op.level = dirty_head;
+    md_op.instr = 6'(dirty_head[11:12-IB]);
+    md_op.side  = dirty_head[XB];
+
+    issue_op = (issue_band ? band_op : '0) | (issue_adj ? adj_op : '0) | (issue_walk ? walk_op : '0)
+             | (issue_wc ? wc_op : '0) | (issue_md ? md_op : '0);
+    for (int p = 0; p < 4; p++) issue_op = issue_op | (issue_port[p] ? port_op[p] : '0);
   end
 
   assign dirty_pop   = issue_md;
@@ -638,8 +707,18 @@ module mce_lane #(
 
   // Price and band masks, made in stage 0. Each mask is the exclusive or of two thermometer codes, inverted
   // when the interval wraps. A buy takes the level indices from the floor to its price, a sell those from
-  // its price to below the floor, and a band move the indices outside [band_start, band_stop). The codes
-  // are shifts, because synthesis turns a compare per index into a carry chain.
+  // its price to below the floor, and a band move the indices outside [band_start, band_stop). A code is
+  // made from decodes of the index's low four bits and of its high bits, because synthesis turns a
+  // compare per index into a carry chain and a shift of L bits into log2(L) levels.
+  function automatic logic [L-1:0] at_or_above(input logic [XB-1:0] index);
+    logic [15:0]     low;
+    logic [L/16-1:0] higher, equal;
+    low    = 16'hFFFF << index[3:0];
+    higher = ({(L/16){1'b1}} << index[XB-1:4]) << 1;
+    equal  = (L/16)'(1) << index[XB-1:4];
+    for (int x = 0; x < L; x++) at_or_above[x] = higher[x / 16] || (equal[x / 16] && low[x % 16]);
+  endfunction
+
   logic [L-1:0]  s1_mask, mask_next;
   logic [L-1:0]  from_first, from_second, second_shifted;
   logic [XB-1:0] floor_index, price_index, first_index, second_index;
@@ -652,8 +731,8 @@ module mce_lane #(
     wrapped        = floor_index > price_index;
     first_index    = s0_band ? band_start : floor_index;
     second_index   = s0_band ? band_stop : price_index;
-    from_first     = {L{1'b1}} << first_index;
-    from_second    = {L{1'b1}} << second_index;
+    from_first     = at_or_above(first_index);
+    from_second    = at_or_above(second_index);
     second_shifted = (s0_band || s0.side) ? from_second : from_second << 1;
     mask_invert    = s0_band ? band_invert : s0.side ? !wrapped : wrapped;
     mask_next      = from_first ^ second_shifted ^ {L{mask_invert}};
@@ -663,10 +742,12 @@ module mce_lane #(
   logic [16:0]   s1_offset;
   logic          s1_in_band;
   logic [XB-1:0] s1_md_offset;
+  logic [WB-1:0] cross_word_s1;
 
   assign s1_offset    = {1'b0, s1.price} - {1'b0, s1_floor};
   assign s1_in_band   = !s1_offset[16] && s1_offset[15:0] < 16'(L);
   assign s1_md_offset = index_of(s1.level) - s1_floor[XB-1:0];
+  assign cross_word_s1 = {s1.level[11:XB+1], ~s1.level[XB]};
 
   assign floor_write = band_done && !band_full0 && !band_dirty0 && !band_full1 && !band_dirty1;
 
@@ -682,12 +763,8 @@ module mce_lane #(
       band_invert  <= 1'b0;
       band_wait    <= '0;
     end else begin
-      // the floor in effect is taken when the move is written, and again if a finishing move changes it
-      if (reg_hit && reg_write && reg_addr[1:0] == 2'd0)
-        band_old_floor <= init_busy ? 16'd0 : (floor_write && band_instr_q == reg_instr) ? band_floor_q
-                                                                                      : floor_mem[reg_instr];
-      else if (floor_write && band_instr_q == band_instr[IB-1:0])
-        band_old_floor <= band_floor_q;
+      // the floor in effect is taken when the move is loaded, after any earlier move has written its floor
+      if (band_load) band_old_floor <= floor_mem[band_pick];
 
       band_delta <= {1'b0, band_floor} - {1'b0, band_old_floor};
       band_low   <= '0;
@@ -700,8 +777,7 @@ module mce_lane #(
       band_stop    <= band_old_floor[XB-1:0] + band_high[XB-1:0];
       band_none    <= band_low == band_high;
       band_invert  <= band_none || band_start < band_stop;
-      band_wait <= (reg_hit && reg_write && reg_addr[1:0] == 2'd0) ? 2'd3
-                 : (band_wait != 2'd0 ? band_wait - 2'd1 : 2'd0);
+      band_wait <= band_load ? 2'd3 : (band_wait != 2'd0 ? band_wait - 2'd1 : 2'd0);
     end
   end
 
@@ -723,8 +799,8 @@ module mce_lane #(
       s0 <= '0; s1 <= '0; s2 <= '0;
       s1_floor <= '0; s1_enable <= 1'b0; s1_mask <= '0;
       s2_mask <= '0; s2_enable <= 1'b0; s2_in_band <= 1'b0; s2_floor <= '0; s2_md_price <= '0;
-      hit1_total <= 1'b0; hit2_total <= 1'b0; hit3_total <= 1'b0;
-      hit1_cross <= 1'b0; hit2_cross <= 1'b0; hit3_cross <= 1'b0;
+      hit1_total <= 1'b0; hit_old_total <= 1'b0; old_total <= '0;
+      hit1_cross <= 1'b0; hit_old_cross <= 1'b0; old_cross <= '0;
     end else begin
       s0_valid  <= issue;
       s0        <= issue_op;
@@ -747,51 +823,49 @@ module mce_lane #(
       s2_floor    <= s1_floor;
       s2_md_price <= s1_floor + 16'(s1_md_offset);
 
-      // matches against the three results ahead of the op, the newest first
-      hit1_total <= s2_has_level && s2.level == s1.level;
-      hit2_total <= fwd1_we && fwd1_level == s1.level;
-      hit1_cross <= s2_has_level && word_of(s2.level) == {s1.level[11:XB+1], ~s1.level[XB]};
-      hit2_cross <= fwd1_we && word_of(fwd1_level) == {s1.level[11:XB+1], ~s1.level[XB]};
-      hit3_total <= fwd2_we && fwd2_level == s1.level;
-      hit3_cross <= fwd2_we && word_of(fwd2_level) == {s1.level[11:XB+1], ~s1.level[XB]};
+      // the newest result ahead of the op is matched here and selected in stage 2, the two older ones are
+      // selected here, the newer first
+      hit1_total    <= s2_has_level && s2.level == s1.level;
+      hit_old_total <= (fwd1_we && fwd1_level == s1.level) || (fwd2_we && fwd2_level == s1.level);
+      old_total     <= (fwd1_we && fwd1_level == s1.level) ? fwd1_total : fwd2_total;
+      hit1_cross    <= s2_has_level && word_of(s2.level) == cross_word_s1;
+      hit_old_cross <= (fwd1_we && word_of(fwd1_level) == cross_word_s1) || (fwd2_we && word_of(fwd2_level) == cross_word_s1);
+      old_cross     <= (fwd1_we && word_of(fwd1_level) == cross_word_s1) ? fwd1_word_fixed : fwd2_word;
     end
   end
 
-  logic hit1_word, hit2_word, hit3_word;
-  logic hit1_word_q, hit2_word_q, hit3_word_q;
+  logic hit1_word, hit_old_word;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit1_word_q <= 1'b0;
-      hit2_word_q <= 1'b0;
-      hit3_word_q <= 1'b0;
+      hit1_word    <= 1'b0;
+      hit_old_word <= 1'b0;
+      old_word     <= '0;
     end else begin
-      hit1_word_q <= s2_has_level && word_of(s2.level) == word_of(s1.level);
-      hit2_word_q <= fwd1_we && word_of(fwd1_level) == word_of(s1.level);
-      hit3_word_q <= fwd2_we && word_of(fwd2_level) == word_of(s1.level);
+      hit1_word    <= s2_has_level && word_of(s2.level) == word_of(s1.level);
+      hit_old_word <= (fwd1_we && word_of(fwd1_level) == word_of(s1.level))
+                   || (fwd2_we && word_of(fwd2_level) == word_of(s1.level));
+      old_word     <= (fwd1_we && word_of(fwd1_level) == word_of(s1.level)) ? fwd1_word_fixed : fwd2_word;
     end
   end
-  assign hit1_word = hit1_word_q;
-  assign hit2_word = hit2_word_q;
-  assign hit3_word = hit3_word_q;
 
   // the dirty rows match on 32 levels
-  logic hit1_row, hit2_row, hit3_row;
+  logic hit1_row, hit_old_row;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit1_row <= 1'b0;
-      hit2_row <= 1'b0;
-      hit3_row <= 1'b0;
+      hit1_row    <= 1'b0;
+      hit_old_row <= 1'b0;
+      old_dirty   <= '0;
     end else begin
-      hit1_row <= s2_has_level && s2.level[11:5] == s1.level[11:5];
-      hit2_row <= fwd1_we && fwd1_level[11:5] == s1.level[11:5];
-      hit3_row <= fwd2_we && fwd2_level[11:5] == s1.level[11:5];
+      hit1_row    <= s2_has_level && s2.level[11:5] == s1.level[11:5];
+      hit_old_row <= (fwd1_we && fwd1_level[11:5] == s1.level[11:5]) || (fwd2_we && fwd2_level[11:5] == s1.level[11:5]);
+      old_dirty   <= (fwd1_we && fwd1_level[11:5] == s1.level[11:5]) ? fwd1_dirty_fixed : fwd2_dirty;
     end
   end
 
   // stage 2: commit
   logic [31:0]    total_cur, total_new;
-  logic [L-1:0]   word_cur, word_new;
-  logic [31:0]    dirty_cur, dirty_new, s2_row_hot, s2_row_mask;
+  logic [L-1:0]   word_cur;
+  logic [31:0]    dirty_cur, s2_row_hot, s2_row_mask;
   logic [L-1:0]   cross_cur;
   logic [7:0]     hold_cur;
   logic           crossing;
@@ -810,7 +884,7 @@ module mce_lane #(
   logic           start_agg;
   logic           set_held;
   logic           hold_inc, hold_dec;
-  logic           add_total, sub_total;
+  logic           sub_total;
   logic           total_changed;
   logic           nonzero_new;
   logic           do_work;
@@ -820,11 +894,12 @@ module mce_lane #(
   logic           s2_is_new, s2_is_take, s2_is_adj, s2_is_final, s2_adj_qty;
   logic           s2_hold_busy;
   logic [7:0]     hold_next;
-  logic           live2, accept_new, add_new, add_final, sub_adj, sub_take;
+  logic           live2, sub_adj, sub_take;
   logic [L-1:0]   cross_q;
-  logic           cross_rest_q, cross_bit_q, nonzero_q;
+  logic           cross_rest_q, cross_bit_q, own_bit_newest, own_bit_read;
   logic [L-1:0]   word_q;
-  logic           own_hit, cross_hit;
+  logic           cross_hit;
+  logic           s2_new_ok, s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
   logic [31:0]    s2_id, s2_ref;
 
   // one-hot index, kind flags and the hold count of the instrument, all decoded a stage early
@@ -844,6 +919,9 @@ module mce_lane #(
       s2_is_adj    <= 1'b0;
       s2_is_final  <= 1'b0;
       s2_adj_qty   <= 1'b0;
+      s2_new_ok    <= 1'b0;
+      s2_new_rest  <= 1'b0;
+      s2_final_rest <= 1'b0;
       s2_hold_busy <= 1'b0;
       hold_cur     <= '0;
     end else begin
@@ -857,6 +935,9 @@ module mce_lane #(
       s2_is_adj    <= s1.kind == K_ADJ;
       s2_is_final  <= s1.kind == K_FINAL;
       s2_adj_qty   <= s1.qty != 16'd0;
+      s2_new_ok    <= s1.kind == K_NEW && s1_enable && s1_in_band;
+      s2_new_rest  <= s1.kind == K_NEW && s1_enable && s1_in_band && !s1.ioc;
+      s2_final_rest <= s1.kind == K_FINAL && !s1.ioc;
       s2_hold_busy <= hold_next != 8'd0;
       hold_cur     <= hold_next;
     end
@@ -873,46 +954,58 @@ module mce_lane #(
     return (&total[31:16]) && 17'(total[15:0]) + 17'(qty) > 17'h0FFFF;
   endfunction
 
-  // the sum, the difference and the equality run side by side so the zero test does not follow the adder
+  // The older sources are combined off the loop, so only the newest result is selected on it. The sum, the
+  // difference and the compares run side by side, and the kind, decoded a stage early, picks the result.
+  logic [31:0]  total_old;
+  logic [L-1:0] word_old, cross_old;
+  logic [31:0]  dirty_old;
+  logic         nonzero_cur, sum_new;
+
   always_comb begin
-    total_cur   = hit1_total ? fwd1_total : hit2_total ? fwd2_total : hit3_total ? fwd3_total : commit_rdata;
-    dirty_cur = hit1_row ? fwd1_dirty : hit2_row ? fwd2_dirty : hit3_row ? fwd3_dirty : dirty_rdata;
+    total_old   = hit_old_total ? old_total : commit_rdata;
+    total_cur   = hit1_total ? fwd1_total : total_old;
+    dirty_old   = hit_old_row ? old_dirty : dirty_rdata;
+    dirty_cur   = hit1_row ? fwd1_dirty_fixed : dirty_old;
+    word_old    = '0;
+    cross_old   = '0;
     if (LUT_BITMAP) begin
-      word_cur  = word_q;
-      cross_cur = cross_q;
-      crossing  = cross_rest_q || (cross_bit_q && nonzero_q);
+      word_cur  = hit1_word ? fwd1_word_fixed : word_q;
+      cross_cur = hit1_cross ? fwd1_word_fixed : cross_q;
+      crossing  = cross_rest_q || (cross_bit_q && fwd1_nonzero);
     end else begin
-      word_cur  = hit1_word ? fwd1_word : hit2_word ? fwd2_word : hit3_word ? fwd3_word : bitmap_rdata;
-      cross_cur = hit1_cross ? fwd1_word : hit2_cross ? fwd2_word : hit3_cross ? fwd3_word : cross_rdata;
-      // crossing is evaluated on every forwarding source before the selection
-      crossing  = hit1_cross ? (fwd1_word & s2_mask) != '0
-                : hit2_cross ? (fwd2_word & s2_mask) != '0
-                : hit3_cross ? (fwd3_word & s2_mask) != '0
-                : (cross_rdata & s2_mask) != '0;
+      word_old  = hit_old_word ? old_word : bitmap_rdata;
+      cross_old = hit_old_cross ? old_cross : cross_rdata;
+      word_cur  = hit1_word ? fwd1_word_fixed : word_old;
+      cross_cur = hit1_cross ? fwd1_word_fixed : cross_old;
+      crossing  = hit1_cross ? (fwd1_word_fixed & s2_mask) != '0 : (cross_old & s2_mask) != '0;
     end
-    addend      = s2.kind == K_FINAL ? agg_rem : s2.qty;
-    subtrahend  = s2.kind == K_TAKE ? agg_rem : s2.qty;
+    // the level's own bit, where the newest result changed another bit of the word at most
+    if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : hit1_word ? own_bit_newest : own_bit_read;
+    else            nonzero_cur = hit1_total ? fwd1_nonzero : ((hit1_word ? fwd1_word : word_old) & s2_index_hot) != '0;
+    addend      = s2_is_final ? agg_rem : s2.qty;
+    subtrahend  = s2_is_take ? agg_rem : s2.qty;
     total_sum   = total_cur + 32'(addend);
     total_diff  = total_cur - 32'(subtrahend);
     // a quantity has 16 bits, so the take and the zero test need only a 16-bit compare beside the upper half
     total_high_zero = total_cur[31:16] == 16'd0;
     total_equal = total_high_zero && total_cur[15:0] == subtrahend;
-    total_overflow = hit1_total ? overflow_of(fwd1_total, s2.qty) : hit2_total ? overflow_of(fwd2_total, s2.qty)
-                   : hit3_total ? overflow_of(fwd3_total, s2.qty) : overflow_of(commit_rdata, s2.qty);
+    total_overflow = hit1_total ? overflow_of(fwd1_total, s2.qty) : overflow_of(total_old, s2.qty);
     take_all    = total_high_zero && total_cur[15:0] <= subtrahend;
     take_fill   = take_all ? total_cur[15:0] : agg_rem;
-    final_rest  = s2_is_final && agg_rem != 16'd0 && !s2.ioc;
+    final_rest  = s2_final_rest && agg_rem_nonzero;
 
     // the decisions that steer the new total, kept flat
     live2      = s2_valid && !s2_sq;
-    accept_new = live2 && s2_is_new && s2_enable && s2_in_band && spare_valid && !(crossing && s2_hold_busy)
-              && !(total_overflow && !s2.ioc);
-    add_new    = accept_new && !crossing && !s2.ioc;
-    add_final  = live2 && final_rest;
     sub_adj    = live2 && s2_is_adj && s2_adj_qty;
-    sub_take   = live2 && s2_is_take && agg_rem != 16'd0 && total_cur != 32'd0;
-    add_total  = add_new || add_final;
+    sub_take   = live2 && s2_is_take && agg_rem_nonzero && nonzero_cur;
     sub_total  = sub_adj || sub_take;
+
+    // the new total and bit need no validity, because an invalid op does not write
+    sum_new     = (s2_new_rest && spare_valid && !crossing && !total_overflow) || final_rest;
+    total_new   = sum_new ? total_sum : (s2_is_take && take_all) ? '0 : (s2_is_take || s2_is_adj) ? total_diff
+                : total_cur;
+    nonzero_new = sum_new || (s2_is_take ? !take_all : s2_is_adj ? !total_equal : nonzero_cur);
+    total_changed = sum_new || (s2_is_adj && s2_adj_qty) || (s2_is_take && agg_rem_nonzero && nonzero_cur);
 
     pop_port    = 1'b0;
     do_alloc    = 1'b0;
@@ -1011,33 +1104,18 @@ module mce_lane #(
       endcase
     end
 
-    total_changed = add_total || sub_total;
     squash_young  = start_agg;
-
-    if (add_total) begin
-      total_new   = total_sum;
-      nonzero_new = 1'b1;
-    end else if (sub_take && take_all) begin
-      total_new   = '0;
-      nonzero_new = 1'b0;
-    end else if (sub_total) begin
-      total_new   = total_diff;
-      nonzero_new = !total_equal;
-    end else begin
-      total_new   = total_cur;
-      nonzero_new = (word_cur & s2_index_hot) != '0;
-    end
-
-    for (int x = 0; x < L; x++) word_new[x] = s2_index_hot[x] ? nonzero_new : word_cur[x];
-    for (int x = 0; x < 32; x++)
-      dirty_new[x] = s2_row_hot[x] ? (total_changed || (dirty_cur[x] && s2.kind != K_MD)) : dirty_cur[x];
   end
 
-  // Distributed bitmaps are read in stage 1 and take the word of the op in stage 2 when it names the same
-  // word. That op's bit is left out of the crossing test and added from a register, to keep the reduction
-  // out of stage 2.
-  assign own_hit   = s2_has_level && word_of(s2.level) == word_of(s1.level);
-  assign cross_hit = s2_has_level && word_of(s2.level) == {s1.level[11:XB+1], ~s1.level[XB]};
+  // Distributed bitmaps are read in stage 1. A read that names the word of the op in stage 2 takes that op's
+  // word instead, with the op's own bit added to the crossing test from a register in stage 2, which keeps
+  // the reduction out of stage 2. The op ahead of it is still being written, so a read of its word takes
+  // the forwarding register.
+  logic f1_own, f1_cross;
+
+  assign cross_hit = s2_has_level && word_of(s2.level) == cross_word_s1;
+  assign f1_own    = fwd1_we && word_of(fwd1_level) == word_of(s1.level);
+  assign f1_cross  = fwd1_we && word_of(fwd1_level) == cross_word_s1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1045,13 +1123,16 @@ module mce_lane #(
       cross_q      <= '0;
       cross_rest_q <= 1'b0;
       cross_bit_q  <= 1'b0;
-      nonzero_q    <= 1'b0;
+      own_bit_newest <= 1'b0;
+      own_bit_read <= 1'b0;
     end else begin
-      word_q       <= own_hit ? word_new : bitmap_rdata;
-      cross_q      <= cross_hit ? word_new : cross_rdata;
-      cross_rest_q <= (cross_rdata & s1_mask & ~(cross_hit ? s2_index_hot : '0)) != '0;
+      own_bit_newest <= word_cur[index_of(s1.level)];
+      own_bit_read <= f1_own ? fwd1_word_fixed[index_of(s1.level)] : bitmap_rdata[index_of(s1.level)];
+      word_q       <= f1_own ? fwd1_word_fixed : bitmap_rdata;
+      cross_q      <= f1_cross ? fwd1_word_fixed : cross_rdata;
+      cross_rest_q <= ((cross_hit ? word_cur : f1_cross ? fwd1_word_fixed : cross_rdata) & s1_mask
+                       & ~(cross_hit ? s2_index_hot : '0)) != '0;
       cross_bit_q  <= cross_hit && (s1_mask & s2_index_hot) != '0;
-      nonzero_q    <= nonzero_new;
     end
   end
 
@@ -1060,13 +1141,13 @@ module mce_lane #(
   assign commit_waddr = init_busy ? init_index : fwd1_level;
   assign commit_wdata = init_busy ? 32'd0 : fwd1_total;
 
-  assign bitmap_we    = init_busy || (LUT_BITMAP ? s2_has_level : fwd1_we);
-  assign bitmap_waddr = init_busy ? init_index[WB-1:0] : LUT_BITMAP ? word_of(s2.level) : word_of(fwd1_level);
-  assign bitmap_wdata = init_busy ? '0 : LUT_BITMAP ? word_new : fwd1_word;
+  assign bitmap_we    = init_busy || fwd1_we;
+  assign bitmap_waddr = init_busy ? init_index[WB-1:0] : word_of(fwd1_level);
+  assign bitmap_wdata = init_busy ? '0 : fwd1_word_fixed;
 
   assign dirty_we    = init_busy || fwd1_we;
   assign dirty_waddr = init_busy ? init_index[6:0] : fwd1_level[11:5];
-  assign dirty_wdata = init_busy ? '0 : fwd1_dirty;
+  assign dirty_wdata = init_busy ? '0 : fwd1_dirty_fixed;
 
   // stage 2 side effects reach their queues one cycle later, and a record is assembled after its register
   logic          record_push_q;
@@ -1166,16 +1247,24 @@ module mce_lane #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reg_hit && reg_write && reg_addr[1:0] == 2'd0) band_request[reg_instr] <= reg_wdata[15:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fwd1_we <= 1'b0; fwd2_we <= 1'b0;
       fwd1_level <= '0; fwd2_level <= '0;
-      fwd1_total <= '0; fwd2_total <= '0; fwd3_total <= '0;
-      fwd1_word <= '0; fwd2_word <= '0; fwd3_word <= '0;
-      fwd1_dirty <= '0; fwd2_dirty <= '0; fwd3_dirty <= '0;
+      fwd1_total <= '0; fwd2_total <= '0;
+      fwd1_word <= '0; fwd2_word <= '0; fwd1_hot <= '0; fwd1_nonzero <= 1'b0;
+      fwd1_dirty <= '0; fwd2_dirty <= '0; fwd1_row_hot <= '0; fwd1_changed <= 1'b0; fwd1_md <= 1'b0;
+      agg_rem_nonzero <= 1'b0;
+      alloc_q   <= 1'b0;
       agg_phase <= A_IDLE;
       agg_cands <= '0;
       agg_pick  <= '0;
+      agg_position <= '0;
+      agg_found <= 1'b0;
       agg_start <= '0;
       agg_rem   <= '0;
       agg_stop  <= 1'b0;
@@ -1203,16 +1292,18 @@ module mce_lane #(
       fwd1_we    <= s2_has_level;
       fwd1_level <= s2.level;
       fwd1_total <= total_new;
-      fwd1_word  <= word_new;
-      fwd1_dirty <= dirty_new;
+      fwd1_word  <= word_cur;
+      fwd1_hot   <= s2_index_hot;
+      fwd1_nonzero <= nonzero_new;
+      fwd1_dirty <= dirty_cur;
+      fwd1_row_hot <= s2_row_hot;
+      fwd1_changed <= total_changed;
+      fwd1_md    <= s2.kind == K_MD;
       fwd2_we    <= fwd1_we;
       fwd2_level <= fwd1_level;
       fwd2_total <= fwd1_total;
-      fwd2_word  <= fwd1_word;
-      fwd2_dirty <= fwd1_dirty;
-      fwd3_total <= fwd2_total;
-      fwd3_word  <= fwd2_word;
-      fwd3_dirty <= fwd2_dirty;
+      fwd2_word  <= fwd1_word_fixed;
+      fwd2_dirty <= fwd1_dirty_fixed;
 
       if (issue_port != '0) rr_next <= port_pick + 2'd1;
 
@@ -1230,13 +1321,14 @@ module mce_lane #(
       end
       if (agg_phase == A_SETUP) begin
         agg_cands <= walk_order;
-        agg_start <= '0;
-        agg_start[walk_first] <= 1'b1;
+        agg_start <= {L{1'b1}} << walk_first;
         agg_phase <= A_PICK;
       end else if (agg_phase == A_PICK) begin
         agg_pick  <= pick_next;
+        agg_position <= pick_position;
+        agg_found <= pick_taken;
         if (pick_wrap) begin
-          agg_start <= L'(1);
+          agg_start <= '1;
         end else begin
           agg_phase <= A_ISSUE;
         end
@@ -1246,14 +1338,18 @@ module mce_lane #(
         end else begin
           agg_cands <= agg_cands & ~agg_pick;
           agg_pick  <= pick_next;
+          agg_position <= pick_position;
+          agg_found <= pick_taken;
           if (pick_wrap) begin
-            agg_start <= L'(1);
+            agg_start <= '1;
             agg_phase <= A_PICK;
           end
         end
       end
+      if (live2 && s2_is_new) agg_rem_nonzero <= s2_adj_qty;
       if (s2_valid && !s2_sq && s2.kind == K_TAKE && sub_total) begin
         agg_rem <= take_all ? agg_rem - total_cur[15:0] : 16'd0;
+        agg_rem_nonzero <= take_all && !total_equal;
         if (!take_all || total_equal) agg_stop <= 1'b1;
       end
       // a walk starts only from idle, where nothing above changes
@@ -1267,7 +1363,9 @@ module mce_lane #(
       wc_count <= wc_count + 3'((s2_valid && !s2_sq && s2.kind == K_WCANCEL) ? 1 : 0)
                            - 3'((hold_dec && s2.walker) ? 1 : 0);
 
-      if (do_alloc && spare_node > node_limit) node_limit <= spare_node;
+      // the node limit follows the allocation a cycle later, long before any cancel can name the node
+      alloc_q <= do_alloc;
+      if (alloc_q && record_id_q[31:12] > node_limit) node_limit <= record_id_q[31:12];
 
 
       // barrier acknowledgement once older items retired and their writes were granted
@@ -1312,7 +1410,8 @@ module mce_lane #(
   end
 
   // band status takes one write a cycle, so a move result that meets a BAND_FLOOR write of another
-  // instrument waits a cycle, and one that meets a write of its own instrument is dropped
+  // instrument waits a cycle, and one that meets a write of its own instrument, or finds one waiting, is
+  // dropped
   logic          status_we;
   logic [IB-1:0] status_index;
   logic [1:0]    status_value;
@@ -1321,7 +1420,7 @@ module mce_lane #(
   logic [1:0]    result_value, result_next_value;
 
   always_comb begin
-    result_any        = band_done || result_held;
+    result_any        = (band_done && !band_wanted[band_instr_q]) || result_held;
     result_next_index = band_done ? band_instr_q : result_index;
     result_next_value = !band_done ? result_value : (band_full0 || band_full1) ? 2'd1
                       : (band_dirty0 || band_dirty1) ? 2'd2 : 2'd0;
@@ -1360,6 +1459,9 @@ module mce_lane #(
       band_pending <= 1'b0;
       band_instr   <= '0;
       band_floor   <= '0;
+      band_load    <= 1'b0;
+      band_pick    <= '0;
+      band_wanted  <= '0;
     end else begin
       reg_hit_q  <= reg_hit;
       reg_mult_q <= reg_hit && !reg_write && reg_addr[1:0] == 2'd1;
@@ -1376,7 +1478,21 @@ module mce_lane #(
       reg_ack   <= reg_hit_q;
       reg_rdata <= reg_mult_q ? {16'd0, multiplier_read} : reg_early;
 
+      // Every BAND_FLOOR write is kept per instrument until its move is loaded, so a write that meets a move
+      // in progress runs after it. The lowest instrument with a request is picked once the move before it
+      // has finished, and its floors are read in the next cycle.
+      band_load <= 1'b0;
       if (band_done) band_pending <= 1'b0;
+      if (!init_busy && !band_pending && !band_load && band_wanted != '0) begin
+        band_load <= 1'b1;
+        band_pick <= band_first;
+      end
+      if (band_load) begin
+        band_pending <= 1'b1;
+        band_instr   <= 6'(band_pick);
+        band_floor   <= band_request[band_pick];
+        band_wanted[band_pick] <= 1'b0;
+      end
       if (status_we) band_status[status_index] <= status_value;
       result_held <= result_wait;
       if (result_wait) begin
@@ -1386,11 +1502,7 @@ module mce_lane #(
 
       if (reg_hit && reg_write) begin
         case (reg_addr[1:0])
-          2'd0: begin
-            band_pending <= 1'b1;
-            band_instr   <= 6'(reg_instr);
-            band_floor   <= reg_wdata[15:0];
-          end
+          2'd0: band_wanted[reg_instr] <= 1'b1;
           2'd2: enable[reg_instr] <= reg_wdata[0];
           default: ;
         endcase

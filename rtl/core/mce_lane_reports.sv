@@ -24,7 +24,8 @@ module mce_lane_reports #(
   logic [1:0]        push_port, fetch_port, rr_next;
   logic              fetch;
   logic              stored;
-  logic [AW:0]       push_ptr, fetch_ptr;
+  logic [AW:0]       push_ptr;
+  logic [AW-1:0]     fetch_ptr;
 
   always_comb begin
     push_port = '0;
@@ -44,12 +45,12 @@ module mce_lane_reports #(
     fetch_port = rr_next;
     for (int k = 3; k >= 0; k--)
       if (want[2'(rr_next + 2'(k))]) fetch_port = 2'(rr_next + 2'(k));
-    fetch_ptr  = rd_ptr[fetch_port];
+    fetch_ptr  = rd_ptr[fetch_port][AW-1:0];
   end
 
   always_ff @(posedge clk) begin
     if (stored) mem[{push_port, push_ptr[AW-1:0]}] <= push_data;
-    read_data <= mem[{fetch_port, fetch_ptr[AW-1:0]}];
+    read_data <= mem[{fetch_port, fetch_ptr}];
     for (int p = 0; p < 4; p++)
       if (pending[p]) out_data[p] <= read_data;
   end
@@ -65,8 +66,10 @@ module mce_lane_reports #(
     end else begin
       if (stored) wr_ptr[push_port] <= push_ptr + 1'b1;
       pending <= '0;
+      // each port increments its own pointer, so no adder follows the port selection
+      for (int p = 0; p < 4; p++)
+        if (fetch && fetch_port == 2'(p)) rd_ptr[p] <= rd_ptr[p] + 1'b1;
       if (fetch) begin
-        rd_ptr[fetch_port]  <= fetch_ptr + 1'b1;
         pending[fetch_port] <= 1'b1;
         rr_next             <= fetch_port + 2'd1;
       end

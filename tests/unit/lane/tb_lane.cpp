@@ -1404,6 +1404,53 @@ static void test_band_rows() {
   end_test();
 }
 
+// one register write, held for a single cycle without waiting for its acknowledgement
+static void reg_write_now(int addr, uint32_t data) {
+  top->reg_valid = 1;
+  top->reg_write = 1;
+  top->reg_addr = addr;
+  top->reg_wdata = data;
+  tick();
+  top->reg_valid = 0;
+}
+
+// a second BAND_FLOOR write lands in every cycle of the first one's move, for the same and another instrument
+static void test_band_write_in_move() {
+  begin("BAND_FLOOR write during a band move");
+  const int first = 48, second = 52;
+  if (!book_empty(first) || !book_empty(second)) fail("instruments %d and %d not empty", first, second);
+  int floor = 100;
+  for (int gap = 1; gap <= 14; gap++) {
+    for (bool same : {true, false}) {
+      const int other = same ? first : second;
+      const int first_floor = floor + 1, second_floor = floor + 2;
+      floor += 3;
+      reg_write_now(0x1000 + 4 * first, first_floor);
+      run(gap - 1);
+      reg_write_now(0x1000 + 4 * other, second_floor);
+      settle();
+      run(40);
+      uint32_t status = 0, got = 0;
+      reg_access(false, 0x1000 + 4 * other, 0, &got);
+      reg_access(false, 0x1000 + 4 * other + 3, 0, &status);
+      if (got != (uint32_t)second_floor || status != 0)
+        fail("%s instrument, second write %d cycles after the first: floor %u status %u, expected %d and 0",
+             same ? "same" : "other", gap, got, status, second_floor);
+      if (!same) {
+        reg_access(false, 0x1000 + 4 * first, 0, &got);
+        reg_access(false, 0x1000 + 4 * first + 3, 0, &status);
+        if (got != (uint32_t)first_floor || status != 0)
+          fail("first write, second %d cycles after it: floor %u status %u, expected %d and 0", gap, got, status,
+               first_floor);
+      }
+      model_floor[first] = same ? second_floor : first_floor;
+      model_floor[second] = same ? model_floor[second] : second_floor;
+    }
+  }
+  for (int instrument : {first, second}) expect_move("floor back to 0", instrument, 0, 0, 0, 0, 0);
+  end_test();
+}
+
 // the aggressor's fills, in order, and each resting order's own fill, priced by the band rule
 static void check_fill_prices(int floor, uint32_t aggressor_ref, const std::vector<int>& taken,
                               const std::vector<std::pair<uint32_t, int>>& resting_refs) {
@@ -1663,6 +1710,7 @@ int main(int argc, char** argv) {
   test_random_kill(23, 4);
   rep_stall = false;
   test_band_rows();
+  test_band_write_in_move();
   test_wrapped_takes();
   test_posted_cancel();
   test_posted_full_fifo();
