@@ -299,6 +299,7 @@ module mce_lane #(
   // of the best offset and wraps to position 0 once.
   logic [L-1:0]  walk_order;
   logic [XB-1:0] walk_first;
+  // the positions from the start upwards
   logic [L-1:0]  agg_start;
 
   always_comb begin
@@ -478,6 +479,7 @@ module mce_lane #(
   level_update_t  md_in;
   logic [2:0]     md_count;
   logic [2:0]     md_inflight;
+  logic           md_open;
 
   mce_fifo #(.WIDTH($bits(level_update_t)), .DEPTH(4)) u_md (
     .clk, .rst_n,
@@ -537,33 +539,35 @@ module mce_lane #(
     end
   end
 
-  // round robin over the port queues
+  // round robin over the port queues, granted one-hot, a port when none between rr_next and it is ready
+  logic [3:0] port_grant;
+
   always_comb begin
-    port_any  = 1'b0;
+    port_any  = port_ok != '0;
     port_pick = rr_next;
-    for (int k = 3; k >= 0; k--) begin
-      if (port_ok[2'(rr_next + 2'(k))]) begin
-        port_any  = 1'b1;
-        port_pick = 2'(rr_next + 2'(k));
-      end
+    for (int k = 3; k >= 0; k--)
+      if (port_ok[2'(rr_next + 2'(k))]) port_pick = 2'(rr_next + 2'(k));
+    for (int p = 0; p < 4; p++) begin
+      port_grant[p] = port_ok[p];
+      for (int j = 0; j < 3; j++)
+        if (2'(j) < 2'(2'(p) - rr_next)) port_grant[p] = port_grant[p] && !port_ok[2'(rr_next + 2'(j))];
     end
   end
 
-  // Next candidate at or above the start position, where agg_start keeps the positions from the start
-  // upwards. Each segment of 32 positions finds its lowest candidate with its own carry chain (x & -x), and
-  // the lowest segment that has one wins, so no chain runs over the whole bitmap. When none is left above
-  // the start, the walk retries from position 0 in the next cycle. The pick is registered one cycle ahead
-  // of its issue, from the candidates that remain after the previous pick.
+  // Next candidate at or above the start position. A pick leaves the candidates at once. Each segment of
+  // 32 positions finds its lowest candidate with its own carry chain (x & -x), and the lowest segment that
+  // has one wins, so no chain runs over the whole bitmap. When none is left above the start, the walk
+  // retries from position 0 in the next cycle. The pick is registered with its position one cycle ahead of
+  // its issue.
   localparam int SEGMENTS = L / 32;
 
-  logic [L-1:0] agg_pick;
   logic [L-1:0] pick_from, pick_next;
   logic [SEGMENTS-1:0][31:0] pick_segment, pick_lowest;
   logic [SEGMENTS-1:0] pick_any;
   logic         pick_borrow, pick_wrap, pick_taken;
 
   always_comb begin
-    pick_from = ((agg_phase == A_PICK) ? agg_cands : agg_cands & ~agg_pick) & agg_start;
+    pick_from = agg_cands & agg_start;
     for (int k = 0; k < SEGMENTS; k++) begin
       pick_segment[k] = pick_from[32 * k +: 32];
       pick_lowest[k]  = pick_segment[k] & (~pick_segment[k] + 32'd1);
@@ -588,7 +592,7 @@ module mce_lane #(
     agg_index   = agg.side ? ~agg_position : agg_position;
     // A buy's second lap and a sell's first lap take indices below the floor's, except for a sell from a
     // floor at index 0, which has only one lap. This replaces a compare of the index with the floor's.
-    agg_lap2    = agg_start[0] && walk_first != '0;
+    agg_lap2    = agg_start[0] && agg_floor[XB-1:0] != '0;
     agg_wrapped = agg.side ? !agg_lap2 && agg_floor[XB-1:0] != '0 : agg_lap2;
   end
 
@@ -610,12 +614,11 @@ module mce_lane #(
       end else if (agg_phase == A_ISSUE) begin
         issue_walk = work_room;
       end else if (!agg_busy && !band_pending && work_room && port_any) begin
-        issue_port[port_pick] = 1'b1;
+        issue_port = port_grant;
       end else if (!agg_busy && !band_pending && work_room && wc_held_valid && !wc_busy
                    && wc_count < 3'd4 && held == '0) begin
         issue_wc = 1'b1;
-      end else if (!agg_busy && !band_pending && dirty_head_valid
-                   && 4'(md_count) + 4'(md_inflight) < 4'd4) begin
+      end else if (!agg_busy && !band_pending && dirty_head_valid && md_open) begin
         issue_md = 1'b1;
       end
     end
@@ -896,10 +899,10 @@ module mce_lane #(
   logic [7:0]     hold_next;
   logic           live2, sub_adj, sub_take;
   logic [L-1:0]   cross_q;
-  logic           cross_rest_q, cross_bit_q, own_bit_newest, own_bit_read;
+  logic           cross_rest_q, cross_bit_q, own_bit_newest, own_bit_read, own_bit_written, own_bit_f1;
   logic [L-1:0]   word_q;
   logic           cross_hit;
-  logic           s2_new_ok, s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
+  logic           s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
   logic [31:0]    s2_id, s2_ref;
 
   // one-hot index, kind flags and the hold count of the instrument, all decoded a stage early
@@ -919,7 +922,6 @@ module mce_lane #(
       s2_is_adj    <= 1'b0;
       s2_is_final  <= 1'b0;
       s2_adj_qty   <= 1'b0;
-      s2_new_ok    <= 1'b0;
       s2_new_rest  <= 1'b0;
       s2_final_rest <= 1'b0;
       s2_hold_busy <= 1'b0;
@@ -935,7 +937,6 @@ module mce_lane #(
       s2_is_adj    <= s1.kind == K_ADJ;
       s2_is_final  <= s1.kind == K_FINAL;
       s2_adj_qty   <= s1.qty != 16'd0;
-      s2_new_ok    <= s1.kind == K_NEW && s1_enable && s1_in_band;
       s2_new_rest  <= s1.kind == K_NEW && s1_enable && s1_in_band && !s1.ioc;
       s2_final_rest <= s1.kind == K_FINAL && !s1.ioc;
       s2_hold_busy <= hold_next != 8'd0;
@@ -980,7 +981,8 @@ module mce_lane #(
       crossing  = hit1_cross ? (fwd1_word_fixed & s2_mask) != '0 : (cross_old & s2_mask) != '0;
     end
     // the level's own bit, where the newest result changed another bit of the word at most
-    if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : hit1_word ? own_bit_newest : own_bit_read;
+    if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : hit1_word ? own_bit_newest
+                                : own_bit_f1 ? own_bit_written : own_bit_read;
     else            nonzero_cur = hit1_total ? fwd1_nonzero : ((hit1_word ? fwd1_word : word_old) & s2_index_hot) != '0;
     addend      = s2_is_final ? agg_rem : s2.qty;
     subtrahend  = s2_is_take ? agg_rem : s2.qty;
@@ -1125,9 +1127,13 @@ module mce_lane #(
       cross_bit_q  <= 1'b0;
       own_bit_newest <= 1'b0;
       own_bit_read <= 1'b0;
+      own_bit_written <= 1'b0;
+      own_bit_f1   <= 1'b0;
     end else begin
       own_bit_newest <= word_cur[index_of(s1.level)];
-      own_bit_read <= f1_own ? fwd1_word_fixed[index_of(s1.level)] : bitmap_rdata[index_of(s1.level)];
+      own_bit_read <= bitmap_rdata[index_of(s1.level)];
+      own_bit_written <= fwd1_word_fixed[index_of(s1.level)];
+      own_bit_f1   <= f1_own;
       word_q       <= f1_own ? fwd1_word_fixed : bitmap_rdata;
       cross_q      <= f1_cross ? fwd1_word_fixed : cross_rdata;
       cross_rest_q <= ((cross_hit ? word_cur : f1_cross ? fwd1_word_fixed : cross_rdata) & s1_mask
@@ -1262,7 +1268,6 @@ module mce_lane #(
       alloc_q   <= 1'b0;
       agg_phase <= A_IDLE;
       agg_cands <= '0;
-      agg_pick  <= '0;
       agg_position <= '0;
       agg_found <= 1'b0;
       agg_start <= '0;
@@ -1288,6 +1293,7 @@ module mce_lane #(
       band_instr_q <= '0;
       band_floor_q <= '0;
       md_inflight <= '0;
+      md_open     <= 1'b0;
     end else begin
       fwd1_we    <= s2_has_level;
       fwd1_level <= s2.level;
@@ -1321,10 +1327,10 @@ module mce_lane #(
       end
       if (agg_phase == A_SETUP) begin
         agg_cands <= walk_order;
-        agg_start <= {L{1'b1}} << walk_first;
+        agg_start <= at_or_above(walk_first);
         agg_phase <= A_PICK;
       end else if (agg_phase == A_PICK) begin
-        agg_pick  <= pick_next;
+        agg_cands <= agg_cands & ~pick_next;
         agg_position <= pick_position;
         agg_found <= pick_taken;
         if (pick_wrap) begin
@@ -1336,8 +1342,7 @@ module mce_lane #(
         if (agg_stop || !agg_found) begin
           agg_phase <= A_IDLE;
         end else begin
-          agg_cands <= agg_cands & ~agg_pick;
-          agg_pick  <= pick_next;
+          agg_cands <= agg_cands & ~pick_next;
           agg_position <= pick_position;
           agg_found <= pick_taken;
           if (pick_wrap) begin
@@ -1406,6 +1411,8 @@ module mce_lane #(
       if (band_done) band_active <= 1'b0;
 
       md_inflight <= md_inflight + 3'(issue_md ? 1 : 0) - 3'(md_push ? 1 : 0);
+      // room for a level update, judged a cycle early and counting the update issued in that cycle
+      md_open <= 4'(md_count) + 4'(md_inflight) + 4'(issue_md ? 1 : 0) < 4'd4;
     end
   end
 

@@ -25,7 +25,7 @@ module mce_lane_reports #(
   logic              fetch;
   logic              stored;
   logic [AW:0]       push_ptr;
-  logic [AW-1:0]     fetch_ptr;
+  logic [AW+1:0]     fetch_addr;
 
   always_comb begin
     push_port = '0;
@@ -36,7 +36,11 @@ module mce_lane_reports #(
   end
 
   // a port may fetch when its head register is empty; out_ready is not used here,
-  // so that no path runs from a port's report unit into the block RAM address
+  // so that no path runs from a port's report unit into the block RAM address.
+  // The port is granted one-hot and the read address is an and-or of the grants,
+  // so the round robin does not steer a multiplexer chain into the address.
+  logic [3:0] grant;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       want[p]  = wr_ptr[p] != rd_ptr[p] && !pending[p] && !out_valid[p];
@@ -45,12 +49,18 @@ module mce_lane_reports #(
     fetch_port = rr_next;
     for (int k = 3; k >= 0; k--)
       if (want[2'(rr_next + 2'(k))]) fetch_port = 2'(rr_next + 2'(k));
-    fetch_ptr  = rd_ptr[fetch_port][AW-1:0];
+    fetch_addr = '0;
+    for (int p = 0; p < 4; p++) begin
+      grant[p] = want[p];
+      for (int j = 0; j < 3; j++)
+        if (2'(j) < 2'(2'(p) - rr_next)) grant[p] = grant[p] && !want[2'(rr_next + 2'(j))];
+      fetch_addr = fetch_addr | (grant[p] ? {2'(p), rd_ptr[p][AW-1:0]} : '0);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (stored) mem[{push_port, push_ptr[AW-1:0]}] <= push_data;
-    read_data <= mem[{fetch_port, fetch_ptr}];
+    read_data <= mem[fetch_addr];
     for (int p = 0; p < 4; p++)
       if (pending[p]) out_data[p] <= read_data;
   end
@@ -65,14 +75,11 @@ module mce_lane_reports #(
       rr_next   <= '0;
     end else begin
       if (stored) wr_ptr[push_port] <= push_ptr + 1'b1;
-      pending <= '0;
       // each port increments its own pointer, so no adder follows the port selection
+      pending <= grant;
       for (int p = 0; p < 4; p++)
-        if (fetch && fetch_port == 2'(p)) rd_ptr[p] <= rd_ptr[p] + 1'b1;
-      if (fetch) begin
-        pending[fetch_port] <= 1'b1;
-        rr_next             <= fetch_port + 2'd1;
-      end
+        if (grant[p]) rd_ptr[p] <= rd_ptr[p] + 1'b1;
+      if (fetch) rr_next <= fetch_port + 2'd1;
       // the count includes the fetch in flight and the head register, so only a push and a pop change it
       for (int p = 0; p < 4; p++)
         count[p] <= count[p] + (AW+1)'(stored && push_port == 2'(p)) - (AW+1)'(out_valid[p] && out_ready[p]);
