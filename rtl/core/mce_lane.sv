@@ -896,20 +896,26 @@ module mce_lane #(
   logic [L-1:0]   s2_index_hot;
   logic           s2_is_new, s2_is_take, s2_is_adj, s2_is_final, s2_adj_qty;
   logic           s2_hold_busy;
-  logic [7:0]     hold_next;
+  logic [7:0]     hold_next, hold_read;
+  logic           hold_next_busy;
   logic           live2, sub_adj, sub_take;
   logic [L-1:0]   cross_q;
-  logic           cross_rest_q, cross_bit_q, own_bit_newest, own_bit_read, own_bit_written, own_bit_f1;
+  logic           cross_rest_written, cross_rest_read, cross_here_written, cross_here_read, cross_f1, cross_bit_q;
+  logic           own_bit_read, own_bit_written, own_bit_f1;
   logic [L-1:0]   word_q;
-  logic           cross_hit;
   logic           s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
   logic [31:0]    s2_id, s2_ref;
 
   // one-hot index, kind flags and the hold count of the instrument, all decoded a stage early
   always_comb begin
-    hold_next = hold_mem[s1.instr[IB-1:0]];
+    hold_read = hold_mem[s1.instr[IB-1:0]];
+    hold_next = hold_read;
     if (s2.instr == s1.instr && hold_inc) hold_next = hold_next + 8'd1;
     if (s2.instr == s1.instr && hold_dec) hold_next = hold_next - 8'd1;
+    // the busy flag is taken from the count as read, without the adder
+    hold_next_busy = hold_read != 8'd0;
+    if (s2.instr == s1.instr && hold_inc) hold_next_busy = 1'b1;
+    if (s2.instr == s1.instr && hold_dec) hold_next_busy = hold_read != 8'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -939,7 +945,7 @@ module mce_lane #(
       s2_adj_qty   <= s1.qty != 16'd0;
       s2_new_rest  <= s1.kind == K_NEW && s1_enable && s1_in_band && !s1.ioc;
       s2_final_rest <= s1.kind == K_FINAL && !s1.ioc;
-      s2_hold_busy <= hold_next != 8'd0;
+      s2_hold_busy <= hold_next_busy;
       hold_cur     <= hold_next;
     end
   end
@@ -972,7 +978,10 @@ module mce_lane #(
     if (LUT_BITMAP) begin
       word_cur  = hit1_word ? fwd1_word_fixed : word_q;
       cross_cur = hit1_cross ? fwd1_word_fixed : cross_q;
-      crossing  = cross_rest_q || (cross_bit_q && fwd1_nonzero);
+      // the bit at the position of the newest result counts as read unless that result is on this word
+      crossing  = (cross_f1 ? cross_rest_written || (!hit1_cross && cross_here_written)
+                            : cross_rest_read || (!hit1_cross && cross_here_read))
+               || (hit1_cross && cross_bit_q && fwd1_nonzero);
     end else begin
       word_old  = hit_old_word ? old_word : bitmap_rdata;
       cross_old = hit_old_cross ? old_cross : cross_rdata;
@@ -981,8 +990,7 @@ module mce_lane #(
       crossing  = hit1_cross ? (fwd1_word_fixed & s2_mask) != '0 : (cross_old & s2_mask) != '0;
     end
     // the level's own bit, where the newest result changed another bit of the word at most
-    if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : hit1_word ? own_bit_newest
-                                : own_bit_f1 ? own_bit_written : own_bit_read;
+    if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : own_bit_f1 ? own_bit_written : own_bit_read;
     else            nonzero_cur = hit1_total ? fwd1_nonzero : ((hit1_word ? fwd1_word : word_old) & s2_index_hot) != '0;
     addend      = s2_is_final ? agg_rem : s2.qty;
     subtrahend  = s2_is_take ? agg_rem : s2.qty;
@@ -1109,36 +1117,43 @@ module mce_lane #(
     squash_young  = start_agg;
   end
 
-  // Distributed bitmaps are read in stage 1. A read that names the word of the op in stage 2 takes that op's
-  // word instead, with the op's own bit added to the crossing test from a register in stage 2, which keeps
-  // the reduction out of stage 2. The op ahead of it is still being written, so a read of its word takes
-  // the forwarding register.
-  logic f1_own, f1_cross;
+  // Distributed bitmaps are read in stage 1, where the memory holds every result but the newest two. The
+  // word before the op in stage 2 is therefore the first forwarding register's word when it names the
+  // same word, and the memory's otherwise. The crossing test is reduced here from both, without the bit of
+  // the op in stage 2, and that bit is added in stage 2 from a register, which keeps the reductions out of
+  // stage 2. The same holds for the level's own bit.
+  logic             f1_own, f1_cross;
+  logic [L-1:0]     cross_other;
 
-  assign cross_hit = s2_has_level && word_of(s2.level) == cross_word_s1;
-  assign f1_own    = fwd1_we && word_of(fwd1_level) == word_of(s1.level);
-  assign f1_cross  = fwd1_we && word_of(fwd1_level) == cross_word_s1;
+  assign f1_own      = fwd1_we && word_of(fwd1_level) == word_of(s1.level);
+  assign f1_cross    = fwd1_we && word_of(fwd1_level) == cross_word_s1;
+  assign cross_other = s1_mask & ~s2_index_hot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_q       <= '0;
       cross_q      <= '0;
-      cross_rest_q <= 1'b0;
+      cross_rest_written <= 1'b0;
+      cross_rest_read    <= 1'b0;
+      cross_here_written <= 1'b0;
+      cross_here_read    <= 1'b0;
+      cross_f1     <= 1'b0;
       cross_bit_q  <= 1'b0;
-      own_bit_newest <= 1'b0;
       own_bit_read <= 1'b0;
       own_bit_written <= 1'b0;
       own_bit_f1   <= 1'b0;
     end else begin
-      own_bit_newest <= word_cur[index_of(s1.level)];
       own_bit_read <= bitmap_rdata[index_of(s1.level)];
       own_bit_written <= fwd1_word_fixed[index_of(s1.level)];
       own_bit_f1   <= f1_own;
       word_q       <= f1_own ? fwd1_word_fixed : bitmap_rdata;
       cross_q      <= f1_cross ? fwd1_word_fixed : cross_rdata;
-      cross_rest_q <= ((cross_hit ? word_cur : f1_cross ? fwd1_word_fixed : cross_rdata) & s1_mask
-                       & ~(cross_hit ? s2_index_hot : '0)) != '0;
-      cross_bit_q  <= cross_hit && (s1_mask & s2_index_hot) != '0;
+      cross_rest_written <= (fwd1_word_fixed & cross_other) != '0;
+      cross_rest_read    <= (cross_rdata & cross_other) != '0;
+      cross_here_written <= (fwd1_word_fixed & s1_mask & s2_index_hot) != '0;
+      cross_here_read    <= (cross_rdata & s1_mask & s2_index_hot) != '0;
+      cross_f1     <= f1_cross;
+      cross_bit_q  <= (s1_mask & s2_index_hot) != '0;
     end
   end
 

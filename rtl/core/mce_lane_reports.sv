@@ -20,12 +20,12 @@ module mce_lane_reports #(
   (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [4 * DEPTH];
   logic [WIDTH-1:0]  read_data;
   logic [3:0][AW:0]  wr_ptr, rd_ptr;
-  logic [3:0]        want, pending;
+  logic [3:0]        want, picked, pending;
   logic [1:0]        push_port, fetch_port, rr_next;
   logic              fetch;
   logic              stored;
   logic [AW:0]       push_ptr;
-  logic [AW+1:0]     fetch_addr;
+  logic [AW+1:0]     fetch_addr, read_addr;
 
   always_comb begin
     push_port = '0;
@@ -37,13 +37,13 @@ module mce_lane_reports #(
 
   // a port may fetch when its head register is empty; out_ready is not used here,
   // so that no path runs from a port's report unit into the block RAM address.
-  // The port is granted one-hot and the read address is an and-or of the grants,
-  // so the round robin does not steer a multiplexer chain into the address.
+  // The port is granted one-hot, and the read address is an and-or of the grants
+  // registered for a cycle ahead of the read.
   logic [3:0] grant;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      want[p]  = wr_ptr[p] != rd_ptr[p] && !pending[p] && !out_valid[p];
+      want[p]  = wr_ptr[p] != rd_ptr[p] && !picked[p] && !pending[p] && !out_valid[p];
     end
     fetch      = want != '0;
     fetch_port = rr_next;
@@ -60,7 +60,8 @@ module mce_lane_reports #(
 
   always_ff @(posedge clk) begin
     if (stored) mem[{push_port, push_ptr[AW-1:0]}] <= push_data;
-    read_data <= mem[fetch_addr];
+    read_addr <= fetch_addr;
+    read_data <= mem[read_addr];
     for (int p = 0; p < 4; p++)
       if (pending[p]) out_data[p] <= read_data;
   end
@@ -69,6 +70,7 @@ module mce_lane_reports #(
     if (!rst_n) begin
       wr_ptr    <= '0;
       rd_ptr    <= '0;
+      picked    <= '0;
       pending   <= '0;
       out_valid <= '0;
       count     <= '0;
@@ -76,7 +78,8 @@ module mce_lane_reports #(
     end else begin
       if (stored) wr_ptr[push_port] <= push_ptr + 1'b1;
       // each port increments its own pointer, so no adder follows the port selection
-      pending <= grant;
+      picked  <= grant;
+      pending <= picked;
       for (int p = 0; p < 4; p++)
         if (grant[p]) rd_ptr[p] <= rd_ptr[p] + 1'b1;
       if (fetch) rr_next <= fetch_port + 2'd1;
