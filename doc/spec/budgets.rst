@@ -136,6 +136,13 @@ Acknowledgement path
    * - last bit of the order in to last bit of its acknowledgement out
      - 1.5 us
 
+A lane offers the acknowledgement of a resting order on an idle lane 9 cycles
+(100 ns) after its issue cycle (Matching lane implementation, New orders),
+two cycles more than before the commit stage's record and the report queue's
+read address were registered. The 300 ns step for dispatch, lane queue and
+commit keeps its figure, because the commit itself still falls in the third
+cycle after issue.
+
 The architecture's 320 ns for what is on the wire ahead of an acknowledgement
 left out the padding of a short frame and the next frame's header, which make
 it 544 ns, so the margin is 126 ns. The testbench measures at most 690 ns at

@@ -52,17 +52,20 @@ issue.
      - commit table, dirty row and (variant A) both bitmap ports addressed,
        band floor and enable read, price and band masks made and registered
    * - 1
-     - block RAM read, band check, forwarding matches, hold count and the
-       one-hot level index registered, (variant B) bitmap word of the
-       instrument read and the opposite side reduced against the mask
+     - block RAM read, band check, forwarding matches, the two older
+       forwarded results selected, kind flags, hold count and the one-hot
+       level index registered, (variant B) bitmap word of the instrument
+       read, the opposite side reduced against the mask and the level's own
+       bit picked
    * - 2
-     - commit: forwarded total, dirty row and bitmap word, decision, new
-       values registered for forwarding, holding register emptied, hold count
-       updated, (variant B) bitmap word written
+     - commit: newest result forwarded, decision, new total and occupied bit
+       registered for forwarding, holding register emptied, hold count
+       updated
    * - 2 + 1
-     - total, dirty row and (variant A) bitmap word written to block RAM,
-       acknowledgement or reject enters its report queue, node work item
-       enters the work queue, dirty level queued
+     - total, dirty row and bitmap word written to their memories, record
+       registered, node work item enters the work queue, dirty level queued
+   * - 2 + 2
+     - acknowledgement or reject enters its report queue
 
 A port's holding register is emptied in stage 2, so an operation that is sent
 back (see holds and squashes) simply stays there and issues again.
@@ -97,7 +100,7 @@ Issue priority
    * - 4
      - four port queues, round robin
      - no aggressor walking, no band move pending, port not waiting on a
-       barrier or a hold, at least 6 free entries in the port's report
+       barrier or a hold, at least 7 free entries in the port's report
        queue, work queue has room
    * - 5
      - walker cancel
@@ -115,34 +118,77 @@ at most three cycles. The move then takes 2 x L / 32 issue cycles.
 Commit loop and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The commit table and the dirty rows are read in stage 0 with the output
-register of the block RAM, so the data arrives in stage 2. Stage 2 registers
-its result in the first forwarding register, and the block RAM is written from
-that register one cycle later, which keeps the block RAM write setup out of
-the loop. A read registered at or before that write is stale, so the results
-of the three operations before an operation are kept in forwarding registers
-and replace the block RAM data when their address matches, the newest first.
-The address comparisons are made in stage 1 and registered. The same
-forwarding serves the total, the dirty row (matched on the row address) and,
-in variant A, the bitmap word of the level and the opposite side's bitmap
-word.
+The commit table, the dirty rows and (variant A) the bitmap words are read in
+stage 0 with the output register of the block RAM, so the data arrives in
+stage 2. Stage 2 registers its result in the first forwarding register, and
+every one of these memories is written from that register one cycle later,
+which keeps the write setup out of the loop. A read registered at or before
+that write is stale, so the results of the three operations before an
+operation replace the memory data when their address matches, the newest
+first.
 
-In stage 2 the sum, the difference and the equality of the forwarded total
-with the operation's quantity are computed side by side, and the bitmap bit
-follows from the equality rather than from a zero test of the result. The
-overflow test of a new order looks at the upper half of the total and the carry
-of the lower half only, because an order has at most 65,535 lots.
+Only the newest result is selected in stage 2. The two older results are
+already in forwarding registers while the operation is in stage 1, so they
+are matched and selected there and registered. Stage 2 then chooses between
+the newest result and one registered value, and the loop from one result to
+the next passes a single multiplexer ahead of the arithmetic.
+
+.. list-table:: Forwarded values
+   :header-rows: 1
+
+   * - Value
+     - Matched on
+     - Newest result, in stage 2
+     - Two older results, in stage 1
+   * - level total
+     - level address
+     - the total of the first forwarding register
+     - the newer of the matching totals, else the block RAM
+   * - occupied bit of the level
+     - level address, else bitmap word
+     - the new bit of the first forwarding register, or that register's
+       word, in which another bit has changed at most
+     - taken from the bitmap word
+   * - bitmap word, own and opposite side
+     - instrument and side
+     - the first forwarding register's word with its bit applied
+     - the newer matching word with its bit applied
+   * - dirty row
+     - row of 32 levels
+     - the first forwarding register's row with its bit applied
+     - the newer matching row with its bit applied
+
+The first forwarding register keeps the bitmap word and the dirty row as they
+were before the operation, together with the one-hot position of its level,
+its new occupied bit, whether its total changed and whether it was a level
+update. Every reader applies that one bit: the next operation in stage 2, the
+selection in stage 1 and the memory write. The decision in stage 2 therefore
+drives a few flip-flops, not every bit of a word.
+
+In stage 2 the sum, the difference and the compares of the forwarded total
+with the operation's quantity are computed side by side, and the kind of the
+operation, decoded in stage 1, picks the new total. The new total and the new
+occupied bit are computed without the operation's validity, because an
+invalid or squashed operation writes nothing. A take's new total is zero when
+it takes the whole level and the difference otherwise, and its occupied bit
+is the inverse of that test. The overflow test of a new order looks at the
+upper half of the total and the carry of the lower half only, because an
+order has at most 65,535 lots.
 
 The occupied bits of an instrument side form one bitmap word of L bits, in
 one memory (``u_bitmap``) with two read ports. One port reads the operation's
 own side and the other the opposite side, so a new order sees both its own
 level and the levels it can cross in one pass. In variant A the memory is
 block RAM, kept once per read port. In variant B it is distributed RAM, and
-the two sides of an instrument are read as one word of 2L bits in stage 1 and
-written in stage 2. A variant B read that names the word of the operation in
-stage 2 takes that operation's new word instead, and that operation's bit is
-added to the crossing test from a register, which keeps the reduction out of
-stage 2.
+the two sides of an instrument are read as one word of 2L bits in stage 1.
+Both variants write it from the first forwarding register. A variant B read
+in stage 1 therefore takes the first forwarding register's word when it names
+that word, because its write is still under way, and the operation in stage 2
+is forwarded in stage 2 like every newest result. The crossing test of
+variant B is reduced in stage 1: the opposite word, taken from the operation
+in stage 2 when that operation names it, is reduced against the mask without
+that operation's own bit, and the bit is added in stage 2 from a register.
+The level's own occupied bit is picked in stage 1 in the same way.
 
 The dirty bits are kept apart from the occupied bits, in a block RAM of 128
 rows of 32 levels (``u_dirty_rows``), which is read and forwarded like the
@@ -179,13 +225,18 @@ stages 0 to 2, which are exactly the ones that were behind the order. The
 candidate levels are the occupied bits of the opposite side inside the order's
 price limit. They stay in level index order (reversed for a sell), and the
 walk starts at the position of the best offset (the floor's index for a buy,
-the index below it for a sell) and runs upwards. The next candidate at or above the start position is found
-with one borrow chain, because subtracting the one-hot start position from
-the candidates clears exactly that candidate's bit. A borrow out of the top means
-that no candidate is left above the start, and the walk then wraps to position
-0, once, at the cost of one cycle. The first candidate is picked in the cycle
-after the walk is set up and registered, and from then on the walk issues one
-take per cycle while the next candidate is picked beside it. A take commits
+the index below it for a sell) and runs upwards. The positions at or above the
+start are kept as a mask. Each segment of 32 positions finds its lowest
+candidate with a carry chain of its own (the candidates and their two's
+complement), and the lowest segment that has one wins, so no chain runs over
+a whole bitmap word of variant B. The pick is registered with its encoded
+position. When no candidate is left above the start, the walk wraps to
+position 0, once, at the cost of one cycle. Whether a take's index lies below
+the floor's, and so in the next block of prices, follows from the lap: the
+second lap of a buy and the first lap of a sell (unless the floor's index is
+0) are below it. The first candidate is picked in the cycle after the walk is
+set up, and from then on the walk issues one take per cycle while the next
+candidate is picked beside it. A take commits
 ``min(remaining, total)`` against the forwarded total and queues a chase of
 that quantity. When a take leaves nothing to trade, or no
 candidate is left, the final operation is issued. It inserts the remainder on
@@ -201,7 +252,7 @@ quantity is cancelled with reason 2.
    * - Event
      - Cycles after the issue cycle
    * - resting order, acknowledgement offered on ``rep_valid``
-     - 7
+     - 9
    * - crossing order, first take committed
      - 9, or 10 when the walk wraps before its first candidate
    * - sweep of 32 levels, final operation committed
@@ -210,7 +261,10 @@ quantity is cancelled with reason 2.
      - 137 (1.52 us) when the node engine keeps up, 396 measured
 
 The issue cycle is the cycle after the request was taken into its holding
-register, or later if other sources win. During a walk the port queues and the
+register, or later if other sources win. The acknowledgement time is measured
+on an idle lane by ``LANE_ACK=1 build/lane/tb_A/tb_lane`` after
+``sh tests/unit/lane/run.sh`` (7 cycles before the record and the report
+queue's read address were registered). During a walk the port queues and the
 walker are not served from the cycle after the order commits until its final
 operation issues, 35 cycles for a 32-level sweep (measured). A take is issued
 only while the work queue has room, so a sweep of more levels
@@ -501,16 +555,19 @@ records of 79 bits, the fields that vary: the low three bits of the type (a
 lane sends only types 81h to 85h), the session within its port (the queue
 gives the port), the reason and the body. Each port has an output register
 for its oldest record, and one block RAM read a cycle refills the registers
-of the ports whose register is empty, in round-robin order. The refill does
-not look at ``rep_ready``, so no path runs from a port's report unit into the
-block RAM address (in a routed run of variant A that path was the worst of
-clk_core). A record therefore reaches ``rep_valid`` three cycles after it
-enters an empty queue, and one port can take at most one record every third
-cycle from one lane; a port's report unit offers each lane a turn once in five
+of the ports whose register is empty, in round-robin order. The port is
+granted one-hot and its read address is registered for a cycle before the
+read. The refill does not look at ``rep_ready``, so no path runs from a port's
+report unit into the block RAM address (in a routed run of variant A that
+path was the worst of clk_core). A record therefore reaches ``rep_valid``
+four cycles after it enters an empty queue, and one port can take at most one
+record every fourth cycle from one lane; a port's report unit offers each lane a turn once in five
 cycles, and both are far above the rate of its link. The queue count includes the fetched record and the one
-in its register. The commit stage has priority and the node engine waits for
-a cycle in which the commit stage writes nothing and its record's queue is not
-full. A port whose report unit stops taking records
+in its register. A record is registered for one cycle before it enters its
+queue. The commit stage has priority and the node engine waits for a cycle in
+which the commit stage sends nothing and its record's queue held at most 13
+records in the cycle before, which leaves room for the records registered
+and the one being sent. A port whose report unit stops taking records
 therefore stops the node engine, and through the work queue the lane, once
 the queue is full. Walker cancel records share the queues, so they have no
 credit of their own.

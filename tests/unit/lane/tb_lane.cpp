@@ -1451,6 +1451,23 @@ static void test_band_write_in_move() {
   end_test();
 }
 
+// cycles from the issue cycle of a resting order on an idle lane to its acknowledgement on rep_valid
+static void measure_ack() {
+  settle();
+  order(1, 17, 8, 0, 3, 1);
+  int handshake = -1;
+  for (int k = 0; k < 100; k++) {
+    size_t waiting = port_queue[1].size();
+    tick();
+    if (port_queue[1].size() < waiting) handshake = k;
+    if (handshake >= 0 && (top->rep_valid >> 1 & 1)) {
+      std::printf("acknowledgement offered %d cycles after the issue cycle\n", k - handshake);
+      return;
+    }
+  }
+  fail("no acknowledgement within 100 cycles");
+}
+
 // the aggressor's fills, in order, and each resting order's own fill, priced by the band rule
 static void check_fill_prices(int floor, uint32_t aggressor_ref, const std::vector<int>& taken,
                               const std::vector<std::pair<uint32_t, int>>& resting_refs) {
@@ -1677,6 +1694,10 @@ int main(int argc, char** argv) {
   }
   for (int i = 0; i < 100; i++) tick();
 
+  if (getenv("LANE_ACK")) {
+    measure_ack();
+    return failures ? 1 : 0;
+  }
   if (getenv("LANE_RATES")) {
     measure_rates();
     return failures ? 1 : 0;
