@@ -353,7 +353,8 @@ module mce_lane #(
   logic [5:0]  band_instr;
   logic [15:0] band_floor;
   logic        band_full0, band_dirty0, band_full1, band_dirty1;
-  logic        band_done;
+  logic        band_done, band_last, band_row0, band_row1;
+  logic [L/16-1:0] band_leaving;
   logic        band_invert;
   logic [1:0]  band_wait;
   logic [IB-1:0] band_instr_q;
@@ -1305,6 +1306,10 @@ module mce_lane #(
       band_full1  <= 1'b0;
       band_dirty1 <= 1'b0;
       band_done   <= 1'b0;
+      band_last   <= 1'b0;
+      band_row0   <= 1'b0;
+      band_row1   <= 1'b0;
+      band_leaving <= '0;
       band_instr_q <= '0;
       band_floor_q <= '0;
       md_inflight <= '0;
@@ -1404,21 +1409,24 @@ module mce_lane #(
       // band move
       if (issue_band && !band_active) band_active <= 1'b1;
       if (issue_band) band_step <= band_index + 4'd1;
-      // each side's check gathers its rows, and the floor is written in the cycle after the last row, before
-      // any later operation can read it
+      // Each side's check gathers its rows, and the floor is written two cycles after the last row, before
+      // any later operation can read it. The occupied levels that leave are reduced in two steps, a group of
+      // 16 in stage 2 and the groups a cycle later.
       if (issue_band && !band_active) begin
         band_full0  <= 1'b0;
         band_dirty0 <= 1'b0;
         band_full1  <= 1'b0;
         band_dirty1 <= 1'b0;
       end
-      if (s2_valid && s2.kind == K_BAND0) begin
-        band_full0  <= band_full0 || (word_cur & s2_mask) != '0;
-        band_dirty0 <= band_dirty0 || (dirty_cur & s2_row_mask) != '0;
-      end
-      band_done <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(ROWS - 1);
+      band_row0 <= s2_valid && s2.kind == K_BAND0;
+      band_row1 <= s2_valid && s2.kind == K_BAND1;
+      for (int g = 0; g < L / 16; g++) band_leaving[g] <= (word_cur[16 * g +: 16] & s2_mask[16 * g +: 16]) != '0;
+      if (band_row0) band_full0 <= band_full0 || band_leaving != '0;
+      if (band_row1) band_full1 <= band_full1 || band_leaving != '0;
+      if (s2_valid && s2.kind == K_BAND0) band_dirty0 <= band_dirty0 || (dirty_cur & s2_row_mask) != '0;
+      band_last <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(ROWS - 1);
+      band_done <= band_last;
       if (s2_valid && s2.kind == K_BAND1) begin
-        band_full1   <= band_full1 || (word_cur & s2_mask) != '0;
         band_dirty1  <= band_dirty1 || (dirty_cur & s2_row_mask) != '0;
         band_instr_q <= s2.instr[IB-1:0];
         band_floor_q <= s2.price;
