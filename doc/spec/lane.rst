@@ -651,6 +651,79 @@ bitmap words are 128 bits, read as 256 bits for both sides of an instrument. The
 not built: variant B matches in price-time order exactly as variant A, and
 passes the same unit tests.
 
+Group totals
+~~~~~~~~~~~~
+
+The group totals of variant B, which bound a sweep of 128 levels (Rates and
+budgets, Variant B sweeps), are specified here and not built. Variant A has
+none. A group is 16 levels of an instrument and side, the levels whose index
+bits [6:4] are equal, so a side has 8 groups and the group address is the
+level address without its four low bits (256 groups a lane).
+
+.. list-table:: Group state
+   :header-rows: 1
+
+   * - State
+     - Size
+     - Use
+   * - group total
+     - 256 x 32 bits, block RAM
+     - sum of the group's level totals, read in stage 0, written from the
+       first forwarding register and forwarded like the level total,
+       matched on the group address
+   * - cleared mask
+     - 256 x 16 bits
+     - the levels of a cleared group that were occupied when it was taken
+       and whose level totals are not yet zeroed
+   * - cleared queue
+     - 256 group addresses
+     - cleared groups in the order they were taken
+
+Every operation that changes a level total changes its group's total by the
+same amount in the same stage 2. The commit stage takes a level's total as
+zero whenever the level's occupied bit is clear. Everywhere else a clear bit
+already means a zero total, so the rule only affects the levels of a cleared
+group, whose totals stay in the commit table until they are zeroed.
+
+During an aggressor walk, a candidate that is the lowest remaining candidate
+of its group, in a group whose 16 levels all lie inside the order's price
+limit, is issued as a group take instead of a level take. In stage 2 the
+group take compares the forwarded group total with the order's remaining
+quantity:
+
+- If the group total is at most the remaining quantity, the whole group is
+  filled in that cycle. The fill is the group total, the remaining quantity
+  drops by it, the group total becomes zero, the group's 16 occupied bits are
+  cleared, the occupied levels are recorded in the cleared mask, the group
+  enters the cleared queue, and one group chase item carrying the group and
+  its mask of occupied levels enters the work queue. The walk drops the
+  group's other candidates.
+- Otherwise the group take changes nothing. The walk operations behind it are
+  squashed, and the walk takes the group's candidates again as level takes.
+  The order's remainder then ends inside this group.
+
+A group that holds the floor's index anywhere but at its first index spans
+the band's highest and lowest prices, so its levels are not adjacent in
+price. It is always taken level by level.
+
+A level of a cleared group therefore reads as zero until its total is
+zeroed. In a cycle with nothing else to issue, below a level update, the
+lane issues a zero operation for the next level in the cleared mask of the
+oldest cleared group. It reads the level and writes its total back (zero
+unless an insert has set the bit since), sets the level's dirty bit and
+queues the level for a level update, and clears the level from the mask. The
+group leaves the cleared queue with its last level. The node engine applies
+a group chase item level by level in price order, and on each level takes
+every node on it from the head, with both fills at the level's price. Items
+behind it in the work queue, including inserts on those levels, come after
+it, so the chase takes exactly the nodes that rested at the take.
+
+A sweep of all 128 levels of a side then takes at most 8 group cycles plus
+16 level cycles in each of the two groups that the order's limit or its
+quantity cut, 40 cycles. A group chase is a new bypass of the level total
+(the total read as zero through the occupied bit), so the lane pipeline model
+must take it before the RTL is written.
+
 Uncorrectable errors
 ~~~~~~~~~~~~~~~~~~~~
 

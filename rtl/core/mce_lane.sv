@@ -723,7 +723,8 @@ module mce_lane #(
     for (int x = 0; x < L; x++) at_or_above[x] = higher[x / 16] || (equal[x / 16] && low[x % 16]);
   endfunction
 
-  logic [L-1:0]  s1_mask, mask_next;
+  logic [L-1:0]  s1_mask, mask_first, mask_second;
+  logic          mask_flip;
   logic [L-1:0]  from_first, from_second, second_shifted;
   logic [XB-1:0] floor_index, price_index, first_index, second_index;
   logic          s0_band, wrapped, mask_invert;
@@ -739,8 +740,10 @@ module mce_lane #(
     from_second    = at_or_above(second_index);
     second_shifted = (s0_band || s0.side) ? from_second : from_second << 1;
     mask_invert    = s0_band ? band_invert : s0.side ? !wrapped : wrapped;
-    mask_next      = from_first ^ second_shifted ^ {L{mask_invert}};
   end
+
+  // the two codes and the inversion are registered apart and combined in stage 1
+  assign s1_mask = mask_first ^ mask_second ^ {L{mask_flip}};
 
   // stage 1: band check
   logic [16:0]   s1_offset;
@@ -801,7 +804,7 @@ module mce_lane #(
       s0_valid <= 1'b0; s1_valid <= 1'b0; s2_valid <= 1'b0;
       s0_squash <= 1'b0; s1_squash <= 1'b0; s2_squash <= 1'b0; squash_q <= 1'b0;
       s0 <= '0; s1 <= '0; s2 <= '0;
-      s1_floor <= '0; s1_enable <= 1'b0; s1_mask <= '0;
+      s1_floor <= '0; s1_enable <= 1'b0; mask_first <= '0; mask_second <= '0; mask_flip <= 1'b0;
       s2_mask <= '0; s2_enable <= 1'b0; s2_in_band <= 1'b0; s2_floor <= '0; s2_md_price <= '0;
       hit1_total <= 1'b0; hit_old_total <= 1'b0; old_total <= '0;
       hit1_cross <= 1'b0; hit_old_cross <= 1'b0; old_cross <= '0;
@@ -815,7 +818,9 @@ module mce_lane #(
       s1         <= s0;
       s1_squash  <= s0_sq;
       s1_floor   <= s0_floor;
-      s1_mask    <= mask_next;
+      mask_first  <= from_first;
+      mask_second <= second_shifted;
+      mask_flip   <= mask_invert;
       s1_enable  <= enable[s0.instr[IB-1:0]];
 
       s2_valid    <= s1_valid;
