@@ -50,13 +50,14 @@ issue.
      - source selection, operation registered into stage 0
    * - 0
      - commit table, dirty row and (variant A) both bitmap ports addressed,
-       band floor and enable read, price and band masks made and registered
+       band floor and enable read, the two thermometer codes of the price or
+       band mask made and registered
    * - 1
-     - block RAM read, band check, forwarding matches, the two older
-       forwarded results selected, kind flags, hold count and the one-hot
-       level index registered, (variant B) bitmap word of the instrument
-       read, the opposite side reduced against the mask and the level's own
-       bit picked
+     - block RAM read, mask combined from its codes, band check, forwarding
+       matches, the two older forwarded results selected, kind flags, hold
+       count and the one-hot level index registered, (variant B) bitmap word
+       of the instrument read, the opposite side reduced against the mask and
+       the level's own bit picked
    * - 2
      - commit: newest result forwarded, decision, new total and occupied bit
        registered for forwarding, holding register emptied, hold count
@@ -611,8 +612,10 @@ in effect are read. The move's masks then take three cycles to form.
 
 The move runs alone in the pipeline as 2 x L / 32 operations (2 in variant A,
 8 in variant B). Each reads one row of 32 levels of a side, its occupied bits
-and its dirty bits, the bid side first. The result is applied in the cycle
-after the last row, before any later operation reads the floor. A level
+and its dirty bits, the bid side first. The occupied levels that leave are
+reduced in groups of 16 in stage 2 and over the groups a cycle later, and the
+result is applied two cycles after the last row's stage 2, before any later
+operation reads the floor. A level
 leaves the band when its price is below the new floor or above the new floor
 plus L - 1. The move is refused with status 1 if a leaving level is not empty
 on either side, otherwise with status 2 if a leaving level is dirty, and
@@ -785,8 +788,9 @@ variants. The work queue and the report queues use seven EBR per lane, and
 variant A's multipliers one more, that would otherwise be distributed RAM with
 wide read multiplexers. Variant B keeps its multipliers in distributed RAM to
 leave that EBR to the dirty rows. The band floors, the hold counts, the kill
-table, the node cache data and the small queues (SRAM requests and their tags,
-frees, total adjustments, allocations, level updates) are in distributed RAM.
+table, the node cache data, the requested band floors and the small queues
+(SRAM requests and their tags, frees, total adjustments, allocations, level
+updates) are in distributed RAM.
 The enable bits and the band status are registers.
 
 Area

@@ -337,14 +337,14 @@ module mce_lane #(
 
   // band moves
   logic        band_pending, band_load;
-  logic [NINST-1:0] band_wanted, band_lowest;
-  logic [IB-1:0] band_pick, band_first;
+  logic [NINST-1:0] band_wanted, band_lowest, band_pick_hot;
+  logic [IB-1:0] band_pick;
 
-  // the lowest instrument with a request, from one carry chain and an encoder
+  // the lowest instrument with a request, from one carry chain, registered one-hot and encoded when loaded
   always_comb begin
     band_lowest = band_wanted & (~band_wanted + 1'b1);
-    band_first  = '0;
-    for (int i = 0; i < NINST; i++) band_first = band_first | (band_lowest[i] ? IB'(i) : '0);
+    band_pick   = '0;
+    for (int i = 0; i < NINST; i++) band_pick = band_pick | (band_pick_hot[i] ? IB'(i) : '0);
   end
   logic [15:0] band_request [NINST];
   logic        band_active;
@@ -1495,7 +1495,7 @@ module mce_lane #(
       band_instr   <= '0;
       band_floor   <= '0;
       band_load    <= 1'b0;
-      band_pick    <= '0;
+      band_pick_hot <= '0;
       band_wanted  <= '0;
     end else begin
       reg_hit_q  <= reg_hit;
@@ -1520,7 +1520,7 @@ module mce_lane #(
       if (band_done) band_pending <= 1'b0;
       if (!init_busy && !band_pending && !band_load && band_wanted != '0) begin
         band_load <= 1'b1;
-        band_pick <= band_first;
+        band_pick_hot <= band_lowest;
       end
       if (band_load) begin
         band_pending <= 1'b1;
