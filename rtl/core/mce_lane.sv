@@ -211,14 +211,14 @@ module mce_lane #(
   logic [L-1:0]    bitmap_wdata;
   logic [L-1:0]    bitmap_rdata, cross_rdata;
   logic [WB-1:0]   bitmap_raddr, cross_raddr;
-  logic [L-1:0]    port_a_rdata, port_b_rdata;
+  logic [L-1:0]    port_a_rdata, port_b_rdata, side0_read, side1_read;
 
   always_comb begin
     if (LUT_BITMAP) begin
-      bitmap_raddr = {s1.level[11:XB+1], 1'b0};
-      cross_raddr  = {s1.level[11:XB+1], 1'b1};
-      bitmap_rdata = s1.level[XB] ? port_b_rdata : port_a_rdata;
-      cross_rdata  = s1.level[XB] ? port_a_rdata : port_b_rdata;
+      bitmap_raddr = {s0.level[11:XB+1], 1'b0};
+      cross_raddr  = {s0.level[11:XB+1], 1'b1};
+      bitmap_rdata = s1.level[XB] ? side1_read : side0_read;
+      cross_rdata  = s1.level[XB] ? side0_read : side1_read;
     end else begin
       bitmap_raddr = word_of(s0.level);
       cross_raddr  = {s0.level[11:XB+1], ~s0.level[XB]};
@@ -270,6 +270,17 @@ module mce_lane #(
     for (int x = 0; x < L; x++) fwd1_word_fixed[x] = fwd1_hot[x] ? fwd1_nonzero : fwd1_word[x];
     for (int x = 0; x < 32; x++)
       fwd1_dirty_fixed[x] = fwd1_row_hot[x] ? (fwd1_changed || (fwd1_dirty[x] && !fwd1_md)) : fwd1_dirty[x];
+  end
+
+  // the distributed bitmaps are read in stage 0 and registered, with the word being written taken instead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side0_read <= '0;
+      side1_read <= '0;
+    end else begin
+      side0_read <= (fwd1_we && word_of(fwd1_level) == {s0.level[11:XB+1], 1'b0}) ? fwd1_word_fixed : port_a_rdata;
+      side1_read <= (fwd1_we && word_of(fwd1_level) == {s0.level[11:XB+1], 1'b1}) ? fwd1_word_fixed : port_b_rdata;
+    end
   end
 
   // stage 1 results
@@ -1123,9 +1134,9 @@ module mce_lane #(
     squash_young  = start_agg;
   end
 
-  // Distributed bitmaps are read in stage 1, where the memory holds every result but the newest two. The
-  // word before the op in stage 2 is therefore the first forwarding register's word when it names the
-  // same word, and the memory's otherwise. The crossing test is reduced here from both, without the bit of
+  // In stage 1 the distributed bitmap read holds every result but the newest two. The word before the op
+  // in stage 2 is therefore the first forwarding register's word when it names the same word, and the
+  // read otherwise. The crossing test is reduced here from both, without the bit of
   // the op in stage 2, and that bit is added in stage 2 from a register, which keeps the reductions out of
   // stage 2. The same holds for the level's own bit.
   logic             f1_own, f1_cross;
