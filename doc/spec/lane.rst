@@ -49,15 +49,15 @@ issue.
    * - issue
      - source selection, operation registered into stage 0
    * - 0
-     - commit table, dirty row and (variant A) both bitmap ports addressed,
-       band floor and enable read, the two thermometer codes of the price or
-       band mask made and registered
+     - commit table, dirty row and both bitmap ports addressed, (variant B)
+       bitmap word of the instrument read and registered, band floor and
+       enable read, the two thermometer codes of the price or band mask made
+       and registered
    * - 1
      - block RAM read, mask combined from its codes, band check, forwarding
        matches, the two older forwarded results selected, kind flags, hold
-       count and the one-hot level index registered, (variant B) bitmap word
-       of the instrument read, the opposite side reduced against the mask and
-       the level's own bit picked
+       count and the one-hot level index registered, (variant B) the
+       opposite side reduced against the mask and the level's own bit picked
    * - 2
      - commit: newest result forwarded, decision, new total and occupied bit
        registered for forwarding, holding register emptied, hold count
@@ -181,11 +181,13 @@ one memory (``u_bitmap``) with two read ports. One port reads the operation's
 own side and the other the opposite side, so a new order sees both its own
 level and the levels it can cross in one pass. In variant A the memory is
 block RAM, kept once per read port. In variant B it is distributed RAM, and
-the two sides of an instrument are read as one word of 2L bits in stage 1.
-Both variants write it from the first forwarding register. A variant B read
-in stage 1 therefore takes the first forwarding register's word when it names
-that word, because its write is still under way, and the operation in stage 2
-is forwarded in stage 2 like every newest result. The crossing test of
+the two sides of an instrument are read as one word of 2L bits in stage 0 and
+registered. Both variants write it from the first forwarding register. The
+variant B read registers that register's word instead when it names the same
+word, because its write is still under way. In stage 1 it still lacks the
+two newest results: the first forwarding register's word is taken again when
+it names the word, and the operation in stage 2 is forwarded in stage 2 like
+every newest result. The crossing test of
 variant B is reduced in stage 1: the opposite word, taken from the operation
 in stage 2 when that operation names it, is reduced against the mask without
 that operation's own bit, and the bit is added in stage 2 from a register.

@@ -89,6 +89,13 @@ cycle, otherwise from its own read. A cancel writes nothing at commit. The
 engine's total adjustment is admitted ahead of every other operation and
 decrements the hold count at admission.
 
+The lane as built reads its memories earlier than the model and keeps three
+results for forwarding. It selects the two older ones in stage 1 and the
+newest in stage 2 (Matching lane implementation, Commit loop and forwarding),
+which gives the same rule as the model's: the newest write of the level wins.
+The occupied bit follows the total through the same forwarding, so the model
+has no bitmap of its own.
+
 The node engine, the node cache and the SRAM follow the specification's Node
 engine section. The SRAM executes the lane's requests in issue order, one in a
 granted cycle, and returns a read in the following cycle. The cache holds up to

@@ -51,29 +51,35 @@ plant_in() {
 }
 
 plant_in B "dirty level below the new floor, side 1 index 32:" band_ask_first_row mce_lane.sv \
-  "band_done <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(ROWS - 1);" \
-  "band_done <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(0);"
+  "band_last <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(ROWS - 1);" \
+  "band_last <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(0);"
 plant_in B "dirty level below the new floor, side 0 index 32:" band_bid_first_row mce_lane.sv \
   "assign band_row   = band_side ? band_index - 4'(ROWS) : band_index;" \
   "assign band_row   = band_side ? band_index - 4'(ROWS) : 4'd0;"
 plant_in A "resting level below the new floor, side 1 index 0:" band_ask_unread mce_lane.sv \
-  "issue_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};" \
-  "issue_op.level = {band_instr[IB-1:0], 1'b0, XB'(32 * band_row)};"
+  "band_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};" \
+  "band_op.level = {band_instr[IB-1:0], 1'b0, XB'(32 * band_row)};"
 plant_in A "resting level below the new floor, side 0 index 0:" band_bid_unread mce_lane.sv \
-  "issue_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};" \
-  "issue_op.level = {band_instr[IB-1:0], 1'b1, XB'(32 * band_row)};"
+  "band_op.level = {band_instr[IB-1:0], band_side, XB'(32 * band_row)};" \
+  "band_op.level = {band_instr[IB-1:0], 1'b1, XB'(32 * band_row)};"
 plant_in B "resting level kept as the lowest price" band_keep_boundary mce_lane.sv \
   "band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0];" \
   "band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0] + 1'b1;"
 plant_in A "floor 1000: aggressor fills at" take_price_unwrapped mce_lane.sv \
-  "agg_wrapped = agg_index < agg_floor[XB-1:0];" "agg_wrapped = 1'b0;"
+  "agg_wrapped = agg.side ? !agg_lap2 && agg_floor[XB-1:0] != '0 : agg_lap2;" "agg_wrapped = 1'b0;"
 plant_in B "floor 1000: aggressor fills at" take_price_unwrapped_b mce_lane.sv \
-  "agg_wrapped = agg_index < agg_floor[XB-1:0];" "agg_wrapped = 1'b0;"
+  "agg_wrapped = agg.side ? !agg_lap2 && agg_floor[XB-1:0] != '0 : agg_lap2;" "agg_wrapped = 1'b0;"
 plant_in A "sees opposite index" opposite_word_unforwarded mce_lane.sv \
-  "hit2_cross <= fwd1_we && word_of(fwd1_level) == {s1.level[11:XB+1], ~s1.level[XB]};" "hit2_cross <= 1'b0;"
+  "old_cross     <= (fwd1_we && word_of(fwd1_level) == cross_word_s1) ? fwd1_word_fixed : fwd2_word;" \
+  "old_cross     <= fwd2_word;"
 
-plant no_forwarding mce_lane.sv "hit1_total <= s2_has_level && s2.level == s1.level;" "hit1_total <= 1'b0;"
-plant no_hold mce_lane.sv "s2_hold_busy <= hold_next != 8'd0;" "s2_hold_busy <= 1'b0;"
+plant_in A "second write" band_write_lost mce_lane.sv \
+  "2'd0: band_wanted[reg_instr] <= 1'b1;" "2'd0: if (!band_pending) band_wanted[reg_instr] <= 1'b1;"
+plant newest_bit_unapplied mce_lane.sv \
+  "for (int x = 0; x < L; x++) fwd1_word_fixed[x] = fwd1_hot[x] ? fwd1_nonzero : fwd1_word[x];" \
+  "for (int x = 0; x < L; x++) fwd1_word_fixed[x] = fwd1_word[x];"
+plant no_forwarding mce_lane.sv "hit1_total    <= s2_has_level && s2.level == s1.level;" "hit1_total    <= 1'b0;"
+plant no_hold mce_lane.sv "s2_hold_busy <= hold_next_busy;" "s2_hold_busy <= 1'b0;"
 plant early_free mce_lane_nodes.sv "assign free_valid = free_out_valid && !free_wait[15];" "assign free_valid = free_out_valid;"
 plant lost_chain_link mce_lane_nodes.sv "              slot_link[S_CPREV] <= node_cnext;" "              slot_link[S_CPREV] <= item.node;"
 plant no_squash mce_lane.sv "squash_q  <= squash_young;" "squash_q  <= 1'b0;"
