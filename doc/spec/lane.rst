@@ -809,23 +809,27 @@ does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - Variant A
      - Variant B
    * - LUT4
-     - 7,138
-     - 8,810
+     - 7,161
+     - 9,532
    * - CCU2C
-     - 457
-     - 508
+     - 467
+     - 493
    * - TRELLIS_DPR16X4
-     - 131
-     - 169
+     - 163
+     - 177
    * - logic cells
-     - 8,576
-     - 10,502
+     - 8,747
+     - 11,226
    * - TRELLIS_FF
-     - 4,578
-     - 5,138
+     - 4,698
+     - 5,660
    * - DP16KD
      - 34
      - 31
+
+The commit stage's pipelining for timing (run record Lane timing out of
+context) added 649 logic cells in variant A and 1,210 in variant B to the
+8,098 and 10,016 that the lane had before it.
 
 The area changes leave the lane's behaviour at its ports as it was, apart from
 the latencies given above. The packed and placed figures below were taken

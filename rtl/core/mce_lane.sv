@@ -574,25 +574,24 @@ module mce_lane #(
   localparam int SEGMENTS = L / 32;
 
   logic [L-1:0] pick_from, pick_next;
-  logic [SEGMENTS-1:0][31:0] pick_segment, pick_lowest;
+  logic [L-1:0] pick_lowest;
   logic [SEGMENTS-1:0] pick_any;
   logic         pick_borrow, pick_wrap, pick_taken;
 
   always_comb begin
     pick_from = agg_cands & agg_start;
     for (int k = 0; k < SEGMENTS; k++) begin
-      pick_segment[k] = pick_from[32 * k +: 32];
-      pick_lowest[k]  = pick_segment[k] & (~pick_segment[k] + 32'd1);
-      pick_any[k]     = pick_segment[k] != '0;
+      pick_lowest[32 * k +: 32] = pick_from[32 * k +: 32] & (~pick_from[32 * k +: 32] + 32'd1);
+      pick_any[k]               = pick_from[32 * k +: 32] != '0;
     end
     pick_next     = '0;
     pick_position = '0;
     pick_taken    = 1'b0;
     for (int k = 0; k < SEGMENTS; k++) begin
       if (pick_any[k] && !pick_taken) begin
-        pick_next[32 * k +: 32] = pick_lowest[k];
+        pick_next[32 * k +: 32] = pick_lowest[32 * k +: 32];
         for (int o = 0; o < 32; o++)
-          if (pick_lowest[k][o]) pick_position = pick_position | XB'(32 * k + o);
+          if (pick_lowest[32 * k + o]) pick_position = pick_position | XB'(32 * k + o);
       end
       pick_taken = pick_taken || pick_any[k];
     end
@@ -643,6 +642,28 @@ module mce_lane #(
   op_t       band_op, adj_op, walk_op, wc_op, md_op;
   op_t [3:0] port_op;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic op_t port_op_of(input lane_req_t request, input logic [1:0] port);
+    op_t op;
+    op         = '0;
+    op.port    = port;
+    op.session = request.session;
+    op.instr   = 6'(request.instrument[IB+1:2]);
+    op.side    = request.side;
+    op.ioc     = request.ioc;
+    op.price   = request.price;
+    op.qty     = request.quantity;
+    op.level   = {request.instrument[IB+1:2], request.side, request.price[XB-1:0]};
+    case (request.op)
+      LOP_NEW:     op.kind = K_NEW;
+      LOP_CANCEL:  op.kind = K_CANCEL;
+      LOP_BARRIER: op.kind = K_BARRIER;
+      default:     op.kind = K_JOURNAL;
+    endcase
+    return op;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
     band_op       = '0;
     band_op.kind  = kind_e'(band_side ? K_BAND1 : K_BAND0);
@@ -668,23 +689,7 @@ module mce_lane #(
       walk_op.price = {agg_wrapped ? agg_floor_up : agg_floor[15:XB], agg_index};
     end
 
-    for (int p = 0; p < 4; p++) begin
-      port_op[p]         = '0;
-      port_op[p].port    = 2'(p);
-      port_op[p].session = in_req[p].session;
-      port_op[p].instr   = 6'(in_req[p].instrument[IB+1:2]);
-      port_op[p].side    = in_req[p].side;
-      port_op[p].ioc     = in_req[p].ioc;
-      port_op[p].price   = in_req[p].price;
-      port_op[p].qty     = in_req[p].quantity;
-      port_op[p].level   = {in_req[p].instrument[IB+1:2], in_req[p].side, in_req[p].price[XB-1:0]};
-      case (in_req[p].op)
-        LOP_NEW:     port_op[p].kind = K_NEW;
-        LOP_CANCEL:  port_op[p].kind = K_CANCEL;
-        LOP_BARRIER: port_op[p].kind = K_BARRIER;
-        default:     port_op[p].kind = K_JOURNAL;
-      endcase
-    end
+    for (int p = 0; p < 4; p++) port_op[p] = port_op_of(in_req[p], 2'(p));
 
     wc_op         = '0;
     wc_op.kind    = K_WCANCEL;

@@ -54,7 +54,7 @@ module mce_lane_reports #(
       grant[p] = want[p];
       for (int j = 0; j < 3; j++)
         if (2'(j) < 2'(2'(p) - rr_next)) grant[p] = grant[p] && !want[2'(rr_next + 2'(j))];
-      fetch_addr = fetch_addr | (grant[p] ? {2'(p), rd_ptr[p][AW-1:0]} : '0);
+      fetch_addr = fetch_addr | (grant[p] ? {2'(p), AW'(rd_ptr[p])} : '0);
     end
   end
 
