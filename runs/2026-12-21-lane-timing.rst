@@ -147,16 +147,114 @@ Runs
    * - 9
      - masks registered as two codes, combined in stage 1
      - 118.44 (114.19 on seed 2)
-     - see the table below
+     - 111.22 (108.10 on seed 2)
      - A seed 1: the band request pick, 8.44 ns. A seed 2: the node engine's
-       sequencer, 8.76 ns, then the commit's side effects, 8.72 ns
+       sequencer, 8.76 ns. B: the stage 1 select of the own bit from the
+       distributed bitmap's read, 8.99 and 9.25 ns
+   * - 10
+     - band request pick registered one-hot (A), B bitmap read in stage 0
+       and registered with the word being written in its place (B)
+     - 114.06 on seed 2
+     - 114.21 (110.77 on seed 2)
+     - A: the node engine's lookup pick, 8.77 ns. B seed 1: the walk pick
+       into its position, 8.76 ns. B seed 2: the report queue push, 9.03 ns
+   * - 11
+     - the same logic written in the subset that Icarus reads (commit
+       a5374de, the final netlist)
+     - 115.66 (108.87 on seed 2)
+     - 111.42 (B2_FINAL on seed 2)
+     - A seed 1: the node engine only (cache entries, sequencer, lookup
+       pick), 8.65 ns. A seed 2: the node engine's sequencer through its
+       kill table, 9.19 ns, with 2.61 ns on one net, then the walk and
+       forwarding registers, 9.11 ns. B seed 1: the walk pick into its
+       position, 8.98 ns
 
 Result
 ------
 
-FINAL_TABLE
+.. list-table:: Before (b22b89a) and after (a5374de), 120 MHz constraint
+   :header-rows: 1
+
+   * - Figure
+     - A before
+     - A after
+     - B before
+     - B after
+   * - MHz, seed 1
+     - 104.94
+     - 115.66
+     - 92.15
+     - 111.42
+   * - MHz, seed 2
+     - 101.14
+     - 108.87
+     - 92.66
+     - B2_FINAL
+   * - logic cells
+     - 8,098
+     - 8,691
+     - 10,016
+     - 11,292
+   * - TRELLIS_FF
+     - 4,397
+     - 4,698
+     - 4,957
+     - 5,660
+   * - DP16KD
+     - 34
+     - 34
+     - 31
+     - 31
+   * - acknowledgement, cycles after issue
+     - 7
+     - 9
+     - 7
+     - 9
+
+The commit stage's own paths now end between 8.4 and 9.1 ns, against 9.5 to
+10.9 ns before, and in variant A on seed 1 every failing endpoint is in the
+node engine:
+
+::
+
+   variant A, seed 1, a5374de
+   8.65 ns  5 endpoints  mce_lane_nodes.sv:601  node cache entry state
+   8.59 ns 10 endpoints  mce_lane_nodes.sv:631  engine sequencer
+   8.41 ns  1 endpoint   a distributed RAM write port
+   8.40 ns  1 endpoint   mce_lane_nodes.sv:487  lookup slot and address
+
+The same netlist moves by up to 7 MHz from seed to seed (variant A, 115.66
+and 108.87), and the step 10 netlists, which differ only in how the RTL is
+written, gave 114.06 (A, seed 2) and 114.21 (B, seed 1).
+
+In the top-level testbench at a5374de the worst acknowledgement is 748 ns in
+``r3_four_ports`` and 1,027 ns in ``r6_fanin`` in both variants, against 724
+and 971 ns in variant A in the README's status (commit 92bb0ed). The
+difference is about the two cycles that the acknowledgement now takes longer
+and the report queue's extra cycle per record. ``make tb-A`` gave 19 passed, 0
+failed and 2 known misses, ``make tb-B`` 16 passed, 0 failed and 4 known
+misses, as before.
 
 What failed or was not checked
 ------------------------------
 
-FINAL_MISSES
+The lane does not reach 120 MHz out of context in either variant on either
+seed, so the third of margin is still missing. The remaining paths are of two
+kinds. The node engine (``mce_lane_nodes``) was not changed here: its lookup
+pick, its sequencer and its cache entry state fail by up to 0.9 ns, and on a
+poor placement (variant A, seed 2) by 0.86 ns with one net of 2.6 ns. In the
+commit pipeline the walk's pick into its encoded position, the issue
+selection into stage 0, and the commit loop's total (8.9 ns on variant A,
+seed 2 at step 7) are each within about 0.7 ns of the constraint. Splitting
+the commit into two stages was not needed for the loop, and no forwarding or
+stall was added, so the lane pipeline model was not changed or run.
+
+The lane grew by 593 logic cells in variant A and 1,276 in variant B. Four
+lanes of variant B add about 5,100 cells to a design that filled 90.8% of
+the device's logic cells at 00435a9, so ``make fit-B`` must be run again;
+it was not run here, nor was any full-device place and route. Hold was not
+judged out of context. Step 4's variant A run was stopped by hand, and steps
+8 and 10 were not run in variant A. The planted faults of the lane testbench
+that name changed lines were moved to the new lines and run one by one
+(``PLANT_ONLY=name sh tests/unit/lane/plant.sh``), together with two new
+ones. The rest of that script was not run.

@@ -145,8 +145,10 @@ cycle after issue.
 
 The architecture's 320 ns for what is on the wire ahead of an acknowledgement
 left out the padding of a short frame and the next frame's header, which make
-it 544 ns, so the margin is 126 ns. The testbench measures at most 690 ns at
-the pins with four ports at line rate spread over the lanes.
+it 544 ns, so the margin is 126 ns. The testbench measures at most 724 ns at
+the pins for a resting order with four ports at line rate spread over the
+lanes (``line_rate``, variant A) and 748 ns with four ports on one level
+(``r3_four_ports``).
 
 An order that would cross an instrument with an unresolved cancel waits for
 that cancel (see Holds). The wait is the node engine's backlog ahead of the

@@ -187,11 +187,12 @@ variant B read registers that register's word instead when it names the same
 word, because its write is still under way. In stage 1 it still lacks the
 two newest results: the first forwarding register's word is taken again when
 it names the word, and the operation in stage 2 is forwarded in stage 2 like
-every newest result. The crossing test of
-variant B is reduced in stage 1: the opposite word, taken from the operation
-in stage 2 when that operation names it, is reduced against the mask without
-that operation's own bit, and the bit is added in stage 2 from a register.
-The level's own occupied bit is picked in stage 1 in the same way.
+every newest result. The crossing test of variant B is reduced in stage 1,
+from the first forwarding register's word and from the read apart, once
+without and once at the position of the operation in stage 2. Stage 2 picks
+among the registered results and adds that operation's new bit when it is on
+the opposite word. The level's own occupied bit is picked in stage 1 from
+both sources in the same way.
 
 The dirty bits are kept apart from the occupied bits, in a block RAM of 128
 rows of 32 levels (``u_dirty_rows``), which is read and forwarded like the
@@ -809,8 +810,8 @@ does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - Variant A
      - Variant B
    * - LUT4
-     - 7,161
-     - 9,532
+     - 7,105
+     - 9,598
    * - CCU2C
      - 467
      - 493
@@ -818,8 +819,8 @@ does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - 163
      - 177
    * - logic cells
-     - 8,747
-     - 11,226
+     - 8,691
+     - 11,292
    * - TRELLIS_FF
      - 4,698
      - 5,660
@@ -828,7 +829,7 @@ does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - 31
 
 The commit stage's pipelining for timing (run record Lane timing out of
-context) added 649 logic cells in variant A and 1,210 in variant B to the
+context) added 593 logic cells in variant A and 1,276 in variant B to the
 8,098 and 10,016 that the lane had before it.
 
 The area changes leave the lane's behaviour at its ports as it was, apart from
