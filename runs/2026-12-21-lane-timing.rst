@@ -162,12 +162,13 @@ Runs
      - the same logic written in the subset that Icarus reads (commit
        a5374de, the final netlist)
      - 115.66 (108.87 on seed 2)
-     - 111.42 (B2_FINAL on seed 2)
+     - 111.42 (110.30 on seed 2)
      - A seed 1: the node engine only (cache entries, sequencer, lookup
        pick), 8.65 ns. A seed 2: the node engine's sequencer through its
        kill table, 9.19 ns, with 2.61 ns on one net, then the walk and
        forwarding registers, 9.11 ns. B seed 1: the walk pick into its
-       position, 8.98 ns
+       position, 8.98 ns. B seed 2: the node engine's cache entry state,
+       9.07 ns, then the stage 1 crossing reduction, 8.80 ns
 
 Result
 ------
@@ -189,7 +190,7 @@ Result
      - 101.14
      - 108.87
      - 92.66
-     - B2_FINAL
+     - 110.30
    * - logic cells
      - 8,098
      - 8,691
@@ -257,4 +258,15 @@ judged out of context. Step 4's variant A run was stopped by hand, and steps
 8 and 10 were not run in variant A. The planted faults of the lane testbench
 that name changed lines were moved to the new lines and run one by one
 (``PLANT_ONLY=name sh tests/unit/lane/plant.sh``), together with two new
-ones. The rest of that script was not run.
+ones (a BAND_FLOOR write dropped while a move is pending, and the newest
+result's bit not applied by its readers). All ten were caught. The fault
+that ends a band move after the first ask row now first fails at index 64
+rather than 32, because the move's result is applied a cycle later, so its
+expected message was moved. The other planted faults of that script were
+not run.
+
+The new unit check of a BAND_FLOOR write that meets a move (a second write
+1 to 14 cycles after the first, of the same and of another instrument) was
+run on the RTL of b22b89a as well, where it failed 12 times: for another
+instrument the first write was replaced (status 3 left behind), and a write
+that met the executing move was lost.

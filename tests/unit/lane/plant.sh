@@ -50,7 +50,7 @@ plant_in() {
   plant_variant= plant_expect=
 }
 
-plant_in B "dirty level below the new floor, side 1 index 32:" band_ask_first_row mce_lane.sv \
+plant_in B "dirty level below the new floor, side 1 index 64:" band_ask_first_row mce_lane.sv \
   "band_last <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(ROWS - 1);" \
   "band_last <= s2_valid && s2.kind == K_BAND1 && (index_of(s2.level) >> 5) == XB'(0);"
 plant_in B "dirty level below the new floor, side 0 index 32:" band_bid_first_row mce_lane.sv \
