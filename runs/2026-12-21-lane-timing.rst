@@ -250,10 +250,12 @@ seed 2 at step 7) are each within about 0.7 ns of the constraint. Splitting
 the commit into two stages was not needed for the loop, and no forwarding or
 stall was added, so the lane pipeline model was not changed or run.
 
-The lane grew by 593 logic cells in variant A and 1,276 in variant B. Four
-lanes of variant B add about 5,100 cells to a design that filled 90.8% of
-the device's logic cells at 00435a9, so ``make fit-B`` must be run again;
-it was not run here, nor was any full-device place and route. Hold was not
+The lane grew by 593 logic cells in variant A and 1,276 in variant B. At
+a5374de ``make fit-A`` packs 69,665 of 83,640 TRELLIS_COMB (83.3%, against
+80.5% at 00435a9) and ``make fit-B`` 80,741 (96.5%, against 90.8%). Both
+checks pass, but variant B leaves 2,899 logic cells free, which is unlikely
+to place and route; its lanes need the area back before a full-device run.
+No full-device place and route was run. Hold was not
 judged out of context. Step 4's variant A run was stopped by hand, and steps
 8 and 10 were not run in variant A. The planted faults of the lane testbench
 that name changed lines were moved to the new lines and run one by one
