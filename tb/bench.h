@@ -2,6 +2,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <string>
@@ -33,6 +34,8 @@ struct WireItem {
   int session = -1;         // global session, -1 for none
   std::string order;        // order name for a new order
   Bytes message;            // the 32 message bytes
+  // fills in fields known only when the frame starts (a cancel's order ID)
+  std::function<void(WireItem&)> prepare;
 };
 
 struct PhyState {

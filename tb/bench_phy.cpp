@@ -68,6 +68,7 @@ static void next_byte(int port, PhyState& phy, long long now) {
   phy.current = phy.queue.front();
   phy.queue.pop_front();
   if (phy.current.frame.empty()) return;
+  if (phy.current.prepare) phy.current.prepare(phy.current);
   phy.wire.assign(7, 0x55);
   phy.wire.push_back(0xD5);
   phy.wire.insert(phy.wire.end(), phy.current.frame.begin(), phy.current.frame.end());

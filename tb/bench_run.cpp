@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstdio>
+#include <cstring>
 #include <cstdlib>
 #include <fstream>
 #include <functional>
@@ -18,7 +19,7 @@ uint64_t mac_peer[LINKS];
 namespace {
 
 // runner codes understood by tb_top
-enum Code { END = 0, WAIT = 1, REG_WRITE = 2, REG_READ = 3, BOARD_RESET = 4 };
+enum Code { END = 0, WAIT = 1, REG_WRITE = 2, REG_READ = 3, BOARD_RESET = 4, FREELIST_JUMP = 6 };
 
 struct Action {
   int code = WAIT;
@@ -32,7 +33,11 @@ struct OrderInfo {
   int session = 0;
   uint32_t client_ref = 0;
   int instrument = 0;
+  uint32_t quantity = 0;
+  uint32_t seq = 0;
+  bool is_cancel = false;
   long long frame_end = -1;
+  long long first_out = -1;
   long long bound = 0;
   bool sent = false;
   bool acked = false;
@@ -104,6 +109,43 @@ std::string latency_max_order;
 long long resting_max = 0;
 std::string resting_max_order;
 uint64_t acks_measured = 0;
+
+// walks, as the hooks and the records show them
+long long kill_write_end[64];
+long long killing_start[64];
+long long walk_end[64];
+long long logout_time[64];
+long long logout_sent[64];
+int kills_started[64];
+int walks_done[64];
+int walk_pairs[64];
+uint32_t journal_traded[64];
+uint32_t summaries_seen[64];
+std::vector<std::string> measures;
+
+// a walk cancel record (0x8A) is two cancels under one sequence number, so
+// the checker, which knows one record per number, sees two records and every
+// later number of the session moved up by one
+std::map<uint32_t, uint32_t> renumber[64];
+std::map<uint32_t, std::pair<uint32_t, uint32_t>> pair_quantity[64];
+
+// cancel messages by the order ID they name, for the time of their first record
+std::map<uint32_t, std::string> cancel_by_target;
+
+// double-bit errors written into the sram model
+struct Injected {
+  std::string order;
+  uint32_t node = 0;
+  int word = 0;
+  uint64_t low = 0, high = 0;   // the chips' contents before the error
+  long long time = 0;
+};
+std::vector<Injected> injected;
+
+uint32_t freelist_skipped = 0;
+int jump_skipped = 0;
+long long heartbeat_written = 0;
+std::string delays_path;
 
 uint32_t last_read = 0;
 bool resets_seen = false;
@@ -234,7 +276,7 @@ Bytes new_message(int type, int session, uint32_t seq) {
   return m;
 }
 
-void queue_message(int port, int session, Bytes message, const FrameOptions& f, const std::string& order) {
+Bytes build_frame(int port, const Bytes& message, const FrameOptions& f) {
   Bytes frame(6, 0);
   for (int i = 0; i < 6; i++) frame[i] = uint8_t(mac_source[port] >> (40 - 8 * i));
   for (int i = 0; i < 6; i++) frame.push_back(uint8_t((0x020000000100ull | uint64_t(port)) >> (40 - 8 * i)));
@@ -248,9 +290,12 @@ void queue_message(int port, int session, Bytes message, const FrameOptions& f, 
   uint32_t crc = crc32(frame.data(), frame.size());
   if (f.bad_fcs) crc ^= 0x00010000;
   for (int i = 0; i < 4; i++) frame.push_back(uint8_t(crc >> (8 * i)));
+  return frame;
+}
 
+WireItem& queue_message(int port, int session, Bytes message, const FrameOptions& f, const std::string& order) {
   WireItem item;
-  item.frame = frame;
+  item.frame = build_frame(port, message, f);
   item.message = message;
   item.session = port * 16 + session;
   item.order = order;
@@ -258,6 +303,7 @@ void queue_message(int port, int session, Bytes message, const FrameOptions& f, 
   item.counted_bad = !good;
   item.to_model = good && !sessions[item.session].unchecked;
   phys[port].queue.push_back(item);
+  return phys[port].queue.back();
 }
 
 uint32_t take_sequence(int global, const FrameOptions& f) {
@@ -280,9 +326,14 @@ void push(int code, long long a0 = 0, long long a1 = 0, std::function<void(long 
 }
 
 void reg_write(uint32_t address, uint32_t data) {
-  push(REG_WRITE, address, data, [address, data](long long) {
+  push(REG_WRITE, address, data, [address, data](long long now) {
+    // the runner resumes 100 ns after CS_N rises at the end of the frame
+    if (address == 0x0004) kill_write_end[data & 63] = now - 100 * NS;
     if (address == 0x0003 || address == 0x0004) return;
-    if (address == 0x0008) heartbeat_interval = (long long)(data & 0xFFFF) * US;
+    if (address == 0x0008) {
+      heartbeat_interval = (long long)(data & 0xFFFF) * US;
+      heartbeat_written = now;
+    }
     if (address >= 0x0040 && address < 0x0068) {
       int link = int(address - 0x0040) / 8;
       switch ((address - 0x0040) % 8) {
@@ -325,8 +376,10 @@ void own_record_checks(int port, const uint8_t* r, long long last_bit) {
   if (type == 0x87) {
     s.heartbeats++;
     // the record follows an idle interval, give or take the timer tick and the wire
+    // after an interval write the next heartbeat can come at once
     long long idle = last_bit - previous;
-    if (previous > 0 && (idle < heartbeat_interval - 2 * US || idle > heartbeat_interval + 5 * US))
+    long long since = last_bit - std::max(previous, heartbeat_written);
+    if (previous > 0 && (idle < heartbeat_interval - 2 * US || since > heartbeat_interval + 5 * US))
       fail("heartbeat to session " + std::to_string(session) + " after " + std::to_string(idle / NS) +
            " ns without a record, interval " + std::to_string(heartbeat_interval / NS) + " ns");
     if (!s.unchecked && seq != s.next_outbound)
@@ -364,6 +417,7 @@ void own_record_checks(int port, const uint8_t* r, long long last_bit) {
       }
       o.acked = true;
       o.ack_time = last_bit;
+      if (o.first_out < 0) o.first_out = last_bit;
       o.order_id = w8;
       by_id[w8] = o.name;
       if (o.frame_end >= 0) {
@@ -383,6 +437,7 @@ void own_record_checks(int port, const uint8_t* r, long long last_bit) {
       OrderInfo& o = orders[it->second];
       o.reject = r[2];
       o.reject_detail = w12;
+      if (o.first_out < 0) o.first_out = last_bit;
       break;
     }
     case 0x83: {
@@ -399,15 +454,105 @@ void own_record_checks(int port, const uint8_t* r, long long last_bit) {
       OrderInfo& o = orders[it->second];
       o.cancelled += get16(r + 12);
       o.cancel_reason = r[2];
+      if (r[2] == 1) {
+        auto by_cancel = cancel_by_target.find(w8);
+        if (by_cancel != cancel_by_target.end()) {
+          OrderInfo& c = orders[by_cancel->second];
+          if (c.first_out < 0) c.first_out = last_bit;
+        }
+      }
+      break;
+    }
+    case 0x85: summaries_seen[session]++; break;
+    case 0x8A: {
+      walk_pairs[session]++;
+      for (uint32_t id : {w8, w12}) {
+        auto it = by_id.find(id);
+        if (it == by_id.end()) {
+          fail("walk cancel record of session " + std::to_string(session) + " names " + hex(id) +
+               ", which no acknowledgement carried");
+          break;
+        }
+        OrderInfo& o = orders[it->second];
+        o.cancelled += o.quantity - std::min(o.quantity, o.filled);
+        o.cancel_reason = r[2];
+      }
       break;
     }
     case 0x88: s.login_accepted++; break;
     case 0x89:
       s.logouts++;
       s.logout_reason = r[2];
+      logout_time[session] = last_bit;
       break;
     default: break;
   }
+}
+
+// An injected node counts as quarantined once its session's walk has ended
+// after the error without a cancel for it.
+bool quarantine_accepted(const Injected& e) {
+  auto it = orders.find(e.order);
+  if (it == orders.end() || !it->second.acked) return false;
+  int session = it->second.session;
+  return walk_end[session] > e.time && it->second.cancelled == 0;
+}
+
+// sequence number in the checker's count for a number of the design
+uint32_t checker_number(int session, uint32_t number) {
+  auto& steps = renumber[session];
+  auto it = steps.upper_bound(number);
+  if (it == steps.begin()) return number;
+  return number + std::prev(it)->second;
+}
+
+bool checker_record(int port, const uint8_t* r) {
+  int session = r[1] & 63;
+  if (renumber[session].empty() && r[0] != 0x8A) return checker->record(port, r);
+  uint8_t c[16];
+  memcpy(c, r, 16);
+  uint32_t number = get32(r + 4);
+  Bytes word(4);
+  put32(word, 0, checker_number(session, number));
+  memcpy(c + 4, word.data(), 4);
+  if (r[0] == 0x88 || (r[0] == 0x82 && r[2] == 15)) {
+    put32(word, 0, checker_number(session, get32(r + 12)));
+    memcpy(c + 12, word.data(), 4);
+  }
+  if (r[0] != 0x8A) return checker->record(port, c);
+
+  // first sight of the record: both orders' quantities, and one more number
+  // for the rest of the session
+  auto known = pair_quantity[session].find(number);
+  if (known == pair_quantity[session].end()) {
+    uint32_t quantity[2] = {0, 0};
+    for (int k = 0; k < 2; k++) {
+      auto it = by_id.find(get32(r + 8 + 4 * k));
+      if (it != by_id.end()) {
+        const OrderInfo& o = orders[it->second];
+        quantity[k] = o.quantity - std::min(o.quantity, o.filled);
+      }
+    }
+    uint32_t offset = checker_number(session, number) - number;
+    renumber[session][number + 1] = offset + 1;
+    known = pair_quantity[session].emplace(number, std::make_pair(quantity[0], quantity[1])).first;
+  }
+  uint32_t first = get32(c + 4);
+  for (int k = 0; k < 2; k++) {
+    uint8_t one[16];
+    memcpy(one, c, 16);
+    one[0] = 0x84;
+    put32(word, 0, first + uint32_t(k));
+    memcpy(one + 4, word.data(), 4);
+    memcpy(one + 8, r + 8 + 4 * k, 4);
+    uint32_t quantity = k == 0 ? known->second.first : known->second.second;
+    one[12] = uint8_t(quantity >> 8);
+    one[13] = uint8_t(quantity);
+    one[14] = 0;
+    one[15] = 0;
+    if (!checker->record(port, one)) return false;
+  }
+  return true;
 }
 
 }
@@ -457,7 +602,19 @@ void frame_in(int port, const WireItem& item, long long now) {
     if (!item.order.empty()) text += " (" + item.order + ")";
     note(text);
   }
-  if (item.to_model) model->message(port, item.message.data());
+  if (item.to_model && item.session >= 0) {
+    int type = item.message[0];
+    if (type == 0x02) logout_sent[item.session] = now;
+    // login and replay name outbound numbers, which the checker counts its own way
+    Bytes m = item.message;
+    if (!renumber[item.session].empty() && (type == 0x01 || type == 0x06)) {
+      size_t at = type == 0x01 ? 12 : 8;
+      put32(m, at, checker_number(item.session, get32(&m[at])));
+    }
+    model->message(port, m.data());
+  } else if (item.to_model) {
+    model->message(port, item.message.data());
+  }
 }
 
 void frame_out(int port, const Bytes& frame, const std::vector<long long>& times, long long now) {
@@ -511,7 +668,7 @@ void frame_out(int port, const Bytes& frame, const std::vector<long long>& times
       fail(where + ": record for session " + hex(r[1], 2) + " on this port");
     int session = r[1] & 63;
     own_record_checks(port, r, last_bit);
-    if (!sessions[session].unchecked && !failed() && !checker->record(port, r))
+    if (!sessions[session].unchecked && !failed() && !checker_record(port, r))
       fail("records: " + checker->first_error());
   }
 }
@@ -629,10 +786,21 @@ void parse_line(int line, const std::string& raw) {
     }
     if (kind != "read") throw std::runtime_error("reg write|read");
     Options o = split_options(t, 3);
-    bool check = o.has("expect");
-    uint32_t want = check ? uint32_t(parse_number(o.get("expect"))) : 0;
+    // node=NAME expects the node number of the order's ID
+    std::string node_of = o.get("node");
+    bool check = o.has("expect") || !node_of.empty();
+    uint32_t fixed = o.has("expect") ? uint32_t(parse_number(o.get("expect"))) : 0;
     uint32_t mask = o.has("mask") ? uint32_t(parse_number(o.get("mask"))) : 0xFFFFFFFFu;
-    add_step(line, shown, [address, check, want, mask](long long) {
+    add_step(line, shown, [address, check, fixed, mask, node_of](long long) {
+      uint32_t want = fixed;
+      if (!node_of.empty()) {
+        const OrderInfo& target = order_named(node_of);
+        if (!target.acked) {
+          fail("order " + node_of + " has no acknowledged order ID to compare with");
+          return true;
+        }
+        want = target.order_id >> 12;
+      }
       reg_read(address, [address, check, want, mask](uint32_t value) {
         note("register " + hex(address, 4) + " reads " + hex(value));
         if (check && (value & mask) != (want & mask))
@@ -782,12 +950,17 @@ void parse_line(int line, const std::string& raw) {
     FrameOptions f = frame_options(o);
     bool ioc = std::find(o.words.begin(), o.words.end(), "ioc") != o.words.end();
     int step = o.has("step") ? int(std::stol(o.get("step"))) : 0;
+    // ispread=N cycles the orders over N instruments, istride=D apart
+    int spread = o.has("ispread") ? int(parse_number(o.get("ispread"))) : 1;
+    int stride = o.has("istride") ? int(parse_number(o.get("istride"))) : 1;
+    if (spread < 1) throw std::runtime_error("ispread must be 1 or more");
     uint32_t flags = o.has("flags") ? uint32_t(parse_number(o.get("flags"))) : (ioc ? 1 : 0);
     std::vector<std::string> names;
     for (int k = 0; k < count; k++) {
       std::string n = count == 1 && op == "order" ? name : name + std::to_string(k);
       uint32_t ref = o.has("ref") ? uint32_t(parse_number(o.get("ref"))) : next_ref++;
-      declare_order(n, port, session, instrument, ref);
+      declare_order(n, port, session, instrument + stride * (k % spread), ref);
+      orders[n].quantity = quantity;
       names.push_back(n);
     }
     add_step(line, shown, [=](long long) {
@@ -795,8 +968,9 @@ void parse_line(int line, const std::string& raw) {
       for (int k = 0; k < count; k++) {
         OrderInfo& info = orders[names[k]];
         info.bound = latency_bound;
-        Bytes m = new_message(4, session, take_sequence(global, f));
-        put16(m, 8, uint32_t(instrument));
+        info.seq = take_sequence(global, f);
+        Bytes m = new_message(4, session, info.seq);
+        put16(m, 8, uint32_t(info.instrument));
         m[10] = uint8_t(side);
         m[11] = uint8_t(flags);
         put16(m, 12, uint32_t(int(price) + step * k));
@@ -847,11 +1021,173 @@ void parse_line(int line, const std::string& raw) {
         if (!has_instrument) instr = it->second.instrument;
       }
       int global = port * 16 + session;
-      Bytes m = new_message(5, session, take_sequence(global, f));
+      OrderInfo& info = orders[name];
+      info.seq = take_sequence(global, f);
+      info.is_cancel = true;
+      Bytes m = new_message(5, session, info.seq);
       put16(m, 8, uint32_t(instr));
       put32(m, 12, order_id);
       put32(m, 16, ref);
       queue_message(port, session, m, f, name);
+      cancel_by_target[order_id] = name;
+      return true;
+    });
+    return;
+  }
+  if (op == "inject") {
+    std::string target = t.at(1);
+    Options o = split_options(t, 2);
+    int word = o.has("word") ? int(parse_number(o.get("word"))) : 0;
+    int bits[2] = {3, 40};
+    if (o.has("bits")) {
+      std::string text = o.get("bits");
+      size_t comma = text.find(',');
+      if (comma == std::string::npos) throw std::runtime_error("bits=A,B");
+      bits[0] = int(parse_number(text.substr(0, comma)));
+      bits[1] = int(parse_number(text.substr(comma + 1)));
+    }
+    if (word < 0 || word > 1) throw std::runtime_error("word=0 or word=1");
+    if (bits[0] == bits[1] || bits[0] < 0 || bits[1] < 0 || bits[0] > 63 || bits[1] > 63)
+      throw std::runtime_error("two different data bits, 0 to 63");
+    int line_number = line;
+    add_step(line, shown, [=](long long now) {
+      auto it = orders.find(target);
+      if (it == orders.end()) {
+        fail("line " + std::to_string(line_number) + ": unknown order " + target);
+        return true;
+      }
+      if (!it->second.acked) {
+        if (poll_start < 0) poll_start = now;
+        if (now - poll_start > 200 * US) fail("line " + std::to_string(line_number) + ": no acknowledgement of " + target);
+        return failed();
+      }
+      Injected e;
+      e.order = target;
+      e.node = it->second.order_id >> 12;
+      e.word = word;
+      e.time = now;
+      uint32_t address = 2 * e.node + uint32_t(word);
+      if (!sram.chip[0].count(address) || !sram.chip[1].count(address)) {
+        fail("line " + std::to_string(line_number) + ": word " + hex(address, 6) + " of " + target + " was never written");
+        return true;
+      }
+      e.low = sram.chip[0][address];
+      e.high = sram.chip[1][address];
+      // data bits [35:0] are in chip 0, [63:36] in chip 1 from its bit 0
+      for (int bit : bits) {
+        if (bit < 36) sram.chip[0][address] ^= 1ull << bit;
+        else sram.chip[1][address] ^= 1ull << (bit - 36);
+      }
+      injected.push_back(e);
+      note("double-bit error in word " + std::to_string(word) + " of node " + std::to_string(e.node) + " (" + target +
+           "), data bits " + std::to_string(bits[0]) + " and " + std::to_string(bits[1]));
+      return true;
+    });
+    return;
+  }
+  if (op == "walk") {
+    int port, session;
+    port_session(t, 1, port, session);
+    Options o = split_options(t, 3);
+    long long within = o.has("within") ? parse_time(o.get("within")) : 0;
+    int global = port * 16 + session;
+    add_step(line, shown, [global, within](long long now) {
+      if (poll_start < 0) poll_start = now;
+      if (kills_started[global] > 0 && walks_done[global] >= kills_started[global]) return true;
+      long long from = killing_start[global] >= 0 ? killing_start[global] : poll_start;
+      if (within > 0 && now - from > within) {
+        fail(kills_started[global] == 0
+                 ? "session " + std::to_string(global) + " was not killed within " + std::to_string(within / NS) + " ns"
+                 : "walk of session " + std::to_string(global) + " did not end within " + std::to_string(within / NS) +
+                       " ns of its kill");
+        return true;
+      }
+      return false;
+    });
+    return;
+  }
+  if (op == "freelist") {
+    if (t.at(1) != "jump") throw std::runtime_error("freelist jump NODE");
+    uint32_t next = uint32_t(parse_number(t.at(2)));
+    if (next < 1 || next > (1u << 20)) throw std::runtime_error("bump pointer 1 to 0x100000");
+    add_step(line, shown, [next](long long) {
+      push(FREELIST_JUMP, next, 0, [next](long long) {
+        if (jump_skipped < 0) {
+          fail("free list bump pointer is already above " + hex(next));
+          return;
+        }
+        freelist_skipped += uint32_t(jump_skipped);
+        note("free list bump pointer moved to " + hex(next) + ", " + std::to_string(jump_skipped) + " nodes skipped");
+      });
+      return true;
+    });
+    return;
+  }
+  if (op == "mix") {
+    // COUNT frames of R cancels of the pool's orders, in pool order, then
+    // one new order; new orders only once the pool is used up
+    int port, session;
+    port_session(t, 1, port, session);
+    size_t at = 3;
+    int count = int(parse_number(t.at(at++)));
+    std::string name = t.at(at++);
+    int instrument = int(parse_number(t.at(at++)));
+    int side = side_code(t.at(at++));
+    uint32_t price = uint32_t(parse_number(t.at(at++)));
+    uint32_t quantity = uint32_t(parse_number(t.at(at++)));
+    Options o = split_options(t, at);
+    std::string pool = o.get("pool");
+    int ratio = o.has("cancels") ? int(parse_number(o.get("cancels"))) : 1;
+    int spread = o.has("ispread") ? int(parse_number(o.get("ispread"))) : 1;
+    int stride = o.has("istride") ? int(parse_number(o.get("istride"))) : 1;
+    if (pool.empty() || ratio < 1 || spread < 1) throw std::runtime_error("mix needs pool=PREFIX, cancels=R of 1 or more");
+    FrameOptions f;
+    add_step(line, shown, [=](long long) {
+      int global = port * 16 + session;
+      int next_pool = 0, news = 0, in_row = 0;
+      for (int k = 0; k < count; k++) {
+        std::string target = pool + std::to_string(next_pool);
+        bool cancel = in_row < ratio && orders.count(target) != 0;
+        if (cancel) {
+          in_row++;
+          next_pool++;
+          std::string cname = target + ".cancel";
+          uint32_t ref = next_ref++;
+          declare_order(cname, port, session, orders[target].instrument, ref);
+          OrderInfo& info = orders[cname];
+          info.seq = take_sequence(global, f);
+          info.is_cancel = true;
+          Bytes m = new_message(5, session, info.seq);
+          put16(m, 8, uint32_t(info.instrument));
+          put32(m, 16, ref);
+          WireItem& item = queue_message(port, session, m, f, cname);
+          // the order ID is taken when the frame starts, from the acknowledgement
+          item.prepare = [port, f, target, cname](WireItem& wire) {
+            const OrderInfo& pooled = orders[target];
+            uint32_t id = pooled.acked ? pooled.order_id : 0;
+            put32(wire.message, 12, id);
+            wire.frame = build_frame(port, wire.message, f);
+            cancel_by_target[id] = cname;
+          };
+          continue;
+        }
+        in_row = 0;
+        std::string n = name + std::to_string(news);
+        uint32_t ref = next_ref++;
+        declare_order(n, port, session, instrument + stride * (news % spread), ref);
+        news++;
+        OrderInfo& info = orders[n];
+        info.quantity = quantity;
+        info.bound = latency_bound;
+        info.seq = take_sequence(global, f);
+        Bytes m = new_message(4, session, info.seq);
+        put16(m, 8, uint32_t(info.instrument));
+        m[10] = uint8_t(side);
+        put16(m, 12, price);
+        put16(m, 14, quantity);
+        put32(m, 16, ref);
+        queue_message(port, session, m, f, n);
+      }
       return true;
     });
     return;
@@ -962,6 +1298,49 @@ void parse_line(int line, const std::string& raw) {
         if (sessions[global].heartbeats >= at_least) return "";
         return "session " + std::to_string(global) + " got " + std::to_string(sessions[global].heartbeats) + " heartbeats";
       });
+    } else if (what == "walks") {
+      int port, session;
+      port_session(t, 2, port, session);
+      int count = int(parse_number(t.at(4)));
+      int global = port * 16 + session;
+      expect_line(line, shown, [global, count]() -> std::string {
+        if (walks_done[global] == count && kills_started[global] == count) return "";
+        return "session " + std::to_string(global) + " started " + std::to_string(kills_started[global]) +
+               " kills and ended " + std::to_string(walks_done[global]) + " walks, expected " + std::to_string(count);
+      });
+    } else if (what == "walk-pairs") {
+      int port, session;
+      port_session(t, 2, port, session);
+      int at_least = int(parse_number(t.at(4)));
+      int global = port * 16 + session;
+      expect_line(line, shown, [global, at_least]() -> std::string {
+        note("session " + std::to_string(global) + " got " + std::to_string(walk_pairs[global]) + " walk cancel records");
+        if (walk_pairs[global] >= at_least) return "";
+        return "session " + std::to_string(global) + " got " + std::to_string(walk_pairs[global]) +
+               " walk cancel records, expected at least " + std::to_string(at_least);
+      });
+    } else if (what == "reused") {
+      std::string name = t.at(2);
+      expect_line(line, shown, [name]() -> std::string {
+        const OrderInfo& old = order_named(name);
+        if (!old.acked) return name + " not acknowledged";
+        for (auto& entry : orders) {
+          const OrderInfo& o = entry.second;
+          if (o.name != name && o.acked && (o.order_id >> 12) == (old.order_id >> 12) && o.order_id != old.order_id) {
+            note(o.name + " took node " + std::to_string(old.order_id >> 12) + " of " + name + " with tag " +
+                 hex(o.order_id & 0xFFF, 3) + " after " + hex(old.order_id & 0xFFF, 3));
+            return "";
+          }
+        }
+        return "no later order took node " + std::to_string(old.order_id >> 12) + " of " + name;
+      });
+    } else if (what == "quarantined") {
+      std::string name = t.at(2);
+      expect_line(line, shown, [name]() -> std::string {
+        for (auto& e : injected)
+          if (e.order == name) return quarantine_accepted(e) ? "" : name + " was not left quarantined by a walk";
+        return "no error was injected into " + name;
+      });
     } else {
       throw std::runtime_error("unknown expectation " + what);
     }
@@ -1011,9 +1390,32 @@ void integrity(uint32_t bump) {
   input.variant = variant;
   // A word not written since the last core reset holds no node, whatever
   // it contains, because the reset empties the book without writing the SRAM.
-  input.read = [](uint32_t address) {
+  // The walk knows no quarantine, so a quarantined node's broken word is
+  // shown to it as it was before the error, with its chain links cleared
+  // because the walk left the node on no chain.
+  std::map<uint32_t, mce::SramWord> repaired;
+  for (auto& e : injected) {
+    if (!quarantine_accepted(e)) continue;
+    uint32_t address = 2 * e.node + uint32_t(e.word);
+    mce::SramWord w;
+    w.data = e.low | (e.high & 0xFFFFFFFull) << 36;
+    if (e.word == 0) {
+      mce::NodeWord0 w0 = mce::decode_word0(w.data);
+      w0.chain_prev = 0;
+      w0.chain_next = 0;
+      w.data = mce::encode_word0(w0);
+    }
+    w.check = mce::ecc_check(w.data);
+    repaired[address] = w;
+    input.quarantined.insert(e.node);
+    note("node " + std::to_string(e.node) + " (" + e.order + ") quarantined, its word " + std::to_string(e.word) +
+         " shown to the walk as before the error");
+  }
+  input.read = [repaired](uint32_t address) {
     auto it = sram.era.find(address);
     if (it == sram.era.end() || it->second != sram.resets) return mce::SramWord();
+    auto fixed = repaired.find(address);
+    if (fixed != repaired.end()) return fixed->second;
     return sram.word(address);
   };
   for (int lane = 0; lane < 4; lane++) {
@@ -1099,18 +1501,37 @@ void add_final() {
     if (failed()) return true;
     if (!checker->finish()) fail("records: " + checker->first_error());
     if (failed()) return true;
-    auto faults = model->faults();
+    // the model knows no quarantine and reports the order as not walked
+    std::vector<std::string> faults;
+    for (auto& text : model->faults()) {
+      bool quarantined = false;
+      for (auto& e : injected) {
+        auto it = orders.find(e.order);
+        if (quarantine_accepted(e) && text.find("with order " + hex(it->second.order_id) + " not walked") != std::string::npos)
+          quarantined = true;
+      }
+      if (quarantined) note("model: " + text + " (quarantined)");
+      else faults.push_back(text);
+    }
     if (!faults.empty()) fail("model: " + faults[0]);
     if (failed()) return true;
     if (final_reads.bump < 1 || final_reads.bump > (1u << 20)) fail("BUMP_POINTER " + hex(final_reads.bump));
     if (failed()) return true;
     integrity(final_reads.bump);
     if (failed()) return true;
-    if (!kills_seen) {
+    // after kills the count is exact only once every walk has ended, with
+    // the journal nodes that no login has read yet counted as held
+    bool walks_over = true;
+    uint32_t journal = 0;
+    for (int s = 0; s < 64; s++) {
+      walks_over &= walks_done[s] >= kills_started[s];
+      if (journal_traded[s] > summaries_seen[s]) journal += journal_traded[s] - summaries_seen[s];
+    }
+    if (!kills_seen || walks_over) {
       // up to four nodes a lane wait in the allocation FIFOs, neither free nor in use
-      uint32_t held = model->live_orders();
+      uint32_t held = model->live_orders() + journal + freelist_skipped;
       uint32_t want = 1048575u - held - final_reads.quarantined;
-      note("FREE_COUNT " + std::to_string(final_reads.free_count) + " with " + std::to_string(held) + " orders resting");
+      note("FREE_COUNT " + std::to_string(final_reads.free_count) + " with " + std::to_string(held) + " nodes held");
       if (final_reads.free_count > want || final_reads.free_count + 16 < want)
         fail("FREE_COUNT " + std::to_string(final_reads.free_count) + " with " + std::to_string(held) +
              " orders resting, expected " + std::to_string(want - 16) + " to " + std::to_string(want));
@@ -1141,7 +1562,39 @@ void add_final() {
   });
 }
 
+// one line per order or cancel message: the harness of the full-load runs
+// compares the delays of two runs and the latencies inside a walk
+void write_delays() {
+  if (delays_path.empty()) return;
+  FILE* out = fopen(delays_path.c_str(), "w");
+  if (!out) {
+    printf("cannot write %s\n", delays_path.c_str());
+    return;
+  }
+  fprintf(out, "# name session seq kind frame_end_ps first_out_ps resting_ack\n");
+  for (auto& entry : orders) {
+    const OrderInfo& o = entry.second;
+    if (o.frame_end < 0 || !o.sent) continue;
+    bool resting = o.acked && o.aggressor_filled == 0 && !o.is_cancel;
+    fprintf(out, "%s %d %u %s %lld %lld %d\n", o.name.c_str(), o.session, o.seq, o.is_cancel ? "cancel" : "new",
+            o.frame_end, o.first_out, resting ? 1 : 0);
+  }
+  fclose(out);
+}
+
 void report() {
+  for (int s = 0; s < 64; s++)
+    if (kills_started[s] > walks_done[s])
+      measures.push_back("walk session=" + std::to_string(s) + " start=" + std::to_string(killing_start[s]) +
+                         " kill_write=" + std::to_string(kill_write_end[s]) + " done=-1");
+  for (int s = 0; s < 64; s++)
+    if (logout_time[s] >= 0) measures.push_back("logout session=" + std::to_string(s) + " at=" + std::to_string(logout_time[s]));
+  for (int p = 0; p < 4; p++)
+    if (down_event_time[p] >= 0)
+      measures.push_back("down port=" + std::to_string(p) + " event=" + std::to_string(down_event_time[p]) +
+                         " declared=" + std::to_string(port_down_time[p]));
+  for (auto& m : measures) printf("MEASURE %s\n", m.c_str());
+  write_delays();
   if (failed()) {
     printf("RESULT FAIL %s line %d: %s\n", case_name.c_str(), failure_line, first_failure.c_str());
   } else {
@@ -1172,6 +1625,15 @@ extern "C" void tb_start(int variant_code) {
     phys[n].drift_period = double(30 + 7 * n) * US;
   }
   for (auto& k : kill_time) k = -1;
+  for (int s = 0; s < 64; s++) {
+    kill_write_end[s] = killing_start[s] = walk_end[s] = logout_time[s] = logout_sent[s] = -1;
+    kills_started[s] = walks_done[s] = walk_pairs[s] = 0;
+    journal_traded[s] = summaries_seen[s] = 0;
+  }
+  {
+    const char* delays = Verilated::commandArgsPlusMatch("delays=");
+    if (delays && *delays) delays_path = std::string(delays).substr(8);
+  }
   for (auto& t : last_inbound) t = 0;
   for (auto& t : last_record) t = 0;
   model = std::make_unique<mce::BookModel>(variant);
@@ -1201,11 +1663,39 @@ extern "C" void tb_start(int variant_code) {
   std::string text;
   int line = 0;
   try {
+    // repeat N ... end runs its lines N times with $i replaced by 0 to N-1
+    std::vector<std::pair<int, std::string>> body;
+    int repeats = -1;
     while (std::getline(in, text)) {
       line++;
       current_line = line;
-      parse_line(line, text);
+      std::istringstream words(text.substr(0, text.find('#')));
+      std::string first;
+      words >> first;
+      if (first == "repeat") {
+        if (repeats >= 0) throw std::runtime_error("repeat inside repeat");
+        std::string count;
+        words >> count;
+        repeats = int(parse_number(count));
+        body.clear();
+        continue;
+      }
+      if (first == "end" && repeats >= 0) {
+        for (int i = 0; i < repeats; i++)
+          for (auto& entry : body) {
+            std::string expanded = entry.second;
+            for (size_t at = expanded.find("$i"); at != std::string::npos; at = expanded.find("$i", at))
+              expanded.replace(at, 2, std::to_string(i));
+            current_line = entry.first;
+            parse_line(entry.first, expanded);
+          }
+        repeats = -1;
+        continue;
+      }
+      if (repeats >= 0) body.emplace_back(line, text);
+      else parse_line(line, text);
     }
+    if (repeats >= 0) throw std::runtime_error("repeat without end");
   } catch (const std::exception& e) {
     fail("line " + std::to_string(line) + ": " + e.what());
     return;
@@ -1261,6 +1751,11 @@ extern "C" int tb_next(long long now, long long* arg0, long long* arg1) {
 
 extern "C" void tb_reg_result(int, int data, long long) { last_read = uint32_t(data); }
 
+extern "C" void tb_freelist_jumped(int skipped, long long now) {
+  sim_now = now;
+  jump_skipped = skipped;
+}
+
 extern "C" void tb_lane_admitted(int lane, int port, long long now) {
   sim_now = now;
   if (model->queued(port, lane) == 0) {
@@ -1278,6 +1773,12 @@ extern "C" void tb_walker_admitted(int lane, int order_id, long long now) {
 
 extern "C" void tb_walk_done(int session, int cancelled, int traded, long long now) {
   sim_now = now;
+  walk_end[session] = now;
+  walks_done[session]++;
+  journal_traded[session] += uint32_t(traded);
+  measures.push_back("walk session=" + std::to_string(session) + " start=" + std::to_string(killing_start[session]) +
+                     " kill_write=" + std::to_string(kill_write_end[session]) + " done=" + std::to_string(now) +
+                     " cancelled=" + std::to_string(cancelled) + " traded=" + std::to_string(traded));
   note("walk of session " + std::to_string(session) + " done, " + std::to_string(cancelled) + " cancelled, " +
        std::to_string(traded) + " traded");
   model->walk_done(session, uint32_t(cancelled), uint32_t(traded));
@@ -1309,13 +1810,18 @@ extern "C" void tb_killing(long long sessions_now, long long now) {
   for (int s = 0; s < 64; s++) {
     if (!(rising >> s & 1)) continue;
     kills_seen = true;
+    killing_start[s] = now;
+    kills_started[s]++;
     bool by_command = kill_time[s] >= 0 && now - kill_time[s] < 5 * US;
     bool by_link = port_down_time[s >> 4] >= 0 && now - port_down_time[s >> 4] < 5 * US;
-    if (by_command || by_link) continue;
-    // nothing else explains it, so it must be a heartbeat lapse
+    bool by_logout = logout_sent[s] >= 0 && now - logout_sent[s] < 5 * US;
+    if (by_command || by_link || by_logout) continue;
+    // nothing else explains it, so it must be a heartbeat lapse; a lapse can
+    // follow an interval write at once
     long long silent = now - last_inbound[s];
+    long long since = now - std::max(last_inbound[s], heartbeat_written);
     note("session " + std::to_string(s) + " killed for heartbeat lapse after " + std::to_string(silent / NS) + " ns of silence");
-    if (silent < 3 * heartbeat_interval - 2 * US || silent > 3 * heartbeat_interval + 5 * US)
+    if (silent < 3 * heartbeat_interval - 2 * US || since > 3 * heartbeat_interval + 5 * US)
       fail("session " + std::to_string(s) + " killed without a command or link down after " +
            std::to_string(silent / NS) + " ns of silence, heartbeat interval " + std::to_string(heartbeat_interval / NS) + " ns");
     model->kill(s, mce::CX_HEARTBEAT);
@@ -1345,6 +1851,10 @@ extern "C" void tb_reset_edge(int domain, int level, long long now) {
     checker->core_reset();
     for (auto& s : sessions) s.next_outbound = 1;
     by_id.clear();
+    for (int s = 0; s < 64; s++) {
+      renumber[s].clear();
+      pair_quantity[s].clear();
+    }
   }
 }
 

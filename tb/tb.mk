@@ -29,7 +29,7 @@ TB_VERILATOR := verilator --binary --timing --top-module tb_top --timescale 1ns/
 CASES ?=
 TB_TIMEOUT ?= 1200
 
-.PHONY: tb-build tb-run tb-selftest tb-planted
+.PHONY: tb-build tb-run tb-selftest tb-planted tb-inject
 
 tb-build: $(TB_BIN)
 
@@ -67,3 +67,8 @@ tb-planted:
 	python3 $(TB_ROOT)/tb/run_cases.py --variant $(VARIANT) --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) \
 	  $(foreach f,$(TB_FAULTS),--run $(f)=$(TB_ROOT)/build/tb_plant/$(f)/tb/obj/Vtb_top) \
 	  --out $(TB_ROOT)/build/tb_plant --expect-fail all $(TB_ROOT)/tests/cases/smoke.case
+
+# an injected error that no walk quarantines must reach the integrity walk
+tb-inject: $(TB_BIN)
+	python3 $(TB_ROOT)/tb/run_cases.py --binary $(TB_BIN) --variant $(VARIANT) --out $(TB_DIR) \
+	  --jobs 1 --timeout $(TB_TIMEOUT) --expect-fail inject_unwalked $(TB_ROOT)/tb/selftest/inject_unwalked.case

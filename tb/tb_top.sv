@@ -25,6 +25,7 @@ module tb_top;
   import "DPI-C" context function void tb_reset_edge(input int domain, input int level, input longint now);
   import "DPI-C" context function void tb_first_access(input int domain, input int seen, input longint now);
   export "DPI-C" function tb_read_table;
+  import "DPI-C" context function void tb_freelist_jumped(input int skipped, input longint now);
 
   // board pins
   logic        clk_ref = 1'b0;
@@ -221,6 +222,24 @@ module tb_top;
   `TB_LINK_RESETS(3)
   `TB_LINK_RESETS(4)
 
+  // Moves the free list's bump pointer and its free count together for one
+  // clk_core cycle, so that a case can reach the free queue and the recycle
+  // FIFO without first allocating a million nodes. A free or an allocation
+  // in that cycle would be lost, so cases jump only while the book is idle.
+  task automatic freelist_jump(input logic [20:0] next);
+    int          skipped;
+    logic [20:0] free_now;
+    @(negedge dut.u_core.clk_core);
+    skipped = int'(next) - int'(dut.u_core.u_freelist.bump);
+    free_now = dut.u_core.u_freelist.free_count - 21'(skipped);
+    force dut.u_core.u_freelist.bump = next;
+    force dut.u_core.u_freelist.free_count = free_now;
+    @(negedge dut.u_core.clk_core);
+    release dut.u_core.u_freelist.bump;
+    release dut.u_core.u_freelist.free_count;
+    tb_freelist_jumped(skipped, $time);
+  endtask
+
   // scenario runner
   initial begin
     int          code;
@@ -240,6 +259,7 @@ module tb_top;
         end
         4: reset_n = arg0[0];
         5: spi_access(arg0[7:0], arg0[23:8], arg1[31:0], rdata);
+        6: freelist_jump(arg0[20:0]);
         default: begin
           $display("FAIL testbench: unknown runner code %0d", code);
           $finish;

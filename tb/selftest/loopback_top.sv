@@ -146,6 +146,15 @@ module loopback_core (
     loopback_port u_port ();
   end
 
+  loopback_freelist u_freelist ();
+
+endmodule
+
+module loopback_freelist;
+
+  logic [20:0] bump = 21'd1;
+  logic [20:0] free_count = 21'h0FFFFF;
+
 endmodule
 
 module loopback_lane (
