@@ -37,6 +37,9 @@ at small sizes.
    * - planted faults of the lane and port unit testbenches
      - tests/unit/lane/plant.sh, tests/unit/port/planted.py
      - by hand (outside CI, about 20 minutes for the lane)
+   * - full-load runs of the walkers
+     - tb/fullload.py, build/fullload_A
+     - ``make fullload VARIANT=A`` (outside CI)
    * - full-size runs
      - place and route, full-load simulation
      - ``make release`` (outside CI)
@@ -62,16 +65,18 @@ Cases that the plan requires
      - four ports inserting on one level at once
      - every acknowledgement within 1.5 us at the pins
    * - R3
-     - a 64K-order session on one level of one lane killed at full load; a
-       lost port's 512K orders on a few levels
-     - walk within 10 ms and 60 ms (full-load, release)
+     - a 64K-order session killed at full load, spread over the lanes, in
+       one lane and on one level (``kill_spread``, ``kill_lane``,
+       ``kill_level``); a lost port's 512K orders (``lost_new``)
+     - walk within 10 ms and 60 ms (full-load runs)
    * - R4
      - a resting order joins a level while a 50-order sweep (variant A) or a
        200-order pro-rata pass (variant B) runs on it
      - acknowledgement within 1.5 us
    * - R5
-     - lost port with fills during the walk, then login
-     - every execution reconstructed from the records
+     - lost port with fills during the walk, then login (``r5_lost_port``)
+     - replay, an execution summary per journal node and the completion
+       record, all checked by the model
    * - R6
      - three ports filling port 0's orders at line rate
      - every acknowledgement within 1.5 us, no record lost
@@ -84,23 +89,28 @@ Cases that the plan requires
      - band status, prices of later fills
    * - R8
      - kill of a session that cancels three of every four inserts
-     - walk within 10 ms
+       (``r8_uneven_chains``)
+     - walk within 100 us for 48 orders left, each cancelled
    * - R9
      - receive clock stops, port goes down, clock returns, port comes up
      - down within 10 us, up again
    * - R10
-     - kill raised by register, link down and heartbeat lapse at once
-     - one walk, no double free
+     - kill raised by register, link down and heartbeat lapse within about
+       3 us (``r10_three_kills``)
+     - one walk, FREE_COUNT after it (no double free)
    * - R11
      - reset of each clock domain alone in mid-traffic, then an access in the
        first cycle after the reset ends
      - the specification's reset outcomes, integrity walk
    * - R12
-     - double-bit error injected in a chain word during a walk
-     - chain finished backwards, node quarantined
+     - double-bit error injected in word 0 of a chain's middle node, then
+       the kill (``r12_chain_ecc``)
+     - chain finished backwards, node quarantined, WALK_QUARANTINED and
+       WALK_LAST_FAULT
    * - R14
-     - stale cancel after the node has been reused
-     - reject 8
+     - stale cancel after the node has been reused by the same session
+       (``r14_stale_cancel``)
+     - reject 8, the newer order kept
    * - R15
      - every case with market data
      - last update of every level equals its final total
@@ -108,10 +118,13 @@ Cases that the plan requires
      - level X 100 then Y 100; buy 60; cancel X; buy 140
      - the second buy gets exactly 100 and the cancel reports 40
    * - R19
-     - heartbeat lapse kill of a 64K-order session on a live link
-     - cancels counted, walk not stalled, fills in the summary at login
+     - heartbeat lapse kill on a live link with fills during the walk
+       (``r19_lapse_live``); a 64K-order session at full load (``lapse``)
+     - no cancel record sent, fills in the summaries at login; walk within
+       10 ms
    * - R20
-     - 10,000 one-lot orders on one level swept by one order of 10,000 lots
+     - 1,000 one-lot orders on one level swept by one order (``r20_sweep``),
+       and 10,000 (``full_r20_sweep``, release)
      - the lane completes, integrity walk
    * - R21
      - last order at the band floor cancelled, then the floor moved past it
@@ -122,5 +135,37 @@ Cases that the plan requires
        a resting sell
      - the resting sell acknowledged within 1.5 us
    * - R23
-     - cancel-only load on four ports at line rate during a walk
-     - walk within 10 ms and 60 ms (full-load, release)
+     - cancel-heavy load (seven cancels to a new order) on the other three
+       ports during a lost port's walk (``lost_cancel``)
+     - walk within 60 ms (full-load runs)
+
+Walker cases beyond the review rows
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Check
+   * - ``walk_pairs``
+     - a kill by command whose cancels queue at the port leaves at least one
+       walk cancel record (0x8A), and every order is cancelled exactly once
+   * - ``walker_meets``
+     - one-lot fills spread over a walk on four levels where the killed
+       session's orders alternate with another session's, so fills meet
+       walker cancels on a node, on its price queue neighbours and on its
+       chain neighbours; the model checks the outcome of each admission order
+   * - full-load runs, every run
+     - every acknowledgement of a resting order received during the walk
+       within 1.5 us, and the delay of other sessions within 1 us against
+       the paired run without the event
+
+The walk cases fail until the walkers exist, at the ``walk`` step that waits
+for the walk's end, and are listed as known misses with that reason. The
+cases of R5 and R19 also need the journal reads at login, which the port
+does not place yet. The full-load runs have run at the short scale only
+(256 and 512 orders), where every run fails at the walk for the same reason
+and every other figure is measured. They have not run at full size. The
+R6 case of a kill by command on a port that carries its own full load is
+not among them.

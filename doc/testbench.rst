@@ -39,6 +39,9 @@ Structure
        checks, calls into the reference model
    * - ``tb/run_cases.py``
      - runs cases in separate processes and prints the summary
+   * - ``tb/fullload.py``
+     - writes and runs the full-load cases of the walkers, and judges their
+       figures (see Full-load runs)
    * - ``tb/tb.mk``
      - build and run targets
    * - ``tb/selftest/``
@@ -70,7 +73,7 @@ Hooks
    * - ``u_core.g_lane[k].u_lane.wc_valid``, ``wc_ready``, ``wc``
      - ``walker_admitted(k, node << 12 | tag)`` at each walker cancel handshake
    * - ``u_core.g_port[p].u_port.walk_done_valid`` and its session and counts
-     - ``walk_done`` on the model
+     - ``walk_done`` on the model, and the end of a walk for ``walk``
    * - ``u_core.kill_valid``, ``kill_session``
      - ``kill(session, 3)`` on the model
    * - ``u_core.port_down``
@@ -85,6 +88,8 @@ Hooks
      - reset edges for the log and for ``expect first-access``
    * - ``commit_table``, ``queue_table`` of each lane (or of its ``u_tables``)
      - level tables for the integrity walk
+   * - ``u_core.u_freelist.bump``, ``free_count``
+     - forced together for one clk_core cycle by ``freelist jump``
 
 Register writes are passed to the model with ``reg_write`` when their SPI frame
 ends, except RESET and KILL, which reach the model through the hooks above at
@@ -260,9 +265,12 @@ frame has been transmitted for 10 us, and then checks the following.
        to the walk, because the reset empties the book without writing the
        SRAM)
    * - FREE_COUNT
-     - is above 1,048,575 less the model's live orders and QUARANTINED, or
-       more than 16 below it, the nodes that the lanes' allocation FIFOs can
-       hold (skipped when a kill occurred)
+     - is above 1,048,575 less the nodes held and QUARANTINED, or more than
+       16 below it, the nodes that the lanes' allocation FIFOs can hold. The
+       nodes held are the model's live orders, the journal nodes that no
+       login has read yet (the walks' traded counts less the execution
+       summaries received) and the nodes skipped by ``freelist jump``. The
+       check is skipped while a walk has not ended.
    * - expectations of the case
      - any is not met
 
@@ -276,6 +284,23 @@ core reset (heartbeats carry the next number), and that a heartbeat record
 follows one heartbeat interval without records, within -2 us and +5 us. A
 session that starts killing for a heartbeat lapse must have been silent for
 three intervals, within the same tolerance.
+
+A walk cancel record (0x8A) consumes one sequence number but carries two
+cancels, while the checker knows one record per number. The testbench
+therefore passes it to the checker as two cancel records (0x84) with
+consecutive numbers, each with the order's quantity less the fills reported
+for it, and moves every later number of the session up by one, in records as
+well as in the login and replay requests that name outbound numbers. A core
+reset clears the shift.
+
+The model knows no quarantine. An order whose node received an injected
+error counts as quarantined once a walk of its session has ended after the
+error without a cancel of the order. For such an order the model's report
+that the walk left it unwalked is accepted, and the integrity walk sees the
+broken word as it was before the error, with its chain links cleared,
+because the walk leaves the node on its price queue and on no chain. An
+injected node that no walk quarantined is read as it is, so the integrity
+walk reports its error.
 
 The latency of an acknowledgement is measured from the receive clock edge that
 samples the last nibble of the order's frame to the transmit sample of the
@@ -330,8 +355,16 @@ the same time.
      - logout, heartbeat
    * - ``order P S NAME INSTR buy|sell|N PRICE QTY [ioc]``
      - new order named ``NAME`` with its own client reference
-   * - ``orders P S COUNT PREFIX INSTR SIDE PRICE QTY [step=D] [ioc]``
-     - ``COUNT`` orders named ``PREFIX0`` upwards, the price rising by ``D``
+   * - ``orders P S COUNT PREFIX INSTR SIDE PRICE QTY [step=D] [ispread=N] [istride=D] [ioc]``
+     - ``COUNT`` orders named ``PREFIX0`` upwards, the price rising by
+       ``D``. With ``ispread``, order ``k`` goes to instrument ``INSTR +
+       istride * (k mod N)``.
+   * - ``mix P S COUNT PREFIX INSTR SIDE PRICE QTY pool=POOL [cancels=R] [ispread=N] [istride=D]``
+     - ``COUNT`` frames back to back: ``R`` cancels of the orders
+       ``POOL0`` upwards, then one new order, and new orders only once the
+       pool is used up. A cancel takes its order ID from the acknowledgement
+       when its frame starts, so the frames keep their times whatever the
+       design answers.
    * - ``cancel P S NAME [CNAME] [instr=I] [id=X] [tagdelta=D]``
      - cancel of order ``NAME`` by the order ID from its acknowledgement,
        waiting up to 200 us for it. The cancel itself is named ``CNAME``
@@ -342,6 +375,9 @@ the same time.
      - any message type with body bytes from byte 8
    * - ``seq P S N``
      - next inbound sequence number of the session
+
+A block of lines between ``repeat N`` and ``end`` is read ``N`` times, with
+``$i`` replaced by 0 to ``N - 1``. Blocks do not nest.
 
 Every message takes the session's next inbound sequence number unless it
 carries ``seq=N``. A message line can also carry ``fcs=bad``, ``length=N``
@@ -364,8 +400,8 @@ as a gateway would send it again.
        ``T`` (default 5 us)
    * - ``pause P T``
      - idle time on port ``P`` ahead of its next queued frame
-   * - ``reg write A D``, ``reg read A [expect=V] [mask=M]``
-     - SPI access
+   * - ``reg write A D``, ``reg read A [expect=V] [node=NAME] [mask=M]``
+     - SPI access. ``node`` expects the node number of the order's ID.
    * - ``kill G``
      - KILL register write for global session ``G``
    * - ``reset core|sram|tx T``, ``reset rx N T``
@@ -374,6 +410,19 @@ as a gateway would send it again.
      - holds ``reset_n`` low for ``T``
    * - ``clock P stop|start``, ``link P down|up``
      - stops or starts link ``P``'s receive clock, or sets its in-band status
+   * - ``walk P S [within=T]``
+     - waits until every kill of the session has its walk ended
+       (``walk_done``), and fails when that takes longer than ``T`` from
+       the kill, or from the command while the session has not been killed
+   * - ``inject NAME [word=W] [bits=A,B]``
+     - waits up to 200 us for the order's acknowledgement, then inverts data
+       bits ``A`` and ``B`` (default 3 and 40) of word ``W`` (default 0) of
+       its node in the SRAM model, a double-bit error
+   * - ``freelist jump N``
+     - moves the free list's bump pointer to node ``N`` and lowers its free
+       count by the nodes skipped, so that a short case reaches the recycle
+       FIFO. The book must be idle, because a free or an allocation in that
+       cycle would be lost.
 
 .. list-table:: Expectations (checked at the end of the case)
    :header-rows: 1
@@ -402,6 +451,16 @@ as a gateway would send it again.
    * - ``expect ack-after-reset NAME T``
      - the order was acknowledged, the last nibble of its acknowledgement
        within ``T`` of the last release of the core reset
+   * - ``expect walks P S N``
+     - the session was killed ``N`` times and ``N`` walks ended
+   * - ``expect walk-pairs P S N``
+     - the session received at least ``N`` walk cancel records (0x8A)
+   * - ``expect reused NAME``
+     - a later order was acknowledged with the node of ``NAME`` and another
+       tag
+   * - ``expect quarantined NAME``
+     - an error was injected into the order's node, and a walk of its
+       session ended after it without a cancel of the order
    * - ``expect first-access core|sram``, ``expect first-access tx N|rx N``
      - at every release of that reset, a transfer was offered in the first
        cycle: ``rx_msg_valid`` for the core, ``req_valid`` for clk_sram,
@@ -510,13 +569,59 @@ Cases
      - four ports sending new orders at line rate for 201.6 us (300 frames
        each) on 40 instruments, each port moving to the next lane every 30
        orders, every acknowledgement within 1.5 us and none missing
+   * - ``r5_lost_port``
+     - A, B
+     - a port whose receive clock stops while port 0 fills its session's
+       orders on 16 instruments, then the session's login with a replay from
+       record 1, its execution summaries and its completion record
+   * - ``r8_uneven_chains``
+     - A, B
+     - 48 rounds of four inserts and three cancels in one lane, then a kill
+       by command, the walk within 100 us and each order left cancelled
+   * - ``r10_three_kills``
+     - A, B
+     - a kill command, an in-band link down and a heartbeat lapse of one
+       session within about 3 us, one walk, and the order it cancelled not
+       filled afterwards
+   * - ``r12_chain_ecc``
+     - A, B
+     - a double-bit error in word 0 of the middle node of a five-node chain,
+       then a kill: every other node cancelled, the node quarantined,
+       WALK_FAULTS 0, WALK_QUARANTINED 1 and WALK_LAST_FAULT the node
+   * - ``r14_stale_cancel``
+     - A, B
+     - the bump pointer moved to eight nodes before its end, a cancelled
+       node reused by a newer order of the same session, and the stale
+       cancel of the old order ID rejected with reason 8
+   * - ``r19_lapse_live``
+     - A, B
+     - a heartbeat lapse while the session's port carries another session,
+       fills from two ports during the walk, no cancel record sent, and the
+       login with its summaries and completion record
+   * - ``r20_sweep``
+     - A, B
+     - four ports resting 1,000 one-lot orders on one level, one buy
+       sweeping them, and a later order acknowledged within 1.5 us
+   * - ``walk_pairs``
+     - A, B
+     - a kill by command of 64 orders over 16 instruments, at least one walk
+       cancel record, and every order cancelled once
+   * - ``walker_meets``
+     - A
+     - two sessions alternating on four levels of lane 0, one-lot fills
+       from two ports every 500 ns or so across the kill of one of them
+   * - ``full_r20_sweep``
+     - A, B
+     - ``r20_sweep`` with 10,000 orders (release only)
 
 The integrity walk and the record checks of the previous section run on every
 case. Stalls are modelled as idle time on the receive wires (``pause``, and
 the gaps between the steps of a case) and as congestion of the report path
 (``r6_fanin``), because RGMII has no flow control at the pins.
-``r2_neighbours`` is for variant A only, because its fills of single orders
-assume price-time allocation. Reject reasons 11 (book full) and 17 (level total overflow) need more
+``r2_neighbours`` and ``walker_meets`` are for variant A only, because
+their fills of single orders assume price-time allocation. The other walk
+cases fill one-lot orders or single orders on a level, where pro-rata gives
+the same fills. Reject reasons 11 (book full) and 17 (level total overflow) need more
 than a million orders or 65,538 orders on one level, and reasons 13 and 15
 depend on the timing of a walk and on the replay ring's depth, so no short
 case reaches them.
@@ -531,6 +636,7 @@ Running
    make tb-run VARIANT=A CASES="smoke r3_four_ports"
    make tb-selftest                            # models against the loopback
    make tb-planted VARIANT=A                   # faults the smoke case must catch
+   make tb-inject VARIANT=A                    # an error that no walk quarantines
 
 ``tb-run`` prints one line per case and ends with ``N passed, N failed``,
 followed by ``N known misses`` when it runs the full set. It exits non-zero
@@ -556,6 +662,123 @@ values read at the end, the integrity walk's result and a final ``RESULT``
 line with the number of acknowledgements measured and the largest latencies.
 ``+verbose`` adds every inbound message and outbound record with its time, and
 the latency of every acknowledgement.
+
+Full-load runs
+==============
+
+The full-load runs show the walkers' rates at the pins in variant A. Each
+run is a case written by ``tb/fullload.py`` and run twice, once with the
+event that starts the walk and once without it, with the same frames at the
+same times on every link. The killed session is session 1/0 (global 16) and
+the lost port is port 1. Ports 0, 2 and 3 carry minimum-size frames back to
+back from session 1 of each port, new orders that rest as one-lot bids over
+instruments 0 to 127, from 20 us before the event for twice the walk's limit
+(1.5 times for a lost port, whose load would otherwise fill the nodes). A
+walk that has not ended by then fails the run.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Book at the event
+     - Event
+     - Load on ports 0, 2 and 3
+     - Limit
+   * - ``kill_spread``
+     - 65,536 one-lot orders on instruments 0 to 63 (all four lanes)
+     - KILL write
+     - new orders
+     - 10 ms
+   * - ``kill_lane``
+     - 65,536 orders on the 64 instruments of lane 0
+     - KILL write
+     - new orders
+     - 10 ms
+   * - ``kill_level``
+     - 65,536 orders on one level of instrument 0
+     - KILL write
+     - new orders
+     - 10 ms
+   * - ``lapse``
+     - as ``kill_spread``, HEARTBEAT 1,000 us
+     - heartbeat lapse on a live link
+     - new orders
+     - 10 ms
+   * - ``lost_new``
+     - 524,288 orders, 32,768 on each of port 1's 16 sessions
+     - port 1's receive clock stops
+     - new orders
+     - 60 ms
+   * - ``lost_cancel``
+     - as ``lost_new``, and a pool of resting orders on each loaded port
+     - port 1's receive clock stops
+     - seven cancels of pool orders to one new order
+     - 60 ms
+
+Every order is sent at the pins, at line rate on the killed session's own
+port, so the book of ``kill_*`` takes 44 ms of simulated time to build and
+that of ``lost_*`` 352 ms. The testbench runs at about 32 to 35 us of
+simulated time a second (``smoke`` and ``full_insert``), so a ``kill_*`` run
+with its paired run takes about 75 minutes and a ``lost_*`` pair about 9
+hours. Loading the SRAM model and the lane tables from the model's state
+instead is not built.
+
+The paired run of ``lapse`` keeps the session alive with a heartbeat every
+half interval on its own port, which carries no other session, and the
+paired runs of ``lost_*`` leave the clock running. HEARTBEAT is 0 in every
+other run, so that no idle session lapses. The pool of ``lost_cancel`` is
+sized for the 60 ms limit and built on the loaded ports while port 1 builds
+its book; once it is used up the load sends new orders only.
+
+.. list-table:: Figures of a run (``result.txt``)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - both runs pass the checker, the model and the integrity walk
+     - pass
+   * - orders of the book acknowledged
+     - all
+   * - end of the KILL write (the rise of CS_N), the lapse (``killing`` at
+       the core) or the clock stop, to the last bit of the logout record of
+       the killed session (the last of the 16 for a lost port)
+     - 10 ms, 60 ms
+   * - ``port_down`` at the core after the clock stop, the end of a STATUS
+       read started at the stop that shows the link down, and
+       LINK_DOWN_COUNT read before and after it (lost port)
+     - 10 us, 10 us, one more
+   * - frames a second on each loaded port during the walk, and the load
+       lasting to the walk's end
+     - 1.473 M/s (99% of line rate)
+   * - worst latency of an acknowledgement of a resting order received
+       during the walk
+     - 1.5 us
+   * - delay of other sessions as the specification's Delay of other
+       sessions defines it, over every new order and cancel of another
+       session received during the walk, paired by name with the run
+       without the event
+     - 1 us
+
+The walk is taken from the first kill of the run to the last walk end, or,
+when a walk does not end, to the end of the load, and the figures are then
+given for that span but the run fails. A message without a first record in
+either run fails the delay figure. The testbench writes its per-message
+table with ``+delays=FILE`` (order or cancel name, session, inbound number,
+last bit in, last bit of the first record out, resting acknowledgement) and
+prints ``MEASURE`` lines for walks, logout records and port-down events,
+which the script reads. A line it cannot read fails the run.
+
+.. code-block:: sh
+
+   make fullload VARIANT=A                         # every run, build/fullload_A/
+   make fullload VARIANT=A FULLLOAD_RUNS=lapse     # one run
+   make fullload VARIANT=A FULLLOAD_SCALE=short    # 256 and 512 orders, build/fullload_A_short/
+
+Each run has its folder with both cases, logs and tables and
+``result.txt``. ``summary.txt`` lists the runs, and the target fails when
+any figure misses or any run cannot complete. The short scale builds books
+of 256 orders (512 for a lost port) and waits 150 us (300 us) for the walk,
+which tests the script in about a minute a run.
 
 Checks of the testbench
 =======================
@@ -593,6 +816,11 @@ each.
      - the SRAM model's read window: node words read outside it come back
        uncorrectable, and the lane rejects the smoke case's cancel
 
+``tb-inject`` runs ``tb/selftest/inject_unwalked.case``, which injects a
+double-bit error into a resting order that is never killed. It must fail on
+the integrity walk's ECC fault, which shows that an injected word is hidden
+from the walk only after a walk has quarantined it.
+
 Limits
 ======
 
@@ -607,5 +835,16 @@ link busy across the release and log whether a message was offered in that
 cycle, but cannot require it.
 
 A heartbeat lapse is taken from the design's ``killing`` output and then
-checked against the silence before it. Records for sessions declared
+checked against the silence before it, or against the time since a
+HEARTBEAT write when that is later, because a write can make a lapse due at
+once.
+
+Whether a fill meets a walker cancel before or after it on a node is decided
+inside the lane, so ``walker_meets`` spreads its fills over the walk but
+cannot force either order. The model checks the outcome of whichever order
+the design took.
+
+The walk cancel record reaches the checker only through the testbench's
+split into two cancel records, and no design sends it before the walkers
+exist, so that path has not yet run against a record of the design. Records for sessions declared
 ``unchecked`` are checked only for framing.
