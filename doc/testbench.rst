@@ -39,6 +39,9 @@ Structure
        checks, calls into the reference model
    * - ``tb/run_cases.py``
      - runs cases in separate processes and prints the summary
+   * - ``tb/walk_records.h``, ``tb/walk_records.cpp``
+     - the walk cancel records as the checker sees them (see Start and end
+       of a case)
    * - ``tb/fullload.py``
      - writes and runs the full-load cases of the walkers, and judges their
        figures (see Full-load runs)
@@ -46,8 +49,9 @@ Structure
      - build and run targets
    * - ``tb/selftest/``
      - a loopback stand-in for the design and two cases that exercise the
-       PHY models and the transmit checks without the design, and the script
-       that plants faults in a copy of the design
+       PHY models and the transmit checks without the design, the script
+       that plants faults in a copy of the design, the injection case and
+       the test of the walk cancel records
    * - ``tests/cases/*.case``
      - the cases
    * - ``tests/cases/known_misses.txt``
@@ -637,6 +641,7 @@ Running
    make tb-selftest                            # models against the loopback
    make tb-planted VARIANT=A                   # faults the smoke case must catch
    make tb-inject VARIANT=A                    # an error that no walk quarantines
+   make tb-records                             # walk cancel records against the checker
 
 ``tb-run`` prints one line per case and ends with ``N passed, N failed``,
 followed by ``N known misses`` when it runs the full set. It exits non-zero
@@ -821,6 +826,13 @@ double-bit error into a resting order that is never killed. It must fail on
 the integrity walk's ECC fault, which shows that an injected word is hidden
 from the walk only after a walk has quarantined it.
 
+``tb-records`` builds ``tb/selftest/walk_records_test.cpp`` with the
+reference model and runs four cases against its checker: a walk cancel
+record of two orders after a kill, then the logout record and a login that
+replays both, which must pass, and three that must be refused: the record
+handed on without the split, with a wrong open quantity, and a later record
+whose number was not moved.
+
 Limits
 ======
 
@@ -845,6 +857,14 @@ cannot force either order. The model checks the outcome of whichever order
 the design took.
 
 The walk cancel record reaches the checker only through the testbench's
-split into two cancel records, and no design sends it before the walkers
-exist, so that path has not yet run against a record of the design. Records for sessions declared
+split into two cancel records. ``tb-records`` tests the split against the
+checker, but no design sends the record before the walkers exist, so the
+path has not yet run against a record of the design.
+
+A heartbeat lapse is timed from the last bit of the session's last frame,
+while the session unit counts from the cycle in which it takes the message.
+When a lane holds up its port, the two differ by the receive backlog (14.5 us
+was seen with four ports at line rate into one lane), which the tolerance of
++5 us does not cover, so cases that load one lane that heavily turn
+heartbeats off. Records for sessions declared
 ``unchecked`` are checked only for framing.

@@ -8,6 +8,7 @@
 
 #include "bench.h"
 #include "svdpi.h"
+#include "walk_records.h"
 #include "verilated.h"
 #include "Vtb_top__Dpi.h"
 
@@ -122,12 +123,6 @@ int walk_pairs[64];
 uint32_t journal_traded[64];
 uint32_t summaries_seen[64];
 std::vector<std::string> measures;
-
-// a walk cancel record (0x8A) is two cancels under one sequence number, so
-// the checker, which knows one record per number, sees two records and every
-// later number of the session moved up by one
-std::map<uint32_t, uint32_t> renumber[64];
-std::map<uint32_t, std::pair<uint32_t, uint32_t>> pair_quantity[64];
 
 // cancel messages by the order ID they name, for the time of their first record
 std::map<uint32_t, std::string> cancel_by_target;
@@ -498,60 +493,18 @@ bool quarantine_accepted(const Injected& e) {
   return walk_end[session] > e.time && it->second.cancelled == 0;
 }
 
-// sequence number in the checker's count for a number of the design
-uint32_t checker_number(int session, uint32_t number) {
-  auto& steps = renumber[session];
-  auto it = steps.upper_bound(number);
-  if (it == steps.begin()) return number;
-  return number + std::prev(it)->second;
-}
+// the quantity that a walk cancel record cancels, the order's less its fills
+WalkRecords walk_records([](uint32_t id, uint32_t& quantity) {
+  auto it = by_id.find(id);
+  if (it == by_id.end()) return false;
+  const OrderInfo& o = orders[it->second];
+  quantity = o.quantity - std::min(o.quantity, o.filled);
+  return true;
+});
 
 bool checker_record(int port, const uint8_t* r) {
-  int session = r[1] & 63;
-  if (renumber[session].empty() && r[0] != 0x8A) return checker->record(port, r);
-  uint8_t c[16];
-  memcpy(c, r, 16);
-  uint32_t number = get32(r + 4);
-  Bytes word(4);
-  put32(word, 0, checker_number(session, number));
-  memcpy(c + 4, word.data(), 4);
-  if (r[0] == 0x88 || (r[0] == 0x82 && r[2] == 15)) {
-    put32(word, 0, checker_number(session, get32(r + 12)));
-    memcpy(c + 12, word.data(), 4);
-  }
-  if (r[0] != 0x8A) return checker->record(port, c);
-
-  // first sight of the record: both orders' quantities, and one more number
-  // for the rest of the session
-  auto known = pair_quantity[session].find(number);
-  if (known == pair_quantity[session].end()) {
-    uint32_t quantity[2] = {0, 0};
-    for (int k = 0; k < 2; k++) {
-      auto it = by_id.find(get32(r + 8 + 4 * k));
-      if (it != by_id.end()) {
-        const OrderInfo& o = orders[it->second];
-        quantity[k] = o.quantity - std::min(o.quantity, o.filled);
-      }
-    }
-    uint32_t offset = checker_number(session, number) - number;
-    renumber[session][number + 1] = offset + 1;
-    known = pair_quantity[session].emplace(number, std::make_pair(quantity[0], quantity[1])).first;
-  }
-  uint32_t first = get32(c + 4);
-  for (int k = 0; k < 2; k++) {
-    uint8_t one[16];
-    memcpy(one, c, 16);
-    one[0] = 0x84;
-    put32(word, 0, first + uint32_t(k));
-    memcpy(one + 4, word.data(), 4);
-    memcpy(one + 8, r + 8 + 4 * k, 4);
-    uint32_t quantity = k == 0 ? known->second.first : known->second.second;
-    one[12] = uint8_t(quantity >> 8);
-    one[13] = uint8_t(quantity);
-    one[14] = 0;
-    one[15] = 0;
-    if (!checker->record(port, one)) return false;
-  }
+  for (auto& one : walk_records.translate(r))
+    if (!checker->record(port, one.data())) return false;
   return true;
 }
 
@@ -607,10 +560,7 @@ void frame_in(int port, const WireItem& item, long long now) {
     if (type == 0x02) logout_sent[item.session] = now;
     // login and replay name outbound numbers, which the checker counts its own way
     Bytes m = item.message;
-    if (!renumber[item.session].empty() && (type == 0x01 || type == 0x06)) {
-      size_t at = type == 0x01 ? 12 : 8;
-      put32(m, at, checker_number(item.session, get32(&m[at])));
-    }
+    walk_records.translate_message(item.session, m.data());
     model->message(port, m.data());
   } else if (item.to_model) {
     model->message(port, item.message.data());
@@ -1851,10 +1801,7 @@ extern "C" void tb_reset_edge(int domain, int level, long long now) {
     checker->core_reset();
     for (auto& s : sessions) s.next_outbound = 1;
     by_id.clear();
-    for (int s = 0; s < 64; s++) {
-      renumber[s].clear();
-      pair_quantity[s].clear();
-    }
+    walk_records.clear();
   }
 }
 

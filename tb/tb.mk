@@ -12,7 +12,7 @@ TB_RTL := $(TB_DUT)/rtl/common/mce_pkg.sv \
   $(wildcard $(TB_DUT)/rtl/core/*.sv) \
   $(wildcard $(TB_DUT)/tb/sim/*.sv)
 TB_SV := $(TB_ROOT)/tb/tb_top.sv $(TB_ROOT)/tb/tb_phy.sv $(TB_ROOT)/tb/tb_sram.sv
-TB_CPP := $(TB_ROOT)/tb/bench_phy.cpp $(TB_ROOT)/tb/bench_run.cpp \
+TB_CPP := $(TB_ROOT)/tb/bench_phy.cpp $(TB_ROOT)/tb/bench_run.cpp $(TB_ROOT)/tb/walk_records.cpp \
   $(filter-out $(wildcard $(TB_ROOT)/model/ref/test_*.cpp),$(wildcard $(TB_ROOT)/model/ref/*.cpp))
 
 # the lanes may keep their level tables in a submodule
@@ -29,7 +29,7 @@ TB_VERILATOR := verilator --binary --timing --top-module tb_top --timescale 1ns/
 CASES ?=
 TB_TIMEOUT ?= 1200
 
-.PHONY: tb-build tb-run tb-selftest tb-planted tb-inject
+.PHONY: tb-build tb-run tb-selftest tb-planted tb-inject tb-records
 
 tb-build: $(TB_BIN)
 
@@ -72,3 +72,11 @@ tb-planted:
 tb-inject: $(TB_BIN)
 	python3 $(TB_ROOT)/tb/run_cases.py --binary $(TB_BIN) --variant $(VARIANT) --out $(TB_DIR) \
 	  --jobs 1 --timeout $(TB_TIMEOUT) --expect-fail inject_unwalked $(TB_ROOT)/tb/selftest/inject_unwalked.case
+
+# the split of walk cancel records against the reference model's checker
+tb-records:
+	mkdir -p $(TB_ROOT)/build/tb_records
+	g++ -std=c++17 -O2 -Wall -Wextra -I$(TB_ROOT)/tb -I$(TB_ROOT)/model/ref -o $(TB_ROOT)/build/tb_records/walk_records_test \
+	  $(TB_ROOT)/tb/selftest/walk_records_test.cpp $(TB_ROOT)/tb/walk_records.cpp \
+	  $(TB_ROOT)/model/ref/mce_model.cpp $(TB_ROOT)/model/ref/mce_checker.cpp $(TB_ROOT)/model/ref/mce_integrity.cpp
+	$(TB_ROOT)/build/tb_records/walk_records_test

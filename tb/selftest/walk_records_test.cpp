@@ -1,0 +1,138 @@
+#include "test_util.h"
+#include "walk_records.h"
+
+using namespace mce;
+using test::id;
+
+namespace {
+
+const int seller = 1;
+
+struct Walk {
+  test::Bench b{'A'};
+  std::map<uint32_t, uint32_t> open{{id(1, 0), 5}, {id(2, 0), 7}};
+  bench::WalkRecords records{[this](uint32_t order, uint32_t& quantity) {
+    auto it = open.find(order);
+    if (it == open.end()) return false;
+    quantity = it->second;
+    return true;
+  }};
+  uint32_t next = 1;   // the design's next outbound number
+
+  // a record of the design, numbered as the design numbers it
+  bool design(uint8_t type, uint8_t reason, uint32_t word8, uint32_t word12, bool consume = true) {
+    Record r;
+    r.type = type;
+    r.session = uint8_t(seller);
+    r.reason = reason;
+    r.sequence = next;
+    r.word8 = word8;
+    r.word12 = word12;
+    if (consume) next++;
+    return through(r);
+  }
+
+  bool through(const Record& r) {
+    uint8_t bytes[16];
+    r.encode(bytes);
+    for (auto& one : records.translate(bytes))
+      if (!b.checker.record(0, one.data())) return false;
+    return true;
+  }
+
+  // two orders of the seller, its kill and the walker cancels of both
+  void walked() {
+    CHECK(b.login(seller));
+    b.order(seller, 4, 1, 10, 5, 101);
+    b.order(seller, 8, 1, 10, 7, 102);
+    b.admit(0, 0);
+    CHECK(design(REC_ACK, 0, id(1, 0), 101));
+    CHECK(design(REC_ACK, 0, id(2, 0), 102));
+    b.model.kill(seller, CX_KILL);
+    b.admit_all();
+    b.model.walker_admitted(0, id(1, 0));
+    b.model.walker_admitted(0, id(2, 0));
+  }
+};
+
+void pair_then_login() {
+  Walk w;
+  w.walked();
+  CHECK(w.design(0x8A, CX_KILL, id(1, 0), id(2, 0)));
+  w.b.model.walk_done(seller, 2, 0);
+  CHECK(w.design(REC_LOGOUT, CX_KILL, 0, 0));
+  CHECK(w.b.model.faults().empty());
+
+  // login asking for the records from 3 on: the pair and the logout again,
+  // then the completion record
+  Message login = msg::login(seller, w.b.in[seller]++, 0, 3);
+  w.records.translate_message(seller, login.data());
+  w.b.model.message(0, login);
+  CHECK(w.design(REC_LOGIN_ACK, 0, w.b.in[seller], w.next, false));
+  Record pair;
+  pair.type = 0x8A;
+  pair.session = uint8_t(seller);
+  pair.reason = CX_KILL;
+  pair.sequence = 3;
+  pair.word8 = id(1, 0);
+  pair.word12 = id(2, 0);
+  CHECK(w.through(pair));
+  Record logout;
+  logout.type = REC_LOGOUT;
+  logout.session = uint8_t(seller);
+  logout.reason = CX_KILL;
+  logout.sequence = 4;
+  CHECK(w.through(logout));
+  CHECK(w.design(REC_COMPLETION, CX_KILL, 2, 0));
+  CHECK(w.b.level(4, 1, 10, 5));
+  CHECK(w.b.level(8, 1, 10, 7));
+  CHECK(w.b.level(4, 1, 10, 0));
+  CHECK(w.b.level(8, 1, 10, 0));
+  CHECK_TEXT(w.b.checker.finish(), w.b.checker.first_error());
+}
+
+// bad inputs the checker must refuse
+void pair_not_split() {
+  Walk w;
+  w.walked();
+  Record r;
+  r.type = 0x8A;
+  r.session = uint8_t(seller);
+  r.reason = CX_KILL;
+  r.sequence = w.next;
+  r.word8 = id(1, 0);
+  r.word12 = id(2, 0);
+  CHECK(!w.b.checker.record(0, r));
+}
+
+void pair_wrong_quantity() {
+  Walk w;
+  w.walked();
+  w.open[id(2, 0)] = 6;
+  CHECK(!w.design(0x8A, CX_KILL, id(1, 0), id(2, 0)));
+}
+
+void later_number_not_moved() {
+  Walk w;
+  w.walked();
+  CHECK(w.design(0x8A, CX_KILL, id(1, 0), id(2, 0)));
+  w.b.model.walk_done(seller, 2, 0);
+  uint8_t bytes[16];
+  Record r;
+  r.type = REC_LOGOUT;
+  r.session = uint8_t(seller);
+  r.reason = CX_KILL;
+  r.sequence = w.next;
+  r.encode(bytes);
+  CHECK(!w.b.checker.record(0, bytes));
+}
+
+}
+
+int main() {
+  test::run("walk cancel record, then login with a replay of it", pair_then_login);
+  test::run("unsplit walk cancel record refused", pair_not_split);
+  test::run("walk cancel record with a wrong open quantity refused", pair_wrong_quantity);
+  test::run("number after a walk cancel record not moved, refused", later_number_not_moved);
+  return test::summary();
+}

@@ -1,0 +1,34 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <functional>
+#include <map>
+#include <vector>
+
+namespace bench {
+
+// A walk cancel record (0x8A) consumes one sequence number for two cancels,
+// while the checker knows one record per number. It reaches the checker as
+// two cancel records (0x84) with consecutive numbers, and every later number
+// of the session moves up by one.
+class WalkRecords {
+public:
+  using Record = std::array<uint8_t, 16>;
+  // quantity still open on an order, false for an order ID never acknowledged
+  using Open = std::function<bool(uint32_t id, uint32_t& quantity)>;
+
+  explicit WalkRecords(Open open) : open_(std::move(open)) {}
+
+  uint32_t number(int session, uint32_t design) const;
+  std::vector<Record> translate(const uint8_t record[16]);
+  void translate_message(int session, uint8_t message[32]) const;
+  void clear();
+
+private:
+  Open open_;
+  std::map<uint32_t, uint32_t> shift_[64];                      // first design number, shift from there
+  std::map<uint32_t, std::pair<uint32_t, uint32_t>> pairs_[64];  // design number, the two quantities
+};
+
+}
