@@ -642,6 +642,7 @@ Running
    make tb-planted VARIANT=A                   # faults the smoke case must catch
    make tb-inject VARIANT=A                    # an error that no walk quarantines
    make tb-records                             # walk cancel records against the checker
+   make tb-fullload-judge                      # full-load figures on made-up runs
 
 ``tb-run`` prints one line per case and ends with ``N passed, N failed``,
 followed by ``N known misses`` when it runs the full set. It exits non-zero
@@ -722,10 +723,11 @@ walk that has not ended by then fails the run.
 
 Every order is sent at the pins, at line rate on the killed session's own
 port, so the book of ``kill_*`` takes 44 ms of simulated time to build and
-that of ``lost_*`` 352 ms. The testbench runs at about 32 to 35 us of
-simulated time a second (``smoke`` and ``full_insert``), so a ``kill_*`` run
-with its paired run takes about 75 minutes and a ``lost_*`` pair about 9
-hours. Loading the SRAM model and the lane tables from the model's state
+that of ``lost_*`` 352 ms. The testbench runs at about 32 to 36 us of
+simulated time a second (``smoke``, ``full_insert`` and the short full-load
+runs), so a ``kill_*`` run with its paired run takes about 70 minutes, a
+``lost_*`` pair about 8 hours, and the whole set about 10 hours with two
+runs at a time. Loading the SRAM model and the lane tables from the model's state
 instead is not built.
 
 The paired run of ``lapse`` keeps the session alive with a heartbeat every
@@ -832,6 +834,12 @@ record of two orders after a kill, then the logout record and a login that
 replays both, which must pass, and three that must be refused: the record
 handed on without the split, with a wrong open quantity, and a later record
 whose number was not moved.
+
+``tb-fullload-judge`` hands ``tb/fullload.py`` made-up results of a kill
+run and its paired run, one within every limit and five that must fail: a
+walk of 11 ms, other sessions delayed by 1.2 us, an acknowledgement after
+1.6 us, a load of 1.429 M frames a second, and a message without its first
+record.
 
 Limits
 ======

@@ -29,7 +29,7 @@ TB_VERILATOR := verilator --binary --timing --top-module tb_top --timescale 1ns/
 CASES ?=
 TB_TIMEOUT ?= 1200
 
-.PHONY: tb-build tb-run tb-selftest tb-planted tb-inject tb-records
+.PHONY: tb-build tb-run tb-selftest tb-planted tb-inject tb-records tb-fullload-judge
 
 tb-build: $(TB_BIN)
 
@@ -80,3 +80,7 @@ tb-records:
 	  $(TB_ROOT)/tb/selftest/walk_records_test.cpp $(TB_ROOT)/tb/walk_records.cpp \
 	  $(TB_ROOT)/model/ref/mce_model.cpp $(TB_ROOT)/model/ref/mce_checker.cpp $(TB_ROOT)/model/ref/mce_integrity.cpp
 	$(TB_ROOT)/build/tb_records/walk_records_test
+
+# the full-load figures judged on made-up runs, one good and five bad
+tb-fullload-judge:
+	python3 $(TB_ROOT)/tb/selftest/fullload_judge.py
