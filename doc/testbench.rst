@@ -608,7 +608,8 @@ Cases
        sweeping them, and a later order acknowledged within 1.5 us
    * - ``walk_pairs``
      - A, B
-     - a kill by command of 64 orders over 16 instruments, at least one walk
+     - a kill by command of 64 orders over 16 instruments while another
+       session of the port sends new orders at line rate, at least one walk
        cancel record, and every order cancelled once
    * - ``walker_meets``
      - A
