@@ -18,7 +18,7 @@ SLANG := read_verilog -lib $(ECP5_LIB)/cells_sim_ecp5.v; read_slang -v $(ECP5_LI
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
   --timescale 1ns/1ps --top-module mce_top
 
-.PHONY: all lint unit refmodel tb synth pnr pack pins mutants test model release clean fullload
+.PHONY: all lint unit refmodel tb synth pnr pack pins mutants test model release clean
 
 all: test
 
@@ -125,6 +125,7 @@ clean:
 FULLLOAD_SCALE ?= full
 FULLLOAD_OUT := $(BUILD)/fullload_$(VARIANT)$(if $(filter short,$(FULLLOAD_SCALE)),_short)
 
+.PHONY: fullload
 fullload:
 	$(MAKE) tb-build VARIANT=$(VARIANT)
 	python3 tb/fullload.py --variant $(VARIANT) --scale $(FULLLOAD_SCALE) --binary $(BUILD)/tb_$(VARIANT)/obj/Vtb_top \
