@@ -858,22 +858,21 @@ cycle, but cannot require it.
 A heartbeat lapse is taken from the design's ``killing`` output and then
 checked against the silence before it, or against the time since a
 HEARTBEAT write when that is later, because a write can make a lapse due at
-once.
+once. The silence is timed from the last bit of the session's last frame,
+while the session unit counts from the cycle in which it takes the message.
+When a lane holds up its port, the two differ by the receive backlog (14.5 us
+was seen with four ports at line rate into one lane), which the tolerance of
++5 us does not cover, so cases that load one lane that heavily turn
+heartbeats off.
 
 Whether a fill meets a walker cancel before or after it on a node is decided
 inside the lane, so ``walker_meets`` spreads its fills over the walk but
 cannot force either order. The model checks the outcome of whichever order
-the design took.
+the design took, within the limit of the walker handshake above.
 
 The walk cancel record reaches the checker only through the testbench's
 split into two cancel records. ``tb-records`` tests the split against the
 checker, but no design sends the record before the walkers exist, so the
 path has not yet run against a record of the design.
 
-A heartbeat lapse is timed from the last bit of the session's last frame,
-while the session unit counts from the cycle in which it takes the message.
-When a lane holds up its port, the two differ by the receive backlog (14.5 us
-was seen with four ports at line rate into one lane), which the tolerance of
-+5 us does not cover, so cases that load one lane that heavily turn
-heartbeats off. Records for sessions declared
-``unchecked`` are checked only for framing.
+Records for sessions declared ``unchecked`` are checked only for framing.
