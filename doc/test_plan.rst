@@ -81,8 +81,9 @@ Cases that the plan requires
      - three ports filling port 0's orders at line rate
      - every acknowledgement within 1.5 us, no record lost
    * - R6
-     - kill by command of a session whose port stays up, at full load
-     - walk within 10 ms, no record lost
+     - kill by command of a session whose port stays up, with every port at
+       full load (``kill_own``)
+     - walk within 10 ms, no record lost (full-load runs)
    * - R7
      - band move with resting orders; move refused because a leaving level is
        not empty
@@ -166,6 +167,4 @@ for the walk's end, and are listed as known misses with that reason. The
 cases of R5 and R19 also need the journal reads at login, which the port
 does not place yet. The full-load runs have run at the short scale only
 (256 and 512 orders), where every run fails at the walk for the same reason
-and every other figure is measured. They have not run at full size. The
-R6 case of a kill by command on a port that carries its own full load is
-not among them.
+and every other figure is measured. They have not run at full size.

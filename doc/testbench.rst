@@ -679,7 +679,8 @@ event that starts the walk and once without it, with the same frames at the
 same times on every link. The killed session is session 1/0 (global 16) and
 the lost port is port 1. Ports 0, 2 and 3 carry minimum-size frames back to
 back from session 1 of each port, new orders that rest as one-lot bids over
-instruments 0 to 127, from 20 us before the event for twice the walk's limit
+instruments 0 to 127 (in ``kill_own`` port 1 too, from session 1/1), from
+20 us before the event for twice the walk's limit
 (1.5 times for a lost port, whose load would otherwise fill the nodes). A
 walk that has not ended by then fails the run.
 
@@ -706,6 +707,11 @@ walk that has not ended by then fails the run.
      - KILL write
      - new orders
      - 10 ms
+   * - ``kill_own``
+     - as ``kill_spread``
+     - KILL write
+     - new orders, and on port 1 as well
+     - 10 ms
    * - ``lapse``
      - as ``kill_spread``, HEARTBEAT 1,000 us
      - heartbeat lapse on a live link
@@ -727,7 +733,7 @@ port, so the book of ``kill_*`` takes 44 ms of simulated time to build and
 that of ``lost_*`` 352 ms. The testbench runs at about 32 to 36 us of
 simulated time a second (``smoke``, ``full_insert`` and the short full-load
 runs), so a ``kill_*`` run with its paired run takes about 70 minutes, a
-``lost_*`` pair about 8 hours, and the whole set about 10 hours with two
+``lost_*`` pair about 8 hours, and the whole set about 11 hours with two
 runs at a time. Loading the SRAM model and the lane tables from the model's state
 instead is not built.
 

@@ -32,6 +32,8 @@ RUNS = {
     'kill_spread': dict(kind='kill', shape='spread'),
     'kill_lane': dict(kind='kill', shape='lane'),
     'kill_level': dict(kind='kill', shape='level'),
+    # the killed session's own port loaded too, by session 1/1
+    'kill_own': dict(kind='kill', shape='spread', ports=(0, 1, 2, 3)),
     'lapse': dict(kind='lapse', shape='spread'),
     'lost_new': dict(kind='lost', load='new'),
     'lost_cancel': dict(kind='lost', load='cancel'),
@@ -51,6 +53,7 @@ def make_case(name, run, scale, with_event):
     wait_us = p['lost_wait_us'] if kind == 'lost' else p['kill_wait_us']
     lapse_us = 3 * p['heartbeat_us'] if kind == 'lapse' else 0
     load_us = p['lead_us'] + lapse_us + wait_us
+    ports = run.get('ports', LOAD_PORTS)
     lines = ['# %s, %s scale, %s (written by tb/fullload.py)' % (name, scale, 'with the event' if with_event else 'paired run without it'),
              'variant A']
 
@@ -86,11 +89,11 @@ def make_case(name, run, scale, with_event):
 
     # full load on the other three ports from here to beyond the walk
     if not (kind == 'lost' and run['load'] == 'cancel'):
-        for port in LOAD_PORTS:
+        for port in ports:
             lines.append('login %d 1' % port)
         lines.append('wait 3us')
     lines.append('latency 1500ns')
-    for port in LOAD_PORTS:
+    for port in ports:
         if kind == 'lost' and run['load'] == 'cancel':
             lines.append('mix %d 1 %d l%d_ 0 buy 10 1 pool=pool%d_ cancels=%d ispread=128'
                          % (port, frames(load_us), port, port, CANCELS_PER_NEW))
@@ -284,10 +287,10 @@ def judge(run, scale, kill_info, base_info, kill_delays, base_delays):
                       ms(limit), False)
         # the rest of the run stands in for the walk, up to the end of the load
         end = min(max([m[2] for n, m in kill_delays.items() if n.startswith('l%d_' % port)] or [0])
-                  for port in LOAD_PORTS)
+                  for port in run.get('ports', LOAD_PORTS))
 
     # the load on the other ports during the walk
-    for port in LOAD_PORTS:
+    for port in run.get('ports', LOAD_PORTS):
         times = sorted(m[2] for n, m in kill_delays.items() if n.startswith('l%d_' % port) or
                        (n.startswith('pool%d_' % port) and n.endswith('.cancel')))
         inside = [t for t in times if start <= t <= end]
