@@ -732,9 +732,9 @@ Every order is sent at the pins, at line rate on the killed session's own
 port, so the book of ``kill_*`` takes 44 ms of simulated time to build and
 that of ``lost_*`` 352 ms. The testbench runs at about 32 to 36 us of
 simulated time a second (``smoke``, ``full_insert`` and the short full-load
-runs), so a ``kill_*`` run with its paired run takes about 70 minutes, a
-``lost_*`` pair about 8 hours, and the whole set about 11 hours with two
-runs at a time. Loading the SRAM model and the lane tables from the model's state
+runs), so a ``kill_*`` run with its paired run takes about an hour (63
+minutes for ``kill_spread``), a ``lost_*`` pair about 8 hours, and the whole
+set about 11 hours with two runs at a time. Loading the SRAM model and the lane tables from the model's state
 instead is not built.
 
 The paired run of ``lapse`` keeps the session alive with a heartbeat every
