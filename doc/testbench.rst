@@ -613,8 +613,9 @@ Cases
        cancel record, and every order cancelled once
    * - ``walker_meets``
      - A
-     - two sessions alternating on four levels of lane 0, one-lot fills
-       from two ports every 500 ns or so across the kill of one of them
+     - two sessions alternating on four levels of lane 0, and a one-lot
+       fill about every 1.6 us on each level from two ports across the kill
+       of one of them
    * - ``full_r20_sweep``
      - A, B
      - ``r20_sweep`` with 10,000 orders (release only)
