@@ -167,9 +167,11 @@ for the walk's end, and are listed as known misses with that reason. The
 cases of R5 and R19 also need the journal reads at login, which the port
 does not place yet. The full-load runs have run at the short scale only
 (256 and 512 orders), where every run fails at the walk for the same reason
-and every other figure is measured. At full size only ``kill_spread`` has
-run, in 63 minutes for both runs. Its 65,536 orders were built and
-acknowledged at the pins, the paired run passed the model and the integrity
-walk over 89,400 nodes, the three loaded ports held 1.488 M frames a second,
-the worst acknowledgement of a resting order in the 20 ms after the kill was
-1.010 us, and the run failed at the walk.
+and every other figure is measured. At full size ``kill_spread``,
+``kill_lane`` and ``kill_level`` have run, in 63 to 64 minutes each for both
+runs. In each, the 65,536 orders were built and acknowledged at the pins
+(``kill_level`` puts them all on one price queue), the paired run passed the
+model and the integrity walk over 89,400 nodes, the three loaded ports held
+1.488 M frames a second, the worst acknowledgement of a resting order in the
+20 ms after the kill was 1.010 us, and the run failed at the walk. The other
+full-size runs have not been made.
