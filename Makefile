@@ -119,3 +119,14 @@ release:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# full-load runs of the walkers, outside CI; FULLLOAD_SCALE=short runs the
+# same harness on a few hundred orders
+FULLLOAD_SCALE ?= full
+FULLLOAD_OUT := $(BUILD)/fullload_$(VARIANT)$(if $(filter short,$(FULLLOAD_SCALE)),_short)
+
+.PHONY: fullload
+fullload:
+	$(MAKE) tb-build VARIANT=$(VARIANT)
+	python3 tb/fullload.py --variant $(VARIANT) --scale $(FULLLOAD_SCALE) --binary $(BUILD)/tb_$(VARIANT)/obj/Vtb_top \
+	  --out $(FULLLOAD_OUT) --jobs 2 $(FULLLOAD_RUNS)
