@@ -57,7 +57,10 @@ type
     count: 0..PORTQ;
   end;
 
+  -- a walker request is a chain read or a walker cancel, and names its walker
   walker_cancel_t: record
+    read: boolean;
+    walker: walker_t;
     node: node_t;
     tag: tag_t;
     side: side_t;
@@ -68,7 +71,7 @@ type
     count: 0..WALKQ;
   end;
 
-  item_kind_t: enum { IT_INSERT, IT_CHASE, IT_CANCEL, IT_WALKER, IT_MARKER, IT_JOURNAL };
+  item_kind_t: enum { IT_INSERT, IT_CHASE, IT_CANCEL, IT_WALKER, IT_CHAINS, IT_MARKER, IT_JOURNAL };
   item_t: record
     kind: item_kind_t;
     node: node_t;
@@ -76,6 +79,7 @@ type
     side: side_t;
     qty: qty_t;
     session: session_t;
+    walker: walker_t;
   end;
   engine_t: record
     entry: array [1..ENGQ] of item_t;
@@ -160,11 +164,18 @@ type
     walks: 0..2;
   end;
 
+  -- per lane, the walker sends its chain read, waits for the chain entry, then chases from the cursor to
+  -- the tail that the entry gave
+  chase_t: enum { C_READ, C_ENTRY, C_CHASE };
   walker_rec_t: record
     busy: boolean;
     session: session_t;
+    phase: array [lane_t] of chase_t;
     cursor: array [lane_t] of link_t;
+    tail: array [lane_t] of link_t;
     outstanding: array [lane_t] of 0..UNRESOLVED;
+    cancelled: 0..NODES;
+    traded: 0..NODES;
   end;
 
 var
@@ -239,7 +250,7 @@ begin
   e.side := side;
   e.qty := qty;
   e.session := s;
-  if kind = IT_MARKER | kind = IT_JOURNAL then
+  if kind = IT_MARKER | kind = IT_JOURNAL | kind = IT_CHAINS then
     undefine e.side;
     undefine e.qty;
   endif;
@@ -463,6 +474,80 @@ begin
   return lane[k].chain[s].tail = p;
 end;
 
+-- the part of a chain that the walker still has to read, from its cursor to the tail of the chain entry
+function walker_chain_sound(w: walker_t; k: lane_t): boolean;
+var x: link_t; p: link_t; steps: 0..NODES + 1;
+begin
+  if !walker[w].busy then
+    return true;
+  endif;
+  if walker[w].phase[k] != C_CHASE then
+    return true;
+  endif;
+  x := walker[w].cursor[k];
+  p := 0;
+  steps := 0;
+  while x != 0 do
+    if steps = NODES then
+      return false;
+    endif;
+    if node[x].place = P_FREE | node[x].place = P_WAIT | node[x].place = P_JOURNAL | node[x].place = P_ALLOC then
+      return false;
+    endif;
+    if node[x].lane != k | node[x].session != walker[w].session then
+      return false;
+    endif;
+    if steps > 0 & node[x].prev != p then
+      return false;
+    endif;
+    steps := steps + 1;
+    p := x;
+    x := node[x].next;
+  endwhile;
+  if p = 0 then
+    return true;
+  endif;
+  return walker[w].tail[k] = p;
+end;
+
+-- walker cancels that name a node, queued for a lane or in its node engine
+function walker_requests(n: node_t): 0..2 * (WALKQ + ENGQ);
+var c: 0..2 * (WALKQ + ENGQ);
+begin
+  c := 0;
+  for k: lane_t do
+    for i: 1..WALKQ do
+      if i <= lane[k].walk.count then
+        if !lane[k].walk.entry[i].read then
+          if lane[k].walk.entry[i].node = n then
+            c := c + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
+    for i: 1..ENGQ do
+      if i <= lane[k].engine.count then
+        if lane[k].engine.entry[i].kind = IT_WALKER then
+          if lane[k].engine.entry[i].node = n then
+            c := c + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return c;
+end;
+
+function journal_count(s: session_t): 0..LANES * NODES;
+var c: 0..LANES * NODES;
+begin
+  c := 0;
+  for k: lane_t do
+    c := c + lane[k].journal[s].count;
+  endfor;
+  return c;
+end;
+
 function pending_insert(k: lane_t; n: node_t): 0..ENGQ;
 var c: 0..ENGQ;
 begin
@@ -537,7 +622,7 @@ begin
 end;
 
 function ownership_sound(): boolean;
-var queues: array [node_t] of 0..NODES; chains: array [node_t] of 0..NODES;
+var queues: array [node_t] of 0..NODES; chains: array [node_t] of 0..NODES + 2 * (WALKQ + ENGQ);
     journals: array [node_t] of 0..NODES; frees: array [node_t] of 0..NODES;
     x: link_t; steps: 0..NODES;
 begin
@@ -585,6 +670,32 @@ begin
         x := node[x].next;
       endwhile;
     endfor;
+  endfor;
+  -- after the chain read a node's chain place is held by the walker, first as part of the chain still to be
+  -- read and then as its walker cancel
+  for w: walker_t do
+    if walker[w].busy then
+      for k: lane_t do
+        if walker[w].phase[k] = C_CHASE then
+          x := walker[w].cursor[k];
+          steps := 0;
+          while x != 0 do
+            if steps = NODES | chains[x] != 0 then
+              return false;
+            endif;
+            if node[x].place = P_FREE | node[x].place = P_WAIT | node[x].place = P_JOURNAL then
+              return false;
+            endif;
+            chains[x] := 1;
+            steps := steps + 1;
+            x := node[x].next;
+          endwhile;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  for n: node_t do
+    chains[n] := chains[n] + walker_requests(n);
   endfor;
 
   for n: node_t do
@@ -806,15 +917,34 @@ ruleset w: walker_t; s: session_t do
     walker[w].busy := true;
     walker[w].session := s;
     for k: lane_t do
-      walker[w].cursor[k] := lane[k].chain[s].head;
+      walker[w].phase[k] := C_READ;
+      walker[w].cursor[k] := 0;
       walker[w].outstanding[k] := 0;
     endfor;
+    walker[w].cancelled := 0;
+    walker[w].traded := 0;
+  endrule;
+endruleset;
+
+ruleset w: walker_t; k: lane_t do
+  rule "walker chain read"
+    walker[w].busy & walker[w].phase[k] = C_READ & lane[k].walk.count < WALKQ
+  ==>
+  var c: walker_cancel_t;
+  begin
+    undefine c;
+    c.read := true;
+    c.walker := w;
+    c.session := walker[w].session;
+    lane[k].walk.count := lane[k].walk.count + 1;
+    lane[k].walk.entry[lane[k].walk.count] := c;
+    walker[w].phase[k] := C_ENTRY;
   endrule;
 endruleset;
 
 ruleset w: walker_t; k: lane_t do
   rule "walker chase"
-    walker[w].busy & walker[w].cursor[k] != 0 & lane[k].walk.count < WALKQ
+    walker[w].busy & walker[w].phase[k] = C_CHASE & walker[w].cursor[k] != 0 & lane[k].walk.count < WALKQ
     & walker[w].outstanding[k] < UNRESOLVED
   ==>
   var x: node_t; c: walker_cancel_t;
@@ -827,6 +957,11 @@ ruleset w: walker_t; k: lane_t do
        | sram[x].next != node[x].next | sram[x].tag != node[x].tag | sram[x].side != node[x].side then
       error "walker read a stale chain word";
     endif;
+    if (x = walker[w].tail[k]) != (sram[x].next = 0) then
+      error "chain word disagrees with the tail of the chain entry";
+    endif;
+    c.read := false;
+    c.walker := w;
     c.node := x;
     c.tag := sram[x].tag;
     c.side := sram[x].side;
@@ -834,6 +969,9 @@ ruleset w: walker_t; k: lane_t do
     lane[k].walk.count := lane[k].walk.count + 1;
     lane[k].walk.entry[lane[k].walk.count] := c;
     walker[w].cursor[k] := sram[x].next;
+    if sram[x].next = 0 then
+      undefine walker[w].tail[k];
+    endif;
     walker[w].outstanding[k] := walker[w].outstanding[k] + 1;
   endrule;
 endruleset;
@@ -841,7 +979,9 @@ endruleset;
 ruleset w: walker_t do
   rule "walk done"
     walker[w].busy
-    & forall k: lane_t do walker[w].cursor[k] = 0 & walker[w].outstanding[k] = 0 endforall
+    & forall k: lane_t do
+        walker[w].phase[k] = C_CHASE & walker[w].cursor[k] = 0 & walker[w].outstanding[k] = 0
+      endforall
   ==>
   var s: session_t;
   begin
@@ -851,6 +991,16 @@ ruleset w: walker_t do
         error "walk ended with nodes left on the session chain";
       endif;
     endfor;
+    for n: node_t do
+      if node[n].place = P_REST | node[n].place = P_TRADED | node[n].place = P_FILLED | node[n].place = P_ALLOC then
+        if node[n].session = s then
+          error "walk ended with nodes of the session left on the book";
+        endif;
+      endif;
+    endfor;
+    if walker[w].traded != journal_count(s) then
+      error "walk counts disagree with the journals";
+    endif;
     if sess[s].state != S_KILLING then
       error "walk done for a session that is not killing";
     endif;
@@ -939,14 +1089,20 @@ ruleset k: lane_t; s: session_t do
 endruleset;
 
 ruleset k: lane_t do
-  rule "admit walker cancel"
+  rule "admit walker request"
     lane[k].adjust.count = 0 & lane[k].walk.count > 0 & lane[k].engine.count < ENGQ
   ==>
   var c: walker_cancel_t;
   begin
     c := lane[k].walk.entry[1];
-    lane[k].hold := lane[k].hold + 1;
-    engine_push(k, IT_WALKER, c.node, c.tag, c.side, 0, c.session);
+    -- a chain read takes no hold
+    if c.read then
+      engine_push(k, IT_CHAINS, 0, 0, 0, 0, c.session);
+    else
+      lane[k].hold := lane[k].hold + 1;
+      engine_push(k, IT_WALKER, c.node, c.tag, c.side, 0, c.session);
+    endif;
+    lane[k].engine.entry[lane[k].engine.count].walker := c.walker;
     if lane[k].walk.count = 2 then
       lane[k].walk.entry[1] := lane[k].walk.entry[2];
     endif;
@@ -961,7 +1117,7 @@ ruleset k: lane_t do
   rule "node engine"
     engine_ready(k)
   ==>
-  var e: item_t; h: node_t; take: qty_t; n: node_t; s: session_t; w: walker_t; found: boolean;
+  var e: item_t; h: node_t; take: qty_t; n: node_t; s: session_t; w: walker_t;
   begin
     e := lane[k].engine.entry[1];
     switch e.kind
@@ -1033,11 +1189,20 @@ ruleset k: lane_t do
       endif;
       engine_pop(k);
 
+    -- the lane answers every walker cancel: cancelled, kept on the journal, or fault, which the walker
+    -- never expects. a walker cancel leaves the session chain as it is.
     case IT_WALKER:
       n := e.node;
       s := e.session;
+      w := e.walker;
+      if !walker[w].busy then
+        error "walker answer the walker does not expect";
+      endif;
+      if walker[w].session != s | walker[w].outstanding[k] = 0 then
+        error "walker answer the walker does not expect";
+      endif;
       if node[n].place = P_FREE | node[n].place = P_WAIT | node[n].place = P_JOURNAL | node[n].place = P_ALLOC then
-        error "walker fault: node not on the session chain";
+        error "walker fault: node not held for the walk";
       endif;
       if node[n].lane != k | node[n].tag != e.tag | node[n].session != s then
         error "walker fault: tag or session mismatch";
@@ -1045,44 +1210,52 @@ ruleset k: lane_t do
       if !lane[k].killing[s] then
         error "walker cancel for a session the lane has not marked killing";
       endif;
-      if lane[k].chain[s].head != n then
-        error "walker cancel out of chain order";
-      endif;
       switch node[n].place
       case P_REST:
         queue_unlink(k, n);
-        chain_unlink(k, n);
         node[n].cancelled := true;
         adjust_push(k, node[n].side, node[n].qty);
         retire_to_free(k, n);
+        walker[w].cancelled := walker[w].cancelled + 1;
       case P_TRADED:
         queue_unlink(k, n);
-        chain_unlink(k, n);
         node[n].cancelled := true;
         adjust_push(k, node[n].side, node[n].qty);
         node[n].place := P_JOURNAL;
         list_append(lane[k].journal[s], n);
+        walker[w].traded := walker[w].traded + 1;
       case P_FILLED:
-        chain_unlink(k, n);
         if BUG != 7 then
           adjust_push(k, 0, 0);
         endif;
         node[n].place := P_JOURNAL;
         list_append(lane[k].journal[s], n);
         touch(k, n);
+        walker[w].traded := walker[w].traded + 1;
       endswitch;
-      found := false;
-      for v: walker_t do
-        if !found & walker[v].busy then
-          if walker[v].session = s & walker[v].outstanding[k] > 0 then
-            walker[v].outstanding[k] := walker[v].outstanding[k] - 1;
-            found := true;
-          endif;
-        endif;
-      endfor;
-      if !found then
-        error "walker cancel retired with no walker waiting";
+      walker[w].outstanding[k] := walker[w].outstanding[k] - 1;
+      engine_pop(k);
+
+    -- the chain read hands the session's chain entry to the walker and leaves it empty
+    case IT_CHAINS:
+      s := e.session;
+      w := e.walker;
+      if !walker[w].busy then
+        error "chain entry the walker does not expect";
       endif;
+      if walker[w].session != s | walker[w].phase[k] != C_ENTRY then
+        error "chain entry the walker does not expect";
+      endif;
+      if !lane[k].killing[s] then
+        error "chain read for a session the lane has not marked killing";
+      endif;
+      walker[w].cursor[k] := lane[k].chain[s].head;
+      if lane[k].chain[s].head != 0 then
+        walker[w].tail[k] := lane[k].chain[s].tail;
+      endif;
+      walker[w].phase[k] := C_CHASE;
+      lane[k].chain[s].head := 0;
+      lane[k].chain[s].tail := 0;
       engine_pop(k);
 
     case IT_MARKER:
@@ -1169,7 +1342,8 @@ invariant "ownership"
   ownership_sound();
 
 invariant "chains doubly linked"
-  forall k: lane_t do forall s: session_t do chain_sound(k, s) endforall endforall;
+  forall k: lane_t do forall s: session_t do chain_sound(k, s) endforall endforall
+  & forall w: walker_t do forall k: lane_t do walker_chain_sound(w, k) endforall endforall;
 
 invariant "level totals"
   forall k: lane_t do forall side: side_t do level_balance(k, side) endforall endforall;
