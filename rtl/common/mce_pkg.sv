@@ -188,13 +188,31 @@ package mce_pkg;
     return r;
   endfunction
 
-  // walker to lane
+  // walker to lane, kind 0 a walker cancel and 1 a chain read
   typedef struct packed {
+    logic                    kind;
+    logic                    walker;
     logic [NODE_W-1:0]       node;
     logic [LEVEL_ADDR_W-1:0] level;
     logic [TAG_W-1:0]        tag;
     logic [5:0]              session;
   } walker_cancel_t;
+
+  // lane to walker
+  typedef enum logic [1:0] {
+    WA_CANCELLED = 2'd0,
+    WA_JOURNAL   = 2'd1,
+    WA_FAULT     = 2'd2,
+    WA_CHAIN     = 2'd3
+  } walker_outcome_e;
+
+  typedef struct packed {
+    logic              walker;
+    walker_outcome_e   outcome;
+    logic [1:0]        chain;
+    logic [NODE_W-1:0] head;
+    logic [NODE_W-1:0] tail;
+  } walker_answer_t;
 
   // lane to market data packer
   typedef struct packed {

@@ -13,6 +13,8 @@ module mce_lane #(
   input  logic wc_valid,
   (* keep *) output logic wc_ready,
   input  mce_pkg::walker_cancel_t wc,
+  output logic wa_valid,
+  output mce_pkg::walker_answer_t wa,
 
   output logic [3:0] rep_valid,
   input  logic [3:0] rep_ready,
@@ -71,7 +73,7 @@ module mce_lane #(
 
   typedef enum logic [3:0] {
     K_NONE, K_NEW, K_CANCEL, K_BARRIER, K_JOURNAL, K_WCANCEL, K_ADJ,
-    K_TAKE, K_FINAL, K_BAND0, K_BAND1, K_MD
+    K_TAKE, K_FINAL, K_BAND0, K_BAND1, K_MD, K_CHAINS
   } kind_e;
 
   typedef struct packed {
@@ -94,7 +96,8 @@ module mce_lane #(
     W_WCANCEL = 3'd3,
     W_RETIRE  = 3'd4,
     W_JOURNAL = 3'd5,
-    W_BARRIER = 3'd6
+    W_BARRIER = 3'd6,
+    W_CHAINS  = 3'd7
   } work_kind_e;
 
   typedef struct packed {
@@ -161,7 +164,7 @@ module mce_lane #(
 
   // an aggressor that starts in stage 2 sends younger port and walker ops back to their queues
   function automatic logic young_squashable(input kind_e kind);
-    return is_port_op(kind) || kind == K_WCANCEL;
+    return is_port_op(kind) || kind == K_WCANCEL || kind == K_CHAINS;
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -363,6 +366,7 @@ module mce_lane #(
     .rec_valid (eng_rec_valid), .rec_ready (eng_rec_ready), .rec_data (eng_rec),
     .adj_valid, .adj_ready, .adj_data (adj_bits),
     .free_valid, .free_ready, .free_node, .free_tag,
+    .answer_valid (wa_valid), .answer (wa),
     .sram_req_valid, .sram_req_ready, .sram_req_write, .sram_req_addr, .sram_req_wdata, .sram_req_live,
     .sram_rsp_valid, .sram_rsp_write, .sram_rsp_rdata, .sram_rsp_uncorrectable,
     .items_accepted, .items_retired, .writes_pushed, .writes_granted,
@@ -605,7 +609,9 @@ module mce_lane #(
         default:     issue_op.kind = K_JOURNAL;
       endcase
     end else if (issue_wc) begin
-      issue_op.kind    = K_WCANCEL;
+      // a chain read takes no hold, and the walker's number rides in the quantity
+      issue_op.kind    = kind_e'(wc_held.kind ? K_CHAINS : K_WCANCEL);
+      issue_op.qty     = 16'(wc_held.walker);
       issue_op.session = wc_held.session;
       issue_op.instr   = 6'(wc_held.level[11:12-IB]);
       issue_op.level   = wc_held.level;
@@ -987,6 +993,11 @@ module mce_lane #(
           work_next.kind = W_WCANCEL;
           work_next.live = 1'b0;
         end
+        K_CHAINS: begin
+          do_work  = 1'b1;
+          work_next.kind = W_CHAINS;
+          work_next.live = 1'b0;
+        end
         K_ADJ: hold_dec = 1'b1;
         K_TAKE: begin
           if (sub_take) begin
@@ -1144,7 +1155,7 @@ module mce_lane #(
         wc_held_valid <= 1'b1;
         wc_held       <= wc;
       end
-      if (s2_valid && !s2_sq && s2.kind == K_WCANCEL) wc_held_valid <= 1'b0;
+      if (s2_valid && !s2_sq && (s2.kind == K_WCANCEL || s2.kind == K_CHAINS)) wc_held_valid <= 1'b0;
     end
   end
 

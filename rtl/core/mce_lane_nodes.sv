@@ -36,6 +36,9 @@ module mce_lane_nodes #(
   output logic [19:0] free_node,
   output logic [11:0] free_tag,
 
+  output logic                     answer_valid,
+  output mce_pkg::walker_answer_t  answer,
+
   output logic        sram_req_valid,
   input  logic        sram_req_ready,
   output logic        sram_req_write,
@@ -64,7 +67,8 @@ module mce_lane_nodes #(
     W_WCANCEL = 3'd3,
     W_RETIRE  = 3'd4,
     W_JOURNAL = 3'd5,
-    W_BARRIER = 3'd6
+    W_BARRIER = 3'd6,
+    W_CHAINS  = 3'd7
   } work_kind_e;
 
   typedef struct packed {
@@ -204,6 +208,7 @@ module mce_lane_nodes #(
   logic        kill_silent;
   logic [1:0]  node_state;
   logic [7:0]  reject_reason;
+  walker_outcome_e answer_outcome;
   logic        adj_walker;
   logic [15:0] adj_qty;
   logic [11:0] adj_level;
@@ -658,6 +663,7 @@ module mce_lane_nodes #(
       kill_silent    <= 1'b0;
       node_state     <= '0;
       reject_reason  <= '0;
+      answer_outcome <= WA_FAULT;
       adj_walker     <= 1'b0;
       adj_qty        <= '0;
       adj_level      <= '0;
@@ -773,6 +779,11 @@ module mce_lane_nodes #(
                 W_CANCEL:  state <= E_CX_0;
                 W_WCANCEL: state <= E_WC_0;
                 W_RETIRE:  state <= E_RT_0;
+                W_CHAINS: begin
+                  table_last <= 3'd5;
+                  ret_state  <= E_IDLE;
+                  state      <= E_TABLES;
+                end
                 default: begin
                   table_last <= 3'd5;
                   ret_state  <= E_JR_1;
@@ -1024,36 +1035,37 @@ module mce_lane_nodes #(
             state       <= E_EMIT;
           end
 
-          // walker cancel
+          // walker cancel, which never touches word 0: the walker took the level and tag from that word, and
+          // the chain links stay for the walker to follow
           E_WC_0: begin
-            slot_state[S_W0] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
             slot_node[S_W1]  <= item.node;
-            slot_state[S_W1] <= item.node != 20'd0 ? SL_NEED : SL_NONE;
             adj_qty          <= '0;
             adj_level        <= item.level;
             adj_walker       <= 1'b1;
             do_free          <= 1'b0;
-            state            <= state_e'(item.node == 20'd0 ? E_ADJUST : E_WC_1);
-            if (item.node == 20'd0) walker_faults <= walker_faults + 16'd1;
+            answer_outcome   <= WA_FAULT;
+            if (item.node == 20'd0 || item.node > node_limit || item.tag[1:0] != 2'(LANE)) begin
+              walker_faults <= walker_faults + 16'd1;
+              state         <= E_ADJUST;
+            end else begin
+              slot_state[S_W1] <= SL_NEED;
+              state            <= E_WC_1;
+            end
           end
 
           E_WC_1: if (fetch_done) begin
             node_state <= slot_data[S_W1][1:0];
-            if (slot_data[S_W0][11:0] != item.tag || slot_data[S_W0][23:12] != item.level
-                || slot_data[S_W1][7:2] != item.session || slot_data[S_W1][1:0] == NODE_FREE) begin
+            if (slot_data[S_W1][7:2] != item.session || slot_data[S_W1][1:0] == NODE_FREE) begin
               walker_faults <= walker_faults + 16'd1;
               state         <= E_ADJUST;
             end else begin
-              slot_node[S_CPREV]  <= node_cprev;
-              slot_state[S_CPREV] <= node_cprev != 20'd0 ? SL_NEED : SL_NONE;
-              slot_node[S_CNEXT]  <= node_cnext;
-              slot_state[S_CNEXT] <= node_cnext != 20'd0 ? SL_NEED : SL_NONE;
+              answer_outcome      <= walker_outcome_e'(slot_data[S_W1][1:0] == NODE_RESTING ? WA_CANCELLED : WA_JOURNAL);
               slot_node[S_QPREV]  <= node_qprev;
               slot_state[S_QPREV] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
               slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qnext != 20'd0) ? SL_NEED : SL_NONE;
               table_step    <= '0;
-              table_last    <= 3'd7;
+              table_last    <= 3'd5;
               table_session <= item.session;
               ret_state     <= E_WC_3;
               state         <= E_TABLES;
@@ -1061,14 +1073,6 @@ module mce_lane_nodes #(
           end
 
           E_WC_3: if (fetch_done) begin
-            if (slot_state[S_CPREV] == SL_HAVE) begin
-              slot_link[S_CPREV] <= node_cnext;
-              slot_dirty[S_CPREV] <= 1'b1;
-            end
-            if (slot_state[S_CNEXT] == SL_HAVE) begin
-              slot_link[S_CNEXT] <= node_cprev;
-              slot_dirty[S_CNEXT] <= 1'b1;
-            end
             if (slot_state[S_QPREV] == SL_HAVE) begin
               slot_link[S_QPREV] <= node_qnext;
               slot_dirty[S_QPREV] <= 1'b1;
@@ -1149,7 +1153,9 @@ module mce_lane_nodes #(
             slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             slot_node[S_W1]  <= journal_entry[39:20];
             slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_JR_2);
+            emit_record      <= make_record(REC_COMPLETION, item.session, 8'h00, 64'd0);
+            after_emit       <= E_IDLE;
+            state            <= state_e'(journal_entry[39:20] == 20'd0 ? E_EMIT : E_JR_2);
           end
 
           E_JR_2: if (fetch_done) begin
@@ -1177,6 +1183,23 @@ module mce_lane_nodes #(
           default: state <= E_IDLE;
         endcase
       end
+    end
+  end
+
+  // walker answers: a chain read's entries as they pass the read port, a walker cancel with its adjustment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+      answer       <= '0;
+    end else begin
+      answer_valid   <= !halted && !init_busy
+                     && ((state == E_TABLES && item.kind == W_CHAINS && table_step >= 3'd2)
+                      || (adj_push && adj_in_ready && item.kind == W_WCANCEL));
+      answer.walker  <= item.qty[0];
+      answer.outcome <= walker_outcome_e'(item.kind == W_CHAINS ? WA_CHAIN : answer_outcome);
+      answer.chain   <= chain_step;
+      answer.head    <= item.kind == W_CHAINS ? chain_read.head : 20'd0;
+      answer.tail    <= item.kind == W_CHAINS ? chain_read.tail : 20'd0;
     end
   end
 
@@ -1318,9 +1341,10 @@ module mce_lane_nodes #(
           queue_we_next    = fetch_done && node_state != NODE_FILLED;
           queue_wdata_next = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                          node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
-          chain_we_next    = fetch_done && chain_hit[2];
-          chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
-          chain_wdata_next = chain_after;
+        end
+        E_TABLES: begin
+          chain_we_next    = item.kind == W_CHAINS && table_step >= 3'd2;
+          chain_waddr_next = {1'b0, table_session, chain_step};
         end
         E_WC_6: begin
           chain_we_next    = fetch_done;
