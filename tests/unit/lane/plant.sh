@@ -103,6 +103,16 @@ plant_in A "barrier on port 2 acknowledged with session 42 chain 0 broken" poste
   "                    && !(work_head.kind == W_BARRIER && fix_valid);" "                    ;" \
   "if (work_head.kind == W_BARRIER && !fix_valid) kill_we = 1'b1;" "if (work_head.kind == W_BARRIER) kill_we = 1'b1;"
 
+# walker requests
+plant_in A "walker cancel looked up word 0" walker_cancel_reads_word0 mce_lane_nodes.sv \
+  "              state            <= E_WC_1;" "              slot_state[S_W0] <= SL_NEED; state <= E_WC_1;"
+plant_in A "not empty after the walk" chain_read_keeps_entries mce_lane_nodes.sv \
+  "chain_we_next    = item.kind == W_CHAINS && table_step >= 3'd2;" "chain_we_next    = 1'b0;"
+plant_in A "journal end records for session" no_journal_end mce_lane_nodes.sv \
+  "state_e'(journal_entry[39:20] == 20'd0 ? E_EMIT : E_JR_2)" "state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_JR_2)"
+plant_in A "walker answer" walker_answer_always_cancelled mce_lane_nodes.sv \
+  "walker_outcome_e'(slot_data[S_W1][1:0] == NODE_RESTING ? WA_CANCELLED : WA_JOURNAL)" "WA_CANCELLED"
+
 [ -n "$PLANT_ONLY" ] && [ "$PLANT_ONLY" != corrupt_image ] && exit $status
 dir=$out/plant/image
 mkdir -p "$dir"

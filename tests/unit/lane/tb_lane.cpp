@@ -246,6 +246,7 @@ static void model_apply(const Request& q, bool alloc_available) {
   if (q.op == LOP_JOURNAL) {
     for (auto& j : model_journal[q.session])
       model_records.push_back(rec(0x85, q.session, 0, ((uint64_t)j.first << 32) | ((uint64_t)j.second << 16)));
+    model_records.push_back(rec(0x86, q.session, 0, 0));
     model_journal[q.session].clear();
     killing_sessions.erase(q.session);
     return;
@@ -336,7 +337,10 @@ static void model_apply(const Request& q, bool alloc_available) {
   resting.erase(it);
 }
 
-static void model_walker(uint64_t w) {
+// walker answers: 0 cancelled, 1 kept on the journal, 2 fault, 3 chain entry
+enum { WA_CANCELLED = 0, WA_JOURNAL = 1, WA_FAULT = 2, WA_CHAIN = 3 };
+
+static int model_walker(uint64_t w) {
   uint32_t node = (w >> 30) & 0xFFFFF;
   int tag = (w >> 6) & 0xFFF, session = w & 63;
   auto fk = filled_killing.find(node);
@@ -344,24 +348,30 @@ static void model_walker(uint64_t w) {
     if (fk->second.first == session && fk->second.second == tag) {
       model_journal[session].push_back({(node << 12) | tag, 0});
       filled_killing.erase(fk);
+      return WA_JOURNAL;
     }
-    return;
+    return WA_FAULT;
   }
   auto it = resting.find(node);
-  if (it == resting.end()) return;
+  if (it == resting.end()) return WA_FAULT;
   auto& dq = books[it->second.instrument].side[it->second.side][it->second.price];
   auto oi = std::find_if(dq.begin(), dq.end(), [&](const Order& o) { return o.node == node; });
-  if (oi == dq.end() || oi->tag != tag || oi->session != session) return;
+  if (oi == dq.end() || oi->tag != tag || oi->session != session) return WA_FAULT;
   uint32_t id = (node << 12) | tag;
   if (model_silent(session))
     silenced_cancels++;
   else
     model_records.push_back(rec(0x84, session, kill_reason_of[session], ((uint64_t)id << 32) | ((uint64_t)oi->qty << 16)));
-  if (traded_since_barrier.count(node)) model_journal[session].push_back({id, oi->qty});
+  int outcome = WA_CANCELLED;
+  if (traded_since_barrier.count(node)) {
+    model_journal[session].push_back({id, oi->qty});
+    outcome = WA_JOURNAL;
+  }
   int instrument = it->second.instrument, side = it->second.side, price = it->second.price;
   dq.erase(oi);
   if (dq.empty()) books[instrument].side[side].erase(price);
   resting.erase(it);
+  return outcome;
 }
 
 // market data
@@ -375,9 +385,31 @@ static bool check_barrier_writes = false;
 static std::set<uint32_t> barrier_nodes[4];
 static bool barrier_open[4];
 
-static void walker_cancel(uint32_t order_id, int level, int session) {
-  uint64_t w = ((uint64_t)(order_id >> 12) << 30) | ((uint64_t)level << 18) | ((uint64_t)(order_id & 0xFFF) << 6) | session;
+// a walker request is {kind, walker, node, level, tag, session}, kind 1 for a chain read
+static void walker_cancel(uint32_t order_id, int level, int session, int walker = 0) {
+  uint64_t w = ((uint64_t)walker << 50) | ((uint64_t)(order_id >> 12) << 30) | ((uint64_t)level << 18) |
+               ((uint64_t)(order_id & 0xFFF) << 6) | session;
   walker_queue.push_back(w);
+}
+
+static void chain_read(int session, int walker = 0) {
+  walker_queue.push_back((1ull << 51) | ((uint64_t)walker << 50) | session);
+}
+
+// answers as the lane gives them, and as expected from each request at its admission
+struct Answer {
+  int walker, outcome, chain;
+  uint32_t head, tail;
+};
+static std::vector<Answer> answers;
+static std::deque<Answer> expected_answers;   // outcome -1 takes any of 0 to 2
+static int answer_mismatches;
+
+static std::string show(const Answer& a) {
+  char b[96];
+  std::snprintf(b, sizeof b, "walker %d outcome %d chain %d head %u tail %u", a.walker, a.outcome, a.chain, a.head,
+                a.tail);
+  return b;
 }
 
 // clock
@@ -496,6 +528,10 @@ static void tick() {
   // handshakes seen before the edge
   if (R(u_nodes__DOT__req_push) && R(u_nodes__DOT__req_count) >= 8)
     fail("sram request pushed into a full request fifo");
+  if ((R(u_nodes__DOT__lookup_act) || R(u_nodes__DOT__write_push)) && (R(u_nodes__DOT__lookup_addr) & 1) == 0 &&
+      get_bits(R(u_nodes__DOT__item), 121, 3) == 3)
+    fail("walker cancel %s word 0 of node %u", R(u_nodes__DOT__write_push) ? "wrote" : "looked up",
+         R(u_nodes__DOT__lookup_addr) >> 1);
   fifo_peak = std::max(fifo_peak, (int)R(u_nodes__DOT__req_count));
   for (int p = 0; p < 4; p++) {
     if ((top->rep_valid >> p & 1) && (top->rep_ready >> p & 1)) {
@@ -579,12 +615,42 @@ static void tick() {
       if (model_enabled) model_apply(q, R(spare_valid));
     }
   }
+  if (top->wa_valid) {
+    uint64_t a = top->wa;
+    Answer got{(int)(a >> 44 & 1), (int)(a >> 42 & 3), (int)(a >> 40 & 3), (uint32_t)(a >> 20 & 0xFFFFF),
+               (uint32_t)(a & 0xFFFFF)};
+    answers.push_back(got);
+    if (expected_answers.empty()) {
+      fail("walker answer %s with no request waiting", show(got).c_str());
+    } else {
+      Answer want = expected_answers.front();
+      expected_answers.pop_front();
+      bool same = got.walker == want.walker && (want.outcome < 0 ? got.outcome < 3 : got.outcome == want.outcome);
+      if (want.outcome == WA_CHAIN) same = same && got.chain == want.chain && got.head == want.head && got.tail == want.tail;
+      if (!same) {
+        answer_mismatches++;
+        fail("walker answer %s, expected %s", show(got).c_str(), show(want).c_str());
+      }
+    }
+  }
   if ((R(wc_stage) >> 2 & 1) && !R(s2_sq)) {
     if (wc_in_lane.empty()) {
-      fail("walker cancel admitted with nothing taken");
+      fail("walker request admitted with nothing taken");
     } else {
-      if (getenv("LANE_WATCH")) std::printf("  walker admitted cycle %llu node %llu\n", (unsigned long long)cycle_count, (unsigned long long)((wc_in_lane.front() >> 30) & 0xFFFFF));
-      if (model_enabled) model_walker(wc_in_lane.front());
+      uint64_t w = wc_in_lane.front();
+      int walker = w >> 50 & 1, session = w & 63;
+      if (getenv("LANE_WATCH")) std::printf("  walker admitted cycle %llu node %llu\n", (unsigned long long)cycle_count, (unsigned long long)((w >> 30) & 0xFFFFF));
+      if (w >> 51 & 1) {
+        // the session's chains change only through this read once it is killing
+        for (int c = 0; c < 4; c++) {
+          uint64_t entry = R(u_nodes__DOT__u_chains__DOT__mem)[session * 4 + c];
+          expected_answers.push_back(Answer{walker, WA_CHAIN, c, (uint32_t)(entry >> 40 & 0xFFFFF),
+                                            (uint32_t)(entry >> 20 & 0xFFFFF)});
+        }
+      } else {
+        int outcome = model_enabled ? model_walker(w) : -1;
+        expected_answers.push_back(Answer{walker, outcome, 0, 0, 0});
+      }
       wc_in_lane.pop_front();
     }
   }
@@ -645,7 +711,7 @@ static bool lane_idle() {
   return R(u_nodes__DOT__state) == 0 && R(u_nodes__DOT__work_count) == 0 && responses.empty() &&
          R(agg_phase) == 0 && !top->sram_req_valid && port_queue[0].empty() && port_queue[1].empty() &&
          in_lane[0].empty() && in_lane[1].empty() && in_lane[2].empty() && in_lane[3].empty() &&
-         wc_in_lane.empty() &&
+         wc_in_lane.empty() && expected_answers.empty() &&
          port_queue[2].empty() && port_queue[3].empty() && walker_queue.empty() &&
          !R(u_nodes__DOT__free_out_valid);
 }
@@ -1113,6 +1179,25 @@ static const Record* find_record(int type, int session, uint32_t id) {
 
 static bool kill_marked(int session) { return R(u_nodes__DOT__kill_table)[session] >> 3 & 1; }
 
+static uint64_t chain_entry(int session, int chain);
+
+// a journal read ends with exactly one journal end record, after the session's last summary
+static void check_journal_end(int session) {
+  int ends = 0, last_summary = -1, end_at = -1;
+  for (size_t i = 0; i < design_records.size(); i++) {
+    const Record& r = design_records[i];
+    if (r.session != session) continue;
+    if (r.type == 0x85) last_summary = i;
+    if (r.type == 0x86) {
+      ends++;
+      end_at = i;
+      if (r.flags != 0 || r.body != 0) fail("journal end record of session %d not zero: %s", session, show(r).c_str());
+    }
+  }
+  if (ends != 1) fail("%d journal end records for session %d", ends, session);
+  if (end_at < last_summary) fail("journal end record of session %d before its last summary", session);
+}
+
 static void test_kill(int reason) {
   const bool silent = reason == 4 || reason == 5;
   char name[64];
@@ -1163,12 +1248,47 @@ static void test_kill(int reason) {
   uint64_t w1 = sram[2 * (id3 >> 12) + 1];
   if ((w1 & 3) != 2) fail("filled node of a killing session has state %llu", (unsigned long long)(w1 & 3));
   if (!allocated.count(id3 >> 12)) fail("filled node of a killing session was freed");
+
+  // the chain read hands over the four chain entries in chain order and empties them
+  uint64_t entries[4];
+  for (int c = 0; c < 4; c++) entries[c] = chain_entry(s, c);
+  const size_t answers_before = answers.size();
+  chain_read(s, 1);
+  settle();
+  if (answers.size() != answers_before + 4) fail("chain read gave %zu answers", answers.size() - answers_before);
+  for (int c = 0; c < 4 && answers_before + c < answers.size(); c++) {
+    const Answer& a = answers[answers_before + c];
+    if (a.outcome != WA_CHAIN || a.chain != c || a.walker != 1 || a.head != (entries[c] >> 40 & 0xFFFFF) ||
+        a.tail != (entries[c] >> 20 & 0xFFFFF))
+      fail("chain read answer %d is %s", c, show(a).c_str());
+    if (chain_entry(s, c) != 0) fail("chain %d of the killed session not empty after the chain read", c);
+  }
+
+  // walker cancels read and write word 1 only, so every chain word stays as it was
+  std::map<uint32_t, uint64_t> chain_words;
+  for (uint32_t id : {id1, id2, id3, id4}) chain_words[id >> 12] = sram[2 * (id >> 12)];
+  R(u_nodes__DOT__entry_state) = 0;   // nothing cached, so every word a walker cancel uses is read
+  sram_trace.clear();
+  trace_sram = true;
+  const size_t walker_answers = answers.size();
   walker_cancel(id1, level10, s);
   walker_cancel(id2, level10, s);
   walker_cancel(id3, level11, s);
-  walker_cancel(id2 ^ 4, level10, s);        // stale tag
+  walker_cancel(id2 ^ 4, level10, s);        // second cancel of a cancelled node
   walker_cancel(id4, level_of(instrument + 4, 0, 9), s);
   settle();
+  trace_sram = false;
+  for (auto& access : sram_trace)
+    if ((access.first & 1) == 0) fail("walker cancel %s word 0 of node %u", access.second ? "wrote" : "read", access.first >> 1);
+  for (auto& kv : chain_words)
+    if (allocated.count(kv.first) && sram[2 * kv.first] != kv.second) fail("chain word of node %u changed", kv.first);
+  {
+    const int want[] = {WA_JOURNAL, WA_CANCELLED, WA_JOURNAL, WA_FAULT, WA_CANCELLED};
+    if (answers.size() != walker_answers + 5) fail("%zu answers to 5 walker cancels", answers.size() - walker_answers);
+    for (int i = 0; i < 5 && walker_answers + i < answers.size(); i++)
+      if (answers[walker_answers + i].outcome != want[i] || answers[walker_answers + i].walker != 0)
+        fail("walker cancel %d answered %s, expected outcome %d", i, show(answers[walker_answers + i]).c_str(), want[i]);
+  }
   const Record* c4 = find_record(0x84, s, id4);
   const Record* c1 = find_record(0x84, s, id1);
   const Record* c2 = find_record(0x84, s, id2);
@@ -1198,6 +1318,7 @@ static void test_kill(int reason) {
   if (!j3 || ((j3->body >> 16) & 0xFFFF) != 0) fail("execution summary of the filled node wrong");
   if (allocated.count(id1 >> 12) || allocated.count(id3 >> 12)) fail("journal nodes not freed");
   if (find_record(0x85, s, id4)) fail("execution summary for a node traded before the barrier");
+  check_journal_end(s);
   if (kill_marked(s)) fail("session still killing after its next operation");
   killing_sessions.erase(s);
   end_test(false);
@@ -1228,6 +1349,7 @@ static void measure_rates() {
   b.session = s;
   b.client_ref = 3;
   port_queue[2].push_back(b);
+  chain_read(s);
   settle();
   start = cycle_count;
   for (int i = n / 2; i < n; i++) walker_cancel(ids[i], level_of(instrument, 0, 7), s);
@@ -1286,9 +1408,15 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
   auto walk = [&]() {
     walked = true;
     int sent = 0;
-    for (int c = 0; c < 4; c++) {
-      uint64_t entry = R(u_nodes__DOT__u_chains__DOT__mem)[victim * 4 + c];
-      uint32_t n = (entry >> 40) & 0xFFFFF;
+    const size_t first = answers.size();
+    chain_read(victim, seed & 1);
+    for (int i = 0; i < 20000 && answers.size() < first + 4; i++) {
+      if (r() % 2) traffic(1, false);
+      tick();
+    }
+    if (answers.size() < first + 4) fail("chain read not answered");
+    for (int c = 0; c < 4 && first + c < answers.size(); c++) {
+      uint32_t n = answers[first + c].head;
       size_t steps = 0;
       while (n != 0) {
         // a corrupted chain can close on itself, so the walk stops once it is longer than the book
@@ -1297,7 +1425,7 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
           break;
         }
         uint64_t w0 = sram[2 * n];
-        walker_cancel((n << 12) | (w0 & 0xFFF), (w0 >> 12) & 0xFFF, victim);
+        walker_cancel((n << 12) | (w0 & 0xFFF), (w0 >> 12) & 0xFFF, victim, seed & 1);
         n = (w0 >> 24) & 0xFFFFF;
         sent++;
       }
@@ -1327,6 +1455,7 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
     if (rr.type == 0x84 && rr.flags == reason) walker_cancels++;
     if (rr.type == 0x85) summaries++;
   }
+  check_journal_end(victim);
   if (reason == 4 || reason == 5) {
     if (walker_cancels != 0) fail("%d cancel records of a silent kill", walker_cancels);
     walker_cancels = silenced_cancels;
