@@ -254,8 +254,6 @@ module mce_walker #(
         mode           <= '0;
         entry_seen     <= '0;
         chains_pending <= '1;
-        cancelled      <= '0;
-        traded         <= '0;
       end
 
       // lane handshakes
@@ -277,8 +275,9 @@ module mce_walker #(
           end
         end
       end
-      cancelled <= cancelled + 32'(cancel_sum);
-      traded    <= traded + 32'(trade_sum);
+      // no answer is taken while idle, so the counts clear at the start
+      cancelled <= (start_valid && start_ready) ? '0 : cancelled + 32'(cancel_sum);
+      traded    <= (start_valid && start_ready) ? '0 : traded + 32'(trade_sum);
 
       // reads issued and returned
       for (int k = 0; k < 4; k++)
