@@ -15,7 +15,7 @@ and sets every band floor to 0, every multiplier to 1 and every instrument
 enabled. This takes 4096 cycles (45.5 us), during which ``req_ready``,
 ``wc_ready`` and ``alloc_ready`` stay low and the node engine is idle.
 
-Each port request, the walker cancel and the allocation are taken into
+Each port request, the walker request and the allocation are taken into
 holding registers first: a port's ``req_ready`` is high while its holding
 register is empty, ``wc_ready`` likewise, and two allocations are kept at hand
 in a small FIFO. Every ready output of the lane is therefore a register, and an
@@ -100,7 +100,7 @@ Issue priority
        barrier or a hold, at least 6 free entries in the port's report
        queue, work queue has room
    * - 5
-     - walker cancel
+     - walker request (walker cancel or chain read)
      - as for ports, fewer than four walker cancels unresolved, no port
        waiting on a hold
    * - 6
@@ -246,7 +246,8 @@ then reads its tables while the lookups of its neighbours' words run beside
 the read. The item then computes its new words and writes each changed word in
 one cycle. An insert knows its words and links once the table read has
 delivered the queue tail and the chain tail, so its first write follows its
-last lookup, and the queue and chain tables are written beside it.
+last lookup, and the queue and chain tables are written beside it. A chain
+read is the table read alone and ends with it.
 
 .. list-table:: Items
    :header-rows: 1
@@ -266,15 +267,19 @@ last lookup, and the queue and chain tables are written beside it.
      - validate, unlink from queue and chain, cancel record, adjustment, free
    * - walker cancel
      - walker
-     - validate, unlink, cancel record with the kill reason, adjustment, free
-       or journal
+     - validate, unlink from the price queue, cancel record with the kill
+       reason, adjustment, free or journal, answer
+   * - chain read
+     - walker
+     - answer the session's four chain entries, write them back empty
    * - retire
      - order that did not rest
      - cancel record of an immediate-or-cancel remainder, word 1 written free,
        free
    * - journal read
      - port operation 3
-     - execution summary per journal node, each node freed
+     - execution summary per journal node, each node freed, journal end
+       record
    * - barrier
      - kill barrier marker
      - marks the session killing in the engine
@@ -396,14 +401,17 @@ too and does not show that the place is needed.
      - 6
      - 5
    * - walker cancel, resting node
-     - 6
-     - 5
+     - 3
+     - 3
    * - walker cancel, node traded in part, to the journal
-     - 7
-     - 6
-   * - walker cancel, filled node, to the journal
-     - 5
      - 4
+     - 4
+   * - walker cancel, filled node, to the journal
+     - 2
+     - 2
+   * - chain read
+     - 0
+     - 0
    * - chase step, killing session's node filled in full
      - 3
      - 2
@@ -441,12 +449,15 @@ of cycles granted. They are the same in both variants.
      - 41.9
      - 68.6
    * - 32 walker cancels
-     - 38.2
-     - 63.4
+     - 33.3
+     - not measured
 
-At 90 MHz a lane retires about 2.36 M walker cancels a second, so a 64K-order
-session held in one lane takes about 27.8 ms, against the requirement's 10 ms
-(about 46 ms before the items overlapped). Four ports inserting on one level
+The walker cancels are measured after the session's chain read, and the
+figure is for the walker cancel that leaves word 0 alone (38.2 cycles when it
+also unlinked the node from its chain). The one-item-at-a-time figure of 63.4
+cycles was taken before that change and was not taken again. At 90 MHz a lane
+retires about 2.70 M walker cancels a second, so a 64K-order session held in
+one lane takes about 24.2 ms, against the requirement's 10 ms. Four ports inserting on one level
 of one lane no longer back up the commit, and the case ``r3_four_ports`` has a
 worst acknowledgement of 724 ns (2,566 ns with one item at a time).
 
@@ -479,17 +490,85 @@ For a kill with reason 4 (link down) or 5 (heartbeat lapse) the engine sends
 no record of the session while it is marked. The passive fill of a chase step
 is not sent, and the node keeps its journal state, so the fill reaches the
 session as an execution summary at login. The cancel record of a walker cancel
-is not sent either. The lane keeps no count of these cancels, because no lane
-output could carry it. A kill with reason 3 or 7 sends both records.
+is not sent either. The walker counts these cancels from their answers. A kill
+with reason 3 or 7 sends both records.
 
-A walker cancel whose tag, level or session does not match the node, or whose
-node is free, is dropped, counted in the engine's walker fault counter (which
-no register shows), and its hold is released. A resting node
-is unlinked and cancelled. A node with state 2 or 3 has traded since the
-barrier and goes to the tail of its session's journal in this lane, linked
-through word 1 with state 3 and its remaining quantity. Port operation code 3
-(journal read) walks that journal, sends an execution summary (0x85) for every
-node and frees it.
+A resting node is unlinked from its price queue and cancelled. A node with
+state 2 or 3 has traded since the barrier and goes to the tail of its
+session's journal in this lane, linked through word 1 with state 3 and its
+remaining quantity. Port operation code 3 (journal read) walks that journal,
+sends an execution summary (0x85) for every node and frees it, and then sends
+one journal end record (0x86, session in byte 1, reason and body zero), also
+when the journal is empty. The report queue keeps the lane's records in order,
+so the journal end record follows the session's last summary.
+
+Walker requests
+~~~~~~~~~~~~~~~
+
+The walker input (``wc_valid``, ``wc_ready``, ``wc``) takes one walker request
+into its holding register, and the answer output (``wa_valid``, ``wa``) gives
+one answer a cycle with no ready, in the order in which the node engine
+applies the requests. Both carry the walker's number, which the lane passes
+from the request to its answers in the work item's quantity field.
+
+.. list-table:: Walker ports of the lane
+   :header-rows: 1
+
+   * - Port
+     - Type
+     - Use
+   * - ``wc_valid``, ``wc_ready``
+     - in, out
+     - request handshake, ready while the holding register is empty
+   * - ``wc``
+     - ``walker_cancel_t``
+     - kind (0 walker cancel, 1 chain read), walker, node, level, tag, session
+   * - ``wa_valid``
+     - out
+     - one cycle per answer
+   * - ``wa``
+     - ``walker_answer_t``
+     - walker, outcome, chain, head, tail
+
+A chain read takes no hold, does not count as an unresolved walker cancel and
+sends no record. Its item is the table read of the session's chain entries.
+As the four entries pass the read port, in the cycles that table steps 2 to 5
+take, each is answered with outcome 3, its chain number, head and tail, and
+is written back as zero. The four answers therefore leave on consecutive
+cycles, in chain order.
+
+A walker cancel reads and writes word 1 only, of its node, of its two queue
+neighbours and of its session's journal tail. Its level and tag are the ones
+that the walker read from the node's word 0, which cannot change before this
+cancel frees the node, so they are not compared with the node. The cancel is a
+fault when its node is 0 or above the highest node that the lane has been
+given, when its tag carries another lane's number, when word 1 names another
+session, or when word 1 has state free. A fault is counted in the engine's
+walker fault counter (which no register shows), releases its hold with a zero
+adjustment and changes nothing. The chain links of the node and of its chain
+neighbours are left as they are.
+
+.. list-table:: Walker cancel answers
+   :header-rows: 1
+
+   * - Outcome
+     - Node
+     - Effect
+   * - 0, cancelled
+     - state 1
+     - unlinked, level total adjusted, cancel record sent (or, for a silent
+       kill, not sent), node freed
+   * - 1, journal
+     - state 2 or 3
+     - unlinked if still queued, total adjusted by the quantity left, node put
+       on the journal
+   * - 2, fault
+     - any of the faults above
+     - nothing
+
+A walker cancel is answered in the cycle after its total adjustment enters the
+adjustment queue, so its record, if any, has entered its report queue before
+the answer. The walker counts outcome 0 as cancelled and outcome 1 as traded.
 
 Report queues
 ~~~~~~~~~~~~~
@@ -498,7 +577,7 @@ Each destination port has a 16-record queue, filled with the records of the
 sessions of that port (session bits [5:4]) with the sequence field zero. One
 record enters the queues per cycle. The four queues share one block RAM of 64
 records of 79 bits, the fields that vary: the low three bits of the type (a
-lane sends only types 81h to 85h), the session within its port (the queue
+lane sends only types 81h to 86h), the session within its port (the queue
 gives the port), the reason and the body. Each port has an output register
 for its oldest record, and one block RAM read a cycle refills the registers
 of the ports whose register is empty, in round-robin order. The refill does

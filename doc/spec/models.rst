@@ -37,6 +37,17 @@ own image of each node. An item's SRAM writes leave as one batch, and batches
 are granted in order per lane but in any order between lanes, so the walker
 reads a chain word only once the batch that wrote it has been granted.
 
+A walker that takes a session sends a chain read to each lane through the
+lane's walker queue. The node engine answers it with the session's chain entry
+in that lane and leaves the entry empty, so from then on the rest of the chain
+belongs to the walker. The walker reads the chain word of its cursor from the
+SRAM, sends a walker cancel naming the node, its tag and its side, and moves
+the cursor to the word's next link, one read at a time per chain. A walker
+cancel never changes a chain. The engine answers it with cancelled (a resting
+node, which is freed), journal (a node that has traded since the barrier) or
+fault, and the walker counts the first two. Every walker request carries its
+walker's number, and the answer goes to that walker.
+
 The checks are:
 
 .. list-table::
@@ -47,10 +58,13 @@ The checks are:
    * - ownership
      - every node is on exactly one of: its price queue and its session chain,
        its session chain alone (filled), a journal, the free list, waiting for
-       its writes before it is freed, or queued for its insert
+       its writes before it is freed, or queued for its insert. After the
+       chain read a node's chain place is the part of the chain that its
+       walker has still to read, or the walker cancel that names it
    * - chains doubly linked
      - every session chain is doubly linked through word 0 and ends at the
-       chain table's tail
+       chain table's tail, and the part that a walker has still to read runs
+       from its cursor to the tail of the chain entry that it was given
    * - level totals
      - the total equals the sum of its queue's quantities plus the quantities
        of queued inserts, less the quantities of queued chases, plus pending
@@ -59,11 +73,17 @@ The checks are:
      - no node rests or waits on a chain for a session that is logged out
    * - order
      - no fill after a node's cancel, no node freed twice, no SRAM write
-       granted to a node that its lane no longer holds, no walker cancel out of
-       chain order
+       granted to a node that its lane no longer holds, no chain word read by
+       the walker that differs from the node's links or disagrees with the
+       chain entry's tail
    * - messages
      - a barrier acknowledgement, walk end or journal read that the session
-       does not expect is an error
+       does not expect, and a chain entry or walker answer that the walker does
+       not expect, are errors, and so is every fault answer
+   * - walk end
+     - no node of the session is left resting, filled or queued for its insert,
+       every chain entry of the session is empty, and the walker's traded
+       count equals the nodes on the session's journals
    * - deadlock
      - every state other than a quiet one (all queues empty, no session
        killing or logging in) has a successor
@@ -179,10 +199,14 @@ Lane and walker:
   on a journal keeps state 3.
 - Every cancel releases its hold. A rejected client cancel, and a walker cancel
   of a filled node, send a total adjustment of zero.
-- The walker takes the head of each chain from the lane's chain table after
-  the barrier acknowledgement, and sends the walker cancels of one chain in
-  chain order, so each names the head of its chain. The walk ends when every
-  walker cancel it sent has been retired by its lane.
+- The walker takes each chain from the lane by a chain read, admitted after
+  the barrier acknowledgement and applied by the node engine in item order,
+  which empties the chain entry. A walker cancel never changes a chain, so the
+  walker's cancels of one chain need not reach the lane in chain order. The
+  model's walker still sends them in the order its reads return, which is
+  chain order with one read at a time per chain. The walk ends when every
+  chain entry has been answered, every chain has been read to its tail and
+  every walker cancel has been answered.
 - The journal read that a login places in each port queue clears the
   session's killing mark in that lane.
 
@@ -369,6 +393,9 @@ The models were cut until each runs in under five minutes. They leave out:
   remainders and nodes taken by orders that do not rest;
 - four chains per session (one chain per session and lane), the chain lengths
   and the shortest-chain choice;
+- the walker's cancel queues, its read limit and several reads in flight per
+  lane (one read at a time per chain and a walker queue of one), and the
+  walk's counts beyond the traded count;
 - band moves, market data and level updates, reports and their classes in the
   ownership and pipeline models, and the report credit of walker cancels;
 - the free list's own SRAM writes, its recycle FIFO and tag wrap (each
@@ -384,6 +411,5 @@ The models were cut until each runs in under five minutes. They leave out:
 - resets of any clock domain.
 
 The ownership model grants an item's writes together. The walker reads only
-chain words, whose next link, tag and level do not change between the writes
-of one item after the barrier, so this hides no behaviour that the walker can
-see.
+chain words, which no item changes after the session's chain read, so this
+hides no behaviour that the walker can see.

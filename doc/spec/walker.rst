@@ -79,7 +79,10 @@ The node leaves its price queue, its chain links are left as they are, and the
 node is freed or put on the journal through word 1. The answer is outcome 0
 for a resting node (its cancel record is sent or, for a silent kill, counted
 only), outcome 1 for a node that has traded since the barrier, and outcome 2
-when the node is free or its tag, level or session does not match.
+when the node is free, lies above the highest node that the lane has been
+given, carries another lane's number in its tag or belongs to another
+session. The level and the tag come from the walker's own read of word 0, so
+the lane does not compare them with the node.
 
 Chase
 ~~~~~
@@ -91,9 +94,11 @@ request. At most one read per chain is in flight, so at most 16 reads are in
 flight, which is the request port's limit. When the read returns, the walker
 queues a walker cancel with the node, the level and the tag from the word for
 the chain's lane, and moves the cursor to the word's chain next link. The chain
-ends after its tail node has been read. A chain's next read is issued in the
-cycle after its response, without waiting for the cancel to be answered, since
-a node's next link does not change while its session is killing.
+ends after its tail node has been read. A response is registered before the
+walker uses it, so a chain's next read reaches the request port three cycles
+after its response, without waiting for the cancel to be answered, since a
+node's next link does not change while its session is killing. No live
+operation ever waits on a chain word, so ``req_live`` stays low.
 
 Walker cancels of one lane leave the walker in the order in which their reads
 returned. The lane keeps at most four walker cancels unresolved (see Holds), and

@@ -374,7 +374,7 @@ module mce_lane #(
   );
 
   // report queues, one per destination port, holding only the fields that vary: the
-  // low three bits of the type (a lane sends types 81h to 85h only), the session
+  // low three bits of the type (a lane sends types 81h to 86h only), the session
   // within its port (the queue is the port), the reason and the body
   localparam int REC_W = 79;
 
