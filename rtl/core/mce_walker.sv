@@ -45,25 +45,22 @@ module mce_walker #(
   localparam int CHAINS = 16;
   localparam int QUEUE  = 8;
 
-  typedef enum logic [1:0] {
-    M_IDLE,
-    M_FORWARD,
-    M_BACKWARD
-  } mode_e;
+  // chain modes
+  localparam logic [1:0] M_IDLE     = 2'd0;
+  localparam logic [1:0] M_FORWARD  = 2'd1;
+  localparam logic [1:0] M_BACKWARD = 2'd2;
 
-  // chains, four in each lane, chain c in lane c / 4
-  mode_e [CHAINS-1:0]       mode;
-  logic  [CHAINS-1:0][19:0] cursor;
-  logic  [CHAINS-1:0][19:0] limit;
-  logic  [CHAINS-1:0]       inflight;
-  logic  [CHAINS-1:0]       entry_seen;
+  // chains, four in each lane, chain c in lane c / 4; the limit is the tail going forward and the bad node
+  // going back
+  logic [CHAINS-1:0][1:0]  mode;
+  logic [CHAINS-1:0][19:0] cursor;
+  logic [CHAINS-1:0][19:0] limit;
+  logic [CHAINS-1:0]       inflight;
+  logic [CHAINS-1:0]       entry_seen;
 
-  // per lane
-  logic [3:0]      chains_pending;
-  logic [3:0][2:0] reads;
-  logic [3:0][3:0] unanswered;
-
-  logic [31:0] cancelled, traded;
+  logic walk_start;
+  assign walk_start  = start_valid && start_ready;
+  assign start_ready = !busy;
 
   // walker cancels waiting for their lane
   logic [3:0]       queue_push;
@@ -73,33 +70,67 @@ module mce_walker #(
   logic [3:0][43:0] queue_out;
   logic [3:0][3:0]  queue_count;
 
-  for (genvar k = 0; k < 4; k++) begin : g_queue
+  // per lane
+  logic [3:0]      chains_pending;
+  logic [3:0][2:0] reads;
+  logic [3:0][3:0] unanswered;
+  logic [3:0]      lane_room;
+
+  // answers of this walker
+  logic [3:0] answered, took_entry, took_cancel, took_trade, took_fault;
+
+  // next read and the response in hand
+  logic        pick_any;
+  logic [3:0]  pick, pick_next;
+  logic        req_load;
+  logic        rsp_valid_q;
+  logic        rsp_bad_q;
+  logic [63:0] rsp_data_q;
+  logic [3:0]  rsp_chain_q;
+  logic [19:0] read_node;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
     mce_fifo #(.WIDTH(44), .DEPTH(QUEUE)) u_queue (
       .clk, .rst_n,
       .in_valid (queue_push[k]), .in_ready (), .in_data (queue_in),
       .out_valid (queue_valid[k]), .out_ready (queue_pop[k]), .out_data (queue_out[k]),
       .count (queue_count[k])
     );
-  end
 
-  // lane requests, the chain read first
-  for (genvar k = 0; k < 4; k++) begin : g_request
+    // the chain read goes first
     assign wc[k]        = chains_pending[k] ? {2'b10 | 2'(WALKER), 44'd0, session}
                                             : {2'b00 | 2'(WALKER), queue_out[k], session};
     assign wc_valid[k]  = busy && (chains_pending[k] || queue_valid[k]);
     assign queue_pop[k] = busy && !chains_pending[k] && queue_valid[k] && wc_ready[k];
+
+    assign answered[k]    = busy && wa_valid[k] && wa[k].walker == WALKER;
+    assign took_entry[k]  = answered[k] && wa[k].outcome == WA_CHAIN;
+    assign took_cancel[k] = answered[k] && wa[k].outcome == WA_CANCELLED;
+    assign took_trade[k]  = answered[k] && wa[k].outcome == WA_JOURNAL;
+    assign took_fault[k]  = answered[k] && wa[k].outcome == WA_FAULT;
+
+    // a read is issued only while the lane's queue has a place for it and for its reads already in flight
+    assign lane_room[k] = 4'(queue_count[k]) + 4'(reads[k]) < 4'(QUEUE);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chains_pending[k] <= 1'b0;
+        reads[k]          <= '0;
+        unanswered[k]     <= '0;
+      end else begin
+        if (walk_start) chains_pending[k] <= 1'b1;
+        else if (wc_valid[k] && wc_ready[k]) chains_pending[k] <= 1'b0;
+        reads[k]      <= reads[k] + 3'(req_load && pick[3:2] == 2'(k)) - 3'(rsp_valid_q && rsp_chain_q[3:2] == 2'(k));
+        unanswered[k] <= unanswered[k] + 4'(queue_pop[k]) - 4'(answered[k] && !took_entry[k]);
+      end
+    end
   end
 
-  // next read, round robin over the chains, while the chain's lane has a queue place for it
+  // next read, round robin over the chains
   logic [CHAINS-1:0] read_ok;
-  logic              pick_any;
-  logic [3:0]        pick, pick_next;
-  logic              req_load;
-  logic [3:0]        req_chain;
 
   always_comb begin
-    for (int c = 0; c < CHAINS; c++)
-      read_ok[c] = mode[c] != M_IDLE && !inflight[c] && 4'(queue_count[c / 4]) + 4'(reads[c / 4]) < 4'(QUEUE);
+    for (int c = 0; c < CHAINS; c++) read_ok[c] = mode[c] != M_IDLE && !inflight[c] && lane_room[c / 4];
     pick_any = 1'b0;
     pick     = pick_next;
     for (int i = CHAINS - 1; i >= 0; i--) begin
@@ -111,6 +142,8 @@ module mce_walker #(
   end
 
   assign req_load = busy && pick_any && (!sram_req_valid || sram_req_ready);
+
+  logic [3:0] req_chain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,22 +167,17 @@ module mce_walker #(
   assign sram_req_wdata = '0;
   assign sram_req_live  = 1'b0;
 
-  // responses come back in request order
-  logic       track_valid;
-  logic [3:0] track_chain;
-  logic [4:0] track_count;
+  // responses come back in request order, and the node read travels with its chain
+  logic        track_valid;
+  logic [23:0] track_out;
+  logic [4:0]  track_count;
 
-  mce_fifo #(.WIDTH(4), .DEPTH(16)) u_track (
+  mce_fifo #(.WIDTH(24), .DEPTH(16)) u_track (
     .clk, .rst_n,
-    .in_valid (sram_req_valid && sram_req_ready), .in_ready (), .in_data (req_chain),
-    .out_valid (track_valid), .out_ready (sram_rsp_valid), .out_data (track_chain),
+    .in_valid (sram_req_valid && sram_req_ready), .in_ready (), .in_data ({req_chain, sram_req_addr[20:1]}),
+    .out_valid (track_valid), .out_ready (sram_rsp_valid), .out_data (track_out),
     .count (track_count)
   );
-
-  logic        rsp_valid_q;
-  logic        rsp_bad_q;
-  logic [63:0] rsp_data_q;
-  logic [3:0]  rsp_chain_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,48 +185,89 @@ module mce_walker #(
       rsp_bad_q   <= 1'b0;
       rsp_data_q  <= '0;
       rsp_chain_q <= '0;
+      read_node   <= '0;
     end else begin
       rsp_valid_q <= sram_rsp_valid;
       rsp_bad_q   <= sram_rsp_uncorrectable;
       rsp_data_q  <= sram_rsp_rdata;
-      rsp_chain_q <= track_chain;
+      {rsp_chain_q, read_node} <= track_out;
     end
   end
 
-  // chain word fields
-  logic [19:0] word_prev, word_next, read_node;
-  logic [1:0]  rsp_lane;
-
-  assign word_prev = rsp_data_q[63:44];
-  assign word_next = rsp_data_q[43:24];
-  assign read_node = cursor[rsp_chain_q];
-  assign rsp_lane  = rsp_chain_q[3:2];
-  assign queue_in  = {read_node, rsp_data_q[23:0]};
+  assign queue_in = {read_node, rsp_data_q[23:0]};
 
   always_comb begin
     queue_push = '0;
-    if (rsp_valid_q && !rsp_bad_q) queue_push[rsp_lane] = 1'b1;
+    if (rsp_valid_q && !rsp_bad_q) queue_push[rsp_chain_q[3:2]] = 1'b1;
   end
 
   assign quarantine      = rsp_valid_q && rsp_bad_q;
   assign quarantine_node = read_node;
 
-  // answers of this walker
-  logic [3:0]       answered, took_entry, took_cancel, took_trade, took_fault;
-  logic [3:0][3:0]  entry_chain;
-  logic [3:0][19:0] entry_head, entry_tail;
-  logic [2:0]       cancel_sum, trade_sum, fault_sum;
+  // A read that returns uncorrectable stops the forward chase, which is finished backwards from the tail up to
+  // the bad node. The bad node stays where it is, and a second bad word on the way back ends the chain.
+  logic [1:0]  rsp_mode, next_mode;
+  logic [19:0] rsp_limit, next_cursor, next_limit;
+  logic [19:0] word_prev, word_next;
 
-  for (genvar k = 0; k < 4; k++) begin : g_answer
-    assign answered[k]    = busy && wa_valid[k] && wa[k].walker == WALKER;
-    assign took_entry[k]  = answered[k] && wa[k].outcome == WA_CHAIN;
-    assign took_cancel[k] = answered[k] && wa[k].outcome == WA_CANCELLED;
-    assign took_trade[k]  = answered[k] && wa[k].outcome == WA_JOURNAL;
-    assign took_fault[k]  = answered[k] && wa[k].outcome == WA_FAULT;
-    assign entry_chain[k] = {2'(k), wa[k].chain};
-    assign entry_head[k]  = wa[k].head;
-    assign entry_tail[k]  = wa[k].tail;
+  assign word_prev = rsp_data_q[63:44];
+  assign word_next = rsp_data_q[43:24];
+  assign rsp_mode  = mode[rsp_chain_q];
+  assign rsp_limit = limit[rsp_chain_q];
+
+  always_comb begin
+    next_mode   = M_IDLE;
+    next_cursor = word_next;
+    next_limit  = rsp_limit;
+    if (rsp_bad_q) begin
+      if (rsp_mode == M_FORWARD && read_node != rsp_limit) begin
+        next_mode   = M_BACKWARD;
+        next_cursor = rsp_limit;
+        next_limit  = read_node;
+      end
+    end else if (rsp_mode == M_FORWARD) begin
+      if (read_node != rsp_limit && word_next != 20'd0) next_mode = M_FORWARD;
+    end else begin
+      next_cursor = word_prev;
+      if (word_prev != rsp_limit && word_prev != 20'd0) next_mode = M_BACKWARD;
+    end
   end
+
+  // chain registers, loaded from their lane's chain entry or from the response
+  for (genvar c = 0; c < CHAINS; c++) begin : g_chain
+    logic entry_here, rsp_here;
+
+    assign entry_here = took_entry[c / 4] && wa[c / 4].chain == 2'(c % 4);
+    assign rsp_here   = rsp_valid_q && rsp_chain_q == 4'(c);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mode[c]       <= M_IDLE;
+        cursor[c]     <= '0;
+        limit[c]      <= '0;
+        inflight[c]   <= 1'b0;
+        entry_seen[c] <= 1'b0;
+      end else begin
+        if (walk_start) entry_seen[c] <= 1'b0;
+        if (req_load && pick == 4'(c)) inflight[c] <= 1'b1;
+        if (entry_here) begin
+          entry_seen[c] <= 1'b1;
+          mode[c]       <= wa[c / 4].head != 20'd0 ? M_FORWARD : M_IDLE;
+          cursor[c]     <= wa[c / 4].head;
+          limit[c]      <= wa[c / 4].tail;
+        end else if (rsp_here) begin
+          inflight[c] <= 1'b0;
+          mode[c]     <= next_mode;
+          cursor[c]   <= next_cursor;
+          limit[c]    <= next_limit;
+        end
+      end
+    end
+  end
+
+  // counts
+  logic [31:0] cancelled, traded;
+  logic [2:0]  cancel_sum, trade_sum, fault_sum;
 
   always_comb begin
     cancel_sum = '0;
@@ -211,11 +280,13 @@ module mce_walker #(
     end
   end
 
-  assign faults = fault_sum;
+  assign faults         = fault_sum;
+  assign done_cancelled = cancelled;
+  assign done_traded    = traded;
 
   // walk end
-  logic walk_end;
   logic lanes_quiet;
+  logic walk_end;
 
   always_comb begin
     lanes_quiet = 1'b1;
@@ -223,89 +294,27 @@ module mce_walker #(
       if (unanswered[k] != '0 || queue_valid[k] || reads[k] != '0) lanes_quiet = 1'b0;
   end
 
-  assign walk_end    = busy && !done_valid && entry_seen == '1 && chains_pending == '0 && lanes_quiet
-                    && inflight == '0 && !sram_req_valid && !rsp_valid_q;
-  assign start_ready = !busy;
-
-  assign done_cancelled = cancelled;
-  assign done_traded    = traded;
+  assign walk_end = busy && !done_valid && entry_seen == '1 && chains_pending == '0 && lanes_quiet
+                 && mode == '0 && inflight == '0 && !sram_req_valid && !rsp_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy           <= 1'b0;
-      session        <= '0;
-      done_valid     <= 1'b0;
-      mode           <= '0;
-      cursor         <= '0;
-      limit          <= '0;
-      inflight       <= '0;
-      entry_seen     <= '0;
-      chains_pending <= '0;
-      reads          <= '0;
-      unanswered     <= '0;
-      cancelled      <= '0;
-      traded         <= '0;
+      busy       <= 1'b0;
+      session    <= '0;
+      done_valid <= 1'b0;
+      cancelled  <= '0;
+      traded     <= '0;
     end else begin
-
-      // walk start
-      if (start_valid && start_ready) begin
-        busy           <= 1'b1;
-        session        <= start_session;
-        mode           <= '0;
-        entry_seen     <= '0;
-        chains_pending <= '1;
+      if (walk_start) begin
+        busy    <= 1'b1;
+        session <= start_session;
       end
 
-      // lane handshakes
-      for (int k = 0; k < 4; k++) begin
-        if (wc_valid[k] && wc_ready[k]) begin
-          if (chains_pending[k]) chains_pending[k] <= 1'b0;
-        end
-        unanswered[k] <= unanswered[k] + 4'(queue_pop[k]) - 4'(answered[k] && !took_entry[k]);
-      end
-
-      // chain entries
-      for (int k = 0; k < 4; k++) begin
-        if (took_entry[k]) begin
-          entry_seen[entry_chain[k]] <= 1'b1;
-          if (entry_head[k] != 20'd0) begin
-            mode[entry_chain[k]]   <= M_FORWARD;
-            cursor[entry_chain[k]] <= entry_head[k];
-            limit[entry_chain[k]]  <= entry_tail[k];
-          end
-        end
-      end
       // no answer is taken while idle, so the counts clear at the start
-      cancelled <= (start_valid && start_ready) ? '0 : cancelled + 32'(cancel_sum);
-      traded    <= (start_valid && start_ready) ? '0 : traded + 32'(trade_sum);
+      cancelled <= walk_start ? '0 : cancelled + 32'(cancel_sum);
+      traded    <= walk_start ? '0 : traded + 32'(trade_sum);
 
-      // reads issued and returned
-      for (int k = 0; k < 4; k++)
-        reads[k] <= reads[k] + 3'(req_load && pick[3:2] == 2'(k)) - 3'(rsp_valid_q && rsp_lane == 2'(k));
-      if (req_load) inflight[pick] <= 1'b1;
-
-      // A read that returns uncorrectable stops the forward chase, which is finished backwards from the tail
-      // up to the bad node. The bad node stays where it is, and a second bad word on the way back ends the chain.
-      if (rsp_valid_q) begin
-        inflight[rsp_chain_q] <= 1'b0;
-        if (rsp_bad_q) begin
-          if (mode[rsp_chain_q] == M_FORWARD && read_node != limit[rsp_chain_q]) begin
-            mode[rsp_chain_q]   <= M_BACKWARD;
-            cursor[rsp_chain_q] <= limit[rsp_chain_q];
-            limit[rsp_chain_q]  <= read_node;
-          end else begin
-            mode[rsp_chain_q] <= M_IDLE;
-          end
-        end else if (mode[rsp_chain_q] == M_FORWARD) begin
-          cursor[rsp_chain_q] <= word_next;
-          if (read_node == limit[rsp_chain_q] || word_next == 20'd0) mode[rsp_chain_q] <= M_IDLE;
-        end else begin
-          cursor[rsp_chain_q] <= word_prev;
-          if (word_prev == limit[rsp_chain_q] || word_prev == 20'd0) mode[rsp_chain_q] <= M_IDLE;
-        end
-      end
-
-      // walk end, held until the core takes the counts
+      // held until the core takes the counts
       if (walk_end) done_valid <= 1'b1;
       if (done_valid && done_ready) begin
         done_valid <= 1'b0;
@@ -316,7 +325,7 @@ module mce_walker #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{sram_rsp_write, sram_rsp_corrected, track_valid, track_count, queue_count};
+  assign unused = ^{sram_rsp_write, sram_rsp_corrected, track_valid, track_count};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -42,12 +42,14 @@ judge() {
 }
 
 plant read_limit_off_by_one "walker cancels read or being read and not taken" \
-  "4'(queue_count[c / 4]) + 4'(reads[c / 4]) < 4'(QUEUE)" "4'(queue_count[c / 4]) + 4'(reads[c / 4]) <= 4'(QUEUE)"
+  "4'(queue_count[k]) + 4'(reads[k]) < 4'(QUEUE)" "4'(queue_count[k]) + 4'(reads[k]) <= 4'(QUEUE)"
 plant end_before_answers "unanswered" \
   "if (unanswered[k] != '0 || queue_valid[k] || reads[k] != '0) lanes_quiet = 1'b0;" \
   "if (queue_valid[k] || reads[k] != '0) lanes_quiet = 1'b0;"
+plant end_while_chain_active "cancels of chain" \
+  "&& mode == '0 && inflight == '0" "&& inflight == '0"
 plant no_backward_finish "cancels of chain" \
-  "            mode[rsp_chain_q]   <= M_BACKWARD;" "            mode[rsp_chain_q]   <= M_IDLE;"
+  "        next_mode   = M_BACKWARD;" "        next_mode   = M_IDLE;"
 plant other_walkers_answers "on no chain" \
   "assign answered[k]    = busy && wa_valid[k] && wa[k].walker == WALKER;" \
   "assign answered[k]    = busy && wa_valid[k];"

@@ -387,7 +387,12 @@ static void begin(const char* name) { test_name = name; }
 
 static void start_walk() {
   finish_walk();
-  while (!top->start_ready) tick();
+  for (int i = 0; i < 200000 && !top->start_ready; i++) tick();
+  if (!top->start_ready) {
+    fail("walker never ready for a walk");
+    std::printf("WALKER TESTS FAILED: %d failure(s)\n", failures);
+    exit(1);
+  }
   reset_walk_state();
   walk_started = now;
   top->start_valid = 1;
@@ -491,6 +496,16 @@ int main(int argc, char** argv) {
     walk.chain[4][1].bad = walk.chain[4][3].bad = true;           // second bad word on the way back
     walk.chain[5][1].bad = walk.chain[5][4].bad = true;           // bad tail after a bad word
     walk.chain[13][3].bad = true;
+  }
+  run_walk();
+
+  // nothing else is in flight when the bad word returns, so the walk must not end before the backward part
+  begin("uncorrectable head of the only chain");
+  {
+    std::vector<int> l(16, 0);
+    l[14] = 6;
+    make_walk(52, l);
+    walk.chain[14][0].bad = true;
   }
   run_walk();
 
