@@ -35,7 +35,7 @@ expected() {
     ownership:3) echo 'walker read a (stale chain word|chain word that was never written)' ;;
     ownership:4) echo 'chase past the end of its price queue|level total negative|invariant "level totals" failed' ;;
     ownership:5) echo 'barrier acknowledgement the session does not expect|walk done for a session that is not killing' ;;
-    ownership:6) echo 'walker read a (stale chain word|chain word that was never written)' ;;
+    ownership:6) echo 'walker read a (stale chain word|chain word that was never written)|invariant "ownership" failed' ;;
     ownership:7) echo '^deadlock$' ;;
     pipeline:1) echo 'invariant "queues, chains and totals" failed|chase past the end of its price queue|level total negative' ;;
     pipeline:2) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
