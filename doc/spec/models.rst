@@ -298,11 +298,11 @@ consequences.
      - kill session 0 and send its login before all four barriers are
        acknowledged. The login must be refused with reject 13.
    * - 6, a fill that empties a killing session's node frees it
-     - walker read a stale chain word
-     - session 0 is killed, and session 1's buy of 2 lots in lane 0 is
-       admitted behind the barrier marker, against session 0's resting 2 lots.
-       The filled node must stay on its chain with state 2 until the walker's
-       cancel puts it on the journal.
+     - ownership (or, on another trace, walker read a stale chain word)
+     - session 0 is killed, and after the walker's chain read of lane 0,
+       session 1's buy of 2 lots in lane 0 fills session 0's resting 2 lots.
+       The filled node must stay on the chain that the walker took, with state
+       2, until the walker's cancel puts it on the journal.
    * - 7, a rejected cancel or a walker cancel of a filled node keeps its hold
      - deadlock
      - session 1 cancels an order that a fill has already removed (reject 8).

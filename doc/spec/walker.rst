@@ -91,7 +91,8 @@ A walk has up to 16 chains, four in each lane. Each chain has a cursor, which
 starts at the chain's head. For each chain whose cursor is not zero, the walker
 reads word 0 of the cursor's node (word address ``2n``) as a walker-class
 request. At most one read per chain is in flight, so at most 16 reads are in
-flight, which is the request port's limit. When the read returns, the walker
+flight, which is the request port's limit. The walker issues at most one read
+a cycle and takes the chains that can read in round-robin order. When the read returns, the walker
 queues a walker cancel with the node, the level and the tag from the word for
 the chain's lane, and moves the cursor to the word's chain next link. The chain
 ends after its tail node has been read. A response is registered before the
