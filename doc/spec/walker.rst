@@ -155,7 +155,8 @@ Registers
      - RO
      - 0
      - [0] walker 0 busy, [1] walker 1 busy, [13:8] session of walker 0,
-       [21:16] session of walker 1
+       [21:16] session of walker 1, each session zero while its walker is
+       idle
    * - 0x0011
      - WALK_FAULTS
      - counter

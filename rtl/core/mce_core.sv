@@ -435,7 +435,8 @@ module mce_core #(
       unit_rdata[9] <= '0;
       if (unit_valid[9] && !unit_write[9]) begin
         case (unit_addr[9][1:0])
-          2'd0:    unit_rdata[9] <= {10'd0, walker_session[1], 2'd0, walker_session[0], 6'd0, walker_busy};
+          2'd0:    unit_rdata[9] <= {10'd0, walker_busy[1] ? walker_session[1] : 6'd0, 2'd0,
+                                     walker_busy[0] ? walker_session[0] : 6'd0, 6'd0, walker_busy};
           2'd1:    unit_rdata[9] <= walk_fault_count;
           2'd2:    unit_rdata[9] <= walk_quarantine_count;
           default: unit_rdata[9] <= {12'd0, walk_last_fault};
