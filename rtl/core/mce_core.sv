@@ -396,7 +396,7 @@ module mce_core #(
     end
   end
 
-  // walker registers, whose counters saturate and clear when written
+  // walker registers
   logic [31:0] walk_fault_count, walk_quarantine_count;
   logic [19:0] walk_last_fault;
   logic [2:0]  fault_sum, quarantine_sum;
@@ -404,7 +404,7 @@ module mce_core #(
   assign fault_sum      = walker_faults[0] + walker_faults[1];
   assign quarantine_sum = 3'(walker_quarantine[0]) + 3'(walker_quarantine[1]);
 
-  // a write clears a counter whatever its data
+  // a write clears a counter, whatever its data
   /* verilator lint_off UNUSEDSIGNAL */
   logic walker_reg_unused;
   assign walker_reg_unused = ^{unit_wdata[9], unit_addr[9][15:2]};

@@ -1035,8 +1035,8 @@ module mce_lane_nodes #(
             state       <= E_EMIT;
           end
 
-          // walker cancel, which never touches word 0: the walker took the level and tag from that word, and
-          // the chain links stay for the walker to follow
+          // A walker cancel never touches word 0. The walker took the level and tag from that word, and the
+          // chain links stay as they are for the walker to follow.
           E_WC_0: begin
             slot_node[S_W1]  <= item.node;
             adj_qty          <= '0;

@@ -50,8 +50,7 @@ module mce_walker #(
   localparam logic [1:0] M_FORWARD  = 2'd1;
   localparam logic [1:0] M_BACKWARD = 2'd2;
 
-  // chains, four in each lane, chain c in lane c / 4; the limit is the tail going forward and the bad node
-  // going back
+  // chains, chain c in lane c / 4
   logic [CHAINS-1:0][1:0]  mode;
   logic [CHAINS-1:0][19:0] cursor;
   logic [CHAINS-1:0][19:0] limit;
@@ -162,7 +161,7 @@ module mce_walker #(
     end
   end
 
-  // Walker reads only, and no live operation ever waits on a chain word, so every request is of the walker class.
+  // no live operation ever waits on a chain word, so every read is of the walker class
   assign sram_req_write = 1'b0;
   assign sram_req_wdata = '0;
   assign sram_req_live  = 1'b0;
@@ -204,8 +203,8 @@ module mce_walker #(
   assign quarantine      = rsp_valid_q && rsp_bad_q;
   assign quarantine_node = read_node;
 
-  // A read that returns uncorrectable stops the forward chase, which is finished backwards from the tail up to
-  // the bad node. The bad node stays where it is, and a second bad word on the way back ends the chain.
+  // An uncorrectable read stops the forward chase, and the chain is finished backwards from its tail up to the
+  // bad node, which the limit then holds in place of the tail. A second bad word on the way back ends the chain.
   logic [1:0]  rsp_mode, next_mode;
   logic [19:0] rsp_limit, next_cursor, next_limit;
   logic [19:0] word_prev, word_next;
