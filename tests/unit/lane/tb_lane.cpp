@@ -403,7 +403,6 @@ struct Answer {
 };
 static std::vector<Answer> answers;
 static std::deque<Answer> expected_answers;   // outcome -1 takes any of 0 to 2
-static int answer_mismatches;
 
 static std::string show(const Answer& a) {
   char b[96];
@@ -627,10 +626,7 @@ static void tick() {
       expected_answers.pop_front();
       bool same = got.walker == want.walker && (want.outcome < 0 ? got.outcome < 3 : got.outcome == want.outcome);
       if (want.outcome == WA_CHAIN) same = same && got.chain == want.chain && got.head == want.head && got.tail == want.tail;
-      if (!same) {
-        answer_mismatches++;
-        fail("walker answer %s, expected %s", show(got).c_str(), show(want).c_str());
-      }
+      if (!same) fail("walker answer %s, expected %s", show(got).c_str(), show(want).c_str());
     }
   }
   if ((R(wc_stage) >> 2 & 1) && !R(s2_sq)) {
