@@ -457,9 +457,10 @@ figure is for the walker cancel that leaves word 0 alone (38.2 cycles when it
 also unlinked the node from its chain). The one-item-at-a-time figure of 63.4
 cycles was taken before that change and was not taken again. At 90 MHz a lane
 retires about 2.70 M walker cancels a second, so a 64K-order session held in
-one lane takes about 24.2 ms, against the requirement's 10 ms. Four ports inserting on one level
-of one lane no longer back up the commit, and the case ``r3_four_ports`` has a
-worst acknowledgement of 724 ns (2,566 ns with one item at a time).
+one lane takes about 24.2 ms, against the requirement's 10 ms. Four ports
+inserting on one level of one lane no longer back up the commit, and the case
+``r3_four_ports`` has a worst acknowledgement of 724 ns (2,566 ns with one
+item at a time).
 
 Frees and the barrier
 ~~~~~~~~~~~~~~~~~~~~~
