@@ -51,11 +51,10 @@ module mce_walker #(
   localparam logic [1:0] M_BACKWARD = 2'd2;
 
   // chains, chain c in lane c / 4
-  logic [CHAINS-1:0][1:0]  mode;
-  logic [CHAINS-1:0][19:0] cursor;
-  logic [CHAINS-1:0][19:0] limit;
-  logic [CHAINS-1:0]       inflight;
-  logic [CHAINS-1:0]       entry_seen;
+  logic [CHAINS-1:0][1:0] mode;
+  logic [CHAINS-1:0]      inflight;
+  logic [CHAINS-1:0]      entry_seen;
+  logic [3:0][19:0]       lane_cursor, lane_limit;
 
   logic walk_start;
   assign walk_start  = start_valid && start_ready;
@@ -154,7 +153,7 @@ module mce_walker #(
       if (sram_req_ready) sram_req_valid <= 1'b0;
       if (req_load) begin
         sram_req_valid <= 1'b1;
-        sram_req_addr  <= {cursor[pick], 1'b0};
+        sram_req_addr  <= {lane_cursor[pick[3:2]], 1'b0};
         req_chain      <= pick;
         pick_next      <= pick + 4'd1;
       end
@@ -212,7 +211,7 @@ module mce_walker #(
   assign word_prev = rsp_data_q[63:44];
   assign word_next = rsp_data_q[43:24];
   assign rsp_mode  = mode[rsp_chain_q];
-  assign rsp_limit = limit[rsp_chain_q];
+  assign rsp_limit = lane_limit[rsp_chain_q[3:2]];
 
   always_comb begin
     next_mode   = M_IDLE;
@@ -232,7 +231,32 @@ module mce_walker #(
     end
   end
 
-  // chain registers, loaded from their lane's chain entry or from the response
+  // The cursor and the limit of each chain are kept in a small memory per lane, written from the lane's chain
+  // entry or from the response. Both never meet, because a lane's four entries come on consecutive cycles and
+  // a read of one of its chains takes longer than that to return.
+  for (genvar k = 0; k < 4; k++) begin : g_memory
+    logic        chain_we;
+    logic [1:0]  chain_waddr;
+    logic [19:0] cursor_wdata, limit_wdata;
+    logic [19:0] cursor_memory [4];
+    logic [19:0] limit_memory [4];
+
+    assign chain_we     = took_entry[k] || (rsp_valid_q && rsp_chain_q[3:2] == 2'(k));
+    assign chain_waddr  = took_entry[k] ? wa[k].chain : rsp_chain_q[1:0];
+    assign cursor_wdata = took_entry[k] ? wa[k].head : next_cursor;
+    assign limit_wdata  = took_entry[k] ? wa[k].tail : next_limit;
+
+    always_ff @(posedge clk) begin
+      if (chain_we) begin
+        cursor_memory[chain_waddr] <= cursor_wdata;
+        limit_memory[chain_waddr]  <= limit_wdata;
+      end
+    end
+
+    assign lane_cursor[k] = cursor_memory[pick[1:0]];
+    assign lane_limit[k]  = limit_memory[rsp_chain_q[1:0]];
+  end
+
   for (genvar c = 0; c < CHAINS; c++) begin : g_chain
     logic entry_here, rsp_here;
 
@@ -242,8 +266,6 @@ module mce_walker #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mode[c]       <= M_IDLE;
-        cursor[c]     <= '0;
-        limit[c]      <= '0;
         inflight[c]   <= 1'b0;
         entry_seen[c] <= 1'b0;
       end else begin
@@ -252,13 +274,9 @@ module mce_walker #(
         if (entry_here) begin
           entry_seen[c] <= 1'b1;
           mode[c]       <= wa[c / 4].head != 20'd0 ? M_FORWARD : M_IDLE;
-          cursor[c]     <= wa[c / 4].head;
-          limit[c]      <= wa[c / 4].tail;
         end else if (rsp_here) begin
           inflight[c] <= 1'b0;
           mode[c]     <= next_mode;
-          cursor[c]   <= next_cursor;
-          limit[c]    <= next_limit;
         end
       end
     end

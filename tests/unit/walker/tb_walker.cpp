@@ -204,6 +204,7 @@ static int fault_pulses;
 static int done_count;
 static bool done_ready_next;
 static uint64_t walk_started;
+static int response_lane = -1, last_response_lane = -1;   // lane of the chain read answered this and last cycle
 
 static void reset_walk_state() {
   in_flight.clear();
@@ -228,6 +229,8 @@ static void tick() {
   top->sram_rsp_corrected = 0;
   top->sram_rsp_uncorrectable = 0;
   bool respond = !in_flight.empty() && in_flight.front().due <= now;
+  last_response_lane = response_lane;
+  response_lane = respond && chain_of.count(in_flight.front().addr >> 1) ? chain_of[in_flight.front().addr >> 1] / 4 : -1;
   if (respond) {
     uint32_t a = in_flight.front().addr;
     top->sram_rsp_valid = 1;
@@ -247,6 +250,8 @@ static void tick() {
       Request& q = l.engine.front();
       give = true;
       if (q.chains) {
+        // the walker keeps one write a cycle per lane for its chains, taken by the entry or by the response
+        if (last_response_lane == k) fail("chain entry of lane %d meets the response of a read of its chains", k);
         int c = 4 * k + q.answered;
         uint64_t head = walk.chain[c].empty() ? 0 : walk.chain[c].front().id;
         uint64_t tail = walk.chain[c].empty() ? 0 : walk.chain[c].back().id;
