@@ -92,7 +92,12 @@ starts at the chain's head. For each chain whose cursor is not zero, the walker
 reads word 0 of the cursor's node (word address ``2n``) as a walker-class
 request. At most one read per chain is in flight, so at most 16 reads are in
 flight, which is the request port's limit. The walker issues at most one read
-a cycle and takes the chains that can read in round-robin order. When the read returns, the walker
+a cycle and takes the chains that can read in round-robin order. It keeps the
+cursors and tails of a lane's chains in a small memory with one write a
+cycle, which a chain entry and a read response of that lane would both need.
+They cannot meet, because a lane gives its four chain entries on consecutive
+cycles and the response of a chain's first read is taken four cycles after
+the chain's entry at the earliest, after the lane's last entry. When the read returns, the walker
 queues a walker cancel with the node, the level and the tag from the word for
 the chain's lane, and moves the cursor to the word's chain next link. The chain
 ends after its tail node has been read. A response is registered before the
