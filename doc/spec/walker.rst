@@ -79,7 +79,10 @@ The node leaves its price queue, its chain links are left as they are, and the
 node is freed or put on the journal through word 1. The answer is outcome 0
 for a resting node (its cancel record is sent or, for a silent kill, counted
 only), outcome 1 for a node that has traded since the barrier, and outcome 2
-when the node is free or its tag, level or session does not match.
+when the node is free, lies above the highest node that the lane has been
+given, carries another lane's number in its tag or belongs to another
+session. The level and the tag come from the walker's own read of word 0, so
+the lane does not compare them with the node.
 
 Chase
 ~~~~~
@@ -88,12 +91,20 @@ A walk has up to 16 chains, four in each lane. Each chain has a cursor, which
 starts at the chain's head. For each chain whose cursor is not zero, the walker
 reads word 0 of the cursor's node (word address ``2n``) as a walker-class
 request. At most one read per chain is in flight, so at most 16 reads are in
-flight, which is the request port's limit. When the read returns, the walker
+flight, which is the request port's limit. The walker issues at most one read
+a cycle and takes the chains that can read in round-robin order. It keeps the
+cursors and tails of a lane's chains in a small memory with one write a
+cycle, which a chain entry and a read response of that lane would both need.
+They cannot meet, because a lane gives its four chain entries on consecutive
+cycles and the response of a chain's first read is taken four cycles after
+the chain's entry at the earliest, after the lane's last entry. When the read returns, the walker
 queues a walker cancel with the node, the level and the tag from the word for
 the chain's lane, and moves the cursor to the word's chain next link. The chain
-ends after its tail node has been read. A chain's next read is issued in the
-cycle after its response, without waiting for the cancel to be answered, since
-a node's next link does not change while its session is killing.
+ends after its tail node has been read. A response is registered before the
+walker uses it, so a chain's next read reaches the request port three cycles
+after its response, without waiting for the cancel to be answered, since a
+node's next link does not change while its session is killing. No live
+operation ever waits on a chain word, so ``req_live`` stays low.
 
 Walker cancels of one lane leave the walker in the order in which their reads
 returned. The lane keeps at most four walker cancels unresolved (see Holds), and
@@ -149,7 +160,8 @@ Registers
      - RO
      - 0
      - [0] walker 0 busy, [1] walker 1 busy, [13:8] session of walker 0,
-       [21:16] session of walker 1
+       [21:16] session of walker 1, each session zero while its walker is
+       idle
    * - 0x0011
      - WALK_FAULTS
      - counter
