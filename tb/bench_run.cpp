@@ -1451,19 +1451,7 @@ void add_final() {
     if (failed()) return true;
     if (!checker->finish()) fail("records: " + checker->first_error());
     if (failed()) return true;
-    // the model knows no quarantine and reports the order as not walked
-    std::vector<std::string> faults;
-    for (auto& text : model->faults()) {
-      bool quarantined = false;
-      for (auto& e : injected) {
-        auto it = orders.find(e.order);
-        if (quarantine_accepted(e) && text.find("with order " + hex(it->second.order_id) + " not walked") != std::string::npos)
-          quarantined = true;
-      }
-      if (quarantined) note("model: " + text + " (quarantined)");
-      else faults.push_back(text);
-    }
-    if (!faults.empty()) fail("model: " + faults[0]);
+    if (!model->faults().empty()) fail("model: " + model->faults()[0]);
     if (failed()) return true;
     if (final_reads.bump < 1 || final_reads.bump > (1u << 20)) fail("BUMP_POINTER " + hex(final_reads.bump));
     if (failed()) return true;
@@ -1714,6 +1702,11 @@ extern "C" void tb_lane_admitted(int lane, int port, long long now) {
     return;
   }
   model->lane_admitted(lane, port);
+}
+
+extern "C" void tb_quarantined(int node, long long now) {
+  (void)now;
+  model->quarantined(uint32_t(node));
 }
 
 extern "C" void tb_walker_admitted(int lane, int order_id, long long now) {

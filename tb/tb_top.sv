@@ -17,6 +17,7 @@ module tb_top;
   import "DPI-C" context function void tb_reg_result(input int address, input int data, input longint now);
   import "DPI-C" context function void tb_lane_admitted(input int lane, input int port, input longint now);
   import "DPI-C" context function void tb_walker_admitted(input int lane, input int order_id, input longint now);
+  import "DPI-C" context function void tb_quarantined(input int node, input longint now);
   import "DPI-C" context function void tb_walk_done(input int session, input int cancelled, input int traded,
                                                     input longint now);
   import "DPI-C" context function void tb_port_down(input int port, input int level, input longint now);
@@ -135,6 +136,12 @@ module tb_top;
   `TB_WALKER(1)
   `TB_WALKER(2)
   `TB_WALKER(3)
+
+  for (genvar w = 0; w < 2; w++) begin : g_quarantine
+    always @(posedge dut.u_core.clk_core)
+      if (dut.u_core.g_walker[w].u_walker.quarantine)
+        tb_quarantined(int'(dut.u_core.g_walker[w].u_walker.quarantine_node), $time);
+  end
 
   `define TB_WALK_DONE(p) \
     always @(posedge dut.u_core.clk_core) \

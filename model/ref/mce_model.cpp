@@ -862,6 +862,9 @@ void BookModel::walker_admitted(int lane, uint32_t order_id) {
   }
 }
 
+// A quarantined order stays on its level and can still trade, but no walker cancel reaches it.
+void BookModel::quarantined(uint32_t node) { quarantined_nodes_.insert(node); }
+
 void BookModel::walk_done(int s, uint32_t cancelled, uint32_t traded) {
   if (s < 0 || s >= SESSIONS) {
     fault("walk_done of session " + std::to_string(s));
@@ -874,7 +877,7 @@ void BookModel::walk_done(int s, uint32_t cancelled, uint32_t traded) {
   }
   for (const auto& entry : live_ids_) {
     const Order& order = orders_.at(entry.second);
-    if (order.session == s)
+    if (order.session == s && quarantined_nodes_.count(order.design_id >> 12) == 0)
       fault("walk of session " + std::to_string(s) + " ended with order " + hex32(order.design_id) + " not walked");
   }
   for (const auto& entry : orders_) {

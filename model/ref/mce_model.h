@@ -133,6 +133,7 @@ public:
   void message(int port, const Message& bytes) { message(port, bytes.data()); }
   void lane_admitted(int lane, int port);          // head of the (port, lane) queue is applied
   void walker_admitted(int lane, uint32_t order_id);  // a walker cancel of node and tag was admitted
+  void quarantined(uint32_t node);                    // a walker left the node after an uncorrectable chain word
   void walk_done(int session, uint32_t cancelled, uint32_t traded);  // walk of the session ended
   void reg_write(uint32_t address, uint32_t data);
   void port_down(int port);
@@ -231,6 +232,7 @@ private:
   std::array<std::array<std::deque<Item>, LANES>, PORTS> queues_;
   std::map<uint64_t, Order> orders_;
   std::map<uint32_t, uint64_t> live_ids_;   // design ID to live order
+  std::set<uint32_t> quarantined_nodes_;
   std::map<uint32_t, uint64_t> touched_;
   std::vector<Expected> expected_;
   std::vector<std::string> faults_;
