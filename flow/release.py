@@ -172,8 +172,7 @@ def place_and_route(out, variant, seed, json_path):
         shutil.rmtree(folder)
     os.makedirs(folder)
     log("place and route %s seed %d started" % (variant, seed))
-    command = ["sh", "flow/pnr.sh", json_path, LPF, folder, str(seed),
-               "--write", os.path.join(folder, "routed.json"), "--sdf", os.path.join(folder, "routed.sdf")]
+    command = ["sh", "flow/pnr.sh", json_path, LPF, folder, str(seed)]
     code, seconds = run(command, os.path.join(folder, "pnr.out"), PNR_TIMEOUT)
     figures = parse_pnr(folder)
     figures["seconds"] = seconds

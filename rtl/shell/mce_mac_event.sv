@@ -11,18 +11,26 @@ module mce_mac_event (
   // Both resets must come from the same request, because the two counts are
   // only comparable when they restart together.
   logic [3:0] src_bin, src_gray, dst_gray, dst_bin, dst_seen;
+  logic       event_held;
 
   function automatic logic [3:0] from_gray(input logic [3:0] gray);
     return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   endfunction
 
+  // The event is registered before it is counted, so that the logic that
+  // forms it (the transmitter's take of a record) ends at a flip-flop of its
+  // own unit and shares no LUT with the count.
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
-      src_bin  <= '0;
-      src_gray <= '0;
-    end else if (event_in) begin
-      src_bin  <= src_bin + 1'b1;
-      src_gray <= (src_bin + 1'b1) ^ ((src_bin + 1'b1) >> 1);
+      event_held <= 1'b0;
+      src_bin    <= '0;
+      src_gray   <= '0;
+    end else begin
+      event_held <= event_in;
+      if (event_held) begin
+        src_bin  <= src_bin + 1'b1;
+        src_gray <= (src_bin + 1'b1) ^ ((src_bin + 1'b1) >> 1);
+      end
     end
   end
 

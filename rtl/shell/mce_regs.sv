@@ -78,8 +78,6 @@ module mce_regs #(
   logic        pending_write;
   logic [15:0] pending_addr;
   logic [31:0] pending_wdata;
-  logic        local_hit;
-  logic [31:0] local_data;
   logic        link_hit;
   logic [2:0]  link;
   logic [2:0]  offset;
@@ -132,42 +130,67 @@ module mce_regs #(
     for (int n = 0; n < 5; n++) lost_now = lost_now + 3'(link_lost[n]);
   end
 
-  always_comb begin
-    local_hit  = 1'b1;
-    local_data = '0;
-    if (link_hit) begin
+  // read select
+  // A read takes two register stages, each link's word by offset and then
+  // the word by link, because the counters sit in the five MACs on both
+  // sides of the die and one stage from the address to host_rdata crossed
+  // it twice.
+  logic [4:0][31:0] link_word;
+  logic [4:0]       link_select;
+  logic             link_selected;
+  logic             global_hit;
+  logic [31:0]      global_word;
+  logic             local_hit;
+  logic [31:0]      local_data;
+
+  always_ff @(posedge clk_core) begin
+    for (int n = 0; n < 5; n++) begin
       case (offset)
-        3'd0: local_data = {16'h0, mac_hi[link]};
-        3'd1: local_data = mac_lo[link];
-        3'd2: local_data = {16'h0, peer_hi[link]};
-        3'd3: local_data = peer_lo[link];
-        3'd4: local_data = rx_good[link];
-        3'd5: local_data = rx_bad[link];
-        3'd6: local_data = rx_overflow[link];
-        default: local_data = tx_frames[link];
+        3'd0: link_word[n] <= {16'h0, mac_hi[n]};
+        3'd1: link_word[n] <= mac_lo[n];
+        3'd2: link_word[n] <= {16'h0, peer_hi[n]};
+        3'd3: link_word[n] <= peer_lo[n];
+        3'd4: link_word[n] <= rx_good[n];
+        3'd5: link_word[n] <= rx_bad[n];
+        3'd6: link_word[n] <= rx_overflow[n];
+        default: link_word[n] <= tx_frames[n];
       endcase
-    end else begin
-      case (pending_addr)
-        A_ID:              local_data = ID_VALUE;
-        A_GEOMETRY:        local_data = {LEVELS, INSTRUMENTS};
-        A_STATUS:          local_data = {18'h0, sram_reset_seen, !core_running, link_ready,
-                                         rx_clock_alive, pll_b_seen, pll_a_seen};
-        A_RESET:           local_data = {24'h0, reset_control};
-        A_KILL:            local_data = '0;
-        A_KILLING_LO:      local_data = killing_low;
-        A_KILLING_HI:      local_data = killing_high;
-        A_HEARTBEAT:       local_data = {16'h0, heartbeat_us};
-        A_LINK_DOWN_COUNT: local_data = link_down_count;
-        A_MDIO_COMMAND:    local_data = {mdio_busy, 19'h0, mdio_command};
-        A_MDIO_DATA:       local_data = {16'h0, mdio_data};
-        default:           local_hit  = 1'b0;
-      endcase
+      link_select[n] <= link_hit && link == 3'(n);
     end
+    link_selected <= link_hit;
+
+    global_hit <= 1'b1;
+    case (pending_addr)
+      A_ID:              global_word <= ID_VALUE;
+      A_GEOMETRY:        global_word <= {LEVELS, INSTRUMENTS};
+      A_STATUS:          global_word <= {18'h0, sram_reset_seen, !core_running, link_ready,
+                                         rx_clock_alive, pll_b_seen, pll_a_seen};
+      A_RESET:           global_word <= {24'h0, reset_control};
+      A_KILL:            global_word <= '0;
+      A_KILLING_LO:      global_word <= killing_low;
+      A_KILLING_HI:      global_word <= killing_high;
+      A_HEARTBEAT:       global_word <= {16'h0, heartbeat_us};
+      A_LINK_DOWN_COUNT: global_word <= link_down_count;
+      A_MDIO_COMMAND:    global_word <= {mdio_busy, 19'h0, mdio_command};
+      A_MDIO_DATA:       global_word <= {16'h0, mdio_data};
+      default: begin
+        global_hit  <= 1'b0;
+        global_word <= '0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    local_hit  = link_selected || global_hit;
+    local_data = global_word;
+    for (int n = 0; n < 5; n++)
+      if (link_select[n]) local_data = local_data | link_word[n];
   end
 
   // access sequence
   typedef enum logic [1:0] {
     IDLE,
+    SELECT,
     LOCAL,
     FORWARD
   } state_e;
@@ -202,9 +225,11 @@ module mce_regs #(
             pending_write <= host_write;
             pending_addr  <= host_addr;
             pending_wdata <= host_wdata;
-            state         <= LOCAL;
+            state         <= SELECT;
           end
         end
+
+        SELECT: state <= LOCAL;
 
         LOCAL: begin
           // nothing is forwarded while the core is in reset, because its
@@ -262,7 +287,7 @@ module mce_regs #(
 
       if (mdio_done && mdio_command[11]) mdio_data <= mdio_read_data;
 
-      if (write_local && link_hit) begin
+      if (write_local && link_selected) begin
         case (offset)
           3'd0: mac_hi[link]  <= pending_wdata[15:0];
           3'd1: mac_lo[link]  <= pending_wdata;

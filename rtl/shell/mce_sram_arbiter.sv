@@ -38,13 +38,19 @@ module mce_sram_arbiter #(
 
   logic                  popped_any;
   logic [RW-1:0]         run;
-  logic [REQUESTERS-1:0] granted;
-  logic                  phase_write, phase_read, hold;
   logic [REQUESTERS-1:0][4:0] offered;
-  logic [REQUESTERS-1:0] live;
-  logic                  live_class;
   logic [REQUESTERS-1:0] live_candidates, all_candidates, live_other, all_other;
   logic [REQUESTERS-1:0] live_winner, walker_winner;
+
+  // The search is mapped in four LUT levels: the offer select by the last
+  // grant, the round robin terms, two partial sums, and the winner. The
+  // signals between the levels are kept, because synthesis otherwise merged
+  // the class test into the search and reached six or seven levels.
+  (* keep *) logic                  phase_now, phase_now_read;
+  (* keep *) logic [REQUESTERS-1:0] live, live_write, live_read, all_write, all_read;
+  (* keep *) logic [1:0]            live_half;
+  (* keep *) logic                  hold_now, walker_blocked;
+  (* keep *) logic [REQUESTERS-1:0] live_ahead, all_ahead, live_first, all_first;
 
   // bit i * REQUESTERS + j is set when j comes ahead of i in round robin
   // order after requester last
@@ -69,73 +75,85 @@ module mce_sram_arbiter #(
 
   // The last grant of each class is encoded first, so that every order bit
   // is a function of three bits.
-  logic [IW-1:0] live_last, walker_last;
+  (* keep *) logic [IW-1:0] live_last, walker_last;
+  (* keep *) logic [REQUESTERS*REQUESTERS-1:0] live_order, walker_order;
 
-  assign live_last   = encode(live_pop);
-  assign walker_last = encode(walker_pop);
+  assign live_last    = encode(live_pop);
+  assign walker_last  = encode(walker_pop);
+  assign live_order   = order_after(live_last);
+  assign walker_order = order_after(walker_last);
 
   // state of this cycle
   assign popped_any  = live_popped || walker_popped;
-  assign granted     = live_pop | walker_pop;
-  assign phase_write = phase_last ^ !popped_any;
-  assign phase_read  = phase_last_read ^ !popped_any;
   assign run         = !popped_any ? '0 : run_last == RW'(RUN_LIMIT) ? run_last : run_last + 1'b1;
-  assign hold        = popped_any && limit_last && (class_last ? other_live_last : other_walker_last);
+
+  // The search takes its own copies of the grant flags as well, because
+  // synthesis otherwise formed the phase from the controller's OR of them.
+  (* keep *) logic search_live_popped, search_walker_popped;
+
+  assign phase_now      = phase_last ^ !(search_live_popped || search_walker_popped);
+  assign phase_now_read = phase_last_read ^ !(search_live_popped || search_walker_popped);
+  assign hold_now       = (search_live_popped || search_walker_popped) && limit_last &&
+                          (class_last ? other_live_last : other_walker_last);
 
   // A queue granted in the last cycle offers the entry behind its head. The
-  // select takes the two grant registers apart, so that it is not built
-  // from the grant OR that the queues use, which would add a level.
+  // select takes its own copy of the two grant registers, kept apart from
+  // the grant OR that the queues and the controller use, because synthesis
+  // otherwise built the select from that OR and placed it by the controller.
+  (* keep *) logic [REQUESTERS-1:0] live_select, walker_select;
+
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_offer
-    assign offered[r] = live_pop[r] ? second_offer[r] : walker_pop[r] ? second_offer[r] : head_offer[r];
-    assign live[r]    = offered[r][LIVE];
+    assign offered[r]    = live_select[r] ? second_offer[r] : walker_select[r] ? second_offer[r] : head_offer[r];
+    assign live[r]       = offered[r][LIVE];
+    assign live_write[r] = offered[r][LIVE_WRITE];
+    assign live_read[r]  = offered[r][LIVE_READ];
+    assign all_write[r]  = offered[r][WRITE];
+    assign all_read[r]   = offered[r][READ];
   end
 
-  // The search is written as the LUT levels it should map to: the offer
-  // select, the candidates and their round robin terms, two partial sums,
-  // and the winner with class and hold.
+  // any live offer, in either direction, and the walker held off by it
+  assign live_half      = {|live[REQUESTERS-1:REQUESTERS/2], |live[REQUESTERS/2-1:0]};
+  assign walker_blocked = hold_now || live_half != '0;
+
   for (genvar i = 0; i < REQUESTERS; i++) begin : g_search
-    logic live_candidate, all_candidate, live_ahead, all_ahead, live_first, all_first;
-    logic [REQUESTERS-2:0] live_term, all_term;
+    logic live_candidate, all_candidate;
+    (* keep *) logic [REQUESTERS-2:0] live_term, all_term;
 
-    assign live_candidate = phase_write ? offered[i][LIVE_WRITE] : offered[i][LIVE_READ];
-    assign all_candidate  = phase_write ? offered[i][WRITE] : offered[i][READ];
+    assign live_candidate = phase_now ? live_write[i] : live_read[i];
+    assign all_candidate  = phase_now ? all_write[i] : all_read[i];
 
-    // One term for every other requester j, set when j is ahead and offers.
-    // The terms take the phase from their own register, so that synthesis
-    // does not build them from the candidate of j, which adds a level.
+    // one term for every other requester j, set when j is ahead and offers
     for (genvar k = 0; k < REQUESTERS - 1; k++) begin : g_term
       localparam int J = k < i ? k : k + 1;
-      assign live_term[k] = live_before[i*REQUESTERS + J] &&
-                            (phase_read ? offered[J][LIVE_READ] : offered[J][LIVE_WRITE]);
-      assign all_term[k]  = walker_before[i*REQUESTERS + J] &&
-                            (phase_read ? offered[J][READ] : offered[J][WRITE]);
+      assign live_term[k] = live_before[i*REQUESTERS + J] && (phase_now_read ? live_read[J] : live_write[J]);
+      assign all_term[k]  = walker_before[i*REQUESTERS + J] && (phase_now_read ? all_read[J] : all_write[J]);
     end
 
     // some requester ahead among the first four, and none among the rest
-    assign live_ahead = |live_term[3:0];
-    assign all_ahead  = |all_term[3:0];
-    assign live_first = live_candidate && !(|live_term[REQUESTERS-2:4]);
-    assign all_first  = all_candidate && !(|all_term[REQUESTERS-2:4]);
+    assign live_ahead[i] = |live_term[3:0];
+    assign all_ahead[i]  = |all_term[3:0];
+    assign live_first[i] = live_candidate && !(|live_term[REQUESTERS-2:4]);
+    assign all_first[i]  = all_candidate && !(|all_term[REQUESTERS-2:4]);
 
     assign live_candidates[i] = live_candidate;
     assign all_candidates[i]  = all_candidate;
-    assign live_other[i]      = phase_write ? offered[i][LIVE_READ] : offered[i][LIVE_WRITE];
-    assign all_other[i]       = phase_write ? offered[i][READ] : offered[i][WRITE];
+    assign live_other[i]      = phase_now ? live_read[i] : live_write[i];
+    assign all_other[i]       = phase_now ? all_read[i] : all_write[i];
 
-    // Both classes are searched at once and the class picks the result.
-    assign live_winner[i]   = live_first && !live_ahead && !hold;
-    assign walker_winner[i] = all_first && !all_ahead && !hold && !live_class;
+    // both classes are searched at once and the class picks the result
+    assign live_winner[i]   = live_first[i] && !live_ahead[i] && !hold_now;
+    assign walker_winner[i] = all_first[i] && !all_ahead[i] && !walker_blocked;
   end
 
-  logic [1:0] live_half, live_offered, all_offered;
+  logic live_class;
+  logic [1:0] live_offered, all_offered;
 
-  // any live offer, in either direction
-  assign live_half    = {|live[REQUESTERS-1:REQUESTERS/2], |live[REQUESTERS/2-1:0]};
-  assign live_class   = |live_half;
+  assign live_class   = live_half != '0;
+
   assign live_offered = {|live_candidates[REQUESTERS-1:REQUESTERS/2], |live_candidates[REQUESTERS/2-1:0]};
   assign all_offered  = {|all_candidates[REQUESTERS-1:REQUESTERS/2], |all_candidates[REQUESTERS/2-1:0]};
 
-  assign pop       = granted;
+  assign pop       = live_pop | walker_pop;
   assign pop_any   = popped_any;
   assign pop_write = phase_last;
 
@@ -146,8 +164,12 @@ module mce_sram_arbiter #(
       run_last          <= '0;
       live_popped       <= 1'b0;
       walker_popped     <= 1'b0;
+      search_live_popped   <= 1'b0;
+      search_walker_popped <= 1'b0;
       live_pop          <= '0;
       walker_pop        <= '0;
+      live_select       <= '0;
+      walker_select     <= '0;
       limit_last        <= 1'b0;
       class_last        <= 1'b0;
       other_live_last   <= 1'b0;
@@ -155,13 +177,17 @@ module mce_sram_arbiter #(
       live_before       <= order_after(IW'(REQUESTERS - 1));
       walker_before     <= order_after(IW'(REQUESTERS - 1));
     end else begin
-      phase_last        <= phase_write;
-      phase_last_read   <= phase_read;
+      phase_last        <= phase_now;
+      phase_last_read   <= phase_now_read;
       run_last          <= run;
-      live_popped       <= !hold && live_offered != '0;
-      walker_popped     <= !hold && !live_class && all_offered != '0;
+      live_popped       <= !hold_now && live_offered != '0;
+      walker_popped     <= !walker_blocked && all_offered != '0;
+      search_live_popped   <= !hold_now && live_offered != '0;
+      search_walker_popped <= !walker_blocked && all_offered != '0;
       live_pop          <= live_winner;
       walker_pop        <= walker_winner;
+      live_select       <= live_winner;
+      walker_select     <= walker_winner;
       limit_last        <= run == RW'(RUN_LIMIT);
       class_last        <= live_class;
       other_live_last   <= live_other != '0;
@@ -169,8 +195,8 @@ module mce_sram_arbiter #(
 
       // The order follows the registered grant, a cycle late, to keep it off
       // the search path.
-      if (live_popped)   live_before   <= order_after(live_last);
-      if (walker_popped) walker_before <= order_after(walker_last);
+      if (live_popped)   live_before   <= live_order;
+      if (walker_popped) walker_before <= walker_order;
     end
   end
 

@@ -73,14 +73,19 @@ module mce_sram_ecc #(
   end
 
   // decode, the syndrome split into nibbles
-  // The single error test is registered as eight partial sums of nibble
-  // products rather than read from a table, because synthesis turns a lookup
-  // into a ROM and moves the syndrome register behind it.
+  // The single error test is registered as eight partial sums, each of two
+  // LUT levels: a table of the low nibble for each high nibble, then the
+  // pair of tables chosen by bit 4 and gated by bits 7 to 5. The tables are
+  // kept, because synthesis otherwise shared them with the bit flips and
+  // reached five levels.
   logic            decoded_valid, decoded_check, decoded_nonzero;
   logic [META-1:0] decoded_meta;
   logic [63:0]     decoded_data;
   logic [7:0]      decoded_single;
   logic [7:0]      partial;
+
+  (* keep *) logic [15:0] single_low;
+  (* keep *) logic [7:0]  single_high;
 
   always_comb begin
     for (int v = 0; v < 16; v++) begin
@@ -89,10 +94,12 @@ module mce_sram_ecc #(
     end
     for (int i = 0; i < 64; i++)
       flip[i] = low_hot[ECC_COLUMNS[8*i +: 4]] && high_hot[ECC_COLUMNS[8*i+4 +: 4]];
-    partial = '0;
     for (int h = 0; h < 16; h++)
-      for (int l = 0; l < 16; l++)
-        if (SINGLE[16*h + l]) partial[h/2] = partial[h/2] || (high_hot[h] && low_hot[l]);
+      single_low[h] = SINGLE[16*h + int'(syndrome[3:0])];
+    for (int k = 0; k < 8; k++) begin
+      single_high[k] = syndrome[7:5] == 3'(k);
+      partial[k]     = single_high[k] && (syndrome[4] ? single_low[2*k+1] : single_low[2*k]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
