@@ -18,7 +18,7 @@ SLANG := read_verilog -lib $(ECP5_LIB)/cells_sim_ecp5.v; read_slang -v $(ECP5_LI
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
   --timescale 1ns/1ps --top-module mce_top
 
-.PHONY: all lint unit refmodel tb synth pnr pack pins mutants test model release clean
+.PHONY: all lint unit refmodel tb synth pnr pack crossings pins mutants test model release clean
 
 all: test
 
@@ -101,6 +101,14 @@ pnr-%: synth-%
 	mkdir -p $(BUILD)/pnr_$*_s$(SEED)
 	-sh flow/pnr.sh $(BUILD)/synth_$*/mce_top.json $(LPF) $(BUILD)/pnr_$*_s$(SEED) $(SEED) > /dev/null 2>&1
 	python3 flow/pnr_summary.py $(BUILD)/pnr_$*_s$(SEED)/nextpnr.log --require-met
+
+# clock crossings of a routed run against the crossing table of the specification
+ROUTED = $(BUILD)/pnr_$(VARIANT)_s$(SEED)
+
+crossings:
+	python3 flow/crossings.py $(ROUTED)/routed.json $(ROUTED)/routed.sdf $(ROUTED)/report.json \
+	  --list flow/crossings.csv --spec doc/spec/resets.rst \
+	  --markdown $(BUILD)/crossings_$(VARIANT).md --json $(BUILD)/crossings_$(VARIANT).json
 
 # planted faults
 mutants:

@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
 """List and bound every clock domain crossing of a routed design.
 
-usage: crossings.py ROUTED_JSON SDF REPORT_JSON [--markdown FILE] [--json FILE]
+usage: crossings.py ROUTED_JSON SDF REPORT_JSON [--list CSV --spec RST]
+                    [--markdown FILE] [--json FILE]
 
 ROUTED_JSON is written by nextpnr --write, SDF by nextpnr --sdf and
-REPORT_JSON by nextpnr --report (for the clock targets). Exits non-zero when
-a crossing is unsynchronized or misses its bound, or when an input cannot be
-read.
+REPORT_JSON by nextpnr --report (for the clock targets and the cross-domain
+paths that check the delays). With --list, every crossing found must match a
+line of the list, every line must find its crossings, and the bounds are
+those of the named rows of the crossing table in the --spec document.
+Exits non-zero when a crossing is unsynchronized, unlisted, not found or
+over its bound, or when an input cannot be read.
 """
+import csv
 import argparse
 import json
 import os
@@ -288,16 +293,113 @@ def domain_key(value):
     return ("clock", value)
 
 
+def read_spec(path):
+    """Bounds of the crossing table: signals -> {"skew": ns, "data": ns}."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    try:
+        start = lines.index("Clock domain crossings")
+    except ValueError:
+        fail("no section Clock domain crossings in " + path)
+    table_start = next((i for i in range(start, len(lines)) if lines[i].startswith(".. list-table::")), None)
+    if table_start is None:
+        fail("no crossing table in " + path)
+    rows = []
+    for line in lines[table_start + 1:]:
+        if line and not line.startswith(" "):
+            break
+        item = re.match(r"^   \* - (.*)$", line)
+        more = re.match(r"^     - (.*)$", line)
+        if item:
+            rows.append([item.group(1)])
+        elif more and rows:
+            rows[-1].append(more.group(1))
+        elif line.startswith("       ") and rows:
+            rows[-1][-1] += " " + line.strip()
+    table = {}
+    for row in rows[1:]:
+        if len(row) != 5:
+            fail("crossing table row with %d cells in %s: %s" % (len(row), path, row[0]))
+        bounds = {}
+        if row[4].strip() != "none":
+            for part in row[4].split(","):
+                match = re.fullmatch(r"\s*(skew|data) ([\d.]+)\s*", part)
+                if not match:
+                    fail("bound not understood in %s: %s" % (path, row[4]))
+                bounds[match.group(1)] = float(match.group(2))
+        table[row[2]] = bounds
+    if not table:
+        fail("empty crossing table in " + path)
+    return table
+
+
+def read_list(path, spec):
+    entries = []
+    with open(path) as handle:
+        for number, entry in enumerate(csv.DictReader(handle), 2):
+            if entry["signals"] not in spec:
+                fail("line %d of %s names no row of the crossing table: %s" % (number, path, entry["signals"]))
+            try:
+                entry["rows"] = int(entry["rows"])
+                entry["patterns"] = [re.compile(entry[key]) for key in ("from", "to", "method", "instance",
+                                                                          "register")]
+            except (KeyError, ValueError, re.error) as error:
+                fail("line %d of %s not understood: %s" % (number, path, error))
+            entry["line"] = number
+            entry["found"] = 0
+            entries.append(entry)
+    if not entries:
+        fail("empty crossing list " + path)
+    return entries
+
+
+def check_against_report(report, interconnect, iopath):
+    """Largest difference between nextpnr's cross-domain paths and the same
+    paths summed from the SDF, so that the SDF is shown to hold nextpnr's own
+    delays."""
+    worst, checked = 0.0, 0
+    for path in report.get("critical_paths", []):
+        if path["from"] == path["to"] or "<async>" in (path["from"], path["to"]):
+            continue
+        ours = theirs = 0.0
+        for step in path["path"]:
+            if step["type"] == "setup":
+                continue
+            theirs += step["delay"]
+            source, sink = step["from"], step["to"]
+            if step["type"] == "routing":
+                key = ((source["cell"], source["port"]), (sink["cell"], sink["port"]))
+                if key not in interconnect:
+                    fail("routed arc %s.%s -> %s.%s of a cross-domain path is not in the SDF" % (key[0] + key[1]))
+                ours += interconnect[key]
+            elif step["type"] in ("logic", "clk-to-q"):
+                arcs = iopath.get(source["cell"], {})
+                if step["type"] == "clk-to-q":
+                    values = [v for (start, end), v in arcs.items() if end == sink["port"]]
+                else:
+                    values = [arcs[(source["port"], sink["port"])]] if (source["port"], sink["port"]) in arcs else []
+                if not values:
+                    fail("cell arc of %s in a cross-domain path is not in the SDF" % source["cell"])
+                ours += max(values)
+        worst = max(worst, abs(ours - theirs))
+        checked += 1
+    return checked, worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("sdf")
     parser.add_argument("report")
+    parser.add_argument("--list", dest="list_path")
+    parser.add_argument("--spec")
     parser.add_argument("--markdown")
     parser.add_argument("--json", dest="json_out")
     args = parser.parse_args()
 
-    for path in (args.netlist, args.sdf, args.report):
+    if bool(args.list_path) != bool(args.spec):
+        fail("--list and --spec go together")
+    for path in (args.netlist, args.sdf, args.report) + ((args.list_path, args.spec) if args.spec else ()):
         if not os.path.isfile(path):
             fail("missing input " + path)
     with open(args.netlist) as handle:
@@ -305,6 +407,9 @@ def main():
     with open(args.report) as handle:
         report = json.load(handle)
     interconnect, iopath = read_sdf(args.sdf)
+    spec = read_spec(args.spec) if args.spec else None
+    entries = read_list(args.list_path, spec) if args.spec else None
+    checked, difference = check_against_report(report, interconnect, iopath)
     clocks = Clocks(design, report)
     launch, capture, comb, io_register, unknown = classify_cells(design, clocks)
 
@@ -502,6 +607,40 @@ def main():
                 row["via"].add(instance_of(qualified_by))
             row["ok"] = row["ok"] and ok
 
+    # the list names each crossing and its row of the crossing table, which
+    # gives the bound in place of the method's own
+    if entries is not None:
+        for row in rows.values():
+            fields = (row["from"], row["to"], row["method"], row["instance"], row["register"])
+            entry = next((e for e in entries if all(p.fullmatch(f) for p, f in zip(e["patterns"], fields))), None)
+            if entry is None:
+                row["ok"] = False
+                row["note"] = "not listed"
+                continue
+            entry["found"] += 1
+            row["signals"] = entry["signals"]
+            bounds = spec[entry["signals"]]
+            if row["method"] == "synchronizer":
+                row["bound"] = bounds.get("skew")
+            elif row["method"] in ("held data", "FIFO storage"):
+                row["bound"] = bounds.get("data")
+                if row["bound"] is None:
+                    row["ok"] = False
+                    row["note"] = "no data bound in the crossing table"
+            else:
+                row["bound"] = None
+            if row["method"] in ("synchronizer", "reset synchronizer", "synchronizer reset", "FIFO storage",
+                                 "held data"):
+                row["ok"] = row.get("note") is None and (row["bound"] is None or row["delay"] <= row["bound"])
+        for entry in entries:
+            if entry["found"] < entry["rows"]:
+                rows[("missing", entry["line"])] = {
+                    "from": entry["from"], "to": entry["to"], "method": entry["method"],
+                    "instance": entry["instance"], "register": entry["register"], "bits": 0, "delay": 0.0,
+                    "bound": None, "ok": False, "worst": "", "via": set(), "signals": entry["signals"],
+                    "note": "not found: %d of %d rows (list line %d)" % (entry["found"], entry["rows"],
+                                                                        entry["line"])}
+
     table = sorted(rows.values(), key=lambda r: (r["ok"], r["from"], r["to"], r["instance"], r["register"]))
     failed = [r for r in table if not r["ok"]]
 
@@ -509,14 +648,22 @@ def main():
              "|---|---|---|---|---|---|---|---|---|"]
     for row in table:
         bound = "%.1f" % row["bound"] if row["bound"] is not None else "none"
+        result = "pass" if row["ok"] else "FAIL"
+        if row.get("note"):
+            result += " (%s)" % row["note"]
         lines.append("| %s | %s | %s | %s | %s | %d | %.2f | %s | %s |" % (
             row["from"], row["to"], row["method"], row["instance"], row["register"], row["bits"], row["delay"], bound,
-            "pass" if row["ok"] else "FAIL"))
+            result))
     text = "\n".join(lines) + "\n"
+    text += ("\nRouted delays are summed from the SDF that nextpnr wrote for this run. Its %d cross-domain critical "
+             "paths, summed the same way, differ from nextpnr's report by at most %.3f ns.\n" % (checked, difference))
     if unknown:
         text += "\n" + "\n".join("note: " + u for u in unknown) + "\n"
     if unrouted:
         text += "\n%d crossing arcs have no delay in the SDF, first %s\n" % (len(unrouted), unrouted[0])
+    if checked == 0 or difference > 0.05:
+        failed.append(None)
+        text += "\nthe SDF does not reproduce nextpnr's cross-domain paths\n"
     text += "\n%d crossings, %d failed\n" % (len(table), len(failed))
     print(text, end="")
     if args.markdown:

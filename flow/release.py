@@ -223,6 +223,7 @@ def crossings(out, variant, seed, routed):
     markdown = os.path.join(out, "crossings_%s.md" % variant)
     code, step.seconds = run([sys.executable, "flow/crossings.py", os.path.join(folder, "routed.json"),
                               os.path.join(folder, "routed.sdf"), os.path.join(folder, "report.json"),
+                              "--list", "flow/crossings.csv", "--spec", "doc/spec/resets.rst",
                               "--markdown", markdown, "--json", os.path.join(out, "crossings_%s.json" % variant)],
                              os.path.join(out, "logs", "crossings_%s.log" % variant), 3600)
     text = open(markdown).read() if os.path.isfile(markdown) else ""

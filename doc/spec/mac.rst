@@ -194,7 +194,10 @@ distributed RAM), but the MAC holds at most one record waiting behind the one
 on the wire, because every record held delays the port's acknowledgements by
 its 128 ns on the wire. A count on clk_core rises with each record written and
 falls with each record taken by the transmitter, which crosses back as an event
-count (``mce_mac_event``). ``tx_rec_ready`` is high only while the count is
+count (``mce_mac_event``). The event is registered in clk_tx before it is
+counted, so that the logic that forms it ends in the transmitter and shares no
+LUT with the count, and the count therefore falls one clk_tx cycle later.
+``tx_rec_ready`` is high only while the count is
 zero. The crossing delay can only keep the count high, so the FIFO never holds
 two records. A frame starts when a record is waiting and the previous
 frame's 12-byte gap has passed. It carries seven 0x55 bytes, 0xD5, the

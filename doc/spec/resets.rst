@@ -190,16 +190,24 @@ as RESET bit 7 does, and loss of PLL A resets every domain.
 Clock domain crossings
 ----------------------
 
-The SRAM controller's own crossings are listed in detail in its section, and
-the MAC's in the MAC section. The table below covers every crossing of the
-design at the level of its units.
+The SRAM controller's own crossings are described in its section, and the
+MAC's in the MAC section. The table below covers every crossing of the
+design at the level of its units, and the routed design is checked against
+it (see the flow chapter, Clock crossings).
 
 Every signal that crosses between clocks goes through one of the following.
-A synchronizer is two flip-flops marked ``async_reg``. Held data is written
-before its toggle and captured only after the toggle has passed a
-synchronizer, so its routed delay must stay below two periods of the
-capturing clock. The routed bound for each crossing is read from the
-nextpnr cross-domain delay report.
+A synchronizer is two flip-flops marked ``async_reg``. A Gray-coded pointer
+or count changes at most once per cycle of its own clock, so the skew between
+its bits must stay under one period of the faster of the two clocks. Held
+data, and data in a FIFO's storage, are written before their toggle or
+pointer and captured only after that has passed a synchronizer, so their
+routed delay must stay under two periods of the capturing clock. A reset is
+asserted asynchronously and released through a reset synchronizer of the
+receiving clock, and its routed delay has no bound.
+
+The Bound column gives the skew bound of a crossing's synchronizers and the
+data bound of its held data or storage, in ns. A crossing without a skew bound
+carries a level that is quasi-static or changes at most once in many cycles.
 
 .. list-table::
    :header-rows: 1
@@ -212,23 +220,28 @@ nextpnr cross-domain delay report.
    * - SPI pins
      - clk_reg
      - SCK, CS_N, MOSI
-     - synchronizer, oversampled
-     - SCK high and low times of at least 40 ns
+     - synchronizer, oversampled (SCK high and low times of at least 40 ns)
+     - none
    * - clk_reg
      - clk_core
      - host request (write, address, data)
      - toggle through a synchronizer, held data
-     - held data under 22 ns
+     - skew 11.1, data 22.2
    * - clk_core
      - clk_reg
      - host answer (read data)
      - toggle through a synchronizer, held data
-     - held data under 40 ns
+     - skew 11.1, data 40.0
    * - clk_core
-     - clk_sram, clk_core, clk_tx, MAC receivers
-     - RESET register bits, link monitor requests
+     - clk_sram, clk_tx, MAC receivers
+     - RESET register bits, link monitor requests, core reset
      - asynchronous reset assertion, synchronized release
-     - none (asserted from flip-flops)
+     - none
+   * - clk_tx
+     - clk_core
+     - transmit reset into the MAC core sides
+     - asynchronous assertion, synchronized release
+     - none
    * - clk_sram
      - clk_core
      - sram reset into the core reset, STATUS bit 13
@@ -240,8 +253,8 @@ nextpnr cross-domain delay report.
      - asynchronous assertion, synchronized release
      - none
    * - board reset
-     - clk_core, clk_sram, clk_reg, clk_tx
-     - reset of the output activity counters
+     - clk_ref, clk_core, clk_sram, clk_reg, clk_tx
+     - reference domain reset, reset of the output activity counters
      - asynchronous assertion, synchronized release
      - none
    * - PLL LOCK
@@ -252,49 +265,58 @@ nextpnr cross-domain delay report.
    * - PLL LOCK, clk_core, clk_sram, clk_reg, clk_tx
      - clk_ref
      - LOCK, bit 3 of a free-running counter per output
-     - synchronizer
-     - none (each bit changes at most every 8 source cycles)
+     - synchronizer (each bit changes at most every 8 source cycles)
+     - none
    * - clk_ref
      - clk_core
      - STATUS bits 0 and 1, from the PLL locked registers
      - synchronizer
      - none
    * - rx_clk[n]
-     - clk_core
+     - clk_core and back
      - received messages
      - MAC receive buffer, asynchronous FIFO with Gray pointers
-     - pointer skew under one rx_clk period (8 ns)
+     - skew 8.0, data 22.2
    * - rx_clk[n]
      - clk_core
      - receive clock toggle counter (rx_clock_alive)
      - 3-bit Gray counter through a synchronizer
-     - skew under one rx_clk period (8 ns)
+     - skew 8.0
    * - rx_clk[n]
      - clk_core
-     - in-band link status, frame counter events
-     - synchronizer, event crossing
-     - none
+     - in-band link status, received frame events
+     - synchronizer, Gray-coded event count through a synchronizer
+     - skew 8.0
    * - clk_core
-     - clk_tx
+     - clk_tx and back
      - transmit records
      - MAC record FIFO, at most one record waiting behind the one on the
        wire, Gray pointers
-     - pointer skew under one clk_tx period (8 ns)
+     - skew 8.0, data 16.0
    * - clk_tx
      - clk_core
-     - record taken events, which release the next record
+     - record taken and frame sent events
      - Gray-coded event count through a synchronizer
-     - skew under one clk_core period (11.1 ns)
+     - skew 8.0
    * - clk_core
      - clk_tx
      - PORT_MAC and PORT_PEER registers
-     - quasi-static
-     - written only while the link's transmitter is idle or in reset
+     - quasi-static, written only while the link's transmitter is idle or in
+       reset
+     - none
    * - clk_core
-     - clk_sram and back
-     - SRAM requests and responses, register access to SRAM words
-     - SRAM controller FIFOs with Gray pointers
-     - pointer skew under one clk_sram period (6.7 ns)
+     - clk_sram
+     - SRAM requests, register accesses to SRAM words, error register
+       commands
+     - SRAM controller request queues with Gray pointers, toggles through a
+       synchronizer, held data
+     - skew 6.7, data 13.3
+   * - clk_sram
+     - clk_core
+     - SRAM responses, error register answers
+     - SRAM controller return buffers with Gray pointers, toggle through a
+       synchronizer, held data
+     - skew 6.7, data 22.2
    * - MDIO pins
      - clk_core
      - mdio[1:0] input

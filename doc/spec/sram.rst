@@ -420,7 +420,9 @@ Clock crossings
      - reset synchronizers
 
 The Gray pointers need a skew between their bits under one period of the
-receiving clock.
+faster clock (6.7 ns), and the queue entries, held data and snapshots a
+routed delay under two periods of the capturing clock (see Clock domain
+crossings in the chapter on clocks and resets).
 
 Implementation figures
 ----------------------
