@@ -35,7 +35,8 @@ Stages
      - ``pnr_A_s1/`` to ``pnr_B_s4/``: log, ``report.json``, routed netlist
        (``routed.json``), SDF, placement SVG, configuration
    * - clock crossings
-     - ``flow/crossings.py`` on seed 1
+     - ``flow/crossings.py`` on seed 1, against ``flow/crossings.csv`` and
+       the crossing table of the specification
      - ``crossings_A.md``, ``crossings_A.json``
    * - crossing check on a planted fault
      - ``flow/crossings_plant.sv`` through Yosys, nextpnr and
@@ -78,8 +79,8 @@ Every run uses the committed constraints (``constraints/mce.lpf``) with
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
      --pre-place flow/floorplan.py --pre-route flow/place_dump.py \
      --placer static --router router2 \
-     --seed N --report report.json --textcfg mce_top.config \
-     --placed-svg placed.svg
+     --seed N --report report.json --write routed.json --sdf routed.sdf \
+     --textcfg mce_top.config --placed-svg placed.svg
 
 and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. The
 clock targets are the LPF frequencies of the input clocks and the PLL output
@@ -130,11 +131,12 @@ to the south, and the logic tiles run from x 2 to 124 and from y 2 to 93.
    * - mac_west
      - 2 to 27, 11 to 47
      - ``u_rx``, ``u_tx``, ``rst_rx_side``, ``rst_tx_side`` and
-       ``sync_address`` of ``g_link[0]``, ``g_link[1]``, ``g_link[4]``
+       ``sync_address`` of ``g_link[0]``, ``g_link[1]``, ``g_link[4]``, and
+       every other cell of those links on a PHY clock (see below)
      - RGMII of links 0, 1 and 4 (west side, y 14 to 44)
    * - mac_east
      - 99 to 124, 11 to 47
-     - the same units of ``g_link[2]``, ``g_link[3]``
+     - the same cells of ``g_link[2]``, ``g_link[3]``
      - RGMII of links 2 and 3 (east side, y 23 to 44)
    * - sram
      - 2 to 124, 59 to 93
@@ -149,16 +151,29 @@ to the south, and the logic tiles run from x 2 to 124 and from y 2 to 93.
      - 86 to 124, 59 to 93
      - ``u_sram.u_ecc.partial_east``, ``u_sram.u_io.g_cells.g_off[1]``
      - data bits 36 to 71 (bank 3)
+   * - control
+     - 36 to 90, 2 to 16
+     - ``u_regs``, ``u_spi``, ``u_clocks``, ``u_monitor``
+     - SPI host port and reference clock (top edge), PLL A and PLL B at the
+       upper corners
 
-The core, the clock unit, the registers and the core side of each MAC are not
-constrained, and the core fills whatever the shell leaves. The regions do not
-reserve area, so core cells can also be placed inside them.
+The core and the core side of each MAC are not constrained, and the core
+fills whatever the shell leaves. The regions do not reserve area, so core
+cells can also be placed inside them.
 
 Only the halves of the MACs that run on the PHY clocks are boxed, with the
 reset synchronizers of those clocks and the transmit side's address
-synchronizers, which the transmit reset clears. Boxing also the event that
-tells the core a record was taken made router2 diverge on all four seeds
-(see the run record Variant A routed). Left free, link 4's
+synchronizers, which the transmit reset clears. A cell is named after a net
+that it drives, and about half of each transmitter (its record register, the
+record FIFO's read side and the source side of the taken event) drives nets
+named after the FIFO or the event, so the names alone missed them and the
+placer drew those cells towards the core, where they were the worst clk_tx
+paths (see the run record Variant A routed). The script therefore also
+assigns every flip-flop of ``g_link[n]`` clocked by ``rgmii_rxc[n]`` or
+``clk_tx``, and every LUT of ``g_link[n]`` whose sinks are all such cells, to
+the link's MAC region. Boxing the taken event by its name had made router2
+diverge on all four seeds, because the name also took its clk_core side and
+the logic named after it in the ports. Left free, link 4's
 transmit reset synchronizer was placed between the MACs and link 3's address
 synchronizers in the middle of the die, and each was the worst clk_tx path of
 a routed run (see the run record Variant A routed). The record
@@ -172,6 +187,12 @@ side in routed runs (see the run record Variant A routed). Without the SRAM
 region the register that
 reset the SRAM I/O cells was placed in the upper half of the die, pulled by
 the clock unit.
+
+The control region keeps the register unit, the SPI slave, the clock unit and
+the link monitor together in the top middle. Left free, the register unit's
+read multiplexer was spread between the MACs, and its path from the address
+register through the link counters to the read data crossed the die twice
+(17.0 and 14.9 ns on seeds 1 and 2 at commit 17fd721).
 
 The script also binds every block RAM (DP16KD) to a site. The device has four
 rows of 52 sites (y 22, 46, 70 and 82). Left to the placer, the blocks of each
@@ -219,8 +240,9 @@ belong to another unit.
 The script writes the fill of every region to ``floorplan.txt`` in the run's
 folder, counting the cells assigned to the region against its TRELLIS_COMB
 sites, and stops the run when one exceeds 75%. Variant A fills mac_west to
-22%, mac_east to 15% and sram to 8%. The MAC boxes are wider than that fill
-needs, which costs nothing because they reserve no area.
+33%, mac_east to 23%, sram to 8% and control to 22% (commit fd37bca). The
+MAC boxes are wider than that fill needs, which costs nothing because they
+reserve no area.
 
 The placer stays the static placer (``--placer static``). Its global solve
 ignores regions, its legaliser moves each cell into its region, and the
@@ -240,6 +262,16 @@ record Variant A at full size, Placement on seed 1).
 Clock crossings
 ===============
 
+The crossings of a routed run are checked with
+
+.. code-block:: sh
+
+   make crossings VARIANT=A SEED=1
+
+which runs ``flow/crossings.py`` on ``build/pnr_A_s1`` and writes
+``build/crossings_A.md`` and ``build/crossings_A.json``. The release runs the
+same check on seed 1 of each variant.
+
 ``flow/crossings.py`` reads the routed netlist, the SDF and the timing report
 of one run. It follows every net from each launching element through
 combinational cells to each capturing element and lists every path whose
@@ -250,9 +282,15 @@ and SRAM data) belong to their interface budgets and are not crossings.
 
 The routed delay of a crossing is the clock-to-output delay of its launching
 element plus every cell and interconnect delay on the path, each the largest
-of the three values in the SDF. The setup time of the capturing flip-flop is
-not added. Distributed RAM has no write-to-output arc in the nextpnr timing
-model, so a path from a RAM starts at its output.
+of the three values in the SDF that nextpnr writes for the run (``--sdf``).
+The setup time of the capturing flip-flop is not added. Distributed RAM has no
+write-to-output arc in the nextpnr timing model, so a path from a RAM starts
+at its output. nextpnr times every path between two clocks as if the clocks
+were related and has no working false path for the ECP5, so its own figures
+cannot bound a crossing. Its report does give the worst path for each pair of
+clocks, and the script sums each of those paths from the SDF in the same way
+and fails when any differs from nextpnr's figure by more than 0.05 ns, which
+shows that the SDF holds nextpnr's own routed delays.
 
 Each crossing is classified by the capturing element, as follows. A
 synchronizer is a flip-flop of ``mce_sync`` and a reset synchronizer one of
@@ -293,6 +331,20 @@ and any crossing over its bound. The two-period bound follows from the clock
 plan of the specification (Clock domain crossings), because held data is
 written before its toggle and captured only after the toggle has passed a
 two-stage synchronizer.
+
+Every crossing found must then match a line of ``flow/crossings.csv``. A
+line gives the launching and capturing clocks, the method, the instance and
+the register as regular expressions, the number of rows it must match at
+least, and the row of the crossing table in the specification (Clock domain
+crossings) by its Signals cell. The bounds are read from that table, which
+gives the skew bound of a crossing's synchronizers and the data bound of its
+held data or FIFO storage in ns. A synchronizer row takes the skew bound, held
+data and FIFO storage take the data bound, and reset synchronizers have none.
+A crossing that matches no line fails as ``not listed``, a line that finds
+fewer rows than it names fails as ``not found``, a crossing arc that has no
+delay in the SDF fails, and so does held data or storage whose table row has
+no data bound. Without ``--list`` and ``--spec`` the script applies the bounds
+of the methods above, which is how it checks the planted design below.
 
 The report has one row per launching clock, capturing clock, method,
 instance and register. The register column gives the RTL file and line of the

@@ -76,6 +76,9 @@ for name, (x0, y0, x1, y1), _ in REGIONS:
 # nearest their pins, and the free list and the
 # SRAM controller take what the lanes leave in the lowest row. A block that
 # the plan does not name stays free.
+# The SRAM controller's return buffers take the sites that lane 2 leaves,
+# beside the controller, because in the east quarter their write side was
+# too far from the controller's reset synchronizer.
 ebr = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "DP16KD":
@@ -121,8 +124,8 @@ for lane in range(4):
 put(take("g_link[1].") + take("g_link[0].") + take("u_core.g_port[1].") + take("u_core.g_port[0]."), ebr_rows[0][:26])
 put(take("g_link[2].") + take("g_link[3].") + take("u_core.g_port[2].") + take("u_core.g_port[3]."),
     ebr_rows[0][26:][::-1])
-put(take("u_core.u_freelist."), lane_spare[1] + lane_spare[2] + lane_spare[0])
-put(take("u_sram."), lane_spare[3])
+put(take("u_sram."), lane_spare[2])
+put(take("u_core.u_freelist."), lane_spare[1] + lane_spare[0] + lane_spare[3])
 print("floorplan: %d block RAMs placed by the plan, %d free" % (block_rams - len(unplanned), len(unplanned)))
 
 sites = {name: 0 for name, _, _ in REGIONS}

@@ -10,6 +10,7 @@ UNITS = [
     (re.compile(r"u_core\.u_mdpack\."), "mdpack"),
     (re.compile(r"g_link\[(\d)\]\."), "mac{0}"),
     (re.compile(r"u_sram\."), "sram"),
+    (re.compile(r"(u_regs|u_spi|u_clocks|u_monitor)\."), "control"),
 ]
 
 

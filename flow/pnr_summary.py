@@ -2,9 +2,13 @@
 """Summarize a nextpnr-ecp5 run from its log: clocks against targets, utilisation.
 
 usage: pnr_summary.py NEXTPNR_LOG [--require-met]
-Exits non-zero when the log lacks a section it needs, and with --require-met
-when a clock misses its target.
+Exits non-zero when the log lacks a section it needs or the run did not end
+with "Program finished normally" (its clock lines are then estimates from
+placement), and with --require-met when a clock misses its target. The worst path of each clock is listed from
+report.json when the run wrote one beside the log.
 """
+import json
+import os
 import re
 import sys
 
@@ -45,6 +49,26 @@ def main():
         print("| %s | %.1f | %.1f | %s |" % (clock, achieved, constraint, verdict))
     print()
     print("hold: %s" % ("violations reported" if hold else "no violation reported"))
+
+    report = os.path.join(os.path.dirname(args[0]), "report.json")
+    if os.path.isfile(report):
+        with open(report) as handle:
+            paths = json.load(handle).get("critical_paths", [])
+        print()
+        print("| Clock | Worst path ns | Logic ns | LUTs | From | To |")
+        print("|---|---|---|---|---|---|")
+        for path in paths:
+            if path["from"] != path["to"]:
+                continue
+            steps = path["path"]
+            total = sum(step["delay"] for step in steps)
+            logic = sum(step["delay"] for step in steps if step["type"] != "routing")
+            luts = sum(1 for step in steps if step["type"] == "logic")
+            print("| %s | %.2f | %.2f | %d | %s | %s |" % (path["from"].split(" ")[-1], total, logic, luts,
+                                                           steps[0]["from"]["cell"][:60], steps[-1]["to"]["cell"][:60]))
+    if "Program finished normally" not in text:
+        print("pnr_summary: the run did not finish normally, so the figures above are not final")
+        return 1
     if require_met and missed:
         print("pnr_summary: %d clocks miss their targets" % missed)
         return 1

@@ -6,7 +6,8 @@ usage: unit_map.py PLACEMENT_CSV OUT_PNG [--scale 4]
 PLACEMENT_CSV is written by flow/place_dump.py (x, y, unit, cells). Each tile
 takes the colour of the unit with most cells in it; lanes are shades of blue
 and green, ports of orange and red, the MACs purple, the SRAM controller
-brown, the free list black and the rest grey. A legend is written beside the
+brown, the free list black, the register, SPI and clock units gold and the
+rest grey. A legend is written beside the
 picture's name as text.
 """
 import argparse
@@ -18,7 +19,8 @@ import zlib
 COLOURS = {
     "lane0": (31, 119, 180), "lane1": (23, 190, 207), "lane2": (44, 160, 44), "lane3": (152, 223, 138),
     "port0": (255, 127, 14), "port1": (214, 39, 40), "port2": (255, 187, 120), "port3": (240, 90, 150),
-    "sram": (140, 86, 75), "freelist": (0, 0, 0), "mdpack": (188, 189, 34), "other": (170, 170, 170),
+    "sram": (140, 86, 75), "freelist": (0, 0, 0), "mdpack": (188, 189, 34), "control": (255, 215, 0),
+    "other": (170, 170, 170),
 }
 MAC = (148, 103, 189)
 BACKGROUND = (255, 255, 255)

@@ -487,6 +487,26 @@ Clock crossings
 Every Gray bus must arrive with a skew below one period of the faster clock
 (8 ns). The out-of-context runs show at most 1.15 ns on any crossing path.
 
+Out of context (``tests/unit/mac/timing.sh``, the receive clock and clk_tx
+constrained to 166 MHz and clk_core to 120 MHz), one order link reaches the
+following with the taken event registered at its source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Receive clock MHz
+     - clk_tx MHz
+     - clk_core MHz
+   * - 1
+     - 202.7
+     - 208.5
+     - 178.5
+   * - 2
+     - 223.3
+     - 199.1
+     - 187.8
+
 Verification
 ------------
 

@@ -34,7 +34,7 @@ module mce_mac_tx (
   logic [7:0]   byte_out, byte_staged;
   logic         staged_en, staged_crc, staged_fcs;
   logic [31:0]  crc, crc_next;
-  logic         next_record, header_end, record_end, record_room;
+  logic         next_record, header_end, record_end, record_room, record_waiting;
 
   // byte chosen this cycle, on the wire two cycles later
   assign byte_out = (state == TX_PREAMBLE) ? ((index == 4'd7) ? 8'hD5 : 8'h55)
@@ -43,8 +43,12 @@ module mce_mac_tx (
                   : 8'h00;
 
   // A record is taken only when all of it is in the fifo. The byte position
-  // is decoded a cycle early to keep it off the fifo read path.
-  assign next_record = rec_valid && record_room;
+  // is decoded a cycle early to keep it off the fifo read path, and so is the
+  // fifo's empty test, which the load of all 128 record bits waited for.
+  // A record seen a cycle late is sent in the next frame. A waiting record
+  // cannot leave the fifo meanwhile, because two takes are at least a record
+  // apart.
+  assign next_record = record_waiting && record_room;
   assign rec_ready   = header_end || (record_end && next_record);
 
   // framing
@@ -55,6 +59,7 @@ module mce_mac_tx (
       header_end  <= 1'b0;
       record_end  <= 1'b0;
       record_room <= 1'b0;
+      record_waiting <= 1'b0;
       records     <= '0;
       payload     <= '0;
       header      <= '0;
@@ -66,6 +71,7 @@ module mce_mac_tx (
       header_end  <= state == TX_HEADER && index == 4'd12;
       record_end  <= state == TX_RECORD && index == 4'd14;
       record_room <= records != MAX_RECORDS;
+      record_waiting <= rec_valid;
 
       case (state)
         TX_IDLE: begin

@@ -41,6 +41,7 @@ module mce_sram_arbiter #(
   logic [REQUESTERS-1:0][4:0] offered;
   logic [REQUESTERS-1:0] live_candidates, all_candidates, live_other, all_other;
   logic [REQUESTERS-1:0] live_winner, walker_winner;
+  logic [1:0]            live_offered, all_offered;
 
   // The search is mapped in four LUT levels: the offer select by the last
   // grant, the round robin terms, two partial sums, and the winner. The
@@ -89,7 +90,12 @@ module mce_sram_arbiter #(
 
   // The search takes its own copies of the grant flags as well, because
   // synthesis otherwise formed the phase from the controller's OR of them.
-  (* keep *) logic search_live_popped, search_walker_popped;
+  logic search_live_popped, search_walker_popped;
+
+  FD1S3DX u_search_live_popped (.CK(clk), .CD(!rst_n), .D(!hold_now && live_offered != '0),
+                                .Q(search_live_popped));
+  FD1S3DX u_search_walker_popped (.CK(clk), .CD(!rst_n), .D(!walker_blocked && all_offered != '0),
+                                  .Q(search_walker_popped));
 
   assign phase_now      = phase_last ^ !(search_live_popped || search_walker_popped);
   assign phase_now_read = phase_last_read ^ !(search_live_popped || search_walker_popped);
@@ -100,9 +106,14 @@ module mce_sram_arbiter #(
   // select takes its own copy of the two grant registers, kept apart from
   // the grant OR that the queues and the controller use, because synthesis
   // otherwise built the select from that OR and placed it by the controller.
-  (* keep *) logic [REQUESTERS-1:0] live_select, walker_select;
+  // The copies are FD1S3DX cells, which synthesis does not merge with the
+  // grant registers.
+  logic [REQUESTERS-1:0] live_select, walker_select;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_offer
+    FD1S3DX u_live_select (.CK(clk), .CD(!rst_n), .D(live_winner[r]), .Q(live_select[r]));
+    FD1S3DX u_walker_select (.CK(clk), .CD(!rst_n), .D(walker_winner[r]), .Q(walker_select[r]));
+
     assign offered[r]    = live_select[r] ? second_offer[r] : walker_select[r] ? second_offer[r] : head_offer[r];
     assign live[r]       = offered[r][LIVE];
     assign live_write[r] = offered[r][LIVE_WRITE];
@@ -146,7 +157,6 @@ module mce_sram_arbiter #(
   end
 
   logic live_class;
-  logic [1:0] live_offered, all_offered;
 
   assign live_class   = live_half != '0;
 
@@ -164,12 +174,8 @@ module mce_sram_arbiter #(
       run_last          <= '0;
       live_popped       <= 1'b0;
       walker_popped     <= 1'b0;
-      search_live_popped   <= 1'b0;
-      search_walker_popped <= 1'b0;
       live_pop          <= '0;
       walker_pop        <= '0;
-      live_select       <= '0;
-      walker_select     <= '0;
       limit_last        <= 1'b0;
       class_last        <= 1'b0;
       other_live_last   <= 1'b0;
@@ -182,12 +188,9 @@ module mce_sram_arbiter #(
       run_last          <= run;
       live_popped       <= !hold_now && live_offered != '0;
       walker_popped     <= !walker_blocked && all_offered != '0;
-      search_live_popped   <= !hold_now && live_offered != '0;
-      search_walker_popped <= !walker_blocked && all_offered != '0;
+
       live_pop          <= live_winner;
       walker_pop        <= walker_winner;
-      live_select       <= live_winner;
-      walker_select     <= walker_winner;
       limit_last        <= run == RW'(RUN_LIMIT);
       class_last        <= live_class;
       other_live_last   <= live_other != '0;

@@ -10,7 +10,7 @@ mkdir -p "$out"
 sources="$rtl/common/mce_pkg.sv $rtl/common/mce_sync.sv $rtl/common/mce_reset_sync.sv
   $rtl/shell/mce_sram_queue.sv $rtl/shell/mce_sram_return.sv $rtl/shell/mce_sram_arbiter.sv
   $rtl/shell/mce_sram_ecc.sv $rtl/shell/mce_sram_io.sv $rtl/shell/mce_sram_ctrl.sv
-  $root/tb/sim/FD1S3AY.sv $root/tb/sim/OFS1P3DX.sv $root/tb/sim/OFS1P3BX.sv $root/tb/sim/IFS1P3DX.sv $root/tb/sim/BB.sv
+  $root/tb/sim/FD1S3AY.sv $root/tb/sim/FD1S3DX.sv $root/tb/sim/OFS1P3DX.sv $root/tb/sim/OFS1P3BX.sv $root/tb/sim/IFS1P3DX.sv $root/tb/sim/BB.sv
   $root/tb/sim/ODDRX1F.sv"
 
 test=tb_sram_ctrl

@@ -12,7 +12,7 @@ controller="$controller $rtl/shell/mce_sram_queue.sv $rtl/shell/mce_sram_return.
 controller="$controller $rtl/shell/mce_sram_ecc.sv $rtl/shell/mce_sram_io.sv $rtl/shell/mce_sram_ctrl.sv"
 freelist="$rtl/common/mce_pkg.sv $rtl/common/mce_fifo.sv $rtl/core/mce_freelist.sv"
 
-yosys -q -l "$out/sram_synth.log" -p "read_slang --top ooc_sram $controller $here/ooc_sram.sv; hierarchy -top ooc_sram; proc; flatten; tribuf -merge -logic; synth_ecp5 -top ooc_sram -nowidelut -json $out/mce_sram_ctrl.json; tee -q -o $out/sram_utilisation.txt stat"
+yosys -q -l "$out/sram_synth.log" -p "read_verilog -lib $(yosys-config --datdir)/lattice/cells_sim_ecp5.v; read_slang --top ooc_sram $controller $here/ooc_sram.sv; hierarchy -top ooc_sram; proc; flatten; tribuf -merge -logic; synth_ecp5 -top ooc_sram -nowidelut -json $out/mce_sram_ctrl.json; tee -q -o $out/sram_utilisation.txt stat"
 yosys -q -l "$out/freelist_synth.log" -p "read_slang --top mce_freelist $freelist; synth_ecp5 -top mce_freelist -nowidelut -json $out/mce_freelist.json; tee -q -o $out/freelist_utilisation.txt stat"
 
 # clk_sram 200 MHz, clk_core 120 MHz
