@@ -164,11 +164,13 @@ cells can also be placed inside them.
 Only the halves of the MACs that run on the PHY clocks are boxed, with the
 reset synchronizers of those clocks and the transmit side's address
 synchronizers, which the transmit reset clears. A cell is named after a net
-that it drives, and about half of each transmitter (its record register, the
-record FIFO's read side and the source side of the taken event) drives nets
-named after the FIFO or the event, so the names alone missed them and the
-placer drew those cells towards the core, where they were the worst clk_tx
-paths (see the run record Variant A routed). The script therefore also
+that it drives, and much of each MAC's logic on the PHY clocks (the record
+register, the record FIFO's read side, the source side of the taken event and
+parts of the receiver) drives nets named after the FIFO, the event or the
+MAC's ports. The names alone covered 3,124 of the 7,239 such cells at commit
+428fb56, and the placer drew the others towards the core, where they were the
+worst clk_tx paths (see the run records Variant A routed and Variant A with
+the shell paths fixed). The script therefore also
 assigns every flip-flop of ``g_link[n]`` clocked by ``rgmii_rxc[n]`` or
 ``clk_tx``, and every LUT of ``g_link[n]`` whose sinks are all such cells, to
 the link's MAC region. Boxing the taken event by its name had made router2
@@ -240,7 +242,7 @@ belong to another unit.
 The script writes the fill of every region to ``floorplan.txt`` in the run's
 folder, counting the cells assigned to the region against its TRELLIS_COMB
 sites, and stops the run when one exceeds 75%. Variant A fills mac_west to
-33%, mac_east to 23%, sram to 8% and control to 22% (commit fd37bca). The
+33%, mac_east to 23%, sram to 8% and control to 22% (commit 428fb56). The
 MAC boxes are wider than that fill needs, which costs nothing because they
 reserve no area.
 
@@ -258,6 +260,30 @@ cells to the region edges and raised the wirelength after legalisation by 29%
 on a reduced variant A and by 112% on the full one. The router is router2
 (``--router router2``), because router1 stalls on a congested core (see the run
 record Variant A at full size, Placement on seed 1).
+
+Variant B does not place with these regions. Its logic fills 90.8% of the
+device's logic sites, and the core's cells then take the tiles inside the MAC,
+SRAM and control regions, where every flip-flop of a tile must share its clock
+and set/reset net. The legalisers place a region's cell only inside its region
+and rip up other cells only after long searches, so they stall on the
+shell's cells: the static placer's strict legalisation had not ended after 16
+minutes, and the analytic placer, limited to 10,000 attempts a cell, stopped
+on a flip-flop of link 0's receiver that must sit in mac_west. Without the
+logic regions (the block RAM plan kept) the static placer legalised the same
+netlist in under two minutes (see the run record Variant A with the shell
+paths fixed). The regions are part of the shell, which the requirements keep
+identical for both variants, so variant B needs fewer logic cells, or regions
+that keep the core out at a fill its remaining area can take.
+
+``flow/slice_fit.py`` (a ``--pre-place`` script that stops nextpnr after
+packing) gives the demand of a netlist in logic tiles: the LUT sites left
+after the distributed RAMs, which take slices A to C of a tile each, and the
+flip-flops' clock and set/reset groups.
+
+.. code-block:: sh
+
+   SLICE_FIT=fit.txt nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+     --json mce_top.json --lpf constraints/mce.lpf --pre-place flow/slice_fit.py
 
 Clock crossings
 ===============

@@ -196,7 +196,10 @@ its 128 ns on the wire. A count on clk_core rises with each record written and
 falls with each record taken by the transmitter, which crosses back as an event
 count (``mce_mac_event``). The event is registered in clk_tx before it is
 counted, so that the logic that forms it ends in the transmitter and shares no
-LUT with the count, and the count therefore falls one clk_tx cycle later.
+LUT with the count, and the count therefore falls one clk_tx cycle later. The
+take itself is decided a cycle ahead from the FIFO's empty test and
+registered, because it alone selects the load of the 128-bit record register,
+which shifts in every other cycle.
 ``tx_rec_ready`` is high only while the count is
 zero. The crossing delay can only keep the count high, so the FIFO never holds
 two records. A frame starts when a record is waiting and the previous

@@ -438,24 +438,30 @@ tests/unit/sram/timing.sh.
    * - Figure
      - Value
    * - LUT4, carry cells (CCU2C), distributed RAM (TRELLIS_DPR16X4)
-     - 1,963, 121, 175
+     - 1,999, 121, 175
    * - logic cells placed (TRELLIS_COMB, the three above together)
-     - 3,373
+     - 3,409
    * - flip-flops
-     - 2,802
+     - 2,935
    * - DP16KD
      - 4
    * - clk_sram maximum frequency, seeds 1, 2, 3
-     - 194.0, 196.6, 190.1 MHz (constraint 200 MHz, not met)
+     - 196.1, 183.1, 204.8 MHz (constraint 200 MHz, met on seed 3 only)
    * - clk_core maximum frequency, seeds 1, 2, 3
-     - 168.8, 171.5, 167.7 MHz (constraint 120 MHz, met)
+     - 167.8, 161.1, 173.5 MHz (constraint 120 MHz, met)
 
 The distributed RAM holds the request queues, 16 entries of 85 bits and three
 copies of the flags for each of the seven queues. The clk_sram paths that
-limit the frequency run from the registered grant through the offer select,
-the round-robin terms and the class to the next grant, four or five LUT
-levels of which routing takes about 4 ns. No path of the read pipeline is
-the worst on any of these seeds.
+limit the frequency run from the search's copy of the grant through the offer
+select, the round-robin terms and the partial sums to the next grant. The
+copies of the grant registers and grant flags that the search uses are
+FD1S3DX cells, because synthesis merged ordinary copies with the registers
+that the queues and the controller use and then built the select and the
+phase from their OR, which added a LUT level. The search is four LUT levels
+on seed 1 and five on seed 2, where synthesis forms each requester's
+offer in the current phase once for all of its terms, and routing takes about
+4 ns of either. No path of the read pipeline is the worst on any of these
+seeds.
 
 Placed with the rest of the shell and a stand-in core on the device pins,
 clk_sram reaches 157.0 MHz (seed 1) and 150.6 MHz (seed 2) against its

@@ -35,8 +35,9 @@ module mce_mac_rx #(
 
   function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
     logic [AW:0] value;
-    value[AW] = gray[AW];
-    for (int i = AW - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    // each bit its own XOR tree, because the running XOR became a chain of
+    // AW LUTs on the receiving clock
+    for (int i = 0; i <= AW; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 

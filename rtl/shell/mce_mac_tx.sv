@@ -34,7 +34,7 @@ module mce_mac_tx (
   logic [7:0]   byte_out, byte_staged;
   logic         staged_en, staged_crc, staged_fcs;
   logic [31:0]  crc, crc_next;
-  logic         next_record, header_end, record_end, record_room, record_waiting;
+  logic         header_end, record_end, take;
 
   // byte chosen this cycle, on the wire two cycles later
   assign byte_out = (state == TX_PREAMBLE) ? ((index == 4'd7) ? 8'hD5 : 8'h55)
@@ -42,14 +42,12 @@ module mce_mac_tx (
                   : (state == TX_RECORD)   ? record[127:120]
                   : 8'h00;
 
-  // A record is taken only when all of it is in the fifo. The byte position
-  // is decoded a cycle early to keep it off the fifo read path, and so is the
-  // fifo's empty test, which the load of all 128 record bits waited for.
-  // A record seen a cycle late is sent in the next frame. A waiting record
-  // cannot leave the fifo meanwhile, because two takes are at least a record
-  // apart.
-  assign next_record = record_waiting && record_room;
-  assign rec_ready   = header_end || (record_end && next_record);
+  // A record is taken only when all of it is in the fifo. The take is
+  // decided a cycle early and registered, because it selects the load of all
+  // 128 record bits, and the fifo's empty test in front of that net was the
+  // transmitter's worst path. A waiting record cannot leave the fifo
+  // meanwhile, because two takes are at least a record apart.
+  assign rec_ready = take;
 
   // framing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,20 +56,18 @@ module mce_mac_tx (
       index       <= '0;
       header_end  <= 1'b0;
       record_end  <= 1'b0;
-      record_room <= 1'b0;
-      record_waiting <= 1'b0;
+      take        <= 1'b0;
       records     <= '0;
       payload     <= '0;
       header      <= '0;
-      record      <= '0;
       frame_sent  <= 1'b0;
     end else begin
       frame_sent  <= 1'b0;
       index       <= index + 1'b1;
       header_end  <= state == TX_HEADER && index == 4'd12;
       record_end  <= state == TX_RECORD && index == 4'd14;
-      record_room <= records != MAX_RECORDS;
-      record_waiting <= rec_valid;
+      take        <= (state == TX_HEADER && index == 4'd12) ||
+                     (state == TX_RECORD && index == 4'd14 && rec_valid && records != MAX_RECORDS);
 
       case (state)
         TX_IDLE: begin
@@ -94,17 +90,14 @@ module mce_mac_tx (
           if (header_end) begin
             state   <= TX_RECORD;
             index   <= '0;
-            record  <= rec_data;
             records <= 7'd1;
           end
         end
 
         TX_RECORD: begin
-          record <= record << 8;
           if (payload != MIN_PAYLOAD) payload <= payload + 1'b1;
           if (record_end) begin
-            if (next_record) begin
-              record  <= rec_data;
+            if (take) begin
               records <= records + 1'b1;
             end else if (payload != MIN_PAYLOAD) begin
               state <= TX_PAD;
@@ -141,6 +134,14 @@ module mce_mac_tx (
         end
       endcase
     end
+  end
+
+  // The record shifts in every cycle that does not load it, because only
+  // TX_RECORD sends its bytes, so the take alone selects its 128 bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)    record <= '0;
+    else if (take) record <= rec_data;
+    else           record <= record << 8;
   end
 
   // fcs, one stage behind the framing

@@ -30,8 +30,9 @@ module mce_sram_return #(
 
   function automatic logic [AW:0] to_binary(input logic [AW:0] g);
     logic [AW:0] b;
-    b[AW] = g[AW];
-    for (int i = AW - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    // each bit its own XOR tree, because the running XOR became a chain of
+    // AW LUTs on the receiving clock
+    for (int i = 0; i <= AW; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
