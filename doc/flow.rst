@@ -242,7 +242,7 @@ belong to another unit.
 The script writes the fill of every region to ``floorplan.txt`` in the run's
 folder, counting the cells assigned to the region against its TRELLIS_COMB
 sites, and stops the run when one exceeds 75%. Variant A fills mac_west to
-33%, mac_east to 23%, sram to 8% and control to 22% (commit 428fb56). The
+33%, mac_east to 24%, sram to 8% and control to 28% (commit 78bce80). The
 MAC boxes are wider than that fill needs, which costs nothing because they
 reserve no area.
 
@@ -266,7 +266,7 @@ device's logic sites, and the core's cells then take the tiles inside the MAC,
 SRAM and control regions, where every flip-flop of a tile must share its clock
 and set/reset net. The legalisers place a region's cell only inside its region
 and rip up other cells only after long searches, so they stall on the
-shell's cells: the static placer's strict legalisation had not ended after 16
+shell's cells: the static placer's strict legalisation had not ended after 14
 minutes, and the analytic placer, limited to 10,000 attempts a cell, stopped
 on a flip-flop of link 0's receiver that must sit in mac_west. Without the
 logic regions (the block RAM plan kept) the static placer legalised the same

@@ -492,7 +492,7 @@ Every Gray bus must arrive with a skew below one period of the faster clock
 
 Out of context (``tests/unit/mac/timing.sh``, the receive clock and clk_tx
 constrained to 166 MHz and clk_core to 120 MHz), one order link reaches the
-following with the taken event registered at its source.
+following with the taken event and the take registered.
 
 .. list-table::
    :header-rows: 1
@@ -502,13 +502,13 @@ following with the taken event registered at its source.
      - clk_tx MHz
      - clk_core MHz
    * - 1
-     - 202.7
-     - 208.5
-     - 178.5
+     - 217.8
+     - 220.2
+     - 172.6
    * - 2
-     - 223.3
-     - 199.1
-     - 187.8
+     - 210.7
+     - 221.3
+     - 189.1
 
 Verification
 ------------

@@ -357,8 +357,9 @@ Register unit
 -------------
 
 The register unit answers the global registers (0x0000 to 0x000D) and the
-per-link registers (0x0040 to 0x0067) itself, one or two cycles after the
-request. Every other address is forwarded to the core and the SRAM
+per-link registers (0x0040 to 0x0067) itself, two or three cycles after the
+request, because a read selects each link's word by offset and then the word
+by link in two register stages. Every other address is forwarded to the core and the SRAM
 controller as ``reg_valid`` for one cycle. An answer that has not come 32
 cycles after ``reg_valid`` is replaced by 0xDEAD0000 plus the address, and a
 write to such an address has no effect. While the core is in reset, nothing
@@ -480,8 +481,8 @@ is seen. At 10 MHz this leaves 800 ns.
    * - toggle crossing and ``host_valid`` (3 clk_core cycles, plus one
        clk_reg cycle of phase)
      - 53 ns
-   * - decode and forward (2 clk_core cycles)
-     - 22 ns
+   * - decode and forward (3 clk_core cycles)
+     - 33 ns
    * - no answer within 32 cycles, replaced on the 33rd
      - 367 ns
    * - ``host_ack``, answer toggled (2 clk_core cycles)
@@ -490,15 +491,17 @@ is seen. At 10 MHz this leaves 800 ns.
        clk_core cycle of phase)
      - 71 ns
    * - total after the rising edge of the last address bit
-     - 595 ns
+     - 606 ns
    * - needed by (eight SCK periods, plus the 40 ns at which the last
        turnaround bit is seen at the earliest)
      - 840 ns
    * - margin
-     - 245 ns
+     - 234 ns
 
 The host port testbench reads an address that no unit answers at 10 MHz and
-sees the read data held 550 ns after the rising edge of the last address bit.
+receives its no-answer value, so the answer is held in time. It measured the
+answer held 550 ns after the rising edge of the last address bit before the
+second register stage of the read was added, which adds 11 ns.
 
 LEDs
 ----

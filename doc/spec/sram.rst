@@ -428,7 +428,7 @@ Implementation figures
 ----------------------
 
 Synthesis with ``synth_ecp5 -nowidelut`` and out-of-context place and route
-with nextpnr-ecp5 (``--85k --package CABGA756 --speed 8``, seeds 1 to 3), the
+with nextpnr-ecp5 (``--85k --package CABGA756 --speed 8``, seeds 1 to 4), the
 I/O registers as fabric flip-flops because such a run has no pads. The run is
 tests/unit/sram/timing.sh.
 
@@ -438,17 +438,17 @@ tests/unit/sram/timing.sh.
    * - Figure
      - Value
    * - LUT4, carry cells (CCU2C), distributed RAM (TRELLIS_DPR16X4)
-     - 1,999, 121, 175
+     - 2,020, 121, 175
    * - logic cells placed (TRELLIS_COMB, the three above together)
-     - 3,409
+     - 3,430
    * - flip-flops
      - 2,935
    * - DP16KD
      - 4
-   * - clk_sram maximum frequency, seeds 1, 2, 3
-     - 196.1, 183.1, 204.8 MHz (constraint 200 MHz, met on seed 3 only)
-   * - clk_core maximum frequency, seeds 1, 2, 3
-     - 167.8, 161.1, 173.5 MHz (constraint 120 MHz, met)
+   * - clk_sram maximum frequency, seeds 1, 2, 3, 4
+     - 186.5, 184.6, 183.9, 172.3 MHz (constraint 200 MHz, not met)
+   * - clk_core maximum frequency, seeds 1, 2, 3, 4
+     - 172.4, 173.9, 161.5, 165.4 MHz (constraint 120 MHz, met)
 
 The distributed RAM holds the request queues, 16 entries of 85 bits and three
 copies of the flags for each of the seven queues. The clk_sram paths that
@@ -457,11 +457,12 @@ select, the round-robin terms and the partial sums to the next grant. The
 copies of the grant registers and grant flags that the search uses are
 FD1S3DX cells, because synthesis merged ordinary copies with the registers
 that the queues and the controller use and then built the select and the
-phase from their OR, which added a LUT level. The search is four LUT levels
-on seed 1 and five on seed 2, where synthesis forms each requester's
-offer in the current phase once for all of its terms, and routing takes about
-4 ns of either. No path of the read pipeline is the worst on any of these
-seeds.
+phase from their OR, which added a LUT level. The search is still five LUT
+levels on most seeds, because synthesis forms each requester's offer in the
+current phase once for all of its terms, and routing takes 4 to 4.5 ns of the
+path. The same arbiter reached 196.1, 183.1 and 204.8 MHz on seeds 1 to 3 of
+an earlier netlist, so placement alone moves the figure by up to 30 MHz. No
+path of the read pipeline is the worst on any of these seeds.
 
 Placed with the rest of the shell and a stand-in core on the device pins,
 clk_sram reaches 157.0 MHz (seed 1) and 150.6 MHz (seed 2) against its
@@ -471,3 +472,10 @@ landing register and the arbiter's registered state were added, the same
 placement reached 115.8 MHz (seed 1) and 110.3 MHz (seed 2), limited by the
 path from the input register of ``sram_dq[44]`` through the syndrome, and
 out of context 157.9, 162.1 and 154.3 MHz.
+
+In the whole of variant A at commit 78bce80, clk_sram reaches 155.5, 153.8,
+147.5 and 140.2 MHz on seeds 1 to 4 (see the run record Variant A with the
+shell paths fixed). The worst paths of seeds 3 and 4 are the arbiter's search
+and the grant OR into a request queue's offer registers, with 5.7 to 5.8 ns of
+routing, because the controller's logic spreads along the 123 columns of the
+SRAM region.
