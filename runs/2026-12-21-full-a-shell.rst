@@ -457,7 +457,9 @@ on bad inputs, and both failed as they must: with the transmit records' data
 bound tightened to 1.0 ns in a copy of the specification, the five record
 FIFOs failed (1.83 to 3.21 ns), and with the line of the address synchronizers
 left out of a copy of the list, the five ``sync_address`` rows failed as not
-listed. Before the list's counts were set for the missing walker queues, the
+listed. Given the timing report of seed 2 with the routed netlist and SDF of
+seed 1 (at 78bce80), the script's own check of the SDF against nextpnr's
+cross-domain paths failed, with differences of up to 2.646 ns. Before the list's counts were set for the missing walker queues, the
 check failed on the whole design with ``not found: 10 of 14 rows``, which is
 how a crossing that disappears is reported.
 
