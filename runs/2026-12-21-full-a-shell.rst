@@ -18,7 +18,7 @@ The register unit answered a read in one cycle from its address register
 through the selection of 40 link words and the global registers. The link
 counters sit in the five MACs on both sides of the die, and the placer spread
 the multiplexer between them, so the path crossed the die twice (17.0 and
-14.9 ns at 17fd721; the second was named after nets of the clock unit but ran
+14.9 ns at 17fd721, the second named after nets of the clock unit but running
 through the same multiplexer). A read now takes two register stages, each
 link's word by offset and then the word by link, which adds one clk_core
 cycle to a register access (see the specification, Register unit). The
@@ -101,12 +101,12 @@ any clock. The worst paths and the changes they led to:
      - Change
    * - clk_core
      - Inside the core: the core's register bus into port 1's session
-       registers, 13.83 ns with 8 LUTs (seed 1); port 2's report unit into
+       registers, 13.83 ns with 8 LUTs (seed 1). Port 2's report unit into
        lane 0's report queue, 13.9 and 14.6 ns with 10 LUTs (seeds 2 and 3)
-     - none in the shell; the core's paths are the core's
+     - none, the paths are in the core
    * - clk_sram
      - The ECC stage into the return buffer's block RAM at the east end of
-       the lowest row, 6.87 ns with one LUT (seed 1); the SRAM side's reset
+       the lowest row, 6.87 ns with one LUT (seed 1). The SRAM side's reset
        synchronizer to the return buffer's write pointer at x 120, 7.03 ns
        (seed 2)
      - The return buffers take the block RAM sites that lane 2 leaves,
@@ -132,7 +132,7 @@ Runs at 428fb56
 
 Commit 428fb56 has the changes above and the return buffers beside the
 controller. All four seeds routed, where seeds 3 and 4 had diverged at
-17fd721 and seed 4 at fd37bca. Seeds 1 and 4 meet every clock of the shell;
+17fd721 and seed 4 at fd37bca. Seeds 1 and 4 meet every clock of the shell.
 clk_core misses on every seed, on paths of the core.
 
 .. list-table::
@@ -240,27 +240,27 @@ The summary lines of seed 1, from ``python3 flow/pnr_summary.py``:
      - Change
    * - clk_core
      - Port 2's report unit into lane 0's report fetch, 14.46 ns with 11
-       LUTs (seed 1); the core's register bus into port 1's session
-       registers, 15.33 ns (seed 2); port 2's replay pointer into its pick,
-       15.20 ns (seed 3); lane 1's commit stage into the node engine's kill,
+       LUTs (seed 1). The core's register bus into port 1's session
+       registers, 15.33 ns (seed 2). Port 2's replay pointer into its pick,
+       15.20 ns (seed 3). Lane 1's commit stage into the node engine's kill,
        13.01 ns (seed 4)
      - none in the shell
    * - clk_sram
-     - The arbiter, 6.61 and 6.98 ns with five LUTs (seeds 1 and 2); the SRAM
+     - The arbiter, 6.61 and 6.98 ns with five LUTs (seeds 1 and 2). The SRAM
        side's reset through the inverter that synthesis puts in front of
        every active-low reset, to the arbiter's registers, 6.64 and 6.43 ns
        (seeds 3 and 4)
      - none (see What failed)
    * - clk_tx
      - Link 0's record load, the take through one LUT to the select net of
-       the 128 record multiplexers, 8.45 ns with 4.94 ns on that net (seed 2);
-       link 4's transmit reset through its inverter to the FIFO's read side,
+       the 128 record multiplexers, 8.45 ns with 4.94 ns on that net (seed 2).
+       Link 4's transmit reset through its inverter to the FIFO's read side,
        8.49 ns with 6.36 ns on the reset net (seed 3)
      - The take is registered and alone selects the record load, the record
        shifting in every other cycle
    * - rgmii_rxc[1], rgmii_rxc[2]
      - Link 1's read pointer from Gray code into the buffer space, eight LUT
-       levels in a chain, 8.70 ns (seed 2); link 2's frame checks, 8.00 ns
+       levels in a chain, 8.70 ns (seed 2). Link 2's frame checks, 8.00 ns
        (seed 3)
      - Gray code is converted with one XOR tree a bit (also in the SRAM
        return buffers)
@@ -490,7 +490,7 @@ need 46.9% of the tiles. Neither figure is over the device.
      - Result
    * - static placer, the floorplan as committed
      - the global solve ended at iteration 654 with 12.3% of the logic area
-       overlapping, spread over the whole die; the strict legalisation of
+       overlapping, spread over the whole die, and the strict legalisation of
        71,403 cells had not ended 14 minutes later (25-minute limit)
    * - analytic placer (``--placer heap``, ``--placer-heap-beta 0.95``)
      - legalised its first spread in 74 s, then stayed in its second
@@ -504,8 +504,8 @@ need 46.9% of the tiles. Neither figure is over the device.
        plan kept)
      - the global solve ended with 11.0% overlapping, and the strict
        legalisation of 71,403 cells ended in under two minutes (wirelength
-       394,943 before, 659,704 after, 525,763 after refinement); the run used
-       the default router and was stopped at its time limit while routing
+       394,943 before, 659,704 after, 525,763 after refinement). The run used
+       the default router and was stopped at its time limit while routing.
 
 The cause is the shell's logic regions at this fill. The core's cells take
 the tiles inside the MAC, SRAM and control regions, and each of those tiles
@@ -515,7 +515,7 @@ long searches, so they stall on the shell's cells, as the analytic placer
 showed on a flip-flop of link 0's receiver boxed in mac_west. Without the
 regions the same netlist legalises at once. The regions belong to the shell,
 which the requirements keep identical for both variants, so the flow cannot
-drop them for variant B; ``make pnr-B`` was therefore not run. Variant B
+drop them for variant B, and ``make pnr-B`` was not run. Variant B
 needs fewer logic cells, or regions that reserve their area and the core a
 fill that its remaining area can take.
 
