@@ -172,8 +172,7 @@ def place_and_route(out, variant, seed, json_path):
         shutil.rmtree(folder)
     os.makedirs(folder)
     log("place and route %s seed %d started" % (variant, seed))
-    command = ["sh", "flow/pnr.sh", json_path, LPF, folder, str(seed),
-               "--write", os.path.join(folder, "routed.json"), "--sdf", os.path.join(folder, "routed.sdf")]
+    command = ["sh", "flow/pnr.sh", json_path, LPF, folder, str(seed)]
     code, seconds = run(command, os.path.join(folder, "pnr.out"), PNR_TIMEOUT)
     figures = parse_pnr(folder)
     figures["seconds"] = seconds
@@ -224,6 +223,7 @@ def crossings(out, variant, seed, routed):
     markdown = os.path.join(out, "crossings_%s.md" % variant)
     code, step.seconds = run([sys.executable, "flow/crossings.py", os.path.join(folder, "routed.json"),
                               os.path.join(folder, "routed.sdf"), os.path.join(folder, "report.json"),
+                              "--list", "flow/crossings.csv", "--spec", "doc/spec/resets.rst",
                               "--markdown", markdown, "--json", os.path.join(out, "crossings_%s.json" % variant)],
                              os.path.join(out, "logs", "crossings_%s.log" % variant), 3600)
     text = open(markdown).read() if os.path.isfile(markdown) else ""

@@ -194,7 +194,13 @@ distributed RAM), but the MAC holds at most one record waiting behind the one
 on the wire, because every record held delays the port's acknowledgements by
 its 128 ns on the wire. A count on clk_core rises with each record written and
 falls with each record taken by the transmitter, which crosses back as an event
-count (``mce_mac_event``). ``tx_rec_ready`` is high only while the count is
+count (``mce_mac_event``). The event is registered in clk_tx before it is
+counted, so that the logic that forms it ends in the transmitter and shares no
+LUT with the count, and the count therefore falls one clk_tx cycle later. The
+take itself is decided a cycle ahead from the FIFO's empty test and
+registered, because it alone selects the load of the 128-bit record register,
+which shifts in every other cycle.
+``tx_rec_ready`` is high only while the count is
 zero. The crossing delay can only keep the count high, so the FIFO never holds
 two records. A frame starts when a record is waiting and the previous
 frame's 12-byte gap has passed. It carries seven 0x55 bytes, 0xD5, the
@@ -483,6 +489,26 @@ Clock crossings
 
 Every Gray bus must arrive with a skew below one period of the faster clock
 (8 ns). The out-of-context runs show at most 1.15 ns on any crossing path.
+
+Out of context (``tests/unit/mac/timing.sh``, the receive clock and clk_tx
+constrained to 166 MHz and clk_core to 120 MHz), one order link reaches the
+following with the taken event and the take registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Receive clock MHz
+     - clk_tx MHz
+     - clk_core MHz
+   * - 1
+     - 217.8
+     - 220.2
+     - 172.6
+   * - 2
+     - 210.7
+     - 221.3
+     - 189.1
 
 Verification
 ------------
