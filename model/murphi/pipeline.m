@@ -1,5 +1,6 @@
 -- one matching lane cycle by cycle: admission, commit with forwarding,
--- node engine with its node cache, and the lane's sram request queue
+-- node engine with its node cache and walker slot, and the lane's sram
+-- request queue
 
 const
   NODES: 4;
@@ -11,6 +12,9 @@ const
   STALL_LIMIT: 3;
   DENIALS: 1;
 
+  -- node 2 belongs to a killed session and gets the walker cancel
+  KILLED: 2;
+
   -- planted bugs, 0 for the design as specified
   --   1 no write-stage forwarding in the commit stage
   --   2 a read response for an entry written since the read is not dropped
@@ -18,6 +22,13 @@ const
   --   4 a cache entry is released while a read of it is in flight
   --   5 a lookup of a posted chain tail word takes the read without the new link
   --   6 the posted link is not merged into the returned word
+  --   7 a walker cancel issues while a chase of its instrument is unapplied
+  --   8 a walker cancel takes the quantity read when its slot gathered the word
+  --   9 a chase starts while a committed walker cancel is unapplied
+  --   10 a walker span unlinks by the neighbours its slot gathered, unchecked
+  --   11 a walker span's queue table write misses the live item's table copy
+  --   12 a walker span is taken while the live item can compute
+  --   13 a walker slot does not pin the words it has gathered
   BUG: 0;
 
 type
@@ -28,13 +39,15 @@ type
   total_t: 0..NODES * MAXQTY;
   tag_t: 0..1;
 
-  -- word 0 uses prev, next and tag, word 1 uses prev, next, qty and live
+  -- word 0 uses prev, next and tag, word 1 uses prev, next, qty, live and
+  -- traded (live: on its price queue, traded: filled since its kill barrier)
   image_t: record
     prev: link_t;
     next: link_t;
     tag: tag_t;
     qty: qty_t;
     live: boolean;
+    traded: boolean;
   end;
 
   entry_t: record
@@ -59,7 +72,7 @@ type
     data: image_t;
   end;
 
-  op_kind_t: enum { OP_SELL, OP_BUY, OP_CANCEL, OP_ADJUST };
+  op_kind_t: enum { OP_SELL, OP_BUY, OP_CANCEL, OP_ADJUST, OP_WALK };
   op_t: record
     valid: boolean;
     kind: op_kind_t;
@@ -77,12 +90,16 @@ type
     node: node_t;
     tag: tag_t;
     qty: qty_t;
+    started: boolean;
   end;
+
+  walker_t: enum { WK_IDLE, WK_NODE, WK_NEIGHBOURS, WK_READY, WK_ISSUED, WK_COMMITTED, WK_DONE };
 
 var
   -- level table
   total: total_t;
   hold: 0..4;
+  takes: 0..BUYS;
   commit: array [1..3] of op_t;
   last_write: op_t;
   adjust: op_t;
@@ -95,6 +112,17 @@ var
   queue_tail: link_t;
   chain_head: link_t;
   chain_tail: link_t;
+
+  -- the live item's copy of its queue table entry
+  copied: boolean;
+  copy_head: link_t;
+  copy_tail: link_t;
+
+  -- walker slot
+  walker: walker_t;
+  walker_prev: link_t;
+  walker_next: link_t;
+  walker_qty: qty_t;
 
   -- posted chain tail update
   posted: boolean;
@@ -111,6 +139,8 @@ var
   free_list: array [1..NODES] of node_t;
   frees: 0..NODES;
   waiting_free: array [node_t] of boolean;
+  killed: boolean;
+  journal: boolean;
 
   -- ghost state for the checks
   latest: array [node_t] of array [word_t] of image_t;
@@ -161,7 +191,7 @@ end;
 
 -- node cache
 
--- a lookup that finds the request queue full is made again by the oldest item
+-- a lookup that finds the request queue full is made again later
 procedure lookup(n: node_t; w: word_t);
 begin
   if !cache[n][w].present & room() > 0 then
@@ -192,13 +222,14 @@ begin
       error "stale image used";
     endif;
   else
-    if cache[n][w].image.qty != latest[n][w].qty | cache[n][w].image.live != latest[n][w].live then
+    if cache[n][w].image.qty != latest[n][w].qty | cache[n][w].image.live != latest[n][w].live
+       | cache[n][w].image.traded != latest[n][w].traded then
       error "stale image used";
     endif;
   endif;
 end;
 
--- only the oldest item writes; its new image goes to the cache and the sram
+-- every write goes to the cache and the sram request queue together
 procedure store(n: node_t; w: word_t);
 begin
   if !cache[n][w].present then
@@ -213,8 +244,27 @@ begin
   issue(n, w, true);
 end;
 
+-- words that the walker slot has gathered and pins
+function walker_pins(n: node_t; w: word_t): boolean;
+begin
+  if BUG = 13 | w = 0 then
+    return false;
+  endif;
+  switch walker
+  case WK_NODE:
+    return n = KILLED;
+  case WK_NEIGHBOURS, WK_READY, WK_ISSUED, WK_COMMITTED:
+    return n = KILLED | n = walker_prev | n = walker_next;
+  else
+    return false;
+  endswitch;
+end;
+
 function named(n: node_t; w: word_t): boolean;
 begin
+  if walker_pins(n, w) then
+    return true;
+  endif;
   for i: 1..ENGQ do
     if i <= items then
       if item[i].kind = IT_CANCEL | (i = 1 & item[i].kind != IT_CHASE) then
@@ -227,28 +277,28 @@ begin
   return false;
 end;
 
--- words the oldest item needs, known from the tables and the words it has
+-- words the live item needs, known from its table copy and the words it has
 function needs(n: node_t; w: word_t): boolean;
 var x: link_t;
 begin
-  if items = 0 then
+  if items = 0 | !copied then
     return false;
   endif;
   alias e: item[1] do
   switch e.kind
   case IT_INSERT:
     -- a chain tail word that misses is posted, not looked up
-    return (w = 1 & n = queue_tail) | (w = 0 & n = chain_tail & cache[n][w].present);
+    return (w = 1 & n = copy_tail) | (w = 0 & n = chain_tail & cache[n][w].present);
   case IT_CHASE:
-    if queue_head = 0 then
+    if copy_head = 0 then
       return false;
     endif;
-    if w = 1 & n = queue_head then
+    if w = 1 & n = copy_head then
       return true;
     endif;
-    if usable(queue_head, 1) then
-      x := cache[queue_head][1].image.next;
-      return w = 1 & n = x & cache[queue_head][1].image.qty <= e.qty;
+    if usable(copy_head, 1) then
+      x := cache[copy_head][1].image.next;
+      return w = 1 & n = x & cache[copy_head][1].image.qty <= e.qty;
     endif;
     return false;
   case IT_CANCEL:
@@ -275,9 +325,15 @@ end;
 
 function head_ready(): boolean;
 begin
-  if items = 0 then
+  if items = 0 | !copied then
     return false;
   endif;
+
+  -- a chase does not start while a committed walker cancel is unapplied
+  if item[1].kind = IT_CHASE & !item[1].started & walker = WK_COMMITTED & BUG != 9 then
+    return false;
+  endif;
+
   for n: node_t do
     for w: word_t do
       if needs(n, w) & !usable(n, w) then
@@ -302,6 +358,9 @@ begin
   endfor;
   undefine item[items];
   items := items - 1;
+  copied := false;
+  undefine copy_head;
+  undefine copy_tail;
 end;
 
 procedure push_item(kind: item_kind_t; n: link_t; tag: tag_t; qty: qty_t);
@@ -314,6 +373,9 @@ begin
     item[items].tag := tag;
   endif;
   item[items].qty := qty;
+  if kind = IT_CHASE then
+    item[items].started := false;
+  endif;
   -- a cancel looks up its node's words as it enters
   if kind = IT_CANCEL then
     lookup(n, 0);
@@ -321,31 +383,48 @@ begin
   endif;
 end;
 
--- oldest item computes and writes
+-- queue table writes of the live item go through its copy
+procedure set_head(n: link_t);
+begin
+  queue_head := n;
+  copy_head := n;
+end;
 
-procedure queue_unlink(n: node_t);
+procedure set_tail(n: link_t);
+begin
+  queue_tail := n;
+  copy_tail := n;
+end;
+
+-- live item computes and writes
+
+procedure queue_unlink(n: node_t; traded: boolean);
 var p: link_t; x: link_t;
 begin
   p := cache[n][1].image.prev;
   x := cache[n][1].image.next;
   if p = 0 then
-    queue_head := x;
+    set_head(x);
   else
     use(p, 1);
     cache[p][1].image.next := x;
     store(p, 1);
   endif;
   if x = 0 then
-    queue_tail := p;
+    set_tail(p);
   else
     use(x, 1);
     cache[x][1].image.prev := p;
     store(x, 1);
   endif;
+  -- every table write of a live item rewrites the whole entry from its copy
+  queue_head := copy_head;
+  queue_tail := copy_tail;
   cache[n][1].image.prev := 0;
   cache[n][1].image.next := 0;
   cache[n][1].image.live := false;
   cache[n][1].image.qty := 0;
+  cache[n][1].image.traded := traded;
   store(n, 1);
 end;
 
@@ -356,8 +435,8 @@ begin
   switch e.kind
   case IT_INSERT:
     n := e.node;
-    if queue_tail != 0 then
-      use(queue_tail, 1);
+    if copy_tail != 0 then
+      use(copy_tail, 1);
     endif;
     if chain_tail != 0 & usable(chain_tail, 0) then
       use(chain_tail, 0);
@@ -367,20 +446,23 @@ begin
     cache[n][0].image.tag := 1;
     undefine cache[n][0].image.qty;
     undefine cache[n][0].image.live;
+    undefine cache[n][0].image.traded;
     store(n, 0);
-    cache[n][1].image.prev := queue_tail;
+    cache[n][1].image.prev := copy_tail;
     cache[n][1].image.next := 0;
     cache[n][1].image.qty := e.qty;
     cache[n][1].image.live := true;
+    cache[n][1].image.traded := false;
     undefine cache[n][1].image.tag;
     store(n, 1);
-    if queue_tail = 0 then
-      queue_head := n;
+    if copy_tail = 0 then
+      set_head(n);
     else
-      cache[queue_tail][1].image.next := n;
-      store(queue_tail, 1);
+      cache[copy_tail][1].image.next := n;
+      store(copy_tail, 1);
     endif;
-    queue_tail := n;
+    set_tail(n);
+    queue_head := copy_head;
     if chain_tail = 0 then
       chain_head := n;
     elsif usable(chain_tail, 0) then
@@ -399,10 +481,10 @@ begin
     pop_item();
 
   case IT_CHASE:
-    if queue_head = 0 then
+    if copy_head = 0 then
       error "chase past the end of its price queue";
     endif;
-    h := queue_head;
+    h := copy_head;
     use(h, 1);
     if cancel_sent[h] then
       error "fill after the node's cancel";
@@ -413,12 +495,30 @@ begin
     endif;
     cache[h][1].image.qty := cache[h][1].image.qty - take;
     e.qty := e.qty - take;
+    e.started := true;
+    if e.qty = 0 then
+      assert takes > 0 "chase without a take";
+      takes := takes - 1;
+    endif;
+    if h = KILLED & killed then
+      -- a killing session's node keeps its place on the journal's behalf
+      cache[h][1].image.traded := true;
+    endif;
     if cache[h][1].image.qty = 0 then
-      -- the emptied node leaves its chain next, then the chase goes on
-      queue_unlink(h);
-      e.kind := IT_FREE;
-      e.node := h;
-      undefine e.tag;
+      if h = KILLED & killed then
+        -- filled in full, it leaves its queue only and waits for the walker
+        queue_unlink(h, true);
+        if e.qty = 0 then
+          pop_item();
+        endif;
+      else
+        -- the emptied node leaves its chain next, then the chase goes on
+        queue_unlink(h, false);
+        e.kind := IT_FREE;
+        e.node := h;
+        undefine e.tag;
+        undefine e.started;
+      endif;
     else
       store(h, 1);
       assert e.qty = 0 "chase left over on a node that is not empty";
@@ -436,7 +536,7 @@ begin
         adjust.qty := cache[n][1].image.qty;
       endif;
       cancel_sent[n] := true;
-      queue_unlink(n);
+      queue_unlink(n, false);
       e.kind := IT_FREE;
       undefine e.tag;
       e.qty := 0;
@@ -477,10 +577,142 @@ begin
       pop_item();
     else
       e.kind := IT_CHASE;
+      e.started := true;
       undefine e.node;
     endif;
   endswitch;
   endalias;
+end;
+
+-- walker slot and walker span
+
+-- the slot gathers its node's word 1, then the words its links name
+procedure walker_gather();
+begin
+  switch walker
+  case WK_NODE:
+    lookup(KILLED, 1);
+    if usable(KILLED, 1) then
+      if cache[KILLED][1].image.live then
+        walker_prev := cache[KILLED][1].image.prev;
+        walker_next := cache[KILLED][1].image.next;
+        walker := WK_NEIGHBOURS;
+        if BUG = 8 then
+          walker_qty := cache[KILLED][1].image.qty;
+        endif;
+      else
+        walker_prev := 0;
+        walker_next := 0;
+        walker := WK_READY;
+        if BUG = 8 then
+          walker_qty := 0;
+        endif;
+      endif;
+    endif;
+  case WK_NEIGHBOURS, WK_COMMITTED:
+    if walker = WK_COMMITTED & walker_prev = 0 & walker_next = 0 then
+      return;
+    endif;
+    if walker_prev != 0 then
+      lookup(walker_prev, 1);
+    endif;
+    if walker_next != 0 then
+      lookup(walker_next, 1);
+    endif;
+    if walker = WK_NEIGHBOURS
+       & (walker_prev = 0 | usable(walker_prev, 1)) & (walker_next = 0 | usable(walker_next, 1)) then
+      walker := WK_READY;
+    endif;
+  else
+  endswitch;
+end;
+
+-- a neighbour that the span needs is the one it gathered and is valid; a
+-- zero link needs no word
+function neighbour_ready(gathered: link_t; now: link_t): boolean;
+begin
+  if now = 0 then
+    return true;
+  endif;
+  return now = gathered & usable(now, 1);
+end;
+
+-- the span needs its node's word and, for a node on its queue, the
+-- neighbours its links name; links that differ from the gathered ones end
+-- the span at once and are gathered again
+function walker_can_span(): boolean;
+var p: link_t; x: link_t;
+begin
+  if walker != WK_COMMITTED | room() < 5 then
+    return false;
+  endif;
+  if !usable(KILLED, 1) then
+    return BUG = 13;
+  endif;
+  if !cache[KILLED][1].image.live | BUG = 10 then
+    return true;
+  endif;
+  p := cache[KILLED][1].image.prev;
+  x := cache[KILLED][1].image.next;
+  if (p != 0 & p != walker_prev) | (x != 0 & x != walker_next) then
+    return true;
+  endif;
+  return neighbour_ready(walker_prev, p) & neighbour_ready(walker_next, x);
+end;
+
+-- one walker span: the node leaves its price queue and goes to the free
+-- list or, once traded since its barrier, to the journal
+procedure walker_span();
+var p: link_t; x: link_t;
+begin
+  use(KILLED, 1);
+  if cache[KILLED][1].image.live then
+    p := cache[KILLED][1].image.prev;
+    x := cache[KILLED][1].image.next;
+    if BUG = 10 then
+      p := walker_prev;
+      x := walker_next;
+    elsif !neighbour_ready(walker_prev, p) | !neighbour_ready(walker_next, x) then
+      -- the links changed since the slot gathered them: gather again
+      walker_prev := p;
+      walker_next := x;
+      return;
+    endif;
+    if p = 0 then
+      queue_head := x;
+      if copied & BUG != 11 then
+        copy_head := x;
+      endif;
+    else
+      use(p, 1);
+      cache[p][1].image.next := x;
+      store(p, 1);
+    endif;
+    if x = 0 then
+      queue_tail := p;
+      if copied & BUG != 11 then
+        copy_tail := p;
+      endif;
+    else
+      use(x, 1);
+      cache[x][1].image.prev := p;
+      store(x, 1);
+    endif;
+  endif;
+  cache[KILLED][1].image.prev := 0;
+  cache[KILLED][1].image.next := 0;
+  cache[KILLED][1].image.live := false;
+  if cache[KILLED][1].image.traded then
+    journal := true;
+  else
+    cache[KILLED][1].image.qty := 0;
+    waiting_free[KILLED] := true;
+  endif;
+  store(KILLED, 1);
+  walker := WK_DONE;
+  undefine walker_prev;
+  undefine walker_next;
+  undefine walker_qty;
 end;
 
 -- checks on the image that the engine sees
@@ -526,12 +758,17 @@ begin
     return false;
   endif;
   for n: node_t do
-    if on_queue[n] != on_chain[n] then
+    -- the killed session's chain is the walker's, so its node is on no chain here
+    if n = KILLED & killed then
+      if on_chain[n] | (journal & (on_queue[n] | waiting_free[n])) then
+        return false;
+      endif;
+    elsif on_queue[n] != on_chain[n] then
       return false;
     endif;
     for i: 1..NODES do
       if i <= frees then
-        if free_list[i] = n & (on_queue[n] | waiting_free[n]) then
+        if free_list[i] = n & (on_queue[n] | waiting_free[n] | (n = KILLED & journal)) then
           return false;
         endif;
       endif;
@@ -543,14 +780,15 @@ end;
 function quiet(): boolean;
 begin
   return items = 0 & requests = 0 & !response.valid & !adjust.valid & !posted
-         & !commit[1].valid & !commit[2].valid & !commit[3].valid;
+         & !commit[1].valid & !commit[2].valid & !commit[3].valid
+         & (walker = WK_IDLE | walker = WK_DONE);
 end;
 
 -- one clock cycle; the inputs are the operation offered to admission and
 -- whether the arbiter grants the lane's request this cycle
 
 procedure clock(offer: op_t; grant: boolean);
-var o: op_t; base: total_t; before: total_t;
+var o: op_t; base: total_t; before: total_t; live_ready: boolean; spanned: boolean;
 begin
   progress := false;
 
@@ -607,7 +845,7 @@ begin
     requests := requests - 1;
   endif;
 
-  -- node engine: the oldest item computes once its words are valid
+  -- node engine: lookups of the live item, then of the walker slot
   if items > 0 then
     for n: node_t do
       for w: word_t do
@@ -616,10 +854,30 @@ begin
         endif;
       endfor;
     endfor;
-    if head_ready() & !(adjust.valid & item[1].kind = IT_CANCEL) & room() >= 5 then
-      progress := true;
-      compute();
+  endif;
+  walker_gather();
+
+  -- one span a cycle, the live item first
+  live_ready := head_ready() & !(adjust.valid & item[1].kind = IT_CANCEL) & room() >= 5;
+  spanned := false;
+  if walker_can_span() & (!live_ready | BUG = 12) then
+    if live_ready then
+      error "live item waited for a walker cancel";
     endif;
+    progress := true;
+    spanned := true;
+    walker_span();
+  endif;
+  if live_ready & !spanned then
+    progress := true;
+    compute();
+  endif;
+
+  -- the live item reads its queue table entry a cycle before it can compute
+  if items > 0 & !copied then
+    copied := true;
+    copy_head := queue_head;
+    copy_tail := queue_tail;
   endif;
 
   -- commit: stage 2 decides with the level forwarded from the two older
@@ -655,7 +913,7 @@ begin
         else
           c.total := base;
         endif;
-      case OP_ADJUST:
+      case OP_ADJUST, OP_WALK:
         if base < c.qty then
           error "level total negative";
         endif;
@@ -674,6 +932,7 @@ begin
       case OP_BUY:
         total := c.total;
         if c.fill > 0 then
+          takes := takes + 1;
           push_item(IT_CHASE, 0, 0, c.fill);
         endif;
       case OP_CANCEL:
@@ -683,6 +942,11 @@ begin
         push_item(IT_CANCEL, c.node, c.tag, 0);
       case OP_ADJUST:
         total := c.total;
+      case OP_WALK:
+        -- committed with its exact quantity, no hold and no adjustment
+        total := c.total;
+        cancel_sent[KILLED] := true;
+        walker := WK_COMMITTED;
       endswitch;
     endalias;
     last_write := commit[3];
@@ -697,7 +961,8 @@ begin
     commit[2].read := before;
   endif;
 
-  -- admission: the engine's adjustment first, then the offered operation
+  -- admission: the engine's adjustment first, then the offered operation,
+  -- then the walker cancel
   undefine o;
   o.valid := false;
   if adjust.valid then
@@ -731,6 +996,9 @@ begin
         frees := frees - 1;
         cancel_offered[o.node] := false;
         cancel_sent[o.node] := false;
+        if o.node = KILLED then
+          killed := false;
+        endif;
       endif;
     endif;
     if o.kind = OP_CANCEL then
@@ -740,6 +1008,28 @@ begin
       endif;
     endif;
   endif;
+
+  -- the walker cancel issues with its quantity read now, while no chase of
+  -- its instrument is unapplied and no crossing order is in the commit stages
+  if !o.valid & walker = WK_READY
+     & ((takes = 0
+         & !(commit[1].valid & commit[1].kind = OP_BUY)
+         & !(commit[2].valid & commit[2].kind = OP_BUY)
+         & !(commit[3].valid & commit[3].kind = OP_BUY)) | BUG = 7) then
+    if !usable(KILLED, 1) then
+      error "item computed with a word that is not in the cache";
+    endif;
+    o.valid := true;
+    o.kind := OP_WALK;
+    o.node := KILLED;
+    if BUG = 8 then
+      o.qty := walker_qty;
+    else
+      o.qty := cache[KILLED][1].image.qty;
+    endif;
+    walker := WK_ISSUED;
+  endif;
+
   if o.valid then
     progress := true;
   endif;
@@ -757,7 +1047,7 @@ begin
     commit[3].valid := false;
   endif;
 
-  -- release entries that no queued item names and no read is in flight
+  -- release entries that no item or slot names and no read is in flight
   for n: node_t do
     for w: word_t do
       if cache[n][w].present & (!cache[n][w].reading | (BUG = 4 & cache[n][w].valid))
@@ -792,7 +1082,7 @@ begin
   endif;
 end;
 
-startstate "a b c resting on one queue and one chain"
+startstate "a and c of one session, b of a killed session, on one queue"
 begin
   undefine sram;
   undefine latest;
@@ -804,8 +1094,14 @@ begin
   undefine last_write;
   undefine adjust;
   undefine response;
+  undefine copy_head;
+  undefine copy_tail;
+  undefine walker_prev;
+  undefine walker_next;
+  undefine walker_qty;
 
-  -- node 1 to 3 rest in order with quantities 1, 2, 1, node 4 is held elsewhere
+  -- nodes 1 to 3 rest in order with quantities 1, 2, 1 and node 4 is held
+  -- elsewhere; nodes 1 and 3 are on the chain, node 2's chain is the walker's
   for n: node_t do
     cache[n][0].present := false;
     cache[n][1].present := false;
@@ -813,13 +1109,19 @@ begin
     cancel_offered[n] := false;
     cancel_sent[n] := false;
     if n < NODES then
-      sram[n][0].prev := n - 1;
-      sram[n][0].next := (n + 1) % NODES;
+      if n = KILLED then
+        sram[n][0].prev := 0;
+        sram[n][0].next := 0;
+      else
+        sram[n][0].prev := (n = 1 ? 0 : 1);
+        sram[n][0].next := (n = 1 ? 3 : 0);
+      endif;
       sram[n][0].tag := 0;
       sram[n][1].prev := n - 1;
       sram[n][1].next := (n + 1) % NODES;
       sram[n][1].qty := (n = 2 ? 2 : 1);
       sram[n][1].live := true;
+      sram[n][1].traded := false;
       latest[n][0] := sram[n][0];
       latest[n][1] := sram[n][1];
     endif;
@@ -828,11 +1130,16 @@ begin
   queue_tail := NODES - 1;
   chain_head := 1;
   chain_tail := NODES - 1;
+  copied := false;
+  walker := WK_IDLE;
+  killed := true;
+  journal := false;
   posted := false;
   undefine posted_node;
   undefine posted_link;
   total := 4;
   hold := 0;
+  takes := 0;
   frees := 0;
   items := 0;
   requests := 0;
@@ -863,9 +1170,23 @@ ruleset grant: boolean do
   endrule;
 endruleset;
 
+ruleset grant: boolean do
+  rule "walker cancel arrives"
+    walker = WK_IDLE & (grant | denied < DENIALS)
+  ==>
+  var o: op_t;
+  begin
+    undefine o;
+    o.valid := false;
+    walker := WK_NODE;
+    clock(o, grant);
+  endrule;
+endruleset;
+
+-- the killed session's node gets no client cancel, its port rejects it
 ruleset n: 1..NODES - 1; grant: boolean do
   rule "cancel"
-    !cancel_offered[n] & (grant | denied < DENIALS)
+    n != KILLED & !cancel_offered[n] & (grant | denied < DENIALS)
   ==>
   var o: op_t;
   begin
@@ -874,7 +1195,7 @@ ruleset n: 1..NODES - 1; grant: boolean do
     o.kind := OP_CANCEL;
     o.node := n;
     o.tag := 0;
-    o.qty := (n = 2 ? 2 : 1);
+    o.qty := 1;
     clock(o, grant);
   endrule;
 endruleset;
@@ -918,7 +1239,8 @@ invariant "cache holds the latest image"
     (cache[n][w].present & cache[n][w].valid)
       -> (cache[n][w].image.prev = latest[n][w].prev & cache[n][w].image.next = latest[n][w].next
           & (w = 0 -> cache[n][w].image.tag = latest[n][w].tag)
-          & (w = 1 -> cache[n][w].image.qty = latest[n][w].qty & cache[n][w].image.live = latest[n][w].live))
+          & (w = 1 -> cache[n][w].image.qty = latest[n][w].qty & cache[n][w].image.live = latest[n][w].live
+                      & cache[n][w].image.traded = latest[n][w].traded))
   endforall endforall;
 
 invariant "sram image"

@@ -43,6 +43,13 @@ expected() {
     pipeline:4) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
     pipeline:5) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
     pipeline:6) echo 'stale image used|invariant "cache holds the latest image" failed|invariant "sram image" failed' ;;
+    pipeline:7) echo 'fill after the node.s cancel|level total negative|invariant "queues, chains and totals" failed' ;;
+    pipeline:8) echo 'level total negative|invariant "queues, chains and totals" failed' ;;
+    pipeline:9) echo 'fill after the node.s cancel|chase past the end of its price queue|invariant "queues, chains and totals" failed' ;;
+    pipeline:10) echo 'invariant "queues, chains and totals" failed|stale image used|fill after the node.s cancel' ;;
+    pipeline:11) echo 'fill after the node.s cancel|chase past the end of its price queue|invariant "queues, chains and totals" failed' ;;
+    pipeline:12) echo 'live item waited for a walker cancel' ;;
+    pipeline:13) echo 'item computed with a word that is not in the cache' ;;
     link:1) echo 'record delivered out of order' ;;
     link:2) echo 'invariant "replay ring holds no counted cancel" failed' ;;
     link:3) echo 'replay skipped records that are no longer held' ;;
@@ -54,7 +61,7 @@ expected() {
 }
 
 bugs() {
-  sed -n 's/^  --   \([0-9]\) .*/\1/p' "$here/$1.m"
+  sed -n 's/^  --   \([0-9][0-9]*\) .*/\1/p' "$here/$1.m"
 }
 
 # build and run one variant of a model with one constant changed
