@@ -411,36 +411,52 @@ acknowledged too, with the acknowledgement sent at commit before its fills.
 Holds
 -----
 
-A cancel cannot adjust a level total at commit, because the node's remaining
-quantity is known only once every older chase on its level has been applied.
-A cancel (client or walker) therefore increments its instrument's hold count at
-admission and is queued for the node engine. When the node engine reaches it,
-every older chase has been applied, so the node's remaining quantity is exact.
-The node engine unlinks the node and sends a total adjustment, which is admitted ahead of every other source, subtracts the quantity from the level total, clears the bitmap bit if the total reaches zero, and decrements the hold count. A rejected cancel, and a walker cancel of a node that is already filled, send an adjustment of zero, so that the hold count always returns to zero.
+A client cancel cannot adjust a level total at commit, because the node's
+remaining quantity is known only once every older chase on its level has been
+applied. It therefore increments its instrument's hold count at admission and
+is queued for the node engine. When the node engine reaches it, every older
+chase has been applied, so the node's remaining quantity is exact. The node engine unlinks the node and sends a total adjustment, which is admitted ahead of every other source, subtracts the quantity from the level total, clears the bitmap bit if the total reaches zero, and decrements the hold count. A rejected cancel sends an adjustment of zero, so that the hold count always returns to zero.
 
 While an instrument's hold count is non-zero, an operation on it that would
-cross is not admitted. Operations that rest, on either side, are admitted. At
-most four walker cancels per lane are unresolved at once, and none is admitted
-while a port queue head waits on a hold, so a live order never waits for more
-than the walker cancels already in the node engine plus the live cancels ahead
-of it.
+cross is not admitted. Operations that rest, on either side, are admitted.
+
+A walker cancel takes no hold. The lane gathers its node's word 1 before the
+cancel commits, and commits it only while no take on its instrument waits for
+its chase, so the quantity it reads then is the node's final quantity. It
+subtracts that quantity from the level total at commit, as a take does, and no
+chase of the instrument starts until the node engine has unlinked the node. A
+crossing order therefore never waits for a walk. The walker cancel waits
+instead, in its slot, while chases of its instrument are outstanding.
 
 Node engine
 -----------
 
-The node engine takes node work items in admission order and applies them to the SRAM through a node cache. An item is one of insert, chase step, cancel, walker cancel, journal read and free. A chase of several orders is applied as one chase step per node, so that no item needs more than the words of one node and its four neighbours at once.
+The node engine applies node work to the SRAM through a node cache, in two
+streams. Live items (insert, chase step, cancel, retire, journal read and
+barrier) are applied in admission order. Walker cancels gather their words in
+walker slots, commit, and are applied in commit order, where the ordering
+rules allow ahead of live items admitted before them. A chase of several
+orders is applied as one chase step per node, so that no item needs more than
+the words of one node and its four neighbours at once.
 
 The node cache holds word images by SRAM address. An entry is valid, waiting
-for a read, or free. The words of an item's own node are looked up when the item enters the engine, and words named by links are looked up once the words that name them are valid. A valid entry is used as it is, an entry waiting for a read is waited for, and a missing word allocates an entry and issues a read. Only the
-item at the head of the engine (the oldest) computes and writes. It writes its
-new images into the cache and issues the same words as SRAM writes. A read
-response for an entry that has been written since the read was issued is
-dropped, because the cache already holds a newer image. An entry is released
-when no queued item names it and no read of it is in flight, and its last write
-has been issued to the lane's SRAM request queue. Because the lane's SRAM
-requests are granted in the order issued, a later read of a released word sees
-every write to it. The oldest item always has its entries reserved, so the
-engine cannot stall for want of an entry.
+for a read, or free. The words of a client cancel's node are looked up when it
+is among the four oldest live items, and the word of a walker cancel's node
+when the cancel takes its slot. Words named by links are looked up once the
+words that name them are valid. A valid entry is used as it is, an entry
+waiting for a read is waited for, and a missing word allocates an entry and
+issues a read. One compute span runs at a time. It reads the item's words from
+the cache, checks that the neighbours they name are the ones looked up, writes
+its new images into the cache and issues the same words as SRAM writes. A
+walker span starts only when the live item in progress cannot start its own.
+A read response for an entry that has been written since the read was issued
+is dropped, because the cache already holds a newer image. An entry is
+released when no item or slot names it and no read of it is in flight, and its
+last write has been issued to the lane's SRAM request queue. Because the
+lane's SRAM requests are granted in the order issued, a later read of a
+released word sees every write to it. Entries are reserved so that the live
+item in progress can always allocate, so the engine cannot stall for want of
+an entry.
 
 Session chains
 --------------
@@ -456,12 +472,12 @@ Kill barrier and walker interface
 A barrier marker for session ``s`` carries the kill reason in bits [2:0] of its client reference field (3 when they are zero). It is admitted from the port queue in order. The
 lane marks ``s`` killing in its session table, stops admitting anything behind
 the marker in that port queue until the barrier is acknowledged, waits until
-every item admitted before the marker has retired and every SRAM write of
+every live item admitted before the marker has retired and every SRAM write of
 those items has been granted, and then acknowledges the barrier. For a kill with reason 4 or 5 the lane then sends no record of the session and keeps its fills on the journal. The lane answers each walker cancel with its outcome (cancelled, retired as filled, or fault), and the walker counts the cancelled and traded orders and hands the counts to the port at the end of the walk, which reports them in the completion record.
 
 At login, a journal read (lane operation 3) sends an execution summary for each journal node of the session in the lane and frees the node. A walker cancel names the node, its level address, tag and session. If the
-node is resting, it is unlinked from its price queue, the level total is
-adjusted as for a cancel, and a cancel record with the kill's reason is sent or
+node is resting, its quantity leaves the level total at commit (see Holds), it
+is unlinked from its price queue, and a cancel record with the kill's reason is sent or
 counted. If the node is filled, it is only retired. A node that has traded
 since the barrier goes to the session's journal instead of the free list. A
 walker cancel whose tag or session does not match the node is dropped and
@@ -629,7 +645,7 @@ read granted after a write to the same word returns the written data. A write's 
      - Class
    * - 0 to 3
      - lanes 0 to 3
-     - live, walker cancels marked walker
+     - live, walker cancels included
    * - 4
      - free list
      - live

@@ -17,7 +17,8 @@ enabled. This takes 4096 cycles (45.5 us), during which ``req_ready``,
 
 Each port request, the walker cancel and the allocation are taken into
 holding registers first: a port's ``req_ready`` is high while its holding
-register is empty, ``wc_ready`` likewise, and two allocations are kept at hand
+register is empty, ``wc_ready`` while a walker slot is free (see Walker
+slots), and two allocations are kept at hand
 in a small FIFO. Every ready output of the lane is therefore a register, and an
 operation reaches the issue cycle one cycle after the handshake at the
 earliest.
@@ -101,8 +102,9 @@ Issue priority
        queue, work queue has room
    * - 5
      - walker cancel
-     - as for ports, fewer than four walker cancels unresolved, no port
-       waiting on a hold
+     - no aggressor walking, no band move pending, the oldest ready walker
+       slot, fewer than three walker cancels issued and not yet applied (see
+       Committing a walker cancel)
    * - 6
      - level update read
      - dirty level queued, room in the market data queue
@@ -221,32 +223,40 @@ cycles.
 Holds
 ~~~~~
 
-A client cancel or a walker cancel increments its instrument's hold count in
-stage 2 and queues its item. The node engine sends a total adjustment when it
+A client cancel increments its instrument's hold count in stage 2 and queues
+its item. The node engine sends a total adjustment when it
 has unlinked the node, or a zero adjustment when it rejects the cancel, and
 the adjustment decrements the count in stage 2. The count is read in stage 1 and
 corrected for the operation in stage 2 at that time, so stage 2 sees it
 registered. A new order that would cross an instrument with a non-zero hold
 count is not admitted. Its port is marked waiting, is skipped by the round
 robin, and is retried after the next adjustment commits. Resting orders of the instrument are admitted meanwhile.
-While any port waits, no walker cancel issues.
+A walker cancel takes no hold, because it commits with its node's exact
+quantity (see Committing a walker cancel).
 
 Node engine
 ~~~~~~~~~~~
 
-The node engine applies the items of its work queue (32 items) in order. The
-work queue is a block RAM with a registered read, and its oldest item is
-fetched into an output register, so an item that enters an empty queue reaches
-the engine three cycles later. An item ends by returning to the idle state,
-which retires it and takes the next item in the same cycle. The table read
-covers the queue entry, the four chain entries and the journal entry of one
-session (6 cycles). An insert, a chase step and a journal read start it in the
-cycle that takes the item. A cancel first gathers its node's two words, and
-then reads its tables while the lookups of its neighbours' words run beside
-the read. The item then computes its new words and writes each changed word in
-one cycle. An insert knows its words and links once the table read has
-delivered the queue tail and the chain tail, so its first write follows its
-last lookup, and the queue and chain tables are written beside it.
+The node engine applies node work to the SRAM through its node cache. Live
+items come from the work queue (32 items) in admission order. Walker cancels
+come from eight walker slots, in which each gathers its words before it
+commits, and are applied in commit order. One compute unit serves both, and
+runs one span at a time. A span reads the words that the item computes with
+from the cache and then writes each changed word in one cycle. A walker span
+starts only in a cycle in which the live item in progress cannot start its
+own, so a live item waits for at most the one walker span that is already
+running.
+
+The work queue is a block RAM with a registered read, and its four oldest live
+items are held in registers, so an item that enters an empty queue reaches the
+engine three cycles later. The oldest is the live item in progress. It reads
+its tables (the queue entry, the four chain entries and the journal entry of
+one session, 6 cycles), looks up the words it needs, and runs its span. A
+client cancel among the three younger items looks up its node's two words as
+it arrives there, and once they are valid the words that their queue and chain
+links name, so that its reads overlap those of the items ahead of it. A live
+item retires when its last span has ended and its records, adjustment and free
+are queued, and the next item becomes the item in progress in the same cycle.
 
 .. list-table:: Items
    :header-rows: 1
@@ -265,9 +275,9 @@ last lookup, and the queue and chain tables are written beside it.
      - client cancel
      - validate, unlink from queue and chain, cancel record, adjustment, free
    * - walker cancel
-     - walker
-     - validate, unlink, cancel record with the kill reason, adjustment, free
-       or journal
+     - walker slot, after its commit
+     - unlink from the queue, cancel record with the kill reason, free or
+       journal, no adjustment
    * - retire
      - order that did not rest
      - cancel record of an immediate-or-cancel remainder, word 1 written free,
@@ -287,20 +297,202 @@ node of a killing session that is filled in part gets state 3 and stays on its
 queue. A node on a price queue with state 3 is therefore resting and has
 traded since its session's barrier.
 
+Compute spans
+~~~~~~~~~~~~~
+
+A span first reads the item's own words from their cache entries, one word a
+cycle, and derives from them, and from its queue entry, the neighbours it
+needs. If a neighbour differs from the one that was looked up and is not zero,
+the span ends without a write, and the item looks the new neighbour up and
+runs its span again. An item's
+words are therefore not copied out of the cache before its span, because a
+walker span can change them in between. A neighbour's word stays in its entry
+and is written with one link field replaced.
+
+The live item in progress keeps its queue entry in a register from its table
+read, and its queue table writes rewrite the whole entry from that register. A
+walker span that writes a field of the same entry writes the register as well.
+A queue table read does not start in the two cycles after a walker span's table
+write, because the block RAM would return the old entry. The queue table is
+kept as a head table and a tail table of 4096 x 20 with their own write
+enables, in the same 10 EBR, so a walker span writes one field without reading
+the other.
+
+.. list-table:: Walker span
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - node's word 1 read, its links compared with the slot's neighbours, kill
+       reason of the session read
+   * - 2
+     - previous neighbour's word 1 written with the next link replaced, or the
+       head of the queue entry written
+   * - 3
+     - next neighbour's word 1 written with the previous link replaced, or the
+       tail of the queue entry written
+   * - 4
+     - node's word 1 written (state 0, or state 3 with the journal tail as its
+       previous link), answer to the walker, cancel record into the walker
+       record register, a resting node queued for freeing
+   * - 5
+     - traded node only: journal tail's word 1 written with the node as its
+       next link (no word for an empty journal), journal entry written
+
+A resting node takes cycles 1 to 4, a node traded in part cycles 1 to 5 and a
+node filled since the barrier (state 2, off its queue) cycles 1, 4 and 5. A
+fault (state 0, or a session that differs) ends after cycle 1 with answer 2
+and writes nothing. The answer outcomes are those of the Mass-cancel walkers
+section. A span starts only when the walker record register is empty and the
+request queue has room for its writes. The register enters the report queue of
+its port in a cycle in which the commit stage and the live item write no
+record and that queue is empty, so at most one walker record waits in a lane
+ahead of a later acknowledgement.
+
+Each walker has a journal register in the lane (session, head and tail node)
+and a journal pin on the tail's word 1. A chain read loads the register from
+the session's journal entry, and looks up the tail's word 1 if the journal is
+not empty. Cycle 5 moves the pin to the node's entry.
+
+Walker slots
+~~~~~~~~~~~~
+
+A walker cancel from the walker input takes the first free slot, and
+``wc_ready`` is high while a slot is free. A chain read passes from the walker
+input to admission as before and becomes a live item.
+
+.. list-table:: Walker slot states
+   :header-rows: 1
+
+   * - State
+     - Work
+     - Left when
+   * - node
+     - looks up the node's word 1
+     - the word is valid, and the slot has taken its links and state from the
+       read response, or from the cache in a cycle without a span
+   * - neighbours
+     - looks up the word 1 of the previous and next node on the queue (state 1
+       or 3), and needs its walker's journal pin valid (state 2 or 3)
+     - every word is valid
+   * - ready
+     - waits to issue
+     - it issues
+   * - issued
+     - passes the commit stages
+     - committed in stage 2 + 1, or back to ready if sent back or squashed
+   * - committed
+     - waits for its span, and looks up new neighbours after a span that ended
+       in cycle 1
+     - its span ends after cycle 4 or 5
+
+A slot pins every word that it has looked up until it is freed. When a walker
+span unlinks a node, a slot whose node is that node's next takes the unlinked
+node's previous as its own previous neighbour, and a slot whose node is its
+previous takes its next, each with the entry pinned. This bypass keeps a walk
+of neighbouring nodes from ending its spans in cycle 1. It needs no further
+care, because cycle 1 compares the links anyway.
+
+Committing a walker cancel
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A walker cancel commits with its node's exact quantity and takes no hold. The
+oldest ready slot issues at priority 5 (see Issue priority) while fewer than
+three walker cancels are issued and not yet applied. In stage 1 it reads its
+node's quantity, session and state from the quantity shadow of the node cache,
+and its instrument's take count. The quantity to remove is the remaining
+quantity for a node of its session in state 1 or 3, and zero for state 2, for
+state 0 and for another session. In stage 2 the walker cancel is sent back to
+its slot if the take count that it read was not zero. Otherwise it subtracts
+the quantity from the forwarded total as a take does, the bitmap bit following
+from the equality, and marks the level dirty. It sends no record and queues no
+work item from the commit stage, and its slot becomes committed in stage 2 +
+1. A walker cancel behind a crossing order in stages 0 to 2 is squashed like
+any other operation and issues again from its slot.
+
+The take count of an instrument is the number of takes committed whose chase
+item has not ended. A take adds one in stage 2, and the node engine subtracts
+one when it ends a chase item, after the last step has written the cache. The
+two changes are kept as two counts per instrument in distributed RAM, one
+written by each side, and the take count is their difference. With the count
+zero in stage 1, no chase can change the node before its walker span (a take
+committed after the walker cancel is held by the chase rule below), so the
+quantity read in stage 1 is the quantity that the span removes.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+Live items are applied in admission order and walker cancels in commit order.
+Between the two streams the following rules hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - a walker cancel is sent back in stage 2 unless its instrument's take
+       count was zero in stage 1, where it also read its quantity
+     - the total it removes is then the node's final quantity
+   * - a chase item does not start while a walker cancel of its instrument is
+       committed and not yet applied
+     - the take was committed against a total without that node
+   * - a walker span compares its node's links in cycle 1 and ends without a
+       write if a non-zero link differs from its slot's neighbour
+     - a live item may have unlinked a neighbour or appended behind the node
+   * - a walker span that writes the queue entry held by the live item in
+       progress writes that register too
+     - the live item rewrites the whole entry from the register
+   * - a walker span starts only when the live item in progress cannot start
+       its span
+     - a live item waits for at most one walker span
+   * - a walker slot pins every word it has looked up
+     - its span and its stage 1 read must find the node's entries
+   * - the barrier waits for the live items before it, not for walker cancels
+     - a walker cancel writes no word 0, so it cannot leave a chain word stale
+       for a walker
+
+A walker cancel can therefore be applied ahead of live items admitted before
+it. It changes only the word 1 of its node and of the node's queue neighbours,
+the queue entry of its level and the journal of its own session. The live
+items whose result it could change are the chases of its level, which the
+first two rules hold apart. Every other live item finds the words in the cache
+as the walker span left them.
+
 Node cache
 ~~~~~~~~~~
 
-The cache has 16 fully associative entries of one SRAM word each. An entry is
+The cache has 32 fully associative entries of one SRAM word each. An entry is
 free, pending (read in flight) or valid, and a valid entry always holds the
-newest image of its word, because every engine write goes to the cache and to
-the SRAM request queue in the same cycle. A lookup takes two cycles. Its
-address is compared with every entry in the first, and in the second the hit
-is used or a read is issued into a victim entry, while the next word is
-picked. Victims are taken round robin. The entry after the last one taken is
-used if it is free or valid and not pinned, otherwise the lowest-numbered such
-entry. Entries that the current item has looked up are pinned until the item
-ends (a chase step and a journal node end their own pins), and an item pins at
-most seven, so a victim always exists.
+newest image of its word, because every span writes to the cache and to the
+SRAM request queue in the same cycle. One lookup starts a cycle. Its address is
+compared with every entry and with the entry being allocated in that cycle, so
+two lookups of one word in a row share an entry, and in the next cycle the hit
+is used or a read is issued into a victim entry. Lookups are taken in this
+order: the live item in progress, the younger live items oldest first, the
+walker slots oldest first.
+
+Each entry has a pin for each owner: the live item in progress, the three
+younger live items, the eight walker slots and the journal pin of each walker
+(14 bits). An owner's pins are cleared when it retires or is freed, and a chase
+step and a journal node end their own pins. An entry can be a victim when it is
+free, or valid and unpinned. Victims are taken round robin. The entry after the
+last one taken is used if it can be a victim, otherwise the lowest-numbered one
+that can.
+
+A younger live item allocates an entry only if at least 8 entries would still
+be victims afterwards, and a walker slot only if at least 14 would. The 8
+cover the seven words of the largest item and the entry of a posted chain tail
+update, so the live item in progress always finds an entry. The 6 more leave
+room for a client cancel that looks ahead.
+
+Read responses enter a 16-entry response queue, and are written into the
+cache in cycles without a span write, because the cache data has one write
+port. A read response for an entry that has been written since the read was
+issued is dropped, because the cache already holds a newer image. The
+quantity shadow is a 32 x 24 distributed RAM that holds the quantity, session
+and state of every word 1 in the cache. It is written with the cache data and
+read only by a walker cancel in stage 1.
 
 The words of a new node (an insert's two words, a retired node's word 1) take
 an entry without a read. On a hit the entry is reused, and if it is pending
@@ -309,17 +501,14 @@ made valid with the new word. The words stay cached after the item until
 round robin reaches their entries, so a cancel or chase soon after an insert
 can find them.
 
-The engine holds the two words of the item's own node in registers. A word of
-a neighbour is not copied out of the cache. It stays in its pinned entry, and
-its write takes the entry and replaces one link field: the next link for a
-chain or queue predecessor, the previous link for a successor. The entry
-cannot change in between, because it is pinned and every write of the word is
-made by the engine itself.
-
-Because the lane's requests are granted in issue order, an entry can be
-replaced as soon as it is not pending. At most 16 requests are outstanding.
-Requests of a walker cancel are marked live while any live item waits in the
-work queue.
+One request enters the SRAM request queue in a cycle, the span's write if
+there is one and otherwise a lookup's read. Every request of the lane is sent as a live request, so
+the arbiter never holds a live read of the lane behind a walker request of the
+same lane. Requests of walker slots and walker spans are made only while
+fewer than 8 of them are outstanding, which bounds how many of them a live
+read can find ahead of it (see Rates and budgets, Fairness). Because the
+lane's requests are granted in issue order, an entry can be replaced as soon as
+it is not pending, and at most 16 requests are outstanding.
 
 Posted chain tail update
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,8 +556,8 @@ oldest item computes with and every valid entry equals the newest image, with
 the posted word counted as a write pending until its merged write is queued.
 The model passes. It reports ``invariant "cache holds the latest image"
 failed`` when a lookup of the posted word takes the read's data without the
-link (cancel A and C, sell 1 lot, which takes node 1 and posts B's chain word
-because B's entry has been released, then cancel B before the read returns),
+link (cancel C, then sell 1 lot, which posts A's chain word because A's entry
+has been released, then cancel A before the read returns),
 and ``invariant "sram image" failed`` when the link is not merged at all.
 The model keeps the FIFO place as well, but its request queue is 10 deep and
 an item computes only with five places free, so it passes without the place
@@ -396,14 +585,14 @@ too and does not show that the place is needed.
      - 6
      - 5
    * - walker cancel, resting node
-     - 6
-     - 5
+     - 3
+     - 3
    * - walker cancel, node traded in part, to the journal
-     - 7
-     - 6
-   * - walker cancel, filled node, to the journal
-     - 5
+     - 3
      - 4
+   * - walker cancel, filled node, to the journal
+     - 1
+     - 2
    * - chase step, killing session's node filled in full
      - 3
      - 2
@@ -418,17 +607,20 @@ Every read is saved when the word is cached, so a cancel of a node next to one
 the engine has just handled costs up to 4 reads fewer. The chain tail read of
 an insert is not waited for when it is posted. Every other read miss adds one
 SRAM round trip for the words gathered in one phase, and a cancel has two
-dependent phases (the node, then its neighbours).
+dependent phases (the node, then its neighbours). A walker cancel's reads are
+made by its slot before it commits. The journal tail of a traded node is
+pinned, so it is not read again.
 
 Engine rate
 ~~~~~~~~~~~
 
-The rates below were measured in the lane unit testbench
-(``sh tests/unit/lane/run.sh``, then ``LANE_RATES=1 build/lane/tb_A/tb_lane``,
-and the same for variant B), with the SRAM answering in 6 to 20 cycles and 80 %
-of cycles granted. They are the same in both variants.
+The engine as built applies one item at a time. The rates below were measured
+in the lane unit testbench (``sh tests/unit/lane/run.sh``, then
+``LANE_RATES=1 build/lane/tb_A/tb_lane``, and the same for variant B), with the
+SRAM answering in 6 to 20 cycles and 80 % of cycles granted. They are the same
+in both variants.
 
-.. list-table:: Cycles per item
+.. list-table:: Cycles per item, as built
    :header-rows: 1
 
    * - Item stream
@@ -445,10 +637,136 @@ of cycles granted. They are the same in both variants.
      - 63.4
 
 At 90 MHz a lane retires about 2.36 M walker cancels a second, so a 64K-order
-session held in one lane takes about 27.8 ms, against the requirement's 10 ms
-(about 46 ms before the items overlapped). Four ports inserting on one level
-of one lane no longer back up the commit, and the case ``r3_four_ports`` has a
-worst acknowledgement of 724 ns (2,566 ns with one item at a time).
+session held in one lane takes about 27.8 ms, against the requirement's 10 ms.
+Four ports inserting on one level of one lane do not back up the commit, and
+the case ``r3_four_ports`` has a worst acknowledgement of 724 ns.
+
+The walker cancel case was run once more with the engine's state counted in
+every cycle, by a count added to a copy of the testbench. Its walker cancels
+name neighbouring nodes of one level, so the node's own words mostly hit the
+cache.
+
+.. list-table:: Cycles per walker cancel as built, 32 in a row
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - node's two words gathered (states WC_0 and WC_1)
+     - 7.0
+   * - table read, with the neighbour lookups beside it
+     - 8.0
+   * - waiting for the neighbours' words after the table read (WC_3)
+     - 13.8
+   * - writes
+     - 3.8
+   * - record, adjustment, free, end of item and idle
+     - 7.5
+   * - total, including the case's settling (the case itself counts 38.2)
+     - 40.2
+
+The neighbours' round trip and the table read come one after the other while
+nothing else runs, and a walker cancel needs no table read at all, because it
+changes no chain. With nodes that are not neighbours the node's own words miss
+as well and add a second round trip of about 16 cycles. The design above
+removes each of these from the walker cancel's time in the engine. Its words
+are gathered in its slot while other work runs, its span takes 4 cycles, and
+its record, answer and free leave in the span's own cycles.
+
+.. list-table:: Walker cancels per lane, derived, not yet measured
+   :header-rows: 1
+
+   * - Limit
+     - One level, in queue order
+     - Nodes apart
+   * - compute unit, 4 cycles a span beside the live spans
+     - 20.3 M/s
+     - 20.3 M/s
+   * - request port, 3 or 6 requests beside the live requests
+     - 25.9 M/s
+     - 13.0 M/s
+   * - walker requests, 8 outstanding over a 16-cycle round trip
+     - 15.0 M/s
+     - 7.5 M/s
+   * - slots, 8 over 29 cycles each, or 6 (for want of entries) over 47
+     - 24.8 M/s
+     - 11.5 M/s
+   * - engine
+     - 15.0 M/s
+     - 7.5 M/s
+
+The live load is the lane's share of three ports sending cancels, 1.116 M/s,
+each a span of at most 8 cycles and 11 requests, so 8.9 M cycles and 12.3 M
+requests a second. In a walk of one level in queue order the next node's word
+1 is the one that the slot of that node reads, so a walker cancel costs one
+read and two writes (the node and its successor, the head being a table
+write). With nodes apart it costs three reads and three writes. A slot is held
+for the gathering (one round trip and 4 cycles, or two and 6), issue and
+commit (5 cycles) and the span (4 cycles), with a few cycles of queueing
+added. The walk times that follow from these rates and the SRAM's own limits
+are derived in Rates and budgets, Walker latency.
+
+Estimated cost
+~~~~~~~~~~~~~~
+
+The figures below are an estimate for one lane, made from the widths above.
+Nothing has been synthesized.
+
+.. list-table:: Estimated change per lane
+   :header-rows: 1
+
+   * - Part
+     - LUT4
+     - TRELLIS_FF
+     - TRELLIS_DPR16X4
+   * - node cache of 32 entries (compare, victim, states, data)
+     - 330
+     - 390
+     - 16
+   * - pins of 14 owners
+     - 120
+     - 430
+     - 0
+   * - quantity shadow (32 x 24)
+     - 25
+     - 0
+     - 12
+   * - response queue (16 x 69)
+     - 30
+     - 10
+     - 18
+   * - eight walker slots with the neighbour bypass
+     - 450
+     - 880
+     - 0
+   * - walker span, journal registers, record register
+     - 200
+     - 150
+     - 0
+   * - take counts, two per instrument
+     - 40
+     - 0
+     - 8
+   * - three live items looking ahead
+     - 150
+     - 110
+     - 0
+   * - walker cancel states taken out of the live sequence
+     - -150
+     - -40
+     - 0
+   * - total
+     - 1,195
+     - 1,930
+     - 54
+
+In the lane's own count (LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4) this is about
+1,400 logic cells a lane, 5,600 for four lanes, or 6.7 % of the device's
+83,640. Variant A would rise from 80.5 % to about 87 % and variant B from
+90.8 % to about 97.5 %. No block RAM is added, because the queue table keeps
+its 10 EBR. The walker slots and the cache size are the main terms. Six slots
+and 24 entries would save about 250 cells a lane, but would leave a walk with
+nodes apart the entries of three slots, about 5.7 M/s, so the engine would
+again set the walk time.
 
 Frees and the barrier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -461,9 +779,10 @@ been granted. The tag offered with it is the tag of its last allocation.
 A barrier marker commits in stage 2 and queues a barrier item carrying the
 session and its kill reason, taken from ``client_ref[2:0]`` of the marker (3
 when zero). The port queue is then blocked. The lane waits until the engine has
-retired every item up to and including the barrier item, then until every write
-queued up to that moment has been granted, and then pulses ``barrier_ack`` for
-one cycle and unblocks the port. The engine takes the barrier item only when no posted chain
+retired every live item up to and including the barrier item, then until every
+write queued up to that moment has been granted, and then pulses
+``barrier_ack`` for one cycle and unblocks the port. Walker cancels are not
+waited for, because they write no word 0. The engine takes the barrier item only when no posted chain
 tail update is open, so the writes counted for the barrier include every
 merged write of the items before it.
 
@@ -482,10 +801,12 @@ session as an execution summary at login. The cancel record of a walker cancel
 is not sent either. The lane keeps no count of these cancels, because no lane
 output could carry it. A kill with reason 3 or 7 sends both records.
 
-A walker cancel whose tag, level or session does not match the node, or whose
-node is free, is dropped, counted in the engine's walker fault counter (which
-no register shows), and its hold is released. A resting node
-is unlinked and cancelled. A node with state 2 or 3 has traded since the
+A walker cancel whose node is free or belongs to another session, as its
+stage 1 read shows, removes nothing from the total, is answered as a fault and
+counted in the engine's walker fault counter (which no register shows). Its
+level and tag come from the walker's own read of word 0, which is current
+because only this cancel frees the node, and the lane does not read word 0 to
+check them. A resting node is unlinked and cancelled. A node with state 2 or 3 has traded since the
 barrier and goes to the tail of its session's journal in this lane, linked
 through word 1 with state 3 and its remaining quantity. Port operation code 3
 (journal read) walks that journal, sends an execution summary (0x85) for every
@@ -512,8 +833,8 @@ in its register. The commit stage has priority and the node engine waits for
 a cycle in which the commit stage writes nothing and its record's queue is not
 full. A port whose report unit stops taking records
 therefore stops the node engine, and through the work queue the lane, once
-the queue is full. Walker cancel records share the queues, so they have no
-credit of their own.
+the queue is full. A walker cancel record enters a queue only when the queue
+is empty (see Compute spans), so it has no credit of its own.
 
 Session chains
 ~~~~~~~~~~~~~~
