@@ -9,7 +9,8 @@ SRAM accesses per operation
 
 One access is one 72-bit word read or written. A link update is a
 read-modify-write of one word, two accesses, unless the node cache holds the
-word.
+word. A node that is cancelled or filled in full has its word 1 written with
+state 0, so that a stale cancel of it is rejected.
 
 .. list-table::
    :header-rows: 1
@@ -23,24 +24,29 @@ word.
      - 7
    * - live cancel
      - read both words, read-modify-write both queue neighbours' word 1 and
-       both chain neighbours' word 0, one free queue write
-     - 11
+       both chain neighbours' word 0, write word 1, one free queue write
+     - 12
    * - chase step, node filled in full
      - read word 1, read-modify-write the next node's word 1, read word 0,
-       read-modify-write both chain neighbours' word 0, one free queue write
-     - 9
+       read-modify-write both chain neighbours' word 0, write word 1, one
+       free queue write
+     - 10
    * - chase step, node filled in part
      - read-modify-write word 1
      - 2
-   * - walker cancel
-     - the walker reads word 0; the lane reads word 1, read-modify-writes
-       both queue neighbours' word 1 and writes the free queue
-     - 7
+   * - walker cancel, nodes apart
+     - the walker reads word 0, the lane reads word 1, read-modify-writes both
+       queue neighbours' word 1 and writes word 1, one free queue write
+     - 8
+   * - walker cancel, one level in queue order
+     - the walker reads word 0, the lane reads the next node's word 1 (which
+       is also the next cancel's own word) and writes it, writes word 1, one
+       free queue write
+     - 5
 
-The node cache removes the reads of words that an older item has just
-written. Cancels of neighbouring nodes on one level in a row, as a walk of a
-session on one level makes them, share a neighbour word each, so a walker
-cancel there costs 5 accesses.
+These counts include the write of the node's word 1, which the lane's table
+of accesses per item has and which the counts of 11, 9 and 7 used here before
+left out.
 
 Walker share
 ------------
@@ -59,38 +65,58 @@ for the whole design under full load.
    * - Case
      - Live load
      - Walker share
-     - Walk time
+     - Walk, one level
+     - Walk, nodes apart
      - Limit
-   * - 64K-order session, four ports inserting
-     - 4 x 1.488 M x 7 = 41.7 M/s
-     - 78.3 M/s
-     - 65,536 x 7 / 78.3 M = 5.9 ms
-     - 10 ms
-   * - 64K-order session, four ports cancelling
-     - 4 x 1.488 M x 11 = 65.5 M/s
-     - 54.5 M/s
-     - 65,536 x 7 / 54.5 M = 8.4 ms
-     - 10 ms
-   * - lost port with 512K orders, three ports inserting
+   * - 64K-order session, three ports inserting
      - 3 x 1.488 M x 7 = 31.3 M/s
      - 88.7 M/s
-     - 524,288 x 7 / 88.7 M = 41.4 ms
+     - 3.7 ms
+     - 5.9 ms
+     - 10 ms
+   * - 64K-order session, three ports cancelling
+     - 3 x 1.488 M x 12 = 53.6 M/s
+     - 66.4 M/s
+     - 4.9 ms
+     - 7.9 ms
+     - 10 ms
+   * - 64K-order session, four ports cancelling
+     - 4 x 1.488 M x 12 = 71.4 M/s
+     - 48.6 M/s
+     - 6.7 ms
+     - **10.8 ms**
+     - 10 ms
+   * - lost port with 512K orders, three ports inserting
+     - 31.3 M/s
+     - 88.7 M/s
+     - 29.6 ms
+     - 47.3 ms
      - 60 ms
    * - lost port with 512K orders, three ports cancelling
-     - 3 x 1.488 M x 11 = 49.1 M/s
-     - 70.9 M/s
-     - 524,288 x 7 / 70.9 M = 51.8 ms
+     - 53.6 M/s
+     - 66.4 M/s
+     - 39.5 ms
+     - **63.2 ms**
      - 60 ms
 
-At the requirements' 70% (105 M/s) the cancelling cases take 11.6 ms and
-65.7 ms and miss both limits, which is why the specification requires 80%.
+A walk time is the number of orders times 5 or 8 accesses over the walker
+share. The requirements load the other three ports. Four ports are loaded only
+when a session is killed by command on a port that stays up, and that walk is
+set by its own link anyway (Report capacity). The lost port with every message
+a cancel and every order of the port apart from the next misses 60 ms at 80%
+efficiency. At the controller's measured 92.7% (139 M/s) the same case takes
+524,288 x 8 / 85.5 M = 49.1 ms and the four-port case 7.8 ms, but that
+efficiency is not shown for the whole design.
 
 Live traffic has priority, so these figures hold only while live traffic stays
-within 11 accesses a message on average. An aggressor that sweeps a book built
-up earlier costs 9 accesses for each order it fills in full, and a sustained
+within 12 accesses a message on average. An aggressor that sweeps a book built
+up earlier costs 10 accesses for each order it fills in full, and a sustained
 stream of such sweeps can take the whole SRAM for as long as the book lasts.
 The walk is then delayed by exactly the accesses that the sweeps use, and no
-other bound is given.
+other bound is given. A walker cancel also waits in its slot while a chase of
+its instrument is unapplied, so a sustained stream of crossing orders on one
+instrument holds the walk of that instrument's orders, and of the lane's walker
+cancels behind them, for as long as it lasts.
 
 Walker latency
 --------------
@@ -98,16 +124,58 @@ Walker latency
 The walker follows a chain one read round trip per node. With ``C`` chains
 chased at once, it can issue ``C`` node reads per round trip, which is
 ``C / 178 ns``. A session spread over four lanes has 16 chains (90 M nodes a
-second) and one held in one lane has 4 (22.5 M nodes a second), both above the
-7.8 M walker cancels a second that the access share allows in the worst case
-above. The lane admits at most four unresolved walker cancels at once, and a
-walker cancel is resolved after one round trip and a few cycles of the node
-engine (about 20 cycles), which would give 4 / 222 ns = 18 M walker cancels a
-second per lane. The node engine as built takes 38.2 cycles per walker cancel
-(Matching lane implementation, Engine rate), or 2.36 M a second per lane. A
-session held in one lane is therefore bound by its engine and takes about
-27.8 ms for 64K orders, against 10 ms. Spread over four lanes the engines
-give 9.4 M a second, and the access share is the bound.
+second) and one held in one lane has 4 (22.5 M nodes a second).
+
+Each lane's node engine gives 15.0 M walker cancels a second in a walk of one
+level in queue order and 7.5 M with nodes apart, with three ports' cancels in
+that lane's share (Matching lane implementation, Engine rate). These figures
+are derived, not yet measured. The responses of the SRAM leave through two
+return buffers of 90 M responses a second, and one of them serves the walked
+lane, its partner lane, the free list and, at worst, the walker. With three
+ports cancelling, the two lanes' live requests take 24.6 M of it and the free
+list's writes for live cancels 4.46 M. Each walker cancel adds the lane's 3 or
+6 responses, the walker's 1 and the free list's 1.
+
+.. list-table:: 64K-order session, three ports cancelling
+   :header-rows: 1
+
+   * - Session held
+     - Walker chase
+     - Lane engines
+     - Return buffer
+     - SRAM share
+     - Walk time
+   * - in one lane, one level
+     - 22.5 M/s
+     - 15.0 M/s
+     - 12.2 M/s
+     - 13.3 M/s
+     - 5.4 ms
+   * - in one lane, nodes apart
+     - 22.5 M/s
+     - 7.5 M/s
+     - 7.6 M/s
+     - 8.3 M/s
+     - 8.7 ms
+   * - over four lanes, one level each
+     - 90 M/s
+     - 60 M/s
+     - 17.4 M/s
+     - 13.3 M/s
+     - 4.9 ms
+   * - over four lanes, nodes apart
+     - 90 M/s
+     - 30 M/s
+     - 12.2 M/s
+     - 8.3 M/s
+     - 7.9 ms
+
+The walk time is 65,536 over the lowest of the four rates. A session in one
+lane with nodes apart is set by three rates within 11 % of each other (lane
+engine, return buffer and SRAM share) and keeps 13 % of the 10 ms. Its engine
+rate rests on a 16-cycle round trip for the lane's walker requests, of which 8
+can be outstanding. With a 20-cycle round trip under this load, which has not
+been measured, the walk would take 10.9 ms.
 
 Acknowledgement path
 --------------------
@@ -141,28 +209,81 @@ left out the padding of a short frame and the next frame's header, which make
 it 544 ns, so the margin is 126 ns. The testbench measures at most 690 ns at
 the pins with four ports at line rate spread over the lanes.
 
-An order that would cross an instrument with an unresolved cancel waits for
-that cancel (see Holds). The wait is the node engine's backlog ahead of the
-cancel plus one round trip. With at most four walker cancels and the live
-cancels of four ports ahead of it, this is about 8 items, 28 cycles with
-overlapped reads, or 311 ns, which the 126 ns margin does not cover. A
-crossing order behind a cancel can therefore miss 1.5 us; the requirement
-names resting orders, which never wait on a hold. The node engine as built
-takes about 40 cycles per cancel (41.9 for a client cancel, 38.2 for a walker
-cancel), so the same wait is 8 x 40 = 320 cycles, about 3.6 us. The testbench
-measures the path at the pins.
+An order that would cross an instrument with an unresolved client cancel
+waits for that cancel (see Holds). Walker cancels take no hold. With the live
+cancels of four ports ahead of it, the four look ahead together, so the last
+is applied after its two dependent reads (2 x 16 cycles) and four spans of at
+most 8 cycles. Its adjustment and the order's second issue take 7 cycles more,
+71 cycles or 789 ns in all, which the 126 ns margin does not cover. A crossing
+order behind client cancels can therefore miss 1.5 us. The requirement names
+resting orders, which never wait on a hold. The testbench measures the path at
+the pins.
 
 Fairness
 --------
 
-A mass cancel can delay another session's operation only through the walker
-cancel being admitted in that cycle (11 ns), a hold on the same instrument
-(311 ns, above), one walker access already granted at the SRAM (7 ns), and one
-cancel record on the wire ahead of an acknowledgement on a shared port
-(128 ns). The sum, 457 ns, is under the 1 us fairness limit for an 8-item
-backlog of 28 cycles. With the node engine as built, the hold alone can last
-about 3.6 us, so the fairness limit is not met for a crossing order on an
-instrument that the walk is cancelling.
+A walk can delay another session's message only in the ways below. Each row
+gives the largest difference that the walk makes, as Delay of other sessions
+in the Mass-cancel walkers section defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Largest delay
+     - Reason
+   * - admission
+     - 0
+     - walker cancels issue below the ports and send no total adjustment
+   * - holds
+     - 0
+     - walker cancels take no hold
+   * - compute unit
+     - 56 ns
+     - one walker span of at most 5 cycles already running when a live item
+       becomes ready. A live item that is ready when a span ends goes first,
+       so the wait does not add up along the live items.
+   * - SRAM requests of the walked lane
+     - 322 ns a read
+     - at most 8 walker requests ahead of the read, each taking one
+       round-robin turn of the live requesters (5 clk_sram cycles with the
+       three other lanes and the free list offering, 267 ns), and the span's
+       writes ahead of it at the request queue for at most 5 cycles (56 ns).
+       The walkers' own reads of word 0 are walker requests.
+   * - SRAM requests of another lane
+     - 7 ns a read
+     - one grant to the walked lane's port in the round robin
+   * - reports
+     - 184 ns
+     - one walker cancel record in the lane's report queue ahead (one turn of
+       the report unit, 56 ns) and one cancel record on the wire (128 ns)
+
+A resting order is acknowledged at commit, and so is a crossing order that
+finds no hold, so the walk delays either by at most 184 ns. A client cancel in
+the walked lane makes two dependent reads (its words, then its neighbours'),
+so it is delayed by at most 56 + 2 x 322 + 184 = 884 ns. A crossing order that
+waits on such a cancel's hold is delayed by the same amount, because the hold
+ends when that cancel's adjustment commits, and its acknowledgement then
+passes the same report path. A message in another lane is delayed by at most
+2 x 7 + 184 = 198 ns. The longest, 884 ns, is under the 1 us fairness limit.
+
+The bound rests on three conditions that the fairness runs must confirm:
+
+- The arbiter forces no more changes of bus direction on the lane's reads
+  than it would without the walk. A phase of the other direction can last 17
+  grants, and the walker's writes can lengthen write phases, so this is
+  assumed, not derived.
+- At most the four live items that look ahead are waiting in the walked lane.
+  Items behind them start their reads only as the first ones retire, and each
+  further group of four adds the read terms once more.
+- The port's report unit takes a walker cancel record only while its class 2
+  queue has room. Its intake register stops every source while a class queue
+  is full, and the report unit as built has no such credit, so for a kill by
+  command on a loaded port the report term is not bounded yet.
+
+The engine as built bounds none of this. A crossing order there waits on the
+hold of up to four walker cancels and the live cancels of four ports, about
+8 x 40 cycles or 3.6 us.
 
 Report capacity
 ---------------
@@ -177,10 +298,10 @@ one record and the port carries records with 84 bytes each, which is enough at
 that load.
 
 A session killed by command on a port that stays up has its cancels sent on
-its own port. At the 7.8 M cancels a second of the worst access share the port
-cannot keep up (7.53 M records a second, less its acknowledgements), so the
-walker is held by report credit, and a 64K-order walk then takes 65,536 / 7.53
-M = 8.7 ms, inside the 10 ms limit.
+its own port. At the walk rates of Walker latency the port cannot keep up
+(7.53 M records a second, less its acknowledgements), so the walker is held by
+its records, which wait in the lanes' walker record registers, and a
+64K-order walk then takes 65,536 / 7.53 M = 8.7 ms, inside the 10 ms limit.
 
 Variant B sweeps
 ----------------

@@ -71,32 +71,44 @@ The checks are:
 Lane pipeline model
 -------------------
 
-The model has one lane, one level and one session chain. Nodes 1, 2 and 3
-(A, B and C, with 1, 2 and 1 lots) rest on the level's queue and on the chain
-in that order. Node 4 is held by another lane at the start, so a new order can
-only take a node that this lane has freed. Every cycle the model may offer one
-operation to admission: a cancel of A, B or C (each once, with the original
-tag), a buy of 1 or 2 lots (twice) that crosses the level, or one sell of 1 lot
-that rests. A cancel of a node that has been freed and taken again carries the
-old tag and must be rejected. The arbiter may refuse the lane's SRAM request in
-any cycle, but never in two cycles running.
+The model has one lane, one level and one session chain. Nodes 1, 2 and 3 (A,
+B and C, with 1, 2 and 1 lots) rest on the level's queue in that order. A and
+C belong to one session and are on the chain. B belongs to a killed session
+whose chains the walker has already read, so B is on no chain here and gets no
+client cancel, and one walker cancel of B can arrive in any cycle. Node 4 is
+held by another lane at the start, so a new order can only take a node that
+this lane has freed. Every cycle the model may offer one operation to
+admission: a cancel of A or C (each once, with the original tag), a buy of 1
+or 2 lots (twice) that crosses the level, or one sell of 1 lot that rests. A
+cancel of a node that has been freed and taken again carries the old tag and
+must be rejected. The arbiter may refuse the lane's SRAM request in any cycle,
+but never in two cycles running.
 
 The commit stage has three cycles. Stage 1 reads the total before the write of
 the same cycle, stage 2 decides, and stage 3 writes and hands the node work to
 the engine. Stage 2 takes the total from the operation in stage 3 if that one
 writes the level, otherwise from the operation that wrote in the previous
-cycle, otherwise from its own read. A cancel writes nothing at commit. The
-engine's total adjustment is admitted ahead of every other operation and
-decrements the hold count at admission.
+cycle, otherwise from its own read. A cancel writes nothing at commit, and a
+walker cancel subtracts its quantity as a buy's take does. The engine's total
+adjustment is admitted ahead of every other operation and decrements the hold
+count at admission, and the walker cancel is admitted in a cycle that no other
+operation takes.
 
-The node engine, the node cache and the SRAM follow the specification's Node
-engine section. The SRAM executes the lane's requests in issue order, one in a
-granted cycle, and returns a read in the following cycle. The cache holds up to
-all eight words of the four nodes. An insert whose chain tail word misses posts
-its update as the Posted chain tail update section of the lane describes: the
-read is issued, the new link is held, and the merged word is written when the
-read returns. One update can be open at a time, and a lookup of the posted word
-waits for the read.
+The node engine, the node cache, the walker slot and the SRAM follow the Node
+engine section of the lane. The SRAM executes the lane's requests in issue
+order, one in a granted cycle, and returns a read in the following cycle. The
+cache holds up to all eight words of the four nodes. The live item in progress
+copies its queue table entry one cycle after it becomes the oldest, and
+computes from the copy. One span runs in a cycle, the live item's first, and
+it computes and writes in that cycle. The walker slot gathers B's word 1 and
+then its neighbours' word 1, issues while no take is unapplied and no buy is
+in the commit stages, and reads B's quantity as it issues. A killed node that
+a chase fills in full leaves its queue and waits for the walker, and one that
+has traded goes to the journal at its walker span. An insert whose chain tail
+word misses posts its update as the Posted chain tail update section of the
+lane describes: the read is issued, the new link is held, and the merged word
+is written when the read returns. One update can be open at a time, and a
+lookup of the posted word waits for the read.
 
 The checks are:
 
@@ -106,21 +118,28 @@ The checks are:
    * - Check
      - Rule
    * - stale image
-     - every word that the oldest item computes with, and every valid cache
-       entry, equals the newest image written
+     - every word that a span computes with, and every valid cache entry,
+       equals the newest image written
    * - SRAM image
      - a word with no write pending in the SRAM equals the newest image
    * - queues, chains and totals
      - whenever the lane is quiet, the queue and the chain are doubly linked,
-       hold the same nodes, exclude every free node, and the level total equals
-       the sum of the queue's quantities
+       hold the same nodes apart from the killed one, exclude every free node
+       and the journal's node, and the level total equals the sum of the
+       queue's quantities
    * - order
-     - no fill after a node's cancel, no chase past the end of the queue, no
-       level total below zero, no read response for an entry that did not ask
-       for it
+     - no fill after a node's cancel (a walker cancel counts from its commit),
+       no chase past the end of the queue, no level total below zero, no read
+       response for an entry that did not ask for it, no walker span while the
+       live item in progress can compute
    * - deadlock
      - no more than three granted cycles in a row pass without progress while
        work is pending
+
+With the walker slot the model explores 2,412,480 states in about 100 seconds
+with two threads, so it is not cut down further. The ownership model still
+applies a walker cancel in admission order, with a hold and a total
+adjustment, as the engine did before the walker slots.
 
 Link model
 ----------
@@ -206,6 +225,21 @@ Node engine:
   item has asked to read (a new node's words while a stale cancel of the
   node's earlier order is queued). The entry takes the new image at once, and
   the read response is dropped.
+- The lane reads a walker cancel's quantity and its instrument's take count in
+  stage 1, and sends the cancel back in stage 2 if the count was not zero. A
+  walker cancel behind a crossing order is squashed. The model reads both as
+  the cancel issues and keeps it from issuing while a buy is in the commit
+  stages. Either way the read follows every take older than the cancel, and
+  no younger take can be chased before the walker span.
+- The take count falls when a chase's quantity is used up, before the free
+  step of a node that it emptied, because that step changes no quantity.
+- A walker span that finds a changed link ends without a write, and its slot
+  gathers the new neighbour while it stays committed. A zero link needs no
+  word, so a node that has become the head or the tail of its queue since its
+  slot gathered goes on.
+- A chase that has started goes on while a walker cancel commits. With the
+  take count zero at the walker cancel's read this cannot happen, and planted
+  bug 7 shows what it would do.
 
 Link:
 
@@ -284,7 +318,7 @@ consequences.
      - session 1 cancels an order that a fill has already removed (reject 8).
        A later crossing order on that instrument must still be admitted.
 
-.. list-table:: Lane pipeline model (A, B and C rest with 1, 2 and 1 lots)
+.. list-table:: Lane pipeline model (A, B and C rest with 1, 2 and 1 lots, B's session is killed)
    :header-rows: 1
 
    * - Bug
@@ -298,28 +332,65 @@ consequences.
        B and leave a total of 2.
    * - 2, a read response for a written entry is not dropped
      - stale image used
-     - buy 1, buy 2, cancel A, cancel B, cancel C in the cycles that the model
-       allows, then a sell of 1 lot (it takes node 1 again) and, in the next
-       cycle, the stale cancel of A with its old tag. The cancel must be
-       rejected and node 1 must keep the sell's links.
+     - buy 1 lot (it fills A and frees node 1), cancel C, then a sell of 1 lot
+       (it takes node 1 again) and, in the next cycle, the stale cancel of A
+       with its old tag. The cancel must be rejected and node 1 must keep the
+       sell's links.
    * - 3, a cancel adjusts the total at commit without the hold
      - level total negative
-     - cancel A, buy 2 lots, cancel B, one cycle apart. The buy must wait for
-       the adjustment of A and then fill B, and the cancel of B must cancel
-       nothing more than is left.
+     - cancel C, buy 1 lot, buy 2 lots and cancel A, one cycle apart. The buys
+       must wait for the adjustment of C and then fill A and B, and the cancel
+       of A must be rejected.
    * - 4, an entry is released while its read is in flight
      - stale image used
-     - cancel A, B and C, sell 1 lot (node 1 again), the stale cancel of A in
-       the next cycle, then a buy of 1 lot. The buy must fill the new node 1.
+     - the walker cancel of B, buy 1 lot (it fills A), cancel C, a sell of 1
+       lot (node 1 again), the stale cancel of A in the next cycle, then a buy
+       of 1 lot. The stale cancel must be rejected and the buy must fill the
+       new node 1.
    * - 5, a lookup of a posted chain tail word takes the read without the
        new link
      - cache holds the latest image
-     - cancel A and C, sell 1 lot (it posts B's chain word), then cancel B while
-       that read is in flight. The cancel must see the sell's node as B's next
-       node.
+     - cancel C, sell 1 lot (it posts A's chain word), then cancel A while
+       that read is in flight. The cancel must see the sell's node as A's next
+       node on the chain.
    * - 6, the posted link is not merged into the returned word
-     - SRAM image
-     - as for bug 5. The word written back must carry the new link.
+     - SRAM image (or cache holds the latest image)
+     - buy 1 lot (A leaves the chain), then a sell of 1 lot, which posts C's
+       chain word. The word written back must carry the new link.
+   * - 7, a walker cancel issues while a chase of its instrument is unapplied
+     - fill after the node's cancel (or level total negative)
+     - buy 2 lots (it fills A and 1 lot of B) and cancel C, with the walker
+       cancel of B arriving while the chase runs. The walker cancel must commit
+       after the chase has ended, with the 1 lot left.
+   * - 8, a walker cancel takes the quantity that its slot gathered
+     - level total negative
+     - buy 1 lot and buy 2 lots (they fill A and then B in full), with the
+       walker cancel of B arriving before the second chase reaches B. It must
+       commit 0 lots.
+   * - 9, a chase starts while a committed walker cancel is unapplied
+     - fill after the node's cancel
+     - cancel A, buy 1 lot (it fills 1 lot of B), the walker cancel of B,
+       cancel C, a sell of 1 lot, and a buy of 1 lot after the walker cancel
+       has committed. That buy's chase must wait for the walker span and fill
+       the sell's node.
+   * - 10, a walker span unlinks by the neighbours that its slot gathered
+     - queues, chains and totals
+     - buy 1 lot, with the walker cancel of B arriving before the chase
+       removes A. B must be unlinked as the head of the queue.
+   * - 11, a walker span's queue table write misses the live item's copy
+     - fill after the node's cancel
+     - cancel A and C, the walker cancel of B, buy 1 lot, a sell of 1 lot
+       that rests behind B, and a second buy of 1 lot. When the walker span
+       removes B after the second buy's chase has read its queue entry, the
+       chase must fill the sell's node.
+   * - 12, a walker span is taken while the live item can compute
+     - live item waited for a walker cancel
+     - buy 1 lot, the walker cancel of B, then cancel C. In the cycle in which
+       both could start, the cancel of C goes first.
+   * - 13, a walker slot does not pin the words it has gathered
+     - item computed with a word that is not in the cache
+     - the walker cancel of B, then cancel A. B's word 1 must stay in the
+       cache until the walker span.
 
 .. list-table:: Link model
    :header-rows: 1
@@ -374,7 +445,19 @@ The models were cut until each runs in under five minutes. They leave out:
 - the free list's own SRAM writes, its recycle FIFO and tag wrap (each
   allocation gets a new tag);
 - node cache capacity and replacement (the pipeline model's cache can hold
-  every word), and the reservation for the oldest item;
+  every word), the reservations of the live item in progress, the pins of
+  owners other than the walker slot, the response queue and the cache's one
+  write port;
+- in the pipeline model, spans of more than one cycle (a span computes and
+  writes in its cycle, so no span can be cut into by another), the two-cycle
+  gap between a walker span's table write and a queue table read, and the
+  lookahead of younger live items beyond a cancel's own words;
+- more than one walker cancel and walker slot in the pipeline model, so the
+  limit of three walker cancels issued, the order of the slots, the neighbour
+  bypass between slots (which the span's link check makes safe in any case)
+  and the journal's links (a traded node ends on the journal, but no journal
+  tail word is written or pinned);
+- the walker request limit and the live class of the lanes' requests;
 - the walker's two requesters at the SRAM arbiter and live priority, which
   affect only delay;
 - uncorrectable ECC errors and quarantine;
