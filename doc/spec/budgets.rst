@@ -300,7 +300,7 @@ that load.
 A session killed by command on a port that stays up has its cancels sent on
 its own port. At the walk rates of Walker latency the port cannot keep up
 (7.53 M records a second, less its acknowledgements), so the walker is held by
-its records, which wait in the lanes' walker record registers, and a
+its records, which wait in the lanes' walker record queues, and a
 64K-order walk then takes 65,536 / 7.53 M = 8.7 ms, inside the 10 ms limit.
 
 Variant B sweeps

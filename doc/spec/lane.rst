@@ -103,8 +103,8 @@ Issue priority
    * - 5
      - walker cancel
      - no aggressor walking, no band move pending, the oldest ready walker
-       slot, fewer than three walker cancels issued and not yet applied (see
-       Committing a walker cancel)
+       slot, fewer than three walker cancels issued and not yet applied, a
+       place in the walker record queue (see Committing a walker cancel)
    * - 6
      - level update read
      - dirty level queued, room in the market data queue
@@ -334,8 +334,7 @@ the other.
        tail of the queue entry written
    * - 4
      - node's word 1 written (state 0, or state 3 with the journal tail as its
-       previous link), answer to the walker, cancel record into the walker
-       record register, a resting node queued for freeing
+       previous link), a resting node queued for freeing
    * - 5
      - traded node only: journal tail's word 1 written with the node as its
        next link (no word for an empty journal), journal entry written
@@ -343,9 +342,13 @@ the other.
 A resting node takes cycles 1 to 4, a node traded in part cycles 1 to 5 and a
 node filled since the barrier (state 2, off its queue) cycles 1, 4 and 5. A
 fault (state 0, or a session that differs) ends after cycle 1 with answer 2
-and writes nothing. The answer outcomes are those of the Mass-cancel walkers
-section. A span starts only when the walker record register is empty and the
-request queue has room for its writes. The register enters the report queue of
+and writes nothing. The answer to the walker, with the outcomes of the
+Mass-cancel walkers section, and the cancel record leave in the span's last
+cycle. The record goes to a walker record queue of 4 records, which has a
+place for it because a walker cancel issues only while the records queued and
+the walker cancels issued and not yet applied are fewer than 4. A span
+therefore waits only for room in the request queue for its writes, which
+drains without the walker. The oldest walker record enters the report queue of
 its port in a cycle in which the commit stage and the live item write no
 record and that queue is empty, so at most one walker record waits in a lane
 ahead of a later acknowledgement.
@@ -399,7 +402,8 @@ Committing a walker cancel
 
 A walker cancel commits with its node's exact quantity and takes no hold. The
 oldest ready slot issues at priority 5 (see Issue priority) while fewer than
-three walker cancels are issued and not yet applied. In stage 1 it reads its
+three walker cancels are issued and not yet applied, and the walker record
+queue has a place for its record beside theirs. In stage 1 it reads its
 node's quantity, session and state from the quantity shadow of the node cache,
 and its instrument's take count. The quantity to remove is the remaining
 quantity for a node of its session in state 1 or 3, and zero for state 2, for
@@ -484,7 +488,11 @@ A younger live item allocates an entry only if at least 8 entries would still
 be victims afterwards, and a walker slot only if at least 14 would. The 8
 cover the seven words of the largest item and the entry of a posted chain tail
 update, so the live item in progress always finds an entry. The 6 more leave
-room for a client cancel that looks ahead.
+room for a client cancel that looks ahead. A committed walker cancel that
+gathers a changed neighbour first drops the pin of the old one and then
+allocates as the live item in progress does, because a chase can be waiting
+for it. A chase that waits has looked up nothing, so the 8 entries then serve
+the at most three committed walker cancels, two words each.
 
 Read responses enter a 16-entry response queue, and are written into the
 cache in cycles without a span write, because the cache data has one write
@@ -738,10 +746,10 @@ Nothing has been synthesized.
      - 450
      - 880
      - 0
-   * - walker span, journal registers, record register
-     - 200
+   * - walker span, journal registers, walker record queue (4 x 79)
+     - 210
      - 150
-     - 0
+     - 20
    * - take counts, two per instrument
      - 40
      - 0
@@ -755,14 +763,14 @@ Nothing has been synthesized.
      - -40
      - 0
    * - total
-     - 1,195
+     - 1,205
      - 1,930
-     - 54
+     - 74
 
 In the lane's own count (LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4) this is about
-1,400 logic cells a lane, 5,600 for four lanes, or 6.7 % of the device's
-83,640. Variant A would rise from 80.5 % to about 87 % and variant B from
-90.8 % to about 97.5 %. No block RAM is added, because the queue table keeps
+1,500 logic cells a lane, 6,000 for four lanes, or 7.2 % of the device's
+83,640. Variant A would rise from 80.5 % to about 88 % and variant B from
+90.8 % to about 98 %. No block RAM is added, because the queue table keeps
 its 10 EBR. The walker slots and the cache size are the main terms. Six slots
 and 24 entries would save about 250 cells a lane, but would leave a walk with
 nodes apart the entries of three slots, about 5.7 M/s, so the engine would
