@@ -9,6 +9,7 @@ const
   SELLS: 1;
   ENGQ: 8;
   REQQ: 10;
+  WALKQ: 6;
   STALL_LIMIT: 3;
   DENIALS: 1;
 
@@ -29,6 +30,7 @@ const
   --   11 a walker span's queue table write misses the live item's table copy
   --   12 a walker span is taken while the live item can compute
   --   13 a walker slot does not pin the words it has gathered
+  --   14 an entry is released before its last write has been granted
   BUG: 0;
 
 type
@@ -50,11 +52,13 @@ type
     traded: boolean;
   end;
 
+  -- writes counts the entry's writes not yet granted
   entry_t: record
     present: boolean;
     valid: boolean;
     reading: boolean;
     written: boolean;
+    writes: 0..REQQ;
     image: image_t;
   end;
 
@@ -95,6 +99,9 @@ type
 
   walker_t: enum { WK_IDLE, WK_NODE, WK_NEIGHBOURS, WK_READY, WK_ISSUED, WK_COMMITTED, WK_DONE };
 
+  -- the arbiter refuses the lane, or grants the head of one of its queues
+  grant_t: enum { G_NONE, G_LIVE, G_WALKER };
+
 var
   -- level table
   total: total_t;
@@ -129,10 +136,12 @@ var
   posted_node: node_t;
   posted_link: node_t;
 
-  -- sram and its request queue
+  -- sram, the lane's live request queue and its walker request queue
   sram: array [node_t] of array [word_t] of image_t;
   request: array [1..REQQ] of request_t;
   requests: 0..REQQ;
+  walk_request: array [1..WALKQ] of request_t;
+  walk_requests: 0..WALKQ;
   response: response_t;
 
   -- nodes
@@ -152,19 +161,32 @@ var
   denied: 0..DENIALS;
   progress: boolean;
 
--- sram request queue
+-- sram request queues
 
-procedure issue(n: node_t; w: word_t; write: boolean);
+-- every write and every live read go to the live queue, the walker slot's
+-- reads to the walker queue
+procedure issue(n: node_t; w: word_t; write: boolean; walker: boolean);
 begin
-  assert requests < REQQ "sram request queue overflow";
-  requests := requests + 1;
-  request[requests].node := n;
-  request[requests].word := w;
-  request[requests].write := write;
-  if write then
-    request[requests].data := cache[n][w].image;
+  if walker & !write then
+    assert walk_requests < WALKQ "walker request queue overflow";
+    walk_requests := walk_requests + 1;
+    walk_request[walk_requests].node := n;
+    walk_request[walk_requests].word := w;
+    walk_request[walk_requests].write := false;
+    undefine walk_request[walk_requests].data;
   else
-    undefine request[requests].data;
+    assert requests < REQQ "sram request queue overflow";
+    requests := requests + 1;
+    request[requests].node := n;
+    request[requests].word := w;
+    request[requests].write := write;
+    if write then
+      request[requests].data := cache[n][w].image;
+      assert cache[n][w].writes < REQQ "write count overflow";
+      cache[n][w].writes := cache[n][w].writes + 1;
+    else
+      undefine request[requests].data;
+    endif;
   endif;
 end;
 
@@ -189,18 +211,24 @@ begin
   return REQQ - requests;
 end;
 
+function walker_room(): 0..WALKQ;
+begin
+  return WALKQ - walk_requests;
+end;
+
 -- node cache
 
--- a lookup that finds the request queue full is made again later
-procedure lookup(n: node_t; w: word_t);
+-- a lookup that finds its request queue full is made again later
+procedure lookup(n: node_t; w: word_t; walker: boolean);
 begin
-  if !cache[n][w].present & room() > 0 then
+  if !cache[n][w].present & ((!walker & room() > 0) | (walker & walker_room() > 0)) then
     cache[n][w].present := true;
     cache[n][w].valid := false;
     cache[n][w].reading := true;
     cache[n][w].written := false;
+    cache[n][w].writes := 0;
     undefine cache[n][w].image;
-    issue(n, w, false);
+    issue(n, w, false, walker);
   endif;
 end;
 
@@ -229,19 +257,20 @@ begin
   endif;
 end;
 
--- every write goes to the cache and the sram request queue together
-procedure store(n: node_t; w: word_t);
+-- every write goes to the cache and a request queue together
+procedure store(n: node_t; w: word_t; walker: boolean);
 begin
   if !cache[n][w].present then
     cache[n][w].present := true;
     cache[n][w].reading := false;
+    cache[n][w].writes := 0;
   endif;
   cache[n][w].valid := true;
   if cache[n][w].reading then
     cache[n][w].written := true;
   endif;
   latest[n][w] := cache[n][w].image;
-  issue(n, w, true);
+  issue(n, w, true, walker);
 end;
 
 -- words that the walker slot has gathered and pins
@@ -378,8 +407,8 @@ begin
   endif;
   -- a cancel looks up its node's words as it enters
   if kind = IT_CANCEL then
-    lookup(n, 0);
-    lookup(n, 1);
+    lookup(n, 0, false);
+    lookup(n, 1, false);
   endif;
 end;
 
@@ -408,14 +437,14 @@ begin
   else
     use(p, 1);
     cache[p][1].image.next := x;
-    store(p, 1);
+    store(p, 1, false);
   endif;
   if x = 0 then
     set_tail(p);
   else
     use(x, 1);
     cache[x][1].image.prev := p;
-    store(x, 1);
+    store(x, 1, false);
   endif;
   -- every table write of a live item rewrites the whole entry from its copy
   queue_head := copy_head;
@@ -425,7 +454,7 @@ begin
   cache[n][1].image.live := false;
   cache[n][1].image.qty := 0;
   cache[n][1].image.traded := traded;
-  store(n, 1);
+  store(n, 1, false);
 end;
 
 procedure compute();
@@ -447,19 +476,19 @@ begin
     undefine cache[n][0].image.qty;
     undefine cache[n][0].image.live;
     undefine cache[n][0].image.traded;
-    store(n, 0);
+    store(n, 0, false);
     cache[n][1].image.prev := copy_tail;
     cache[n][1].image.next := 0;
     cache[n][1].image.qty := e.qty;
     cache[n][1].image.live := true;
     cache[n][1].image.traded := false;
     undefine cache[n][1].image.tag;
-    store(n, 1);
+    store(n, 1, false);
     if copy_tail = 0 then
       set_head(n);
     else
       cache[copy_tail][1].image.next := n;
-      store(copy_tail, 1);
+      store(copy_tail, 1, false);
     endif;
     set_tail(n);
     queue_head := copy_head;
@@ -467,11 +496,11 @@ begin
       chain_head := n;
     elsif usable(chain_tail, 0) then
       cache[chain_tail][0].image.next := n;
-      store(chain_tail, 0);
+      store(chain_tail, 0, false);
     else
       -- the read goes out and the new link waits in the register
       assert !posted "second posted update";
-      lookup(chain_tail, 0);
+      lookup(chain_tail, 0, false);
       posted := true;
       posted_node := chain_tail;
       posted_link := n;
@@ -520,7 +549,7 @@ begin
         undefine e.started;
       endif;
     else
-      store(h, 1);
+      store(h, 1, false);
       assert e.qty = 0 "chase left over on a node that is not empty";
       pop_item();
     endif;
@@ -560,18 +589,18 @@ begin
     else
       use(p, 0);
       cache[p][0].image.next := x;
-      store(p, 0);
+      store(p, 0, false);
     endif;
     if x = 0 then
       chain_tail := p;
     else
       use(x, 0);
       cache[x][0].image.prev := p;
-      store(x, 0);
+      store(x, 0, false);
     endif;
     cache[n][0].image.prev := 0;
     cache[n][0].image.next := 0;
-    store(n, 0);
+    store(n, 0, false);
     waiting_free[n] := true;
     if e.qty = 0 then
       pop_item();
@@ -591,7 +620,7 @@ procedure walker_gather();
 begin
   switch walker
   case WK_NODE:
-    lookup(KILLED, 1);
+    lookup(KILLED, 1, true);
     if usable(KILLED, 1) then
       if cache[KILLED][1].image.live then
         walker_prev := cache[KILLED][1].image.prev;
@@ -614,10 +643,10 @@ begin
       return;
     endif;
     if walker_prev != 0 then
-      lookup(walker_prev, 1);
+      lookup(walker_prev, 1, true);
     endif;
     if walker_next != 0 then
-      lookup(walker_next, 1);
+      lookup(walker_next, 1, true);
     endif;
     if walker = WK_NEIGHBOURS
        & (walker_prev = 0 | usable(walker_prev, 1)) & (walker_next = 0 | usable(walker_next, 1)) then
@@ -686,7 +715,7 @@ begin
     else
       use(p, 1);
       cache[p][1].image.next := x;
-      store(p, 1);
+      store(p, 1, true);
     endif;
     if x = 0 then
       queue_tail := p;
@@ -696,7 +725,7 @@ begin
     else
       use(x, 1);
       cache[x][1].image.prev := p;
-      store(x, 1);
+      store(x, 1, true);
     endif;
   endif;
   cache[KILLED][1].image.prev := 0;
@@ -708,7 +737,7 @@ begin
     cache[KILLED][1].image.qty := 0;
     waiting_free[KILLED] := true;
   endif;
-  store(KILLED, 1);
+  store(KILLED, 1, true);
   walker := WK_DONE;
   undefine walker_prev;
   undefine walker_next;
@@ -779,16 +808,17 @@ end;
 
 function quiet(): boolean;
 begin
-  return items = 0 & requests = 0 & !response.valid & !adjust.valid & !posted
+  return items = 0 & requests = 0 & walk_requests = 0 & !response.valid & !adjust.valid & !posted
          & !commit[1].valid & !commit[2].valid & !commit[3].valid
          & (walker = WK_IDLE | walker = WK_DONE);
 end;
 
 -- one clock cycle; the inputs are the operation offered to admission and
--- whether the arbiter grants the lane's request this cycle
+-- which of the lane's queues the arbiter grants this cycle, if any
 
-procedure clock(offer: op_t; grant: boolean);
+procedure clock(offer: op_t; grant: grant_t);
 var o: op_t; base: total_t; before: total_t; live_ready: boolean; spanned: boolean;
+    granted: request_t;
 begin
   progress := false;
 
@@ -809,7 +839,7 @@ begin
           if BUG != 6 then
             c.image.next := posted_link;
           endif;
-          issue(posted_node, 0, true);
+          issue(posted_node, 0, true, false);
           if BUG = 5 & (named(posted_node, 0) | needs(posted_node, 0)) then
             c.image.next := response.data.next;
           endif;
@@ -817,7 +847,7 @@ begin
           undefine posted_node;
           undefine posted_link;
         endif;
-      elsif BUG != 4 then
+      else
         error "read response for an entry not waiting for it";
       endif;
     endalias;
@@ -825,24 +855,43 @@ begin
     response.valid := false;
   endif;
 
-  -- sram executes one request in issue order
-  if grant & requests > 0 then
+  -- sram grants one request a cycle and executes each queue in issue order;
+  -- the two queues cross into clk_sram apart, so either head may go first
+  if grant != G_NONE & (requests > 0 | walk_requests > 0) then
     progress := true;
-    if request[1].write then
-      sram[request[1].node][request[1].word] := request[1].data;
+    if requests > 0 & (grant = G_LIVE | walk_requests = 0) then
+      granted := request[1];
+      for i: 1..REQQ - 1 do
+        if i < requests then
+          request[i] := request[i + 1];
+        endif;
+      endfor;
+      undefine request[requests];
+      requests := requests - 1;
+    else
+      granted := walk_request[1];
+      for i: 1..WALKQ - 1 do
+        if i < walk_requests then
+          walk_request[i] := walk_request[i + 1];
+        endif;
+      endfor;
+      undefine walk_request[walk_requests];
+      walk_requests := walk_requests - 1;
+    endif;
+    if granted.write then
+      sram[granted.node][granted.word] := granted.data;
+      if cache[granted.node][granted.word].present then
+        if cache[granted.node][granted.word].writes > 0 then
+          cache[granted.node][granted.word].writes := cache[granted.node][granted.word].writes - 1;
+        endif;
+      endif;
     else
       response.valid := true;
-      response.node := request[1].node;
-      response.word := request[1].word;
-      response.data := sram[request[1].node][request[1].word];
+      response.node := granted.node;
+      response.word := granted.word;
+      response.data := sram[granted.node][granted.word];
     endif;
-    for i: 1..REQQ - 1 do
-      if i < requests then
-        request[i] := request[i + 1];
-      endif;
-    endfor;
-    undefine request[requests];
-    requests := requests - 1;
+    undefine granted;
   endif;
 
   -- node engine: lookups of the live item, then of the walker slot
@@ -850,7 +899,7 @@ begin
     for n: node_t do
       for w: word_t do
         if needs(n, w) then
-          lookup(n, w);
+          lookup(n, w, false);
         endif;
       endfor;
     endfor;
@@ -1047,10 +1096,12 @@ begin
     commit[3].valid := false;
   endif;
 
-  -- release entries that no item or slot names and no read is in flight
+  -- release entries that no item or slot names, with no read in flight and
+  -- every write granted
   for n: node_t do
     for w: word_t do
-      if cache[n][w].present & (!cache[n][w].reading | (BUG = 4 & cache[n][w].valid))
+      if cache[n][w].present & (!cache[n][w].reading | BUG = 4)
+         & (cache[n][w].writes = 0 | BUG = 14)
          & !named(n, w) & !needs(n, w) then
         undefine cache[n][w];
         cache[n][w].present := false;
@@ -1067,13 +1118,13 @@ begin
     endif;
   endfor;
 
-  if grant | requests = 0 then
+  if grant != G_NONE | (requests = 0 & walk_requests = 0) then
     denied := 0;
   else
     denied := denied + 1;
   endif;
 
-  if quiet() | progress | !grant then
+  if quiet() | progress | grant = G_NONE then
     stall := 0;
   elsif stall < STALL_LIMIT then
     stall := stall + 1;
@@ -1089,6 +1140,7 @@ begin
   undefine cache;
   undefine item;
   undefine request;
+  undefine walk_request;
   undefine free_list;
   undefine commit;
   undefine last_write;
@@ -1143,6 +1195,7 @@ begin
   frees := 0;
   items := 0;
   requests := 0;
+  walk_requests := 0;
   response.valid := false;
   adjust.valid := false;
   last_write.valid := false;
@@ -1158,9 +1211,9 @@ endstartstate;
 
 -- inputs per cycle
 
-ruleset grant: boolean do
+ruleset grant: grant_t do
   rule "idle cycle"
-    !quiet() & (grant | denied < DENIALS)
+    !quiet() & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
   ==>
   var o: op_t;
   begin
@@ -1170,9 +1223,9 @@ ruleset grant: boolean do
   endrule;
 endruleset;
 
-ruleset grant: boolean do
+ruleset grant: grant_t do
   rule "walker cancel arrives"
-    walker = WK_IDLE & (grant | denied < DENIALS)
+    walker = WK_IDLE & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
   ==>
   var o: op_t;
   begin
@@ -1184,9 +1237,9 @@ ruleset grant: boolean do
 endruleset;
 
 -- the killed session's node gets no client cancel, its port rejects it
-ruleset n: 1..NODES - 1; grant: boolean do
+ruleset n: 1..NODES - 1; grant: grant_t do
   rule "cancel"
-    n != KILLED & !cancel_offered[n] & (grant | denied < DENIALS)
+    n != KILLED & !cancel_offered[n] & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
   ==>
   var o: op_t;
   begin
@@ -1200,9 +1253,9 @@ ruleset n: 1..NODES - 1; grant: boolean do
   endrule;
 endruleset;
 
-ruleset q: 1..MAXQTY; grant: boolean do
+ruleset q: 1..MAXQTY; grant: grant_t do
   rule "buy"
-    buys < BUYS & (grant | denied < DENIALS)
+    buys < BUYS & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
   ==>
   var o: op_t;
   begin
@@ -1214,9 +1267,9 @@ ruleset q: 1..MAXQTY; grant: boolean do
   endrule;
 endruleset;
 
-ruleset grant: boolean do
+ruleset grant: grant_t do
   rule "sell"
-    sells < SELLS & (grant | denied < DENIALS)
+    sells < SELLS & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
   ==>
   var o: op_t;
   begin

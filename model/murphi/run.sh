@@ -40,7 +40,7 @@ expected() {
     pipeline:1) echo 'invariant "queues, chains and totals" failed|chase past the end of its price queue|level total negative' ;;
     pipeline:2) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
     pipeline:3) echo 'invariant "queues, chains and totals" failed|level total negative|chase past the end of its price queue' ;;
-    pipeline:4) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
+    pipeline:4) echo 'read response for an entry not waiting for it|stale image used|invariant "cache holds the latest image" failed' ;;
     pipeline:5) echo 'stale image used|invariant "cache holds the latest image" failed' ;;
     pipeline:6) echo 'stale image used|invariant "cache holds the latest image" failed|invariant "sram image" failed' ;;
     pipeline:7) echo 'fill after the node.s cancel|level total negative|invariant "queues, chains and totals" failed' ;;
@@ -50,6 +50,7 @@ expected() {
     pipeline:11) echo 'fill after the node.s cancel|chase past the end of its price queue|invariant "queues, chains and totals" failed' ;;
     pipeline:12) echo 'live item waited for a walker cancel' ;;
     pipeline:13) echo 'item computed with a word that is not in the cache' ;;
+    pipeline:14) echo 'invariant "cache holds the latest image" failed|stale image used' ;;
     link:1) echo 'record delivered out of order' ;;
     link:2) echo 'invariant "replay ring holds no counted cancel" failed' ;;
     link:3) echo 'replay skipped records that are no longer held' ;;
