@@ -440,9 +440,9 @@ orders is applied as one chase step per node, so that no item needs more than
 the words of one node and its four neighbours at once.
 
 The node cache holds word images by SRAM address. An entry is valid, waiting
-for a read, or free. The words of a client cancel's node are looked up when it
-is among the four oldest live items, and the word of a walker cancel's node
-when the cancel takes its slot. Words named by links are looked up once the
+for a read, or free. The four oldest live items look up, as hints, the words
+that they can name before their turn, and a walker cancel looks up its node's
+word 1 when it takes its slot. Words named by links are looked up once the
 words that name them are valid. A valid entry is used as it is, an entry
 waiting for a read is waited for, and a missing word allocates an entry and
 issues a read. One compute span runs at a time. It reads the item's words from
@@ -450,11 +450,12 @@ the cache, checks that the neighbours they name are the ones looked up, writes
 its new images into the cache and issues the same words as SRAM writes. A
 walker span starts only when the live item in progress cannot start its own.
 A read response for an entry that has been written since the read was issued
-is dropped, because the cache already holds a newer image. An entry is
-released when no item or slot names it and no read of it is in flight, and its
-last write has been issued to the lane's SRAM request queue. Because the
-lane's SRAM requests are granted in the order issued, a later read of a
-released word sees every write to it. Entries are reserved so that the live
+is dropped, because the cache already holds a newer image. The lane's writes
+and live reads go to its live request port, and the walker slots' reads to a
+walker-class port of their own. An entry is released when no item or slot
+names it, no read of it is in flight and every write of it has been granted,
+so a later read of a released word, through either port, sees every write to
+it. Entries are reserved so that the live
 item in progress can always allocate, so the engine cannot stall for want of
 an entry.
 
@@ -645,7 +646,7 @@ read granted after a write to the same word returns the written data. A write's 
      - Class
    * - 0 to 3
      - lanes 0 to 3
-     - live, walker cancels included
+     - live, walker cancels' writes included
    * - 4
      - free list
      - live
@@ -654,6 +655,9 @@ read granted after a write to the same word returns the written data. A write's 
      - walker, live while a live operation waits on one of its words
    * - 7
      - register access to SRAM words
+     - walker
+   * - 8 to 11
+     - reads of the walker slots of lanes 0 to 3
      - walker
 
 Register bus

@@ -126,7 +126,7 @@ chased at once, it can issue ``C`` node reads per round trip, which is
 ``C / 178 ns``. A session spread over four lanes has 16 chains (90 M nodes a
 second) and one held in one lane has 4 (22.5 M nodes a second).
 
-Each lane's node engine gives 15.0 M walker cancels a second in a walk of one
+Each lane's node engine gives 11.2 M walker cancels a second in a walk of one
 level in queue order and 7.5 M with nodes apart, with three ports' cancels in
 that lane's share (Matching lane implementation, Engine rate). These figures
 are derived, not yet measured. The responses of the SRAM leave through two
@@ -147,10 +147,10 @@ list's writes for live cancels 4.46 M. Each walker cancel adds the lane's 3 or
      - Walk time
    * - in one lane, one level
      - 22.5 M/s
-     - 15.0 M/s
+     - 11.2 M/s
      - 12.2 M/s
      - 13.3 M/s
-     - 5.4 ms
+     - 5.8 ms
    * - in one lane, nodes apart
      - 22.5 M/s
      - 7.5 M/s
@@ -159,7 +159,7 @@ list's writes for live cancels 4.46 M. Each walker cancel adds the lane's 3 or
      - 8.7 ms
    * - over four lanes, one level each
      - 90 M/s
-     - 60 M/s
+     - 45 M/s
      - 17.4 M/s
      - 13.3 M/s
      - 4.9 ms
@@ -173,9 +173,10 @@ list's writes for live cancels 4.46 M. Each walker cancel adds the lane's 3 or
 The walk time is 65,536 over the lowest of the four rates. A session in one
 lane with nodes apart is set by three rates within 11 % of each other (lane
 engine, return buffer and SRAM share) and keeps 13 % of the 10 ms. Its engine
-rate rests on a 16-cycle round trip for the lane's walker requests, of which 8
-can be outstanding. With a 20-cycle round trip under this load, which has not
-been measured, the walk would take 10.9 ms.
+rate rests on a 16-cycle round trip for the walker writes, of which 4 can wait
+at once, and on the walker slots' reads returning within about 24 cycles. With
+a 20-cycle round trip for the writes, or 32 cycles for the walker port's reads,
+neither measured, the walk would take 10.9 ms or 9.6 ms.
 
 Acknowledgement path
 --------------------
@@ -243,16 +244,21 @@ in the Mass-cancel walkers section defines it.
      - one walker span of at most 5 cycles already running when a live item
        becomes ready. A live item that is ready when a span ends goes first,
        so the wait does not add up along the live items.
-   * - SRAM requests of the walked lane
-     - 322 ns a read
-     - at most 8 walker requests ahead of the read, each taking one
-       round-robin turn of the live requesters (5 clk_sram cycles with the
-       three other lanes and the free list offering, 267 ns), and the span's
-       writes ahead of it at the request queue for at most 5 cycles (56 ns).
-       The walkers' own reads of word 0 are walker requests.
-   * - SRAM requests of another lane
+   * - chase waiting for walker cancels
+     - 167 ns
+     - at most three walker spans, for a live item behind a chase that waits
+       for the committed walker cancels of its instrument
+   * - SRAM reads of the walked lane
+     - 189 ns a read
+     - at most 4 walker writes ahead of the read on the live port, each taking
+       one round-robin turn of the live requesters (5 clk_sram cycles with the
+       three other lanes and the free list offering, 133 ns), and a span's
+       writes ahead of it at the port for at most 5 cycles (56 ns). The walker
+       slots' reads wait on the walker port behind every live request.
+   * - SRAM reads of another lane
      - 7 ns a read
-     - one grant to the walked lane's port in the round robin
+     - one grant to the walked lane's live port in the round robin, or one
+       walker access already granted
    * - reports
      - 184 ns
      - one walker cancel record in the lane's report queue ahead (one turn of
@@ -260,22 +266,28 @@ in the Mass-cancel walkers section defines it.
 
 A resting order is acknowledged at commit, and so is a crossing order that
 finds no hold, so the walk delays either by at most 184 ns. A client cancel in
-the walked lane makes two dependent reads (its words, then its neighbours'),
-so it is delayed by at most 56 + 2 x 322 + 184 = 884 ns. A crossing order that
+the walked lane sends its first record after two dependent reads (its words,
+then its neighbours'), so it is delayed by at most 56 + 2 x 189 + 184 = 618 ns,
+or 785 ns behind a chase that waits for walker cancels. A crossing order that
 waits on such a cancel's hold is delayed by the same amount, because the hold
 ends when that cancel's adjustment commits, and its acknowledgement then
 passes the same report path. A message in another lane is delayed by at most
-2 x 7 + 184 = 198 ns. The longest, 884 ns, is under the 1 us fairness limit.
+2 x 7 + 184 = 198 ns. The longest, 785 ns, is under the 1 us fairness limit.
 
-The bound rests on three conditions that the fairness runs must confirm:
+The bound rests on conditions that the fairness runs must confirm:
 
 - The arbiter forces no more changes of bus direction on the lane's reads
   than it would without the walk. A phase of the other direction can last 17
   grants, and the walker's writes can lengthen write phases, so this is
   assumed, not derived.
-- At most the four live items that look ahead are waiting in the walked lane.
-  Items behind them start their reads only as the first ones retire, and each
-  further group of four adds the read terms once more.
+- The live items ahead in the walked lane are among the four that look ahead,
+  so that their reads overlap. A deeper backlog adds the read terms once for
+  every further four items.
+- Every word that a live item finds cached in the run without the walk is
+  cached in the run with it. The walk changes the book, and its slots hold up
+  to 18 of the 32 entries, so a live read can miss where it would have hit.
+  Each such miss adds a round trip, 178 ns. With one, the longest delay is
+  963 ns, and with two it would exceed the limit.
 - The port's report unit takes a walker cancel record only while its class 2
   queue has room. Its intake register stops every source while a class queue
   is full, and the report unit as built has no such credit, so for a kill by

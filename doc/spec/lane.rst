@@ -251,12 +251,17 @@ The work queue is a block RAM with a registered read, and its four oldest live
 items are held in registers, so an item that enters an empty queue reaches the
 engine three cycles later. The oldest is the live item in progress. It reads
 its tables (the queue entry, the four chain entries and the journal entry of
-one session, 6 cycles), looks up the words it needs, and runs its span. A
-client cancel among the three younger items looks up its node's two words as
-it arrives there, and once they are valid the words that their queue and chain
-links name, so that its reads overlap those of the items ahead of it. A live
-item retires when its last span has ended and its records, adjustment and free
-are queued, and the next item becomes the item in progress in the same cycle.
+one session, 6 cycles), looks up the words it needs, and runs its span. The
+three younger items look up, as hints, the words that they can name before
+their turn, so that their reads overlap those of the items ahead of them. A
+cancel looks up its node's two words, and once they are valid the words that
+their queue and chain links name. An insert and a chase read their queue entry
+in a cycle in which the table's read port is free, and look up the word 1 of
+the tail or of the head. A hint that an older item makes wrong costs a second
+lookup when the item's span checks its words, and the word it then needs is
+one that the older item has just written. A live item retires when its last
+span has ended and its records, adjustment and free are queued, and the next
+item becomes the item in progress in the same cycle.
 
 .. list-table:: Items
    :header-rows: 1
@@ -452,6 +457,9 @@ Between the two streams the following rules hold.
      - a live item waits for at most one walker span
    * - a walker slot pins every word it has looked up
      - its span and its stage 1 read must find the node's entries
+   * - an entry is released only when every write of it has been granted
+     - a walker slot's read on the walker port can be granted before a live
+       port write queued earlier
    * - the barrier waits for the live items before it, not for walker cancels
      - a walker cancel writes no word 0, so it cannot leave a chain word stale
        for a walker
@@ -469,10 +477,10 @@ Node cache
 The cache has 32 fully associative entries of one SRAM word each. An entry is
 free, pending (read in flight) or valid, and a valid entry always holds the
 newest image of its word, because every span writes to the cache and to the
-SRAM request queue in the same cycle. One lookup starts a cycle. Its address is
-compared with every entry and with the entry being allocated in that cycle, so
-two lookups of one word in a row share an entry, and in the next cycle the hit
-is used or a read is issued into a victim entry. Lookups are taken in this
+live port's request queue in the same cycle. One lookup starts a cycle. Its
+address is compared with every entry and with the entry being allocated in
+that cycle, so two lookups of one word in a row share an entry, and in the
+next cycle the hit is used or a read is issued into a victim entry. Lookups are taken in this
 order: the live item in progress, the younger live items oldest first, the
 walker slots oldest first.
 
@@ -480,19 +488,21 @@ Each entry has a pin for each owner: the live item in progress, the three
 younger live items, the eight walker slots and the journal pin of each walker
 (14 bits). An owner's pins are cleared when it retires or is freed, and a chase
 step and a journal node end their own pins. An entry can be a victim when it is
-free, or valid and unpinned. Victims are taken round robin. The entry after the
-last one taken is used if it can be a victim, otherwise the lowest-numbered one
-that can.
+free, or valid, unpinned and with no write of it waiting for its grant.
+Victims are taken round robin. The entry after the last one taken is used if
+it can be a victim, otherwise the lowest-numbered one that can.
 
 A younger live item allocates an entry only if at least 8 entries would still
 be victims afterwards, and a walker slot only if at least 14 would. The 8
 cover the seven words of the largest item and the entry of a posted chain tail
-update, so the live item in progress always finds an entry. The 6 more leave
-room for a client cancel that looks ahead. A committed walker cancel that
+update, so the live item in progress always finds an entry. Of the 6 more, 4
+cover the entries that walker writes hold until their grants (see below) and 2
+leave room for the items that look ahead. A committed walker cancel that
 gathers a changed neighbour first drops the pin of the old one and then
 allocates as the live item in progress does, because a chase can be waiting
-for it. A chase that waits has looked up nothing, so the 8 entries then serve
-the at most three committed walker cancels, two words each.
+for it. A chase that waits holds at most the one word of its hint, so the 8
+entries then serve it and the at most three committed walker cancels, two
+words each.
 
 Read responses enter a 16-entry response queue, and are written into the
 cache in cycles without a span write, because the cache data has one write
@@ -509,14 +519,20 @@ made valid with the new word. The words stay cached after the item until
 round robin reaches their entries, so a cancel or chase soon after an insert
 can find them.
 
-One request enters the SRAM request queue in a cycle, the span's write if
-there is one and otherwise a lookup's read. Every request of the lane is sent as a live request, so
-the arbiter never holds a live read of the lane behind a walker request of the
-same lane. Requests of walker slots and walker spans are made only while
-fewer than 8 of them are outstanding, which bounds how many of them a live
-read can find ahead of it (see Rates and budgets, Fairness). Because the
-lane's requests are granted in issue order, an entry can be replaced as soon as
-it is not pending, and at most 16 requests are outstanding.
+The lane has two SRAM request ports. The live port is of the live class and
+carries every write, a walker span's writes included, and every read of a live
+item. The walker port is of the walker class and carries the reads of the
+walker slots, so a live read never waits behind one of them. One request
+enters each port's queue in a cycle at most, and on the live port a span's
+write goes ahead of a lookup's read. The two ports' requests cross into
+clk_sram apart, and a walker read can be granted before a live write queued
+earlier. An entry is therefore released only when no read of it is in flight
+and every write of it has been granted, not merely queued, so that a word
+read again through either port returns its last write. A walker span starts
+only while fewer than 4 walker writes are waiting for their grants, and each
+can hold one entry that long. This bounds how many walker writes a live read
+can find ahead of it on the live port (see Rates and budgets, Fairness). At
+most 16 requests are outstanding on each port.
 
 Posted chain tail update
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,29 +705,37 @@ its record, answer and free leave in the span's own cycles.
    * - compute unit, 4 cycles a span beside the live spans
      - 20.3 M/s
      - 20.3 M/s
-   * - request port, 3 or 6 requests beside the live requests
+   * - live port, 2 or 3 writes beside the live requests
+     - 38.9 M/s
+     - 25.9 M/s
+   * - cache write port, a response or a span write for each of the 3 or 6
+       words
      - 25.9 M/s
      - 13.0 M/s
-   * - walker requests, 8 outstanding over a 16-cycle round trip
-     - 15.0 M/s
+   * - walker writes, 4 waiting over a 16-cycle round trip
+     - 11.2 M/s
      - 7.5 M/s
    * - slots, 8 over 29 cycles each, or 6 (for want of entries) over 47
      - 24.8 M/s
      - 11.5 M/s
    * - engine
-     - 15.0 M/s
+     - 11.2 M/s
      - 7.5 M/s
 
 The live load is the lane's share of three ports sending cancels, 1.116 M/s,
-each a span of at most 8 cycles and 11 requests, so 8.9 M cycles and 12.3 M
-requests a second. In a walk of one level in queue order the next node's word
-1 is the one that the slot of that node reads, so a walker cancel costs one
-read and two writes (the node and its successor, the head being a table
-write). With nodes apart it costs three reads and three writes. A slot is held
-for the gathering (one round trip and 4 cycles, or two and 6), issue and
-commit (5 cycles) and the span (4 cycles), with a few cycles of queueing
-added. The walk times that follow from these rates and the SRAM's own limits
-are derived in Rates and budgets, Walker latency.
+each a span of at most 8 cycles and 11 requests on the live port, so 8.9 M
+cycles and 12.3 M requests a second. In a walk of one level in queue order the
+next node's word 1 is the one that the slot of that node reads, so a walker
+cancel costs one read on the walker port and two writes on the live port (the
+node and its successor, the head being a table write). With nodes apart it
+costs three reads and three writes. A slot is held for the gathering (one
+round trip and 4 cycles, or two and 6), issue and commit (5 cycles) and the
+span (4 cycles), with a few cycles of queueing added. The walker port's round
+trip grows with the live load, because its reads wait for every live request.
+With 24 cycles instead of 16 the slots give 8.6 M/s with nodes apart, and with
+32 cycles 6.8 M/s, which would make them the limit. The walk times that
+follow from these rates and the SRAM's own limits are derived in Rates and
+budgets, Walker latency.
 
 Estimated cost
 ~~~~~~~~~~~~~~
@@ -754,23 +778,30 @@ Nothing has been synthesized.
      - 40
      - 0
      - 8
-   * - three live items looking ahead
-     - 150
+   * - three live items looking ahead, with their hints
+     - 210
      - 110
      - 0
+   * - walker request port (8 x 21 queue, tracking) and write counts per
+       entry (32 x 3)
+     - 180
+     - 136
+     - 8
    * - walker cancel states taken out of the live sequence
      - -150
      - -40
      - 0
    * - total
-     - 1,205
-     - 1,930
-     - 74
+     - 1,445
+     - 2,066
+     - 82
 
 In the lane's own count (LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4) this is about
-1,500 logic cells a lane, 6,000 for four lanes, or 7.2 % of the device's
-83,640. Variant A would rise from 80.5 % to about 88 % and variant B from
-90.8 % to about 98 %. No block RAM is added, because the queue table keeps
+1,770 logic cells a lane, 7,100 for four lanes, or 8.5 % of the device's
+83,640. The SRAM controller needs a walker-class queue for each lane's walker
+port, about 350 cells more. Variant A would rise from 80.5 % to about 89 %,
+and variant B from 90.8 % to about 99.7 %, which leaves it no room to place
+and route. No block RAM is added, because the queue table keeps
 its 10 EBR. The walker slots and the cache size are the main terms. Six slots
 and 24 entries would save about 250 cells a lane, but would leave a walk with
 nodes apart the entries of three slots, about 5.7 M/s, so the engine would

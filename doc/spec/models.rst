@@ -95,9 +95,13 @@ count at admission, and the walker cancel is admitted in a cycle that no other
 operation takes.
 
 The node engine, the node cache, the walker slot and the SRAM follow the Node
-engine section of the lane. The SRAM executes the lane's requests in issue
-order, one in a granted cycle, and returns a read in the following cycle. The
-cache holds up to all eight words of the four nodes. The live item in progress
+engine section of the lane. The lane has a live request queue, for every
+write and every live read, and a walker queue for the walker slot's reads. In
+a granted cycle the SRAM executes the head of either queue, so that every
+order that the arbiter and the two clock crossings can give is covered, and
+returns a read in the following cycle. An entry is released only once its
+writes have been granted. The cache holds up to all eight words of the four
+nodes. The live item in progress
 copies its queue table entry one cycle after it becomes the oldest, and
 computes from the copy. One span runs in a cycle, the live item's first, and
 it computes and writes in that cycle. The walker slot gathers B's word 1 and
@@ -136,8 +140,9 @@ The checks are:
      - no more than three granted cycles in a row pass without progress while
        work is pending
 
-With the walker slot the model explores 2,412,480 states in about 100 seconds
-with two threads, so it is not cut down further. The ownership model still
+With the walker slot and the two request queues the model explores 3,425,656
+states in about 160 to 180 seconds with two threads, so it is not cut down
+further. The ownership model still
 applies a walker cancel in admission order, with a hold and a total
 adjustment, as the engine did before the walker slots.
 
@@ -342,11 +347,10 @@ consequences.
        must wait for the adjustment of C and then fill A and B, and the cancel
        of A must be rejected.
    * - 4, an entry is released while its read is in flight
-     - stale image used
-     - the walker cancel of B, buy 1 lot (it fills A), cancel C, a sell of 1
-       lot (node 1 again), the stale cancel of A in the next cycle, then a buy
-       of 1 lot. The stale cancel must be rejected and the buy must fill the
-       new node 1.
+     - read response for an entry not waiting for it
+     - the walker cancel of B, buys of 2 lots and 1 lot, the cancel of A
+       (rejected, A is filled), then a sell of 1 lot, which posts C's chain
+       word. The entry of that word must stay until its read returns.
    * - 5, a lookup of a posted chain tail word takes the read without the
        new link
      - cache holds the latest image
@@ -374,7 +378,7 @@ consequences.
        has committed. That buy's chase must wait for the walker span and fill
        the sell's node.
    * - 10, a walker span unlinks by the neighbours that its slot gathered
-     - queues, chains and totals
+     - queues, chains and totals (or fill after the node's cancel)
      - buy 1 lot, with the walker cancel of B arriving before the chase
        removes A. B must be unlinked as the head of the queue.
    * - 11, a walker span's queue table write misses the live item's copy
@@ -391,6 +395,11 @@ consequences.
      - item computed with a word that is not in the cache
      - the walker cancel of B, then cancel A. B's word 1 must stay in the
        cache until the walker span.
+   * - 14, an entry is released before its last write has been granted
+     - cache holds the latest image (or stale image used)
+     - cancel A, then the walker cancel of B while A's cancel's write of B's
+       word 1 waits on the live port. The walker slot's read of B must return
+       the written word, so B's entry must stay until that write is granted.
 
 .. list-table:: Link model
    :header-rows: 1
@@ -457,7 +466,9 @@ The models were cut until each runs in under five minutes. They leave out:
   bypass between slots (which the span's link check makes safe in any case)
   and the journal's links (a traded node ends on the journal, but no journal
   tail word is written or pinned);
-- the walker request limit and the live class of the lanes' requests;
+- the limit of 4 walker writes waiting and the classes of the two request
+  queues at the arbiter, which the model replaces by letting either queue's
+  head go first;
 - the walker's two requesters at the SRAM arbiter and live priority, which
   affect only delay;
 - uncorrectable ECC errors and quarantine;
