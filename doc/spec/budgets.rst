@@ -178,6 +178,15 @@ at once, and on the walker slots' reads returning within about 24 cycles. With
 a 20-cycle round trip for the writes, or 32 cycles for the walker port's reads,
 neither measured, the walk would take 10.9 ms or 9.6 ms.
 
+The lane's share above is a quarter of the three ports' messages. If all of
+them name instruments of the walked lane, its return buffer carries 49.1 M
+responses a second of live cancels, and a walk with nodes apart in that lane
+takes 65,536 x 8 / (90 - 49.1 - 4.46) M = 14.4 ms, against 9.0 ms for one
+level. With every message an insert the same case takes 8.9 ms. The return
+buffer sets this, whatever the engine does, so a session in one lane whose
+orders lie apart misses 10 ms when the other ports cancel at line rate in
+that lane alone.
+
 Acknowledgement path
 --------------------
 
