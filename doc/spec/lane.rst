@@ -349,7 +349,8 @@ node filled since the barrier (state 2, off its queue) cycles 1, 4 and 5. A
 fault (state 0, or a session that differs) ends after cycle 1 with answer 2
 and writes nothing. The answer to the walker, with the outcomes of the
 Mass-cancel walkers section, and the cancel record leave in the span's last
-cycle. The record goes to a walker record queue of 4 records, which has a
+cycle. A chain read's answers wait while a span answers, because the walker
+answer output has no ready signal and takes one answer a cycle. The record goes to a walker record queue of 4 records, which has a
 place for it because a walker cancel issues only while the records queued and
 the walker cancels issued and not yet applied are fewer than 4. A span
 therefore waits only for room in the request queue for its writes, which
