@@ -319,10 +319,21 @@ one record and the port carries records with 84 bytes each, which is enough at
 that load.
 
 A session killed by command on a port that stays up has its cancels sent on
-its own port. At the walk rates of Walker latency the port cannot keep up
-(7.53 M records a second, less its acknowledgements), so the walker is held by
-its records, which wait in the lanes' walker record queues, and a
-64K-order walk then takes 65,536 / 7.53 M = 8.7 ms, inside the 10 ms limit.
+its own port. At the walk rates of Walker latency the port cannot keep up, so
+the walker is held by its records, which wait in the lanes' walker record
+queues. The cancels leave two to a walk cancel record (Order ports, Killed
+session's own port), so a 64K-order walk takes 32,768 / 7.53 M = 4.4 ms on an
+otherwise idle port and 5.4 ms beside a full order load of its own, inside the
+10 ms limit.
+
+When the other three ports at line rate fill orders of the port's other
+sessions, their 4.46 M passive fills a second (class 1) go ahead of the
+cancels, and 3.07 M records a second are left for the walk. It then takes 32,768 /
+3.07 M = 10.7 ms with every cancel paired and 21.3 ms with none, so this case
+misses the 10 ms limit, and the link is the cause. A denser cancel record would
+fix it. One of 32 bytes with six order IDs, for example, takes the paired case
+to 7.1 ms, but the record formats belong to the port and are not changed by
+the node engine.
 
 Variant B sweeps
 ----------------
