@@ -418,7 +418,11 @@ is queued for the node engine. When the node engine reaches it, every older
 chase has been applied, so the node's remaining quantity is exact. The node engine unlinks the node and sends a total adjustment, which is admitted ahead of every other source, subtracts the quantity from the level total, clears the bitmap bit if the total reaches zero, and decrements the hold count. A rejected cancel sends an adjustment of zero, so that the hold count always returns to zero.
 
 While an instrument's hold count is non-zero, an operation on it that would
-cross is not admitted. Operations that rest, on either side, are admitted.
+cross is not committed. Operations that rest, on either side, are admitted. A
+crossing order that meets a hold is acknowledged all the same, with its node
+and order ID, and waits in its port's holding register until the hold count is
+zero. Its fills then follow as for any crossing order, so the acknowledgement
+still precedes them.
 
 A walker cancel takes no hold. The lane gathers its node's word 1 before the
 cancel commits, and commits it only while no take on its instrument waits for
@@ -431,6 +435,12 @@ instead, in its slot, while chases of its instrument are outstanding.
 Node engine
 -----------
 
+The RTL still implements the previous node engine, which applies one item at a
+time with the lookups of the items behind it overlapped, takes a hold for a
+walker cancel, and reaches the rates measured in Matching lane implementation,
+Engine rate. This section and the lane's node engine sections specify its
+replacement, which is not built.
+
 The node engine applies node work to the SRAM through a node cache, in two
 streams. Live items (insert, chase step, cancel, retire, journal read and
 barrier) are applied in admission order. Walker cancels gather their words in
@@ -440,7 +450,7 @@ orders is applied as one chase step per node, so that no item needs more than
 the words of one node and its four neighbours at once.
 
 The node cache holds word images by SRAM address. An entry is valid, waiting
-for a read, or free. The four oldest live items look up, as hints, the words
+for a read, or free. The two oldest live items look up, as hints, the words
 that they can name before their turn, and a walker cancel looks up its node's
 word 1 when it takes its slot. Words named by links are looked up once the
 words that name them are valid. A valid entry is used as it is, an entry
@@ -450,12 +460,14 @@ the cache, checks that the neighbours they name are the ones looked up, writes
 its new images into the cache and issues the same words as SRAM writes. A
 walker span starts only when the live item in progress cannot start its own.
 A read response for an entry that has been written since the read was issued
-is dropped, because the cache already holds a newer image. The lane's writes
-and live reads go to its live request port, and the walker slots' reads to a
-walker-class port of their own. An entry is released when no item or slot
-names it, no read of it is in flight and every write of it has been granted,
-so a later read of a released word, through either port, sees every write to
-it. Entries are reserved so that the live
+is dropped, because the cache already holds a newer image. The live items'
+reads and writes go to the lane's live request port, and the walker slots'
+reads and the walker spans' writes to a walker-class port that the four lanes
+share. The writes of one word stay on one port while any of them waits for
+its grant, so they are executed in order. An entry is released when no item or
+slot names it, no read of it is in flight and every write of it has been
+granted, so a later read of a released word, through either port, sees every
+write to it. Entries are reserved so that the live
 item in progress can always allocate, so the engine cannot stall for want of
 an entry.
 
@@ -631,9 +643,14 @@ Each requester has one port in clk_core.
    * - rsp_corrected, rsp_uncorrectable
      - out
      - ECC result of a read
+   * - req_granted[1:0]
+     - out
+     - requests granted since the cycle before (requesters 0 to 3 and 8)
 
 A requester may have at most 16 requests outstanding and must accept every
-response. The arbiter grants live requests before walker requests, round robin
+response. Requesters 0 to 3 and 8 also see their grants (``req_granted``, the
+number of their requests granted since the cycle before), about 8 clk_core
+cycles after the request on an idle controller, long before the response. The arbiter grants live requests before walker requests, round robin
 within a class, one access per clk_sram cycle. A requester's requests are
 granted in the order issued. The SRAM executes accesses in grant order, so a
 read granted after a write to the same word returns the written data. A write's response is sent after the write has been granted, in order with the requester's other responses.
@@ -645,8 +662,8 @@ read granted after a write to the same word returns the written data. A write's 
      - Requester
      - Class
    * - 0 to 3
-     - lanes 0 to 3
-     - live, walker cancels' writes included
+     - lanes 0 to 3, live items
+     - live
    * - 4
      - free list
      - live
@@ -656,8 +673,8 @@ read granted after a write to the same word returns the written data. A write's 
    * - 7
      - register access to SRAM words
      - walker
-   * - 8 to 11
-     - reads of the walker slots of lanes 0 to 3
+   * - 8
+     - lanes 0 to 3, walker slots and walker spans
      - walker
 
 Register bus

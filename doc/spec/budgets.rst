@@ -116,7 +116,10 @@ The walk is then delayed by exactly the accesses that the sweeps use, and no
 other bound is given. A walker cancel also waits in its slot while a chase of
 its instrument is unapplied, so a sustained stream of crossing orders on one
 instrument holds the walk of that instrument's orders, and of the lane's walker
-cancels behind them, for as long as it lasts.
+cancels behind them, for as long as it lasts. A chase parked for report room
+holds them in the same way, up to about 425 us for an aggressor that fills
+3,200 orders, and once all six slots of the lane hold walker cancels of that
+instrument the lane's walk waits with them.
 
 Walker latency
 --------------
@@ -126,66 +129,101 @@ chased at once, it can issue ``C`` node reads per round trip, which is
 ``C / 178 ns``. A session spread over four lanes has 16 chains (90 M nodes a
 second) and one held in one lane has 4 (22.5 M nodes a second).
 
-Each lane's node engine gives 11.2 M walker cancels a second in a walk of one
-level in queue order and 7.5 M with nodes apart, with three ports' cancels in
-that lane's share (Matching lane implementation, Engine rate). These figures
-are derived, not yet measured. The responses of the SRAM leave through two
-return buffers of 90 M responses a second, and one of them serves the walked
-lane, its partner lane, the free list and, at worst, the walker. With three
-ports cancelling, the two lanes' live requests take 24.6 M of it and the free
-list's writes for live cancels 4.46 M. Each walker cancel adds the lane's 3 or
-6 responses, the walker's 1 and the free list's 1.
+Each lane's replacement node engine gives 17.4 M walker cancels a second in a
+walk of one level in queue order and 9.5 M with nodes apart, with three ports'
+cancels in that lane's share (Matching lane implementation, Engine rate).
+These figures are derived, not measured. All walker-class responses, the
+lanes' walker port included, leave through return buffer 2 at 90 M a second.
+Each walker cancel puts there the walker's read, and the lane's 1 or 3 reads
+and 2 or 3 writes, so the buffer carries 22.5 M or 12.9 M walker cancels a
+second. The live buffers carry no walker traffic apart from the free list's
+one write for each freed node, which they have room for.
 
-.. list-table:: 64K-order session, three ports cancelling
+.. list-table:: Walker cancels a second, three ports cancelling
    :header-rows: 1
 
-   * - Session held
+   * - Orders of the walk
      - Walker chase
      - Lane engines
-     - Return buffer
-     - SRAM share
-     - Walk time
+     - Return buffer 2
+     - SRAM share (80 %)
+     - Set by
    * - in one lane, one level
-     - 22.5 M/s
-     - 11.2 M/s
-     - 12.2 M/s
-     - 13.3 M/s
-     - 5.8 ms
+     - 22.5 M
+     - 17.4 M
+     - 22.5 M
+     - 13.3 M
+     - SRAM share
    * - in one lane, nodes apart
-     - 22.5 M/s
-     - 7.5 M/s
-     - 7.6 M/s
-     - 8.3 M/s
-     - 8.7 ms
+     - 22.5 M
+     - 9.5 M
+     - 12.9 M
+     - 8.3 M
+     - SRAM share
    * - over four lanes, one level each
-     - 90 M/s
-     - 45 M/s
-     - 17.4 M/s
-     - 13.3 M/s
-     - 4.9 ms
+     - 90 M
+     - 69.6 M
+     - 22.5 M
+     - 13.3 M
+     - SRAM share
    * - over four lanes, nodes apart
-     - 90 M/s
-     - 30 M/s
-     - 12.2 M/s
+     - 90 M
+     - 38 M
+     - 12.9 M
+     - 8.3 M
+     - SRAM share
+
+.. list-table:: Walk times against the limits
+   :header-rows: 1
+
+   * - Case
+     - Rate
+     - Time
+     - Limit
+   * - 64K-order session, three ports cancelling, nodes apart
      - 8.3 M/s
      - 7.9 ms
+     - 10 ms
+   * - 64K-order session, three ports cancelling, one level
+     - 13.3 M/s
+     - 4.9 ms
+     - 10 ms
+   * - lost port, 512K orders, three ports inserting, in one lane and nodes
+       apart
+     - 9.5 M/s (lane engine)
+     - 55.2 ms
+     - 60 ms
+   * - lost port, 512K orders, three ports inserting, over four lanes
+     - 11.1 M/s (SRAM share)
+     - 47.3 ms
+     - 60 ms
+   * - lost port, 512K orders, three ports cancelling, nodes apart
+     - 8.3 M/s (SRAM share)
+     - **63.2 ms**
+     - 60 ms
 
-The walk time is 65,536 over the lowest of the four rates. A session in one
-lane with nodes apart is set by three rates within 11 % of each other (lane
-engine, return buffer and SRAM share) and keeps 13 % of the 10 ms. Its engine
-rate rests on a 16-cycle round trip for the walker writes, of which 4 can wait
-at once, and on the walker slots' reads returning within about 24 cycles. With
-a 20-cycle round trip for the writes, or 32 cycles for the walker port's reads,
-neither measured, the walk would take 10.9 ms or 9.6 ms.
+The lost port with the other three ports cancelling at line rate misses 60 ms
+at the 80 % efficiency that the controller is required to reach, whatever the
+engine does. It needs 69.9 M walker accesses a second beside 53.6 M live ones,
+123.5 M of 150 M, so it is met at 82.3 % efficiency or more. The controller
+measures 92.7 % alone under a read-modify-write mix, where the same case is
+set by the lane engine for a port held in one lane (55.2 ms) and by the SRAM
+share otherwise (49.1 ms). That efficiency is not shown for the whole design.
+
+The lane engine's 9.5 M/s with nodes apart rests on a walker-port read round
+trip of 20 cycles under load and a grant seen 12 cycles after a write, both
+assumed. With a 24-cycle read round trip it is 8.5 M/s (61.7 ms for the lost
+port held in one lane, behind three ports inserting), and with 32 cycles
+6.9 M/s, which then sets the 64K-order session too (9.5 ms).
 
 The lane's share above is a quarter of the three ports' messages. If all of
-them name instruments of the walked lane, its return buffer carries 49.1 M
-responses a second of live cancels, and a walk with nodes apart in that lane
-takes 65,536 x 8 / (90 - 49.1 - 4.46) M = 14.4 ms, against 9.0 ms for one
-level. With every message an insert the same case takes 8.9 ms. The return
-buffer sets this, whatever the engine does, so a session in one lane whose
-orders lie apart misses 10 ms when the other ports cancel at line rate in
-that lane alone.
+them name instruments of the walked lane, the lane's cache write port, which
+takes a read response or a span write one at a time, is left 40.9 M words a
+second by 4.46 M live cancels of 11 words, 6.8 M walker cancels with nodes
+apart. A 64K-order session in that lane then takes 9.6 ms, and a lost port's
+512K orders held in that lane 77 ms, which misses 60 ms. No change to the
+engine short of a second cache write port removes this limit, and it is
+recorded as not met for that load.
 
 Acknowledgement path
 --------------------
@@ -219,15 +257,27 @@ left out the padding of a short frame and the next frame's header, which make
 it 544 ns, so the margin is 126 ns. The testbench measures at most 690 ns at
 the pins with four ports at line rate spread over the lanes.
 
-An order that would cross an instrument with an unresolved client cancel
-waits for that cancel (see Holds). Walker cancels take no hold. With the live
-cancels of four ports ahead of it, the four look ahead together, so the last
-is applied after its two dependent reads (2 x 16 cycles) and four spans of at
-most 8 cycles. Its adjustment and the order's second issue take 7 cycles more,
-71 cycles or 789 ns in all, which the 126 ns margin does not cover. A crossing
-order behind client cancels can therefore miss 1.5 us. The requirement names
-resting orders, which never wait on a hold. The testbench measures the path at
-the pins.
+A crossing order whose remainder rests counts as a resting order. It is
+acknowledged at its first pass through the commit stage even when it meets a
+client cancel's hold (Matching lane implementation, New orders), so it takes
+the same path. Behind the hold of the live cancels of four ports it would
+otherwise wait 71 cycles (789 ns) for the last of them, and its path would
+be about 2.16 us.
+
+The commit stops only when the node engine stops and the work queue fills.
+A chase whose port's report queue is full is parked, and inserts and the
+items of other instruments pass it (Matching lane implementation, Chase
+waiting for report room). An aggressor that fills 3,200 one-lot orders keeps
+its chase waiting about 425 us, set by its own link, and resting orders of
+the other ports keep the budget above meanwhile. The budget does not hold
+while an item that cannot pass is at the head of the engine: a cancel or a
+crossing order on the parked chase's instrument, or any item with a record
+for the full queue. From the time such an item is admitted, the lane admits
+at most the 26 items that the work queue takes, and then stops until the
+parked chase has sent its fills. With ports 2 and 3 sending resting orders at
+line rate into that lane, that is about 5.8 us, after which their
+acknowledgements wait for the chase. The acknowledgement latency is bounded
+only while no such item follows a chase that waits for its port.
 
 Fairness
 --------
@@ -247,56 +297,59 @@ in the Mass-cancel walkers section defines it.
      - walker cancels issue below the ports and send no total adjustment
    * - holds
      - 0
-     - walker cancels take no hold
+     - walker cancels take no hold, and a crossing order that meets a client
+       cancel's hold is acknowledged at once
    * - compute unit
      - 56 ns
      - one walker span of at most 5 cycles already running when a live item
-       becomes ready. A live item that is ready when a span ends goes first,
-       so the wait does not add up along the live items.
+       becomes ready. A live item that is ready when a span ends goes first.
    * - chase waiting for walker cancels
      - 167 ns
      - at most three walker spans, for a live item behind a chase that waits
-       for the committed walker cancels of its instrument
-   * - SRAM reads of the walked lane
-     - 189 ns a read
-     - at most 4 walker writes ahead of the read on the live port, each taking
-       one round-robin turn of the live requesters (5 clk_sram cycles with the
-       three other lanes and the free list offering, 133 ns), and a span's
-       writes ahead of it at the port for at most 5 cycles (56 ns). The walker
-       slots' reads wait on the walker port behind every live request.
-   * - SRAM reads of another lane
-     - 7 ns a read
-     - one grant to the walked lane's live port in the round robin, or one
-       walker access already granted
+       for the committed walker cancels of its instrument. A span never waits
+       for a port, because a write that finds the walker port full is deferred.
+   * - SRAM reads, any lane
+     - 13 ns a read
+     - one walker access already granted and one idle slot of a direction
+       change, because live requests are granted first and a walker phase
+       ends in the first cycle in which no live request can follow it
+   * - SRAM reads of a walked lane
+     - 33 ns a read more
+     - one deferred live write ahead of the read, which the walk delayed past
+       its span, granted in one round-robin turn of the live requesters
+       (5 clk_sram cycles)
+   * - return buffers
+     - 0
+     - live responses return through buffers 0 and 1, which carry no walker
+       response
    * - reports
      - 184 ns
      - one walker cancel record in the lane's report queue ahead (one turn of
        the report unit, 56 ns) and one cancel record on the wire (128 ns)
 
-A resting order is acknowledged at commit, and so is a crossing order that
-finds no hold, so the walk delays either by at most 184 ns. A client cancel in
-the walked lane sends its first record after two dependent reads (its words,
-then its neighbours'), so it is delayed by at most 56 + 2 x 189 + 184 = 618 ns,
-or 785 ns behind a chase that waits for walker cancels. A crossing order that
-waits on such a cancel's hold is delayed by the same amount, because the hold
-ends when that cancel's adjustment commits, and its acknowledgement then
-passes the same report path. A message in another lane is delayed by at most
-2 x 7 + 184 = 198 ns. The longest, 785 ns, is under the 1 us fairness limit.
+A resting order is acknowledged at commit, and so is every crossing order, so
+the walk delays either by at most 184 ns. A client cancel in the walked lane
+sends its first record after two dependent reads (its words, then its
+neighbours'). The live item in progress and the next one look up their words
+together, so the walk's terms add once for each two live items ahead of the
+cancel. With the cancels of the four ports ahead of it, the walk delays it by
+at most 2 x (56 + 2 x 47) + 184 = 484 ns, or 651 ns when one of them is a
+chase that waits for walker cancels. A message in another lane is delayed by
+at most 2 x (2 x 13) + 184 = 236 ns. The longest, 651 ns, is under the 1 us
+fairness limit. The return buffer delay that the design with walker reads in
+the live buffers had (213 ns a read behind 19 queued walker responses) is gone,
+because the classes return apart.
 
 The bound rests on conditions that the fairness runs must confirm:
 
-- The arbiter forces no more changes of bus direction on the lane's reads
-  than it would without the walk. A phase of the other direction can last 17
-  grants, and the walker's writes can lengthen write phases, so this is
-  assumed, not derived.
-- The live items ahead in the walked lane are among the four that look ahead,
-  so that their reads overlap. A deeper backlog adds the read terms once for
-  every further four items.
 - Every word that a live item finds cached in the run without the walk is
-  cached in the run with it. The walk changes the book, and its slots hold up
-  to 18 of the 32 entries, so a live read can miss where it would have hit.
-  Each such miss adds a round trip, 178 ns. With one, the longest delay is
-  963 ns, and with two it would exceed the limit.
+  cached in the run with it. The walk's slots and writes can hold 22 of the 32
+  entries, so a live read can miss where it would have hit. Each such miss
+  adds a round trip, 178 ns. With one, the longest delay is 829 ns, and with
+  two it would exceed the limit.
+- Each two live items ahead in the walked lane add the terms once more. A
+  backlog of more than four items, which line rate on four ports does not
+  build while the engine keeps up, adds 150 ns for every two.
 - The port's report unit takes a walker cancel record only while its class 2
   queue has room. Its intake register stops every source while a class queue
   is full, and the report unit as built has no such credit, so for a kill by

@@ -86,7 +86,8 @@ Issue priority
      - Condition
    * - 1
      - band move
-     - pending, pipeline empty and no aggressor walking. It then owns the
+     - pending, pipeline empty, no aggressor walking and no acknowledged order
+       waiting in a holding register. It then owns the
        pipeline for 2 x L / 32 operations (one per row of 32 levels, the bid
        side first)
    * - 2
@@ -159,14 +160,21 @@ A new order is decided in stage 2 in this order:
 
 1. Instrument disabled: reject 4.
 2. Price outside the band: reject 5.
-3. The price crosses a non-empty level of the other side and the instrument's
-   hold count is non-zero: not admitted, the port waits (see holds).
-4. Allocation FIFO empty: reject 11.
-5. Not immediate-or-cancel and its own level total plus the order quantity
+3. Allocation FIFO empty: reject 11.
+4. Not immediate-or-cancel and its own level total plus the order quantity
    exceeds 2^32 - 1: reject 17. The check uses the full quantity even when the
    order crosses, because no insert on that level can commit while it walks.
-6. Otherwise the order takes the node and tag offered by the allocation FIFO,
+5. Otherwise the order takes the node and tag offered by the allocation FIFO,
    its order ID is ``node << 12 | tag`` and its acknowledgement is queued.
+6. If the price crosses a non-empty level of the other side and the
+   instrument's hold count is non-zero, the order is not committed further.
+   It stays in its port's holding register, marked acknowledged, and the port
+   waits (see Holds).
+
+An acknowledged order that issues again skips steps 1 to 5 and queues no
+second acknowledgement. Its overflow check was made against a total that the
+held cancel can only lower. A band move does not start while a port holds an
+acknowledged order, so the order's price stays inside the band.
 
 Every accepted order takes a node, including one that will trade in full or is
 immediate-or-cancel, so that every acknowledgement, fill and cancel names a
@@ -229,31 +237,42 @@ has unlinked the node, or a zero adjustment when it rejects the cancel, and
 the adjustment decrements the count in stage 2. The count is read in stage 1 and
 corrected for the operation in stage 2 at that time, so stage 2 sees it
 registered. A new order that would cross an instrument with a non-zero hold
-count is not admitted. Its port is marked waiting, is skipped by the round
-robin, and is retried after the next adjustment commits. Resting orders of the instrument are admitted meanwhile.
+count is acknowledged (see New orders) but commits no take. Its port is marked
+waiting, is skipped by the round robin, and is retried after the next
+adjustment commits. Resting orders of the instrument are admitted meanwhile.
+Because the acknowledgement leaves at the first pass, an order whose remainder
+rests is acknowledged in the same time as any resting order, however long the
+hold lasts.
 A walker cancel takes no hold, because it commits with its node's exact
 quantity (see Committing a walker cancel).
 
 Node engine
 ~~~~~~~~~~~
 
+The RTL (``mce_lane_nodes``) still implements the previous node engine. It
+applies one item at a time with the lookups of the items behind it overlapped,
+takes a hold for every walker cancel, and reaches the rates measured under
+Engine rate. The node engine sections below, from here to Estimated cost,
+specify its replacement, which is not built. Where they give a figure for the
+replacement, it is derived, not measured.
+
 The node engine applies node work to the SRAM through its node cache. Live
 items come from the work queue (32 items) in admission order. Walker cancels
-come from eight walker slots, in which each gathers its words before it
-commits, and are applied in commit order. One compute unit serves both, and
+and quarantines come from six walker slots, in which each gathers its words
+before it commits, and are applied in commit order. One compute unit serves both, and
 runs one span at a time. A span reads the words that the item computes with
 from the cache and then writes each changed word in one cycle. A walker span
 starts only in a cycle in which the live item in progress cannot start its
 own, so a live item waits for at most the one walker span that is already
 running.
 
-The work queue is a block RAM with a registered read, and its four oldest live
+The work queue is a block RAM with a registered read, and its two oldest live
 items are held in registers, so an item that enters an empty queue reaches the
 engine three cycles later. The oldest is the live item in progress. It reads
 its tables (the queue entry, the four chain entries and the journal entry of
 one session, 6 cycles), looks up the words it needs, and runs its span. The
-three younger items look up, as hints, the words that they can name before
-their turn, so that their reads overlap those of the items ahead of them. A
+next item looks up, as hints, the words that it can name before its turn, so
+that its reads overlap those of the item ahead of it. A
 cancel looks up its node's two words, and once they are valid the words that
 their queue and chain links name. An insert and a chase read their queue entry
 in a cycle in which the table's read port is free, and look up the word 1 of
@@ -283,6 +302,9 @@ item becomes the item in progress in the same cycle.
      - walker slot, after its commit
      - unlink from the queue, cancel record with the kill reason, free or
        journal, no adjustment
+   * - quarantine
+     - walker slot, once its node's word 1 is valid
+     - word 1 written with state 2, nothing else changed
    * - retire
      - order that did not rest
      - cancel record of an immediate-or-cancel remainder, word 1 written free,
@@ -300,7 +322,10 @@ filled in full leaves its queue and its chain and is freed. A node of a
 killing session leaves only its queue, gets state 2 and stays on its chain. A
 node of a killing session that is filled in part gets state 3 and stays on its
 queue. A node on a price queue with state 3 is therefore resting and has
-traded since its session's barrier.
+traded since its session's barrier. A node on a price queue with state 2 is
+quarantined (Mass-cancel walkers, Uncorrectable chain word). A chase step
+fills it from word 1 without its word 0, sends only the aggressor's fill, and
+when it is filled in full unlinks it from its queue only and does not free it.
 
 Compute spans
 ~~~~~~~~~~~~~
@@ -314,11 +339,17 @@ words are therefore not copied out of the cache before its span, because a
 walker span can change them in between. A neighbour's word stays in its entry
 and is written with one link field replaced.
 
-The live item in progress keeps its queue entry in a register from its table
-read, and its queue table writes rewrite the whole entry from that register. A
-walker span that writes a field of the same entry writes the register as well.
-A queue table read does not start in the two cycles after a walker span's table
-write, because the block RAM would return the old entry. The queue table is
+The live item in progress keeps its queue entry in a register, and its queue
+table writes rewrite the whole entry from that register. The table read is
+issued in one cycle and loads the register in the next, because the block RAM
+read is registered. A walker span that writes a field of the same entry once
+the register is loaded writes the register as well. A walker span does not
+start in the cycle in which the live item's table read is issued, nor in the
+cycle after. A table write in either cycle would reach neither the data that
+the read returns nor the register, and the live item would write the old head
+or tail back. A queue table read does not start in the two cycles after a
+walker span's table write either, because the block RAM would return the old
+entry. The queue table is
 kept as a head table and a tail table of 4096 x 20 with their own write
 enables, in the same 10 EBR, so a walker span writes one field without reading
 the other.
@@ -347,14 +378,15 @@ the other.
 A resting node takes cycles 1 to 4, a node traded in part cycles 1 to 5 and a
 node filled since the barrier (state 2, off its queue) cycles 1, 4 and 5. A
 fault (state 0, or a session that differs) ends after cycle 1 with answer 2
-and writes nothing. The answer to the walker, with the outcomes of the
+and writes nothing. A quarantine takes cycle 1 and writes the node's word 1
+with state 2 in cycle 2. The answer to the walker, with the outcomes of the
 Mass-cancel walkers section, and the cancel record leave in the span's last
 cycle. A chain read's answers wait while a span answers, because the walker
 answer output has no ready signal and takes one answer a cycle. The record goes to a walker record queue of 4 records, which has a
 place for it because a walker cancel issues only while the records queued and
-the walker cancels issued and not yet applied are fewer than 4. A span
-therefore waits only for room in the request queue for its writes, which
-drains without the walker. The oldest walker record enters the report queue of
+the walker cancels issued and not yet applied are fewer than 4. A span's
+writes go to the walker port, and a write that finds that port full is
+deferred (see Node cache), so a span never waits for a port either. The oldest walker record enters the report queue of
 its port in a cycle in which the commit stage and the live item write no
 record and that queue is empty, so at most one walker record waits in a lane
 ahead of a later acknowledgement.
@@ -367,9 +399,11 @@ not empty. Cycle 5 moves the pin to the node's entry.
 Walker slots
 ~~~~~~~~~~~~
 
-A walker cancel from the walker input takes the first free slot, and
-``wc_ready`` is high while a slot is free. A chain read passes from the walker
-input to admission as before and becomes a live item.
+A walker cancel or a quarantine from the walker input takes the first free of
+the six slots, and ``wc_ready`` is high while a slot is free. A chain read
+passes from the walker input to admission as before and becomes a live item.
+A quarantine goes from the node state straight to its span, without the
+commit stages.
 
 .. list-table:: Walker slot states
    :header-rows: 1
@@ -396,12 +430,17 @@ input to admission as before and becomes a live item.
        in cycle 1
      - its span ends after cycle 4 or 5
 
-A slot pins every word that it has looked up until it is freed. When a walker
-span unlinks a node, a slot whose node is that node's next takes the unlinked
-node's previous as its own previous neighbour, and a slot whose node is its
-previous takes its next, each with the entry pinned. This bypass keeps a walk
-of neighbouring nodes from ending its spans in cycle 1. It needs no further
-care, because cycle 1 compares the links anyway.
+A slot pins every word that it has looked up until it is freed. It also keeps
+its node's quantity, session and state (24 bits), taken with the links and
+written again whenever a span or a read response writes the node's pinned
+entry, so the slot's copy always equals the cached word 1.
+
+When a walker span unlinks a node whose queue neighbour is the node of another
+slot, that slot's span finds a changed link in cycle 1, ends without a write
+and looks the new neighbour up. The new neighbour is the word that the span
+has just written, so the lookup hits the cache and costs a few cycles. A walk
+in queue order needs no second lookup at all, because each node becomes the
+head of its queue before its span, and a zero link needs no word.
 
 Committing a walker cancel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,8 +449,8 @@ A walker cancel commits with its node's exact quantity and takes no hold. The
 oldest ready slot issues at priority 5 (see Issue priority) while fewer than
 three walker cancels are issued and not yet applied, and the walker record
 queue has a place for its record beside theirs. In stage 1 it reads its
-node's quantity, session and state from the quantity shadow of the node cache,
-and its instrument's take count. The quantity to remove is the remaining
+node's quantity, session and state from its slot's copy, and its instrument's
+take count. The quantity to remove is the remaining
 quantity for a node of its session in state 1 or 3, and zero for state 2, for
 state 0 and for another session. In stage 2 the walker cancel is sent back to
 its slot if the take count that it read was not zero. Otherwise it subtracts
@@ -453,14 +492,30 @@ Between the two streams the following rules hold.
    * - a walker span that writes the queue entry held by the live item in
        progress writes that register too
      - the live item rewrites the whole entry from the register
+   * - a walker span does not start in the cycle in which the live item's
+       queue table read is issued or in the cycle after
+     - the register is loaded only in the second cycle, from a read that
+       does not see a write of the first
    * - a walker span starts only when the live item in progress cannot start
        its span
      - a live item waits for at most one walker span
    * - a walker slot pins every word it has looked up
      - its span and its stage 1 read must find the node's entries
    * - an entry is released only when every write of it has been granted
-     - a walker slot's read on the walker port can be granted before a live
-       port write queued earlier
+     - a read of the word through either port must return its last write
+   * - a write of a word that has a write waiting for its grant on the other
+       port is deferred until that one is granted
+     - the two ports are granted in either order, so an older image could
+       land last
+   * - every item reads a node's word 1 before it uses its word 0, and takes
+       state 2 on a price queue as quarantined
+     - a quarantined node's word 0 cannot be read
+   * - only inserts, and items of other instruments that need no room in the
+       full report queue, pass a parked chase, and the chase reads its queue
+       entry again when it resumes
+     - a cancel or a chase of its instrument could take quantity that the
+       parked chase was committed against, and a passing insert can change
+       the tail
    * - the barrier waits for the live items before it, not for walker cancels
      - a walker cancel writes no word 0, so it cannot leave a chain word stale
        for a walker
@@ -477,28 +532,30 @@ Node cache
 
 The cache has 32 fully associative entries of one SRAM word each. An entry is
 free, pending (read in flight) or valid, and a valid entry always holds the
-newest image of its word, because every span writes to the cache and to the
-live port's request queue in the same cycle. One lookup starts a cycle. Its
+newest image of its word, because every span writes to the cache in the cycle
+in which it queues or defers the SRAM write. One lookup starts a cycle. Its
 address is compared with every entry and with the entry being allocated in
 that cycle, so two lookups of one word in a row share an entry, and in the
 next cycle the hit is used or a read is issued into a victim entry. Lookups are taken in this
-order: the live item in progress, the younger live items oldest first, the
-walker slots oldest first.
+order: the live item in progress, the next live item, the walker slots oldest
+first.
 
-Each entry has a pin for each owner: the live item in progress, the three
-younger live items, the eight walker slots and the journal pin of each walker
-(14 bits). An owner's pins are cleared when it retires or is freed, and a chase
+Each entry has a pin for each owner: the live item in progress, the next live
+item, the six walker slots and the journal pin of each walker (10 bits). An owner's pins are cleared when it retires or is freed, and a chase
 step and a journal node end their own pins. An entry can be a victim when it is
-free, or valid, unpinned and with no write of it waiting for its grant.
+free, or valid, unpinned, not deferred and with no write of it waiting for its
+grant.
 Victims are taken round robin. The entry after the last one taken is used if
 it can be a victim, otherwise the lowest-numbered one that can.
 
-A younger live item allocates an entry only if at least 8 entries would still
-be victims afterwards, and a walker slot only if at least 14 would. The 8
+The next live item allocates an entry only if at least 8 entries would still
+be victims afterwards, and a walker slot only if at least 10 would. The 8
 cover the seven words of the largest item and the entry of a posted chain tail
-update, so the live item in progress always finds an entry. Of the 6 more, 4
-cover the entries that walker writes hold until their grants (see below) and 2
-leave room for the items that look ahead. A committed walker cancel that
+update, so the live item in progress always finds an entry, and the 2 more
+leave room for the next item to look ahead. The entries that walker writes hold
+until their grants were pinned by a slot before its span, so the walker never
+holds more than the slots were allowed to take, and needs no limit of its own
+on the writes that wait. A committed walker cancel that
 gathers a changed neighbour first drops the pin of the old one and then
 allocates as the live item in progress does, because a chase can be waiting
 for it. A chase that waits holds at most the one word of its hint, so the 8
@@ -508,10 +565,8 @@ words each.
 Read responses enter a 16-entry response queue, and are written into the
 cache in cycles without a span write, because the cache data has one write
 port. A read response for an entry that has been written since the read was
-issued is dropped, because the cache already holds a newer image. The
-quantity shadow is a 32 x 24 distributed RAM that holds the quantity, session
-and state of every word 1 in the cache. It is written with the cache data and
-read only by a walker cancel in stage 1.
+issued is dropped, because the cache already holds a newer image. A response
+flagged ``rsp_uncorrectable`` marks its entry bad (see Uncorrectable errors).
 
 The words of a new node (an insert's two words, a retired node's word 1) take
 an entry without a read. On a hit the entry is reused, and if it is pending
@@ -520,20 +575,33 @@ made valid with the new word. The words stay cached after the item until
 round robin reaches their entries, so a cancel or chase soon after an insert
 can find them.
 
-The lane has two SRAM request ports. The live port is of the live class and
-carries every write, a walker span's writes included, and every read of a live
-item. The walker port is of the walker class and carries the reads of the
-walker slots, so a live read never waits behind one of them. One request
-enters each port's queue in a cycle at most, and on the live port a span's
-write goes ahead of a lookup's read. The two ports' requests cross into
-clk_sram apart, and a walker read can be granted before a live write queued
-earlier. An entry is therefore released only when no read of it is in flight
-and every write of it has been granted, not merely queued, so that a word
-read again through either port returns its last write. A walker span starts
-only while fewer than 4 walker writes are waiting for their grants, and each
-can hold one entry that long. This bounds how many walker writes a live read
-can find ahead of it on the live port (see Rates and budgets, Fairness). At
-most 16 requests are outstanding on each port.
+The lane has two SRAM request ports. The live port (requesters 0 to 3) is of
+the live class and carries the reads and writes of the live items. The walker
+port (requester 8, shared by the four lanes) is of the walker class and
+carries the reads of the walker slots and the writes of the walker spans, so
+that a live request never waits behind walker traffic in the controller or in
+its return buffer. One request enters each port's queue in a cycle at most,
+and on the live port a span's write goes ahead of a lookup's read. The two
+ports' requests cross into clk_sram apart and are granted in either order. An
+entry is therefore released only when no read of it is in flight and every
+write of it has been granted, not merely queued, so that a word read again
+through either port returns its last write. The lane learns each grant from
+``req_granted``, about 8 cycles after the request on an idle controller, so
+an entry is held for that time rather than for the full round trip of a
+response.
+
+A write of a word that has a write waiting for its grant on the other port is
+deferred, because the later write could otherwise be granted first and leave
+the older image in the SRAM. The entry is marked deferred with the port of the
+write, and once no write of it waits on the other port, its image is queued
+as one write on that port. A walker write that finds the walker port full is
+deferred in the same way, so a walker span never waits for the port. A
+priority encoder over the deferred entries queues one deferred write a cycle
+in a cycle that the port has free. At most one deferred write is waiting for
+its grant on the live port at a time, so a live read finds at most one of
+them ahead of it (see Rates and budgets, Fairness). Deferred writes are rare,
+because a live item and a walker span seldom write one word within a grant
+time.
 
 Posted chain tail update
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,6 +686,9 @@ too and does not show that the place is needed.
    * - walker cancel, filled node, to the journal
      - 1
      - 2
+   * - quarantine
+     - 1
+     - 1
    * - chase step, killing session's node filled in full
      - 3
      - 2
@@ -697,7 +768,7 @@ removes each of these from the walker cancel's time in the engine. Its words
 are gathered in its slot while other work runs, its span takes 4 cycles, and
 its record, answer and free leave in the span's own cycles.
 
-.. list-table:: Walker cancels per lane, derived, not yet measured
+.. list-table:: Walker cancels per lane of the replacement, derived, not yet measured
    :header-rows: 1
 
    * - Limit
@@ -706,43 +777,47 @@ its record, answer and free leave in the span's own cycles.
    * - compute unit, 4 cycles a span beside the live spans
      - 20.3 M/s
      - 20.3 M/s
-   * - live port, 2 or 3 writes beside the live requests
-     - 38.9 M/s
-     - 25.9 M/s
+   * - walker port, 3 or 6 requests, one a cycle
+     - 30 M/s
+     - 15 M/s
    * - cache write port, a response or a span write for each of the 3 or 6
        words
      - 25.9 M/s
      - 13.0 M/s
-   * - walker writes, 4 waiting over a 16-cycle round trip
-     - 11.2 M/s
-     - 7.5 M/s
-   * - slots, 8 over 29 cycles each, or 6 (for want of entries) over 47
-     - 24.8 M/s
-     - 11.5 M/s
+   * - entries, 20 for the walker, each held by a slot and then until the
+       grant of its write (2 entries for 43 cycles, or 3 for 63)
+     - 20.9 M/s
+     - 9.5 M/s
+   * - slots, 6 over 31 or 51 cycles
+     - 17.4 M/s
+     - 10.6 M/s
    * - engine
-     - 11.2 M/s
-     - 7.5 M/s
+     - 17.4 M/s
+     - 9.5 M/s
 
 The live load is the lane's share of three ports sending cancels, 1.116 M/s,
-each a span of at most 8 cycles and 11 requests on the live port, so 8.9 M
-cycles and 12.3 M requests a second. In a walk of one level in queue order the
-next node's word 1 is the one that the slot of that node reads, so a walker
-cancel costs one read on the walker port and two writes on the live port (the
-node and its successor, the head being a table write). With nodes apart it
-costs three reads and three writes. A slot is held for the gathering (one
-round trip and 4 cycles, or two and 6), issue and commit (5 cycles) and the
-span (4 cycles), with a few cycles of queueing added. The walker port's round
-trip grows with the live load, because its reads wait for every live request.
-With 24 cycles instead of 16 the slots give 8.6 M/s with nodes apart, and with
-32 cycles 6.8 M/s, which would make them the limit. The walk times that
-follow from these rates and the SRAM's own limits are derived in Rates and
-budgets, Walker latency.
+each a span of at most 8 cycles and 11 words, so 8.9 M cycles and 12.3 M
+words a second. In a walk of one level in queue order the next node's word 1
+is the one that the slot of that node reads, so a walker cancel costs one read
+and two writes (the node and its successor, the head being a table write).
+With nodes apart it costs three reads and three writes. A slot is held for the
+gathering (one walker-port round trip and 4 cycles, or two and 6), issue and
+commit (5 cycles) and the span (4 cycles), with a few cycles of queueing. The
+walker port's reads wait for every live request, so their round trip is taken
+as 20 cycles under that load instead of the idle 15, and a grant is taken as
+seen 12 cycles after the write instead of the idle 8. The walker may hold the
+32 entries less the 10 that a slot must leave, and less the two journal pins.
+With nodes apart the entries set the rate, and with a 24-cycle round trip it
+would be 8.5 M/s, with 32 cycles 6.9 M/s. The walk times that follow from
+these rates and the SRAM's own limits are derived in Rates and budgets, Walker
+latency.
 
 Estimated cost
 ~~~~~~~~~~~~~~
 
-The figures below are an estimate for one lane, made from the widths above.
-Nothing has been synthesized.
+The figures below are an estimate for one lane of the replacement, made from
+the widths above, as a change from the lane as built. Nothing has been
+synthesized.
 
 .. list-table:: Estimated change per lane
    :header-rows: 1
@@ -750,71 +825,143 @@ Nothing has been synthesized.
    * - Part
      - LUT4
      - TRELLIS_FF
-     - TRELLIS_DPR16X4
+     - TRELLIS_DPR16X4 (A, B)
    * - node cache of 32 entries (compare, victim, states, data)
      - 330
      - 390
-     - 16
-   * - pins of 14 owners
-     - 120
-     - 430
-     - 0
-   * - quantity shadow (32 x 24)
-     - 25
-     - 0
-     - 12
-   * - response queue (16 x 69)
+     - 16, 16
+   * - pins of 10 owners
+     - 90
+     - 320
+     - 0, 0
+   * - response queue (16 x 69), block RAM in variant B
      - 30
      - 10
-     - 18
-   * - eight walker slots with the neighbour bypass
-     - 450
-     - 880
-     - 0
-   * - walker span, journal registers, walker record queue (4 x 79)
+     - 18, 0
+   * - six walker slots, each with a copy of its node's quantity, session and
+       state
+     - 280
+     - 800
+     - 0, 0
+   * - walker span, journal registers, walker record queue (4 x 79), the
+       queue in block RAM in variant B
      - 210
      - 150
-     - 20
+     - 20, 0
    * - take counts, two per instrument
      - 40
      - 0
-     - 8
-   * - three live items looking ahead, with their hints
-     - 210
-     - 110
-     - 0
-   * - walker request port (8 x 21 queue, tracking) and write counts per
-       entry (32 x 3)
-     - 180
-     - 136
-     - 8
+     - 8, 8
+   * - next live item looking ahead, with its hints
+     - 70
+     - 40
+     - 0, 0
+   * - walker port, write counts of both ports per entry (32 x 2 x 3), grant
+       counts
+     - 150
+     - 220
+     - 0, 0
+   * - deferred writes (flag and port per entry, priority encoder)
+     - 45
+     - 70
+     - 0, 0
+   * - park register and pass check
+     - 90
+     - 130
+     - 0, 0
+   * - quarantine, bad entries
+     - 30
+     - 35
+     - 0, 0
+   * - acknowledged order in the holding registers, band move check
+     - 25
+     - 4
+     - 0, 0
+   * - walker span held off the live item's table read
+     - 5
+     - 2
+     - 0, 0
    * - walker cancel states taken out of the live sequence
      - -150
      - -40
-     - 0
+     - 0, 0
    * - total
-     - 1,445
-     - 2,066
-     - 82
+     - 1,245
+     - 2,131
+     - 62, 24
 
 In the lane's own count (LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4) this is about
-1,770 logic cells a lane, 7,100 for four lanes, or 8.5 % of the device's
-83,640. The SRAM controller needs a walker-class queue for each lane's walker
-port, about 350 cells more. Variant A would rise from 80.5 % to about 89 %,
-and variant B from 90.8 % to about 99.7 %, which leaves it no room to place
-and route. No block RAM is added, because the queue table keeps
-its 10 EBR. The walker slots and the cache size are the main terms. Six slots
-and 24 entries would save about 250 cells a lane, but would leave a walk with
-nodes apart the entries of three slots, about 5.7 M/s, so the engine would
-again set the walk time.
+1,490 logic cells a lane in variant A and 1,340 in variant B, which also takes
+2 more EBR a lane. The SRAM controller adds about 420 (SRAM controller,
+Implementation figures).
+
+.. list-table:: Device use with four lanes and the controller, estimated
+   :header-rows: 1
+
+   * - Figure
+     - Variant A
+     - Variant B
+   * - TRELLIS_COMB as packed at 00435a9
+     - 67,344 (80.5 %)
+     - 75,961 (90.8 %)
+   * - added
+     - 6,390
+     - 5,780
+   * - TRELLIS_COMB with the replacement
+     - 73,735 (88.2 %)
+     - 81,744 (97.7 %)
+   * - DP16KD
+     - 198 of 208
+     - 190 of 208
+
+The design with eight slots, a 32-entry cache, three live items looking ahead
+and walker writes on the live port came to about 1,770 cells a lane in both
+variants (99.7 % of the device in variant B). The replacement is smaller by
+about 280 cells a lane in variant A and 430 in variant B, because it has six
+slots without a bypass between them, lets one live item look ahead instead of
+three, keeps the node's quantity in its slot instead of a shadow of the whole
+cache, and in variant B keeps two queues in block RAM. Variant B still has no
+room for it. The smaller choices below were weighed and do not meet the
+limits.
+
+.. list-table:: Choices weighed, per lane
+   :header-rows: 1
+
+   * - Choice
+     - Cells (A, B)
+     - Nodes apart
+     - Against the limits
+   * - six slots, 32 entries, one item looking ahead (specified)
+     - 1,490, 1,340
+     - 9.5 M/s
+     - 64K-order session in 7.9 ms, lost port by the SRAM share
+   * - four slots, 24 entries
+     - 1,270, 1,120
+     - 5.7 M/s (12 entries for the walker)
+     - 64K-order session in one lane 11.5 ms, misses 10 ms
+   * - three live items looking ahead instead of one
+     - +140 LUT4
+     - same
+     - needed only if the walk's terms were as large as with walker writes
+       on the live port
+   * - walker writes on the live port, limited to 4 waiting
+     - -45 LUT4
+     - 10 M/s with grant counts
+     - fairness 963 ns behind a waiting chase, over 1 us with one miss
+
+Variant B at 97.7 % cannot be expected to place and route. The engine alone
+cannot make that room, because every part above is needed for the 10 ms
+limit or for fairness, so the room must come from variant B's other units.
+Until it is found, variant B can only be built with the engine as it is,
+which misses the walk limits by the figures above.
 
 Frees and the barrier
 ~~~~~~~~~~~~~~~~~~~~~
 
-The engine counts the writes it has queued and the write responses it has
-received. A node to be freed waits in a 16-entry queue with the write count at
-the time, and is offered on ``free_valid`` only when that many writes have
-been granted. The tag offered with it is the tag of its last allocation.
+The engine counts the writes it has queued or deferred on each port and the
+grants that ``req_granted`` reports. A node to be freed waits in a 16-entry
+queue with the two write counts at the time, and is offered on ``free_valid``
+only when that many writes have been granted on each port. The tag offered with it is the tag of its last allocation.
 
 A barrier marker commits in stage 2 and queues a barrier item carrying the
 session and its kill reason, taken from ``client_ref[2:0]`` of the marker (3
@@ -871,10 +1018,37 @@ cycle from one lane; a port's report unit offers each lane a turn once in five
 cycles, and both are far above the rate of its link. The queue count includes the fetched record and the one
 in its register. The commit stage has priority and the node engine waits for
 a cycle in which the commit stage writes nothing and its record's queue is not
-full. A port whose report unit stops taking records
-therefore stops the node engine, and through the work queue the lane, once
-the queue is full. A walker cancel record enters a queue only when the queue
-is empty (see Compute spans), so it has no credit of its own.
+full. A walker cancel record enters a queue only when the queue is empty (see
+Compute spans), so it has no credit of its own.
+
+Chase waiting for report room
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A large aggressor sends two fills per node, and its port's link takes 7.53 M
+records a second at most, so a chase of 3,200 one-lot orders lasts about
+425 us whatever the engine does. A chase step whose fill finds its port's
+report queue full is therefore parked: the chase leaves the live item in
+progress for a park register (one per lane) with its remaining quantity, and
+the next item goes on. While a chase is parked, an item passes it only if it
+is an insert, or if it names another instrument and finds room for its records.
+Any other item (a chase or cancel of the parked instrument, or an item whose
+record is for the full queue) makes the parked chase the item in progress
+again, and the engine waits for the room as before. A resumed chase reads its
+queue entry again, because an insert that passed may have moved the tail.
+Its take count stays up while it is parked, so walker cancels of its
+instrument wait in their slots.
+
+Inserts pass safely because the parked chase's quantity was committed against
+nodes ahead of them, so it never reaches a node appended behind. A cancel of
+the same instrument must not pass, because its node may be one that the chase
+is committed against.
+
+The engine stops, and the lane stops admitting once the work queue holds 26
+items, only when the item in progress cannot pass a parked chase, or when a
+second chase finds a full report queue while one is parked. Resting orders of
+other ports therefore keep their acknowledgement time behind a long chase as
+long as the items between them are inserts or need no room in the full
+queue.
 
 Session chains
 ~~~~~~~~~~~~~~
@@ -955,6 +1129,13 @@ on it. The commit pipeline goes on until the work queue is full and then stops
 admitting, so no list is changed on the strength of a bad word. The lane stays
 stopped until a core reset. ``sram_rsp_corrected`` needs no action because the
 controller delivers corrected data.
+
+In the replacement engine the response marks its cache entry bad instead,
+because lookups read words that their item may never use, such as the word 0
+of a quarantined node that a cancel looks up beside its word 1. A bad entry is
+released like any other. The engine stops as above only when a span is about
+to compute with a bad word. A span reads word 1 first, and takes state 2 on a
+price queue as quarantined, so no span uses the word 0 of a quarantined node.
 
 Resources
 ~~~~~~~~~

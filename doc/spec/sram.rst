@@ -1,14 +1,18 @@
 SRAM controller
 ===============
 
-The controller turns the requests of seven requesters in clk_core, and of its
+The controller turns the requests of eight requesters in clk_core, and of its
 own register host, into one access per clk_sram cycle on the 72-bit NoBL
 bank. Each requester has a queue of 16 requests that crosses into clk_sram.
 An arbiter in clk_sram grants one queue head a cycle. The granted access is
 encoded, put on the pins, and its read data is captured, checked and
-corrected. Every response, write or read, returns through one of two
+corrected. Every response, write or read, returns through one of three
 buffers in block RAM that cross back into clk_core, and is delivered to its
 requester in grant order.
+
+The description below is of the controller for the replacement node engine
+(Matching lane implementation, Node engine). The RTL has seven requesters and
+two return buffers, without the lanes' walker port and the grant counts.
 
 .. list-table:: Blocks
    :header-rows: 1
@@ -27,9 +31,15 @@ requester in grant order.
      - clk_sram
      - payload select, check bits, I/O registers, landing register, syndrome,
        correction, error flags
-   * - return buffer, one per half of the requesters
+   * - return buffer, two for the live class and one for the walker class
      - clk_sram to clk_core
      - 64 responses in two block RAMs, Gray write pointer
+   * - grant count, requesters 0 to 3 and 8
+     - clk_sram to clk_core
+     - the queue's Gray read pointer, synchronized and counted
+   * - lane walker port
+     - clk_core
+     - round robin over the four lanes, lane order of the requests queued
    * - registers
      - clk_core, clk_sram
      - error counters and last error address, host access to SRAM words
@@ -51,12 +61,49 @@ has been granted and put on the bus. Any request granted after it, from any
 requester, sees the written word, because the SRAM executes accesses in grant
 order.
 
-Requesters 0, 2, 4 and 6 return through buffer 0, and requesters 1, 3, 5 and
-the register host through buffer 1. Each buffer delivers one response per
-clk_core cycle, so each half of the requesters receives at most 90 M
-responses a second. The ``rsp_rdata``, ``rsp_write`` and ECC flags of all
-requesters of one half are the same wires, and only ``rsp_valid`` is their
-own.
+Responses return by class, so that a live response never waits behind a
+walker response.
+
+.. list-table:: Return buffers
+   :header-rows: 1
+
+   * - Buffer
+     - Requesters
+     - Responses outstanding at most
+   * - 0, live
+     - 0 and 2 (lanes 0 and 2)
+     - 32
+   * - 1, live
+     - 1, 3 and 4 (lanes 1 and 3, free list)
+     - 48
+   * - 2, walker
+     - 5 and 6 (walkers), 7 (register host), 8 (lane walker port)
+     - 49
+
+Each buffer holds 64 responses, more than its requesters can have
+outstanding, so none needs a space check. Each delivers one response per
+clk_core cycle, 90 M responses a second. The ``rsp_rdata``, ``rsp_write`` and
+ECC flags of all requesters of one buffer are the same wires, and only
+``rsp_valid`` is their own.
+
+The four lanes share requester 8 for the reads of their walker slots and the
+writes of their walker spans. A round robin in clk_core takes one lane's
+request a cycle while the queue has room, and records the lane of each request
+in a 16-entry FIFO. Responses and grants of requester 8 are handed to the lane
+at the head of that FIFO. A walker span whose write finds the queue full
+defers it (Matching lane implementation, Node cache), so no place needs to be
+kept for it. The lanes' walker traffic needs no fairness between lanes,
+because it is all of the walker class.
+
+The grant counts let a lane release a cache entry, free a node and
+acknowledge a barrier once the writes are granted, without waiting for their
+responses. The read pointer of the queue is Gray coded in clk_sram when the
+arbiter pops it, passes two flip-flops into clk_core and is converted, and
+``req_granted`` gives the difference from the cycle before (at most 2,
+because clk_sram is at most twice clk_core). On an idle controller a grant is
+seen about 8 clk_core cycles after ``req_valid`` (1 clk_core cycle to queue, 6
+clk_sram cycles to synchronize, offer and grant, 3 clk_core cycles back),
+derived from the stages and not yet measured.
 
 Arbitration
 -----------
@@ -81,10 +128,18 @@ granted twice in a row before the pointer moves past it.
 
 The grant is registered inside the arbiter and pops the queue in the next
 cycle. The phase, run length and hold of a cycle are formed from registers
-that hold the previous cycle's grant, so they stay off the search. The
-search for the winner is written as four LUT levels: the head or second entry
-of each queue, the candidates with their round-robin terms, two partial sums,
-and the winner with class and hold. Synthesis maps it in four or five.
+that hold the previous cycle's grant, so they stay off the search.
+
+The walker class has four queues (5 to 8), and its candidate is picked one
+cycle ahead by the same rules and registered. The search of a cycle then
+covers the five live queues and that one candidate, six in all, fewer than
+the eight of the seven-requester controller, so it keeps its four LUT levels:
+the head or second entry of each queue, the candidates with their round-robin
+terms, two partial sums, and the winner with class and hold. A registered
+candidate whose queue was granted in the cycle before, or whose direction no
+longer matches the phase, is dropped and picked again, so a walker request
+can wait one cycle more than with a search over every queue. Live requests
+are not affected.
 
 The class of a walker request is fixed when it is queued. A walker that needs
 live priority for a word that a live operation waits on sends the request
@@ -306,7 +361,9 @@ Efficiency
 
 Efficiency is the share of clk_sram cycles that carry an access while
 requests are waiting. Only the idle slots of direction changes are lost. The
-unit testbench measures it with all seven ports saturated.
+unit testbench measures it with all seven ports of the built controller
+saturated. The lanes' walker port and the registered walker candidate are not
+measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +506,47 @@ tests/unit/sram/timing.sh.
      - 168.8, 171.5, 167.7 MHz (constraint 120 MHz, met)
 
 The distributed RAM holds the request queues, 16 entries of 85 bits and three
-copies of the flags for each of the seven queues. The clk_sram paths that
+copies of the flags for each of the seven queues.
+
+The figures above are of the built controller. The replacement adds an
+estimate, not synthesized, of about 420 logic cells and 2 DP16KD:
+
+.. list-table:: Estimated change
+   :header-rows: 1
+
+   * - Part
+     - LUT4
+     - TRELLIS_DPR16X4
+     - DP16KD
+   * - request queue 8, as the other queues
+     - 25
+     - 25
+     - 0
+   * - lane walker port: 4-to-1 request select of 86 bits, round robin,
+       lane FIFO (16 x 2)
+     - 185
+     - 1
+     - 0
+   * - return buffer 2 and the split of buffers 0 and 1
+     - 25
+     - 0
+     - 2
+   * - grant counts of five queues (Gray code, conversion, difference)
+     - 40
+     - 0
+     - 0
+   * - registered walker candidate
+     - 40
+     - 0
+     - 0
+   * - total
+     - 315
+     - 26
+     - 2
+
+In logic cells (LUT4 + 4 TRELLIS_DPR16X4) this is 419. The controller is part
+of the shell, so its placement region must take the extra cells in both
+variants. The clk_sram paths that
 limit the frequency run from the registered grant through the offer select,
 the round-robin terms and the class to the next grant, four or five LUT
 levels of which routing takes about 4 ns. No path of the read pipeline is

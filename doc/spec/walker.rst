@@ -29,8 +29,8 @@ ready signal, so a walker takes every answer in the cycle it is given.
      - Bits
      - Use
    * - kind
-     - 1
-     - 0 walker cancel, 1 chain read
+     - 2
+     - 0 walker cancel, 1 chain read, 2 quarantine
    * - walker
      - 1
      - walker that sent the request, returned in the answer
@@ -61,7 +61,7 @@ ready signal, so a walker takes every answer in the cycle it is given.
      - 0 cancelled, 1 kept on the journal, 2 fault, 3 chain entry
    * - chain
      - 2
-     - chain number of a chain entry
+     - chain number of a chain entry, 1 in the answer to a quarantine
    * - head, tail
      - 20 each
      - chain entry (zero when the chain is empty)
@@ -79,7 +79,14 @@ The node leaves its price queue, its chain links are left as they are, and the
 node is freed or put on the journal through word 1. The answer is outcome 0
 for a resting node (its cancel record is sent or, for a silent kill, counted
 only), outcome 1 for a node that has traded since the barrier, and outcome 2
-when the node is free or its tag, level or session does not match.
+when the node is free or its tag, level or session does not match. A
+quarantine is answered with outcome 2 and chain 1, which the walker does not
+count as a fault (see Uncorrectable chain word).
+
+The lane takes a walker cancel or a quarantine into one of its six walker
+slots (Matching lane implementation, Walker slots), so at most six are
+unresolved in a lane at once, and ``wc_ready`` is low while every slot is
+busy.
 
 Chase
 ~~~~~
@@ -96,8 +103,8 @@ cycle after its response, without waiting for the cancel to be answered, since
 a node's next link does not change while its session is killing.
 
 Walker cancels of one lane leave the walker in the order in which their reads
-returned. The lane keeps at most four walker cancels unresolved (see Holds), and
-a walker cancel waits in the walker while the lane's walker input is not ready.
+returned. The lane keeps at most six unresolved, one per walker slot, and a
+walker cancel waits in the walker while the lane's walker input is not ready.
 Each lane has a queue of eight walker cancels in the walker, and a read for a
 chain of that lane is issued only when the queue has a place for it and for
 every read of the lane already in flight.
@@ -125,13 +132,56 @@ that chain. The walker records the bad node and follows the chain backwards
 from its tail through the chain previous links, sending a walker cancel for
 each node, until it reads a node whose chain previous link is the bad node, or
 the tail itself is the bad node. A second uncorrectable read on the way back
-ends the chain there. The bad node is quarantined: no cancel is sent for it,
-it keeps its place and quantity on its price queue, and it is never freed. It
-can still trade, and its fills are kept on the journal while the session is
-marked killing in its lane. The walker counts quarantined nodes in
-WALK_QUARANTINED and keeps the last one in WALK_LAST_FAULT. A quarantined node
-stays on the book until a core reset, because its level address is in the
-word that cannot be read.
+ends the chain there.
+
+The bad node is quarantined. Its level address and tag are in the word that
+cannot be read, so it cannot leave its price queue or the level total, and it
+keeps its place and quantity. The walker sends a quarantine for it (kind 2,
+level and tag zero) to the chain's lane, which gathers the node's word 1 in a
+walker slot and writes it back with state 2 and everything else unchanged.
+State 2 on a price queue marks a quarantined node, because a node that a fill
+leaves in state 2 is always off its queue. The quarantine takes no part in the
+commit stages, because no total changes.
+
+The mark keeps every later item away from the bad word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Quarantined node
+   * - client cancel
+     - rejected with reason 8 on word 1, before word 0 is used
+   * - chase step
+     - filled from word 1, and the aggressor's fill sent. Filled in full, the
+       node leaves its queue through word 1 and keeps state 2. It never leaves
+       its chain and is never freed.
+   * - walker cancel
+     - none can name it, because its chain neighbours were cancelled in the
+       walk and the session's chain entries were emptied by the chain read
+
+The passive fill of a quarantined node is not sent, because its order ID needs
+the tag. The node's word 1 keeps its remaining quantity, and the node stays
+allocated until a core reset. The walker counts quarantined nodes in
+WALK_QUARANTINED and keeps the last one in WALK_LAST_FAULT, from which the
+host can read the node's word 1 (SRAM host access) to settle its trades with
+the session. Fills between the barrier and the quarantine are not kept on the
+journal either, because the node never joins it.
+
+The lane looks up a node's two words together, so a cancel or a chase can
+read the bad word 0 as a hint. An uncorrectable response therefore marks its
+cache entry bad and stops nothing. The engine stops only when a span is about
+to compute with a bad word, as Matching lane implementation, Uncorrectable
+errors, states.
+
+Two cases are not covered, and each stops the lane until a core reset when it
+occurs:
+
+- word 1 of the bad node is uncorrectable too, so the mark cannot be written
+  (the lane answers outcome 2 with chain 0, a fault);
+- two uncorrectable words on one chain leave the nodes between them resting
+  and unmarked, and a cancel or full fill of one of them reads a bad word as
+  its chain neighbour.
 
 Registers
 ~~~~~~~~~
@@ -159,7 +209,7 @@ Registers
      - WALK_QUARANTINED
      - counter
      - 0
-     - nodes quarantined after an uncorrectable chain word
+     - quarantines sent after an uncorrectable chain word
    * - 0x0013
      - WALK_LAST_FAULT
      - RO

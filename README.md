@@ -135,8 +135,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    port keeps its four 16-deep dispatcher queues (about 570 cells) so that a
    lane that stops admitting does not stop the port's orders to the other
    lanes.
-9. A kill by command of a 64K-order session on a fully loaded port is derived
-   at 10.8 ms against 10 ms, because its cancels share the port's link.
+9. A kill by command of a 64K-order session is derived at 10.7 ms against
+   10 ms when the other three ports fill the port's other sessions at line
+   rate, because its cancels share the port's link with those fills.
 10. The acknowledgement path is derived at 1,378 ns against 1.5 us; the
     testbench measures at most 971 ns (`r6_fanin`), but the derived worst case
     leaves only 122 ns of margin.
@@ -163,3 +164,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     needed. The planted faults of the lane and port unit testbenches
     (`tests/unit/lane/plant.sh`, about 20 minutes, and
     `tests/unit/port/planted.py`) run by hand, not in CI.
+18. The replacement node engine of review rows R24 to R32 is specified, not
+    built, and its directed tests are open. Derived, it misses the lost
+    port's 60 ms with three ports cancelling at line rate (63.2 ms at 80%
+    SRAM efficiency), a session held in one lane when all other traffic goes
+    to that lane (77 ms for 512K orders), and variant B's area (about 97.7%
+    of the device).
