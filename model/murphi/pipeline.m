@@ -11,7 +11,15 @@ const
   REQQ: 10;
   WALKQ: 6;
   STALL_LIMIT: 3;
-  DENIALS: 1;
+  DENIALS: 0;
+
+  -- 1: the walker's read of b's chain word was uncorrectable, so b is
+  -- quarantined instead of cancelled, and its session logs in again
+  QUARANTINE: 0;
+
+  -- 1: the aggressor's report queue fills once, so a chase is parked and
+  -- younger inserts pass it
+  PARK: 0;
 
   -- node 2 belongs to a killed session and gets the walker cancel
   KILLED: 2;
@@ -31,6 +39,12 @@ const
   --   12 a walker span is taken while the live item can compute
   --   13 a walker slot does not pin the words it has gathered
   --   14 an entry is released before its last write has been granted
+  --   15 a walker span starts while the live item's queue table read is in flight
+  --   16 the quarantine span does not mark the node
+  --   17 a write goes to its own port while the word has a write waiting on the other
+  --   18 a parked chase resumes with the queue table copy it had when parked
+  --   19 a cancel uses its node's word 0 before it has looked at word 1
+  --   20 a chase frees a quarantined node that it fills in full
   BUG: 0;
 
 type
@@ -41,8 +55,9 @@ type
   total_t: 0..NODES * MAXQTY;
   tag_t: 0..1;
 
-  -- word 0 uses prev, next and tag, word 1 uses prev, next, qty, live and
-  -- traded (live: on its price queue, traded: filled since its kill barrier)
+  -- word 0 uses prev, next and tag, word 1 uses prev, next, qty, live,
+  -- traded and quarantined (live: on its price queue, traded: filled since
+  -- its kill barrier, quarantined: its word 0 must not be used)
   image_t: record
     prev: link_t;
     next: link_t;
@@ -50,15 +65,22 @@ type
     qty: qty_t;
     live: boolean;
     traded: boolean;
+    quarantined: boolean;
   end;
 
-  -- writes counts the entry's writes not yet granted
+  -- writes and walk_writes count the entry's writes not yet granted on the
+  -- live and the walker queue; a deferred write waits for the other queue's
+  -- count to reach zero
   entry_t: record
     present: boolean;
     valid: boolean;
     reading: boolean;
     written: boolean;
+    bad: boolean;
     writes: 0..REQQ;
+    walk_writes: 0..WALKQ;
+    deferred: boolean;
+    deferred_walker: boolean;
     image: image_t;
   end;
 
@@ -73,6 +95,7 @@ type
     valid: boolean;
     node: node_t;
     word: word_t;
+    bad: boolean;
     data: image_t;
   end;
 
@@ -97,7 +120,7 @@ type
     started: boolean;
   end;
 
-  walker_t: enum { WK_IDLE, WK_NODE, WK_NEIGHBOURS, WK_READY, WK_ISSUED, WK_COMMITTED, WK_DONE };
+  walker_t: enum { WK_IDLE, WK_NODE, WK_NEIGHBOURS, WK_READY, WK_ISSUED, WK_COMMITTED, WK_MARK, WK_DONE };
 
   -- the arbiter refuses the lane, or grants the head of one of its queues
   grant_t: enum { G_NONE, G_LIVE, G_WALKER };
@@ -120,10 +143,21 @@ var
   chain_head: link_t;
   chain_tail: link_t;
 
-  -- the live item's copy of its queue table entry
+  -- the live item's copy of its queue table entry, loaded the cycle after
+  -- its read is issued
   copied: boolean;
   copy_head: link_t;
   copy_tail: link_t;
+  table_read: boolean;
+  landing_head: link_t;
+  landing_tail: link_t;
+
+  -- chase parked while its report queue is full
+  parked: item_t;
+  parked_valid: boolean;
+  parked_head: link_t;
+  parked_tail: link_t;
+  park_used: boolean;
 
   -- walker slot
   walker: walker_t;
@@ -138,6 +172,7 @@ var
 
   -- sram, the lane's live request queue and its walker request queue
   sram: array [node_t] of array [word_t] of image_t;
+  sram_bad: boolean;
   request: array [1..REQQ] of request_t;
   requests: 0..REQQ;
   walk_request: array [1..WALKQ] of request_t;
@@ -150,6 +185,7 @@ var
   waiting_free: array [node_t] of boolean;
   killed: boolean;
   journal: boolean;
+  logged_in: boolean;
 
   -- ghost state for the checks
   latest: array [node_t] of array [word_t] of image_t;
@@ -159,21 +195,36 @@ var
   sells: 0..SELLS;
   stall: 0..STALL_LIMIT;
   denied: 0..DENIALS;
-  progress: boolean;
+
+function quarantine(): boolean;
+begin
+  return QUARANTINE = 1 | BUG = 16 | BUG = 19 | BUG = 20;
+end;
+
+function parking(): boolean;
+begin
+  return PARK = 1 | BUG = 18;
+end;
 
 -- sram request queues
 
--- every write and every live read go to the live queue, the walker slot's
--- reads to the walker queue
+-- the live item's reads and writes go to the live queue, the walker slot's
+-- reads and the walker span's writes to the walker queue
 procedure issue(n: node_t; w: word_t; write: boolean; walker: boolean);
 begin
-  if walker & !write then
+  if walker then
     assert walk_requests < WALKQ "walker request queue overflow";
     walk_requests := walk_requests + 1;
     walk_request[walk_requests].node := n;
     walk_request[walk_requests].word := w;
-    walk_request[walk_requests].write := false;
-    undefine walk_request[walk_requests].data;
+    walk_request[walk_requests].write := write;
+    if write then
+      walk_request[walk_requests].data := cache[n][w].image;
+      assert cache[n][w].walk_writes < WALKQ "write count overflow";
+      cache[n][w].walk_writes := cache[n][w].walk_writes + 1;
+    else
+      undefine walk_request[walk_requests].data;
+    endif;
   else
     assert requests < REQQ "sram request queue overflow";
     requests := requests + 1;
@@ -198,6 +249,34 @@ begin
         return true;
       endif;
     endif;
+  endfor;
+  for i: 1..WALKQ do
+    if i <= walk_requests then
+      if walk_request[i].node = n & walk_request[i].write then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for w: word_t do
+    if cache[n][w].present then
+      if cache[n][w].deferred then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function any_deferred(): boolean;
+begin
+  for n: node_t do
+    for w: word_t do
+      if cache[n][w].present then
+        if cache[n][w].deferred then
+          return true;
+        endif;
+      endif;
+    endfor;
   endfor;
   return false;
 end;
@@ -226,7 +305,11 @@ begin
     cache[n][w].valid := false;
     cache[n][w].reading := true;
     cache[n][w].written := false;
+    cache[n][w].bad := false;
     cache[n][w].writes := 0;
+    cache[n][w].walk_writes := 0;
+    cache[n][w].deferred := false;
+    undefine cache[n][w].deferred_walker;
     undefine cache[n][w].image;
     issue(n, w, false, walker);
   endif;
@@ -242,6 +325,9 @@ begin
   if !usable(n, w) then
     error "item computed with a word that is not in the cache";
   endif;
+  if cache[n][w].bad then
+    error "uncorrectable word used";
+  endif;
   if cache[n][w].image.prev != latest[n][w].prev | cache[n][w].image.next != latest[n][w].next then
     error "stale image used";
   endif;
@@ -251,26 +337,44 @@ begin
     endif;
   else
     if cache[n][w].image.qty != latest[n][w].qty | cache[n][w].image.live != latest[n][w].live
-       | cache[n][w].image.traded != latest[n][w].traded then
+       | cache[n][w].image.traded != latest[n][w].traded
+       | cache[n][w].image.quarantined != latest[n][w].quarantined then
       error "stale image used";
     endif;
   endif;
 end;
 
--- every write goes to the cache and a request queue together
+-- every write goes to the cache and a request queue together, unless the
+-- word has a write waiting on the other queue: the two queues are granted
+-- in either order, so the write is deferred until that one is granted and
+-- then sent with the entry's image; a walker write that finds its queue full
+-- is deferred too, so a span never waits for the walker queue
 procedure store(n: node_t; w: word_t; walker: boolean);
 begin
   if !cache[n][w].present then
     cache[n][w].present := true;
     cache[n][w].reading := false;
     cache[n][w].writes := 0;
+    cache[n][w].walk_writes := 0;
+    cache[n][w].deferred := false;
+    undefine cache[n][w].deferred_walker;
   endif;
   cache[n][w].valid := true;
+  cache[n][w].bad := false;
   if cache[n][w].reading then
     cache[n][w].written := true;
   endif;
   latest[n][w] := cache[n][w].image;
-  issue(n, w, true, walker);
+  if cache[n][w].deferred then
+    return;
+  endif;
+  if (BUG != 17 & ((walker & cache[n][w].writes > 0) | (!walker & cache[n][w].walk_writes > 0)))
+     | (walker & walker_room() = 0) then
+    cache[n][w].deferred := true;
+    cache[n][w].deferred_walker := walker;
+  else
+    issue(n, w, true, walker);
+  endif;
 end;
 
 -- words that the walker slot has gathered and pins
@@ -280,7 +384,7 @@ begin
     return false;
   endif;
   switch walker
-  case WK_NODE:
+  case WK_NODE, WK_MARK:
     return n = KILLED;
   case WK_NEIGHBOURS, WK_READY, WK_ISSUED, WK_COMMITTED:
     return n = KILLED | n = walker_prev | n = walker_next;
@@ -476,12 +580,14 @@ begin
     undefine cache[n][0].image.qty;
     undefine cache[n][0].image.live;
     undefine cache[n][0].image.traded;
+    undefine cache[n][0].image.quarantined;
     store(n, 0, false);
     cache[n][1].image.prev := copy_tail;
     cache[n][1].image.next := 0;
     cache[n][1].image.qty := e.qty;
     cache[n][1].image.live := true;
     cache[n][1].image.traded := false;
+    cache[n][1].image.quarantined := false;
     undefine cache[n][1].image.tag;
     store(n, 1, false);
     if copy_tail = 0 then
@@ -534,7 +640,13 @@ begin
       cache[h][1].image.traded := true;
     endif;
     if cache[h][1].image.qty = 0 then
-      if h = KILLED & killed then
+      if cache[h][1].image.quarantined & BUG != 20 then
+        -- a quarantined node leaves its queue only and is never freed
+        queue_unlink(h, cache[h][1].image.traded);
+        if e.qty = 0 then
+          pop_item();
+        endif;
+      elsif h = KILLED & killed then
         -- filled in full, it leaves its queue only and waits for the walker
         queue_unlink(h, true);
         if e.qty = 0 then
@@ -556,9 +668,12 @@ begin
 
   case IT_CANCEL:
     n := e.node;
-    use(n, 0);
     use(n, 1);
-    if cache[n][0].image.tag = e.tag & cache[n][1].image.live then
+    -- word 1 first, so a quarantined node is rejected without its word 0
+    if !cache[n][1].image.quarantined | BUG = 19 then
+      use(n, 0);
+    endif;
+    if !cache[n][1].image.quarantined & cache[n][0].image.tag = e.tag & cache[n][1].image.live then
       if BUG != 3 then
         adjust.valid := true;
         adjust.kind := OP_ADJUST;
@@ -621,7 +736,9 @@ begin
   switch walker
   case WK_NODE:
     lookup(KILLED, 1, true);
-    if usable(KILLED, 1) then
+    if usable(KILLED, 1) & quarantine() then
+      walker := WK_MARK;
+    elsif usable(KILLED, 1) then
       if cache[KILLED][1].image.live then
         walker_prev := cache[KILLED][1].image.prev;
         walker_next := cache[KILLED][1].image.next;
@@ -672,7 +789,10 @@ end;
 function walker_can_span(): boolean;
 var p: link_t; x: link_t;
 begin
-  if walker != WK_COMMITTED | room() < 5 then
+  if walker = WK_MARK then
+    return usable(KILLED, 1);
+  endif;
+  if walker != WK_COMMITTED then
     return false;
   endif;
   if !usable(KILLED, 1) then
@@ -695,6 +815,15 @@ procedure walker_span();
 var p: link_t; x: link_t;
 begin
   use(KILLED, 1);
+  if walker = WK_MARK then
+    -- quarantine: word 1 marked, links, quantity and place kept
+    if BUG != 16 then
+      cache[KILLED][1].image.quarantined := true;
+      store(KILLED, 1, true);
+    endif;
+    walker := WK_DONE;
+    return;
+  endif;
   if cache[KILLED][1].image.live then
     p := cache[KILLED][1].image.prev;
     x := cache[KILLED][1].image.next;
@@ -787,9 +916,11 @@ begin
     return false;
   endif;
   for n: node_t do
-    -- the killed session's chain is the walker's, so its node is on no chain here
-    if n = KILLED & killed then
-      if on_chain[n] | (journal & (on_queue[n] | waiting_free[n])) then
+    -- the killed session's chain is the walker's, so its node is on no chain
+    -- here, and a quarantined node stays off every chain for good
+    if n = KILLED & (killed | latest[n][1].quarantined) then
+      if on_chain[n] | (journal & (on_queue[n] | waiting_free[n]))
+         | (latest[n][1].quarantined & waiting_free[n]) then
         return false;
       endif;
     elsif on_queue[n] != on_chain[n] then
@@ -797,7 +928,7 @@ begin
     endif;
     for i: 1..NODES do
       if i <= frees then
-        if free_list[i] = n & (on_queue[n] | waiting_free[n] | (n = KILLED & journal)) then
+        if free_list[i] = n & (on_queue[n] | waiting_free[n] | (n = KILLED & (journal | latest[n][1].quarantined))) then
           return false;
         endif;
       endif;
@@ -809,6 +940,7 @@ end;
 function quiet(): boolean;
 begin
   return items = 0 & requests = 0 & walk_requests = 0 & !response.valid & !adjust.valid & !posted
+         & !parked_valid & !any_deferred()
          & !commit[1].valid & !commit[2].valid & !commit[3].valid
          & (walker = WK_IDLE | walker = WK_DONE);
 end;
@@ -818,7 +950,8 @@ end;
 
 procedure clock(offer: op_t; grant: grant_t);
 var o: op_t; base: total_t; before: total_t; live_ready: boolean; spanned: boolean;
-    granted: request_t;
+    granted: request_t; from_walker: boolean; table_issue: boolean; passes: boolean;
+    progress: boolean;
 begin
   progress := false;
 
@@ -831,6 +964,7 @@ begin
         if !c.written | BUG = 2 then
           c.image := response.data;
           c.valid := true;
+          c.bad := response.bad;
         endif;
         c.written := false;
 
@@ -859,7 +993,8 @@ begin
   -- the two queues cross into clk_sram apart, so either head may go first
   if grant != G_NONE & (requests > 0 | walk_requests > 0) then
     progress := true;
-    if requests > 0 & (grant = G_LIVE | walk_requests = 0) then
+    from_walker := !(requests > 0 & (grant = G_LIVE | walk_requests = 0));
+    if !from_walker then
       granted := request[1];
       for i: 1..REQQ - 1 do
         if i < requests then
@@ -880,18 +1015,87 @@ begin
     endif;
     if granted.write then
       sram[granted.node][granted.word] := granted.data;
-      if cache[granted.node][granted.word].present then
-        if cache[granted.node][granted.word].writes > 0 then
-          cache[granted.node][granted.word].writes := cache[granted.node][granted.word].writes - 1;
-        endif;
+      if granted.node = KILLED & granted.word = 0 then
+        sram_bad := false;
       endif;
+      alias c: cache[granted.node][granted.word] do
+        if c.present then
+          if from_walker & c.walk_writes > 0 then
+            c.walk_writes := c.walk_writes - 1;
+          elsif !from_walker & c.writes > 0 then
+            c.writes := c.writes - 1;
+          endif;
+        endif;
+      endalias;
     else
       response.valid := true;
       response.node := granted.node;
       response.word := granted.word;
       response.data := sram[granted.node][granted.word];
+      response.bad := granted.node = KILLED & granted.word = 0 & sram_bad;
     endif;
     undefine granted;
+  endif;
+
+  -- a deferred write goes out once the other queue has no write of the word
+  for n: node_t do
+    for w: word_t do
+      alias c: cache[n][w] do
+        if c.present then
+          if c.deferred then
+            if (c.deferred_walker & c.writes = 0 & walker_room() > 0)
+               | (!c.deferred_walker & c.walk_writes = 0 & room() > 0) then
+              c.deferred := false;
+              issue(n, w, true, c.deferred_walker);
+              undefine c.deferred_walker;
+            endif;
+          endif;
+        endif;
+      endalias;
+    endfor;
+  endfor;
+
+  -- a parked chase goes back to the head once the head item may not pass it
+  if parked_valid then
+    passes := false;
+    if items > 0 then
+      passes := item[1].kind = IT_INSERT;
+    endif;
+    if !passes then
+      assert items < ENGQ "node engine overflow";
+      for i: 1..ENGQ do
+        if ENGQ + 1 - i <= items then
+          item[ENGQ + 2 - i] := item[ENGQ + 1 - i];
+        endif;
+      endfor;
+      item[1] := parked;
+      items := items + 1;
+      undefine parked;
+      parked_valid := false;
+      table_read := false;
+      undefine landing_head;
+      undefine landing_tail;
+      if BUG = 18 then
+        copied := true;
+        copy_head := parked_head;
+        copy_tail := parked_tail;
+      else
+        copied := false;
+        undefine copy_head;
+        undefine copy_tail;
+      endif;
+      undefine parked_head;
+      undefine parked_tail;
+    endif;
+  endif;
+
+  -- the live item's queue table read samples the table now and loads its
+  -- register in the next cycle
+  table_issue := items > 0 & !copied & !table_read;
+  if table_issue then
+    progress := true;
+    landing_head := queue_head;
+    landing_tail := queue_tail;
   endif;
 
   -- node engine: lookups of the live item, then of the walker slot
@@ -906,10 +1110,11 @@ begin
   endif;
   walker_gather();
 
-  -- one span a cycle, the live item first
+  -- one span a cycle, the live item first, and no walker span while the
+  -- live item's table read is in flight
   live_ready := head_ready() & !(adjust.valid & item[1].kind = IT_CANCEL) & room() >= 5;
   spanned := false;
-  if walker_can_span() & (!live_ready | BUG = 12) then
+  if walker_can_span() & (!live_ready | BUG = 12) & ((!table_issue & !table_read) | BUG = 15) then
     if live_ready then
       error "live item waited for a walker cancel";
     endif;
@@ -922,11 +1127,17 @@ begin
     compute();
   endif;
 
-  -- the live item reads its queue table entry a cycle before it can compute
-  if items > 0 & !copied then
+  if table_read then
+    progress := true;
     copied := true;
-    copy_head := queue_head;
-    copy_tail := queue_tail;
+    copy_head := landing_head;
+    copy_tail := landing_tail;
+    table_read := false;
+    undefine landing_head;
+    undefine landing_tail;
+  endif;
+  if table_issue then
+    table_read := true;
   endif;
 
   -- commit: stage 2 decides with the level forwarded from the two older
@@ -1101,7 +1312,7 @@ begin
   for n: node_t do
     for w: word_t do
       if cache[n][w].present & (!cache[n][w].reading | BUG = 4)
-         & (cache[n][w].writes = 0 | BUG = 14)
+         & ((cache[n][w].writes = 0 & cache[n][w].walk_writes = 0 & !cache[n][w].deferred) | BUG = 14)
          & !named(n, w) & !needs(n, w) then
         undefine cache[n][w];
         cache[n][w].present := false;
@@ -1148,6 +1359,11 @@ begin
   undefine response;
   undefine copy_head;
   undefine copy_tail;
+  undefine landing_head;
+  undefine landing_tail;
+  undefine parked;
+  undefine parked_head;
+  undefine parked_tail;
   undefine walker_prev;
   undefine walker_next;
   undefine walker_qty;
@@ -1174,6 +1390,7 @@ begin
       sram[n][1].qty := (n = 2 ? 2 : 1);
       sram[n][1].live := true;
       sram[n][1].traded := false;
+      sram[n][1].quarantined := false;
       latest[n][0] := sram[n][0];
       latest[n][1] := sram[n][1];
     endif;
@@ -1183,9 +1400,14 @@ begin
   chain_head := 1;
   chain_tail := NODES - 1;
   copied := false;
+  table_read := false;
+  parked_valid := false;
+  park_used := false;
+  sram_bad := quarantine();
   walker := WK_IDLE;
   killed := true;
   journal := false;
+  logged_in := false;
   posted := false;
   undefine posted_node;
   undefine posted_link;
@@ -1206,7 +1428,6 @@ begin
   sells := 0;
   stall := 0;
   denied := 0;
-  progress := false;
 endstartstate;
 
 -- inputs per cycle
@@ -1236,10 +1457,11 @@ ruleset grant: grant_t do
   endrule;
 endruleset;
 
--- the killed session's node gets no client cancel, its port rejects it
+-- the killed session's node gets no client cancel while its session is
+-- killed, because its port rejects it
 ruleset n: 1..NODES - 1; grant: grant_t do
   rule "cancel"
-    n != KILLED & !cancel_offered[n] & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
+    (n != KILLED | logged_in) & !cancel_offered[n] & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
   ==>
   var o: op_t;
   begin
@@ -1281,6 +1503,42 @@ ruleset grant: grant_t do
   endrule;
 endruleset;
 
+-- after the walk that quarantined b its session logs in again
+ruleset grant: grant_t do
+  rule "login"
+    quarantine() & walker = WK_DONE & !logged_in & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
+  ==>
+  var o: op_t;
+  begin
+    undefine o;
+    o.valid := false;
+    killed := false;
+    logged_in := true;
+    clock(o, grant);
+  endrule;
+endruleset;
+
+-- the chase in progress finds its report queue full and is parked
+ruleset grant: grant_t do
+  rule "report queue full"
+    parking() & !park_used & items > 0 & copied & item[1].kind = IT_CHASE & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
+  ==>
+  var o: op_t;
+  begin
+    park_used := true;
+    parked := item[1];
+    parked_valid := true;
+    if BUG = 18 then
+      parked_head := copy_head;
+      parked_tail := copy_tail;
+    endif;
+    pop_item();
+    undefine o;
+    o.valid := false;
+    clock(o, grant);
+  endrule;
+endruleset;
+
 rule "quiet"
   quiet()
 ==>
@@ -1293,7 +1551,8 @@ invariant "cache holds the latest image"
       -> (cache[n][w].image.prev = latest[n][w].prev & cache[n][w].image.next = latest[n][w].next
           & (w = 0 -> cache[n][w].image.tag = latest[n][w].tag)
           & (w = 1 -> cache[n][w].image.qty = latest[n][w].qty & cache[n][w].image.live = latest[n][w].live
-                      & cache[n][w].image.traded = latest[n][w].traded))
+                      & cache[n][w].image.traded = latest[n][w].traded
+                      & cache[n][w].image.quarantined = latest[n][w].quarantined))
   endforall endforall;
 
 invariant "sram image"

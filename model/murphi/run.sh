@@ -24,7 +24,7 @@ failures=0
 models=${MODELS:-"ownership:stuck pipeline:off link:stuck"}
 
 # further settings that must pass, as model:constant:value
-settings="ownership:MARK_AT_COMMIT:1"
+settings="ownership:MARK_AT_COMMIT:1 pipeline:QUARANTINE:1 pipeline:PARK:1"
 
 # the verifiers run two threads, so the first error reported can be any of the
 # listed consequences of a planted bug
@@ -51,6 +51,12 @@ expected() {
     pipeline:12) echo 'live item waited for a walker cancel' ;;
     pipeline:13) echo 'item computed with a word that is not in the cache' ;;
     pipeline:14) echo 'invariant "cache holds the latest image" failed|stale image used' ;;
+    pipeline:15) echo 'fill after the node.s cancel|chase past the end of its price queue|invariant "queues, chains and totals" failed|stale image used' ;;
+    pipeline:16) echo 'uncorrectable word used|invariant "queues, chains and totals" failed' ;;
+    pipeline:17) echo 'invariant "sram image" failed|invariant "cache holds the latest image" failed|stale image used' ;;
+    pipeline:18) echo 'invariant "queues, chains and totals" failed|chase past the end of its price queue|fill after the node.s cancel|stale image used' ;;
+    pipeline:19) echo 'uncorrectable word used' ;;
+    pipeline:20) echo 'uncorrectable word used|invariant "queues, chains and totals" failed' ;;
     link:1) echo 'record delivered out of order' ;;
     link:2) echo 'invariant "replay ring holds no counted cancel" failed' ;;
     link:3) echo 'replay skipped records that are no longer held' ;;
