@@ -8,6 +8,10 @@ fix now in the specification or the reason for none, and the test or run that
 covers it. A test named as open does not exist yet or does not pass yet, and
 the README's known issues list it.
 
+The replacement node engine was reviewed in the same way before its RTL was
+written, by working concrete cases through its specification and recomputing
+its rates and bounds. Its rows start at R24.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -191,3 +195,116 @@ the README's known issues list it.
        turnaround.
      - SRAM controller efficiency in its unit testbench; cancel-only full-load
        runs (open)
+   * - R24
+     - A, B and C rest with 1, 2 and 1 lots, B of a killed session. The walker
+       cancel of B, a buy of 2, a cancel of A, a sell of 1 and a buy of 1: the
+       sell's insert issues its queue table read (head B), the walker span
+       writes head C in the next cycle before the register is loaded, and the
+       insert writes B back as head, so the buy fills B after its cancel.
+     - serious
+     - A walker span does not start in the cycle of the live item's queue
+       table read or in the cycle after (Matching lane implementation,
+       Compute spans).
+     - lane pipeline model with the one-cycle table read (``make model``,
+       planted bug 15); that trace as a directed lane test (open, engine not
+       built)
+   * - R25
+     - Session S has N1, N2 and N3 on a chain, and the walker's read of N2's
+       word 0 is uncorrectable. N1 and N3 are cancelled, S logs in, and a full
+       fill or a cancel of N2 reads its word 0: the lane stops, or after a
+       transient error the free step links N1 to N3, both free, and a node is
+       handed out twice.
+     - serious
+     - The walker sends a quarantine, and the lane writes state 2 into word 1.
+       Every item reads word 1 first, a cancel rejects the node, a full fill
+       unlinks it from its queue only, and it is never freed. An uncorrectable
+       word 1 as well, or two bad words on one chain, still stop the lane
+       (Mass-cancel walkers, Uncorrectable chain word).
+     - lane pipeline model with ``QUARANTINE`` set (planted bugs 16, 19
+       and 20); injected
+       uncorrectable chain word, login, fill and cancel of that node, integrity
+       walk (open)
+   * - R26
+     - Port 1 buys 3,200 lots against one level of 3,200 one-lot orders. Its
+       chase waits for port 1's link (425 us), the work queue is full after
+       26 inserts of ports 2 and 3 (5.8 us), and a resting order that arrives
+       40 us in is acknowledged about 385 us later.
+     - serious
+     - A chase whose report queue is full is parked, and inserts and items of
+       other instruments with room pass it. Not met while an item that cannot
+       pass follows it (a cancel or crossing order of its instrument, or a
+       record for the full port): the lane then stops after 26 more items
+       until the chase has sent its fills (Rates and budgets, Acknowledgement
+       path).
+     - lane pipeline model with ``PARK`` set (planted bug 18); that case
+       with acknowledgement latency at the pins (open)
+   * - R27
+     - A walk over four lanes has 48 walker reads granted back to back into
+       return buffer 0, and a lane 0 client cancel's read granted next waits
+       about 213 ns behind 19 of them. With its two dependent reads the walk
+       delays the cancel by 1,044 ns, 1,069 ns behind a waiting chase.
+     - serious
+     - Responses return by class through three buffers, and walker reads and
+       writes use a walker-class port that the four lanes share, with a write
+       deferred while the word has one waiting on the other port (planted bug
+       17 of the lane pipeline model). The
+       fairness table has the terms (Rates and budgets, Fairness): the longest
+       delay is 651 ns, 829 ns with one miss that the walk causes.
+     - paired fairness runs with a walk over four lanes and a client cancel in
+       a walked lane (open)
+   * - R28
+     - The controller has no requesters 8 to 11, and with two walker ports per
+       half 96 responses can be outstanding against a 64-response buffer, so
+       the 65th overwrites one after about 1 us under load. The arbiter's
+       four-level search was laid out for eight queues.
+     - serious
+     - The four lanes share requester 8, the buffers hold 64 responses
+       against at most 32, 48 and 49 outstanding, and the walker-class
+       candidate is picked a cycle ahead, so the search covers six queues
+       (SRAM controller, Requests and responses, Arbitration).
+     - controller unit testbench with every requester at 16 outstanding
+       (open)
+   * - R29
+     - A lost port's 512K orders in one lane, nodes apart: 4 walker writes
+       waiting over a 16-cycle round trip give 7.5 M cancels a second, 69.9 ms.
+       A kill by command with port 0 otherwise idle while the other three
+       ports fill its other sessions leaves 3.07 M records a second, 10.7 ms
+       with every cancel paired.
+     - serious
+     - Walker writes use the walker port and hold their entries only until
+       the grant count shows them granted, with no limit of their own, so a
+       lane gives 9.5 M/s with nodes apart (55.2 ms behind three ports
+       inserting). Not met: with three ports cancelling at line rate the SRAM
+       share at 80 % efficiency gives 63.2 ms (met from 82.3 %), and the kill
+       by command under fan-in takes 10.7 ms, set by the link, which needs a
+       denser cancel record in the port's format.
+     - full-load runs of the lost port with all its orders in lane 0 and of a
+       kill by command under the fan-in load (open)
+   * - R30
+     - The walker section allows four unresolved walker cancels a lane while
+       the lane has eight slots, and four give 4 x 90 / 47 = 7.7 M/s with
+       nodes apart.
+     - lesser
+     - The walker section states six, one per walker slot.
+     - walker unit testbench (open)
+   * - R31
+     - A crossing order whose remainder rests waits 71 cycles (789 ns) behind
+       the holds of four client cancels, so its acknowledgement takes about
+       2.16 us.
+     - serious
+     - A crossing order that meets a hold is acknowledged at its first pass
+       and waits for its takes in its holding register, and a band move waits
+       for it (Matching lane implementation, New orders).
+     - crossing order behind the cancels of four ports, acknowledgement
+       latency at the pins (open)
+   * - R32
+     - The engine adds about 1,770 logic cells a lane, which puts variant B at
+       about 99.7 % of the device.
+     - serious
+     - Six slots, one live item looking ahead, the quantity kept in the slot
+       and, in variant B, two queues in block RAM: about 1,490 cells a lane in
+       variant A and 1,340 in variant B. Not met: variant B would be at about
+       97.7 %, and no smaller choice meets the walk limits, so its room must
+       come from its other units (Matching lane implementation, Estimated
+       cost).
+     - ``make fit-B`` with the engine built (open)

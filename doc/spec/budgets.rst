@@ -310,9 +310,9 @@ in the Mass-cancel walkers section defines it.
        for a port, because a write that finds the walker port full is deferred.
    * - SRAM reads, any lane
      - 13 ns a read
-     - one walker access already granted and one idle slot of a direction
-       change, because live requests are granted first and a walker phase
-       ends in the first cycle in which no live request can follow it
+     - one walker access already granted, and one idle slot when the read
+       finds the bus in a write phase of walker writes, which ends in the
+       first cycle in which the live class offers no write
    * - SRAM reads of a walked lane
      - 33 ns a read more
      - one deferred live write ahead of the read, which the walk delayed past

@@ -599,9 +599,9 @@ deferred in the same way, so a walker span never waits for the port. A
 priority encoder over the deferred entries queues one deferred write a cycle
 in a cycle that the port has free. At most one deferred write is waiting for
 its grant on the live port at a time, so a live read finds at most one of
-them ahead of it (see Rates and budgets, Fairness). Deferred writes are rare,
-because a live item and a walker span seldom write one word within a grant
-time.
+them ahead of it (see Rates and budgets, Fairness). Writes deferred for the
+other port are rare, because a live item and a walker span seldom write one
+word within a grant time.
 
 Posted chain tail update
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1024,12 +1024,12 @@ Compute spans), so it has no credit of its own.
 Chase waiting for report room
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A large aggressor sends two fills per node, and its port's link takes 7.53 M
-records a second at most, so a chase of 3,200 one-lot orders lasts about
-425 us whatever the engine does. A chase step whose fill finds its port's
-report queue full is therefore parked: the chase leaves the live item in
-progress for a park register (one per lane) with its remaining quantity, and
-the next item goes on. While a chase is parked, an item passes it only if it
+An aggressor gets one fill record for every node it fills, and its port's
+link carries 7.53 M records a second at most, so a chase of 3,200 one-lot
+orders lasts about 425 us whatever the engine does. A chase step whose fill
+finds its port's report queue full is therefore parked. The chase leaves the
+live item in progress for a park register (one per lane) with its remaining
+quantity, and the next item goes on. While a chase is parked, an item passes it only if it
 is an insert, or if it names another instrument and finds room for its records.
 Any other item (a chase or cancel of the parked instrument, or an item whose
 record is for the full queue) makes the parked chase the item in progress
@@ -1041,7 +1041,9 @@ instrument wait in their slots.
 Inserts pass safely because the parked chase's quantity was committed against
 nodes ahead of them, so it never reaches a node appended behind. A cancel of
 the same instrument must not pass, because its node may be one that the chase
-is committed against.
+is committed against. The lists and totals would stay consistent, but the
+cancel would succeed where the order's earlier fill should have left it
+rejected, and a younger chase that passed would fill out of time priority.
 
 The engine stops, and the lane stops admitting once the work queue holds 26
 items, only when the item in progress cannot pass a parked chase, or when a

@@ -81,8 +81,8 @@ this lane has freed. Every cycle the model may offer one operation to
 admission: a cancel of A or C (each once, with the original tag), a buy of 1
 or 2 lots (twice) that crosses the level, or one sell of 1 lot that rests. A
 cancel of a node that has been freed and taken again carries the old tag and
-must be rejected. The arbiter may refuse the lane's SRAM request in any cycle,
-but never in two cycles running.
+must be rejected. The arbiter grants one of the lane's requests in every
+cycle in which one waits.
 
 The commit stage has three cycles. Stage 1 reads the total before the write of
 the same cycle, stage 2 decides, and stage 3 writes and hands the node work to
@@ -95,15 +95,18 @@ count at admission, and the walker cancel is admitted in a cycle that no other
 operation takes.
 
 The node engine, the node cache, the walker slot and the SRAM follow the Node
-engine section of the lane. The lane has a live request queue, for every
-write and every live read, and a walker queue for the walker slot's reads. In
-a granted cycle the SRAM executes the head of either queue, so that every
-order that the arbiter and the two clock crossings can give is covered, and
-returns a read in the following cycle. An entry is released only once its
-writes have been granted. The cache holds up to all eight words of the four
-nodes. The live item in progress
-copies its queue table entry one cycle after it becomes the oldest, and
-computes from the copy. One span runs in a cycle, the live item's first, and
+engine section of the lane. The lane has a live request queue, for the live
+items' reads and writes, and a walker queue for the walker slot's reads and
+the walker span's writes. In a granted cycle the SRAM executes the head of
+either queue, so that every order that the arbiter and the two clock
+crossings can give is covered, and returns a read in the following cycle. A
+write of a word with a write waiting in the other queue, and a walker write
+that finds the walker queue full, is deferred and queued once that is no
+longer so. An entry is released only once its writes have been granted and
+none is deferred. The cache holds up to all eight words of the four nodes.
+The live item in progress issues its queue table read in the cycle after it
+becomes the oldest, when the read samples the table, loads its copy in the
+cycle after that, and computes from the copy. One span runs in a cycle, the live item's first, and
 it computes and writes in that cycle. The walker slot gathers B's word 1 and
 then its neighbours' word 1, issues while no take is unapplied and no buy is
 in the commit stages, and reads B's quantity as it issues. A killed node that
@@ -113,6 +116,16 @@ word misses posts its update as the Posted chain tail update section of the
 lane describes: the read is issued, the new link is held, and the merged word
 is written when the read returns. One update can be open at a time, and a
 lookup of the posted word waits for the read.
+
+Two settings change the inputs, and each must pass as well. With
+``QUARANTINE`` set, B's word 0 is uncorrectable in the SRAM, and the walker
+sends a quarantine of B instead of a walker cancel. The slot gathers B's word
+1 and its span marks it. Once the walk is over, B's session logs in again,
+and from then on B can be cancelled by its session and filled like any other
+node. A span that computes with an uncorrectable word is an error. With
+``PARK`` set, the chase in progress can find its report queue full once, in
+any cycle, and is parked. An insert at the head of the engine passes it, and
+any other item, or an empty engine, brings it back as the item in progress.
 
 The checks are:
 
@@ -135,16 +148,18 @@ The checks are:
      - no fill after a node's cancel (a walker cancel counts from its commit),
        no chase past the end of the queue, no level total below zero, no read
        response for an entry that did not ask for it, no walker span while the
-       live item in progress can compute
+       live item in progress can compute, no span that uses an uncorrectable
+       word
    * - deadlock
      - no more than three granted cycles in a row pass without progress while
        work is pending
 
-With the walker slot and the two request queues the model explores 3,425,656
-states in about 160 to 180 seconds with two threads, so it is not cut down
-further. The ownership model still
-applies a walker cancel in admission order, with a hold and a total
-adjustment, as the engine did before the walker slots.
+The model explores 1,192,385 states in 53 s, 2,368,068 in 107 s with
+``QUARANTINE`` set and 2,438,534 in 104 s with ``PARK`` set, each with two
+threads. The arbiter's refusals were cut to stay under five minutes (see What
+the models leave out). The ownership model still applies a walker cancel in
+admission order, with a hold and a total adjustment, as the engine did before
+the walker slots.
 
 Link model
 ----------
@@ -245,6 +260,16 @@ Node engine:
 - A chase that has started goes on while a walker cancel commits. With the
   take count zero at the walker cancel's read this cannot happen, and planted
   bug 7 shows what it would do.
+- The queue table read of the live item samples the table in one cycle and
+  loads the copy in the next. A walker span starts in neither cycle. Forwarding
+  the span's head or tail write into the landing read would serve as well, but
+  the hold-off needs no comparison and costs the walker at most two cycles per
+  live item.
+- A deferred write carries the entry's image at the time it is queued, so
+  writes of one word that are deferred one after another leave as one write.
+- A quarantined node is marked in word 1 only. Every item reads word 1 before
+  it uses word 0, a cancel of the node is rejected, and a chase that fills it
+  in full unlinks it from its queue and neither frees it nor touches its chain.
 
 Link:
 
@@ -400,6 +425,47 @@ consequences.
      - cancel A, then the walker cancel of B while A's cancel's write of B's
        word 1 waits on the live port. The walker slot's read of B must return
        the written word, so B's entry must stay until that write is granted.
+   * - 15, a walker span starts while the live item's queue table read is in
+       flight
+     - queues, chains and totals (or fill after the node's cancel)
+     - buy 2 lots (it fills A and 1 lot of B), cancel A (rejected), the walker
+       cancel of B, cancel C, then a sell of 1 lot. When the walker span
+       removes B, the last node, in the cycle after the sell's insert has
+       issued its queue table read, the insert must still find the queue
+       empty and must not link its node behind B.
+   * - 16, the quarantine span does not mark the node (``QUARANTINE`` set)
+     - queues, chains and totals (or uncorrectable word used)
+     - the quarantine of B, then B's session logs in. B must be marked, or it
+       stays on its queue as a resting node on no chain, and a full fill or
+       a cancel of it uses its uncorrectable word 0.
+   * - 17, a write goes to its own port while the word has a write waiting on
+       the other
+     - SRAM image
+     - the walker cancel of B, then a buy of 1 lot that fills A. The walker
+       span writes C's word 1 (previous node A) on the walker queue, and the
+       chase, which removes A, writes it again (previous node none) before
+       that write is granted. The chase's write must be deferred until the
+       walker's is granted, so that the SRAM ends with C as the head.
+   * - 18, a parked chase resumes with the queue table copy it had when parked
+       (``PARK`` set)
+     - queues, chains and totals
+     - the walker cancel of B and the cancel of A, then a buy of 1 lot, a sell
+       of 1 lot and the cancel of C. The buy's chase is parked, the sell's
+       insert passes it and becomes the tail, and the cancel of C brings the
+       chase back. The chase must read its queue entry again, so that the
+       sell's node stays the tail when C leaves.
+   * - 19, a cancel uses its node's word 0 before it has looked at word 1
+       (``QUARANTINE`` set)
+     - uncorrectable word used
+     - the quarantine of B, B's session logs in, and it cancels B. The cancel
+       must be rejected on B's word 1, without word 0.
+   * - 20, a chase frees a quarantined node that it fills in full
+       (``QUARANTINE`` set)
+     - uncorrectable word used
+     - a buy of 1 lot (it fills A), the quarantine of B and a buy of 2 lots,
+       with B's session logging in before that buy's chase reaches B. The
+       chase fills B in full, and B must leave its queue only, keep its chain
+       word untouched and stay allocated.
 
 .. list-table:: Link model
    :header-rows: 1
@@ -460,18 +526,32 @@ The models were cut until each runs in under five minutes. They leave out:
 - in the pipeline model, spans of more than one cycle (a span computes and
   writes in its cycle, so no span can be cut into by another), the two-cycle
   gap between a walker span's table write and a queue table read, and the
-  lookahead of younger live items beyond a cancel's own words;
+  lookahead of the next live item beyond a cancel's own words;
 - more than one walker cancel and walker slot in the pipeline model, so the
-  limit of three walker cancels issued, the order of the slots, the neighbour
-  bypass between slots (which the span's link check makes safe in any case)
-  and the journal's links (a traded node ends on the journal, but no journal
+  limit of three walker cancels issued, the order of the slots, a slot whose
+  neighbour is another slot's node (which the span's link check makes safe in
+  any case) and the journal's links (a traded node ends on the journal, but no journal
   tail word is written or pinned);
-- the limit of 4 walker writes waiting and the classes of the two request
-  queues at the arbiter, which the model replaces by letting either queue's
-  head go first;
+- refusals by the arbiter, because with the table read's second cycle and the
+  walker writes in the walker queue the model with one refusal allowed in
+  any two cycles explored 5.5 M states in 343 s, over the five minutes;
+- a walker queue that a span finds full: the deferral of such a write is in
+  the model, but no planted bug shows that it is needed;
+- the classes of the two request queues at the arbiter, which the model
+  replaces by letting either queue's head go first, the grant counts (the
+  model sees each grant in its cycle), the sharing of the walker port by four
+  lanes and the limit of one deferred write waiting on the live port;
 - the walker's two requesters at the SRAM arbiter and live priority, which
   affect only delay;
-- uncorrectable ECC errors and quarantine;
+- uncorrectable errors other than B's word 0 with ``QUARANTINE`` set, so
+  neither an uncorrectable word 1 nor two bad words on one chain, and the
+  quarantine's answer to the walker;
+- the acknowledgement of a crossing order that meets a hold, because the
+  model sends no reports, and the parked chase's passing by items of other
+  instruments, because it has one instrument. A cancel or a chase that passed
+  a parked chase would change only which node is filled, which the model's
+  checks do not see, so the rule that only inserts pass is not checked by a
+  planted bug;
 - replay requests with a record count (a replay always runs to the newest
   record), more than one session on a port, heartbeat records and the
   heartbeat timers;
