@@ -275,7 +275,7 @@ crossing order on the parked chase's instrument, or any item with a record
 for the full queue. From the time such an item is admitted, the lane admits
 at most the 26 items that the work queue takes, and then stops until the
 parked chase has sent its fills. With ports 2 and 3 sending resting orders at
-line rate into that lane, that is about 5.8 us, after which their
+line rate into that lane, that is 26 / 2.98 M = 8.7 us, after which their
 acknowledgements wait for the chase. The acknowledgement latency is bounded
 only while no such item follows a chase that waits for its port.
 
