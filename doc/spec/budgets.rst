@@ -9,7 +9,8 @@ SRAM accesses per operation
 
 One access is one 72-bit word read or written. A link update is a
 read-modify-write of one word, two accesses, unless the node cache holds the
-word.
+word. A node that is cancelled or filled in full has its word 1 written with
+state 0, so that a stale cancel of it is rejected.
 
 .. list-table::
    :header-rows: 1
@@ -23,24 +24,29 @@ word.
      - 7
    * - live cancel
      - read both words, read-modify-write both queue neighbours' word 1 and
-       both chain neighbours' word 0, one free queue write
-     - 11
+       both chain neighbours' word 0, write word 1, one free queue write
+     - 12
    * - chase step, node filled in full
      - read word 1, read-modify-write the next node's word 1, read word 0,
-       read-modify-write both chain neighbours' word 0, one free queue write
-     - 9
+       read-modify-write both chain neighbours' word 0, write word 1, one
+       free queue write
+     - 10
    * - chase step, node filled in part
      - read-modify-write word 1
      - 2
-   * - walker cancel
-     - the walker reads word 0; the lane reads word 1, read-modify-writes
-       both queue neighbours' word 1 and writes the free queue
-     - 7
+   * - walker cancel, nodes apart
+     - the walker reads word 0, the lane reads word 1, read-modify-writes both
+       queue neighbours' word 1 and writes word 1, one free queue write
+     - 8
+   * - walker cancel, one level in queue order
+     - the walker reads word 0, the lane reads the next node's word 1 (which
+       is also the next cancel's own word) and writes it, writes word 1, one
+       free queue write
+     - 5
 
-The node cache removes the reads of words that an older item has just
-written. Cancels of neighbouring nodes on one level in a row, as a walk of a
-session on one level makes them, share a neighbour word each, so a walker
-cancel there costs 5 accesses.
+These counts include the write of the node's word 1, which the lane's table
+of accesses per item has and which the counts of 11, 9 and 7 used here before
+left out.
 
 Walker share
 ------------
@@ -59,38 +65,61 @@ for the whole design under full load.
    * - Case
      - Live load
      - Walker share
-     - Walk time
+     - Walk, one level
+     - Walk, nodes apart
      - Limit
-   * - 64K-order session, four ports inserting
-     - 4 x 1.488 M x 7 = 41.7 M/s
-     - 78.3 M/s
-     - 65,536 x 7 / 78.3 M = 5.9 ms
-     - 10 ms
-   * - 64K-order session, four ports cancelling
-     - 4 x 1.488 M x 11 = 65.5 M/s
-     - 54.5 M/s
-     - 65,536 x 7 / 54.5 M = 8.4 ms
-     - 10 ms
-   * - lost port with 512K orders, three ports inserting
+   * - 64K-order session, three ports inserting
      - 3 x 1.488 M x 7 = 31.3 M/s
      - 88.7 M/s
-     - 524,288 x 7 / 88.7 M = 41.4 ms
+     - 3.7 ms
+     - 5.9 ms
+     - 10 ms
+   * - 64K-order session, three ports cancelling
+     - 3 x 1.488 M x 12 = 53.6 M/s
+     - 66.4 M/s
+     - 4.9 ms
+     - 7.9 ms
+     - 10 ms
+   * - 64K-order session, four ports cancelling
+     - 4 x 1.488 M x 12 = 71.4 M/s
+     - 48.6 M/s
+     - 6.7 ms
+     - **10.8 ms**
+     - 10 ms
+   * - lost port with 512K orders, three ports inserting
+     - 31.3 M/s
+     - 88.7 M/s
+     - 29.6 ms
+     - 47.3 ms
      - 60 ms
    * - lost port with 512K orders, three ports cancelling
-     - 3 x 1.488 M x 11 = 49.1 M/s
-     - 70.9 M/s
-     - 524,288 x 7 / 70.9 M = 51.8 ms
+     - 53.6 M/s
+     - 66.4 M/s
+     - 39.5 ms
+     - **63.2 ms**
      - 60 ms
 
-At the requirements' 70% (105 M/s) the cancelling cases take 11.6 ms and
-65.7 ms and miss both limits, which is why the specification requires 80%.
+A walk time is the number of orders times 5 or 8 accesses over the walker
+share. The requirements load the other three ports. Four ports are loaded only
+when a session is killed by command on a port that stays up, and that walk is
+set by its own link anyway (Report capacity). The lost port with every message
+a cancel and every order of the port apart from the next misses 60 ms at 80%
+efficiency. At the controller's measured 92.7% (139 M/s) the same case takes
+524,288 x 8 / 85.5 M = 49.1 ms and the four-port case 7.8 ms, but that
+efficiency is not shown for the whole design.
 
 Live traffic has priority, so these figures hold only while live traffic stays
-within 11 accesses a message on average. An aggressor that sweeps a book built
-up earlier costs 9 accesses for each order it fills in full, and a sustained
+within 12 accesses a message on average. An aggressor that sweeps a book built
+up earlier costs 10 accesses for each order it fills in full, and a sustained
 stream of such sweeps can take the whole SRAM for as long as the book lasts.
 The walk is then delayed by exactly the accesses that the sweeps use, and no
-other bound is given.
+other bound is given. A walker cancel also waits in its slot while a chase of
+its instrument is unapplied, so a sustained stream of crossing orders on one
+instrument holds the walk of that instrument's orders, and of the lane's walker
+cancels behind them, for as long as it lasts. A chase parked for report room
+holds them in the same way, up to about 425 us for an aggressor that fills
+3,200 orders, and once all six slots of the lane hold walker cancels of that
+instrument the lane's walk waits with them.
 
 Walker latency
 --------------
@@ -98,16 +127,103 @@ Walker latency
 The walker follows a chain one read round trip per node. With ``C`` chains
 chased at once, it can issue ``C`` node reads per round trip, which is
 ``C / 178 ns``. A session spread over four lanes has 16 chains (90 M nodes a
-second) and one held in one lane has 4 (22.5 M nodes a second), both above the
-7.8 M walker cancels a second that the access share allows in the worst case
-above. The lane admits at most four unresolved walker cancels at once, and a
-walker cancel is resolved after one round trip and a few cycles of the node
-engine (about 20 cycles), which would give 4 / 222 ns = 18 M walker cancels a
-second per lane. The node engine as built takes 38.2 cycles per walker cancel
-(Matching lane implementation, Engine rate), or 2.36 M a second per lane. A
-session held in one lane is therefore bound by its engine and takes about
-27.8 ms for 64K orders, against 10 ms. Spread over four lanes the engines
-give 9.4 M a second, and the access share is the bound.
+second) and one held in one lane has 4 (22.5 M nodes a second).
+
+Each lane's replacement node engine gives 17.4 M walker cancels a second in a
+walk of one level in queue order and 9.5 M with nodes apart, with three ports'
+cancels in that lane's share (Matching lane implementation, Engine rate).
+These figures are derived, not measured. All walker-class responses, the
+lanes' walker port included, leave through return buffer 2 at 90 M a second.
+Each walker cancel puts there the walker's read, and the lane's 1 or 3 reads
+and 2 or 3 writes, so the buffer carries 22.5 M or 12.9 M walker cancels a
+second. The live buffers carry no walker traffic apart from the free list's
+one write for each freed node, which they have room for.
+
+.. list-table:: Walker cancels a second, three ports cancelling
+   :header-rows: 1
+
+   * - Orders of the walk
+     - Walker chase
+     - Lane engines
+     - Return buffer 2
+     - SRAM share (80 %)
+     - Set by
+   * - in one lane, one level
+     - 22.5 M
+     - 17.4 M
+     - 22.5 M
+     - 13.3 M
+     - SRAM share
+   * - in one lane, nodes apart
+     - 22.5 M
+     - 9.5 M
+     - 12.9 M
+     - 8.3 M
+     - SRAM share
+   * - over four lanes, one level each
+     - 90 M
+     - 69.6 M
+     - 22.5 M
+     - 13.3 M
+     - SRAM share
+   * - over four lanes, nodes apart
+     - 90 M
+     - 38 M
+     - 12.9 M
+     - 8.3 M
+     - SRAM share
+
+.. list-table:: Walk times against the limits
+   :header-rows: 1
+
+   * - Case
+     - Rate
+     - Time
+     - Limit
+   * - 64K-order session, three ports cancelling, nodes apart
+     - 8.3 M/s
+     - 7.9 ms
+     - 10 ms
+   * - 64K-order session, three ports cancelling, one level
+     - 13.3 M/s
+     - 4.9 ms
+     - 10 ms
+   * - lost port, 512K orders, three ports inserting, in one lane and nodes
+       apart
+     - 9.5 M/s (lane engine)
+     - 55.2 ms
+     - 60 ms
+   * - lost port, 512K orders, three ports inserting, over four lanes
+     - 11.1 M/s (SRAM share)
+     - 47.3 ms
+     - 60 ms
+   * - lost port, 512K orders, three ports cancelling, nodes apart
+     - 8.3 M/s (SRAM share)
+     - **63.2 ms**
+     - 60 ms
+
+The lost port with the other three ports cancelling at line rate misses 60 ms
+at the 80 % efficiency that the controller is required to reach, whatever the
+engine does. It needs 69.9 M walker accesses a second beside 53.6 M live ones,
+123.5 M of 150 M, so it is met at 82.3 % efficiency or more. The controller
+measures 92.7 % alone under a read-modify-write mix, where the same case is
+set by the lane engine for a port held in one lane (55.2 ms) and by the SRAM
+share otherwise (49.1 ms). That efficiency is not shown for the whole design.
+
+The lane engine's 9.5 M/s with nodes apart rests on a walker-port read round
+trip of 20 cycles under load and a grant seen 12 cycles after a write, both
+assumed. With a 24-cycle read round trip it is 8.5 M/s (61.7 ms for the lost
+port held in one lane, behind three ports inserting), and with 32 cycles
+6.9 M/s, which then sets the 64K-order session too (9.5 ms).
+
+The lane's share above is a quarter of the three ports' messages. If all of
+them name instruments of the walked lane, the lane's cache write port, which
+takes a read response or a span write one at a time, is left 40.9 M words a
+second by 4.46 M live cancels of 11 words, 6.8 M walker cancels with nodes
+apart. A 64K-order session in that lane then takes 9.6 ms, and a lost port's
+512K orders held in that lane 77 ms, which misses 60 ms. No change to the
+engine short of a second cache write port removes this limit, and it is
+recorded as not met for that load.
 
 Acknowledgement path
 --------------------
@@ -150,28 +266,107 @@ the pins for a resting order with four ports at line rate spread over the
 lanes (``line_rate``, variant A) and 748 ns with four ports on one level
 (``r3_four_ports``).
 
-An order that would cross an instrument with an unresolved cancel waits for
-that cancel (see Holds). The wait is the node engine's backlog ahead of the
-cancel plus one round trip. With at most four walker cancels and the live
-cancels of four ports ahead of it, this is about 8 items, 28 cycles with
-overlapped reads, or 311 ns, which the 126 ns margin does not cover. A
-crossing order behind a cancel can therefore miss 1.5 us; the requirement
-names resting orders, which never wait on a hold. The node engine as built
-takes about 40 cycles per cancel (41.9 for a client cancel, 38.2 for a walker
-cancel), so the same wait is 8 x 40 = 320 cycles, about 3.6 us. The testbench
-measures the path at the pins.
+A crossing order whose remainder rests counts as a resting order. It is
+acknowledged at its first pass through the commit stage even when it meets a
+client cancel's hold (Matching lane implementation, New orders), so it takes
+the same path. Behind the hold of the live cancels of four ports it would
+otherwise wait 71 cycles (789 ns) for the last of them, and its path would
+be about 2.16 us.
+
+The commit stops only when the node engine stops and the work queue fills.
+A chase whose port's report queue is full is parked, and inserts and the
+items of other instruments pass it (Matching lane implementation, Chase
+waiting for report room). An aggressor that fills 3,200 one-lot orders keeps
+its chase waiting about 425 us, set by its own link, and resting orders of
+the other ports keep the budget above meanwhile. The budget does not hold
+while an item that cannot pass is at the head of the engine: a cancel or a
+crossing order on the parked chase's instrument, or any item with a record
+for the full queue. From the time such an item is admitted, the lane admits
+at most the 26 items that the work queue takes, and then stops until the
+parked chase has sent its fills. With ports 2 and 3 sending resting orders at
+line rate into that lane, that is 26 / 2.98 M = 8.7 us, after which their
+acknowledgements wait for the chase. The acknowledgement latency is bounded
+only while no such item follows a chase that waits for its port.
 
 Fairness
 --------
 
-A mass cancel can delay another session's operation only through the walker
-cancel being admitted in that cycle (11 ns), a hold on the same instrument
-(311 ns, above), one walker access already granted at the SRAM (7 ns), and one
-cancel record on the wire ahead of an acknowledgement on a shared port
-(128 ns). The sum, 457 ns, is under the 1 us fairness limit for an 8-item
-backlog of 28 cycles. With the node engine as built, the hold alone can last
-about 3.6 us, so the fairness limit is not met for a crossing order on an
-instrument that the walk is cancelling.
+A walk can delay another session's message only in the ways below. Each row
+gives the largest difference that the walk makes, as Delay of other sessions
+in the Mass-cancel walkers section defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Largest delay
+     - Reason
+   * - admission
+     - 0
+     - walker cancels issue below the ports and send no total adjustment
+   * - holds
+     - 0
+     - walker cancels take no hold, and a crossing order that meets a client
+       cancel's hold is acknowledged at once
+   * - compute unit
+     - 56 ns
+     - one walker span of at most 5 cycles already running when a live item
+       becomes ready. A live item that is ready when a span ends goes first.
+   * - chase waiting for walker cancels
+     - 167 ns
+     - at most three walker spans, for a live item behind a chase that waits
+       for the committed walker cancels of its instrument. A span never waits
+       for a port, because a write that finds the walker port full is deferred.
+   * - SRAM reads, any lane
+     - 13 ns a read
+     - one walker access already granted, and one idle slot when the read
+       finds the bus in a write phase of walker writes, which ends in the
+       first cycle in which the live class offers no write
+   * - SRAM reads of a walked lane
+     - 33 ns a read more
+     - one deferred live write ahead of the read, which the walk delayed past
+       its span, granted in one round-robin turn of the live requesters
+       (5 clk_sram cycles)
+   * - return buffers
+     - 0
+     - live responses return through buffers 0 and 1, which carry no walker
+       response
+   * - reports
+     - 184 ns
+     - one walker cancel record in the lane's report queue ahead (one turn of
+       the report unit, 56 ns) and one cancel record on the wire (128 ns)
+
+A resting order is acknowledged at commit, and so is every crossing order, so
+the walk delays either by at most 184 ns. A client cancel in the walked lane
+sends its first record after two dependent reads (its words, then its
+neighbours'). The live item in progress and the next one look up their words
+together, so the walk's terms add once for each two live items ahead of the
+cancel. With the cancels of the four ports ahead of it, the walk delays it by
+at most 2 x (56 + 2 x 47) + 184 = 484 ns, or 651 ns when one of them is a
+chase that waits for walker cancels. A message in another lane is delayed by
+at most 2 x (2 x 13) + 184 = 236 ns. The longest, 651 ns, is under the 1 us
+fairness limit. The return buffer delay that the design with walker reads in
+the live buffers had (213 ns a read behind 19 queued walker responses) is gone,
+because the classes return apart.
+
+The bound rests on conditions that the fairness runs must confirm:
+
+- Every word that a live item finds cached in the run without the walk is
+  cached in the run with it. The walk's slots and writes can hold 22 of the 32
+  entries, so a live read can miss where it would have hit. Each such miss
+  adds a round trip, 178 ns. With one, the longest delay is 829 ns, and with
+  two it would exceed the limit.
+- Each two live items ahead in the walked lane add the terms once more. A
+  backlog of more than four items, which line rate on four ports does not
+  build while the engine keeps up, adds 150 ns for every two.
+- The port's report unit takes a walker cancel record only while its class 2
+  queue has room. Its intake register stops every source while a class queue
+  is full, and the report unit as built has no such credit, so for a kill by
+  command on a loaded port the report term is not bounded yet.
+
+The engine as built bounds none of this. A crossing order there waits on the
+hold of up to four walker cancels and the live cancels of four ports, about
+8 x 40 cycles or 3.6 us.
 
 Report capacity
 ---------------
@@ -186,12 +381,21 @@ one record and the port carries records with 84 bytes each, which is enough at
 that load.
 
 A session killed by command on a port that stays up has its cancels sent on
-its own port. At the 7.8 M cancels a second of the worst access share the port
-cannot keep up (7.53 M records a second, less its acknowledgements), so the
-walker is held by report credit. Its cancels then wait in the cancel class and
-leave two to a walk cancel record, and a 64K-order walk takes 32,768 / 7.53 M
-= 4.4 ms, or 5.4 ms beside a full order load (Order ports, Killed session's
-own port), inside the 10 ms limit.
+its own port. At the walk rates of Walker latency the port cannot keep up, so
+the walker is held by its records, which wait in the lanes' walker record
+queues. The cancels leave two to a walk cancel record (Order ports, Killed
+session's own port), so a 64K-order walk takes 32,768 / 7.53 M = 4.4 ms on an
+otherwise idle port and 5.4 ms beside a full order load of its own, inside the
+10 ms limit.
+
+When the other three ports at line rate fill orders of the port's other
+sessions, their 4.46 M passive fills a second (class 1) go ahead of the
+cancels, and 3.07 M records a second are left for the walk. It then takes 32,768 /
+3.07 M = 10.7 ms with every cancel paired and 21.3 ms with none, so this case
+misses the 10 ms limit, and the link is the cause. A denser cancel record would
+fix it. One of 32 bytes with six order IDs, for example, takes the paired case
+to 7.1 ms, but the record formats belong to the port and are not changed by
+the node engine.
 
 Variant B sweeps
 ----------------
