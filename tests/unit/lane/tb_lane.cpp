@@ -1451,6 +1451,8 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
     walked = true;
     int sent = 0;
     const size_t first = answers.size();
+    // a sell admitted behind the barrier sweeps the bids down to the victim's, so the journal is never empty
+    order(1, 17, 56, 1, 12, 3000);
     chain_read(victim, seed & 1);
     for (int i = 0; i < 20000 && answers.size() < first + 4; i++) {
       if (r() % 2) traffic(1, false);
