@@ -1438,6 +1438,7 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
   };
   traffic(120, true);
   for (int i = 0; i < 12; i++) order(0, victim, 56 + 4 * (i % 2), i % 2, i % 2 ? 19 : 12, 5 + i);
+  order(0, victim, 52, 0, 12, 5);
   settle();
   Request b;
   b.op = LOP_BARRIER;
@@ -1451,8 +1452,9 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
     walked = true;
     int sent = 0;
     const size_t first = answers.size();
-    // a sell admitted behind the barrier sweeps the bids down to the victim's, so the journal is never empty
-    order(1, 17, 56, 1, 12, 3000);
+    // a sell admitted behind the barrier trades with the victim's own bid on an instrument of its own, so the
+    // journal is never empty whatever the commit timing
+    order(1, 17, 52, 1, 12, 2);
     chain_read(victim, seed & 1);
     for (int i = 0; i < 20000 && answers.size() < first + 4; i++) {
       if (r() % 2) traffic(1, false);
