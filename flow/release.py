@@ -32,6 +32,7 @@ RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
 PNR_TIMEOUT = 3 * 3600
 SYNTH_TIMEOUT = 3600
 TB_TIMEOUT = 4 * 3600
+FULLLOAD_TIMEOUT = 24 * 3600
 COVERAGE_TARGET = 90.0
 PNG_LIMIT = 300 * 1024
 
@@ -448,7 +449,18 @@ def full_load(out, variant):
     code, step.seconds = run(["make", "tb-run", "VARIANT=" + variant, "CASES=" + " ".join(cases),
                               "TB_TIMEOUT=%d" % TB_TIMEOUT], log_path, TB_TIMEOUT + 600)
     lines = tail(log_path, 2).strip().splitlines()
-    step.set(code == 0, "%s: %s" % (", ".join(cases), lines[-1] if lines else "no output"))
+    detail = "%s: %s" % (", ".join(cases), lines[-1] if lines else "no output")
+    passed = code == 0
+    # the walker runs are written for variant A
+    if variant == "A":
+        walk_log = os.path.join(out, "logs", "fullload_%s.log" % variant)
+        walk_code, seconds = run(["make", "BUILD=" + out, "fullload", "VARIANT=" + variant], walk_log,
+                                 FULLLOAD_TIMEOUT)
+        step.seconds += seconds
+        walk_lines = tail(walk_log, 2).strip().splitlines()
+        detail += "; walker runs: %s" % (walk_lines[-1] if walk_lines else "no output")
+        passed = passed and walk_code == 0
+    step.set(passed, detail)
     return step
 
 
