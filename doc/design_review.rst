@@ -63,8 +63,9 @@ its rates and bounds. Its rows start at R24.
      - Traded nodes of a killing session go to a journal, login waits for the
        walk, and the login sends the replay, a summary per journal node and a
        completion record.
-     - ownership model (``make model``); lost-port case with fills and login
-       (open, needs the walker)
+     - ownership model (``make model``); case ``r5_lost_port`` (passes in
+       variant A; a known miss in variant B, where the completion record
+       arrives where the model expects none)
    * - R6
      - Three ports filling port 0's orders at line rate need 4.46 M fills and
        1.49 M acknowledgements a second against about 3.75 M records, and
@@ -85,7 +86,8 @@ its rates and bounds. Its rows start at R24.
        chain, so its kill chases one node per round trip.
      - lesser
      - Append to the shortest of the session's four chains.
-     - kill of such a session within 10 ms (open, needs the walker)
+     - case ``r8_uneven_chains`` (passes in both variants); a full-load kill of
+       such a session against 10 ms has not been run
    * - R9
      - The receive clock toggle counter is reset with its port, so a returning
        clock is never seen.
@@ -97,7 +99,8 @@ its rates and bounds. Its rows start at R24.
        nodes twice.
      - lesser
      - A kill of a killing session is ignored.
-     - ownership model (``make model``); three-way kill case (open)
+     - ownership model (``make model``); case ``r10_three_kills`` (passes in
+       both variants)
    * - R11
      - A clk_sram reset alone loses the writes of read-modify-writes in flight
        and tears lists.
@@ -111,7 +114,8 @@ its rates and bounds. Its rows start at R24.
      - lesser
      - The walker finishes the chain backwards from the tail and quarantines
        the node.
-     - walker test with an injected double-bit error (open, needs the walker)
+     - walker unit testbench; case ``r12_chain_ecc`` (passes in both variants);
+       a later fill or cancel of the quarantined node is row R25
    * - R13
      - Lane 0 frees a node whose write is still queued, and lane 1 writes the
        reused node first.
@@ -124,7 +128,8 @@ its rates and bounds. Its rows start at R24.
      - lesser
      - The free list hands nodes out oldest first, and the shortest tag repeat
        time is derived.
-     - free list unit testbench; stale cancel case (open)
+     - free list unit testbench; case ``r14_stale_cancel`` (passes in both
+       variants)
    * - R15
      - Both ports of the level RAM are used by the lane, so the market data
        packer has no way to read totals.
@@ -169,7 +174,9 @@ its rates and bounds. Its rows start at R24.
      - serious
      - A chase is applied as one item per node, and a cache entry is released
        when no queued item names it and its last write has been issued.
-     - lane pipeline model; large sweep case (open)
+     - lane pipeline model; cases ``r20_sweep`` (1,000 orders, in CI) and
+       ``full_r20_sweep`` (10,000 orders, in the release), both passing in both
+       variants
    * - R21
      - A band move past an emptied level whose last update is still waiting
        makes the packer publish the new price's total, so the zero for the old
@@ -184,7 +191,8 @@ its rates and bounds. Its rows start at R24.
      - serious
      - Variant B keeps group totals and empties whole groups in one cycle (see
        Rates and budgets).
-     - variant B sweep case (open, variant B lane not built)
+     - case ``r22_sweep_b`` (a known miss: the group totals are specified, not
+       built)
    * - R23
      - A live cancel costs 11 SRAM accesses, not 7, so with cancels at line
        rate the walks take 65.7 ms and 11.6 ms.

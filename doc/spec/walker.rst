@@ -143,6 +143,12 @@ each node, until it reads a node whose chain previous link is the bad node, or
 the tail itself is the bad node. A second uncorrectable read on the way back
 ends the chain there.
 
+As built, the walker only counts the bad node and sends nothing for it. The
+node keeps its state, place and quantity, and a later client cancel or a fill
+that empties it reads its word 0 and stops the lane until a core reset (review
+row R25). The quarantine request and the mark below belong to the node engine
+replacement (Node engine) and are not built.
+
 The bad node is quarantined. Its level address and tag are in the word that
 cannot be read, so it cannot leave its price queue or the level total, and it
 keeps its place and quantity. The walker sends a quarantine for it (kind 2,
