@@ -68,7 +68,7 @@ def make_case(name, run, scale, with_event):
             lines.append('login %d %d' % (LOST_PORT, s))
         lines.append('wait 3us')
         for s in range(16):
-            lines.append('orders %d %d %d k%d_ 0 sell 40 1 ispread=64' % (LOST_PORT, s, orders // 16, s))
+            lines.append('orders %d %d %d k%d_ 0 sell 20 1 ispread=64' % (LOST_PORT, s, orders // 16, s))
         if run['load'] == 'cancel':
             # the pool that the cancels name is built on the other ports meanwhile
             # sized for the limit's time, so that the book stays within the nodes
@@ -83,7 +83,7 @@ def make_case(name, run, scale, with_event):
         count, stride = SHAPES[run['shape']]
         lines.append('login 1 0')
         lines.append('wait 3us')
-        lines.append('orders 1 0 %d k 0 sell 40 1 ispread=%d istride=%d' % (orders, count, stride))
+        lines.append('orders 1 0 %d k 0 sell 20 1 ispread=%d istride=%d' % (orders, count, stride))
     lines.append('sync')
     lines.append('wait 10us')
 
@@ -231,7 +231,8 @@ def judge(run, scale, kill_info, base_info, kill_delays, base_delays):
         return report
     prefix = re.compile(r'^k\d*_?\d+$')
     built = [m for n, m in kill_delays.items() if prefix.match(n) and m[1] == 'new']
-    acked = sum(1 for m in built if m[3] >= 0)
+    # a reject is a first record too, so only a resting acknowledgement counts
+    acked = sum(1 for m in built if m[4])
     wanted = p['lost_orders'] if kind == 'lost' else p['kill_orders']
     report.figure('book built at the pins (orders acknowledged)', '%d of %d' % (acked, len(built)),
                   '%d' % wanted, acked == wanted and len(built) == wanted)
@@ -274,6 +275,10 @@ def judge(run, scale, kill_info, base_info, kill_delays, base_delays):
                           reads[1] == reads[0] + 1)
         else:
             report.figure('LINK_DOWN_COUNT before and after', '%d reads' % len(reads), 'one more', False)
+
+    # every order of the book walked, none left behind
+    walked = sum(max(w['cancelled'], 0) + max(w['traded'], 0) for w in walks) if ended else -1
+    report.figure('orders walked (cancelled and traded)', '%d' % walked, '%d' % wanted, walked == wanted)
 
     limit = LIMITS[kind]
     if ended and all(t >= 0 for t in logouts) and origin >= 0:

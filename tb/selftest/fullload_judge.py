@@ -10,11 +10,11 @@ MS = 1000 * US
 
 
 # a kill run and its paired run as the testbench reports them
-def run_pair(walk_ps=5 * MS, extra_delay=0, ack_ps=700000, load_gap=672000, drop_first=False):
+def run_pair(walk_ps=5 * MS, extra_delay=0, ack_ps=700000, load_gap=672000, drop_first=False, walked=256):
     start = 100 * US
     done = start + walk_ps
     info = {'result': 'RESULT PASS event', 'walks': {16: {'session': 16, 'start': start, 'kill_write': start - 20000,
-                                                          'done': done}},
+                                                          'done': done, 'cancelled': walked, 'traded': 0}},
             'logouts': {16: done + 2 * US}, 'downs': {}, 'reads': [], 'status': []}
     base = dict(info, walks={}, logouts={})
     kill_delays, base_delays = {}, {}
@@ -44,6 +44,7 @@ def main():
         ('acknowledgement after 1.6 us', run_pair(walk_ps=200 * US, ack_ps=1600000), False),
         ('load below line rate', run_pair(walk_ps=200 * US, load_gap=700000), False),
         ('a message without its record', run_pair(walk_ps=200 * US, drop_first=True), False),
+        ('a walk that cancels none of the book', run_pair(walk_ps=200 * US, walked=0), False),
     ]
     failed = 0
     for name, report, want in cases:
