@@ -14,10 +14,11 @@ LOAD_PORTS = (0, 2, 3)
 
 # A lost port's load runs for 1.5 times its limit, because its new orders rest
 # and 524,288 + 3 x 134,000 of them stay within the 1,048,575 nodes.
+# A kill run waits up to six times its limit, so that a walk over the limit is still measured.
 SCALES = {
-    'full': dict(kill_orders=65536, lost_orders=524288, heartbeat_us=1000, kill_wait_us=20000,
+    'full': dict(kill_orders=65536, lost_orders=524288, heartbeat_us=1000, kill_wait_us=60000,
                  lost_wait_us=90000, lead_us=20),
-    'short': dict(kill_orders=256, lost_orders=512, heartbeat_us=50, kill_wait_us=150,
+    'short': dict(kill_orders=256, lost_orders=512, heartbeat_us=50, kill_wait_us=600,
                   lost_wait_us=300, lead_us=20),
 }
 
