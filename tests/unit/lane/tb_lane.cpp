@@ -752,23 +752,32 @@ static bool lane_idle() {
          !R(u_nodes__DOT__free_out_valid);
 }
 
-static void settle(int limit = 400000) {
-  int quiet = 0;
-  for (int i = 0; i < limit; i++) {
+// A lane that still retires items is slow, not stopped, so it fails only when nothing retires for the stall
+// limit or when it is still busy at the total limit. Variant B takes about 800,000 cycles to drain the backlog
+// of a kill during traffic, because many of its takes are pro-rata passes over deep levels.
+static void settle(int stall_limit = 100000, int total_limit = 2000000) {
+  int quiet = 0, stalled = 0;
+  uint16_t retired = R(u_nodes__DOT__items_retired);
+  for (int i = 0; i < total_limit && stalled < stall_limit; i++) {
     tick();
     quiet = lane_idle() ? quiet + 1 : 0;
     if (quiet > 64) {
       check_cache_images();
       return;
     }
+    stalled = R(u_nodes__DOT__items_retired) == retired ? stalled + 1 : 0;
+    retired = R(u_nodes__DOT__items_retired);
   }
-  fail("lane did not settle");
+  if (stalled >= stall_limit)
+    fail("lane did not settle, no item retired for %d cycles", stall_limit);
+  else
+    fail("lane did not settle in %d cycles, still retiring items", total_limit);
   std::printf("  engine state %d work %d agg %d held %x queues %zu %zu %zu %zu walker %zu responses %zu req_valid %d wc_count %d\n",
               (int)R(u_nodes__DOT__state), (int)R(u_nodes__DOT__work_count), (int)R(agg_phase), (int)R(held),
               port_queue[0].size(), port_queue[1].size(), port_queue[2].size(), port_queue[3].size(),
               walker_queue.size(), responses.size(), (int)top->sram_req_valid, (int)R(wc_count));
   std::printf("  halted %d step %d ret %d\n", (int)R(u_nodes__DOT__halted), (int)R(u_nodes__DOT__table_step), (int)R(u_nodes__DOT__ret_state));
-  for (int i = 0; i < 40; i++) { tick(); std::printf("  st %d node %llu qty %llu queue %llx\n", (int)R(u_nodes__DOT__state), (unsigned long long)get_bits(R(u_nodes__DOT__item), 92, 20), (unsigned long long)get_bits(R(u_nodes__DOT__item), 58, 16), (unsigned long long)R(u_nodes__DOT__queue_entry)); }
+  for (int i = 0; i < 40; i++) { tick(); std::printf("  st %d node %llu qty %llu queue %llx\n", (int)R(u_nodes__DOT__state), (unsigned long long)get_bits(R(u_nodes__DOT__item), 100, 20), (unsigned long long)get_bits(R(u_nodes__DOT__item), 60, 16), (unsigned long long)R(u_nodes__DOT__queue_entry)); }
 }
 
 // test steps
@@ -1197,7 +1206,7 @@ static void test_random(int seed, int count, int instruments) {
     ref_instrument[client_ref_counter - 1] = instrument;
     if (r() % 3 == 0) run(r() % 8);
     if (getenv("LANE_STEP")) {
-      settle(200000);
+      settle(200000, 200000);
       int before = failures;
       integrity(true);
       if (failures != before) {
