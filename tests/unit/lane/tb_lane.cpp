@@ -1989,6 +1989,10 @@ static void test_prorata_cancels(bool walker, bool before) {
     b.client_ref = 3;
     port_queue[0].push_back(b);
     settle();
+
+    // the walker empties the session's chains before its cancels, which leave the chain words alone
+    chain_read(killed);
+    settle();
   }
   const uint32_t target = id_of(refs[5]);
   auto send_cancel = [&]() {
