@@ -1323,8 +1323,9 @@ static void test_kill(int reason) {
   walker_cancel(id1, level10, s);
   walker_cancel(id2, level10, s);
   walker_cancel(id3, level11, s);
-  walker_cancel(id2 ^ 4, level10, s);        // second cancel of a cancelled node
   walker_cancel(id4, level_of(instrument + 4, 0, 9), s);
+  // second cancel of a freed node. in variant b the pass trades k2 too, so k4 is the only node freed here
+  walker_cancel(id4 ^ 4, level_of(instrument + 4, 0, 9), s);
   settle();
   trace_sram = false;
   for (auto& access : sram_trace)
@@ -1332,7 +1333,7 @@ static void test_kill(int reason) {
   for (auto& kv : chain_words)
     if (allocated.count(kv.first) && sram[2 * kv.first] != kv.second) fail("chain word of node %u changed", kv.first);
   {
-    const int want[] = {WA_JOURNAL, WA_CANCELLED, WA_JOURNAL, WA_FAULT, WA_CANCELLED};
+    const int want[] = {WA_JOURNAL, prorata ? WA_JOURNAL : WA_CANCELLED, WA_JOURNAL, WA_CANCELLED, WA_FAULT};
     if (answers.size() != walker_answers + 5) fail("%zu answers to 5 walker cancels", answers.size() - walker_answers);
     for (int i = 0; i < 5 && walker_answers + i < answers.size(); i++)
       if (answers[walker_answers + i].outcome != want[i] || answers[walker_answers + i].walker != 0)
