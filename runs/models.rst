@@ -12,6 +12,54 @@ with rumur v2025.02.02 (Debian package 2025.02.02-1) using two threads,
 compiles it with gcc 12 as ``cc -O2 -mcx16``, and stops a verifier after
 300 s.
 
+Run with the walkers and the node engine replacement
+----------------------------------------------------
+
+``make model`` was run again at commit d632208, after the ownership model
+took the walkers' chain read, answers and walker cancels that leave chains
+alone, and the lane pipeline model took the node engine replacement with its
+quarantine and parked-chase settings. It took 67 minutes of wall time on a
+machine running four place and route jobs and eight full-load simulations
+beside it. Every model passed and all 33 planted bugs were caught (7 of the
+ownership model, 20 of the lane pipeline model, 6 of the link model). To keep
+each run under five minutes the lane pipeline model no longer lets the
+arbiter refuse the lane's requests (Lane pipeline model, What the models
+leave out).
+
+.. list-table:: Models as specified, commit d632208
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ownership
+     - 1,393,484
+     - 5,952,193
+     - 95 s
+   * - ownership, killing mark taken at commit
+     - 1,480,309
+     - 6,238,146
+     - 100 s
+   * - lane pipeline
+     - 1,192,385
+     - 2,835,259
+     - 56 s
+   * - lane pipeline, quarantine
+     - 2,368,068
+     - 5,537,140
+     - 108 s
+   * - lane pipeline, parked chase
+     - 2,438,534
+     - 5,932,357
+     - 99 s
+   * - link
+     - 19,067,526
+     - 67,501,901
+     - 88 s
+
+The sections below are the earlier runs.
+
 Final run
 ---------
 
