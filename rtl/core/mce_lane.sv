@@ -929,8 +929,8 @@ module mce_lane #(
   logic           hold_next_busy;
   logic           live2, sub_adj, sub_take;
   logic [L-1:0]   cross_q;
-  logic           cross_rest_written, cross_rest_read, cross_here_written, cross_here_read, cross_f1, cross_bit_q;
-  logic           own_bit_read, own_bit_written, own_bit_f1;
+  logic           cross_rest, cross_here, cross_bit_q;
+  logic           own_bit;
   logic [L-1:0]   word_q;
   logic           s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
   logic [31:0]    s2_id, s2_ref;
@@ -1008,9 +1008,7 @@ module mce_lane #(
       word_cur  = hit1_word ? fwd1_word_fixed : word_q;
       cross_cur = hit1_cross ? fwd1_word_fixed : cross_q;
       // the bit at the position of the newest result counts as read unless that result is on this word
-      crossing  = (cross_f1 ? cross_rest_written || (!hit1_cross && cross_here_written)
-                            : cross_rest_read || (!hit1_cross && cross_here_read))
-               || (hit1_cross && cross_bit_q && fwd1_nonzero);
+      crossing  = cross_rest || (!hit1_cross && cross_here) || (hit1_cross && cross_bit_q && fwd1_nonzero);
     end else begin
       word_old  = hit_old_word ? old_word : bitmap_rdata;
       cross_old = hit_old_cross ? old_cross : cross_rdata;
@@ -1019,7 +1017,7 @@ module mce_lane #(
       crossing  = hit1_cross ? (fwd1_word_fixed & s2_mask) != '0 : (cross_old & s2_mask) != '0;
     end
     // the level's own bit, where the newest result changed another bit of the word at most
-    if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : own_bit_f1 ? own_bit_written : own_bit_read;
+    if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : own_bit;
     else            nonzero_cur = hit1_total ? fwd1_nonzero : ((hit1_word ? fwd1_word : word_old) & s2_index_hot) != '0;
     addend      = s2_is_final ? agg_rem : s2.qty;
     subtrahend  = s2_is_take ? agg_rem : s2.qty;
@@ -1155,41 +1153,33 @@ module mce_lane #(
 
   // In stage 1 the distributed bitmap read holds every result but the newest two. The word before the op
   // in stage 2 is therefore the first forwarding register's word when it names the same word, and the
-  // read otherwise. The crossing test is reduced here from both, without the bit of
-  // the op in stage 2, and that bit is added in stage 2 from a register, which keeps the reductions out of
-  // stage 2. The same holds for the level's own bit.
+  // read otherwise. The crossing test is reduced here from that word, without the bit of the op in
+  // stage 2, and that bit is added in stage 2 from a register, which keeps the reductions out of stage 2.
+  // The same holds for the level's own bit.
   logic             f1_own, f1_cross;
-  logic [L-1:0]     cross_other;
+  logic [L-1:0]     cross_other, word_next, cross_next;
 
   assign f1_own      = fwd1_we && word_of(fwd1_level) == word_of(s1.level);
   assign f1_cross    = fwd1_we && word_of(fwd1_level) == cross_word_s1;
   assign cross_other = s1_mask & ~s2_index_hot;
+  assign word_next   = f1_own ? fwd1_word_fixed : bitmap_rdata;
+  assign cross_next  = f1_cross ? fwd1_word_fixed : cross_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_q       <= '0;
-      cross_q      <= '0;
-      cross_rest_written <= 1'b0;
-      cross_rest_read    <= 1'b0;
-      cross_here_written <= 1'b0;
-      cross_here_read    <= 1'b0;
-      cross_f1     <= 1'b0;
-      cross_bit_q  <= 1'b0;
-      own_bit_read <= 1'b0;
-      own_bit_written <= 1'b0;
-      own_bit_f1   <= 1'b0;
+      word_q      <= '0;
+      cross_q     <= '0;
+      cross_rest  <= 1'b0;
+      cross_here  <= 1'b0;
+      cross_bit_q <= 1'b0;
+      own_bit     <= 1'b0;
     end else begin
-      own_bit_read <= bitmap_rdata[index_of(s1.level)];
-      own_bit_written <= fwd1_word_fixed[index_of(s1.level)];
-      own_bit_f1   <= f1_own;
-      word_q       <= f1_own ? fwd1_word_fixed : bitmap_rdata;
-      cross_q      <= f1_cross ? fwd1_word_fixed : cross_rdata;
-      cross_rest_written <= (fwd1_word_fixed & cross_other) != '0;
-      cross_rest_read    <= (cross_rdata & cross_other) != '0;
-      cross_here_written <= (fwd1_word_fixed & s1_mask & s2_index_hot) != '0;
-      cross_here_read    <= (cross_rdata & s1_mask & s2_index_hot) != '0;
-      cross_f1     <= f1_cross;
-      cross_bit_q  <= (s1_mask & s2_index_hot) != '0;
+      own_bit     <= word_next[index_of(s1.level)];
+      word_q      <= word_next;
+      cross_q     <= cross_next;
+      cross_rest  <= (cross_next & cross_other) != '0;
+      cross_here  <= (cross_next & s1_mask & s2_index_hot) != '0;
+      cross_bit_q <= (s1_mask & s2_index_hot) != '0;
     end
   end
 
