@@ -179,20 +179,20 @@ order has at most 65,535 lots.
 The occupied bits of an instrument side form one bitmap word of L bits, in
 one memory (``u_bitmap``) with two read ports. One port reads the operation's
 own side and the other the opposite side, so a new order sees both its own
-level and the levels it can cross in one pass. In variant A the memory is
-block RAM, kept once per read port. In variant B it is distributed RAM, and
-the two sides of an instrument are read as one word of 2L bits in stage 0 and
-registered. Both variants write it from the first forwarding register. The
-variant B read registers that register's word instead when it names the same
-word, because its write is still under way. In stage 1 it still lacks the
-two newest results: the first forwarding register's word is taken again when
-it names the word, and the operation in stage 2 is forwarded in stage 2 like
-every newest result. The crossing test of variant B is reduced in stage 1,
-from the first forwarding register's word and from the read apart, once
-without and once at the position of the operation in stage 2. Stage 2 picks
-among the registered results and adds that operation's new bit when it is on
-the opposite word. The level's own occupied bit is picked in stage 1 from
-both sources in the same way.
+level and the levels it can cross in one pass. The memory is block RAM in
+both variants. In variant A it is kept once per read port. In variant B the
+two sides of an instrument are read as one word of 2L bits at the end of stage
+0, into the block RAM's output register. Both variants write it from the first
+forwarding register. A variant B word that this write changes in the read
+cycle is taken from the second forwarding register in stage 1 instead,
+because the block RAM returns the word as it was. In stage 1 the read still
+lacks the two newest results: the first forwarding register's word is taken
+again when it names the word, and the operation in stage 2 is forwarded in
+stage 2 like every newest result. The crossing test of variant B is reduced
+in stage 1 from the selected word, once without and once at the position of
+the operation in stage 2. Stage 2 adds that operation's new bit when it is on
+the opposite word. The level's own occupied bit is picked in stage 1 from the
+selected word of its own side.
 
 The dirty bits are kept apart from the occupied bits, in a block RAM of 128
 rows of 32 levels (``u_dirty_rows``), which is read and forwarded like the
@@ -984,7 +984,7 @@ Resources
      - 10, 10
    * - bitmaps, two read ports
      - 128 x 32, 16 x 256
-     - 2, 0
+     - 2, 8
    * - dirty rows
      - 128 x 32
      - 1, 1
@@ -995,8 +995,8 @@ Resources
      - 512 x 60
      - 2, 2
    * - work queue
-     - 32 x 124
-     - 4, 4
+     - 32 x 124, 32 x 108
+     - 4, 3
    * - report queues
      - 64 x 86
      - 3, 3
@@ -1005,19 +1005,22 @@ Resources
      - 1, 0
    * - total
      -
-     - 34, 31
+     - 34, 38
 
 The level tables alone need 18 EBR, two more than the plan's 16 per lane,
 because a 72-bit entry split into a 32-bit and a 40-bit table rounds up to 8
 and 10 blocks of 4096 x 4. The bitmap memory of variant A is block RAM, and
 synthesis keeps one copy per read port because the commit reads two words and
-writes one every cycle. That of variant B is only 16 words deep and is placed
-in distributed RAM, as one copy of twice the width, because its two read
-addresses differ only in the lowest bit. The dirty rows take one EBR in both
-variants. The work queue and the report queues use seven EBR per lane, and
-variant A's multipliers one more, that would otherwise be distributed RAM with
-wide read multiplexers. Variant B keeps its multipliers in distributed RAM to
-leave that EBR to the dirty rows. The band floors, the hold counts, the kill
+writes one every cycle. That of variant B is only 16 words deep, and synthesis
+keeps one copy of twice the width, because its two read addresses differ only
+in the lowest bit. The 256 bits need 8 EBR of 36 bits. The dirty rows take one
+EBR in both variants. The work queue and the report queues use seven EBR per
+lane in variant A, and its multipliers one more, that would otherwise be
+distributed RAM with wide read multiplexers. Variant B keeps the lowest 16
+bits of each work item in distributed RAM, so its work queue needs 3 EBR, and
+keeps its multipliers in distributed RAM to leave that EBR to the dirty rows.
+Four lanes of variant B then take all 28 EBR that the rest of the design
+leaves, and the device's 208 EBR are used. The band floors, the hold counts, the kill
 table, the node cache data, the requested band floors and the small queues
 (SRAM requests and their tags, frees, total adjustments, allocations, level
 updates) are in distributed RAM. The enable bits and the band status are
@@ -1038,27 +1041,255 @@ does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - Variant A
      - Variant B
    * - LUT4
-     - 7,105
-     - 9,598
+     - 7,113
+     - 10,049
    * - CCU2C
      - 467
-     - 493
+     - 647
    * - TRELLIS_DPR16X4
      - 163
-     - 177
+     - 117
    * - logic cells
-     - 8,691
-     - 11,292
+     - 8,699
+     - 11,811
    * - TRELLIS_FF
-     - 4,698
-     - 5,660
+     - 4,748
+     - 6,455
    * - DP16KD
      - 34
+     - 38
+   * - MULT18X18D
+     - 0
+     - 7
+
+The converted count weighs a TRELLIS_DPR16X4 as four cells, its four RAM
+LUTs. After packing, ``nextpnr-ecp5`` also counts the two LUTs of the slice
+that holds its write port, so each TRELLIS_DPR16X4 takes six TRELLIS_COMB,
+and a distributed RAM costs half as much again as the converted count shows.
+
+Variant B by module
+^^^^^^^^^^^^^^^^^^^
+
+Variant B was measured as a whole with its hierarchy kept (``read_slang
+--keep-hierarchy`` and ``synth_ecp5 -nowidelut -noflatten``), so that ``stat``
+reports every instance apart. The table gives one instance of each module at
+commit 912f8ac, before the changes below, with logic cells counted as above.
+Because no logic is optimized across module boundaries, the modules add up to
+89,520 cells, against 83,790 for the flattened netlist of ``make synth-B``.
+
+.. list-table:: Variant B per instance, hierarchy kept
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Logic cells
+     - TRELLIS_DPR16X4
+     - TRELLIS_FF
+     - DP16KD
+   * - lane, commit pipeline (``mce_lane``)
+     - 4
+     - 7,217
+     - 22
+     - 3,404
+     - 0
+   * - node engine (``mce_lane_nodes``)
+     - 4
+     - 4,152
+     - 20
+     - 1,784
+     - 0
+   * - bitmap (``mce_lane_bitmap``)
+     - 4
+     - 770
+     - 128
+     - 0
+     - 0
+   * - share unit (``mce_lane_share``)
+     - 4
+     - 301
+     - 0
+     - 760
+     - 0
+   * - lane's small FIFOs (six) and work queue
+     - 4
+     - 431
+     - 68
+     - 182
+     - 4
+   * - report queues (``mce_lane_reports``)
+     - 4
+     - 197
+     - 0
+     - 396
+     - 3
+   * - level tables, dirty rows, dirty queue, chains
+     - 4
+     - 0
+     - 0
+     - 64
+     - 24
+   * - port session unit (``mce_port_session``)
+     - 4
+     - 2,245
+     - 61
+     - 1,031
+     - 0
+   * - port report unit (``mce_port_report``)
+     - 4
+     - 1,280
+     - 95
+     - 539
+     - 0
+   * - port replay (``mce_port_replay``)
+     - 4
+     - 597
+     - 9
+     - 251
+     - 7
+   * - port dispatcher with its four queues
+     - 4
+     - 492
+     - 80
+     - 44
+     - 0
+   * - port risk unit (``mce_port_risk``)
+     - 4
+     - 300
+     - 16
+     - 175
+     - 0
+   * - walker with its five FIFOs (``mce_walker``)
+     - 2
+     - 1,730
+     - 90
+     - 329
+     - 0
+   * - free list (``mce_freelist``) with its FIFOs
+     - 1
+     - 1,497
+     - 54
+     - 589
+     - 8
+   * - core glue (``mce_core``)
+     - 1
+     - 709
+     - 0
+     - 648
+     - 0
+
+Four lanes take about 52,300 of the cells and four ports about 19,700, and
+the core as a whole about 77,800. In the flattened netlist the
+distributed RAM amounts to 2,239 TRELLIS_DPR16X4, which is 13,434
+TRELLIS_COMB after packing. The largest users are the ports' dispatcher
+queues (320), the lanes' bitmaps (256), the ports' report class queues (244),
+the MACs' record FIFOs (139), the SRAM controller's queues (120), the ports'
+sequence stores (96, three copies for three read ports) and the node
+engines' SRAM request FIFOs (92). Apart from the bitmaps these are 16 words
+deep or less and 20 to 90 bits wide, where one EBR of 36 bits replaces at most
+nine TRELLIS_DPR16X4, and each is read in the cycle of its address, which a
+block RAM would delay by one.
+
+Variant B lane by structure
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Inside one lane the cells were divided among the registers they feed. The
+lane was synthesized alone as above, and every LUT4, CCU2C and
+TRELLIS_DPR16X4 was shared equally among the register groups, memories and
+outputs in whose input cone it lies. The groups were then gathered into the
+lane's structures. The figures are for commit 912f8ac and are approximate,
+because shared logic is split evenly. 692 cells reach none of the groups and
+are left out.
+
+.. list-table:: One lane of variant B by structure, before the changes
+   :header-rows: 1
+
+   * - Structure
+     - Logic cells
+     - TRELLIS_FF
+   * - node engine sequencer, slots, chain table writes, SRAM requests
+     - 3,570
+     - 1,370
+   * - aggressor walk, forwarding registers, holds, barriers, band moves
+     - 2,010
+     - 940
+   * - stage 1 word selection, crossing test and own bit
+     - 1,520
+     - 270
+   * - pipeline stages and forwarding matches
+     - 1,110
+     - 580
+   * - work queue and work item
+     - 590
+     - 230
+   * - bitmap memory and its stage 0 forwarding
+     - 460
+     - 260
+   * - node cache
+     - 440
+     - 430
+   * - stage 1 decodes and hold count
+     - 370
+     - 210
+   * - register bus and band requests
+     - 340
+     - 160
+   * - share unit
+     - 330
+     - 790
+   * - report queues and records
+     - 290
+     - 160
+   * - dirty rows, level tables and the rest
+     - 310
+     - 110
+
+The 128-bit words of the commit pipeline (bitmap reads, forwarded words,
+masks, candidates) account for most of the stage 1, walk and stage cells. They
+carry the forwarding of three results without a stall, which is kept as it
+is.
+
+Variant B changes
+^^^^^^^^^^^^^^^^^
+
+Each change keeps the lane's behaviour at its ports cycle for cycle. The lane
+unit testbench of variant B printed the same lines, records and cycle numbers
+before and after each change. The cells are those of one lane synthesized
+alone.
+
+.. list-table:: Steps for variant B
+   :header-rows: 1
+
+   * - Change
+     - Logic cells
+     - TRELLIS_DPR16X4
+     - DP16KD
+   * - none (commit 912f8ac)
+     - 12,339
+     - 173
      - 31
+   * - crossing test and own bit reduced once from the selected stage 1 word
+       instead of once per source
+     - 12,046
+     - 173
+     - 31
+   * - bitmap in block RAM, read at the end of stage 0 with the word written
+       in that cycle taken from the second forwarding register, and 16 bits of
+       the work queue in distributed RAM to free its fourth EBR
+     - 11,811
+     - 117
+     - 38
+
+The first change selects the bitmap word of stage 1 before the reductions,
+which a per-source reduction had done after them for timing. The second
+replaces 64 TRELLIS_DPR16X4 (384 TRELLIS_COMB after packing) by 8 EBR a lane
+and adds 8 back for the work queue's low bits.
+
+Earlier changes
+^^^^^^^^^^^^^^^
 
 The commit stage's pipelining for timing (run record Lane timing out of
 context) added 593 logic cells in variant A and 1,276 in variant B to the
-8,098 and 10,016 that the lane had before it.
+8,098 and 10,016 that the lane had before it, which made 8,691 and 11,292.
 
 The area changes leave the lane's behaviour at its ports as it was, apart from
 the latencies given above. The packed and placed figures below were taken
