@@ -67,8 +67,8 @@ module mce_lane #(
   localparam int ADJ_W  = 35;
   localparam int REP_DEPTH  = 16;
   localparam int WORK_DEPTH = 32;
-  // the 128-level bitmaps are read as both sides of the instrument in stage 0
-  localparam bit PAIR_BITMAP = L > 32;
+  // the 128-level bitmaps are distributed ram, read in stage 1 and written in stage 2
+  localparam bit LUT_BITMAP = L > 32;
   localparam int ROWS = L / 32;
 
   typedef enum logic [3:0] {
@@ -207,7 +207,7 @@ module mce_lane #(
     .queue_raddr, .queue_rdata, .queue_we, .queue_waddr, .queue_wdata
   );
 
-  // Best-price bitmaps, read for the op's own side and for the opposite side. The 128-level bitmaps read
+  // Best-price bitmaps, read for the op's own side and for the opposite side. The distributed bitmaps read
   // both sides of the instrument, which synthesis keeps as one word of 2 L bits, and pick them by side.
   logic            bitmap_we;
   logic [WB-1:0]   bitmap_waddr;
@@ -217,7 +217,7 @@ module mce_lane #(
   logic [L-1:0]    port_a_rdata, port_b_rdata, side0_read, side1_read;
 
   always_comb begin
-    if (PAIR_BITMAP) begin
+    if (LUT_BITMAP) begin
       bitmap_raddr = {s0.level[11:XB+1], 1'b0};
       cross_raddr  = {s0.level[11:XB+1], 1'b1};
       bitmap_rdata = s1.level[XB] ? side1_read : side0_read;
@@ -230,7 +230,7 @@ module mce_lane #(
     end
   end
 
-  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!PAIR_BITMAP)) u_bitmap (
+  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
     .raddr_a (bitmap_raddr), .rdata_a (port_a_rdata), .raddr_b (cross_raddr), .rdata_b (port_b_rdata)
   );
@@ -275,22 +275,16 @@ module mce_lane #(
       fwd1_dirty_fixed[x] = fwd1_row_hot[x] ? (fwd1_changed || (fwd1_dirty[x] && !fwd1_md)) : fwd1_dirty[x];
   end
 
-  // The 128-level bitmaps are read at the end of stage 0. A word written in that cycle is taken from the
-  // second forwarding register instead, because the block ram returns the word as it was.
-  logic side0_written, side1_written;
-
+  // the distributed bitmaps are read in stage 0 and registered, with the word being written taken instead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      side0_written <= 1'b0;
-      side1_written <= 1'b0;
+      side0_read <= '0;
+      side1_read <= '0;
     end else begin
-      side0_written <= fwd1_we && word_of(fwd1_level) == {s0.level[11:XB+1], 1'b0};
-      side1_written <= fwd1_we && word_of(fwd1_level) == {s0.level[11:XB+1], 1'b1};
+      side0_read <= (fwd1_we && word_of(fwd1_level) == {s0.level[11:XB+1], 1'b0}) ? fwd1_word_fixed : port_a_rdata;
+      side1_read <= (fwd1_we && word_of(fwd1_level) == {s0.level[11:XB+1], 1'b1}) ? fwd1_word_fixed : port_b_rdata;
     end
   end
-
-  assign side0_read = side0_written ? fwd2_word : port_a_rdata;
-  assign side1_read = side1_written ? fwd2_word : port_b_rdata;
 
   // stage 1 results
   logic [15:0]  s1_floor;
@@ -400,10 +394,8 @@ module mce_lane #(
 
   assign adj_head = adj_t'(adj_bits);
 
-  // Variant B keeps 16 bits of each work item in distributed ram, which leaves the lane's eighth bitmap
-  // block free
   mce_lane_nodes #(.LANE(LANE), .IB(IB), .ITEM_W(ITEM_W), .ADJ_W(ADJ_W), .WORK_DEPTH(WORK_DEPTH),
-                   .WORK_LUT_WIDTH(PAIR_BITMAP ? 16 : 0), .PRORATA(VARIANT == "B")) u_nodes (
+                   .PRORATA(VARIANT == "B")) u_nodes (
     .clk, .rst_n,
     .init_busy, .init_index,
     .work_valid (work_push), .work_data (work_item), .work_count,
@@ -1012,7 +1004,7 @@ module mce_lane #(
     dirty_cur   = hit1_row ? fwd1_dirty_fixed : dirty_old;
     word_old    = '0;
     cross_old   = '0;
-    if (PAIR_BITMAP) begin
+    if (LUT_BITMAP) begin
       word_cur  = hit1_word ? fwd1_word_fixed : word_q;
       cross_cur = hit1_cross ? fwd1_word_fixed : cross_q;
       // the bit at the position of the newest result counts as read unless that result is on this word
@@ -1025,7 +1017,7 @@ module mce_lane #(
       crossing  = hit1_cross ? (fwd1_word_fixed & s2_mask) != '0 : (cross_old & s2_mask) != '0;
     end
     // the level's own bit, where the newest result changed another bit of the word at most
-    if (PAIR_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : own_bit;
+    if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : own_bit;
     else            nonzero_cur = hit1_total ? fwd1_nonzero : ((hit1_word ? fwd1_word : word_old) & s2_index_hot) != '0;
     addend      = s2_is_final ? agg_rem : s2.qty;
     subtrahend  = s2_is_take ? agg_rem : s2.qty;
@@ -1159,7 +1151,7 @@ module mce_lane #(
     squash_young  = start_agg;
   end
 
-  // In stage 1 the bitmap read holds every result but the newest two. The word before the op
+  // In stage 1 the distributed bitmap read holds every result but the newest two. The word before the op
   // in stage 2 is therefore the first forwarding register's word when it names the same word, and the
   // read otherwise. The crossing test is reduced here from that word, without the bit of the op in
   // stage 2, and that bit is added in stage 2 from a register, which keeps the reductions out of stage 2.
@@ -1583,7 +1575,7 @@ module mce_lane #(
   assign multiplier_waddr = init_busy ? init_index[IB-1:0] : reg_instr;
   assign multiplier_wdata = init_busy ? 16'd1 : reg_wdata[15:0];
 
-  if (PAIR_BITMAP) begin : g_multiplier_lut
+  if (LUT_BITMAP) begin : g_multiplier_lut
     logic [15:0] multiplier_mem [NINST];
     always_ff @(posedge clk) begin
       if (multiplier_we) multiplier_mem[multiplier_waddr] <= multiplier_wdata;

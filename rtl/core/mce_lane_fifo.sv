@@ -1,7 +1,6 @@
 module mce_lane_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 32,
-  parameter int LUT_WIDTH = 0
+  parameter int DEPTH = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,8 +16,7 @@ module mce_lane_fifo #(
   localparam int AW = $clog2(DEPTH);
 
   // block ram with a registered read, the head word is fetched into an output register
-  (* ram_style = "block", no_rw_check *) logic [WIDTH-LUT_WIDTH-1:0] mem [DEPTH];
-  logic [WIDTH-LUT_WIDTH-1:0] read_block;
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
   logic [WIDTH-1:0] read_data;
   logic [AW:0]      wr_ptr, rd_ptr;
   logic             fetch, pending, pop;
@@ -30,24 +28,9 @@ module mce_lane_fifo #(
   assign in_ready  = count != (AW+1)'(DEPTH);
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready) mem[wr_ptr[AW-1:0]] <= in_data[WIDTH-1:LUT_WIDTH];
-    read_block <= mem[rd_ptr[AW-1:0]];
+    if (in_valid && in_ready) mem[wr_ptr[AW-1:0]] <= in_data;
+    read_data <= mem[rd_ptr[AW-1:0]];
     if (pending) out_data <= read_data;
-  end
-
-  // the lowest LUT_WIDTH bits are kept in distributed ram, so that the block ram is narrower
-  if (LUT_WIDTH > 0) begin : g_lut
-    (* ram_style = "distributed", no_rw_check *) logic [LUT_WIDTH-1:0] mem_low [DEPTH];
-    logic [LUT_WIDTH-1:0] read_low;
-
-    always_ff @(posedge clk) begin
-      if (in_valid && in_ready) mem_low[wr_ptr[AW-1:0]] <= in_data[LUT_WIDTH-1:0];
-      read_low <= mem_low[rd_ptr[AW-1:0]];
-    end
-
-    assign read_data = {read_block, read_low};
-  end else begin : g_block
-    assign read_data = read_block;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,7 +4,6 @@ module mce_lane_nodes #(
   parameter int ITEM_W = 124,
   parameter int ADJ_W = 35,
   parameter int WORK_DEPTH = 32,
-  parameter int WORK_LUT_WIDTH = 0,
   parameter bit PRORATA = 1'b0
 ) (
   input  logic clk,
@@ -148,7 +147,7 @@ module mce_lane_nodes #(
   assign work_in   = work_t'(work_data);
   assign work_head = work_t'(work_out_data);
 
-  mce_lane_fifo #(.WIDTH(ITEM_W), .DEPTH(WORK_DEPTH), .LUT_WIDTH(WORK_LUT_WIDTH)) u_work (
+  mce_lane_fifo #(.WIDTH(ITEM_W), .DEPTH(WORK_DEPTH)) u_work (
     .clk, .rst_n,
     .in_valid (work_valid), .in_ready (work_room), .in_data (work_data),
     .out_valid (work_out_valid), .out_ready (work_pop), .out_data (work_out_data),

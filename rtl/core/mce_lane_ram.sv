@@ -37,7 +37,8 @@ endmodule
 module mce_lane_bitmap #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 128,
-  parameter bit OUTREG = 1'b0
+  parameter bit OUTREG = 1'b0,
+  parameter bit ASYNC = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     we,
@@ -51,16 +52,21 @@ module mce_lane_bitmap #(
 
   // Synthesis keeps one copy per read port, or a single copy of twice the width when the two addresses
   // differ only in a constant lowest bit.
-  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
+  (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
   logic [WIDTH-1:0] read_a, read_b;
 
   always_ff @(posedge clk) begin
     if (we) mem[waddr] <= wdata;
   end
 
-  always_ff @(posedge clk) begin
-    read_a <= mem[raddr_a];
-    read_b <= mem[raddr_b];
+  if (ASYNC) begin : g_async
+    assign read_a = mem[raddr_a];
+    assign read_b = mem[raddr_b];
+  end else begin : g_sync
+    always_ff @(posedge clk) begin
+      read_a <= mem[raddr_a];
+      read_b <= mem[raddr_b];
+    end
   end
 
   if (OUTREG) begin : g_outreg
