@@ -179,19 +179,18 @@ order has at most 65,535 lots.
 The occupied bits of an instrument side form one bitmap word of L bits, in
 one memory (``u_bitmap``) with two read ports. One port reads the operation's
 own side and the other the opposite side, so a new order sees both its own
-level and the levels it can cross in one pass. The memory is block RAM in
-both variants. In variant A it is kept once per read port. In variant B the
-two sides of an instrument are read as one word of 2L bits at the end of stage
-0, into the block RAM's output register. Both variants write it from the first
-forwarding register. A variant B word that this write changes in the read
-cycle is taken from the second forwarding register in stage 1 instead,
-because the block RAM returns the word as it was. In stage 1 the read still
-lacks the two newest results: the first forwarding register's word is taken
-again when it names the word, and the operation in stage 2 is forwarded in
-stage 2 like every newest result. The crossing test of variant B is reduced
-in stage 1 from the selected word, once without and once at the position of
-the operation in stage 2. Stage 2 adds that operation's new bit when it is on
-the opposite word. The level's own occupied bit is picked in stage 1 from the
+level and the levels it can cross in one pass. In variant A the memory is
+block RAM, kept once per read port. In variant B it is distributed RAM, and
+the two sides of an instrument are read as one word of 2L bits in stage 0 and
+registered. Both variants write it from the first forwarding register. The
+variant B read registers that register's word instead when it names the same
+word, because its write is still under way. In stage 1 it still lacks the
+two newest results: the first forwarding register's word is taken again when
+it names the word, and the operation in stage 2 is forwarded in stage 2 like
+every newest result. The crossing test of variant B is reduced in stage 1
+from the selected word, once without and once at the position of the
+operation in stage 2. Stage 2 adds that operation's new bit when it is on the
+opposite word. The level's own occupied bit is picked in stage 1 from the
 selected word of its own side.
 
 The dirty bits are kept apart from the occupied bits, in a block RAM of 128
@@ -984,7 +983,7 @@ Resources
      - 10, 10
    * - bitmaps, two read ports
      - 128 x 32, 16 x 256
-     - 2, 8
+     - 2, 0
    * - dirty rows
      - 128 x 32
      - 1, 1
@@ -995,8 +994,8 @@ Resources
      - 512 x 60
      - 2, 2
    * - work queue
-     - 32 x 124, 32 x 108
-     - 4, 3
+     - 32 x 124
+     - 4, 4
    * - report queues
      - 64 x 86
      - 3, 3
@@ -1005,22 +1004,19 @@ Resources
      - 1, 0
    * - total
      -
-     - 34, 38
+     - 34, 31
 
 The level tables alone need 18 EBR, two more than the plan's 16 per lane,
 because a 72-bit entry split into a 32-bit and a 40-bit table rounds up to 8
 and 10 blocks of 4096 x 4. The bitmap memory of variant A is block RAM, and
 synthesis keeps one copy per read port because the commit reads two words and
-writes one every cycle. That of variant B is only 16 words deep, and synthesis
-keeps one copy of twice the width, because its two read addresses differ only
-in the lowest bit. The 256 bits need 8 EBR of 36 bits. The dirty rows take one
-EBR in both variants. The work queue and the report queues use seven EBR per
-lane in variant A, and its multipliers one more, that would otherwise be
-distributed RAM with wide read multiplexers. Variant B keeps the lowest 16
-bits of each work item in distributed RAM, so its work queue needs 3 EBR, and
-keeps its multipliers in distributed RAM to leave that EBR to the dirty rows.
-Four lanes of variant B then take all 28 EBR that the rest of the design
-leaves, and the device's 208 EBR are used. The band floors, the hold counts, the kill
+writes one every cycle. That of variant B is only 16 words deep and is placed
+in distributed RAM, as one copy of twice the width, because its two read
+addresses differ only in the lowest bit. The dirty rows take one EBR in both
+variants. The work queue and the report queues use seven EBR per lane, and
+variant A's multipliers one more, that would otherwise be distributed RAM with
+wide read multiplexers. Variant B keeps its multipliers in distributed RAM to
+leave that EBR to the dirty rows. The band floors, the hold counts, the kill
 table, the node cache data, the requested band floors and the small queues
 (SRAM requests and their tags, frees, total adjustments, allocations, level
 updates) are in distributed RAM. The enable bits and the band status are
@@ -1042,22 +1038,22 @@ does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - Variant B
    * - LUT4
      - 7,113
-     - 10,049
+     - 10,060
    * - CCU2C
      - 467
      - 647
    * - TRELLIS_DPR16X4
      - 163
-     - 117
+     - 173
    * - logic cells
      - 8,699
-     - 11,811
+     - 12,046
    * - TRELLIS_FF
      - 4,748
-     - 6,455
+     - 6,565
    * - DP16KD
      - 34
-     - 38
+     - 31
    * - MULT18X18D
      - 0
      - 7
@@ -1251,10 +1247,10 @@ is.
 Variant B changes
 ^^^^^^^^^^^^^^^^^
 
-Each change keeps the lane's behaviour at its ports cycle for cycle. The lane
-unit testbench of variant B printed the same lines, records and cycle numbers
-before and after each change. The cells are those of one lane synthesized
-alone.
+The change below keeps the lane's behaviour at its ports cycle for cycle.
+The lane unit testbench of variant B printed the same lines, records and
+cycle numbers before and after it. The cells are those of one lane
+synthesized alone.
 
 .. list-table:: Steps for variant B
    :header-rows: 1
@@ -1272,17 +1268,21 @@ alone.
      - 12,046
      - 173
      - 31
-   * - bitmap in block RAM, read at the end of stage 0 with the word written
-       in that cycle taken from the second forwarding register, and 16 bits of
-       the work queue in distributed RAM to free its fourth EBR
-     - 11,811
-     - 117
-     - 38
 
-The first change selects the bitmap word of stage 1 before the reductions,
-which a per-source reduction had done after them for timing. The second
-replaces 64 TRELLIS_DPR16X4 (384 TRELLIS_COMB after packing) by 8 EBR a lane
-and adds 8 back for the work queue's low bits.
+The per-source reductions had been kept for timing, and the selection of the
+word by the first forwarding register now comes before them.
+
+The bitmap was also tried in block RAM, read as one word of both sides at the
+end of stage 0, with the word written in that cycle taken from the second
+forwarding register in stage 1 and 16 bits of the work queue moved to
+distributed RAM to free a fourth EBR. The lane then had 11,811 cells, 117
+TRELLIS_DPR16X4 and 38 DP16KD, which would have used all 208 EBR of the
+device, but the block RAM's 4.25 ns from clock to output (no output register)
+leads the stage 1 selection and the 128-to-1 pick of the own bit, and the lane
+fell from 90.78 to 81.47 MHz (seed 1). The bitmap stays in distributed RAM.
+Reading it in the issue cycle through the output register would need a third
+forwarded word and about 256 LUT4 more a lane, which leaves almost nothing of
+the 336 TRELLIS_COMB that the block RAM saves.
 
 Earlier changes
 ^^^^^^^^^^^^^^^

@@ -26,7 +26,7 @@ echo 'ctx.addClock("clk", 120)' > "$out/clock.py"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$out/mce_lane.json" \
   --pre-pack "$out/clock.py" --seed "$seed" --report "$out/report.json" --detailed-timing-report -l "$out/nextpnr.log" \
   --timing-allow-fail --quiet
-grep -A12 "Device utilisation" "$out/nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18|RAMW" || true
+grep -A40 "Device utilisation" "$out/nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18|RAMW" || true
 clock=$(grep "Max frequency for clock 'clk'" "$out/nextpnr.log" | tail -1 | sed -n "s/.*'clk': *\([0-9.]*\) MHz.*/\1/p")
 if [ -z "$clock" ]; then
   echo "timing: no clock figure in $out/nextpnr.log"
