@@ -1270,7 +1270,23 @@ synthesized alone.
      - 31
 
 The per-source reductions had been kept for timing, and the selection of the
-word by the first forwarding register now comes before them.
+word by the first forwarding register now comes before them. The lane's clock
+after routing out of context (``sh tests/unit/lane/timing.sh B 1``) did not
+drop. Both figures are below the floor of 100 MHz that the script checks, and
+before the change the critical path was in the node engine's cache entries.
+
+.. list-table:: One lane of variant B out of context, seed 1
+   :header-rows: 1
+
+   * - Figure
+     - Commit 912f8ac
+     - With the change
+   * - TRELLIS_COMB after packing
+     - 13,035
+     - 12,742
+   * - clock (MHz)
+     - 90.78
+     - 92.56
 
 The bitmap was also tried in block RAM, read as one word of both sides at the
 end of stage 0, with the word written in that cycle taken from the second
@@ -1279,10 +1295,54 @@ distributed RAM to free a fourth EBR. The lane then had 11,811 cells, 117
 TRELLIS_DPR16X4 and 38 DP16KD, which would have used all 208 EBR of the
 device, but the block RAM's 4.25 ns from clock to output (no output register)
 leads the stage 1 selection and the 128-to-1 pick of the own bit, and the lane
-fell from 90.78 to 81.47 MHz (seed 1). The bitmap stays in distributed RAM.
+fell to 81.47 MHz (seed 1). The bitmap stays in distributed RAM.
 Reading it in the issue cycle through the output register would need a third
 forwarded word and about 256 LUT4 more a lane, which leaves almost nothing of
 the 336 TRELLIS_COMB that the block RAM saves.
+
+Variant B in the device
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: ``make fit-B``, nextpnr's packing
+   :header-rows: 1
+
+   * - Resource
+     - Commit 912f8ac
+     - With the change above
+     - Device
+   * - TRELLIS_COMB
+     - 91,345 (109.2%)
+     - 90,058 (107.7%)
+     - 83,640
+   * - of these, LUT4 before packing
+     - 64,412
+     - 63,125
+     -
+   * - TRELLIS_RAMW
+     - 2,239
+     - 2,239
+     - 10,455
+   * - TRELLIS_FF
+     - 45,613
+     - 45,593
+     - 83,640
+   * - DP16KD
+     - 180
+     - 180
+     - 208
+   * - MULT18X18D
+     - 40
+     - 40
+     - 156
+
+Variant B does not fit. 92% of the device is 76,948 TRELLIS_COMB, 13,110 fewer
+than it packs. The largest parts of the remainder are the commit pipeline's
+128-bit words, which carry the forwarding of three results without a stall,
+the distributed RAM (13,434 TRELLIS_COMB), which is read in the cycle of its
+address and for which 28 EBR are left, and the node engine (about 3,600 cells
+a lane). A cut of that size needs one of them changed, for example a stall
+on a bitmap word conflict in place of the stage 1 selections, or a cycle more
+of latency where a queue moves to block RAM, and neither is made here.
 
 Earlier changes
 ^^^^^^^^^^^^^^^
