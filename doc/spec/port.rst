@@ -17,7 +17,7 @@ in the same way for level updates.
      - per-session tables in flip-flops and distributed RAM
    * - Risk check
      - ``mce_port_risk``
-     - multiplier copies, 1 EBR, 3 MULT18X18D
+     - multiplier copies, 1 EBR (distributed RAM in variant B), 3 MULT18X18D
    * - Dispatcher
      - ``mce_port_dispatch``
      - four queues of 16 lane requests, distributed RAM
@@ -562,6 +562,39 @@ running. The report unit keeps offering its best waiting record, which the MAC
 takes in the first cycle after the reset in which ``tx_rec_ready`` is high.
 Records taken by the MAC before the reset and lost in its FIFO stay in the ring
 and can be replayed.
+
+Area
+----
+
+One port of variant B synthesized alone (``synth_ecp5 -nowidelut``) has 4,816
+logic cells, counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4, with 2,035
+TRELLIS_FF, 7 DP16KD and 3 MULT18X18D. Its 261 TRELLIS_DPR16X4 take 1,566
+TRELLIS_COMB after packing. In variant B the risk unit's table of 64
+multipliers is distributed RAM (16 TRELLIS_DPR16X4), so the port's block RAM
+is its replay ring alone. With the hierarchy kept the units have the cells below (lane
+specification, Area).
+
+.. list-table:: One port of variant B, hierarchy kept
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - TRELLIS_DPR16X4
+   * - session unit and decoder
+     - 2,245
+     - 61
+   * - report unit
+     - 1,280
+     - 95
+   * - replay ring and engine
+     - 597
+     - 9
+   * - dispatcher with its four queues
+     - 492
+     - 80
+   * - risk check
+     - 300
+     - 16
 
 Verification
 ------------
