@@ -1337,8 +1337,9 @@ Variant B in the device
 
 Variant A packs 75,622 TRELLIS_COMB (90.4%) at commit 912f8ac and 75,658
 (90.5%) with the change, with the same 38,451 TRELLIS_FF and 196 DP16KD. The
-change does not touch variant A's logic, so the 36 cells are ABC's mapping of
-a shifted input.
+change leaves variant A's statements as they were, so the 36 cells are taken
+to be ABC's variation between builds. The netlists before mapping were not
+compared.
 
 Variant B does not fit. 92% of the device is 76,948 TRELLIS_COMB, 13,110 fewer
 than it packs. The largest parts of the remainder are the commit pipeline's
