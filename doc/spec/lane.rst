@@ -189,12 +189,11 @@ variant B read registers that register's word instead when it names the same
 word, because its write is still under way. In stage 1 it still lacks the
 two newest results: the first forwarding register's word is taken again when
 it names the word, and the operation in stage 2 is forwarded in stage 2 like
-every newest result. The crossing test of variant B is reduced in stage 1,
-from the first forwarding register's word and from the read apart, once
-without and once at the position of the operation in stage 2. Stage 2 picks
-among the registered results and adds that operation's new bit when it is on
-the opposite word. The level's own occupied bit is picked in stage 1 from
-both sources in the same way.
+every newest result. The crossing test of variant B is reduced in stage 1
+from the selected word, once without and once at the position of the
+operation in stage 2. Stage 2 adds that operation's new bit when it is on the
+opposite word. The level's own occupied bit is picked in stage 1 from the
+selected word of its own side.
 
 The dirty bits are kept apart from the occupied bits, in a block RAM of 128
 rows of 32 levels (``u_dirty_rows``), which is read and forwarded like the
@@ -1581,27 +1580,325 @@ does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - Variant A
      - Variant B
    * - LUT4
-     - 7,105
-     - 9,598
+     - 7,113
+     - 10,060
    * - CCU2C
      - 467
-     - 493
+     - 647
    * - TRELLIS_DPR16X4
      - 163
-     - 177
+     - 173
    * - logic cells
-     - 8,691
-     - 11,292
+     - 8,699
+     - 12,046
    * - TRELLIS_FF
-     - 4,698
-     - 5,660
+     - 4,748
+     - 6,565
    * - DP16KD
      - 34
      - 31
+   * - MULT18X18D
+     - 0
+     - 7
+
+The converted count weighs a TRELLIS_DPR16X4 as four cells, its four RAM
+LUTs. After packing, ``nextpnr-ecp5`` also counts the two LUTs of the slice
+that holds its write port, so each TRELLIS_DPR16X4 takes six TRELLIS_COMB,
+and a distributed RAM costs half as much again as the converted count shows.
+
+Variant B by module
+^^^^^^^^^^^^^^^^^^^
+
+Variant B was measured as a whole with its hierarchy kept (``read_slang
+--keep-hierarchy`` and ``synth_ecp5 -nowidelut -noflatten``), so that ``stat``
+reports every instance apart. The table gives one instance of each module at
+commit 912f8ac, before the changes below, with logic cells counted as above.
+Because no logic is optimized across module boundaries, the modules add up to
+89,520 cells, against 83,790 for the flattened netlist of ``make synth-B``.
+
+.. list-table:: Variant B per instance, hierarchy kept
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Logic cells
+     - TRELLIS_DPR16X4
+     - TRELLIS_FF
+     - DP16KD
+   * - lane, commit pipeline (``mce_lane``)
+     - 4
+     - 7,217
+     - 22
+     - 3,404
+     - 0
+   * - node engine (``mce_lane_nodes``)
+     - 4
+     - 4,152
+     - 20
+     - 1,784
+     - 0
+   * - bitmap (``mce_lane_bitmap``)
+     - 4
+     - 770
+     - 128
+     - 0
+     - 0
+   * - share unit (``mce_lane_share``)
+     - 4
+     - 301
+     - 0
+     - 760
+     - 0
+   * - lane's small FIFOs (six) and work queue
+     - 4
+     - 431
+     - 68
+     - 182
+     - 4
+   * - report queues (``mce_lane_reports``)
+     - 4
+     - 197
+     - 0
+     - 396
+     - 3
+   * - level tables, dirty rows, dirty queue, chains
+     - 4
+     - 0
+     - 0
+     - 64
+     - 24
+   * - port session unit (``mce_port_session``)
+     - 4
+     - 2,245
+     - 61
+     - 1,031
+     - 0
+   * - port report unit (``mce_port_report``)
+     - 4
+     - 1,280
+     - 95
+     - 539
+     - 0
+   * - port replay (``mce_port_replay``)
+     - 4
+     - 597
+     - 9
+     - 251
+     - 7
+   * - port dispatcher with its four queues
+     - 4
+     - 492
+     - 80
+     - 44
+     - 0
+   * - port risk unit (``mce_port_risk``)
+     - 4
+     - 300
+     - 16
+     - 175
+     - 0
+   * - walker with its five FIFOs (``mce_walker``)
+     - 2
+     - 1,730
+     - 90
+     - 329
+     - 0
+   * - free list (``mce_freelist``) with its FIFOs
+     - 1
+     - 1,497
+     - 54
+     - 589
+     - 8
+   * - core glue (``mce_core``)
+     - 1
+     - 709
+     - 0
+     - 648
+     - 0
+
+Four lanes take about 52,300 of the cells and four ports about 19,700, and
+the core as a whole about 77,800. In the flattened netlist the
+distributed RAM amounts to 2,239 TRELLIS_DPR16X4, which is 13,434
+TRELLIS_COMB after packing. The largest users are the ports' dispatcher
+queues (320), the lanes' bitmaps (256), the ports' report class queues (244),
+the MACs' record FIFOs (139), the SRAM controller's queues (120), the ports'
+sequence stores (96, three copies for three read ports) and the node
+engines' SRAM request FIFOs (92). Apart from the bitmaps these are 16 words
+deep or less and 20 to 90 bits wide, where one EBR of 36 bits replaces at most
+nine TRELLIS_DPR16X4, and each is read in the cycle of its address, which a
+block RAM would delay by one.
+
+Variant B lane by structure
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Inside one lane the cells were divided among the registers they feed. The
+lane was synthesized alone as above, and every LUT4, CCU2C and
+TRELLIS_DPR16X4 was shared equally among the register groups, memories and
+outputs in whose input cone it lies. The groups were then gathered into the
+lane's structures. The figures are for commit 912f8ac and are approximate,
+because shared logic is split evenly. 692 cells reach none of the groups and
+are left out.
+
+.. list-table:: One lane of variant B by structure, before the changes
+   :header-rows: 1
+
+   * - Structure
+     - Logic cells
+     - TRELLIS_FF
+   * - node engine sequencer, slots, chain table writes, SRAM requests
+     - 3,570
+     - 1,370
+   * - aggressor walk, forwarding registers, holds, barriers, band moves
+     - 2,010
+     - 940
+   * - stage 1 word selection, crossing test and own bit
+     - 1,520
+     - 270
+   * - pipeline stages and forwarding matches
+     - 1,110
+     - 580
+   * - work queue and work item
+     - 590
+     - 230
+   * - bitmap memory and its stage 0 forwarding
+     - 460
+     - 260
+   * - node cache
+     - 440
+     - 430
+   * - stage 1 decodes and hold count
+     - 370
+     - 210
+   * - register bus and band requests
+     - 340
+     - 160
+   * - share unit
+     - 330
+     - 790
+   * - report queues and records
+     - 290
+     - 160
+   * - dirty rows, level tables and the rest
+     - 310
+     - 110
+
+The 128-bit words of the commit pipeline (bitmap reads, forwarded words,
+masks, candidates) account for most of the stage 1, walk and stage cells. They
+carry the forwarding of three results without a stall, which is kept as it
+is.
+
+Variant B changes
+^^^^^^^^^^^^^^^^^
+
+The change below keeps the lane's behaviour at its ports cycle for cycle.
+The lane unit testbench of variant B printed the same lines, records and
+cycle numbers before and after it. The cells are those of one lane
+synthesized alone.
+
+.. list-table:: Steps for variant B
+   :header-rows: 1
+
+   * - Change
+     - Logic cells
+     - TRELLIS_DPR16X4
+     - DP16KD
+   * - none (commit 912f8ac)
+     - 12,339
+     - 173
+     - 31
+   * - crossing test and own bit reduced once from the selected stage 1 word
+       instead of once per source
+     - 12,046
+     - 173
+     - 31
+
+The per-source reductions had been kept for timing, and the selection of the
+word by the first forwarding register now comes before them. The lane's clock
+after routing out of context (``sh tests/unit/lane/timing.sh B 1``) did not
+drop. Both figures are below the floor of 100 MHz that the script checks, and
+before the change the critical path was in the node engine's cache entries.
+
+.. list-table:: One lane of variant B out of context, seed 1
+   :header-rows: 1
+
+   * - Figure
+     - Commit 912f8ac
+     - With the change
+   * - TRELLIS_COMB after packing
+     - 13,035
+     - 12,742
+   * - clock (MHz)
+     - 90.78
+     - 92.56
+
+The bitmap was also tried in block RAM, read as one word of both sides at the
+end of stage 0, with the word written in that cycle taken from the second
+forwarding register in stage 1 and 16 bits of the work queue moved to
+distributed RAM to free a fourth EBR. The lane then had 11,811 cells, 117
+TRELLIS_DPR16X4 and 38 DP16KD, which would have used all 208 EBR of the
+device, but the block RAM's 4.25 ns from clock to output (no output register)
+leads the stage 1 selection and the 128-to-1 pick of the own bit, and the lane
+fell to 81.47 MHz (seed 1). The bitmap stays in distributed RAM.
+Reading it in the issue cycle through the output register would need a third
+forwarded word and about 256 LUT4 more a lane, which leaves almost nothing of
+the 336 TRELLIS_COMB that the block RAM saves.
+
+Variant B in the device
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: ``make fit-B``, nextpnr's packing
+   :header-rows: 1
+
+   * - Resource
+     - Commit 912f8ac
+     - With the change above
+     - Device
+   * - TRELLIS_COMB
+     - 91,345 (109.2%)
+     - 90,058 (107.7%)
+     - 83,640
+   * - of these, LUT4 before packing
+     - 64,412
+     - 63,125
+     -
+   * - TRELLIS_RAMW
+     - 2,239
+     - 2,239
+     - 10,455
+   * - TRELLIS_FF
+     - 45,613
+     - 45,593
+     - 83,640
+   * - DP16KD
+     - 180
+     - 180
+     - 208
+   * - MULT18X18D
+     - 40
+     - 40
+     - 156
+
+Variant A packs 75,622 TRELLIS_COMB (90.4%) at commit 912f8ac and 75,658
+(90.5%) with the change, with the same 38,451 TRELLIS_FF and 196 DP16KD. The
+change leaves variant A's statements as they were, so the 36 cells are taken
+to be ABC's variation between builds. The netlists before mapping were not
+compared.
+
+Variant B does not fit. 92% of the device is 76,948 TRELLIS_COMB, 13,110 fewer
+than it packs. The largest parts of the remainder are the commit pipeline's
+128-bit words, which carry the forwarding of three results without a stall,
+the distributed RAM (13,434 TRELLIS_COMB), which is read in the cycle of its
+address and for which 28 EBR are left, and the node engine (about 3,600 cells
+a lane). A cut of that size needs one of them changed, for example a stall
+on a bitmap word conflict in place of the stage 1 selections, or a cycle more
+of latency where a queue moves to block RAM, and neither is made here.
+
+Earlier changes
+^^^^^^^^^^^^^^^
 
 The commit stage's pipelining for timing (run record Lane timing out of
 context) added 593 logic cells in variant A and 1,276 in variant B to the
-8,098 and 10,016 that the lane had before it.
+8,098 and 10,016 that the lane had before it, which made 8,691 and 11,292.
 
 The area changes leave the lane's behaviour at its ports as it was, apart from
 the latencies given above. The packed and placed figures below were taken
