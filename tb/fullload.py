@@ -347,8 +347,8 @@ def do_run(name, args):
     run = RUNS[name]
     folder = os.path.join(args.out, name)
     os.makedirs(folder, exist_ok=True)
-    outcome = {}
-    for label, with_event in (('event', True), ('paired', False)):
+    # the run with the event and its paired run side by side
+    def simulate(label, with_event):
         case = os.path.join(folder, label + '.case')
         with open(case, 'w') as f:
             f.write(make_case(name, run, args.scale, with_event))
@@ -357,7 +357,10 @@ def do_run(name, args):
         if os.path.exists(delays):
             os.remove(delays)
         code = run_binary(args.binary, case, log, delays, args.timeout)
-        outcome[label] = (code, parse_log(log), delays)
+        return label, (code, parse_log(log), delays)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        outcome = dict(pool.map(lambda item: simulate(*item), (('event', True), ('paired', False))))
     try:
         kill_delays = parse_delays(outcome['event'][2])
         base_delays = parse_delays(outcome['paired'][2])
