@@ -486,12 +486,18 @@ of procedural blocks and continuous assignments, so a file of instances only
 adds no line. The step passes at 90% of RTL lines or more. Cases that fail
 under coverage still count, and the detail lists them.
 
+At commit b42682e the line coverage was 91.5% of 3,707 RTL lines in variant A
+(30 cases) and 94.1% of 3,747 in variant B (34 cases), with
+``python3 flow/release.py build/release --only coverage``.
+
 Full-load rates
 ===============
 
 The full-load cases are the files ``tests/cases/full_*.case``. They run with
 ``make tb-run`` and their own rate checks, and the step fails when a variant
-has none.
+has none. For variant A the step then runs ``make fullload``, the walkers'
+full-load runs of the testbench (each with its paired run without the kill),
+and fails when any of their figures misses its limit or a run does not end.
 
 Summary
 =======

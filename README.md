@@ -62,113 +62,127 @@ full-size result from a clean checkout). All output goes to build/.
 
 ## Status
 
-Figures of the whole design's place and route are from commit 17fd721 (`make pnr-A`, runs/2026-12-21-full-a-routed.rst), the fit figures from `make fit-A` and `make fit-B` at 00435a9, which has the same RTL; the others are from commit 92bb0ed unless a record says otherwise.
+Each figure names the commit or record it comes from. a74ded2 is the
+commit at which the walkers, the pro-rata allocation, the pipelined commit
+stage and the shell's timing fixes were first built together.
 
 | Item | State | Figure | Record |
 |---|---|---|---|
-| Specification, interface, review table, test plan | written | | doc/ |
-| Protocol models | pass, all 19 planted bugs caught | 32 min for `make model` at commit f3b16a0 | runs/models.rst |
-| Reference model tests | pass | 31 + 15 cases, 16 planted bugs caught | `make refmodel` |
-| Unit testbenches | pass | shell, MAC, SRAM, free list, lane, port | `make unit` |
-| Top-level cases, variant A | 19 pass, 2 known misses | `r3_four_ports` worst acknowledgement 724 ns, `r6_fanin` 971 ns | `make tb-A` |
-| Top-level cases, variant B | 16 pass, 4 known misses | | `make tb-B` |
-| Node engine rate | measured | insert 14.3, cancel 41.9, walker cancel 38.2 cycles per item | doc/spec/lane.rst, Engine rate |
-| Variant A fits the device | yes | 67,344 of 83,640 TRELLIS_COMB (80.5%), 196 of 208 DP16KD (`make fit-A` at commit 00435a9) | runs/2026-12-21-full-a-routed.rst |
-| Variant B fits the device | yes | 75,961 of 83,640 TRELLIS_COMB (90.8%), 180 of 208 DP16KD (`make fit-B` at commit 00435a9) | runs/2026-12-20-full-a-cut.rst |
-| Variant A placed and routed | **routed, timing not met** (`make pnr-A` at 17fd721: seeds 1 and 2 routed, seeds 3 and 4 diverged) | seed 1: clk_core 58.9 MHz (target 90), clk_sram 131.5 (150), clk_tx 118.5 (125), clk_reg 164.6 (50), receive clocks 138.5 to 170.4 (125), no hold violation; seed 2: 67.2, 147.3, 119.2; 67,344 of 83,640 TRELLIS_COMB, 196 of 208 DP16KD, 12 of 156 MULT18X18D, 2 of 4 PLLs, 188 I/O | runs/2026-12-21-full-a-routed.rst |
-| Shell alone on the device | places, routes and packs | clk_sram 157.0 and 150.6 MHz on seeds 1 and 2 (before the floorplan); `make pack-shell` at 97fa1a5: clk_core 77.4, clk_sram 136.7, clk_tx 135.7 MHz | runs/2026-12-20-shell-check.rst |
-| Unit timing out of context | lane, port and SRAM controller short of the third of margin | lane A 99.7 to 101.2 MHz, lane B 85.5 to 89.6 MHz, port 127.9 MHz, SRAM 190 to 197 MHz, at constraints of 120 and 200 MHz | runs/2026-12-20-unit-timing.rst |
-| Full-load kill rates (10 ms, 60 ms) | **not run**, walker not built | | |
-| Line coverage 90% | **not met** | 86.2% (variant A, measured before the area and throughput changes) | doc/flow.rst |
+| Specification, interface, review table, test plan | written; the node engine replacement (review rows R24 to R32) is specified, not built | | doc/ |
+| Protocol models | pass, all 33 planted bugs caught | 67 min for `make model` at commit d632208 | runs/models.rst |
+| Reference model tests | pass | 35 + 16 cases, 20 planted bugs caught | `make refmodel` |
+| Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
+| Top-level cases, variant A | @@TBA@@ | `r3_four_ports` worst acknowledgement 748 ns, `r6_fanin` 1,027 ns | `make tb-A` |
+| Top-level cases, variant B | @@TBB@@ | | `make tb-B` |
+| Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI | | doc/spec/walker.rst |
+| Node engine rate | measured in the lane unit testbench | walker cancel 33.3 cycles, insert 14.3, client cancel 41.9 | doc/spec/lane.rst, Engine rate |
+| Full-load kill runs (variant A, at the pins) | @@FULLSTATE@@ | @@FULLFIG@@ | runs/2026-12-21-full-load-kill.rst |
+| Variant A fits the device | yes | 75,658 of 83,640 TRELLIS_COMB (90.5%), 196 of 208 DP16KD, 12 MULT18X18D (at the merge of the area work, 1bdf774) | `make fit-A` |
+| Variant B fits the device | **no** | 90,058 of 83,640 TRELLIS_COMB (107.7%), 180 DP16KD, 40 MULT18X18D (1bdf774); a listed known miss | `make fit-B` |
+| Variant A placed and routed | **not routed with the walkers** (a74ded2: two seeds stalled in legalisation, two diverged); routed on four seeds without them at 78bce80, timing not met | 78bce80: clk_core 70.9, 65.3, 71.9, 73.1 MHz (90), clk_sram 155.5, 153.8, 147.5, 140.2 (150), clk_tx 130.4 to 161.4 (125), receive clocks met, no hold violation; a74ded2: clk_core 63 MHz estimated after placement | runs/2026-12-21-full-a-shell.rst, runs/2026-12-21-full-a-integrated.rst |
+| Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 | | runs/2026-12-21-full-a-shell.rst |
+| Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, 1,811,390 bytes, 31.8 min) | | runs/2026-12-21-full-a-shell.rst |
+| Unit timing out of context | lane and SRAM controller short of the third of margin; MAC met | lane A 115.7 and 108.9 MHz, lane B 111.4 and 110.3 MHz (120 MHz constraint, before the pro-rata merge); SRAM 172.3 to 186.5 MHz (200); MAC 210.7 to 221.3 MHz (166) | runs/2026-12-21-lane-timing.rst, runs/2026-12-21-full-a-shell.rst |
+| Line coverage 90% | met | 91.5% of 3,707 RTL lines (variant A, 30 cases) and 94.1% of 3,747 (variant B, 34 cases) at b42682e | `python3 flow/release.py build/release --only coverage` |
 
 ## Known issues
 
 Each is open. CI reports the listed ones as known misses, never as passes.
 
-1. Variant B fits the device (90.8% of the logic cells at 00435a9) but was
-   not placed or routed. In one run of its ee3e20e netlist with the block RAM
-   plan (`make pnr-B SEED=1`), the static placer's strict legalisation of
-   71,181 cells had not finished after 21 minutes and the run was stopped
-   (runs/2026-12-21-full-a-routed.rst). Its lanes are 9,941
-   logic cells each alone, and the pro-rata allocation, which will add to
-   them, is not built.
-2. Variant A places and routes from `make pnr-A`, but no clock domain of the
-   core meets its target: at commit 17fd721 clk_core reaches 58.9 and 67.2
-   MHz against 90, clk_sram 131.5 and 147.3 against 150 and clk_tx 118.5 and
-   119.2 against 125 (seeds 1 and 2). The worst clk_core paths are in the
-   register unit and the clock unit, which are not constrained and are spread
-   between the MACs (17.0 and 14.9 ns), and next inside the lanes' commit
-   stage (the forwarded total's carry chain, the decision, the work and
-   dirty-row updates, 11 or more logic levels, 16 ns), which needs the
-   pipelining that the lane's out-of-context figures already call for.
-   clk_sram is limited by the arbiter's grant through the queues' flags and
-   clk_tx by each MAC's taken event (a constraint on it by name made router2
-   diverge). Routing convergence depends on the seed: seed 3 diverged at
-   17fd721 and seed 4 after coming down to 59 overused wires, as seed 1 did
-   at 80374a5. No clock crossing report, full
-   bitstream or release run of the whole design exists yet. The runs and the
-   changes each led to (the block RAM plan, the narrower crossbar, the
-   register bus registers, the SRAM check in two halves, the output enable per
-   bank, the report refill, the boxed synchronizers, the SRAM half regions)
-   are in runs/2026-12-21-full-a-routed.rst.
-3. The mass-cancel walker is not built. Kills place their barriers but no node
-   is cancelled, the session stays killing, and the 10 ms and 60 ms targets
-   are not shown. The `kill` and `link_down` cases are known misses, and the
-   cancel counts of a silent kill (which the walker is to total) have no path
-   yet.
-4. The port does not issue journal reads at login, so execution summaries are
-   never sent and journal nodes are not freed.
-5. The node engine overlaps its items (insert 14.3 cycles, cancel 41.9, walker
-   cancel 38.2), but a 64K-order session held in one lane would still take
-   about 27.8 ms to cancel against 10 ms, and a crossing order that waits on a
-   walk's cancels on its instrument can wait about 3.6 us, against the 1 us
-   fairness limit.
-6. Variant B allocates in price-time order; the pro-rata rule and the group
-   totals for 128-level sweeps are not built. `cancel_chase_b`, `line_rate`
-   and `kill` are known misses in variant B (`r4_prorata` passes only because
-   its one-lot orders make pro-rata equal to price-time), and its lane reaches
-   85.5 to 89.6 MHz out of context, under the 90 MHz clock.
-7. Out of context at a 120 MHz constraint the lane reaches 99.7 to 101.2 MHz
-   (variant A) and the SRAM controller 190 to 197 MHz against 200 MHz, so
-   both have less than the third of margin that the full device takes back.
-8. The lane and the port are over the requirements' LUT estimates: lane 7,943
-   (A) and 9,941 (B) logic cells, port 4,671, against about 4,000 each.
-   `tests/unit/port/timing.sh` therefore fails its 4,300-cell limit. The
-   port keeps its four 16-deep dispatcher queues (about 570 cells) so that a
-   lane that stops admitting does not stop the port's orders to the other
-   lanes.
-9. A kill by command of a 64K-order session is derived at 10.7 ms against
-   10 ms when the other three ports fill the port's other sessions at line
-   rate, because its cancels share the port's link with those fills.
-10. The acknowledgement path is derived at 1,378 ns against 1.5 us; the
-    testbench measures at most 971 ns (`r6_fanin`), but the derived worst case
-    leaves only 122 ns of margin.
-11. Line coverage is 86.2% against 90%, measured before the area and
-    throughput changes of the lane, the node engine and the port.
-12. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
+1. Variant B does not fit the device: `make fit-B` packs 90,058 of 83,640
+   TRELLIS_COMB (107.7%) after the pro-rata allocation, the pipelined commit
+   stage and the walkers (it was 90.8% before them). `fit-B` is a listed
+   known miss. The four lanes take about 52,300 cells and the four ports about
+   19,700; 2,239 distributed RAM blocks, almost all shallow, wide and read in
+   the cycle of their address, cost about 13,400 cells, and about 5,000 cells
+   a lane are the commit stage's 128-bit forwarding words (doc/spec/lane.rst,
+   Area). One cut that keeps the behaviour saved about 1,290 cells; moving the
+   bitmaps to block RAM saved 235 cells a lane but took the lane from 92.6 to
+   81.5 MHz and was taken back. Reaching 92% needs a stall on bitmap word
+   conflicts or a cycle more on the queues. Variant B has therefore not been
+   placed; at 90.8% its placement stalled because the boxed shell regions
+   leave tiles for one clock and reset net only
+   (runs/2026-12-21-full-a-shell.rst).
+2. No core clock meets its target on the routed device. With the shell's
+   fixes, at 78bce80 (without the walkers and the pipelined commit stage)
+   all four seeds routed with clk_core at 65.3 to 73.1 MHz against 90, its
+   worst paths now inside the lanes, the port report units and the core's
+   register bus; clk_sram met 150 MHz on seeds 1 and 2 only and every other
+   clock was met (runs/2026-12-21-full-a-shell.rst). With the walkers and the
+   pipelined commit stage in (a74ded2, 90.4% of the logic cells) two seeds
+   stalled in strict legalisation and two diverged in routing, with
+   clk_core estimated at 63 MHz after placement
+   (runs/2026-12-21-full-a-integrated.rst). The release rule (every clock on
+   the committed seed and one other) is not met.
+3. Out of context the lane reaches 115.7 and 108.9 MHz in variant A and 111.4
+   and 110.3 MHz in variant B against the 120 MHz that leaves a third of
+   margin (runs/2026-12-21-lane-timing.rst, before the pro-rata allocation was
+   merged; variant B's lane with it measured 92.6 MHz on seed 1), and the
+   SRAM controller 172.3 to 186.5 MHz against 200.
+4. A 64K-order session held in one lane is not cancelled within 10 ms. The
+   node engine takes 33.3 clk_core cycles per walker cancel (lane unit
+   testbench), about 24.2 ms for 64K orders @@FULLLANE@@. A replacement node
+   engine that meets the limit on paper is specified with its review (rows R24
+   to R32) and its lane pipeline model passes, but it is not built; derived,
+   it still misses the lost port's 60 ms with three ports cancelling at line
+   rate (63.2 ms at 80% SRAM efficiency), a session held in one lane when all
+   other traffic goes to that lane (77 ms for 512K orders), and variant B's
+   area.
+5. Fairness: a crossing order on an instrument whose cancels a walk holds
+   can wait about 3.6 us with the built engine, against the 1 us limit
+   (Rates and budgets, Fairness). @@FAIRNESS@@
+6. A kill by command is derived at 10.7 ms against 10 ms when the other three
+   ports fill the killed port's other sessions at line rate, because the
+   cancels share that port's link with the fills, even two to a walk cancel
+   record (0x8A). With the port loaded by acknowledgements only it is derived
+   at 5.4 ms.
+7. The lost-port runs (512K orders, 60 ms, new orders and the cancel-heavy
+   mix of review row R23) have not been run at full size: each pair takes
+   about 8 hours at the pins. They are derived at 41.4 to 51.8 ms in Rates and
+   budgets, and their short versions pass.
+8. Variant B's group totals (review row R22) are specified, not built, so a
+   128-level sweep takes a commit cycle a level and waits for work queue
+   room; `r22_sweep_b` acknowledges a resting order behind it after 68 us and
+   is a known miss.
+9. Variant B's pro-rata pass costs about one SRAM round trip per order
+   (about 105 us for 200 one-lot orders against the 13.5 us of the first
+   budget), and under a stream of pro-rata aggressors on deep levels crossing
+   orders wait up to 215 us (`line_rate` in variant B); resting orders stayed
+   within 700 ns.
+10. `r5_lost_port` fails in variant B (the completion record arrives where
+    the reference model expects none; the cause is not found) and
+    `walk_pairs` fails in variant A (no two walker cancel records of the
+    session wait at the port together, so no 0x8A record is sent); both pass
+    in the other variant and are known misses.
+11. A quarantined node (an uncorrectable chain word) stays resting, and a
+    later client cancel or a fill that empties it reads the bad word and stops
+    the lane until a core reset (review row R25). The mark that prevents this
+    belongs to the replacement engine.
+12. One aggressor whose fills wait for a slow port's report queue stops the
+    lane's admission for every port once 26 more items have queued (review
+    row R26); a saturated lane also makes its ports drop frames at their
+    receive buffers, which a gateway sees as a sequence gap (2,500 orders
+    per port sent back to back into one lane lost one message).
+13. A second walker cancel of a node already on the journal puts it on the
+    journal again and adjusts the level total again. The walker never sends
+    one, and the specification does not make it a fault.
+14. The acknowledgement path is derived at 1,378 ns against 1.5 us; the
+    pipelined commit stage acknowledges 9 cycles after issue instead of 7,
+    and the testbench measures at most 1,027 ns (`r6_fanin`).
+15. The lane and the port are over the requirements' LUT estimates (lane
+    about 8,700 cells in variant A and 12,700 in B, port 4,738 and 4,853,
+    against about 4,000), so `tests/unit/port/timing.sh` fails its 4,300-cell
+    limit.
+16. Line coverage is measured on the cases that CI runs, including the known
+    misses, which still run to their failure (`walk_pairs` in variant A,
+    `r22_sweep_b` and `r5_lost_port` in variant B).
+17. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
     data sheet figures; nextpnr gives the global clock network no delay, so no
     tool checks the receive window.
-13. The SRAM controller leaves one idle slot at each change between reads and
-    writes (92.7% efficiency under a read-modify-write mix in its unit
-    testbench, against the 80% that the budgets need).
-14. A BAND_FLOOR write that arrives while a band move executes (2 x L/32 row
-    operations) is lost, and that instrument's band status stays at 3.
-15. After a core reset each lane clears its tables for 4096 cycles (45.5 us)
+18. After a core reset each lane clears its tables for 4096 cycles (45.5 us)
     and takes nothing meanwhile.
-16. The directed cases of review rows R19 (heartbeat-lapse kill of a
-    64K-order session), R20 (one order sweeping 10,000 one-lot orders), R22
-    (variant B sweep of 128 levels) and R23 (cancel-only full load during a
-    walk) are in the test plan but not written yet; R19 and R23 need the
-    walker and R22 the variant B lane.
-17. The lane pipeline model keeps the node engine's request place for a posted
-    chain tail update but passes without it, because its request queue is
-    deeper than the engine's; only the lane unit testbench shows the place is
-    needed. The planted faults of the lane and port unit testbenches
-    (`tests/unit/lane/plant.sh`, about 20 minutes, and
-    `tests/unit/port/planted.py`) run by hand, not in CI.
-18. The replacement node engine of review rows R24 to R32 is specified, not
-    built, and its directed tests are open. Derived, it misses the lost
-    port's 60 ms with three ports cancelling at line rate (63.2 ms at 80%
-    SRAM efficiency), a session held in one lane when all other traffic goes
-    to that lane (77 ms for 512K orders), and variant B's area (about 97.7%
-    of the device).
+19. The planted faults of the lane, port and walker unit testbenches
+    (`tests/unit/lane/plant.sh`, `tests/unit/port/planted.py`,
+    `tests/unit/walker/plant.sh`) run by hand, not in CI, and `make
+    tb-planted` does not catch its two SRAM capture faults
+    (`sram_capture_early`, `sram_capture_late`).
