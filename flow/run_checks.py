@@ -33,6 +33,7 @@ CHECKS = [
     ("refmodel", ["make", "refmodel"]),
     ("tb-A", ["make", "tb-A"]),
     ("tb-B", ["make", "tb-B"]),
+    ("tb-tools", ["make", "tb-records", "tb-fullload-judge"]),
     ("mutants", ["make", "mutants"]),
 ]
 

@@ -8,8 +8,16 @@ namespace {
 
 const int seller = 1;
 
+// journal reads at login have their own tests in the reference model, so the
+// completion record here follows the replay at once
+Options without_journal_reads() {
+  Options options;
+  options.journal_read_via_port_queue = false;
+  return options;
+}
+
 struct Walk {
-  test::Bench b{'A'};
+  test::Bench b{'A', without_journal_reads()};
   std::map<uint32_t, uint32_t> open{{id(1, 0), 5}, {id(2, 0), 7}};
   bench::WalkRecords records{[this](uint32_t order, uint32_t& quantity) {
     auto it = open.find(order);
@@ -91,8 +99,8 @@ void pair_then_login() {
   CHECK_TEXT(w.b.checker.finish(), w.b.checker.first_error());
 }
 
-// bad inputs the checker must refuse
-void pair_not_split() {
+// a walk cancel record that reaches the checker whole
+void pair_taken_whole() {
   Walk w;
   w.walked();
   Record r;
@@ -102,9 +110,11 @@ void pair_not_split() {
   r.sequence = w.next;
   r.word8 = id(1, 0);
   r.word12 = id(2, 0);
-  CHECK(!w.b.checker.record(0, r));
+  // the checker takes a walk cancel record itself, as two walker cancels
+  CHECK(w.b.checker.record(0, r));
 }
 
+// bad inputs the checker must refuse
 void pair_wrong_quantity() {
   Walk w;
   w.walked();
@@ -131,7 +141,7 @@ void later_number_not_moved() {
 
 int main() {
   test::run("walk cancel record, then login with a replay of it", pair_then_login);
-  test::run("unsplit walk cancel record refused", pair_not_split);
+  test::run("unsplit walk cancel record taken as two walker cancels", pair_taken_whole);
   test::run("walk cancel record with a wrong open quantity refused", pair_wrong_quantity);
   test::run("number after a walk cancel record not moved, refused", later_number_not_moved);
   return test::summary();

@@ -38,7 +38,8 @@ separate count of known misses. A known miss is a check or case listed with
 its reason in tests/known_misses.txt (CI checks) or
 tests/cases/known_misses.txt (testbench cases). It still runs; its failure is
 reported as a known miss, and its passing fails CI so that the lists stay
-exact.
+exact. An entry `check/part` in tests/known_misses.txt names one part of a
+check, which must print `known miss check/part` and otherwise pass.
 
 | Check | What it does |
 |---|---|
@@ -48,6 +49,7 @@ exact.
 | unit | the unit testbenches of the shell, MAC, SRAM controller, free list, lane, pro-rata share unit, walker and port |
 | refmodel | the reference model's own tests |
 | tb-A, tb-B | every top-level case through the reference model, with the integrity walk |
+| tb-tools | the testbench's walk cancel record splitter against the record checker, and the full-load judge on made-up runs with one good and six bad |
 | mutants | each planted fault in tests/mutants.tsv must be caught by its check |
 | fit-A, fit-B | synthesis, then nextpnr's packing against the device's resources |
 | pack-shell | the shell with a stand-in core placed, routed and packed to a bitstream |
@@ -72,8 +74,8 @@ stage and the shell's timing fixes were first built together.
 | Protocol models | pass, all 33 planted bugs caught | 67 min for `make model` at commit d632208 | runs/models.rst |
 | Reference model tests | pass | 35 + 16 cases, 20 planted bugs caught | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
-| Top-level cases, variant A | @@TBA@@ | `r3_four_ports` worst acknowledgement 748 ns, `r6_fanin` 1,027 ns | `make tb-A` |
-| Top-level cases, variant B | @@TBB@@ | | `make tb-B` |
+| Top-level cases, variant A | 29 pass, 1 known miss (`walk_pairs`), at b42682e | `r3_four_ports` worst acknowledgement 748 ns, `r6_fanin` 1,027 ns | `make tb-A` |
+| Top-level cases, variant B | 32 pass, 2 known misses (`r22_sweep_b`, `r5_lost_port`), at b42682e | | `make tb-B` |
 | Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI | | doc/spec/walker.rst |
 | Node engine rate | measured in the lane unit testbench | walker cancel 33.3 cycles, insert 14.3, client cancel 41.9 | doc/spec/lane.rst, Engine rate |
 | Full-load kill runs (variant A, at the pins) | @@FULLSTATE@@ | @@FULLFIG@@ | runs/2026-12-21-full-load-kill.rst |
