@@ -44,9 +44,12 @@ its rates and bounds. Its rows start at R24.
      - serious
      - Every operation commits at admission with forwarding, no operation holds
        a level, walker operations that block a live one take live priority.
-     - case ``r3_four_ports`` (1.5 us, passes in both variants with a worst
-       acknowledgement of 724 ns); full-load kill runs (10 ms and 60 ms, open,
-       need the walker)
+     - case ``r3_four_ports`` (passes in both variants, worst acknowledgement
+       748 ns); full-load kill runs (run record Walkers at full load): every
+       order cancelled and acknowledgements within 1.5 us, but 11.34 ms over
+       four lanes, 50.96 ms in one lane and 32.77 ms on one level against 10
+       ms, open until the node engine replacement is built; the 60 ms lost-port
+       runs not made at full size
    * - R4
      - A 50-order sweep holds its level for about 4.3 us, and a 200-order
        pro-rata pass for about 17 us, so a resting order on that level waits.
@@ -166,8 +169,9 @@ its rates and bounds. Its rows start at R24.
      - Cancels of a session killed by a heartbeat lapse are counted, as for a
        port that is down. Fills during the walk are kept on the journal and
        reach the session at login whatever the ring holds.
-     - link sequence model (``make model``); lapse kill case (open, needs the
-       walker)
+     - link sequence model (``make model``); case ``r19_lapse_live`` (passes in
+       both variants); full-load run ``lapse`` (65,536 orders counted, not
+       sent, in 11.15 ms against 10 ms)
    * - R20
      - A sweep of 10,000 one-lot orders keeps every word it touches in the
        node cache until it retires, so the cache fills and the lane hangs.
@@ -200,8 +204,9 @@ its rates and bounds. Its rows start at R24.
      - Live cancels are budgeted at 11 accesses and the controller must reach
        80% efficiency, which the NoBL bus allows because it needs no
        turnaround.
-     - SRAM controller efficiency in its unit testbench; cancel-only full-load
-       runs (open)
+     - SRAM controller efficiency in its unit testbench; full-load run
+       ``lost_cancel`` at the short scale (walk in 0.19 ms, but other sessions
+       delayed 6.0 us against 1 us); the full-size run not made
    * - R24
      - A, B and C rest with 1, 2 and 1 lots, B of a killed session. The walker
        cancel of B, a buy of 2, a cancel of A, a sell of 1 and a buy of 1: the

@@ -78,7 +78,7 @@ stage and the shell's timing fixes were first built together.
 | Top-level cases, variant B | 32 pass, 2 known misses (`r22_sweep_b`, `r5_lost_port`), at b42682e | | `make tb-B` |
 | Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI | | doc/spec/walker.rst |
 | Node engine rate | measured in the lane unit testbench | walker cancel 33.3 cycles, insert 14.3, client cancel 41.9 | doc/spec/lane.rst, Engine rate |
-| Full-load kill runs (variant A, at the pins) | @@FULLSTATE@@ | @@FULLFIG@@ | runs/2026-12-21-full-load-kill.rst |
+| Full-load kill runs (variant A, at the pins) | **10 ms not met**; every order cancelled, model and integrity walk pass, acknowledgements within 1.5 us | 64K orders: over four lanes 11.34 ms, in one lane 50.96 ms, on one level 32.77 ms, heartbeat lapse 11.15 ms; worst resting acknowledgement 1.041 us; delay of other sessions only at the short scale (0.000 to 0.144 us, 6.0 us in `lost_cancel`); the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-kill.rst |
 | Variant A fits the device | yes | 75,658 of 83,640 TRELLIS_COMB (90.5%), 196 of 208 DP16KD, 12 MULT18X18D (at the merge of the area work, 1bdf774) | `make fit-A` |
 | Variant B fits the device | **no** | 90,058 of 83,640 TRELLIS_COMB (107.7%), 180 DP16KD, 40 MULT18X18D (1bdf774); a listed known miss | `make fit-B` |
 | Variant A placed and routed | **not routed with the walkers** (a74ded2: two seeds stalled in legalisation, two diverged); routed on four seeds without them at 78bce80, timing not met | 78bce80: clk_core 70.9, 65.3, 71.9, 73.1 MHz (90), clk_sram 155.5, 153.8, 147.5, 140.2 (150), clk_tx 130.4 to 161.4 (125), receive clocks met, no hold violation; a74ded2: clk_core 63 MHz estimated after placement | runs/2026-12-21-full-a-shell.rst, runs/2026-12-21-full-a-integrated.rst |
@@ -123,7 +123,7 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    SRAM controller 172.3 to 186.5 MHz against 200.
 4. A 64K-order session held in one lane is not cancelled within 10 ms. The
    node engine takes 33.3 clk_core cycles per walker cancel (lane unit
-   testbench), about 24.2 ms for 64K orders @@FULLLANE@@. A replacement node
+   testbench), about 24.2 ms for 64K orders (50.96 ms measured at full load at the pins, and 11.34 ms for a session spread over the four lanes, runs/2026-12-21-full-load-kill.rst). A replacement node
    engine that meets the limit on paper is specified with its review (rows R24
    to R32) and its lane pipeline model passes, but it is not built; derived,
    it still misses the lost port's 60 ms with three ports cancelling at line
@@ -132,7 +132,7 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    area.
 5. Fairness: a crossing order on an instrument whose cancels a walk holds
    can wait about 3.6 us with the built engine, against the 1 us limit
-   (Rates and budgets, Fairness). @@FAIRNESS@@
+   (Rates and budgets, Fairness). The short full-load run `lost_cancel` (cancel-heavy load during a lost port's walk) measured a delay of 6.0 us for other sessions' cancels; the full-size paired runs have not finished.
 6. A kill by command is derived at 10.7 ms against 10 ms when the other three
    ports fill the killed port's other sessions at line rate, because the
    cancels share that port's link with the fills, even two to a walk cancel
@@ -141,7 +141,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
 7. The lost-port runs (512K orders, 60 ms, new orders and the cancel-heavy
    mix of review row R23) have not been run at full size: each pair takes
    about 8 hours at the pins. They are derived at 41.4 to 51.8 ms in Rates and
-   budgets, and their short versions pass.
+   budgets. Their short versions (512 orders) declare the port down after
+   1.46 us and finish their walks; `lost_cancel` misses the fairness limit
+   (issue 5).
 8. Variant B's group totals (review row R22) are specified, not built, so a
    128-level sweep takes a commit cycle a level and waits for work queue
    room; `r22_sweep_b` acknowledges a resting order behind it after 68 us and
@@ -175,15 +177,12 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     about 8,700 cells in variant A and 12,700 in B, port 4,738 and 4,853,
     against about 4,000), so `tests/unit/port/timing.sh` fails its 4,300-cell
     limit.
-16. Line coverage is measured on the cases that CI runs, including the known
-    misses, which still run to their failure (`walk_pairs` in variant A,
-    `r22_sweep_b` and `r5_lost_port` in variant B).
-17. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
+16. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
     data sheet figures; nextpnr gives the global clock network no delay, so no
     tool checks the receive window.
-18. After a core reset each lane clears its tables for 4096 cycles (45.5 us)
+17. After a core reset each lane clears its tables for 4096 cycles (45.5 us)
     and takes nothing meanwhile.
-19. The planted faults of the lane, port and walker unit testbenches
+18. The planted faults of the lane, port and walker unit testbenches
     (`tests/unit/lane/plant.sh`, `tests/unit/port/planted.py`,
     `tests/unit/walker/plant.sh`) run by hand, not in CI, and `make
     tb-planted` does not catch its two SRAM capture faults
