@@ -77,6 +77,7 @@ stage and the shell's timing fixes were first built together.
 | Top-level cases, variant A | 29 pass, 1 known miss (`walk_pairs`), at b42682e | `r3_four_ports` worst acknowledgement 748 ns, `r6_fanin` 1,027 ns | `make tb-A` |
 | Top-level cases, variant B | 32 pass, 2 known misses (`r22_sweep_b`, `r5_lost_port`), at b42682e | | `make tb-B` |
 | Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI | | doc/spec/walker.rst |
+| Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals specified, not built | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders) | doc/spec/lane.rst, Variant B |
 | Node engine rate | measured in the lane unit testbench | walker cancel 33.3 cycles, insert 14.3, client cancel 41.9 | doc/spec/lane.rst, Engine rate |
 | Full-load kill runs (variant A, at the pins) | **10 ms not met**; every order cancelled, model and integrity walk pass, acknowledgements within 1.5 us | 64K orders: over four lanes 11.34 ms, in one lane 50.96 ms, on one level 32.77 ms, heartbeat lapse 11.15 ms; worst resting acknowledgement 1.041 us; delay of other sessions only at the short scale (0.000 to 0.144 us, 6.0 us in `lost_cancel`); the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-kill.rst |
 | Variant A fits the device | yes | 75,658 of 83,640 TRELLIS_COMB (90.5%), 196 of 208 DP16KD, 12 MULT18X18D (at the merge of the area work, 1bdf774) | `make fit-A` |
