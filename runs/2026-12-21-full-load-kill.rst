@@ -83,9 +83,10 @@ at about 45 ms.
 Full-size runs
 --------------
 
-The runs with the kill finished; their paired runs, which give the delay of
-other sessions, were still running when the results were taken and are not
-reported. Each run built 65,536 resting orders of the killed session at the
+The runs with the kill finished. Their paired runs, which give the delay of
+other sessions, ran one after the other with them, so they would have ended
+an hour later, and were stopped; the harness now runs the two side by side.
+The delay of other sessions is therefore known only from the short runs. Each run built 65,536 resting orders of the killed session at the
 pins, 89,317 to 93,781 orders were sent on each loaded port, and every
 walk cancelled all 65,536 orders (none had traded). Every run agreed with the
 model record for record, and the integrity walk over 333,509 nodes (346,901
