@@ -144,7 +144,7 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    about 8 hours at the pins. They are derived at 41.4 to 51.8 ms in Rates and
    budgets. Their short versions (512 orders) declare the port down after
    1.46 us and finish their walks; `lost_cancel` misses the fairness limit
-   (issue 5).
+   (the fairness item above).
 8. Variant B's group totals (review row R22) are specified, not built, so a
    128-level sweep takes a commit cycle a level and waits for work queue
    room; `r22_sweep_b` acknowledges a resting order behind it after 68 us and
