@@ -61,7 +61,9 @@ ready signal, so a walker takes every answer in the cycle it is given.
      - 0 cancelled, 1 kept on the journal, 2 fault, 3 chain entry
    * - chain
      - 2
-     - chain number of a chain entry, 1 in the answer to a quarantine
+     - chain number of a chain entry, 1 in the answer to a quarantine, and
+       in an answer with outcome 1 bit 0 set when the node was still
+       resting, so that its remainder was cancelled
    * - head, tail
      - 20 each
      - chain entry (zero when the chain is empty)
@@ -129,7 +131,10 @@ Walk end and counts
 
 The walk ends when every chain has ended, no read is in flight and every walker
 cancel sent has been answered. The walker counts the answers with outcome 0 as
-cancelled and those with outcome 1 as traded, and presents both counts with
+cancelled and those with outcome 1 as traded. A node that traded in part
+since the barrier and was still resting has its remainder cancelled and joins
+the journal, so it counts as both, as the completion record's counts of walker
+cancels of resting orders and of journal orders require. The walker presents both counts with
 ``walk_done``, ``walk_done_session`` and the session's port for one cycle. The
 port logs the session out as given under Kill sequence.
 

@@ -1331,7 +1331,7 @@ module mce_lane_nodes #(
                       || (adj_push && adj_in_ready && item.kind == W_WCANCEL));
       answer.walker  <= item.qty[0];
       answer.outcome <= walker_outcome_e'(item.kind == W_CHAINS ? WA_CHAIN : answer_outcome);
-      answer.chain   <= chain_step;
+      answer.chain   <= item.kind == W_CHAINS ? chain_step : {1'b0, node_state == NODE_JOURNAL};
       answer.head    <= item.kind == W_CHAINS ? chain_read.head : 20'd0;
       answer.tail    <= item.kind == W_CHAINS ? chain_read.tail : 20'd0;
     end

@@ -103,7 +103,8 @@ module mce_walker #(
 
     assign answered[k]    = busy && wa_valid[k] && wa[k].walker == WALKER;
     assign took_entry[k]  = answered[k] && wa[k].outcome == WA_CHAIN;
-    assign took_cancel[k] = answered[k] && wa[k].outcome == WA_CANCELLED;
+    // a node traded in part since the barrier is journalled and has its remainder cancelled, so it counts twice
+  assign took_cancel[k] = answered[k] && (wa[k].outcome == WA_CANCELLED || (wa[k].outcome == WA_JOURNAL && wa[k].chain[0]));
     assign took_trade[k]  = answered[k] && wa[k].outcome == WA_JOURNAL;
     assign took_fault[k]  = answered[k] && wa[k].outcome == WA_FAULT;
 
