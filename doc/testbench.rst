@@ -74,8 +74,9 @@ Hooks
    * - ``u_core.g_lane[k].u_lane.trace_admit_valid``, ``trace_admit_port``
      - ``lane_admitted(k, port)`` on the reference model, every clk_core cycle
        in which it is set
-   * - ``u_core.g_lane[k].u_lane.wc_valid``, ``wc_ready``, ``wc``
-     - ``walker_admitted(k, node << 12 | tag)`` at each walker cancel handshake
+   * - ``u_core.g_lane[k].u_lane.trace_walker_valid``, ``trace_walker_order``
+     - ``walker_admitted(k, node << 12 | tag)`` in the cycle in which the
+       lane commits a walker cancel (stage 2)
    * - ``u_core.g_port[p].u_port.walk_done_valid`` and its session and counts
      - ``walk_done`` on the model, and the end of a walk for ``walk``
    * - ``u_core.kill_valid``, ``kill_session``
@@ -876,10 +877,12 @@ record.
 Limits
 ======
 
-Walker cancels are given to the model at the lane's walker handshake, because
-the lane has no admission trace for them. A fill that meets a walker cancel in
-the few cycles between the handshake and its admission can therefore be
-ordered differently in the model than in the design.
+Walker cancels are given to the model in the cycle in which the lane commits
+them, which is their place in the lane's order. They were once given at the
+walker handshake, and ``walker_meets`` then failed as soon as its orders were
+priced inside variant A's band, with a fill that the design committed between
+a walker cancel's handshake and its commit ordered after the cancel by the
+model.
 
 A core reset empties the MACs' receive buffers, so no message can be waiting
 in the first clk_core cycle after it. The core and sram reset cases keep every
@@ -899,7 +902,7 @@ heartbeats off.
 Whether a fill meets a walker cancel before or after it on a node is decided
 inside the lane, so ``walker_meets`` spreads its fills over the walk but
 cannot force either order. The model checks the outcome of whichever order
-the design took, within the limit of the walker handshake above.
+the design took.
 
 The walk cancel record reaches the checker only through the testbench's
 split into two cancel records. ``tb-records`` tests the split against the

@@ -125,13 +125,11 @@ module tb_top;
   `TB_ADMIT(2)
   `TB_ADMIT(3)
 
-  // Walker cancels are taken at the lane's walker handshake, which has no
-  // admission trace of its own. Chain reads change no order.
+  // Walker cancels take their place in the lane's order where they commit.
   `define TB_WALKER(k) \
     always @(posedge dut.u_core.clk_core) \
-      if (dut.u_core.g_lane[k].u_lane.wc_valid && dut.u_core.g_lane[k].u_lane.wc_ready \
-          && !dut.u_core.g_lane[k].u_lane.wc.kind) \
-        tb_walker_admitted(k, int'({dut.u_core.g_lane[k].u_lane.wc.node, dut.u_core.g_lane[k].u_lane.wc.tag}), $time);
+      if (dut.u_core.g_lane[k].u_lane.trace_walker_valid) \
+        tb_walker_admitted(k, int'(dut.u_core.g_lane[k].u_lane.trace_walker_order), $time);
   `TB_WALKER(0)
   `TB_WALKER(1)
   `TB_WALKER(2)

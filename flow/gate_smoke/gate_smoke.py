@@ -33,7 +33,7 @@ CORE_HOOKS = [("clk_core", "u_core.clk_core", 1), ("core_rst_n", "u_core.core_rs
               ("killing", "u_core.killing", 64), ("port_down", "u_core.port_down", 4),
               ("rx_msg_valid", "u_core.rx_msg_valid", 4)]
 LANE_HOOKS = [("trace_admit_valid", "trace_admit_valid", 1), ("trace_admit_port", "trace_admit_port", 2),
-              ("wc_valid", "wc_valid", 1), ("wc_ready", "wc_ready", 1), ("wc", "wc", 0)]
+              ("trace_walker_valid", "trace_walker_valid", 1), ("trace_walker_order", "trace_walker_order", 32)]
 PORT_HOOKS = [("walk_done_valid", "walk_done_valid", 1), ("walk_done_session", "walk_done_session", 6),
               ("walk_cancelled", "walk_cancelled", 32), ("walk_traded", "walk_traded", 32)]
 SRAM_HOOKS = [("sram_rst_n", "u_sram.sram_rst_n", 1), ("clk_sram", "u_sram.clk_sram", 1),
@@ -101,7 +101,7 @@ def wrapper(top):
     missing = []
 
     def hook(name, width):
-        if name in netnames and (width == 0 or len(netnames[name]["bits"]) == width):
+        if name in netnames and len(netnames[name]["bits"]) == width:
             if all(b in driven for b in netnames[name]["bits"] if isinstance(b, int)):
                 return reference(name)
         for instance in RESET_SOURCES.get(name, []):
@@ -109,7 +109,7 @@ def wrapper(top):
             if source:
                 return source
         missing.append(name)
-        return "%d'd0" % width if width else "mce_pkg::walker_cancel_t'(0)"
+        return "%d'd0" % width
 
     lines = ["module mce_top #(parameter logic [7:0] VARIANT = \"A\") ("]
     declarations = []
@@ -161,13 +161,13 @@ module gate_lane_tables;
   end
 endmodule
 
-module gate_lane_hooks (input logic [$bits(mce_pkg::walker_cancel_t) + 4:0] hooks);
-  logic trace_admit_valid, wc_valid, wc_ready;
+module gate_lane_hooks (input logic [35:0] hooks);
+  logic trace_admit_valid, trace_walker_valid;
   logic [1:0] trace_admit_port;
-  mce_pkg::walker_cancel_t wc;
+  logic [31:0] trace_walker_order;
   logic [31:0] commit_table [4096];
   logic [39:0] queue_table [4096];
-  assign {trace_admit_valid, trace_admit_port, wc_valid, wc_ready, wc} = hooks;
+  assign {trace_admit_valid, trace_admit_port, trace_walker_valid, trace_walker_order} = hooks;
   gate_lane_tables u_tables ();
   initial for (int i = 0; i < 4096; i++) begin
     commit_table[i] = '0;
@@ -187,7 +187,7 @@ module gate_core_hooks (
   input logic [5:0] kill_session,
   input logic [63:0] killing,
   input logic [3:0] port_down, rx_msg_valid,
-  input logic [3:0][$bits(mce_pkg::walker_cancel_t) + 4:0] lane_hooks,
+  input logic [3:0][35:0] lane_hooks,
   input logic [3:0][70:0] port_hooks
 );
   for (genvar k = 0; k < 4; k++) begin : g_lane

@@ -123,6 +123,8 @@ module mce_lane #(
   // testbench hooks, kept in the gate-level netlist
   (* keep *) logic       trace_admit_valid;
   (* keep *) logic [1:0] trace_admit_port;
+  (* keep *) logic        trace_walker_valid;
+  (* keep *) logic [31:0] trace_walker_order;
 
   // table initialisation after reset
   logic        init_busy;
@@ -1281,6 +1283,10 @@ module mce_lane #(
   assign trace_admit_valid = pop_port;
   assign trace_admit_port  = s2.port;
 
+  // a walker cancel takes its place in the lane's order where it commits, not at its handshake
+  assign trace_walker_valid = s2_valid && !s2_sq && s2.kind == K_WCANCEL;
+  assign trace_walker_order = {wc_held.node, wc_held.tag};
+
 
   // stage 2 state updates
   always_ff @(posedge clk) begin
@@ -1592,7 +1598,7 @@ module mce_lane #(
   // hooks and status kept for the testbench and for debug
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{sram_rsp_corrected, reg_wdata[31:16], trace_admit_valid, trace_admit_port, walker_faults,
+  assign unused = ^{sram_rsp_corrected, reg_wdata[31:16], trace_admit_valid, trace_admit_port, trace_walker_valid, trace_walker_order, walker_faults,
                     halted, rep_sel[119:118], rep_sel[103:64], md_room, spare_count};
   /* verilator lint_on UNUSEDSIGNAL */
 
