@@ -7,6 +7,9 @@ draw:  mutants.py draw TABLE FILE CHECK --seed N [--count K]
 run:   mutants.py run TABLE OUTDIR
        applies each row to a copy of the tracked tree and requires CHECK to
        fail there
+follow: mutants.py follow TABLE
+       gives a row whose line has moved the number of the one line that now
+       holds its text; a row whose text is gone or found twice is reported
 """
 import argparse
 import os
@@ -125,6 +128,36 @@ def draw(args):
     return 0
 
 
+def write_table(path, rows):
+    with open(path, "w") as handle:
+        handle.write(TABLE_HEADER)
+        for row in rows:
+            handle.write("\t".join(row[key] for key in TABLE_HEADER.strip().split("\t")) + "\n")
+
+
+def follow(args):
+    rows = read_table(args.table)
+    unresolved = 0
+    for row in rows:
+        if row["status"] in ("gone", "no-build"):
+            continue
+        with open(row["file"]) as handle:
+            lines = handle.read().split("\n")
+        index = int(row["line"]) - 1
+        if index < len(lines) and lines[index].strip() == row["text"]:
+            continue
+        found = [i for i, text in enumerate(lines) if text.strip() == row["text"]]
+        if len(found) == 1:
+            print("mutant %s: line %s of %s is now line %d" % (row["id"], row["line"], row["file"], found[0] + 1))
+            row["line"] = str(found[0] + 1)
+        else:
+            print("mutant %s: text found %d times in %s; mark the row gone and draw another"
+                  % (row["id"], len(found), row["file"]))
+            unresolved += 1
+    write_table(args.table, rows)
+    return 1 if unresolved else 0
+
+
 def tracked_files():
     listing = subprocess.run(["git", "ls-files", "-z"], capture_output=True, check=True)
     return [p for p in listing.stdout.decode().split("\0") if p]
@@ -193,8 +226,10 @@ def main():
     r.add_argument("table")
     r.add_argument("outdir")
     r.add_argument("--timeout", type=int, default=1800)
+    f = sub.add_parser("follow")
+    f.add_argument("table")
     args = parser.parse_args()
-    return draw(args) if args.command == "draw" else run(args)
+    return {"draw": draw, "run": run, "follow": follow}[args.command](args)
 
 
 if __name__ == "__main__":
