@@ -40,7 +40,8 @@ module mce_port #(
 
   logic                dispatch_valid;
   logic                dispatch_ready;
-  mce_pkg::lane_req_t  dispatch_req;
+  mce_pkg::lane_wire_t dispatch_req;
+  logic [1:0]          dispatch_lane;
   logic                record_valid;
   logic                record_ready;
   mce_pkg::record_t    record_data;
@@ -65,6 +66,7 @@ module mce_port #(
     .dispatch_valid     (dispatch_valid),
     .dispatch_ready     (dispatch_ready),
     .dispatch_req       (dispatch_req),
+    .dispatch_lane      (dispatch_lane),
     .barrier_ack        (barrier_ack),
     .record_valid       (record_valid),
     .record_ready       (record_ready),
@@ -101,12 +103,13 @@ module mce_port #(
     .reg_rdata          (reg_rdata)
   );
 
-  mce_port_dispatch u_dispatch (
+  mce_port_dispatch #(.PORT(PORT)) u_dispatch (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_valid      (dispatch_valid),
     .in_ready      (dispatch_ready),
     .in_req        (dispatch_req),
+    .in_lane       (dispatch_lane),
     .lane_req_valid(lane_req_valid),
     .lane_req_ready(lane_req_ready),
     .lane_req      (lane_req)

@@ -1,57 +1,228 @@
 module mce_port_dispatch #(
-  parameter int DEPTH = 16
+  parameter int PORT = 0
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         in_valid,
   output logic                         in_ready,
-  input  mce_pkg::lane_req_t           in_req,
+  input  mce_pkg::lane_wire_t          in_req,
+  input  logic [1:0]                   in_lane,
   output logic [3:0]                   lane_req_valid,
   input  logic [3:0]                   lane_req_ready,
   output mce_pkg::lane_wire_t [3:0]    lane_req
 );
 
-  // the queues hold the request in its crossing form
-  localparam int WIDTH = $bits(mce_pkg::lane_wire_t);
+  import mce_pkg::*;
 
-  mce_pkg::lane_wire_t in_wire;
-  assign in_wire = mce_pkg::lane_pack(in_req);
+  localparam int DEPTH = 16;
 
-  logic       every_lane;
-  logic [1:0] lane;
-  logic [3:0] room;
-  logic [3:0] push;
+  // op and session of every entry in distributed ram, the rest of an order or
+  // cancel in one block ram as two 36-bit words
+  typedef struct packed {
+    lane_op_e   op;
+    logic [3:0] session;
+    logic [1:0] reason;
+  } head_t;
 
-  // barrier markers and journal reads enter all four queues in one cycle
-  assign every_lane = in_req.op == mce_pkg::LOP_BARRIER || in_req.op == mce_pkg::LOP_JOURNAL;
-  assign lane       = in_req.instrument[1:0];
-  assign in_ready   = every_lane ? &room : room[lane];
+  typedef struct packed {
+    logic [5:0]  instrument_high;
+    logic        side;
+    logic        ioc;
+    logic [31:0] payload;
+    logic [31:0] client_ref;
+  } body_t;
+
+  // a barrier's reason is always 3, 4, 5 or 7, so it is kept as a 2-bit code
+  function automatic logic [1:0] reason_code(input logic [2:0] reason);
+    case (reason)
+      3'd4:    return 2'd1;
+      3'd5:    return 2'd2;
+      3'd7:    return 2'd3;
+      default: return 2'd0;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] code_reason(input logic [1:0] code);
+    case (code)
+      2'd1:    return 3'd4;
+      2'd2:    return 3'd5;
+      2'd3:    return 3'd7;
+      default: return 3'd3;
+    endcase
+  endfunction
+
+  function automatic logic wide(input lane_op_e op);
+    return op == LOP_NEW || op == LOP_CANCEL;
+  endfunction
+
+  head_t in_head;
+  body_t in_body;
+
+  assign in_head = {in_req.op, in_req.session[3:0], reason_code(in_req.client_ref[2:0])};
+  assign in_body = {in_req.instrument_high, in_req.side, in_req.ioc, in_req.payload, in_req.client_ref};
+
+  // queue pointers
+  logic [3:0][4:0] write_pointer;
+  logic [3:0][4:0] read_pointer;
+  logic [3:0][3:0] write_index;
+  logic [3:0][3:0] read_index;
+  logic [3:0]      room;
+  logic [3:0]      push;
+  logic [3:0]      pop;
+
+  // an order or cancel takes two cycles, the first word with the head and the
+  // second word as the handshake; barrier markers and journal reads are a head
+  // alone and enter all four queues in one cycle
+  logic       in_wide;
+  logic [3:0] in_index;
+  logic       first;
+  logic       second;
+  logic [3:0] second_index;
+
+  assign in_wide  = wide(in_req.op);
+  assign in_index = write_index[in_lane];
+  assign first    = in_valid && in_wide && !second && room[in_lane];
+  assign in_ready = in_wide ? second : !second && &room;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) second <= 1'b0;
+    else        second <= first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (first) second_index <= in_index;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      push[k] = in_wide ? first && in_lane == 2'(k) : in_valid && in_ready;
+  end
+
+  // block ram
+  logic [35:0] body_store [128];
+  logic [6:0]  write_address;
+  logic [35:0] write_word;
+  logic [6:0]  read_address;
+  logic [35:0] read_word;
+
+  assign write_address = {in_lane, second ? second_index : in_index, second};
+  assign write_word    = second ? in_body[35:0] : in_body[71:36];
+
+  always_ff @(posedge clk) begin
+    if (first || second) body_store[write_address] <= write_word;
+  end
+
+  always_ff @(posedge clk) begin
+    read_word <= body_store[read_address];
+  end
+
+  // heads
+  head_t [3:0] head;
+  logic  [3:0] queued;
 
   for (genvar k = 0; k < 4; k++) begin : g_queue
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic                   space;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [$clog2(DEPTH):0] count;
+    head_t head_store [DEPTH];
 
-    assign push[k] = in_valid && in_ready && (every_lane || lane == 2'(k));
+    assign write_index[k] = write_pointer[k][3:0];
+    assign read_index[k]  = read_pointer[k][3:0];
+
+    always_ff @(posedge clk) begin
+      if (push[k]) head_store[write_index[k]] <= in_head;
+    end
+
+    assign head[k]   = head_store[read_index[k]];
+    assign queued[k] = write_pointer[k] != read_pointer[k];
 
     // registered room for two, so a push in this cycle still finds one free
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) room[k] <= 1'b0;
-      else        room[k] <= count < ($clog2(DEPTH) + 1)'(DEPTH - 1);
+      if (!rst_n) begin
+        write_pointer[k] <= '0;
+        read_pointer[k]  <= '0;
+        room[k]          <= 1'b0;
+      end else begin
+        if (push[k]) write_pointer[k] <= write_pointer[k] + 5'd1;
+        if (pop[k])  read_pointer[k]  <= read_pointer[k] + 5'd1;
+        room[k] <= 5'(write_pointer[k] - read_pointer[k]) < 5'(DEPTH - 1);
+      end
+    end
+  end
+
+  // output registers, refilled one lane at a time through the read port: word 0
+  // in the cycle of the pick, word 1 in the next, data one cycle later each
+  logic [3:0] narrow_load;
+  logic [3:0] wide_wanted;
+  logic       pick_valid;
+  logic [1:0] pick;
+  logic [1:0] turn;
+  logic       word0_valid, word1_valid;
+  logic [1:0] word0_lane, word1_lane;
+  logic [1:0] read_lane;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      narrow_load[k] = !lane_req_valid[k] && queued[k] && !wide(head[k].op);
+      wide_wanted[k] = !lane_req_valid[k] && queued[k] && wide(head[k].op) &&
+                       !(word1_valid && word1_lane == 2'(k));
     end
 
-    mce_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_fifo (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .in_valid (push[k]),
-      .in_ready (space),
-      .in_data  (in_wire),
-      .out_valid(lane_req_valid[k]),
-      .out_ready(lane_req_ready[k]),
-      .out_data (lane_req[k]),
-      .count    (count)
-    );
+    pick_valid = 1'b0;
+    pick       = turn;
+    for (int i = 3; i >= 0; i--) begin
+      if (wide_wanted[2'(turn + 2'(i))]) begin
+        pick_valid = !word0_valid;
+        pick       = 2'(turn + 2'(i));
+      end
+    end
+
+    read_lane    = word0_valid ? word0_lane : pick;
+    read_address = {read_lane, read_index[read_lane], word0_valid};
+
+    for (int k = 0; k < 4; k++) pop[k] = narrow_load[k] || (word1_valid && word1_lane == 2'(k));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn        <= '0;
+      word0_valid <= 1'b0;
+      word1_valid <= 1'b0;
+      word0_lane  <= '0;
+      word1_lane  <= '0;
+    end else begin
+      if (pick_valid) turn <= pick + 2'd1;
+      word0_valid <= pick_valid;
+      word0_lane  <= pick;
+      word1_valid <= word0_valid;
+      word1_lane  <= word0_lane;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_out
+    body_t      body;
+    lane_op_e   taken_op;
+    logic [3:0] taken_session;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)                                       lane_req_valid[k] <= 1'b0;
+      else if (pop[k])                                  lane_req_valid[k] <= 1'b1;
+      else if (lane_req_valid[k] && lane_req_ready[k]) lane_req_valid[k] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop[k]) begin
+        taken_op      <= head[k].op;
+        taken_session <= head[k].session;
+      end
+
+      if (narrow_load[k])                           body[71:36] <= '0;
+      else if (word0_valid && word0_lane == 2'(k))  body[71:36] <= read_word;
+
+      if (narrow_load[k])
+        body[35:0] <= {33'h0, head[k].op == LOP_BARRIER ? code_reason(head[k].reason) : 3'd0};
+      else if (word1_valid && word1_lane == 2'(k))
+        body[35:0] <= read_word;
+    end
+
+    assign lane_req[k] = {taken_op, 2'(PORT), taken_session, body};
   end
 
 endmodule

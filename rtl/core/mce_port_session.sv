@@ -12,7 +12,8 @@ module mce_port_session #(
 
   output logic                dispatch_valid,
   input  logic                dispatch_ready,
-  output mce_pkg::lane_req_t  dispatch_req,
+  output mce_pkg::lane_wire_t dispatch_req,
+  output logic [1:0]          dispatch_lane,
   input  logic [3:0]          barrier_ack,
 
   output logic                record_valid,
@@ -616,10 +617,11 @@ module mce_port_session #(
 
   // lane requests leave through one register, barriers, journal reads and orders in
   // decision order
-  lane_req_t next_request;
+  lane_wire_t next_request;
 
   assign journal_fire = step == JOURNAL && !lane_hold_valid && !record_valid;
 
+  // a new order's price and quantity and a cancel's order id are the same message bits
   always_comb begin
     next_request = '0;
     if (step == IDLE) begin
@@ -630,18 +632,15 @@ module mce_port_session #(
       next_request.op      = LOP_JOURNAL;
       next_request.session = global_session;
     end else begin
-      next_request.op         = LOP_NEW;
+      next_request.op              = LOP_NEW;
       if (message_type == MSG_CANCEL) next_request.op = LOP_CANCEL;
-      next_request.session    = global_session;
-      next_request.instrument = instrument[7:0];
-      next_request.client_ref = client_ref;
-      if (message_type == MSG_CANCEL) begin
-        next_request.order_id = order_id;
-      end else begin
-        next_request.side     = side[0];
-        next_request.ioc      = immediate;
-        next_request.price    = price;
-        next_request.quantity = quantity;
+      next_request.session         = global_session;
+      next_request.instrument_high = instrument[7:2];
+      next_request.payload         = message[159:128];
+      next_request.client_ref      = client_ref;
+      if (message_type != MSG_CANCEL) begin
+        next_request.side = side[0];
+        next_request.ioc  = immediate;
       end
     end
   end
@@ -656,7 +655,10 @@ module mce_port_session #(
   end
 
   always_ff @(posedge clk) begin
-    if (barrier_fire || journal_fire || (decide_fire && action_q == ACT_DISPATCH)) dispatch_req <= next_request;
+    if (barrier_fire || journal_fire || (decide_fire && action_q == ACT_DISPATCH)) begin
+      dispatch_req  <= next_request;
+      dispatch_lane <= instrument[1:0];
+    end
   end
 
   assign dispatch_valid = lane_hold_valid;

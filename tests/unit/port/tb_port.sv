@@ -548,8 +548,8 @@ module tb_port;
     check(lane_log[512 * (2) + start_lane[2]] == {LOP_NEW, 6'(BASE), 8'd6, 1'b1, 1'b1, 16'd100, 16'd10, 32'h0,
                                          32'hC0DE_0001},
           "dispatch", $sformatf("lane request %h", lane_log[512 * (2) + start_lane[2]]));
-    // written to the lane queue 7 cycles after the handshake, taken by the lane in the eighth
-    check(lane_cycle[512 * 2 + start_lane[2]] - taken_cycle <= 8, "latency",
+    // offered to the lane 10 cycles after the handshake, taken by the lane in the eleventh
+    check(lane_cycle[512 * 2 + start_lane[2]] - taken_cycle <= 11, "latency",
           $sformatf("message to lane queue in %0d cycles", lane_cycle[512 * 2 + start_lane[2]] - taken_cycle));
     lane_record(2, lane_rec(REC_ACK, 0, 0, {32'h0000_5001, 32'hC0DE_0001}));
     mark = cycle;
