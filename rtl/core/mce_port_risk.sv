@@ -20,8 +20,8 @@ module mce_port_risk #(
   localparam int INSTRUMENTS = mce_pkg::instruments(VARIANT);
   localparam int IW          = $clog2(INSTRUMENTS);
 
-  // multiplier copies
-  logic [15:0]   multiplier [INSTRUMENTS];
+  // multiplier copies, block ram in both variants
+  (* ram_style = "block" *) logic [15:0] multiplier [INSTRUMENTS];
   logic          snoop;
   logic [IW-1:0] snoop_index;
   logic [IW:0]   fill;
@@ -66,6 +66,16 @@ module mce_port_risk #(
   logic [15:0] factor;
   logic [31:0] base, base_2;
   logic [31:0] high_part, low_part;
+  logic [31:0] notional_high;
+  // only the borrow is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [48:0] headroom;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // the low 16 bits of the notional are those of the low product, and the compare is
+  // the borrow of one subtraction, which maps to a carry chain where a compare would not
+  assign notional_high = high_part + {16'h0000, low_part[31:16]};
+  assign headroom      = {1'b0, limit} - {1'b0, notional_high, low_part[15:0]};
 
   always_ff @(posedge clk) begin
     stored <= multiplier[instrument];
@@ -88,7 +98,7 @@ module mce_port_risk #(
       high_part <= base_2[31:16] * factor;
       low_part  <= base_2[15:0] * factor;
 
-      over      <= ({high_part, 16'h0000} + {16'h0000, low_part}) > limit;
+      over      <= headroom[48];
     end
   end
 

@@ -65,6 +65,17 @@ module mce_port_session #(
   localparam logic [1:0] LOGGED_IN  = 2'd1;
   localparam logic [1:0] KILLING    = 2'd2;
 
+  // state 3 is never used, so one bit tells a logged-in or a killing session
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic is_logged_in(input logic [1:0] value);
+    return value[0];
+  endfunction
+
+  function automatic logic is_killing(input logic [1:0] value);
+    return value[1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // message fields
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] message;
@@ -313,8 +324,8 @@ module mce_port_session #(
   end
 
   // the times are read for one session while the one before it is judged
-  assign sent_due    = state[visit] == LOGGED_IN && interval != '0 && since_sent > 20'(interval);
-  assign lapse_due   = state[visit] == LOGGED_IN && interval != '0 && since_heard > 20'(lapse_interval);
+  assign sent_due    = is_logged_in(state[visit]) && interval != '0 && since_sent > 20'(interval);
+  assign lapse_due   = is_logged_in(state[visit]) && interval != '0 && since_heard > 20'(lapse_interval);
 
   // a flagged session has had traffic since the last visit, so its time is refreshed
   always_ff @(posedge clk) begin
@@ -356,6 +367,7 @@ module mce_port_session #(
   logic [32:0] sequence_difference;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] replay_start;
+  logic [31:0] first_wanted;
   logic        replay_wanted;
   logic        login_replay;
 
@@ -374,6 +386,10 @@ module mce_port_session #(
 
   assign lookup_session = session;
   assign replay_start   = (replay_from == '0) ? 32'd1 : replay_from;
+
+  // a login and a replay request never meet in one message, so they share the
+  // compare of their first number against the session's next one
+  assign first_wanted   = (message_type == MSG_LOGIN) ? login_next : replay_start;
 
   // an in-sequence message has the expected number, so both table updates add one to
   // the message's own number
@@ -498,7 +514,7 @@ module mce_port_session #(
     for (int s = 0; s < 16; s++) begin
       raise[s]      = 1'b0;
       raise_code[s] = 3'(CX_KILL);
-      if (state[s] == LOGGED_IN) begin
+      if (is_logged_in(state[s])) begin
         if (down_rise) begin
           raise[s]      = 1'b1;
           raise_code[s] = 3'(CX_LINK_DOWN);
@@ -611,7 +627,7 @@ module mce_port_session #(
       ack_count <= '0;
     end else begin
       for (int k = 0; k < 4; k++)
-        ack_count[k] <= ack_count[k] + 5'(barrier_ack[k]) - 5'(barrier_done);
+        if (barrier_ack[k] != barrier_done) ack_count[k] <= ack_count[k] + (barrier_done ? 5'h1F : 5'h01);
     end
   end
 
@@ -677,7 +693,7 @@ module mce_port_session #(
 
   assign walk_done_index = walk_done_session[3:0];
   assign walk_done_hit   = walk_done_valid && walk_done_session[5:4] == 2'(PORT) &&
-                           state[walk_done_index] == KILLING;
+                           is_killing(state[walk_done_index]);
 
   always_ff @(posedge clk) begin
     if (decide_fire && (action_q == ACT_LOGIN ||
@@ -788,8 +804,8 @@ module mce_port_session #(
           sequence_low  <= sequence_difference[32];
           sequence_high <= !sequence_difference[32] && message_sequence != expected;
           held_next     <= lookup_next;
-          replay_wanted <= replay_count != '0 && replay_start < held_next;
-          login_replay  <= login_next != '0 && login_next < held_next;
+          replay_wanted <= replay_count != '0 && first_wanted < held_next;
+          login_replay  <= login_next != '0 && first_wanted < held_next;
           wait_count    <= wait_count - 3'd1;
           if (wait_count == '0) step <= DECIDE;
         end
@@ -847,8 +863,7 @@ module mce_port_session #(
                                  {sequence_after, 32'h0});
     end
 
-    if (decide_fire && action_q == ACT_LOGIN)  pending_first <= login_next;
-    if (decide_fire && action_q == ACT_REPLAY) pending_first <= replay_start;
+    if (decide_fire && (action_q == ACT_LOGIN || action_q == ACT_REPLAY)) pending_first <= first_wanted;
   end
 
   // session state
@@ -927,7 +942,7 @@ module mce_port_session #(
   end
 
   always_comb begin
-    for (int s = 0; s < 16; s++) killing[s] = state[s] == KILLING;
+    for (int s = 0; s < 16; s++) killing[s] = is_killing(state[s]);
   end
 
 endmodule
