@@ -17,10 +17,10 @@ in the same way for level updates.
      - per-session tables in flip-flops and distributed RAM
    * - Risk check
      - ``mce_port_risk``
-     - multiplier copies, 1 EBR (distributed RAM in variant B), 3 MULT18X18D
+     - multiplier copies, 1 EBR, 3 MULT18X18D
    * - Dispatcher
      - ``mce_port_dispatch``
-     - four queues of 16 lane requests, distributed RAM
+     - four queues of 16 lane requests, 1 EBR and distributed RAM
    * - Report unit
      - ``mce_port_report``
      - three class queues of 16 records, distributed RAM
@@ -35,8 +35,9 @@ The session unit takes one message at a time from the MAC. It reads the
 session's expected sequence number, token and limit in the cycle after the
 message is taken (a register read of the same tables in that cycle moves the
 message's read to the next cycle), has the notional at the end of the fifth cycle, and acts in
-the sixth. A new order or cancel passes through one output register and is written
-to its lane queue 7 cycles (78 ns) after the handshake with the MAC. The unit
+the sixth. A new order or cancel passes through one output register into its
+lane queue, and the dispatcher offers it to the lane 11 cycles (122 ns) after
+the handshake with the MAC (see Dispatcher). The unit
 takes a message every 7 cycles (12.9 M messages/s against the 1.488 M/s of one
 link).
 
@@ -116,7 +117,8 @@ number wanted by a replay for reason 15, and zero otherwise.
 The notional is ``price * quantity * multiplier`` in 48 bits. It is computed in
 four register stages: the product of price and quantity with the multiplier
 read, a second register for the slow block RAM output, the two 16 x 16 products
-of that partial product with the multiplier, and the add with the compare. Each port keeps its own copy of
+of that partial product with the multiplier, and the add with the compare, which
+is the borrow of the limit minus the notional. Each port keeps its own copy of
 the instrument multipliers in one EBR, written when a register write to
 MULTIPLIER (``0x1000 + 4i + 1``, ``i`` below the number of instruments) passes
 on the register bus. The port does not answer these writes. Because a block RAM
@@ -266,13 +268,59 @@ Dispatcher
 ----------
 
 The dispatcher has one queue of 16 requests per lane, each request in the
-80-bit crossing form of the lane specification (``lane_pack``). A new order or cancel
+80-bit crossing form of the lane specification (``lane_pack``), which the
+session unit hands over together with the lane number. A new order or cancel
 goes to lane ``instrument mod 4`` when that queue had two free places in the
-cycle before, and a barrier marker goes to all four queues in one cycle when all
-four had. The session unit waits otherwise. Requests of one port therefore reach each lane in the order in
-which the session unit decided them.
+cycle before, and a barrier marker or journal read goes to all four queues in
+one cycle when all four had. The session unit waits otherwise. Requests of one
+port therefore reach each lane in the order in which the session unit decided
+them.
 
-The queues are kept, although one register per lane would save about 570 logic
+The four queues share one EBR. The op, the session number and a barrier's
+kill reason of every entry are kept in distributed RAM, one table per lane, and
+the other 72 bits of an order or cancel (instrument, side, flags, price and
+quantity or order ID, client reference) in the EBR as two 36-bit words.
+
+.. list-table:: Dispatcher storage
+   :header-rows: 1
+
+   * - Part
+     - Contents
+     - Storage
+   * - head of each entry
+     - op, session bits [3:0], barrier reason as a 2-bit code (reasons 3, 4,
+       5 and 7)
+     - 4 tables of 16 x 8 bits, distributed RAM
+   * - body of an order or cancel
+     - instrument bits [7:2], side, flags, price and quantity or order ID,
+       client reference
+     - 4 x 16 entries of two 36-bit words, 1 EBR as 512 x 36
+   * - request offered to each lane
+     - the whole crossing form
+     - 4 registers of 80 bits
+
+An order or cancel takes two cycles to enter its queue, one for each word,
+and is accepted in the second. A barrier marker or journal read has no body
+and enters all four queues in one cycle. Each lane sees its request in an
+output register of its own (``lane_req_valid``, ``lane_req``), and the lane's
+holding register takes it with the usual handshake.
+
+An output register that is empty while its queue holds an entry is refilled
+from the queue. A barrier marker or journal read at the head is loaded in one
+cycle from the distributed RAM, in every lane at once, so one placed in four
+empty queues reaches the four lanes in the same cycle. An order or cancel needs
+both words from the EBR's single read port, read in two consecutive cycles and
+registered one cycle later each, and one lane is served at a time in turn. From
+the session unit's output register to the lane's request port an order or
+cancel then takes 4 cycles on an idle port, and is offered to its lane 11
+cycles (122 ns) after the handshake with the MAC. After the lane takes a request, the next one of the
+same queue is offered 4 cycles later, before the fifth cycle at which the lane
+takes a port's request at the earliest, so a lane alone is never slowed. The
+read port refills one request every 2 cycles for the four queues together,
+3.5 times the session unit's rate of one message every 7 cycles. When all four
+lanes drain full queues at once, each is served at least every 8 cycles.
+
+The queues are kept, although one register per lane would save about 300 logic
 cells a port, because a lane that does not admit for a while (an aggressor
 walk over many levels, or a crossing order on a hold) would then stop the
 session unit after two requests and delay the port's orders to every other
@@ -467,10 +515,11 @@ record (16).
 The acknowledgement is taken by the MAC when the held record starts on the
 wire and crosses into clk_tx while that record is sent, so the crossing adds
 nothing here. With the acknowledgement path of the architecture ahead of the
-report unit (100 ns to release the frame, 78 ns in the session unit and
-decoder, 300 ns in the lane) the total is 1,378 ns against the 1.5 us of the
-requirements, a margin of 122 ns. Each further record held by the MAC adds
-128 ns, so a MAC that held four would miss the requirement (1,762 ns). One held record is enough for full frames, because the MAC signals
+report unit (100 ns to release the frame, 111 ns in the session unit, decoder
+and dispatcher up to the cycle before the lane can take the request, 300 ns in
+the lane) the total is 1,411 ns against the 1.5 us of the requirements, a
+margin of 89 ns. Each further record held by the MAC adds 128 ns, so a MAC
+that held four would miss the requirement (1,795 ns). One held record is enough for full frames, because the MAC signals
 room again within a few clk_core cycles of taking a record, the report unit
 offers a waiting record in that same cycle, and the clock crossings both ways
 fit in the 128 ns of the record on the wire.

@@ -61,11 +61,10 @@ module mce_port_dispatch #(
   assign in_head = {in_req.op, in_req.session[3:0], reason_code(in_req.client_ref[2:0])};
   assign in_body = {in_req.instrument_high, in_req.side, in_req.ioc, in_req.payload, in_req.client_ref};
 
-  // queue pointers
-  logic [3:0][4:0] write_pointer;
-  logic [3:0][4:0] read_pointer;
+  // queue pointers and fill counts
   logic [3:0][3:0] write_index;
   logic [3:0][3:0] read_index;
+  logic [3:0][4:0] count;
   logic [3:0]      room;
   logic [3:0]      push;
   logic [3:0]      pop;
@@ -123,34 +122,36 @@ module mce_port_dispatch #(
   for (genvar k = 0; k < 4; k++) begin : g_queue
     head_t head_store [DEPTH];
 
-    assign write_index[k] = write_pointer[k][3:0];
-    assign read_index[k]  = read_pointer[k][3:0];
-
     always_ff @(posedge clk) begin
       if (push[k]) head_store[write_index[k]] <= in_head;
     end
 
     assign head[k]   = head_store[read_index[k]];
-    assign queued[k] = write_pointer[k] != read_pointer[k];
+    assign queued[k] = count[k] != '0;
 
     // registered room for two, so a push in this cycle still finds one free
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_pointer[k] <= '0;
-        read_pointer[k]  <= '0;
-        room[k]          <= 1'b0;
+        write_index[k] <= '0;
+        read_index[k]  <= '0;
+        count[k]       <= '0;
+        room[k]        <= 1'b0;
       end else begin
-        if (push[k]) write_pointer[k] <= write_pointer[k] + 5'd1;
-        if (pop[k])  read_pointer[k]  <= read_pointer[k] + 5'd1;
-        room[k] <= 5'(write_pointer[k] - read_pointer[k]) < 5'(DEPTH - 1);
+        if (push[k])           write_index[k] <= write_index[k] + 4'd1;
+        if (pop[k])            read_index[k]  <= read_index[k] + 4'd1;
+        if (push[k] != pop[k]) count[k]       <= count[k] + (pop[k] ? 5'h1F : 5'h01);
+        room[k] <= count[k] < 5'(DEPTH - 1);
       end
     end
   end
 
   // output registers, refilled one lane at a time through the read port: word 0
   // in the cycle of the pick, word 1 in the next, data one cycle later each
+  // the pick does not look at the head, to keep the distributed ram out of the
+  // read address; a pick whose head is a barrier marker or journal read is
+  // dropped, and that head is loaded in the same cycle without the block ram
   logic [3:0] narrow_load;
-  logic [3:0] wide_wanted;
+  logic [3:0] wanted;
   logic       pick_valid;
   logic [1:0] pick;
   logic [1:0] turn;
@@ -161,14 +162,13 @@ module mce_port_dispatch #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       narrow_load[k] = !lane_req_valid[k] && queued[k] && !wide(head[k].op);
-      wide_wanted[k] = !lane_req_valid[k] && queued[k] && wide(head[k].op) &&
-                       !(word1_valid && word1_lane == 2'(k));
+      wanted[k]      = !lane_req_valid[k] && queued[k] && !(word1_valid && word1_lane == 2'(k));
     end
 
     pick_valid = 1'b0;
     pick       = turn;
     for (int i = 3; i >= 0; i--) begin
-      if (wide_wanted[2'(turn + 2'(i))]) begin
+      if (wanted[2'(turn + 2'(i))]) begin
         pick_valid = !word0_valid;
         pick       = 2'(turn + 2'(i));
       end
@@ -189,7 +189,7 @@ module mce_port_dispatch #(
       word1_lane  <= '0;
     end else begin
       if (pick_valid) turn <= pick + 2'd1;
-      word0_valid <= pick_valid;
+      word0_valid <= pick_valid && wide(head[pick].op);
       word0_lane  <= pick;
       word1_valid <= word0_valid;
       word1_lane  <= word0_lane;

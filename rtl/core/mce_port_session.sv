@@ -380,7 +380,6 @@ module mce_port_session #(
   logic        logout_fire;
   logic        lane_hold_valid;
 
-  logic [31:0] pending_first;
   logic        pending_journal;
   logic        journal_fire;
 
@@ -388,8 +387,12 @@ module mce_port_session #(
   assign replay_start   = (replay_from == '0) ? 32'd1 : replay_from;
 
   // a login and a replay request never meet in one message, so they share the
-  // compare of their first number against the session's next one
-  assign first_wanted   = (message_type == MSG_LOGIN) ? login_next : replay_start;
+  // compare of their first number against the session's next one; the number is
+  // registered in the lookup step and held until the next message is taken, which
+  // is after its replay request has been queued
+  always_ff @(posedge clk) begin
+    if (step == LOOKUP) first_wanted <= (message_type == MSG_LOGIN) ? login_next : replay_start;
+  end
 
   // an in-sequence message has the expected number, so both table updates add one to
   // the message's own number
@@ -685,15 +688,17 @@ module mce_port_session #(
   // are sent by the replay after the older records
   assign replay_valid   = step == REPLAY && !record_valid && !replaying[session];
   assign replay_session = session;
-  assign replay_first   = pending_first;
+  assign replay_first   = first_wanted;
 
   // tables written by the message steps and the walk end
   logic walk_done_hit;
+  logic walk_start;
   logic [3:0] walk_done_index;
 
   assign walk_done_index = walk_done_session[3:0];
   assign walk_done_hit   = walk_done_valid && walk_done_session[5:4] == 2'(PORT) &&
                            is_killing(state[walk_done_index]);
+  assign walk_start      = !walk_valid && walk_chosen && walk_allowed[walk_pick];
 
   always_ff @(posedge clk) begin
     if (decide_fire && (action_q == ACT_LOGIN ||
@@ -701,7 +706,13 @@ module mce_port_session #(
       inbound_store[session] <= sequence_after;
     if (walk_done_hit) cancelled_store[walk_done_index] <= walk_cancelled;
     if (walk_done_hit) traded_store[walk_done_index]    <= walk_traded;
-    if (walk_done_hit) ended_store[walk_done_index]     <= kill_code[walk_done_index];
+  end
+
+  // the reason of a walk is kept when the walk is requested, because the session's
+  // kill reason cannot change until its walk is done, and the completion record of
+  // its last login, which reads the kept reason, is queued before the request
+  always_ff @(posedge clk) begin
+    if (walk_start) ended_store[walk_pick] <= kill_code[walk_pick];
   end
 
   // journal end records of a login, counted modulo four, so the count is back at
@@ -843,27 +854,42 @@ module mce_port_session #(
   end
 
   // records and replay requests
-  always_ff @(posedge clk) begin
-    if (completion_push) begin
-      record_data <= make_record(REC_COMPLETION, {2'(PORT), completion_pick},
-                                 reason_of(ended_store[completion_pick]),
-                                 {cancelled_store[completion_pick], traded_store[completion_pick]});
-    end else if (logout_push) begin
-      record_data <= make_record(REC_LOGOUT, {2'(PORT), logout_pick},
-                                 reason_of(kill_code[logout_pick]), '0);
-    end else if (heartbeat_push) begin
-      record_data <= make_record(REC_HEARTBEAT, {2'(PORT), heartbeat_pick}, 8'h00, '0);
-    end else if (decide_fire && action_q == ACT_REJECT) begin
-      record_data <= make_record(REC_REJECT, global_session, reject_q,
-                                 {order_message ? client_ref : 32'h0,
-                                  reject_q == RJ_SEQ_GAP ? expected :
-                                  message_type == MSG_CANCEL ? order_id : 32'h0});
-    end else if (decide_fire && action_q == ACT_LOGIN) begin
-      record_data <= make_record(REC_LOGIN_ACK, global_session, 8'h00,
-                                 {sequence_after, 32'h0});
-    end
+  // the record register follows its next value while it is empty, so the steps that
+  // fill it need not select it; in the cycle in which one of them sets record_valid,
+  // the next value is that step's record
+  logic        in_decide;
+  logic        take_completion, take_logout, take_heartbeat, take_login, take_reject;
+  logic        take_client, take_expected, take_order;
+  logic [7:0]  record_kind;
+  logic [7:0]  record_reason;
+  logic [63:0] record_body;
+  record_t     record_next;
 
-    if (decide_fire && (action_q == ACT_LOGIN || action_q == ACT_REPLAY)) pending_first <= first_wanted;
+  assign in_decide       = step == DECIDE;
+  assign take_completion = !in_decide && completion_due[job_pick];
+  assign take_logout     = !in_decide && !completion_due[job_pick] && logout_pending[job_pick];
+  assign take_heartbeat  = !in_decide && !completion_due[job_pick] && !logout_pending[job_pick];
+  assign take_login      = in_decide && action_q == ACT_LOGIN;
+  assign take_reject     = in_decide && action_q != ACT_LOGIN;
+  assign take_client     = take_reject && order_message;
+  assign take_expected   = take_reject && reject_q == RJ_SEQ_GAP;
+  assign take_order      = take_reject && reject_q != RJ_SEQ_GAP && message_type == MSG_CANCEL;
+
+  assign record_kind   = ({8{take_completion}} & REC_COMPLETION) | ({8{take_logout}} & REC_LOGOUT) |
+                         ({8{take_heartbeat}} & REC_HEARTBEAT) | ({8{take_reject}} & REC_REJECT) |
+                         ({8{take_login}} & REC_LOGIN_ACK);
+  assign record_reason = ({8{take_completion}} & reason_of(ended_store[job_pick])) |
+                         ({8{take_logout}} & reason_of(kill_code[job_pick])) |
+                         ({8{take_reject}} & reject_q);
+  assign record_body   = {({32{take_completion}} & cancelled_store[job_pick]) |
+                          ({32{take_client}} & client_ref) | ({32{take_login}} & sequence_after),
+                          ({32{take_completion}} & traded_store[job_pick]) |
+                          ({32{take_expected}} & expected) | ({32{take_order}} & order_id)};
+  assign record_next   = make_record(rec_type_e'(record_kind), in_decide ? global_session : {2'(PORT), job_pick},
+                                     record_reason, record_body);
+
+  always_ff @(posedge clk) begin
+    if (!record_valid) record_data <= record_next;
   end
 
   // session state
@@ -923,7 +949,7 @@ module mce_port_session #(
       if (barrier_done) walk_pending[barrier_head] <= 1'b1;
 
       if (walk_valid && walk_ready) walk_valid <= 1'b0;
-      if (!walk_valid && walk_chosen && walk_allowed[walk_pick]) begin
+      if (walk_start) begin
         walk_valid                <= 1'b1;
         walk_session              <= {2'(PORT), walk_pick};
         walk_reason               <= reason_of(kill_code[walk_pick]);

@@ -19,7 +19,7 @@ BUGS = [
     ("login", "rtl/core/mce_port_session.sv",
      "token_match   <= token_read == login_token;", "token_match   <= token_read != login_token;"),
     ("sequence gap", "rtl/core/mce_port_session.sv",
-     "reject_q == RJ_SEQ_GAP ? expected :", "reject_q == RJ_SEQ_GAP ? message_sequence :"),
+     "({32{take_expected}} & expected)", "({32{take_expected}} & message_sequence)"),
     ("duplicate", "rtl/core/mce_port_session.sv",
      "action        = ACT_DUPLICATE;", "action        = ACT_NONE;"),
     ("reject reasons", "rtl/core/mce_port_session.sv",
