@@ -152,48 +152,55 @@ module mce_port_dispatch #(
   // dropped, and that head is loaded in the same cycle without the block ram
   logic [3:0] narrow_load;
   logic [3:0] wanted;
+  logic [3:0] upper;
+  logic [3:0] chosen;
   logic       pick_valid;
   logic [1:0] pick;
-  logic [1:0] turn;
-  logic       word0_valid, word1_valid;
-  logic [1:0] word0_lane, word1_lane;
-  logic [1:0] read_lane;
+  logic [3:0] pick_index;
+  logic [3:0] after_turn;
+  logic       word0_valid;
+  logic [3:0] word0_lane, word1_lane;
+  logic [5:0] word1_address;
 
+  function automatic logic [3:0] lowest(input logic [3:0] mask);
+    return {mask[3] && mask[2:0] == '0, mask[2] && mask[1:0] == '0, mask[1] && !mask[0], mask[0]};
+  endfunction
+
+  // round robin, from the lane after the last one picked; the lanes are one-hot
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       narrow_load[k] = !lane_req_valid[k] && queued[k] && !wide(head[k].op);
-      wanted[k]      = !lane_req_valid[k] && queued[k] && !(word1_valid && word1_lane == 2'(k));
+      wanted[k]      = !lane_req_valid[k] && queued[k] && !word1_lane[k];
     end
 
-    pick_valid = 1'b0;
-    pick       = turn;
-    for (int i = 3; i >= 0; i--) begin
-      if (wanted[2'(turn + 2'(i))]) begin
-        pick_valid = !word0_valid;
-        pick       = 2'(turn + 2'(i));
-      end
-    end
+    upper      = wanted & after_turn;
+    chosen     = (upper != '0) ? lowest(upper) : lowest(wanted);
+    pick_valid = !word0_valid && wanted != '0;
+    pick       = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
+    pick_index = '0;
+    for (int k = 0; k < 4; k++) if (chosen[k]) pick_index = pick_index | read_index[k];
 
-    read_lane    = word0_valid ? word0_lane : pick;
-    read_address = {read_lane, read_index[read_lane], word0_valid};
+    read_address = word0_valid ? {word1_address, 1'b1} : {pick, pick_index, 1'b0};
 
-    for (int k = 0; k < 4; k++) pop[k] = narrow_load[k] || (word1_valid && word1_lane == 2'(k));
+    for (int k = 0; k < 4; k++) pop[k] = narrow_load[k] || word1_lane[k];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn        <= '0;
+      after_turn  <= '1;
       word0_valid <= 1'b0;
-      word1_valid <= 1'b0;
       word0_lane  <= '0;
       word1_lane  <= '0;
     end else begin
-      if (pick_valid) turn <= pick + 2'd1;
+      if (pick_valid) after_turn <= {chosen[2:0] != '0, chosen[1:0] != '0, chosen[0], 1'b0};
       word0_valid <= pick_valid && wide(head[pick].op);
-      word0_lane  <= pick;
-      word1_valid <= word0_valid;
+      word0_lane  <= (pick_valid && wide(head[pick].op)) ? chosen : 4'd0;
       word1_lane  <= word0_lane;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) word1_address <= {pick, pick_index};
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_out
@@ -213,12 +220,12 @@ module mce_port_dispatch #(
         taken_session <= head[k].session;
       end
 
-      if (narrow_load[k])                           body[71:36] <= '0;
-      else if (word0_valid && word0_lane == 2'(k))  body[71:36] <= read_word;
+      if (narrow_load[k])     body[71:36] <= '0;
+      else if (word0_lane[k]) body[71:36] <= read_word;
 
       if (narrow_load[k])
         body[35:0] <= {33'h0, head[k].op == LOP_BARRIER ? code_reason(head[k].reason) : 3'd0};
-      else if (word1_valid && word1_lane == 2'(k))
+      else if (word1_lane[k])
         body[35:0] <= read_word;
     end
 
