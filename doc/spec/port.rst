@@ -217,7 +217,7 @@ Heartbeats
 
 The session unit keeps a microsecond count (one step every 90 cycles) and, for
 each session, the time of the last record sent to it and of the last message
-received from it, as 20-bit values. A scan visits one session per cycle, so
+received from it, as 18-bit values. A scan visits one session per cycle, so
 each session is looked at every 16 cycles. With a heartbeat interval ``I``
 (HEARTBEAT register, microseconds) that is not zero:
 
@@ -230,7 +230,7 @@ each session is looked at every 16 cycles. With a heartbeat interval ``I``
 Every message naming a logged-in session counts as received, including
 duplicates and messages out of sequence. A heartbeat record counts as sent. An
 interval of 0 turns both off. The largest interval, 65,535 us, gives a lapse
-time of 196,605 us, which the 20-bit times cover.
+time of 196,605 us, which the 18-bit times (262,143 us) cover.
 
 Login
 ~~~~~

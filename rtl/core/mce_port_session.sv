@@ -281,17 +281,19 @@ module mce_port_session #(
     .ready     (risk_ready)
   );
 
-  // heartbeat timing in microseconds
+  // heartbeat timing in microseconds, 18 bits for the longest lapse time of 196,605 us
+  localparam int TW = 18;
+
   logic [$clog2(CLOCKS_PER_US)-1:0] tick_count;
-  logic [19:0] now;
-  logic [15:0] interval;
-  logic [17:0] lapse_interval;
-  logic [3:0]  scan;
-  logic [3:0]  visit;
-  logic [19:0] last_sent  [16];
-  logic [19:0] last_heard [16];
-  logic [19:0] since_sent;
-  logic [19:0] since_heard;
+  logic [TW-1:0] now;
+  logic [15:0]   interval;
+  logic [17:0]   lapse_interval;
+  logic [3:0]    scan;
+  logic [3:0]    visit;
+  logic [TW-1:0] last_sent  [16];
+  logic [TW-1:0] last_heard [16];
+  logic [TW-1:0] since_sent;
+  logic [TW-1:0] since_heard;
   logic        sent_due;
   logic        lapse_due;
   logic        lapse_valid;
@@ -310,7 +312,7 @@ module mce_port_session #(
     end else begin
       if (tick_count == ($clog2(CLOCKS_PER_US))'(CLOCKS_PER_US - 1)) begin
         tick_count <= '0;
-        now        <= now + 20'd1;
+        now        <= now + 1'b1;
       end else begin
         tick_count <= tick_count + 1'b1;
       end
@@ -324,8 +326,8 @@ module mce_port_session #(
   end
 
   // the times are read for one session while the one before it is judged
-  assign sent_due    = is_logged_in(state[visit]) && interval != '0 && since_sent > 20'(interval);
-  assign lapse_due   = is_logged_in(state[visit]) && interval != '0 && since_heard > 20'(lapse_interval);
+  assign sent_due    = is_logged_in(state[visit]) && interval != '0 && since_sent > TW'(interval);
+  assign lapse_due   = is_logged_in(state[visit]) && interval != '0 && since_heard > TW'(lapse_interval);
 
   // a flagged session has had traffic since the last visit, so its time is refreshed
   always_ff @(posedge clk) begin
@@ -362,10 +364,7 @@ module mce_port_session #(
   logic        side_ok;
   logic [31:0] held_next;
   logic [31:0] sequence_after;
-  // only the borrow of the difference is used
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] sequence_difference;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] replay_start;
   logic [31:0] first_wanted;
   logic        replay_wanted;
@@ -813,7 +812,7 @@ module mce_port_session #(
         // the replay range settles over the three wait cycles, one step per cycle
         WAIT: begin
           sequence_low  <= sequence_difference[32];
-          sequence_high <= !sequence_difference[32] && message_sequence != expected;
+          sequence_high <= !sequence_difference[32] && sequence_difference[31:0] != '0;
           held_next     <= lookup_next;
           replay_wanted <= replay_count != '0 && first_wanted < held_next;
           login_replay  <= login_next != '0 && first_wanted < held_next;
