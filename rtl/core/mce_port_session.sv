@@ -12,7 +12,8 @@ module mce_port_session #(
 
   output logic                dispatch_valid,
   input  logic                dispatch_ready,
-  output mce_pkg::lane_req_t  dispatch_req,
+  output mce_pkg::lane_wire_t dispatch_req,
+  output logic [1:0]          dispatch_lane,
   input  logic [3:0]          barrier_ack,
 
   output logic                record_valid,
@@ -63,6 +64,17 @@ module mce_port_session #(
   localparam logic [1:0] LOGGED_OUT = 2'd0;
   localparam logic [1:0] LOGGED_IN  = 2'd1;
   localparam logic [1:0] KILLING    = 2'd2;
+
+  // state 3 is never used, so one bit tells a logged-in or a killing session
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic is_logged_in(input logic [1:0] value);
+    return value[0];
+  endfunction
+
+  function automatic logic is_killing(input logic [1:0] value);
+    return value[1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // message fields
   /* verilator lint_off UNUSEDSIGNAL */
@@ -269,17 +281,19 @@ module mce_port_session #(
     .ready     (risk_ready)
   );
 
-  // heartbeat timing in microseconds
+  // heartbeat timing in microseconds, 18 bits for the longest lapse time of 196,605 us
+  localparam int TW = 18;
+
   logic [$clog2(CLOCKS_PER_US)-1:0] tick_count;
-  logic [19:0] now;
-  logic [15:0] interval;
-  logic [17:0] lapse_interval;
-  logic [3:0]  scan;
-  logic [3:0]  visit;
-  logic [19:0] last_sent  [16];
-  logic [19:0] last_heard [16];
-  logic [19:0] since_sent;
-  logic [19:0] since_heard;
+  logic [TW-1:0] now;
+  logic [15:0]   interval;
+  logic [17:0]   lapse_interval;
+  logic [3:0]    scan;
+  logic [3:0]    visit;
+  logic [TW-1:0] last_sent  [16];
+  logic [TW-1:0] last_heard [16];
+  logic [TW-1:0] since_sent;
+  logic [TW-1:0] since_heard;
   logic        sent_due;
   logic        lapse_due;
   logic        lapse_valid;
@@ -298,7 +312,7 @@ module mce_port_session #(
     end else begin
       if (tick_count == ($clog2(CLOCKS_PER_US))'(CLOCKS_PER_US - 1)) begin
         tick_count <= '0;
-        now        <= now + 20'd1;
+        now        <= now + 1'b1;
       end else begin
         tick_count <= tick_count + 1'b1;
       end
@@ -312,8 +326,8 @@ module mce_port_session #(
   end
 
   // the times are read for one session while the one before it is judged
-  assign sent_due    = state[visit] == LOGGED_IN && interval != '0 && since_sent > 20'(interval);
-  assign lapse_due   = state[visit] == LOGGED_IN && interval != '0 && since_heard > 20'(lapse_interval);
+  assign sent_due    = is_logged_in(state[visit]) && interval != '0 && since_sent > TW'(interval);
+  assign lapse_due   = is_logged_in(state[visit]) && interval != '0 && since_heard > TW'(lapse_interval);
 
   // a flagged session has had traffic since the last visit, so its time is refreshed
   always_ff @(posedge clk) begin
@@ -350,11 +364,9 @@ module mce_port_session #(
   logic        side_ok;
   logic [31:0] held_next;
   logic [31:0] sequence_after;
-  // only the borrow of the difference is used
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] sequence_difference;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] replay_start;
+  logic [31:0] first_wanted;
   logic        replay_wanted;
   logic        login_replay;
 
@@ -367,12 +379,19 @@ module mce_port_session #(
   logic        logout_fire;
   logic        lane_hold_valid;
 
-  logic [31:0] pending_first;
   logic        pending_journal;
   logic        journal_fire;
 
   assign lookup_session = session;
   assign replay_start   = (replay_from == '0) ? 32'd1 : replay_from;
+
+  // a login and a replay request never meet in one message, so they share the
+  // compare of their first number against the session's next one; the number is
+  // registered in the lookup step and held until the next message is taken, which
+  // is after its replay request has been queued
+  always_ff @(posedge clk) begin
+    if (step == LOOKUP) first_wanted <= (message_type == MSG_LOGIN) ? login_next : replay_start;
+  end
 
   // an in-sequence message has the expected number, so both table updates add one to
   // the message's own number
@@ -497,7 +516,7 @@ module mce_port_session #(
     for (int s = 0; s < 16; s++) begin
       raise[s]      = 1'b0;
       raise_code[s] = 3'(CX_KILL);
-      if (state[s] == LOGGED_IN) begin
+      if (is_logged_in(state[s])) begin
         if (down_rise) begin
           raise[s]      = 1'b1;
           raise_code[s] = 3'(CX_LINK_DOWN);
@@ -610,16 +629,17 @@ module mce_port_session #(
       ack_count <= '0;
     end else begin
       for (int k = 0; k < 4; k++)
-        ack_count[k] <= ack_count[k] + 5'(barrier_ack[k]) - 5'(barrier_done);
+        if (barrier_ack[k] != barrier_done) ack_count[k] <= ack_count[k] + (barrier_done ? 5'h1F : 5'h01);
     end
   end
 
   // lane requests leave through one register, barriers, journal reads and orders in
   // decision order
-  lane_req_t next_request;
+  lane_wire_t next_request;
 
   assign journal_fire = step == JOURNAL && !lane_hold_valid && !record_valid;
 
+  // a new order's price and quantity and a cancel's order id are the same message bits
   always_comb begin
     next_request = '0;
     if (step == IDLE) begin
@@ -630,18 +650,15 @@ module mce_port_session #(
       next_request.op      = LOP_JOURNAL;
       next_request.session = global_session;
     end else begin
-      next_request.op         = LOP_NEW;
+      next_request.op              = LOP_NEW;
       if (message_type == MSG_CANCEL) next_request.op = LOP_CANCEL;
-      next_request.session    = global_session;
-      next_request.instrument = instrument[7:0];
-      next_request.client_ref = client_ref;
-      if (message_type == MSG_CANCEL) begin
-        next_request.order_id = order_id;
-      end else begin
-        next_request.side     = side[0];
-        next_request.ioc      = immediate;
-        next_request.price    = price;
-        next_request.quantity = quantity;
+      next_request.session         = global_session;
+      next_request.instrument_high = instrument[7:2];
+      next_request.payload         = message[159:128];
+      next_request.client_ref      = client_ref;
+      if (message_type != MSG_CANCEL) begin
+        next_request.side = side[0];
+        next_request.ioc  = immediate;
       end
     end
   end
@@ -656,7 +673,10 @@ module mce_port_session #(
   end
 
   always_ff @(posedge clk) begin
-    if (barrier_fire || journal_fire || (decide_fire && action_q == ACT_DISPATCH)) dispatch_req <= next_request;
+    if (barrier_fire || journal_fire || (decide_fire && action_q == ACT_DISPATCH)) begin
+      dispatch_req  <= next_request;
+      dispatch_lane <= instrument[1:0];
+    end
   end
 
   assign dispatch_valid = lane_hold_valid;
@@ -667,15 +687,17 @@ module mce_port_session #(
   // are sent by the replay after the older records
   assign replay_valid   = step == REPLAY && !record_valid && !replaying[session];
   assign replay_session = session;
-  assign replay_first   = pending_first;
+  assign replay_first   = first_wanted;
 
   // tables written by the message steps and the walk end
   logic walk_done_hit;
+  logic walk_start;
   logic [3:0] walk_done_index;
 
   assign walk_done_index = walk_done_session[3:0];
   assign walk_done_hit   = walk_done_valid && walk_done_session[5:4] == 2'(PORT) &&
-                           state[walk_done_index] == KILLING;
+                           is_killing(state[walk_done_index]);
+  assign walk_start      = !walk_valid && walk_chosen && walk_allowed[walk_pick];
 
   always_ff @(posedge clk) begin
     if (decide_fire && (action_q == ACT_LOGIN ||
@@ -683,7 +705,13 @@ module mce_port_session #(
       inbound_store[session] <= sequence_after;
     if (walk_done_hit) cancelled_store[walk_done_index] <= walk_cancelled;
     if (walk_done_hit) traded_store[walk_done_index]    <= walk_traded;
-    if (walk_done_hit) ended_store[walk_done_index]     <= kill_code[walk_done_index];
+  end
+
+  // the reason of a walk is kept when the walk is requested, because the session's
+  // kill reason cannot change until its walk is done, and the completion record of
+  // its last login, which reads the kept reason, is queued before the request
+  always_ff @(posedge clk) begin
+    if (walk_start) ended_store[walk_pick] <= kill_code[walk_pick];
   end
 
   // journal end records of a login, counted modulo four, so the count is back at
@@ -784,10 +812,10 @@ module mce_port_session #(
         // the replay range settles over the three wait cycles, one step per cycle
         WAIT: begin
           sequence_low  <= sequence_difference[32];
-          sequence_high <= !sequence_difference[32] && message_sequence != expected;
+          sequence_high <= !sequence_difference[32] && sequence_difference[31:0] != '0;
           held_next     <= lookup_next;
-          replay_wanted <= replay_count != '0 && replay_start < held_next;
-          login_replay  <= login_next != '0 && login_next < held_next;
+          replay_wanted <= replay_count != '0 && first_wanted < held_next;
+          login_replay  <= login_next != '0 && first_wanted < held_next;
           wait_count    <= wait_count - 3'd1;
           if (wait_count == '0) step <= DECIDE;
         end
@@ -825,28 +853,42 @@ module mce_port_session #(
   end
 
   // records and replay requests
-  always_ff @(posedge clk) begin
-    if (completion_push) begin
-      record_data <= make_record(REC_COMPLETION, {2'(PORT), completion_pick},
-                                 reason_of(ended_store[completion_pick]),
-                                 {cancelled_store[completion_pick], traded_store[completion_pick]});
-    end else if (logout_push) begin
-      record_data <= make_record(REC_LOGOUT, {2'(PORT), logout_pick},
-                                 reason_of(kill_code[logout_pick]), '0);
-    end else if (heartbeat_push) begin
-      record_data <= make_record(REC_HEARTBEAT, {2'(PORT), heartbeat_pick}, 8'h00, '0);
-    end else if (decide_fire && action_q == ACT_REJECT) begin
-      record_data <= make_record(REC_REJECT, global_session, reject_q,
-                                 {order_message ? client_ref : 32'h0,
-                                  reject_q == RJ_SEQ_GAP ? expected :
-                                  message_type == MSG_CANCEL ? order_id : 32'h0});
-    end else if (decide_fire && action_q == ACT_LOGIN) begin
-      record_data <= make_record(REC_LOGIN_ACK, global_session, 8'h00,
-                                 {sequence_after, 32'h0});
-    end
+  // the record register follows its next value while it is empty, so the steps that
+  // fill it need not select it; in the cycle in which one of them sets record_valid,
+  // the next value is that step's record
+  logic        in_decide;
+  logic        take_completion, take_logout, take_heartbeat, take_login, take_reject;
+  logic        take_client, take_expected, take_order;
+  logic [7:0]  record_kind;
+  logic [7:0]  record_reason;
+  logic [63:0] record_body;
+  record_t     record_next;
 
-    if (decide_fire && action_q == ACT_LOGIN)  pending_first <= login_next;
-    if (decide_fire && action_q == ACT_REPLAY) pending_first <= replay_start;
+  assign in_decide       = step == DECIDE;
+  assign take_completion = !in_decide && completion_due[job_pick];
+  assign take_logout     = !in_decide && !completion_due[job_pick] && logout_pending[job_pick];
+  assign take_heartbeat  = !in_decide && !completion_due[job_pick] && !logout_pending[job_pick];
+  assign take_login      = in_decide && action_q == ACT_LOGIN;
+  assign take_reject     = in_decide && action_q != ACT_LOGIN;
+  assign take_client     = take_reject && order_message;
+  assign take_expected   = take_reject && reject_q == RJ_SEQ_GAP;
+  assign take_order      = take_reject && reject_q != RJ_SEQ_GAP && message_type == MSG_CANCEL;
+
+  assign record_kind   = ({8{take_completion}} & REC_COMPLETION) | ({8{take_logout}} & REC_LOGOUT) |
+                         ({8{take_heartbeat}} & REC_HEARTBEAT) | ({8{take_reject}} & REC_REJECT) |
+                         ({8{take_login}} & REC_LOGIN_ACK);
+  assign record_reason = ({8{take_completion}} & reason_of(ended_store[job_pick])) |
+                         ({8{take_logout}} & reason_of(kill_code[job_pick])) |
+                         ({8{take_reject}} & reject_q);
+  assign record_body   = {({32{take_completion}} & cancelled_store[job_pick]) |
+                          ({32{take_client}} & client_ref) | ({32{take_login}} & sequence_after),
+                          ({32{take_completion}} & traded_store[job_pick]) |
+                          ({32{take_expected}} & expected) | ({32{take_order}} & order_id)};
+  assign record_next   = make_record(rec_type_e'(record_kind), in_decide ? global_session : {2'(PORT), job_pick},
+                                     record_reason, record_body);
+
+  always_ff @(posedge clk) begin
+    if (!record_valid) record_data <= record_next;
   end
 
   // session state
@@ -906,7 +948,7 @@ module mce_port_session #(
       if (barrier_done) walk_pending[barrier_head] <= 1'b1;
 
       if (walk_valid && walk_ready) walk_valid <= 1'b0;
-      if (!walk_valid && walk_chosen && walk_allowed[walk_pick]) begin
+      if (walk_start) begin
         walk_valid                <= 1'b1;
         walk_session              <= {2'(PORT), walk_pick};
         walk_reason               <= reason_of(kill_code[walk_pick]);
@@ -925,7 +967,7 @@ module mce_port_session #(
   end
 
   always_comb begin
-    for (int s = 0; s < 16; s++) killing[s] = state[s] == KILLING;
+    for (int s = 0; s < 16; s++) killing[s] = is_killing(state[s]);
   end
 
 endmodule
