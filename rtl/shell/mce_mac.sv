@@ -24,11 +24,7 @@ module mce_mac #(
   input  logic [47:0]  mac_peer,
   output logic         link_up,
   output logic         rx_clock_alive,
-  output logic [31:0]  rx_good,
-  output logic [31:0]  rx_bad,
-  output logic [31:0]  rx_overflow,
-  output logic [31:0]  tx_frames,
-  input  logic [3:0]   counter_clear
+  output logic [3:0]   frame_event
 );
 
   // 70 taps (about 1.75 ns) offset the primary clock network delay
@@ -126,37 +122,50 @@ module mce_mac #(
 
   assign link_up = link_at_core && rx_clock_alive;
 
-  // record fifo into clk_tx
-  logic         rec_write_ready, rec_valid, rec_ready;
-  logic [127:0] rec_data;
+  // record crossing into clk_tx
+  // At most one record waits behind the one on the wire, because every record
+  // held here delays an acknowledgement by 128 ns. A single register holds it,
+  // flagged by a toggle, and stays still until the take has crossed back, so
+  // the transmitter loads it as held data.
+  logic         record_toggle, toggle_at_tx, record_seen;
+  logic         record_waiting;
+  logic [127:0] record_held;
+  logic         rec_valid, rec_ready, rec_taken, taken_at_core;
 
-  mce_async_fifo #(.WIDTH(128), .DEPTH(4)) u_rec_fifo (
-    .wr_clk(clk_core), .wr_rst_n(tx_core_rst_n),
-    .wr_valid(tx_rec_valid && tx_rec_ready), .wr_ready(rec_write_ready), .wr_data(tx_rec_data),
-    .rd_clk(clk_tx), .rd_rst_n(tx_side_rst_n),
-    .rd_valid(rec_valid), .rd_ready(rec_ready), .rd_data(rec_data)
+  always_ff @(posedge clk_core) begin
+    if (tx_rec_valid && tx_rec_ready) record_held <= tx_rec_data;
+  end
+
+  always_ff @(posedge clk_core or negedge tx_core_rst_n) begin
+    if (!tx_core_rst_n) begin
+      record_toggle  <= 1'b0;
+      record_waiting <= 1'b0;
+    end else if (tx_rec_valid && tx_rec_ready) begin
+      record_toggle  <= !record_toggle;
+      record_waiting <= 1'b1;
+    end else if (taken_at_core) begin
+      record_waiting <= 1'b0;
+    end
+  end
+
+  mce_sync sync_record (
+    .clk(clk_tx), .rst_n(tx_side_rst_n), .d(record_toggle), .q(toggle_at_tx)
   );
 
-  // At most one record waits behind the one on the wire, because every record
-  // held here delays an acknowledgement by 128 ns. The count is kept on clk_core
-  // from the writes and the reads that cross back, so it can only be high.
-  logic       rec_taken, taken_at_core;
-  logic [1:0] rec_waiting;
-
+  assign rec_valid = toggle_at_tx != record_seen;
   assign rec_taken = rec_valid && rec_ready;
+
+  always_ff @(posedge clk_tx or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) record_seen <= 1'b0;
+    else if (rec_taken) record_seen <= toggle_at_tx;
+  end
 
   mce_mac_event event_taken (
     .src_clk(clk_tx), .src_rst_n(tx_side_rst_n), .event_in(rec_taken),
     .dst_clk(clk_core), .dst_rst_n(tx_core_rst_n), .event_out(taken_at_core)
   );
 
-  always_ff @(posedge clk_core or negedge tx_core_rst_n) begin
-    if (!tx_core_rst_n) rec_waiting <= '0;
-    else rec_waiting <= rec_waiting + 2'(tx_rec_valid && tx_rec_ready) - 2'(taken_at_core);
-  end
-
-  // the fifo shows ready while in reset
-  assign tx_rec_ready = rec_write_ready && tx_core_rst_n && rec_waiting == '0;
+  assign tx_rec_ready = tx_core_rst_n && !record_waiting;
 
   // Addresses are quasi-static register values, so each bit is synchronized
   // alone and the header is loaded from them at the start of a frame.
@@ -172,7 +181,7 @@ module mce_mac #(
 
   mce_mac_tx u_tx (
     .clk(clk_tx), .rst_n(tx_side_rst_n),
-    .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data),
+    .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(record_held),
     .mac_source(source_at_tx), .mac_peer(peer_at_tx),
     .tx_en(tx_en), .tx_data(tx_data), .frame_sent(frame_sent)
   );
@@ -185,42 +194,25 @@ module mce_mac #(
     ODDRX1F u_oddr (.SCLK(clk_tx), .RST(1'b0), .D0(tx_data[i]), .D1(tx_data[i+4]), .Q(rgmii_txd[i]));
   end
 
-  // frame counters
-  logic [3:0]       counter_event;
-  logic [3:0][31:0] counter;
-
+  // frame events, counted in the register unit
   mce_mac_event event_good (
     .src_clk(rx_clk), .src_rst_n(rx_side_rst_n), .event_in(frame_good),
-    .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(counter_event[0])
+    .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(frame_event[0])
   );
 
   mce_mac_event event_bad (
     .src_clk(rx_clk), .src_rst_n(rx_side_rst_n), .event_in(frame_bad),
-    .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(counter_event[1])
+    .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(frame_event[1])
   );
 
   mce_mac_event event_overflow (
     .src_clk(rx_clk), .src_rst_n(rx_side_rst_n), .event_in(frame_overflow),
-    .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(counter_event[2])
+    .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(frame_event[2])
   );
 
   mce_mac_event event_sent (
     .src_clk(clk_tx), .src_rst_n(tx_side_rst_n), .event_in(frame_sent),
-    .dst_clk(clk_core), .dst_rst_n(tx_core_rst_n), .event_out(counter_event[3])
+    .dst_clk(clk_core), .dst_rst_n(tx_core_rst_n), .event_out(frame_event[3])
   );
-
-  // a clear in the cycle of an event leaves a count of one
-  for (genvar k = 0; k < 4; k++) begin : g_counter
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-      if (!core_rst_n) counter[k] <= '0;
-      else if (counter_clear[k]) counter[k] <= {31'd0, counter_event[k]};
-      else if (counter_event[k] && counter[k] != '1) counter[k] <= counter[k] + 1'b1;
-    end
-  end
-
-  assign rx_good     = counter[0];
-  assign rx_bad      = counter[1];
-  assign rx_overflow = counter[2];
-  assign tx_frames   = counter[3];
 
 endmodule

@@ -27,11 +27,7 @@ module mce_regs #(
   input  logic [4:0]       rx_clock_alive,
   input  logic [4:0]       link_ready,
   input  logic [4:0]       link_lost,
-  input  logic [4:0][31:0] rx_good,
-  input  logic [4:0][31:0] rx_bad,
-  input  logic [4:0][31:0] rx_overflow,
-  input  logic [4:0][31:0] tx_frames,
-  output logic [4:0][3:0]  counter_clear,
+  input  logic [4:0][3:0]  frame_event,
   output logic [4:0][47:0] mac_source,
   output logic [4:0][47:0] mac_peer,
 
@@ -132,9 +128,9 @@ module mce_regs #(
 
   // read select
   // A read takes two register stages, each link's word by offset and then
-  // the word by link, because the counters sit in the five MACs on both
-  // sides of the die and one stage from the address to host_rdata crossed
-  // it twice.
+  // the word by link, because the address registers feed the five MACs on
+  // both sides of the die and one stage from the address to host_rdata
+  // crossed it twice.
   logic [4:0][31:0] link_word;
   logic [4:0]       link_select;
   logic             link_selected;
@@ -145,17 +141,13 @@ module mce_regs #(
 
   always_ff @(posedge clk_core) begin
     for (int n = 0; n < 5; n++) begin
-      case (offset)
-        3'd0: link_word[n] <= {16'h0, mac_hi[n]};
-        3'd1: link_word[n] <= mac_lo[n];
-        3'd2: link_word[n] <= {16'h0, peer_hi[n]};
-        3'd3: link_word[n] <= peer_lo[n];
-        3'd4: link_word[n] <= rx_good[n];
-        3'd5: link_word[n] <= rx_bad[n];
-        3'd6: link_word[n] <= rx_overflow[n];
-        default: link_word[n] <= tx_frames[n];
+      case (offset[1:0])
+        2'd0: link_word[n] <= {16'h0, mac_hi[n]};
+        2'd1: link_word[n] <= mac_lo[n];
+        2'd2: link_word[n] <= {16'h0, peer_hi[n]};
+        default: link_word[n] <= peer_lo[n];
       endcase
-      link_select[n] <= link_hit && link == 3'(n);
+      link_select[n] <= link_hit && !offset[2] && link == 3'(n);
     end
     link_selected <= link_hit;
 
@@ -198,8 +190,11 @@ module mce_regs #(
   state_e     state;
   logic [5:0] wait_count;
   logic       write_local;
+  logic       counter_read, count_answer;
+  logic [31:0] count_data;
 
-  assign write_local = state == LOCAL && pending_write;
+  assign write_local  = state == LOCAL && pending_write;
+  assign counter_read = state == LOCAL && !pending_write && link_selected && offset[2];
   assign mdio_start  = write_local && pending_addr == A_MDIO_COMMAND && !mdio_busy;
 
   always_ff @(posedge clk_core or negedge control_rst_n) begin
@@ -235,7 +230,10 @@ module mce_regs #(
           // nothing is forwarded while the core is in reset, because its
           // register units could not take the access, so the host sees the
           // no-answer value at once.
-          if (local_hit || !core_running) begin
+          if (counter_read) begin
+            wait_count <= '0;
+            state      <= FORWARD;
+          end else if (local_hit || !core_running) begin
             host_ack   <= 1'b1;
             host_rdata <= local_hit ? local_data : {16'hDEAD, pending_addr};
             state      <= IDLE;
@@ -251,15 +249,28 @@ module mce_regs #(
 
         default: begin
           wait_count <= wait_count + 1'b1;
-          if (reg_ack || wait_count == 6'(TIMEOUT)) begin
+          if (reg_ack || count_answer || wait_count == 6'(TIMEOUT)) begin
             host_ack   <= 1'b1;
-            host_rdata <= reg_ack ? reg_rdata : {16'hDEAD, pending_addr};
+            host_rdata <= count_answer ? count_data : reg_ack ? reg_rdata : {16'hDEAD, pending_addr};
             state      <= IDLE;
           end
         end
       endcase
     end
   end
+
+  // frame counters, a write of any value clears
+  mce_counters #(.COUNTERS(20)) u_counters (
+    .clk          (clk_core),
+    .rst_n        (control_rst_n),
+    .core_running (core_running),
+    .events       (frame_event),
+    .clear        (write_local && link_selected && offset[2]),
+    .read         (counter_read),
+    .index        ({link, offset[1:0]}),
+    .answer_valid (count_answer),
+    .answer       (count_data)
+  );
 
   // register writes
   always_ff @(posedge clk_core or negedge control_rst_n) begin
@@ -271,7 +282,6 @@ module mce_regs #(
       mdio_command    <= '0;
       mdio_data       <= '0;
       link_down_count <= '0;
-      counter_clear   <= '0;
       for (int n = 0; n < 5; n++) begin
         mac_hi[n]  <= 16'h0200;
         mac_lo[n]  <= 32'(n);
@@ -280,7 +290,6 @@ module mce_regs #(
       end
     end else begin
       kill_valid    <= 1'b0;
-      counter_clear <= '0;
 
       if ({29'h0, lost_now} > ~link_down_count) link_down_count <= '1;
       else link_down_count <= link_down_count + {29'h0, lost_now};
@@ -293,10 +302,7 @@ module mce_regs #(
           3'd1: mac_lo[link]  <= pending_wdata;
           3'd2: peer_hi[link] <= pending_wdata[15:0];
           3'd3: peer_lo[link] <= pending_wdata;
-          default: begin
-            for (int n = 0; n < 5; n++)
-              if (link == 3'(n)) counter_clear[n] <= 4'b0001 << offset[1:0];
-          end
+          default: ;
         endcase
       end else if (write_local) begin
         case (pending_addr)

@@ -98,8 +98,7 @@ module mce_top #(
   logic [31:0]      core_reg_rdata, sram_reg_rdata;
 
   logic [4:0]       rx_clock_alive, link_up, link_ready, link_lost;
-  logic [4:0][31:0] rx_good, rx_bad, rx_overflow, tx_frames;
-  logic [4:0][3:0]  counter_clear;
+  logic [4:0][3:0]  frame_event;
   logic [4:0][47:0] mac_source, mac_peer;
   logic             kill_valid;
   logic [5:0]       kill_session;
@@ -155,11 +154,7 @@ module mce_top #(
     .rx_clock_alive (rx_clock_alive),
     .link_ready     (link_ready),
     .link_lost      (link_lost),
-    .rx_good        (rx_good),
-    .rx_bad         (rx_bad),
-    .rx_overflow    (rx_overflow),
-    .tx_frames      (tx_frames),
-    .counter_clear  (counter_clear),
+    .frame_event    (frame_event),
     .mac_source     (mac_source),
     .mac_peer       (mac_peer),
     .kill_valid     (kill_valid),
@@ -241,11 +236,7 @@ module mce_top #(
       .mac_peer       (mac_peer[n]),
       .link_up        (link_up[n]),
       .rx_clock_alive (rx_clock_alive[n]),
-      .rx_good        (rx_good[n]),
-      .rx_bad         (rx_bad[n]),
-      .rx_overflow    (rx_overflow[n]),
-      .tx_frames      (tx_frames[n]),
-      .counter_clear  (counter_clear[n])
+      .frame_event    (frame_event[n])
     );
   end
 

@@ -2,7 +2,7 @@ ROOT := ../../..
 BUILD := $(ROOT)/build/mac
 
 RTL := $(ROOT)/rtl/common/mce_sync.sv $(ROOT)/rtl/common/mce_reset_sync.sv \
-       $(ROOT)/rtl/common/mce_async_fifo.sv $(ROOT)/rtl/shell/mce_crc32.sv \
+       $(ROOT)/rtl/shell/mce_crc32.sv \
        $(ROOT)/rtl/shell/mce_mac_event.sv $(ROOT)/rtl/shell/mce_mac_rx.sv \
        $(ROOT)/rtl/shell/mce_mac_tx.sv $(ROOT)/rtl/shell/mce_mac.sv
 MODELS := $(ROOT)/tb/sim/FD1S3DX.sv $(ROOT)/tb/sim/IDDRX1F.sv $(ROOT)/tb/sim/ODDRX1F.sv $(ROOT)/tb/sim/DELAYG.sv

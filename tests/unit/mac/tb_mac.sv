@@ -40,6 +40,7 @@ module tb_mac;
   logic [127:0] tx_rec_data;
   logic [31:0]  rx_good, rx_bad, rx_overflow, tx_frames;
   logic [3:0]   counter_clear = '0;
+  logic [3:0]   frame_event, md_event;
 
   mce_mac #(.ORDER_PORT(1'b1)) dut (
     .rgmii_rxc(rxc), .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd),
@@ -50,8 +51,7 @@ module tb_mac;
     .tx_rec_valid(tx_rec_valid), .tx_rec_ready(tx_rec_ready), .tx_rec_data(tx_rec_data),
     .mac_source(SOURCE), .mac_peer(PEER),
     .link_up(link_up), .rx_clock_alive(rx_clock_alive),
-    .rx_good(rx_good), .rx_bad(rx_bad), .rx_overflow(rx_overflow), .tx_frames(tx_frames),
-    .counter_clear(counter_clear)
+    .frame_event(frame_event)
   );
 
   logic         md_msg_valid, md_link_up, md_alive, md_txc, md_tx_ctl, md_ready;
@@ -68,9 +68,25 @@ module tb_mac;
     .tx_rec_valid(1'b0), .tx_rec_ready(md_ready), .tx_rec_data('0),
     .mac_source(SOURCE), .mac_peer(PEER),
     .link_up(md_link_up), .rx_clock_alive(md_alive),
-    .rx_good(md_good), .rx_bad(md_bad), .rx_overflow(md_overflow), .tx_frames(md_frames),
-    .counter_clear(4'b0000)
+    .frame_event(md_event)
   );
+
+  // frame counters as the register unit keeps them
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      {rx_good, rx_bad, rx_overflow, tx_frames} <= '0;
+      {md_good, md_bad, md_overflow, md_frames} <= '0;
+    end else begin
+      rx_good     <= counter_clear[0] ? 32'(frame_event[0]) : rx_good + frame_event[0];
+      rx_bad      <= counter_clear[1] ? 32'(frame_event[1]) : rx_bad + frame_event[1];
+      rx_overflow <= counter_clear[2] ? 32'(frame_event[2]) : rx_overflow + frame_event[2];
+      tx_frames   <= counter_clear[3] ? 32'(frame_event[3]) : tx_frames + frame_event[3];
+      md_good     <= md_good + md_event[0];
+      md_bad      <= md_bad + md_event[1];
+      md_overflow <= md_overflow + md_event[2];
+      md_frames   <= md_frames + md_event[3];
+    end
+  end
 
   // ieee 802.3 crc, bit serial in the normal form, as a reference that shares
   // nothing with the design's reflected byte-wide form
@@ -376,7 +392,7 @@ module tb_mac;
     repeat (5) @(posedge clk_core);
     if (tx_rec_ready !== 1'b0) fail("tx_rec_ready during reset");
     // an xor reduction is x when any bit is unknown
-    if ((^{rx_msg_valid, link_up, rx_clock_alive, rx_good, rx_bad, rx_overflow, tx_frames,
+    if ((^{rx_msg_valid, link_up, rx_clock_alive, frame_event, md_event,
            tx_ctl, txd, txc}) === 1'bx)
       fail("unknown control output in reset");
     core_rst_n = 1'b1;
@@ -386,7 +402,7 @@ module tb_mac;
     // link comes up from in-band status
     repeat (200) @(posedge clk_core);
     if ((^{rx_msg_valid, tx_rec_ready, link_up, rx_clock_alive, tx_ctl, txd, txc,
-           rx_good, rx_bad, rx_overflow, tx_frames, md_msg_valid, md_ready}) === 1'bx)
+           frame_event, md_event, md_msg_valid, md_ready}) === 1'bx)
       fail("unknown control output after reset");
     if (!rx_clock_alive) fail("rx_clock_alive not set");
     if (!link_up) fail("link_up not set");

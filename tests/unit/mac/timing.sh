@@ -4,7 +4,7 @@ out=$1
 root=../../..
 mkdir -p "$out"
 
-rtl="$root/rtl/common/mce_sync.sv $root/rtl/common/mce_reset_sync.sv $root/rtl/common/mce_async_fifo.sv"
+rtl="$root/rtl/common/mce_sync.sv $root/rtl/common/mce_reset_sync.sv"
 rtl="$rtl $root/rtl/shell/mce_crc32.sv $root/rtl/shell/mce_mac_event.sv $root/rtl/shell/mce_mac_rx.sv"
 rtl="$rtl $root/rtl/shell/mce_mac_tx.sv $root/rtl/shell/mce_mac.sv"
 

@@ -6,7 +6,7 @@ rtl=${RTL:-$root/rtl}
 out=${OUT:-$root/build/shell/unit}
 mkdir -p "$out"
 
-sources_tb_spi_regs="$rtl/common/mce_pkg.sv $rtl/common/mce_sync.sv $rtl/shell/mce_spi.sv $rtl/shell/mce_mdio.sv $rtl/shell/mce_regs.sv"
+sources_tb_spi_regs="$rtl/common/mce_pkg.sv $rtl/common/mce_sync.sv $rtl/shell/mce_spi.sv $rtl/shell/mce_mdio.sv $rtl/shell/mce_counters.sv $rtl/shell/mce_regs.sv"
 sources_tb_monitor="$rtl/shell/mce_monitor.sv"
 sources_tb_clocks="$rtl/common/mce_sync.sv $rtl/common/mce_reset_sync.sv $rtl/shell/mce_clocks.sv $root/tb/sim/EHXPLLL.sv"
 

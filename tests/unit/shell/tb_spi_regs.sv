@@ -34,8 +34,10 @@ module tb_spi_regs;
   logic [15:0]      reg_addr;
   logic [31:0]      reg_wdata, reg_rdata;
   logic [4:0]       rx_clock_alive = 5'b10101, link_ready = 5'b01010, link_lost = '0;
-  logic [4:0][31:0] rx_good, rx_bad, rx_overflow, tx_frames;
-  logic [4:0][3:0]  counter_clear;
+  logic [4:0][3:0]  frame_event;
+  logic [19:0]      events = '0;
+
+  assign frame_event = events;
   logic [4:0][47:0] mac_source, mac_peer;
   logic             kill_valid;
   logic [5:0]       kill_session;
@@ -44,13 +46,6 @@ module tb_spi_regs;
   logic [7:0]       reset_control;
   logic [1:0]       mdc, mdio_out, mdio_enable;
   wire  [1:0]       mdio;
-
-  for (genvar n = 0; n < 5; n++) begin : g_counters
-    assign rx_good[n]     = 32'h1000_0000 + n;
-    assign rx_bad[n]      = 32'h2000_0000 + n;
-    assign rx_overflow[n] = 32'h3000_0000 + n;
-    assign tx_frames[n]   = 32'h4000_0000 + n;
-  end
 
   for (genvar b = 0; b < 2; b++) begin : g_mdio
     assign mdio[b] = mdio_enable[b] ? mdio_out[b] : 1'bz;
@@ -67,8 +62,7 @@ module tb_spi_regs;
     .core_running(core_running), .sram_rst_n(1'b1), .pll_a_locked(1'b1), .pll_b_locked(1'b0),
     .reset_control(reset_control),
     .rx_clock_alive(rx_clock_alive), .link_ready(link_ready), .link_lost(link_lost),
-    .rx_good(rx_good), .rx_bad(rx_bad), .rx_overflow(rx_overflow), .tx_frames(tx_frames),
-    .counter_clear(counter_clear), .mac_source(mac_source), .mac_peer(mac_peer),
+    .frame_event(frame_event), .mac_source(mac_source), .mac_peer(mac_peer),
     .kill_valid(kill_valid), .kill_session(kill_session), .killing(killing),
     .heartbeat_us(heartbeat_us),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_enable(mdio_enable), .mdio_in(mdio)
@@ -128,10 +122,9 @@ module tb_spi_regs;
     end
   end
 
-  // kill and counter-clear observation
+  // kill observation
   int          kills = 0;
   logic [5:0]  last_kill;
-  logic [4:0][3:0] clears_seen = '0;
   int          host_accesses = 0;
 
   always @(posedge clk_core) begin
@@ -139,9 +132,38 @@ module tb_spi_regs;
       kills = kills + 1;
       last_kill = kill_session;
     end
-    if (rst_n) clears_seen = clears_seen | counter_clear;
     if (host_valid) host_accesses = host_accesses + 1;
   end
+
+  // frame counter model: events of link n, counter c at bit 4n + c, cleared
+  // by the core reset and by a write, which keeps the event of its own cycle
+  logic [31:0] counted [20];
+  logic        counter_clear;
+  logic [4:0]  clear_index;
+
+  assign counter_clear = u_regs.u_counters.clear;
+  assign clear_index   = u_regs.u_counters.index;
+
+  initial for (int c = 0; c < 20; c++) counted[c] = '0;
+
+  always @(posedge clk_core) begin
+    for (int c = 0; c < 20; c++) begin
+      if (!core_running) counted[c] = '0;
+      else if (counter_clear && clear_index == 5'(c)) counted[c] = 32'(events[c]);
+      else if (events[c] && counted[c] != '1) counted[c] = counted[c] + 1;
+    end
+  end
+
+  // events on one counter for a number of cycles, one in every spacing cycles
+  task automatic pulse_events(input int link, input int counter, input int cycles, input int spacing);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk_core);
+      events[4 * link + counter] <= (i % spacing) == 0;
+    end
+    @(posedge clk_core);
+    events[4 * link + counter] <= 1'b0;
+    #1ns;
+  endtask
 
   // spi host, mode 0
   task automatic spi_frame(input logic [7:0] command, input logic [15:0] address,
@@ -187,6 +209,18 @@ module tb_spi_regs;
     end
   endtask
 
+  // a read while events arrive returns a count between those at its start and its end
+  task automatic expect_between(input logic [15:0] address, input int c, input string what);
+    logic [31:0] data, low;
+    logic        early;
+    low = counted[c];
+    spi_frame(8'h02, address, 32'h0, 64, data, early);
+    if (data < low || data > counted[c] || early) begin
+      $display("FAIL %s: read 0x%04h gave 0x%08h, expected 0x%08h to 0x%08h", what, address, data, low, counted[c]);
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [31:0] data;
     logic        early;
@@ -226,14 +260,60 @@ module tb_spi_regs;
     expect_reg(16'h0003, 32'h0000_0084, "RESET write");
     write_reg(16'h0003, 32'h0);
 
-    // counters and clear on write
-    expect_reg(16'h0045 + 8 * 1, 32'h2000_0001, "PORT_RX_BAD");
-    expect_reg(16'h0047 + 8 * 4, 32'h4000_0004, "PORT_TX_FRAMES");
-    write_reg(16'h0046 + 8 * 1, 32'h0);
-    if (clears_seen !== 20'h00040) begin
-      $display("FAIL counter clear pulses 0x%05h, expected 0x00040", clears_seen);
+    // counters: every one from reset, events on every cycle and apart, then
+    // while a read waits for its turn, and on every counter at once
+    for (int c = 0; c < 20; c++) expect_reg(16'h0044 + 8 * (c / 4) + c % 4, 32'h0, "counter after reset");
+    pulse_events(1, 1, 45, 1);
+    pulse_events(4, 3, 300, 7);
+    pulse_events(0, 0, 3, 1);
+    expect_reg(16'h0045 + 8 * 1, counted[5], "PORT_RX_BAD");
+    expect_reg(16'h0047 + 8 * 4, counted[19], "PORT_TX_FRAMES");
+    expect_reg(16'h0044, 32'd3, "PORT_RX_GOOD");
+    fork
+      pulse_events(2, 2, 400, 2);
+      begin
+        #100ns;
+        expect_between(16'h0046 + 8 * 2, 10, "PORT_RX_OVERFLOW while counting");
+      end
+    join
+    if (counted[10] != 200) begin
+      $display("FAIL counter model gave %0d events, expected 200", counted[10]);
       errors++;
     end
+    expect_reg(16'h0046 + 8 * 2, 32'd200, "PORT_RX_OVERFLOW after counting");
+    for (int i = 0; i < 30; i++) begin
+      @(posedge clk_core) events <= '1;
+    end
+    @(posedge clk_core) events <= '0;
+    #1ns;
+    for (int c = 0; c < 20; c++)
+      expect_reg(16'h0044 + 8 * (c / 4) + c % 4, counted[c], "counter after events on every counter");
+
+    // clear on write, alone and with events running through it
+    write_reg(16'h0045 + 8 * 1, 32'h1234);
+    expect_reg(16'h0045 + 8 * 1, 32'h0, "PORT_RX_BAD cleared");
+    expect_reg(16'h0047 + 8 * 4, counted[19], "PORT_TX_FRAMES kept");
+    fork
+      pulse_events(3, 0, 3000, 1);
+      begin
+        #50ns;
+        write_reg(16'h0044 + 8 * 3, 32'h0);
+      end
+    join
+    if (counted[12] == 0 || counted[12] > 3000) begin
+      $display("FAIL counter model after a clear in mid-stream gave %0d", counted[12]);
+      errors++;
+    end
+    expect_reg(16'h0044 + 8 * 3, counted[12], "PORT_RX_GOOD cleared while counting");
+
+    // saturation at all ones, from a count placed in the RAM at its turn
+    do @(negedge clk_core); while (u_regs.u_counters.turn != 5'd9);
+    u_regs.u_counters.bank[9] = 32'hFFFF_FFFC;
+    counted[9] = 32'hFFFF_FFFC;
+    pulse_events(2, 1, 2, 1);
+    expect_reg(16'h0045 + 8 * 2, 32'hFFFF_FFFE, "counter below saturation");
+    pulse_events(2, 1, 10, 1);
+    expect_reg(16'h0045 + 8 * 2, 32'hFFFF_FFFF, "counter saturated");
 
     // kill
     write_reg(16'h0004, 32'h0000_0029);
@@ -270,8 +350,10 @@ module tb_spi_regs;
     core_running = 1'b0;
     expect_reg(16'h0105, 32'hDEAD_0105, "forwarded address with the core in reset");
     expect_reg(16'h0002, {18'h0, 1'b0, 1'b1, 5'b01010, 5'b10101, 1'b0, 1'b1}, "STATUS core in reset");
+    expect_reg(16'h0045 + 8 * 2, 32'h0, "counter with the core in reset");
     core_running = 1'b1;
     expect_reg(16'h0105, 32'h5555_AAAA, "forwarded register after reset ends");
+    for (int c = 0; c < 20; c++) expect_reg(16'h0044 + 8 * (c / 4) + c % 4, 32'h0, "counter after core reset");
 
     // link down count
     @(posedge clk_core) link_lost <= 5'b10001;
