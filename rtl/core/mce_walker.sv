@@ -95,9 +95,10 @@ module mce_walker #(
       .count (queue_count[k])
     );
 
-    // the chain read goes first
-    assign wc[k]        = chains_pending[k] ? {2'b10 | 2'(WALKER), 44'd0, session}
-                                            : {2'b00 | 2'(WALKER), queue_out[k], session};
+    // the chain read goes first, and the lane takes only the level of a chain read
+    assign wc[k]        = {chains_pending[k], WALKER, queue_out[k][43:24],
+                           chains_pending[k] ? 12'd0 : queue_out[k][23:12],
+                           queue_out[k][11:0], session};
     assign wc_valid[k]  = busy && (chains_pending[k] || queue_valid[k]);
     assign queue_pop[k] = busy && !chains_pending[k] && queue_valid[k] && wc_ready[k];
 
@@ -125,17 +126,16 @@ module mce_walker #(
   end
 
   // next read, round robin over the chains
-  logic [CHAINS-1:0] read_ok;
+  logic [CHAINS-1:0] read_ok, read_late;
 
   always_comb begin
     for (int c = 0; c < CHAINS; c++) read_ok[c] = mode[c] != M_IDLE && !inflight[c] && lane_room[c / 4];
-    pick_any = 1'b0;
-    pick     = pick_next;
-    for (int i = CHAINS - 1; i >= 0; i--) begin
-      if (read_ok[4'(pick_next + 4'(i))]) begin
-        pick_any = 1'b1;
-        pick     = 4'(pick_next + 4'(i));
-      end
+    read_late = read_ok & ~((CHAINS'(1) << pick_next) - 1'b1);
+    pick_any  = read_ok != '0;
+    pick      = pick_next;
+    for (int c = CHAINS - 1; c >= 0; c--) begin
+      if (read_late[c]) pick = 4'(c);
+      else if (read_late == '0 && read_ok[c]) pick = 4'(c);
     end
   end
 
@@ -282,8 +282,8 @@ module mce_walker #(
     end
   end
 
-  // counts
-  logic [31:0] cancelled, traded;
+  // counts, wide enough for every node of the bank
+  logic [20:0] cancelled, traded;
   logic [2:0]  cancel_sum, trade_sum, fault_sum;
 
   always_comb begin
@@ -298,8 +298,8 @@ module mce_walker #(
   end
 
   assign faults         = fault_sum;
-  assign done_cancelled = cancelled;
-  assign done_traded    = traded;
+  assign done_cancelled = 32'(cancelled);
+  assign done_traded    = 32'(traded);
 
   // walk end
   logic lanes_quiet;
@@ -328,8 +328,8 @@ module mce_walker #(
       end
 
       // no answer is taken while idle, so the counts clear at the start
-      cancelled <= walk_start ? '0 : cancelled + 32'(cancel_sum);
-      traded    <= walk_start ? '0 : traded + 32'(trade_sum);
+      cancelled <= walk_start ? '0 : cancelled + 21'(cancel_sum);
+      traded    <= walk_start ? '0 : traded + 21'(trade_sum);
 
       // held until the core takes the counts
       if (walk_end) done_valid <= 1'b1;

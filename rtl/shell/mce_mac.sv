@@ -160,7 +160,7 @@ module mce_mac #(
     else if (rec_taken) record_seen <= toggle_at_tx;
   end
 
-  mce_mac_event event_taken (
+  mce_mac_event #(.BITS(1)) event_taken (
     .src_clk(clk_tx), .src_rst_n(tx_side_rst_n), .event_in(rec_taken),
     .dst_clk(clk_core), .dst_rst_n(tx_core_rst_n), .event_out(taken_at_core)
   );
@@ -195,7 +195,9 @@ module mce_mac #(
   end
 
   // frame events, counted in the register unit
-  mce_mac_event event_good (
+  // Good, overflow and sent events are a frame apart and cross as toggles.
+  // Bad events can come every other receive clock and cross as a count.
+  mce_mac_event #(.BITS(1)) event_good (
     .src_clk(rx_clk), .src_rst_n(rx_side_rst_n), .event_in(frame_good),
     .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(frame_event[0])
   );
@@ -205,12 +207,12 @@ module mce_mac #(
     .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(frame_event[1])
   );
 
-  mce_mac_event event_overflow (
+  mce_mac_event #(.BITS(1)) event_overflow (
     .src_clk(rx_clk), .src_rst_n(rx_side_rst_n), .event_in(frame_overflow),
     .dst_clk(clk_core), .dst_rst_n(rx_core_rst_n), .event_out(frame_event[2])
   );
 
-  mce_mac_event event_sent (
+  mce_mac_event #(.BITS(1)) event_sent (
     .src_clk(clk_tx), .src_rst_n(tx_side_rst_n), .event_in(frame_sent),
     .dst_clk(clk_core), .dst_rst_n(tx_core_rst_n), .event_out(frame_event[3])
   );

@@ -1,4 +1,6 @@
-module mce_mac_event (
+module mce_mac_event #(
+  parameter int BITS = 4
+) (
   input  logic src_clk,
   input  logic src_rst_n,
   input  logic event_in,
@@ -10,11 +12,15 @@ module mce_mac_event (
 
   // Both resets must come from the same request, because the two counts are
   // only comparable when they restart together.
-  logic [3:0] src_bin, src_gray, dst_gray, dst_bin, dst_seen;
-  logic       event_held;
+  // A count of one bit is a toggle, which is enough when events are further
+  // apart than the crossing takes.
+  logic [BITS-1:0] src_bin, src_gray, dst_gray, dst_bin, dst_seen;
+  logic            event_held;
 
-  function automatic logic [3:0] from_gray(input logic [3:0] gray);
-    return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+  function automatic logic [BITS-1:0] from_gray(input logic [BITS-1:0] gray);
+    logic [BITS-1:0] value;
+    for (int i = 0; i < BITS; i++) value[i] = ^(gray >> i);
+    return value;
   endfunction
 
   // The event is registered before it is counted, so that the logic that
@@ -34,7 +40,7 @@ module mce_mac_event (
     end
   end
 
-  mce_sync #(.WIDTH(4)) sync_count (
+  mce_sync #(.WIDTH(BITS)) sync_count (
     .clk(dst_clk), .rst_n(dst_rst_n), .d(src_gray), .q(dst_gray)
   );
 
