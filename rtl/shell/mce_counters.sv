@@ -1,5 +1,6 @@
 module mce_counters #(
-  parameter int COUNTERS = 20
+  parameter int                COUNTERS = 20,
+  parameter logic [COUNTERS-1:0] FAST   = '1
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -16,7 +17,9 @@ module mce_counters #(
   // The counts live in one block RAM and are brought up to date one at a
   // time, each every COUNTERS cycles. Events meanwhile gather in a small
   // count per counter, which an event a cycle at most can never overflow.
-  // A read waits for its counter's turn and returns the updated count.
+  // A counter outside FAST keeps a flag instead, so its events must be more
+  // than COUNTERS cycles apart. A read waits for its counter's turn and
+  // returns the updated count.
   localparam int PENDING_BITS = $clog2(COUNTERS + 1);
 
   (* ram_style = "block" *) logic [31:0] bank [32];
@@ -24,6 +27,7 @@ module mce_counters #(
   logic [PENDING_BITS-1:0] pending [COUNTERS];
   logic [COUNTERS-1:0]     zero;
   logic [4:0]              turn;
+  logic [COUNTERS-1:0]     turn_hot;
   logic                    reading;
   logic [4:0]              read_index;
 
@@ -32,11 +36,13 @@ module mce_counters #(
   // until the counter's next turn, so the events in its own cycle remain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn    <= '0;
-      zero    <= '1;
+      turn     <= '0;
+      turn_hot <= COUNTERS'(1);
+      zero     <= '1;
       for (int c = 0; c < COUNTERS; c++) pending[c] <= '0;
     end else begin
-      turn <= turn == 5'(COUNTERS - 1) ? '0 : turn + 1'b1;
+      turn     <= turn == 5'(COUNTERS - 1) ? '0 : turn + 1'b1;
+      turn_hot <= {turn_hot[COUNTERS-2:0], turn_hot[COUNTERS-1]};
       for (int c = 0; c < COUNTERS; c++) begin
         if (!core_running) begin
           zero[c]    <= 1'b1;
@@ -44,11 +50,13 @@ module mce_counters #(
         end else if (clear && index == 5'(c)) begin
           zero[c]    <= 1'b1;
           pending[c] <= PENDING_BITS'(events[c]);
-        end else if (turn == 5'(c)) begin
+        end else if (turn_hot[c]) begin
           zero[c]    <= 1'b0;
           pending[c] <= PENDING_BITS'(events[c]);
-        end else begin
+        end else if (FAST[c]) begin
           pending[c] <= pending[c] + PENDING_BITS'(events[c]);
+        end else begin
+          pending[c] <= pending[c] | PENDING_BITS'(events[c]);
         end
       end
     end

@@ -260,7 +260,9 @@ module mce_regs #(
   end
 
   // frame counters, a write of any value clears
-  mce_counters #(.COUNTERS(20)) u_counters (
+  // Only bad frames can come every few cycles, the other events of a link
+  // are a frame apart.
+  mce_counters #(.COUNTERS(20), .FAST({5{4'b0010}})) u_counters (
     .clk          (clk_core),
     .rst_n        (control_rst_n),
     .core_running (core_running),

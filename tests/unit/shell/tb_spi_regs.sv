@@ -260,17 +260,18 @@ module tb_spi_regs;
     expect_reg(16'h0003, 32'h0000_0084, "RESET write");
     write_reg(16'h0003, 32'h0);
 
-    // counters: every one from reset, events on every cycle and apart, then
-    // while a read waits for its turn, and on every counter at once
+    // counters: every one from reset, events on every cycle (bad frames) and
+    // a turn apart (the others), then while a read waits for its turn, and on
+    // every counter at once
     for (int c = 0; c < 20; c++) expect_reg(16'h0044 + 8 * (c / 4) + c % 4, 32'h0, "counter after reset");
     pulse_events(1, 1, 45, 1);
-    pulse_events(4, 3, 300, 7);
-    pulse_events(0, 0, 3, 1);
+    pulse_events(4, 3, 600, 21);
+    pulse_events(0, 0, 63, 21);
     expect_reg(16'h0045 + 8 * 1, counted[5], "PORT_RX_BAD");
     expect_reg(16'h0047 + 8 * 4, counted[19], "PORT_TX_FRAMES");
     expect_reg(16'h0044, 32'd3, "PORT_RX_GOOD");
     fork
-      pulse_events(2, 2, 400, 2);
+      pulse_events(2, 2, 4200, 21);
       begin
         #100ns;
         expect_between(16'h0046 + 8 * 2, 10, "PORT_RX_OVERFLOW while counting");
@@ -281,8 +282,9 @@ module tb_spi_regs;
       errors++;
     end
     expect_reg(16'h0046 + 8 * 2, 32'd200, "PORT_RX_OVERFLOW after counting");
+    @(posedge clk_core) events <= '1;
     for (int i = 0; i < 30; i++) begin
-      @(posedge clk_core) events <= '1;
+      @(posedge clk_core) events <= 20'h22222;
     end
     @(posedge clk_core) events <= '0;
     #1ns;
@@ -294,17 +296,17 @@ module tb_spi_regs;
     expect_reg(16'h0045 + 8 * 1, 32'h0, "PORT_RX_BAD cleared");
     expect_reg(16'h0047 + 8 * 4, counted[19], "PORT_TX_FRAMES kept");
     fork
-      pulse_events(3, 0, 3000, 1);
+      pulse_events(3, 1, 3000, 1);
       begin
         #50ns;
-        write_reg(16'h0044 + 8 * 3, 32'h0);
+        write_reg(16'h0045 + 8 * 3, 32'h0);
       end
     join
-    if (counted[12] == 0 || counted[12] > 3000) begin
-      $display("FAIL counter model after a clear in mid-stream gave %0d", counted[12]);
+    if (counted[13] == 0 || counted[13] > 3000) begin
+      $display("FAIL counter model after a clear in mid-stream gave %0d", counted[13]);
       errors++;
     end
-    expect_reg(16'h0044 + 8 * 3, counted[12], "PORT_RX_GOOD cleared while counting");
+    expect_reg(16'h0045 + 8 * 3, counted[13], "PORT_RX_BAD cleared while counting");
 
     // saturation at all ones, from a count placed in the RAM at its turn
     do @(negedge clk_core); while (u_regs.u_counters.turn != 5'd9);
