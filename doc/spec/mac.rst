@@ -6,7 +6,8 @@ Each of the five links has one ``mce_mac``. Links 0 to 3 are order links
 4 carries market data out (``ORDER_PORT = 0``). Its receiver checks and counts
 frames like the others but keeps no buffer and never offers a message. The
 receiver runs on the link's own receive clock, the transmitter on clk_tx, and
-the message, record and counter ports on clk_core.
+the message, record and frame event ports on clk_core. The frame counters
+themselves are kept by the register unit (Register unit, Frame counters).
 
 .. list-table:: MAC modules
    :header-rows: 1
@@ -16,8 +17,8 @@ the message, record and counter ports on clk_core.
      - Contents
    * - ``mce_mac``
      - all
-     - I/O cells, reset synchronizers, record FIFO, receive clock monitor,
-       counters
+     - I/O cells, reset synchronizers, record register, receive clock monitor,
+       frame event crossings
    * - ``mce_mac_rx``
      - receive clock, clk_core
      - framer, frame checks, link status filter, message buffer
@@ -26,7 +27,8 @@ the message, record and counter ports on clk_core.
      - frame builder and FCS
    * - ``mce_mac_event``
      - any two
-     - event count crossing (4-bit Gray count)
+     - event crossing, a Gray count of ``BITS`` bits (4 for bad frames, 1, a
+       toggle, for the others)
    * - ``mce_crc32``
      - none
      - one byte of the IEEE 802.3 CRC, reflected form
@@ -74,14 +76,11 @@ the message, record and counter ports on clk_core.
      - out
      - clk_core
      - link status (see Link status)
-   * - ``rx_good``, ``rx_bad``, ``rx_overflow``, ``tx_frames``
+   * - ``frame_event[3:0]``
      - out
      - clk_core
-     - frame counters (see Counters)
-   * - ``counter_clear[3:0]``
-     - in
-     - clk_core
-     - one-cycle clear of rx_good (bit 0), rx_bad, rx_overflow, tx_frames (bit 3)
+     - one pulse per frame counted: good (bit 0), bad, overflow, sent (bit 3)
+       (see Frame events)
 
 Receive
 -------
@@ -189,31 +188,31 @@ link shows activity.
 Transmit
 --------
 
-Records cross into clk_tx through a FIFO (``mce_async_fifo`` of four places,
-distributed RAM), but the MAC holds at most one record waiting behind the one
-on the wire, because every record held delays the port's acknowledgements by
-its 128 ns on the wire. A count on clk_core rises with each record written and
-falls with each record taken by the transmitter, which crosses back as an event
-count (``mce_mac_event``). The event is registered in clk_tx before it is
-counted, so that the logic that forms it ends in the transmitter and shares no
-LUT with the count, and the count therefore falls one clk_tx cycle later. The
-take itself is decided a cycle ahead from the FIFO's empty test and
-registered, because it alone selects the load of the 128-bit record register,
-which shifts in every other cycle.
-``tx_rec_ready`` is high only while the count is
-zero. The crossing delay can only keep the count high, so the FIFO never holds
-two records. A frame starts when a record is waiting and the previous
+The MAC holds at most one record waiting behind the one on the wire, because
+every record held delays the port's acknowledgements by its 128 ns on the
+wire. The record is written into a 128-bit register on clk_core and a toggle
+flags it to clk_tx through two flip-flops. A flag on clk_core is set with
+each record written and cleared when the transmitter's take crosses back
+(``mce_mac_event`` with one bit). The take is registered in clk_tx before it
+toggles, so that the logic that forms it ends in the transmitter and shares no
+LUT with the crossing, and the flag therefore clears one clk_tx cycle later.
+``tx_rec_ready`` is high only while the flag is clear, so the register holds
+still from the cycle that the transmitter sees its toggle until the
+transmitter has loaded it, and is read in clk_tx as held data. The take itself
+is decided a cycle ahead from the toggle compare and registered, because it
+alone selects the load of the 128-bit record register of the transmitter,
+which shifts in every other cycle. A frame starts when a record is waiting and the previous
 frame's 12-byte gap has passed. It carries seven 0x55 bytes, 0xD5, the
 destination (``mac_peer``), the source (``mac_source``), EtherType 0x88B5 and
 the records back to back, byte 0 first. At the end of each record the next
 record is appended if one is waiting and the frame holds fewer than 64. Otherwise
 the payload is padded with zero bytes to 46 bytes when it is shorter, and the
-FCS follows. A record is taken from the FIFO whole at the start of its first
-byte, so the transmitter never runs dry inside a record. TX_ER is never used.
+FCS follows. A record is taken whole at the start of its first byte, so the
+transmitter never runs dry inside a record. TX_ER is never used.
 
 The gap is exactly 12 byte times when records keep waiting. One waiting record
 keeps frames full: the transmitter takes the next record at the start of its
-first byte, the count falls within 2 to 3 clk_core cycles, and the next record
+first byte, the flag clears within 2 to 3 clk_core cycles, and the next record
 crosses in 2 to 3 clk_tx cycles, well within the 128 ns of the record on the
 wire. A frame of 64
 records is 1042 bytes long, 1050 bytes on the wire with its preamble. The
@@ -223,27 +222,30 @@ loaded from them in the preamble, so a change of ``mac_source`` or
 ``mac_peer`` must be made while the link is idle. A frame started within a few
 clk_tx cycles of a change can carry a mix of the two values.
 
-Counters
---------
+Frame events
+------------
 
-The counters are 32 bits on clk_core, saturate at 2^32 - 1 and are cleared
-only by the core reset and ``counter_clear``. A clear in the same cycle as an
-event leaves a count of one. Events cross from the receive clock and clk_tx as
-4-bit Gray counts, and clk_core counts one event per cycle until it has caught
-up, so no event is lost.
+Each frame that the link counts gives one pulse of ``frame_event`` on
+clk_core, and the register unit counts the pulses. Good, overflow and sent
+events are at least a minimum frame (72 byte times, 576 ns) apart and cross
+as a toggle through two flip-flops. A bad frame can end every second receive
+clock (RX_DV high for one byte before the SFD), so bad events cross as a
+4-bit Gray count, and clk_core gives one pulse per cycle until it has caught
+up. No event is lost, and events of one kind are at least 50 clk_core cycles
+apart at ``frame_event`` except those of bad frames.
 
-.. list-table:: Counters
+.. list-table:: Frame events
    :header-rows: 1
 
-   * - Counter
+   * - Bit, counter
      - Counts
-   * - ``rx_good``
+   * - 0, ``rx_good``
      - good frames whose message was stored, and on link 4 every good frame
-   * - ``rx_bad``
+   * - 1, ``rx_bad``
      - frames that fail a check in the frame check table
-   * - ``rx_overflow``
+   * - 2, ``rx_overflow``
      - good frames dropped because no buffer slot was free, zero on link 4
-   * - ``tx_frames``
+   * - 3, ``tx_frames``
      - frames whose last FCS byte was sent
 
 Resets
@@ -269,15 +271,15 @@ driving the transmit logic on both sides of the die. Each MAC keeps its own.
      - Effect
    * - ``rx_rst_n``
      - framer, link status and message buffer cleared, messages not yet taken
-       are lost, ``rx_msg_valid`` low until released in both domains, counters
-       and transmitter unaffected
+       are lost, ``rx_msg_valid`` low until released in both domains,
+       transmitter unaffected
    * - ``tx_rst_n``
-     - frame in progress cut, records in the FIFO lost, ``tx_rec_ready`` low
+     - frame in progress cut, the held record lost, ``tx_rec_ready`` low
        until released in both domains, 12 idle bytes before the next frame,
        receiver unaffected
    * - ``core_rst_n``
-     - everything above, counters cleared, ``rx_clock_alive`` and ``link_up``
-       low until activity is seen again
+     - everything above, ``rx_clock_alive`` and ``link_up`` low until
+       activity is seen again (the register unit clears the counters)
 
 Latency
 -------
@@ -450,10 +452,14 @@ Clock crossings
      - receive clock
      - clk_core
      - dual-clock EBR, read only after the write pointer has crossed
-   * - good, bad and overflow events (4 bits each)
+   * - bad frame events (4 bits)
      - receive clock
      - clk_core
      - Gray count, two flip-flops
+   * - good and overflow events (1 bit each)
+     - receive clock
+     - clk_core
+     - toggle, two flip-flops
    * - clock monitor count (3 bits)
      - receive clock
      - clk_core
@@ -462,22 +468,22 @@ Clock crossings
      - receive clock
      - clk_core
      - two flip-flops
-   * - record FIFO pointers (3 bits each way)
-     - clk_core, clk_tx
-     - clk_tx, clk_core
-     - Gray code, two flip-flops (``mce_async_fifo``)
-   * - records (128 bits)
+   * - record flag (1 bit)
      - clk_core
      - clk_tx
-     - distributed RAM, read only after the write pointer has crossed
-   * - frames sent event (4 bits)
+     - toggle, two flip-flops
+   * - record (128 bits)
+     - clk_core
+     - clk_tx
+     - held register, read only after its toggle has crossed
+   * - frames sent event (1 bit)
      - clk_tx
      - clk_core
-     - Gray count, two flip-flops
-   * - records taken event (4 bits)
+     - toggle, two flip-flops
+   * - records taken event (1 bit)
      - clk_tx
      - clk_core
-     - Gray count, two flip-flops
+     - toggle, two flip-flops
    * - addresses (96 bits)
      - clk_core
      - clk_tx

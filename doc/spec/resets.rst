@@ -285,18 +285,19 @@ carries a level that is quasi-static or changes at most once in many cycles.
    * - rx_clk[n]
      - clk_core
      - in-band link status, received frame events
-     - synchronizer, Gray-coded event count through a synchronizer
+     - synchronizer, Gray-coded count of bad frames and toggles of good and
+       overflow frames through a synchronizer
      - skew 8.0
    * - clk_core
-     - clk_tx and back
+     - clk_tx
      - transmit records
-     - MAC record FIFO, at most one record waiting behind the one on the
-       wire, Gray pointers
+     - MAC record register, one record waiting behind the one on the wire,
+       held data flagged by a toggle through a synchronizer
      - skew 8.0, data 16.0
    * - clk_tx
      - clk_core
      - record taken and frame sent events
-     - Gray-coded event count through a synchronizer
+     - toggle through a synchronizer
      - skew 8.0
    * - clk_core
      - clk_tx
@@ -359,7 +360,8 @@ Register unit
 The register unit answers the global registers (0x0000 to 0x000D) and the
 per-link registers (0x0040 to 0x0067) itself, two or three cycles after the
 request, because a read selects each link's word by offset and then the word
-by link in two register stages. Every other address is forwarded to the core and the SRAM
+by link in two register stages. A read of a frame counter takes up to 26
+cycles (see Frame counters). Every other address is forwarded to the core and the SRAM
 controller as ``reg_valid`` for one cycle. An answer that has not come 32
 cycles after ``reg_valid`` is replaced by 0xDEAD0000 plus the address, and a
 write to such an address has no effect. While the core is in reset, nothing
@@ -387,6 +389,28 @@ The following rules complete the register map.
   PORT_MAC_LO[31:0], PORT_MAC_HI[15:8] being byte 0 on the wire, and the
   destination address is formed in the same way from PORT_PEER_HI and
   PORT_PEER_LO.
+
+Frame counters
+~~~~~~~~~~~~~~
+
+The register unit keeps the 20 frame counters of the five links (PORT_RX_GOOD
+to PORT_TX_FRAMES) in one block RAM of 32-bit words and counts the MACs'
+``frame_event`` pulses. The counters are brought up to date in turn, one a
+cycle, so each once every 20 cycles. Between turns, the events of a bad frame
+counter gather in a 5-bit count, which at one event a cycle cannot overflow.
+The other counters keep a flag, because their events are at least a minimum
+frame apart (Frame events). At its turn a counter's word is read, the pending
+events are added with saturation at 2^32 - 1, and the word is written back
+three cycles later.
+
+A read of a counter waits for the counter's turn and returns the count that
+the turn writes back, so it sees every event up to the cycle of its turn. It
+is answered 7 to 26 cycles after it reaches the register unit, sooner than a
+forwarded access that gets no answer, so the read timing below still holds. A write clears the counter in
+its own cycle: the pending events are dropped, an event in that cycle is kept,
+and the stored word counts as zero until the next turn. While the core is in
+reset, every counter reads as zero, and the block RAM needs no clearing after
+power-up for the same reason.
 
 MDIO
 ----

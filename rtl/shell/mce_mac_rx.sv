@@ -77,16 +77,7 @@ module mce_mac_rx #(
       type_ok        <= 1'b0;
       frame_error    <= 1'b0;
       slot_free      <= 1'b0;
-      wr_ptr         <= '0;
-      wr_gray        <= '0;
-      frame_good     <= 1'b0;
-      frame_bad      <= 1'b0;
-      frame_overflow <= 1'b0;
     end else begin
-      frame_good     <= 1'b0;
-      frame_bad      <= 1'b0;
-      frame_overflow <= 1'b0;
-
       if (start_frame) begin
         state       <= RX_FRAME;
         crc         <= '1;
@@ -107,8 +98,7 @@ module mce_mac_rx #(
 
           RX_PREAMBLE:
             if (!rx_dv) begin
-              state     <= RX_IDLE;
-              frame_bad <= 1'b1;
+              state <= RX_IDLE;
             end else if (rx_er || rx_data != 8'h55) begin
               state <= RX_DISCARD;
             end
@@ -124,22 +114,10 @@ module mce_mac_rx #(
               if (length == TYPE_LOW && rx_data != 8'hB5) type_ok <= 1'b0;
             end else begin
               state <= RX_IDLE;
-              if (!frame_ok) begin
-                frame_bad <= 1'b1;
-              end else if (!slot_free) begin
-                frame_overflow <= 1'b1;
-              end else begin
-                frame_good <= 1'b1;
-                wr_ptr     <= wr_ptr + 1'b1;
-                wr_gray    <= to_gray(wr_ptr + 1'b1);
-              end
             end
 
           RX_DISCARD:
-            if (!rx_dv) begin
-              state     <= RX_IDLE;
-              frame_bad <= 1'b1;
-            end
+            if (!rx_dv) state <= RX_IDLE;
 
           default:
             state <= RX_SKIP;
@@ -148,18 +126,48 @@ module mce_mac_rx #(
     end
   end
 
+  // frame end, where no frame can start because RX_DV is low
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      wr_ptr         <= '0;
+      wr_gray        <= '0;
+      frame_good     <= 1'b0;
+      frame_bad      <= 1'b0;
+      frame_overflow <= 1'b0;
+    end else begin
+      frame_good     <= 1'b0;
+      frame_bad      <= 1'b0;
+      frame_overflow <= 1'b0;
+
+      if (!rx_dv && (state == RX_PREAMBLE || state == RX_DISCARD)) begin
+        frame_bad <= 1'b1;
+      end else if (!rx_dv && state == RX_FRAME) begin
+        if (!frame_ok) begin
+          frame_bad <= 1'b1;
+        end else if (!slot_free) begin
+          frame_overflow <= 1'b1;
+        end else begin
+          frame_good <= 1'b1;
+          wr_ptr     <= wr_ptr + 1'b1;
+          wr_gray    <= to_gray(wr_ptr + 1'b1);
+        end
+      end
+    end
+  end
+
   // Message byte flags are registered one byte ahead to keep the length
-  // compare out of the buffer write path.
+  // compare out of the buffer write path. They are cleared outside a frame,
+  // which covers its start without the SFD compare.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       message_byte   <= 1'b0;
       message_middle <= 1'b0;
       message_last   <= 1'b0;
-    end else if (start_frame) begin
+    end else if (state != RX_FRAME) begin
       message_byte   <= 1'b0;
       message_middle <= 1'b0;
       message_last   <= 1'b0;
-    end else if (state == RX_FRAME && rx_dv) begin
+    end else if (rx_dv) begin
       message_byte   <= length >= MESSAGE_FIRST - 1'b1 && length < MESSAGE_LAST;
       message_middle <= length == MESSAGE_MIDDLE - 1'b1;
       message_last   <= length == MESSAGE_LAST - 1'b1;
