@@ -95,10 +95,9 @@ module mce_walker #(
       .count (queue_count[k])
     );
 
-    // the chain read goes first, and the lane takes only the level of a chain read
-    assign wc[k]        = {chains_pending[k], WALKER, queue_out[k][43:24],
-                           chains_pending[k] ? 12'd0 : queue_out[k][23:12],
-                           queue_out[k][11:0], session};
+    // the chain read goes first
+    assign wc[k]        = chains_pending[k] ? {2'b10 | 2'(WALKER), 44'd0, session}
+                                            : {2'b00 | 2'(WALKER), queue_out[k], session};
     assign wc_valid[k]  = busy && (chains_pending[k] || queue_valid[k]);
     assign queue_pop[k] = busy && !chains_pending[k] && queue_valid[k] && wc_ready[k];
 
@@ -126,6 +125,7 @@ module mce_walker #(
   end
 
   // next read, round robin over the chains
+  // the first ready chain at or after pick_next, else the first ready chain
   logic [CHAINS-1:0] read_ok, read_late;
 
   always_comb begin

@@ -323,7 +323,8 @@ static void tick() {
     if (q.session != walk.session) fail("request of lane %d for session %d, the walk is of %d", k, q.session, walk.session);
     if (q.chains) {
       if (lanes[k].chain_read_seen) fail("second chain read to lane %d", k);
-      if (q.level != 0) fail("chain read to lane %d carries level %03x", k, q.level);
+      if (q.node != 0 || q.level != 0 || q.tag != 0)
+        fail("chain read to lane %d carries node %u, level %03x, tag %03x", k, q.node, q.level, q.tag);
       lanes[k].chain_read_seen = true;
     } else {
       if (!lanes[k].chain_read_seen) fail("walker cancel to lane %d before its chain read", k);
