@@ -166,9 +166,9 @@ reset synchronizers of those clocks and the transmit side's address
 synchronizers, which the transmit reset clears. A cell is named after a net
 that it drives, and much of each MAC's logic on the PHY clocks (the record
 register, the record FIFO's read side, the source side of the taken event and
-parts of the receiver) drives nets named after the FIFO, the event or the
+parts of the receiver) drove nets named after the FIFO, the event or the
 MAC's ports. The names alone covered 3,124 of the 7,239 such cells at commit
-428fb56, and the placer drew the others towards the core, where they were the
+428fb56, before the FIFO was replaced by a held record register, and the placer drew the others towards the core, where they were the
 worst clk_tx paths (see the run records Variant A routed and Variant A with
 the shell paths fixed). The script therefore also
 assigns every flip-flop of ``g_link[n]`` clocked by ``rgmii_rxc[n]`` or
@@ -179,7 +179,7 @@ the logic named after it in the ports. Left free, link 4's
 transmit reset synchronizer was placed between the MACs and link 3's address
 synchronizers in the middle of the die, and each was the worst clk_tx path of
 a routed run (see the run record Variant A routed). The record
-FIFOs, the link status synchronizers and the shared transmit reset connect the
+crossings, the link status synchronizers and the shared transmit reset connect the
 MACs of both sides to the core, and boxing whole MACs stretched those paths
 across the die. The SRAM region covers the lower band of the SRAM pins and
 keeps the capture, reset and ECC logic there, and the two half regions keep

@@ -595,8 +595,9 @@ Each order port's MAC delivers messages to the core in clk_core as one 256-bit
 transfer (``rx_msg_valid``, ``rx_msg_ready``, ``rx_msg_data``) with payload byte
 0 in bits [255:248]. The MAC buffers a whole frame and releases it only when the
 FCS is good (store and forward). It also gives ``link_up`` (in-band status,
-RGMII receive data during the inter-frame gap), ``rx_clock_alive`` and counters
-of good, bad-FCS and dropped frames, synchronized to clk_core.
+RGMII receive data during the inter-frame gap) and ``rx_clock_alive``,
+synchronized to clk_core, and a pulse for each good, bad and dropped frame,
+which the register unit counts.
 
 Transmitted records
 -------------------
