@@ -498,7 +498,10 @@ Every Gray bus must arrive with a skew below one period of the faster clock
 
 Out of context (``tests/unit/mac/timing.sh``, the receive clock and clk_tx
 constrained to 166 MHz and clk_core to 120 MHz), one order link reaches the
-following with the taken event and the take registered.
+following at commit 20c5b26, with the record register and the toggled events.
+The worst clk_core path on every seed is the message buffer's block RAM
+output (4.26 ns clock-to-out) into ``rx_msg_data``, and the worst receive
+clock path runs from the IDDRX1F outputs through the framer's byte compares.
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +511,17 @@ following with the taken event and the take registered.
      - clk_tx MHz
      - clk_core MHz
    * - 1
-     - 217.8
-     - 220.2
-     - 172.6
+     - 216.6
+     - 241.9
+     - 170.6
    * - 2
-     - 210.7
-     - 221.3
-     - 189.1
+     - 211.8
+     - 230.1
+     - 172.5
+   * - 3
+     - 219.5
+     - 237.0
+     - 183.1
 
 Verification
 ------------
@@ -524,7 +531,10 @@ data link from the same RGMII model, with the receive clock at +100 ppm and at
 -100 ppm against clk_core and clk_tx under Icarus, and at 0 ppm under Verilator
 with timing. Receive data changes 2 ns ahead of each receive clock edge. The
 transmit side is sampled 2 ns after each TXC edge and every frame is checked
-against a bit-serial CRC that shares no code with ``mce_crc32``.
+against a bit-serial CRC that shares no code with ``mce_crc32``. The
+testbench counts the ``frame_event`` pulses into ``rx_good``, ``rx_bad``,
+``rx_overflow`` and ``tx_frames`` as the register unit does, with a clear
+input of its own.
 
 .. list-table:: Unit testbench cases
    :header-rows: 1
@@ -560,8 +570,8 @@ against a bit-serial CRC that shares no code with ``mce_crc32``.
 
 ``make mutants`` plants 37 faults, one at a time, in copies of the RTL and the
 I/O cell models (checks, constants, resets, crossings, the status filter, the
-clock monitor, the frame builder, the held-record count and both DDR models),
-and fails unless the check meant for each one reports it. All 37 are caught. Not covered by the
-testbench: counter saturation, a clear in the cycle of an event, an address
-change during traffic, and the timing budgets above, which no simulation
-checks.
+clock monitor, the frame builder, the held-record flag and both DDR models),
+and fails unless the check meant for each one reports it. All 37 are caught. Counter
+saturation and a clear during a stream of events are covered by the register
+unit's testbench (``tests/unit/shell``). Not covered: an address change
+during traffic, and the timing budgets above, which no simulation checks.

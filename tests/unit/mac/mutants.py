@@ -16,6 +16,7 @@ SOURCES = [
     "rtl/shell/mce_mac_rx.sv",
     "rtl/shell/mce_mac_tx.sv",
     "rtl/shell/mce_mac.sv",
+    "tb/sim/FD1S3DX.sv",
     "tb/sim/IDDRX1F.sv",
     "tb/sim/ODDRX1F.sv",
     "tb/sim/DELAYG.sv",
