@@ -214,30 +214,17 @@ module mce_freelist #(
     end
   end
 
-  // Requests address word 0 and write only a link and a tag, so the fifo
-  // keeps just those fields.
-  logic [19:0] request_word, queued_word;
-  logic [19:0] request_node, queued_node;
-  logic [11:0] request_tag, queued_tag;
-
-  assign request_word = request_addr[20:1];
-  assign request_node = request_wdata[43:24];
-  assign request_tag  = request_wdata[11:0];
-
-  mce_fifo #(.WIDTH(53), .DEPTH(8)) u_request (
+  mce_fifo #(.WIDTH(86), .DEPTH(8)) u_request (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (request_push),
     .in_ready  (request_space),
-    .in_data   ({request_write, request_word, request_node, request_tag}),
+    .in_data   ({request_write, request_addr, request_wdata}),
     .out_valid (sram_req_valid),
     .out_ready (sram_req_ready),
-    .out_data  ({sram_req_write, queued_word, queued_node, queued_tag}),
+    .out_data  ({sram_req_write, sram_req_addr, sram_req_wdata}),
     .count     (request_count)
   );
-
-  assign sram_req_addr  = {queued_word, 1'b0};
-  assign sram_req_wdata = {20'd0, queued_node, 12'd0, queued_tag};
 
   // Room for four requests covers the spill writes still in the read
   // pipeline and a head read pushed meanwhile.
@@ -431,7 +418,7 @@ module mce_freelist #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{sram_rsp_rdata[63:44], sram_rsp_rdata[23:12], sram_rsp_corrected, reg_write, reg_wdata,
-                    request_space, lane_count, lane_space, request_addr[0], request_wdata[63:44], request_wdata[23:12]};
+                    request_space, lane_count, lane_space};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // registers
