@@ -412,6 +412,12 @@ and the stored word counts as zero until the next turn. While the core is in
 reset, every counter reads as zero, and the block RAM needs no clearing after
 power-up for the same reason.
 
+The host port testbench (``tests/unit/shell``) counts the events in a model
+of its own and reads the counters over SPI: every counter after reset and
+after a core reset, bad frame events on every cycle and the others a turn
+apart, a read while events arrive, a clear in the middle of a stream of
+events, and saturation from a count placed in the block RAM at its turn.
+
 MDIO
 ----
 
