@@ -123,13 +123,12 @@ module mce_lane_nodes #(
     E_TABLES,
     E_WRITE,
     E_EMIT,
-    E_ADJUST,
     E_FREE,
     E_DONE,
     E_INS_2,
     E_CH_0, E_CH_1, E_CH_2, E_CH_3, E_CH_4, E_CH_6, E_CH_7, E_CH_8,
-    E_CX_0, E_CX_1, E_CX_3, E_CX_4, E_CX_REJ,
-    E_WC_0, E_WC_1, E_WC_3, E_WC_4, E_WC_5, E_WC_6,
+    E_CX_0, E_CX_1, E_CX_3, E_CX_REJ,
+    E_WC_0, E_WC_1, E_WC_3, E_FINISH, E_WC_5, E_WC_6,
     E_RT_0, E_RT_1,
     E_JR_1, E_JR_2, E_JR_3, E_JR_4,
     E_PR_0, E_PR_1, E_PR_2, E_PR_3, E_PR_4, E_PR_5
@@ -219,6 +218,9 @@ module mce_lane_nodes #(
   logic [11:0] free_tag_pending;
   record_t     emit_record;
   logic        second_fill;
+  logic        fin_record;
+  logic        finish;
+  logic        head_node_ok;
 
   // pro-rata pass over the queue from its head to the tail it had when the pass began
   logic        pass_prorata;
@@ -253,7 +255,34 @@ module mce_lane_nodes #(
   logic [ENTRIES-1:0][1:0] entry_state;
   logic [ENTRIES-1:0] entry_pin;
   logic [ENTRIES-1:0] entry_drop;
+  logic [ENTRIES-1:0] entry_hint;
+  logic [ENTRIES-1:0] entry_links;
   logic [63:0] entry_data [ENTRIES];
+
+  // hints, looked up when no slot needs the lookups: the word 1 of each cancel and walker cancel as it enters
+  // the work queue, then the queue neighbours that word names. they only read, take no pin, and are dropped
+  // rather than waited for.
+  localparam int HINT_READS = 4;
+
+  logic        hint_push;
+  logic        hint_out_valid;
+  logic [19:0] hint_out_node;
+  logic [2:0]  hint_count;
+  logic        hint_pop;
+  logic        link_prev_valid, link_next_valid;
+  logic [19:0] link_prev_node, link_next_node;
+  logic        hint_allowed;
+  logic        hint_any;
+  logic [1:0]  hint_source;
+  logic [19:0] hint_node;
+  logic        lookup_hint;
+  logic [1:0]  lookup_source;
+  logic        hint_done;
+  logic        hint_drop;
+  logic        hint_yield;
+  logic [2:0]  hint_reads;
+  logic        links_load;
+  logic [63:0] links_word;
 
   // a lookup takes two cycles, compare then act, and the next slot is picked in the act cycle
   logic [1:0]  lookup_phase;
@@ -410,8 +439,8 @@ module mce_lane_nodes #(
     end else begin
       req_room_any <= req_count <= 4'd6;
       req_room_fix <= req_count <= 4'd5;
-      lookup_wonly <= slot_wonly[lookup_slot];
-      lookup_post  <= item.kind == W_INSERT && lookup_slot == 3'(S_CPREV);
+      lookup_wonly <= !lookup_hint && slot_wonly[lookup_slot];
+      lookup_post  <= !lookup_hint && item.kind == W_INSERT && lookup_slot == 3'(S_CPREV);
       lookup_fix   <= lookup_match[fix_entry];
       if (fix_done) fix_valid <= 1'b0;
       if (lookup_act && fix_post) begin
@@ -472,7 +501,8 @@ module mce_lane_nodes #(
   );
 
   // one pick serves the lookups and the writes, leaving out the slot that is being looked up or written. an
-  // insert knows its writes before its lookups end, so it moves on to the writes from its last lookup.
+  // insert knows its writes before its lookups end, so it moves on to the writes from its last lookup, and a
+  // walker cancel picks its first write in the cycle that its words are in.
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] need_rest;
   logic [SLOTS-1:0] dirty_rest;
@@ -488,10 +518,10 @@ module mce_lane_nodes #(
     pick_index = '0;
     for (int k = 0; k < SLOTS; k++) begin
       slot_busy[k]  = slot_state[k] == SL_NEED || slot_state[k] == SL_WAIT;
-      need_rest[k]  = slot_state[k] == SL_NEED && !(lookup_phase != 2'd0 && lookup_slot == 3'(k));
+      need_rest[k]  = slot_state[k] == SL_NEED && !(lookup_phase != 2'd0 && !lookup_hint && lookup_slot == 3'(k));
       dirty_rest[k] = slot_dirty[k] && !(lookup_phase[1] && lookup_slot == 3'(k));
     end
-    pick_write = state == E_WRITE || (state == E_INS_2 && need_none);
+    pick_write = state == E_WRITE || (state == E_INS_2 && need_none) || (state == E_WC_3 && slot_busy == '0);
     for (int k = SLOTS - 1; k >= 0; k--) begin
       if (pick_write ? dirty_rest[k] : need_rest[k]) begin
         pick_any   = 1'b1;
@@ -500,6 +530,12 @@ module mce_lane_nodes #(
     end
     pick_addr  = {slot_node[pick_index == 3'(S_W0) ? 3'(S_W1) : pick_index], pick_index[0]};
     fetch_done = slot_busy == '0;
+
+    // hints go whenever no slot needs the lookups and no write does, the items' own words first
+    hint_allowed = !pick_write && hint_reads != 3'(HINT_READS);
+    hint_source  = hint_out_valid ? 2'd0 : link_next_valid ? 2'd2 : 2'd1;
+    hint_node    = hint_out_valid ? hint_out_node : link_next_valid ? link_next_node : link_prev_node;
+    hint_any     = hint_allowed && (link_prev_valid || link_next_valid || hint_out_valid);
   end
 
   // no slot is marked for a lookup while an insert waits for its last ones, so this may be a cycle old
@@ -508,16 +544,21 @@ module mce_lane_nodes #(
     else        need_none <= need_rest == '0;
   end
 
-  // the next slot is taken when the lookups are idle and when a lookup or a write has gone
+  // the next slot is taken when the lookups are idle and when a lookup or a write has gone, and a hint when
+  // no slot is
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_slot <= '0;
-      lookup_addr <= '0;
-      write_entry <= '0;
-    end else if (lookup_phase == 2'd0 || lookup_act || write_push) begin
-      lookup_slot <= pick_index;
-      lookup_addr <= pick_addr;
-      write_entry <= slot_entry[pick_index];
+      lookup_slot   <= '0;
+      lookup_addr   <= '0;
+      lookup_hint   <= 1'b0;
+      lookup_source <= '0;
+      write_entry   <= '0;
+    end else if (lookup_phase == 2'd0 || lookup_act || write_push || hint_drop || hint_yield) begin
+      lookup_slot   <= pick_index;
+      lookup_addr   <= pick_any ? pick_addr : {hint_node, 1'b1};
+      lookup_hint   <= !pick_any;
+      lookup_source <= hint_source;
+      write_entry   <= slot_entry[pick_index];
     end
   end
 
@@ -630,6 +671,8 @@ module mce_lane_nodes #(
       entry_state <= '0;
       entry_pin   <= '0;
       entry_drop  <= '0;
+      entry_hint  <= '0;
+      entry_links <= '0;
       victim_ptr  <= '0;
     end else begin
       if (entry_alloc) victim_ptr <= victim_index + 4'd1;
@@ -637,19 +680,67 @@ module mce_lane_nodes #(
         if (rsp_read && rsp_entry == 4'(e)) begin
           entry_state[e] <= CE_VALID;
           entry_drop[e]  <= 1'b0;
+          entry_hint[e]  <= 1'b0;
+          entry_links[e] <= 1'b0;
         end
         if (entry_alloc && victim_index == 4'(e)) begin
           entry_addr[e]  <= lookup_addr;
           entry_state[e] <= lookup_wonly ? CE_VALID : CE_PENDING;
-          entry_pin[e]   <= 1'b1;
+          entry_pin[e]   <= !lookup_hint;
           entry_drop[e]  <= 1'b0;
+          entry_hint[e]  <= lookup_hint;
+          entry_links[e] <= lookup_hint && lookup_source == 2'd0;
         end
         if (lookup_act && lookup_hit && lookup_index == 4'(e)) begin
-          entry_pin[e] <= 1'b1;
+          if (!lookup_hint) entry_pin[e] <= 1'b1;
+          if (lookup_hint && lookup_source == 2'd0 && entry_state[e] == CE_PENDING) entry_links[e] <= 1'b1;
           if (lookup_wonly && entry_state[e] == CE_PENDING) entry_drop[e] <= 1'b1;
         end
         if (entry_unpin) entry_pin[e] <= 1'b0;
       end
+    end
+  end
+
+  // admission hints
+  assign hint_push = work_valid && (work_in.kind == W_WCANCEL || work_in.kind == W_CANCEL) && work_in.node != 20'd0
+                     && work_in.node <= node_limit && work_in.tag[1:0] == 2'(LANE);
+  assign hint_done  = (lookup_act || hint_drop) && lookup_hint;
+  assign hint_yield = !halted && !init_busy && lookup_phase == 2'd1 && lookup_hint && pick_any;
+  assign hint_pop   = hint_done && lookup_source == 2'd0;
+
+  mce_fifo #(.WIDTH(20), .DEPTH(4)) u_hints (
+    .clk, .rst_n,
+    .in_valid (hint_push), .in_ready (), .in_data (work_in.node),
+    .out_valid (hint_out_valid), .out_ready (hint_pop), .out_data (hint_out_node),
+    .count (hint_count)
+  );
+
+  // neighbour hints, from the word of an admission hint when it is read or found valid
+  assign links_load = (rsp_read && entry_links[rsp_entry] && !entry_drop[rsp_entry] && !rsp_bad_q)
+                   || (lookup_act && lookup_hint && lookup_source == 2'd0 && lookup_hit
+                       && entry_state[lookup_index] == CE_VALID);
+  assign links_word = rsp_read ? rsp_data_q : cache_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_prev_valid <= 1'b0;
+      link_next_valid <= 1'b0;
+      link_prev_node  <= '0;
+      link_next_node  <= '0;
+      hint_reads      <= '0;
+    end else begin
+      if (hint_done && lookup_source == 2'd1) link_prev_valid <= 1'b0;
+      if (hint_done && lookup_source == 2'd2) link_next_valid <= 1'b0;
+      if (links_load && !link_prev_valid && w_prev(links_word) != 20'd0) begin
+        link_prev_valid <= 1'b1;
+        link_prev_node  <= w_prev(links_word);
+      end
+      if (links_load && !link_next_valid && w_next(links_word) != 20'd0) begin
+        link_next_valid <= 1'b1;
+        link_next_node  <= w_next(links_word);
+      end
+      hint_reads <= hint_reads + 3'((entry_alloc && lookup_hint) ? 1 : 0)
+                               - 3'((rsp_read && entry_hint[rsp_entry]) ? 1 : 0);
     end
   end
 
@@ -693,6 +784,7 @@ module mce_lane_nodes #(
       free_tag_pending  <= '0;
       emit_record    <= '0;
       second_fill    <= 1'b0;
+      fin_record     <= 1'b0;
       pass_prorata   <= 1'b0;
       pass_second    <= 1'b0;
       pass_head      <= '0;
@@ -735,14 +827,18 @@ module mce_lane_nodes #(
       if (write_push || fix_done) writes_pushed <= writes_pushed + 16'd1;
 
       // lookups run beside the sequencer, which waits for them where it needs the words
-      if (!halted && !init_busy && state != E_WRITE) begin
+      if (!halted && !init_busy && (state != E_WRITE || lookup_hint)) begin
         case (lookup_phase)
           2'd0: begin
             if (pick_any) lookup_phase <= pick_write ? 2'd3 : 2'd1;
+            else if (hint_any) lookup_phase <= 2'd1;
           end
-          2'd1: lookup_phase <= 2'd2;
+          // a slot takes the lookup from a hint that has not been compared yet
+          2'd1: lookup_phase <= hint_yield ? (pick_write ? 2'd3 : 2'd1) : 2'd2;
           default: begin
-            if (lookup_act) begin
+            if (hint_drop || (lookup_act && lookup_hint)) begin
+              lookup_phase <= pick_any ? (pick_write ? 2'd3 : 2'd1) : hint_any ? 2'd1 : 2'd0;
+            end else if (lookup_act) begin
               slot_entry[lookup_slot] <= lookup_hit ? lookup_index : victim_index;
               if (lookup_wonly) begin
                 // a new word takes its entry now and is written before the item ends
@@ -757,7 +853,7 @@ module mce_lane_nodes #(
               end else begin
                 slot_state[lookup_slot] <= SL_WAIT;
               end
-              lookup_phase <= !pick_any ? 2'd0 : pick_write ? 2'd3 : 2'd1;
+              lookup_phase <= pick_any ? (pick_write ? 2'd3 : 2'd1) : hint_any ? 2'd1 : 2'd0;
             end
           end
         endcase
@@ -805,7 +901,11 @@ module mce_lane_nodes #(
                   state      <= E_TABLES;
                 end
                 W_CANCEL:  state <= E_CX_0;
-                W_WCANCEL: state <= E_WC_0;
+                W_WCANCEL: begin
+                  slot_node[S_W1]  <= work_head.node;
+                  slot_state[S_W1] <= head_node_ok ? SL_NEED : SL_NONE;
+                  state            <= E_WC_0;
+                end
                 W_RETIRE:  state <= E_RT_0;
                 W_CHAINS: begin
                   table_last <= 3'd5;
@@ -843,9 +943,10 @@ module mce_lane_nodes #(
             if (table_step == table_last) state <= ret_state;
           end
 
-          // write every changed word to the cache and the sram, one a cycle
+          // write every changed word to the cache and the sram, one a cycle, once a hint lookup in flight has
+          // ended
           E_WRITE: begin
-            if (lookup_phase != 2'd3) begin
+            if (lookup_phase == 2'd0) begin
               lookup_phase <= 2'd3;
               if (!pick_any) begin
                 lookup_phase <= 2'd0;
@@ -858,10 +959,6 @@ module mce_lane_nodes #(
 
           E_EMIT: begin
             if (rec_ready) state <= after_emit;
-          end
-
-          E_ADJUST: begin
-            if (adj_in_ready) state <= state_e'(do_free ? E_FREE : E_IDLE);
           end
 
           E_FREE: begin
@@ -1033,23 +1130,19 @@ module mce_lane_nodes #(
               slot_link[S_QNEXT] <= node_qprev;
               slot_dirty[S_QNEXT] <= 1'b1;
             end
-            adj_qty          <= slot_data[S_W1][23:8];
-            adj_level        <= item.level;
-            adj_walker       <= 1'b0;
-            slot_data[S_W1]  <= {40'd0, slot_data[S_W1][23:2], NODE_FREE};
-            slot_dirty[S_W1] <= 1'b1;
-            ret_state        <= E_CX_4;
-            state            <= E_WRITE;
-          end
-
-          E_CX_4: begin
-            emit_record <= make_record(REC_CANCEL, item.session, CX_CLIENT,
-                                       {item.node, item.tag, adj_qty, 16'd0});
+            adj_qty           <= slot_data[S_W1][23:8];
+            adj_level         <= item.level;
+            adj_walker        <= 1'b0;
+            emit_record       <= make_record(REC_CANCEL, item.session, CX_CLIENT,
+                                             {item.node, item.tag, slot_data[S_W1][23:8], 16'd0});
+            fin_record        <= 1'b1;
             free_node_pending <= item.node;
             free_tag_pending  <= item.tag;
             do_free           <= 1'b1;
-            after_emit        <= E_ADJUST;
-            state             <= E_EMIT;
+            slot_data[S_W1]   <= {40'd0, slot_data[S_W1][23:2], NODE_FREE};
+            slot_dirty[S_W1]  <= 1'b1;
+            ret_state         <= E_FINISH;
+            state             <= E_WRITE;
           end
 
           E_CX_REJ: begin
@@ -1059,79 +1152,69 @@ module mce_lane_nodes #(
             adj_level   <= '0;
             adj_walker  <= 1'b0;
             do_free     <= 1'b0;
-            after_emit  <= E_ADJUST;
-            state       <= E_EMIT;
+            fin_record  <= 1'b1;
+            state       <= E_FINISH;
           end
 
           // A walker cancel never touches word 0. The walker took the level and tag from that word, and the
-          // chain links stay as they are for the walker to follow.
+          // chain links stay as they are for the walker to follow. The word 1 lookup starts as the item is
+          // taken, unless the node is a fault.
           E_WC_0: begin
-            slot_node[S_W1]  <= item.node;
-            adj_qty          <= '0;
-            adj_level        <= item.level;
-            adj_walker       <= 1'b1;
-            do_free          <= 1'b0;
-            answer_outcome   <= WA_FAULT;
-            if (item.node == 20'd0 || item.node > node_limit || item.tag[1:0] != 2'(LANE)) begin
+            adj_qty           <= '0;
+            adj_level         <= item.level;
+            adj_walker        <= 1'b1;
+            do_free           <= 1'b0;
+            fin_record        <= 1'b0;
+            free_node_pending <= item.node;
+            free_tag_pending  <= item.tag;
+            answer_outcome    <= WA_FAULT;
+            if (slot_state[S_W1] == SL_NONE) begin
               walker_faults <= walker_faults + 16'd1;
-              state         <= E_ADJUST;
+              state         <= E_FINISH;
             end else begin
-              slot_state[S_W1] <= SL_NEED;
-              state            <= E_WC_1;
+              state <= E_WC_1;
             end
           end
 
+          // no table read: the queue entry and the journal entry have been at the read ports since the item
+          // was taken, and only an end of the queue or a journal node uses them
           E_WC_1: if (fetch_done) begin
-            node_state <= slot_data[S_W1][1:0];
+            node_state    <= slot_data[S_W1][1:0];
+            queue_entry   <= queue_rdata;
+            journal_entry <= chain_rdata[59:20];
             if (slot_data[S_W1][7:2] != item.session || slot_data[S_W1][1:0] == NODE_FREE) begin
               walker_faults <= walker_faults + 16'd1;
-              state         <= E_ADJUST;
+              state         <= E_FINISH;
             end else begin
               answer_outcome      <= walker_outcome_e'(slot_data[S_W1][1:0] == NODE_RESTING ? WA_CANCELLED : WA_JOURNAL);
               slot_node[S_QPREV]  <= node_qprev;
               slot_state[S_QPREV] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qprev != 20'd0) ? SL_NEED : SL_NONE;
+              slot_link[S_QPREV]  <= node_qnext;
+              slot_dirty[S_QPREV] <= slot_data[S_W1][1:0] != NODE_FILLED && node_qprev != 20'd0;
               slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= (slot_data[S_W1][1:0] != NODE_FILLED && node_qnext != 20'd0) ? SL_NEED : SL_NONE;
-              table_step    <= '0;
-              table_last    <= 3'd5;
-              table_session <= item.session;
-              ret_state     <= E_WC_3;
-              state         <= E_TABLES;
+              slot_link[S_QNEXT]  <= node_qprev;
+              slot_dirty[S_QNEXT] <= slot_data[S_W1][1:0] != NODE_FILLED && node_qnext != 20'd0;
+              slot_dirty[S_W1]    <= slot_data[S_W1][1:0] == NODE_RESTING;
+              state               <= E_WC_3;
             end
           end
 
           E_WC_3: if (fetch_done) begin
-            if (slot_state[S_QPREV] == SL_HAVE) begin
-              slot_link[S_QPREV] <= node_qnext;
-              slot_dirty[S_QPREV] <= 1'b1;
-            end
-            if (slot_state[S_QNEXT] == SL_HAVE) begin
-              slot_link[S_QNEXT] <= node_qprev;
-              slot_dirty[S_QNEXT] <= 1'b1;
-            end
-            adj_qty <= node_state == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8];
-            if (node_state == NODE_RESTING) begin
-              slot_data[S_W1]  <= {40'd0, slot_data[S_W1][23:2], NODE_FREE};
-              slot_dirty[S_W1] <= 1'b1;
-            end
-            ret_state <= E_WC_4;
+            adj_qty     <= node_state == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8];
+            do_free     <= node_state == NODE_RESTING;
+            fin_record  <= node_state != NODE_FILLED && !silent(item_kill);
+            emit_record <= make_record(REC_CANCEL, item.session, {5'd0, item_kill[2:0]},
+                                       {item.node, item.tag, node_state == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8],
+                                        16'd0});
+            // the queue entry is written from the links in this cycle, and the word only from the next
+            if (node_state == NODE_RESTING) slot_data[S_W1] <= {40'd0, slot_data[S_W1][23:2], NODE_FREE};
+            ret_state <= state_e'(node_state == NODE_RESTING ? E_FINISH : E_WC_5);
             state     <= E_WRITE;
           end
 
-          E_WC_4: begin
-            free_node_pending <= item.node;
-            free_tag_pending  <= item.tag;
-            do_free           <= node_state == NODE_RESTING;
-            emit_record <= make_record(REC_CANCEL, item.session, {5'd0, item_kill[2:0]},
-                                       {item.node, item.tag, adj_qty, 16'd0});
-            after_emit  <= state_e'(node_state == NODE_RESTING ? E_ADJUST : E_WC_5);
-            if (node_state == NODE_FILLED)
-              state <= E_WC_5;
-            else if (silent(item_kill))
-              state <= state_e'(node_state == NODE_RESTING ? E_ADJUST : E_WC_5);
-            else
-              state <= E_EMIT;
-          end
+          // record, adjustment and free of a cancel or walker cancel leave together
+          E_FINISH: if (finish) state <= E_IDLE;
 
           // traded since the barrier, so the node joins the session's journal
           E_WC_5: begin
@@ -1149,7 +1232,7 @@ module mce_lane_nodes #(
             slot_data[S_W1]  <= {journal_entry[19:0], 20'd0, adj_qty, item.session, NODE_JOURNAL};
             slot_dirty[S_W1] <= 1'b1;
             journal_entry    <= {journal_entry[39:20] == 20'd0 ? item.node : journal_entry[39:20], item.node};
-            ret_state        <= E_ADJUST;
+            ret_state        <= E_FINISH;
             state            <= E_WRITE;
           end
 
@@ -1359,10 +1442,14 @@ module mce_lane_nodes #(
   // engine outputs
   assign work_pop = !halted && !init_busy && state == E_IDLE && work_out_valid
                     && !(work_head.kind == W_BARRIER && fix_valid);
-  assign rec_valid = state == E_EMIT && !halted && !init_busy;
+  assign head_node_ok = work_head.node != 20'd0 && work_head.node <= node_limit && work_head.tag[1:0] == 2'(LANE);
+  assign finish    = !halted && !init_busy && state == E_FINISH && (!fin_record || rec_ready) && adj_in_ready
+                     && (!do_free || free_in_ready);
+  assign rec_valid = !halted && !init_busy && (state == E_EMIT || (state == E_FINISH && fin_record && adj_in_ready
+                                                                   && (!do_free || free_in_ready)));
   assign rec_data  = emit_record;
-  assign adj_push  = state == E_ADJUST && !halted && !init_busy;
-  assign free_push = state == E_FREE && !halted && !init_busy;
+  assign adj_push  = finish;
+  assign free_push = (state == E_FREE && !halted && !init_busy) || (finish && do_free);
 
   always_comb begin
     req_push   = 1'b0;
@@ -1396,8 +1483,9 @@ module mce_lane_nodes #(
   end
 
   assign read_push  = lookup_act && !lookup_hit && !lookup_wonly;
-  assign lookup_act = !halted && !init_busy && state != E_WRITE && lookup_phase == 2'd2 && !rsp_read && !fix_block
-                      && (lookup_hit || (victim_found && (lookup_wonly || req_room)));
+  assign lookup_act = !halted && !init_busy && (state != E_WRITE || lookup_hint) && lookup_phase == 2'd2 && !rsp_read
+                      && !fix_block && (lookup_hit || (victim_found && (lookup_wonly || req_room)));
+  assign hint_drop  = !halted && !init_busy && lookup_phase == 2'd2 && !rsp_read && !lookup_act && lookup_hint;
 
   // pro-rata shares
   // one lot below the total always goes to the head node, as in a chase, so it takes no pass
@@ -1406,7 +1494,8 @@ module mce_lane_nodes #(
   assign share_start    = work_pop && head_prorata;
   assign share_in       = !halted && !init_busy && state == E_PR_2 && fetch_done && !pass_second && share_ready;
   assign pass_state     = PRORATA && state >= E_PR_0 && state <= E_PR_5;
-  assign prefetch_busy  = slot_state[S_QNEXT] == SL_NEED || slot_state[S_CPREV] == SL_NEED || lookup_phase != 2'd0;
+  assign prefetch_busy  = slot_state[S_QNEXT] == SL_NEED || slot_state[S_CPREV] == SL_NEED
+                          || (lookup_phase != 2'd0 && !lookup_hint);
   assign queue_unlinked = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
                            node_qnext == 20'd0 ? node_qprev : queue_entry[19:0]};
 
@@ -1459,6 +1548,7 @@ module mce_lane_nodes #(
     chain_raddr = {1'b0, table_session, item.kind == W_INSERT ? chain_pick : chain_hit[1:0]};
     if (state == E_TABLES && table_step <= 3'd3) chain_raddr = {1'b0, table_session, table_step[1:0]};
     if (state == E_TABLES && table_step == 3'd4) chain_raddr = {3'b100, table_session};
+    if (item.kind == W_WCANCEL) chain_raddr = {3'b100, item.session};
     if (work_pop) chain_raddr = {1'b0, work_head.session, 2'd0};
 
     queue_we_next    = 1'b0;
@@ -1526,8 +1616,8 @@ module mce_lane_nodes #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{work_in, work_room, req_in_ready, track_out_valid, track_count, free_wait[14:0], free_count,
-                    adj_count};
+  assign unused = ^{work_in, work_room, hint_count, req_in_ready, track_out_valid, track_count, free_wait[14:0],
+                    free_count, adj_count};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -1466,8 +1466,10 @@ static void test_random_kill(int seed, int reason, bool require_journal = true) 
     // journal is never empty whatever the commit timing
     order(1, 17, 52, 1, 12, 2);
     chain_read(victim, seed & 1);
-    for (int i = 0; i < 20000 && answers.size() < first + 4; i++) {
-      if (r() % 2) traffic(1, false);
+    // A walker request issues only in a cycle that no port takes, and this traffic saturates the lane, so it
+    // stops after 4,000 cycles and the chain read is waited for until the backlog has drained.
+    for (int i = 0; i < 400000 && answers.size() < first + 4; i++) {
+      if (i < 4000 && r() % 2) traffic(1, false);
       tick();
     }
     if (answers.size() < first + 4) fail("chain read not answered");
