@@ -259,22 +259,25 @@ module mce_lane_nodes #(
   logic [ENTRIES-1:0] entry_links;
   logic [63:0] entry_data [ENTRIES];
 
-  // hints, looked up when no slot needs the lookups: the word 1 of each cancel and walker cancel as it enters
-  // the work queue, then the queue neighbours that word names. they only read, take no pin, and are dropped
+  // hints, looked up when no slot needs the lookups: the words of each cancel and walker cancel as it enters
+  // the work queue, then the neighbours that those words name. they only read, take no pin, and are dropped
   // rather than waited for.
   localparam int HINT_READS = 4;
 
   logic        hint_push;
   logic        hint_out_valid;
   logic [19:0] hint_out_node;
+  logic        hint_out_both;
+  logic        hint_half, hint_half_next;
   logic [2:0]  hint_count;
   logic        hint_pop;
   logic        link_prev_valid, link_next_valid;
-  logic [19:0] link_prev_node, link_next_node;
+  logic [20:0] link_prev_addr, link_next_addr;
+  logic        queue_ok, prev_ok, next_ok;
   logic        hint_allowed;
   logic        hint_any;
   logic [1:0]  hint_source;
-  logic [19:0] hint_node;
+  logic [20:0] hint_addr;
   logic        lookup_hint;
   logic [1:0]  lookup_source;
   logic        hint_done;
@@ -305,6 +308,7 @@ module mce_lane_nodes #(
   // two address bits a lut, kept apart because synthesis maps the whole compare to about 1.5 times the luts
   (* keep *) logic [ENTRIES-1:0][10:0] match_pair;
   logic [20:0] entry_word;
+  logic [ENTRIES-1:0] entry_bit;
   logic [10:0] word_pair;
 
   always_comb begin
@@ -314,6 +318,7 @@ module mce_lane_nodes #(
     victim_pick = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       entry_word = entry_addr[e];
+      entry_bit[e] = entry_word[0];
       for (int b = 0; b < 10; b++) word_pair[b] = entry_word[2*b+:2] == lookup_addr[2*b+:2];
       word_pair[10] = entry_word[20] == lookup_addr[20];
       match_pair[e] = word_pair;
@@ -531,11 +536,16 @@ module mce_lane_nodes #(
     pick_addr  = {slot_node[pick_index == 3'(S_W0) ? 3'(S_W1) : pick_index], pick_index[0]};
     fetch_done = slot_busy == '0;
 
-    // hints go whenever no slot needs the lookups and no write does, the items' own words first
+    // hints go whenever no slot needs the lookups and no write does, the items' own words first. a source
+    // whose hint ends in this cycle is not picked again in it.
     hint_allowed = !pick_write && hint_reads != 3'(HINT_READS);
-    hint_source  = hint_out_valid ? 2'd0 : link_next_valid ? 2'd2 : 2'd1;
-    hint_node    = hint_out_valid ? hint_out_node : link_next_valid ? link_next_node : link_prev_node;
-    hint_any     = hint_allowed && (link_prev_valid || link_next_valid || hint_out_valid);
+    queue_ok     = hint_out_valid && !hint_pop;
+    prev_ok      = link_prev_valid && !(hint_done && lookup_source == 2'd1);
+    next_ok      = link_next_valid && !(hint_done && lookup_source == 2'd2);
+    hint_source  = queue_ok ? 2'd0 : next_ok ? 2'd2 : 2'd1;
+    hint_addr    = queue_ok ? {hint_out_node, !(hint_out_both && hint_half_next)}
+                 : next_ok ? link_next_addr : link_prev_addr;
+    hint_any     = hint_allowed && (queue_ok || prev_ok || next_ok);
   end
 
   // no slot is marked for a lookup while an insert waits for its last ones, so this may be a cycle old
@@ -555,7 +565,7 @@ module mce_lane_nodes #(
       write_entry   <= '0;
     end else if (lookup_phase == 2'd0 || lookup_act || write_push || hint_drop || hint_yield) begin
       lookup_slot   <= pick_index;
-      lookup_addr   <= pick_any ? pick_addr : {hint_node, 1'b1};
+      lookup_addr   <= pick_any ? pick_addr : hint_addr;
       lookup_hint   <= !pick_any;
       lookup_source <= hint_source;
       write_entry   <= slot_entry[pick_index];
@@ -701,43 +711,50 @@ module mce_lane_nodes #(
     end
   end
 
-  // admission hints
+  // admission hints, word 1 then word 0 of a cancel's node and word 1 only of a walker cancel's
   assign hint_push = work_valid && (work_in.kind == W_WCANCEL || work_in.kind == W_CANCEL) && work_in.node != 20'd0
                      && work_in.node <= node_limit && work_in.tag[1:0] == 2'(LANE);
-  assign hint_done  = (lookup_act || hint_drop) && lookup_hint;
-  assign hint_yield = !halted && !init_busy && lookup_phase == 2'd1 && lookup_hint && pick_any;
-  assign hint_pop   = hint_done && lookup_source == 2'd0;
+  assign hint_done      = (lookup_act || hint_drop) && lookup_hint;
+  assign hint_yield     = !halted && !init_busy && lookup_phase == 2'd1 && lookup_hint && pick_any;
+  assign hint_pop       = hint_done && lookup_source == 2'd0 && (!hint_out_both || hint_half);
+  assign hint_half_next = (hint_done && lookup_source == 2'd0) ? hint_out_both && !hint_half : hint_half;
 
-  mce_fifo #(.WIDTH(20), .DEPTH(4)) u_hints (
+  mce_fifo #(.WIDTH(21), .DEPTH(4)) u_hints (
     .clk, .rst_n,
-    .in_valid (hint_push), .in_ready (), .in_data (work_in.node),
-    .out_valid (hint_out_valid), .out_ready (hint_pop), .out_data (hint_out_node),
+    .in_valid (hint_push), .in_ready (), .in_data ({work_in.node, work_in.kind == W_CANCEL}),
+    .out_valid (hint_out_valid), .out_ready (hint_pop), .out_data ({hint_out_node, hint_out_both}),
     .count (hint_count)
   );
 
-  // neighbour hints, from the word of an admission hint when it is read or found valid
+  // neighbour hints, from a word of an admission hint when it is read or found valid: the queue links of a word
+  // 1 and the chain links of a word 0, each to the same word of the neighbour
+  logic links_bit;
+
   assign links_load = (rsp_read && entry_links[rsp_entry] && !entry_drop[rsp_entry] && !rsp_bad_q)
                    || (lookup_act && lookup_hint && lookup_source == 2'd0 && lookup_hit
                        && entry_state[lookup_index] == CE_VALID);
   assign links_word = rsp_read ? rsp_data_q : cache_rdata;
+  assign links_bit = rsp_read ? entry_bit[rsp_entry] : lookup_addr[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_prev_valid <= 1'b0;
       link_next_valid <= 1'b0;
-      link_prev_node  <= '0;
-      link_next_node  <= '0;
+      link_prev_addr  <= '0;
+      link_next_addr  <= '0;
+      hint_half       <= 1'b0;
       hint_reads      <= '0;
     end else begin
+      hint_half <= hint_half_next;
       if (hint_done && lookup_source == 2'd1) link_prev_valid <= 1'b0;
       if (hint_done && lookup_source == 2'd2) link_next_valid <= 1'b0;
       if (links_load && !link_prev_valid && w_prev(links_word) != 20'd0) begin
         link_prev_valid <= 1'b1;
-        link_prev_node  <= w_prev(links_word);
+        link_prev_addr  <= {w_prev(links_word), links_bit};
       end
       if (links_load && !link_next_valid && w_next(links_word) != 20'd0) begin
         link_next_valid <= 1'b1;
-        link_next_node  <= w_next(links_word);
+        link_next_addr  <= {w_next(links_word), links_bit};
       end
       hint_reads <= hint_reads + 3'((entry_alloc && lookup_hint) ? 1 : 0)
                                - 3'((rsp_read && entry_hint[rsp_entry]) ? 1 : 0);

@@ -85,7 +85,7 @@ plant lost_chain_link mce_lane_nodes.sv "              slot_link[S_CPREV] <= nod
 plant no_squash mce_lane.sv "squash_q  <= squash_young;" "squash_q  <= 1'b0;"
 plant lost_level_update mce_lane.sv "md_push       <= s2_valid && !s2_sq && s2.kind == K_MD;" "md_push       <= 1'b0;"
 plant band_refusal_ignored mce_lane.sv "assign floor_write = band_done && !band_full0 && !band_dirty0 && !band_full1 && !band_dirty1;" "assign floor_write = band_done;"
-plant journal_freed mce_lane_nodes.sv "do_free           <= node_state == NODE_RESTING;" "do_free           <= 1'b1;"
+plant journal_freed mce_lane_nodes.sv "do_free     <= node_state == NODE_RESTING;" "do_free     <= 1'b1;"
 plant ready_in_reset mce_lane.sv "assign req_ready = init_busy ? 4'd0 : ~in_valid;" "assign req_ready = ~in_valid;"
 plant early_kill_mark mce_lane_nodes.sv \
   "    if (!init_busy && !halted && state == E_IDLE && work_out_valid) begin" \
@@ -117,13 +117,17 @@ plant_in B "records differ" prorata_no_correction mce_lane_share.sv \
 
 # walker requests
 plant_in A "walker cancel looked up word 0" walker_cancel_reads_word0 mce_lane_nodes.sv \
-  "              state            <= E_WC_1;" "              slot_state[S_W0] <= SL_NEED; state <= E_WC_1;"
+  "                  slot_state[S_W1] <= head_node_ok ? SL_NEED : SL_NONE;" \
+  "                  slot_state[S_W1] <= head_node_ok ? SL_NEED : SL_NONE; slot_state[S_W0] <= head_node_ok ? SL_NEED : SL_NONE;"
 plant_in A "not empty after the walk" chain_read_keeps_entries mce_lane_nodes.sv \
   "chain_we_next    = item.kind == W_CHAINS && table_step >= 3'd2;" "chain_we_next    = 1'b0;"
 plant_in A "journal end records for session" no_journal_end mce_lane_nodes.sv \
   "state_e'(journal_entry[39:20] == 20'd0 ? E_EMIT : E_JR_2)" "state_e'(journal_entry[39:20] == 20'd0 ? E_IDLE : E_JR_2)"
 plant_in A "walker answer" walker_answer_always_cancelled mce_lane_nodes.sv \
   "walker_outcome_e'(slot_data[S_W1][1:0] == NODE_RESTING ? WA_CANCELLED : WA_JOURNAL)" "WA_CANCELLED"
+
+# hints
+plant hint_takes_slot mce_lane_nodes.sv "            if (hint_drop || (lookup_act && lookup_hint)) begin" "            if (hint_drop) begin"
 
 [ -n "$PLANT_ONLY" ] && [ "$PLANT_ONLY" != corrupt_image ] && exit $status
 dir=$out/plant/image

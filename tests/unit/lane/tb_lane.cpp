@@ -567,8 +567,9 @@ static void tick() {
   // handshakes seen before the edge
   if (R(u_nodes__DOT__req_push) && R(u_nodes__DOT__req_count) >= 8)
     fail("sram request pushed into a full request fifo");
-  if ((R(u_nodes__DOT__lookup_act) || R(u_nodes__DOT__write_push)) && (R(u_nodes__DOT__lookup_addr) & 1) == 0 &&
-      get_bits(R(u_nodes__DOT__item), 121, 3) == 3)
+  // a hint for an item behind may read a word 0, the walker cancel in progress never does
+  if (((R(u_nodes__DOT__lookup_act) && !R(u_nodes__DOT__lookup_hint)) || R(u_nodes__DOT__write_push)) &&
+      (R(u_nodes__DOT__lookup_addr) & 1) == 0 && get_bits(R(u_nodes__DOT__item), 121, 3) == 3)
     fail("walker cancel %s word 0 of node %u", R(u_nodes__DOT__write_push) ? "wrote" : "looked up",
          R(u_nodes__DOT__lookup_addr) >> 1);
   fifo_peak = std::max(fifo_peak, (int)R(u_nodes__DOT__req_count));
@@ -1419,6 +1420,32 @@ static void measure_rates() {
   std::printf("sweep of %d levels: walk busy %d cycles\n", L, busy);
   std::printf("rates: insert %.1f, client cancel %.1f, walker cancel %.1f cycles per item\n", (double)inserts / n,
               (double)cancels / (n / 2), (double)walks / (n / 2));
+
+  // walker cancels of nodes apart: 64 bids on 8 levels in turn, cancelled in the order of insertion, so that
+  // every node is the head of its level and its successor is 8 nodes further
+  const int apart = 49;
+  refs.clear();
+  for (int i = 0; i < n; i++) {
+    order(3, apart, instrument, 0, 8 + i % 8, 5);
+    refs.push_back(client_ref_counter - 1);
+  }
+  settle();
+  Request k;
+  k.op = LOP_BARRIER;
+  k.session = apart;
+  k.client_ref = 3;
+  port_queue[3].push_back(k);
+  chain_read(apart);
+  settle();
+  start = cycle_count;
+  for (int i = 0; i < n; i++) walker_cancel(id_of(refs[i]), level_of(instrument, 0, 8 + i % 8), apart);
+  settle();
+  std::printf("walker cancels of nodes apart: %.1f cycles per item\n", (double)(cycle_count - start - 64) / n);
+  Request m;
+  m.op = LOP_JOURNAL;
+  m.session = apart;
+  port_queue[3].push_back(m);
+  settle();
   Request j;
   j.op = LOP_JOURNAL;
   j.session = s;
