@@ -632,7 +632,7 @@ module mce_lane #(
       end else if (!agg_busy && !band_pending && work_room && port_any) begin
         issue_port = port_grant;
       end else if (!agg_busy && !band_pending && work_room && wc_held_valid && !wc_busy
-                   && wc_count < 3'd4 && held == '0) begin
+                   && wc_count < 3'd1 && held == '0) begin
         issue_wc = 1'b1;
       end else if (!agg_busy && !band_pending && dirty_head_valid && md_open) begin
         issue_md = 1'b1;
