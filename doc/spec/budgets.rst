@@ -225,6 +225,72 @@ apart. A 64K-order session in that lane then takes 9.6 ms, and a lost port's
 engine short of a second cache write port removes this limit, and it is
 recorded as not met for that load.
 
+The engine as built (Matching lane implementation, Engine as built) takes
+14.0 cycles of its own for a walker cancel of one level in queue order and
+13.6 with nodes apart, measured in the lane unit testbench at commit 310ec33
+with four walker cancels allowed unresolved (Engine rate). The lane lets one
+walker cancel be unresolved since commit 3e17b02, because more break the
+fairness limit (Fairness), and the walk then waits for each walker cancel's
+issue, commit, application and total adjustment in turn, 36.7 cycles a walker
+cancel in the same testbench. The short full-load runs (``make fullload
+VARIANT=A FULLLOAD_SCALE=short``, 256 orders for a kill and 512 for a lost
+port, the other three ports at line rate) measured these walks, from the kill
+to the last bit of the logout record.
+
+.. list-table:: Short full-load walks with the engine as built
+   :header-rows: 1
+
+   * - Run
+     - ed9f4c9, four unresolved
+     - 948f7b0, four unresolved
+     - 310ec33, two unresolved
+     - 3e17b02, one unresolved
+   * - ``kill_spread``
+     - 0.039 ms
+     - 0.020 ms
+     - 0.024 ms
+     - 0.041 ms
+   * - ``kill_lane``
+     - 0.178 ms
+     - 0.055 ms
+     - 0.093 ms
+     - 0.182 ms
+   * - ``kill_level``
+     - 0.130 ms
+     - 0.048 ms
+     - 0.084 ms
+     - 0.141 ms
+   * - ``kill_own``
+     - 0.049 ms
+     - 0.026 ms
+     - 0.028 ms
+     - 0.050 ms
+   * - ``lapse``
+     - 0.044 ms
+     - 0.022 ms
+     - 0.026 ms
+     - 0.046 ms
+   * - ``lost_new``
+     - 0.094 ms
+     - 0.046 ms
+     - 0.055 ms
+     - 0.093 ms
+   * - ``lost_cancel``
+     - 0.192 ms
+     - 0.154 ms
+     - 0.075 ms
+     - 0.112 ms
+
+Commit 948f7b0 has the engine without the hints of a cancel's word 0, which
+310ec33 added, and the same walker cancel. With one walker cancel unresolved
+the kill walks take 2 to 9 % longer than at ed9f4c9, whose full-size runs
+took 11.34 ms spread over four lanes and 11.15 ms for a heartbeat lapse
+(runs/2026-12-21-full-load-kill.rst), so those walks still miss 10 ms. With
+two unresolved the same short walks take 0.52 to 0.65 times as long as at
+ed9f4c9, which would put the spread and lapse walks near 7 ms, but that limit
+breaks the fairness limit. These scalings are derived from the short runs. No
+full-size run was made.
+
 Acknowledgement path
 --------------------
 
@@ -364,9 +430,60 @@ The bound rests on conditions that the fairness runs must confirm:
   is full, and the report unit as built has no such credit, so for a kill by
   command on a loaded port the report term is not bounded yet.
 
-The engine as built bounds none of this. A crossing order there waits on the
-hold of up to four walker cancels and the live cancels of four ports, about
-8 x 40 cycles or 3.6 us.
+The engine as built bounds none of this. It applies every item in admission
+order, so a client cancel waits for the walker cancels admitted before it, and
+a crossing order on its instrument waits for the cancel (Holds). Under a
+cancel-heavy load the engine is busy for much of the time without a walk, and
+each walker cancel it takes adds to the queue of live items. The limit on
+unresolved walker cancels at issue therefore sets the delay. The short
+full-load runs measured it as Delay of other sessions defines it, over all
+seven runs. Only ``lost_cancel`` (the other ports at seven cancels to one new
+order) came near the limit, and ``kill_own`` (a kill by command with its own
+port loaded) was next.
+
+.. list-table:: Delay of other sessions, short full-load runs
+   :header-rows: 1
+
+   * - Commit, walker cancels unresolved
+     - ``lost_cancel``
+     - ``kill_own``
+     - Worst resting acknowledgement in ``kill_own``
+   * - ed9f4c9, four
+     - **6.024 us**
+     - 0.144 us
+     - 0.892 us
+   * - 948f7b0, four
+     - **4.704 us**
+     - 0.240 us
+     - 0.988 us
+   * - 948f7b0, two
+     - **1.040 us**
+     - 0.224 us
+     - 0.972 us
+   * - 948f7b0, one
+     - 0.712 us
+     - 0.176 us
+     - 0.924 us
+   * - 310ec33, two
+     - **1.128 us**
+     - 0.112 us
+     - 0.860 us
+   * - 3e17b02, one
+     - 0.552 us
+     - 0.176 us
+     - 0.924 us
+
+One unresolved walker cancel is the only limit that keeps the delay within
+1 us, and the lane uses it from 3e17b02. Its cost is the walk rate above: the
+walker cancel stream of the lane testbench takes 36.7 cycles a cancel against
+14.0 with four and 23.2 with two, and the short kill walks take as long as
+before the engine was changed. A limit of four while the work queue holds
+only walker cancels and one otherwise was also run at 948f7b0. It measured
+1.560 us in ``lost_cancel``, and in ``kill_own`` a resting acknowledgement
+after 2.060 us, because four walker cancels at a time fill the killed port's
+report queue ahead of the acknowledgements (see the report term above), so it
+was not kept. These are short runs of 256 and 512 orders, and the full-size
+paired runs have not been made.
 
 Report capacity
 ---------------

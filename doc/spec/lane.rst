@@ -107,7 +107,7 @@ Issue priority
        queue, work queue has room
    * - 5
      - walker request (walker cancel or chain read)
-     - as for ports, fewer than four walker cancels unresolved, no port
+     - as for ports, no walker cancel unresolved (see Engine rate), no port
        waiting on a hold
    * - 6
      - level update read
@@ -306,9 +306,9 @@ Node engine
 ~~~~~~~~~~~
 
 The RTL (``mce_lane_nodes``) still implements the previous node engine. It
-applies one item at a time with the lookups of the items behind it overlapped,
-takes a hold for every walker cancel, and reaches the rates measured under
-Engine rate. The node engine sections below, from here to Estimated cost,
+applies one item at a time, looks up the words of the cancels and walker
+cancels behind it as hints (Engine as built), takes a hold for every walker
+cancel, and reaches the rates measured under Engine rate. The node engine sections below, from here to Estimated cost,
 specify its replacement, which is not built. Where they give a figure for the
 replacement, it is derived, not measured.
 
@@ -773,37 +773,94 @@ pinned, so it is not read again.
 Engine rate
 ~~~~~~~~~~~
 
-The engine as built applies one item at a time. The rates below were measured
-in the lane unit testbench (``sh tests/unit/lane/run.sh``, then
-``LANE_RATES=1 build/lane/tb_A/tb_lane``, and the same for variant B), with the
-SRAM answering in 6 to 20 cycles and 80 % of cycles granted. They are the same
-in both variants.
+The engine as built applies one item at a time (Engine as built). The rates
+below were measured in the lane unit testbench (``sh tests/unit/lane/run.sh``,
+then ``LANE_RATES=1 build/lane/tb_A/tb_lane``, and the same for variant B),
+with the SRAM answering in 6 to 20 cycles and 80 % of cycles granted. A
+stream's figure is the cycles from its first request to the lane falling
+quiet, less the 64 quiet cycles, divided by the number of items. The walker
+cancels are measured after the session's chain read. The figures are the
+same in both variants. The walker cancel streams depend on how many walker
+cancels the lane lets be unresolved (issued and not yet adjusted): four up to
+commit 310ec33, which shows the engine's own time, and one from 3e17b02, for
+fairness (Rates and budgets, Fairness). The column for two is commit 310ec33
+with the limit set to two.
 
 .. list-table:: Cycles per item, as built
    :header-rows: 1
 
    * - Item stream
-     - Overlapped engine
-     - One item at a time
+     - ed9f4c9, four unresolved
+     - 310ec33, four
+     - 310ec33, two
+     - 3e17b02, one
    * - 64 inserts at one level
      - 14.3
-     - 47.5
-   * - 32 client cancels
+     - 14.3
+     - 14.3
+     - 14.3
+   * - 32 client cancels of one level, in queue order
      - 41.9
-     - 68.6
-   * - 32 walker cancels
+     - 37.9
+     - 37.9
+     - 37.9
+   * - 32 walker cancels of one level, in queue order
      - 33.3
-     - not measured
+     - 14.0
+     - 23.2
+     - 36.7
+   * - 64 walker cancels of nodes apart (8 levels in turn, each node the head
+       of its level)
+     - 32.1
+     - 13.6
+     - 20.3
+     - 36.4
 
-The walker cancels are measured after the session's chain read, and the
-figure is for the walker cancel that leaves word 0 alone (38.2 cycles when it
-also unlinked the node from its chain). The one-item-at-a-time figure of 63.4
-cycles was taken before that change and was not taken again. At 90 MHz a lane
-retires about 2.70 M walker cancels a second, so a 64K-order session held in
-one lane takes about 24.2 ms, against the requirement's 10 ms. Four ports
-inserting on one level of one lane no longer back up the commit, and the case
-``r3_four_ports`` has a worst acknowledgement of 724 ns (2,566 ns with one
-item at a time).
+With four unresolved the engine itself retires about 6.4 M walker cancels a
+second at 90 MHz when nothing else runs, against 2.7 M before, and a
+64K-order session held in one lane would take about 10.2 ms of engine time.
+With one unresolved each walker cancel waits for the one before it to be
+issued, committed, applied and adjusted, and the stream takes longer than
+before the change. Four ports inserting on one level of one lane do not back
+up the commit, and the case ``r3_four_ports`` has a worst acknowledgement of
+724 ns (2,566 ns with the engine before the lookups ran beside the table
+read).
+
+The cycles of a walker cancel in the queue-order stream, with four
+unresolved, were counted by the engine's state in every cycle, with a copy of
+the testbench that is not committed. Commit 948f7b0 has the walker cancel of
+310ec33, without the hints of a cancel's word 0.
+
+.. list-table:: Cycles per walker cancel as built, 32 in a row
+   :header-rows: 1
+
+   * - Step
+     - ed9f4c9
+     - 948f7b0
+   * - item taken
+     - 1.8
+     - 1.8
+   * - node checks and the node's word 1 (states WC_0 and WC_1)
+     - 5.0
+     - 4.2
+   * - table read
+     - 6.0
+     - none
+   * - the queue neighbours' word 1 (WC_3)
+     - 13.6
+     - 5.2
+   * - writes
+     - 3.0
+     - 2.0
+   * - record, adjustment and free
+     - 4.0
+     - 1.0
+   * - total
+     - 33.3
+     - 14.2
+
+The neighbour's word 1 is now usually a hint that has already been read, and
+a walker cancel waits for a round trip only where the hint came too late.
 
 The same run in variant B then times two pro-rata passes, from the cycle that
 the pass reads its level to the start of its second pass and to its end.
@@ -830,36 +887,9 @@ share pipeline. A lot that empties its order adds the unlink of a chase step.
 The pass of the case ``r4_prorata`` (the second row) takes about 9,500 cycles
 (105 us), and its first pass sends nothing for the first 53 us.
 
-Before the walker cancel left word 0 alone, the walker cancel case was run once more with the engine's state counted in
-every cycle, by a count added to a copy of the testbench. Its walker cancels
-name neighbouring nodes of one level, so the node's own words mostly hit the
-cache.
-
-.. list-table:: Cycles per walker cancel as built, 32 in a row
-   :header-rows: 1
-
-   * - Step
-     - Cycles
-   * - node's two words gathered (states WC_0 and WC_1)
-     - 7.0
-   * - table read, with the neighbour lookups beside it
-     - 8.0
-   * - waiting for the neighbours' words after the table read (WC_3)
-     - 13.8
-   * - writes
-     - 3.8
-   * - record, adjustment, free, end of item and idle
-     - 7.5
-   * - total, including the case's settling (the case itself counts 38.2)
-     - 40.2
-
-The neighbours' round trip and the table read come one after the other while
-nothing else runs, and a walker cancel needs no table read at all, because it
-changes no chain. With nodes that are not neighbours the node's own words miss
-as well and add a second round trip of about 16 cycles. The design above
-removes each of these from the walker cancel's time in the engine. Its words
-are gathered in its slot while other work runs, its span takes 4 cycles, and
-its record, answer and free leave in the span's own cycles.
+In the replacement a walker cancel's words are gathered in its slot while
+other work runs, its span takes 4 cycles, and its record, answer and free
+leave in the span's own cycles.
 
 .. list-table:: Walker cancels per lane of the replacement, derived, not yet measured
    :header-rows: 1
@@ -1089,6 +1119,116 @@ sends an execution summary (0x85) for every node and frees it, and then sends
 one journal end record (0x86, session in byte 1, reason and body zero), also
 when the journal is empty. The report queue keeps the lane's records in order,
 so the journal end record follows the session's last summary.
+
+Engine as built
+~~~~~~~~~~~~~~~
+
+The engine in the RTL applies one item at a time. The item in progress keeps
+its words in six slots (the node's two words and four neighbours), and looks
+them up through a cache of 16 entries, one lookup every two cycles (compare,
+then hit or read) and one write a cycle. An item's entries are pinned until it
+retires. The cancel and walker cancel items end in one cycle in which
+the record, the total adjustment and the free leave together, once every
+queue that the item uses has room.
+
+A walker cancel reads no table. From the cycle after the item is taken, the
+queue table's read port holds the item's level and the chain table's read port
+the journal entry of its session, and the engine registers both in the cycle
+that the node's word 1 is in. That cycle is at least four cycles after the
+item was taken, so every table write of the items before has landed. Only a
+node at an end of its queue uses the queue entry, and only a traded node the
+journal entry.
+
+.. list-table:: Walker cancel as built, all words cached
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - item taken, and the node's word 1 marked for lookup unless the node is
+       0, above the node limit or of another lane
+   * - 1 to 3
+     - node's word 1 looked up
+   * - 4
+     - queue and journal entries registered, node checked, the queue
+       neighbours' word 1 marked for lookup and for writing
+   * - 5 to 7
+     - neighbours' word 1 looked up (two cycles more for a second neighbour)
+   * - 8
+     - queue entry written, first word write picked
+   * - 9 and 10
+     - one word written a cycle, the neighbours with one link replaced and the
+       node's word 1 with state 0 (a resting node)
+   * - 11
+     - cancel record (none for a silent kill), total adjustment and free (a
+       resting node) leave; the walker answer follows a cycle later
+   * - 12
+     - next item taken
+
+A traded node looks up its journal tail's word 1 after the neighbour writes,
+and writes that word and its own before cycle 11.
+
+Hints let the reads of the items behind overlap the item in progress. Every
+cancel and walker cancel that enters the work queue with a node that passes
+the lane's node checks (not 0, not above the node limit, of this lane) puts
+the node in a hint queue of four places, and is dropped when the queue is
+full. The engine looks up the node's word 1 as a hint, and for a cancel then
+its word 0, in a cycle in which no slot of the item in progress needs the
+lookup and no write does. When a word of such a hint is read, or found valid,
+its two links (when not zero) are kept in two registers as further hints of
+the same word of the nodes they name: the queue neighbours' word 1, or the
+chain neighbours' word 0. These are looked up after the hint queue, and a
+register that still holds a hint keeps it, so the new link is lost. A source
+whose hint ends in a cycle is not picked again in that cycle. A hint
+allocates an entry and reads the word as a slot's lookup does, but it pins
+nothing, and nothing waits for its response. The item that needs the word
+later looks it up itself and finds the entry valid, or pending and waits for
+the read that is already on its way.
+
+.. list-table:: Hint rules
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - a hint reads only a word that has no entry, and a hint that finds an
+       entry, valid or pending, does nothing
+     - an entry holds the newest image of its word, which a second read of the
+       SRAM could replace with an older one
+   * - a hint takes no pin, and its entry can be a victim once its read has
+       returned
+     - the words of the item in progress must always find entries
+   * - at most four hint reads are in flight
+     - the item in progress pins at most seven of the 16 entries, and a
+       pending entry cannot be a victim
+   * - a hint that finds no victim, no room in the SRAM request FIFO or the
+       entry of an open posted chain tail update is dropped, not waited for
+     - a waiting hint would hold the lookup from the item in progress
+   * - a slot that needs the lookup takes it from a hint that has not been
+       compared yet, and the writes wait only for a hint in its last cycle
+     - a hint delays no lookup of the item in progress and its writes by at
+       most one cycle
+   * - a walker cancel's hints read word 1 only, and a cancel's the words of
+       its node and of its neighbours that it reads itself when no item before
+       it changes them
+     - a walker cancel never reads word 0, and a hint reads a quarantined
+       node's word 0 only where the cancel would (a known issue of the engine
+       as built)
+   * - a new word written over the pending entry of a hint drops the hint's
+       response
+     - the Node cache rule for a response to an entry written since its read
+
+A hint read that returns an uncorrectable word stops the engine as every read
+does (Uncorrectable errors). The word of an admission hint is one that its
+item reads in any case, but a neighbour hint can read a word that no item
+then uses, and the stop can come between the writes of the item in progress,
+which a core reset clears like any stopped state.
+
+The lane pipeline model (Protocol models, Lane pipeline model) lets the engine
+look up one hint of any word in any cycle. It passes. When a hint
+that finds an entry reads the word again into that entry, the model reports
+``invariant "cache holds the latest image" failed``: after the walker cancel
+of B, the hint's read of B's word 1 passes the span's write of that word, and
+its response replaces the newer image in the entry.
 
 Walker requests
 ~~~~~~~~~~~~~~~

@@ -142,7 +142,11 @@ has traded goes to the journal at its walker span. An insert whose chain tail
 word misses posts its update as the Posted chain tail update section of the
 lane describes: the read is issued, the new link is held, and the merged word
 is written when the read returns. One update can be open at a time, and a
-lookup of the posted word waits for the read.
+lookup of the posted word waits for the read. Once in a run, in any cycle,
+the engine may look up a hint of any word, as the engine as built does for
+the items behind the one in progress (Matching lane implementation,
+Engine as built). A hint reads the word into a new entry that no item names
+when the word has no entry, and does nothing when it has one.
 
 Two settings change the inputs, and each must pass as well. With
 ``QUARANTINE`` set, B's word 0 is uncorrectable in the SRAM, and the walker
@@ -497,6 +501,12 @@ consequences.
        with B's session logging in before that buy's chase reaches B. The
        chase fills B in full, and B must leave its queue only, keep its chain
        word untouched and stay allocated.
+   * - 21, a hint of a word that has an entry reads it again into that entry
+     - cache holds the latest image
+     - the walker cancel of B, and a hint of B's word 1 while the span's write
+       of that word waits in the walker queue. The hint's read through the
+       live queue is granted first, and it must not replace the entry's image
+       with the older one from the SRAM.
 
 .. list-table:: Link model
    :header-rows: 1
@@ -559,8 +569,8 @@ The models were cut until each runs in under five minutes. They leave out:
   write port;
 - in the pipeline model, spans of more than one cycle (a span computes and
   writes in its cycle, so no span can be cut into by another), the two-cycle
-  gap between a walker span's table write and a queue table read, and the
-  lookahead of the next live item beyond a cancel's own words;
+  gap between a walker span's table write and a queue table read, and more
+  than one hint in a run;
 - more than one walker cancel and walker slot in the pipeline model, so the
   limit of three walker cancels issued, the order of the slots, a slot whose
   neighbour is another slot's node (which the span's link check makes safe in

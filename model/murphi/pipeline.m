@@ -21,6 +21,10 @@ const
   -- younger inserts pass it
   PARK: 0;
 
+  -- hints the node engine may look up in a run: a read of any word into an
+  -- entry that no item names, in any cycle
+  HINTS: 1;
+
   -- node 2 belongs to a killed session and gets the walker cancel
   KILLED: 2;
 
@@ -45,6 +49,7 @@ const
   --   18 a parked chase resumes with the queue table copy it had when parked
   --   19 a cancel uses its node's word 0 before it has looked at word 1
   --   20 a chase frees a quarantined node that it fills in full
+  --   21 a hint of a word that has an entry reads it again into that entry
   BUG: 0;
 
 type
@@ -195,6 +200,7 @@ var
   sells: 0..SELLS;
   stall: 0..STALL_LIMIT;
   denied: 0..DENIALS;
+  hints: 0..HINTS;
 
 function quarantine(): boolean;
 begin
@@ -374,6 +380,21 @@ begin
     cache[n][w].deferred_walker := walker;
   else
     issue(n, w, true, walker);
+  endif;
+end;
+
+-- a hint reads a word that has no entry into a new one, which no item names
+-- and which is therefore released once its read has returned
+procedure hint(n: node_t; w: word_t);
+begin
+  if cache[n][w].present then
+    if BUG = 21 & !cache[n][w].reading & room() > 0 then
+      cache[n][w].reading := true;
+      cache[n][w].written := false;
+      issue(n, w, false, false);
+    endif;
+  else
+    lookup(n, w, false);
   endif;
 end;
 
@@ -1428,6 +1449,7 @@ begin
   sells := 0;
   stall := 0;
   denied := 0;
+  hints := 0;
 endstartstate;
 
 -- inputs per cycle
@@ -1440,6 +1462,20 @@ ruleset grant: grant_t do
   begin
     undefine o;
     o.valid := false;
+    clock(o, grant);
+  endrule;
+endruleset;
+
+ruleset n: node_t; w: word_t; grant: grant_t do
+  rule "hint"
+    !quiet() & hints < HINTS & (grant != G_NONE | denied < DENIALS) & (grant != G_WALKER | (requests > 0 & walk_requests > 0))
+  ==>
+  var o: op_t;
+  begin
+    undefine o;
+    o.valid := false;
+    hints := hints + 1;
+    hint(n, w);
     clock(o, grant);
   endrule;
 endruleset;

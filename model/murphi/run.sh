@@ -57,6 +57,7 @@ expected() {
     pipeline:18) echo 'invariant "queues, chains and totals" failed|chase past the end of its price queue|fill after the node.s cancel|stale image used' ;;
     pipeline:19) echo 'uncorrectable word used' ;;
     pipeline:20) echo 'uncorrectable word used|invariant "queues, chains and totals" failed' ;;
+    pipeline:21) echo 'invariant "cache holds the latest image" failed|stale image used' ;;
     link:1) echo 'record delivered out of order' ;;
     link:2) echo 'invariant "replay ring holds no counted cancel" failed' ;;
     link:3) echo 'replay skipped records that are no longer held' ;;
