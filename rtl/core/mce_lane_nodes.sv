@@ -220,6 +220,11 @@ module mce_lane_nodes #(
   logic        second_fill;
   logic        fin_record;
   logic        finish;
+  // a walker cancel sends its record and adjustment once its node is checked, so that the next walker cancel can
+  // issue while this one writes
+  logic        wc_early;
+  logic        early;
+  logic        adj_sent;
   logic        head_node_ok;
 
   // pro-rata pass over the queue from its head to the tail it had when the pass began
@@ -802,6 +807,8 @@ module mce_lane_nodes #(
       emit_record    <= '0;
       second_fill    <= 1'b0;
       fin_record     <= 1'b0;
+      wc_early       <= 1'b0;
+      adj_sent       <= 1'b0;
       pass_prorata   <= 1'b0;
       pass_second    <= 1'b0;
       pass_head      <= '0;
@@ -816,6 +823,16 @@ module mce_lane_nodes #(
       halted         <= 1'b0;
     end else begin
       was_idle <= state == E_IDLE;
+
+      if (early) begin
+        wc_early   <= 1'b0;
+        fin_record <= 1'b0;
+        adj_sent   <= 1'b1;
+      end
+      if (finish) begin
+        wc_early <= 1'b0;
+        adj_sent <= 1'b0;
+      end
 
       // responses
       if (rsp_write_q) writes_granted <= writes_granted + 16'd1;
@@ -1213,24 +1230,27 @@ module mce_lane_nodes #(
               slot_link[S_QNEXT]  <= node_qprev;
               slot_dirty[S_QNEXT] <= slot_data[S_W1][1:0] != NODE_FILLED && node_qnext != 20'd0;
               slot_dirty[S_W1]    <= slot_data[S_W1][1:0] == NODE_RESTING;
+              adj_qty             <= slot_data[S_W1][1:0] == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8];
+              do_free             <= slot_data[S_W1][1:0] == NODE_RESTING;
+              fin_record          <= slot_data[S_W1][1:0] != NODE_FILLED && !silent(item_kill);
+              emit_record         <= make_record(REC_CANCEL, item.session, {5'd0, item_kill[2:0]},
+                                                 {item.node, item.tag,
+                                                  slot_data[S_W1][1:0] == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8],
+                                                  16'd0});
+              wc_early            <= 1'b1;
               state               <= E_WC_3;
             end
           end
 
           E_WC_3: if (fetch_done) begin
-            adj_qty     <= node_state == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8];
-            do_free     <= node_state == NODE_RESTING;
-            fin_record  <= node_state != NODE_FILLED && !silent(item_kill);
-            emit_record <= make_record(REC_CANCEL, item.session, {5'd0, item_kill[2:0]},
-                                       {item.node, item.tag, node_state == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8],
-                                        16'd0});
             // the queue entry is written from the links in this cycle, and the word only from the next
             if (node_state == NODE_RESTING) slot_data[S_W1] <= {40'd0, slot_data[S_W1][23:2], NODE_FREE};
             ret_state <= state_e'(node_state == NODE_RESTING ? E_FINISH : E_WC_5);
             state     <= E_WRITE;
           end
 
-          // record, adjustment and free of a cancel or walker cancel leave together
+          // record, adjustment and free of a cancel or walker cancel leave together, unless a walker cancel has
+          // sent the first two already
           E_FINISH: if (finish) state <= E_IDLE;
 
           // traded since the barrier, so the node joins the session's journal
@@ -1460,12 +1480,15 @@ module mce_lane_nodes #(
   assign work_pop = !halted && !init_busy && state == E_IDLE && work_out_valid
                     && !(work_head.kind == W_BARRIER && fix_valid);
   assign head_node_ok = work_head.node != 20'd0 && work_head.node <= node_limit && work_head.tag[1:0] == 2'(LANE);
-  assign finish    = !halted && !init_busy && state == E_FINISH && (!fin_record || rec_ready) && adj_in_ready
-                     && (!do_free || free_in_ready);
-  assign rec_valid = !halted && !init_busy && (state == E_EMIT || (state == E_FINISH && fin_record && adj_in_ready
-                                                                   && (!do_free || free_in_ready)));
+  assign finish    = !halted && !init_busy && state == E_FINISH && (!fin_record || rec_ready)
+                     && (adj_sent || adj_in_ready) && (!do_free || free_in_ready);
+  assign early     = !halted && !init_busy && wc_early && state != E_FINISH && (!fin_record || rec_ready) && adj_in_ready;
+  assign rec_valid = !halted && !init_busy && (state == E_EMIT
+                                               || (state == E_FINISH && fin_record && (adj_sent || adj_in_ready)
+                                                   && (!do_free || free_in_ready))
+                                               || (wc_early && state != E_FINISH && fin_record && adj_in_ready));
   assign rec_data  = emit_record;
-  assign adj_push  = finish;
+  assign adj_push  = (finish && !adj_sent) || early;
   assign free_push = (state == E_FREE && !halted && !init_busy) || (finish && do_free);
 
   always_comb begin
