@@ -784,7 +784,8 @@ same in both variants. The walker cancel streams depend on how many walker
 cancels the lane lets be unresolved (issued and not yet adjusted): four up to
 commit 310ec33, which shows the engine's own time, and one from 3e17b02, for
 fairness (Rates and budgets, Fairness). The column for two is commit 310ec33
-with the limit set to two.
+with the limit set to two. From f75aa6c a walker cancel sends its adjustment
+before its writes.
 
 .. list-table:: Cycles per item, as built
    :header-rows: 1
@@ -794,7 +795,9 @@ with the limit set to two.
      - 310ec33, four
      - 310ec33, two
      - 3e17b02, one
+     - f75aa6c, one
    * - 64 inserts at one level
+     - 14.3
      - 14.3
      - 14.3
      - 14.3
@@ -804,24 +807,28 @@ with the limit set to two.
      - 37.9
      - 37.9
      - 37.9
+     - 37.9
    * - 32 walker cancels of one level, in queue order
      - 33.3
      - 14.0
      - 23.2
      - 36.7
+     - 24.1
    * - 64 walker cancels of nodes apart (8 levels in turn, each node the head
        of its level)
      - 32.1
      - 13.6
      - 20.3
      - 36.4
+     - 22.6
 
 With four unresolved the engine itself retires about 6.4 M walker cancels a
 second at 90 MHz when nothing else runs, against 2.7 M before, and a
 64K-order session held in one lane would take about 10.2 ms of engine time.
 With one unresolved each walker cancel waits for the one before it to be
-issued, committed, applied and adjusted, and the stream takes longer than
-before the change. Four ports inserting on one level of one lane do not back
+issued, committed, checked in the engine and adjusted. Sending the adjustment
+before the writes overlaps those with the next walker cancel's issue and
+commit, and the stream takes 24.1 cycles, against the target of 20. Four ports inserting on one level of one lane do not back
 up the commit, and the case ``r3_four_ports`` has a worst acknowledgement of
 724 ns (2,566 ns with the engine before the lookups ran beside the table
 read).
@@ -1127,9 +1134,10 @@ The engine in the RTL applies one item at a time. The item in progress keeps
 its words in six slots (the node's two words and four neighbours), and looks
 them up through a cache of 16 entries, one lookup every two cycles (compare,
 then hit or read) and one write a cycle. An item's entries are pinned until it
-retires. The cancel and walker cancel items end in one cycle in which
-the record, the total adjustment and the free leave together, once every
-queue that the item uses has room.
+retires. A cancel ends in one cycle in which its record, its total
+adjustment and its free leave together, once every queue that it uses has
+room. A walker cancel sends its record and its adjustment as soon as its node
+has been checked, and its free in its last cycle, after its writes.
 
 A walker cancel reads no table. From the cycle after the item is taken, the
 queue table's read port holds the item's level and the chain table's read port
@@ -1152,6 +1160,9 @@ journal entry.
    * - 4
      - queue and journal entries registered, node checked, the queue
        neighbours' word 1 marked for lookup and for writing
+   * - 5
+     - cancel record (none for a silent kill) and total adjustment leave, the
+       walker answer a cycle later
    * - 5 to 7
      - neighbours' word 1 looked up (two cycles more for a second neighbour)
    * - 8
@@ -1160,13 +1171,16 @@ journal entry.
      - one word written a cycle, the neighbours with one link replaced and the
        node's word 1 with state 0 (a resting node)
    * - 11
-     - cancel record (none for a silent kill), total adjustment and free (a
-       resting node) leave; the walker answer follows a cycle later
+     - free (a resting node)
    * - 12
      - next item taken
 
 A traded node looks up its journal tail's word 1 after the neighbour writes,
-and writes that word and its own before cycle 11.
+and writes that word and its own before cycle 11. The adjustment releases the
+walker cancel's hold and lets the lane issue the next walker cancel while the
+writes are still to come. Both are safe because the engine applies every item
+committed after the walker cancel, a chase of its level included, after the
+walker cancel's last write.
 
 Hints let the reads of the items behind overlap the item in progress. Every
 cancel and walker cancel that enters the work queue with a node that passes
