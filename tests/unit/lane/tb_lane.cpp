@@ -532,6 +532,48 @@ static void check_granted_links(int port) {
   }
 }
 
+// Port trace. With LANE_TRACE set, every cycle's outputs are folded into one hash, printed at the end, so
+// that two builds can be shown to behave alike cycle for cycle. A LANE_TRACE other than 1 names a file that
+// gets one line per cycle.
+static uint64_t trace_hash = 1469598103934665603ull;
+static FILE* trace_file;
+
+static void trace_word(uint64_t v) {
+  for (int i = 0; i < 8; i++) {
+    trace_hash ^= (v >> (8 * i)) & 0xFF;
+    trace_hash *= 1099511628211ull;
+  }
+  if (trace_file) std::fprintf(trace_file, " %llx", (unsigned long long)v);
+}
+
+static void trace_cycle() {
+  static int mode = -1;
+  if (mode < 0) {
+    const char* name = getenv("LANE_TRACE");
+    mode = name != nullptr;
+    if (name && std::string(name) != "1") trace_file = std::fopen(name, "w");
+  }
+  if (!mode) return;
+  if (trace_file) std::fprintf(trace_file, "%llu", (unsigned long long)cycle_count);
+  trace_word(top->req_ready | top->barrier_ack << 4 | top->wc_ready << 8 | top->wa_valid << 9 | top->rep_valid << 10 |
+             top->md_valid << 14 | top->alloc_ready << 15 | top->free_valid << 16 | top->sram_req_valid << 17 |
+             top->reg_ack << 18);
+  if (top->wa_valid) trace_word(top->wa);
+  for (int p = 0; p < 4; p++)
+    if (top->rep_valid >> p & 1) {
+      trace_word(get_bits(top->rep_data, p * 128, 64));
+      trace_word(get_bits(top->rep_data, p * 128 + 64, 64));
+    }
+  if (top->md_valid) trace_word(top->md_data);
+  if (top->free_valid) trace_word((uint64_t)top->free_node << 12 | top->free_tag);
+  if (top->sram_req_valid) {
+    trace_word((uint64_t)top->sram_req_write << 24 | (uint64_t)top->sram_req_live << 23 | top->sram_req_addr);
+    trace_word(top->sram_req_wdata);
+  }
+  if (top->reg_ack) trace_word(top->reg_rdata);
+  if (trace_file) std::fprintf(trace_file, "\n");
+}
+
 static void tick() {
   // inputs for this cycle
   drive_requests();
@@ -563,6 +605,7 @@ static void tick() {
   top->wc = walker_queue.empty() ? 0 : walker_queue.front();
   top->clk = 0;
   top->eval();
+  trace_cycle();
 
   // handshakes seen before the edge
   if (R(u_nodes__DOT__req_push) && R(u_nodes__DOT__req_count) >= 8)
@@ -2308,6 +2351,9 @@ int main(int argc, char** argv) {
 
   if (failures > 200) std::printf("only the first 200 failures are printed\n");
   std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
+  if (getenv("LANE_TRACE"))
+    std::printf("port trace %016llx over %llu cycles\n", (unsigned long long)trace_hash, (unsigned long long)cycle_count);
+  if (trace_file) std::fclose(trace_file);
   delete top;
   return failures ? 1 : 0;
 }
