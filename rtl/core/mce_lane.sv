@@ -207,30 +207,31 @@ module mce_lane #(
     .queue_raddr, .queue_rdata, .queue_we, .queue_waddr, .queue_wdata
   );
 
-  // Best-price bitmaps, read for the op's own side and for the opposite side. The distributed bitmaps read
-  // both sides of the instrument, which synthesis keeps as one word of 2 L bits, and pick them by side.
-  logic            bitmap_we;
+  // Best-price bitmaps, read for the op's own side and for the opposite side. The distributed bitmaps keep
+  // both sides of an instrument in one entry, read in stage 1 and written one group of four bits at a time.
+  localparam int BITMAP_WE = LUT_BITMAP ? L / 2 : 1;
+  localparam int BITMAP_DW = LUT_BITMAP ? 4 : L;
+
+  logic [BITMAP_WE-1:0] bitmap_we;
   logic [WB-1:0]   bitmap_waddr;
-  logic [L-1:0]    bitmap_wdata;
+  logic [BITMAP_DW-1:0] bitmap_wdata;
   logic [L-1:0]    bitmap_rdata, cross_rdata;
   logic [WB-1:0]   bitmap_raddr, cross_raddr;
-  logic [L-1:0]    port_a_rdata, port_b_rdata, side0_read, side1_read;
+  logic [L-1:0]    port_a_rdata, port_b_rdata;
 
   always_comb begin
     if (LUT_BITMAP) begin
-      bitmap_raddr = {s0.level[11:XB+1], 1'b0};
-      cross_raddr  = {s0.level[11:XB+1], 1'b1};
-      bitmap_rdata = s1.level[XB] ? side1_read : side0_read;
-      cross_rdata  = s1.level[XB] ? side0_read : side1_read;
+      bitmap_raddr = {s1.level[11:XB+1], 1'b0};
+      cross_raddr  = {s1.level[11:XB+1], 1'b1};
     end else begin
       bitmap_raddr = word_of(s0.level);
       cross_raddr  = {s0.level[11:XB+1], ~s0.level[XB]};
-      bitmap_rdata = port_a_rdata;
-      cross_rdata  = port_b_rdata;
     end
+    bitmap_rdata = port_a_rdata;
+    cross_rdata  = port_b_rdata;
   end
 
-  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP)) u_bitmap (
+  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP), .PAIRED(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
     .raddr_a (bitmap_raddr), .rdata_a (port_a_rdata), .raddr_b (cross_raddr), .rdata_b (port_b_rdata)
   );
@@ -275,17 +276,6 @@ module mce_lane #(
       fwd1_dirty_fixed[x] = fwd1_row_hot[x] ? (fwd1_changed || (fwd1_dirty[x] && !fwd1_md)) : fwd1_dirty[x];
   end
 
-  // the distributed bitmaps are read in stage 0 and registered, with the word being written taken instead
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      side0_read <= '0;
-      side1_read <= '0;
-    end else begin
-      side0_read <= (fwd1_we && word_of(fwd1_level) == {s0.level[11:XB+1], 1'b0}) ? fwd1_word_fixed : port_a_rdata;
-      side1_read <= (fwd1_we && word_of(fwd1_level) == {s0.level[11:XB+1], 1'b1}) ? fwd1_word_fixed : port_b_rdata;
-    end
-  end
-
   // stage 1 results
   logic [15:0]  s1_floor;
   logic         s1_enable;
@@ -310,15 +300,19 @@ module mce_lane #(
   assign agg_busy = agg_phase != A_IDLE;
 
   // Candidates stay in level index order, reversed for a sell, so the walk runs upwards from the position
-  // of the best offset and wraps to position 0 once.
+  // of the best offset and wraps to position 0 once. Variant B loads them in that order already.
   logic [L-1:0]  walk_order;
   logic [XB-1:0] walk_first;
-  // the positions from the start upwards
-  logic [L-1:0]  agg_start;
+  // the positions from the start upwards, in variant B as groups above the start's, its group and offsets
+  logic [L-1:0]  agg_start, agg_start_q;
+  logic [L/16-1:0] start_above, start_group;
+  logic [15:0]   start_low;
 
   always_comb begin
     for (int o = 0; o < L; o++) walk_order[o] = agg.side ? agg_cands[L - 1 - o] : agg_cands[o];
     walk_first = agg.side ? XB'(0) - agg_floor[XB-1:0] : agg_floor[XB-1:0];
+    for (int x = 0; x < L; x++) agg_start[x] = LUT_BITMAP ? start_above[x / 16] || (start_group[x / 16] && start_low[x % 16])
+                                                          : agg_start_q[x];
   end
 
   // holding registers of the inputs
@@ -728,8 +722,8 @@ module mce_lane #(
   logic [15:0]   band_old_floor;
   logic [16:0]   band_delta;
   logic [XB:0]   band_low, band_high;
-  logic [XB-1:0] band_start, band_stop;
-  logic          band_none;
+  logic [XB-1:0] band_start, band_stop, band_start_walk, band_stop_walk;
+  logic          band_none, band_invert_walk;
   logic          floor_write;
 
   // Price and band masks, made in stage 0. Each mask is the exclusive or of two thermometer codes, inverted
@@ -752,32 +746,51 @@ module mce_lane #(
   logic [XB-1:0] floor_index, price_index, first_index, second_index;
   logic          s0_band, wrapped, mask_invert;
 
+  // Variant B makes its masks in walk positions, on the opposite side for an order and on the op's own
+  // side for a band move. A sell's interval [price, floor) of the bids becomes [-floor, ~price] there.
   always_comb begin
     floor_index    = s0_floor[XB-1:0];
     price_index    = s0.price[XB-1:0];
     s0_band        = s0.kind == K_BAND0 || s0.kind == K_BAND1;
     wrapped        = floor_index > price_index;
-    first_index    = s0_band ? band_start : floor_index;
-    second_index   = s0_band ? band_stop : price_index;
+    if (LUT_BITMAP) begin
+      first_index  = s0_band ? (s0.side ? band_start : band_stop_walk) : (s0.side ? XB'(0) - floor_index : floor_index);
+      second_index = s0_band ? (s0.side ? band_stop : band_start_walk) : (s0.side ? ~price_index : price_index);
+      mask_invert  = s0_band ? (s0.side ? band_invert : band_invert_walk) : first_index > second_index;
+    end else begin
+      first_index  = s0_band ? band_start : floor_index;
+      second_index = s0_band ? band_stop : price_index;
+      mask_invert  = s0_band ? band_invert : s0.side ? !wrapped : wrapped;
+    end
     from_first     = at_or_above(first_index);
     from_second    = at_or_above(second_index);
-    second_shifted = (s0_band || s0.side) ? from_second : from_second << 1;
-    mask_invert    = s0_band ? band_invert : s0.side ? !wrapped : wrapped;
+    second_shifted = (s0_band || (s0.side && !LUT_BITMAP)) ? from_second : from_second << 1;
   end
 
-  // the two codes and the inversion are registered apart and combined in stage 1
-  assign s1_mask = mask_first ^ mask_second ^ {L{mask_flip}};
+  // The two codes and the inversion are registered apart and combined in stage 1. Variant B registers their
+  // decodes: per group of 16 whether it lies above each bound (folded with the inversion) or holds it, and
+  // the offsets at or above each bound, where an order's second code starts above its price.
+  logic [L/16-1:0] mask_keep, mask_first_group, mask_second_group;
+  logic [15:0]     mask_first_low, mask_second_low;
+  logic [XB-1:0]   mask_first_index, mask_second_index;
+  logic            mask_shift;
 
   // stage 1: band check
   logic [16:0]   s1_offset;
   logic          s1_in_band;
   logic [XB-1:0] s1_md_offset;
   logic [WB-1:0] cross_word_s1;
+  logic          s1_band;
 
   assign s1_offset    = {1'b0, s1.price} - {1'b0, s1_floor};
   assign s1_in_band   = !s1_offset[16] && s1_offset[15:0] < 16'(L);
   assign s1_md_offset = index_of(s1.level) - s1_floor[XB-1:0];
-  assign cross_word_s1 = {s1.level[11:XB+1], ~s1.level[XB]};
+  // the levels of a band row, in index order, that leave the band
+  logic [31:0]   row_leaving, band_start_low, band_stop_low;
+
+  // a band move of variant B reads its own side through the opposite side's path
+  assign s1_band       = s1.kind == K_BAND0 || s1.kind == K_BAND1;
+  assign cross_word_s1 = {s1.level[11:XB+1], (LUT_BITMAP && s1_band) ? s1.level[XB] : ~s1.level[XB]};
 
   assign floor_write = band_done && !band_full0 && !band_dirty0 && !band_full1 && !band_dirty1;
 
@@ -789,8 +802,11 @@ module mce_lane #(
       band_high    <= '0;
       band_start   <= '0;
       band_stop    <= '0;
+      band_start_walk <= '0; band_stop_walk <= '0;
       band_none    <= 1'b0;
       band_invert  <= 1'b0;
+      band_invert_walk <= 1'b0;
+      band_start_low <= '0; band_stop_low <= '0;
       band_wait    <= '0;
     end else begin
       // the floor in effect is taken when the move is loaded, after any earlier move has written its floor
@@ -805,8 +821,13 @@ module mce_lane #(
         band_high <= ((-band_delta) >= 17'(L)) ? '0 : (XB+1)'(17'(L) + band_delta);
       band_start   <= band_old_floor[XB-1:0] + band_low[XB-1:0];
       band_stop    <= band_old_floor[XB-1:0] + band_high[XB-1:0];
+      band_start_walk <= XB'(0) - band_old_floor[XB-1:0] - band_low[XB-1:0];
+      band_stop_walk  <= XB'(0) - band_old_floor[XB-1:0] - band_high[XB-1:0];
       band_none    <= band_low == band_high;
       band_invert  <= band_none || band_start < band_stop;
+      band_invert_walk <= band_none || band_stop_walk < band_start_walk;
+      band_start_low <= 32'hFFFF_FFFF << band_start[4:0];
+      band_stop_low  <= 32'hFFFF_FFFF << band_stop[4:0];
       band_wait <= band_load ? 2'd3 : (band_wait != 2'd0 ? band_wait - 2'd1 : 2'd0);
     end
   end
@@ -828,6 +849,8 @@ module mce_lane #(
       s0_squash <= 1'b0; s1_squash <= 1'b0; s2_squash <= 1'b0; squash_q <= 1'b0;
       s0 <= '0; s1 <= '0; s2 <= '0;
       s1_floor <= '0; s1_enable <= 1'b0; mask_first <= '0; mask_second <= '0; mask_flip <= 1'b0;
+      mask_keep <= '0; mask_first_group <= '0; mask_second_group <= '0; mask_first_low <= '0; mask_second_low <= '0;
+      mask_first_index <= '0; mask_second_index <= '0; mask_shift <= 1'b0;
       s2_mask <= '0; s2_enable <= 1'b0; s2_in_band <= 1'b0; s2_floor <= '0; s2_md_price <= '0;
       hit1_total <= 1'b0; hit_old_total <= 1'b0; old_total <= '0;
       hit1_cross <= 1'b0; hit_old_cross <= 1'b0; old_cross <= '0;
@@ -844,6 +867,18 @@ module mce_lane #(
       mask_first  <= from_first;
       mask_second <= second_shifted;
       mask_flip   <= mask_invert;
+      for (int g = 0; g < L / 16; g++) begin
+        mask_keep[g] <= (g > int'(first_index[XB-1:4])) ^ (g > int'(second_index[XB-1:4])) ^ mask_invert;
+        mask_first_group[g]  <= g == int'(first_index[XB-1:4]);
+        mask_second_group[g] <= g == int'(second_index[XB-1:4]);
+      end
+      for (int j = 0; j < 16; j++) begin
+        mask_first_low[j]  <= j >= int'(first_index[3:0]);
+        mask_second_low[j] <= s0_band ? j >= int'(second_index[3:0]) : j > int'(second_index[3:0]);
+      end
+      mask_first_index  <= first_index;
+      mask_second_index <= second_index;
+      mask_shift  <= !s0_band;
       s1_enable  <= enable[s0.instr[IB-1:0]];
 
       s2_valid    <= s1_valid;
@@ -898,7 +933,7 @@ module mce_lane #(
   logic [31:0]    total_cur, total_new;
   logic [L-1:0]   word_cur;
   logic [31:0]    dirty_cur, s2_row_hot, s2_row_mask;
-  logic [L-1:0]   cross_cur;
+  logic [L-1:0]   cross_cur, cross_cands;
   logic [7:0]     hold_cur;
   logic           crossing;
   logic [15:0]    addend, subtrahend;
@@ -928,10 +963,8 @@ module mce_lane #(
   logic [7:0]     hold_next, hold_read;
   logic           hold_next_busy;
   logic           live2, sub_adj, sub_take;
-  logic [L-1:0]   cross_q;
-  logic           cross_rest, cross_here, cross_bit_q;
+  logic           cross_rest, cross_bit_q;
   logic           own_bit;
-  logic [L-1:0]   word_q;
   logic           s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
   logic [31:0]    s2_id, s2_ref;
 
@@ -967,6 +1000,8 @@ module mce_lane #(
       s2_row_hot   <= '0;
       s2_row_hot[s1.level[4:0]] <= 1'b1;
       s2_row_mask  <= 32'(s1_mask >> (index_of(s1.level) & ~XB'(31)));
+      // variant B's masks are in walk positions, so a band row takes its leaving levels from the bounds
+      if (LUT_BITMAP) s2_row_mask <= row_leaving;
       s2_is_new    <= s1.kind == K_NEW;
       s2_is_take   <= s1.kind == K_TAKE;
       s2_is_adj    <= s1.kind == K_ADJ;
@@ -1004,11 +1039,10 @@ module mce_lane #(
     dirty_cur   = hit1_row ? fwd1_dirty_fixed : dirty_old;
     word_old    = '0;
     cross_old   = '0;
+    word_cur    = '0;
+    cross_cur   = '0;
     if (LUT_BITMAP) begin
-      word_cur  = hit1_word ? fwd1_word_fixed : word_q;
-      cross_cur = hit1_cross ? fwd1_word_fixed : cross_q;
-      // the bit at the position of the newest result counts as read unless that result is on this word
-      crossing  = cross_rest || (!hit1_cross && cross_here) || (hit1_cross && cross_bit_q && fwd1_nonzero);
+      crossing  = cross_rest || (hit1_cross && cross_bit_q && fwd1_nonzero);
     end else begin
       word_old  = hit_old_word ? old_word : bitmap_rdata;
       cross_old = hit_old_cross ? old_cross : cross_rdata;
@@ -1151,46 +1185,12 @@ module mce_lane #(
     squash_young  = start_agg;
   end
 
-  // In stage 1 the distributed bitmap read holds every result but the newest two. The word before the op
-  // in stage 2 is therefore the first forwarding register's word when it names the same word, and the
-  // read otherwise. The crossing test is reduced here from that word, without the bit of the op in
-  // stage 2, and that bit is added in stage 2 from a register, which keeps the reductions out of stage 2.
-  // The same holds for the level's own bit.
-  logic             f1_own, f1_cross;
-  logic [L-1:0]     cross_other, word_next, cross_next;
-
-  assign f1_own      = fwd1_we && word_of(fwd1_level) == word_of(s1.level);
-  assign f1_cross    = fwd1_we && word_of(fwd1_level) == cross_word_s1;
-  assign cross_other = s1_mask & ~s2_index_hot;
-  assign word_next   = f1_own ? fwd1_word_fixed : bitmap_rdata;
-  assign cross_next  = f1_cross ? fwd1_word_fixed : cross_rdata;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_q      <= '0;
-      cross_q     <= '0;
-      cross_rest  <= 1'b0;
-      cross_here  <= 1'b0;
-      cross_bit_q <= 1'b0;
-      own_bit     <= 1'b0;
-    end else begin
-      own_bit     <= word_next[index_of(s1.level)];
-      word_q      <= word_next;
-      cross_q     <= cross_next;
-      cross_rest  <= (cross_next & cross_other) != '0;
-      cross_here  <= (cross_next & s1_mask & s2_index_hot) != '0;
-      cross_bit_q <= (s1_mask & s2_index_hot) != '0;
-    end
-  end
-
   // the block rams are written a cycle after the commit, from the first forwarding register
   assign commit_we    = init_busy || fwd1_we;
   assign commit_waddr = init_busy ? init_index : fwd1_level;
   assign commit_wdata = init_busy ? 32'd0 : fwd1_total;
 
-  assign bitmap_we    = init_busy || fwd1_we;
   assign bitmap_waddr = init_busy ? init_index[WB-1:0] : word_of(fwd1_level);
-  assign bitmap_wdata = init_busy ? '0 : fwd1_word_fixed;
 
   assign dirty_we    = init_busy || fwd1_we;
   assign dirty_waddr = init_busy ? init_index[6:0] : fwd1_level[11:5];
@@ -1311,7 +1311,10 @@ module mce_lane #(
       agg_cands <= '0;
       agg_position <= '0;
       agg_found <= 1'b0;
-      agg_start <= '0;
+      agg_start_q <= '0;
+      start_above <= '0;
+      start_group <= '0;
+      start_low   <= '0;
       agg_rem   <= '0;
       agg_stop  <= 1'b0;
       agg       <= '0;
@@ -1361,7 +1364,7 @@ module mce_lane #(
       // aggressor walk: every new order in stage 2 loads the walk registers, which is safe because no new
       // order reaches stage 2 unsquashed while a walk is running, and only the phase waits for the decision
       if (live2 && s2_is_new) begin
-        agg_cands <= cross_cur & s2_mask;
+        agg_cands <= cross_cands;
         agg_rem   <= s2.qty;
         agg_stop  <= 1'b0;
         agg       <= s2;
@@ -1371,15 +1374,21 @@ module mce_lane #(
         agg_floor_up <= s2_floor[15:XB] + 1'b1;
       end
       if (agg_phase == A_SETUP) begin
-        agg_cands <= walk_order;
-        agg_start <= at_or_above(walk_first);
+        if (!LUT_BITMAP) agg_cands <= walk_order;
+        agg_start_q <= at_or_above(walk_first);
+        for (int g = 0; g < L / 16; g++) begin
+          start_above[g] <= g > int'(walk_first[XB-1:4]);
+          start_group[g] <= g == int'(walk_first[XB-1:4]);
+        end
+        for (int j = 0; j < 16; j++) start_low[j] <= j >= int'(walk_first[3:0]);
         agg_phase <= A_PICK;
       end else if (agg_phase == A_PICK) begin
         agg_cands <= agg_cands & ~pick_next;
         agg_position <= pick_position;
         agg_found <= pick_taken;
         if (pick_wrap) begin
-          agg_start <= '1;
+          agg_start_q <= '1;
+          start_above <= '1;
         end else begin
           agg_phase <= A_ISSUE;
         end
@@ -1391,7 +1400,8 @@ module mce_lane #(
           agg_position <= pick_position;
           agg_found <= pick_taken;
           if (pick_wrap) begin
-            agg_start <= '1;
+            agg_start_q <= '1;
+            start_above <= '1;
             agg_phase <= A_PICK;
           end
         end
@@ -1446,6 +1456,8 @@ module mce_lane #(
       band_row0 <= s2_valid && s2.kind == K_BAND0;
       band_row1 <= s2_valid && s2.kind == K_BAND1;
       for (int g = 0; g < L / 16; g++) band_leaving[g] <= (word_cur[16 * g +: 16] & s2_mask[16 * g +: 16]) != '0;
+      // variant B tests a band row through the crossing test, on the row's own side
+      if (LUT_BITMAP) band_leaving <= (L / 16)'(crossing);
       if (band_row0) band_full0 <= band_full0 || band_leaving != '0;
       if (band_row1) band_full1 <= band_full1 || band_leaving != '0;
       if (s2_valid && s2.kind == K_BAND0) band_dirty0 <= band_dirty0 || (dirty_cur & s2_row_mask) != '0;
@@ -1587,6 +1599,139 @@ module mce_lane #(
       if (multiplier_we) multiplier_mem[multiplier_waddr] <= multiplier_wdata;
       multiplier_read <= multiplier_mem[reg_instr];
     end
+  end
+
+  // Variant B's bitmap path. A level's bit sits at its walk position, the index reversed on the bid side,
+  // so that a sell walks the bids upwards as a buy walks the asks. Stage 1 reads both sides of the
+  // instrument, which then hold every result but the newest two, and puts in the first forwarding
+  // register's bit. The op in stage 2 is left out of the crossing test when it is on the same word and added
+  // in stage 2 from registers, which keeps the reduction out of stage 2. A commit writes back only the
+  // group of four bits around its level, so no result carries a whole word.
+  if (LUT_BITMAP) begin : g_pairs
+    logic [XB-1:0]   row_base;
+    logic            row_keep, row_of_start, row_of_stop;
+    logic [L/16-1:0] s2_walk_high, fwd1_walk_high, f1_high, y_high;
+    logic [15:0]     s2_walk_low, fwd1_walk_low;
+    logic [XB-1:0]   s1_walk, y_walk;
+    logic            cross_reversed, f1_cross, f1_group, hit_cross_now, y_first, y_second, hit1_group;
+    logic [L-1:0]    cross_read, cross_next, cands_next, cross_other, own_read, cands_q;
+    logic [3:0]      group_next, group_q, group_cur, fwd1_group, group_written;
+
+    function automatic logic [XB-1:0] walk_of(input logic [11:0] level);
+      return level[XB] ? level[XB-1:0] : ~level[XB-1:0];
+    endfunction
+
+    assign s1_walk = walk_of(s1.level);
+    assign y_walk  = walk_of(s2.level);
+
+    always_comb begin
+      for (int x = 0; x < L; x++)
+        s1_mask[x] = mask_keep[x / 16] ^ (mask_first_group[x / 16] && mask_first_low[x % 16])
+                   ^ (mask_second_group[x / 16] && mask_second_low[x % 16]);
+    end
+
+    // The masks are in walk positions, so a band row takes its leaving levels, in index order, from the
+    // bounds of the band.
+    always_comb begin
+      row_base     = index_of(s1.level) & ~XB'(31);
+      row_keep     = (row_base > (band_start & ~XB'(31))) ^ (row_base > (band_stop & ~XB'(31))) ^ band_invert;
+      row_of_start = row_base == (band_start & ~XB'(31));
+      row_of_stop  = row_base == (band_stop & ~XB'(31));
+      for (int j = 0; j < 32; j++)
+        row_leaving[j] = row_keep ^ (row_of_start && band_start_low[j]) ^ (row_of_stop && band_stop_low[j]);
+    end
+
+    // stage 1, crossing candidates
+    always_comb begin
+      cross_reversed = s1_band ? !s1.level[XB] : s1.level[XB];
+      for (int x = 0; x < L; x++) cross_read[x] = cross_reversed ? port_a_rdata[L - 1 - x] : port_b_rdata[x];
+      f1_cross = fwd1_we && word_of(fwd1_level) == cross_word_s1;
+      f1_high  = f1_cross ? fwd1_walk_high : '0;
+      for (int x = 0; x < L; x++)
+        cross_next[x] = (f1_high[x / 16] && fwd1_walk_low[x % 16]) ? fwd1_nonzero : cross_read[x];
+      cands_next = cross_next & s1_mask;
+
+      hit_cross_now = s2_has_level && word_of(s2.level) == cross_word_s1;
+      y_high        = hit_cross_now ? s2_walk_high : '0;
+      for (int x = 0; x < L; x++) cross_other[x] = cands_next[x] && !(y_high[x / 16] && s2_walk_low[x % 16]);
+      y_first       = y_walk >= mask_first_index;
+      y_second      = mask_shift ? y_walk > mask_second_index : y_walk >= mask_second_index;
+    end
+
+    // stage 1, the group of four around the level
+    always_comb begin
+      own_read   = s1.level[XB] ? port_b_rdata : port_a_rdata;
+      group_next = own_read[{s1.level[XB-1:2], 2'b00} +: 4];
+      f1_group   = fwd1_we && fwd1_level[11:2] == s1.level[11:2];
+      if (f1_group) group_next[fwd1_level[1:0]] = fwd1_nonzero;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s2_walk_high <= '0;
+        s2_walk_low  <= '0;
+        cands_q      <= '0;
+        group_q      <= '0;
+        hit1_group   <= 1'b0;
+        cross_rest   <= 1'b0;
+        cross_bit_q  <= 1'b0;
+        own_bit      <= 1'b0;
+        fwd1_walk_high <= '0;
+        fwd1_walk_low  <= '0;
+        fwd1_group     <= '0;
+      end else begin
+        s2_walk_high <= '0;
+        s2_walk_high[s1_walk[XB-1:4]] <= 1'b1;
+        s2_walk_low  <= '0;
+        s2_walk_low[s1_walk[3:0]] <= 1'b1;
+        cands_q      <= cands_next;
+        group_q      <= group_next;
+        hit1_group   <= s2_has_level && s2.level[11:2] == s1.level[11:2];
+        cross_rest   <= cross_other != '0;
+        cross_bit_q  <= y_first ^ y_second ^ mask_flip;
+        own_bit      <= group_next[s1.level[1:0]];
+        fwd1_walk_high <= s2_walk_high;
+        fwd1_walk_low  <= s2_walk_low;
+        fwd1_group     <= group_cur;
+      end
+    end
+
+    // stage 2, the newest result's bit
+    always_comb begin
+      for (int x = 0; x < L; x++)
+        cross_cands[x] = (hit1_cross && fwd1_walk_high[x / 16] && fwd1_walk_low[x % 16]) ? fwd1_nonzero && cross_bit_q
+                                                                                          : cands_q[x];
+      group_cur = group_q;
+      if (hit1_group) group_cur[fwd1_level[1:0]] = fwd1_nonzero;
+    end
+
+    // write back
+    always_comb begin
+      group_written = fwd1_group;
+      group_written[fwd1_level[1:0]] = fwd1_nonzero;
+      bitmap_we    = init_busy ? '1 : fwd1_we ? BITMAP_WE'(1) << {fwd1_level[XB], fwd1_level[XB-1:2]} : '0;
+      bitmap_wdata = init_busy ? '0 : group_written;
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused;
+    assign unused = ^{mask_first, mask_second, cross_cur};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : g_words
+    assign s1_mask      = mask_first ^ mask_second ^ {L{mask_flip}};
+    assign cross_cands  = cross_cur & s2_mask;
+    assign bitmap_we    = init_busy || fwd1_we;
+    assign bitmap_wdata = init_busy ? '0 : fwd1_word_fixed;
+    assign cross_rest   = 1'b0;
+    assign cross_bit_q  = 1'b0;
+    assign own_bit      = 1'b0;
+    assign row_leaving  = '0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused;
+    assign unused = ^{band_start_low, band_stop_low, mask_keep, mask_first_group, mask_second_group, mask_first_low,
+                      mask_second_low, mask_first_index, mask_second_index, mask_shift};
+    /* verilator lint_on UNUSEDSIGNAL */
   end
 
   // hooks and status kept for the testbench and for debug

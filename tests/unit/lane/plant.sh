@@ -72,6 +72,18 @@ plant_in B "floor 1000: aggressor fills at" take_price_unwrapped_b mce_lane.sv \
 plant_in A "sees opposite index" opposite_word_unforwarded mce_lane.sv \
   "old_cross     <= (fwd1_we && word_of(fwd1_level) == cross_word_s1) ? fwd1_word_fixed : fwd2_word;" \
   "old_cross     <= fwd2_word;"
+plant_in B "" walk_bit_unforwarded_stage1 mce_lane.sv \
+  "f1_high  = f1_cross ? fwd1_walk_high : '0;" "f1_high  = '0;"
+plant_in B "" walk_bit_unforwarded_stage2 mce_lane.sv \
+  "cross_cands[x] = (hit1_cross && fwd1_walk_high[x / 16]" "cross_cands[x] = (1'b0 && fwd1_walk_high[x / 16]"
+plant_in B "" group_unforwarded mce_lane.sv \
+  "if (hit1_group) group_cur[fwd1_level[1:0]] = fwd1_nonzero;" "if (1'b0) group_cur[fwd1_level[1:0]] = fwd1_nonzero;"
+plant_in B "" newest_bit_counted_twice mce_lane.sv \
+  "cross_other[x] = cands_next[x] && !(y_high[x / 16] && s2_walk_low[x % 16]);" "cross_other[x] = cands_next[x];"
+plant_in B "" band_bids_unreversed mce_lane.sv \
+  "first_index  = s0_band ? (s0.side ? band_start : band_stop_walk)" "first_index  = s0_band ? (s0.side ? band_start : band_start)"
+plant_in B "" band_row_stop_lost mce_lane.sv \
+  "^ (row_of_stop && band_stop_low[j]);" ";"
 
 plant_in A "second write" band_write_lost mce_lane.sv \
   "2'd0: band_wanted[reg_instr] <= 1'b1;" "2'd0: if (!band_pending) band_wanted[reg_instr] <= 1'b1;"

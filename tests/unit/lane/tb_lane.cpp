@@ -489,6 +489,22 @@ static int opposite_checks;
 
 static void check_opposite_word(const Request& q) {
   if (R(s2_hold_busy)) return;
+#ifdef LANE_VARIANT_B
+  // variant B holds the candidates of the walk: the crossing levels in walk position order, the bids reversed
+  int floor = model_floor[q.instrument];
+  if (q.price < floor || q.price > floor + L - 1) return;
+  std::vector<bool> cands(L, false);
+  for (auto& kv : books[q.instrument].side[!q.side])
+    if (!kv.second.empty() && (q.side ? kv.first >= q.price : kv.first <= q.price))
+      cands[q.side ? L - 1 - kv.first % L : kv.first % L] = true;
+  for (int x = 0; x < L; x++) {
+    if (bit_at(R(cross_cands), x) != cands[x]) {
+      fail("order at price %d of instrument %d sees walk position %d as %d, the book has %d", q.price, q.instrument,
+           x, (int)bit_at(R(cross_cands), x), (int)cands[x]);
+      break;
+    }
+  }
+#else
   std::vector<bool> expect(L, false);
   for (auto& kv : books[q.instrument].side[!q.side])
     if (!kv.second.empty()) expect[kv.first % L] = true;
@@ -499,6 +515,7 @@ static void check_opposite_word(const Request& q) {
       break;
     }
   }
+#endif
   opposite_checks++;
 }
 
@@ -936,7 +953,11 @@ static void integrity(bool against_model = true) {
     if (sum != total) fail("level %03x total %llu, nodes hold %llu", level, (unsigned long long)total, (unsigned long long)sum);
     // bitmap bit
     int word = level >> XB, idx = level & (L - 1);
+#ifdef LANE_VARIANT_B
+    bool occupied = bit_at(R(u_bitmap__DOT__mem)[word >> 1], (word & 1) * L + idx);
+#else
     bool occupied = bit_at(R(u_bitmap__DOT__mem)[word], idx);
+#endif
     if (occupied != (total != 0)) fail("level %03x bitmap bit %d with total %llu", level, occupied, (unsigned long long)total);
     if (against_model) {
       int instrument = ((level >> (XB + 1)) << 2), side = (level >> XB) & 1;
