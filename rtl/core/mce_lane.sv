@@ -963,8 +963,8 @@ module mce_lane #(
   logic [7:0]     hold_next, hold_read;
   logic           hold_next_busy;
   logic           live2, sub_adj, sub_take;
-  logic           cross_rest, cross_bit_q;
-  logic           own_bit;
+  logic [L/16-1:0] cross_rest;
+  logic           cross_bit_q, own_bit;
   logic           s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
   logic [31:0]    s2_id, s2_ref;
 
@@ -1042,7 +1042,7 @@ module mce_lane #(
     word_cur    = '0;
     cross_cur   = '0;
     if (LUT_BITMAP) begin
-      crossing  = cross_rest || (hit1_cross && cross_bit_q && fwd1_nonzero);
+      crossing  = cross_rest != '0 || (hit1_cross && cross_bit_q && fwd1_nonzero);
     end else begin
       word_old  = hit_old_word ? old_word : bitmap_rdata;
       cross_old = hit_old_cross ? old_cross : cross_rdata;
@@ -1614,15 +1614,18 @@ module mce_lane #(
     logic [15:0]     s2_walk_low, fwd1_walk_low;
     logic [XB-1:0]   s1_walk, y_walk;
     logic            cross_reversed, f1_cross, f1_group, hit_cross_now, y_first, y_second, hit1_group;
-    logic [L-1:0]    cross_read, cross_next, cands_next, cross_other, own_read, cands_q;
+    logic [L-1:0]    cross_read, cross_next, cands_next, cross_other, cands_q;
+    logic [L/2-1:0]  group_select;
+    logic [2*L-1:0]  pair_read;
     logic [3:0]      group_next, group_q, group_cur, fwd1_group, group_written;
 
     function automatic logic [XB-1:0] walk_of(input logic [11:0] level);
       return level[XB] ? level[XB-1:0] : ~level[XB-1:0];
     endfunction
 
-    assign s1_walk = walk_of(s1.level);
-    assign y_walk  = walk_of(s2.level);
+    assign s1_walk   = walk_of(s1.level);
+    assign pair_read = {port_b_rdata, port_a_rdata};
+    assign y_walk    = walk_of(s2.level);
 
     always_comb begin
       for (int x = 0; x < L; x++)
@@ -1658,13 +1661,16 @@ module mce_lane #(
       y_second      = mask_shift ? y_walk > mask_second_index : y_walk >= mask_second_index;
     end
 
-    // stage 1, the group of four around the level
+    // stage 1, the group of four around the level, picked by a select decoded in stage 0
     always_comb begin
-      own_read   = s1.level[XB] ? port_b_rdata : port_a_rdata;
-      group_next = own_read[{s1.level[XB-1:2], 2'b00} +: 4];
+      group_next = '0;
+      for (int k = 0; k < L / 2; k++)
+        if (group_select[k]) group_next = group_next | pair_read[4 * k +: 4];
       f1_group   = fwd1_we && fwd1_level[11:2] == s1.level[11:2];
       if (f1_group) group_next[fwd1_level[1:0]] = fwd1_nonzero;
     end
+
+    assign own_bit = group_q[s2.level[1:0]];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1673,9 +1679,9 @@ module mce_lane #(
         cands_q      <= '0;
         group_q      <= '0;
         hit1_group   <= 1'b0;
-        cross_rest   <= 1'b0;
+        cross_rest   <= '0;
         cross_bit_q  <= 1'b0;
-        own_bit      <= 1'b0;
+        group_select <= '0;
         fwd1_walk_high <= '0;
         fwd1_walk_low  <= '0;
         fwd1_group     <= '0;
@@ -1687,9 +1693,11 @@ module mce_lane #(
         cands_q      <= cands_next;
         group_q      <= group_next;
         hit1_group   <= s2_has_level && s2.level[11:2] == s1.level[11:2];
-        cross_rest   <= cross_other != '0;
+        // the reduction is finished in stage 2, over its groups of 16
+        for (int g = 0; g < L / 16; g++) cross_rest[g] <= cross_other[16 * g +: 16] != '0;
         cross_bit_q  <= y_first ^ y_second ^ mask_flip;
-        own_bit      <= group_next[s1.level[1:0]];
+        group_select <= '0;
+        group_select[{s0.level[XB], s0.level[XB-1:2]}] <= 1'b1;
         fwd1_walk_high <= s2_walk_high;
         fwd1_walk_low  <= s2_walk_low;
         fwd1_group     <= group_cur;
@@ -1722,7 +1730,7 @@ module mce_lane #(
     assign cross_cands  = cross_cur & s2_mask;
     assign bitmap_we    = init_busy || fwd1_we;
     assign bitmap_wdata = init_busy ? '0 : fwd1_word_fixed;
-    assign cross_rest   = 1'b0;
+    assign cross_rest   = '0;
     assign cross_bit_q  = 1'b0;
     assign own_bit      = 1'b0;
     assign row_leaving  = '0;
