@@ -781,12 +781,12 @@ module mce_lane #(
   logic [XB-1:0] s1_md_offset;
   logic [WB-1:0] cross_word_s1;
   logic          s1_band;
+  // a band row's leaving levels in index order, and the offsets at or above each bound
+  logic [31:0]   row_leaving, band_start_low, band_stop_low;
 
   assign s1_offset    = {1'b0, s1.price} - {1'b0, s1_floor};
   assign s1_in_band   = !s1_offset[16] && s1_offset[15:0] < 16'(L);
   assign s1_md_offset = index_of(s1.level) - s1_floor[XB-1:0];
-  // the levels of a band row, in index order, that leave the band
-  logic [31:0]   row_leaving, band_start_low, band_stop_low;
 
   // a band move of variant B reads its own side through the opposite side's path
   assign s1_band       = s1.kind == K_BAND0 || s1.kind == K_BAND1;
