@@ -50,21 +50,23 @@ issue.
    * - issue
      - source selection, operation registered into stage 0
    * - 0
-     - commit table, dirty row and both bitmap ports addressed, (variant B)
-       bitmap word of the instrument read and registered, band floor and
-       enable read, the two thermometer codes of the price or band mask made
-       and registered
+     - commit table, dirty row and (variant A) both bitmap ports addressed,
+       band floor and enable read, the two thermometer codes of the price or
+       band mask (variant B their decodes) made and registered
    * - 1
      - block RAM read, mask combined from its codes, band check, forwarding
        matches, the two older forwarded results selected, kind flags, hold
-       count and the one-hot level index registered, (variant B) the
-       opposite side reduced against the mask and the level's own bit picked
+       count and the one-hot level index registered, (variant B) both sides
+       of the instrument read, the opposite side reduced against the mask to
+       one bit per group of 16 positions, and the group of four bits around
+       the level picked
    * - 2
      - commit: newest result forwarded, decision, new total and occupied bit
        registered for forwarding, holding register emptied, hold count
        updated
    * - 2 + 1
-     - total, dirty row and bitmap word written to their memories, record
+     - total, dirty row and bitmap word (variant B the level's group of four
+       bits) written to their memories, record
        registered, node work item enters the work queue, dirty level queued
    * - 2 + 2
      - acknowledgement or reject enters its report queue
@@ -152,21 +154,28 @@ the next passes a single multiplexer ahead of the arithmetic.
      - the new bit of the first forwarding register, or that register's
        word, in which another bit has changed at most
      - taken from the bitmap word
-   * - bitmap word, own and opposite side
+   * - bitmap word, own and opposite side (variant A)
      - instrument and side
      - the first forwarding register's word with its bit applied
      - the newer matching word with its bit applied
+   * - opposite side's bits and the level's group of four (variant B)
+     - instrument and side, and for the group the level address without its
+       two lowest bits
+     - the first forwarding register's new bit at its position
+     - the first forwarding register's new bit, put into the read (the older
+       result is already in the memory)
    * - dirty row
      - row of 32 levels
      - the first forwarding register's row with its bit applied
      - the newer matching row with its bit applied
 
-The first forwarding register keeps the bitmap word and the dirty row as they
-were before the operation, together with the one-hot position of its level,
-its new occupied bit, whether its total changed and whether it was a level
-update. Every reader applies that one bit: the next operation in stage 2, the
-selection in stage 1 and the memory write. The decision in stage 2 therefore
-drives a few flip-flops, not every bit of a word.
+The first forwarding register keeps the bitmap word (variant B only the
+group of four bits around its level) and the dirty row as they were before the
+operation, together with the one-hot position of its level, its new occupied
+bit, whether its total changed and whether it was a level update. Every reader
+applies that one bit: the next operation in stage 2, the selection in stage 1
+and the memory write. The decision in stage 2 therefore drives a few
+flip-flops, not every bit of a word.
 
 In stage 2 the sum, the difference and the compares of the forwarded total
 with the operation's quantity are computed side by side, and the kind of the
@@ -179,21 +188,36 @@ upper half of the total and the carry of the lower half only, because an
 order has at most 65,535 lots.
 
 The occupied bits of an instrument side form one bitmap word of L bits, in
-one memory (``u_bitmap``) with two read ports. One port reads the operation's
-own side and the other the opposite side, so a new order sees both its own
-level and the levels it can cross in one pass. In variant A the memory is
-block RAM, kept once per read port. In variant B it is distributed RAM, and
-the two sides of an instrument are read as one word of 2L bits in stage 0 and
-registered. Both variants write it from the first forwarding register. The
-variant B read registers that register's word instead when it names the same
-word, because its write is still under way. In stage 1 it still lacks the
-two newest results: the first forwarding register's word is taken again when
-it names the word, and the operation in stage 2 is forwarded in stage 2 like
-every newest result. The crossing test of variant B is reduced in stage 1
-from the selected word, once without and once at the position of the
-operation in stage 2. Stage 2 adds that operation's new bit when it is on the
-opposite word. The level's own occupied bit is picked in stage 1 from the
-selected word of its own side.
+one memory (``u_bitmap``). A new order sees both its own level and the levels
+it can cross in one pass. In variant A the memory is block RAM with two read
+ports, kept once per port, one for the operation's own side and one for the
+opposite side. It is written with the whole word from the first forwarding
+register.
+
+In variant B the memory is distributed RAM with one entry of 2L bits per
+instrument, both sides, read in stage 1. At that time it holds every result
+but the two newest, which are forwarded as single bits, not words. Each commit
+writes back only the group of four bits that holds its level, with its new
+bit, from the first forwarding register, and the first forwarding register's
+bit is put into the read in stage 1. The opposite side is taken in walk positions: in index order
+for the asks and reversed for the bids, so that a sell's candidates come out
+in the order in which it walks them (see New orders). The price mask of
+variant B is made in the same positions, where a sell's interval of bid
+indices from its price to the one below the floor runs from ``-floor`` to
+``~price`` (modulo L). The crossing test is reduced in stage 1 from the
+opposite side and the mask, without the position of the operation in stage 2
+when that operation is on the same word, to one bit per group of 16
+positions. Stage 2 combines the groups and adds that operation's new bit when
+its position lies inside the mask, which stage 1 finds by comparing the
+position with the mask's two bounds. The group of four bits around the level
+is picked in stage 1 from the own side, by a select decoded in stage 0. Stage
+2 takes the level's own bit from it and applies the bit of the operation
+ahead when that operation is in the same group.
+
+Forwarding single bits gives every reader the same bits as forwarding whole
+words, with the same three results at the same stages, so the lane's behaviour
+at its ports is unchanged by it (see Area, Variant B changes). The lane
+pipeline model has no bitmap of its own and needs no change.
 
 The dirty bits are kept apart from the occupied bits, in a block RAM of 128
 rows of 32 levels (``u_dirty_rows``), which is read and forwarded like the
@@ -235,10 +259,11 @@ they could otherwise commit between the decision and the walk. The squash is
 taken from a register in the next cycle and then applies to the operations in
 stages 0 to 2, which are exactly the ones that were behind the order. The
 candidate levels are the occupied bits of the opposite side inside the order's
-price limit. They stay in level index order (reversed for a sell), and the
-walk starts at the position of the best offset (the floor's index for a buy,
-the index below it for a sell) and runs upwards. The positions at or above the
-start are kept as a mask. Each segment of 32 positions finds its lowest
+price limit. They are kept in level index order (reversed for a sell, which
+variant A does when the walk is set up and variant B as it reads the word),
+and the walk starts at the position of the best offset (the floor's index for
+a buy, the index below it for a sell) and runs upwards. The positions at or
+above the start are kept as a mask (in variant B as its decodes). Each segment of 32 positions finds its lowest
 candidate with a carry chain of its own (the candidates and their two's
 complement), and the lowest segment that has one wins, so no chain runs over
 a whole bitmap word of variant B. The pick is registered with its encoded
@@ -1256,8 +1281,9 @@ in effect are read. The move's masks then take three cycles to form.
 The move runs alone in the pipeline as 2 x L / 32 operations (2 in variant A,
 8 in variant B). Each reads one row of 32 levels of a side, its occupied bits
 and its dirty bits, the bid side first. The occupied levels that leave are
-reduced in groups of 16 in stage 2 and over the groups a cycle later, and the
-result is applied two cycles after the last row's stage 2, before any later
+reduced in groups of 16 in stage 2 and over the groups a cycle later (in
+variant B the row reads its own side through the crossing test, with the mask
+of the leaving levels in walk positions), and the result is applied two cycles after the last row's stage 2, before any later
 operation reads the floor. A level
 leaves the band when its price is below the new floor or above the new floor
 plus L - 1. The move is refused with status 1 if a leaving level is not empty
@@ -1553,9 +1579,9 @@ The level tables alone need 18 EBR, two more than the plan's 16 per lane,
 because a 72-bit entry split into a 32-bit and a 40-bit table rounds up to 8
 and 10 blocks of 4096 x 4. The bitmap memory of variant A is block RAM, and
 synthesis keeps one copy per read port because the commit reads two words and
-writes one every cycle. That of variant B is only 16 words deep and is placed
-in distributed RAM, as one copy of twice the width, because its two read
-addresses differ only in the lowest bit. The dirty rows take one EBR in both
+writes one every cycle. That of variant B is only 16 entries deep and is placed
+in distributed RAM, with both sides of an instrument in one entry and a write
+enable for each group of four bits, which takes 64 TRELLIS_DPR16X4. The dirty rows take one EBR in both
 variants. The work queue and the report queues use seven EBR per lane, and
 variant A's multipliers one more, that would otherwise be distributed RAM with
 wide read multiplexers. Variant B keeps its multipliers in distributed RAM to
@@ -1728,6 +1754,49 @@ deep or less and 20 to 90 bits wide, where one EBR of 36 bits replaces at most
 nine TRELLIS_DPR16X4, and each is read in the cycle of its address, which a
 block RAM would delay by one.
 
+The lane's modules were measured again in the same way at commit ed9f4c9 and
+after the changes below (commit 40dc7e6), here with TRELLIS_COMB counted as
+packing counts it, LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. Kept apart, the bitmap
+module of ed9f4c9 cannot see that its two read addresses differ only in the
+lowest bit and holds two copies (128 TRELLIS_DPR16X4) where the flattened
+netlist has one (64). The paired memory of variant B has one read port, so the
+module now shows what the device holds, and most of the 642 cells that it
+loses a lane were never in the device.
+
+.. list-table:: One lane's modules, hierarchy kept, TRELLIS_COMB
+   :header-rows: 1
+
+   * - Module
+     - A, ed9f4c9
+     - A, 40dc7e6
+     - B, ed9f4c9
+     - B, 40dc7e6
+   * - commit pipeline (``mce_lane``)
+     - 4,943
+     - 4,920
+     - 6,974
+     - 5,483
+   * - bitmap (``mce_lane_bitmap``)
+     - 0
+     - 0
+     - 1,026
+     - 384
+   * - node engine (``mce_lane_nodes``)
+     - 3,428
+     - 3,442
+     - 4,219
+     - 4,199
+   * - share unit (``mce_lane_share``)
+     -
+     -
+     - 301
+     - 301
+   * - whole design, every module
+     - 76,183
+     - 76,113
+     - 93,377
+     - 84,848
+
 Variant B lane by structure
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1785,15 +1854,20 @@ are left out.
 The 128-bit words of the commit pipeline (bitmap reads, forwarded words,
 masks, candidates) account for most of the stage 1, walk and stage cells. They
 carry the forwarding of three results without a stall, which is kept as it
-is.
+is. Since commit 1beb2c2 the three results are forwarded as single bits
+instead of words (Variant B changes).
 
 Variant B changes
 ^^^^^^^^^^^^^^^^^
 
-The change below keeps the lane's behaviour at its ports cycle for cycle.
-The lane unit testbench of variant B printed the same lines, records and
-cycle numbers before and after it. The cells are those of one lane
-synthesized alone.
+The changes below keep the lane's behaviour at its ports cycle for cycle.
+For the first, the lane unit testbench of variant B printed the same lines,
+records and cycle numbers before and after it. For the other two it was run
+with ``LANE_TRACE=1``, which folds every output of the lane in every cycle
+into one hash, and gave the hash of commit ed9f4c9 in both variants
+(3aec7a181aa804cb over 1,401,267 cycles in variant B, 3b011305f880347b over
+414,811 cycles in variant A). The cells are those of one lane synthesized
+alone.
 
 .. list-table:: Steps for variant B
    :header-rows: 1
@@ -1807,8 +1881,19 @@ synthesized alone.
      - 173
      - 31
    * - crossing test and own bit reduced once from the selected stage 1 word
-       instead of once per source
+       instead of once per source (ed9f4c9)
      - 12,046
+     - 173
+     - 31
+   * - bitmap pair read in stage 1 and forwarded bit by bit, the opposite side
+       in walk positions, writes of four bits, masks and the walk's start
+       kept as decodes, band rows tested by the crossing test (1beb2c2)
+     - 10,719
+     - 173
+     - 31
+   * - crossing reduction finished in stage 2 over groups of 16, group of
+       four picked by a select decoded in stage 0 (ff5a68e)
+     - 10,674
      - 173
      - 31
 
@@ -1818,18 +1903,43 @@ after routing out of context (``sh tests/unit/lane/timing.sh B 1``) did not
 drop. Both figures are below the floor of 100 MHz that the script checks, and
 before the change the critical path was in the node engine's cache entries.
 
+Until commit ed9f4c9 every result carried its whole bitmap word through two
+forwarding registers. The stage 0 read was registered with a word put in,
+stage 1 selected the own and the opposite word again and stage 2 once more,
+and the walk reversed its candidates for a sell and kept its start as a mask
+of 128 bits. The bitmap pair is now read in stage 1, where only the two
+newest results are missing, and single bits are forwarded (Commit loop and
+forwarding). The masks are registered as their decodes, and a band row is
+tested by the crossing test of its own side. Variant A keeps its
+block RAM bitmap and its logic, which before LUT mapping differs from that of
+ed9f4c9 in one gate of 17,951.
+
+With the first of the two changes the stage 1 path from the bitmap read became
+the critical path of variant B: 10.84 ns, 8.11 ns of it routing, through 13
+LUTs from the read address to the reduction's register. The second change
+ends the reduction in groups of 16 and decodes the select of the group of
+four in stage 0, which shortens that path. The critical path is then the node
+engine's again (``u_nodes``, from a cache entry through the kill table to the
+queue table's write enable).
+
 .. list-table:: One lane of variant B out of context, seed 1
    :header-rows: 1
 
    * - Figure
      - Commit 912f8ac
-     - With the change
+     - ed9f4c9
+     - 1beb2c2
+     - ff5a68e
    * - TRELLIS_COMB after packing
      - 13,035
      - 12,742
+     - 11,443
+     - 11,398
    * - clock (MHz)
      - 90.78
      - 92.56
+     - 92.23
+     - 95.25
 
 The bitmap was also tried in block RAM, read as one word of both sides at the
 end of stage 0, with the word written in that cycle taken from the second
