@@ -489,6 +489,22 @@ static int opposite_checks;
 
 static void check_opposite_word(const Request& q) {
   if (R(s2_hold_busy)) return;
+#ifdef LANE_VARIANT_B
+  // variant B holds the candidates of the walk: the crossing levels in walk position order, the bids reversed
+  int floor = model_floor[q.instrument];
+  if (q.price < floor || q.price > floor + L - 1) return;
+  std::vector<bool> cands(L, false);
+  for (auto& kv : books[q.instrument].side[!q.side])
+    if (!kv.second.empty() && (q.side ? kv.first >= q.price : kv.first <= q.price))
+      cands[q.side ? L - 1 - kv.first % L : kv.first % L] = true;
+  for (int x = 0; x < L; x++) {
+    if (bit_at(R(cross_cands), x) != cands[x]) {
+      fail("order at price %d of instrument %d sees walk position %d as %d, the book has %d", q.price, q.instrument,
+           x, (int)bit_at(R(cross_cands), x), (int)cands[x]);
+      break;
+    }
+  }
+#else
   std::vector<bool> expect(L, false);
   for (auto& kv : books[q.instrument].side[!q.side])
     if (!kv.second.empty()) expect[kv.first % L] = true;
@@ -499,6 +515,7 @@ static void check_opposite_word(const Request& q) {
       break;
     }
   }
+#endif
   opposite_checks++;
 }
 
@@ -532,6 +549,48 @@ static void check_granted_links(int port) {
   }
 }
 
+// Port trace. With LANE_TRACE set, every cycle's outputs are folded into one hash, printed at the end, so
+// that two builds can be shown to behave alike cycle for cycle. A LANE_TRACE other than 1 names a file that
+// gets one line per cycle.
+static uint64_t trace_hash = 1469598103934665603ull;
+static FILE* trace_file;
+
+static void trace_word(uint64_t v) {
+  for (int i = 0; i < 8; i++) {
+    trace_hash ^= (v >> (8 * i)) & 0xFF;
+    trace_hash *= 1099511628211ull;
+  }
+  if (trace_file) std::fprintf(trace_file, " %llx", (unsigned long long)v);
+}
+
+static void trace_cycle() {
+  static int mode = -1;
+  if (mode < 0) {
+    const char* name = getenv("LANE_TRACE");
+    mode = name != nullptr;
+    if (name && std::string(name) != "1") trace_file = std::fopen(name, "w");
+  }
+  if (!mode) return;
+  if (trace_file) std::fprintf(trace_file, "%llu", (unsigned long long)cycle_count);
+  trace_word(top->req_ready | top->barrier_ack << 4 | top->wc_ready << 8 | top->wa_valid << 9 | top->rep_valid << 10 |
+             top->md_valid << 14 | top->alloc_ready << 15 | top->free_valid << 16 | top->sram_req_valid << 17 |
+             top->reg_ack << 18);
+  if (top->wa_valid) trace_word(top->wa);
+  for (int p = 0; p < 4; p++)
+    if (top->rep_valid >> p & 1) {
+      trace_word(get_bits(top->rep_data, p * 128, 64));
+      trace_word(get_bits(top->rep_data, p * 128 + 64, 64));
+    }
+  if (top->md_valid) trace_word(top->md_data);
+  if (top->free_valid) trace_word((uint64_t)top->free_node << 12 | top->free_tag);
+  if (top->sram_req_valid) {
+    trace_word((uint64_t)top->sram_req_write << 24 | (uint64_t)top->sram_req_live << 23 | top->sram_req_addr);
+    trace_word(top->sram_req_wdata);
+  }
+  if (top->reg_ack) trace_word(top->reg_rdata);
+  if (trace_file) std::fprintf(trace_file, "\n");
+}
+
 static void tick() {
   // inputs for this cycle
   drive_requests();
@@ -563,6 +622,7 @@ static void tick() {
   top->wc = walker_queue.empty() ? 0 : walker_queue.front();
   top->clk = 0;
   top->eval();
+  trace_cycle();
 
   // handshakes seen before the edge
   if (R(u_nodes__DOT__req_push) && R(u_nodes__DOT__req_count) >= 8)
@@ -894,7 +954,11 @@ static void integrity(bool against_model = true) {
     if (sum != total) fail("level %03x total %llu, nodes hold %llu", level, (unsigned long long)total, (unsigned long long)sum);
     // bitmap bit
     int word = level >> XB, idx = level & (L - 1);
+#ifdef LANE_VARIANT_B
+    bool occupied = bit_at(R(u_bitmap__DOT__mem)[word >> 1], (word & 1) * L + idx);
+#else
     bool occupied = bit_at(R(u_bitmap__DOT__mem)[word], idx);
+#endif
     if (occupied != (total != 0)) fail("level %03x bitmap bit %d with total %llu", level, occupied, (unsigned long long)total);
     if (against_model) {
       int instrument = ((level >> (XB + 1)) << 2), side = (level >> XB) & 1;
@@ -2337,6 +2401,9 @@ int main(int argc, char** argv) {
 
   if (failures > 200) std::printf("only the first 200 failures are printed\n");
   std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
+  if (getenv("LANE_TRACE"))
+    std::printf("port trace %016llx over %llu cycles\n", (unsigned long long)trace_hash, (unsigned long long)cycle_count);
+  if (trace_file) std::fclose(trace_file);
   delete top;
   return failures ? 1 : 0;
 }
