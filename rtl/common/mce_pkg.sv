@@ -70,6 +70,8 @@ package mce_pkg;
     REC_HEARTBEAT  = 8'h87,
     REC_LOGIN_ACK  = 8'h88,
     REC_LOGOUT     = 8'h89,
+    REC_WALK_PAIR  = 8'h8A,
+    REC_WALK_BLOCK = 8'h8B,
     REC_LEVEL      = 8'hC1
   } rec_type_e;
 

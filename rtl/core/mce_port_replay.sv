@@ -14,7 +14,7 @@ module mce_port_replay #(
 
   input  logic                ring_write,
   input  logic                ring_write_if_room,
-  input  logic [115:0]        ring_data,
+  input  logic [125:0]        ring_data,
   output logic                ring_room,
   output logic [3:0]          next_session,
   output logic [3:0]          lookup_session,
@@ -22,7 +22,9 @@ module mce_port_replay #(
 
   output logic                out_valid,
   input  logic                out_ready,
-  output logic [115:0]        out_data
+  output logic [115:0]        out_data,
+  output logic                out_tail,
+  output logic [11:0]         out_extra
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -37,11 +39,20 @@ module mce_port_replay #(
     logic [63:0] body;
   } entry_t;
 
+  // A walk cancel block takes two ring words. The second holds bytes 16 to 31
+  // less three bits, which ride in spare bits of the first, and is marked so
+  // that the scan never takes it for a record of its own.
+  typedef struct packed {
+    logic        second;
+    logic [8:0]  spare;
+    entry_t      record;
+  } word_t;
+
   // ring of sequenced records, with no collision bypass because the scan never
-  // reads the entry being written
+  // uses an entry read in the cycle it is written
   (* no_rw_check *)
-  entry_t           ring [DEPTH];
-  entry_t           ring_q;
+  word_t            ring [DEPTH];
+  word_t            ring_q;
   logic [AW:0]      write_pointer;
   logic [AW:0]      held;
   logic [AW:0]      read_pointer;
@@ -90,8 +101,8 @@ module mce_port_replay #(
   end
 
   // scan from the oldest held record towards the newest
-  typedef enum logic [2:0] {
-    IDLE, START, SCAN, LATCH, CHECK, EMIT, REFUSE
+  typedef enum logic [3:0] {
+    IDLE, START, SCAN, LATCH, CHECK, FOLLOW, EMIT, TAIL, REFUSE
   } phase_e;
 
   phase_e      phase;
@@ -103,13 +114,17 @@ module mce_port_replay #(
   logic        finish;
   logic [31:0] entry_sequence;
   logic        entry_mine;
-  entry_t      entry;
+  logic        entry_block;
+  logic        followed;
+  logic [2:0]  tail_high;
+  word_t       entry;
 
   assign take           = phase == IDLE && queued;
   assign next_session   = session;
   assign lookup_session = phase == IDLE ? head[REQ_W-1 -: 4] : session;
-  assign entry_sequence = entry.number;
-  assign entry_mine     = entry.session == session;
+  assign entry_sequence = entry.record.number;
+  assign entry_mine     = !entry.second && entry.record.session == session;
+  assign entry_block    = entry.record.kind == mce_pkg::REC_WALK_BLOCK;
   // ring_room is left out because the ring always has room once the scan has
   // caught up, and that keeps the ring compare off the path to the replay's end
   assign caught_up      = read_pointer == write_pointer && !ring_write_if_room;
@@ -118,10 +133,14 @@ module mce_port_replay #(
 
   // a write that would land on the record the scan has not passed yet waits
   // the scan is never more than the ring behind, so a pointer compare is enough
-  assign ring_room = phase == IDLE || write_pointer != {~read_pointer[AW], read_pointer[AW-1:0]};
+  // room is kept for two words, so the second word of a block never waits
+  assign ring_room = phase == IDLE ||
+                     (write_pointer != {~read_pointer[AW], read_pointer[AW-1:0]} &&
+                      write_pointer + 1'b1 != {~read_pointer[AW], read_pointer[AW-1:0]});
 
   always_ff @(posedge clk) begin
     if (phase == LATCH) entry <= ring_q;
+    else if (phase == EMIT && out_ready && followed) entry <= ring_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,6 +151,8 @@ module mce_port_replay #(
       expected     <= '0;
       resume       <= '0;
       resume_here  <= 1'b0;
+      followed     <= 1'b0;
+      tail_high    <= '0;
     end else begin
       case (phase)
         IDLE: if (queued) begin
@@ -167,8 +188,14 @@ module mce_port_replay #(
         // the ram output is slow, so the entry is registered before it is compared
         LATCH: phase <= CHECK;
 
+        // a block due is sent only once its second word has been read, so both
+        // halves leave back to back
         CHECK: begin
-          if (entry_mine && entry_sequence == expected) begin
+          if (entry_mine && entry_block && !followed && entry_sequence >= expected) begin
+            read_pointer <= read_pointer + 1'b1;
+            followed     <= 1'b1;
+            phase        <= FOLLOW;
+          end else if (entry_mine && entry_sequence == expected) begin
             phase <= EMIT;
           end else if (entry_mine && entry_sequence > expected) begin
             resume      <= entry_sequence;
@@ -180,8 +207,21 @@ module mce_port_replay #(
           end
         end
 
+        FOLLOW: if (read_pointer != write_pointer) phase <= CHECK;
+
         EMIT: if (out_ready) begin
-          expected     <= expected + 32'd1;
+          expected <= expected + 32'd1;
+          if (followed) begin
+            tail_high <= entry.spare[2:0];
+            phase     <= TAIL;
+          end else begin
+            read_pointer <= read_pointer + 1'b1;
+            phase        <= SCAN;
+          end
+        end
+
+        TAIL: if (out_ready) begin
+          followed     <= 1'b0;
           read_pointer <= read_pointer + 1'b1;
           phase        <= SCAN;
         end
@@ -207,12 +247,13 @@ module mce_port_replay #(
     end
   end
 
-  // output record, an emitted entry is always of this session
+  // output record, an emitted entry is always of this session; the second half
+  // of a block is raw order IDs and is passed on as read
   entry_t out_entry;
 
   always_comb begin
-    out_entry         = entry;
-    out_entry.session = session;
+    out_entry = entry.record;
+    if (phase != TAIL) out_entry.session = session;
     if (phase == REFUSE) begin
       out_entry.kind   = mce_pkg::REC_REJECT;
       out_entry.reason = mce_pkg::RJ_REPLAY_RANGE;
@@ -223,6 +264,8 @@ module mce_port_replay #(
 
   assign out_data = out_entry;
 
-  assign out_valid = phase == EMIT || phase == REFUSE;
+  assign out_valid = phase == EMIT || phase == TAIL || phase == REFUSE;
+  assign out_tail  = phase == TAIL;
+  assign out_extra = {tail_high, entry.spare};
 
 endmodule

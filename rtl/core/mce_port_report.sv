@@ -52,8 +52,6 @@ module mce_port_report #(
   endfunction
 
   // a walker cancel is a cancel record with the reason of a kill that sends its records
-  localparam logic [7:0] WALK_CANCEL = 8'h8A;
-
   function automatic logic walker_cancel(input logic [7:0] kind, input logic [7:0] reason);
     return kind == mce_pkg::REC_CANCEL && (reason == mce_pkg::CX_KILL || reason == mce_pkg::CX_CLIENT_LOGOUT);
   endfunction
@@ -154,10 +152,11 @@ module mce_port_report #(
   localparam int CW = $clog2(CLASS_DEPTH);
 
   logic [2:0]         class_valid;
-  logic [2:0]         class_pop;
-  logic               stamp_pair;
-  logic               pair_ready;
-  logic [31:0]        partner_id;
+  logic [2:0][2:0]    class_pop;
+  logic [2:0]         members;
+  logic [5:1][31:0]   gathered;
+  logic               gather_freeze;
+  logic               head_walker;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][QW-1:0] class_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -177,7 +176,7 @@ module mce_port_report #(
     logic [CW:0]      write_pointer;
     logic [CW:0]      read_pointer;
     logic [CW:0]      count;
-    logic [1:0]       popped;
+    logic [2:0]       popped;
 
     always_comb begin
       in_data = WIDTH'(slot);
@@ -195,7 +194,7 @@ module mce_port_report #(
     end
 
     assign count  = write_pointer - read_pointer;
-    assign popped = !class_pop[c] ? 2'd0 : (c == 2 && stamp_pair) ? 2'd2 : 2'd1;
+    assign popped = class_pop[c];
 
     // registered room for two, so a push in this cycle still finds one free
     // the valid flag is registered too, because the pick behind it is long
@@ -213,28 +212,43 @@ module mce_port_report #(
       end
     end
 
-    // a walker cancel leaves together with the next entry when that is a walker
-    // cancel of the same session, so the fields that pairing needs are kept a second
-    // time and read one entry behind the head, from a pointer of its own; class 2
-    // entries carry the walker cancel flag in their top bit
-    if (c == 2) begin : g_partner
-      logic [36:0] partner_store [CLASS_DEPTH];
-      logic [36:0] partner;
-      logic [CW:0] partner_pointer;
+    // The walker cancels that follow a walker cancel at the head, of its session
+    // and kill, are gathered one a cycle into registers behind it, up to five,
+    // from a second copy of their order IDs read at a pointer of its own. The
+    // head leaves with what has been gathered when it is taken, so nothing waits
+    // for a partner. Class 2 entries carry the walker cancel flag in their top bit.
+    if (c == 2) begin : g_gather
+      logic [37:0] partner_store [CLASS_DEPTH];
+      logic [37:0] partner;
+      logic [CW:0] gather_pointer;
+      logic        grow;
 
-      assign partner    = partner_store[partner_pointer[CW-1:0]];
-      assign partner_id = partner[31:0];
-      assign pair_ready = partner_pointer != write_pointer && out_data[WIDTH-1] && partner[36] &&
-                          partner[35:32] == out_data[75:72];
+      assign partner     = partner_store[gather_pointer[CW-1:0]];
+      assign head_walker = out_data[WIDTH-1];
+      assign grow    = !gather_freeze && members != 3'd6 && count > (CW + 1)'(members) &&
+                       out_data[WIDTH-1] && partner[37] && partner[36] == out_data[66] &&
+                       partner[35:32] == out_data[75:72];
 
       always_ff @(posedge clk) begin
         if (class_push[c])
-          partner_store[write_pointer[CW-1:0]] <= {in_data[WIDTH-1], slot[75:72], slot[63:32]};
+          partner_store[write_pointer[CW-1:0]] <= {in_data[WIDTH-1], slot[66], slot[75:72], slot[63:32]};
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) partner_pointer <= (CW + 1)'(1);
-        else        partner_pointer <= partner_pointer + (CW + 1)'(popped);
+        if (!rst_n) begin
+          gather_pointer <= (CW + 1)'(1);
+          members        <= 3'd1;
+          gathered       <= '0;
+        end else if (popped != '0) begin
+          gather_pointer <= read_pointer + (CW + 1)'(popped) + 1'b1;
+          members        <= 3'd1;
+          gathered       <= '0;
+        end else if (grow) begin
+          gather_pointer <= gather_pointer + 1'b1;
+          members        <= members + 3'd1;
+          for (int j = 1; j <= 5; j++)
+            if (members == 3'(j)) gathered[j] <= partner[31:0];
+        end
       end
     end
   end
@@ -242,7 +256,7 @@ module mce_port_report #(
   // replay ring and engine
   logic        ring_write;
   logic        ring_write_if_room;
-  entry_t      ring_data;
+  logic [125:0] ring_data;
   logic        ring_room;
   logic [3:0]  replay_next_session;
   logic [3:0]  replay_lookup_session;
@@ -250,6 +264,8 @@ module mce_port_report #(
   logic        replay_out_valid;
   logic        replay_out_ready;
   entry_t      replay_out_data;
+  logic        replay_out_tail;
+  logic [11:0] replay_out_extra;
   logic        replay_finishing;
 
   mce_port_replay #(.PORT(PORT), .DEPTH(RING_DEPTH)) u_replay (
@@ -270,7 +286,9 @@ module mce_port_report #(
     .next_number   (replay_next_number),
     .out_valid     (replay_out_valid),
     .out_ready     (replay_out_ready),
-    .out_data      (replay_out_data)
+    .out_data      (replay_out_data),
+    .out_tail      (replay_out_tail),
+    .out_extra     (replay_out_extra)
   );
 
   // next outbound sequence number of each session
@@ -282,17 +300,23 @@ module mce_port_report #(
   // the transfer that pops it; after a transfer the next one waits until both
   // stages have seen the pop and the new sequence number
   logic [2:0]  class_ready;
+  logic        replay_turn;
   logic        pick_valid;
   logic [1:0]  pick_source;
   logic        pick_stamped;
   logic        pick_consume;
   logic        pick_login;
-  logic        pick_pair;
-  logic [31:0] pick_partner;
+  logic        pick_walk;
+  logic        pick_tail;
+  logic [11:0] pick_extra;
   entry_t      pick;
   logic        stamp_valid;
   logic [1:0]  stamp_source;
   logic        stamp_consume;
+  logic        stamp_pair;
+  logic        stamp_block;
+  logic        stamp_tail;
+  logic [11:0] stamp_extra;
   logic [3:0]  stamp_session;
   logic        stamp_replaying;
   logic        was_replaying;
@@ -307,15 +331,28 @@ module mce_port_report #(
   logic [1:0]  settle;
   logic        stamp_send;
   logic        stamp_clear;
+  logic        first_ready;
   logic        load;
+  logic        number_write;
+  logic        urgent_coming;
+  logic        tail_phase;
+  logic        tail_fresh;
+  logic        tail_send;
+  logic        tail_start;
+  logic        tail_load;
+  logic        tail_abandon;
+  logic [6:0]  tail_wait;
+
+  // the second half of a replayed block is the replay's next output, whatever waits
+  assign replay_turn = tail_phase && !tail_fresh;
 
   // a record that would overwrite the replay's next record is passed over, so the
   // replay can still send
   // the heartbeat, the login accepted record and reject 15 take no number and are
   // never held back
-  assign class_ready[0] = class_valid[0] && (ring_room || head_code[1]);
-  assign class_ready[1] = class_valid[1] && ring_room;
-  assign class_ready[2] = class_valid[2] && (ring_room || head_kind == mce_pkg::REC_HEARTBEAT);
+  assign class_ready[0] = class_valid[0] && !replay_turn && (ring_room || head_code[1]);
+  assign class_ready[1] = class_valid[1] && !replay_turn && ring_room;
+  assign class_ready[2] = class_valid[2] && !replay_turn && (ring_room || head_kind == mce_pkg::REC_HEARTBEAT);
 
   // a replayed record keeps its own number, so that field is taken from the replay
   // whatever the source
@@ -326,12 +363,14 @@ module mce_port_report #(
       pick_stamped <= 1'b0;
       pick_consume <= 1'b0;
       pick_login   <= 1'b0;
-      pick_pair    <= 1'b0;
+      pick_walk    <= 1'b0;
+      pick_tail    <= 1'b0;
     end else begin
       pick_valid   <= |class_ready || replay_out_valid;
       pick_stamped <= 1'b0;
       pick_login   <= 1'b0;
-      pick_pair    <= 1'b0;
+      pick_walk    <= 1'b0;
+      pick_tail    <= 1'b0;
       if (class_ready[0]) begin
         pick_source  <= 2'd0;
         pick_consume <= !head_code[1];
@@ -342,17 +381,19 @@ module mce_port_report #(
       end else if (class_ready[2]) begin
         pick_source  <= 2'd2;
         pick_consume <= head_kind != mce_pkg::REC_HEARTBEAT;
-        pick_pair    <= pair_ready;
+        pick_walk    <= head_walker;
       end else begin
         pick_source  <= 2'd3;
         pick_stamped <= 1'b1;
         pick_consume <= 1'b0;
+        pick_tail    <= replay_out_tail;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     pick.number <= replay_out_data.number;
+    pick_extra  <= replay_out_extra;
     if (class_ready[0]) begin
       pick.kind <= head_code[0] ? mce_pkg::REC_REJECT :
                    head_code[1] ? mce_pkg::REC_LOGIN_ACK : mce_pkg::REC_ACK;
@@ -379,6 +420,8 @@ module mce_port_report #(
       stamp_source    <= '0;
       stamp_consume   <= 1'b0;
       stamp_pair      <= 1'b0;
+      stamp_block     <= 1'b0;
+      stamp_tail      <= 1'b0;
       stamp_session   <= '0;
       was_replaying   <= 1'b0;
       began           <= 1'b0;
@@ -389,8 +432,11 @@ module mce_port_report #(
       stamp_valid     <= pick_valid;
       stamp_source    <= pick_source;
       stamp_consume   <= pick_consume;
-      stamp_pair      <= pick_pair;
-      stamp_session   <= pick_session;
+      stamp_pair      <= pick_walk && members == 3'd2;
+      stamp_block     <= (pick_walk && members > 3'd2) ||
+                         (!pick_tail && pick.kind == mce_pkg::REC_WALK_BLOCK);
+      stamp_tail      <= tail_phase && (tail_fresh || pick_tail);
+      if (!tail_start && !tail_phase) stamp_session <= pick_session;
       was_replaying   <= replaying[pick_session];
       began           <= replay_valid && replay_ready;
       began_session   <= replay_session;
@@ -405,17 +451,23 @@ module mce_port_report #(
     else          stamp_after <= pick_next + 32'd1;
   end
 
-  // a pair is built in the stamp stage, to keep the pairing decision out of the
-  // wide pick multiplexer
-  always_ff @(posedge clk) pick_partner <= partner_id;
-
+  // walker cancels leave as they were gathered: one alone as it is, two as a walk
+  // cancel record, three to six as a block, whose second half is bytes 16 to 31
+  // of the gathered order IDs with the fixed header bits as data
   always_ff @(posedge clk) begin
-    stamp       <= pick;
-    if (!pick_stamped) stamp.number <= pick_next;
-    if (pick_login)    stamp.body[31:0] <= pick_next;
-    if (pick_pair) begin
-      stamp.kind       <= WALK_CANCEL;
-      stamp.body[31:0] <= pick_partner;
+    if (tail_phase && tail_fresh) begin
+      {stamp.kind, stamp_extra[11:8], stamp.session, stamp.reason, stamp_extra[7:0]} <= gathered[2];
+      stamp.number <= gathered[3];
+      stamp.body   <= {gathered[4], gathered[5]};
+    end else begin
+      stamp       <= pick;
+      stamp_extra <= pick_extra;
+      if (!pick_stamped) stamp.number <= pick_next;
+      if (pick_login)    stamp.body[31:0] <= pick_next;
+      if (pick_walk && members != 3'd1) begin
+        stamp.kind       <= members == 3'd2 ? mce_pkg::REC_WALK_PAIR : mce_pkg::REC_WALK_BLOCK;
+        stamp.body[31:0] <= gathered[1];
+      end
     end
   end
 
@@ -426,32 +478,95 @@ module mce_port_report #(
   // and end, to keep the 16-way lookup off the ring write path
   assign stamp_replaying = (was_replaying && !(ended && ended_session == stamp_session)) ||
                            (began && began_session == stamp_session);
-  assign stamp_send      = !(stamp_consume && stamp_replaying);
-  assign stamp_clear = running && stamp_valid && settle == '0 && (ring_room || !stamp_consume);
+
+  // A block's first half is held while an acknowledgement or reject is on its way
+  // from a source, because the second half must follow it and would otherwise
+  // put 32 bytes rather than 16 ahead of that record on the wire.
+  function automatic logic urgent(input logic [7:0] kind);
+    return kind == mce_pkg::REC_ACK || kind == mce_pkg::REC_REJECT || kind == mce_pkg::REC_LOGIN_ACK;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      urgent_coming <= 1'b0;
+    end else begin
+      urgent_coming <= (rep_valid[0] && urgent(rep_data[0][127:120])) ||
+                       (rep_valid[1] && urgent(rep_data[1][127:120])) ||
+                       (rep_valid[2] && urgent(rep_data[2][127:120])) ||
+                       (rep_valid[3] && urgent(rep_data[3][127:120])) ||
+                       (session_valid && urgent(session_data[127:120])) ||
+                       (slot_valid && slot_class == 2'd0) || class_valid[0] ||
+                       (pick_valid && pick_source == 2'd0);
+    end
+  end
+
+  // the second half follows the first with nothing between them
+  assign first_ready = !tail_phase && stamp_valid && !stamp_tail && (ring_room || !stamp_consume) &&
+                       !(stamp_block && urgent_coming);
+  assign stamp_clear = running && settle == '0 && (tail_phase ? stamp_tail : first_ready);
+  assign stamp_send  = tail_phase ? tail_send && !tail_abandon : !(stamp_consume && stamp_replaying);
 
   // the record is offered while the mac is not ready and can still be replaced by
   // a better one, so a waiting record meets the first cycle the mac has room
   assign tx_rec_valid = stamp_clear && stamp_send;
-  assign tx_rec_data  = {stamp.kind, 2'b00, 2'(PORT), stamp.session, stamp.reason, 8'h00,
-                         stamp.number, stamp.body};
+  assign tx_rec_data  = {stamp.kind, stamp_tail ? stamp_extra[11:8] : {2'b00, 2'(PORT)}, stamp.session,
+                         stamp.reason, stamp_tail ? stamp_extra[7:0] : 8'h00, stamp.number, stamp.body};
   assign load         = stamp_clear && (!stamp_send || tx_rec_ready);
+  assign tail_start   = load && !tail_phase && stamp_block;
+  assign tail_load    = load && tail_phase;
 
-  always_comb begin
-    class_pop = '0;
-    if (load && stamp_source != 2'd3) class_pop[stamp_source] = 1'b1;
+  // The mac has room for the second half within about 60 cycles of taking the
+  // first unless its transmit side is reset, which loses the first half and lasts
+  // microseconds. After 127 cycles the second half goes to the ring alone, so that
+  // a reset mac never starts a frame with it.
+  assign tail_abandon = tail_wait == '1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_phase <= 1'b0;
+      tail_fresh <= 1'b0;
+      tail_send  <= 1'b0;
+      tail_wait  <= '0;
+    end else if (tail_start) begin
+      tail_phase <= 1'b1;
+      tail_fresh <= stamp_source == 2'd2;
+      tail_send  <= stamp_send;
+      tail_wait  <= '0;
+    end else if (tail_load) begin
+      tail_phase <= 1'b0;
+    end else if (tail_phase && stamp_tail && settle == '0 && !tail_abandon) begin
+      tail_wait <= tail_wait + 1'b1;
+    end
   end
 
-  assign replay_out_ready = load && stamp_source == 2'd3;
-  assign ring_write       = load && stamp_consume;
-  assign ring_write_if_room = running && stamp_valid && settle == '0 && stamp_consume &&
-                              (!stamp_send || tx_rec_ready);
-  assign ring_data        = stamp;
+  assign gather_freeze = tail_phase;
+
+  // records taken from each class queue, all the gathered ones with a block's
+  // second half
+  always_comb begin
+    class_pop = '0;
+    if (load && !tail_phase && !stamp_block && stamp_source != 2'd3)
+      class_pop[stamp_source] = stamp_pair ? 3'd2 : 3'd1;
+    if (tail_load && tail_fresh) class_pop[2] = members;
+  end
+
+  assign replay_out_ready = load && (tail_phase ? !tail_fresh : stamp_source == 2'd3);
+  assign number_write     = load && !tail_phase && stamp_consume;
+  assign ring_write       = number_write || (tail_load && tail_fresh);
+  assign ring_write_if_room = (running && !tail_phase && stamp_valid && settle == '0 && stamp_consume &&
+                               (!stamp_send || tx_rec_ready)) || (tail_phase && tail_fresh);
+
+  // a block takes two ring words, the second marked, with three bits of its
+  // order IDs in spare bits of the first
+  assign ring_data = {tail_phase,
+                      tail_phase ? stamp_extra[8:0] : {6'b0, stamp_block ? gathered[2][23:21] : 3'b0},
+                      stamp};
 
   // the replay's next number is read a cycle ahead for the session that the replay
   // will hold, with this cycle's ring write forwarded, so its compares start from a
   // register
   always_ff @(posedge clk) begin
-    if (ring_write && stamp_session == replay_lookup_session)
+    if (number_write && stamp_session == replay_lookup_session)
       replay_next_number <= stamp_after;
     else
       replay_next_number <= sequence_store[replay_lookup_session];
@@ -459,7 +574,7 @@ module mce_port_report #(
 
   always_ff @(posedge clk) begin
     if (primed && !running) sequence_store[fill[3:0]] <= stamp_after;
-    else if (ring_write)    sequence_store[stamp_session] <= stamp_after;
+    else if (number_write)  sequence_store[stamp_session] <= stamp_after;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,6 +14,7 @@ module mce_mac_tx (
   localparam logic [6:0]  MAX_RECORDS = 7'd64;
   localparam logic [5:0]  MIN_PAYLOAD = 6'd46;
   localparam logic [15:0] ETHERTYPE = 16'h88B5;
+  localparam logic [7:0]  WALK_BLOCK = 8'h8B;
 
   typedef enum logic [2:0] {
     TX_IDLE,
@@ -35,6 +36,7 @@ module mce_mac_tx (
   logic         staged_en, staged_crc, staged_fcs;
   logic [31:0]  crc, crc_next;
   logic         header_end, record_end, take;
+  logic         second_due, block_head;
 
   // byte chosen this cycle, on the wire two cycles later
   assign byte_out = (state == TX_PREAMBLE) ? ((index == 4'd7) ? 8'hD5 : 8'h55)
@@ -49,6 +51,11 @@ module mce_mac_tx (
   // meanwhile, because two takes are at least a record apart.
   assign rec_ready = take;
 
+  // A walk cancel block takes two record places and is never split between
+  // frames, so its first half is taken only while both places are free. The
+  // second half is taken at the next boundary like any record.
+  assign block_head = rec_data[127:120] == WALK_BLOCK && !second_due;
+
   // framing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,6 +64,7 @@ module mce_mac_tx (
       header_end  <= 1'b0;
       record_end  <= 1'b0;
       take        <= 1'b0;
+      second_due  <= 1'b0;
       records     <= '0;
       payload     <= '0;
       header      <= '0;
@@ -67,7 +75,9 @@ module mce_mac_tx (
       header_end  <= state == TX_HEADER && index == 4'd12;
       record_end  <= state == TX_RECORD && index == 4'd14;
       take        <= (state == TX_HEADER && index == 4'd12) ||
-                     (state == TX_RECORD && index == 4'd14 && rec_valid && records != MAX_RECORDS);
+                     (state == TX_RECORD && index == 4'd14 && rec_valid && records != MAX_RECORDS &&
+                      !(block_head && records == MAX_RECORDS - 1'b1));
+      if (take) second_due <= block_head;
 
       case (state)
         TX_IDLE: begin

@@ -217,6 +217,26 @@ module tb_mac;
     end
   endtask
 
+  // a walk cancel block is two transfers, the second of raw order IDs, which here
+  // starts with the block type to show that it is never taken for a first half
+  function automatic logic [127:0] make_block(input int serial);
+    logic [31:0] mix;
+    mix = serial * 32'h9E37_79B9;
+    return {8'h8B, 8'(serial % 64), 8'h03, 8'h00, 32'(serial), mix, ~mix};
+  endfunction
+
+  function automatic logic [127:0] make_block_second(input int serial);
+    logic [31:0] mix;
+    mix = serial * 32'h9E37_79B9;
+    return {8'h8B, mix[23:0], mix + 32'd1, mix + 32'd2, mix + 32'd3};
+  endfunction
+
+  task automatic queue_block();
+    record_q.push_back(make_block(record_serial));
+    record_q.push_back(make_block_second(record_serial));
+    record_serial++;
+  endtask
+
   initial begin
     tx_rec_valid = 1'b0;
     tx_rec_data = '0;
@@ -286,8 +306,20 @@ module tb_mac;
         if (tx_loss_allowed && record[95:64] > tx_next_serial) tx_next_serial = record[95:64];
         else fail($sformatf("record %0d transmitted, expected %0d", record[95:64], tx_next_serial));
       end
-      if (record != make_record(record[95:64])) fail("record content changed");
-      tx_next_serial = record[95:64] + 1;
+      if (record[127:120] == 8'h8B) begin
+        if (record != make_block(record[95:64])) fail("block content changed");
+        if (offset + 32 > payload) begin
+          fail($sformatf("block %0d split by the end of its frame", record[95:64]));
+        end else begin
+          offset += 16;
+          records++;
+          for (int i = 0; i < 16; i++) record[127-8*i -: 8] = tx_q[22+offset+i];
+          if (record != make_block_second(tx_next_serial)) fail($sformatf("block %0d second half changed", tx_next_serial));
+        end
+      end else if (record != make_record(record[95:64])) begin
+        fail("record content changed");
+      end
+      tx_next_serial = tx_next_serial + 1;
     end
     tx_loss_allowed = 1'b0;
     if (records == 0 || records > 64) fail($sformatf("frame carries %0d records", records));
@@ -516,6 +548,29 @@ module tb_mac;
       fail($sformatf("150 records sent in %0d frames, first of %0d records", frame_records.size(),
                      frame_records.size() != 0 ? frame_records[0] : 0));
     if (tx_frames != frames_seen) fail($sformatf("tx_frames %0d, frames seen %0d", tx_frames, frames_seen));
+
+    // a block takes two record places and starts the next frame when one is left;
+    // alone it is padded like a record
+    frame_records.delete();
+    queue_records(63);
+    queue_block();
+    queue_records(10);
+    wait_records_sent();
+    queue_records(62);
+    queue_block();
+    queue_records(5);
+    wait_records_sent();
+    queue_block();
+    wait_records_sent();
+    queue_records(1);
+    queue_block();
+    queue_block();
+    wait_records_sent();
+    if (frame_records.size() != 6 || frame_records[0] != 63 || frame_records[1] != 12 || frame_records[2] != 64 ||
+        frame_records[3] != 5 || frame_records[4] != 2 || frame_records[5] != 5)
+      fail($sformatf("blocks sent in %0d frames of %0d, %0d, %0d, %0d, %0d and %0d places", frame_records.size(),
+                     frame_records[0], frame_records[1], frame_records[2], frame_records[3], frame_records[4],
+                     frame_records[5]));
     for (int i = 0; i < 20; i++) begin
       measure_tx_latency(tx_latency);
       if (tx_latency < tx_latency_min) tx_latency_min = tx_latency;

@@ -157,34 +157,58 @@ module tb_port;
   endtask
 
   // mac model, four records held and one drained every drain_period cycles
+  // the transfer after a walk cancel block is its second half, kept with it
   int      mac_held;
   bit      mac_on;
+  bit      mac_reset_after_block;
+  int      pause_after_block;
+  int      pause_timer;
+  bit      second_due;
   int      drain_period;
   int      drain_timer;
   record_t out_log [8192];
+  record_t out_second [8192];
   int      out_cycle [8192];
   int      out_count;
   int      out_read;
 
   record_t history [16][4096];
+  record_t history_second [16][4096];
 
   function automatic bit consumes(input record_t r);
     return r[127:120] != REC_HEARTBEAT && r[127:120] != REC_LOGIN_ACK &&
            !(r[127:120] == REC_REJECT && r[111:104] == RJ_REPLAY_RANGE);
   endfunction
 
-  assign tx_rec_ready = mac_on && mac_held < 4;
+  assign tx_rec_ready = mac_on && mac_held < 4 && pause_timer == 0;
 
   always @(posedge clk) begin
     int held;
     held = mac_held;
-    if (tx_rec_valid && tx_rec_ready) begin
-      out_log[out_count]   = tx_rec_data;
-      out_cycle[out_count] = cycle;
-      out_count            = out_count + 1;
-      held                 = held + 1;
+    if (pause_timer > 0) pause_timer = pause_timer - 1;
+    if (tx_rec_valid && tx_rec_ready && second_due) begin
+      check(cycle - out_cycle[out_count - 1] <= 20 + pause_after_block, "block halves",
+            $sformatf("second half %0d cycles after the first", cycle - out_cycle[out_count - 1]));
+      out_second[out_count - 1] = tx_rec_data;
+      if (out_log[out_count - 1][95:64] < 4096)
+        history_second[out_log[out_count - 1][115:112]][out_log[out_count - 1][95:64]] = tx_rec_data;
+      second_due = 1'b0;
+      held       = held + 1;
+    end else if (tx_rec_valid && tx_rec_ready) begin
+      out_log[out_count]    = tx_rec_data;
+      out_second[out_count] = '0;
+      out_cycle[out_count]  = cycle;
+      out_count             = out_count + 1;
+      held                  = held + 1;
+      second_due            = tx_rec_data[127:120] == REC_WALK_BLOCK;
       if (consumes(tx_rec_data) && tx_rec_data[95:64] < 4096)
         history[tx_rec_data[115:112]][tx_rec_data[95:64]] = tx_rec_data;
+      if (second_due) pause_timer = pause_after_block;
+      // a transmit reset after the first half loses it and its second half
+      if (second_due && mac_reset_after_block) begin
+        mac_on     = 1'b0;
+        second_due = 1'b0;
+      end
     end
     if (drain_timer >= drain_period - 1) begin
       drain_timer = 0;
@@ -347,12 +371,34 @@ module tb_port;
     if (consumes(r)) next_out[s]++;
   endtask
 
+  // a walk cancel block, its order IDs filled from the first and the rest zero
+  task automatic expect_block(input string name, input int s, input logic [7:0] reason,
+                              input logic [31:0] first, input int count);
+    record_t            r;
+    logic [5:0][31:0]   ids;
+    for (int k = 0; k < 6; k++) ids[5 - k] = k < count ? first + 32'(k) : 32'h0;
+    next_record(name, r);
+    for (int t = 0; t < 200 && second_due && out_read == out_count; t++) @(negedge clk);
+    check(r[127:120] == REC_WALK_BLOCK && r[117:112] == 6'(BASE + s) && r[111:104] == reason &&
+          r[103:96] == 8'h0 && r[63:0] == ids[5:4], name,
+          $sformatf("got %h, want a block of session %0d with %0d order IDs from %h", r, BASE + s, count, first));
+    check(out_second[out_read - 1] == ids[3:0], name,
+          $sformatf("second half %h, want %h", out_second[out_read - 1], ids[3:0]));
+    check(r[95:64] == next_out[s], "sequence stamping",
+          $sformatf("%s: sequence %0d, want %0d", name, r[95:64], next_out[s]));
+    next_out[s]++;
+  endtask
+
   // a replay sends the session's records from first to the newest, in order
   task automatic expect_replay(input string name, input int s, input logic [31:0] first);
     record_t r;
     for (int n = int'(first); n < int'(next_out[s]); n++) begin
       next_record(name, r);
       check(r == history[s][n], name, $sformatf("replayed %h, want %h", r, history[s][n]));
+      for (int t = 0; t < 200 && second_due && out_read == out_count; t++) @(negedge clk);
+      if (r[127:120] == REC_WALK_BLOCK)
+        check(out_second[out_read - 1] == history_second[s][n], name,
+              $sformatf("replayed second half %h, want %h", out_second[out_read - 1], history_second[s][n]));
     end
   endtask
 
@@ -481,6 +527,10 @@ module tb_port;
     md_offer          = '0;
     md_data           = '0;
     mac_on            = 1'b1;
+    mac_reset_after_block = 1'b0;
+    pause_after_block = 0;
+    pause_timer       = 0;
+    second_due        = 1'b0;
     offer_check       = 1'b0;
     mac_held          = 0;
     drain_period      = 12;
@@ -811,17 +861,71 @@ module tb_port;
     for (int k = 0; k < 4; k++)
       check(count_barriers(k, 2) == 1, "second kill", $sformatf("lane %0d saw another barrier", k));
     check(killing == 16'h0004, "second kill", $sformatf("killing %h", killing));
-    // walker cancels waiting together leave two to a walk cancel record
+    // walker cancels waiting together leave two to a walk cancel record, and three
+    // to six to a block
     mac_on = 1'b0;
     wait_cycles(10);
     lane_record(0, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h81, 32'd1}));
     lane_record(1, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h82, 32'd1}));
-    lane_record(2, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h83, 32'd1}));
     wait_cycles(20);
     mac_on = 1'b1;
-    expect_record("pair", 8'h8A, 2, CX_KILL, {32'h81, 32'h82}, 1'b1);
-    expect_record("pair", REC_CANCEL, 2, CX_KILL, {32'h83, 32'd1}, 1'b1);
+    expect_record("pair", REC_WALK_PAIR, 2, CX_KILL, {32'h81, 32'h82}, 1'b1);
     expect_quiet("pair", 40);
+
+    mac_on = 1'b0;
+    wait_cycles(10);
+    for (int i = 0; i < 3; i++) lane_record(i, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h91 + 32'(i), 32'd1}));
+    wait_cycles(20);
+    mac_on = 1'b1;
+    expect_block("block", 2, CX_KILL, 32'h91, 3);
+    expect_quiet("block", 40);
+
+    mac_on = 1'b0;
+    wait_cycles(10);
+    for (int i = 0; i < 8; i++) lane_record(i % 4, lane_rec(REC_CANCEL, 2, CX_KILL, {32'hA1 + 32'(i), 32'd1}));
+    wait_cycles(40);
+    mac_on = 1'b1;
+    expect_block("block", 2, CX_KILL, 32'hA1, 6);
+    expect_record("block", REC_WALK_PAIR, 2, CX_KILL, {32'hA7, 32'hA8}, 1'b1);
+    expect_quiet("block", 40);
+
+    mac_on = 1'b0;
+    wait_cycles(10);
+    for (int i = 0; i < 7; i++) lane_record(i % 4, lane_rec(REC_CANCEL, 2, CX_CLIENT_LOGOUT, {32'hB1 + 32'(i), 32'd2}));
+    wait_cycles(40);
+    mac_on = 1'b1;
+    expect_block("block", 2, CX_CLIENT_LOGOUT, 32'hB1, 6);
+    expect_record("block", REC_CANCEL, 2, CX_CLIENT_LOGOUT, {32'hB7, 32'd2}, 1'b1);
+    expect_quiet("block", 40);
+
+    // a block of the walk leaves frame places for nothing else between its halves,
+    // however the records behind it arrive
+    mac_on = 1'b0;
+    wait_cycles(10);
+    for (int i = 0; i < 4; i++) lane_record(i, lane_rec(REC_CANCEL, 2, CX_KILL, {32'hC1 + 32'(i), 32'd1}));
+    wait_cycles(20);
+    pause_after_block = 30;
+    mac_on = 1'b1;
+    while (out_count == out_read) @(negedge clk);
+    lane_record(0, lane_rec(REC_FILL, 3, 8'd0, {32'hC9, 32'h0001_0064}));
+    expect_block("block halves", 2, CX_KILL, 32'hC1, 4);
+    pause_after_block = 0;
+    expect_record("block halves", REC_FILL, 3, 8'd0, {32'hC9, 32'h0001_0064}, 1'b1);
+    expect_quiet("block halves", 40);
+
+    // an acknowledgement on its way goes ahead of a block that could leave at once
+    mac_on = 1'b0;
+    wait_cycles(10);
+    for (int i = 0; i < 4; i++) lane_record(i, lane_rec(REC_CANCEL, 2, CX_KILL, {32'hD1 + 32'(i), 32'd1}));
+    wait_cycles(20);
+    @(negedge clk);
+    rep_queue[3][rep_tail[3] % 2048] = lane_rec(REC_ACK, 3, 8'd0, {32'hD9, 32'hD9});
+    rep_tail[3] = rep_tail[3] + 1;
+    @(negedge clk);
+    mac_on = 1'b1;
+    expect_record("block behind ack", REC_ACK, 3, 8'd0, {32'hD9, 32'hD9}, 1'b1);
+    expect_block("block behind ack", 2, CX_KILL, 32'hD1, 4);
+    expect_quiet("block behind ack", 40);
 
     // one with no partner waiting leaves at once
     lane_record(3, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h84, 32'd1}));
@@ -830,17 +934,18 @@ module tb_port;
     check(out_cycle[out_read - 1] - mark <= 9, "pair alone",
           $sformatf("walker cancel to mac in %0d cycles", out_cycle[out_read - 1] - mark));
 
-    // no pair with another session's walker cancel
+    // no pair or block with another session's walker cancel
     mac_on = 1'b0;
     wait_cycles(10);
     lane_record(0, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h85, 32'd1}));
     lane_record(1, lane_rec(REC_CANCEL, 3, CX_KILL, {32'h86, 32'd1}));
     lane_record(2, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h87, 32'd1}));
+    lane_record(3, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h88, 32'd1}));
     wait_cycles(20);
     mac_on = 1'b1;
     expect_record("pair session", REC_CANCEL, 2, CX_KILL, {32'h85, 32'd1}, 1'b1);
     expect_record("pair session", REC_CANCEL, 3, CX_KILL, {32'h86, 32'd1}, 1'b1);
-    expect_record("pair session", REC_CANCEL, 2, CX_KILL, {32'h87, 32'd1}, 1'b1);
+    expect_record("pair session", REC_WALK_PAIR, 2, CX_KILL, {32'h87, 32'h88}, 1'b1);
 
     // nor with a record of another class or another kind of cancel
     mac_on = 1'b0;
@@ -849,12 +954,34 @@ module tb_port;
     lane_record(1, lane_rec(REC_FILL, 2, 8'd0, {32'h89, 32'h0001_0064}));
     lane_record(2, lane_rec(REC_CANCEL, 2, CX_CLIENT, {32'h8A, 32'd1}));
     lane_record(3, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h8B, 32'd1}));
+    lane_record(0, lane_rec(REC_CANCEL, 2, CX_CLIENT_LOGOUT, {32'h8C, 32'd1}));
     wait_cycles(20);
     mac_on = 1'b1;
     expect_record("pair class", REC_FILL, 2, 8'd0, {32'h89, 32'h0001_0064}, 1'b1);
     expect_record("pair class", REC_CANCEL, 2, CX_KILL, {32'h88, 32'd1}, 1'b1);
     expect_record("pair class", REC_CANCEL, 2, CX_CLIENT, {32'h8A, 32'd1}, 1'b1);
     expect_record("pair class", REC_CANCEL, 2, CX_KILL, {32'h8B, 32'd1}, 1'b1);
+    expect_record("pair class", REC_CANCEL, 2, CX_CLIENT_LOGOUT, {32'h8C, 32'd1}, 1'b1);
+
+    // a transmit reset after the first half of a block: the second half goes to the
+    // ring alone, so the mac never starts a frame with it, and a replay sends both
+    mac_on = 1'b0;
+    wait_cycles(10);
+    for (int i = 0; i < 5; i++) lane_record(i % 4, lane_rec(REC_CANCEL, 2, CX_KILL, {32'hE1 + 32'(i), 32'd1}));
+    wait_cycles(20);
+    mac_reset_after_block = 1'b1;
+    mac_on = 1'b1;
+    next_record("block abandoned", r);
+    mark = int'(r[95:64]);
+    check(r[127:120] == REC_WALK_BLOCK && r[95:64] == next_out[2], "block abandoned",
+          $sformatf("got %h, want the first half of a block", r));
+    next_out[2]++;
+    wait_cycles(200);
+    check(out_count == out_read, "block abandoned", "a transfer after the first half in reset");
+    mac_reset_after_block = 1'b0;
+    mac_on = 1'b1;
+    expect_quiet("block abandoned", 40);
+    history_second[2][mark] = {32'hE4, 32'hE5, 64'h0};
     finish_walk(2, 32'd11, 32'd2);
     expect_record("kill command", REC_LOGOUT, 2, CX_KILL, 64'h0, 1'b1);
 
