@@ -129,7 +129,7 @@ void Checker::consume(int session, uint64_t serial) {
   }
 }
 
-bool Checker::record(int port, const uint8_t bytes[16]) { return record(port, Record::decode(bytes)); }
+bool Checker::record(int port, const uint8_t* bytes) { return record(port, Record::decode(bytes)); }
 
 bool Checker::record(int port, const Record& r) {
   pull();
@@ -243,6 +243,22 @@ bool Checker::match(int s, const Record& r, const std::string& context) {
     if (r.reason != CX_KILL && r.reason != CX_CLIENT_LOGOUT)
       return fail(context + ": walk cancel record with reason " + std::to_string(r.reason));
     return match_walker_cancel(s, r.word8, r.reason, context) && match_walker_cancel(s, r.word12, r.reason, context);
+  }
+
+  // a walk cancel block carries three to six, filled from the first, the rest zero;
+  // no order ID is zero, because node 0 is never allocated
+  if (r.type == REC_WALK_BLOCK) {
+    if (r.reason != CX_KILL && r.reason != CX_CLIENT_LOGOUT)
+      return fail(context + ": walk cancel block with reason " + std::to_string(r.reason));
+    const uint32_t ids[6] = {r.word8, r.word12, r.more[0], r.more[1], r.more[2], r.more[3]};
+    size_t count = 0;
+    while (count < 6 && ids[count] != 0) count++;
+    if (count < 3) return fail(context + ": walk cancel block with " + std::to_string(count) + " order IDs");
+    for (size_t k = count; k < 6; k++)
+      if (ids[k] != 0) return fail(context + ": walk cancel block with an order ID after a zero field");
+    for (size_t k = 0; k < count; k++)
+      if (!match_walker_cancel(s, ids[k], r.reason, context)) return false;
+    return true;
   }
 
   if (r.type == REC_FILL || r.type == REC_CANCEL) {

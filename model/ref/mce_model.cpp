@@ -50,7 +50,7 @@ void Geometry::split_level_address(uint32_t address, int& instrument_in_lane, in
 
 // records
 
-Record Record::decode(const uint8_t bytes[16]) {
+Record Record::decode(const uint8_t* bytes) {
   Record r;
   r.type = bytes[0];
   r.session = bytes[1];
@@ -59,10 +59,12 @@ Record Record::decode(const uint8_t bytes[16]) {
   r.sequence = be32(bytes + 4);
   r.word8 = be32(bytes + 8);
   r.word12 = be32(bytes + 12);
+  if (r.type == REC_WALK_BLOCK)
+    for (size_t k = 0; k < 4; k++) r.more[k] = be32(bytes + 16 + 4 * k);
   return r;
 }
 
-void Record::encode(uint8_t bytes[16]) const {
+void Record::encode(uint8_t* bytes) const {
   bytes[0] = type;
   bytes[1] = session;
   bytes[2] = reason;
@@ -70,10 +72,12 @@ void Record::encode(uint8_t bytes[16]) const {
   put32(bytes + 4, sequence);
   put32(bytes + 8, word8);
   put32(bytes + 12, word12);
+  if (type == REC_WALK_BLOCK)
+    for (size_t k = 0; k < 4; k++) put32(bytes + 16 + 4 * k, more[k]);
 }
 
 Record Record::from_words(uint64_t high, uint64_t low) {
-  uint8_t bytes[16];
+  uint8_t bytes[32] = {};
   for (int i = 0; i < 8; i++) {
     bytes[i] = uint8_t(high >> (56 - 8 * i));
     bytes[8 + i] = uint8_t(low >> (56 - 8 * i));
@@ -84,7 +88,7 @@ Record Record::from_words(uint64_t high, uint64_t low) {
 bool Record::operator==(const Record& other) const {
   return type == other.type && session == other.session && reason == other.reason &&
          byte3 == other.byte3 && sequence == other.sequence && word8 == other.word8 &&
-         word12 == other.word12;
+         word12 == other.word12 && more == other.more;
 }
 
 std::string Record::text() const {
@@ -126,6 +130,11 @@ std::string Record::text() const {
   case REC_WALK_CANCEL:
     std::snprintf(text, sizeof text, "walk cancel s=%u seq=%u reason=%u id=%s id=%s", session, sequence, reason,
                   hex32(word8).c_str(), hex32(word12).c_str());
+    break;
+  case REC_WALK_BLOCK:
+    std::snprintf(text, sizeof text, "walk cancel block s=%u seq=%u reason=%u ids=%s %s %s %s %s %s", session,
+                  sequence, reason, hex32(word8).c_str(), hex32(word12).c_str(), hex32(more[0]).c_str(),
+                  hex32(more[1]).c_str(), hex32(more[2]).c_str(), hex32(more[3]).c_str());
     break;
   case REC_LEVEL:
     std::snprintf(text, sizeof text, "level seq=%u instrument=%u side=%u price=%u total=%u", sequence, word8 >> 16,

@@ -18,7 +18,8 @@ enum : uint8_t {
 
   REC_ACK = 0x81, REC_REJECT = 0x82, REC_FILL = 0x83, REC_CANCEL = 0x84,
   REC_SUMMARY = 0x85, REC_COMPLETION = 0x86, REC_HEARTBEAT = 0x87,
-  REC_LOGIN_ACK = 0x88, REC_LOGOUT = 0x89, REC_WALK_CANCEL = 0x8A, REC_LEVEL = 0xC1,
+  REC_LOGIN_ACK = 0x88, REC_LOGOUT = 0x89, REC_WALK_CANCEL = 0x8A, REC_WALK_BLOCK = 0x8B,
+  REC_LEVEL = 0xC1,
 
   RJ_NOT_LOGGED = 1, RJ_SEQ_GAP = 2, RJ_BAD_TYPE = 3, RJ_INSTRUMENT = 4,
   RJ_BAND = 5, RJ_QUANTITY = 6, RJ_NOTIONAL = 7, RJ_UNKNOWN = 8,
@@ -48,7 +49,8 @@ struct Geometry {
   void split_level_address(uint32_t address, int& instrument_in_lane, int& side, int& index) const;
 };
 
-// one 16-byte outbound record, fields as on the wire
+// one outbound record, fields as on the wire; 16 bytes, or 32 for a walk cancel
+// block, whose bytes 16 to 31 are four more order IDs
 struct Record {
   uint8_t type = 0;
   uint8_t session = 0;   // byte 1, global session (zero for level updates)
@@ -57,9 +59,11 @@ struct Record {
   uint32_t word8 = 0;    // bytes 8..11
   uint32_t word12 = 0;   // bytes 12..15
   uint8_t byte3 = 0;     // must be zero
+  std::array<uint32_t, 4> more{};   // bytes 16..31 of a walk cancel block
 
-  static Record decode(const uint8_t bytes[16]);
-  void encode(uint8_t bytes[16]) const;
+  static size_t size(uint8_t type) { return type == REC_WALK_BLOCK ? 32 : 16; }
+  static Record decode(const uint8_t* bytes);   // size(bytes[0]) bytes
+  void encode(uint8_t* bytes) const;            // size(type) bytes
   static Record from_words(uint64_t high, uint64_t low);   // 128-bit bus value, byte 0 in high[63:56]
   std::string text() const;
   bool operator==(const Record& other) const;
@@ -248,7 +252,7 @@ class Checker {
 public:
   explicit Checker(BookModel& model);
 
-  bool record(int port, const uint8_t bytes[16]);   // from tx_rec of order port 0..3, in transfer order
+  bool record(int port, const uint8_t* bytes);      // from order port 0..3 in wire order, Record::size bytes
   bool record(int port, const Record& record);
   bool market_data(const uint8_t bytes[16]);        // from md_rec (link 4), in transfer order
   bool market_data(const Record& record);

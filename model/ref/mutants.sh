@@ -117,5 +117,14 @@ mutant checker-pair-second-unchecked mce_checker.cpp \
 mutant checker-pair-any-cancel mce_checker.cpp \
   "    if (!e.walker || e.record.reason != reason) continue;" \
   "    if (e.record.type != REC_CANCEL) continue;"
+mutant checker-block-last-unchecked mce_checker.cpp \
+  "    for (size_t k = 0; k < count; k++)" \
+  "    for (size_t k = 0; k + 1 < count; k++)"
+mutant checker-block-gap-taken mce_checker.cpp \
+  "      if (ids[k] != 0) return fail" \
+  "      if (false) return fail"
+mutant record-block-short mce_model.cpp \
+  "    for (size_t k = 0; k < 4; k++) r.more[k] = be32(bytes + 16 + 4 * k);" \
+  "    for (size_t k = 0; k < 4; k++) r.more[k] = 0;"
 
 exit $status

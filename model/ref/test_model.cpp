@@ -532,6 +532,114 @@ void walk_cancel_records() {
   must_pass(b);
 }
 
+// walker cancels of one session sent three to six to a walk cancel block, which is
+// replayed whole
+Record block_of(int s, std::initializer_list<uint32_t> ids) {
+  Record r;
+  r.type = REC_WALK_BLOCK;
+  r.session = uint8_t(s);
+  r.reason = CX_KILL;
+  uint32_t field[6] = {0, 0, 0, 0, 0, 0};
+  size_t k = 0;
+  for (uint32_t v : ids) field[k++] = v;
+  r.word8 = field[0];
+  r.word12 = field[1];
+  for (size_t m = 0; m < 4; m++) r.more[m] = field[2 + m];
+  return r;
+}
+
+void walk_cancel_blocks() {
+  Bench b('A');
+  band(b, 1, 90);
+  CHECK(b.login(seller));
+  for (uint32_t n = 1; n <= 9; n++) b.order(seller, 1, 1, 99 + n, 10 * n, n);
+  b.admit(1, 1);
+  for (uint32_t n = 1; n <= 9; n++) CHECK(b.ack(seller, id(n, 1), n));
+  b.model.reg_write(0x0004, seller);
+  b.admit_all();
+  for (uint32_t n : {4u, 2u, 9u, 1u, 3u, 5u, 6u, 7u, 8u}) b.model.walker_admitted(1, id(n, 1));
+  CHECK_TEXT(b.design(block_of(seller, {id(4, 1), id(2, 1), id(9, 1), id(1, 1), id(3, 1), id(5, 1)})),
+             b.checker.first_error());
+  CHECK_TEXT(b.design(block_of(seller, {id(6, 1), id(7, 1), id(8, 1)})), b.checker.first_error());
+  b.model.walk_done(seller, 9, 0);
+  CHECK(b.model.faults().empty());
+  CHECK(b.simple(seller, REC_LOGOUT, CX_KILL));
+
+  // both blocks are replayed as they were sent
+  b.in[seller] = 1;
+  b.model.message(1, msg::login(0, b.in[seller]++, 0, 10));
+  b.admit_all();
+  Record accepted;
+  accepted.type = REC_LOGIN_ACK;
+  accepted.session = seller;
+  accepted.sequence = b.out[seller];
+  accepted.word8 = b.in[seller];
+  accepted.word12 = accepted.sequence;
+  CHECK_TEXT(b.checker.record(1, accepted), b.checker.first_error());
+  Record again = block_of(seller, {id(4, 1), id(2, 1), id(9, 1), id(1, 1), id(3, 1), id(5, 1)});
+  again.sequence = 10;
+  uint8_t bytes[32];
+  again.encode(bytes);
+  CHECK_TEXT(b.checker.record(1, bytes), b.checker.first_error());
+  again = block_of(seller, {id(6, 1), id(7, 1), id(8, 1)});
+  again.sequence = 11;
+  again.encode(bytes);
+  CHECK_TEXT(b.checker.record(1, bytes), b.checker.first_error());
+  Record logout;
+  logout.type = REC_LOGOUT;
+  logout.session = seller;
+  logout.reason = CX_KILL;
+  logout.sequence = 12;
+  CHECK_TEXT(b.checker.record(1, logout), b.checker.first_error());
+  CHECK_TEXT(b.simple(seller, REC_COMPLETION, CX_KILL, 9, 0), b.checker.first_error());
+  for (uint32_t n = 1; n <= 9; n++) CHECK(b.level(1, 1, 99 + n, 10 * n));
+  for (uint32_t n = 1; n <= 9; n++) CHECK(b.level(1, 1, 99 + n, 0));
+  must_pass(b);
+}
+
+// a block replayed with one order ID changed, with two order IDs, with a zero field
+// between two order IDs, and naming an order that was not walked
+void checker_catches_bad_block() {
+  for (int bad = 0; bad < 4; bad++) {
+    Bench b('A');
+    band(b, 1, 90);
+    CHECK(b.login(seller));
+    for (uint32_t n = 1; n <= 4; n++) b.order(seller, 1, 1, 99 + n, 10, n);
+    b.admit(1, 1);
+    for (uint32_t n = 1; n <= 4; n++) CHECK(b.ack(seller, id(n, 1), n));
+    b.model.reg_write(0x0004, seller);
+    b.admit_all();
+    for (uint32_t n = 1; n <= (bad == 3 ? 3u : 4u); n++) b.model.walker_admitted(1, id(n, 1));
+    if (bad == 0) {
+      CHECK(b.design(block_of(seller, {id(1, 1), id(2, 1), id(3, 1), id(4, 1)})));
+      b.model.walk_done(seller, 4, 0);
+      b.in[seller] = 1;
+      b.model.message(1, msg::login(0, b.in[seller]++, 0, 5));
+      b.admit_all();
+      Record accepted;
+      accepted.type = REC_LOGIN_ACK;
+      accepted.session = seller;
+      accepted.sequence = b.out[seller];
+      accepted.word8 = b.in[seller];
+      accepted.word12 = accepted.sequence;
+      CHECK_TEXT(b.checker.record(1, accepted), b.checker.first_error());
+      Record again = block_of(seller, {id(1, 1), id(2, 1), id(3, 1), id(4, 2)});
+      again.sequence = 5;
+      CHECK(!b.checker.record(1, again));
+      CHECK_TEXT(b.checker.first_error().find("replay differs") != std::string::npos, b.checker.first_error());
+    } else if (bad == 1) {
+      CHECK(!b.design(block_of(seller, {id(1, 1), id(2, 1)})));
+      CHECK_TEXT(b.checker.first_error().find("with 2 order IDs") != std::string::npos, b.checker.first_error());
+    } else if (bad == 2) {
+      CHECK(!b.design(block_of(seller, {id(1, 1), id(2, 1), id(3, 1), 0, id(4, 1)})));
+      CHECK_TEXT(b.checker.first_error().find("after a zero") != std::string::npos, b.checker.first_error());
+    } else {
+      CHECK(!b.design(block_of(seller, {id(1, 1), id(2, 1), id(3, 1), id(4, 1)})));
+      CHECK_TEXT(b.checker.first_error().find("not walked") != std::string::npos, b.checker.first_error());
+    }
+  }
+}
+
 // a walk cancel record that names a resting order, or one cancelled by its client
 void checker_catches_unwalked_pair() {
   for (int client : {0, 1}) {
@@ -848,6 +956,7 @@ void random_loopback(char variant, unsigned seed, bool with_kill) {
   std::map<int, std::vector<Expected>> outgoing;
   uint32_t next_ref = 1;
   int walk_pairs = 0;
+  int walk_blocks = 0;
 
   auto both = [&](int port, const Message& m) {
     b.model.message(port, m);
@@ -866,7 +975,8 @@ void random_loopback(char variant, unsigned seed, bool with_kill) {
     }
   };
   // the report unit never moves a completion record ahead of a summary, and sends two
-  // walker cancels that meet in its cancel queue as one walk cancel record
+  // walker cancels that meet in its cancel queue as one walk cancel record, and three
+  // to six as one walk cancel block
   auto flush = [&](int s) {
     std::vector<Expected>& list = outgoing[s];
     for (size_t i = 0; i + 1 < list.size(); i++)
@@ -877,11 +987,22 @@ void random_loopback(char variant, unsigned seed, bool with_kill) {
       const Expected& e = list[i];
       Record r = e.record;
       if (e.order != 0) r.word8 = oracle.order(e.order)->design_id;
-      if (e.walker && i + 1 < list.size() && list[i + 1].walker && pick(2) == 0) {
-        r.type = REC_WALK_CANCEL;
-        r.word12 = oracle.order(list[i + 1].order)->design_id;
-        i++;
+      size_t run = 0;
+      while (e.walker && run < 6 && i + run < list.size() && list[i + run].walker &&
+             list[i + run].record.reason == e.record.reason)
+        run++;
+      size_t joined = run < 2 ? run : 2 + pick(uint32_t(run - 1));
+      if (joined == 2 && pick(2) == 0) joined = 1;
+      if (joined >= 2) {
+        uint32_t field[6] = {0, 0, 0, 0, 0, 0};
+        for (size_t k = 0; k < joined; k++) field[k] = oracle.order(list[i + k].order)->design_id;
+        r.type = joined == 2 ? REC_WALK_CANCEL : REC_WALK_BLOCK;
+        r.word8 = field[0];
+        r.word12 = field[1];
+        for (size_t m = 0; m < 4; m++) r.more[m] = field[2 + m];
+        i += joined - 1;
         walk_pairs++;
+        if (joined > 2) walk_blocks++;
       }
       if (e.control == 1) {
         r.sequence = b.out[size_t(s)];
@@ -969,7 +1090,7 @@ void random_loopback(char variant, unsigned seed, bool with_kill) {
   for (const auto& level : oracle.touched_levels())
     CHECK(b.level(int(level.first >> 17), int(level.first >> 16) & 1, level.first & 0xFFFF, uint32_t(level.second)));
   CHECK(b.checker.records_checked() > 20000);
-  CHECK(!with_kill || (walked && walk_pairs > 0));
+  CHECK(!with_kill || (walked && walk_pairs > 0 && walk_blocks > 0));
   CHECK_TEXT(b.model.faults().empty(), b.model.faults().empty() ? "" : b.model.faults()[0]);
   must_pass(b);
 }
@@ -1020,6 +1141,8 @@ int main() {
   test::run("kill, walk and journal read through the lanes", [] { kill_walk_and_login(true); });
   test::run("walk cancel records", walk_cancel_records);
   test::run("checker catches a walk cancel record naming an order that was not walked", checker_catches_unwalked_pair);
+  test::run("walk cancel blocks", walk_cancel_blocks);
+  test::run("checker catches a bad walk cancel block", checker_catches_bad_block);
   test::run("completion record after the four journal reads", [] { completion_after_journal(false); });
   test::run("checker catches a completion record ahead of a summary", [] { completion_after_journal(true); });
   test::run("link down counts cancels", link_down_counts_cancels);
