@@ -459,9 +459,22 @@ void own_record_checks(int port, const uint8_t* r, long long last_bit) {
       break;
     }
     case 0x85: summaries_seen[session]++; break;
-    case 0x8A: {
+    case 0x8A:
+    case 0x8B: {
       walk_pairs[session]++;
-      for (uint32_t id : {w8, w12}) {
+      // a block carries three to six order IDs from the first field, the rest zero
+      std::vector<uint32_t> ids = {w8, w12};
+      if (type == 0x8B) {
+        int k = 0;
+        for (; k < 4 && get32(r + 16 + 4 * k) != 0; k++) ids.push_back(get32(r + 16 + 4 * k));
+        bool tail_zero = true;
+        for (; k < 4; k++) tail_zero = tail_zero && get32(r + 16 + 4 * k) == 0;
+        if (ids.size() < 3 || !tail_zero || w8 == 0 || w12 == 0)
+          fail("walk cancel block of session " + std::to_string(session) + " with order IDs " + hex(w8) + " " +
+               hex(w12) + " " + hex(get32(r + 16)) + " " + hex(get32(r + 20)) + " " + hex(get32(r + 24)) + " " +
+               hex(get32(r + 28)));
+      }
+      for (uint32_t id : ids) {
         auto it = by_id.find(id);
         if (it == by_id.end()) {
           fail("walk cancel record of session " + std::to_string(session) + " names " + hex(id) +
@@ -585,26 +598,39 @@ void frame_out(int port, const Bytes& frame, const std::vector<long long>& times
   if (source != mac_source[port]) fail(where + ": source " + hex(source, 12));
   uint32_t ethertype = get16(&frame[12]);
   if (ethertype != 0x88B5) fail(where + ": EtherType " + hex(ethertype, 4));
+  // records start at every record boundary until a zero type byte; a walk cancel
+  // block is 32 bytes and takes two of the frame's 64 record places
   size_t payload = frame.size() - 18;
-  size_t count = 0;
-  while (count * 16 + 16 <= payload && frame[14 + count * 16] != 0) count++;
-  if (count == 0) fail(where + ": no record");
-  if (count > 64) fail(where + ": " + std::to_string(count) + " records");
-  size_t expected_payload = std::max<size_t>(46, count * 16);
+  std::vector<size_t> starts;
+  size_t used = 0;
+  while (used + 16 <= payload && frame[14 + used] != 0) {
+    size_t size = mce::Record::size(frame[14 + used]);
+    if (used + size > payload) {
+      fail(where + ": walk cancel block at payload byte " + std::to_string(used) + " cut by the frame's end");
+      break;
+    }
+    starts.push_back(used);
+    used += size;
+  }
+  if (starts.empty()) fail(where + ": no record");
+  if (used > 64 * 16) fail(where + ": " + std::to_string(used / 16) + " record places");
+  size_t expected_payload = std::max<size_t>(46, used);
   if (payload != expected_payload)
-    fail(where + ": payload of " + std::to_string(payload) + " bytes for " + std::to_string(count) + " records");
-  for (size_t i = 14 + count * 16; i < frame.size() - 4; i++)
+    fail(where + ": payload of " + std::to_string(payload) + " bytes for " + std::to_string(used / 16) +
+         " record places");
+  for (size_t i = 14 + used; i < frame.size() - 4; i++)
     if (frame[i] != 0) {
       fail(where + ": padding byte " + std::to_string(i - 14) + " not zero");
       break;
     }
-  for (size_t k = 0; k < count && !failed(); k++) {
-    const uint8_t* r = &frame[14 + 16 * k];
-    long long last_bit = times[14 + 16 * k + 15];
+  for (size_t k = 0; k < starts.size() && !failed(); k++) {
+    const uint8_t* r = &frame[14 + starts[k]];
+    size_t size = mce::Record::size(r[0]);
+    long long last_bit = times[14 + starts[k] + size - 1];
     tx_records_total++;
     if (verbose) {
       std::string text = "out link " + std::to_string(port) + " at " + at_time(last_bit) + ":";
-      for (int i = 0; i < 16; i++) text += " " + hex(r[i], 2).substr(2);
+      for (size_t i = 0; i < size; i++) text += " " + hex(r[i], 2).substr(2);
       note(text);
     }
     if (r[3] != 0) fail(where + ": record byte 3 not zero");

@@ -25,7 +25,7 @@ uint32_t WalkRecords::number(int session, uint32_t design) const {
   return design + std::prev(it)->second;
 }
 
-std::vector<WalkRecords::Record> WalkRecords::translate(const uint8_t record[16]) {
+std::vector<WalkRecords::Record> WalkRecords::translate(const uint8_t* record) {
   int session = record[1] & 63;
   Record out;
   memcpy(out.data(), record, 16);
@@ -34,24 +34,29 @@ std::vector<WalkRecords::Record> WalkRecords::translate(const uint8_t record[16]
   // numbers in the body: the login accepted record's next number, and the
   // number a reject 15 of a replay wanted
   if (record[0] == 0x88 || (record[0] == 0x82 && record[2] == 15)) put32(&out[12], number(session, get32(record + 12)));
-  if (record[0] != 0x8A) return {out};
+  if (record[0] != 0x8A && record[0] != 0x8B) return {out};
 
-  // first sight: both quantities, and one more number for the rest of the session
-  auto known = pairs_[session].find(design);
-  if (known == pairs_[session].end()) {
-    uint32_t quantity[2] = {0, 0};
-    for (int k = 0; k < 2; k++) open_(get32(record + 8 + 4 * k), quantity[k]);
-    shift_[session][design + 1] = number(session, design) - design + 1;
-    known = pairs_[session].emplace(design, std::make_pair(quantity[0], quantity[1])).first;
+  // the order IDs, filled from bytes 8 on up to the first zero field
+  std::vector<uint32_t> ids = {get32(record + 8), get32(record + 12)};
+  for (int k = 0; record[0] == 0x8B && k < 4 && get32(record + 16 + 4 * k) != 0; k++)
+    ids.push_back(get32(record + 16 + 4 * k));
+
+  // first sight: every quantity, and the numbers for the rest of the session
+  auto known = quantities_[session].find(design);
+  if (known == quantities_[session].end()) {
+    std::vector<uint32_t> quantity(ids.size(), 0);
+    for (size_t k = 0; k < ids.size(); k++) open_(ids[k], quantity[k]);
+    shift_[session][design + 1] = number(session, design) - design + uint32_t(ids.size() - 1);
+    known = quantities_[session].emplace(design, quantity).first;
   }
   uint32_t first = get32(&out[4]);
-  std::vector<Record> cancels(2, out);
-  for (int k = 0; k < 2; k++) {
-    Record& c = cancels[size_t(k)];
+  std::vector<Record> cancels(ids.size(), out);
+  for (size_t k = 0; k < ids.size(); k++) {
+    Record& c = cancels[k];
     c[0] = 0x84;
     put32(&c[4], first + uint32_t(k));
-    memcpy(&c[8], record + 8 + 4 * k, 4);
-    uint32_t quantity = k == 0 ? known->second.first : known->second.second;
+    put32(&c[8], ids[k]);
+    uint32_t quantity = k < known->second.size() ? known->second[k] : 0;
     c[12] = uint8_t(quantity >> 8);
     c[13] = uint8_t(quantity);
     c[14] = 0;
@@ -67,7 +72,7 @@ void WalkRecords::translate_message(int session, uint8_t message[32]) const {
 
 void WalkRecords::clear() {
   for (auto& s : shift_) s.clear();
-  for (auto& p : pairs_) p.clear();
+  for (auto& q : quantities_) q.clear();
 }
 
 }
