@@ -242,7 +242,6 @@ module mce_port_report #(
         end else if (popped != '0) begin
           gather_pointer <= read_pointer + (CW + 1)'(popped) + 1'b1;
           members        <= 3'd1;
-          gathered       <= '0;
         end else if (grow) begin
           gather_pointer <= gather_pointer + 1'b1;
           members        <= members + 3'd1;
@@ -454,11 +453,13 @@ module mce_port_report #(
   // walker cancels leave as they were gathered: one alone as it is, two as a walk
   // cancel record, three to six as a block, whose second half is bytes 16 to 31
   // of the gathered order IDs with the fixed header bits as data
+  // a gathered register beyond the members still holds an older order ID, so the
+  // unused fields are zeroed here
   always_ff @(posedge clk) begin
     if (tail_phase && tail_fresh) begin
       {stamp.kind, stamp_extra[11:8], stamp.session, stamp.reason, stamp_extra[7:0]} <= gathered[2];
-      stamp.number <= gathered[3];
-      stamp.body   <= {gathered[4], gathered[5]};
+      stamp.number <= members > 3'd3 ? gathered[3] : 32'h0;
+      stamp.body   <= {members > 3'd4 ? gathered[4] : 32'h0, members > 3'd5 ? gathered[5] : 32'h0};
     end else begin
       stamp       <= pick;
       stamp_extra <= pick_extra;

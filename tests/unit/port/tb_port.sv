@@ -172,8 +172,10 @@ module tb_port;
   int      out_count;
   int      out_read;
 
+  // the first sending of each sequence number, which a replay must repeat
   record_t history [16][4096];
   record_t history_second [16][4096];
+  bit      history_kept [16][4096];
 
   function automatic bit consumes(input record_t r);
     return r[127:120] != REC_HEARTBEAT && r[127:120] != REC_LOGIN_ACK &&
@@ -190,8 +192,9 @@ module tb_port;
       check(cycle - out_cycle[out_count - 1] <= 20 + pause_after_block, "block halves",
             $sformatf("second half %0d cycles after the first", cycle - out_cycle[out_count - 1]));
       out_second[out_count - 1] = tx_rec_data;
-      if (out_log[out_count - 1][95:64] < 4096)
+      if (out_log[out_count - 1][95:64] < 4096 && !history_kept[out_log[out_count - 1][115:112]][out_log[out_count - 1][95:64]])
         history_second[out_log[out_count - 1][115:112]][out_log[out_count - 1][95:64]] = tx_rec_data;
+      if (out_log[out_count - 1][95:64] < 4096) history_kept[out_log[out_count - 1][115:112]][out_log[out_count - 1][95:64]] = 1'b1;
       second_due = 1'b0;
       held       = held + 1;
     end else if (tx_rec_valid && tx_rec_ready) begin
@@ -201,8 +204,10 @@ module tb_port;
       out_count             = out_count + 1;
       held                  = held + 1;
       second_due            = tx_rec_data[127:120] == REC_WALK_BLOCK;
-      if (consumes(tx_rec_data) && tx_rec_data[95:64] < 4096)
+      if (consumes(tx_rec_data) && tx_rec_data[95:64] < 4096 && !history_kept[tx_rec_data[115:112]][tx_rec_data[95:64]]) begin
         history[tx_rec_data[115:112]][tx_rec_data[95:64]] = tx_rec_data;
+        if (!second_due) history_kept[tx_rec_data[115:112]][tx_rec_data[95:64]] = 1'b1;
+      end
       if (second_due) pause_timer = pause_after_block;
       // a transmit reset after the first half loses it and its second half
       if (second_due && mac_reset_after_block) begin
@@ -872,6 +877,13 @@ module tb_port;
     expect_record("pair", REC_WALK_PAIR, 2, CX_KILL, {32'h81, 32'h82}, 1'b1);
     expect_quiet("pair", 40);
 
+    // one with no partner waiting leaves at once
+    lane_record(3, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h84, 32'd1}));
+    mark = cycle;
+    expect_record("pair alone", REC_CANCEL, 2, CX_KILL, {32'h84, 32'd1}, 1'b1);
+    check(out_cycle[out_read - 1] - mark <= 9, "pair alone",
+          $sformatf("walker cancel to mac in %0d cycles", out_cycle[out_read - 1] - mark));
+
     mac_on = 1'b0;
     wait_cycles(10);
     for (int i = 0; i < 3; i++) lane_record(i, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h91 + 32'(i), 32'd1}));
@@ -927,13 +939,6 @@ module tb_port;
     expect_block("block behind ack", 2, CX_KILL, 32'hD1, 4);
     expect_quiet("block behind ack", 40);
 
-    // one with no partner waiting leaves at once
-    lane_record(3, lane_rec(REC_CANCEL, 2, CX_KILL, {32'h84, 32'd1}));
-    mark = cycle;
-    expect_record("pair alone", REC_CANCEL, 2, CX_KILL, {32'h84, 32'd1}, 1'b1);
-    check(out_cycle[out_read - 1] - mark <= 9, "pair alone",
-          $sformatf("walker cancel to mac in %0d cycles", out_cycle[out_read - 1] - mark));
-
     // no pair or block with another session's walker cancel
     mac_on = 1'b0;
     wait_cycles(10);
@@ -981,7 +986,8 @@ module tb_port;
     mac_reset_after_block = 1'b0;
     mac_on = 1'b1;
     expect_quiet("block abandoned", 40);
-    history_second[2][mark] = {32'hE4, 32'hE5, 64'h0};
+    history_second[2][mark] = {32'hE3, 32'hE4, 32'hE5, 32'h0};
+    history_kept[2][mark]   = 1'b1;
     finish_walk(2, 32'd11, 32'd2);
     expect_record("kill command", REC_LOGOUT, 2, CX_KILL, 64'h0, 1'b1);
 
