@@ -77,14 +77,22 @@ outcome against it.
        session is ignored until its walk has ended.
    * - A login during the session's walk
      - Rejected with reason 13.
-   * - Two walker cancel records of one session at the session's port
-     - When the second is waiting in the cancel class as the first is picked,
-       both leave as one walk cancel record (0x8A) with the first order ID in
-       bytes 8 to 11, the second in bytes 12 to 15 and one sequence number.
-       Otherwise each leaves as a cancel record, and the first never waits for
-       the second. A record of another session or another kind between them
-       keeps them apart. The cancelled quantity of each order is its quantity
-       less the fills already reported to the session.
+   * - Walker cancel records of one session at the session's port
+     - When the oldest record of the cancel class is a walker cancel and
+       ``k`` records of that class from the oldest are walker cancels of the
+       same session, gathered behind it as the record is picked (Order ports,
+       Report unit), they leave as one walk cancel block (0x8B) with the
+       first ``min(k, 6)`` order IDs when ``k`` is 3 or more, as one walk
+       cancel record (0x8A) when ``k`` is 2, and as the cancel record itself
+       when ``k`` is 1. Either carries its order IDs in the order in which
+       the lanes sent the cancels and consumes one sequence number. No record
+       waits for a partner. A record of another session or another kind ends
+       the run. The cancelled quantity of each order is its quantity less the
+       fills already reported to the session.
+   * - A walk cancel block and another record of the port
+     - The block's two halves leave back to back, and no record goes between
+       them. A block that is ready while an acknowledgement or reject is on
+       its way from a lane or the session unit waits for it.
    * - A login after a walk and the journal reads it places
      - The journal reads enter the lane queues before any request of the
        session's later messages. The execution summaries are sent in the

@@ -48,11 +48,16 @@ An inbound frame carries exactly one message in the first 32 bytes of its
 payload. Further payload bytes are ignored. One message per frame bounds the
 order rate of a port at 1.488 M/s, the rate of minimum-size frames.
 
-An outbound frame carries one or more 16-byte records back to back from the
-first payload byte, at most 64 records per frame. When fewer than 46 payload
-bytes have been sent, the frame is padded with zero bytes, and a receiver stops
-at the first record whose type byte is zero. The source address is the port's
-MAC address register and the destination is the port's peer address register.
+An outbound frame carries one or more records back to back from the first
+payload byte. A record takes one record place of 16 bytes, except the walk
+cancel block (0x8B), which is 32 bytes long and takes two. A frame holds at
+most 64 record places, and a block is never split between frames: the MAC
+ends the frame before a block that would not fit. When fewer than 46 payload
+bytes have been sent, the frame is padded with zero bytes. A receiver reads
+the records from record boundary to record boundary, knowing the length of
+each type, and stops at the first record whose type byte is zero. The source
+address is the port's MAC address register and the destination is the port's
+peer address register.
 
 Inbound messages
 ----------------
@@ -174,12 +179,18 @@ Outbound records
      - walk cancel (two orders, see Mass-cancel walkers)
      - cancel reason of the kill
      - 8 to 11 order ID, 12 to 15 order ID
+   * - 0x8B
+     - walk cancel block (three to six orders, 32 bytes, see Mass-cancel
+       walkers)
+     - cancel reason of the kill
+     - 8 to 31 six order ID fields of 4 bytes (8 to 11, 12 to 15, ... 28 to
+       31), filled from the first, unused fields zero
    * - 0xC1
      - level update (link 4)
      - side
      - 8 to 9 instrument, 10 to 11 price, 12 to 15 level total
 
-Byte 1 of a level update is zero. Every record except the heartbeat, the login accepted record and a reject 15 that precedes a replay consumes one outbound sequence number of its session. Those three carry the next number without consuming it, so a replay that follows a login accepted record stays in sequence order. Sequence numbers start at 1 after
+Byte 1 of a level update is zero. An order ID is never zero, because node 0 is never allocated, so a zero field of a walk cancel block is unused. Every record except the heartbeat, the login accepted record and a reject 15 that precedes a replay consumes one outbound sequence number of its session, a walk cancel block exactly one. Those three carry the next number without consuming it, so a replay that follows a login accepted record stays in sequence order. Sequence numbers start at 1 after
 a core reset and continue across logins.
 
 .. list-table:: Reject reasons
@@ -260,8 +271,8 @@ Limits
      - 1,048,575 (node 0 is the null link and is never allocated)
    * - Sessions
      - 16 per port, 64 in all
-   * - Records per outbound frame
-     - 64
+   * - Record places per outbound frame
+     - 64 (a walk cancel block takes two)
 
 Memory formats
 ==============
@@ -546,10 +557,13 @@ Each order port has a report unit. It takes records from the four lanes and
 its own session unit into three class queues: acknowledgements and rejects,
 fills, and everything else. At every record boundary it takes the oldest record
 of the highest class waiting, stamps the session's next outbound sequence
-number, writes it to the port's replay ring and hands it to the MAC. The MAC
-starts a frame when a record is waiting, appends records while one is waiting
-at each record boundary, and ends the frame when none is waiting or the frame
-holds 64 records.
+number, writes it to the port's replay ring and hands it to the MAC. Walker
+cancels of one session that wait together in the third class leave two to a
+walk cancel record or three to six to a walk cancel block (Order ports, Report
+unit). The MAC starts a frame when a record is waiting, appends records while
+one is waiting at each record boundary, and ends the frame when none is
+waiting, when the frame holds 64 record places, or when the next record is a
+block and one place is left.
 
 The market data unit takes level updates from the four lanes, stamps the link's
 sequence number and sends them on link 4 in the same way.
@@ -603,7 +617,8 @@ Transmitted records
 
 Each port's report unit hands records to its MAC in clk_core as one 128-bit
 transfer (``tx_rec_valid``, ``tx_rec_ready``, ``tx_rec_data``), byte 0 in
-[127:120]. The MAC crosses them into clk_tx through a FIFO that holds at most one record waiting behind the one being sent, and frames them as described under Frames.
+[127:120]. A walk cancel block is two transfers, bytes 0 to 15 and then bytes
+16 to 31, with no other transfer between them. The MAC crosses them into clk_tx through a FIFO that holds at most one record waiting behind the one being sent, and frames them as described under Frames.
 
 SRAM request ports
 ------------------

@@ -268,7 +268,8 @@ Walker cases beyond the review rows
      - Check
    * - ``walk_pairs``
      - a kill by command whose cancels queue at the port leaves at least one
-       walk cancel record (0x8A), and every order is cancelled exactly once
+       walk cancel record (0x8A) or block (0x8B), and every order is
+       cancelled exactly once
    * - ``walker_meets``
      - one-lot fills spread over a walk on four levels where the killed
        session's orders alternate with another session's, so fills meet

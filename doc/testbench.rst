@@ -281,8 +281,10 @@ frame has been transmitted for 10 us, and then checks the following.
 Throughout the case, every record on links 0 to 3 goes through the checker in
 wire order, and every record on link 4 through its market data check. The
 testbench also checks on its own that each frame's addresses and EtherType
-are right, that it holds 1 to 64 records and zero padding up to 46 payload
-bytes, that byte 3 of a record is zero, that a record's session belongs to
+are right, that it holds 1 to 64 record places (a walk cancel block of 32
+bytes takes two, and no block is cut by the frame's end) and zero padding up
+to 46 payload bytes, that a block carries three to six order IDs from its
+first field with the rest zero, that byte 3 of a record is zero, that a record's session belongs to
 its port, that sequence numbers of each session are contiguous from 1 after a
 core reset (heartbeats carry the next number), and that a heartbeat record
 follows one heartbeat interval without records, within -2 us and +5 us. A
@@ -290,11 +292,13 @@ session that starts killing for a heartbeat lapse must have been silent for
 three intervals, within the same tolerance.
 
 A walk cancel record (0x8A) consumes one sequence number but carries two
-cancels, while the checker knows one record per number. The testbench
-therefore passes it to the checker as two cancel records (0x84) with
-consecutive numbers, each with the order's quantity less the fills reported
-for it, and moves every later number of the session up by one, in records as
-well as in the login and replay requests that name outbound numbers. A core
+cancels, and a walk cancel block (0x8B) one for three to six, while the
+checker knows one record per number. The testbench therefore passes either to
+the checker as cancel records (0x84) with consecutive numbers, one per order
+ID in field order, each with the order's quantity less the fills reported for
+it, and moves every later number of the session up by one less than the
+number of orders, in records as well as in the login and replay requests that
+name outbound numbers. A replayed record is split in the same way. A core
 reset clears the shift.
 
 The model knows no quarantine. An order whose node received an injected
@@ -458,7 +462,8 @@ as a gateway would send it again.
    * - ``expect walks P S N``
      - the session was killed ``N`` times and ``N`` walks ended
    * - ``expect walk-pairs P S N``
-     - the session received at least ``N`` walk cancel records (0x8A)
+     - the session received at least ``N`` walk cancel records (0x8A) or
+       blocks (0x8B)
    * - ``expect reused NAME``
      - a later order was acknowledged with the node of ``NAME`` and another
        tag
@@ -667,7 +672,7 @@ Running
    make tb-selftest                            # models against the loopback
    make tb-planted VARIANT=A                   # faults the smoke case must catch
    make tb-inject VARIANT=A                    # an error that no walk quarantines
-   make tb-records                             # walk cancel records against the checker
+   make tb-records                             # walk cancel records and blocks against the checker
    make tb-fullload-judge                      # full-load figures on made-up runs
 
 ``tb-run`` prints one line per case and ends with ``N passed, N failed``,
@@ -861,11 +866,13 @@ the integrity walk's ECC fault, which shows that an injected word is hidden
 from the walk only after a walk has quarantined it.
 
 ``tb-records`` builds ``tb/selftest/walk_records_test.cpp`` with the
-reference model and runs four cases against its checker: a walk cancel
+reference model and runs seven cases against its checker. A walk cancel
 record of two orders after a kill, then the logout record and a login that
-replays both, which must pass, and three that must be refused: the record
-handed on without the split, with a wrong open quantity, and a later record
-whose number was not moved.
+replays both, must pass, and so must the same with a walk cancel block of
+three orders. The record and the block handed to the checker without the
+split must pass too, because the checker takes both whole. A record and a
+block with a wrong open quantity, and a later record whose number was not
+moved, must be refused.
 
 ``tb-fullload-judge`` hands ``tb/fullload.py`` made-up results of a kill
 run and its paired run, one within every limit and five that must fail: a
@@ -901,9 +908,9 @@ inside the lane, so ``walker_meets`` spreads its fills over the walk but
 cannot force either order. The model checks the outcome of whichever order
 the design took, within the limit of the walker handshake above.
 
-The walk cancel record reaches the checker only through the testbench's
-split into two cancel records. ``tb-records`` tests the split against the
-checker, but no design sends the record before the walkers exist, so the
-path has not yet run against a record of the design.
+Walk cancel records and blocks reach the checker through the testbench's
+split into cancel records. The design sends blocks in ``kill`` and
+``r10_three_kills`` in both variants and in ``walk_pairs`` in variant B, which
+ran through the split and the checker at the commit that added the block.
 
 Records for sessions declared ``unchecked`` are checked only for framing.

@@ -261,7 +261,12 @@ cycle after issue.
 
 The architecture's 320 ns for what is on the wire ahead of an acknowledgement
 left out the padding of a short frame and the next frame's header, which make
-it 544 ns, so the margin is 126 ns. The testbench measures at most 724 ns at
+it 544 ns, so the margin is 126 ns. When the record held by the MAC is the
+first half of a walk cancel block, its second half adds 128 ns on the wire.
+The report unit hands a block to the MAC only while no acknowledgement is on
+its way, so the report step then passes while the MAC sends the block, and
+the margin becomes 148 ns (Order ports, Acknowledgement latency, derives
+1,406 ns from the port's own figures). The testbench measures at most 724 ns at
 the pins for a resting order with four ports at line rate spread over the
 lanes (``line_rate``, variant A) and 748 ns with four ports on one level
 (``r3_four_ports``).
@@ -332,20 +337,21 @@ in the Mass-cancel walkers section defines it.
      - live responses return through buffers 0 and 1, which carry no walker
        response
    * - reports
-     - 184 ns
+     - 312 ns
      - one walker cancel record in the lane's report queue ahead (one turn of
-       the report unit, 56 ns) and one cancel record on the wire (128 ns)
+       the report unit, 56 ns) and one walk cancel block on the wire (256 ns)
 
 A resting order is acknowledged at commit, and so is every crossing order, so
-the walk delays either by at most 184 ns. A client cancel in the walked lane
+the walk delays either by at most 312 ns. A client cancel in the walked lane
 sends its first record after two dependent reads (its words, then its
 neighbours'). The live item in progress and the next one look up their words
 together, so the walk's terms add once for each two live items ahead of the
 cancel. With the cancels of the four ports ahead of it, the walk delays it by
-at most 2 x (56 + 2 x 47) + 184 = 484 ns, or 651 ns when one of them is a
+at most 2 x (56 + 2 x 47) + 312 = 612 ns, or 779 ns when one of them is a
 chase that waits for walker cancels. A message in another lane is delayed by
-at most 2 x (2 x 13) + 184 = 236 ns. The longest, 651 ns, is under the 1 us
-fairness limit. The return buffer delay that the design with walker reads in
+at most 2 x (2 x 13) + 312 = 364 ns. The longest, 779 ns, is under the 1 us
+fairness limit. The report term is that of a kill by command, whose blocks
+share the port with the delayed message. The return buffer delay that the design with walker reads in
 the live buffers had (213 ns a read behind 19 queued walker responses) is gone,
 because the classes return apart.
 
@@ -354,7 +360,7 @@ The bound rests on conditions that the fairness runs must confirm:
 - Every word that a live item finds cached in the run without the walk is
   cached in the run with it. The walk's slots and writes can hold 22 of the 32
   entries, so a live read can miss where it would have hit. Each such miss
-  adds a round trip, 178 ns. With one, the longest delay is 829 ns, and with
+  adds a round trip, 178 ns. With one, the longest delay is 957 ns, and with
   two it would exceed the limit.
 - Each two live items ahead in the walked lane add the terms once more. A
   backlog of more than four items, which line rate on four ports does not
@@ -371,31 +377,38 @@ hold of up to four walker cancels and the live cancels of four ports, about
 Report capacity
 ---------------
 
-A record is 16 bytes. A frame of 64 records takes 1,024 payload bytes and 38
-bytes of preamble, header, FCS and gap, so a busy port carries 125 MB/s /
-16.6 B = 7.53 M records a second. The fan-in case, three ports filling port
-0's orders at line rate while port 0 sends new orders, needs 3 x 1.488 M
+A record place is 16 bytes. A frame of 64 places takes 1,024 payload bytes and
+38 bytes of preamble, header, FCS and gap, so a busy port carries 125 MB/s /
+16.6 B = 7.53 M record places a second. The fan-in case, three ports filling
+port 0's orders at line rate while port 0 sends new orders, needs 3 x 1.488 M
 passive fills and 1.488 M acknowledgements, 5.95 M records a second, which
 fits. The frames grow only while records wait, so at low load a frame holds
 one record and the port carries records with 84 bytes each, which is enough at
 that load.
 
 A session killed by command on a port that stays up has its cancels sent on
-its own port. At the walk rates of Walker latency the port cannot keep up, so
-the walker is held by its records, which wait in the lanes' walker record
-queues. The cancels leave two to a walk cancel record (Order ports, Killed
-session's own port), so a 64K-order walk takes 32,768 / 7.53 M = 4.4 ms on an
-otherwise idle port and 5.4 ms beside a full order load of its own, inside the
-10 ms limit.
+its own port. While the link limits the walk, the walker is held by its
+records, which wait in the lanes' walker record queues, and the port's class 2
+queue is full of the session's walker cancels. They then leave six to a walk
+cancel block of two places (Order ports, Killed session's own port), three
+cancels to a place, and a 64K-order walk takes 10,923 blocks, 21,846 places.
+That is 2.9 ms on an otherwise idle port and 3.6 ms beside a full order load of
+its own.
 
 When the other three ports at line rate fill orders of the port's other
 sessions, their 4.46 M passive fills a second (class 1) go ahead of the
-cancels, and 3.07 M records a second are left for the walk. It then takes 32,768 /
-3.07 M = 10.7 ms with every cancel paired and 21.3 ms with none, so this case
-misses the 10 ms limit, and the link is the cause. A denser cancel record would
-fix it. One of 32 bytes with six order IDs, for example, takes the paired case
-to 7.1 ms, but the record formats belong to the port and are not changed by
-the node engine.
+cancels, and 7.53 - 4.46 = 3.07 M places a second are left for the walk, 9.2 M
+cancels a second in blocks of six. The walk's records then take
+21,846 / 3.07 M = 7.1 ms, against the 10 ms limit, a margin of 2.9 ms. Blocks
+fill because a walker cancel is gathered within seven cycles of entering the
+queue while the MAC takes a record every 11.5 cycles at most. If the walker
+and the lanes deliver fewer than 9.2 M cancels a second, no backlog forms and
+they set the time of the walk instead (Walker latency). With walk cancel
+records of two, the same case took 32,768 / 3.07 M = 10.7 ms, and with none
+21.3 ms. A frame ended early by a block that finds one place left lowers the
+place rate by less than 0.1%. The cancels of a second walk on the same port,
+or heartbeats of other sessions in class 2, end blocks early, and with another
+record between every two walker cancels the walk takes 21.3 ms as before.
 
 Variant B sweeps
 ----------------

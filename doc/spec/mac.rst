@@ -206,7 +206,11 @@ two records. A frame starts when a record is waiting and the previous
 frame's 12-byte gap has passed. It carries seven 0x55 bytes, 0xD5, the
 destination (``mac_peer``), the source (``mac_source``), EtherType 0x88B5 and
 the records back to back, byte 0 first. At the end of each record the next
-record is appended if one is waiting and the frame holds fewer than 64. Otherwise
+record is appended if one is waiting and the frame holds fewer than 64 record
+places, or fewer than 63 when the next record is the first half of a walk
+cancel block (type 0x8B), which takes two places and is never split between
+frames. The transfer after a block's first half is its second half, whatever
+its first byte. Otherwise
 the payload is padded with zero bytes to 46 bytes when it is shorter, and the
 FCS follows. A record is taken from the FIFO whole at the start of its first
 byte, so the transmitter never runs dry inside a record. TX_ER is never used.
@@ -539,6 +543,9 @@ against a bit-serial CRC that shares no code with ``mce_crc32``.
      - framing, addresses, record order and contents, padding, 64-record
        limit, 12-byte gap, FCS, ``tx_frames``, the burst in frames of 64, 64
        and 22 records, at most one record taken ahead of the one on the wire
+   * - walk cancel blocks after 63 and 62 records, alone, and two after one
+       record, each second half starting with 0x8B
+     - frames of 63 and 12, 64 and 5, 2 and 5 places, no block split
    * - records and frames at the same time
      - all of the above
    * - counter clear, in-band link down and up, receive clock stopped and

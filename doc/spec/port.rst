@@ -26,7 +26,7 @@ in the same way for level updates.
      - three class queues of 16 records, distributed RAM
    * - Replay ring and engine
      - ``mce_port_replay``
-     - 1024 records, 7 EBR, queue of 16 requests
+     - 1024 ring words, 7 EBR, queue of 16 requests
 
 Messages
 --------
@@ -337,6 +337,9 @@ it.
    * - record sent again by a replay
      - its own number
      - no
+   * - second half of a walk cancel block
+     - order IDs (bytes 20 to 23)
+     - no
    * - every other record
      - the session's next number
      - yes
@@ -347,37 +350,61 @@ sequenced records in the order numbered. Sequence numbers start at 1 after a
 reset and continue across logins.
 
 A walker cancel is a cancel record (0x84) with reason 3 or 7, which only the
-walker cancels of a kill by command or by logout carry. When the oldest class 2
-record is a walker cancel and the next class 2 record is already waiting and is
-a walker cancel of the same session, both leave as one walk cancel record
-(0x8A). It carries the reason of the first, the order ID of the first in bytes
-8 to 11 and that of the second in bytes 12 to 15, consumes one sequence number
-and takes one ring entry. Otherwise a walker cancel leaves as it is and never
-waits for a partner. Because the pick is made again in every cycle until the
-MAC takes the record, a partner that arrives while the first waits for the MAC
-leaves with it.
+walker cancels of a kill by command or by logout carry. While the oldest class
+2 record is a walker cancel, the report unit gathers the class 2 records behind
+it, one a cycle from the cycle after each enters the queue, as long as each is
+a walker cancel of the same session and reason, up to five. A second copy of
+the order ID, session, reason and walker cancel flag of every class 2 record is
+kept in distributed RAM for this, and the gathered order IDs are held in
+registers. The type of the record is decided in the stamp stage from the
+number gathered with the oldest, ``k``:
 
-.. list-table:: Walker cancel pairing
+.. list-table:: Walker cancels leaving together
    :header-rows: 1
 
-   * - Oldest class 2 record
-     - Next class 2 record
+   * - ``k``
      - Sent
-   * - walker cancel of session ``s``
-     - walker cancel of session ``s``
-     - one walk cancel record with both order IDs
-   * - walker cancel of session ``s``
-     - none waiting
-     - the cancel record at once
-   * - walker cancel of session ``s``
-     - walker cancel of another session
-     - two cancel records
-   * - walker cancel of session ``s``
-     - any other record (client cancel, summary, heartbeat)
-     - the cancel record, then the other record
+     - Taken from class 2
+   * - 1
+     - the cancel record as it is
+     - 1
+   * - 2
+     - walk cancel record (0x8A), the two order IDs in bytes 8 to 15
+     - 2
+   * - 3 to 6
+     - walk cancel block (0x8B), the order IDs from byte 8 on, unused fields
+       zero
+     - ``k`` as gathered when the second half leaves
 
-Records of the session in classes 0 and 1 never pair, and they leave ahead of
-both cancels as usual.
+Each carries the reason of the oldest and consumes one sequence number. No
+record waits for a partner: the oldest is offered as soon as it is picked, and
+because the offer is renewed every cycle until the MAC takes it, records
+gathered meanwhile leave with it. A record that the MAC takes seven cycles or
+more after the previous class 2 record left, and after its walker cancels
+entered the queue, carries all of them, up to six. A MAC that sends full
+frames takes a record every 128 ns (11.5 cycles), so the records of a walk
+limited by its link are full. A record of
+another session, another reason or another kind ends the gathering, and
+records of classes 0 and 1 leave ahead of the walker cancels as usual.
+
+A block leaves as two transfers. Its first half is the record header with
+the first two order IDs. When the MAC has taken it, the second half (bytes 16
+to 31, the next four order ID fields) is offered alone, after the same two
+cycles as any record, and nothing is picked until the MAC has taken it. Only
+then are the block's records popped from class 2, so the gathered order IDs
+stay in place between the halves and more gathered meanwhile are not taken.
+
+Two rules protect the records around a block:
+
+- A block's first half is not handed to the MAC while an acknowledgement or
+  reject is offered by a lane or the session unit, sits in the intake
+  register or waits in class 0. The acknowledgement would otherwise wait for
+  32 bytes instead of 16 (see Acknowledgement latency).
+- The MAC has room for the second half within about 60 cycles of taking the
+  first, unless its transmit side is reset, which loses the first half with
+  its FIFO and lasts microseconds. When the second half has been offered for
+  127 cycles without being taken, it is written to the ring alone, so that
+  the MAC never starts a frame with it. A replay sends the block whole.
 
 While a replay of its session is queued or running, a record that consumes a
 number is not offered to the MAC. It leaves the report unit as a ring write
@@ -389,13 +416,17 @@ lost between them.
 Replay ring
 -----------
 
-The ring holds the last 1024 sequenced records of the port's 16 sessions. A
-ring entry keeps 116 of a record's 128 bits, because the port bits and byte 3
-of the header are fixed for the port, so the ring is seven EBR, each used as
-1024 x 18 (1024 x 126 bits). This is within the 8 block RAMs per port that the
-requirements allow the session units (32 for four ports). At the full record rate of one link
-(7.53 M records/s) the ring covers the last 136 us of a port's reports, and a
-session alone on its port can always replay its last 1024 records.
+The ring holds the last 1024 words written by the port's 16 sessions, one for
+each sequenced record and two for a walk cancel block. A word is 126 bits wide,
+so the ring is seven EBR, each used as 1024 x 18. A record keeps 116 of its
+128 bits, because the port bits and byte 3 of the header are fixed for the
+port. The second word of a block is marked in its top bit and holds 125 bits of
+the block's bytes 16 to 31, and the other three bits (bits 23 to 21 of bytes
+16 to 19) are kept in spare bits of the first word. This is within the 8 block
+RAMs per port that the requirements allow the session units (32 for four
+ports). At the full record rate of one link (7.53 M record places/s) the ring
+covers the last 136 us of a port's reports, and a session alone on its port
+can always replay its last 1024 words.
 
 A replay request names a session and the first sequence number wanted (0 is
 taken as 1). A request with a count of 0, or whose first number is the
@@ -406,8 +437,12 @@ one replay queued or running, and a replay request received meanwhile is
 ignored, so the queue of 16 requests is never full. Replays run one at a time
 in the order queued.
 
-The replay engine scans the ring from the oldest record towards the newest and
-sends each record of the session whose number is the next one wanted. When the
+The replay engine scans the ring from the oldest word towards the newest and
+sends each record of the session whose number is the next one wanted. A
+marked word is never taken for a record. When the record due is a block, the
+engine first reads its second word, waiting for it to be written if the block
+is being stamped, and then sends both halves back to back exactly as they
+were first sent, with the block's own number. When the
 first record of the session that it finds has a higher number than the one
 wanted, the records in between are no longer held. The engine then sends reject
 15 with the number wanted in the detail field and the number of the record
@@ -418,8 +453,9 @@ no number, so the records that follow it stay in sequence order. The replay
 ends in the first cycle in which the scan has caught up, nothing more is due
 and no record is written to the ring.
 
-Stamping waits while the next ring write would overwrite the record that the
-scan has not yet passed. Because the ring is shared by the port's sessions,
+Stamping waits while either of the next two ring writes would overwrite the
+word that the scan has not yet passed, so the second word of a block never
+waits. Because the ring is shared by the port's sessions,
 this holds for the records of every session of the port, and records of other
 classes that consume no number, and the replay's own output, are picked ahead
 of a waiting record, so the replay can always go on. A replay therefore never
@@ -475,13 +511,47 @@ room again within a few clk_core cycles of taking a record, the report unit
 offers a waiting record in that same cycle, and the clock crossings both ways
 fit in the 128 ns of the record on the wire.
 
+When the record held by the MAC is the first half of a walk cancel block, its
+second half goes ahead of the acknowledgement too. The report unit hands no
+block's first half to the MAC once a lane has offered the acknowledgement, so
+that half was taken at the latest in the cycle of the offer, and the 100 ns
+of the report unit then pass while the MAC sends what is ahead of it:
+
+.. list-table:: Acknowledgement behind a walk cancel block
+   :header-rows: 1
+
+   * - Step
+     - Bytes
+     - Time
+   * - padding, frame end and next frame start
+     - 68
+     - 544 ns
+   * - the block's first half, held by the MAC
+     - 16
+     - 128 ns
+   * - the block's second half
+     - 16
+     - 128 ns
+   * - the acknowledgement
+     - 16
+     - 128 ns
+   * - total, from the lane's offer
+     -
+     - 928 ns
+
+The total is then 1,406 ns, a margin of 94 ns. Without the hold, a block
+taken at the end of the acknowledgement's 100 ns in the report unit would
+make it 1,028 ns and the total 1,506 ns, over the requirement.
+
 Capacity
 --------
 
-A record takes 16 bytes (128 ns) on the wire, and a frame adds 38 bytes of
-preamble, header, FCS and gap. A frame of 64 records lasts 8,496 ns, so a port
-carries at most 7.53 M records/s. A frame closes when no record is waiting at a
-record boundary, so frames grow while the load is high.
+A record place takes 16 bytes (128 ns) on the wire, and a frame adds 38 bytes
+of preamble, header, FCS and gap. A frame of 64 places lasts 8,496 ns, so a
+port carries at most 7.53 M record places/s. A frame closes when no record is
+waiting at a record boundary, so frames grow while the load is high. A block
+that finds one place left ends its frame at 63 places, which lowers the rate
+by less than 0.1%.
 
 Fan-in
 ~~~~~~
@@ -503,21 +573,28 @@ Killed session's own port
 
 A kill by command leaves the port up, and its cancels are sent in class 2
 behind the port's acknowledgements and fills. With the port at full order load
-(1.488 M acknowledgements/s) 7.53 - 1.488 = 6.05 M records/s are left for
+(1.488 M acknowledgements/s) 7.53 - 1.488 = 6.05 M record places/s are left for
 class 2. A walker cancel is admitted only when its report credit is free, so
 while the link limits the walk the class 2 queue is full of the session's
-walker cancels, and every record picked from it finds its partner waiting.
-Each record then carries two cancels, 12.1 M cancels/s, and the 65,536 cancels
-of a 64K-order session take 32,768 records, 32,768 / 6.05 M/s = 5.4 ms, against
-the requirements' 10 ms. A port without other load carries them in
-32,768 / 7.53 M/s = 4.4 ms. The link then no longer sets the time of the kill,
-which is set by the walker and the lanes (see Rates and budgets).
+walker cancels, and every record picked from it leaves as a block of six.
+Each place then carries three cancels, 18.1 M cancels/s, and the 65,536
+cancels of a 64K-order session take 10,923 blocks (21,846 places),
+21,846 / 6.05 M/s = 3.6 ms, against the requirements' 10 ms. A port without
+other load carries them in 21,846 / 7.53 M/s = 2.9 ms. The link then no longer
+sets the time of the kill, which is set by the walker and the lanes (see Rates
+and budgets).
 
-The figure holds while the killed session's walker cancels follow one another
+An acknowledgement on its way holds a block back for at most 9 cycles, which
+can let the MAC's FIFO run dry and end a frame early. Once for every
+acknowledgement, that is 38 bytes more each, and the walk then takes
+65,536 / 6 blocks of 32 bytes in the 125 - 1.488 x 54 = 44.6 MB/s left,
+7.8 ms.
+
+The figures hold while the killed session's walker cancels follow one another
 in class 2. Records of other sessions in class 2 between them (heartbeats, or
-the cancels of a second walk on the same port) split pairs, and with another
-record between every two of them no pair forms and the cancels alone take
-65,536 / 6.05 M/s = 10.8 ms.
+the cancels of a second walk on the same port) end blocks early, and with
+another record between every two of them no pair forms and the cancels alone
+take 65,536 / 6.05 M/s = 10.8 ms.
 After a kill by link down or heartbeat lapse the lanes send no record of the
 session from their barriers on, so its walk is not limited by the link.
 
@@ -601,8 +678,10 @@ Verification
 
 The unit testbench (``tests/unit/port``) drives one port (port 1) under Icarus
 with models of the four lanes, the walker handshake and a MAC that holds up to
-four records and takes one every 12 cycles. It checks every record against the
-rules above, including its sequence number, and every lane request.
+four records and takes one every 12 cycles. The MAC model keeps the transfer
+after a block's first half as its second half. The testbench checks every
+record against the rules above, including its sequence number, and every lane
+request, and compares each replayed record with its first sending.
 
 .. list-table:: Unit testbench cases
    :header-rows: 1
@@ -632,12 +711,25 @@ rules above, including its sequence number, and every lane request.
    * - logout while the journal reads are out, walk end and login again
      - barrier markers at once, walk request only after the completion record,
        completion record of the second kill after four journal ends
-   * - walker cancels with the MAC stopped
-     - two of one session waiting leave as one walk cancel record with one
-       sequence number, and none pairs with a cancel of another session, a
-       client cancel or a fill
+   * - walker cancels with the MAC stopped, two, three, eight and seven of one
+       session
+     - one walk cancel record, one block of three, a block of six and a walk
+       cancel record, a block of six and a cancel record, each with one
+       sequence number and unused block fields zero
    * - one walker cancel alone
      - sent as a cancel record within 9 cycles of the lane's offer
+   * - walker cancels of two sessions, and with a fill, a client cancel and a
+       logout cancel between them
+     - no pair or block across another session, another kind or another
+       reason
+   * - a fill offered after a block's first half, with the MAC slow to take
+       the second
+     - the second half before the fill
+   * - an acknowledgement offered a cycle before the MAC has room for a
+       waiting block
+     - the acknowledgement first
+   * - the MAC reset after a block's first half
+     - no second half sent, and the block replayed whole at the next login
    * - kill command with orders queued and a lane holding its acknowledgement
      - barrier order, walk request only after four acknowledgements, second
        kill ignored
@@ -646,7 +738,7 @@ rules above, including its sequence number, and every lane request.
    * - login with a replay and a completion record held, then the ring
        overwritten by 1100 records of another session
      - journal reads after the replay request, replay (with the walk cancel
-       record as sent) then summary then completion, reject 15 ahead of the
+       records and blocks as sent) then summary then completion, reject 15 ahead of the
        held remainder with the number it goes on with
    * - lane records and a second request during a replay
      - nothing sent before the replayed record, new records sent by the replay

@@ -201,6 +201,13 @@ the following.
   and its quantity is not compared. A walk cancel record that names an order
   with no walker cancel expected (one not walked, or cancelled by its client)
   fails.
+* A walk cancel block (0x8B, 32 bytes) must carry reason 3 or 7 and three to
+  six order IDs in its six fields from bytes 8 to 31, filled from the first,
+  with every field after the first zero field zero. It stands for the walker
+  cancels of its orders in field order, each checked as for a walk cancel
+  record. A block with fewer than three order IDs or with an order ID after a
+  zero field fails. A replayed block must equal the original in all 32
+  bytes.
 * A completion record fails while an execution summary that the model
   expected before it has not arrived.
 * ``finish()`` reports every expected record that has not arrived, and every
@@ -365,20 +372,24 @@ their summaries and completion records (a link-down kill with one fill before
 and one after a lane's barrier, and an acknowledgement that arrives after the
 walker took its order), replay at login and on request with an unconsumed
 reject 15, a cancel naming another lane's tag, core reset, walker cancels
-carried two to a walk cancel record and replayed as sent, a completion record
+carried two to a walk cancel record and three to six to a walk cancel block
+and replayed as sent, a completion record
 that waits for the fourth journal read, and the checker's answer to a swapped
 field, an out-of-order fill, a wrong order ID, a record after an order's
 cancel, a fill before its acknowledgement, a sequence gap, a missing record, a
 stale level total, a reused live order ID, a replayed record that differs from
 the original, a new record ahead of the rest of a replay, a walk cancel record
-naming an order that was not walked (one resting, one cancelled by its client)
+naming an order that was not walked (one resting, one cancelled by its client),
+a walk cancel block with two order IDs, with a zero field between order IDs,
+naming an order that was not walked and replayed with one order ID changed,
 and a completion record ahead of a summary. It also corrects every single-bit
 error and detects every double-bit error of one word. Four runs of 20,000
 random messages on five sessions (both variants, two of them with a kill, a
 walk in random order against live fills and a login) drive a second model that
 stands in for the design, swap records of different orders at random as the
-report unit may (never moving a completion record), join neighbouring walker
-cancels into walk cancel records at random, and must pass the checker. They
+report unit may (never moving a completion record), join runs of neighbouring
+walker cancels into walk cancel records and blocks at random, and must pass
+the checker. They
 show that the checker accepts every legal order and that the model stays
 consistent, not that its rules are right, which the hand-worked cases show.
 ``test_integrity`` builds small SRAM images and breaks them one way at a time,
@@ -436,3 +447,9 @@ planted change no longer applies.
    * - checker takes any cancel for an order of a walk cancel record
      - checker catches a walk cancel record naming an order that was not
        walked
+   * - checker leaves the last order of a walk cancel block unchecked
+     - walk cancel blocks
+   * - checker takes an order ID after a zero field of a block
+     - checker catches a bad walk cancel block
+   * - record decoding drops bytes 16 to 31 of a block
+     - walk cancel blocks

@@ -251,12 +251,12 @@ Walker cancel records
 ~~~~~~~~~~~~~~~~~~~~~
 
 A lane sends a walker cancel of a kill with reason 3 or 7 as a cancel record
-(0x84) with the kill's reason in byte 2. The report unit carries class 2 records
-two to a frame slot where it can: when it takes a cancel record with reason 3
-or 7 and the next record of class 2 is also one, of the same session, it sends
-both as one walk cancel record (0x8A), which consumes one sequence number. A
-cancel record that finds no such partner waiting is sent as it is, so no
-record waits for a partner.
+(0x84) with the kill's reason in byte 2. The report unit carries walker
+cancels of one session that wait together in class 2 several to a record: two
+as a walk cancel record (0x8A) and three to six as a walk cancel block (0x8B),
+each consuming one sequence number and standing for its orders cancelled in
+field order. A walker cancel that finds none of its session waiting behind it
+is sent as it is, so no record waits for a partner (Order ports, Report unit).
 
 .. list-table:: Walk cancel record (0x8A)
    :header-rows: 1
@@ -270,9 +270,24 @@ record waits for a partner.
    * - 12 to 15
      - order ID of the second cancelled order
 
-The cancelled quantity is not sent: it is the order's quantity less the fills
-already reported to the session, all of which precede the record in sequence
-order.
+.. list-table:: Walk cancel block (0x8B, 32 bytes, two record places)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 7
+     - record header: type 0x8B, global session, cancel reason of the kill (3
+       or 7), zero, outbound sequence number
+   * - 8 to 11, 12 to 15, 16 to 19, 20 to 23, 24 to 27, 28 to 31
+     - order IDs of the first to sixth cancelled orders, big-endian, filled
+       from the first. A block carries three to six, and the unused fields
+       are zero.
+
+An order ID is never zero, because the free list's bump pointer starts at
+node 1 and every other node it hands out was handed out before, so a zero
+field always marks the end of a block's orders. The cancelled quantity is not
+sent: it is the order's quantity less the fills already reported to the
+session, all of which precede the record in sequence order.
 
 Delay of other sessions
 ~~~~~~~~~~~~~~~~~~~~~~~
