@@ -12,6 +12,9 @@ The replacement node engine was reviewed in the same way before its RTL was
 written, by working concrete cases through its specification and recomputing
 its rates and bounds. Its rows start at R24.
 
+The walk cancel block (0x8B) was worked through in the same way before its
+RTL was written. Its rows start at R33.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -320,3 +323,25 @@ its rates and bounds. Its rows start at R24.
        come from its other units (Matching lane implementation, Estimated
        cost).
      - ``make fit-B`` with the engine built (open)
+   * - R33
+     - A block's first half taken by the MAC just before an acknowledgement
+       reaches the stamp stage puts the block's 32 bytes, not 16, ahead of
+       it: 100 + 544 + 3 x 128 = 1,028 ns at the port and 1,506 ns in all,
+       over 1.5 us.
+     - serious
+     - No block's first half is handed to the MAC while an acknowledgement
+       or reject is on its way from a lane or the session unit, so the report
+       unit's 100 ns pass behind the block: 928 ns at the port, 1,406 ns in
+       all (Order ports, Acknowledgement latency).
+     - port unit testbench, block behind an acknowledgement
+   * - R34
+     - A clk_tx reset after the MAC has taken a block's first half loses it
+       with the FIFO, and the second half, offered until the MAC has room
+       again, starts a frame on its own. Its first byte is that of an order
+       ID and can read as any record type.
+     - serious
+     - The MAC has room for a second half within about 60 cycles unless its
+       transmit side is in reset, which lasts microseconds, so a second half
+       not taken within 127 cycles goes to the ring alone, and a replay sends
+       the block whole (Order ports, Report unit).
+     - port unit testbench, block abandoned

@@ -225,9 +225,9 @@ module mce_port_report #(
 
       assign partner     = partner_store[gather_pointer[CW-1:0]];
       assign head_walker = out_data[WIDTH-1];
-      assign grow    = !gather_freeze && members != 3'd6 && count > (CW + 1)'(members) &&
-                       out_data[WIDTH-1] && partner[37] && partner[36] == out_data[66] &&
-                       partner[35:32] == out_data[75:72];
+      assign grow        = !gather_freeze && members != 3'd6 && count > (CW + 1)'(members) &&
+                           head_walker && partner[37] && partner[36] == out_data[66] &&
+                           partner[35:32] == out_data[75:72];
 
       always_ff @(posedge clk) begin
         if (class_push[c])
