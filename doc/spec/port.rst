@@ -673,6 +673,33 @@ specification, Area).
      - 300
      - 16
 
+The walk cancel block was measured over the whole design with the hierarchy
+kept (the same count, with 6 TRELLIS_COMB for each TRELLIS_DPR16X4), at
+ed9f4c9 and with the block built at 375bd10. The units grow as below in both
+variants, and nextpnr packs 75,702 and 77,061 TRELLIS_COMB for variant A and
+90,036 and 91,450 for variant B (``make fit-A``, ``make fit-B``).
+
+.. list-table:: Cost of the walk cancel block, one unit
+   :header-rows: 1
+
+   * - Unit
+     - Before
+     - With the block
+   * - report unit (95 TRELLIS_DPR16X4 in both)
+     - 1,467
+     - 1,720
+   * - replay ring and engine
+     - 617 to 618
+     - 649 to 650
+   * - MAC transmitter, each of five
+     - 357
+     - 367
+
+Most of the report unit's growth is the path of a block's second half into
+the stamp register (about 120 LUT4) and the five registers of gathered order
+IDs (160 TRELLIS_FF). The replay ring stays at seven EBR, because its words
+grow from 116 to the 126 bits that seven EBR hold.
+
 Verification
 ------------
 
