@@ -191,8 +191,16 @@ Place header(uint8_t type, int session, uint8_t reason, uint32_t sequence) {
 
 int number(const std::string& text) { return std::stoi(text, nullptr, 0); }
 
-// Reads a stream and runs it. Returns true when every record was taken and
-// nothing expected is missing at the end.
+// A stream has one line per record, in wire order, with order names (a0 to
+// a8, b0 to b2) or 0 for order IDs:
+//   block S R SEQ ID ID ID ID ID ID   walk cancel block, two places
+//   head S R SEQ ID ID, tail ID ID ID ID   the two places of a block apart
+//   pair S R SEQ ID ID, cancel S R SEQ ID, logout S R SEQ, accepted S SEQ
+//   completion S R SEQ CANCELLED TRADED, heartbeats S SEQ COUNT
+//   frame                             the next record starts a new frame
+//   walked S CANCELLED TRADED, login S NEXT   walk end and login message
+// A walk end or a login also ends the frame. The stream is taken when
+// every record is, and nothing that the model expects is missing at the end.
 bool play(const std::string& path, bool split, std::string& outcome) {
   std::ifstream in(path);
   if (!in) throw std::runtime_error("cannot read " + path);
