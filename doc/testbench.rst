@@ -875,6 +875,14 @@ split must pass too, because the checker takes both whole. A record and a
 block with a wrong open quantity, and a later record whose number was not
 moved, must be refused.
 
+It then runs ``tests/cases/records_block/run.sh``, which builds
+``block_check.cpp`` with the same checker and hands it each stream of walk
+cancel blocks in that folder: the ``good_`` streams must be taken whole and
+every ``bad_`` stream must be refused: a block of two order IDs, a block
+that carries another session's orders, an ID after a zero field, a wrong
+reason, a block split over two frames, a frame of 65 places, and a replay
+that differs from its original in the second half.
+
 ``tb-fullload-judge`` hands ``tb/fullload.py`` made-up results of a kill
 run and its paired run, one within every limit and five that must fail: a
 walk of 11 ms, other sessions delayed by 1.2 us, an acknowledgement after

@@ -80,6 +80,7 @@ tb-records:
 	  $(TB_ROOT)/tb/selftest/walk_records_test.cpp $(TB_ROOT)/tb/walk_records.cpp \
 	  $(TB_ROOT)/model/ref/mce_model.cpp $(TB_ROOT)/model/ref/mce_checker.cpp $(TB_ROOT)/model/ref/mce_integrity.cpp
 	$(TB_ROOT)/build/tb_records/walk_records_test
+	sh $(TB_ROOT)/tests/cases/records_block/run.sh $(TB_ROOT)/build/tb_records/block
 
 # the full-load figures judged on made-up runs, one good and five bad
 tb-fullload-judge:
