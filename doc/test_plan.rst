@@ -270,6 +270,18 @@ Walker cases beyond the review rows
      - a kill by command whose cancels queue at the port leaves at least one
        walk cancel record (0x8A) or block (0x8B), and every order is
        cancelled exactly once
+   * - ``walk_blocks``, ``walk_blocks_replay``
+     - a kill by command under a link held by another session's fills
+       leaves walk cancel blocks (0x8B) of six order IDs, every order is
+       cancelled exactly once, and a login asking for the walk's records and
+       a replay request send the blocks again whole
+   * - ``walk_blocks_frame``, ``walk_blocks_own_link``
+     - a frame ends at 63 record places when the next record is a block's
+       first half, and no block is split between frames (the testbench
+       fails any frame that cuts one)
+   * - ``tb-records`` (``tests/cases/records_block``)
+     - walk cancel blocks through the testbench's splitter and the record
+       checker: good streams taken whole, seven malformed ones refused
    * - ``walker_meets``
      - one-lot fills spread over a walk on four levels where the killed
        session's orders alternate with another session's, so fills meet

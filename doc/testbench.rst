@@ -465,6 +465,14 @@ as a gateway would send it again.
    * - ``expect walk-pairs P S N``
      - the session received at least ``N`` walk cancel records (0x8A) or
        blocks (0x8B)
+   * - ``expect walk-blocks P S N [ids=K] [replayed]``
+     - the session received at least ``N`` walk cancel blocks (0x8B), of
+       ``K`` order IDs when ``ids`` is given; with ``replayed``, blocks sent
+       again by a replay, which the first count leaves out
+   * - ``expect blocks-deferred P N``
+     - at least ``N`` frames of link ``P`` ended at 63 record places and the
+       next frame began with a walk cancel block after the minimum gap (12
+       bytes of gap and 8 of preamble, with a byte of slack)
    * - ``expect reused NAME``
      - a later order was acknowledged with the node of ``NAME`` and another
        tag
@@ -641,6 +649,27 @@ Cases
      - a kill by command of 64 orders over 16 instruments while another
        session of the port sends new orders at line rate, at least one walk
        cancel record, and every order cancelled once
+   * - ``walk_blocks``
+     - A, B
+     - a kill by command of 240 orders while three sweeps send two fills a
+       step to the killed session's link, at least one walk cancel block of
+       six order IDs, and every order cancelled once
+   * - ``walk_blocks_frame``
+     - A, B
+     - ``walk_blocks`` with 1,500 orders and sweeps of 700 orders, for about
+       550 us of full frames on link 1, and at least one frame ended at 63
+       places before a block
+   * - ``walk_blocks_own_link``
+     - A, B
+     - a kill by command of 1,500 orders over 16 instruments with nothing
+       else on the link, so the walk fills its frames with records and blocks
+       of every size, and at least one frame ended at 63 places before a
+       block
+   * - ``walk_blocks_replay``
+     - A, B
+     - a walk of 120 orders in blocks under sweeps, then a login asking for
+       the walk's records and a replay request, each sending the blocks
+       again whole with six order IDs
    * - ``walker_meets``
      - A
      - two sessions alternating on four levels of lane 0, and a one-lot

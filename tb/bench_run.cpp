@@ -120,6 +120,13 @@ long long logout_sent[64];
 int kills_started[64];
 int walks_done[64];
 int walk_pairs[64];
+// walk cancel blocks (0x8B) by their number of order IDs, sent first and sent again by a replay
+int walk_blocks[64][7];
+int walk_blocks_replayed[64][7];
+// frames of a link that ended at 63 record places with a walk cancel block opening the next one at once
+int blocks_deferred[5];
+int frame_places_before[5];
+long long frame_end_before[5];
 uint32_t journal_traded[64];
 uint32_t summaries_seen[64];
 std::vector<std::string> measures;
@@ -361,6 +368,13 @@ bool tx_idle() {
 
 // model bookkeeping for records
 
+// the order IDs of a walk cancel block, counted from the first field up to the first zero one
+int block_ids(const uint8_t* r) {
+  int n = 0;
+  while (n < 6 && get32(r + 8 + 4 * n) != 0) n++;
+  return n;
+}
+
 void own_record_checks(int port, const uint8_t* r, long long last_bit) {
   int type = r[0];
   int session = r[1] & 63;
@@ -397,7 +411,10 @@ void own_record_checks(int port, const uint8_t* r, long long last_bit) {
       fail("session " + std::to_string(session) + " record " + hex(type, 2) + " has sequence " +
            std::to_string(seq) + ", expected " + std::to_string(s.next_outbound));
     // a lower number is a replay, which the checker follows
-    if (seq < s.next_outbound) return;
+    if (seq < s.next_outbound) {
+      if (type == 0x8B) walk_blocks_replayed[session][block_ids(r)]++;
+      return;
+    }
     s.next_outbound = seq + 1;
   }
   uint32_t w8 = get32(r + 8), w12 = get32(r + 12);
@@ -462,6 +479,7 @@ void own_record_checks(int port, const uint8_t* r, long long last_bit) {
     case 0x8A:
     case 0x8B: {
       walk_pairs[session]++;
+      if (type == 0x8B) walk_blocks[session][block_ids(r)]++;
       // a block carries three to six order IDs from the first field, the rest zero
       std::vector<uint32_t> ids = {w8, w12};
       if (type == 0x8B) {
@@ -613,6 +631,15 @@ void frame_out(int port, const Bytes& frame, const std::vector<long long>& times
     used += size;
   }
   if (starts.empty()) fail(where + ": no record");
+  // a frame that ended at 63 places because a block came next: the block opens the next frame after the
+  // minimum gap (12 bytes of gap and 8 of preamble, 8 ns each, give or take a byte)
+  if (port < 4 && !frame.empty() && !times.empty()) {
+    if (frame_places_before[port] == 63 && frame[14] == 0x8B && frame_end_before[port] > 0 &&
+        times.front() - frame_end_before[port] <= 22 * 8 * NS)
+      blocks_deferred[port]++;
+    frame_places_before[port] = int(used / 16);
+    frame_end_before[port] = times.back();
+  }
   if (used > 64 * 16) fail(where + ": " + std::to_string(used / 16) + " record places");
   size_t expected_payload = std::max<size_t>(46, used);
   if (payload != expected_payload)
@@ -1295,6 +1322,46 @@ void parse_line(int line, const std::string& raw) {
         return "session " + std::to_string(global) + " got " + std::to_string(walk_pairs[global]) +
                " walk cancel records, expected at least " + std::to_string(at_least);
       });
+    } else if (what == "walk-blocks") {
+      // expect walk-blocks P S N [ids=K] [replayed]: at least N walk cancel blocks, sent first (or with
+      // replayed, sent again by a replay), of K order IDs when ids is given
+      int port, session;
+      port_session(t, 2, port, session);
+      int at_least = int(parse_number(t.at(4)));
+      int ids = -1;
+      bool replayed = false;
+      for (size_t k = 5; k < t.size(); k++) {
+        if (t[k].rfind("ids=", 0) == 0) ids = int(parse_number(t[k].substr(4)));
+        else if (t[k] == "replayed") replayed = true;
+        else throw std::runtime_error("walk-blocks takes ids=K and replayed, not " + t[k]);
+      }
+      if (ids != -1 && (ids < 3 || ids > 6)) throw std::runtime_error("a walk cancel block carries 3 to 6 order IDs");
+      int global = port * 16 + session;
+      expect_line(line, shown, [global, at_least, ids, replayed]() -> std::string {
+        const int* counts = replayed ? walk_blocks_replayed[global] : walk_blocks[global];
+        int got = 0;
+        for (int n = 0; n <= 6; n++)
+          if (ids == -1 || n == ids) got += counts[n];
+        std::string what = std::string(replayed ? "walk cancel blocks sent again" : "walk cancel blocks") +
+                           (ids == -1 ? "" : " of " + std::to_string(ids) + " order IDs");
+        note("session " + std::to_string(global) + " got " + std::to_string(got) + " " + what);
+        if (got >= at_least) return "";
+        return "session " + std::to_string(global) + " got " + std::to_string(got) + " " + what +
+               ", expected at least " + std::to_string(at_least);
+      });
+    } else if (what == "blocks-deferred") {
+      // expect blocks-deferred P N: at least N frames of link P ended at 63 record places with a walk
+      // cancel block opening the next frame at once
+      int port = int(parse_number(t.at(2)));
+      if (port < 0 || port > 3) throw std::runtime_error("blocks-deferred takes a port 0 to 3");
+      int at_least = int(parse_number(t.at(3)));
+      expect_line(line, shown, [port, at_least]() -> std::string {
+        note("link " + std::to_string(port) + ": " + std::to_string(blocks_deferred[port]) +
+             " frames ended at 63 places before a walk cancel block");
+        if (blocks_deferred[port] >= at_least) return "";
+        return "link " + std::to_string(port) + ": " + std::to_string(blocks_deferred[port]) +
+               " frames ended at 63 places before a walk cancel block, expected at least " + std::to_string(at_least);
+      });
     } else if (what == "reused") {
       std::string name = t.at(2);
       expect_line(line, shown, [name]() -> std::string {
@@ -1593,6 +1660,11 @@ extern "C" void tb_start(int variant_code) {
     kill_write_end[s] = killing_start[s] = walk_end[s] = logout_time[s] = logout_sent[s] = -1;
     kills_started[s] = walks_done[s] = walk_pairs[s] = 0;
     journal_traded[s] = summaries_seen[s] = 0;
+    for (int n = 0; n <= 6; n++) walk_blocks[s][n] = walk_blocks_replayed[s][n] = 0;
+  }
+  for (int n = 0; n < 5; n++) {
+    blocks_deferred[n] = frame_places_before[n] = 0;
+    frame_end_before[n] = -1;
   }
   {
     const char* delays = Verilated::commandArgsPlusMatch("delays=");

@@ -1,5 +1,6 @@
 #include "walk_records.h"
 
+#include <algorithm>
 #include <cstring>
 #include <iterator>
 
@@ -27,8 +28,8 @@ uint32_t WalkRecords::number(int session, uint32_t design) const {
 
 std::vector<WalkRecords::Record> WalkRecords::translate(const uint8_t* record) {
   int session = record[1] & 63;
-  Record out;
-  memcpy(out.data(), record, 16);
+  Record out{};
+  memcpy(out.data(), record, record[0] == 0x8B ? 32 : 16);
   uint32_t design = get32(record + 4);
   put32(&out[4], number(session, design));
   // numbers in the body: the login accepted record's next number, and the
@@ -40,6 +41,14 @@ std::vector<WalkRecords::Record> WalkRecords::translate(const uint8_t* record) {
   std::vector<uint32_t> ids = {get32(record + 8), get32(record + 12)};
   for (int k = 0; record[0] == 0x8B && k < 4 && get32(record + 16 + 4 * k) != 0; k++)
     ids.push_back(get32(record + 16 + 4 * k));
+  // a block that is not well formed (fewer than three order IDs, or an order ID after a zero field) goes to
+  // the checker whole, which refuses it; split, it would read as good single cancels
+  if (record[0] == 0x8B) {
+    bool gap = false;
+    for (int k = int(ids.size()) - 2; k < 4; k++)
+      if (get32(record + 16 + 4 * k) != 0) gap = true;
+    if (ids.size() < 3 || gap) return {out};
+  }
 
   // first sight: every quantity, and the numbers for the rest of the session
   auto known = quantities_[session].find(design);
@@ -51,6 +60,7 @@ std::vector<WalkRecords::Record> WalkRecords::translate(const uint8_t* record) {
   }
   uint32_t first = get32(&out[4]);
   std::vector<Record> cancels(ids.size(), out);
+  for (auto& c : cancels) std::fill(c.begin() + 16, c.end(), uint8_t(0));
   for (size_t k = 0; k < ids.size(); k++) {
     Record& c = cancels[k];
     c[0] = 0x84;

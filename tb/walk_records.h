@@ -14,7 +14,7 @@ namespace bench {
 // consecutive numbers, and every later number of the session moves up to match.
 class WalkRecords {
 public:
-  using Record = std::array<uint8_t, 16>;
+  using Record = std::array<uint8_t, 32>;  // 16 bytes used, 32 for a block handed on whole
   // quantity still open on an order, false for an order ID never acknowledged
   using Open = std::function<bool(uint32_t id, uint32_t& quantity)>;
 

@@ -78,8 +78,10 @@ plant_in B "" walk_bit_unforwarded_stage2 mce_lane.sv \
   "cross_cands[x] = (hit1_cross && fwd1_walk_high[x / 16]" "cross_cands[x] = (1'b0 && fwd1_walk_high[x / 16]"
 plant_in B "" group_unforwarded mce_lane.sv \
   "if (hit1_group) group_cur[fwd1_level[1:0]] = fwd1_nonzero;" "if (1'b0) group_cur[fwd1_level[1:0]] = fwd1_nonzero;"
-plant_in B "" newest_bit_counted_twice mce_lane.sv \
+plant_in B "crosses, the book has no crossing level" newest_bit_counted_twice mce_lane.sv \
   "cross_other[x] = cands_next[x] && !(y_high[x / 16] && s2_walk_low[x % 16]);" "cross_other[x] = cands_next[x];"
+plant_in B "does not cross, the book has a crossing level" newest_bit_dropped mce_lane.sv \
+  "crossing  = cross_rest != '0 || (hit1_cross && cross_bit_q && fwd1_nonzero);" "crossing  = cross_rest != '0;"
 plant_in B "" band_bids_unreversed mce_lane.sv \
   "first_index  = s0_band ? (s0.side ? band_start : band_stop_walk)" "first_index  = s0_band ? (s0.side ? band_start : band_start)"
 plant_in B "" band_row_stop_lost mce_lane.sv \

@@ -504,6 +504,11 @@ static void check_opposite_word(const Request& q) {
       break;
     }
   }
+  // the crossing test is reduced apart from the candidates
+  bool crosses = std::find(cands.begin(), cands.end(), true) != cands.end();
+  if ((bool)R(crossing) != crosses)
+    fail("order at price %d of instrument %d %s, the book has %s crossing level", q.price, q.instrument,
+         R(crossing) ? "crosses" : "does not cross", crosses ? "a" : "no");
 #else
   std::vector<bool> expect(L, false);
   for (auto& kv : books[q.instrument].side[!q.side])
@@ -2172,6 +2177,43 @@ static void measure_prorata(const char* what, int instrument, const std::vector<
 }
 
 // an uncorrectable word stops the node engine before anything is written on the strength of it
+// An order that issues right behind the total adjustment that empties its only crossing level must not
+// cross. The order is put into port 1's holding register in the cycle in which the adjustment is offered,
+// so that the adjustment issues first and the order in the next cycle.
+static void test_adjustment_ahead() {
+  begin("order right behind the adjustment that empties its level");
+  const int instrument = prorata_instrument();
+  order(0, 11, instrument, 1, 20, 1);
+  uint32_t sell = client_ref_counter - 1;
+  settle();
+  cancel(0, 11, instrument, id_of(sell));
+  int waited = 0;
+  while (!R(adj_valid) && waited++ < 5000) tick();
+  if (!R(adj_valid)) fail("no total adjustment for the cancel");
+  Request q;
+  q.op = LOP_NEW;
+  q.session = 21;
+  q.instrument = instrument;
+  q.side = 0;
+  q.price = 20;
+  q.quantity = 1;
+  q.client_ref = client_ref_counter++;
+  set_bits(R(in_wire), 80 + 78, 2, q.op);
+  set_bits(R(in_wire), 80 + 72, 6, q.session);
+  set_bits(R(in_wire), 80 + 66, 6, q.instrument >> 2);
+  set_bits(R(in_wire), 80 + 65, 1, q.side);
+  set_bits(R(in_wire), 80 + 64, 1, q.ioc);
+  set_bits(R(in_wire), 80 + 32, 32, uint32_t(q.price) << 16 | uint32_t(q.quantity));
+  set_bits(R(in_wire), 80 + 0, 32, q.client_ref);
+  R(in_valid) |= 2;
+  in_lane[1].push_back(q);
+  settle();
+  cancel(1, 21, instrument, id_of(q.client_ref));
+  // the kill cases before this one leave nodes that the model does not hold, so the order is checked at its
+  // admission only
+  end_test(false);
+}
+
 static void test_uncorrectable() {
   begin("uncorrectable read stops the engine");
   model_enabled = false;
@@ -2397,6 +2439,7 @@ int main(int argc, char** argv) {
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
+  test_adjustment_ahead();
   test_uncorrectable();
 
   if (failures > 200) std::printf("only the first 200 failures are printed\n");
