@@ -326,12 +326,12 @@ RTL was written. Its rows start at R33.
    * - R33
      - A block's first half taken by the MAC just before an acknowledgement
        reaches the stamp stage puts the block's 32 bytes, not 16, ahead of
-       it: 100 + 544 + 3 x 128 = 1,028 ns at the port and 1,506 ns in all,
+       it: 100 + 544 + 3 x 128 = 1,028 ns at the port and 1,539 ns in all,
        over 1.5 us.
      - serious
      - No block's first half is handed to the MAC while an acknowledgement
        or reject is on its way from a lane or the session unit, so the report
-       unit's 100 ns pass behind the block: 928 ns at the port, 1,406 ns in
+       unit's 100 ns pass behind the block: 928 ns at the port, 1,439 ns in
        all (Order ports, Acknowledgement latency).
      - port unit testbench, block behind an acknowledgement
    * - R34

@@ -332,7 +332,7 @@ first half of a walk cancel block, its second half adds 128 ns on the wire.
 The report unit hands a block to the MAC only while no acknowledgement is on
 its way, so the report step then passes while the MAC sends the block, and
 the margin becomes 148 ns (Order ports, Acknowledgement latency, derives
-1,406 ns from the port's own figures). The testbench measures at most 724 ns at
+1,439 ns from the port's own figures). The testbench measures at most 724 ns at
 the pins for a resting order with four ports at line rate spread over the
 lanes (``line_rate``, variant A) and 748 ns with four ports on one level
 (``r3_four_ports``).

@@ -588,9 +588,10 @@ of the report unit then pass while the MAC sends what is ahead of it:
      -
      - 928 ns
 
-The total is then 1,406 ns, a margin of 94 ns. Without the hold, a block
-taken at the end of the acknowledgement's 100 ns in the report unit would
-make it 1,028 ns and the total 1,506 ns, over the requirement.
+With the same 511 ns ahead of the report unit the total is then 1,439 ns, a
+margin of 61 ns. Without the hold, a block taken at the end of the
+acknowledgement's 100 ns in the report unit would make it 1,028 ns and the
+total 1,539 ns, over the requirement.
 
 Capacity
 --------
