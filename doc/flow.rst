@@ -128,16 +128,6 @@ to the south, and the logic tiles run from x 2 to 124 and from y 2 to 93.
      - Tiles (x, y)
      - Cells
      - Pins beside it
-   * - mac_west
-     - 2 to 27, 11 to 47
-     - ``u_rx``, ``u_tx``, ``rst_rx_side``, ``rst_tx_side`` and
-       ``sync_address`` of ``g_link[0]``, ``g_link[1]``, ``g_link[4]``, and
-       every other cell of those links on a PHY clock (see below)
-     - RGMII of links 0, 1 and 4 (west side, y 14 to 44)
-   * - mac_east
-     - 99 to 124, 11 to 47
-     - the same cells of ``g_link[2]``, ``g_link[3]``
-     - RGMII of links 2 and 3 (east side, y 23 to 44)
    * - sram
      - 2 to 124, 59 to 93
      - ``u_sram``
@@ -161,24 +151,14 @@ The core and the core side of each MAC are not constrained, and the core
 fills whatever the shell leaves. The regions do not reserve area, so core
 cells can also be placed inside them.
 
-Only the halves of the MACs that run on the PHY clocks are boxed, with the
-reset synchronizers of those clocks and the transmit side's address
-synchronizers, which the transmit reset clears. A cell is named after a net
-that it drives, and much of each MAC's logic on the PHY clocks (the record
-register, the record FIFO's read side, the source side of the taken event and
-parts of the receiver) drove nets named after the FIFO, the event or the
-MAC's ports. The names alone covered 3,124 of the 7,239 such cells at commit
-428fb56, before the FIFO was replaced by a held record register, and the placer drew the others towards the core, where they were the
-worst clk_tx paths (see the run records Variant A routed and Variant A with
-the shell paths fixed). The script therefore also
-assigns every flip-flop of ``g_link[n]`` clocked by ``rgmii_rxc[n]`` or
-``clk_tx``, and every LUT of ``g_link[n]`` whose sinks are all such cells, to
-the link's MAC region. Boxing the taken event by its name had made router2
-diverge on all four seeds, because the name also took its clk_core side and
-the logic named after it in the ports. Left free, link 4's
-transmit reset synchronizer was placed between the MACs and link 3's address
-synchronizers in the middle of the die, and each was the worst clk_tx path of
-a routed run (see the run record Variant A routed). The record
+The MACs are not boxed. Their halves on the PHY clocks were boxed beside
+their pins up to c106e45, and with the boxes strict legalisation of variant A
+at 87% of the logic cells never ended, on four seeds and with the SRAM or
+control region left out, while without them it ended (see the run record
+Legalisation of variant A, regions and placers). Earlier routed runs with
+the boxes had moved the MACs' transmit paths off the worst clk_tx paths (see
+the run records Variant A routed and Variant A with the shell paths fixed),
+so clk_tx is the clock to watch without them. The record
 crossings, the link status synchronizers and the shared transmit reset connect the
 MACs of both sides to the core, and boxing whole MACs stretched those paths
 across the die. The SRAM region covers the lower band of the SRAM pins and
@@ -241,10 +221,8 @@ belong to another unit.
 
 The script writes the fill of every region to ``floorplan.txt`` in the run's
 folder, counting the cells assigned to the region against its TRELLIS_COMB
-sites, and stops the run when one exceeds 75%. Variant A fills mac_west to
-33%, mac_east to 24%, sram to 8% and control to 28% (commit 78bce80). The
-MAC boxes are wider than that fill needs, which costs nothing because they
-reserve no area.
+sites, and stops the run when one exceeds 75%. Variant A fills sram to 9%
+and control to 30% (commit ec1af17).
 
 The placer stays the static placer (``--placer static``). Its global solve
 ignores regions, its legaliser moves each cell into its region, and the
@@ -261,8 +239,8 @@ on a reduced variant A and by 112% on the full one. The router is router2
 (``--router router2``), because router1 stalls on a congested core (see the run
 record Variant A at full size, Placement on seed 1).
 
-Variant B does not place with these regions. Its logic fills 90.8% of the
-device's logic sites, and the core's cells then take the tiles inside the MAC,
+Before the area work variant B did not place with the MAC boxes in. Its logic
+filled 90.8% of the device's logic sites, and the core's cells then take the tiles inside the MAC,
 SRAM and control regions, where every flip-flop of a tile must share its clock
 and set/reset net. The legalisers place a region's cell only inside its region
 and rip up other cells only after long searches, so they stall on the
@@ -271,9 +249,9 @@ minutes, and the analytic placer, limited to 10,000 attempts a cell, stopped
 on a flip-flop of link 0's receiver that must sit in mac_west. Without the
 logic regions (the block RAM plan kept) the static placer legalised the same
 netlist in under two minutes (see the run record Variant A with the shell
-paths fixed). The regions are part of the shell, which the requirements keep
-identical for both variants, so variant B needs fewer logic cells, or regions
-that keep the core out at a fill its remaining area can take.
+paths fixed). At ec1af17, with 97.9% of the logic cells after the area work, variant B
+legalised with the MAC boxes, and its routing diverged (see the run record
+Variant B placed, routing stopped).
 
 ``flow/slice_fit.py`` (a ``--pre-place`` script that stops nextpnr after
 packing) gives the demand of a netlist in logic tiles: the LUT sites left

@@ -2,8 +2,6 @@ import re
 
 # pin-side shell units, the same for both variants, in tile coordinates with
 # x to the east and y to the south
-MAC_WEST = (2, 11, 27, 47)
-MAC_EAST = (99, 11, 124, 47)
 SRAM_BAND = (2, 59, 124, 93)
 
 # The register unit, the SPI port and the clock unit sit in the top middle,
@@ -13,15 +11,6 @@ SRAM_BAND = (2, 59, 124, 93)
 CONTROL = (36, 2, 90, 16)
 CONTROL_UNITS = ["u_regs.", "u_spi.", "u_clocks.", "u_monitor."]
 
-
-def phy_side(links):
-    # the receive and transmit units, the reset synchronizers of their clocks,
-    # the transmit side's address synchronizers, which that reset clears, and
-    # the event of a record taken by the transmitter
-    return [f"g_link[{link}].u_mac.{unit}." for link in links
-            for unit in ("u_rx", "u_tx", "rst_rx_side", "rst_tx_side", "sync_address")]
-
-
 # The SRAM data pins are split between the west bank (bits 0 to 35) and the
 # east bank (36 to 71, with the check bits). The logic that works on one half
 # only, the partial syndrome and the output enable register of each bank,
@@ -29,17 +18,15 @@ def phy_side(links):
 SRAM_WEST = (2, 59, 40, 93)
 SRAM_EAST = (86, 59, 124, 93)
 
+# The MACs are not boxed. With their receive and transmit clock domains boxed
+# beside their pins, strict legalisation of variant A at 87% of the logic
+# cells never ended, and without the boxes it ends.
 REGIONS = [
-    ("mac_west", MAC_WEST, phy_side([0, 1, 4])),
-    ("mac_east", MAC_EAST, phy_side([2, 3])),
     ("sram", SRAM_BAND, ["u_sram."]),
     ("sram_west", SRAM_WEST, ["u_sram.u_ecc.partial_west", "u_sram.u_io.g_cells.g_off[0]."]),
     ("sram_east", SRAM_EAST, ["u_sram.u_ecc.partial_east", "u_sram.u_io.g_cells.g_off[1]."]),
     ("control", CONTROL, CONTROL_UNITS),
 ]
-
-# MAC region of each link, for the cells found by their clock below
-LINK_REGION = {0: "mac_west", 1: "mac_west", 4: "mac_west", 2: "mac_east", 3: "mac_east"}
 
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
@@ -153,43 +140,6 @@ for cell_name, cell in ctx.cells:
         if port_name == "FCI" or driver.type == "TRELLIS_RAMW" or (port_name == "DI" and driver.type == "TRELLIS_COMB"):
             parent[find(parent, cell_name)] = find(parent, driver.name)
 
-# PHY side of each MAC by clock. A cell is named after a net that it
-# drives, and about half of each transmitter drives nets named after the
-# record FIFO or the taken event (the record register, the FIFO's read side),
-# so the names above miss them and the placer drew them towards the core.
-# Every flip-flop of a link on its receive clock or on clk_tx therefore
-# votes for its MAC region, and so does every LUT of the link whose sinks
-# all do.
-def link_of(cell_name):
-    match = re.match(r"g_link\[(\d)\]\.u_mac\.", cell_name)
-    return int(match.group(1)) if match else None
-
-
-phy_cells = set()
-candidates = {}
-for cell_name, cell in ctx.cells:
-    link = link_of(cell_name)
-    if link is None:
-        continue
-    for port_name, port in cell.ports:
-        if cell.type == "TRELLIS_FF" and port_name == "CLK" and port.net is not None:
-            if "clk_tx" in port.net.name or "rgmii_rxc[%d]" % link in port.net.name:
-                phy_cells.add(cell_name)
-        elif cell.type == "TRELLIS_COMB" and port.type == PortType.PORT_OUT and port.net is not None:
-            sinks = candidates.setdefault(cell_name, [])
-            for user in port.net.users:
-                sinks.append(user.cell.name)
-flip_flops = len(phy_cells)
-
-changed = True
-while changed:
-    changed = False
-    for cell_name, sinks in candidates.items():
-        if cell_name not in phy_cells and sinks and all(sink in phy_cells for sink in sinks):
-            phy_cells.add(cell_name)
-            changed = True
-print("floorplan: %d flip-flops and %d LUTs of the MACs on their PHY clocks" % (flip_flops,
-                                                                               len(phy_cells) - flip_flops))
 
 # majority region of each group
 prefixes = [(prefix, name) for name, _, plist in REGIONS for prefix in plist]
@@ -201,8 +151,6 @@ for cell_name, cell in ctx.cells:
     root = find(parent, cell_name)
     members.setdefault(root, []).append((cell_name, cell.type))
     region = region_of(cell_name, prefixes)
-    if region is None and cell_name in phy_cells:
-        region = LINK_REGION[link_of(cell_name)]
     if region is not None:
         tally = votes.setdefault(root, {})
         tally[region] = tally.get(region, 0) + 1
