@@ -229,11 +229,9 @@ module mce_lane #(
       bitmap_raddr = word_of(s0.level);
       cross_raddr  = {s0.level[11:XB+1], ~s0.level[XB]};
     end
-    bitmap_rdata = port_a_rdata;
-    cross_rdata  = port_b_rdata;
   end
 
-  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP), .PAIRED(LUT_BITMAP)) u_bitmap (
+  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(1'b0), .ASYNC(LUT_BITMAP), .PAIRED(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
     .raddr_a (bitmap_raddr), .rdata_a (port_a_rdata), .raddr_b (cross_raddr), .rdata_b (port_b_rdata)
   );
@@ -966,7 +964,7 @@ module mce_lane #(
   logic           hold_next_busy;
   logic           live2, sub_adj, sub_take;
   logic [L/16-1:0] cross_rest;
-  logic           cross_bit_q, own_bit;
+  logic           cross_bit_q, cross_ahead, own_bit;
   logic           s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
   logic [31:0]    s2_id, s2_ref;
 
@@ -1043,14 +1041,12 @@ module mce_lane #(
     cross_old   = '0;
     word_cur    = '0;
     cross_cur   = '0;
-    if (LUT_BITMAP) begin
-      crossing  = cross_rest != '0 || (hit1_cross && cross_bit_q && fwd1_nonzero);
-    end else begin
+    crossing    = cross_rest != '0 || (cross_ahead && fwd1_nonzero);
+    if (!LUT_BITMAP) begin
       word_old  = hit_old_word ? old_word : bitmap_rdata;
       cross_old = hit_old_cross ? old_cross : cross_rdata;
       word_cur  = hit1_word ? fwd1_word_fixed : word_old;
       cross_cur = hit1_cross ? fwd1_word_fixed : cross_old;
-      crossing  = hit1_cross ? (fwd1_word_fixed & s2_mask) != '0 : (cross_old & s2_mask) != '0;
     end
     // the level's own bit, where the newest result changed another bit of the word at most
     if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : own_bit;
@@ -1676,7 +1672,10 @@ module mce_lane #(
       if (f1_group) group_next[fwd1_level[1:0]] = fwd1_nonzero;
     end
 
-    assign own_bit = group_q[s2.level[1:0]];
+    assign own_bit      = group_q[s2.level[1:0]];
+    assign cross_ahead  = hit1_cross && cross_bit_q;
+    assign bitmap_rdata = port_a_rdata;
+    assign cross_rdata  = port_b_rdata;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1732,14 +1731,43 @@ module mce_lane #(
     assign unused = ^{mask_first, mask_second, cross_cur};
     /* verilator lint_on UNUSEDSIGNAL */
   end else begin : g_words
+    logic [L-1:0] cross_read, cross_other, ahead_position;
+    logic         f1_cross, f2_cross, hit_cross_now;
+
     assign s1_mask      = mask_first ^ mask_second ^ {L{mask_flip}};
     assign cross_cands  = cross_cur & s2_mask;
     assign bitmap_we    = init_busy || fwd1_we;
     assign bitmap_wdata = init_busy ? '0 : fwd1_word_fixed;
-    assign cross_rest   = '0;
     assign cross_bit_q  = 1'b0;
     assign own_bit      = 1'b0;
     assign row_leaving  = '0;
+
+    // The crossing test is reduced in stage 1, with the two older results applied. The op in stage 2 is left
+    // out when it is on this word, because its new bit, added in stage 2, is the only one that can differ.
+    always_comb begin
+      f1_cross       = fwd1_we && word_of(fwd1_level) == cross_word_s1;
+      f2_cross       = fwd2_we && word_of(fwd2_level) == cross_word_s1;
+      cross_read     = f1_cross ? fwd1_word_fixed : f2_cross ? fwd2_word : port_b_rdata;
+      hit_cross_now  = s2_has_level && word_of(s2.level) == cross_word_s1;
+      ahead_position = hit_cross_now ? s2_index_hot : '0;
+      cross_other    = cross_read & s1_mask & ~ahead_position;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cross_rest  <= '0;
+        cross_ahead <= 1'b0;
+      end else begin
+        for (int g = 0; g < L / 16; g++) cross_rest[g] <= cross_other[16 * g +: 16] != '0;
+        cross_ahead <= (ahead_position & s1_mask) != '0;
+      end
+    end
+
+    // the output register of both bitmap ports
+    always_ff @(posedge clk) begin
+      bitmap_rdata <= port_a_rdata;
+      cross_rdata  <= port_b_rdata;
+    end
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;

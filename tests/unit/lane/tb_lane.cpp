@@ -489,10 +489,14 @@ static int opposite_checks;
 
 static void check_opposite_word(const Request& q) {
   if (R(s2_hold_busy)) return;
+  int floor = model_floor[q.instrument];
+  bool in_band = q.price >= floor && q.price <= floor + L - 1;
+  bool crosses = false;
+  for (auto& kv : books[q.instrument].side[!q.side])
+    if (!kv.second.empty() && (q.side ? kv.first >= q.price : kv.first <= q.price)) crosses = true;
 #ifdef LANE_VARIANT_B
   // variant B holds the candidates of the walk: the crossing levels in walk position order, the bids reversed
-  int floor = model_floor[q.instrument];
-  if (q.price < floor || q.price > floor + L - 1) return;
+  if (!in_band) return;
   std::vector<bool> cands(L, false);
   for (auto& kv : books[q.instrument].side[!q.side])
     if (!kv.second.empty() && (q.side ? kv.first >= q.price : kv.first <= q.price))
@@ -504,11 +508,6 @@ static void check_opposite_word(const Request& q) {
       break;
     }
   }
-  // the crossing test is reduced apart from the candidates
-  bool crosses = std::find(cands.begin(), cands.end(), true) != cands.end();
-  if ((bool)R(crossing) != crosses)
-    fail("order at price %d of instrument %d %s, the book has %s crossing level", q.price, q.instrument,
-         R(crossing) ? "crosses" : "does not cross", crosses ? "a" : "no");
 #else
   std::vector<bool> expect(L, false);
   for (auto& kv : books[q.instrument].side[!q.side])
@@ -520,7 +519,12 @@ static void check_opposite_word(const Request& q) {
       break;
     }
   }
+  if (!in_band) return;
 #endif
+  // the crossing test is reduced apart from the word
+  if ((bool)R(crossing) != crosses)
+    fail("order at price %d of instrument %d %s, the book has %s crossing level", q.price, q.instrument,
+         R(crossing) ? "crosses" : "does not cross", crosses ? "a" : "no");
   opposite_checks++;
 }
 
