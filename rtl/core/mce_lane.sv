@@ -219,7 +219,7 @@ module mce_lane #(
   logic [BITMAP_DW-1:0] bitmap_wdata;
   logic [L-1:0]    bitmap_rdata, cross_rdata;
   logic [WB-1:0]   bitmap_raddr, cross_raddr;
-  logic [L-1:0]    port_a_rdata, port_b_rdata;
+  logic [L-1:0]    port_a_rdata, port_b_rdata, cross_early;
 
   always_comb begin
     if (LUT_BITMAP) begin
@@ -229,11 +229,14 @@ module mce_lane #(
       bitmap_raddr = word_of(s0.level);
       cross_raddr  = {s0.level[11:XB+1], ~s0.level[XB]};
     end
+    bitmap_rdata = port_a_rdata;
+    cross_rdata  = port_b_rdata;
   end
 
-  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(1'b0), .ASYNC(LUT_BITMAP), .PAIRED(LUT_BITMAP)) u_bitmap (
+  mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP), .PAIRED(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
-    .raddr_a (bitmap_raddr), .rdata_a (port_a_rdata), .raddr_b (cross_raddr), .rdata_b (port_b_rdata)
+    .raddr_a (bitmap_raddr), .rdata_a (port_a_rdata), .raddr_b (cross_raddr), .rdata_b (port_b_rdata),
+    .early_b (cross_early)
   );
 
   // dirty bits in rows of 32 levels, so a band move reads a side in L / 32 operations
@@ -1041,12 +1044,14 @@ module mce_lane #(
     cross_old   = '0;
     word_cur    = '0;
     cross_cur   = '0;
-    crossing    = cross_rest != '0 || (cross_ahead && fwd1_nonzero);
-    if (!LUT_BITMAP) begin
+    if (LUT_BITMAP) begin
+      crossing  = cross_rest != '0 || (hit1_cross && cross_bit_q && fwd1_nonzero);
+    end else begin
       word_old  = hit_old_word ? old_word : bitmap_rdata;
       cross_old = hit_old_cross ? old_cross : cross_rdata;
       word_cur  = hit1_word ? fwd1_word_fixed : word_old;
       cross_cur = hit1_cross ? fwd1_word_fixed : cross_old;
+      crossing  = cross_rest != '0 || (cross_ahead && fwd1_nonzero);
     end
     // the level's own bit, where the newest result changed another bit of the word at most
     if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : own_bit;
@@ -1672,10 +1677,8 @@ module mce_lane #(
       if (f1_group) group_next[fwd1_level[1:0]] = fwd1_nonzero;
     end
 
-    assign own_bit      = group_q[s2.level[1:0]];
-    assign cross_ahead  = hit1_cross && cross_bit_q;
-    assign bitmap_rdata = port_a_rdata;
-    assign cross_rdata  = port_b_rdata;
+    assign own_bit     = group_q[s2.level[1:0]];
+    assign cross_ahead = 1'b0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1731,8 +1734,9 @@ module mce_lane #(
     assign unused = ^{mask_first, mask_second, cross_cur};
     /* verilator lint_on UNUSEDSIGNAL */
   end else begin : g_words
-    logic [L-1:0] cross_read, cross_other, ahead_position;
-    logic         f1_cross, f2_cross, hit_cross_now;
+    logic [L-1:0]   forward_word, cross_keep, read_mask, ahead_position;
+    logic           f1_cross, f2_cross, hit_cross_now, use_forward, forward_rest;
+    logic [L/8-1:0] read_rest;
 
     assign s1_mask      = mask_first ^ mask_second ^ {L{mask_flip}};
     assign cross_cands  = cross_cur & s2_mask;
@@ -1744,30 +1748,32 @@ module mce_lane #(
 
     // The crossing test is reduced in stage 1, with the two older results applied. The op in stage 2 is left
     // out when it is on this word, because its new bit, added in stage 2, is the only one that can differ.
+    // The block RAM's output arrives 4.26 ns into the cycle, so it is only masked and reduced in groups of
+    // eight there, and the mask and the forwarded word are prepared beside it.
     always_comb begin
       f1_cross       = fwd1_we && word_of(fwd1_level) == cross_word_s1;
       f2_cross       = fwd2_we && word_of(fwd2_level) == cross_word_s1;
-      cross_read     = f1_cross ? fwd1_word_fixed : f2_cross ? fwd2_word : port_b_rdata;
+      use_forward    = f1_cross || f2_cross;
+      forward_word   = f1_cross ? fwd1_word_fixed : fwd2_word;
       hit_cross_now  = s2_has_level && word_of(s2.level) == cross_word_s1;
       ahead_position = hit_cross_now ? s2_index_hot : '0;
-      cross_other    = cross_read & s1_mask & ~ahead_position;
+      cross_keep     = s1_mask & ~ahead_position;
+      read_mask      = use_forward ? '0 : cross_keep;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        cross_rest  <= '0;
-        cross_ahead <= 1'b0;
+        read_rest    <= '0;
+        forward_rest <= 1'b0;
+        cross_ahead  <= 1'b0;
       end else begin
-        for (int g = 0; g < L / 16; g++) cross_rest[g] <= cross_other[16 * g +: 16] != '0;
-        cross_ahead <= (ahead_position & s1_mask) != '0;
+        for (int g = 0; g < L / 8; g++) read_rest[g] <= (cross_early[8 * g +: 8] & read_mask[8 * g +: 8]) != '0;
+        forward_rest <= use_forward && (forward_word & cross_keep) != '0;
+        cross_ahead  <= (ahead_position & s1_mask) != '0;
       end
     end
 
-    // the output register of both bitmap ports
-    always_ff @(posedge clk) begin
-      bitmap_rdata <= port_a_rdata;
-      cross_rdata  <= port_b_rdata;
-    end
+    assign cross_rest = (L / 16)'({read_rest != '0 || forward_rest});
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;

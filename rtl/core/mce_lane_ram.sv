@@ -48,7 +48,8 @@ module mce_lane_bitmap #(
   input  logic [$clog2(DEPTH)-1:0] raddr_a,
   output logic [WIDTH-1:0]         rdata_a,
   input  logic [$clog2(DEPTH)-1:0] raddr_b,
-  output logic [WIDTH-1:0]         rdata_b
+  output logic [WIDTH-1:0]         rdata_b,
+  output logic [WIDTH-1:0]         early_b
 );
 
   // Synthesis keeps one copy per read port. The paired form holds both sides of an instrument in one entry,
@@ -88,6 +89,9 @@ module mce_lane_bitmap #(
       read_b <= mem[raddr_b];
     end
   end
+
+  // port b's read ahead of the output register
+  assign early_b = read_b;
 
   if (OUTREG) begin : g_outreg
     always_ff @(posedge clk) begin

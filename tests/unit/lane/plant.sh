@@ -81,16 +81,17 @@ plant_in B "" group_unforwarded mce_lane.sv \
 plant_in B "crosses, the book has no crossing level" newest_bit_counted_twice mce_lane.sv \
   "cross_other[x] = cands_next[x] && !(y_high[x / 16] && s2_walk_low[x % 16]);" "cross_other[x] = cands_next[x];"
 plant_in B "does not cross, the book has a crossing level" newest_bit_dropped mce_lane.sv \
-  "crossing    = cross_rest != '0 || (cross_ahead && fwd1_nonzero);" "crossing    = cross_rest != '0;"
+  "crossing  = cross_rest != '0 || (hit1_cross && cross_bit_q && fwd1_nonzero);" "crossing  = cross_rest != '0;"
 plant_in A "does not cross, the book has a crossing level" newest_bit_dropped_a mce_lane.sv \
-  "crossing    = cross_rest != '0 || (cross_ahead && fwd1_nonzero);" "crossing    = cross_rest != '0;"
+  "crossing  = cross_rest != '0 || (cross_ahead && fwd1_nonzero);" "crossing  = cross_rest != '0;"
 plant_in A "crosses, the book has no crossing level" newest_bit_counted_twice_a mce_lane.sv \
-  "cross_other    = cross_read & s1_mask & ~ahead_position;" "cross_other    = cross_read & s1_mask;"
+  "cross_keep     = s1_mask & ~ahead_position;" "cross_keep     = s1_mask;"
 plant_in A "crossing level" cross_unforwarded_stage1 mce_lane.sv \
-  "cross_read     = f1_cross ? fwd1_word_fixed : f2_cross ? fwd2_word : port_b_rdata;" \
-  "cross_read     = f2_cross ? fwd2_word : port_b_rdata;"
+  "forward_word   = f1_cross ? fwd1_word_fixed : fwd2_word;" "forward_word   = fwd2_word;"
+plant_in A "crosses, the book has no crossing level" read_counted_when_forwarded mce_lane.sv \
+  "read_mask      = use_forward ? '0 : cross_keep;" "read_mask      = cross_keep;"
 plant_in A "crosses, the book has no crossing level" newest_bit_outside_mask mce_lane.sv \
-  "cross_ahead <= (ahead_position & s1_mask) != '0;" "cross_ahead <= hit_cross_now;"
+  "cross_ahead  <= (ahead_position & s1_mask) != '0;" "cross_ahead  <= hit_cross_now;"
 plant_in B "" band_bids_unreversed mce_lane.sv \
   "first_index  = s0_band ? (s0.side ? band_start : band_stop_walk)" "first_index  = s0_band ? (s0.side ? band_start : band_start)"
 plant_in B "" band_row_stop_lost mce_lane.sv \
