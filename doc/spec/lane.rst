@@ -56,14 +56,14 @@ issue.
    * - 1
      - block RAM read, mask combined from its codes, band check, forwarding
        matches, the two older forwarded results selected, kind flags, hold
-       count and the one-hot level index registered, (variant B) both sides
-       of the instrument read, the opposite side reduced against the mask to
-       one bit per group of 16 positions, and the group of four bits around
-       the level picked
+       count and the one-hot level index registered, the opposite side
+       reduced against the mask (variant A to one bit per group of 8
+       positions, variant B per group of 16), (variant B) both sides of the
+       instrument read and the group of four bits around the level picked
    * - 2
-     - commit: newest result forwarded, decision, new total and occupied bit
-       registered for forwarding, holding register emptied, hold count
-       updated
+     - commit: newest result forwarded, crossing test finished, decision,
+       new total and occupied bit registered for forwarding, holding register
+       emptied, hold count updated
    * - 2 + 1
      - total, dirty row and bitmap word (variant B the level's group of four
        bits) written to their memories, record
@@ -125,9 +125,10 @@ Commit loop and forwarding
 
 The commit table, the dirty rows and (variant A) the bitmap words are read in
 stage 0 with the output register of the block RAM, so the data arrives in
-stage 2. Stage 2 registers its result in the first forwarding register, and
-every one of these memories is written from that register one cycle later,
-which keeps the write setup out of the loop. A read registered at or before
+stage 2. Variant A's crossing test also takes the opposite word in stage 1,
+ahead of that register (see below). Stage 2 registers its result in the first
+forwarding register, and every one of these memories is written from that
+register one cycle later, which keeps the write setup out of the loop. A read registered at or before
 that write is stale, so the results of the three operations before an
 operation replace the memory data when their address matches, the newest
 first.
@@ -193,6 +194,24 @@ it can cross in one pass. In variant A the memory is block RAM with two read
 ports, kept once per port, one for the operation's own side and one for the
 opposite side. It is written with the whole word from the first forwarding
 register.
+
+The crossing test of variant A is reduced in stage 1, as in variant B. The
+opposite word is taken from its block RAM port ahead of the output register,
+or from the newer of the two older results when one is on that word. When the
+operation in stage 2 is on the same word, its position is left out, because
+its new occupied bit is the only bit in which its word in stage 2 differs from
+the word seen in stage 1. The block RAM's data arrives 4.26 ns into the cycle
+(no output register), so only that data is masked and reduced there, in
+groups of 8 positions, while the mask and the forwarded word, which come from
+registers, are prepared beside it and the forwarded word is reduced to one bit
+of its own. Stage 1 also registers whether the position of the operation in
+stage 2 lies inside the mask, taken from its one-hot index. Stage 2 combines
+the five bits with that operation's new occupied bit when its position lies
+inside the mask. This gives exactly the result of the former test in stage 2,
+which masked and reduced the whole forwarded word there. The whole word still
+reaches stage 2 through the output register and the forwarding above, because
+the aggressor's candidates and the band check need it. The test adds no
+forwarding and no stall, so the lane pipeline model needs no change.
 
 In variant B the memory is distributed RAM with one entry of 2L bits per
 instrument, both sides, read in stage 1. At that time it holds every result
@@ -2156,6 +2175,87 @@ address and for which 28 EBR are left, and the node engine (about 3,600 cells
 a lane). A cut of that size needs one of them changed, for example a stall
 on a bitmap word conflict in place of the stage 1 selections, or a cycle more
 of latency where a queue moves to block RAM, and neither is made here.
+
+Variant A crossing test
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Up to commit 33c9cb2 variant A masked and reduced the opposite word in stage
+2, after the newest result had been selected, and the decision of a new order
+waited for the 32-bit reduction. Out of context with seed 1 the critical path
+ran from stage 2's registers through the forwarded opposite word and that
+reduction into the decision and the work item register, 10 LUTs and
+10.36 ns, 8.17 ns of it routing. Commit 448b1d7 moved the reduction to
+stage 1 (Commit loop and forwarding). Its critical path with seed 1 then ran
+from the opposite port's block RAM, 4.26 ns from clock to output, through five
+LUTs into the reduction's register (9.19 ns). Commit 127d8fa masks only the
+block RAM's data in stage 1, in groups of 8, and prepares the rest from
+registers.
+
+The lane's behaviour at its ports is unchanged. The lane unit testbench with
+``LANE_TRACE=1``, built once from the RTL of 33c9cb2 and once from that of
+127d8fa, gives f4a483886c9dade4 over 281,956 cycles in variant A and
+886b4ff144062314 over 957,954 cycles in variant B, in both builds. Commit
+448b1d7 was compared in variant A only.
+
+.. list-table:: One lane out of context at a 120 MHz constraint, clock (MHz)
+   :header-rows: 1
+
+   * - Run
+     - Commit 33c9cb2
+     - 448b1d7
+     - 127d8fa
+   * - variant A, seed 1
+     - 96.52
+     - 108.78
+     - 104.09
+   * - variant A, seed 2
+     - 91.40
+     - 100.23
+     - 101.09
+   * - variant A, seed 3
+     - 97.66
+     -
+     -
+   * - variant B, seed 1
+     - 99.45
+     - 91.70
+     - 88.39
+   * - variant B, seed 2
+     - 99.51
+     -
+     - 95.63
+   * - variant B, seed 3
+     - 97.36
+     -
+     - 93.29
+   * - logic cells, variant A
+     - 8,984
+     - 9,133
+     - 9,061
+
+Variant A's worst path with seeds 1 and 2 at 127d8fa lies in the node engine,
+from its registers through 9 LUTs into the write of the SRAM request queue
+(``u_nodes.u_requests``), with 7.8 to 8.1 ns of its 9.6 to 9.9 ns in routing.
+With seed 2 at 448b1d7 it was the issue selection, from the barrier state
+through the port grant into stage 0 (9 LUTs, 9.98 ns). Neither is on the
+crossing test, so 120 MHz needs work elsewhere in the lane.
+
+Variant B is slower on all three seeds at 127d8fa, by 3.9 to 11.1 MHz,
+although its statements are unchanged apart from the bitmap memory's added
+output, an unused constant and the text of variant A's branch. Its cell counts
+are those of 33c9cb2 (11,082 logic cells, 5,676 flip-flops), and its port
+trace is unchanged, but ABC maps it with other cell names and placement
+changes with them. At 127d8fa its worst path with seed 1 is variant B's own
+stage 1 crossing path, from the squash of stage 2 through the match of the op
+in stage 2 into the reduction's registers (12 LUTs, 11.31 ns), and at 448b1d7
+it was the issue selection (13 LUTs, 10.91 ns). Neither path passes the
+changed logic. The drop is not recovered here.
+
+A new order's work item was also tried with its kind and a take's fields
+written whatever the decision, so that only the valid bit waits for it. On
+top of the groups of 8 it gave 97.39 and 104.41 MHz on seeds 1 and 2 in
+variant A, against 100.41 and 104.67 MHz without it, and 92.94 MHz on seed 1
+in variant B. It was left out.
 
 Earlier changes
 ^^^^^^^^^^^^^^^
