@@ -219,7 +219,7 @@ module mce_lane #(
   logic [BITMAP_DW-1:0] bitmap_wdata;
   logic [L-1:0]    bitmap_rdata, cross_rdata;
   logic [WB-1:0]   bitmap_raddr, cross_raddr;
-  logic [L-1:0]    port_a_rdata, port_b_rdata, cross_early;
+  logic [L-1:0]    port_a_rdata, port_b_rdata, own_early, cross_early;
 
   always_comb begin
     if (LUT_BITMAP) begin
@@ -236,7 +236,7 @@ module mce_lane #(
   mce_lane_bitmap #(.WIDTH(L), .DEPTH(NWORD), .OUTREG(!LUT_BITMAP), .ASYNC(LUT_BITMAP), .PAIRED(LUT_BITMAP)) u_bitmap (
     .clk, .we (bitmap_we), .waddr (bitmap_waddr), .wdata (bitmap_wdata),
     .raddr_a (bitmap_raddr), .rdata_a (port_a_rdata), .raddr_b (cross_raddr), .rdata_b (port_b_rdata),
-    .early_b (cross_early)
+    .early_a (own_early), .early_b (cross_early)
   );
 
   // dirty bits in rows of 32 levels, so a band move reads a side in L / 32 operations
@@ -967,7 +967,7 @@ module mce_lane #(
   logic           hold_next_busy;
   logic           live2, sub_adj, sub_take;
   logic [L/16-1:0] cross_rest;
-  logic           cross_bit_q, cross_ahead, own_bit;
+  logic           cross_bit_q, cross_ahead, own_bit, own_ahead;
   logic           s2_new_rest, s2_final_rest, agg_rem_nonzero, alloc_q;
   logic [31:0]    s2_id, s2_ref;
 
@@ -1055,7 +1055,7 @@ module mce_lane #(
     end
     // the level's own bit, where the newest result changed another bit of the word at most
     if (LUT_BITMAP) nonzero_cur = hit1_total ? fwd1_nonzero : own_bit;
-    else            nonzero_cur = hit1_total ? fwd1_nonzero : ((hit1_word ? fwd1_word : word_old) & s2_index_hot) != '0;
+    else            nonzero_cur = hit1_total ? fwd1_nonzero : hit1_word ? own_ahead : own_bit;
     addend      = s2_is_final ? agg_rem : s2.qty;
     subtrahend  = s2_is_take ? agg_rem : s2.qty;
     total_sum   = total_cur + 32'(addend);
@@ -1679,6 +1679,7 @@ module mce_lane #(
 
     assign own_bit     = group_q[s2.level[1:0]];
     assign cross_ahead = 1'b0;
+    assign own_ahead   = 1'b0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1743,7 +1744,6 @@ module mce_lane #(
     assign bitmap_we    = init_busy || fwd1_we;
     assign bitmap_wdata = init_busy ? '0 : fwd1_word_fixed;
     assign cross_bit_q  = 1'b0;
-    assign own_bit      = 1'b0;
     assign row_leaving  = '0;
 
     // The crossing test is reduced in stage 1, with the two older results applied. The op in stage 2 is left
@@ -1774,6 +1774,36 @@ module mce_lane #(
     end
 
     assign cross_rest = (L / 16)'({read_rest != '0 || forward_rest});
+
+    // The level's own bit is picked in stage 1 in the same way, from the word that stage 2 would take as
+    // word_old and from the word of the op in stage 2, which becomes the first forwarding register's.
+    logic [L-1:0]   own_hot, own_forward_word, own_read_mask;
+    logic           f1_own, f2_own, own_use_forward, own_forward_bit;
+    logic [L/8-1:0] own_read_bits;
+
+    always_comb begin
+      own_hot          = '0;
+      own_hot[index_of(s1.level)] = 1'b1;
+      f1_own           = fwd1_we && word_of(fwd1_level) == word_of(s1.level);
+      f2_own           = fwd2_we && word_of(fwd2_level) == word_of(s1.level);
+      own_use_forward  = f1_own || f2_own;
+      own_forward_word = f1_own ? fwd1_word_fixed : fwd2_word;
+      own_read_mask    = own_use_forward ? '0 : own_hot;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        own_read_bits   <= '0;
+        own_forward_bit <= 1'b0;
+        own_ahead       <= 1'b0;
+      end else begin
+        for (int g = 0; g < L / 8; g++) own_read_bits[g] <= (own_early[8 * g +: 8] & own_read_mask[8 * g +: 8]) != '0;
+        own_forward_bit <= own_use_forward && (own_forward_word & own_hot) != '0;
+        own_ahead       <= (word_cur & own_hot) != '0;
+      end
+    end
+
+    assign own_bit = own_read_bits != '0 || own_forward_bit;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;

@@ -49,6 +49,7 @@ module mce_lane_bitmap #(
   output logic [WIDTH-1:0]         rdata_a,
   input  logic [$clog2(DEPTH)-1:0] raddr_b,
   output logic [WIDTH-1:0]         rdata_b,
+  output logic [WIDTH-1:0]         early_a,
   output logic [WIDTH-1:0]         early_b
 );
 
@@ -90,7 +91,8 @@ module mce_lane_bitmap #(
     end
   end
 
-  // port b's read ahead of the output register
+  // both reads ahead of the output register
+  assign early_a = read_a;
   assign early_b = read_b;
 
   if (OUTREG) begin : g_outreg

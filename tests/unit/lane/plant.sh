@@ -90,6 +90,12 @@ plant_in A "crossing level" cross_unforwarded_stage1 mce_lane.sv \
   "forward_word   = f1_cross ? fwd1_word_fixed : fwd2_word;" "forward_word   = fwd2_word;"
 plant_in A "crosses, the book has no crossing level" read_counted_when_forwarded mce_lane.sv \
   "read_mask      = use_forward ? '0 : cross_keep;" "read_mask      = cross_keep;"
+plant_in A "" own_bit_ahead_lost mce_lane.sv \
+  "own_ahead       <= (word_cur & own_hot) != '0;" "own_ahead       <= 1'b0;"
+plant_in A "" own_read_when_forwarded mce_lane.sv \
+  "own_read_mask    = own_use_forward ? '0 : own_hot;" "own_read_mask    = own_hot;"
+plant_in A "" own_bit_unforwarded_stage1 mce_lane.sv \
+  "own_forward_word = f1_own ? fwd1_word_fixed : fwd2_word;" "own_forward_word = fwd2_word;"
 plant_in A "crosses, the book has no crossing level" newest_bit_outside_mask mce_lane.sv \
   "cross_ahead  <= (ahead_position & s1_mask) != '0;" "cross_ahead  <= hit_cross_now;"
 plant_in B "" band_bids_unreversed mce_lane.sv \
