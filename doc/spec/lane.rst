@@ -58,8 +58,9 @@ issue.
        matches, the two older forwarded results selected, kind flags, hold
        count and the one-hot level index registered, the opposite side
        reduced against the mask (variant A to one bit per group of 8
-       positions, variant B per group of 16), (variant B) both sides of the
-       instrument read and the group of four bits around the level picked
+       positions, variant B per group of 16), (variant A) the level's own bit
+       picked, (variant B) both sides of the instrument read and the group of
+       four bits around the level picked
    * - 2
      - commit: newest result forwarded, crossing test finished, decision,
        new total and occupied bit registered for forwarding, holding register
@@ -210,8 +211,15 @@ the five bits with that operation's new occupied bit when its position lies
 inside the mask. This gives exactly the result of the former test in stage 2,
 which masked and reduced the whole forwarded word there. The whole word still
 reaches stage 2 through the output register and the forwarding above, because
-the aggressor's candidates and the band check need it. The test adds no
-forwarding and no stall, so the lane pipeline model needs no change.
+the aggressor's candidates and the band check need it.
+
+The level's own occupied bit is picked in stage 1 in the same way. One bit is
+taken from the word that stage 2 would select from the two older results and
+the block RAM, again in groups of 8 for the block RAM's data, and one from the
+word of the operation in stage 2, which becomes the first forwarding
+register's word. Stage 2 chooses between them and the first forwarding
+register's new bit as before. Neither test adds a forwarding or a stall, so
+the lane pipeline model needs no change.
 
 In variant B the memory is distributed RAM with one entry of 2L bits per
 instrument, both sides, read in stage 1. At that time it holds every result
@@ -2189,12 +2197,11 @@ stage 1 (Commit loop and forwarding). Its critical path with seed 1 then ran
 from the opposite port's block RAM, 4.26 ns from clock to output, through five
 LUTs into the reduction's register (9.19 ns). Commit 127d8fa masks only the
 block RAM's data in stage 1, in groups of 8, and prepares the rest from
-registers.
+registers. Commit aa93e75 picks the level's own bit in stage 1 in the same way.
 
 The lane's behaviour at its ports is unchanged. The lane unit testbench with
-``LANE_TRACE=1``, built once from the RTL of 33c9cb2 and once from that of
-127d8fa, gives f4a483886c9dade4 over 281,956 cycles in variant A and
-886b4ff144062314 over 957,954 cycles in variant B, in both builds. Commit
+``LANE_TRACE=1``, built from the RTL of 33c9cb2, 127d8fa and aa93e75, gives f4a483886c9dade4 over 281,956 cycles in variant A and
+886b4ff144062314 over 957,954 cycles in variant B, in every build. Commit
 448b1d7 was compared in variant A only.
 
 .. list-table:: One lane out of context at a 120 MHz constraint, clock (MHz)
@@ -2204,41 +2211,56 @@ The lane's behaviour at its ports is unchanged. The lane unit testbench with
      - Commit 33c9cb2
      - 448b1d7
      - 127d8fa
+     - aa93e75
    * - variant A, seed 1
      - 96.52
      - 108.78
      - 104.09
+     - 105.05
    * - variant A, seed 2
      - 91.40
      - 100.23
      - 101.09
+     - 106.94
    * - variant A, seed 3
      - 97.66
      -
-     -
+     - 99.30
+     - 98.90
    * - variant B, seed 1
      - 99.45
      - 91.70
      - 88.39
+     -
    * - variant B, seed 2
      - 99.51
      -
      - 95.63
+     -
    * - variant B, seed 3
      - 97.36
      -
      - 93.29
+     -
    * - logic cells, variant A
      - 8,984
      - 9,133
      - 9,061
+     - 9,060
 
-Variant A's worst path with seeds 1 and 2 at 127d8fa lies in the node engine,
+At 127d8fa variant A's worst path with seeds 1 and 2 lies in the node engine,
 from its registers through 9 LUTs into the write of the SRAM request queue
 (``u_nodes.u_requests``), with 7.8 to 8.1 ns of its 9.6 to 9.9 ns in routing.
-With seed 2 at 448b1d7 it was the issue selection, from the barrier state
-through the port grant into stage 0 (9 LUTs, 9.98 ns). Neither is on the
-crossing test, so 120 MHz needs work elsewhere in the lane.
+With seed 3 it ran from the own port's output register through the one-hot
+reduction of the level's own bit into the take decision and the work item (10
+LUTs, 10.07 ns), which aa93e75 moves to stage 1. At aa93e75 the worst path is
+the issue selection with seed 1, from the report queue counts through the
+port grant into stage 0 (11 LUTs, 9.52 ns, and with seed 3 from the port
+stage registers, 10 LUTs, 10.11 ns), and the node engine's cache with
+seed 2, from the kill table through the entry allocation into the slot data
+(10 LUTs, 9.35 ns). With seed 2 at 448b1d7 it was also the issue selection,
+from the barrier state (9 LUTs, 9.98 ns). None of these is on the commit
+decision, so 120 MHz needs work elsewhere in the lane.
 
 Variant B is slower on all three seeds at 127d8fa, by 3.9 to 11.1 MHz,
 although its statements are unchanged apart from the bitmap memory's added
@@ -2249,7 +2271,9 @@ changes with them. At 127d8fa its worst path with seed 1 is variant B's own
 stage 1 crossing path, from the squash of stage 2 through the match of the op
 in stage 2 into the reduction's registers (12 LUTs, 11.31 ns), and at 448b1d7
 it was the issue selection (13 LUTs, 10.91 ns). Neither path passes the
-changed logic. The drop is not recovered here.
+changed logic. The drop is not recovered here. Variant B at aa93e75 has
+11,101 logic cells, and its run with seed 1 had not finished when this table
+was written.
 
 A new order's work item was also tried with its kind and a take's fields
 written whatever the decision, so that only the valid bit waits for it. On
