@@ -82,6 +82,22 @@ plant_in B "crosses, the book has no crossing level" newest_bit_counted_twice mc
   "cross_other[x] = cands_next[x] && !(y_high[x / 16] && s2_walk_low[x % 16]);" "cross_other[x] = cands_next[x];"
 plant_in B "does not cross, the book has a crossing level" newest_bit_dropped mce_lane.sv \
   "crossing  = cross_rest != '0 || (hit1_cross && cross_bit_q && fwd1_nonzero);" "crossing  = cross_rest != '0;"
+plant_in A "does not cross, the book has a crossing level" newest_bit_dropped_a mce_lane.sv \
+  "crossing  = cross_rest != '0 || (cross_ahead && fwd1_nonzero);" "crossing  = cross_rest != '0;"
+plant_in A "crosses, the book has no crossing level" newest_bit_counted_twice_a mce_lane.sv \
+  "cross_keep     = s1_mask & ~ahead_position;" "cross_keep     = s1_mask;"
+plant_in A "crossing level" cross_unforwarded_stage1 mce_lane.sv \
+  "forward_word   = f1_cross ? fwd1_word_fixed : fwd2_word;" "forward_word   = fwd2_word;"
+plant_in A "crosses, the book has no crossing level" read_counted_when_forwarded mce_lane.sv \
+  "read_mask      = use_forward ? '0 : cross_keep;" "read_mask      = cross_keep;"
+plant_in A "" own_bit_ahead_lost mce_lane.sv \
+  "own_ahead       <= (word_cur & own_hot) != '0;" "own_ahead       <= 1'b0;"
+plant_in A "" own_read_when_forwarded mce_lane.sv \
+  "own_read_mask    = own_use_forward ? '0 : own_hot;" "own_read_mask    = own_hot;"
+plant_in A "" own_bit_unforwarded_stage1 mce_lane.sv \
+  "own_forward_word = f1_own ? fwd1_word_fixed : fwd2_word;" "own_forward_word = fwd2_word;"
+plant_in A "crosses, the book has no crossing level" newest_bit_outside_mask mce_lane.sv \
+  "cross_ahead  <= (ahead_position & s1_mask) != '0;" "cross_ahead  <= hit_cross_now;"
 plant_in B "" band_bids_unreversed mce_lane.sv \
   "first_index  = s0_band ? (s0.side ? band_start : band_stop_walk)" "first_index  = s0_band ? (s0.side ? band_start : band_start)"
 plant_in B "" band_row_stop_lost mce_lane.sv \
