@@ -115,7 +115,7 @@ plant lost_chain_link mce_lane_nodes.sv "              slot_link[S_CPREV] <= nod
 plant no_squash mce_lane.sv "squash_q  <= squash_young;" "squash_q  <= 1'b0;"
 plant lost_level_update mce_lane.sv "md_push       <= s2_valid && !s2_sq && s2.kind == K_MD;" "md_push       <= 1'b0;"
 plant band_refusal_ignored mce_lane.sv "assign floor_write = band_done && !band_full0 && !band_dirty0 && !band_full1 && !band_dirty1;" "assign floor_write = band_done;"
-plant journal_freed mce_lane_nodes.sv "do_free     <= node_state == NODE_RESTING;" "do_free     <= 1'b1;"
+plant journal_freed mce_lane_nodes.sv "do_free             <= slot_data[S_W1][1:0] == NODE_RESTING;" "do_free             <= 1'b1;"
 plant ready_in_reset mce_lane.sv "assign req_ready = init_busy ? 4'd0 : ~in_valid;" "assign req_ready = ~in_valid;"
 plant early_kill_mark mce_lane_nodes.sv \
   "    if (!init_busy && !halted && state == E_IDLE && work_out_valid) begin" \
