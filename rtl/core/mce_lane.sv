@@ -1732,7 +1732,7 @@ module mce_lane #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = ^{mask_first, mask_second, cross_cur};
+    assign unused = ^{mask_first, mask_second, cross_cur, own_early, cross_early};
     /* verilator lint_on UNUSEDSIGNAL */
   end else begin : g_words
     logic [L-1:0]   forward_word, cross_keep, read_mask, ahead_position;
