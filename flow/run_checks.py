@@ -17,9 +17,11 @@ import time
 BUILD = "build"
 KNOWN = "tests/known_misses.txt"
 
-# synthesis of both variants is the longest step, so it starts first and runs
-# beside the rest; the whole design's placement takes too long for CI, so CI
-# checks its fit after packing and places the shell alone
+# synthesis of both variants is the longest step, so it starts first; the
+# whole design's placement takes too long for CI, so CI checks its fit after
+# packing and places the shell alone. Every check has build folders of its own,
+# and the planted faults work on a copy of the tree, so all of them run at once
+# and are reported in this order when all have ended
 BACKGROUND = [
     ("fit-A", ["make", "fit-A"]),
     ("fit-B", ["make", "fit-B"]),
@@ -31,8 +33,8 @@ CHECKS = [
     ("pins", ["make", "pins"]),
     ("unit", ["make", "unit"]),
     ("refmodel", ["make", "refmodel"]),
-    ("tb-A", ["make", "tb-A"]),
-    ("tb-B", ["make", "tb-B"]),
+    ("tb-A", ["make", "tb-A", "TB_JOBS=4"]),
+    ("tb-B", ["make", "tb-B", "TB_JOBS=4"]),
     ("tb-tools", ["make", "tb-records", "tb-fullload-judge"]),
     ("mutants", ["make", "mutants"]),
 ]
@@ -100,15 +102,21 @@ def main():
 
     for name, command in CHECKS:
         log = os.path.join(BUILD, "checks", name + ".log")
-        start = time.time()
-        with open(log, "w") as handle:
-            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
-        report(name, code, time.time() - start, log, known, results)
+        handle = open(log, "w")
+        running.append((name, subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT),
+                        log, handle, time.time()))
 
-    for name, process, log, handle, start in running:
-        code = process.wait()
-        handle.close()
-        report(name, code, time.time() - start, log, known, results)
+    ended = {}
+    while len(ended) < len(running):
+        for name, process, log, handle, start in running:
+            if name not in ended and process.poll() is not None:
+                handle.close()
+                ended[name] = (process.returncode, time.time() - start)
+        time.sleep(1)
+    order = [name for name, _ in CHECKS] + [name for name, _ in BACKGROUND]
+    for name in order:
+        code, seconds = ended[name]
+        report(name, code, seconds, os.path.join(BUILD, "checks", name + ".log"), known, results)
 
     passed = sum(1 for _, ok, miss in results if ok and not miss)
     failed = sum(1 for _, ok, _ in results if not ok)

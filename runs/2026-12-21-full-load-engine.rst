@@ -76,6 +76,25 @@ time in a lane, so reaching 10 ms in one lane needs several in flight, which
 the replacement node engine of the specification provides (review rows R24 to
 R32) and which is not built.
 
+The killed session's own port loaded too
+-----------------------------------------
+
+``kill_own`` keeps port 1, which holds the killed session, at line rate too
+(session 1/1's new orders), beside the other three. At full scale its walk
+did not end: the testbench reported no logout record within 60 ms of the
+kill, and the harness could not count the walk's cancels. The paired run
+passed. The same case with 4,096 orders, written by hand from the full-scale
+case with the load cut to 20,000 frames a port, ended in 0.567 ms (0.138 us an
+order) with the model and the integrity walk agreeing::
+
+    RESULT FAIL event line 22: walk of session 16 did not end within 60000000 ns of its kill
+    MEASURE walk session=16 start=2969304136 kill_write=2969250000 done=3536149480 cancelled=4096 traded=0
+
+A run of 16,384 orders (30,000 frames a port) ended in 2.243 ms, 0.137 us an
+order, and passed as well. Both rates would put 65,536 orders near 9 ms, so
+the full-scale walk meets something that the shorter ones do not reach, and
+the cause was not found.
+
 Short runs
 ----------
 

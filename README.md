@@ -64,101 +64,103 @@ full-size result from a clean checkout). All output goes to build/.
 
 ## Status
 
-Each figure names the commit or record it comes from. a74ded2 is the
-commit at which the walkers, the pro-rata allocation, the pipelined commit
-stage and the shell's timing fixes were first built together.
+Each figure names the commit or record it comes from. ec1af17 is the commit
+at which the area work of the ports, the shell and variant B's lanes, the
+faster node engine and the walk cancel block were first built together; its
+RTL is that of c106e45.
 
 | Item | State | Figure | Record |
 |---|---|---|---|
-| Specification, interface, review table, test plan | written; the node engine replacement (review rows R24 to R32) is specified, not built | | doc/ |
-| Protocol models | pass, all 33 planted bugs caught | 67 min for `make model` at commit d632208 | runs/models.rst |
-| Reference model tests | pass | 35 + 16 cases, 20 planted bugs caught | `make refmodel` |
+| Specification, interface, review table, test plan | written; the walk cancel block (review rows R33, R34) is specified and built; the node engine replacement (rows R24 to R32) is specified, not built | | doc/ |
+| Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings and planted bug 18 not finished within five minutes; the other 20 pipeline bugs caught | runs/models.rst |
+| Reference model tests | pass | 37 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
-| Top-level cases, variant A | 29 pass, 1 known miss (`walk_pairs`), at b42682e | `r3_four_ports` worst acknowledgement 748 ns, `r6_fanin` 1,027 ns | `make tb-A` |
-| Top-level cases, variant B | 32 pass, 2 known misses (`r22_sweep_b`, `r5_lost_port`), at b42682e | | `make tb-B` |
-| Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI | | doc/spec/walker.rst |
-| Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals specified, not built | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders) | doc/spec/lane.rst, Variant B |
-| Node engine rate | measured in the lane unit testbench | walker cancel 33.3 cycles, insert 14.3, client cancel 41.9 | doc/spec/lane.rst, Engine rate |
-| Full-load kill runs (variant A, at the pins) | **10 ms not met**; every order cancelled, model and integrity walk pass, acknowledgements within 1.5 us | 64K orders: over four lanes 11.34 ms, in one lane 50.96 ms, on one level 32.77 ms, heartbeat lapse 11.15 ms; worst resting acknowledgement 1.041 us; delay of other sessions only at the short scale (0.000 to 0.144 us, 6.0 us in `lost_cancel`); the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-kill.rst |
-| Variant A fits the device | yes | 75,658 of 83,640 TRELLIS_COMB (90.5%), 196 of 208 DP16KD, 12 MULT18X18D (at the merge of the area work, 1bdf774) | `make fit-A` |
-| Variant B fits the device | **no** | 90,058 of 83,640 TRELLIS_COMB (107.7%), 180 DP16KD, 40 MULT18X18D (1bdf774); a listed known miss | `make fit-B` |
-| Variant A placed and routed | **not routed with the walkers** (a74ded2: two seeds stalled in legalisation, two diverged); routed on four seeds without them at 78bce80, timing not met | 78bce80: clk_core 70.9, 65.3, 71.9, 73.1 MHz (90), clk_sram 155.5, 153.8, 147.5, 140.2 (150), clk_tx 130.4 to 161.4 (125), receive clocks met, no hold violation; a74ded2: clk_core 63 MHz estimated after placement | runs/2026-12-21-full-a-shell.rst, runs/2026-12-21-full-a-integrated.rst |
-| Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 | | runs/2026-12-21-full-a-shell.rst |
-| Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, 1,811,390 bytes, 31.8 min) | | runs/2026-12-21-full-a-shell.rst |
-| Unit timing out of context | lane and SRAM controller short of the third of margin; MAC met | lane A 115.7 and 108.9 MHz, lane B 111.4 and 110.3 MHz (120 MHz constraint, before the pro-rata merge); SRAM 172.3 to 186.5 MHz (200); MAC 210.7 to 221.3 MHz (166) | runs/2026-12-21-lane-timing.rst, runs/2026-12-21-full-a-shell.rst |
-| Line coverage 90% | met | 91.5% of 3,707 RTL lines (variant A, 30 cases) and 94.1% of 3,747 (variant B, 34 cases) at b42682e | `python3 flow/release.py build/release --only coverage` |
+| Top-level cases, variant A | 32 pass, 2 known misses (`walker_meets`, `walk_blocks_frame`), at 9cd4201 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns | `make tb-A` |
+| Top-level cases, variant B | 36 pass, 2 known misses (`r22_sweep_b`, `walk_blocks_frame`), at 9cd4201 | | `make tb-B` |
+| Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC, walker-meets-fill and walk cancel block cases pass in CI | | doc/spec/walker.rst |
+| Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals built apart and left out, as they do not fit | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders); group totals 7,167 logic cells | doc/spec/lane.rst, runs/2026-12-21-group-totals-attempt.rst |
+| Node engine rate | measured in the lane unit testbench at f75aa6c | walker cancel 24.1 cycles (one unresolved at a time), insert 14.3, client cancel 37.9 | doc/spec/lane.rst, Engine rate |
+| Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
+| Variant A fits the device | yes | 73,439 of 83,640 TRELLIS_COMB (87.8%), 201 of 208 DP16KD, 12 MULT18X18D (9cd4201); 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A` |
+| Variant B fits the device | yes | 81,725 of 83,640 TRELLIS_COMB (97.7%), 189 DP16KD, 40 MULT18X18D (9cd4201); 81,885 at ec1af17, the netlist that was placed | `make fit-B` |
+| Variant A placed and routed | **placed, not routed** (seeds 1 to 4 at 726c9a3, the RTL of c106e45): placement legalises only without the MAC boxes, and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
+| Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
+| Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
+| Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, before the walkers); not made since | | runs/2026-12-21-full-a-shell.rst |
+| Unit timing out of context | lane and SRAM controller short of the third of margin; MAC and port met | lane A 105.05, 106.94 and 98.90 MHz (seeds 1 to 3, aa93e75), lane B 99.45 and 99.51 (seeds 1 and 2, c106e45) and 88.39 to 95.63 (seeds 1 to 3, 127d8fa, the same logic as c106e45) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3; port 125.2 MHz (120, seed 1, 05ba737) | runs/2026-12-21-shell-area.rst, tests/unit/*/timing.sh |
+| Line coverage 90% | met | 93.4% of 3,954 RTL lines (variant A, 34 cases) and 95.0% of 4,064 (variant B, 38 cases) at 726c9a3, whose RTL is that of c106e45 | `python3 flow/release.py build/release --only coverage` |
 
 ## Known issues
 
 Each is open. CI reports the listed ones as known misses, never as passes.
 
-1. Variant B does not fit the device: `make fit-B` packs 90,058 of 83,640
-   TRELLIS_COMB (107.7%) after the pro-rata allocation, the pipelined commit
-   stage and the walkers (it was 90.8% before them). `fit-B` is a listed
-   known miss. The four lanes take about 52,300 cells and the four ports about
-   19,700; 2,239 distributed RAM blocks, almost all shallow, wide and read in
-   the cycle of their address, cost about 13,400 cells, and about 5,000 cells
-   a lane are the commit stage's 128-bit forwarding words (doc/spec/lane.rst,
-   Area). One cut that keeps the behaviour saved about 1,290 cells; moving the
-   bitmaps to block RAM saved 235 cells a lane but took the lane from 92.6 to
-   81.5 MHz and was taken back. Reaching 92% needs a stall on bitmap word
-   conflicts or a cycle more on the queues. Variant B has therefore not been
-   placed; at 90.8% its placement stalled because the boxed shell regions
-   leave tiles for one clock and reset net only
-   (runs/2026-12-21-full-a-shell.rst).
-2. No core clock meets its target on the routed device. With the shell's
-   fixes, at 78bce80 (without the walkers and the pipelined commit stage)
-   all four seeds routed with clk_core at 65.3 to 73.1 MHz against 90, its
-   worst paths now inside the lanes, the port report units and the core's
-   register bus; clk_sram met 150 MHz on seeds 1 and 2 only and every other
-   clock was met (runs/2026-12-21-full-a-shell.rst). With the walkers and the
-   pipelined commit stage in (a74ded2, 90.4% of the logic cells) two seeds
-   stalled in strict legalisation and two diverged in routing, with
-   clk_core estimated at 63 MHz after placement
-   (runs/2026-12-21-full-a-integrated.rst). The release rule (every clock on
-   the committed seed and one other) is not met.
-3. Out of context the lane reaches 115.7 and 108.9 MHz in variant A and 111.4
-   and 110.3 MHz in variant B against the 120 MHz that leaves a third of
-   margin (runs/2026-12-21-lane-timing.rst, before the pro-rata allocation was
-   merged; variant B's lane with it measured 92.6 MHz on seed 1), and the
-   SRAM controller 172.3 to 186.5 MHz against 200.
-4. A 64K-order session held in one lane is not cancelled within 10 ms. The
-   node engine takes 33.3 clk_core cycles per walker cancel (lane unit
-   testbench), about 24.2 ms for 64K orders (50.96 ms measured at full load at the pins, and 11.34 ms for a session spread over the four lanes, runs/2026-12-21-full-load-kill.rst). A replacement node
-   engine that meets the limit on paper is specified with its review (rows R24
-   to R32) and its lane pipeline model passes, but it is not built; derived,
-   it still misses the lost port's 60 ms with three ports cancelling at line
-   rate (63.2 ms at 80% SRAM efficiency), a session held in one lane when all
-   other traffic goes to that lane (77 ms for 512K orders), and variant B's
-   area.
-5. Fairness: a crossing order on an instrument whose cancels a walk holds
-   can wait about 3.6 us with the built engine, against the 1 us limit
-   (Rates and budgets, Fairness). The short full-load run `lost_cancel` (cancel-heavy load during a lost port's walk) measured a delay of 6.0 us for other sessions' cancels; the full-size paired runs have not finished.
-6. A kill by command is derived at 10.7 ms against 10 ms when the other three
-   ports fill the killed port's other sessions at line rate, because the
-   cancels share that port's link with the fills, even two to a walk cancel
-   record (0x8A). With the port loaded by acknowledgements only it is derived
-   at 5.4 ms.
+1. Variant B fits the device at 97.9% of its logic cells (ec1af17) but does
+   not route: router2's overused wires fell to 44,523 and then grew on every
+   iteration to 88,059 at the seventeenth, when the run was stopped
+   (runs/2026-12-21-full-b-placed.rst). Its lanes are most of the design, and
+   the commit stage's forwarding words are the largest part of each lane
+   (doc/spec/lane.rst, Area). Seeds 2 to 4 were not run.
+2. Neither variant routes, and no core clock is near its target. Variant A
+   at 87.3% of its logic cells stalled in strict legalisation with the MAC
+   boxes; without them (726c9a3) it legalised on four seeds, and router2
+   diverged on every one after about ten iterations
+   (runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst).
+   clk_core is estimated at 59.6 to 65.9 MHz after placement against 90, and
+   clk_sram at 131.2 to 141.6 against 150. The last routed runs (78bce80,
+   before the walkers, 80.7%) reached clk_core 65.3 to 73.1 MHz. So the
+   crossing report and the bitstream exist only for 78bce80 and 428fb56,
+   and the release rule (every clock on the committed seed and one other)
+   is not met.
+3. Out of context the lane reaches 98.9 to 106.9 MHz in variant A
+   (aa93e75, after its crossing test and own bit moved to stage 1) and 88.4
+   to 99.5 MHz in variant B, whose logic did not change in that work but whose
+   placement follows the synthesized names (c106e45 and 127d8fa), against
+   the 120 MHz that leaves a third of margin. The worst paths are now the
+   issue selection into stage 0 and the node engine's cache allocation
+   (doc/spec/lane.rst, Variant A crossing test). The SRAM controller reaches
+   186.5 MHz against 200 (seed 1).
+4. A 64K-order session held in one lane is not cancelled within 10 ms:
+   29.878 ms at full load at the pins, and 21.982 ms on one level, at
+   ec1af17. A lane applies one walker cancel at a time (24.1 cycles in the
+   lane unit testbench, about 41 at full load). The replacement node engine,
+   which keeps several in flight, is specified with its review (rows R24 to
+   R32) and its lane pipeline model, but not built.
+5. A kill by command with the killed session's own port loaded at line rate
+   too (`kill_own`) did not end within 60 ms at full scale (64K orders,
+   ec1af17): the testbench saw no logout record, and the harness could not
+   count the walk's cancels. The same case with 4,096 and 16,384 orders
+   ended in 0.567 and 2.243 ms (0.137 us an order), with the model and the
+   integrity walk agreeing, so the full-scale walk meets something that the
+   shorter ones do not reach, and the cause is not found
+   (runs/2026-12-21-full-load-engine.rst). Rates and budgets derives a kill
+   by command whose port carries the fills of three loaded ports at 7.1 ms
+   with walk cancel blocks; that derivation has no run yet.
+6. `walker_meets` fails in variant A: a crossing order waits behind the holds
+   that the walk's walker cancels take on its instrument, and the port's next
+   order, which rests, is acknowledged after 8.3 us against 1.5 us. The
+   full-load runs keep other sessions within 1 us (0.864 us in the short
+   `lost_cancel`), so the wait shows only when one port's crossing orders
+   meet the walk on one instrument. It is a known miss.
 7. The lost-port runs (512K orders, 60 ms, new orders and the cancel-heavy
-   mix of review row R23) have not been run at full size: each pair takes
-   about 8 hours at the pins. They are derived at 41.4 to 51.8 ms in Rates and
-   budgets. Their short versions (512 orders) declare the port down after
-   1.46 us and finish their walks; `lost_cancel` misses the fairness limit
-   (the fairness item above).
-8. Variant B's group totals (review row R22) are specified, not built, so a
-   128-level sweep takes a commit cycle a level and waits for work queue
-   room; `r22_sweep_b` acknowledges a resting order behind it after 68 us and
-   is a known miss.
+   mix of review row R23) have not been run at full size: building their book
+   at the pins takes about seven hours a pair. They are derived at 41.4 to
+   51.8 ms in Rates and budgets, which assumed the earlier engine. Their short
+   versions (512 orders) declare the port down after 1.46 us and pass every
+   limit.
+8. Variant B's group totals (review row R22) were built and left out because
+   they cost 7,167 logic cells that variant B does not have
+   (runs/2026-12-21-group-totals-attempt.rst), so a 128-level sweep takes a
+   commit cycle a level and waits for work queue room; `r22_sweep_b`
+   acknowledges a resting order behind it after 68 us and is a known miss.
 9. Variant B's pro-rata pass costs about one SRAM round trip per order
    (about 105 us for 200 one-lot orders against the 13.5 us of the first
    budget), and under a stream of pro-rata aggressors on deep levels crossing
    orders wait up to 215 us (`line_rate` in variant B); resting orders stayed
    within 700 ns.
-10. `r5_lost_port` fails in variant B (the completion record arrives where
-    the reference model expects none; the cause is not found) and
-    `walk_pairs` fails in variant A (no two walker cancel records of the
-    session wait at the port together, so no 0x8A record is sent); both pass
-    in the other variant and are known misses.
+10. `walk_blocks_frame` fails in both variants: its sweeps' fills leave ahead
+   of the walker cancels, so its blocks go out in frames that are not full
+   and none meets a frame's 63rd place. `walk_blocks_own_link` shows that
+   frame end instead. It is a known miss.
 11. A quarantined node (an uncorrectable chain word) stays resting, and a
     later client cancel or a fill that empties it reads the bad word and stops
     the lane until a core reset (review row R25). The mark that prevents this
@@ -171,20 +173,24 @@ Each is open. CI reports the listed ones as known misses, never as passes.
 13. A second walker cancel of a node already on the journal puts it on the
     journal again and adjusts the level total again. The walker never sends
     one, and the specification does not make it a fault.
-14. The acknowledgement path is derived at 1,378 ns against 1.5 us; the
-    pipelined commit stage acknowledges 9 cycles after issue instead of 7,
-    and the testbench measures at most 1,027 ns (`r6_fanin`).
-15. The lane and the port are over the requirements' LUT estimates (lane
-    about 8,700 cells in variant A and 12,700 in B, port 4,738 and 4,853,
-    against about 4,000), so `tests/unit/port/timing.sh` fails its 4,300-cell
-    limit.
+14. The acknowledgement path is derived at 1,411 ns against 1.5 us, and at
+    1,439 ns behind a walk cancel block (Order ports, Acknowledgement
+    latency); the testbench measures at most 1,027 ns (`r6_fanin`).
+15. The lane and the port are over the requirements' LUT estimates, so
+    `tests/unit/port/timing.sh` fails its 4,300-cell limit.
 16. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
     data sheet figures; nextpnr gives the global clock network no delay, so no
     tool checks the receive window.
 17. After a core reset each lane clears its tables for 4096 cycles (45.5 us)
     and takes nothing meanwhile.
-18. The planted faults of the lane, port and walker unit testbenches
+18. The lane pipeline model no longer explores within its five-minute
+    budget: with the node engine's hints it passed in 419 s with four
+    threads (10,657,863 states), and `make model` at its two threads ran out
+    of time on it, on its quarantine and parked-chase settings and on planted
+    bug 18 (runs/models.rst).
+19. The planted faults of the lane, port and walker unit testbenches
     (`tests/unit/lane/plant.sh`, `tests/unit/port/planted.py`,
-    `tests/unit/walker/plant.sh`) run by hand, not in CI, and `make
-    tb-planted` does not catch its two SRAM capture faults
-    (`sram_capture_early`, `sram_capture_late`).
+    `tests/unit/walker/plant.sh`) and of the reference model
+    (`model/ref/mutants.sh`) run by hand, not in CI, and `make tb-planted`
+    does not catch its two SRAM capture faults (`sram_capture_early`,
+    `sram_capture_late`).
