@@ -91,9 +91,17 @@ order) with the model and the integrity walk agreeing::
     MEASURE walk session=16 start=2969304136 kill_write=2969250000 done=3536149480 cancelled=4096 traded=0
 
 A run of 16,384 orders (30,000 frames a port) ended in 2.243 ms, 0.137 us an
-order, and passed as well. Both rates would put 65,536 orders near 9 ms, so
-the full-scale walk meets something that the shorter ones do not reach, and
-the cause was not found.
+order, and passed as well. A run of 32,768 orders (45,000 frames a port) did
+not end within 30 ms of its kill, against about 4.5 ms at that rate::
+
+    [22237.590 us] kill of session 16
+    [52237.650 us] FAIL walk of session 16 did not end within 30000000 ns of its kill
+
+So the walk stops, or nearly stops, once the killed session holds somewhere
+between 4,096 and 8,192 orders in each lane (16,384 and 32,768 in all) while
+its own port carries another session at line rate. The same books walk in
+6.7 ms when that port is otherwise idle (``kill_spread``). The cause was not
+found: the runs record no count of the cancels sent before the stop.
 
 Short runs
 ----------

@@ -291,6 +291,33 @@ Three faults of the same bypass were tried and not caught, and were left out of
 the list: a lookup that does not wait for the posted word, no request FIFO
 place kept for the merged write, and a barrier item taken with an update open.
 
+Run with the node engine's hints
+--------------------------------
+
+``make model`` was run at c106e45, after the lane pipeline model took the
+built engine's hints (one hint of any word in any cycle) and planted bug 21,
+on a machine running place and route jobs, eight full-load simulations and
+the testbench beside it (load about 20 on 15 cores). The ownership model (113
+s, and 179 s with the killing mark taken at commit) and the link model (99 s)
+passed and caught all their planted bugs. The lane pipeline model ran out of
+its 300 s on its own run, on its quarantine and parked-chase settings and on
+planted bug 18; the other 20 of its planted bugs were caught.
+
+Run alone with four threads and a limit of 2,400 s
+(``MODELS="pipeline:off" MODEL_TIME_LIMIT=2400 MODEL_THREADS=4``), the lane
+pipeline model passed::
+
+    PASS pipeline: 10657863 states, 37159847 rules fired in 419s, 419 s wall
+
+    PASS pipeline-QUARANTINE: 22879113 states, 76165491 rules fired in 912s, 913 s wall
+    PASS pipeline-PARK: 21315874 states, 75647247 rules fired in 950s, 951 s wall
+
+against 1,192,385 states in 56 s at d632208. The hint multiplies the states
+by about nine, so the model no longer fits its five-minute budget even alone,
+and it needs cutting (for example hints only in cycles in which no item is
+taken) before ``make model`` can pass again. Its planted bugs were still
+running in that mode when this record was written.
+
 Not run
 -------
 

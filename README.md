@@ -33,7 +33,8 @@ CI runs `.ci/run`, which installs its packages and calls
 
     make test
 
-`make test` runs every check and ends with a line `N passed, N failed` and a
+`make test` runs every check side by side, reports them in a fixed order
+once all have ended, and ends with a line `N passed, N failed` and a
 separate count of known misses. A known miss is a check or case listed with
 its reason in tests/known_misses.txt (CI checks) or
 tests/cases/known_misses.txt (testbench cases). It still runs; its failure is
@@ -49,7 +50,7 @@ check, which must print `known miss check/part` and otherwise pass.
 | unit | the unit testbenches of the shell, MAC, SRAM controller, free list, lane, pro-rata share unit, walker and port |
 | refmodel | the reference model's own tests |
 | tb-A, tb-B | every top-level case through the reference model, with the integrity walk |
-| tb-tools | the testbench's walk cancel record splitter against the record checker, and the full-load judge on made-up runs with one good and six bad |
+| tb-tools | the testbench's walk cancel record splitter and the walk cancel block streams of tests/cases/records_block against the record checker, and the full-load judge on made-up runs with one good and six bad |
 | mutants | each planted fault in tests/mutants.tsv must be caught by its check |
 | fit-A, fit-B | synthesis, then nextpnr's packing against the device's resources |
 | pack-shell | the shell with a stand-in core placed, routed and packed to a bitstream |
@@ -72,7 +73,7 @@ RTL is that of c106e45.
 | Item | State | Figure | Record |
 |---|---|---|---|
 | Specification, interface, review table, test plan | written; the walk cancel block (review rows R33, R34) is specified and built; the node engine replacement (rows R24 to R32) is specified, not built | | doc/ |
-| Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings and planted bug 18 not finished within five minutes; the other 20 pipeline bugs caught | runs/models.rst |
+| Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings in 912 and 950 s; planted bug 18 not caught within five minutes, the other 20 pipeline bugs caught | runs/models.rst |
 | Reference model tests | pass | 37 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
 | Top-level cases, variant A | 32 pass, 2 known misses (`walker_meets`, `walk_blocks_frame`), at 9cd4201 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns | `make tb-A` |
@@ -130,8 +131,10 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    ec1af17): the testbench saw no logout record, and the harness could not
    count the walk's cancels. The same case with 4,096 and 16,384 orders
    ended in 0.567 and 2.243 ms (0.137 us an order), with the model and the
-   integrity walk agreeing, so the full-scale walk meets something that the
-   shorter ones do not reach, and the cause is not found
+   integrity walk agreeing, but with 32,768 orders it did not end within
+   30 ms. The walk stops or nearly stops between those sizes while the
+   killed session's own port carries another session at line rate, and the
+   cause is not found
    (runs/2026-12-21-full-load-engine.rst). Rates and budgets derives a kill
    by command whose port carries the fills of three loaded ports at 7.1 ms
    with walk cancel blocks; that derivation has no run yet.
@@ -185,9 +188,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     and takes nothing meanwhile.
 18. The lane pipeline model no longer explores within its five-minute
     budget: with the node engine's hints it passed in 419 s with four
-    threads (10,657,863 states), and `make model` at its two threads ran out
-    of time on it, on its quarantine and parked-chase settings and on planted
-    bug 18 (runs/models.rst).
+    threads (10,657,863 states), and its quarantine and parked-chase settings
+    in 912 and 950 s, while `make model` at its two threads ran out of time on
+    all three and on planted bug 18 (runs/models.rst).
 19. The planted faults of the lane, port and walker unit testbenches
     (`tests/unit/lane/plant.sh`, `tests/unit/port/planted.py`,
     `tests/unit/walker/plant.sh`) and of the reference model
