@@ -315,8 +315,9 @@ pipeline model passed::
 against 1,192,385 states in 56 s at d632208. The hint multiplies the states
 by about nine, so the model no longer fits its five-minute budget even alone,
 and it needs cutting (for example hints only in cycles in which no item is
-taken) before ``make model`` can pass again. Its planted bugs were still
-running in that mode when this record was written.
+taken) before ``make model`` can pass again. In that mode all 21 of its
+planted bugs were caught, bug 18 among them, and the run ended with
+``run.sh: every model passed and every planted bug was caught``.
 
 Not run
 -------

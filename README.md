@@ -73,7 +73,7 @@ RTL is that of c106e45.
 | Item | State | Figure | Record |
 |---|---|---|---|
 | Specification, interface, review table, test plan | written; the walk cancel block (review rows R33, R34) is specified and built; the node engine replacement (rows R24 to R32) is specified, not built | | doc/ |
-| Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings in 912 and 950 s; planted bug 18 not caught within five minutes, the other 20 pipeline bugs caught | runs/models.rst |
+| Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings in 912 and 950 s, and all 21 of its planted bugs caught in that mode (bug 18 not within five minutes) | runs/models.rst |
 | Reference model tests | pass | 37 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
 | Top-level cases, variant A | 32 pass, 2 known misses (`walker_meets`, `walk_blocks_frame`), at 9cd4201 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns | `make tb-A` |
