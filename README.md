@@ -84,7 +84,7 @@ RTL is that of c106e45.
 | Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
 | Variant A fits the device | yes | 73,439 of 83,640 TRELLIS_COMB (87.8%), 201 of 208 DP16KD, 12 MULT18X18D (9cd4201); 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A` |
 | Variant B fits the device | yes | 81,725 of 83,640 TRELLIS_COMB (97.7%), 189 DP16KD, 40 MULT18X18D (9cd4201); 81,885 at ec1af17, the netlist that was placed | `make fit-B` |
-| Variant A placed and routed | **placed, not routed** (seeds 1 to 4 at 726c9a3, the RTL of c106e45): placement legalises only without the MAC boxes, and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
+| Variant A placed and routed | **placed, not routed** (seeds 1 to 4 at 726c9a3, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
 | Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
 | Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, before the walkers); not made since | | runs/2026-12-21-full-a-shell.rst |
