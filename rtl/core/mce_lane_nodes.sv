@@ -202,6 +202,7 @@ module mce_lane_nodes #(
   logic [SLOTS-1:0][19:0] slot_link;
   logic [SLOTS-1:0]       slot_dirty;
   logic [SLOTS-1:0]       slot_wonly;
+  logic [S_W1:S_W0]       slot_bad;
 
   logic [15:0] fill;
   logic        full_fill;
@@ -262,14 +263,19 @@ module mce_lane_nodes #(
   logic [ENTRIES-1:0] entry_drop;
   logic [ENTRIES-1:0] entry_hint;
   logic [ENTRIES-1:0] entry_links;
+  logic [ENTRIES-1:0] entry_bad;
   logic [63:0] entry_data [ENTRIES];
 
   // hints, looked up when no slot needs the lookups: the words of each cancel and walker cancel as it enters
   // the work queue, then the neighbours that those words name. they only read, take no pin, and are dropped
   // rather than waited for.
   localparam int HINT_READS = 4;
+  localparam int FRESH_W    = $clog2(WORK_DEPTH) + 2;
 
   logic        hint_push;
+  logic [FRESH_W-1:0] fresh_queued, fresh_applied;
+  logic [FRESH_W-1:0] hint_out_fresh, hint_fresh_gap;
+  logic        hint_out_gated, hint_ready;
   logic        hint_out_valid;
   logic [19:0] hint_out_node;
   logic        hint_out_both;
@@ -389,6 +395,7 @@ module mce_lane_nodes #(
   logic [63:0] rsp_data_q;
   logic        rsp_bad_q;
   logic        rsp_fix;
+  logic        rsp_fix_bad;
   logic        fix_valid;
   logic [3:0]  fix_entry;
 
@@ -400,6 +407,7 @@ module mce_lane_nodes #(
       rsp_data_q  <= '0;
       rsp_bad_q   <= 1'b0;
       rsp_fix     <= 1'b0;
+      rsp_fix_bad <= 1'b0;
     end else begin
       rsp_read    <= sram_rsp_valid && !sram_rsp_write;
       rsp_write_q <= sram_rsp_valid && sram_rsp_write;
@@ -407,6 +415,7 @@ module mce_lane_nodes #(
       rsp_data_q  <= sram_rsp_rdata;
       rsp_bad_q   <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable;
       rsp_fix     <= sram_rsp_valid && !sram_rsp_write && !sram_rsp_uncorrectable && fix_valid && track_out == fix_entry;
+      rsp_fix_bad <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable && fix_valid && track_out == fix_entry;
     end
   end
 
@@ -544,7 +553,7 @@ module mce_lane_nodes #(
     // hints go whenever no slot needs the lookups and no write does, the items' own words first. a source
     // whose hint ends in this cycle is not picked again in it.
     hint_allowed = !pick_write && hint_reads != 3'(HINT_READS);
-    queue_ok     = hint_out_valid && !hint_pop;
+    queue_ok     = hint_out_valid && hint_ready && !hint_pop;
     prev_ok      = link_prev_valid && !(hint_done && lookup_source == 2'd1);
     next_ok      = link_next_valid && !(hint_done && lookup_source == 2'd2);
     hint_source  = queue_ok ? 2'd0 : next_ok ? 2'd2 : 2'd1;
@@ -688,6 +697,7 @@ module mce_lane_nodes #(
       entry_drop  <= '0;
       entry_hint  <= '0;
       entry_links <= '0;
+      entry_bad   <= '0;
       victim_ptr  <= '0;
     end else begin
       if (entry_alloc) victim_ptr <= victim_index + 4'd1;
@@ -697,7 +707,9 @@ module mce_lane_nodes #(
           entry_drop[e]  <= 1'b0;
           entry_hint[e]  <= 1'b0;
           entry_links[e] <= 1'b0;
+          if (!entry_drop[e]) entry_bad[e] <= rsp_bad_q;
         end
+        if (write_push && write_entry == 4'(e)) entry_bad[e] <= 1'b0;
         if (entry_alloc && victim_index == 4'(e)) begin
           entry_addr[e]  <= lookup_addr;
           entry_state[e] <= lookup_wonly ? CE_VALID : CE_PENDING;
@@ -705,6 +717,7 @@ module mce_lane_nodes #(
           entry_drop[e]  <= 1'b0;
           entry_hint[e]  <= lookup_hint;
           entry_links[e] <= lookup_hint && lookup_source == 2'd0;
+          entry_bad[e]   <= 1'b0;
         end
         if (lookup_act && lookup_hit && lookup_index == 4'(e)) begin
           if (!lookup_hint) entry_pin[e] <= 1'b1;
@@ -716,7 +729,24 @@ module mce_lane_nodes #(
     end
   end
 
-  // admission hints, word 1 then word 0 of a cancel's node and word 1 only of a walker cancel's
+  // Admission hints, word 1 then word 0 of a cancel's node and word 1 only of a walker cancel's. A client
+  // cancel's hint waits until every insert and retire queued before it has been applied, because its node
+  // may be one of theirs and the read must not pass their writes.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_queued  <= '0;
+      fresh_applied <= '0;
+    end else begin
+      if (work_valid && (work_in.kind == W_INSERT || work_in.kind == W_RETIRE)) fresh_queued <= fresh_queued + 1'b1;
+      if (state == E_IDLE && !was_idle && (item.kind == W_INSERT || item.kind == W_RETIRE))
+        fresh_applied <= fresh_applied + 1'b1;
+    end
+  end
+
+  assign hint_fresh_gap = hint_out_fresh - fresh_applied;
+  assign hint_ready     = !hint_out_gated || hint_fresh_gap == '0 || hint_fresh_gap[FRESH_W-1];
+
   assign hint_push = work_valid && (work_in.kind == W_WCANCEL || work_in.kind == W_CANCEL) && work_in.node != 20'd0
                      && work_in.node <= node_limit && work_in.tag[1:0] == 2'(LANE);
   assign hint_done      = (lookup_act || hint_drop) && lookup_hint;
@@ -724,12 +754,16 @@ module mce_lane_nodes #(
   assign hint_pop       = hint_done && lookup_source == 2'd0 && (!hint_out_both || hint_half);
   assign hint_half_next = (hint_done && lookup_source == 2'd0) ? hint_out_both && !hint_half : hint_half;
 
-  mce_fifo #(.WIDTH(21), .DEPTH(4)) u_hints (
+  mce_fifo #(.WIDTH(21 + FRESH_W), .DEPTH(4)) u_hints (
     .clk, .rst_n,
-    .in_valid (hint_push), .in_ready (), .in_data ({work_in.node, work_in.kind == W_CANCEL}),
-    .out_valid (hint_out_valid), .out_ready (hint_pop), .out_data ({hint_out_node, hint_out_both}),
+    .in_valid (hint_push), .in_ready (),
+    .in_data ({work_in.node, work_in.kind == W_CANCEL, fresh_queued}),
+    .out_valid (hint_out_valid), .out_ready (hint_pop),
+    .out_data ({hint_out_node, hint_out_both, hint_out_fresh}),
     .count (hint_count)
   );
+
+  assign hint_out_gated = hint_out_both;
 
   // neighbour hints, from a word of an admission hint when it is read or found valid: the queue links of a word
   // 1 and the chain links of a word 0, each to the same word of the neighbour
@@ -737,7 +771,7 @@ module mce_lane_nodes #(
 
   assign links_load = (rsp_read && entry_links[rsp_entry] && !entry_drop[rsp_entry] && !rsp_bad_q)
                    || (lookup_act && lookup_hint && lookup_source == 2'd0 && lookup_hit
-                       && entry_state[lookup_index] == CE_VALID);
+                       && entry_state[lookup_index] == CE_VALID && !entry_bad[lookup_index]);
   assign links_word = rsp_read ? rsp_data_q : cache_rdata;
   assign links_bit = rsp_read ? entry_bit[rsp_entry] : lookup_addr[0];
 
@@ -791,6 +825,7 @@ module mce_lane_nodes #(
       slot_link      <= '0;
       slot_dirty     <= '0;
       slot_wonly     <= '0;
+      slot_bad       <= '0;
       fill           <= '0;
       full_fill      <= 1'b0;
       kill_node      <= 1'b0;
@@ -836,14 +871,20 @@ module mce_lane_nodes #(
 
       // responses
       if (rsp_write_q) writes_granted <= writes_granted + 16'd1;
+      // a bad word stops the engine only when an item is to compute with it, except the own words of a client
+      // cancel, which is then rejected, because its order ID may name a node that was never written
       if (rsp_read) begin
-        if (rsp_bad_q) halted <= 1'b1;
+        if (rsp_fix_bad) halted <= 1'b1;
         for (int k = 0; k < SLOTS; k++) begin
           if (slot_state[k] == SL_WAIT && slot_entry[k] == rsp_entry) begin
             if (entry_drop[rsp_entry]) begin
               slot_state[k] <= SL_NEED;
             end else begin
               slot_state[k] <= SL_HAVE;
+              if (rsp_bad_q) begin
+                if (item.kind == W_CANCEL && (k == S_W0 || k == S_W1)) slot_bad[2'(k)] <= 1'b1;
+                else halted <= 1'b1;
+              end
             end
           end
         end
@@ -881,6 +922,12 @@ module mce_lane_nodes #(
                 slot_state[lookup_slot] <= SL_HAVE;
                 if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
                 if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
+                if (entry_bad[lookup_index]) begin
+                  if (item.kind == W_CANCEL && (lookup_slot == 3'(S_W0) || lookup_slot == 3'(S_W1)))
+                    slot_bad[lookup_slot[1:0]] <= 1'b1;
+                  else
+                    halted <= 1'b1;
+                end
               end else if (fix_post) begin
                 slot_state[lookup_slot] <= SL_NONE;
                 slot_dirty[lookup_slot] <= 1'b0;
@@ -911,6 +958,7 @@ module mce_lane_nodes #(
             if (work_pop) begin
               item          <= work_head;
               slot_state    <= '0;
+              slot_bad      <= '0;
               slot_dirty    <= '0;
               slot_wonly    <= '0;
               table_step    <= 3'd1;
@@ -1108,12 +1156,14 @@ module mce_lane_nodes #(
           E_CX_0: begin
             reject_reason <= 8'd8;
             slot_node[S_W1]  <= item.node;
-            if (item.node == 20'd0 || item.node > node_limit) begin
+            if (item.node == 20'd0) begin
               state <= E_CX_REJ;
             end else if (item.tag[1:0] != 2'(LANE)) begin
               // the tag names the lane that allocated the node
               reject_reason <= 8'd9;
               state         <= E_CX_REJ;
+            end else if (item.node > node_limit) begin
+              state <= E_CX_REJ;
             end else begin
               slot_state[S_W0] <= SL_NEED;
               slot_state[S_W1] <= SL_NEED;
@@ -1122,7 +1172,7 @@ module mce_lane_nodes #(
           end
 
           E_CX_1: if (fetch_done) begin
-            if (slot_data[S_W1][1:0] != NODE_RESTING || slot_data[S_W0][11:0] != item.tag) begin
+            if (slot_bad != '0 || slot_data[S_W1][1:0] != NODE_RESTING || slot_data[S_W0][11:0] != item.tag) begin
               reject_reason <= 8'd8;
               state         <= E_CX_REJ;
             end else if (slot_data[S_W1][7:2] != item.session
@@ -1273,13 +1323,18 @@ module mce_lane_nodes #(
             state            <= E_WRITE;
           end
 
-          // node of an order that did not rest
+          // Node of an order that did not rest. Both words are written, because a node from the bump pointer
+          // has never been written and a client may still cancel its order ID.
           E_RT_0: begin
             slot_node[S_W1]  <= item.node;
             slot_state[S_W1] <= SL_NEED;
             slot_data[S_W1]  <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_wonly[S_W1] <= 1'b1;
             slot_dirty[S_W1] <= 1'b1;
+            slot_state[S_W0] <= SL_NEED;
+            slot_data[S_W0]  <= {40'd0, item.level, item.tag};
+            slot_wonly[S_W0] <= 1'b1;
+            slot_dirty[S_W0] <= 1'b1;
             free_node_pending <= item.node;
             free_tag_pending  <= item.tag;
             emit_record <= make_record(REC_CANCEL, item.session, CX_IOC, {item.node, item.tag, item.qty, 16'd0});
