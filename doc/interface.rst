@@ -26,7 +26,12 @@ plus the address and writes nothing.
 Requests that meet
 ==================
 
-Operations of one port reach a lane in that port's order. The order between
+Operations of one port reach a lane in that port's order. The one exception is
+a crossing order that meets a cancel's hold: it is acknowledged and waits in
+the lane, and the port's later orders that rest are admitted ahead of it,
+while its later crossing orders, cancels, barrier markers and journal reads
+stay behind it. A later resting order cannot share a level with it, so price
+and time priority within the port are kept. The order between
 ports, and between a port and the walker, is chosen by the lane's admission and
 is free: the reference model accepts any admission order and checks every
 outcome against it.

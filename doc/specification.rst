@@ -431,9 +431,12 @@ chase has been applied, so the node's remaining quantity is exact. The node engi
 While an instrument's hold count is non-zero, an operation on it that would
 cross is not committed. Operations that rest, on either side, are admitted. A
 crossing order that meets a hold is acknowledged all the same, with its node
-and order ID, and waits in its port's holding register until the hold count is
+and order ID, and waits in the lane's waiting queue until the hold count is
 zero. Its fills then follow as for any crossing order, so the acknowledgement
-still precedes them.
+still precedes them. Its port goes on with its resting orders meanwhile. The
+port's later crossing orders wait in the queue behind it, and its cancels,
+barrier markers and journal reads wait until none of its orders is in the
+queue.
 
 A walker cancel takes no hold. The lane gathers its node's word 1 before the
 cancel commits, and commits it only while no take on its instrument waits for

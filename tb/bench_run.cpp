@@ -1802,6 +1802,21 @@ extern "C" void tb_lane_admitted(int lane, int port, long long now) {
   model->lane_admitted(lane, port);
 }
 
+extern "C" void tb_lane_held(int lane, int port, long long now) {
+  sim_now = now;
+  if (model->queued(port, lane) == 0) {
+    fail("lane " + std::to_string(lane) + " held an operation from port " + std::to_string(port) +
+         " that the model has not queued");
+    return;
+  }
+  model->lane_held(lane, port);
+}
+
+extern "C" void tb_lane_resumed(int lane, long long now) {
+  sim_now = now;
+  model->lane_resumed(lane);
+}
+
 extern "C" void tb_quarantined(int node, long long now) {
   (void)now;
   model->quarantined(uint32_t(node));

@@ -16,6 +16,8 @@ module tb_top;
   import "DPI-C" context function int tb_next(input longint now, output longint arg0, output longint arg1);
   import "DPI-C" context function void tb_reg_result(input int address, input int data, input longint now);
   import "DPI-C" context function void tb_lane_admitted(input int lane, input int port, input longint now);
+  import "DPI-C" context function void tb_lane_held(input int lane, input int port, input longint now);
+  import "DPI-C" context function void tb_lane_resumed(input int lane, input longint now);
   import "DPI-C" context function void tb_walker_admitted(input int lane, input int order_id, input longint now);
   import "DPI-C" context function void tb_quarantined(input int node, input longint now);
   import "DPI-C" context function void tb_walk_done(input int session, input int cancelled, input int traded,
@@ -117,9 +119,13 @@ module tb_top;
 
   // lane admission trace
   `define TB_ADMIT(k) \
-    always @(posedge dut.u_core.clk_core) \
-      if (dut.u_core.g_lane[k].u_lane.trace_admit_valid) \
-        tb_lane_admitted(k, int'(dut.u_core.g_lane[k].u_lane.trace_admit_port), $time);
+    always @(posedge dut.u_core.clk_core) begin \
+      if (dut.u_core.g_lane[k].u_lane.trace_admit_valid && dut.u_core.g_lane[k].u_lane.trace_admit_held) \
+        tb_lane_held(k, int'(dut.u_core.g_lane[k].u_lane.trace_admit_port), $time); \
+      else if (dut.u_core.g_lane[k].u_lane.trace_admit_valid) \
+        tb_lane_admitted(k, int'(dut.u_core.g_lane[k].u_lane.trace_admit_port), $time); \
+      if (dut.u_core.g_lane[k].u_lane.trace_resume_valid) tb_lane_resumed(k, $time); \
+    end
   `TB_ADMIT(0)
   `TB_ADMIT(1)
   `TB_ADMIT(2)

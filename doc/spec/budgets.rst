@@ -10,7 +10,9 @@ SRAM accesses per operation
 One access is one 72-bit word read or written. A link update is a
 read-modify-write of one word, two accesses, unless the node cache holds the
 word. A node that is cancelled or filled in full has its word 1 written with
-state 0, so that a stale cancel of it is rejected.
+state 0, so that a stale cancel of it is rejected. A node whose order never
+rests has both words written when it is retired, word 0 with its level and
+tag, because a cancel of its order ID reads both.
 
 .. list-table::
    :header-rows: 1
@@ -339,12 +341,14 @@ lanes (``line_rate``, variant A) and 748 ns with four ports on one level
 
 A crossing order whose remainder rests counts as a resting order. It is
 acknowledged at its first pass through the commit stage even when it meets a
-client cancel's hold (Matching lane implementation, New orders), so it takes
-the same path. Behind the hold of the live cancels of four ports it would
-otherwise wait 71 cycles (789 ns) for the last of them, and its path would
-be about 2.16 us.
+client cancel's hold, and then waits in the lane's waiting queue (Matching
+lane implementation, Holds), so it takes the same path, and the resting orders
+of its port behind it are not delayed by the hold. Only when the waiting queue
+is full (16 orders in one lane) does a crossing order wait unacknowledged
+for the hold.
 
-The commit stops only when the node engine stops and the work queue fills.
+The commit stops only when the node engine stops or falls 506 items behind,
+because the work queue takes 512.
 A chase whose port's report queue is full is parked, and inserts and the
 items of other instruments pass it (Matching lane implementation, Chase
 waiting for report room). An aggressor that fills 3,200 one-lot orders keeps
@@ -353,9 +357,9 @@ the other ports keep the budget above meanwhile. The budget does not hold
 while an item that cannot pass is at the head of the engine: a cancel or a
 crossing order on the parked chase's instrument, or any item with a record
 for the full queue. From the time such an item is admitted, the lane admits
-at most the 26 items that the work queue takes, and then stops until the
+at most the 506 items that the work queue takes, and then stops until the
 parked chase has sent its fills. With ports 2 and 3 sending resting orders at
-line rate into that lane, that is 26 / 2.98 M = 8.7 us, after which their
+line rate into that lane, that is 506 / 2.98 M = 170 us, after which their
 acknowledgements wait for the chase. The acknowledgement latency is bounded
 only while no such item follows a chase that waits for its port.
 
@@ -530,17 +534,21 @@ record between every two walker cancels the walk takes 21.3 ms as before.
 Variant B sweeps
 ----------------
 
-A sweep over ``n`` levels takes ``n`` commit cycles, one level a cycle. In
+A sweep over ``n`` levels takes ``n`` commit cycles, one level a cycle, and
+queues one chase item a level, which the work queue takes whole, so the commit
+never waits for the node engine to apply them. In
 variant A, ``n`` is at most 32 (356 ns), which the acknowledgement budget of a
 resting order behind it absorbs. In variant B, ``n`` is up to 128 (1.42 us),
-which it does not. Variant B therefore keeps, beside the level totals, a total
+which it does not. Variant B's design therefore keeps, beside the level totals, a total
 for each group of 16 levels of an instrument and side. An aggressor that takes
 a whole group inside its limit empties it in one cycle: the group total and
 the group's bitmap bits are cleared, the group is marked cleared, the
 group's level totals are zeroed behind the commit in idle cycles, and a level
 of a cleared group reads as zero until then. The chase of such a level takes
 every node on it. A sweep then costs at most 8 group cycles plus 16 level
-cycles in each of the two partial groups, 40 cycles (444 ns).
+cycles in each of the two partial groups, 40 cycles (444 ns). The group totals
+are not built, so in variant B a resting order right behind a 128-level sweep
+waits for the walk, and ``r22_sweep_b`` measures 2,145 ns (a known issue).
 
 Pro-rata pass
 -------------

@@ -93,8 +93,8 @@ Issue priority
      - Condition
    * - 1
      - band move
-     - pending, pipeline empty, no aggressor walking and no acknowledged order
-       waiting in a holding register. It then owns the
+     - pending, pipeline empty, no aggressor walking and no order in the
+       waiting queue. It then owns the
        pipeline for 2 x L / 32 operations (one per row of 32 levels, the bid
        side first)
    * - 2
@@ -104,22 +104,27 @@ Issue priority
      - aggressor walk
      - one level per cycle while the work queue has room
    * - 4
+     - oldest order of the waiting queue (see Holds)
+     - its instrument's hold count zero, no aggressor walking, work queue has
+       room
+   * - 5
      - four port queues, round robin
      - no aggressor walking, no band move pending, port not waiting on a
        barrier or a hold, at least 7 free entries in the port's report
-       queue, work queue has room
-   * - 5
+       queue, work queue has room. While a port has an order in the waiting
+       queue, only its new orders are taken.
+   * - 6
      - walker request (walker cancel or chain read)
      - as for ports, no walker cancel unresolved (see Engine rate), no port
-       waiting on a hold
-   * - 6
+       waiting on a hold, the waiting queue empty
+   * - 7
      - level update read
      - dirty level queued, room in the market data queue
 
-The work queue has room when it held at most 26 of its 32 items in the cycle
-before. A pending band
-move stops issue from sources 3 to 6 until the pipeline is empty, which takes
-at most three cycles. The move then takes 2 x L / 32 issue cycles.
+The work queue holds 512 items in the four block RAMs that 32 took before, and
+has room when it held at most 506 in the cycle before. A pending band
+move stops issue from sources 3 and 5 to 7 until the pipeline is empty, which
+takes at most three cycles. The move then takes 2 x L / 32 issue cycles.
 
 Commit loop and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,19 +271,26 @@ A new order is decided in stage 2 in this order:
 5. Otherwise the order takes the node and tag offered by the allocation FIFO,
    its order ID is ``node << 12 | tag`` and its acknowledgement is queued.
 6. If the price crosses a non-empty level of the other side and the
-   instrument's hold count is non-zero, the order is not committed further.
-   It stays in its port's holding register, marked acknowledged, and the port
-   waits (see Holds).
+   instrument's hold count is non-zero, or the port already has an order in
+   the lane's waiting queue, the order is not committed further. It leaves its
+   port's holding register for the waiting queue (see Holds).
 
-An acknowledged order that issues again skips steps 1 to 5 and queues no
-second acknowledgement. Its overflow check was made against a total that the
-held cancel can only lower. A band move does not start while a port holds an
-acknowledged order, so the order's price stays inside the band.
+A waiting order that issues again skips steps 1 to 6, queues no second
+acknowledgement and starts the aggressor walk, which ends at once with its
+final operation when nothing crosses any more. Its overflow check was made
+against a total that a cancel can only lower. A band move does not start while
+the waiting queue holds an order, so the order's price stays inside the band.
+When the waiting queue is full, the order stays in its port's holding register
+unacknowledged, the port waits, and the order is decided again from step 1
+after the next adjustment commits or the next order leaves the queue.
 
 Every accepted order takes a node, including one that will trade in full or is
 immediate-or-cancel, so that every acknowledgement, fill and cancel names a
 unique order ID. A node that does not rest is retired by the node engine: word
-1 is written with state free and the node is freed once that write is granted.
+1 is written with state free, word 0 with the order's level and tag, and the
+node is freed once both writes are granted. Word 0 is written because a node
+from the bump pointer has never been written, and a client can still cancel
+the order ID.
 
 A crossing order starts the aggressor walk. Port and walker operations that
 follow it in the pipeline are squashed and issue again after the walk, because
@@ -345,12 +357,30 @@ has unlinked the node, or a zero adjustment when it rejects the cancel, and
 the adjustment decrements the count in stage 2. The count is read in stage 1 and
 corrected for the operation in stage 2 at that time, so stage 2 sees it
 registered. A new order that would cross an instrument with a non-zero hold
-count is acknowledged (see New orders) but commits no take. Its port is marked
-waiting, is skipped by the round robin, and is retried after the next
-adjustment commits. Resting orders of the instrument are admitted meanwhile.
-Because the acknowledgement leaves at the first pass, an order whose remainder
-rests is acknowledged in the same time as any resting order, however long the
-hold lasts.
+count is acknowledged (see New orders) but commits no take. It moves from its
+port's holding register to the lane's waiting queue (16 orders in distributed
+RAM). The oldest waiting order issues, with priority over the ports and the
+walker, once the hold count of its instrument reads zero, and stage 2 checks
+the count again with the forwarding of the operations ahead of it. If a cancel
+has committed in between, the order stays at the head of the queue and issues
+again later. Otherwise it leaves the queue and walks the book as any crossing
+order. Walker cancels do not issue while the waiting queue holds an order, so
+a walk cannot keep a waiting order's instrument held without a break.
+
+The port of a waiting order goes on with its resting orders, so an order
+behind it is acknowledged in the time of any resting order, however long the
+hold lasts. A later order of the port that crosses waits in the queue behind
+it, whatever its instrument's hold count, and the port's cancels, barrier
+markers and journal reads wait until the port has no order in the queue,
+because they could name the waiting order or end its session. An order of the
+port that rests on the waiting order's instrument rests at a price that the
+waiting order cannot reach, because it would otherwise cross the same level,
+so no two orders of one port on one level change places. Orders of other
+ports are admitted meanwhile, in the free order between ports, and the
+waiting order trades against those that rest when it issues. With the queue
+full, a crossing order that meets a hold stays unacknowledged in its port's
+holding register and the port waits, as in the previous design, until the next
+adjustment or the next order leaves the queue.
 A walker cancel takes no hold, because it commits with its node's exact
 quantity (see Committing a walker cancel).
 
@@ -880,10 +910,17 @@ second at 90 MHz when nothing else runs, against 2.7 M before, and a
 With one unresolved each walker cancel waits for the one before it to be
 issued, committed, checked in the engine and adjusted. Sending the adjustment
 before the writes overlaps those with the next walker cancel's issue and
-commit, and the stream takes 24.1 cycles, against the target of 20. Four ports inserting on one level of one lane do not back
-up the commit, and the case ``r3_four_ports`` has a worst acknowledgement of
-724 ns (2,566 ns with the engine before the lookups ran beside the table
-read).
+commit, and the stream takes 24.1 cycles, against the target of 20.
+
+At the top level, with the other lanes and the SRAM controller's arbitration,
+the engine applies about 5.0 M inserts a second on one level, against the
+5.95 M a second that four ports at line rate offer. The work queue of 512
+items absorbs the difference for about 540 us: four ports at line rate on one
+level are acknowledged within 1.5 us up to about their 800th order each, after
+which the commit waits for the engine and each further order adds about
+0.13 us (run record of the waiting queue and the deep work queue). The case
+``four_ports_one_level`` (200 orders a port) stays within the bound, and
+``r3_four_ports`` has a worst acknowledgement of 724 ns.
 
 The cycles of a walker cancel in the queue-order stream, with four
 unresolved, were counted by the engine's state in every cycle, with a copy of
@@ -1238,7 +1275,12 @@ Hints let the reads of the items behind overlap the item in progress. Every
 cancel and walker cancel that enters the work queue with a node that passes
 the lane's node checks (not 0, not above the node limit, of this lane) puts
 the node in a hint queue of four places, and is dropped when the queue is
-full. The engine looks up the node's word 1 as a hint, and for a cancel then
+full. A client cancel's hint waits at the head of the queue until every insert
+and retire admitted before the cancel has been applied, because the cancel can
+name the node of one of them, whose words the insert or retire has yet to
+write (a node from the bump pointer has never been written at all). The lane
+counts the inserts and retires that enter the work queue and those that the
+engine has finished, and each hint carries the first count. The engine looks up the node's word 1 as a hint, and for a cancel then
 its word 0, in a cycle in which no slot of the item in progress needs the
 lookup and no write does. When a word of such a hint is read, or found valid,
 its two links (when not zero) are kept in two registers as further hints of
@@ -1273,6 +1315,9 @@ the read that is already on its way.
        compared yet, and the writes wait only for a hint in its last cycle
      - a hint delays no lookup of the item in progress and its writes by at
        most one cycle
+   * - a client cancel's hint waits for the inserts and retires admitted
+       before it
+     - no read passes the write of a node that the cancel may name
    * - a walker cancel's hints read word 1 only, and a cancel's the words of
        its node and of its neighbours that it reads itself when no item before
        it changes them
@@ -1283,11 +1328,10 @@ the read that is already on its way.
        response
      - the Node cache rule for a response to an entry written since its read
 
-A hint read that returns an uncorrectable word stops the engine as every read
-does (Uncorrectable errors). The word of an admission hint is one that its
-item reads in any case, but a neighbour hint can read a word that no item
-then uses, and the stop can come between the writes of the item in progress,
-which a core reset clears like any stopped state.
+A hint read that returns an uncorrectable word marks its entry bad and stops
+nothing (Uncorrectable errors). The item that reads the word later finds the
+bad entry and stops the engine then, unless it is a client cancel of that
+node, which is rejected.
 
 The lane pipeline model (Protocol models, Lane pipeline model) lets the engine
 look up one hint of any word in any cycle. It passes. When a hint
@@ -1488,12 +1532,30 @@ cycle returns the waiting result.
 Client cancel validation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A cancel is rejected with reason 8 when its node is 0, when the node is above
-the highest node this lane has been given since reset (a stale order ID from
-before a core reset can name a node whose old words are still in SRAM), when
-the node is not resting, or when the tag differs. It is rejected with reason 9
-when the session or the instrument differs. The detail field of the reject is
-the order ID.
+The checks are made in the order below, and the first that fails gives the
+reason. The detail field of the reject is the order ID.
+
+.. list-table:: Client cancel checks
+   :header-rows: 1
+
+   * - Check
+     - Reason
+   * - node 0
+     - 8
+   * - the tag's two low bits name another lane
+     - 9
+   * - node above the highest node that the lane has committed since reset (a
+       stale order ID from before a core reset can name a node whose old
+       words are still in SRAM)
+     - 8
+   * - a word of the node uncorrectable, the node not resting, or the tag
+       differs
+     - 8
+   * - the session or the instrument differs
+     - 9
+
+A node filled in full that belongs to another session is therefore rejected
+with reason 8, because the resting check comes first.
 
 Variant B
 ~~~~~~~~~
@@ -1702,19 +1764,29 @@ must take it before the RTL is written.
 Uncorrectable errors
 ~~~~~~~~~~~~~~~~~~~~
 
-A read response with ``sram_rsp_uncorrectable`` stops the node engine in the
-state it is in, before the item that asked for the word writes anything based
-on it. The commit pipeline goes on until the work queue is full and then stops
-admitting, so no list is changed on the strength of a bad word. The lane stays
-stopped until a core reset. ``sram_rsp_corrected`` needs no action because the
-controller delivers corrected data.
+A read response with ``sram_rsp_uncorrectable`` marks its cache entry bad. A
+later engine write of the word makes the entry good again, and a bad entry is
+a victim like any other. The engine stops, in the state it is in, only when an
+item is to compute with a bad word, that is, when the response or a lookup
+that finds the bad entry serves a slot of the item in progress, or when the
+read of a posted chain tail update returns bad. It stops before the item
+writes anything based on the word. The commit pipeline goes on until the work
+queue is full and then stops admitting, so no list is changed on the strength
+of a bad word. The lane stays stopped until a core reset.
+``sram_rsp_corrected`` needs no action because the controller delivers
+corrected data.
 
-In the replacement engine the response marks its cache entry bad instead,
-because lookups read words that their item may never use, such as the word 0
-of a quarantined node that a cancel looks up beside its word 1. A bad entry is
-released like any other. The engine stops as above only when a span is about
-to compute with a bad word. A span reads word 1 first, and takes state 2 on a
-price queue as quarantined, so no span uses the word 0 of a quarantined node.
+A hint whose word is bad therefore stops nothing, and its links are not
+followed. A client cancel is the one item that goes on with a bad word of its
+own node: it is rejected with reason 8, because its order ID is the client's
+and can name a node that was never written (a node that another lane holds in
+its allocation FIFO, for example). The read is counted in ECC_UNCORRECTABLE
+all the same.
+
+In the replacement engine, lookups also read words that their item may never
+use, such as the word 0 of a quarantined node that a cancel looks up beside
+its word 1. A span reads word 1 first, and takes state 2 on a price queue as
+quarantined, so no span uses the word 0 of a quarantined node.
 
 Resources
 ~~~~~~~~~

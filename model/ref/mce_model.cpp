@@ -208,6 +208,7 @@ void BookModel::core_reset() {
   for (Session& session : sessions_) session = Session();
   for (auto& port : queues_)
     for (auto& queue : port) queue.clear();
+  for (auto& lane : held_) lane.clear();
   orders_.clear();
   live_ids_.clear();
   touched_.clear();
@@ -447,6 +448,41 @@ void BookModel::lane_admitted(int lane, int port) {
   drain_auto_barriers(port, lane);
 }
 
+void BookModel::lane_held(int lane, int port) {
+  if (lane < 0 || lane >= LANES || port < 0 || port >= PORTS) {
+    fault("lane_held(" + std::to_string(lane) + ", " + std::to_string(port) + ") out of range");
+    return;
+  }
+  auto& queue = queues_[size_t(port)][size_t(lane)];
+  if (queue.empty() || queue.front().kind != Work::New) {
+    fault("lane " + std::to_string(lane) + " held an operation of port " + std::to_string(port) +
+          " that is not a queued new order");
+    return;
+  }
+  Item item = queue.front();
+  queue.pop_front();
+  in_lane_ = true;
+  lane_ = lane;
+  uint64_t number = accept_new(item);
+  if (number != 0) held_[size_t(lane)].push_back({item, number});
+  in_lane_ = false;
+  lane_ = -1;
+}
+
+void BookModel::lane_resumed(int lane) {
+  if (lane < 0 || lane >= LANES || held_[size_t(lane)].empty()) {
+    fault("lane " + std::to_string(lane) + " resumed an order with none waiting");
+    return;
+  }
+  auto held = held_[size_t(lane)].front();
+  held_[size_t(lane)].pop_front();
+  in_lane_ = true;
+  lane_ = lane;
+  execute_new(held.first, held.second);
+  in_lane_ = false;
+  lane_ = -1;
+}
+
 void BookModel::drain_auto_barriers(int port, int lane) {
   if (options_.barrier_traced) return;
   auto& queue = queues_[size_t(port)][size_t(lane)];
@@ -513,16 +549,21 @@ void BookModel::touch(int instrument, int side, uint32_t price, uint64_t total) 
 }
 
 void BookModel::apply_new(const Item& item) {
+  uint64_t number = accept_new(item);
+  if (number != 0) execute_new(item, number);
+}
+
+uint64_t BookModel::accept_new(const Item& item) {
   Instrument& book = instruments_[size_t(item.instrument)];
   int levels = geometry_.levels;
 
   if (!book.enabled) {
     reject(item.session, RJ_INSTRUMENT, item.client_ref, 0);
-    return;
+    return 0;
   }
   if (!in_band(book, item.price)) {
     reject(item.session, RJ_BAND, item.client_ref, 0);
-    return;
+    return 0;
   }
 
   // every order takes a node, and one that may rest must fit its level in full
@@ -530,12 +571,38 @@ void BookModel::apply_new(const Item& item) {
   Level& rest_level = own[item.price % uint32_t(levels)];
   if (allocated_ >= options_.node_capacity) {
     reject(item.session, RJ_BOOK_FULL, item.client_ref, 0);
-    return;
+    return 0;
   }
   if (!item.ioc && rest_level.total + item.quantity > 0xFFFFFFFFull) {
     reject(item.session, RJ_LEVEL_FULL, item.client_ref, 0);
-    return;
+    return 0;
   }
+
+  Order o;
+  o.number = next_order_++;
+  o.session = item.session;
+  o.instrument = item.instrument;
+  o.side = item.side;
+  o.price = item.price;
+  o.quantity = item.quantity;
+  o.remaining = item.quantity;
+  o.client_ref = item.client_ref;
+  o.ioc = item.ioc;
+  orders_[o.number] = o;
+
+  Record ack;
+  ack.type = REC_ACK;
+  ack.session = uint8_t(item.session);
+  ack.word12 = item.client_ref;
+  emit(ack, o.number);
+  return o.number;
+}
+
+void BookModel::execute_new(const Item& item, uint64_t number) {
+  Instrument& book = instruments_[size_t(item.instrument)];
+  int levels = geometry_.levels;
+  std::vector<Level>& own = item.side == 0 ? book.bid : book.ask;
+  Level& rest_level = own[item.price % uint32_t(levels)];
 
   // fill plan, best opposite level first
   std::vector<Level>& opposite = item.side == 0 ? book.ask : book.bid;
@@ -558,23 +625,7 @@ void BookModel::apply_new(const Item& item) {
     remaining -= quantity;
   }
 
-  Order o;
-  o.number = next_order_++;
-  o.session = item.session;
-  o.instrument = item.instrument;
-  o.side = item.side;
-  o.price = item.price;
-  o.quantity = item.quantity;
-  o.remaining = item.quantity;
-  o.client_ref = item.client_ref;
-  o.ioc = item.ioc;
-  Order& order = orders_[o.number] = o;
-
-  Record ack;
-  ack.type = REC_ACK;
-  ack.session = uint8_t(item.session);
-  ack.word12 = item.client_ref;
-  emit(ack, order.number);
+  Order& order = orders_.at(number);
 
   for (const Step& step : plan)
     fill_level(order, book, opposite[size_t(step.index)], step.price, step.quantity);

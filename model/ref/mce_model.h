@@ -136,6 +136,8 @@ public:
   void message(int port, const uint8_t bytes[32]);
   void message(int port, const Message& bytes) { message(port, bytes.data()); }
   void lane_admitted(int lane, int port);          // head of the (port, lane) queue is applied
+  void lane_held(int lane, int port);              // head of the (port, lane) queue, a new order, is acknowledged and waits
+  void lane_resumed(int lane);                     // the lane's oldest waiting order trades or rests
   void walker_admitted(int lane, uint32_t order_id);  // a walker cancel of node and tag was admitted
   void quarantined(uint32_t node);                    // a walker left the node after an uncorrectable chain word
   void walk_done(int session, uint32_t cancelled, uint32_t traded);  // walk of the session ended
@@ -215,6 +217,8 @@ private:
   void reject(int session, uint8_t reason, uint32_t client_ref, uint32_t detail);
   void apply(int lane, int port, const Item& item);
   void apply_new(const Item& item);
+  uint64_t accept_new(const Item& item);             // checks and acknowledgement, 0 when rejected
+  void execute_new(const Item& item, uint64_t number);
   void apply_cancel(const Item& item);
   void apply_barrier(int lane, int session);
   void read_journal(int lane, int session);
@@ -234,6 +238,7 @@ private:
   std::vector<Instrument> instruments_;
   std::array<Session, SESSIONS> sessions_;
   std::array<std::array<std::deque<Item>, LANES>, PORTS> queues_;
+  std::array<std::deque<std::pair<Item, uint64_t>>, LANES> held_;
   std::map<uint64_t, Order> orders_;
   std::map<uint32_t, uint64_t> live_ids_;   // design ID to live order
   std::set<uint32_t> quarantined_nodes_;

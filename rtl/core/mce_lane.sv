@@ -66,7 +66,9 @@ module mce_lane #(
   localparam int ITEM_W = 124;
   localparam int ADJ_W  = 35;
   localparam int REP_DEPTH  = 16;
-  localparam int WORK_DEPTH = 32;
+  localparam int WORK_DEPTH = 512;
+  // every cancel and walker cancel of an instrument can be queued at once
+  localparam int HOLD_W     = $clog2(WORK_DEPTH) + 1;
   // the 128-level bitmaps are distributed ram, read in stage 1 and written in stage 2
   localparam bit LUT_BITMAP = L > 32;
   localparam int ROWS = L / 32;
@@ -87,6 +89,7 @@ module mce_lane #(
     logic [15:0] qty;
     logic [11:0] level;
     logic        walker;
+    logic        waiting;
   } op_t;
 
   typedef enum logic [2:0] {
@@ -123,6 +126,8 @@ module mce_lane #(
   // testbench hooks, kept in the gate-level netlist
   (* keep *) logic       trace_admit_valid;
   (* keep *) logic [1:0] trace_admit_port;
+  (* keep *) logic       trace_admit_held;
+  (* keep *) logic       trace_resume_valid;
   (* keep *) logic        trace_walker_valid;
   (* keep *) logic [31:0] trace_walker_order;
 
@@ -253,7 +258,7 @@ module mce_lane #(
   // instrument settings
   logic [15:0] floor_mem [NINST];
   logic [15:0] multiplier_read;
-  logic [7:0]  hold_mem [NINST];
+  logic [HOLD_W-1:0] hold_mem [NINST];
   logic [NINST-1:0] enable;
   logic [NINST-1:0][1:0] band_status;
 
@@ -333,6 +338,49 @@ module mce_lane #(
   logic [1:0]       spare_count;
   logic [19:0]      spare_node;
   logic [11:0]      spare_tag;
+
+  // Waiting queue. A crossing order that meets a hold is acknowledged, leaves its port queue and waits here
+  // until no cancel holds its instrument. Until then its port sends only new orders, and those that cross
+  // wait behind it, so that no operation of the port that could meet it passes it.
+  localparam int WAIT_DEPTH = 16;
+
+  typedef struct packed {
+    logic [1:0]  port;
+    logic [5:0]  session;
+    logic [5:0]  instr;
+    logic        side;
+    logic        ioc;
+    logic [15:0] price;
+    logic [15:0] qty;
+    logic [31:0] id;
+  } waiting_t;
+
+  logic        waiting_push, waiting_pop, waiting_room, waiting_valid;
+  waiting_t     waiting_in, waiting_head;
+  logic [$bits(waiting_t)-1:0] waiting_bits;
+  logic [$clog2(WAIT_DEPTH):0] waiting_count;
+  logic [3:0][$clog2(WAIT_DEPTH):0] port_waiting;
+  logic [2:0]  waiting_stage;
+  logic        waiting_busy;
+  logic        waiting_take;
+  logic        head_free;
+  logic        s2_port_waiting;
+
+  assign waiting_head = waiting_t'(waiting_bits);
+  assign waiting_room = waiting_count != ($clog2(WAIT_DEPTH)+1)'(WAIT_DEPTH);
+
+  mce_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
+    .clk, .rst_n,
+    .in_valid (waiting_push), .in_ready (), .in_data (waiting_in),
+    .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
+    .count (waiting_count)
+  );
+
+  // the oldest waiting order issues once its instrument's hold count reads zero, and stage 2 checks again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) head_free <= 1'b0;
+    else        head_free <= hold_mem[waiting_head.instr[IB-1:0]] == '0;
+  end
 
   // port and walker state
   logic [3:0]  held;
@@ -505,7 +553,7 @@ module mce_lane #(
   // issue
   logic        issue;
   op_t         issue_op;
-  logic        issue_adj, issue_walk, issue_band, issue_wc, issue_md;
+  logic        issue_adj, issue_walk, issue_band, issue_wc, issue_md, issue_waiting;
   logic [3:0]  issue_port;
   logic        pipe_empty;
   logic        work_room;
@@ -538,18 +586,21 @@ module mce_lane #(
     if (!rst_n) begin
       port_stage <= '0;
       wc_stage   <= '0;
+      waiting_stage <= '0;
     end else begin
       port_stage <= {port_stage[1:0], issue_port};
       wc_stage   <= {wc_stage[1:0], issue_wc};
+      waiting_stage <= {waiting_stage[1:0], issue_waiting};
     end
   end
 
   always_comb begin
     port_busy = port_stage[0] | port_stage[1] | port_stage[2];
     wc_busy   = wc_stage != '0;
+    waiting_busy = waiting_stage != '0;
     for (int p = 0; p < 4; p++) begin
       port_ok[p] = in_valid[p] && !port_busy[p] && bar_state[p] == 2'd0 && !held[p]
-                && rep_open[p];
+                && rep_open[p] && (port_waiting[p] == '0 || in_req[p].op == LOP_NEW);
     end
   end
 
@@ -615,10 +666,11 @@ module mce_lane #(
     issue_band = 1'b0;
     issue_wc   = 1'b0;
     issue_md   = 1'b0;
+    issue_waiting = 1'b0;
     issue_port = '0;
 
     if (!init_busy) begin
-      if (band_pending && !band_active && pipe_empty && !agg_busy && band_wait == 2'd0) begin
+      if (band_pending && !band_active && pipe_empty && !agg_busy && band_wait == 2'd0 && !waiting_valid) begin
         issue_band = 1'b1;
       end else if (band_active) begin
         issue_band = band_step != 4'(2 * ROWS);
@@ -626,22 +678,24 @@ module mce_lane #(
         issue_adj = 1'b1;
       end else if (agg_phase == A_ISSUE) begin
         issue_walk = work_room;
+      end else if (!agg_busy && work_room && waiting_valid && head_free && !waiting_busy) begin
+        issue_waiting = 1'b1;
       end else if (!agg_busy && !band_pending && work_room && port_any) begin
         issue_port = port_grant;
       end else if (!agg_busy && !band_pending && work_room && wc_held_valid && !wc_busy
-                   && wc_count < 3'd1 && held == '0) begin
+                   && wc_count < 3'd1 && held == '0 && !waiting_valid) begin
         issue_wc = 1'b1;
       end else if (!agg_busy && !band_pending && dirty_head_valid && md_open) begin
         issue_md = 1'b1;
       end
     end
 
-    issue = issue_band || issue_adj || issue_walk || issue_port != '0 || issue_wc || issue_md;
+    issue = issue_band || issue_adj || issue_walk || issue_port != '0 || issue_wc || issue_md || issue_waiting;
   end
 
   // Every source's operation is made apart from the selection, and the winner is taken by an and-or of the
   // one-hot selects, so the priority chain does not run through the fields.
-  op_t       band_op, adj_op, walk_op, wc_op, md_op;
+  op_t       band_op, adj_op, walk_op, wc_op, md_op, waiting_op;
   op_t [3:0] port_op;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -681,6 +735,18 @@ module mce_lane #(
     adj_op.instr  = adj_head.hold_instr;
     adj_op.walker = adj_head.walker;
 
+    waiting_op         = '0;
+    waiting_op.kind    = K_NEW;
+    waiting_op.waiting    = 1'b1;
+    waiting_op.port    = waiting_head.port;
+    waiting_op.session = waiting_head.session;
+    waiting_op.instr   = waiting_head.instr;
+    waiting_op.side    = waiting_head.side;
+    waiting_op.ioc     = waiting_head.ioc;
+    waiting_op.price   = waiting_head.price;
+    waiting_op.qty     = waiting_head.qty;
+    waiting_op.level   = {waiting_head.instr[IB-1:0], waiting_head.side, waiting_head.price[XB-1:0]};
+
     walk_op = agg;
     if (agg_stop || !agg_found) begin
       walk_op.kind  = K_FINAL;
@@ -708,7 +774,7 @@ module mce_lane #(
     md_op.side  = dirty_head[XB];
 
     issue_op = (issue_band ? band_op : '0) | (issue_adj ? adj_op : '0) | (issue_walk ? walk_op : '0)
-             | (issue_wc ? wc_op : '0) | (issue_md ? md_op : '0);
+             | (issue_wc ? wc_op : '0) | (issue_md ? md_op : '0) | (issue_waiting ? waiting_op : '0);
     for (int p = 0; p < 4; p++) issue_op = issue_op | (issue_port[p] ? port_op[p] : '0);
   end
 
@@ -937,7 +1003,7 @@ module mce_lane #(
   logic [L-1:0]   word_cur;
   logic [31:0]    dirty_cur, s2_row_hot, s2_row_mask;
   logic [L-1:0]   cross_cur, cross_cands;
-  logic [7:0]     hold_cur;
+  logic [HOLD_W-1:0] hold_cur;
   logic           crossing;
   logic [15:0]    addend, subtrahend;
   logic [31:0]    total_sum;
@@ -963,7 +1029,7 @@ module mce_lane #(
   logic [L-1:0]   s2_index_hot;
   logic           s2_is_new, s2_is_take, s2_is_adj, s2_is_final, s2_adj_qty;
   logic           s2_hold_busy;
-  logic [7:0]     hold_next, hold_read;
+  logic [HOLD_W-1:0] hold_next, hold_read;
   logic           hold_next_busy;
   logic           live2, sub_adj, sub_take;
   logic [L/16-1:0] cross_rest;
@@ -975,12 +1041,12 @@ module mce_lane #(
   always_comb begin
     hold_read = hold_mem[s1.instr[IB-1:0]];
     hold_next = hold_read;
-    if (s2.instr == s1.instr && hold_inc) hold_next = hold_next + 8'd1;
-    if (s2.instr == s1.instr && hold_dec) hold_next = hold_next - 8'd1;
+    if (s2.instr == s1.instr && hold_inc) hold_next = hold_next + 1'b1;
+    if (s2.instr == s1.instr && hold_dec) hold_next = hold_next - 1'b1;
     // the busy flag is taken from the count as read, without the adder
-    hold_next_busy = hold_read != 8'd0;
+    hold_next_busy = hold_read != '0;
     if (s2.instr == s1.instr && hold_inc) hold_next_busy = 1'b1;
-    if (s2.instr == s1.instr && hold_dec) hold_next_busy = hold_read != 8'd1;
+    if (s2.instr == s1.instr && hold_dec) hold_next_busy = hold_read != HOLD_W'(1);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1010,7 +1076,7 @@ module mce_lane #(
       s2_is_adj    <= s1.kind == K_ADJ;
       s2_is_final  <= s1.kind == K_FINAL;
       s2_adj_qty   <= s1.qty != 16'd0;
-      s2_new_rest  <= s1.kind == K_NEW && s1_enable && s1_in_band && !s1.ioc;
+      s2_new_rest  <= s1.kind == K_NEW && !s1.waiting && s1_enable && s1_in_band && !s1.ioc;
       s2_final_rest <= s1.kind == K_FINAL && !s1.ioc;
       s2_hold_busy <= hold_next_busy;
       hold_cur     <= hold_next;
@@ -1088,6 +1154,8 @@ module mce_lane #(
     do_ack      = 1'b0;
     start_agg   = 1'b0;
     set_held    = 1'b0;
+    waiting_push   = 1'b0;
+    waiting_take   = 1'b0;
     hold_inc    = 1'b0;
     hold_dec    = 1'b0;
     do_work     = 1'b0;
@@ -1105,16 +1173,25 @@ module mce_lane #(
         K_NEW: begin
           work_next.node = spare_node;
           work_next.tag  = spare_tag;
-          if (!s2_enable) begin
+          if (s2.waiting) begin
+            // acknowledged at its first pass, so it only walks the book now, as any crossing order does,
+            // unless a cancel has committed since it issued
+            waiting_take = !(crossing && s2_hold_busy);
+            start_agg    = waiting_take;
+          end else if (!s2_enable) begin
             do_reject = 1'b1; reject_code = RJ_INSTRUMENT;
           end else if (!s2_in_band) begin
             do_reject = 1'b1; reject_code = RJ_BAND;
-          end else if (crossing && s2_hold_busy) begin
+          end else if (crossing && (s2_hold_busy || s2_port_waiting) && !waiting_room) begin
             set_held = 1'b1;
           end else if (!spare_valid) begin
             do_reject = 1'b1; reject_code = RJ_BOOK_FULL;
           end else if (!s2.ioc && total_overflow) begin
             do_reject = 1'b1; reject_code = RJ_LEVEL_FULL;
+          end else if (crossing && (s2_hold_busy || s2_port_waiting)) begin
+            do_alloc     = 1'b1;
+            do_ack       = 1'b1;
+            waiting_push = 1'b1;
           end else begin
             do_alloc = 1'b1;
             do_ack   = 1'b1;
@@ -1128,7 +1205,7 @@ module mce_lane #(
               work_next.kind = W_INSERT;
             end
           end
-          pop_port = !set_held;
+          pop_port = !set_held && !s2.waiting;
         end
         K_CANCEL: begin
           pop_port = 1'b1;
@@ -1281,8 +1358,14 @@ module mce_lane #(
 
   assign req_ready = init_busy ? 4'd0 : ~in_valid;
   assign wc_ready  = !init_busy && !wc_held_valid;
+  assign waiting_pop     = waiting_take;
+  assign s2_port_waiting = port_waiting[s2.port] != '0;
+  assign waiting_in      = {s2.port, s2.session, s2.instr, s2.side, s2.ioc, s2.price, s2.qty, spare_node, spare_tag};
+
   assign trace_admit_valid = pop_port;
   assign trace_admit_port  = s2.port;
+  assign trace_admit_held   = waiting_push;
+  assign trace_resume_valid = waiting_pop;
 
   // a walker cancel takes its place in the lane's order where it commits, not at its handshake
   assign trace_walker_valid = s2_valid && !s2_sq && s2.kind == K_WCANCEL;
@@ -1295,8 +1378,8 @@ module mce_lane #(
       floor_mem[init_index[IB-1:0]]      <= '0;
       hold_mem[init_index[IB-1:0]]       <= '0;
     end else begin
-      if (hold_inc) hold_mem[s2.instr[IB-1:0]] <= hold_cur + 8'd1;
-      if (hold_dec) hold_mem[s2.instr[IB-1:0]] <= hold_cur - 8'd1;
+      if (hold_inc) hold_mem[s2.instr[IB-1:0]] <= hold_cur + 1'b1;
+      if (hold_dec) hold_mem[s2.instr[IB-1:0]] <= hold_cur - 1'b1;
       if (floor_write) floor_mem[band_instr_q] <= band_floor_q;
     end
   end
@@ -1329,6 +1412,7 @@ module mce_lane #(
       agg_floor <= '0;
       agg_floor_up <= '0;
       held      <= '0;
+      port_waiting   <= '0;
       wc_count  <= '0;
       rr_next   <= '0;
       node_limit  <= '0;
@@ -1375,7 +1459,7 @@ module mce_lane #(
         agg_rem   <= s2.qty;
         agg_stop  <= 1'b0;
         agg       <= s2;
-        agg_id    <= {spare_node, spare_tag};
+        agg_id    <= s2.waiting ? waiting_head.id : {spare_node, spare_tag};
         agg.level <= s2.level;
         agg_floor <= s2_floor;
         agg_floor_up <= s2_floor[15:XB] + 1'b1;
@@ -1427,6 +1511,13 @@ module mce_lane #(
         if (hold_dec) held[p] <= 1'b0;
       end
       if (set_held) held[s2.port] <= 1'b1;
+
+      // waiting orders
+      for (int p = 0; p < 4; p++) begin
+        port_waiting[p] <= port_waiting[p] + ($clog2(WAIT_DEPTH)+1)'((waiting_push && s2.port == 2'(p)) ? 1 : 0)
+                                           - ($clog2(WAIT_DEPTH)+1)'((waiting_pop && s2.port == 2'(p)) ? 1 : 0);
+      end
+      if (waiting_pop) held <= '0;
       wc_count <= wc_count + 3'((s2_valid && !s2_sq && s2.kind == K_WCANCEL) ? 1 : 0)
                            - 3'((hold_dec && s2.walker) ? 1 : 0);
 
@@ -1815,7 +1906,7 @@ module mce_lane #(
   // hooks and status kept for the testbench and for debug
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{sram_rsp_corrected, reg_wdata[31:16], trace_admit_valid, trace_admit_port, trace_walker_valid, trace_walker_order, walker_faults,
+  assign unused = ^{sram_rsp_corrected, reg_wdata[31:16], trace_admit_valid, trace_admit_port, trace_admit_held, trace_resume_valid, trace_walker_valid, trace_walker_order, walker_faults,
                     halted, rep_sel[119:118], rep_sel[103:64], md_room, spare_count};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -139,7 +139,7 @@ module mce_lane_nodes #(
   logic              work_room;
   logic              work_pop;
   logic [ITEM_W-1:0] work_out_data;
-  logic [7:0]        live_queued;
+  logic [$clog2(WORK_DEPTH):0] live_queued;
   work_t             work_in;
   work_t             work_head;
 
@@ -158,8 +158,8 @@ module mce_lane_nodes #(
       live_queued    <= '0;
       items_accepted <= '0;
     end else begin
-      live_queued <= live_queued + 8'((work_valid && work_in.live) ? 1 : 0)
-                                 - 8'((work_pop && work_head.live) ? 1 : 0);
+      live_queued <= live_queued + ($clog2(WORK_DEPTH)+1)'((work_valid && work_in.live) ? 1 : 0)
+                                 - ($clog2(WORK_DEPTH)+1)'((work_pop && work_head.live) ? 1 : 0);
       if (work_valid) items_accepted <= items_accepted + 16'd1;
     end
   end
@@ -420,7 +420,7 @@ module mce_lane_nodes #(
   end
 
   logic req_live;
-  assign req_live = item.live || live_queued != 8'd0;
+  assign req_live = item.live || live_queued != '0;
 
   // an insert whose chain tail word misses does not wait for it: the new link is kept here and merged into the
   // word in the cycle its read returns, when its write is queued. one fifo place is kept free for that write,

@@ -270,7 +270,18 @@ static void model_prorata(int session, uint32_t id, int price, std::deque<Order>
 }
 
 // applies one operation in the lane's commit order
-static void model_apply(const Request& q, bool alloc_available) {
+static void model_execute(const Request& q, uint32_t anode, int atag);
+
+// a crossing order that met a hold, acknowledged and waiting in the lane
+struct Waiting {
+  Request request;
+  uint32_t node;
+  int tag;
+};
+static std::deque<Waiting> waiting_orders;
+
+// waiting orders are acknowledged at admission and walk the book when the lane wakes them
+static void model_apply(const Request& q, bool alloc_available, bool waits = false) {
   bool alloc_taken = false;
   uint32_t anode = 0;
   int atag = 0;
@@ -311,6 +322,48 @@ static void model_apply(const Request& q, bool alloc_available) {
     filled_killing.erase(anode);
     uint32_t id = (anode << 12) | atag;
     model_records.push_back(rec(0x81, q.session, 0, ((uint64_t)id << 32) | q.client_ref));
+    if (waits)
+      waiting_orders.push_back(Waiting{q, anode, atag});
+    else
+      model_execute(q, anode, atag);
+    return;
+  }
+  // client cancel
+  uint32_t node = q.order_id >> 12;
+  int tag = q.order_id & 0xFFF;
+  auto reject = [&](int code) {
+    model_records.push_back(rec(0x82, q.session, code, ((uint64_t)q.client_ref << 32) | q.order_id));
+  };
+  auto it = resting.find(node);
+  if (it == resting.end()) return reject(8);
+  auto& dq = books[it->second.instrument].side[it->second.side][it->second.price];
+  auto oi = std::find_if(dq.begin(), dq.end(), [&](const Order& o) { return o.node == node; });
+  if (oi == dq.end()) {
+    fail("model lost node %u", node);
+    return;
+  }
+  if (oi->tag != tag) return reject(8);
+  if (oi->session != q.session || (it->second.instrument >> 2) != (q.instrument >> 2)) return reject(9);
+  model_records.push_back(rec(0x84, q.session, 1, ((uint64_t)q.order_id << 32) | ((uint64_t)oi->qty << 16)));
+  int instrument = it->second.instrument, side = it->second.side, price = it->second.price;
+  dq.erase(oi);
+  if (dq.empty()) books[instrument].side[side].erase(price);
+  resting.erase(it);
+}
+
+static void model_resume() {
+  if (waiting_orders.empty()) {
+    fail("order woken with none waiting");
+    return;
+  }
+  Waiting w = waiting_orders.front();
+  waiting_orders.pop_front();
+  model_execute(w.request, w.node, w.tag);
+}
+
+static void model_execute(const Request& q, uint32_t anode, int atag) {
+  uint32_t id = (anode << 12) | atag;
+  {
     int rem = q.quantity;
     auto& opp = books[q.instrument].side[!q.side];
     while (rem > 0 && !opp.empty()) {
@@ -352,29 +405,7 @@ static void model_apply(const Request& q, bool alloc_available) {
     } else if (q.ioc) {
       // traded in full, nothing to cancel
     }
-    return;
   }
-  // client cancel
-  uint32_t node = q.order_id >> 12;
-  int tag = q.order_id & 0xFFF;
-  auto reject = [&](int code) {
-    model_records.push_back(rec(0x82, q.session, code, ((uint64_t)q.client_ref << 32) | q.order_id));
-  };
-  auto it = resting.find(node);
-  if (it == resting.end()) return reject(8);
-  auto& dq = books[it->second.instrument].side[it->second.side][it->second.price];
-  auto oi = std::find_if(dq.begin(), dq.end(), [&](const Order& o) { return o.node == node; });
-  if (oi == dq.end()) {
-    fail("model lost node %u", node);
-    return;
-  }
-  if (oi->tag != tag) return reject(8);
-  if (oi->session != q.session || (it->second.instrument >> 2) != (q.instrument >> 2)) return reject(9);
-  model_records.push_back(rec(0x84, q.session, 1, ((uint64_t)q.order_id << 32) | ((uint64_t)oi->qty << 16)));
-  int instrument = it->second.instrument, side = it->second.side, price = it->second.price;
-  dq.erase(oi);
-  if (dq.empty()) books[instrument].side[side].erase(price);
-  resting.erase(it);
 }
 
 // walker answers: 0 cancelled, 1 kept on the journal, 2 fault, 3 chain entry
@@ -720,10 +751,12 @@ static void tick() {
         barrier_nodes[p] = allocated;
       }
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
-      if (model_enabled && q.op == LOP_NEW) check_opposite_word(q);
-      if (model_enabled) model_apply(q, R(spare_valid));
+      bool waits = R(trace_admit_held);
+      if (model_enabled && q.op == LOP_NEW && !waits) check_opposite_word(q);
+      if (model_enabled) model_apply(q, R(spare_valid), waits);
     }
   }
+  if (R(trace_resume_valid) && model_enabled) model_resume();
   if (top->wa_valid) {
     uint64_t a = top->wa;
     Answer got{(int)(a >> 44 & 1), (int)(a >> 42 & 3), (int)(a >> 40 & 3), (uint32_t)(a >> 20 & 0xFFFFF),
@@ -2218,8 +2251,10 @@ static void test_adjustment_ahead() {
   end_test(false);
 }
 
+// a client cancel's order ID can name a node that was never written, so its own bad word only rejects it,
+// and the chase that reads the word next stops the engine
 static void test_uncorrectable() {
-  begin("uncorrectable read stops the engine");
+  begin("uncorrectable word of a cancelled node");
   model_enabled = false;
   order(0, 12, 4, 1, 30, 10);
   settle();
@@ -2229,9 +2264,26 @@ static void test_uncorrectable() {
   uint64_t writes = sram_writes;
   cancel(0, 12, 4, id);
   run(2000);
-  if (!R(u_nodes__DOT__halted)) fail("engine not stopped");
+  if (inject_uncorrectable) fail("case set-up: the cancel read nothing");
+  if (R(u_nodes__DOT__halted)) fail("engine stopped by a client cancel's own word");
   if (sram_writes != writes) fail("%llu writes after the uncorrectable read", (unsigned long long)(sram_writes - writes));
   if (find_record(0x84, 12, id)) fail("cancel sent for a node read with an uncorrectable error");
+  bool rejected = false;
+  for (auto& r : design_records)
+    if (r.type == 0x82 && r.session == 12 && (uint32_t)r.body == id && r.flags == 8) rejected = true;
+  if (!rejected) fail("no reject 8 naming order %08x", id);
+  std::printf("%-40s %s\n", test_name.c_str(), failures ? "FAILED" : "ok");
+
+  begin("uncorrectable read stops the engine");
+  R(u_nodes__DOT__entry_state) = 0;
+  inject_uncorrectable = true;
+  writes = sram_writes;
+  order(1, 13, 4, 0, 30, 4);
+  run(2000);
+  if (inject_uncorrectable) fail("case set-up: the chase read nothing");
+  if (!R(u_nodes__DOT__halted)) fail("engine not stopped");
+  if (sram_writes != writes) fail("%llu writes after the uncorrectable read", (unsigned long long)(sram_writes - writes));
+  if (find_record(0x83, 12, id)) fail("fill sent for a node read with an uncorrectable error");
   std::printf("%-40s %s\n", test_name.c_str(), failures ? "FAILED" : "ok");
 }
 
