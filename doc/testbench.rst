@@ -55,7 +55,8 @@ Structure
    * - ``tests/cases/*.case``
      - the cases
    * - ``tests/cases/known_misses.txt``
-     - cases that the design is known to fail, each with its reason
+     - cases that the design is known to fail, each with the one check that
+       may fail, its figure and its reason
 
 The runner is split between the two languages. ``tb_top`` calls ``tb_next``
 for the next action and carries out only what takes simulated time (a wait, an
@@ -276,8 +277,26 @@ frame has been transmitted for 10 us, and then checks the following.
        login has read yet (the walks' traded counts less the execution
        summaries received) and the nodes skipped by ``freelist jump``. The
        check is skipped while a walk has not ended.
+   * - latency bounds
+     - a resting order is acknowledged later than its bound (see below)
    * - expectations of the case
      - any is not met
+
+The checks from ECC_UNCORRECTABLE to FREE_COUNT are made in the order of the
+table and stop at the first failure, because each relies on those before it.
+The latency bounds and the expectations are judged after such a failure too,
+and every failure among them is reported. A failure during the case, such as
+a record that the checker refuses, a frame check or a time-out, ends the case
+at once.
+
+Each latency line and each expectation is one check, named by its
+``check=NAME`` option or else by ``line`` and its line number (``line12``).
+After the last check the log gives a ``CHECK FAIL NAME FIGURE TEXT`` line for
+each failed check, in the order found, and then the ``RESULT`` line. The
+figure of a latency bound is the largest latency over it (``8547ns``), that of
+``expect blocks-deferred`` the number of frames seen, and that of any other
+check ``-``. A failure outside the named checks is named ``run`` when it ends
+the case early and ``end`` when an end-of-case check finds it.
 
 Throughout the case, every record on links 0 to 3 goes through the checker in
 wire order, and every record on link 4 through its market data check. The
@@ -340,7 +359,7 @@ the same time.
        another variant, the case fails.
    * - ``timeout T``
      - limit of simulated time for the case (default 2 ms)
-   * - ``latency T`` or ``latency off``
+   * - ``latency T [check=NAME]`` or ``latency off``
      - bound on the acknowledgement latency of orders queued from here on
    * - ``ppm P CENTRE [SWING]``
      - receive clock offset of link ``P``
@@ -484,6 +503,9 @@ as a gateway would send it again.
        cycle: ``rx_msg_valid`` for the core, ``req_valid`` for clk_sram,
        ``tx_rec_valid`` for a transmitter, a frame on the wire for a
        receiver
+
+A ``latency`` line or an expectation can carry ``check=NAME``, which names
+its check for the list of known misses. A name is given once in a case.
 
 Cases
 =====
@@ -671,7 +693,7 @@ Cases
        the walk's records and a replay request, each sending the blocks
        again whole with six order IDs
    * - ``walker_meets``
-     - A
+     - A, B
      - two sessions alternating on four levels of lane 0, and a one-lot
        fill about every 1.6 us on each level from two ports across the kill
        of one of them
@@ -683,13 +705,13 @@ The integrity walk and the record checks of the previous section run on every
 case. Stalls are modelled as idle time on the receive wires (``pause``, and
 the gaps between the steps of a case) and as congestion of the report path
 (``r6_fanin``), because RGMII has no flow control at the pins.
-``r2_neighbours`` and ``walker_meets`` are for variant A only, because
-their fills of single orders assume price-time allocation. The other walk
-cases fill one-lot orders or single orders on a level, where pro-rata gives
-the same fills. Reject reasons 11 (book full) and 17 (level total overflow) need more
-than a million orders or 65,538 orders on one level, and reasons 13 and 15
-depend on the timing of a walk and on the replay ring's depth, so no short
-case reaches them.
+``r2_neighbours`` is for variant A only, because its fills of single orders
+assume price-time allocation. The walk cases, ``walker_meets`` among them,
+fill one lot at a time, fill one-lot orders or fill single orders on a level,
+where pro-rata gives the same fills. Reject reasons 11 (book full) and 17
+(level total overflow) need more than a million orders or 65,538 orders on one
+level, and reasons 13 and 15 depend on the timing of a walk and on the replay
+ring's depth, so no short case reaches them.
 
 Running
 =======
@@ -711,14 +733,19 @@ when any case fails. The full set leaves out the full-load cases
 (``full_*.case``), which the release flow runs by name.
 
 ``tests/cases/known_misses.txt`` holds one line per case that the design is
-known to fail: the case name, the variant (``A``, ``B`` or ``both``) and the
-reason. In a full-set run a listed case that fails is reported as ``KNOWN``
-with its reason and counted apart, and a listed case that passes is a
-failure, so the list is kept exact. A line that cannot be read, or that names
-no case, is a failure too. Cases named in ``CASES`` are judged without the
-list. The binary and the log of each case are in
-``build/tb_A/`` (``build/tb_B/`` for variant B). One case can also be run
-directly:
+known to fail: the case name, the variant (``A``, ``B`` or ``both``), the one
+check that may fail (by its ``check=NAME``), its figure and the reason. A
+listed time is the most that the check's figure may reach (``8.6us``), and a
+listed count the least (``0``). In a full-set run a listed case is reported as
+``KNOWN`` and counted apart only when that check is the one check of the case
+that failed, within its figure. It is a failure when it passes, when any
+other check fails, when the listed check's figure is beyond the listed one,
+or when the case ends without its ``CHECK`` lines (a crash or a time-out), so
+the list is kept exact. A line that cannot be read, that names no case or no
+check of the case, or that lists a variant in which the case does not run, is
+a failure too. Cases named in ``CASES`` are judged without the list. The
+binary and the log of each case are in ``build/tb_A/`` (``build/tb_B/`` for
+variant B). One case can also be run directly:
 
 .. code-block:: sh
 

@@ -4,6 +4,7 @@
 #include <cstdlib>
 #include <fstream>
 #include <functional>
+#include <set>
 #include <sstream>
 
 #include "bench.h"
@@ -40,6 +41,7 @@ struct OrderInfo {
   long long frame_end = -1;
   long long first_out = -1;
   long long bound = 0;
+  std::string bound_check;
   bool sent = false;
   bool acked = false;
   uint32_t order_id = 0;
@@ -74,6 +76,7 @@ struct Expectation {
   int line;
   std::string text;
   std::function<std::string()> check;   // empty string when met
+  std::string name;
 };
 
 struct FirstAccess {
@@ -105,6 +108,7 @@ SessionInfo sessions[64];
 std::vector<Expectation> expectations;
 uint32_t next_ref = 0x10000001;
 long long latency_bound = 0;
+std::string latency_check;
 long long latency_max = 0;
 std::string latency_max_order;
 long long resting_max = 0;
@@ -684,8 +688,29 @@ namespace {
 
 // case parsing
 
+// the name of the check that the line being parsed sets, from check=NAME or its line number
+std::string line_check;
+std::set<std::string> check_names;
+
+// the figure of a failed expectation, where it has one
+std::string expect_figure;
+
+// failed checks in the order found, each named as a known miss names it
+struct CheckFailure {
+  std::string name, figure, text;
+};
+std::vector<CheckFailure> check_failures;
+bool first_failure_named = false;
+
+void fail_check(const std::string& name, const std::string& figure, const std::string& text) {
+  if (failed()) printf("[%s] FAIL %s\n", at_time(sim_now).c_str(), text.c_str());
+  else first_failure_named = true;
+  fail(text);
+  check_failures.push_back({name, figure, text});
+}
+
 void expect_line(int line, const std::string& text, std::function<std::string()> check) {
-  expectations.push_back({line, text, check});
+  expectations.push_back({line, text, check, line_check});
 }
 
 OrderInfo& order_named(const std::string& name) {
@@ -733,6 +758,18 @@ void parse_line(int line, const std::string& raw) {
   std::string shown = text;
   while (!shown.empty() && isspace(uint8_t(shown.back()))) shown.pop_back();
 
+  line_check = "line" + std::to_string(line);
+  if (op == "latency" || op == "expect") {
+    for (size_t i = 1; i < t.size(); i++) {
+      if (t[i].rfind("check=", 0) != 0) continue;
+      line_check = t[i].substr(6);
+      if (line_check.empty() || !check_names.insert(line_check).second)
+        throw std::runtime_error("check name empty or used twice: " + t[i]);
+      t.erase(t.begin() + long(i));
+      break;
+    }
+  }
+
   if (op == "variant") {
     bool listed = false;
     for (size_t i = 1; i < t.size(); i++) listed |= t[i].size() == 1 && t[i][0] == variant;
@@ -745,7 +782,12 @@ void parse_line(int line, const std::string& raw) {
   }
   if (op == "latency") {
     long long bound = t.at(1) == "off" ? 0 : parse_time(t.at(1));
-    add_step(line, shown, [bound](long long) { latency_bound = bound; return true; });
+    std::string check = line_check;
+    add_step(line, shown, [bound, check](long long) {
+      latency_bound = bound;
+      latency_check = check;
+      return true;
+    });
     return;
   }
   if (op == "sram") {
@@ -971,6 +1013,7 @@ void parse_line(int line, const std::string& raw) {
       for (int k = 0; k < count; k++) {
         OrderInfo& info = orders[names[k]];
         info.bound = latency_bound;
+        info.bound_check = latency_check;
         info.seq = take_sequence(global, f);
         Bytes m = new_message(4, session, info.seq);
         put16(m, 8, uint32_t(info.instrument));
@@ -1182,6 +1225,7 @@ void parse_line(int line, const std::string& raw) {
         OrderInfo& info = orders[n];
         info.quantity = quantity;
         info.bound = latency_bound;
+        info.bound_check = latency_check;
         info.seq = take_sequence(global, f);
         Bytes m = new_message(4, session, info.seq);
         put16(m, 8, uint32_t(info.instrument));
@@ -1356,6 +1400,7 @@ void parse_line(int line, const std::string& raw) {
       if (port < 0 || port > 3) throw std::runtime_error("blocks-deferred takes a port 0 to 3");
       int at_least = int(parse_number(t.at(3)));
       expect_line(line, shown, [port, at_least]() -> std::string {
+        expect_figure = std::to_string(blocks_deferred[port]);
         note("link " + std::to_string(port) + ": " + std::to_string(blocks_deferred[port]) +
              " frames ended at 63 places before a walk cancel block");
         if (blocks_deferred[port] >= at_least) return "";
@@ -1489,6 +1534,55 @@ struct FinalReads {
   uint32_t quarantined = 0;
 } final_reads;
 
+// Every latency bound and every expectation is judged, after a failure of the
+// end-of-case checks too, so that a known miss can be held to the one check
+// that it names.
+bool judge_case() {
+  struct Over {
+    long long worst = 0, bound = 0;
+    std::string order;
+    int count = 0;
+  };
+  std::map<std::string, Over> over;
+  // the bound is for resting orders, since an order that crosses may wait on a hold
+  for (auto& entry : orders) {
+    OrderInfo& o = entry.second;
+    if (o.bound == 0 || !o.acked || o.aggressor_filled != 0 || o.latency < 0) continue;
+    if (o.latency > resting_max) {
+      resting_max = o.latency;
+      resting_max_order = o.name;
+    }
+    if (o.latency <= o.bound) continue;
+    Over& v = over[o.bound_check];
+    v.count++;
+    if (o.latency > v.worst) {
+      v.worst = o.latency;
+      v.bound = o.bound;
+      v.order = o.name;
+    }
+  }
+  for (auto& entry : over) {
+    const Over& v = entry.second;
+    std::string others = v.count > 1 ? ", " + std::to_string(v.count - 1) + " more orders over it" : "";
+    fail_check(entry.first, std::to_string(v.worst / NS) + "ns",
+               "resting order " + v.order + " acknowledged after " + std::to_string(v.worst / NS) + " ns, bound " +
+                   std::to_string(v.bound / NS) + " ns" + others);
+  }
+
+  for (auto& e : expectations) {
+    current_line = e.line;
+    expect_figure = "-";
+    std::string problem;
+    try {
+      problem = e.check();
+    } catch (const std::exception& error) {
+      problem = error.what();
+    }
+    if (!problem.empty()) fail_check(e.name, expect_figure, "line " + std::to_string(e.line) + " (" + e.text + "): " + problem);
+  }
+  return true;
+}
+
 void add_final() {
   add_step(-1, "final quiet", [](long long now) {
     return phys_idle() && tx_idle() && now - last_tx_activity >= 10 * US;
@@ -1541,15 +1635,15 @@ void add_final() {
          std::to_string(sram.unwritten_reads) + " reads of never-written words");
     if (final_reads.ecc_uncorrectable != 0 && !allow_ecc)
       fail("ECC_UNCORRECTABLE " + std::to_string(final_reads.ecc_uncorrectable));
-    if (failed()) return true;
+    if (failed()) return judge_case();
     if (!checker->finish()) fail("records: " + checker->first_error());
-    if (failed()) return true;
+    if (failed()) return judge_case();
     if (!model->faults().empty()) fail("model: " + model->faults()[0]);
-    if (failed()) return true;
+    if (failed()) return judge_case();
     if (final_reads.bump < 1 || final_reads.bump > (1u << 20)) fail("BUMP_POINTER " + hex(final_reads.bump));
-    if (failed()) return true;
+    if (failed()) return judge_case();
     integrity(final_reads.bump);
-    if (failed()) return true;
+    if (failed()) return judge_case();
     // after kills the count is exact only once every walk has ended, with
     // the journal nodes that no login has read yet counted as held
     bool walks_over = true;
@@ -1567,29 +1661,7 @@ void add_final() {
         fail("FREE_COUNT " + std::to_string(final_reads.free_count) + " with " + std::to_string(held) +
              " orders resting, expected " + std::to_string(want - 16) + " to " + std::to_string(want));
     }
-    // the bound is for resting orders, since an order that crosses may wait on a hold
-    for (auto& entry : orders) {
-      OrderInfo& o = entry.second;
-      if (o.bound == 0 || !o.acked || o.aggressor_filled != 0 || o.latency < 0) continue;
-      if (o.latency > resting_max) {
-        resting_max = o.latency;
-        resting_max_order = o.name;
-      }
-      if (o.latency > o.bound) {
-        fail("resting order " + o.name + " acknowledged after " + std::to_string(o.latency / NS) + " ns, bound " +
-             std::to_string(o.bound / NS) + " ns");
-        return true;
-      }
-    }
-    for (auto& e : expectations) {
-      current_line = e.line;
-      std::string problem = e.check();
-      if (!problem.empty()) {
-        fail("line " + std::to_string(e.line) + " (" + e.text + "): " + problem);
-        break;
-      }
-    }
-    return true;
+    return judge_case();
   });
 }
 
@@ -1627,7 +1699,15 @@ void report() {
   for (auto& m : measures) printf("MEASURE %s\n", m.c_str());
   write_delays();
   if (failed()) {
-    printf("RESULT FAIL %s line %d: %s\n", case_name.c_str(), failure_line, first_failure.c_str());
+    // a failure outside the named checks is named by where it was found
+    size_t count = check_failures.size();
+    if (!first_failure_named) {
+      printf("CHECK FAIL %s - %s\n", failure_line == -1 ? "end" : "run", first_failure.c_str());
+      count++;
+    }
+    for (auto& c : check_failures) printf("CHECK FAIL %s %s %s\n", c.name.c_str(), c.figure.c_str(), c.text.c_str());
+    std::string more = count > 1 ? " (" + std::to_string(count) + " checks failed)" : "";
+    printf("RESULT FAIL %s line %d: %s%s\n", case_name.c_str(), failure_line, first_failure.c_str(), more.c_str());
   } else {
     printf("RESULT PASS %s acks %llu latency_max %lld ns (%s) resting %lld ns (%s) records %llu checked %llu "
            "market %llu sim %.1f us\n",

@@ -17,6 +17,34 @@ def case_variants(path):
     return {'A', 'B'}
 
 
+def case_checks(path):
+    names = set()
+    with open(path) as f:
+        for line in f:
+            for word in line.split('#')[0].split():
+                if word.startswith('check='):
+                    names.add(word[6:])
+    return names
+
+
+FIGURE = re.compile(r'^(\d+(?:\.\d+)?)(ns|us|ms)?$')
+SCALE = {'ns': 1, 'us': 1000, 'ms': 1000000}
+
+
+# a listed time is the most that a check's figure may reach, and a listed count the least
+def parse_figure(text):
+    if text == '-':
+        return None
+    match = FIGURE.match(text)
+    if not match:
+        raise ValueError(text)
+    if match.group(2):
+        return ('time', float(match.group(1)) * SCALE[match.group(2)])
+    if '.' in match.group(1):
+        raise ValueError(text)
+    return ('count', int(match.group(1)))
+
+
 def read_known(path, variant):
     known = {}
     errors = []
@@ -26,15 +54,60 @@ def read_known(path, variant):
             words = line.split('#')[0].split()
             if not words:
                 continue
-            if len(words) < 3 or words[1] not in ('A', 'B', 'both'):
-                errors.append('%s:%d: expected "case A|B|both reason"' % (path, number))
+            where = '%s:%d' % (path, number)
+            if len(words) < 5 or words[1] not in ('A', 'B', 'both'):
+                errors.append('%s: expected "case A|B|both check figure reason"' % where)
                 continue
-            if not os.path.exists(os.path.join(folder, words[0] + '.case')):
-                errors.append('%s:%d: no case named %s' % (path, number, words[0]))
+            case, variants, check, figure = words[:4]
+            case_path = os.path.join(folder, case + '.case')
+            if not os.path.exists(case_path):
+                errors.append('%s: no case named %s' % (where, case))
                 continue
-            if words[1] in (variant, 'both'):
-                known[words[0]] = ' '.join(words[2:])
+            if check not in case_checks(case_path):
+                errors.append('%s: %s has no check named %s (check=%s)' % (where, case, check, check))
+                continue
+            try:
+                limit = parse_figure(figure)
+            except ValueError:
+                errors.append('%s: figure %s is neither a time, a count nor -' % (where, figure))
+                continue
+            listed = {'A', 'B'} if variants == 'both' else {variants}
+            missing = listed - case_variants(case_path)
+            if missing:
+                errors.append('%s: %s does not run in variant %s' % (where, case, ''.join(sorted(missing))))
+                continue
+            if variant in listed:
+                if case in known:
+                    errors.append('%s: %s listed twice for variant %s' % (where, case, variant))
+                    continue
+                known[case] = (check, figure, limit, ' '.join(words[4:]))
     return known, errors
+
+
+def within(figure, limit):
+    if limit is None:
+        return figure == '-'
+    try:
+        seen = parse_figure(figure)
+    except ValueError:
+        return False
+    if seen is None or seen[0] != limit[0]:
+        return False
+    return seen[1] <= limit[1] if limit[0] == 'time' else seen[1] >= limit[1]
+
+
+def judge_known(detail, failures, entry):
+    check, figure, limit, reason = entry
+    if not failures:
+        return 'FAIL', 'listed as a known miss of %s, but failed without a named check: %s' % (check, detail)
+    others = [f for f in failures if f[0] != check]
+    if others:
+        return 'FAIL', 'listed as a known miss of %s, but %d other check%s failed, first %s: %s' % (
+            check, len(others), '' if len(others) == 1 else 's', others[0][0], others[0][2])
+    seen = failures[0][1]
+    if not within(seen, limit):
+        return 'FAIL', 'check %s at %s, beyond its listed %s: %s' % (check, seen, figure, failures[0][2])
+    return 'KNOWN', 'check %s at %s, listed %s: %s [%s]' % (check, seen, figure, failures[0][2], reason)
 
 
 def run_case(label, binary, path, out, timeout, plusargs):
@@ -47,23 +120,37 @@ def run_case(label, binary, path, out, timeout, plusargs):
             process = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
         code = process.returncode
     except subprocess.TimeoutExpired:
-        return name, False, 'no result within %d s of wall time' % timeout, time.time() - start
+        return name, False, 'no result within %d s of wall time' % timeout, time.time() - start, []
     elapsed = time.time() - start
     result = None
+    failures = []
     with open(log_path, errors='replace') as log:
         for line in log:
             if line.startswith('RESULT '):
                 result = line.strip()
+            elif line.startswith('CHECK '):
+                match = re.match(r'CHECK FAIL (\S+) (\S+) (.*)', line.strip())
+                if not match:
+                    return name, False, 'unparsed check line: ' + line.strip(), elapsed, []
+                failures.append(match.groups())
     if result is None:
-        return name, False, 'no RESULT line, exit code %d, see %s' % (code, log_path), elapsed
+        return name, False, 'no RESULT line, exit code %d, see %s' % (code, log_path), elapsed, []
     match = re.match(r'RESULT (PASS|FAIL) \S+ ?(.*)', result)
     if not match:
-        return name, False, 'unparsed result: ' + result, elapsed
-    passed = match.group(1) == 'PASS' and code == 0
+        return name, False, 'unparsed result: ' + result, elapsed, []
+    passed = match.group(1) == 'PASS' and code == 0 and not failures
     detail = match.group(2)
     if match.group(1) == 'PASS' and code != 0:
         detail = 'exit code %d after a pass line' % code
-    return name, passed, detail, elapsed
+    elif match.group(1) == 'PASS' and failures:
+        failures = []
+        detail = 'check lines after a pass line'
+    elif match.group(1) == 'FAIL' and not failures:
+        detail = 'no check line with the failure: ' + detail
+    elif code != 0:
+        failures = []
+        detail = 'exit code %d: %s' % (code, detail)
+    return name, passed, detail, elapsed, failures
 
 
 def main():
@@ -130,19 +217,20 @@ def main():
         jobs = [pool.submit(run_case, label, binary, c, args.out, args.timeout, args.plusarg)
                 for label, binary, c in runs]
         for job in jobs:
-            name, ok, detail, elapsed = job.result()
+            name, ok, detail, elapsed, failures = job.result()
             if name in args.expect_fail or 'all' in args.expect_fail:
                 ok = not ok
                 detail = ('failed as it must: ' if ok else 'passed, but must fail: ') + detail
+            elif len(failures) > 1:
+                detail = '%s (%d more failed: %s)' % (re.sub(r' \(\d+ checks failed\)$', '', detail),
+                                                    len(failures) - 1, ', '.join(f[0] for f in failures[1:]))
             status = 'PASS' if ok else 'FAIL'
             if name in known:
                 if ok:
-                    ok = False
                     status = 'FAIL'
                     detail = 'listed as a known miss but passed: remove it from the list'
                 else:
-                    status = 'KNOWN'
-                    detail = '%s [%s]' % (detail, known[name])
+                    status, detail = judge_known(detail, failures, known[name])
             print('%-5s %-28s %6.1f s  %s' % (status, name, elapsed, detail))
             sys.stdout.flush()
             if status == 'PASS':
