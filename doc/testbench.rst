@@ -459,8 +459,10 @@ as a gateway would send it again.
      - Met when
    * - ``expect ack NAME``
      - the order was acknowledged
-   * - ``expect reject NAME R``
-     - it was rejected with reason ``R``
+   * - ``expect reject NAME R [detail=ORDER]``
+     - it was rejected with reason ``R``, with the order ID from the
+       acknowledgement of ``ORDER`` in the detail field when ``detail`` is
+       given
    * - ``expect silent NAME``
      - no record named it
    * - ``expect filled NAME Q``

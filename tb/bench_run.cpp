@@ -1257,10 +1257,21 @@ void parse_line(int line, const std::string& raw) {
     } else if (what == "reject") {
       std::string name = t.at(2);
       int reason = int(parse_number(t.at(3)));
-      expect_line(line, shown, [name, reason]() -> std::string {
+      // detail=ORDER expects the order ID of ORDER in the reject's detail field
+      Options o = split_options(t, 4);
+      for (auto& v : o.values)
+        if (v.first != "detail") throw std::runtime_error("reject takes only detail=ORDER");
+      if (!o.words.empty()) throw std::runtime_error("reject takes only detail=ORDER");
+      std::string detail_of = o.get("detail");
+      expect_line(line, shown, [name, reason, detail_of]() -> std::string {
         OrderInfo& o = order_named(name);
-        if (o.reject == reason) return "";
-        return name + " reject " + std::to_string(o.reject) + ", expected " + std::to_string(reason);
+        if (o.reject != reason) return name + " reject " + std::to_string(o.reject) + ", expected " + std::to_string(reason);
+        if (detail_of.empty()) return "";
+        const OrderInfo& target = order_named(detail_of);
+        if (!target.acked) return detail_of + " not acknowledged";
+        if (o.reject_detail == target.order_id) return "";
+        return name + " reject detail " + hex(o.reject_detail) + ", expected the order ID " + hex(target.order_id) +
+               " of " + detail_of;
       });
     } else if (what == "filled" || what == "aggressor") {
       std::string name = t.at(2);
