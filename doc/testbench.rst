@@ -533,6 +533,11 @@ Cases
      - A, B
      - reasons 1 to 9, 12, 14 and 16, a closed instrument and the notional
        limit, a stale tag (reason 8) and a tag of another lane (reason 9)
+   * - ``cancel_never_rested``
+     - A, B
+     - client cancels of an order that traded in full on entry and of an
+       immediate-or-cancel order cancelled on entry, both rejected with
+       reason 8 and the order ID, with later cancels in both lanes answered
    * - ``sequence``
      - A, B
      - an inbound gap (reject 2, number not consumed) and a duplicate (dropped
