@@ -574,6 +574,15 @@ Cases
      - B
      - the same under pro-rata: X and Y get 30 each, X is cancelled with 70
        and the second buy gets 70
+   * - ``cancel_behind_insert``
+     - A, B
+     - a bid on one instrument right behind an 8-step chase on another of its
+       lane, cancelled as soon as it is acknowledged: a cancel record of 10
+       lots with reason 1, and the lane's later cancel answered
+   * - ``cancel_behind_insert_late``
+     - A, B
+     - the same behind a 32-step chase, with the cancel sent 10 us after the
+       acknowledgement
    * - ``prorata_mixed_sizes``
      - B
      - pro-rata shares of orders of different sizes on both sides, 65,535-lot
