@@ -583,6 +583,11 @@ Cases
      - A, B
      - the same behind a 32-step chase, with the cancel sent 10 us after the
        acknowledgement
+   * - ``cancel_replace_hold``
+     - A, B
+     - a cancel of a bid, a sell that crosses it and meets the cancel's hold,
+       and a bid on a third instrument, right behind a 30-step chase in their
+       lane: the sell and the bid acknowledged within 1.5 us
    * - ``prorata_mixed_sizes``
      - B
      - pro-rata shares of orders of different sizes on both sides, 65,535-lot
