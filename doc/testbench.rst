@@ -550,6 +550,10 @@ Cases
      - A, B
      - four ports inserting 20 orders each on one level at line rate, every
        acknowledgement within 1.5 us, then one sweep of the level
+   * - ``four_ports_one_level``
+     - A, B
+     - four ports inserting 200 orders each on one level at line rate, every
+       acknowledgement within 1.5 us
    * - ``r4_join_sweep``
      - A
      - resting orders joining a level while a 50-order sweep runs on it,
@@ -557,6 +561,11 @@ Cases
    * - ``r4_prorata``
      - B
      - the same during a pro-rata pass over 200 orders
+   * - ``sweep_32_behind``
+     - A
+     - one buy sweeping the 32 ask levels of an instrument, with twelve
+       resting orders of two other ports on other instruments of its lane
+       behind it acknowledged within 1.5 us
    * - ``r6_fanin``
      - A, B
      - three ports filling 60 of port 0's orders at line rate while port 0
