@@ -538,6 +538,11 @@ Cases
      - client cancels of an order that traded in full on entry and of an
        immediate-or-cancel order cancelled on entry, both rejected with
        reason 8 and the order ID, with later cancels in both lanes answered
+   * - ``cancel_other_lane``
+     - A, B
+     - cancels of a lane 0 order and of a lane 1 order sent through
+       instruments of the other lanes, each rejected with reason 9 and the
+       order ID
    * - ``sequence``
      - A, B
      - an inbound gap (reject 2, number not consumed) and a duplicate (dropped
