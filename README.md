@@ -78,7 +78,7 @@ RTL is that of c106e45.
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
 | Top-level cases, variant A | 32 pass, 2 known misses (`walker_meets`, `walk_blocks_frame`), at 9cd4201 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns | `make tb-A` |
 | Top-level cases, variant B | 36 pass, 2 known misses (`r22_sweep_b`, `walk_blocks_frame`), at 9cd4201 | | `make tb-B` |
-| Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC, walker-meets-fill and walk cancel block cases pass in CI | | doc/spec/walker.rst |
+| Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain and chain-ECC cases pass in CI, and so do the walk cancel block cases except `walk_blocks_frame`; the walker-meets-fill case (`walker_meets`, both variants) and `walk_blocks_frame` are known misses, each failing only its listed check with every other check of the case passing | at 7b82e63: `walker_meets` resting acknowledgement 8,547 ns against 1.5 us (listed at 8.6 us); `walk_blocks_frame` 0 frames ended before a block (at least 1 expected) | doc/spec/walker.rst |
 | Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals built apart and left out, as they do not fit | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders); group totals 7,167 logic cells | doc/spec/lane.rst, runs/2026-12-21-group-totals-attempt.rst |
 | Node engine rate | measured in the lane unit testbench at f75aa6c | walker cancel 24.1 cycles (one unresolved at a time), insert 14.3, client cancel 37.9 | doc/spec/lane.rst, Engine rate |
 | Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
@@ -138,12 +138,15 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    (runs/2026-12-21-full-load-engine.rst). Rates and budgets derives a kill
    by command whose port carries the fills of three loaded ports at 7.1 ms
    with walk cancel blocks; that derivation has no run yet.
-6. `walker_meets` fails in variant A: a crossing order waits behind the holds
-   that the walk's walker cancels take on its instrument, and the port's next
-   order, which rests, is acknowledged after 8.3 us against 1.5 us. The
-   full-load runs keep other sessions within 1 us (0.864 us in the short
-   `lost_cancel`), so the wait shows only when one port's crossing orders
-   meet the walk on one instrument. It is a known miss.
+6. `walker_meets` fails in both variants on its latency bound alone: a
+   crossing order waits behind the holds that the walk's walker cancels take
+   on its instrument, and the port's next orders, which rest, are
+   acknowledged after up to 8,547 ns against 1.5 us (eight orders over it, at
+   7b82e63). Its walk and logout expectations, the checker, the model and the
+   integrity walk pass. The full-load runs keep other sessions within 1 us
+   (0.864 us in the short `lost_cancel`), so the wait shows only when one
+   port's crossing orders meet the walk on one instrument. It is a known miss
+   of that bound, listed at 8.6 us.
 7. The lost-port runs (512K orders, 60 ms, new orders and the cancel-heavy
    mix of review row R23) have not been run at full size: building their book
    at the pins takes about seven hours a pair. They are derived at 41.4 to
@@ -154,16 +157,19 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    they cost 7,167 logic cells that variant B does not have
    (runs/2026-12-21-group-totals-attempt.rst), so a 128-level sweep takes a
    commit cycle a level and waits for work queue room; `r22_sweep_b`
-   acknowledges a resting order behind it after 68 us and is a known miss.
+   acknowledges the resting orders behind it after up to 68.4 us (at
+   7b82e63) and is a known miss of that bound alone, listed at 69 us.
 9. Variant B's pro-rata pass costs about one SRAM round trip per order
    (about 105 us for 200 one-lot orders against the 13.5 us of the first
    budget), and under a stream of pro-rata aggressors on deep levels crossing
    orders wait up to 215 us (`line_rate` in variant B); resting orders stayed
    within 700 ns.
-10. `walk_blocks_frame` fails in both variants: its sweeps' fills leave ahead
-   of the walker cancels, so its blocks go out in frames that are not full
-   and none meets a frame's 63rd place. `walk_blocks_own_link` shows that
-   frame end instead. It is a known miss.
+10. `walk_blocks_frame` fails in both variants on its frame-end expectation
+   alone: its sweeps' fills leave ahead of the walker cancels, so its blocks
+   go out in frames that are not full and none meets a frame's 63rd place.
+   `walk_blocks_own_link` shows that frame end instead. Its walk, block,
+   cancel and fill expectations pass (at 7b82e63), and it is a known miss of
+   that expectation.
 11. A quarantined node (an uncorrectable chain word) stays resting, and a
     later client cancel or a fill that empties it reads the bad word and stops
     the lane until a core reset (review row R25). The mark that prevents this
