@@ -55,7 +55,8 @@ Structure
    * - ``tests/cases/*.case``
      - the cases
    * - ``tests/cases/known_misses.txt``
-     - cases that the design is known to fail, each with its reason
+     - cases that the design is known to fail, each with the one check that
+       may fail, its figure and its reason
 
 The runner is split between the two languages. ``tb_top`` calls ``tb_next``
 for the next action and carries out only what takes simulated time (a wait, an
@@ -276,8 +277,26 @@ frame has been transmitted for 10 us, and then checks the following.
        login has read yet (the walks' traded counts less the execution
        summaries received) and the nodes skipped by ``freelist jump``. The
        check is skipped while a walk has not ended.
+   * - latency bounds
+     - a resting order is acknowledged later than its bound (see below)
    * - expectations of the case
      - any is not met
+
+The checks from ECC_UNCORRECTABLE to FREE_COUNT are made in the order of the
+table and stop at the first failure, because each relies on those before it.
+The latency bounds and the expectations are judged after such a failure too,
+and every failure among them is reported. A failure during the case, such as
+a record that the checker refuses, a frame check or a time-out, ends the case
+at once.
+
+Each latency line and each expectation is one check, named by its
+``check=NAME`` option or else by ``line`` and its line number (``line12``).
+After the last check the log gives a ``CHECK FAIL NAME FIGURE TEXT`` line for
+each failed check, in the order found, and then the ``RESULT`` line. The
+figure of a latency bound is the largest latency over it (``8547ns``), that of
+``expect blocks-deferred`` the number of frames seen, and that of any other
+check ``-``. A failure outside the named checks is named ``run`` when it ends
+the case early and ``end`` when an end-of-case check finds it.
 
 Throughout the case, every record on links 0 to 3 goes through the checker in
 wire order, and every record on link 4 through its market data check. The
@@ -340,7 +359,7 @@ the same time.
        another variant, the case fails.
    * - ``timeout T``
      - limit of simulated time for the case (default 2 ms)
-   * - ``latency T`` or ``latency off``
+   * - ``latency T [check=NAME]`` or ``latency off``
      - bound on the acknowledgement latency of orders queued from here on
    * - ``ppm P CENTRE [SWING]``
      - receive clock offset of link ``P``
@@ -440,8 +459,10 @@ as a gateway would send it again.
      - Met when
    * - ``expect ack NAME``
      - the order was acknowledged
-   * - ``expect reject NAME R``
-     - it was rejected with reason ``R``
+   * - ``expect reject NAME R [detail=ORDER]``
+     - it was rejected with reason ``R``, with the order ID from the
+       acknowledgement of ``ORDER`` in the detail field when ``detail`` is
+       given
    * - ``expect silent NAME``
      - no record named it
    * - ``expect filled NAME Q``
@@ -485,6 +506,9 @@ as a gateway would send it again.
        ``tx_rec_valid`` for a transmitter, a frame on the wire for a
        receiver
 
+A ``latency`` line or an expectation can carry ``check=NAME``, which names
+its check for the list of known misses. A name is given once in a case.
+
 Cases
 =====
 
@@ -509,6 +533,16 @@ Cases
      - A, B
      - reasons 1 to 9, 12, 14 and 16, a closed instrument and the notional
        limit, a stale tag (reason 8) and a tag of another lane (reason 9)
+   * - ``cancel_never_rested``
+     - A, B
+     - client cancels of an order that traded in full on entry and of an
+       immediate-or-cancel order cancelled on entry, both rejected with
+       reason 8 and the order ID, with later cancels in both lanes answered
+   * - ``cancel_other_lane``
+     - A, B
+     - cancels of a lane 0 order and of a lane 1 order sent through
+       instruments of the other lanes, each rejected with reason 9 and the
+       order ID
    * - ``sequence``
      - A, B
      - an inbound gap (reject 2, number not consumed) and a duplicate (dropped
@@ -521,6 +555,10 @@ Cases
      - A, B
      - four ports inserting 20 orders each on one level at line rate, every
        acknowledgement within 1.5 us, then one sweep of the level
+   * - ``four_ports_one_level``
+     - A, B
+     - four ports inserting 200 orders each on one level at line rate, every
+       acknowledgement within 1.5 us
    * - ``r4_join_sweep``
      - A
      - resting orders joining a level while a 50-order sweep runs on it,
@@ -528,6 +566,11 @@ Cases
    * - ``r4_prorata``
      - B
      - the same during a pro-rata pass over 200 orders
+   * - ``sweep_32_behind``
+     - A
+     - one buy sweeping the 32 ask levels of an instrument, with twelve
+       resting orders of two other ports on other instruments of its lane
+       behind it acknowledged within 1.5 us
    * - ``r6_fanin``
      - A, B
      - three ports filling 60 of port 0's orders at line rate while port 0
@@ -545,6 +588,20 @@ Cases
      - B
      - the same under pro-rata: X and Y get 30 each, X is cancelled with 70
        and the second buy gets 70
+   * - ``cancel_behind_insert``
+     - A, B
+     - a bid on one instrument right behind an 8-step chase on another of its
+       lane, cancelled as soon as it is acknowledged: a cancel record of 10
+       lots with reason 1, and the lane's later cancel answered
+   * - ``cancel_behind_insert_late``
+     - A, B
+     - the same behind a 32-step chase, with the cancel sent 10 us after the
+       acknowledgement
+   * - ``cancel_replace_hold``
+     - A, B
+     - a cancel of a bid, a sell that crosses it and meets the cancel's hold,
+       and a bid on a third instrument, right behind a 30-step chase in their
+       lane: the sell and the bid acknowledged within 1.5 us
    * - ``prorata_mixed_sizes``
      - B
      - pro-rata shares of orders of different sizes on both sides, 65,535-lot
@@ -671,7 +728,7 @@ Cases
        the walk's records and a replay request, each sending the blocks
        again whole with six order IDs
    * - ``walker_meets``
-     - A
+     - A, B
      - two sessions alternating on four levels of lane 0, and a one-lot
        fill about every 1.6 us on each level from two ports across the kill
        of one of them
@@ -683,13 +740,13 @@ The integrity walk and the record checks of the previous section run on every
 case. Stalls are modelled as idle time on the receive wires (``pause``, and
 the gaps between the steps of a case) and as congestion of the report path
 (``r6_fanin``), because RGMII has no flow control at the pins.
-``r2_neighbours`` and ``walker_meets`` are for variant A only, because
-their fills of single orders assume price-time allocation. The other walk
-cases fill one-lot orders or single orders on a level, where pro-rata gives
-the same fills. Reject reasons 11 (book full) and 17 (level total overflow) need more
-than a million orders or 65,538 orders on one level, and reasons 13 and 15
-depend on the timing of a walk and on the replay ring's depth, so no short
-case reaches them.
+``r2_neighbours`` is for variant A only, because its fills of single orders
+assume price-time allocation. The walk cases, ``walker_meets`` among them,
+fill one lot at a time, fill one-lot orders or fill single orders on a level,
+where pro-rata gives the same fills. Reject reasons 11 (book full) and 17
+(level total overflow) need more than a million orders or 65,538 orders on one
+level, and reasons 13 and 15 depend on the timing of a walk and on the replay
+ring's depth, so no short case reaches them.
 
 Running
 =======
@@ -711,14 +768,19 @@ when any case fails. The full set leaves out the full-load cases
 (``full_*.case``), which the release flow runs by name.
 
 ``tests/cases/known_misses.txt`` holds one line per case that the design is
-known to fail: the case name, the variant (``A``, ``B`` or ``both``) and the
-reason. In a full-set run a listed case that fails is reported as ``KNOWN``
-with its reason and counted apart, and a listed case that passes is a
-failure, so the list is kept exact. A line that cannot be read, or that names
-no case, is a failure too. Cases named in ``CASES`` are judged without the
-list. The binary and the log of each case are in
-``build/tb_A/`` (``build/tb_B/`` for variant B). One case can also be run
-directly:
+known to fail: the case name, the variant (``A``, ``B`` or ``both``), the one
+check that may fail (by its ``check=NAME``), its figure and the reason. A
+listed time is the most that the check's figure may reach (``8.6us``), and a
+listed count the least (``0``). In a full-set run a listed case is reported as
+``KNOWN`` and counted apart only when that check is the one check of the case
+that failed, within its figure. It is a failure when it passes, when any
+other check fails, when the listed check's figure is beyond the listed one,
+or when the case ends without its ``CHECK`` lines (a crash or a time-out), so
+the list is kept exact. A line that cannot be read, that names no case or no
+check of the case, or that lists a variant in which the case does not run, is
+a failure too. Cases named in ``CASES`` are judged without the list. The
+binary and the log of each case are in ``build/tb_A/`` (``build/tb_B/`` for
+variant B). One case can also be run directly:
 
 .. code-block:: sh
 
