@@ -18,7 +18,7 @@ SLANG := read_verilog -lib $(ECP5_LIB)/cells_sim_ecp5.v; read_slang -v $(ECP5_LI
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
   --timescale 1ns/1ps --top-module mce_top
 
-.PHONY: all lint unit refmodel tb synth pnr pack crossings pins mutants test model release clean
+.PHONY: all lint unit refmodel tb synth pnr pnr-judge pack crossings pins mutants test model release clean
 
 all: test
 
@@ -94,13 +94,18 @@ pack-%: fit-%
 	  sh -c 'sh flow/pnr.sh $(BUILD)/synth_$*/mce_top.json $(LPF) $(BUILD)/pack_$* $(SEED) --timing-allow-fail > /dev/null && \
 	         ecppack --compress $(BUILD)/pack_$*/mce_top.config $(BUILD)/pack_$*/mce_top.bit'
 
-# full-size place and route on one seed, judged without allow-fail
+# full-size place and route on one seed, judged without allow-fail as the
+# release judges a seed; the summary is printed even when nextpnr fails
 pnr: pnr-$(VARIANT)
 
 pnr-%: synth-%
 	mkdir -p $(BUILD)/pnr_$*_s$(SEED)
-	-sh flow/pnr.sh $(BUILD)/synth_$*/mce_top.json $(LPF) $(BUILD)/pnr_$*_s$(SEED) $(SEED) > /dev/null 2>&1
-	python3 flow/pnr_summary.py $(BUILD)/pnr_$*_s$(SEED)/nextpnr.log --require-met
+	status=0; sh flow/pnr.sh $(BUILD)/synth_$*/mce_top.json $(LPF) $(BUILD)/pnr_$*_s$(SEED) $(SEED) > /dev/null 2>&1 || status=$$?; \
+	python3 flow/pnr_summary.py $(BUILD)/pnr_$*_s$(SEED)/nextpnr.log --require-met --exit-status $$status
+
+# the place and route judgement on made-up nextpnr logs, against the release's
+pnr-judge:
+	python3 tests/cases/pnr_logs/run.py
 
 # clock crossings of a routed run against the crossing table of the specification
 ROUTED = $(BUILD)/pnr_$(VARIANT)_s$(SEED)

@@ -111,6 +111,74 @@ seed 1 and on at least one of seeds 2, 3 and 4. A run that exits with an
 error, stops without ``Program finished normally``, or lacks its report,
 routed netlist, SDF or configuration fails its seed.
 
+Without ``--timing-allow-fail`` nextpnr logs a clock that misses its target as
+an error and exits with status 1, although the log still ends with ``Program
+finished normally``. A clock whose registers have no path between them gets
+the line ``Clock ... has no interior paths`` instead of a frequency line, so a
+missing line must fail the seed too.
+
+One seed is placed, routed and judged outside the release with
+
+.. code-block:: sh
+
+   make pnr VARIANT=A SEED=1
+
+which runs ``flow/pnr.sh`` into ``build/pnr_A_s1`` and then
+``flow/pnr_summary.py --require-met`` on its log, with nextpnr's exit status.
+The summary prints the utilisation, the clocks and the hold result even when
+nextpnr has failed, and the target fails when any of the following holds:
+
+* nextpnr exited with a non-zero status, logged an ``ERROR`` line or counted
+  an error in its closing ``N warnings, N errors`` line, or that line is
+  missing;
+* the log does not end with ``Program finished normally``;
+* one of the ten clocks has no frequency line;
+* a clock misses its target;
+* the log reports a hold violation.
+
+This is the release's judgement of a seed from the log alone, because the
+summary takes the list of clocks and the clock names from
+``flow/release.py``. The release also requires the report, routed netlist,
+SDF and configuration, which the summary does not read.
+
+CI checks the judgement (``make pnr-judge``) on made-up logs in
+``tests/cases/pnr_logs``. Each is given to ``flow/pnr_summary.py`` with an
+exit status, and to the release's ``parse_pnr`` and ``met`` with the run's
+other files present as empty stand-ins, and both must give the verdict below.
+The summary must also print the reason.
+
+.. list-table:: Place and route judgement on made-up logs
+   :header-rows: 1
+
+   * - Log
+     - Exit status
+     - Verdict
+     - Reason
+   * - ``good.log``
+     - 0
+     - pass
+     -
+   * - ``good.log``
+     - 1
+     - fail
+     - nextpnr exited with status 1
+   * - ``hold.log``
+     - 0
+     - fail
+     - 12 hold violations on clk_sram
+   * - ``missing_clock.log``
+     - 0
+     - fail
+     - no frequency line for rgmii_rxc[4]
+   * - ``setup.log``
+     - 0
+     - fail
+     - clk_core at 86.42 MHz against 90 MHz
+   * - ``nextpnr_failed.log``
+     - 0
+     - fail
+     - a routing error, with no normal finish
+
 Floorplan
 =========
 

@@ -36,6 +36,7 @@ CHECKS = [
     ("tb-A", ["make", "tb-A", "TB_JOBS=4"]),
     ("tb-B", ["make", "tb-B", "TB_JOBS=4"]),
     ("tb-tools", ["make", "tb-records", "tb-fullload-judge"]),
+    ("flow-judge", ["make", "pnr-judge"]),
     ("mutants", ["make", "mutants"]),
 ]
 

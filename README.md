@@ -51,6 +51,7 @@ check, which must print `known miss check/part` and otherwise pass.
 | refmodel | the reference model's own tests |
 | tb-A, tb-B | every top-level case through the reference model, with the integrity walk |
 | tb-tools | the testbench's walk cancel record splitter and the walk cancel block streams of tests/cases/records_block against the record checker, and the full-load judge on made-up runs with one good and six bad |
+| flow-judge | the place and route judgement on made-up nextpnr logs, agreeing with the release |
 | mutants | each planted fault in tests/mutants.tsv must be caught by its check |
 | fit-A, fit-B | synthesis, then nextpnr's packing against the device's resources |
 | pack-shell | the shell with a stand-in core placed, routed and packed to a bitstream |
