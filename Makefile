@@ -18,7 +18,7 @@ SLANG := read_verilog -lib $(ECP5_LIB)/cells_sim_ecp5.v; read_slang -v $(ECP5_LI
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
   --timescale 1ns/1ps --top-module mce_top
 
-.PHONY: all lint unit refmodel tb synth pnr pnr-judge pack crossings pins mutants test model release clean
+.PHONY: all lint unit refmodel tb synth pnr pnr-judge pack crossings resets resets-plant pins mutants test model release clean
 
 all: test
 
@@ -114,6 +114,20 @@ crossings:
 	python3 flow/crossings.py $(ROUTED)/routed.json $(ROUTED)/routed.sdf $(ROUTED)/report.json \
 	  --list flow/crossings.csv --spec doc/spec/resets.rst \
 	  --markdown $(BUILD)/crossings_$(VARIANT).md --json $(BUILD)/crossings_$(VARIANT).json
+
+# resets and handshakes that clk_core logic sees, on the elaborated design
+resets: resets-A resets-B
+
+resets-%:
+	mkdir -p $(BUILD)/resets_$*
+	yosys -q -p "$(SLANG) -G VARIANT=$(call variant_code,$*) --top mce_top $(RTL); hierarchy -top mce_top; \
+	  proc; flatten; opt_clean; memory_collect; select mce_top; write_json -selected $(BUILD)/resets_$*/mce_top.json" \
+	  > $(BUILD)/resets_$*/yosys.log 2>&1 || { tail -20 $(BUILD)/resets_$*/yosys.log; exit 1; }
+	python3 flow/reset_check.py $(BUILD)/resets_$*/mce_top.json --report $(BUILD)/resets_$*/report.txt
+
+# the same check on a small design, clean and with planted reset paths
+resets-plant:
+	sh tests/cases/reset_plant/run.sh $(BUILD)/reset_plant
 
 # planted faults
 mutants:

@@ -431,6 +431,76 @@ two clocks at 100 MHz and 125 MHz. Built as it is, every crossing must pass.
 Built with ``PLANT`` defined, it samples a register of one clock directly in
 the other, and the check must fail on exactly that row.
 
+Resets seen by clk_core logic
+=============================
+
+No timing check bounds a path through an asynchronous clear, and the
+crossing check accepts every reset that enters a clock through a reset
+synchronizer. A domain reset that reaches clk_core logic through the
+asynchronous clear of a clk_core reset synchronizer can therefore change a handshake between clk_core edges, so that part of a
+unit takes a record and the rest does not. The resets of clk_core logic are
+checked on the elaborated design with
+
+.. code-block:: sh
+
+   make resets
+
+which elaborates each variant with Yosys (``read_slang``, ``proc``,
+``flatten``, ``memory_collect``, without synthesis) into
+``build/resets_A/mce_top.json`` and runs ``flow/reset_check.py`` on it. The
+report is ``build/resets_A/report.txt``. Both variants take about 30 s, and CI
+runs the target as the check ``resets``.
+
+The script works on clocked elements: flip-flops (the frontend's registers and
+the ECP5 register primitives), and the write ports and synchronous read ports
+of memories. It follows every input of an element back through combinational
+cells to the elements, memory contents, pins and PLL outputs that drive it.
+Bitwise and multiplexer cells are followed bit by bit, and arithmetic and
+comparison cells count every input bit as reaching every output bit. A
+reset synchronizer is a flip-flop of ``mce_reset_sync`` and a synchronizer one
+of ``mce_sync``, recognized by the source file, as in the crossing check.
+
+The core reset is made of the clk_core reset synchronizers of the clock unit
+(``u_clocks``: the control, core, core status and activity divider resets),
+the reset synchronizers that assert one of them (the SRAM reset, which resets
+the core too), and every reset synchronizer whose asynchronous clear comes
+from these alone (those of the SRAM controller and the MACs' clock monitors).
+Two rules then apply to the clk_core elements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - A violation is reported as
+   * - reset: the asynchronous clear or preset of a clk_core element comes
+       from the core reset, or from a clk_core flip-flop whose own
+       asynchronous clear comes from the core reset alone
+     - ``reset``, the element, its pin and net, and each other source with
+       its clock or the reason
+   * - data: no data, enable or synchronous reset input of a clk_core
+       element is reached through logic from a reset synchronizer of another
+       clock, or from an element that breaks the first rule
+     - ``data``, the element, its pin, the last named net on the way, the
+       number of bits reached and the source
+
+Synchronizers are exempt from the data rule, because they are the place where
+another clock's reset may be sampled, and so are elements that break the first
+rule, because they are cleared together with their sources. An element is
+named after the register that it drives, with the file and line of the
+register. A clk_core side of another domain's reset therefore passes when it
+is a clk_core register that only the core reset clears and whose input takes
+the domain's reset, through a synchronizer when that reset belongs to another
+clock. Its reset is then asserted on a clk_core edge.
+
+CI also runs the script on ``tests/cases/reset_plant/reset_plant.sv``
+(``make resets-plant``), a transmit reset with its clk_core side, a ready
+signal formed from it and a register that the handshake enables. Built as it
+is, the clk_core side is such a register, and the check must pass. Built with
+``PLANT`` defined, the clk_core side is a reset synchronizer cleared by the
+transmit reset and a status register samples the transmit reset directly,
+and the report must equal ``planted.expected``, two reset rows and two data
+rows.
+
 Placement picture
 =================
 

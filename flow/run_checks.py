@@ -36,7 +36,8 @@ CHECKS = [
     ("tb-A", ["make", "tb-A", "TB_JOBS=4"]),
     ("tb-B", ["make", "tb-B", "TB_JOBS=4"]),
     ("tb-tools", ["make", "tb-records", "tb-fullload-judge"]),
-    ("flow-judge", ["make", "pnr-judge"]),
+    ("flow-judge", ["make", "pnr-judge", "resets-plant"]),
+    ("resets", ["make", "-k", "resets"]),
     ("mutants", ["make", "mutants"]),
 ]
 

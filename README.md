@@ -51,7 +51,8 @@ check, which must print `known miss check/part` and otherwise pass.
 | refmodel | the reference model's own tests |
 | tb-A, tb-B | every top-level case through the reference model, with the integrity walk |
 | tb-tools | the testbench's walk cancel record splitter and the walk cancel block streams of tests/cases/records_block against the record checker, and the full-load judge on made-up runs with one good and six bad |
-| flow-judge | the place and route judgement on made-up nextpnr logs, agreeing with the release |
+| flow-judge | the place and route judgement on made-up nextpnr logs, agreeing with the release, and the reset check on a small design with and without planted reset paths |
+| resets | the resets and handshakes that clk_core logic sees, on the elaborated design of both variants |
 | mutants | each planted fault in tests/mutants.tsv must be caught by its check |
 | fit-A, fit-B | synthesis, then nextpnr's packing against the device's resources |
 | pack-shell | the shell with a stand-in core placed, routed and packed to a bitstream |
@@ -198,3 +199,10 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     (`model/ref/mutants.sh`) run by hand, not in CI, and `make tb-planted`
     does not catch its two SRAM capture faults (`sram_capture_early`,
     `sram_capture_late`).
+20. The clk_core sides of the transmit and receive resets are reset
+    synchronizers that the transmit reset (PLL B, RESET bit 7), RESET bits
+    2 to 6 and the link monitor clear through their asynchronous clears, so
+    `tx_rec_ready`, `md_rec_ready` and `msg_valid` change between clk_core
+    edges and a record or message can be taken in part. `make resets`
+    reports 153 reset and 209 data rows in each variant, and the check is a
+    known miss.
