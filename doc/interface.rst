@@ -89,6 +89,12 @@ outcome against it.
        waits for a partner. A record of another session or another kind ends
        the run. The cancelled quantity of each order is its quantity less the
        fills already reported to the session.
+   * - The logout record at a walk's end and the walk's last walker cancel
+       records
+     - Free. The walk ends when the lanes have answered every walker cancel,
+       and a cancel record can then still wait in a lane's report queue. The
+       logout record can leave before such records, which follow it with
+       later sequence numbers and are counted in the completion record.
    * - A walk cancel block and another record of the port
      - The block's two halves leave back to back, and no record goes between
        them. A block that is ready while an acknowledgement or reject is on

@@ -37,8 +37,10 @@ one:
 3. the recycle FIFO, whose oldest entry leaves with its allocation count plus one, only while the free queue is empty.
 
 The stage pushes its node into the prefetch FIFO of the next lane in round
-robin order that has room. A lane takes a node at commit with
-``alloc_ready``. The allocation count is the tag's ten high bits. It counts modulo 1024 and restarts at zero at reset, so the first count of a node after reset is 1. The tag's two low bits are set to the lane's number as the node enters that lane's prefetch FIFO.
+robin order that has room. Each lane takes nodes from its prefetch FIFO with
+``alloc_ready`` into a FIFO of two nodes of its own, and allocates from that
+FIFO at commit. Once a lane has cleared its tables after reset, it keeps two
+nodes ahead of commit as long as its prefetch FIFO can refill them. The allocation count is the tag's ten high bits. It counts modulo 1024 and restarts at zero at reset, so the first count of a node after reset is 1. The tag's two low bits are set to the lane's number as the node enters that lane's prefetch FIFO.
 
 Frees
 -----
@@ -164,8 +166,11 @@ Registers
      - QUARANTINED
      - nodes given up after uncorrectable head reads
 
-Writes to these addresses are acknowledged and ignored. The counts follow a
-quarantine one cycle late.
+FREE_COUNT does not count the two nodes that each lane holds. With an empty
+book, once the lanes hold theirs, FREE_COUNT reads 1,048,567 and
+BUMP_POINTER 26, because nodes 1 to 25 sit in the lanes (8), the prefetch
+FIFOs (16) and the stage (1). Writes to these addresses are acknowledged and
+ignored. The counts follow a quarantine one cycle late.
 
 Reset
 -----

@@ -429,7 +429,9 @@ item becomes the item in progress in the same cycle.
      - marks the session killing in the engine
 
 A chase step takes the head node, fills ``min(amount, quantity)`` and sends
-the aggressor's fill (byte 2 bit 0 set) and the passive fill. A node that is
+the aggressor's fill (byte 2 bit 0 set) and then the passive fill. Both enter
+the lane's report queue in that order, so when the two orders belong to one
+session the aggressor's fill leaves first. A node that is
 filled in full leaves its queue and its chain and is freed. A node of a
 killing session leaves only its queue, gets state 2 and stays on its chain. A
 node of a killing session that is filled in part gets state 3 and stays on its

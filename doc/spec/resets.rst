@@ -384,7 +384,9 @@ The following rules complete the register map.
 * STATUS bits 11 to 7 show the link monitor's declared state, not the raw
   in-band status.
 * LINK_DOWN_COUNT counts every declaration of a link down, the market data
-  link included, and saturates.
+  link included, and saturates. Every link starts down after a control
+  reset, and that state is not counted, so only a link that goes down after
+  it has been declared up adds one.
 * The source address of link n is PORT_MAC_HI[15:0] followed by
   PORT_MAC_LO[31:0], PORT_MAC_HI[15:8] being byte 0 on the wire, and the
   destination address is formed in the same way from PORT_PEER_HI and

@@ -138,6 +138,11 @@ cancels of resting orders and of journal orders require. The walker presents bot
 ``walk_done``, ``walk_done_session`` and the session's port for one cycle. The
 port logs the session out as given under Kill sequence.
 
+A lane answers a walker cancel in the cycle after it has put the cancel record
+in its report queue, and the walk does not wait for the records to reach the
+port. The logout record can therefore leave before the last walker cancel
+records of the walk (Interface, Requests that meet).
+
 Uncorrectable chain word
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
