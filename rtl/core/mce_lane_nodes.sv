@@ -263,7 +263,6 @@ module mce_lane_nodes #(
   logic [ENTRIES-1:0] entry_drop;
   logic [ENTRIES-1:0] entry_hint;
   logic [ENTRIES-1:0] entry_links;
-  logic [ENTRIES-1:0] entry_bad;
   logic [63:0] entry_data [ENTRIES];
 
   // hints, looked up when no slot needs the lookups: the words of each cancel and walker cancel as it enters
@@ -395,9 +394,11 @@ module mce_lane_nodes #(
   logic [63:0] rsp_data_q;
   logic        rsp_bad_q;
   logic        rsp_fix;
+  logic        rsp_fix_sel;
   logic        rsp_fix_bad;
-  logic        fix_valid;
-  logic [3:0]  fix_entry;
+  logic [1:0]  fix_valid;
+  logic [1:0][3:0] fix_entry;
+  logic [1:0]  fix_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,6 +408,7 @@ module mce_lane_nodes #(
       rsp_data_q  <= '0;
       rsp_bad_q   <= 1'b0;
       rsp_fix     <= 1'b0;
+      rsp_fix_sel <= 1'b0;
       rsp_fix_bad <= 1'b0;
     end else begin
       rsp_read    <= sram_rsp_valid && !sram_rsp_write;
@@ -414,59 +416,71 @@ module mce_lane_nodes #(
       rsp_entry   <= track_out[3:0];
       rsp_data_q  <= sram_rsp_rdata;
       rsp_bad_q   <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable;
-      rsp_fix     <= sram_rsp_valid && !sram_rsp_write && !sram_rsp_uncorrectable && fix_valid && track_out == fix_entry;
-      rsp_fix_bad <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable && fix_valid && track_out == fix_entry;
+      rsp_fix     <= sram_rsp_valid && !sram_rsp_write && !sram_rsp_uncorrectable && fix_hit != '0;
+      rsp_fix_sel <= fix_hit[1];
+      rsp_fix_bad <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable && fix_hit != '0;
     end
   end
 
   logic req_live;
   assign req_live = item.live || live_queued != '0;
 
-  // an insert whose chain tail word misses does not wait for it: the new link is kept here and merged into the
-  // word in the cycle its read returns, when its write is queued. one fifo place is kept free for that write,
-  // lookups of the word wait for it, and a barrier item is not taken before it.
+  // An insert whose chain tail word misses does not wait for it: the new link is kept here and merged into the
+  // word in the cycle its read returns, when its write is queued. Two such updates can be open, because the
+  // chain tail of a session's next insert is on another of its four chains and misses the cache as well. One
+  // fifo place is kept free for each open update's write, lookups of its word wait for it, and a barrier
+  // item is not taken before both.
   logic        lookup_act;
-  logic [20:0] fix_addr;
-  logic [19:0] fix_link;
+  logic [1:0][20:0] fix_addr;
+  logic [1:0][19:0] fix_link;
   logic        fix_post;
-  logic        req_room_any, req_room_fix, req_room;
-  logic        lookup_wonly, lookup_post, lookup_fix;
+  logic        fix_free;
+  logic        req_room_any, req_room_fix, req_room_fix2, req_room;
+  logic        lookup_wonly, lookup_post;
+  logic [1:0]  lookup_fix;
   logic        fix_done;
   logic        fix_block;
   logic [63:0] rsp_merged;
 
+  always_comb begin
+    for (int k = 0; k < 2; k++) fix_hit[k] = fix_valid[k] && track_out == fix_entry[k];
+  end
+
   assign fix_post   = lookup_post && !lookup_hit;
   assign fix_done   = rsp_fix && !halted;
-  assign fix_block  = fix_valid && (lookup_fix || fix_post);
-  assign req_room   = fix_valid ? req_room_fix : req_room_any;
-  assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link, rsp_data_q[23:0]} : rsp_data_q;
+  assign fix_free   = fix_valid[0];
+  assign fix_block  = (fix_valid & lookup_fix) != '0 || (fix_post && fix_valid == 2'b11);
+  assign req_room   = fix_valid == 2'b11 ? req_room_fix2 : fix_valid != '0 ? req_room_fix : req_room_any;
+  assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link[rsp_fix_sel], rsp_data_q[23:0]} : rsp_data_q;
 
   // at most one request is queued a cycle, so a fifo that held at most six has room now, and one that held at
-  // most five leaves a place for the fix write as well. the terms of the lookup in flight are registered beside
-  // its compare.
+  // most five or four leaves a place for each open update's write as well. the terms of the lookup in flight
+  // are registered beside its compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_room_any <= 1'b0;
-      req_room_fix <= 1'b0;
-      lookup_wonly <= 1'b0;
-      lookup_post  <= 1'b0;
-      lookup_fix   <= 1'b0;
-      fix_valid    <= 1'b0;
-      fix_entry    <= '0;
-      fix_addr     <= '0;
-      fix_link     <= '0;
+      req_room_any  <= 1'b0;
+      req_room_fix  <= 1'b0;
+      req_room_fix2 <= 1'b0;
+      lookup_wonly  <= 1'b0;
+      lookup_post   <= 1'b0;
+      lookup_fix    <= '0;
+      fix_valid     <= '0;
+      fix_entry     <= '0;
+      fix_addr      <= '0;
+      fix_link      <= '0;
     end else begin
-      req_room_any <= req_count <= 4'd6;
-      req_room_fix <= req_count <= 4'd5;
-      lookup_wonly <= !lookup_hint && slot_wonly[lookup_slot];
-      lookup_post  <= !lookup_hint && item.kind == W_INSERT && lookup_slot == 3'(S_CPREV);
-      lookup_fix   <= lookup_match[fix_entry];
-      if (fix_done) fix_valid <= 1'b0;
+      req_room_any  <= req_count <= 4'd6;
+      req_room_fix  <= req_count <= 4'd5;
+      req_room_fix2 <= req_count <= 4'd4;
+      lookup_wonly  <= !lookup_hint && slot_wonly[lookup_slot];
+      lookup_post   <= !lookup_hint && item.kind == W_INSERT && lookup_slot == 3'(S_CPREV);
+      for (int k = 0; k < 2; k++) lookup_fix[k] <= lookup_match[fix_entry[k]];
+      if (fix_done) fix_valid[rsp_fix_sel] <= 1'b0;
       if (lookup_act && fix_post) begin
-        fix_valid <= 1'b1;
-        fix_entry <= victim_index;
-        fix_addr  <= lookup_addr;
-        fix_link  <= item.node;
+        fix_valid[fix_free] <= 1'b1;
+        fix_entry[fix_free] <= victim_index;
+        fix_addr[fix_free]  <= lookup_addr;
+        fix_link[fix_free]  <= item.node;
       end
     end
   end
@@ -697,19 +711,17 @@ module mce_lane_nodes #(
       entry_drop  <= '0;
       entry_hint  <= '0;
       entry_links <= '0;
-      entry_bad   <= '0;
       victim_ptr  <= '0;
     end else begin
       if (entry_alloc) victim_ptr <= victim_index + 4'd1;
       for (int e = 0; e < ENTRIES; e++) begin
+        // a bad word is not kept, and a lookup compared against the entry in this cycle misses
         if (rsp_read && rsp_entry == 4'(e)) begin
-          entry_state[e] <= CE_VALID;
+          entry_state[e] <= (rsp_bad_q && !entry_drop[e]) ? CE_FREE : CE_VALID;
           entry_drop[e]  <= 1'b0;
           entry_hint[e]  <= 1'b0;
           entry_links[e] <= 1'b0;
-          if (!entry_drop[e]) entry_bad[e] <= rsp_bad_q;
         end
-        if (write_push && write_entry == 4'(e)) entry_bad[e] <= 1'b0;
         if (entry_alloc && victim_index == 4'(e)) begin
           entry_addr[e]  <= lookup_addr;
           entry_state[e] <= lookup_wonly ? CE_VALID : CE_PENDING;
@@ -717,7 +729,6 @@ module mce_lane_nodes #(
           entry_drop[e]  <= 1'b0;
           entry_hint[e]  <= lookup_hint;
           entry_links[e] <= lookup_hint && lookup_source == 2'd0;
-          entry_bad[e]   <= 1'b0;
         end
         if (lookup_act && lookup_hit && lookup_index == 4'(e)) begin
           if (!lookup_hint) entry_pin[e] <= 1'b1;
@@ -771,7 +782,7 @@ module mce_lane_nodes #(
 
   assign links_load = (rsp_read && entry_links[rsp_entry] && !entry_drop[rsp_entry] && !rsp_bad_q)
                    || (lookup_act && lookup_hint && lookup_source == 2'd0 && lookup_hit
-                       && entry_state[lookup_index] == CE_VALID && !entry_bad[lookup_index]);
+                       && entry_state[lookup_index] == CE_VALID);
   assign links_word = rsp_read ? rsp_data_q : cache_rdata;
   assign links_bit = rsp_read ? entry_bit[rsp_entry] : lookup_addr[0];
 
@@ -894,7 +905,7 @@ module mce_lane_nodes #(
         end
       end
 
-      lookup_hit   <= match_hit;
+      lookup_hit   <= match_hit && !(rsp_read && rsp_bad_q && !entry_drop[rsp_entry] && rsp_entry == match_index);
       lookup_index <= match_index;
       victim_found <= victim_any;
       victim_index <= victim_pick;
@@ -922,12 +933,6 @@ module mce_lane_nodes #(
                 slot_state[lookup_slot] <= SL_HAVE;
                 if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
                 if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
-                if (entry_bad[lookup_index]) begin
-                  if (item.kind == W_CANCEL && (lookup_slot == 3'(S_W0) || lookup_slot == 3'(S_W1)))
-                    slot_bad[lookup_slot[1:0]] <= 1'b1;
-                  else
-                    halted <= 1'b1;
-                end
               end else if (fix_post) begin
                 slot_state[lookup_slot] <= SL_NONE;
                 slot_dirty[lookup_slot] <= 1'b0;
@@ -1523,7 +1528,7 @@ module mce_lane_nodes #(
     if (!init_busy && !halted && state == E_IDLE && work_out_valid) begin
       kill_waddr = work_head.session;
       kill_wdata = {1'b1, work_head.qty[2:0]};
-      if (work_head.kind == W_BARRIER && !fix_valid) kill_we = 1'b1;
+      if (work_head.kind == W_BARRIER && fix_valid == '0) kill_we = 1'b1;
       if (work_head.kind == W_INSERT || work_head.kind == W_CANCEL || work_head.kind == W_JOURNAL) begin
         kill_we    = 1'b1;
         kill_wdata = '0;
@@ -1533,7 +1538,7 @@ module mce_lane_nodes #(
 
   // engine outputs
   assign work_pop = !halted && !init_busy && state == E_IDLE && work_out_valid
-                    && !(work_head.kind == W_BARRIER && fix_valid);
+                    && !(work_head.kind == W_BARRIER && fix_valid != '0);
   assign head_node_ok = work_head.node != 20'd0 && work_head.node <= node_limit && work_head.tag[1:0] == 2'(LANE);
   assign finish    = !halted && !init_busy && state == E_FINISH && (!fin_record || rec_ready)
                      && (adj_sent || adj_in_ready) && (!do_free || free_in_ready);
@@ -1560,7 +1565,7 @@ module mce_lane_nodes #(
     end
     if (fix_done) begin
       req_push = 1'b1;
-      req_in   = {1'b1, fix_addr, store_data, req_live, 4'd0};
+      req_in   = {1'b1, fix_addr[rsp_fix_sel], store_data, req_live, 4'd0};
     end
     if (!halted && !init_busy && req_room && !rsp_read) begin
       if (read_push) begin
