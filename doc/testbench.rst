@@ -160,8 +160,11 @@ The transmit side is sampled 2 ns after each ``rgmii_txc`` edge, as a PHY with
 internal delay samples edge-aligned data. Every transmitted frame must have
 exactly seven 0x55 bytes and 0xD5 ahead of it, a good FCS, a length of 64 to
 1522 bytes, at least 12 idle clocks before it, TX_ER never asserted, and a
-clock period of 7.9 to 8.1 ns while it is sent. A frame cut by a core or
-transmit domain reset is discarded and counted.
+clock period of 7.9 to 8.1 ns while it is sent. A core or transmit domain
+reset reaches the pins only at the next transmit clock edge, so a frame that a
+reset meets is judged by what was sent. It is received whole when its last
+FCS byte was sampled and the FCS is good, and is otherwise discarded and
+counted as cut.
 
 SRAM
 ----
@@ -411,6 +414,10 @@ as a gateway would send it again.
      - idle time on port ``P`` ahead of its next queued frame
    * - ``reg write A D``, ``reg read A [expect=V] [node=NAME] [mask=M]``
      - SPI access. ``node`` expects the node number of the order's ID.
+   * - ``tx-frames P``
+     - reads PORT_TX_FRAMES of link ``P``, which must equal the frames that
+       the transmit check received whole on the link since the last core
+       reset or write of the counter. The link must be idle.
    * - ``kill G``
      - KILL register write for global session ``G``
    * - ``reset core|sram|tx T``, ``reset rx N T``
@@ -473,6 +480,8 @@ as a gateway would send it again.
      - at least ``N`` frames of link ``P`` ended at 63 record places and the
        next frame began with a walk cancel block after the minimum gap (12
        bytes of gap and 8 of preamble, with a byte of slack)
+   * - ``expect tx-cut P N``
+     - at least ``N`` frames of link ``P`` were cut by a reset
    * - ``expect reused NAME``
      - a later order was acknowledged with the node of ``NAME`` and another
        tag
@@ -587,6 +596,12 @@ Cases
    * - ``reset_tx``
      - A, B
      - transmit reset while records flow, records waiting at the release
+   * - ``reset_tx_count``
+     - A, B
+     - 80 rejects in frames of their own, each ending 10 ns earlier against
+       a RESET write (490 ns after to 300 ns before its last rising SCK
+       edge), and PORT_TX_FRAMES read after each equal to the frames received
+       whole, cut frames left out
    * - ``link_down``
      - A, B
      - a stopped receive clock and an in-band link down each declared within

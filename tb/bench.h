@@ -80,6 +80,7 @@ struct PhyState {
   bool tx_reset = false;
   bool tx_reset_core = false;
   bool tx_reset_own = false;
+  bool tx_frame_reset = false;
   uint64_t tx_cut = 0;
 };
 

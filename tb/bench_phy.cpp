@@ -119,6 +119,17 @@ extern "C" int tb_phy_half(int port, long long now, int in_reset) {
   return int(half_period(phy, now) << 8) | out;
 }
 
+// preamble, SFD, a legal length and a good FCS
+static bool tx_whole(const Bytes& b) {
+  if (b.size() < 8 + 64 || b.size() > 8 + 1522) return false;
+  for (int i = 0; i < 7; i++)
+    if (b[i] != 0x55) return false;
+  if (b[7] != 0xD5) return false;
+  size_t n = b.size();
+  uint32_t fcs = uint32_t(b[n - 4]) | uint32_t(b[n - 3]) << 8 | uint32_t(b[n - 2]) << 16 | uint32_t(b[n - 1]) << 24;
+  return fcs == crc32(b.data() + 8, n - 12);
+}
+
 static void tx_frame_end(int port, PhyState& phy, long long now) {
   phy.tx_in_frame = false;
   phy.tx_idle_cycles = 0;
@@ -157,14 +168,12 @@ static void tx_frame_end(int port, PhyState& phy, long long now) {
 
 extern "C" void tb_phy_tx(int port, int rising, int ctl, int nibble, long long now) {
   PhyState& phy = phys[port];
-  // a transmit domain reset may cut the frame on the wire
+  // A reset reaches the pins only at the next clock edge, so a frame that it
+  // meets is judged by what was sent: it counts when it ended whole.
   if (phy.tx_reset) {
-    if (phy.tx_in_frame) phy.tx_cut++;
-    phy.tx_in_frame = false;
-    phy.tx_enable = false;
+    phy.tx_frame_reset = phy.tx_frame_reset || phy.tx_in_frame;
     phy.tx_idle_cycles = 1000;
     phy.tx_last_rise = -1;
-    return;
   }
   if (rising) {
     if (phy.tx_last_rise >= 0 && phy.tx_in_frame) {
@@ -180,12 +189,18 @@ extern "C" void tb_phy_tx(int port, int rising, int ctl, int nibble, long long n
           fail("link " + std::to_string(port) + " inter-frame gap of " + std::to_string(phy.tx_idle_cycles) +
                " cycles");
         phy.tx_in_frame = true;
+        phy.tx_frame_reset = false;
         phy.tx_bytes.clear();
         phy.tx_times.clear();
       }
       phy.tx_low = uint8_t(nibble & 0xF);
     } else {
-      if (phy.tx_in_frame) tx_frame_end(port, phy, now);
+      if (phy.tx_in_frame && phy.tx_frame_reset && !tx_whole(phy.tx_bytes)) {
+        phy.tx_in_frame = false;
+        phy.tx_cut++;
+      } else if (phy.tx_in_frame) {
+        tx_frame_end(port, phy, now);
+      }
       phy.tx_idle_cycles++;
     }
   } else {

@@ -164,6 +164,8 @@ uint64_t killing_state = 0;
 FirstAccess first_access[12];
 uint64_t tx_records_total = 0;
 uint64_t md_records = 0;
+// transmitted frames at the last core reset or counter clear
+uint64_t tx_frames_base[LINKS] = {0, 0, 0, 0, 0};
 long long last_tx_activity = 0;
 long long heartbeat_interval = 1000 * US;
 long long last_inbound[64];
@@ -332,6 +334,8 @@ void reg_write(uint32_t address, uint32_t data) {
     // the runner resumes 100 ns after CS_N rises at the end of the frame
     if (address == 0x0004) kill_write_end[data & 63] = now - 100 * NS;
     if (address == 0x0003 || address == 0x0004) return;
+    if (address >= 0x0040 && address < 0x0068 && (address - 0x0040) % 8 == 7)
+      tx_frames_base[(address - 0x0040) / 8] = phys[(address - 0x0040) / 8].tx_frames;
     if (address == 0x0008) {
       heartbeat_interval = (long long)(data & 0xFFFF) * US;
       heartbeat_written = now;
@@ -1195,6 +1199,22 @@ void parse_line(int line, const std::string& raw) {
     });
     return;
   }
+  if (op == "tx-frames") {
+    int link = int(parse_number(t.at(1)));
+    if (link < 0 || link >= LINKS) throw std::runtime_error("tx-frames takes a link 0 to 4");
+    add_step(line, shown, [link](long long) {
+      reg_read(0x0047 + 8 * uint32_t(link), [link](uint32_t count) {
+        uint64_t whole = phys[link].tx_frames - tx_frames_base[link];
+        std::string text = "link " + std::to_string(link) + ": PORT_TX_FRAMES " + std::to_string(count) + ", " +
+                           std::to_string(whole) + " frames received whole, " + std::to_string(phys[link].tx_cut) +
+                           " cut";
+        note(text);
+        if (count != whole) fail(text);
+      });
+      return true;
+    });
+    return;
+  }
   if (op == "expect") {
     std::string what = t.at(1);
     if (what == "ack") {
@@ -1361,6 +1381,16 @@ void parse_line(int line, const std::string& raw) {
         if (blocks_deferred[port] >= at_least) return "";
         return "link " + std::to_string(port) + ": " + std::to_string(blocks_deferred[port]) +
                " frames ended at 63 places before a walk cancel block, expected at least " + std::to_string(at_least);
+      });
+    } else if (what == "tx-cut") {
+      int link = int(parse_number(t.at(2)));
+      if (link < 0 || link >= LINKS) throw std::runtime_error("tx-cut takes a link 0 to 4");
+      uint64_t at_least = parse_number(t.at(3));
+      expect_line(line, shown, [link, at_least]() -> std::string {
+        note("link " + std::to_string(link) + ": " + std::to_string(phys[link].tx_cut) + " frames cut by a reset");
+        if (phys[link].tx_cut >= at_least) return "";
+        return "link " + std::to_string(link) + ": " + std::to_string(phys[link].tx_cut) +
+               " frames cut by a reset, expected at least " + std::to_string(at_least);
       });
     } else if (what == "reused") {
       std::string name = t.at(2);
@@ -1890,6 +1920,7 @@ extern "C" void tb_reset_edge(int domain, int level, long long now) {
     sram.resets++;
     model->core_reset();
     checker->core_reset();
+    for (int n = 0; n < LINKS; n++) tx_frames_base[n] = phys[n].tx_frames;
     for (auto& s : sessions) s.next_outbound = 1;
     by_id.clear();
     walk_records.clear();
