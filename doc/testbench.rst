@@ -295,6 +295,14 @@ follows one heartbeat interval without records, within -2 us and +5 us. A
 session that starts killing for a heartbeat lapse must have been silent for
 three intervals, within the same tolerance.
 
+Link 4 has no replay ring, so the level updates that a transmit reset cuts
+are never sent under their numbers. The first update after a transmit reset
+may therefore skip up to 65 sequence numbers (a frame of 64 records and the
+record that the MAC holds). The testbench hands that update and every later
+one to the checker with the skip taken off, so the check of each level's last
+total at the end of the case still applies. A larger skip, or one without a
+transmit reset, fails.
+
 A walk cancel record (0x8A) consumes one sequence number but carries two
 cancels, and a walk cancel block (0x8B) one for three to six, while the
 checker knows one record per number. The testbench therefore passes either to
@@ -596,6 +604,11 @@ Cases
    * - ``reset_tx``
      - A, B
      - transmit reset while records flow, records waiting at the release
+   * - ``reset_tx_market``
+     - A, B
+     - a silent walk of 64 one-lot orders on 64 levels, whose updates are held
+       by one transmit reset and leave in one frame that a second reset cuts,
+       and every level's last update on link 4 showing it empty
    * - ``reset_tx_count``
      - A, B
      - 80 rejects in frames of their own, each ending 10 ns earlier against
