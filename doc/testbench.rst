@@ -82,8 +82,8 @@ Hooks
    * - ``u_core.kill_valid``, ``kill_session``
      - ``kill(session, 3)`` on the model
    * - ``u_core.port_down``
-     - ``port_down(p)`` on the model at each rising edge, and the time for
-       ``expect down``
+     - ``port_down(p)`` on the model at each rising edge, the time for
+       ``expect down``, and the ports that take no message
    * - ``u_core.killing``
      - a session that starts killing without a kill command or a link down
        is taken as a heartbeat lapse (``kill(session, 5)``)
@@ -302,6 +302,11 @@ record that the MAC holds). The testbench hands that update and every later
 one to the checker with the skip taken off, so the check of each level's last
 total at the end of the case still applies. A larger skip, or one without a
 transmit reset, fails.
+
+A message whose frame ends while its order port is declared down
+(``port_down`` at the core) is not given to the model, because the port takes
+no message then. The port decides about 0.1 us after the testbench, so a
+case keeps its frames clear of the moment at which the port is declared up.
 
 A walk cancel record (0x8A) consumes one sequence number but carries two
 cancels, and a walk cancel block (0x8B) one for three to six, while the
@@ -619,6 +624,12 @@ Cases
      - A, B
      - a stopped receive clock and an in-band link down each declared within
        10 us, and the ports' orders gone when trading resumes
+   * - ``login_port_down``
+     - A, B
+     - a login and an order that arrive while the port is still declared
+       down after its clock returned, not taken: SESSION_STATUS reads logged
+       out after the clock stops again and the order does not rest, and the
+       session logs in once the port is up
    * - ``replay``
      - A, B
      - a replay request from record 1 while logged in, an order whose

@@ -168,6 +168,7 @@ uint64_t md_records = 0;
 bool md_after_tx_reset = false;
 uint32_t md_skipped = 0;
 uint32_t md_next = 1;
+bool port_declared_down[4] = {false, false, false, false};
 // transmitted frames at the last core reset or counter clear
 uint64_t tx_frames_base[LINKS] = {0, 0, 0, 0, 0};
 long long last_tx_activity = 0;
@@ -579,10 +580,13 @@ void frame_in(int port, const WireItem& item, long long now) {
   if (item.counted_bad) phys[port].bad_sent++;
   else phys[port].good_sent++;
   if (!item.counted_bad && item.session >= 0) last_inbound[item.session] = now;
+  // a port declared down takes no message, so the model does not see it
+  bool taken = item.to_model && !(port < 4 && port_declared_down[port]);
+  if (item.to_model && !taken) note("port " + std::to_string(port) + " declared down, message not given to the model");
   if (!item.order.empty()) {
     OrderInfo& o = orders[item.order];
     o.frame_end = now;
-    o.sent = item.to_model;
+    o.sent = taken;
   }
   if (loopback) {
     looped[port].push_back(item.frame);
@@ -594,14 +598,14 @@ void frame_in(int port, const WireItem& item, long long now) {
     if (!item.order.empty()) text += " (" + item.order + ")";
     note(text);
   }
-  if (item.to_model && item.session >= 0) {
+  if (taken && item.session >= 0) {
     int type = item.message[0];
     if (type == 0x02) logout_sent[item.session] = now;
     // login and replay name outbound numbers, which the checker counts its own way
     Bytes m = item.message;
     walk_records.translate_message(item.session, m.data());
     model->message(port, m.data());
-  } else if (item.to_model) {
+  } else if (taken) {
     model->message(port, item.message.data());
   }
 }
@@ -1876,6 +1880,7 @@ extern "C" void tb_walk_done(int session, int cancelled, int traded, long long n
 extern "C" void tb_port_down(int port, int level, long long now) {
   sim_now = now;
   note("port " + std::to_string(port) + (level ? " declared down" : " back up"));
+  port_declared_down[port] = level != 0;
   if (level) {
     port_down_time[port] = now;
     model->port_down(port);
