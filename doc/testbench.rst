@@ -83,8 +83,8 @@ Hooks
    * - ``u_core.kill_valid``, ``kill_session``
      - ``kill(session, 3)`` on the model
    * - ``u_core.port_down``
-     - ``port_down(p)`` on the model at each rising edge, and the time for
-       ``expect down``
+     - ``port_down(p)`` on the model at each rising edge, the time for
+       ``expect down``, and the ports that take no message
    * - ``u_core.killing``
      - a session that starts killing without a kill command or a link down
        is taken as a heartbeat lapse (``kill(session, 5)``)
@@ -161,8 +161,11 @@ The transmit side is sampled 2 ns after each ``rgmii_txc`` edge, as a PHY with
 internal delay samples edge-aligned data. Every transmitted frame must have
 exactly seven 0x55 bytes and 0xD5 ahead of it, a good FCS, a length of 64 to
 1522 bytes, at least 12 idle clocks before it, TX_ER never asserted, and a
-clock period of 7.9 to 8.1 ns while it is sent. A frame cut by a core or
-transmit domain reset is discarded and counted.
+clock period of 7.9 to 8.1 ns while it is sent. A core or transmit domain
+reset reaches the pins only at the next transmit clock edge, so a frame that a
+reset meets is judged by what was sent. It is received whole when its last
+FCS byte was sampled and the FCS is good, and is otherwise discarded and
+counted as cut.
 
 SRAM
 ----
@@ -311,6 +314,19 @@ follows one heartbeat interval without records, within -2 us and +5 us. A
 session that starts killing for a heartbeat lapse must have been silent for
 three intervals, within the same tolerance.
 
+Link 4 has no replay ring, so the level updates that a transmit reset cuts
+are never sent under their numbers. The first update after a transmit reset
+may therefore skip up to 65 sequence numbers (a frame of 64 records and the
+record that the MAC holds). The testbench hands that update and every later
+one to the checker with the skip taken off, so the check of each level's last
+total at the end of the case still applies. A larger skip, or one without a
+transmit reset, fails.
+
+A message whose frame ends while its order port is declared down
+(``port_down`` at the core) is not given to the model, because the port takes
+no message then. The port decides about 0.1 us after the testbench, so a
+case keeps its frames clear of the moment at which the port is declared up.
+
 A walk cancel record (0x8A) consumes one sequence number but carries two
 cancels, and a walk cancel block (0x8B) one for three to six, while the
 checker knows one record per number. The testbench therefore passes either to
@@ -430,6 +446,10 @@ as a gateway would send it again.
      - idle time on port ``P`` ahead of its next queued frame
    * - ``reg write A D``, ``reg read A [expect=V] [node=NAME] [mask=M]``
      - SPI access. ``node`` expects the node number of the order's ID.
+   * - ``tx-frames P``
+     - reads PORT_TX_FRAMES of link ``P``, which must equal the frames that
+       the transmit check received whole on the link since the last core
+       reset or write of the counter. The link must be idle.
    * - ``kill G``
      - KILL register write for global session ``G``
    * - ``reset core|sram|tx T``, ``reset rx N T``
@@ -494,6 +514,8 @@ as a gateway would send it again.
      - at least ``N`` frames of link ``P`` ended at 63 record places and the
        next frame began with a walk cancel block after the minimum gap (12
        bytes of gap and 8 of preamble, with a byte of slack)
+   * - ``expect tx-cut P N``
+     - at least ``N`` frames of link ``P`` were cut by a reset
    * - ``expect reused NAME``
      - a later order was acknowledged with the node of ``NAME`` and another
        tag
@@ -644,10 +666,27 @@ Cases
    * - ``reset_tx``
      - A, B
      - transmit reset while records flow, records waiting at the release
+   * - ``reset_tx_market``
+     - A, B
+     - a silent walk of 64 one-lot orders on 64 levels, whose updates are held
+       by one transmit reset and leave in one frame that a second reset cuts,
+       and every level's last update on link 4 showing it empty
+   * - ``reset_tx_count``
+     - A, B
+     - 80 rejects in frames of their own, each ending 10 ns earlier against
+       a RESET write (490 ns after to 300 ns before its last rising SCK
+       edge), and PORT_TX_FRAMES read after each equal to the frames received
+       whole, cut frames left out
    * - ``link_down``
      - A, B
      - a stopped receive clock and an in-band link down each declared within
        10 us, and the ports' orders gone when trading resumes
+   * - ``login_port_down``
+     - A, B
+     - a login and an order that arrive while the port is still declared
+       down after its clock returned, not taken: SESSION_STATUS reads logged
+       out after the clock stops again and the order does not rest, and the
+       session logs in once the port is up
    * - ``replay``
      - A, B
      - a replay request from record 1 while logged in, an order whose

@@ -168,6 +168,13 @@ uint64_t killing_state = 0;
 FirstAccess first_access[12];
 uint64_t tx_records_total = 0;
 uint64_t md_records = 0;
+// link 4 numbers skipped after transmit resets, and the checker's next number
+bool md_after_tx_reset = false;
+uint32_t md_skipped = 0;
+uint32_t md_next = 1;
+bool port_declared_down[4] = {false, false, false, false};
+// transmitted frames at the last core reset or counter clear
+uint64_t tx_frames_base[LINKS] = {0, 0, 0, 0, 0};
 long long last_tx_activity = 0;
 long long heartbeat_interval = 1000 * US;
 long long last_inbound[64];
@@ -336,6 +343,8 @@ void reg_write(uint32_t address, uint32_t data) {
     // the runner resumes 100 ns after CS_N rises at the end of the frame
     if (address == 0x0004) kill_write_end[data & 63] = now - 100 * NS;
     if (address == 0x0003 || address == 0x0004) return;
+    if (address >= 0x0040 && address < 0x0068 && (address - 0x0040) % 8 == 7)
+      tx_frames_base[(address - 0x0040) / 8] = phys[(address - 0x0040) / 8].tx_frames;
     if (address == 0x0008) {
       heartbeat_interval = (long long)(data & 0xFFFF) * US;
       heartbeat_written = now;
@@ -575,10 +584,13 @@ void frame_in(int port, const WireItem& item, long long now) {
   if (item.counted_bad) phys[port].bad_sent++;
   else phys[port].good_sent++;
   if (!item.counted_bad && item.session >= 0) last_inbound[item.session] = now;
+  // a port declared down takes no message, so the model does not see it
+  bool taken = item.to_model && !(port < 4 && port_declared_down[port]);
+  if (item.to_model && !taken) note("port " + std::to_string(port) + " declared down, message not given to the model");
   if (!item.order.empty()) {
     OrderInfo& o = orders[item.order];
     o.frame_end = now;
-    o.sent = item.to_model;
+    o.sent = taken;
   }
   if (loopback) {
     looped[port].push_back(item.frame);
@@ -590,14 +602,14 @@ void frame_in(int port, const WireItem& item, long long now) {
     if (!item.order.empty()) text += " (" + item.order + ")";
     note(text);
   }
-  if (item.to_model && item.session >= 0) {
+  if (taken && item.session >= 0) {
     int type = item.message[0];
     if (type == 0x02) logout_sent[item.session] = now;
     // login and replay name outbound numbers, which the checker counts its own way
     Bytes m = item.message;
     walk_records.translate_message(item.session, m.data());
     model->message(port, m.data());
-  } else if (item.to_model) {
+  } else if (taken) {
     model->message(port, item.message.data());
   }
 }
@@ -668,7 +680,21 @@ void frame_out(int port, const Bytes& frame, const std::vector<long long>& times
     if (port == 4) {
       md_records++;
       if (r[0] != 0xC1 || r[1] != 0) fail(where + ": market data record type " + hex(r[0], 2));
-      if (!checker->market_data(r)) fail("market data: " + checker->first_error());
+      // The updates that a transmit reset cuts are never sent under their
+      // numbers, so the first update after it may skip those of one frame and
+      // of the record held behind it. The checker gets the numbers closed up.
+      uint8_t update[16];
+      memcpy(update, r, 16);
+      uint32_t seq = get32(r + 4);
+      if (md_after_tx_reset && seq > md_next + md_skipped && seq - md_next - md_skipped <= 65) {
+        note("link 4 skips " + std::to_string(seq - md_next - md_skipped) + " sequence numbers after a transmit reset");
+        md_skipped = seq - md_next;
+      }
+      md_after_tx_reset = false;
+      seq -= md_skipped;
+      for (int i = 0; i < 4; i++) update[4 + i] = uint8_t(seq >> (24 - 8 * i));
+      md_next = seq + 1;
+      if (!checker->market_data(update)) fail("market data: " + checker->first_error());
       continue;
     }
     if ((r[1] & 0xC0) != 0 || (r[1] >> 4) != port)
@@ -1239,6 +1265,22 @@ void parse_line(int line, const std::string& raw) {
     });
     return;
   }
+  if (op == "tx-frames") {
+    int link = int(parse_number(t.at(1)));
+    if (link < 0 || link >= LINKS) throw std::runtime_error("tx-frames takes a link 0 to 4");
+    add_step(line, shown, [link](long long) {
+      reg_read(0x0047 + 8 * uint32_t(link), [link](uint32_t count) {
+        uint64_t whole = phys[link].tx_frames - tx_frames_base[link];
+        std::string text = "link " + std::to_string(link) + ": PORT_TX_FRAMES " + std::to_string(count) + ", " +
+                           std::to_string(whole) + " frames received whole, " + std::to_string(phys[link].tx_cut) +
+                           " cut";
+        note(text);
+        if (count != whole) fail(text);
+      });
+      return true;
+    });
+    return;
+  }
   if (op == "expect") {
     std::string what = t.at(1);
     if (what == "ack") {
@@ -1417,6 +1459,16 @@ void parse_line(int line, const std::string& raw) {
         if (blocks_deferred[port] >= at_least) return "";
         return "link " + std::to_string(port) + ": " + std::to_string(blocks_deferred[port]) +
                " frames ended at 63 places before a walk cancel block, expected at least " + std::to_string(at_least);
+      });
+    } else if (what == "tx-cut") {
+      int link = int(parse_number(t.at(2)));
+      if (link < 0 || link >= LINKS) throw std::runtime_error("tx-cut takes a link 0 to 4");
+      uint64_t at_least = parse_number(t.at(3));
+      expect_line(line, shown, [link, at_least]() -> std::string {
+        note("link " + std::to_string(link) + ": " + std::to_string(phys[link].tx_cut) + " frames cut by a reset");
+        if (phys[link].tx_cut >= at_least) return "";
+        return "link " + std::to_string(link) + ": " + std::to_string(phys[link].tx_cut) +
+               " frames cut by a reset, expected at least " + std::to_string(at_least);
       });
     } else if (what == "reused") {
       std::string name = t.at(2);
@@ -1934,6 +1986,7 @@ extern "C" void tb_walk_done(int session, int cancelled, int traded, long long n
 extern "C" void tb_port_down(int port, int level, long long now) {
   sim_now = now;
   note("port " + std::to_string(port) + (level ? " declared down" : " back up"));
+  port_declared_down[port] = level != 0;
   if (level) {
     port_down_time[port] = now;
     model->port_down(port);
@@ -1985,6 +2038,7 @@ extern "C" void tb_reset_edge(int domain, int level, long long now) {
       phy.tx_reset_core = level != 0;
       phy.tx_reset = phy.tx_reset_core || phy.tx_reset_own;
     }
+  if (domain == 6 && level) md_after_tx_reset = true;
   if (domain >= 2 && domain <= 6) {
     PhyState& phy = phys[domain - 2];
     phy.tx_reset_own = level != 0;
@@ -1996,6 +2050,10 @@ extern "C" void tb_reset_edge(int domain, int level, long long now) {
     sram.resets++;
     model->core_reset();
     checker->core_reset();
+    md_after_tx_reset = false;
+    md_skipped = 0;
+    md_next = 1;
+    for (int n = 0; n < LINKS; n++) tx_frames_base[n] = phys[n].tx_frames;
     for (auto& s : sessions) s.next_outbound = 1;
     by_id.clear();
     walk_records.clear();
