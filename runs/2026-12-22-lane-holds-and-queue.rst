@@ -73,3 +73,40 @@ applies about 5.0 M inserts a second against 5.95 M offered.
 
 Not run: the full-size fit and place and route with these changes, the
 full-load kill runs, and variant B of the 1,200-order load.
+
+Engine rate under four ports at line rate
+-----------------------------------------
+
+The deep queue only delays the point where the commit waits, so the insert
+itself was made faster in two further steps. With one posted chain tail update
+open, an insert took 18 clk_core cycles at the top level: a session's next
+insert goes to another of its four chains, whose tail word has left the cache,
+so every insert's chain tail read missed and the next insert waited for it. A
+second open update took that wait out. Inserts spread over a lane's levels
+also found their queue tails cold, so the queue tail's word 1 is now posted in
+the same way, and three updates can be open.
+
+.. list-table:: Four ports at line rate, 1,200 orders each (variant A)
+   :header-rows: 1
+
+   * - Engine
+     - One level: first order over 1.5 us, worst
+     - Spread over one lane: first order over 1.5 us, worst
+   * - one update open (f0500a6)
+     - p0_801 (1,766 ns), 52,630 ns
+     - not run
+   * - two, chain tails only (8b7115f)
+     - none, 822 ns
+     - p0_273 (1,537 ns), sequence gap at p0's 813th message
+   * - two, queue tails too
+     - none, 822 ns
+     - p0_813 (1,815 ns), 51,927 ns
+   * - three, queue tails too
+     - none, 822 ns
+     - none, 822 ns
+
+The last row is built and is the case ``four_ports_long`` (both variants, the
+two loads one after the other), which fails on the engine of f0500a6 with a
+sequence gap of port 3. Three open updates cost about 72 LUT4 a lane against
+two in variant B (the lane's node engine synthesized alone, 4,375 against
+4,303).

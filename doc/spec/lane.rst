@@ -750,33 +750,39 @@ word within a grant time.
 Posted chain tail update
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An insert whose chain tail word misses the cache does not wait for it. The
-read is issued into a victim entry as usual, and the new next link (the
-inserted node) is kept in one register with the entry and the word address.
-The insert then writes its other words and ends. In the cycle that the read
-returns, the link is merged into the word, and the merged word is written to
-the entry and queued as an SRAM write. The rules that keep this safe are:
+An insert whose chain tail word (word 0) or queue tail word (word 1) misses
+the cache does not wait for it. The read is issued into a victim entry as
+usual, and the new next link (the inserted node) is kept in an update register
+with the entry and the word address. Both links sit in bits [43:24] of their
+words, so one merge serves both. The insert then writes its other words and
+ends. In the cycle that the read returns, the link is merged into the word, and
+the merged word is written to the entry and queued as an SRAM write. Up to
+three updates are open at once. With one, four ports inserting on one level
+waited for the previous insert's chain tail read at every insert, because a
+session's next insert goes to another of its four chains, whose tail has left
+the cache, and inserts spread over a lane's levels wait for their queue tails
+as well. The rules that keep this safe are:
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Reason
-   * - one update is open at a time, and a second insert whose chain tail
-       misses waits until it closes
-     - the link register holds one update
+   * - at most three updates are open, and an insert whose tail word misses
+       while three are open waits until one closes
+     - there are three update registers
    * - a lookup that hits the entry of the open update waits until the read
        returns, and then finds the merged word
      - the read's data alone lacks the new link
    * - a chain tail word that is pending for another read is waited for, not
        posted
      - only a miss allocates the entry that the merge writes
-   * - the SRAM request FIFO keeps one place free while an update is open
-       (a lookup or write is queued only if the FIFO held at most 5 of its 8
-       requests, instead of 6)
+   * - the SRAM request FIFO keeps one place free for each open update (a
+       lookup or write is queued only if the FIFO held at most 5, 4 or 3 of its
+       8 requests with one, two or three open, instead of 6)
      - the merged write is queued in the cycle the read returns, without a
        ready check
-   * - a barrier item is not taken while an update is open
+   * - a barrier item is not taken while any update is open
      - the barrier is acknowledged once the writes queued before it are
        granted, and the merged write must be one of them
    * - no node is freed with an update open on its word
@@ -784,8 +790,8 @@ the entry and queued as an SRAM write. The rules that keep this safe are:
        which waits for the read, so the merged write is queued before the
        free's count is taken
 
-An uncorrectable read response stops the engine before the merge, as it does
-for every other read.
+An uncorrectable read response of an update stops the engine before the
+merge.
 
 The lane pipeline model in the Protocol models section contains the posted
 update at one lane, one level and one chain. It checks that every word the
@@ -798,7 +804,9 @@ has been released, then cancel A before the read returns),
 and ``invariant "sram image" failed`` when the link is not merged at all.
 The model keeps the FIFO place as well, but its request queue is 10 deep and
 an item computes only with five places free, so it passes without the place
-too and does not show that the place is needed.
+too and does not show that the place is needed. The model opens one update at a time and
+posts only the chain tail, so the three open updates and the posted queue tail
+are not modelled.
 
 .. list-table:: SRAM word accesses per item
    :header-rows: 1
@@ -848,7 +856,7 @@ too and does not show that the place is needed.
 
 Every read is saved when the word is cached, so a cancel of a node next to one
 the engine has just handled costs up to 4 reads fewer. The chain tail read of
-an insert is not waited for when it is posted. Every other read miss adds one
+an insert, and the queue tail read, are not waited for when they are posted. Every other read miss adds one
 SRAM round trip for the words gathered in one phase, and a cancel has two
 dependent phases (the node, then its neighbours). A walker cancel's reads are
 made by its slot before it commits. The journal tail of a traded node is
@@ -915,14 +923,16 @@ before the writes overlaps those with the next walker cancel's issue and
 commit, and the stream takes 24.1 cycles, against the target of 20.
 
 At the top level, with the other lanes and the SRAM controller's arbitration,
-the engine applies about 5.0 M inserts a second on one level, against the
-5.95 M a second that four ports at line rate offer. The work queue of 512
-items absorbs the difference for about 540 us: four ports at line rate on one
-level are acknowledged within 1.5 us up to about their 800th order each, after
-which the commit waits for the engine and each further order adds about
-0.13 us (run record of the waiting queue and the deep work queue). The case
-``four_ports_one_level`` (200 orders a port) stays within the bound, and
-``r3_four_ports`` has a worst acknowledgement of 724 ns.
+four ports at line rate (5.95 M orders a second) keep up with the engine,
+because up to three posted tail updates are open (Posted chain tail update).
+1,200 orders a port on one level, and 1,200 a port spread over the levels of
+13 to 16 instruments of one lane, are acknowledged within 822 ns to the end of
+the load (run record of the lane holds and the deep work queue). With one
+update open an insert took 18 cycles (5.0 M a second), and the load on one
+level passed 1.5 us from about the 800th order of each port, absorbed until
+then by the work queue of 512 items. The case ``four_ports_one_level`` (200
+orders a port) stays within the bound, and ``r3_four_ports`` has a worst
+acknowledgement of 724 ns.
 
 The cycles of a walker cancel in the queue-order stream, with four
 unresolved, were counted by the engine's state in every cycle, with a copy of
@@ -1190,7 +1200,7 @@ when zero). The port queue is then blocked. The lane waits until the engine has
 retired every live item up to and including the barrier item, then until every
 write queued up to that moment has been granted, and then pulses
 ``barrier_ack`` for one cycle and unblocks the port. Walker cancels are not
-waited for, because they write no word 0. The engine takes the barrier item only when no posted chain
+waited for, because they write no word 0. The engine takes the barrier item only when no posted
 tail update is open, so the writes counted for the barrier include every
 merged write of the items before it.
 

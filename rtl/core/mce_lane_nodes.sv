@@ -394,11 +394,14 @@ module mce_lane_nodes #(
   logic [63:0] rsp_data_q;
   logic        rsp_bad_q;
   logic        rsp_fix;
-  logic        rsp_fix_sel;
+  localparam int FIXES = 3;
+
+  logic [1:0]  rsp_fix_sel;
   logic        rsp_fix_bad;
-  logic [1:0]  fix_valid;
-  logic [1:0][3:0] fix_entry;
-  logic [1:0]  fix_hit;
+  logic [FIXES-1:0] fix_valid;
+  logic [FIXES-1:0][3:0] fix_entry;
+  logic [FIXES-1:0]  fix_hit;
+  logic [1:0]  fix_hit_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,7 +411,7 @@ module mce_lane_nodes #(
       rsp_data_q  <= '0;
       rsp_bad_q   <= 1'b0;
       rsp_fix     <= 1'b0;
-      rsp_fix_sel <= 1'b0;
+      rsp_fix_sel <= '0;
       rsp_fix_bad <= 1'b0;
     end else begin
       rsp_read    <= sram_rsp_valid && !sram_rsp_write;
@@ -417,7 +420,7 @@ module mce_lane_nodes #(
       rsp_data_q  <= sram_rsp_rdata;
       rsp_bad_q   <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable;
       rsp_fix     <= sram_rsp_valid && !sram_rsp_write && !sram_rsp_uncorrectable && fix_hit != '0;
-      rsp_fix_sel <= fix_hit[1];
+      rsp_fix_sel <= fix_hit_index;
       rsp_fix_bad <= sram_rsp_valid && !sram_rsp_write && sram_rsp_uncorrectable && fix_hit != '0;
     end
   end
@@ -425,42 +428,52 @@ module mce_lane_nodes #(
   logic req_live;
   assign req_live = item.live || live_queued != '0;
 
-  // An insert whose chain tail word misses does not wait for it: the new link is kept here and merged into the
-  // word in the cycle its read returns, when its write is queued. Two such updates can be open, because the
-  // chain tail of a session's next insert is on another of its four chains and misses the cache as well. One
-  // fifo place is kept free for each open update's write, lookups of its word wait for it, and a barrier
-  // item is not taken before both.
+  // An insert whose queue tail or chain tail word misses does not wait for it: the new link is kept here and
+  // merged into the word in the cycle its read returns, when its write is queued. Both links sit in bits
+  // [43:24] of their words. Three such updates can be open, because the chain tail of a session's next insert
+  // is on another of its four chains, and inserts spread over a lane's levels find their queue tails cold as
+  // well. One fifo place is kept free for each open update's write, lookups of its word wait for it, and a
+  // barrier item is not taken before all have been written.
   logic        lookup_act;
-  logic [1:0][20:0] fix_addr;
-  logic [1:0][19:0] fix_link;
+  logic [FIXES-1:0][20:0] fix_addr;
+  logic [FIXES-1:0][19:0] fix_link;
   logic        fix_post;
-  logic        fix_free;
-  logic        req_room_any, req_room_fix, req_room_fix2, req_room;
+  logic [1:0]  fix_free;
+  logic [2:0]  fix_open;
+  logic        req_room_any, req_room;
+  logic [FIXES-1:0] req_room_fix;
   logic        lookup_wonly, lookup_post;
-  logic [1:0]  lookup_fix;
+  logic [FIXES-1:0]  lookup_fix;
   logic        fix_done;
   logic        fix_block;
   logic [63:0] rsp_merged;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) fix_hit[k] = fix_valid[k] && track_out == fix_entry[k];
+    fix_hit_index = '0;
+    fix_free      = '0;
+    fix_open      = '0;
+    for (int k = 0; k < FIXES; k++) begin
+      fix_hit[k] = fix_valid[k] && track_out == fix_entry[k];
+      if (fix_hit[k]) fix_hit_index = 2'(k);
+      fix_open = fix_open + 3'(fix_valid[k]);
+    end
+    for (int k = FIXES - 1; k >= 0; k--) if (!fix_valid[k]) fix_free = 2'(k);
+    req_room = req_room_any;
+    for (int n = 0; n < FIXES; n++) if (fix_open == 3'(n + 1)) req_room = req_room_fix[n];
   end
 
   assign fix_post   = lookup_post && !lookup_hit;
   assign fix_done   = rsp_fix && !halted;
-  assign fix_free   = fix_valid[0];
-  assign fix_block  = (fix_valid & lookup_fix) != '0 || (fix_post && fix_valid == 2'b11);
-  assign req_room   = fix_valid == 2'b11 ? req_room_fix2 : fix_valid != '0 ? req_room_fix : req_room_any;
+  assign fix_block  = (fix_valid & lookup_fix) != '0 || (fix_post && fix_valid == '1);
   assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link[rsp_fix_sel], rsp_data_q[23:0]} : rsp_data_q;
 
   // at most one request is queued a cycle, so a fifo that held at most six has room now, and one that held at
-  // most five or four leaves a place for each open update's write as well. the terms of the lookup in flight
-  // are registered beside its compare.
+  // most five, four or three leaves a place for each open update's write as well. the terms of the lookup in
+  // flight are registered beside its compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_room_any  <= 1'b0;
-      req_room_fix  <= 1'b0;
-      req_room_fix2 <= 1'b0;
+      req_room_fix  <= '0;
       lookup_wonly  <= 1'b0;
       lookup_post   <= 1'b0;
       lookup_fix    <= '0;
@@ -470,11 +483,10 @@ module mce_lane_nodes #(
       fix_link      <= '0;
     end else begin
       req_room_any  <= req_count <= 4'd6;
-      req_room_fix  <= req_count <= 4'd5;
-      req_room_fix2 <= req_count <= 4'd4;
+      for (int n = 0; n < FIXES; n++) req_room_fix[n] <= req_count <= 4'(5 - n);
       lookup_wonly  <= !lookup_hint && slot_wonly[lookup_slot];
-      lookup_post   <= !lookup_hint && item.kind == W_INSERT && lookup_slot == 3'(S_CPREV);
-      for (int k = 0; k < 2; k++) lookup_fix[k] <= lookup_match[fix_entry[k]];
+      lookup_post   <= !lookup_hint && item.kind == W_INSERT && (lookup_slot == 3'(S_CPREV) || lookup_slot == 3'(S_QPREV));
+      for (int k = 0; k < FIXES; k++) lookup_fix[k] <= lookup_match[fix_entry[k]];
       if (fix_done) fix_valid[rsp_fix_sel] <= 1'b0;
       if (lookup_act && fix_post) begin
         fix_valid[fix_free] <= 1'b1;
