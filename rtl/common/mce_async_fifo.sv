@@ -29,7 +29,9 @@ module mce_async_fifo #(
   endfunction
 
   // write side
-  assign wr_ready = wr_gray != {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
+  // The pointer is held in reset, so a word offered then would be written to
+  // the RAM and lost.
+  assign wr_ready = wr_rst_n && wr_gray != {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
 
   always_ff @(posedge wr_clk) begin
     if (wr_valid && wr_ready) mem[wr_bin[AW-1:0]] <= wr_data;
