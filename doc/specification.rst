@@ -539,8 +539,10 @@ interval. A session from which nothing has arrived for three intervals is
 killed with reason 5.
 
 A kill of a session that is already killing is ignored. Every logged-in session
-of a port is killed with reason 4 when the port goes down. A logout kills the
-session with reason 7, so no order outlives its login.
+of a port is killed with reason 4 when the port goes down, and the messages
+that arrive while it is down are dropped, so no session logs in on a port that
+is down. A logout kills the session with reason 7, so no order outlives its
+login.
 
 A session killed by link down or a heartbeat lapse is silent. Its records up to
 its barrier in a lane are sequenced and kept in the replay ring like any other,

@@ -31,15 +31,16 @@ in the same way for level updates.
 Messages
 --------
 
-The session unit takes one message at a time from the MAC. It reads the
-session's expected sequence number, token and limit in the cycle after the
-message is taken (a register read of the same tables in that cycle moves the
-message's read to the next cycle), has the notional at the end of the fifth cycle, and acts in
-the sixth. A new order or cancel passes through one output register into its
-lane queue, and the dispatcher offers it to the lane 11 cycles (122 ns) after
-the handshake with the MAC (see Dispatcher). The unit
-takes a message every 7 cycles (12.9 M messages/s against the 1.488 M/s of one
-link).
+The session unit takes one message at a time from the MAC. While ``port_down``
+is high it takes every message that the MAC offers, in any step, and drops it
+without a record. It reads the session's expected sequence number, token and
+limit in the cycle after the message is taken (a register read of the same
+tables in that cycle moves the message's read to the next cycle), has the
+notional at the end of the fifth cycle, and acts in the sixth. A new order or
+cancel passes through one output register into its lane queue, and the
+dispatcher offers it to the lane 11 cycles (122 ns) after the handshake with the
+MAC (see Dispatcher). The unit takes a message every 7 cycles (12.9 M messages/s
+against the 1.488 M/s of one link).
 
 The action is decided from a copy of the session's state that is two cycles old
 when the action is taken. A kill, a walk end or a login that happens while the
@@ -146,7 +147,7 @@ as 0, 1 and 2.
      - kill command for the session (KILL register), reason 3
      - killing
    * - logged in
-     - rising edge of ``port_down``, reason 4
+     - ``port_down`` high, reason 4
      - killing
    * - logged in
      - nothing received for three heartbeat intervals, reason 5
@@ -159,9 +160,12 @@ as 0, 1 and 2.
      - logged out
 
 A kill of a session that is killing or logged out is ignored. Because a logout
-is itself a kill, a logged-out session has no orders to cancel. When several
-kills reach one session in the same cycle, the reason is taken in the order 4,
-3, 5, 7.
+is itself a kill, a logged-out session has no orders to cancel. A port that goes
+down kills all its logged-in sessions in the cycle after ``port_down`` rises. No
+message is taken while it stays down, so a session can be logged in then only by
+a login that was already in the unit, and that session is killed in the cycle
+after its login. When several kills reach one session in the same cycle, the
+reason is taken in the order 4, 3, 5, 7.
 
 Kill sequence
 ~~~~~~~~~~~~~

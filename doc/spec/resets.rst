@@ -349,10 +349,19 @@ a further 9000 cycles (100 us) without a break, so a port returns 110 us
 after its clock and link are back. Every link starts down after a reset.
 
 For an order port, ``port_down`` to the core is the inverse of the declared
-state, and its rising edge kills every session of the port with reason 4.
+state. Its rising edge kills every logged-in session of the port with reason
+4, and while it is high the session unit takes every message from the MAC and
+drops it without a record, so no login is taken while the port is down. A
+login already in the session unit when ``port_down`` rises can still be
+accepted, and the session is then killed with reason 4 in the next cycle.
 The MACs' clock monitors restart with the core, so the link monitor holds
 every link as it is while the core is in reset and for 63 cycles after, and a
 core reset alone never declares a link down.
+
+A frame that arrives while its link is declared down and its receiver already
+runs (after the 10 us of clock and before the 100 us of status) is received,
+checked and counted by the MAC as usual (PORT_RX_GOOD) and its message is
+discarded by the session unit.
 
 Register unit
 -------------

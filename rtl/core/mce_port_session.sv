@@ -493,14 +493,12 @@ module mce_port_session #(
   assign logout_fire = decide_fire && action_q == ACT_LOGOUT;
 
   // kills, with the logout kill taken a cycle after its message was decided
-  logic        down_seen;
-  logic        down_rise;
+  // A port that is down kills every session as soon as it is logged in, which
+  // catches a login that was already in the unit when the port went down.
   logic        logout_kill;
   logic [3:0]  logout_session;
   logic [15:0] raise;
   logic [15:0][2:0] raise_code;
-
-  assign down_rise = port_down && !down_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -517,7 +515,7 @@ module mce_port_session #(
       raise[s]      = 1'b0;
       raise_code[s] = 3'(CX_KILL);
       if (is_logged_in(state[s])) begin
-        if (down_rise) begin
+        if (port_down) begin
           raise[s]      = 1'b1;
           raise_code[s] = 3'(CX_LINK_DOWN);
         end else if (kill_valid && kill_session == {2'(PORT), 4'(s)}) begin
@@ -593,7 +591,8 @@ module mce_port_session #(
   // a walk waits while the session's login journal reads are out, so that it cannot
   // end and overwrite the counts before the completion record of that login is queued
   assign walk_allowed = walk_pending & ~journal_wait & ~completion_due;
-  assign rx_msg_ready    = risk_ready && step == IDLE && !job_chosen;
+  // a message that arrives while the port is down is taken and dropped
+  assign rx_msg_ready    = risk_ready && step == IDLE && !job_chosen || port_down;
 
   // barrier acknowledgements arrive in barrier order from every lane
   // the queue pointers are compared rather than subtracted, because barrier_fire is late
@@ -795,7 +794,7 @@ module mce_port_session #(
         IDLE: begin
           if (completion_push || logout_push || heartbeat_push) begin
             record_valid <= 1'b1;
-          end else if (rx_msg_valid && rx_msg_ready) begin
+          end else if (rx_msg_valid && rx_msg_ready && !port_down) begin
             message <= rx_msg_data;
             step    <= LOOKUP;
           end
@@ -905,14 +904,10 @@ module mce_port_session #(
       heartbeat_pending  <= '0;
       sent_flag          <= '0;
       heard_flag         <= '0;
-      down_seen          <= 1'b0;
       walk_valid         <= 1'b0;
       walk_session       <= '0;
       walk_reason        <= '0;
     end else begin
-      down_seen <= port_down;
-
-
       for (int s = 0; s < 16; s++) begin
         if (visit == 4'(s)) begin
           sent_flag[s]  <= 1'b0;
