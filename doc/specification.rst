@@ -568,7 +568,10 @@ waiting, when the frame holds 64 record places, or when the next record is a
 block and one place is left.
 
 The market data unit takes level updates from the four lanes, stamps the link's
-sequence number and sends them on link 4 in the same way.
+sequence number and sends them on link 4 in the same way. It keeps each update
+until the frame that carried it has been sent in full, and after a transmit
+reset it sends the updates of the frames that were cut again, ahead of newer
+ones and under new sequence numbers.
 
 Shell interfaces
 ================
@@ -602,7 +605,10 @@ Clocks
      - PHY receive clocks
 
 Every domain has a reset asserted asynchronously and released synchronously to
-its clock. A port accepts no transfer while the logic behind it is in reset.
+its clock. In each MAC the logic on clk_core of the receive and transmit paths
+is reset from synchronizers of clk_core instead, so its handshakes with the
+core change only on clk_core edges. A port accepts no transfer while the logic
+behind it is in reset.
 
 Received messages
 -----------------

@@ -68,6 +68,14 @@ themselves are kept by the register unit (Register unit, Frame counters).
      - in, out, in
      - clk_core
      - one 16-byte record, byte 0 in [127:120]
+   * - ``tx_rec_taken``
+     - out
+     - clk_core
+     - one pulse per record that the transmitter took into a frame
+   * - ``tx_running``
+     - out
+     - clk_core
+     - the clk_core half of the transmit reset is released (see Resets)
    * - ``mac_source[47:0]``, ``mac_peer[47:0]``
      - in
      - clk_core
@@ -226,6 +234,14 @@ loaded from them in the preamble, so a change of ``mac_source`` or
 ``mac_peer`` must be made while the link is idle. A frame started within a few
 clk_tx cycles of a change can carry a mix of the two values.
 
+``tx_rec_taken`` is the take as it arrives on clk_core, and bit 3 of
+``frame_event`` marks the end of each frame. Because a frame's first record is
+taken at least 33 byte times after the previous frame's last FCS byte and its
+last record at least 19 byte times before its own, the events of a frame
+reach clk_core in the order in which they happened, so a unit on clk_core can
+count the records of each frame sent in full. The market data packer does so
+(Order ports, Market data packer).
+
 Frame events
 ------------
 
@@ -237,6 +253,13 @@ clock (RX_DV high for one byte before the SFD), so bad events cross as a
 4-bit Gray count, and clk_core gives one pulse per cycle until it has caught
 up. No event is lost, and events of one kind are at least 50 clk_core cycles
 apart at ``frame_event`` except those of bad frames.
+
+The sent event is raised while ``tx_data`` holds the last FCS byte, so the
+event register and the ODDRX1F cells take the event and the byte at the same
+clk_tx edge. A transmit reset cuts a frame whose last byte has not been taken
+and leaves the event of one whose last byte has, because the sent and taken
+crossings are reset by the core reset alone (see Resets). A frame is therefore
+counted exactly when its last FCS byte leaves the pins.
 
 .. list-table:: Frame events
    :header-rows: 1
@@ -255,18 +278,43 @@ apart at ``frame_event`` except those of bad frames.
 Resets
 ------
 
-A reset request is asserted asynchronously and released through
-``mce_reset_sync`` in each domain that it affects. A receive or transmit reset
-also resets the clk_core side of its crossing, and a core reset resets both far
-sides, so the pointers and event counts of each crossing always restart
-together. A far side whose clock is stopped stays in reset until the clock
-returns, and its crossing reads empty to clk_core meanwhile.
+The receive and transmit resets each have a clk_core half, which resets the
+MAC's clk_core logic. The request (``rx_rst_n`` or ``tx_rst_n``) passes through
+a two-stage synchronizer of clk_core whose flip-flops only the core reset
+clears, and the half is the synchronizer's output. It is therefore asserted and
+released on clk_core edges, one to three cycles after the request, so
+``rx_msg_valid``, ``rx_msg_data``, ``tx_rec_ready``, ``tx_rec_taken`` and
+``frame_event`` change only on clk_core edges and a unit on clk_core takes a
+transfer whole or not at all. ``tx_running`` comes from a twin of the transmit
+synchronizer, so that no net is both a reset and data.
+
+The far sides are reset through ``mce_reset_sync`` of their own clock. The
+receiver's reset is the clk_core half, so the receiver enters reset with it
+and leaves it three receive clocks after it. The transmitter's reset is
+asserted by the request at once and released only after the clk_core half,
+because a transmitter running while the clk_core half is in reset would see
+the record toggle fall and take the held record again. In both directions the
+two sides of each crossing are in reset together before either is released, so
+the pointers and toggles restart together, and a core reset resets both far
+sides through the clk_core halves. A far side whose clock is stopped stays in
+reset until the clock returns, and its crossing reads empty to clk_core
+meanwhile.
+
+The record taken and frame sent crossings are reset by the core reset alone,
+in clk_tx through a reset synchronizer of the core reset. An event that is in
+such a crossing when a transmit reset comes therefore still arrives, and the
+crossing never sees its count restart on one side only. A transmit reset lasts
+far longer than the crossing, because RESET bit 7 is held for at least one SPI
+frame and a PLL B that has lost lock is not taken as locked for 41 us.
 
 The transmit reset request is one register bit for all five links, so the
-transmit side synchronizers of the five MACs have the same input. Their stages
-are FD1S3DX cells (``mce_reset_sync`` with ``CELLS`` set), because synthesis
-merges identical flip-flops into one, which would leave one synchronizer
-driving the transmit logic on both sides of the die. Each MAC keeps its own.
+synchronizers that take it in the five MACs (the transmitter's reset
+synchronizer, the clk_core half and its twin) have the same inputs, as have the
+clk_tx synchronizers of the core reset for the event crossings. Their stages
+are FD1S3DX cells (``CELLS`` set in ``mce_reset_sync`` and ``mce_sync``),
+because synthesis merges identical flip-flops into one, which would leave one
+synchronizer driving the logic of MACs on both sides of the die. Each MAC
+keeps its own.
 
 .. list-table:: Reset effects
    :header-rows: 1
@@ -278,9 +326,10 @@ driving the transmit logic on both sides of the die. Each MAC keeps its own.
        are lost, ``rx_msg_valid`` low until released in both domains,
        transmitter unaffected
    * - ``tx_rst_n``
-     - frame in progress cut, the held record lost, ``tx_rec_ready`` low
-       until released in both domains, 12 idle bytes before the next frame,
-       receiver unaffected
+     - frame in progress cut, the held record lost, ``tx_rec_ready`` and
+       ``tx_running`` low while the clk_core half is in reset, the events of
+       records taken and frames sent before the reset still given, 12 idle
+       bytes before the next frame, receiver unaffected
    * - ``core_rst_n``
      - everything above, ``rx_clock_alive`` and ``link_up`` low until
        activity is seen again (the register unit clears the counters)
@@ -492,7 +541,16 @@ Clock crossings
      - clk_core
      - clk_tx
      - quasi-static, two flip-flops per bit
-   * - reset requests
+   * - transmit reset request (``tx_rst_n``)
+     - clk_tx
+     - clk_core
+     - two FD1S3DX (``mce_sync`` with ``CELLS``), and a twin for
+       ``tx_running``
+   * - receive reset request (``rx_rst_n``)
+     - clk_core
+     - clk_core
+     - two flip-flops (``mce_sync``)
+   * - other reset requests, clk_core halves into the far sides
      - any
      - each domain
      - ``mce_reset_sync``

@@ -674,8 +674,31 @@ The packer takes level updates from the four lanes in round-robin order and
 formats each as a REC_LEVEL record (byte 2 the side, bytes 8 and 9 the
 instrument, 10 and 11 the price, 12 to 15 the level total) with the link's
 sequence number, which starts at 1 after a reset and advances by one per record.
-It holds one record and takes the next update only when the MAC has room, so
-updates wait in the lanes, where they stay conflated.
+It holds one update at a time and takes the next only when the MAC has room,
+so updates wait in the lanes, where they stay conflated.
+
+The lane clears a level's dirty bit when it reads the level's total, so the
+packer keeps every update that it takes until it is known to be on the wire.
+Each update is written to a ring of 128 updates (57 bits each, 2 EBR) and
+offered to the MAC from there, in the third cycle after it is taken. Three
+pointers divide the ring: updates confirmed, updates handed to the MAC, and
+updates taken. The packer counts ``tx_rec_taken`` pulses of link 4 and, at each
+frame sent event (``frame_event[3]`` of link 4), confirms as many updates as the
+frame's records, because the events of one frame arrive in order (MAC,
+Transmit). A frame holds at most 64 records, and the MAC's record register, the
+packer's output register and the ring one more each, so in normal operation no
+more than 67 updates are unconfirmed and the ring never fills. If it did, the
+packer would take no update until a frame is confirmed.
+
+While the MAC's clk_core half of the transmit reset is asserted (``tx_running``
+low), the packer takes nothing and drops the record that it holds. When the
+reset ends, it moves the send pointer back to the oldest unconfirmed update
+and sends the ring from there, with new sequence numbers, before it takes an
+update from a lane again. Every update of a frame that was cut, or that never
+reached a frame, is therefore sent after the reset, ahead of any newer update,
+and the numbers that the cut frames carried are skipped. An update that was
+sent in full before the reset is not sent again, because its frame's sent
+event crosses under the core reset alone and has arrived before the reset ends.
 
 Resets
 ------
@@ -692,7 +715,8 @@ A reset of a MAC's clk_tx domain keeps ``tx_rec_ready`` low and leaves the port
 running. The report unit keeps offering its best waiting record, which the MAC
 takes in the first cycle after the reset in which ``tx_rec_ready`` is high.
 Records taken by the MAC before the reset and lost in its FIFO stay in the ring
-and can be replayed.
+and can be replayed. The market data packer sends again the updates that the
+reset lost (see Market data packer).
 
 Area
 ----

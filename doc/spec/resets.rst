@@ -72,7 +72,10 @@ Resets
 ------
 
 Every domain reset is asserted asynchronously and released by a three-stage
-synchronizer in its own clock. A PLL counts as locked when its LOCK output
+synchronizer in its own clock. The exceptions are the clk_core halves of the
+receive and transmit resets in each MAC, which are asserted and released on
+clk_core edges, so that the clk_core units that sample a MAC's handshake see it
+change only on their own clock (see MAC, Resets). A PLL counts as locked when its LOCK output
 has been high for 1024 clk_ref cycles (41 us) and each of its outputs has
 toggled within the last 64 clk_ref cycles (2.6 us). The locked state is one
 clk_ref register per PLL. LOCK going low also clears that register
@@ -110,9 +113,10 @@ Each counter's reset is released by its own three-stage synchronizer.
      - control reset, RESET bit 0, sram reset
      - core, MAC core sides, SRAM controller request side
    * - tx
-     - clk_tx
+     - clk_tx, clk_core
      - control reset, PLL B not locked, RESET bit 7
-     - MAC transmitters
+     - MAC transmitters, and the MACs' clk_core logic of the transmit path
+       through a synchronizer (released by the MAC)
    * - rx[n]
      - rx_clk[n], clk_core
      - control reset, RESET bit 2 + n, link monitor
@@ -137,7 +141,8 @@ for as long as it is set.
 
 No port accepts a transfer while the logic behind it is in reset. The MACs
 deliver no message while their receive side or the core is in reset and hold
-``tx_rec_ready`` low while the transmit side is in reset. The register unit
+``tx_rec_ready`` low while the clk_core half of the transmit reset is
+asserted, which covers the time that the transmitter is in reset. The register unit
 forwards no access to the core or the SRAM controller while the core is in
 reset (see Register unit).
 
@@ -169,7 +174,11 @@ Reset of one domain
      - unchanged, matching goes on until back-pressure stops it
      - unchanged, but no record leaves while the bit is set
      - frames being sent are cut short and records wait in the report units.
-       A long hold fills them and stalls the lanes. Receiving goes on.
+       A long hold fills them and stalls the lanes. Receiving goes on. After
+       the reset, link 4 first sends again every level update of the frames
+       that were not sent in full, in their order and under new sequence
+       numbers, and then the newer updates. The numbers of the cut frames are
+       not sent.
    * - rx of link n (RESET bit 2 + n)
      - unchanged
      - for an order port, its sessions are killed with reason 4 (link down)
@@ -240,6 +249,20 @@ carries a level that is quasi-static or changes at most once in many cycles.
    * - clk_tx
      - clk_core
      - transmit reset into the MAC core sides
+     - synchronizer of two FD1S3DX cells in each MAC, cleared by the core reset
+       alone, whose output resets the MAC's clk_core logic and so is asserted
+       and released on clk_core edges, and a twin synchronizer for use as data
+     - none
+   * - clk_core
+     - clk_core
+     - receive reset into the MAC core sides
+     - synchronizer in each MAC, cleared by the core reset alone, whose output
+       resets the MAC's clk_core logic and so is asserted and released on
+       clk_core edges
+     - none
+   * - clk_core
+     - clk_tx, MAC receivers
+     - clk_core halves of the MAC resets into the transmitter and receiver
      - asynchronous assertion, synchronized release
      - none
    * - clk_sram
@@ -297,7 +320,7 @@ carries a level that is quasi-static or changes at most once in many cycles.
    * - clk_tx
      - clk_core
      - record taken and frame sent events
-     - toggle through a synchronizer
+     - toggle through a synchronizer, both sides reset by the core reset alone
      - skew 8.0
    * - clk_core
      - clk_tx

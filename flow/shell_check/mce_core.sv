@@ -14,6 +14,9 @@ module mce_core #(
   output logic              md_rec_valid,
   input  logic              md_rec_ready,
   output logic [127:0]      md_rec_data,
+  input  logic              md_rec_taken,
+  input  logic              md_frame_sent,
+  input  logic              md_tx_running,
   input  logic [3:0]        port_down,
   input  logic              kill_valid,
   input  logic [5:0]        kill_session,
@@ -42,7 +45,8 @@ module mce_core #(
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) mix <= '0;
-    else mix <= {mix[126:0], ^{rx_msg_valid, rx_msg_data, tx_rec_ready, md_rec_ready, port_down,
+    else mix <= {mix[126:0], ^{rx_msg_valid, rx_msg_data, tx_rec_ready, md_rec_ready, md_rec_taken,
+                               md_frame_sent, md_tx_running, port_down,
                                kill_valid, kill_session, heartbeat_us, sram_req_ready, sram_rsp_valid,
                                sram_rsp_write, sram_rsp_rdata, sram_rsp_corrected,
                                sram_rsp_uncorrectable, VARIANT}};

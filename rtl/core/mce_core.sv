@@ -13,6 +13,9 @@ module mce_core #(
   output logic                  md_rec_valid,
   input  logic                  md_rec_ready,
   output logic [127:0]          md_rec_data,
+  input  logic                  md_rec_taken,
+  input  logic                  md_frame_sent,
+  input  logic                  md_tx_running,
 
   input  logic [3:0]            port_down,
   input  logic                  kill_valid,
@@ -280,7 +283,10 @@ module mce_core #(
     .md_data      (md_data),
     .md_rec_valid (md_rec_valid),
     .md_rec_ready (md_rec_ready),
-    .md_rec_data  (md_rec_data)
+    .md_rec_data  (md_rec_data),
+    .rec_taken    (md_rec_taken),
+    .frame_sent   (md_frame_sent),
+    .tx_running   (md_tx_running)
   );
 
   // walkers

@@ -20,6 +20,8 @@ module mce_mac #(
   input  logic         tx_rec_valid,
   output logic         tx_rec_ready,
   input  logic [127:0] tx_rec_data,
+  output logic         tx_rec_taken,
+  output logic         tx_running,
   input  logic [47:0]  mac_source,
   input  logic [47:0]  mac_peer,
   output logic         link_up,
@@ -35,15 +37,31 @@ module mce_mac #(
   assign rx_clk = rgmii_rxc;
 
   // domain resets
-  // A receive or transmit reset also resets the core side of its crossing,
-  // and a core reset resets both far sides, so the pointers always restart
-  // together. The far side may stay in reset while its clock is stopped.
-  logic rx_side_rst_n, rx_core_rst_n, tx_side_rst_n, tx_core_rst_n;
+  // The core halves of the receive and transmit resets come from
+  // synchronizers of clk_core that only the core reset clears, so every ready,
+  // valid and event signal towards the core changes on clk_core edges. The
+  // receiver follows its core half into reset and out of it. The transmitter
+  // enters reset at once and leaves it only after its core half, because a
+  // transmitter running while the core half is in reset would take the held
+  // record again. Either way both sides of each crossing are in reset together
+  // before either is released. A far side stays in reset while its clock is
+  // stopped.
+  logic rx_side_rst_n, rx_core_rst_n, tx_side_rst_n, tx_core_rst_n, tx_event_rst_n;
 
-  mce_reset_sync rst_rx_side (.clk(rx_clk), .rst_in_n(rx_rst_n && core_rst_n), .rst_out_n(rx_side_rst_n));
-  mce_reset_sync rst_rx_core (.clk(clk_core), .rst_in_n(rx_rst_n && core_rst_n), .rst_out_n(rx_core_rst_n));
-  mce_reset_sync #(.CELLS(1)) rst_tx_side (.clk(clk_tx), .rst_in_n(tx_rst_n && core_rst_n), .rst_out_n(tx_side_rst_n));
-  mce_reset_sync #(.CELLS(1)) rst_tx_core (.clk(clk_core), .rst_in_n(tx_rst_n && core_rst_n), .rst_out_n(tx_core_rst_n));
+  mce_sync sync_rx_reset (.clk(clk_core), .rst_n(core_rst_n), .d(rx_rst_n), .q(rx_core_rst_n));
+  mce_sync #(.CELLS(1)) sync_tx_reset (.clk(clk_core), .rst_n(core_rst_n), .d(tx_rst_n), .q(tx_core_rst_n));
+
+  // twin of the transmit reset's core half for use as data
+  mce_sync #(.CELLS(1)) sync_tx_running (.clk(clk_core), .rst_n(core_rst_n), .d(tx_rst_n), .q(tx_running));
+
+  mce_reset_sync rst_rx_side (.clk(rx_clk), .rst_in_n(rx_core_rst_n), .rst_out_n(rx_side_rst_n));
+  mce_reset_sync #(.CELLS(1)) rst_tx_side (.clk(clk_tx), .rst_in_n(tx_rst_n && tx_core_rst_n), .rst_out_n(tx_side_rst_n));
+
+  // The events of the transmitter cross under the core reset alone, so that
+  // a record taken or a frame sent just ahead of a transmit reset is still
+  // reported. A transmit reset lasts microseconds, far longer than the
+  // crossing.
+  mce_reset_sync #(.CELLS(1)) rst_tx_event (.clk(clk_tx), .rst_in_n(core_rst_n), .rst_out_n(tx_event_rst_n));
 
   // receive pins
   logic [4:0] rx_pin, rx_delayed, rx_rise, rx_fall;
@@ -161,11 +179,12 @@ module mce_mac #(
   end
 
   mce_mac_event #(.BITS(1)) event_taken (
-    .src_clk(clk_tx), .src_rst_n(tx_side_rst_n), .event_in(rec_taken),
-    .dst_clk(clk_core), .dst_rst_n(tx_core_rst_n), .event_out(taken_at_core)
+    .src_clk(clk_tx), .src_rst_n(tx_event_rst_n), .event_in(rec_taken),
+    .dst_clk(clk_core), .dst_rst_n(core_rst_n), .event_out(taken_at_core)
   );
 
   assign tx_rec_ready = tx_core_rst_n && !record_waiting;
+  assign tx_rec_taken = taken_at_core;
 
   // Addresses are quasi-static register values, so each bit is synchronized
   // alone and the header is loaded from them at the start of a frame.
@@ -213,8 +232,8 @@ module mce_mac #(
   );
 
   mce_mac_event #(.BITS(1)) event_sent (
-    .src_clk(clk_tx), .src_rst_n(tx_side_rst_n), .event_in(frame_sent),
-    .dst_clk(clk_core), .dst_rst_n(tx_core_rst_n), .event_out(frame_event[3])
+    .src_clk(clk_tx), .src_rst_n(tx_event_rst_n), .event_in(frame_sent),
+    .dst_clk(clk_core), .dst_rst_n(core_rst_n), .event_out(frame_event[3])
   );
 
 endmodule

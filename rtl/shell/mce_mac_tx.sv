@@ -35,7 +35,7 @@ module mce_mac_tx (
   logic [7:0]   byte_out, byte_staged;
   logic         staged_en, staged_crc, staged_fcs;
   logic [31:0]  crc, crc_next;
-  logic         header_end, record_end, take;
+  logic         header_end, record_end, take, fcs_end;
   logic         second_due, block_head;
 
   // byte chosen this cycle, on the wire two cycles later
@@ -68,9 +68,9 @@ module mce_mac_tx (
       records     <= '0;
       payload     <= '0;
       header      <= '0;
-      frame_sent  <= 1'b0;
+      fcs_end     <= 1'b0;
     end else begin
-      frame_sent  <= 1'b0;
+      fcs_end     <= 1'b0;
       index       <= index + 1'b1;
       header_end  <= state == TX_HEADER && index == 4'd12;
       record_end  <= state == TX_RECORD && index == 4'd14;
@@ -130,7 +130,7 @@ module mce_mac_tx (
           if (index == 4'd3) begin
             state      <= TX_GAP;
             index      <= '0;
-            frame_sent <= 1'b1;
+            fcs_end    <= 1'b1;
           end
         end
 
@@ -164,6 +164,7 @@ module mce_mac_tx (
       staged_crc  <= 1'b0;
       staged_fcs  <= 1'b0;
       crc         <= '1;
+      frame_sent  <= 1'b0;
       tx_en       <= 1'b0;
       tx_data     <= 8'h00;
     end else begin
@@ -176,8 +177,13 @@ module mce_mac_tx (
       else if (staged_fcs) crc <= crc >> 8;
       else crc <= '1;
 
-      tx_en   <= staged_en;
-      tx_data <= staged_fcs ? ~crc[7:0] : byte_staged;
+      tx_en      <= staged_en;
+      tx_data    <= staged_fcs ? ~crc[7:0] : byte_staged;
+
+      // The sent event is raised while tx_data holds the last FCS byte, so the
+      // event register and the output cells take the two at the same edge and
+      // a transmit reset between edges cuts both or neither.
+      frame_sent <= fcs_end;
     end
   end
 

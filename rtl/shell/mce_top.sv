@@ -196,11 +196,13 @@ module mce_top #(
   logic [3:0][127:0] tx_rec_data;
   logic              md_rec_valid, md_rec_ready;
   logic [127:0]      md_rec_data;
+  logic              md_rec_taken, md_tx_running;
 
   logic [4:0]        link_rx_valid, link_rx_ready;
   logic [4:0][255:0] link_rx_data;
   logic [4:0]        link_tx_valid, link_tx_ready;
   logic [4:0][127:0] link_tx_data;
+  logic [4:0]        link_tx_taken, link_tx_running;
 
   assign rx_msg_valid        = link_rx_valid[3:0];
   assign rx_msg_data         = link_rx_data[3:0];
@@ -209,9 +211,12 @@ module mce_top #(
   assign link_tx_data        = {md_rec_data, tx_rec_data};
   assign tx_rec_ready        = link_tx_ready[3:0];
   assign md_rec_ready        = link_tx_ready[4];
+  assign md_rec_taken        = link_tx_taken[4];
+  assign md_tx_running       = link_tx_running[4];
 
-  logic unused_md_rx;
-  assign unused_md_rx = link_rx_valid[4] | ^link_rx_data[4];
+  logic unused_md_rx, unused_order_tx;
+  assign unused_md_rx    = link_rx_valid[4] | ^link_rx_data[4];
+  assign unused_order_tx = ^{link_tx_taken[3:0], link_tx_running[3:0]};
 
   for (genvar n = 0; n < 5; n++) begin : g_link
     mce_mac #(.ORDER_PORT(n != 4)) u_mac (
@@ -232,6 +237,8 @@ module mce_top #(
       .tx_rec_valid   (link_tx_valid[n]),
       .tx_rec_ready   (link_tx_ready[n]),
       .tx_rec_data    (link_tx_data[n]),
+      .tx_rec_taken   (link_tx_taken[n]),
+      .tx_running     (link_tx_running[n]),
       .mac_source     (mac_source[n]),
       .mac_peer       (mac_peer[n]),
       .link_up        (link_up[n]),
@@ -294,6 +301,9 @@ module mce_top #(
     .md_rec_valid           (md_rec_valid),
     .md_rec_ready           (md_rec_ready),
     .md_rec_data            (md_rec_data),
+    .md_rec_taken           (md_rec_taken),
+    .md_frame_sent          (frame_event[4][3]),
+    .md_tx_running          (md_tx_running),
     .port_down              (port_down),
     .kill_valid             (kill_valid),
     .kill_session           (kill_session),

@@ -74,7 +74,8 @@ module tb_port;
   mce_mdpack #(.VARIANT("A")) u_mdpack (
     .clk(clk), .rst_n(rst_n),
     .md_valid(md_valid), .md_ready(md_ready), .md_data(md_data),
-    .md_rec_valid(md_rec_valid), .md_rec_ready(md_rec_ready), .md_rec_data(md_rec_data)
+    .md_rec_valid(md_rec_valid), .md_rec_ready(md_rec_ready), .md_rec_data(md_rec_data),
+    .rec_taken(1'b0), .frame_sent(1'b0), .tx_running(1'b1)
   );
 
   // check bookkeeping
