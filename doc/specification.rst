@@ -542,8 +542,10 @@ interval. A session from which nothing has arrived for three intervals is
 killed with reason 5.
 
 A kill of a session that is already killing is ignored. Every logged-in session
-of a port is killed with reason 4 when the port goes down. A logout kills the
-session with reason 7, so no order outlives its login.
+of a port is killed with reason 4 when the port goes down, and the messages
+that arrive while it is down are dropped, so no session logs in on a port that
+is down. A logout kills the session with reason 7, so no order outlives its
+login.
 
 A session killed by link down or a heartbeat lapse is silent. Its records up to
 its barrier in a lane are sequenced and kept in the replay ring like any other,
@@ -569,7 +571,10 @@ waiting, when the frame holds 64 record places, or when the next record is a
 block and one place is left.
 
 The market data unit takes level updates from the four lanes, stamps the link's
-sequence number and sends them on link 4 in the same way.
+sequence number and sends them on link 4 in the same way. It keeps each update
+until the frame that carried it has been sent in full, and after a transmit
+reset it sends the updates of the frames that were cut again, ahead of newer
+ones and under new sequence numbers.
 
 Shell interfaces
 ================
@@ -603,7 +608,10 @@ Clocks
      - PHY receive clocks
 
 Every domain has a reset asserted asynchronously and released synchronously to
-its clock. A port accepts no transfer while the logic behind it is in reset.
+its clock. In each MAC the logic on clk_core of the receive and transmit paths
+is reset from synchronizers of clk_core instead, so its handshakes with the
+core change only on clk_core edges. A port accepts no transfer while the logic
+behind it is in reset.
 
 Received messages
 -----------------
