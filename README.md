@@ -140,75 +140,74 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    (runs/2026-12-21-full-load-engine.rst). Rates and budgets derives a kill
    by command whose port carries the fills of three loaded ports at 7.1 ms
    with walk cancel blocks; that derivation has no run yet.
-6. `walker_meets` fails in both variants on its latency bound alone: a
-   crossing order waits behind the holds that the walk's walker cancels take
-   on its instrument, and the port's next orders, which rest, are
-   acknowledged after up to 8,547 ns against 1.5 us (eight orders over it, at
-   7b82e63). Its walk and logout expectations, the checker, the model and the
-   integrity walk pass. The full-load runs keep other sessions within 1 us
-   (0.864 us in the short `lost_cancel`), so the wait shows only when one
-   port's crossing orders meet the walk on one instrument. It is a known miss
-   of that bound, listed at 8.6 us.
-7. The lost-port runs (512K orders, 60 ms, new orders and the cancel-heavy
+6. The lost-port runs (512K orders, 60 ms, new orders and the cancel-heavy
    mix of review row R23) have not been run at full size: building their book
    at the pins takes about seven hours a pair. They are derived at 41.4 to
    51.8 ms in Rates and budgets, which assumed the earlier engine. Their short
    versions (512 orders) declare the port down after 1.46 us and pass every
    limit.
-8. Variant B's group totals (review row R22) were built and left out because
+7. Variant B's group totals (review row R22) were built and left out because
    they cost 7,167 logic cells that variant B does not have
-   (runs/2026-12-21-group-totals-attempt.rst), so a 128-level sweep takes a
-   commit cycle a level and waits for work queue room; `r22_sweep_b`
-   acknowledges the resting orders behind it after up to 68.4 us (at
-   7b82e63) and is a known miss of that bound alone, listed at 69 us.
-9. Variant B's pro-rata pass costs about one SRAM round trip per order
+   (runs/2026-12-21-group-totals-attempt.rst), so a 128-level sweep holds the
+   commit for a cycle a level; `r22_sweep_b` acknowledges the resting orders
+   behind it after up to 2,145 ns (the work queue no longer stops it, 68.4 us
+   before) and is a known miss of that bound alone, listed at 2.2 us.
+8. Variant B's pro-rata pass costs about one SRAM round trip per order
    (about 105 us for 200 one-lot orders against the 13.5 us of the first
    budget), and under a stream of pro-rata aggressors on deep levels crossing
    orders wait up to 215 us (`line_rate` in variant B); resting orders stayed
    within 700 ns.
-10. `walk_blocks_frame` fails in both variants on its frame-end expectation
+9. `walk_blocks_frame` fails in both variants on its frame-end expectation
    alone: its sweeps' fills leave ahead of the walker cancels, so its blocks
    go out in frames that are not full and none meets a frame's 63rd place.
    `walk_blocks_own_link` shows that frame end instead. Its walk, block,
    cancel and fill expectations pass (at 7b82e63), and it is a known miss of
    that expectation.
-11. A quarantined node (an uncorrectable chain word) stays resting, and a
-    later client cancel or a fill that empties it reads the bad word and stops
-    the lane until a core reset (review row R25). The mark that prevents this
-    belongs to the replacement engine.
-12. One aggressor whose fills wait for a slow port's report queue stops the
-    lane's admission for every port once 26 more items have queued (review
-    row R26); a saturated lane also makes its ports drop frames at their
-    receive buffers, which a gateway sees as a sequence gap (2,500 orders
-    per port sent back to back into one lane lost one message).
-13. A second walker cancel of a node already on the journal puts it on the
+10. A quarantined node (an uncorrectable chain word) stays resting. A later
+    client cancel of it is rejected with reason 8 when its own word is bad, but
+    a fill that empties it reads the bad word and stops the lane until a core
+    reset (review row R25). The mark that prevents this belongs to the
+    replacement engine.
+11. One aggressor whose fills wait for a slow port's report queue stops the
+    lane's admission for every port once the work queue holds 506 items
+    (review row R26, 26 before the queue took 512). Four ports at line rate
+    into one lane, on one level or spread over its levels, are acknowledged
+    within 822 ns for 1,200 orders each (`four_ports_long`); a saturated lane
+    made its ports drop frames at their receive buffers before the engine
+    posted its tail updates, and no longer load has been run since.
+12. A second walker cancel of a node already on the journal puts it on the
     journal again and adjusts the level total again. The walker never sends
     one, and the specification does not make it a fault.
-14. The acknowledgement path is derived at 1,411 ns against 1.5 us, and at
+13. The acknowledgement path is derived at 1,411 ns against 1.5 us, and at
     1,439 ns behind a walk cancel block (Order ports, Acknowledgement
     latency); the testbench measures at most 1,027 ns (`r6_fanin`).
-15. The lane and the port are over the requirements' LUT estimates, so
+14. The lane and the port are over the requirements' LUT estimates, so
     `tests/unit/port/timing.sh` fails its 4,300-cell limit.
-16. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
+15. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
     data sheet figures; nextpnr gives the global clock network no delay, so no
     tool checks the receive window.
-17. After a core reset each lane clears its tables for 4096 cycles (45.5 us)
+16. After a core reset each lane clears its tables for 4096 cycles (45.5 us)
     and takes nothing meanwhile.
-18. The lane pipeline model no longer explores within its five-minute
+17. The lane pipeline model no longer explores within its five-minute
     budget: with the node engine's hints it passed in 419 s with four
     threads (10,657,863 states), and its quarantine and parked-chase settings
     in 912 and 950 s, while `make model` at its two threads ran out of time on
     all three and on planted bug 18 (runs/models.rst).
-19. The planted faults of the lane, port and walker unit testbenches
+18. The planted faults of the lane, port and walker unit testbenches
     (`tests/unit/lane/plant.sh`, `tests/unit/port/planted.py`,
     `tests/unit/walker/plant.sh`) and of the reference model
     (`model/ref/mutants.sh`) run by hand, not in CI, and `make tb-planted`
     does not catch its two SRAM capture faults (`sram_capture_early`,
     `sram_capture_late`).
-20. The clk_core sides of the transmit and receive resets are reset
-    synchronizers that the transmit reset (PLL B, RESET bit 7), RESET bits
-    2 to 6 and the link monitor clear through their asynchronous clears, so
-    `tx_rec_ready`, `md_rec_ready` and `msg_valid` change between clk_core
-    edges and a record or message can be taken in part. `make resets`
-    reports 153 reset and 209 data rows in each variant, and the check is a
-    known miss.
+19. A crossing order that meets a hold waits in its lane's waiting queue of 16
+    orders. With the queue full it waits unacknowledged at the head of its
+    port queue, and the port waits with it, as every held order did before;
+    no case fills the queue.
+20. The lane pipeline model opens one posted tail update and posts only the
+    chain tail, and it has no waiting queue, so the engine's three open updates,
+    its posted queue tail and the waiting queue are checked by simulation only.
+21. A transmit reset that lands within routing skew of a clk_tx edge that
+    captures a frame's last byte can still split the frame-sent event from the
+    byte, and while PLL B is unlocked the clk_tx sources of the event crossings
+    are not held in reset (runs/2026-12-22-shell-resets.rst). Nothing times
+    these paths.
