@@ -427,7 +427,9 @@ the RAM of a FIFO, the synchronizer of held data, or the synchronizer itself.
 The release also runs the check on ``flow/crossings_plant.sv``, a small
 design with a Gray-coded FIFO, held data, a synchronized level and a reset
 synchronizer between two clocks, placed and routed out of context with the
-two clocks at 100 MHz and 125 MHz. Built as it is, every crossing must pass.
+two clocks at 100 MHz and 125 MHz. Its FIFO is the design's own
+``mce_async_fifo`` with 16 words. That FIFO holds ``DEPTH`` words, and its
+``wr_ready`` is low while it is full or while its write side is in reset. Built as it is, every crossing must pass.
 Built with ``PLANT`` defined, it samples a register of one clock directly in
 the other, and the check must fail on exactly that row.
 
