@@ -694,7 +694,9 @@ While the MAC's clk_core half of the transmit reset is asserted (``tx_running``
 low), the packer takes nothing and drops the record that it holds. When the
 reset ends, it moves the send pointer back to the oldest unconfirmed update
 and sends the ring from there, with new sequence numbers, before it takes an
-update from a lane again. Every update of a frame that was cut, or that never
+update from a lane again. The update read from the ring before the reset is
+not sent in the cycle in which the pointer moves back, so each update of the
+ring leaves once, in the ring's order. Every update of a frame that was cut, or that never
 reached a frame, is therefore sent after the reset, ahead of any newer update,
 and the numbers that the cut frames carried are skipped. An update that was
 sent in full before the reset is not sent again, because its frame's sent

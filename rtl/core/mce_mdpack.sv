@@ -59,7 +59,8 @@ module mce_mdpack #(
   // One update is in hand at a time and the next is taken only when the mac
   // has room, so updates wait in the lanes, where they stay conflated.
   assign take   = running && tx_running && pick_found && !unsent && !full && out_free;
-  assign load   = tx_running && fetched && out_free;
+  // the update fetched before a reset is not loaded as the send pointer moves back
+  assign load   = tx_running && fetched && out_free && !rewind;
   assign chosen = md_data[pick];
 
   always_comb begin
