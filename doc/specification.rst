@@ -497,10 +497,10 @@ Kill barrier and walker interface
 ---------------------------------
 
 A barrier marker for session ``s`` carries the kill reason in bits [2:0] of its client reference field (3 when they are zero). It is admitted from the port queue in order. The
-lane marks ``s`` killing in its session table, stops admitting anything behind
-the marker in that port queue until the barrier is acknowledged, waits until
-every live item admitted before the marker has retired and every SRAM write of
-those items has been granted, and then acknowledges the barrier. For a kill with reason 4 or 5 the lane then sends no record of the session and keeps its fills on the journal. The lane answers each walker cancel with its outcome (cancelled, retired as filled, or fault), and the walker counts the cancelled and traded orders and hands the counts to the port at the end of the walk, which reports them in the completion record.
+lane marks ``s`` killing in its session table, goes on admitting the port's
+later operations, waits until every live item admitted before the marker has
+retired and every SRAM write of those items has been granted, and then
+acknowledges the barrier. For a kill with reason 4 or 5 the lane then sends no record of the session and keeps its fills on the journal. The lane answers each walker cancel with its outcome (cancelled, retired as filled, or fault), and the walker counts the cancelled and traded orders and hands the counts to the port at the end of the walk, which reports them in the completion record.
 
 At login, a journal read (lane operation 3) sends an execution summary for each journal node of the session in the lane and frees the node. A walker cancel names the node, its level address, tag and session. If the
 node is resting, its quantity leaves the level total at commit (see Holds), it

@@ -383,6 +383,11 @@ in the Mass-cancel walkers section defines it.
      - 0
      - walker cancels take no hold, and a crossing order that meets a client
        cancel's hold is acknowledged at once
+   * - barrier markers
+     - 11 ns
+     - the kill's marker takes one issue cycle in each lane, and the port's
+       later operations are admitted behind it without waiting for its
+       acknowledgement
    * - compute unit
      - 56 ns
      - one walker span of at most 5 cycles already running when a live item

@@ -110,7 +110,7 @@ Issue priority
    * - 5
      - four port queues, round robin
      - no aggressor walking, no band move pending, port not waiting on a
-       barrier or a hold, at least 7 free entries in the port's report
+       hold, at least 7 free entries in the port's report
        queue, work queue has room. While a port has an order in the waiting
        queue, only its new orders are taken.
    * - 6
@@ -1196,11 +1196,18 @@ only when that many writes have been granted on each port. The tag offered with 
 
 A barrier marker commits in stage 2 and queues a barrier item carrying the
 session and its kill reason, taken from ``client_ref[2:0]`` of the marker (3
-when zero). The port queue is then blocked. The lane waits until the engine has
+when zero). The port's later operations are admitted behind it at once, so a
+kill delays the other sessions of the port only by the marker's own issue
+cycle. Each port has one barrier target. The lane waits until the engine has
 retired every live item up to and including the barrier item, then until every
 write queued up to that moment has been granted, and then pulses
-``barrier_ack`` for one cycle and unblocks the port. Walker cancels are not
-waited for, because they write no word 0. The engine takes the barrier item only when no posted
+``barrier_ack`` for one cycle. A marker of the same port that commits before
+then moves the target to its own item and is counted with it, and the lane
+pulses ``barrier_ack`` once per counted marker, one a cycle, when the newest
+one is done. The older markers are then acknowledged later than they could
+be, but never before their own items and writes. A port has at most 16
+barriers open, one for each of its sessions (Order ports, Kill sequence). Walker cancels are not waited for,
+because they write no word 0. The engine takes the barrier item only when no posted
 tail update is open, so the writes counted for the barrier include every
 merged write of the items before it.
 

@@ -390,9 +390,12 @@ module mce_lane #(
   logic [1:0]  rr_next;
   logic [19:0] node_limit;
 
-  // barriers
+  // Barriers, per port. The port goes on behind its marker, and a later marker of the port moves the target
+  // on, so the newest target covers every marker of the port that is not yet acknowledged.
   logic [3:0] [1:0]  bar_state;
   logic [3:0] [15:0] bar_target;
+  logic [3:0] [4:0]  bar_count, bar_owed;
+  logic [3:0]        bar_done;
 
   // band moves
   logic        band_pending, band_load;
@@ -599,7 +602,7 @@ module mce_lane #(
     wc_busy   = wc_stage != '0;
     waiting_busy = waiting_stage != '0;
     for (int p = 0; p < 4; p++) begin
-      port_ok[p] = in_valid[p] && !port_busy[p] && bar_state[p] == 2'd0 && !held[p]
+      port_ok[p] = in_valid[p] && !port_busy[p] && !held[p]
                 && rep_open[p] && (port_waiting[p] == '0 || in_req[p].op == LOP_NEW);
     end
   end
@@ -1418,6 +1421,8 @@ module mce_lane #(
       node_limit  <= '0;
       bar_state   <= '0;
       bar_target  <= '0;
+      bar_count   <= '0;
+      bar_owed    <= '0;
       band_active <= 1'b0;
       band_step   <= '0;
       band_full0  <= 1'b0;
@@ -1526,17 +1531,22 @@ module mce_lane #(
       if (alloc_q && record_id_q[31:12] > node_limit) node_limit <= record_id_q[31:12];
 
 
-      // barrier acknowledgement once older items retired and their writes were granted
+      // barrier acknowledgements once older items retired and their writes were granted, one a cycle
       for (int p = 0; p < 4; p++) begin
         if (bar_state[p] == 2'd1 && !gap_negative(items_retired, bar_target[p])) begin
           bar_state[p]  <= 2'd2;
           bar_target[p] <= writes_pushed;
         end
-        if (bar_state[p] == 2'd2 && !gap_negative(writes_granted, bar_target[p])) bar_state[p] <= 2'd0;
+        if (bar_done[p]) begin
+          bar_state[p] <= 2'd0;
+          bar_count[p] <= '0;
+        end
+        bar_owed[p] <= bar_owed[p] + (bar_done[p] ? bar_count[p] : 5'd0) - 5'(barrier_ack[p] ? 1 : 0);
       end
       if (s2_valid && !s2_sq && s2.kind == K_BARRIER) begin
         bar_state[s2.port]  <= 2'd1;
         bar_target[s2.port] <= items_accepted + 16'(work_push ? 1 : 0) + 16'd1;
+        bar_count[s2.port]  <= (bar_done[s2.port] ? 5'd0 : bar_count[s2.port]) + 5'd1;
       end
 
       // band move
@@ -1602,10 +1612,9 @@ module mce_lane #(
   end
 
   always_comb begin
-    barrier_ack = '0;
     for (int p = 0; p < 4; p++) begin
-      if (bar_state[p] == 2'd2 && !gap_negative(writes_granted, bar_target[p]))
-        barrier_ack[p] = 1'b1;
+      bar_done[p]    = bar_state[p] == 2'd2 && !gap_negative(writes_granted, bar_target[p]);
+      barrier_ack[p] = bar_owed[p] != '0;
     end
   end
 

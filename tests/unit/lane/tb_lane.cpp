@@ -453,8 +453,12 @@ static std::deque<uint64_t> walker_queue;
 static std::deque<uint64_t> wc_in_lane;
 static int barrier_acks[4];
 static bool check_barrier_writes = false;
-static std::set<uint32_t> barrier_nodes[4];
-static bool barrier_open[4];
+// nodes allocated when each open barrier of a port was admitted, oldest first
+static std::deque<std::set<uint32_t>> barrier_nodes[4];
+static uint64_t barrier_ack_cycle[4], behind_barrier_cycle[4];
+static bool behind_barrier[4];
+// queue tables and chains as the barrier item retired, so that later items' links are left out of the check
+static std::vector<uint64_t> barrier_queues, barrier_chains;
 
 // a walker request is {kind, walker, node, level, tag, session}, kind 1 for a chain read
 static void walker_cancel(uint32_t order_id, int level, int session, int walker = 0) {
@@ -563,6 +567,7 @@ static void check_opposite_word(const Request& q) {
 static void check_granted_links(int port) {
   for (int level = 0; level < 4096; level++) {
     uint64_t qt = R(u_tables__DOT__queue_table)[level];
+    if (!barrier_queues.empty() && barrier_queues[level] != qt) continue;
     uint32_t tail = qt & 0xFFFFF, prev = 0, n = qt >> 20;
     int guard = 0;
     while (n != 0 && guard++ < 100000 && (granted_image[2 * n + 1] >> 44) == prev) {
@@ -576,6 +581,7 @@ static void check_granted_links(int port) {
   for (int s = 0; s < 64; s++) {
     for (int c = 0; c < 4; c++) {
       uint64_t entry = R(u_nodes__DOT__u_chains__DOT__mem)[s * 4 + c];
+      if (!barrier_chains.empty() && barrier_chains[s * 4 + c] != entry) continue;
       uint32_t tail = (entry >> 20) & 0xFFFFF, prev = 0, n = (entry >> 40) & 0xFFFFF;
       int guard = 0;
       while (n != 0 && guard++ < 100000 && (granted_image[2 * n] >> 44) == prev) {
@@ -717,18 +723,28 @@ static void tick() {
     free_pool.push_back(n);
   }
   for (int p = 0; p < 4; p++) {
+    if (check_barrier_writes && (R(bar_state) >> (2 * p) & 3) == 2 && barrier_queues.empty()) {
+      for (int level = 0; level < 4096; level++) barrier_queues.push_back(R(u_tables__DOT__queue_table)[level]);
+      for (int c = 0; c < 256; c++) barrier_chains.push_back(R(u_nodes__DOT__u_chains__DOT__mem)[c]);
+    }
     if (top->barrier_ack >> p & 1) {
       barrier_acks[p]++;
-      if (check_barrier_writes) {
-        for (auto& kv : writes_in_flight)
-          if (kv.second != 0) fail("barrier acknowledged with a write to node %u not granted", kv.first);
-        for (uint32_t n : barrier_nodes[p])
-          if (std::none_of(handed.begin(), handed.end(), [&](const std::pair<uint32_t, int>& h) { return h.first == n; }) &&
-              allocated.count(n) && !written_since_alloc.count(n)) fail("barrier acknowledged before node %u was written", n);
-        check_granted_links(p);
+      barrier_ack_cycle[p] = cycle_count;
+      if (barrier_nodes[p].empty()) {
+        fail("barrier acknowledged on port %d without a barrier", p);
+        continue;
       }
-      if (!barrier_open[p]) fail("barrier acknowledged on port %d without a barrier", p);
-      barrier_open[p] = false;
+      if (check_barrier_writes) {
+        for (uint32_t n : barrier_nodes[p].front()) {
+          if (writes_in_flight.count(n) && writes_in_flight[n] != 0)
+            fail("barrier acknowledged with a write to node %u not granted", n);
+          if (allocated.count(n) && !written_since_alloc.count(n)) fail("barrier acknowledged before node %u was written", n);
+        }
+        check_granted_links(p);
+        barrier_queues.clear();
+        barrier_chains.clear();
+      }
+      barrier_nodes[p].pop_front();
     }
   }
   for (int p = 0; p < 4; p++) {
@@ -745,10 +761,15 @@ static void tick() {
     } else {
       Request q = in_lane[p].front();
       in_lane[p].pop_front();
-      if (barrier_open[p]) fail("port %d admitted an operation behind an open barrier", p);
+      if (!barrier_nodes[p].empty() && !behind_barrier[p]) {
+        behind_barrier[p] = true;
+        behind_barrier_cycle[p] = cycle_count;
+      }
       if (q.op == LOP_BARRIER) {
-        barrier_open[p] = true;
-        barrier_nodes[p] = allocated;
+        std::set<uint32_t> older = allocated;
+        for (auto& h : handed) older.erase(h.first);
+        barrier_nodes[p].push_back(older);
+        behind_barrier[p] = false;
       }
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
       bool waits = R(trace_admit_held);
@@ -1377,7 +1398,7 @@ static void test_kill(int reason) {
   b.client_ref = reason;
   port_queue[1].push_back(b);
   killing_sessions.insert(s);
-  order(1, 22, instrument, 1, 30, 1);        // waits behind the barrier
+  order(1, 22, instrument, 1, 30, 1);        // admitted behind the barrier before its acknowledgement
   sram_latency_min = 40;
   sram_latency_max = 60;
   check_barrier_writes = true;
@@ -1388,6 +1409,8 @@ static void test_kill(int reason) {
   uint32_t id1 = id_of(k1), id2 = id_of(k2), id3 = id_of(k3), id4 = id_of(k4);
   if (getenv("LANE_WATCH")) std::printf("  k4 is node %u\n", id4 >> 12);
   if (barrier_acks[1] != acks_before + 1) fail("barrier acknowledged %d times", barrier_acks[1] - acks_before);
+  if (!behind_barrier[1] || behind_barrier_cycle[1] > barrier_ack_cycle[1])
+    fail("the port's order behind the barrier waited for its acknowledgement");
   if (!kill_marked(s)) fail("session %d not marked killing", s);
   const size_t before_fills = design_records.size();
   order(2, 37, instrument, 1, 11, 10);       // fills k3 in full
