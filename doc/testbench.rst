@@ -96,6 +96,9 @@ Hooks
      - level tables for the integrity walk
    * - ``u_core.u_freelist.bump``, ``free_count``
      - forced together for one clk_core cycle by ``freelist jump``
+   * - ``u_core.md_valid``, ``md_ready``, ``md_data``
+     - the level updates that the market data packer takes from the lanes,
+       in the order taken, for the check of link 4
 
 Register writes are passed to the model with ``reg_write`` when their SPI frame
 ends, except RESET and KILL, which reach the model through the hooks above at
@@ -264,6 +267,9 @@ frame has been transmitted for 10 us, and then checks the following.
        PORT_RX_OVERFLOW is not zero (unless ``allow overflow``)
    * - ECC_UNCORRECTABLE
      - not zero (unless ``allow ecc``)
+   * - level updates on link 4
+     - an update that the packer took from a lane has not been sent in a
+       frame received whole
    * - checker ``finish``
      - a record the model expects is missing, or a level's last market data
        update differs from the model's total
@@ -314,13 +320,21 @@ follows one heartbeat interval without records, within -2 us and +5 us. A
 session that starts killing for a heartbeat lapse must have been silent for
 three intervals, within the same tolerance.
 
-Link 4 has no replay ring, so the level updates that a transmit reset cuts
-are never sent under their numbers. The first update after a transmit reset
-may therefore skip up to 65 sequence numbers (a frame of 64 records and the
-record that the MAC holds). The testbench hands that update and every later
-one to the checker with the skip taken off, so the check of each level's last
-total at the end of the case still applies. A larger skip, or one without a
-transmit reset, fails.
+Every level update that the market data packer takes from a lane must reach
+link 4 in a frame received whole, exactly once and in the order taken. The
+testbench keeps the updates taken and not yet seen on the link, oldest first,
+and each record on link 4 must equal the oldest of them. A record that equals a
+later one (an update sent ahead of older ones), one already sent, or none
+fails the case, and so does an update still waiting at the end of the case.
+A core reset empties the list, as it empties the packer.
+
+The packer sends the updates of a frame that a transmit reset cut again under
+new numbers, so the numbers that the cut frame carried are never received.
+The first update after a transmit reset may therefore skip up to 65 sequence
+numbers (a frame of 64 records and the record that the MAC holds). The
+testbench hands that update and every later one to the checker with the skip
+taken off, so the check of each level's last total at the end of the case
+still applies. A larger skip, or one without a transmit reset, fails.
 
 A message whose frame ends while its order port is declared down
 (``port_down`` at the core) is not given to the model, because the port takes
@@ -458,6 +472,10 @@ as a gateway would send it again.
      - holds ``reset_n`` low for ``T``
    * - ``clock P stop|start``, ``link P down|up``
      - stops or starts link ``P``'s receive clock, or sets its in-band status
+   * - ``answered NAME [within=T]``
+     - waits until the order or cancel has its first record (an
+       acknowledgement, a reject or a cancel record of a client cancel), and
+       fails when that takes longer than ``T`` (default 200 us)
    * - ``walk P S [within=T]``
      - waits until every kill of the session has its walk ended
        (``walk_done``), and fails when that takes longer than ``T`` from
@@ -516,6 +534,10 @@ as a gateway would send it again.
        bytes of gap and 8 of preamble, with a byte of slack)
    * - ``expect tx-cut P N``
      - at least ``N`` frames of link ``P`` were cut by a reset
+   * - ``expect md-resent N``
+     - a transmit reset of link 4 ended, and at least ``N`` level updates
+       taken from the lanes before the last such reset ended were sent after
+       it
    * - ``expect reused NAME``
      - a later order was acknowledged with the node of ``NAME`` and another
        tag
@@ -670,7 +692,8 @@ Cases
      - A, B
      - a silent walk of 64 one-lot orders on 64 levels, whose updates are held
        by one transmit reset and leave in one frame that a second reset cuts,
-       and every level's last update on link 4 showing it empty
+       the updates of that frame sent again once each and in order, and every
+       level's last update on link 4 showing it empty
    * - ``reset_tx_count``
      - A, B
      - 80 rejects in frames of their own, each ending 10 ns earlier against

@@ -172,6 +172,20 @@ uint64_t md_records = 0;
 bool md_after_tx_reset = false;
 uint32_t md_skipped = 0;
 uint32_t md_next = 1;
+// level updates that the market data packer took from the lanes, oldest first,
+// until link 4 sends them in a whole frame, and the last ones sent
+struct LevelUpdate {
+  int instrument = 0, side = 0, price = 0;
+  uint32_t total = 0;
+  long long taken = 0;
+  bool operator==(const LevelUpdate& o) const {
+    return instrument == o.instrument && side == o.side && price == o.price && total == o.total;
+  }
+};
+std::deque<LevelUpdate> md_pending;
+std::deque<LevelUpdate> md_delivered;
+long long md_tx_release = -1;
+uint64_t md_resent = 0;
 bool port_declared_down[4] = {false, false, false, false};
 // transmitted frames at the last core reset or counter clear
 uint64_t tx_frames_base[LINKS] = {0, 0, 0, 0, 0};
@@ -188,6 +202,11 @@ const char* domain_names[12] = {"core", "sram", "tx 0", "tx 1", "tx 2", "tx 3", 
                                 "rx 0", "rx 1", "rx 2", "rx 3", "rx 4"};
 
 // small helpers
+
+std::string level_text(const LevelUpdate& u) {
+  return "instrument " + std::to_string(u.instrument) + (u.side ? " ask" : " bid") + " price " +
+         std::to_string(u.price) + " total " + std::to_string(u.total);
+}
 
 long long parse_time(const std::string& text) {
   size_t i = 0;
@@ -695,6 +714,30 @@ void frame_out(int port, const Bytes& frame, const std::vector<long long>& times
       for (int i = 0; i < 4; i++) update[4 + i] = uint8_t(seq >> (24 - 8 * i));
       md_next = seq + 1;
       if (!checker->market_data(update)) fail("market data: " + checker->first_error());
+
+      // every update taken from a lane reaches the link once, in the order taken
+      LevelUpdate sent;
+      sent.instrument = int(get16(r + 8));
+      sent.side = r[2];
+      sent.price = int(get16(r + 10));
+      sent.total = get32(r + 12);
+      if (!md_pending.empty() && md_pending.front() == sent) {
+        if (md_tx_release >= 0 && md_pending.front().taken < md_tx_release) md_resent++;
+        md_pending.pop_front();
+        md_delivered.push_back(sent);
+        if (md_delivered.size() > 256) md_delivered.pop_front();
+        continue;
+      }
+      auto later = std::find(md_pending.begin(), md_pending.end(), sent);
+      std::string text = "link 4 record " + std::to_string(get32(r + 4)) + " (" + level_text(sent) + ")";
+      if (later != md_pending.end())
+        fail(text + " sent ahead of " + std::to_string(later - md_pending.begin()) +
+             " older updates, the oldest " + level_text(md_pending.front()));
+      else if (std::find(md_delivered.begin(), md_delivered.end(), sent) != md_delivered.end())
+        fail(text + " sent twice");
+      else
+        fail(text + " was not taken from a lane" +
+             (md_pending.empty() ? std::string() : ", the oldest update waiting is " + level_text(md_pending.front())));
       continue;
     }
     if ((r[1] & 0xC0) != 0 || (r[1] >> 4) != port)
@@ -1106,6 +1149,28 @@ void parse_line(int line, const std::string& raw) {
     });
     return;
   }
+  if (op == "answered") {
+    std::string target = t.at(1);
+    Options o = split_options(t, 2);
+    long long within = o.has("within") ? parse_time(o.get("within")) : 200 * US;
+    int line_number = line;
+    add_step(line, shown, [=](long long now) {
+      auto it = orders.find(target);
+      if (it == orders.end()) {
+        fail("line " + std::to_string(line_number) + ": unknown order " + target);
+        return true;
+      }
+      if (it->second.first_out >= 0) return true;
+      if (poll_start < 0) poll_start = now;
+      if (now - poll_start > within) {
+        fail("line " + std::to_string(line_number) + ": no record answered " + target + " within " +
+             std::to_string(within / NS) + " ns");
+        return true;
+      }
+      return false;
+    });
+    return;
+  }
   if (op == "inject") {
     std::string target = t.at(1);
     Options o = split_options(t, 2);
@@ -1470,6 +1535,16 @@ void parse_line(int line, const std::string& raw) {
         return "link " + std::to_string(link) + ": " + std::to_string(phys[link].tx_cut) +
                " frames cut by a reset, expected at least " + std::to_string(at_least);
       });
+    } else if (what == "md-resent") {
+      uint64_t at_least = parse_number(t.at(2));
+      expect_line(line, shown, [at_least]() -> std::string {
+        expect_figure = std::to_string(md_resent);
+        note("link 4: " + std::to_string(md_resent) + " level updates sent after a transmit reset that were taken before it");
+        if (md_tx_release < 0) return "no transmit reset of link 4 ended";
+        if (md_resent >= at_least) return "";
+        return "link 4: " + std::to_string(md_resent) + " level updates taken before a transmit reset sent after it, expected at least " +
+               std::to_string(at_least);
+      });
     } else if (what == "reused") {
       std::string name = t.at(2);
       expect_line(line, shown, [name]() -> std::string {
@@ -1698,6 +1773,10 @@ void add_final() {
          std::to_string(sram.unwritten_reads) + " reads of never-written words");
     if (final_reads.ecc_uncorrectable != 0 && !allow_ecc)
       fail("ECC_UNCORRECTABLE " + std::to_string(final_reads.ecc_uncorrectable));
+    if (failed()) return judge_case();
+    if (!md_pending.empty())
+      fail("link 4: " + std::to_string(md_pending.size()) + " level updates taken from the lanes never sent whole, the oldest " +
+           level_text(md_pending.front()));
     if (failed()) return judge_case();
     if (!checker->finish()) fail("records: " + checker->first_error());
     if (failed()) return judge_case();
@@ -2039,6 +2118,7 @@ extern "C" void tb_reset_edge(int domain, int level, long long now) {
       phy.tx_reset = phy.tx_reset_core || phy.tx_reset_own;
     }
   if (domain == 6 && level) md_after_tx_reset = true;
+  if (domain == 6 && !level && step_index > 2) md_tx_release = now;
   if (domain >= 2 && domain <= 6) {
     PhyState& phy = phys[domain - 2];
     phy.tx_reset_own = level != 0;
@@ -2053,11 +2133,24 @@ extern "C" void tb_reset_edge(int domain, int level, long long now) {
     md_after_tx_reset = false;
     md_skipped = 0;
     md_next = 1;
+    md_pending.clear();
+    md_delivered.clear();
     for (int n = 0; n < LINKS; n++) tx_frames_base[n] = phys[n].tx_frames;
     for (auto& s : sessions) s.next_outbound = 1;
     by_id.clear();
     walk_records.clear();
   }
+}
+
+extern "C" void tb_level_taken(int instrument, int side, int price, int total, long long now) {
+  sim_now = now;
+  LevelUpdate u;
+  u.instrument = instrument;
+  u.side = side;
+  u.price = price;
+  u.total = uint32_t(total);
+  u.taken = now;
+  md_pending.push_back(u);
 }
 
 extern "C" void tb_first_access(int domain, int seen, long long now) {

@@ -27,6 +27,8 @@ module tb_top;
   import "DPI-C" context function void tb_killing(input longint sessions, input longint now);
   import "DPI-C" context function void tb_reset_edge(input int domain, input int level, input longint now);
   import "DPI-C" context function void tb_first_access(input int domain, input int seen, input longint now);
+  import "DPI-C" context function void tb_level_taken(input int instrument, input int side, input int price,
+                                                      input int total, input longint now);
   export "DPI-C" function tb_read_table;
   import "DPI-C" context function void tb_freelist_jumped(input int skipped, input longint now);
 
@@ -157,6 +159,14 @@ module tb_top;
   `TB_WALK_DONE(1)
   `TB_WALK_DONE(2)
   `TB_WALK_DONE(3)
+
+  // level updates as the market data packer takes them from the lanes
+  always @(posedge dut.u_core.clk_core)
+    if (dut.u_core.core_rst_n)
+      for (int k = 0; k < 4; k++)
+        if (dut.u_core.md_valid[k] && dut.u_core.md_ready[k])
+          tb_level_taken(int'(dut.u_core.md_data[k].instrument), int'(dut.u_core.md_data[k].side),
+                         int'(dut.u_core.md_data[k].price), int'(dut.u_core.md_data[k].total), $time);
 
   // level tables for the integrity walk
   function automatic void tb_read_table(input int lane, input int index, output int total, output longint entry);
