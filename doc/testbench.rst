@@ -648,6 +648,23 @@ Cases
      - a cancel of a bid, a sell that crosses it and meets the cancel's hold,
        and a bid on a third instrument, right behind a 30-step chase in their
        lane: the sell and the bid acknowledged within 1.5 us
+   * - ``hold_cancel_behind``
+     - A, B
+     - a cancel, a sell that crosses the cancelled bid and meets its hold, a
+       cancel on a third instrument and a bid there, right behind a 30-step
+       chase in their lane: the bid behind the second cancel acknowledged
+       within 1.5 us
+   * - ``hold_queue_full``
+     - A, B
+     - a cancel and 17 sells that meet its hold, one more than the waiting
+       queue holds, then a bid on another instrument, behind a 60-step chase:
+       every sell and the bid acknowledged within 1.5 us, and a buy of one
+       lot after the cancel filling the first sell
+   * - ``hold_level_order``
+     - A, B
+     - a buy that waits for a hold and a later buy of the same port on its
+       level that rests while the hold lasts, then a sell of one lot filling
+       the first buy
    * - ``prorata_mixed_sizes``
      - B
      - pro-rata shares of orders of different sizes on both sides, 65,535-lot
@@ -724,6 +741,11 @@ Cases
      - A, B
      - kill by command of a session with orders in four lanes, its cancels,
        and its next login
+   * - ``kill_other_session``
+     - A, B
+     - a kill by command while a 60-step chase is in the node engine, and a
+       bid of another session of the killed session's port 1 us after the
+       write acknowledged within 1.5 us
    * - ``line_rate``
      - A, B
      - four ports at line rate over four lanes with clocks at the ppm limits
