@@ -282,12 +282,10 @@ frame has been transmitted for 10 us, and then checks the following.
    * - FREE_COUNT
      - is above 1,048,575 less the nodes held and QUARANTINED, or more than
        16 below it, the nodes that the lanes' allocation FIFOs can hold. The
-       nodes held are the model's live orders, the other orders on its book
-       (an order that rests after waiting for a hold has no live ID in the
-       model, because its ID was bound while it waited), the journal nodes
-       that no login has read yet (the walks' traded counts less the
-       execution summaries received) and the nodes skipped by ``freelist
-       jump``. The check is skipped while a walk has not ended.
+       nodes held are the model's live orders, the journal nodes that no
+       login has read yet (the walks' traded counts less the execution
+       summaries received) and the nodes skipped by ``freelist jump``. The
+       check is skipped while a walk has not ended.
    * - latency bounds
      - a resting order is acknowledged later than its bound (see below)
    * - expectations of the case

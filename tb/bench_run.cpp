@@ -1795,23 +1795,8 @@ void add_final() {
       if (journal_traded[s] > summaries_seen[s]) journal += journal_traded[s] - summaries_seen[s];
     }
     if (!kills_seen || walks_over) {
-      // An order that rests after waiting for a hold was bound to its ID while
-      // it waited, so the model lists no live ID for it. Such orders are
-      // counted from the model's book.
-      uint32_t unlisted = 0;
-      const mce::Geometry& geometry = model->geometry();
-      for (int instrument = 0; instrument < geometry.instruments; instrument++)
-        for (int side = 0; side < 2; side++)
-          for (int k = 0; k < geometry.levels; k++) {
-            uint32_t price = model->band_floor(instrument) + uint32_t(k);
-            for (uint64_t number : model->level_queue(instrument, side, price)) {
-              const mce::Order* o = model->order(number);
-              if (!o || !o->bound || model->order_by_id(o->design_id) != o) unlisted++;
-            }
-          }
       // up to four nodes a lane wait in the allocation FIFOs, neither free nor in use
-      uint32_t held = model->live_orders() + unlisted + journal + freelist_skipped;
-      if (unlisted) note(std::to_string(unlisted) + " resting orders without a live ID in the model counted as held");
+      uint32_t held = model->live_orders() + journal + freelist_skipped;
       uint32_t want = 1048575u - held - final_reads.quarantined;
       note("FREE_COUNT " + std::to_string(final_reads.free_count) + " with " + std::to_string(held) + " nodes held");
       if (final_reads.free_count > want || final_reads.free_count + 16 < want)
