@@ -28,9 +28,11 @@ Requests that meet
 
 Operations of one port reach a lane in that port's order. The one exception is
 a crossing order that meets a cancel's hold: it is acknowledged and waits in
-the lane, and the port's later orders that rest are admitted ahead of it,
-while its later crossing orders, cancels, barrier markers and journal reads
-stay behind it. A later resting order cannot share a level with it, so price
+the lane. Every later new order on its instrument, of any port, is
+acknowledged and waits behind it, and so do the port's later cancels, barrier
+markers and journal reads. The port's later orders on other instruments are
+admitted ahead of them. An order that could share a level with a waiting
+order, or trade with it, is on its instrument and waits behind it, so price
 and time priority within the port are kept. The order between
 ports, and between a port and the walker, is chosen by the lane's admission and
 is free: the reference model accepts any admission order and checks every

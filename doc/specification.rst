@@ -433,10 +433,10 @@ cross is not committed. Operations that rest, on either side, are admitted. A
 crossing order that meets a hold is acknowledged all the same, with its node
 and order ID, and waits in the lane's waiting queue until the hold count is
 zero. Its fills then follow as for any crossing order, so the acknowledgement
-still precedes them. Its port goes on with its resting orders meanwhile. The
-port's later crossing orders wait in the queue behind it, and its cancels,
-barrier markers and journal reads wait until none of its orders is in the
-queue.
+still precedes them. Every later new order on its instrument, of any port, is
+acknowledged and waits in the queue behind it, and so do the later cancels,
+barrier markers and journal reads of its port. The port's new orders on other
+instruments are admitted meanwhile.
 
 A walker cancel takes no hold. The lane gathers its node's word 1 before the
 cancel commits, and commits it only while no take on its instrument waits for

@@ -342,10 +342,11 @@ lanes (``line_rate``, variant A) and 748 ns with four ports on one level
 A crossing order whose remainder rests counts as a resting order. It is
 acknowledged at its first pass through the commit stage even when it meets a
 client cancel's hold, and then waits in the lane's waiting queue (Matching
-lane implementation, Holds), so it takes the same path, and the resting orders
-of its port behind it are not delayed by the hold. Only when the waiting queue
-is full (16 orders in one lane) does a crossing order wait unacknowledged
-for the hold.
+lane implementation, Holds), so it takes the same path. Every operation that
+waits behind it is acknowledged at its first pass too, or is not a new order,
+so no resting order of any port is delayed by the hold. Only when the waiting
+queue is full (512 operations in one lane) does an operation wait
+unacknowledged for the hold.
 
 The commit stops only when the node engine stops or falls 506 items behind,
 because the work queue takes 512.

@@ -93,7 +93,7 @@ Issue priority
      - Condition
    * - 1
      - band move
-     - pending, pipeline empty, no aggressor walking and no order in the
+     - pending, pipeline empty, no aggressor walking and no operation in the
        waiting queue. It then owns the
        pipeline for 2 x L / 32 operations (one per row of 32 levels, the bid
        side first)
@@ -104,15 +104,14 @@ Issue priority
      - aggressor walk
      - one level per cycle while the work queue has room
    * - 4
-     - oldest order of the waiting queue (see Holds)
-     - its instrument's hold count zero, no aggressor walking, work queue has
-       room
-   * - 5
      - four port queues, round robin
      - no aggressor walking, no band move pending, port not waiting on a
        hold, at least 7 free entries in the port's report
-       queue, work queue has room. While a port has an order in the waiting
-       queue, only its new orders are taken.
+       queue, work queue has room
+   * - 5
+     - oldest operation of the waiting queue (see Holds)
+     - the one before it decided, a new order's instrument hold count zero,
+       no aggressor walking, work queue has room
    * - 6
      - walker request (walker cancel or chain read)
      - as for ports, no walker cancel unresolved (see Engine rate), no port
@@ -123,8 +122,8 @@ Issue priority
 
 The work queue holds 512 items in the four block RAMs that 32 took before, and
 has room when it held at most 506 in the cycle before. A pending band
-move stops issue from sources 3 and 5 to 7 until the pipeline is empty, which
-takes at most three cycles. The move then takes 2 x L / 32 issue cycles.
+move waits for the waiting queue to drain, and then stops issue from sources
+4, 6 and 7 until the pipeline is empty, which takes at most three cycles. The move then takes 2 x L / 32 issue cycles.
 
 Commit loop and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,18 +270,20 @@ A new order is decided in stage 2 in this order:
 5. Otherwise the order takes the node and tag offered by the allocation FIFO,
    its order ID is ``node << 12 | tag`` and its acknowledgement is queued.
 6. If the price crosses a non-empty level of the other side and the
-   instrument's hold count is non-zero, or the port already has an order in
-   the lane's waiting queue, the order is not committed further. It leaves its
-   port's holding register for the waiting queue (see Holds).
+   instrument's hold count is non-zero, or the instrument has a new order or
+   cancel in the lane's waiting queue, the order is not committed further. It
+   leaves its port's holding register for the waiting queue (see Holds).
 
 A waiting order that issues again skips steps 1 to 6, queues no second
 acknowledgement and starts the aggressor walk, which ends at once with its
 final operation when nothing crosses any more. Its overflow check was made
-against a total that a cancel can only lower. A band move does not start while
-the waiting queue holds an order, so the order's price stays inside the band.
-When the waiting queue is full, the order stays in its port's holding register
-unacknowledged, the port waits, and the order is decided again from step 1
-after the next adjustment commits or the next order leaves the queue.
+against a total that only cancels can change while it waits, because every
+other order on its instrument waits behind it. A band move does not start
+while the waiting queue holds an operation, so the order's price stays inside
+the band. When the waiting queue is full, the order stays in its port's
+holding register unacknowledged, the port waits, and the order is decided
+again from step 1 after the next adjustment commits or the next operation
+leaves the queue.
 
 Every accepted order takes a node, including one that will trade in full or is
 immediate-or-cancel, so that every acknowledgement, fill and cancel names a
@@ -358,29 +359,60 @@ the adjustment decrements the count in stage 2. The count is read in stage 1 and
 corrected for the operation in stage 2 at that time, so stage 2 sees it
 registered. A new order that would cross an instrument with a non-zero hold
 count is acknowledged (see New orders) but commits no take. It moves from its
-port's holding register to the lane's waiting queue (16 orders in distributed
-RAM). The oldest waiting order issues, with priority over the ports and the
-walker, once the hold count of its instrument reads zero, and stage 2 checks
-the count again with the forwarding of the operations ahead of it. If a cancel
-has committed in between, the order stays at the head of the queue and issues
-again later. Otherwise it leaves the queue and walks the book as any crossing
-order. Walker cancels do not issue while the waiting queue holds an order, so
-a walk cannot keep a waiting order's instrument held without a break.
+port's holding register to the lane's waiting queue (512 operations in three
+block RAMs), and so does every later operation that could meet it.
 
-The port of a waiting order goes on with its resting orders, so an order
-behind it is acknowledged in the time of any resting order, however long the
-hold lasts. A later order of the port that crosses waits in the queue behind
-it, whatever its instrument's hold count, and the port's cancels, barrier
-markers and journal reads wait until the port has no order in the queue,
-because they could name the waiting order or end its session. An order of the
-port that rests on the waiting order's instrument rests at a price that the
-waiting order cannot reach, because it would otherwise cross the same level,
-so no two orders of one port on one level change places. Orders of other
-ports are admitted meanwhile, in the free order between ports, and the
-waiting order trades against those that rest when it issues. With the queue
-full, a crossing order that meets a hold stays unacknowledged in its port's
-holding register and the port waits, as in the previous design, until the next
-adjustment or the next order leaves the queue.
+.. list-table:: Operations that enter the waiting queue at their first pass
+   :header-rows: 1
+
+   * - Operation
+     - Condition
+   * - new order
+     - it crosses a level of an instrument whose hold count is non-zero, or
+       its instrument has a new order or cancel of any port in the queue
+   * - cancel, barrier marker, journal read
+     - its port has an operation in the queue
+
+The lane counts the new orders and cancels in the queue per instrument, in a
+distributed RAM that is read in stage 1 and forwarded from stage 2 as the
+hold counts are, and counts every operation in the queue per port. A new
+order that waits has passed steps 1 to 5 of New orders and is acknowledged at
+its first pass, so every new order of a port is acknowledged in the time of
+a resting order, however long the hold lasts and whatever waits ahead of it.
+A cancel that waits could name a waiting order, and a barrier marker or
+journal read could end a waiting order's session, so they keep their place.
+The port's new orders on other instruments go on. An order of the port that
+could share a level with a waiting order, or trade with it, is on the same
+instrument and waits behind it, so no two orders of one port on one level
+change places. Orders of other ports on other instruments are admitted
+meanwhile, in the free order between ports, and a waiting order trades
+against those that rest when it issues.
+
+The oldest waiting operation issues in a cycle that no port takes, with
+priority over the walker, once the one before it has been decided in stage 2
+and the queue has fetched it from block RAM. The ports come first because
+every waiting operation that resumes a walk squashes the port operations behind
+it, and a queue that drains ahead of the ports would hold back their
+acknowledgements by as many walks as it holds. A new order issues only once the hold count of its
+instrument reads zero, and stage 2 checks the count again with the forwarding
+of the operations ahead of it. If a cancel has committed in between, the order
+stays at the head of the queue and issues again later. Otherwise it leaves the
+queue and walks the book as any crossing order, and its final operation rests
+the remainder when nothing crosses. A cancel, barrier marker or journal read
+leaves the queue as it issues and is applied as from its port queue. The queue
+passes one operation every five cycles (the decision in stage 2, then two
+cycles to fetch the next head), 18 million a second at 90 MHz, against at
+most 5.95 million messages a second from four ports at line rate (Rates and
+budgets). Walker
+cancels do not issue while the waiting queue holds an operation, so a walk
+cannot keep a waiting order's instrument held without a break.
+
+With the queue full, an operation that must wait stays in its port's holding
+register, unacknowledged, and the port waits until the next adjustment or the
+next operation leaves the queue. The queue fills only when 512 operations on
+held or waiting instruments of one lane arrive during one hold, 86 us of the
+four ports at line rate, and a hold lasts as long as the node engine's
+backlog ahead of its cancel.
 A walker cancel takes no hold, because it commits with its node's exact
 quantity (see Committing a walker cancel).
 

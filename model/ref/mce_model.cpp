@@ -454,13 +454,18 @@ void BookModel::lane_held(int lane, int port) {
     return;
   }
   auto& queue = queues_[size_t(port)][size_t(lane)];
-  if (queue.empty() || queue.front().kind != Work::New) {
+  if (queue.empty()) {
     fault("lane " + std::to_string(lane) + " held an operation of port " + std::to_string(port) +
-          " that is not a queued new order");
+          " with nothing queued");
     return;
   }
   Item item = queue.front();
   queue.pop_front();
+  // a new order is acknowledged now and trades or rests when it resumes; any other operation only waits
+  if (item.kind != Work::New) {
+    held_[size_t(lane)].push_back({item, 0});
+    return;
+  }
   in_lane_ = true;
   lane_ = lane;
   uint64_t number = accept_new(item);
@@ -471,11 +476,15 @@ void BookModel::lane_held(int lane, int port) {
 
 void BookModel::lane_resumed(int lane) {
   if (lane < 0 || lane >= LANES || held_[size_t(lane)].empty()) {
-    fault("lane " + std::to_string(lane) + " resumed an order with none waiting");
+    fault("lane " + std::to_string(lane) + " resumed an operation with none waiting");
     return;
   }
   auto held = held_[size_t(lane)].front();
   held_[size_t(lane)].pop_front();
+  if (held.first.kind != Work::New) {
+    apply(lane, held.first.session / 16, held.first);
+    return;
+  }
   in_lane_ = true;
   lane_ = lane;
   execute_new(held.first, held.second);
@@ -647,6 +656,8 @@ void BookModel::execute_new(const Item& item, uint64_t number) {
   rest_level.queue.push_back(order.number);
   rest_level.total += order.remaining;
   order.resting = true;
+  // an order acknowledged while it waited for a hold becomes live only now
+  if (order.bound && (order.design_id >> 12) != 0) live_ids_.emplace(order.design_id, order.number);
   allocated_++;
   touch(order.instrument, order.side, order.price, rest_level.total);
 }

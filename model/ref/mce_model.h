@@ -136,8 +136,8 @@ public:
   void message(int port, const uint8_t bytes[32]);
   void message(int port, const Message& bytes) { message(port, bytes.data()); }
   void lane_admitted(int lane, int port);          // head of the (port, lane) queue is applied
-  void lane_held(int lane, int port);              // head of the (port, lane) queue, a new order, is acknowledged and waits
-  void lane_resumed(int lane);                     // the lane's oldest waiting order trades or rests
+  void lane_held(int lane, int port);              // head of the (port, lane) queue waits, a new order acknowledged
+  void lane_resumed(int lane);                     // the lane's oldest waiting operation is applied
   void walker_admitted(int lane, uint32_t order_id);  // a walker cancel of node and tag was admitted
   void quarantined(uint32_t node);                    // a walker left the node after an uncorrectable chain word
   void walk_done(int session, uint32_t cancelled, uint32_t traded);  // walk of the session ended

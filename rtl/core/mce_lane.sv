@@ -340,46 +340,57 @@ module mce_lane #(
   logic [11:0]      spare_tag;
 
   // Waiting queue. A crossing order that meets a hold is acknowledged, leaves its port queue and waits here
-  // until no cancel holds its instrument. Until then its port sends only new orders, and those that cross
-  // wait behind it, so that no operation of the port that could meet it passes it.
-  localparam int WAIT_DEPTH = 16;
+  // until no cancel holds its instrument. Every later operation of the port that could meet it waits behind
+  // it: any operation on an instrument with a waiting entry, and the port's cancels, barrier markers and
+  // journal reads. The port's other new orders go on.
+  localparam int WAIT_DEPTH = 512;
+  localparam int WAIT_W     = $clog2(WAIT_DEPTH) + 1;
 
+  // a cancel keeps its client reference, and a barrier marker its reason, in place of the price and quantity
   typedef struct packed {
-    logic [1:0]  port;
+    logic [1:0]  op;
     logic [5:0]  session;
     logic [5:0]  instr;
     logic        side;
     logic        ioc;
-    logic [15:0] price;
-    logic [15:0] qty;
+    logic [31:0] data;
     logic [31:0] id;
   } waiting_t;
 
   logic        waiting_push, waiting_pop, waiting_room, waiting_valid;
-  waiting_t     waiting_in, waiting_head;
+  waiting_t    waiting_in, waiting_head;
   logic [$bits(waiting_t)-1:0] waiting_bits;
-  logic [$clog2(WAIT_DEPTH):0] waiting_count;
-  logic [3:0][$clog2(WAIT_DEPTH):0] port_waiting;
+  logic [WAIT_W-1:0] waiting_count;
+  logic [3:0][WAIT_W-1:0] port_waiting;
+  logic [WAIT_W-1:0] wait_mem [NINST];
   logic [2:0]  waiting_stage;
   logic        waiting_busy;
   logic        waiting_take;
   logic        head_free;
+  logic        waiting_empty;
   logic        s2_port_waiting;
 
   assign waiting_head = waiting_t'(waiting_bits);
-  assign waiting_room = waiting_count != ($clog2(WAIT_DEPTH)+1)'(WAIT_DEPTH);
 
-  mce_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
+  mce_lane_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
     .clk, .rst_n,
     .in_valid (waiting_push), .in_ready (), .in_data (waiting_in),
     .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
     .count (waiting_count)
   );
 
-  // the oldest waiting order issues once its instrument's hold count reads zero, and stage 2 checks again
+  // A waiting new order issues once its instrument's hold count reads zero, and stage 2 checks again. Any
+  // other waiting operation issues at once. Room is judged a cycle early, for at most one push a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) head_free <= 1'b0;
-    else        head_free <= hold_mem[waiting_head.instr[IB-1:0]] == '0;
+    if (!rst_n) begin
+      head_free    <= 1'b0;
+      waiting_room <= 1'b0;
+      waiting_empty <= 1'b1;
+    end else begin
+      head_free    <= waiting_head.op != LOP_NEW || hold_mem[waiting_head.instr[IB-1:0]] == '0;
+      waiting_room <= waiting_count < WAIT_W'(WAIT_DEPTH - 1);
+      waiting_empty <= waiting_count == '0 && !waiting_push;
+    end
   end
 
   // port and walker state
@@ -398,7 +409,10 @@ module mce_lane #(
   logic [3:0]        bar_done;
 
   // band moves
-  logic        band_pending, band_load;
+  logic        band_pending, band_load, band_hold;
+
+  // a pending band move holds the ports only once the waiting queue has drained
+  assign band_hold = band_pending && waiting_empty;
   logic [NINST-1:0] band_wanted, band_lowest, band_pick_hot;
   logic [IB-1:0] band_pick;
 
@@ -602,8 +616,7 @@ module mce_lane #(
     wc_busy   = wc_stage != '0;
     waiting_busy = waiting_stage != '0;
     for (int p = 0; p < 4; p++) begin
-      port_ok[p] = in_valid[p] && !port_busy[p] && !held[p]
-                && rep_open[p] && (port_waiting[p] == '0 || in_req[p].op == LOP_NEW);
+      port_ok[p] = in_valid[p] && !port_busy[p] && !held[p] && rep_open[p];
     end
   end
 
@@ -673,7 +686,7 @@ module mce_lane #(
     issue_port = '0;
 
     if (!init_busy) begin
-      if (band_pending && !band_active && pipe_empty && !agg_busy && band_wait == 2'd0 && !waiting_valid) begin
+      if (band_pending && !band_active && pipe_empty && !agg_busy && band_wait == 2'd0 && waiting_empty) begin
         issue_band = 1'b1;
       end else if (band_active) begin
         issue_band = band_step != 4'(2 * ROWS);
@@ -681,14 +694,14 @@ module mce_lane #(
         issue_adj = 1'b1;
       end else if (agg_phase == A_ISSUE) begin
         issue_walk = work_room;
+      end else if (!agg_busy && !band_hold && work_room && port_any) begin
+        issue_port = port_grant;
       end else if (!agg_busy && work_room && waiting_valid && head_free && !waiting_busy) begin
         issue_waiting = 1'b1;
-      end else if (!agg_busy && !band_pending && work_room && port_any) begin
-        issue_port = port_grant;
-      end else if (!agg_busy && !band_pending && work_room && wc_held_valid && !wc_busy
-                   && wc_count < 3'd1 && held == '0 && !waiting_valid) begin
+      end else if (!agg_busy && !band_hold && work_room && wc_held_valid && !wc_busy
+                   && wc_count < 3'd1 && held == '0 && waiting_empty) begin
         issue_wc = 1'b1;
-      end else if (!agg_busy && !band_pending && dirty_head_valid && md_open) begin
+      end else if (!agg_busy && !band_hold && dirty_head_valid && md_open) begin
         issue_md = 1'b1;
       end
     end
@@ -739,16 +752,21 @@ module mce_lane #(
     adj_op.walker = adj_head.walker;
 
     waiting_op         = '0;
-    waiting_op.kind    = K_NEW;
-    waiting_op.waiting    = 1'b1;
-    waiting_op.port    = waiting_head.port;
+    case (waiting_head.op)
+      LOP_NEW:     waiting_op.kind = K_NEW;
+      LOP_CANCEL:  waiting_op.kind = K_CANCEL;
+      LOP_BARRIER: waiting_op.kind = K_BARRIER;
+      default:     waiting_op.kind = K_JOURNAL;
+    endcase
+    waiting_op.waiting = 1'b1;
+    waiting_op.port    = waiting_head.session[5:4];
     waiting_op.session = waiting_head.session;
     waiting_op.instr   = waiting_head.instr;
     waiting_op.side    = waiting_head.side;
     waiting_op.ioc     = waiting_head.ioc;
-    waiting_op.price   = waiting_head.price;
-    waiting_op.qty     = waiting_head.qty;
-    waiting_op.level   = {waiting_head.instr[IB-1:0], waiting_head.side, waiting_head.price[XB-1:0]};
+    waiting_op.price   = waiting_head.data[31:16];
+    waiting_op.qty     = waiting_head.data[15:0];
+    waiting_op.level   = {waiting_head.instr[IB-1:0], waiting_head.side, waiting_head.data[16+XB-1:16]};
 
     walk_op = agg;
     if (agg_stop || !agg_found) begin
@@ -1022,6 +1040,7 @@ module mce_lane #(
   logic           do_ack;
   logic           start_agg;
   logic           set_held;
+  logic           queue_new, queue_other;
   logic           hold_inc, hold_dec;
   logic           sub_total;
   logic           total_changed;
@@ -1034,6 +1053,8 @@ module mce_lane #(
   logic           s2_hold_busy;
   logic [HOLD_W-1:0] hold_next, hold_read;
   logic           hold_next_busy;
+  logic           wait_inc, wait_dec, wait_next_busy, s2_wait_busy;
+  logic [WAIT_W-1:0] wait_read, wait_cur;
   logic           live2, sub_adj, sub_take;
   logic [L/16-1:0] cross_rest;
   logic           cross_bit_q, cross_ahead, own_bit, own_ahead;
@@ -1050,6 +1071,11 @@ module mce_lane #(
     hold_next_busy = hold_read != '0;
     if (s2.instr == s1.instr && hold_inc) hold_next_busy = 1'b1;
     if (s2.instr == s1.instr && hold_dec) hold_next_busy = hold_read != HOLD_W'(1);
+    // waiting new orders and cancels of the instrument, counted the same way
+    wait_read      = wait_mem[s1.instr[IB-1:0]];
+    wait_next_busy = wait_read != '0;
+    if (s2.instr == s1.instr && wait_inc) wait_next_busy = 1'b1;
+    if (s2.instr == s1.instr && wait_dec) wait_next_busy = wait_read != WAIT_W'(1);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1066,6 +1092,8 @@ module mce_lane #(
       s2_final_rest <= 1'b0;
       s2_hold_busy <= 1'b0;
       hold_cur     <= '0;
+      s2_wait_busy <= 1'b0;
+      wait_cur     <= '0;
     end else begin
       s2_index_hot <= '0;
       s2_index_hot[index_of(s1.level)] <= 1'b1;
@@ -1079,18 +1107,23 @@ module mce_lane #(
       s2_is_adj    <= s1.kind == K_ADJ;
       s2_is_final  <= s1.kind == K_FINAL;
       s2_adj_qty   <= s1.qty != 16'd0;
-      s2_new_rest  <= s1.kind == K_NEW && !s1.waiting && s1_enable && s1_in_band && !s1.ioc;
+      s2_new_rest  <= s1.kind == K_NEW && !s1.waiting && s1_enable && s1_in_band && !s1.ioc && !wait_next_busy;
       s2_final_rest <= s1.kind == K_FINAL && !s1.ioc;
       s2_hold_busy <= hold_next_busy;
       hold_cur     <= hold_next;
+      s2_wait_busy <= wait_next_busy;
+      wait_cur     <= wait_read;
+      if (s2.instr == s1.instr && wait_inc) wait_cur <= wait_read + 1'b1;
+      if (s2.instr == s1.instr && wait_dec) wait_cur <= wait_read - 1'b1;
     end
   end
 
   // Order IDs and client references stay in their holding registers, which are emptied in stage 2 at the
   // earliest, and are read there instead of passing the pipeline.
-  assign s2_ref = in_req[s2.port].client_ref;
+  assign s2_ref = s2.waiting ? waiting_head.data : in_req[s2.port].client_ref;
   assign s2_id  = (s2_is_take || s2_is_final) ? agg_id
-                : s2.kind == K_WCANCEL ? {wc_held.node, wc_held.tag} : in_req[s2.port].order_id;
+                : s2.kind == K_WCANCEL ? {wc_held.node, wc_held.tag}
+                : s2.waiting ? waiting_head.id : in_req[s2.port].order_id;
 
   // an order of at most 65535 lots can only overflow a total whose upper half is all ones
   function automatic logic overflow_of(input logic [31:0] total, input logic [15:0] qty);
@@ -1159,6 +1192,10 @@ module mce_lane #(
     set_held    = 1'b0;
     waiting_push   = 1'b0;
     waiting_take   = 1'b0;
+    // a new order waits when it meets a hold or a waiting entry of its instrument, any other port
+    // operation when its port has an entry waiting
+    queue_new   = (crossing && s2_hold_busy) || s2_wait_busy;
+    queue_other = !s2.waiting && s2_port_waiting;
     hold_inc    = 1'b0;
     hold_dec    = 1'b0;
     do_work     = 1'b0;
@@ -1185,13 +1222,13 @@ module mce_lane #(
             do_reject = 1'b1; reject_code = RJ_INSTRUMENT;
           end else if (!s2_in_band) begin
             do_reject = 1'b1; reject_code = RJ_BAND;
-          end else if (crossing && (s2_hold_busy || s2_port_waiting) && !waiting_room) begin
+          end else if (queue_new && !waiting_room) begin
             set_held = 1'b1;
           end else if (!spare_valid) begin
             do_reject = 1'b1; reject_code = RJ_BOOK_FULL;
           end else if (!s2.ioc && total_overflow) begin
             do_reject = 1'b1; reject_code = RJ_LEVEL_FULL;
-          end else if (crossing && (s2_hold_busy || s2_port_waiting)) begin
+          end else if (queue_new) begin
             do_alloc     = 1'b1;
             do_ack       = 1'b1;
             waiting_push = 1'b1;
@@ -1210,23 +1247,29 @@ module mce_lane #(
           end
           pop_port = !set_held && !s2.waiting;
         end
-        K_CANCEL: begin
-          pop_port = 1'b1;
-          hold_inc = 1'b1;
-          do_work  = 1'b1;
-          work_next.kind = W_CANCEL;
-          work_next.id   = s2_ref;
-        end
-        K_BARRIER: begin
-          pop_port = 1'b1;
-          do_work  = 1'b1;
-          work_next.kind = W_BARRIER;
-          work_next.qty  = 16'(s2_ref[2:0] != 3'd0 ? s2_ref[2:0] : 3'(CX_KILL));
-        end
-        K_JOURNAL: begin
-          pop_port = 1'b1;
-          do_work  = 1'b1;
-          work_next.kind = W_JOURNAL;
+        K_CANCEL, K_BARRIER, K_JOURNAL: begin
+          if (queue_other && !waiting_room) begin
+            set_held = 1'b1;
+          end else if (queue_other) begin
+            pop_port     = 1'b1;
+            waiting_push = 1'b1;
+          end else begin
+            pop_port     = !s2.waiting;
+            waiting_take = s2.waiting;
+            do_work      = 1'b1;
+            case (s2.kind)
+              K_CANCEL: begin
+                hold_inc = 1'b1;
+                work_next.kind = W_CANCEL;
+                work_next.id   = s2_ref;
+              end
+              K_BARRIER: begin
+                work_next.kind = W_BARRIER;
+                work_next.qty  = 16'(s2_ref[2:0] != 3'd0 ? s2_ref[2:0] : 3'(CX_KILL));
+              end
+              default: work_next.kind = W_JOURNAL;
+            endcase
+          end
         end
         K_WCANCEL: begin
           hold_inc = 1'b1;
@@ -1266,6 +1309,8 @@ module mce_lane #(
     end
 
     squash_young  = start_agg;
+    wait_inc      = waiting_push && (s2.kind == K_NEW || s2.kind == K_CANCEL);
+    wait_dec      = waiting_take && (s2.kind == K_NEW || s2.kind == K_CANCEL);
   end
 
   // the block rams are written a cycle after the commit, from the first forwarding register
@@ -1363,7 +1408,11 @@ module mce_lane #(
   assign wc_ready  = !init_busy && !wc_held_valid;
   assign waiting_pop     = waiting_take;
   assign s2_port_waiting = port_waiting[s2.port] != '0;
-  assign waiting_in      = {s2.port, s2.session, s2.instr, s2.side, s2.ioc, s2.price, s2.qty, spare_node, spare_tag};
+  assign waiting_in = {s2.kind == K_NEW ? LOP_NEW : s2.kind == K_CANCEL ? LOP_CANCEL
+                       : s2.kind == K_BARRIER ? LOP_BARRIER : LOP_JOURNAL,
+                       s2.session, s2.instr, s2.side, s2.ioc,
+                       s2.kind == K_NEW ? {s2.price, s2.qty} : s2_ref,
+                       s2.kind == K_NEW ? {spare_node, spare_tag} : s2_id};
 
   assign trace_admit_valid = pop_port;
   assign trace_admit_port  = s2.port;
@@ -1380,9 +1429,12 @@ module mce_lane #(
     if (init_busy) begin
       floor_mem[init_index[IB-1:0]]      <= '0;
       hold_mem[init_index[IB-1:0]]       <= '0;
+      wait_mem[init_index[IB-1:0]]       <= '0;
     end else begin
       if (hold_inc) hold_mem[s2.instr[IB-1:0]] <= hold_cur + 1'b1;
       if (hold_dec) hold_mem[s2.instr[IB-1:0]] <= hold_cur - 1'b1;
+      if (wait_inc) wait_mem[s2.instr[IB-1:0]] <= wait_cur + 1'b1;
+      if (wait_dec) wait_mem[s2.instr[IB-1:0]] <= wait_cur - 1'b1;
       if (floor_write) floor_mem[band_instr_q] <= band_floor_q;
     end
   end
@@ -1519,8 +1571,8 @@ module mce_lane #(
 
       // waiting orders
       for (int p = 0; p < 4; p++) begin
-        port_waiting[p] <= port_waiting[p] + ($clog2(WAIT_DEPTH)+1)'((waiting_push && s2.port == 2'(p)) ? 1 : 0)
-                                           - ($clog2(WAIT_DEPTH)+1)'((waiting_pop && s2.port == 2'(p)) ? 1 : 0);
+        port_waiting[p] <= port_waiting[p] + WAIT_W'((waiting_push && s2.port == 2'(p)) ? 1 : 0)
+                                           - WAIT_W'((waiting_pop && s2.port == 2'(p)) ? 1 : 0);
       end
       if (waiting_pop) held <= '0;
       wc_count <= wc_count + 3'((s2_valid && !s2_sq && s2.kind == K_WCANCEL) ? 1 : 0)
@@ -1543,7 +1595,7 @@ module mce_lane #(
         end
         bar_owed[p] <= bar_owed[p] + (bar_done[p] ? bar_count[p] : 5'd0) - 5'(barrier_ack[p] ? 1 : 0);
       end
-      if (s2_valid && !s2_sq && s2.kind == K_BARRIER) begin
+      if (s2_valid && !s2_sq && s2.kind == K_BARRIER && do_work) begin
         bar_state[s2.port]  <= 2'd1;
         bar_target[s2.port] <= items_accepted + 16'(work_push ? 1 : 0) + 16'd1;
         bar_count[s2.port]  <= (bar_done[s2.port] ? 5'd0 : bar_count[s2.port]) + 5'd1;

@@ -285,6 +285,10 @@ static void model_apply(const Request& q, bool alloc_available, bool waits = fal
   bool alloc_taken = false;
   uint32_t anode = 0;
   int atag = 0;
+  if (waits && q.op != LOP_NEW) {
+    waiting_orders.push_back(Waiting{q, 0, 0});
+    return;
+  }
   if (q.op == LOP_BARRIER) {
     killing_sessions.insert(q.session);
     kill_reason_of[q.session] = (q.client_ref & 7) ? (q.client_ref & 7) : 3;
@@ -358,7 +362,10 @@ static void model_resume() {
   }
   Waiting w = waiting_orders.front();
   waiting_orders.pop_front();
-  model_execute(w.request, w.node, w.tag);
+  if (w.request.op != LOP_NEW)
+    model_apply(w.request, true);
+  else
+    model_execute(w.request, w.node, w.tag);
 }
 
 static void model_execute(const Request& q, uint32_t anode, int atag) {
@@ -765,7 +772,7 @@ static void tick() {
         behind_barrier[p] = true;
         behind_barrier_cycle[p] = cycle_count;
       }
-      if (q.op == LOP_BARRIER) {
+      if (q.op == LOP_BARRIER && !R(trace_admit_held)) {
         std::set<uint32_t> older = allocated;
         for (auto& h : handed) older.erase(h.first);
         barrier_nodes[p].push_back(older);
@@ -773,10 +780,15 @@ static void tick() {
       }
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
       bool waits = R(trace_admit_held);
+      if (getenv("LANE_EVENTS"))
+        std::printf("  %llu admit port %d op %d session %d instrument %d side %d price %d qty %d ref %u id %x%s\n",
+                    (unsigned long long)cycle_count, p, q.op, q.session, q.instrument, q.side, q.price, q.quantity,
+                    q.client_ref, q.order_id, waits ? " waits" : "");
       if (model_enabled && q.op == LOP_NEW && !waits) check_opposite_word(q);
       if (model_enabled) model_apply(q, R(spare_valid), waits);
     }
   }
+  if (R(trace_resume_valid) && getenv("LANE_EVENTS")) std::printf("  %llu resume\n", (unsigned long long)cycle_count);
   if (R(trace_resume_valid) && model_enabled) model_resume();
   if (top->wa_valid) {
     uint64_t a = top->wa;
