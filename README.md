@@ -199,13 +199,15 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     (`model/ref/mutants.sh`) run by hand, not in CI, and `make tb-planted`
     does not catch its two SRAM capture faults (`sram_capture_early`,
     `sram_capture_late`).
-19. A crossing order that meets a hold waits in its lane's waiting queue of 16
-    orders. With the queue full it waits unacknowledged at the head of its
-    port queue, and the port waits with it, as every held order did before;
-    no case fills the queue.
+19. The lane's waiting queue holds 512 operations. With it full, an
+    operation that must wait stays unacknowledged at the head of its port
+    queue and the port waits with it. Filling it takes 512 operations on held
+    or waiting instruments of one lane during one hold (86 us of four ports at
+    line rate); no case fills it. While it holds an operation, the lane's
+    walker cancels and band moves wait (runs/2026-12-22-waiting-queue-and-barriers.rst).
 20. The lane pipeline model opens one posted tail update and posts only the
-    chain tail, and it has no waiting queue, so the engine's three open updates,
-    its posted queue tail and the waiting queue are checked by simulation only.
+    chain tail, and it has neither the waiting queue nor barrier markers, so the engine's three open updates, its posted queue tail,
+    the waiting queue and the barrier targets are checked by simulation only.
 21. A transmit reset that lands within routing skew of a clk_tx edge that
     captures a frame's last byte can still split the frame-sent event from the
     byte, and while PLL B is unlocked the clk_tx sources of the event crossings
