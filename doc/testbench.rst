@@ -1007,7 +1007,9 @@ Checks of the testbench
 sends every received frame back on its transmit pins. ``loopback_good`` must
 pass, which shows that every frame queued on the five PHYs with drifting
 clocks comes back intact, and ``loopback_bad`` must fail on the FCS of its
-bad frame.
+bad frame. The stand-in holds every signal that ``tb_top`` reads inside the
+design at an inactive value, so a hook added to ``tb_top`` must be added to
+the stand-in as well.
 
 ``tb-planted`` builds the design five times, each with one fault written
 into a copy of ``mce_top``, where the core's records reach the MACs or where

@@ -138,12 +138,20 @@ module loopback_core (
   logic [5:0]  kill_session = '0;
   logic [63:0] killing = '0;
 
+  logic [3:0]                   md_valid = '0;
+  logic [3:0]                   md_ready = '0;
+  mce_pkg::level_update_t [3:0] md_data = '0;
+
   for (genvar k = 0; k < 4; k++) begin : g_lane
     loopback_lane u_lane (.clk(clk_core));
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     loopback_port u_port ();
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_walker
+    loopback_walker u_walker ();
   end
 
   loopback_freelist u_freelist ();
@@ -161,13 +169,14 @@ module loopback_lane (
   input logic clk
 );
 
-  logic                    trace_admit_valid = 1'b0;
-  logic [1:0]              trace_admit_port = '0;
-  logic                    wc_valid = 1'b0;
-  logic                    wc_ready = 1'b0;
-  mce_pkg::walker_cancel_t wc = '0;
-  logic [31:0]             commit_table [4096];
-  logic [39:0]             queue_table [4096];
+  logic        trace_admit_valid = 1'b0;
+  logic [1:0]  trace_admit_port = '0;
+  logic        trace_admit_held = 1'b0;
+  logic        trace_resume_valid = 1'b0;
+  logic        trace_walker_valid = 1'b0;
+  logic [31:0] trace_walker_order = '0;
+  logic [31:0] commit_table [4096];
+  logic [39:0] queue_table [4096];
 
   initial begin
     for (int i = 0; i < 4096; i++) begin
@@ -184,6 +193,13 @@ module loopback_port;
   logic [5:0]  walk_done_session = '0;
   logic [31:0] walk_cancelled = '0;
   logic [31:0] walk_traded = '0;
+
+endmodule
+
+module loopback_walker;
+
+  logic        quarantine = 1'b0;
+  logic [19:0] quarantine_node = '0;
 
 endmodule
 
