@@ -72,12 +72,20 @@ Hooks
 
    * - Signal
      - Use
-   * - ``u_core.g_lane[k].u_lane.trace_admit_valid``, ``trace_admit_port``
+   * - ``u_core.g_lane[k].u_lane.trace_admit_valid``, ``trace_admit_port``,
+       ``trace_admit_held``
      - ``lane_admitted(k, port)`` on the reference model, every clk_core cycle
-       in which it is set
+       in which it is set, or ``lane_held(k, port)`` when the operation enters
+       the lane's waiting queue
+   * - ``u_core.g_lane[k].u_lane.trace_resume_valid``
+     - ``lane_resumed(k)``, when the oldest operation of the waiting queue is
+       applied
    * - ``u_core.g_lane[k].u_lane.trace_walker_valid``, ``trace_walker_order``
      - ``walker_admitted(k, node << 12 | tag)`` in the cycle in which the
        lane commits a walker cancel (stage 2)
+   * - ``u_core.g_walker[w].u_walker.quarantine``, ``quarantine_node``
+     - ``quarantined(node)`` on the model, when a walker leaves a node after
+       an uncorrectable chain word
    * - ``u_core.g_port[p].u_port.walk_done_valid`` and its session and counts
      - ``walk_done`` on the model, and the end of a walk for ``walk``
    * - ``u_core.kill_valid``, ``kill_session``
