@@ -385,10 +385,14 @@ in the Mass-cancel walkers section defines it.
      - walker cancels take no hold, and a crossing order that meets a client
        cancel's hold is acknowledged at once
    * - barrier markers
-     - 11 ns
-     - the kill's marker takes one issue cycle in each lane, and the port's
-       later operations are admitted behind it without waiting for its
-       acknowledgement
+     - 22 ns
+     - the kill's marker takes one cycle of its session unit's lane request
+       register and one issue cycle in each lane, and the port's later
+       operations are admitted behind it without waiting for its
+       acknowledgement. ``kill_other_session`` acknowledges another session's
+       resting order of the port after 730 ns, and after 698 ns in the same
+       run without the kill, a difference that includes the phase of the
+       receive clock
    * - compute unit
      - 56 ns
      - one walker span of at most 5 cycles already running when a live item
