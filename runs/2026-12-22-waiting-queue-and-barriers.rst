@@ -47,9 +47,13 @@ The queue now takes every operation that could meet a waiting one: any new
 order on an instrument with a new order or cancel in the queue, and the
 cancels, barrier markers and journal reads of a port with an operation in the
 queue. Every new order that enters is acknowledged at its first pass, and the
-port's orders on other instruments go on. The queue holds 512 operations in
-three block RAMs, and the lane counts its new orders and cancels per
-instrument and its operations per port.
+port's orders on other instruments go on. The lane counts the queue's new
+orders and cancels per instrument and its operations per port.
+
+The queue first held 512 operations in three block RAMs in both variants.
+``make fit-A`` then needed 215 of the device's 208 DP16KD (TRELLIS_COMB
+78,115, 93.4%), so variant A's queue holds 64 operations in distributed RAM,
+and variant B's keeps the block RAMs (203 of 208).
 
 A first build let the queue issue ahead of the ports, as before.
 ``walker_meets`` then failed in variant A with a resting acknowledgement of

@@ -345,8 +345,8 @@ client cancel's hold, and then waits in the lane's waiting queue (Matching
 lane implementation, Holds), so it takes the same path. Every operation that
 waits behind it is acknowledged at its first pass too, or is not a new order,
 so no resting order of any port is delayed by the hold. Only when the waiting
-queue is full (512 operations in one lane) does an operation wait
-unacknowledged for the hold.
+queue is full (512 operations in one lane of variant B, 64 in variant A) does
+an operation wait unacknowledged for the hold.
 
 The commit stops only when the node engine stops or falls 506 items behind,
 because the work queue takes 512.

@@ -359,8 +359,10 @@ the adjustment decrements the count in stage 2. The count is read in stage 1 and
 corrected for the operation in stage 2 at that time, so stage 2 sees it
 registered. A new order that would cross an instrument with a non-zero hold
 count is acknowledged (see New orders) but commits no take. It moves from its
-port's holding register to the lane's waiting queue (512 operations in three
-block RAMs), and so does every later operation that could meet it.
+port's holding register to the lane's waiting queue, and so does every later
+operation that could meet it. The queue holds 512 operations in three block
+RAMs in variant B, and 64 in distributed RAM in variant A, whose block RAMs
+are all in use.
 
 .. list-table:: Operations that enter the waiting queue at their first pass
    :header-rows: 1
@@ -400,19 +402,20 @@ stays at the head of the queue and issues again later. Otherwise it leaves the
 queue and walks the book as any crossing order, and its final operation rests
 the remainder when nothing crosses. A cancel, barrier marker or journal read
 leaves the queue as it issues and is applied as from its port queue. The queue
-passes one operation every five cycles (the decision in stage 2, then two
-cycles to fetch the next head), 18 million a second at 90 MHz, against at
-most 5.95 million messages a second from four ports at line rate (Rates and
+passes one operation every four cycles in variant A (the decision in stage 2)
+and every five in variant B (then two cycles to fetch the next head from
+block RAM), 22.5 and 18 million a second at 90 MHz, against at most 5.95
+million messages a second from four ports at line rate (Rates and
 budgets). Walker
 cancels do not issue while the waiting queue holds an operation, so a walk
 cannot keep a waiting order's instrument held without a break.
 
 With the queue full, an operation that must wait stays in its port's holding
 register, unacknowledged, and the port waits until the next adjustment or the
-next operation leaves the queue. The queue fills only when 512 operations on
-held or waiting instruments of one lane arrive during one hold, 86 us of the
-four ports at line rate, and a hold lasts as long as the node engine's
-backlog ahead of its cancel.
+next operation leaves the queue. The queue fills only when 512 operations
+(variant A 64) on held or waiting instruments of one lane arrive during one
+hold, 86 us (variant A 11 us) of the four ports at line rate, and a hold
+lasts as long as the node engine's backlog ahead of its cancel.
 A walker cancel takes no hold, because it commits with its node's exact
 quantity (see Committing a walker cancel).
 

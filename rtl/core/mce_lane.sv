@@ -343,7 +343,9 @@ module mce_lane #(
   // until no cancel holds its instrument. Every later operation of the port that could meet it waits behind
   // it: any operation on an instrument with a waiting entry, and the port's cancels, barrier markers and
   // journal reads. The port's other new orders go on.
-  localparam int WAIT_DEPTH = 512;
+  // variant A has no block RAM to spare, so its queue is shallower and in distributed RAM
+  localparam bit WAIT_BLOCK = VARIANT == "B";
+  localparam int WAIT_DEPTH = WAIT_BLOCK ? 512 : 64;
   localparam int WAIT_W     = $clog2(WAIT_DEPTH) + 1;
 
   // a cancel keeps its client reference, and a barrier marker its reason, in place of the price and quantity
@@ -372,12 +374,21 @@ module mce_lane #(
 
   assign waiting_head = waiting_t'(waiting_bits);
 
-  mce_lane_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
-    .clk, .rst_n,
-    .in_valid (waiting_push), .in_ready (), .in_data (waiting_in),
-    .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
-    .count (waiting_count)
-  );
+  if (WAIT_BLOCK) begin : g_waiting_block
+    mce_lane_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
+      .clk, .rst_n,
+      .in_valid (waiting_push), .in_ready (), .in_data (waiting_in),
+      .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
+      .count (waiting_count)
+    );
+  end else begin : g_waiting_lut
+    mce_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
+      .clk, .rst_n,
+      .in_valid (waiting_push), .in_ready (), .in_data (waiting_in),
+      .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
+      .count (waiting_count)
+    );
+  end
 
   // A waiting new order issues once its instrument's hold count reads zero, and stage 2 checks again. Any
   // other waiting operation issues at once. Room is judged a cycle early, for at most one push a cycle.
