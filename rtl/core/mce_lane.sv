@@ -416,7 +416,7 @@ module mce_lane #(
   // on, so the newest target covers every marker of the port that is not yet acknowledged.
   logic [3:0] [1:0]  bar_state;
   logic [3:0] [15:0] bar_target;
-  logic [3:0] [4:0]  bar_count, bar_owed;
+  logic [3:0] [4:0]  bar_count;
   logic [3:0]        bar_done;
 
   // band moves
@@ -1485,7 +1485,6 @@ module mce_lane #(
       bar_state   <= '0;
       bar_target  <= '0;
       bar_count   <= '0;
-      bar_owed    <= '0;
       band_active <= 1'b0;
       band_step   <= '0;
       band_full0  <= 1'b0;
@@ -1594,22 +1593,22 @@ module mce_lane #(
       if (alloc_q && record_id_q[31:12] > node_limit) node_limit <= record_id_q[31:12];
 
 
-      // barrier acknowledgements once older items retired and their writes were granted, one a cycle
+      // Barrier acknowledgements once older items retired and their writes were granted. A target that
+      // covers several markers stays done and acknowledges one a cycle.
       for (int p = 0; p < 4; p++) begin
         if (bar_state[p] == 2'd1 && !gap_negative(items_retired, bar_target[p])) begin
           bar_state[p]  <= 2'd2;
           bar_target[p] <= writes_pushed;
         end
         if (bar_done[p]) begin
-          bar_state[p] <= 2'd0;
-          bar_count[p] <= '0;
+          bar_count[p] <= bar_count[p] - 5'd1;
+          if (bar_count[p] == 5'd1) bar_state[p] <= 2'd0;
         end
-        bar_owed[p] <= bar_owed[p] + (bar_done[p] ? bar_count[p] : 5'd0) - 5'(barrier_ack[p] ? 1 : 0);
       end
       if (s2_valid && !s2_sq && s2.kind == K_BARRIER && do_work) begin
         bar_state[s2.port]  <= 2'd1;
         bar_target[s2.port] <= items_accepted + 16'(work_push ? 1 : 0) + 16'd1;
-        bar_count[s2.port]  <= (bar_done[s2.port] ? 5'd0 : bar_count[s2.port]) + 5'd1;
+        bar_count[s2.port]  <= bar_count[s2.port] + 5'(bar_done[s2.port] ? 0 : 1);
       end
 
       // band move
@@ -1677,7 +1676,7 @@ module mce_lane #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       bar_done[p]    = bar_state[p] == 2'd2 && !gap_negative(writes_granted, bar_target[p]);
-      barrier_ack[p] = bar_owed[p] != '0;
+      barrier_ack[p] = bar_done[p];
     end
   end
 

@@ -729,6 +729,12 @@ static void tick() {
     allocated.erase(n);
     free_pool.push_back(n);
   }
+  bool any_done = false;
+  for (int p = 0; p < 4; p++) any_done = any_done || (R(bar_state) >> (2 * p) & 3) == 2;
+  if (!any_done) {
+    barrier_queues.clear();
+    barrier_chains.clear();
+  }
   for (int p = 0; p < 4; p++) {
     if (check_barrier_writes && (R(bar_state) >> (2 * p) & 3) == 2 && barrier_queues.empty()) {
       for (int level = 0; level < 4096; level++) barrier_queues.push_back(R(u_tables__DOT__queue_table)[level]);
@@ -748,8 +754,6 @@ static void tick() {
           if (allocated.count(n) && !written_since_alloc.count(n)) fail("barrier acknowledged before node %u was written", n);
         }
         check_granted_links(p);
-        barrier_queues.clear();
-        barrier_chains.clear();
       }
       barrier_nodes[p].pop_front();
     }
@@ -1990,6 +1994,35 @@ static void test_posted_full_fifo() {
   end_test();
 }
 
+// two markers of one port share a target and are acknowledged one a cycle, with the port going on behind them
+static void test_two_barriers() {
+  begin("two barriers of one port");
+  model_enabled = false;
+  const int acks_before = barrier_acks[3];
+  sram_latency_min = 60;
+  sram_latency_max = 80;
+  order(3, 50, 52, 0, 12, 5);
+  Request b;
+  b.op = LOP_BARRIER;
+  b.session = 50;
+  b.client_ref = 3;
+  port_queue[3].push_back(b);
+  order(3, 51, 52, 0, 13, 5);
+  b.session = 51;
+  port_queue[3].push_back(b);
+  order(3, 52, 56, 1, 20, 5);
+  check_barrier_writes = true;
+  settle();
+  check_barrier_writes = false;
+  sram_latency_min = 6;
+  sram_latency_max = 20;
+  if (barrier_acks[3] != acks_before + 2) fail("barriers acknowledged %d times, expected 2", barrier_acks[3] - acks_before);
+  if (!behind_barrier[3] || behind_barrier_cycle[3] > barrier_ack_cycle[3])
+    fail("the port's order behind the barriers waited for their acknowledgement");
+  end_test(false);
+  model_enabled = true;
+}
+
 // the barrier behind the insert is acknowledged only once the merged write has been granted
 static void test_posted_barrier() {
   begin("posted chain tail, barrier behind the insert");
@@ -2530,6 +2563,7 @@ int main(int argc, char** argv) {
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
+  test_two_barriers();
   test_adjustment_ahead();
   test_uncorrectable();
 
