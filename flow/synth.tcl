@@ -12,10 +12,21 @@ read_slang -v [file join $library cells_bb_ecp5.v] --empty-blackboxes -G VARIANT
 
 synth_ecp5 -top mce_top -nowidelut -run :map_gates
 
-# Adders and comparators of up to 16 bits are built from LUTs, because nextpnr
-# packs every carry chain with a feed-in and a feed-out cell (four TRELLIS_COMB).
-techmap -map +/techmap.v {t:$alu} r:Y_WIDTH<=16 %i
-select -assert-none {t:$alu} r:Y_WIDTH<=16 %i
+# Adders and comparators with a constant operand of up to 16 bits, and all of up to
+# 8 bits, are built from LUTs, because nextpnr packs every carry chain with a feed-in
+# and a feed-out cell (four TRELLIS_COMB). Wider ones between two signals stay on the
+# carry chain, which is faster than their LUT form.
+proc select_soft_alu {} {
+  select -set variable_a {t:$alu} {%ci1:+$alu[A]} w:* %i {%co1:+$alu[A]} {t:$alu} %i
+  select -set variable_b {t:$alu} {%ci1:+$alu[B]} w:* %i {%co1:+$alu[B]} {t:$alu} %i
+  select -set soft_alu {t:$alu} r:Y_WIDTH<=16 %i @variable_a @variable_b %i %d {t:$alu} r:Y_WIDTH<=8 %i %u
+}
+
+select_soft_alu
+select -count @soft_alu
+techmap -map +/techmap.v @soft_alu
+select_soft_alu
+select -assert-none @soft_alu
 
 synth_ecp5 -top mce_top -nowidelut -run map_gates: -json $out/mce_top.json
 tee -o $out/utilisation.txt stat
