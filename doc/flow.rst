@@ -69,6 +69,28 @@ The place and route runs of both variants go to a pool of four processes
 steps. Each nextpnr run is single-threaded. A run is stopped after three
 hours and then counts as failed.
 
+Synthesis
+=========
+
+``flow/synth.tcl`` reads the RTL with ``read_slang`` and runs ``synth_ecp5
+-nowidelut`` in two parts, split before its gate mapping. In between, the
+adders and comparators (``$alu`` cells) of up to 8 bits, and those of 9 to 16
+bits with a constant operand, are mapped to gates with Yosys's generic
+``techmap``, and ABC then builds them from LUTs. The others are left to
+``synth_ecp5``, which puts every one of more than 4 bits on a carry chain.
+
+nextpnr packs every carry chain with a feed-in and a feed-out CCU2C, four
+TRELLIS_COMB in all, so a chain of two to four CCU2C costs about twice its own
+cells. Adders and comparators between two signals of 9 bits or more stay on
+the chain, because their LUT form is several levels deep. Built from LUTs, the
+node engine's 11-bit hint gate subtraction became the worst path of the lane
+out of context with seed 2.
+
+The script selects the same cells again after the mapping and stops with an
+error if any is left, so a selection that matched nothing cannot pass
+unnoticed. The log gives the number mapped after ``select -count`` (920 in
+variant B, 860 in variant A at commit d29d04a).
+
 Place and route
 ===============
 

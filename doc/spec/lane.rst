@@ -2221,52 +2221,43 @@ the 336 TRELLIS_COMB that the block RAM saves.
 Variant B in the device
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-.. list-table:: ``make fit-B``, nextpnr's packing
+.. list-table:: ``make fit-B`` and ``make fit-A``, nextpnr's packing at commit d29d04a
    :header-rows: 1
 
    * - Resource
-     - Commit 912f8ac
-     - With the change above
+     - Variant B
+     - Variant A
      - Device
    * - TRELLIS_COMB
-     - 91,345 (109.2%)
-     - 90,058 (107.7%)
+     - 81,011 (96.9%)
+     - 73,356 (87.7%)
      - 83,640
    * - of these, LUT4 before packing
-     - 64,412
-     - 63,125
+     - 79,766
+     - 72,303
      -
    * - TRELLIS_RAMW
-     - 2,239
-     - 2,239
+     - 1,860
+     - 1,869
      - 10,455
    * - TRELLIS_FF
-     - 45,613
-     - 45,593
+     - 45,143
+     - 41,911
      - 83,640
    * - DP16KD
-     - 180
-     - 180
+     - 191
+     - 203
      - 208
    * - MULT18X18D
      - 40
-     - 40
+     - 12
      - 156
 
-Variant A packs 75,622 TRELLIS_COMB (90.4%) at commit 912f8ac and 75,658
-(90.5%) with the change, with the same 38,451 TRELLIS_FF and 196 DP16KD. The
-change leaves variant A's statements as they were, so the 36 cells are taken
-to be ABC's variation between builds. The netlists before mapping were not
-compared.
-
-Variant B does not fit. 92% of the device is 76,948 TRELLIS_COMB, 13,110 fewer
-than it packs. The largest parts of the remainder are the commit pipeline's
-128-bit words, which carry the forwarding of three results without a stall,
-the distributed RAM (13,434 TRELLIS_COMB), which is read in the cycle of its
-address and for which 28 EBR are left, and the node engine (about 3,600 cells
-a lane). A cut of that size needs one of them changed, for example a stall
-on a bitmap word conflict in place of the stage 1 selections, or a cycle more
-of latency where a queue moves to block RAM, and neither is made here.
+The LUT4 count before packing weighs a TRELLIS_DPR16X4 as six and a CCU2C as
+two. The rest of TRELLIS_COMB is the feed-in and feed-out cells that nextpnr
+adds to every carry chain (see the release flow, Synthesis). Variant A leaves
+five DP16KD free, so a memory that moves into block RAM in both variants must
+fit in those five.
 
 Variant A crossing test
 ^^^^^^^^^^^^^^^^^^^^^^^
