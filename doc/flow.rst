@@ -91,6 +91,14 @@ error if any is left, so a selection that matched nothing cannot pass
 unnoticed. The log gives the number mapped after ``select -count`` (920 in
 variant B, 860 in variant A at commit d29d04a).
 
+The LUT mapping (``abc9 -maxlut 4 -W 300``) is run by the script itself
+instead of by ``synth_ecp5``. Its ABC script is the default one with a second
+round added: after the first mapping and ``&mfs`` the network is turned back
+into an AIG (``&st``), and choices, mapping and ``&mfs`` are run again. In
+variant B the second round lowers ABC's area from 61,963 to 60,237 LUTs and its
+delay estimate from 8,881 to 8,410 ps. ABC's output is written to ``abc9.log`` beside the
+netlist, and the script stops unless it shows both mappings.
+
 Place and route
 ===============
 

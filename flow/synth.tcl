@@ -28,5 +28,21 @@ techmap -map +/techmap.v @soft_alu
 select_soft_alu
 select -assert-none @soft_alu
 
-synth_ecp5 -top mce_top -nowidelut -run map_gates: -json $out/mce_top.json
+synth_ecp5 -top mce_top -nowidelut -run map_gates:map_luts
+
+# LUT mapping as synth_ecp5 does it, with a second round of choices, mapping and
+# resubstitution on the mapped network. The script stops unless ABC's log shows
+# both mappings.
+check -latchonly -assert
+techmap -map +/lattice/latches_map.v
+tee -q -o $out/abc9.log abc9 -maxlut 4 -W 300 -script {+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v;&mfs;&st;&dch,-f,-r;&if,-W,300,-v;&mfs;&ps,-l}
+clean
+set abc_log [open $out/abc9.log]
+set mappings [regexp -all {ABC: \+ &if -W 300 -v} [read $abc_log]]
+close $abc_log
+if {$mappings != 2} {
+  error "abc9 ran $mappings LUT mappings instead of 2"
+}
+
+synth_ecp5 -top mce_top -nowidelut -run map_cells: -json $out/mce_top.json
 tee -o $out/utilisation.txt stat
