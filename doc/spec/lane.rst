@@ -2221,7 +2221,7 @@ the 336 TRELLIS_COMB that the block RAM saves.
 Variant B in the device
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-.. list-table:: ``make fit-B`` and ``make fit-A``, nextpnr's packing at commit d29d04a
+.. list-table:: ``make fit-B`` and ``make fit-A``, nextpnr's packing at commit 0f2b412
    :header-rows: 1
 
    * - Resource
@@ -2229,12 +2229,12 @@ Variant B in the device
      - Variant A
      - Device
    * - TRELLIS_COMB
-     - 81,011 (96.9%)
-     - 73,356 (87.7%)
+     - 79,634 (95.2%)
+     - 72,780 (87.0%)
      - 83,640
    * - of these, LUT4 before packing
-     - 79,766
-     - 72,303
+     - 78,389
+     - 71,727
      -
    * - TRELLIS_RAMW
      - 1,860
