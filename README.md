@@ -78,19 +78,19 @@ RTL is that of c106e45.
 | Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings in 912 and 950 s, and all 21 of its planted bugs caught in that mode (bug 18 not within five minutes) | runs/models.rst |
 | Reference model tests | pass | 37 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
-| Top-level cases, variant A | 32 pass, 2 known misses (`walker_meets`, `walk_blocks_frame`), at 9cd4201 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns | `make tb-A` |
-| Top-level cases, variant B | 36 pass, 2 known misses (`r22_sweep_b`, `walk_blocks_frame`), at 9cd4201 | | `make tb-B` |
-| Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain and chain-ECC cases pass in CI, and so do the walk cancel block cases except `walk_blocks_frame`; the walker-meets-fill case (`walker_meets`, both variants) and `walk_blocks_frame` are known misses, each failing only its listed check with every other check of the case passing | at 7b82e63: `walker_meets` resting acknowledgement 8,547 ns against 1.5 us (listed at 8.6 us); `walk_blocks_frame` 0 frames ended before a block (at least 1 expected) | doc/spec/walker.rst |
+| Top-level cases, variant A | 48 pass, 1 known miss (`walk_blocks_frame`), at 1733570 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns, `four_ports_long` 822 ns for 1,200 orders a port, `walker_meets` resting 1,075 ns | `make tb-A` |
+| Top-level cases, variant B | 51 pass, 2 known misses (`r22_sweep_b`, `walk_blocks_frame`), at 1733570 | the same figures as variant A for those cases | `make tb-B` |
+| Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI, and so do the walk cancel block cases except `walk_blocks_frame`, a known miss failing only its listed check; a kill no longer holds the other sessions of its port (`kill_other_session` 730 ns) | at 1733570: `walker_meets` resting acknowledgement 1,075 ns; `walk_blocks_frame` 0 frames ended before a block (at least 1 expected) | doc/spec/walker.rst, runs/2026-12-22-waiting-queue-and-barriers.rst |
 | Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals built apart and left out, as they do not fit | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders); group totals 7,167 logic cells | doc/spec/lane.rst, runs/2026-12-21-group-totals-attempt.rst |
 | Node engine rate | measured in the lane unit testbench at f75aa6c | walker cancel 24.1 cycles (one unresolved at a time), insert 14.3, client cancel 37.9 | doc/spec/lane.rst, Engine rate |
 | Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
-| Variant A fits the device | yes | 73,439 of 83,640 TRELLIS_COMB (87.8%), 201 of 208 DP16KD, 12 MULT18X18D (9cd4201); 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A` |
-| Variant B fits the device | yes | 81,725 of 83,640 TRELLIS_COMB (97.7%), 189 DP16KD, 40 MULT18X18D (9cd4201); 81,885 at ec1af17, the netlist that was placed | `make fit-B` |
+| Variant A fits the device | yes | 76,659 of 83,640 TRELLIS_COMB (91.7%), 203 of 208 DP16KD (1733570); 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A`, runs/2026-12-22-fit-b.rst |
+| Variant B fits the device | yes | 80,966 of 83,640 TRELLIS_COMB (96.8%), 203 of 208 DP16KD (1733570), after small adders built from LUTs and a second LUT mapping round (100.7% at 92f6a88); 81,885 at ec1af17, the netlist that was placed | `make fit-B`, runs/2026-12-22-fit-b.rst |
 | Variant A placed and routed | **placed, not routed** (seeds 1 to 4 at 726c9a3, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
 | Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
 | Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, before the walkers); not made since | | runs/2026-12-21-full-a-shell.rst |
-| Unit timing out of context | lane and SRAM controller short of the third of margin; MAC and port met | lane A 105.05, 106.94 and 98.90 MHz (seeds 1 to 3, aa93e75), lane B 99.45 and 99.51 (seeds 1 and 2, c106e45) and 88.39 to 95.63 (seeds 1 to 3, 127d8fa, the same logic as c106e45) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3; port 125.2 MHz (120, seed 1, 05ba737) | runs/2026-12-21-shell-area.rst, tests/unit/*/timing.sh |
+| Unit timing out of context | lane and SRAM controller short of the third of margin; MAC and port met | lane A 98.43 and lane B 91.01 MHz (seed 1, dea2210, with the stock synthesis of `tests/unit/lane/timing.sh`), lane B 107.83, 99.23 and 101.34 with the flow's synthesis (seeds 1 to 3, the lane of 92f6a88) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3; port 125.2 MHz (120, seed 1, 05ba737) | runs/2026-12-21-shell-area.rst, tests/unit/*/timing.sh |
 | Line coverage 90% | met | 93.4% of 3,954 RTL lines (variant A, 34 cases) and 95.0% of 4,064 (variant B, 38 cases) at 726c9a3, whose RTL is that of c106e45 | `python3 flow/release.py build/release --only coverage` |
 
 ## Known issues
@@ -102,7 +102,8 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    iteration to 88,059 at the seventeenth, when the run was stopped
    (runs/2026-12-21-full-b-placed.rst). Its lanes are most of the design, and
    the commit stage's forwarding words are the largest part of each lane
-   (doc/spec/lane.rst, Area). Seeds 2 to 4 were not run.
+   (doc/spec/lane.rst, Area). Seeds 2 to 4 were not run, and no full-size
+   place and route has been run on the design of 1733570 (96.8%).
 2. Neither variant routes, and no core clock is near its target. Variant A
    at 87.3% of its logic cells stalled in strict legalisation with the MAC
    boxes; without them (726c9a3) it legalised on four seeds, and router2
@@ -114,11 +115,13 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    crossing report and the bitstream exist only for 78bce80 and 428fb56,
    and the release rule (every clock on the committed seed and one other)
    is not met.
-3. Out of context the lane reaches 98.9 to 106.9 MHz in variant A
-   (aa93e75, after its crossing test and own bit moved to stage 1) and 88.4
-   to 99.5 MHz in variant B, whose logic did not change in that work but whose
-   placement follows the synthesized names (c106e45 and 127d8fa), against
-   the 120 MHz that leaves a third of margin. The worst paths are now the
+3. Out of context the lane reaches 98.43 MHz in variant A and 91.01 MHz in
+   variant B (seed 1, dea2210) with the stock synthesis that
+   `tests/unit/lane/timing.sh` still runs, and variant B's lane of 92f6a88
+   reaches 99.23 to 107.83 MHz with the flow's synthesis
+   (runs/2026-12-22-fit-b.rst), against the 120 MHz that leaves a third of
+   margin. The unit timing scripts do not yet run the flow's synthesis
+   steps. The worst paths are now the
    issue selection into stage 0 and the node engine's cache allocation
    (doc/spec/lane.rst, Variant A crossing test). The SRAM controller reaches
    186.5 MHz against 200 (seed 1).
