@@ -579,19 +579,37 @@ the library's declarations.
 
 A generated ``mce_top`` wraps the netlist and carries the testbench's hooks
 (see the testbench chapter, Hooks) under their usual hierarchical names. A
-hook is connected to the netlist net of the same flattened name when every
-bit of that net has a driver. Synthesis can keep a port name on a wire that
-has lost its driver, so such a name is not used. The core, SRAM and transmit
-resets are then taken from the flip-flop that follows the second stage of
-their reset synchronizers in ``mce_clocks``. Every other hook without a
-driven net is tied to zero and listed in ``gate_A/missing_hooks.txt``. The
-smoke case needs the admission trace (``trace_admit_valid``,
-``trace_admit_port``) and ``wc_ready`` of every lane, which synthesis removes
-unless they carry the ``keep`` attribute, because nothing in the design reads
-them. The lane tables read as zero, which matches the empty book at the end
-of the smoke case. The
-testbench is built through ``make tb-run`` with ``TB_RTL``, ``TB_DIR`` and
-``TB_DEFINES`` given on the command line.
+hook is connected to the netlist net of the same flattened name, as Yosys
+gives it (``u_core.g_lane[0].u_lane.trace_admit_held``), when every bit of
+that net has a driver or is constant. Synthesis can keep a name on a wire that
+has lost its driver, so such a name is not used. The core and SRAM resets are
+then taken from the flip-flop that follows the second stage of their reset
+synchronizers in ``mce_clocks``. The lane traces carry the ``keep``
+attribute, so the netlist keeps them.
+
+The market data handshake (``md_valid``, ``md_ready``, ``md_data``) is
+combinational and does not survive synthesis, but the check of link 4 needs
+it. The wrapper therefore keeps a copy of each lane's market data FIFO
+(``u_md``). An update is written from the lane's ``md_in`` net in every cycle
+after which the FIFO's write pointer steps, and is taken, with ``md_ready``
+set, in every cycle after which its read pointer steps. A step is read from
+the flip-flop of bit 0 of the pointer, which is enabled and has an input that
+differs from its output. An update that the netlist stores or sends wrongly
+still fails the check of link 4.
+
+Hooks that report only events the smoke case never causes are tied to zero
+when the netlist has no driven net of their name. In the netlist of variant A
+these are ``kill_valid``, ``kill_session``, ``killing`` and ``port_down`` of
+the core, ``walk_done_valid`` and ``walk_done_session`` of every port,
+``quarantine`` of both walkers, ``bump`` and ``free_count`` of the free list,
+and ``rx_msg_valid``, ``req_valid`` and ``tx_rec_valid``, which only serve
+``expect first-access``. A ``freelist jump`` cannot work on the netlist in any
+case, because forcing a hook does not reach the netlist's registers. The lane
+tables read as zero, which matches the empty book at the end of the smoke
+case. Any other hook without a source stops the step before the build, and
+``gate_A/hooks.txt`` gives the source of every hook. The testbench is built
+through ``make tb-run`` with ``TB_RTL``, ``TB_DIR`` and ``TB_DEFINES`` given
+on the command line.
 
 Four-state run
 ==============
