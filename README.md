@@ -87,7 +87,7 @@ RTL is that of c106e45.
 | Variant A fits the device | yes | 76,659 of 83,640 TRELLIS_COMB (91.7%), 203 of 208 DP16KD (1733570); 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A`, runs/2026-12-22-fit-b.rst |
 | Variant B fits the device | yes | 80,966 of 83,640 TRELLIS_COMB (96.8%), 203 of 208 DP16KD (1733570), after small adders built from LUTs and a second LUT mapping round (100.7% at 92f6a88); 81,885 at ec1af17, the netlist that was placed | `make fit-B`, runs/2026-12-22-fit-b.rst |
 | Variant A placed and routed | **placed, not routed** (seeds 1 to 4 at 726c9a3, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
-| Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
+| Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped; at 1733570 strict legalisation stalled (seed 1, stopped after 62 minutes, runs/2026-12-22-full-b-legalisation.rst) | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
 | Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, before the walkers); not made since | | runs/2026-12-21-full-a-shell.rst |
 | Unit timing out of context | lane and SRAM controller short of the third of margin; MAC and port met | lane A 98.43 and lane B 91.01 MHz (seed 1, dea2210, with the stock synthesis of `tests/unit/lane/timing.sh`), lane B 107.83, 99.23 and 101.34 with the flow's synthesis (seeds 1 to 3, the lane of 92f6a88) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3; port 125.2 MHz (120, seed 1, 05ba737) | runs/2026-12-21-shell-area.rst, tests/unit/*/timing.sh |
@@ -102,8 +102,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    iteration to 88,059 at the seventeenth, when the run was stopped
    (runs/2026-12-21-full-b-placed.rst). Its lanes are most of the design, and
    the commit stage's forwarding words are the largest part of each lane
-   (doc/spec/lane.rst, Area). Seeds 2 to 4 were not run, and no full-size
-   place and route has been run on the design of 1733570 (96.8%).
+   (doc/spec/lane.rst, Area). Seeds 2 to 4 were not run. On the netlist of
+   1733570 (96.8%) strict legalisation made no progress for 62 minutes with
+   seed 1 and was stopped (runs/2026-12-22-full-b-legalisation.rst).
 2. Neither variant routes, and no core clock is near its target. Variant A
    at 87.3% of its logic cells stalled in strict legalisation with the MAC
    boxes; without them (726c9a3) it legalised on four seeds, and router2
