@@ -29,11 +29,13 @@ Requests that meet
 Operations of one port reach a lane in that port's order. The one exception is
 a crossing order that meets a cancel's hold: it is acknowledged and waits in
 the lane. Every later new order on its instrument, of any port, is
-acknowledged and waits behind it, and so do the port's later cancels, barrier
-markers and journal reads. The port's later orders on other instruments are
-admitted ahead of them. An order that could share a level with a waiting
-order, or trade with it, is on its instrument and waits behind it, so price
-and time priority within the port are kept. The order between
+acknowledged and waits behind it, and so do the port's later cancels. The
+port's later barrier markers are applied once the port's operations ahead of
+them have left the lane's waiting queue. The port's later orders on other
+instruments and its journal reads are admitted ahead of them. An order that
+could share a level with a waiting order, or trade with it, is on its
+instrument and waits behind it, so price and time priority within the port are
+kept. The order between
 ports, and between a port and the walker, is chosen by the lane's admission and
 is free: the reference model accepts any admission order and checks every
 outcome against it.
@@ -71,6 +73,11 @@ outcome against it.
    * - A new order and a cancel of another order on the same level
      - A resting order is admitted at once. A crossing order waits for the
        cancel's total adjustment.
+   * - A new order or cancel that must wait, with the lane's waiting queue
+       full (512 operations in variant B, 64 in variant A)
+     - Rejected at once with reason 18. The port's later operations go on, and
+       a later order on the same instrument waits or is rejected by the same
+       rule.
    * - Two orders of one session
      - In the session's message order, on one port. Each new node is appended
        to the shortest of the session's four chains in its lane.

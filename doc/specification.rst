@@ -232,6 +232,9 @@ a core reset and continue across logins.
      - side not 0 or 1
    * - 17
      - level total would exceed 2^32 - 1 lots
+   * - 18
+     - lane busy (the order or cancel would wait behind a hold, and the lane's
+       waiting queue is full)
 
 .. list-table:: Cancel and logout reasons
    :header-rows: 1
@@ -434,9 +437,12 @@ crossing order that meets a hold is acknowledged all the same, with its node
 and order ID, and waits in the lane's waiting queue until the hold count is
 zero. Its fills then follow as for any crossing order, so the acknowledgement
 still precedes them. Every later new order on its instrument, of any port, is
-acknowledged and waits in the queue behind it, and so do the later cancels,
-barrier markers and journal reads of its port. The port's new orders on other
-instruments are admitted meanwhile.
+acknowledged and waits in the queue behind it, and so do the later cancels of
+its port. A barrier marker of the port waits beside the queue until the port's
+operations ahead of it have left, and is then applied. The port's new orders
+on other instruments and its journal reads are admitted meanwhile. A new order
+or cancel that must wait while the queue is full is rejected at once with
+reason 18, so a port never waits for a hold.
 
 A walker cancel takes no hold. The lane gathers its node's word 1 before the
 cancel commits, and commits it only while no take on its instrument waits for

@@ -94,7 +94,7 @@ Issue priority
    * - 1
      - band move
      - pending, pipeline empty, no aggressor walking and no operation in the
-       waiting queue. It then owns the
+       waiting queue or a barrier list. It then owns the
        pipeline for 2 x L / 32 operations (one per row of 32 levels, the bid
        side first)
    * - 2
@@ -105,25 +105,28 @@ Issue priority
      - one level per cycle while the work queue has room
    * - 4
      - four port queues, round robin
-     - no aggressor walking, no band move pending, port not waiting on a
-       hold, at least 7 free entries in the port's report
-       queue, work queue has room
+     - no aggressor walking, no band move pending, at least 7 free entries in
+       the port's report queue, work queue has room
    * - 5
-     - oldest operation of the waiting queue (see Holds)
-     - the one before it decided, a new order's instrument hold count zero,
-       no aggressor walking, work queue has room
+     - barrier marker that is due in a port's barrier list (see Holds)
+     - the waiting operation before it decided, no aggressor walking, work
+       queue has room
    * - 6
-     - walker request (walker cancel or chain read)
-     - as for ports, no walker cancel unresolved (see Engine rate), no port
-       waiting on a hold, the waiting queue empty
+     - oldest operation of the waiting queue
+     - as for 5, no barrier marker due, a new order's instrument hold count
+       zero
    * - 7
+     - walker request (walker cancel or chain read)
+     - as for ports, no walker cancel unresolved (see Engine rate), the
+       waiting queue and barrier lists empty
+   * - 8
      - level update read
      - dirty level queued, room in the market data queue
 
 The work queue holds 512 items in the four block RAMs that 32 took before, and
 has room when it held at most 506 in the cycle before. A pending band
-move waits for the waiting queue to drain, and then stops issue from sources
-4, 6 and 7 until the pipeline is empty, which takes at most three cycles. The move then takes 2 x L / 32 issue cycles.
+move waits for the waiting queue and barrier lists to drain, and then stops
+issue from sources 4, 7 and 8 until the pipeline is empty, which takes at most three cycles. The move then takes 2 x L / 32 issue cycles.
 
 Commit loop and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,27 +266,25 @@ A new order is decided in stage 2 in this order:
 
 1. Instrument disabled: reject 4.
 2. Price outside the band: reject 5.
-3. Allocation FIFO empty: reject 11.
-4. Not immediate-or-cancel and its own level total plus the order quantity
+3. The order must wait (step 7) and the waiting queue is full: reject 18.
+4. Allocation FIFO empty: reject 11.
+5. Not immediate-or-cancel and its own level total plus the order quantity
    exceeds 2^32 - 1: reject 17. The check uses the full quantity even when the
    order crosses, because no insert on that level can commit while it walks.
-5. Otherwise the order takes the node and tag offered by the allocation FIFO,
+6. Otherwise the order takes the node and tag offered by the allocation FIFO,
    its order ID is ``node << 12 | tag`` and its acknowledgement is queued.
-6. If the price crosses a non-empty level of the other side and the
+7. If the price crosses a non-empty level of the other side and the
    instrument's hold count is non-zero, or the instrument has a new order or
    cancel in the lane's waiting queue, the order is not committed further. It
    leaves its port's holding register for the waiting queue (see Holds).
 
-A waiting order that issues again skips steps 1 to 6, queues no second
+A waiting order that issues again skips steps 1 to 7, queues no second
 acknowledgement and starts the aggressor walk, which ends at once with its
 final operation when nothing crosses any more. Its overflow check was made
 against a total that only cancels can change while it waits, because every
 other order on its instrument waits behind it. A band move does not start
 while the waiting queue holds an operation, so the order's price stays inside
-the band. When the waiting queue is full, the order stays in its port's
-holding register unacknowledged, the port waits, and the order is decided
-again from step 1 after the next adjustment commits or the next operation
-leaves the queue.
+the band.
 
 Every accepted order takes a node, including one that will trade in full or is
 immediate-or-cancel, so that every acknowledgement, fill and cancel names a
@@ -364,35 +365,56 @@ operation that could meet it. The queue holds 512 operations in three block
 RAMs in variant B, and 64 in distributed RAM in variant A, whose block RAMs
 are all in use.
 
-.. list-table:: Operations that enter the waiting queue at their first pass
+.. list-table:: Operations that wait at their first pass
    :header-rows: 1
 
    * - Operation
      - Condition
+     - Where it waits
    * - new order
      - it crosses a level of an instrument whose hold count is non-zero, or
        its instrument has a new order or cancel of any port in the queue
-   * - cancel, barrier marker, journal read
+     - waiting queue
+   * - cancel
      - its port has an operation in the queue
+     - waiting queue
+   * - barrier marker
+     - its port has an operation in the queue
+     - the port's barrier list
+   * - journal read
+     - never
+     -
 
 The lane counts the new orders and cancels in the queue per instrument, in a
 distributed RAM that is read in stage 1 and forwarded from stage 2 as the
 hold counts are, and counts every operation in the queue per port. A new
-order that waits has passed steps 1 to 5 of New orders and is acknowledged at
+order that waits has passed steps 1 to 6 of New orders and is acknowledged at
 its first pass, so every new order of a port is acknowledged in the time of
 a resting order, however long the hold lasts and whatever waits ahead of it.
-A cancel that waits could name a waiting order, and a barrier marker or
-journal read could end a waiting order's session, so they keep their place.
-The port's new orders on other instruments go on. An order of the port that
+A cancel that waits could name a waiting order, so it keeps its place. The
+port's new orders on other instruments go on. An order of the port that
 could share a level with a waiting order, or trade with it, is on the same
 instrument and waits behind it, so no two orders of one port on one level
 change places. Orders of other ports on other instruments are admitted
 meanwhile, in the free order between ports, and a waiting order trades
 against those that rest when it issues.
 
+A barrier marker could end a waiting order's session, so it must be applied
+after the port's operations ahead of it. It waits in its port's barrier list
+of 16 markers, in distributed RAM, with the number of the port's operations
+that must leave the queue before it is due, taken from the port's count of
+departures. A port never has more than 16 barriers open (Order ports, Kill
+sequence), so the list cannot overflow, and a simulation assertion checks it. A journal read needs no place behind the queue. It comes only at a
+login, which waits for the session's walk to end, the walk waits for the
+session's barrier acknowledgements, and those wait for every operation of the
+port that was ahead of the marker. None of the session's operations can be in
+the queue by then, and its later ones follow the journal read.
+
 The oldest waiting operation issues in a cycle that no port takes, with
 priority over the walker, once the one before it has been decided in stage 2
-and the queue has fetched it from block RAM. The ports come first because
+and the queue has fetched it from block RAM. A barrier marker that is due
+issues ahead of it, under the same conditions, so it is applied before any
+later operation of its port leaves the queue. The ports come first because
 every waiting operation that resumes a walk squashes the port operations behind
 it, and a queue that drains ahead of the ports would hold back their
 acknowledgements by as many walks as it holds. A new order issues only once the hold count of its
@@ -400,19 +422,20 @@ instrument reads zero, and stage 2 checks the count again with the forwarding
 of the operations ahead of it. If a cancel has committed in between, the order
 stays at the head of the queue and issues again later. Otherwise it leaves the
 queue and walks the book as any crossing order, and its final operation rests
-the remainder when nothing crosses. A cancel, barrier marker or journal read
-leaves the queue as it issues and is applied as from its port queue. The queue
+the remainder when nothing crosses. A cancel or barrier marker leaves the
+queue or list as it issues and is applied as from its port queue. The queue
 passes one operation every four cycles in variant A (the decision in stage 2)
 and every five in variant B (then two cycles to fetch the next head from
 block RAM), 22.5 and 18 million a second at 90 MHz, against at most 5.95
 million messages a second from four ports at line rate (Rates and
-budgets). Walker
-cancels do not issue while the waiting queue holds an operation, so a walk
-cannot keep a waiting order's instrument held without a break.
+budgets). Walker cancels and band moves do not issue while the waiting queue
+or a barrier list holds an operation, so a walk cannot keep a waiting order's
+instrument held without a break.
 
-With the queue full, an operation that must wait stays in its port's holding
-register, unacknowledged, and the port waits until the next adjustment or the
-next operation leaves the queue. The queue fills only when 512 operations
+A new order or cancel that must wait while the queue is full is rejected at
+once with reason 18 (lane busy), and the port goes on. Room is judged on the
+queue's count of the cycle before, so the queue is full when it held 511
+operations then (variant A 63). The queue fills only when 512 operations
 (variant A 64) on held or waiting instruments of one lane arrive during one
 hold, 86 us (variant A 11 us) of the four ports at line rate, and a hold
 lasts as long as the node engine's backlog ahead of its cancel.
@@ -1231,7 +1254,8 @@ only when that many writes have been granted on each port. The tag offered with 
 
 A barrier marker commits in stage 2 and queues a barrier item carrying the
 session and its kill reason, taken from ``client_ref[2:0]`` of the marker (3
-when zero). The port's later operations are admitted behind it at once, so a
+when zero). A marker whose port has an operation in the waiting queue
+commits only when it issues from the port's barrier list (see Holds). The port's later operations are admitted behind it at once, so a
 kill delays the other sessions of the port only by the marker's own issue
 cycle. Each port has one barrier target. The lane waits until the engine has
 retired every live item up to and including the barrier item, then until every
@@ -1609,7 +1633,9 @@ reason. The detail field of the reject is the order ID.
      - 9
 
 A node filled in full that belongs to another session is therefore rejected
-with reason 8, because the resting check comes first.
+with reason 8, because the resting check comes first. A cancel that must wait
+while the waiting queue is full is rejected with reason 18 in stage 2 and
+never reaches these checks (see Holds).
 
 Variant B
 ~~~~~~~~~
