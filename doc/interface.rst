@@ -77,7 +77,8 @@ outcome against it.
        full (512 operations in variant B, 64 in variant A)
      - Rejected at once with reason 18. The port's later operations go on, and
        a later order on the same instrument waits or is rejected by the same
-       rule.
+       rule. The reject leaves the commit stage, so a cancel's reject can
+       precede fills of the named order that were committed before it.
    * - Two orders of one session
      - In the session's message order, on one port. Each new node is appended
        to the shortest of the session's four chains in its lane.

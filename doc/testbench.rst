@@ -73,13 +73,19 @@ Hooks
    * - Signal
      - Use
    * - ``u_core.g_lane[k].u_lane.trace_admit_valid``, ``trace_admit_port``,
-       ``trace_admit_held``
+       ``trace_admit_held``, ``trace_admit_busy``
      - ``lane_admitted(k, port)`` on the reference model, every clk_core cycle
-       in which it is set, or ``lane_held(k, port)`` when the operation enters
-       the lane's waiting queue
-   * - ``u_core.g_lane[k].u_lane.trace_resume_valid``
+       in which it is set, ``lane_held(k, port)`` when the operation enters
+       the lane's waiting queue or a barrier list, or ``lane_refused(k, port)``
+       when it is rejected with reason 18. The model checks that the lane then
+       had at least the queue's depth less two operations waiting.
+   * - ``u_core.g_lane[k].u_lane.trace_resume_valid``,
+       ``trace_resume_parked``, ``trace_resume_port``
      - ``lane_resumed(k)``, when the oldest operation of the waiting queue is
-       applied
+       applied, or ``lane_unparked(k, port)`` when the port's oldest parked
+       barrier marker is. The model checks that no earlier operation of the
+       port still waits, and that no operation of a port passes the port's
+       parked marker.
    * - ``u_core.g_lane[k].u_lane.trace_walker_valid``, ``trace_walker_order``
      - ``walker_admitted(k, node << 12 | tag)`` in the cycle in which the
        lane commits a walker cancel (stage 2)

@@ -479,8 +479,23 @@ void BookModel::lane_resumed(int lane) {
     fault("lane " + std::to_string(lane) + " resumed an operation with none waiting");
     return;
   }
-  auto held = held_[size_t(lane)].front();
-  held_[size_t(lane)].pop_front();
+  // parked barrier markers are passed over, but none may be of the resuming operation's port
+  auto& list = held_[size_t(lane)];
+  auto it = list.begin();
+  std::set<int> parked_ports;
+  while (it != list.end() && it->first.kind == Work::Barrier) {
+    parked_ports.insert(it->first.session / 16);
+    ++it;
+  }
+  if (it == list.end()) {
+    fault("lane " + std::to_string(lane) + " resumed an operation with only barrier markers parked");
+    return;
+  }
+  if (parked_ports.count(it->first.session / 16))
+    fault("lane " + std::to_string(lane) + " resumed an operation of port " + std::to_string(it->first.session / 16) +
+          " ahead of the port's parked barrier marker");
+  auto held = *it;
+  list.erase(it);
   if (held.first.kind != Work::New) {
     apply(lane, held.first.session / 16, held.first);
     return;
@@ -490,6 +505,58 @@ void BookModel::lane_resumed(int lane) {
   execute_new(held.first, held.second);
   in_lane_ = false;
   lane_ = -1;
+}
+
+// A barrier marker parks beside the waiting queue and is applied once no earlier operation of its port waits.
+void BookModel::lane_unparked(int lane, int port) {
+  if (lane < 0 || lane >= LANES || port < 0 || port >= PORTS) {
+    fault("lane_unparked(" + std::to_string(lane) + ", " + std::to_string(port) + ") out of range");
+    return;
+  }
+  auto& held = held_[size_t(lane)];
+  for (auto it = held.begin(); it != held.end(); ++it) {
+    if (it->first.session / 16 != port) continue;
+    if (it->first.kind != Work::Barrier) {
+      fault("lane " + std::to_string(lane) + " applied a barrier marker of port " + std::to_string(port) +
+            " while an earlier operation of the port waits");
+      return;
+    }
+    Item item = it->first;
+    held.erase(it);
+    apply(lane, port, item);
+    return;
+  }
+  fault("lane " + std::to_string(lane) + " applied a parked barrier marker of port " + std::to_string(port) +
+        " with none parked");
+}
+
+// The lane rejects a new order or cancel that must wait while its waiting queue is full. Room is judged on the
+// count of the cycle before, so the queue holds at least two fewer than its depth.
+void BookModel::lane_refused(int lane, int port) {
+  if (lane < 0 || lane >= LANES || port < 0 || port >= PORTS) {
+    fault("lane_refused(" + std::to_string(lane) + ", " + std::to_string(port) + ") out of range");
+    return;
+  }
+  auto& queue = queues_[size_t(port)][size_t(lane)];
+  if (queue.empty()) {
+    fault("lane " + std::to_string(lane) + " refused an operation of port " + std::to_string(port) +
+          " with nothing queued");
+    return;
+  }
+  Item item = queue.front();
+  queue.pop_front();
+  size_t waiting = 0;
+  for (auto& h : held_[size_t(lane)])
+    if (h.first.kind != Work::Barrier) waiting++;
+  size_t depth = geometry_.variant == 'B' ? 512 : 64;
+  if (waiting + 2 < depth)
+    fault("lane " + std::to_string(lane) + " refused an operation with " + std::to_string(waiting) +
+          " of " + std::to_string(depth) + " waiting");
+  if (item.kind != Work::New && item.kind != Work::Cancel) {
+    fault("lane " + std::to_string(lane) + " refused an operation that is neither a new order nor a cancel");
+    return;
+  }
+  reject(item.session, RJ_BUSY, item.client_ref, item.kind == Work::Cancel ? item.order_id : 0);
 }
 
 void BookModel::drain_auto_barriers(int port, int lane) {

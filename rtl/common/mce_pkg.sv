@@ -94,7 +94,8 @@ package mce_pkg;
     RJ_LOGGED_IN    = 8'd14,
     RJ_REPLAY_RANGE = 8'd15,
     RJ_SIDE         = 8'd16,
-    RJ_LEVEL_FULL   = 8'd17
+    RJ_LEVEL_FULL   = 8'd17,
+    RJ_BUSY         = 8'd18
   } reject_e;
 
   // cancel and logout reasons

@@ -90,6 +90,7 @@ module mce_lane #(
     logic [11:0] level;
     logic        walker;
     logic        waiting;
+    logic        parked;
   } op_t;
 
   typedef enum logic [2:0] {
@@ -127,7 +128,10 @@ module mce_lane #(
   (* keep *) logic       trace_admit_valid;
   (* keep *) logic [1:0] trace_admit_port;
   (* keep *) logic       trace_admit_held;
+  (* keep *) logic       trace_admit_busy;
   (* keep *) logic       trace_resume_valid;
+  (* keep *) logic       trace_resume_parked;
+  (* keep *) logic [1:0] trace_resume_port;
   (* keep *) logic        trace_walker_valid;
   (* keep *) logic [31:0] trace_walker_order;
 
@@ -340,15 +344,14 @@ module mce_lane #(
   logic [11:0]      spare_tag;
 
   // Waiting queue. A crossing order that meets a hold is acknowledged, leaves its port queue and waits here
-  // until no cancel holds its instrument. Every later operation of the port that could meet it waits behind
-  // it: any operation on an instrument with a waiting entry, and the port's cancels, barrier markers and
-  // journal reads. The port's other new orders go on.
+  // until no cancel holds its instrument. Every later operation that could meet it waits behind it: any new
+  // order on an instrument with a waiting entry, and the port's cancels. The port's other new orders go on.
   // variant A has no block RAM to spare, so its queue is shallower and in distributed RAM
   localparam bit WAIT_BLOCK = VARIANT == "B";
   localparam int WAIT_DEPTH = WAIT_BLOCK ? 512 : 64;
   localparam int WAIT_W     = $clog2(WAIT_DEPTH) + 1;
 
-  // a cancel keeps its client reference, and a barrier marker its reason, in place of the price and quantity
+  // a cancel keeps its client reference in place of the price and quantity
   typedef struct packed {
     logic [1:0]  op;
     logic [5:0]  session;
@@ -371,6 +374,42 @@ module mce_lane #(
   logic        head_free;
   logic        waiting_empty;
   logic        s2_port_waiting;
+  logic [3:0][WAIT_W-1:0] port_left;
+
+  // Barrier lists. A marker of a port with entries waiting is parked with the port's departure count at which
+  // it falls due. A port has at most 16 barriers open, so a list cannot overflow.
+  typedef struct packed {
+    logic [5:0]        session;
+    logic [2:0]        reason;
+    logic [WAIT_W-1:0] due;
+  } parked_t;
+
+  logic [3:0]          park_push, park_pop, park_valid, park_room, park_due;
+  parked_t             park_in;
+  parked_t [3:0]       park_head;
+  logic                park_any, park_used;
+  logic [1:0]          park_pick;
+  op_t                 park_op;
+
+  for (genvar p = 0; p < 4; p++) begin : g_park
+    mce_fifo #(.WIDTH($bits(parked_t)), .DEPTH(16)) u_list (
+      .clk, .rst_n,
+      .in_valid (park_push[p]), .in_ready (park_room[p]), .in_data (park_in),
+      .out_valid (park_valid[p]), .out_ready (park_pop[p]), .out_data (park_head[p]),
+      .count ()
+    );
+    assign park_due[p] = park_valid[p] && park_head[p].due == port_left[p];
+  end
+
+  always_comb begin
+    park_any  = park_due != '0;
+    park_used = park_valid != '0;
+    park_pick = park_due[0] ? 2'd0 : park_due[1] ? 2'd1 : park_due[2] ? 2'd2 : 2'd3;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) if ((park_push & ~park_room) != '0) $error("barrier list overflow");
+`endif
 
   assign waiting_head = waiting_t'(waiting_bits);
 
@@ -400,12 +439,11 @@ module mce_lane #(
     end else begin
       head_free    <= waiting_head.op != LOP_NEW || hold_mem[waiting_head.instr[IB-1:0]] == '0;
       waiting_room <= waiting_count < WAIT_W'(WAIT_DEPTH - 1);
-      waiting_empty <= waiting_count == '0 && !waiting_push;
+      waiting_empty <= waiting_count == '0 && !waiting_push && !park_used && park_push == '0;
     end
   end
 
   // port and walker state
-  logic [3:0]  held;
   logic [3:0]  port_busy;
   logic        wc_busy;
   logic [2:0]  wc_count;
@@ -581,7 +619,7 @@ module mce_lane #(
   // issue
   logic        issue;
   op_t         issue_op;
-  logic        issue_adj, issue_walk, issue_band, issue_wc, issue_md, issue_waiting;
+  logic        issue_adj, issue_walk, issue_band, issue_wc, issue_md, issue_waiting, issue_park;
   logic [3:0]  issue_port;
   logic        pipe_empty;
   logic        work_room;
@@ -618,7 +656,7 @@ module mce_lane #(
     end else begin
       port_stage <= {port_stage[1:0], issue_port};
       wc_stage   <= {wc_stage[1:0], issue_wc};
-      waiting_stage <= {waiting_stage[1:0], issue_waiting};
+      waiting_stage <= {waiting_stage[1:0], issue_waiting || issue_park};
     end
   end
 
@@ -627,7 +665,7 @@ module mce_lane #(
     wc_busy   = wc_stage != '0;
     waiting_busy = waiting_stage != '0;
     for (int p = 0; p < 4; p++) begin
-      port_ok[p] = in_valid[p] && !port_busy[p] && !held[p] && rep_open[p];
+      port_ok[p] = in_valid[p] && !port_busy[p] && rep_open[p];
     end
   end
 
@@ -694,6 +732,7 @@ module mce_lane #(
     issue_wc   = 1'b0;
     issue_md   = 1'b0;
     issue_waiting = 1'b0;
+    issue_park = 1'b0;
     issue_port = '0;
 
     if (!init_busy) begin
@@ -707,17 +746,20 @@ module mce_lane #(
         issue_walk = work_room;
       end else if (!agg_busy && !band_hold && work_room && port_any) begin
         issue_port = port_grant;
+      end else if (!agg_busy && work_room && park_any && !waiting_busy) begin
+        issue_park = 1'b1;
       end else if (!agg_busy && work_room && waiting_valid && head_free && !waiting_busy) begin
         issue_waiting = 1'b1;
       end else if (!agg_busy && !band_hold && work_room && wc_held_valid && !wc_busy
-                   && wc_count < 3'd1 && held == '0 && waiting_empty) begin
+                   && wc_count < 3'd1 && waiting_empty) begin
         issue_wc = 1'b1;
       end else if (!agg_busy && !band_hold && dirty_head_valid && md_open) begin
         issue_md = 1'b1;
       end
     end
 
-    issue = issue_band || issue_adj || issue_walk || issue_port != '0 || issue_wc || issue_md || issue_waiting;
+    issue = issue_band || issue_adj || issue_walk || issue_port != '0 || issue_wc || issue_md || issue_waiting
+         || issue_park;
   end
 
   // Every source's operation is made apart from the selection, and the winner is taken by an and-or of the
@@ -763,12 +805,7 @@ module mce_lane #(
     adj_op.walker = adj_head.walker;
 
     waiting_op         = '0;
-    case (waiting_head.op)
-      LOP_NEW:     waiting_op.kind = K_NEW;
-      LOP_CANCEL:  waiting_op.kind = K_CANCEL;
-      LOP_BARRIER: waiting_op.kind = K_BARRIER;
-      default:     waiting_op.kind = K_JOURNAL;
-    endcase
+    waiting_op.kind    = kind_e'(waiting_head.op == LOP_NEW ? K_NEW : K_CANCEL);
     waiting_op.waiting = 1'b1;
     waiting_op.port    = waiting_head.session[5:4];
     waiting_op.session = waiting_head.session;
@@ -778,6 +815,15 @@ module mce_lane #(
     waiting_op.price   = waiting_head.data[31:16];
     waiting_op.qty     = waiting_head.data[15:0];
     waiting_op.level   = {waiting_head.instr[IB-1:0], waiting_head.side, waiting_head.data[16+XB-1:16]};
+
+    // a parked marker carries its reason in the quantity
+    park_op         = '0;
+    park_op.kind    = K_BARRIER;
+    park_op.waiting = 1'b1;
+    park_op.parked  = 1'b1;
+    park_op.port    = park_pick;
+    park_op.session = park_head[park_pick].session;
+    park_op.qty     = 16'(park_head[park_pick].reason);
 
     walk_op = agg;
     if (agg_stop || !agg_found) begin
@@ -806,7 +852,8 @@ module mce_lane #(
     md_op.side  = dirty_head[XB];
 
     issue_op = (issue_band ? band_op : '0) | (issue_adj ? adj_op : '0) | (issue_walk ? walk_op : '0)
-             | (issue_wc ? wc_op : '0) | (issue_md ? md_op : '0) | (issue_waiting ? waiting_op : '0);
+             | (issue_wc ? wc_op : '0) | (issue_md ? md_op : '0) | (issue_waiting ? waiting_op : '0)
+             | (issue_park ? park_op : '0);
     for (int p = 0; p < 4; p++) issue_op = issue_op | (issue_port[p] ? port_op[p] : '0);
   end
 
@@ -1050,9 +1097,9 @@ module mce_lane #(
   logic [7:0]     reject_code;
   logic           do_ack;
   logic           start_agg;
-  logic           set_held;
-  logic           queue_new, queue_other;
+  logic           queue_new, queue_cancel, park_barrier;
   logic           hold_inc, hold_dec;
+  logic [2:0]     reason;
   logic           sub_total;
   logic           total_changed;
   logic           nonzero_new;
@@ -1200,13 +1247,16 @@ module mce_lane #(
     reject_code = '0;
     do_ack      = 1'b0;
     start_agg   = 1'b0;
-    set_held    = 1'b0;
     waiting_push   = 1'b0;
     waiting_take   = 1'b0;
-    // a new order waits when it meets a hold or a waiting entry of its instrument, any other port
-    // operation when its port has an entry waiting
-    queue_new   = (crossing && s2_hold_busy) || s2_wait_busy;
-    queue_other = !s2.waiting && s2_port_waiting;
+    park_push      = '0;
+    park_pop       = '0;
+    // a new order waits when it meets a hold or a waiting entry of its instrument, a cancel or barrier
+    // marker when its port has an entry waiting
+    queue_new    = (crossing && s2_hold_busy) || s2_wait_busy;
+    reason       = s2.parked ? s2.qty[2:0] : s2_ref[2:0];
+    queue_cancel = !s2.waiting && s2_port_waiting;
+    park_barrier = !s2.waiting && s2_port_waiting;
     hold_inc    = 1'b0;
     hold_dec    = 1'b0;
     do_work     = 1'b0;
@@ -1234,7 +1284,7 @@ module mce_lane #(
           end else if (!s2_in_band) begin
             do_reject = 1'b1; reject_code = RJ_BAND;
           end else if (queue_new && !waiting_room) begin
-            set_held = 1'b1;
+            do_reject = 1'b1; reject_code = RJ_BUSY;
           end else if (!spare_valid) begin
             do_reject = 1'b1; reject_code = RJ_BOOK_FULL;
           end else if (!s2.ioc && total_overflow) begin
@@ -1256,17 +1306,22 @@ module mce_lane #(
               work_next.kind = W_INSERT;
             end
           end
-          pop_port = !set_held && !s2.waiting;
+          pop_port = !s2.waiting;
         end
         K_CANCEL, K_BARRIER, K_JOURNAL: begin
-          if (queue_other && !waiting_room) begin
-            set_held = 1'b1;
-          end else if (queue_other) begin
+          if (s2.kind == K_CANCEL && queue_cancel && !waiting_room) begin
+            pop_port  = 1'b1;
+            do_reject = 1'b1; reject_code = RJ_BUSY;
+          end else if (s2.kind == K_CANCEL && queue_cancel) begin
             pop_port     = 1'b1;
             waiting_push = 1'b1;
+          end else if (s2.kind == K_BARRIER && park_barrier) begin
+            pop_port             = 1'b1;
+            park_push[s2.port]   = 1'b1;
           end else begin
             pop_port     = !s2.waiting;
-            waiting_take = s2.waiting;
+            waiting_take = s2.waiting && !s2.parked;
+            park_pop[s2.port] = s2.parked;
             do_work      = 1'b1;
             case (s2.kind)
               K_CANCEL: begin
@@ -1276,7 +1331,7 @@ module mce_lane #(
               end
               K_BARRIER: begin
                 work_next.kind = W_BARRIER;
-                work_next.qty  = 16'(s2_ref[2:0] != 3'd0 ? s2_ref[2:0] : 3'(CX_KILL));
+                work_next.qty  = 16'(reason != 3'd0 ? reason : 3'(CX_KILL));
               end
               default: work_next.kind = W_JOURNAL;
             endcase
@@ -1365,7 +1420,7 @@ module mce_lane #(
       record_ack_q     <= do_ack;
       record_code_q    <= reject_code;
       record_session_q <= s2.session;
-      record_id_q      <= {spare_node, spare_tag};
+      record_id_q      <= do_reject ? (s2.kind == K_CANCEL ? s2_id : '0) : {spare_node, spare_tag};
       record_ref_q     <= s2_ref;
       md_push       <= s2_valid && !s2_sq && s2.kind == K_MD;
       md_in.instrument <= 8'({s2.level[11:12-IB], 2'(LANE)});
@@ -1389,7 +1444,7 @@ module mce_lane #(
     commit_rep_push = '0;
     if (record_push_q) commit_rep_push[record_session_q[5:4]] = 1'b1;
     commit_rec = record_ack_q ? make_record(REC_ACK, record_session_q, 8'h00, {record_id_q, record_ref_q})
-                              : make_record(REC_REJECT, record_session_q, record_code_q, {record_ref_q, 32'd0});
+                              : make_record(REC_REJECT, record_session_q, record_code_q, {record_ref_q, record_id_q});
   end
 
   // inputs are taken into holding registers, so every ready is a register
@@ -1419,16 +1474,20 @@ module mce_lane #(
   assign wc_ready  = !init_busy && !wc_held_valid;
   assign waiting_pop     = waiting_take;
   assign s2_port_waiting = port_waiting[s2.port] != '0;
-  assign waiting_in = {s2.kind == K_NEW ? LOP_NEW : s2.kind == K_CANCEL ? LOP_CANCEL
-                       : s2.kind == K_BARRIER ? LOP_BARRIER : LOP_JOURNAL,
+  assign waiting_in = {s2.kind == K_NEW ? LOP_NEW : LOP_CANCEL,
                        s2.session, s2.instr, s2.side, s2.ioc,
                        s2.kind == K_NEW ? {s2.price, s2.qty} : s2_ref,
                        s2.kind == K_NEW ? {spare_node, spare_tag} : s2_id};
 
   assign trace_admit_valid = pop_port;
   assign trace_admit_port  = s2.port;
-  assign trace_admit_held   = waiting_push;
-  assign trace_resume_valid = waiting_pop;
+  assign park_in = {s2.session, s2_ref[2:0], port_left[s2.port] + port_waiting[s2.port]};
+
+  assign trace_admit_held    = waiting_push || park_push != '0;
+  assign trace_admit_busy    = do_reject && reject_code == RJ_BUSY;
+  assign trace_resume_valid  = waiting_pop || park_pop != '0;
+  assign trace_resume_parked = park_pop != '0;
+  assign trace_resume_port   = s2.port;
 
   // a walker cancel takes its place in the lane's order where it commits, not at its handshake
   assign trace_walker_valid = s2_valid && !s2_sq && s2.kind == K_WCANCEL;
@@ -1477,8 +1536,8 @@ module mce_lane #(
       agg_id    <= '0;
       agg_floor <= '0;
       agg_floor_up <= '0;
-      held      <= '0;
       port_waiting   <= '0;
+      port_left      <= '0;
       wc_count  <= '0;
       rr_next   <= '0;
       node_limit  <= '0;
@@ -1573,18 +1632,12 @@ module mce_lane #(
       // a walk starts only from idle, where nothing above changes
       if (start_agg) agg_phase <= A_SETUP;
 
-      // holds and walker cancels
-      for (int p = 0; p < 4; p++) begin
-        if (hold_dec) held[p] <= 1'b0;
-      end
-      if (set_held) held[s2.port] <= 1'b1;
-
       // waiting orders
       for (int p = 0; p < 4; p++) begin
         port_waiting[p] <= port_waiting[p] + WAIT_W'((waiting_push && s2.port == 2'(p)) ? 1 : 0)
                                            - WAIT_W'((waiting_pop && s2.port == 2'(p)) ? 1 : 0);
+        if (waiting_pop && s2.port == 2'(p)) port_left[p] <= port_left[p] + 1'b1;
       end
-      if (waiting_pop) held <= '0;
       wc_count <= wc_count + 3'((s2_valid && !s2_sq && s2.kind == K_WCANCEL) ? 1 : 0)
                            - 3'((hold_dec && s2.walker) ? 1 : 0);
 
@@ -1977,7 +2030,8 @@ module mce_lane #(
   // hooks and status kept for the testbench and for debug
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{sram_rsp_corrected, reg_wdata[31:16], trace_admit_valid, trace_admit_port, trace_admit_held, trace_resume_valid, trace_walker_valid, trace_walker_order, walker_faults,
+  assign unused = ^{sram_rsp_corrected, reg_wdata[31:16], trace_admit_valid, trace_admit_port, trace_admit_held, trace_admit_busy, trace_resume_valid,
+                    trace_resume_parked, trace_resume_port, trace_walker_valid, trace_walker_order, walker_faults,
                     halted, rep_sel[119:118], rep_sel[103:64], md_room, spare_count};
   /* verilator lint_on UNUSEDSIGNAL */
 

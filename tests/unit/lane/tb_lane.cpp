@@ -355,17 +355,54 @@ static void model_apply(const Request& q, bool alloc_available, bool waits = fal
   resting.erase(it);
 }
 
+// parked barrier markers wait in the same list and are passed over here
 static void model_resume() {
-  if (waiting_orders.empty()) {
+  auto it = waiting_orders.begin();
+  std::set<int> parked_ports;
+  while (it != waiting_orders.end() && it->request.op == LOP_BARRIER) {
+    parked_ports.insert(it->request.session >> 4);
+    ++it;
+  }
+  if (it == waiting_orders.end()) {
     fail("order woken with none waiting");
     return;
   }
-  Waiting w = waiting_orders.front();
-  waiting_orders.pop_front();
+  if (parked_ports.count(it->request.session >> 4))
+    fail("operation of port %d woken ahead of the port's parked barrier marker", it->request.session >> 4);
+  Waiting w = *it;
+  waiting_orders.erase(it);
   if (w.request.op != LOP_NEW)
     model_apply(w.request, true);
   else
     model_execute(w.request, w.node, w.tag);
+}
+
+static bool model_unpark(int port) {
+  for (auto it = waiting_orders.begin(); it != waiting_orders.end(); ++it) {
+    if ((it->request.session >> 4) != port) continue;
+    if (it->request.op != LOP_BARRIER) {
+      fail("barrier marker of port %d applied while an earlier operation of the port waits", port);
+      return false;
+    }
+    Request q = it->request;
+    waiting_orders.erase(it);
+    model_apply(q, true);
+    return true;
+  }
+  fail("barrier marker of port %d applied with none parked", port);
+  return false;
+}
+
+// a new order or cancel that must wait while the waiting queue is full
+static void model_refuse(const Request& q) {
+  size_t waiting = 0;
+  for (auto& w : waiting_orders)
+    if (w.request.op != LOP_BARRIER) waiting++;
+  size_t depth = L > 32 ? 512 : 64;
+  if (waiting + 2 < depth) fail("operation refused with %zu of %zu waiting", waiting, depth);
+  if (q.op != LOP_NEW && q.op != LOP_CANCEL) fail("refused operation %d", q.op);
+  uint64_t detail = q.op == LOP_CANCEL ? q.order_id : 0;
+  model_records.push_back(rec(0x82, q.session, 18, ((uint64_t)q.client_ref << 32) | detail));
 }
 
 static void model_execute(const Request& q, uint32_t anode, int atag) {
@@ -464,6 +501,7 @@ static bool check_barrier_writes = false;
 static std::deque<std::set<uint32_t>> barrier_nodes[4];
 static uint64_t barrier_ack_cycle[4], behind_barrier_cycle[4];
 static bool behind_barrier[4];
+static int lane_busy_rejects, parked_barriers;
 // queue tables and chains as the barrier item retired, so that later items' links are left out of the check
 static std::vector<uint64_t> barrier_queues, barrier_chains;
 
@@ -784,16 +822,34 @@ static void tick() {
       }
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
       bool waits = R(trace_admit_held);
+      bool busy = R(trace_admit_busy);
       if (getenv("LANE_EVENTS"))
         std::printf("  %llu admit port %d op %d session %d instrument %d side %d price %d qty %d ref %u id %x%s\n",
                     (unsigned long long)cycle_count, p, q.op, q.session, q.instrument, q.side, q.price, q.quantity,
-                    q.client_ref, q.order_id, waits ? " waits" : "");
-      if (model_enabled && q.op == LOP_NEW && !waits) check_opposite_word(q);
-      if (model_enabled) model_apply(q, R(spare_valid), waits);
+                    q.client_ref, q.order_id, waits ? " waits" : busy ? " busy" : "");
+      if (busy) {
+        lane_busy_rejects++;
+        if (model_enabled) model_refuse(q);
+      } else {
+        if (model_enabled && q.op == LOP_NEW && !waits) check_opposite_word(q);
+        if (model_enabled) model_apply(q, R(spare_valid), waits);
+      }
     }
   }
-  if (R(trace_resume_valid) && getenv("LANE_EVENTS")) std::printf("  %llu resume\n", (unsigned long long)cycle_count);
-  if (R(trace_resume_valid) && model_enabled) model_resume();
+  if (R(trace_resume_valid) && getenv("LANE_EVENTS"))
+    std::printf("  %llu resume%s\n", (unsigned long long)cycle_count, R(trace_resume_parked) ? " barrier" : "");
+  if (R(trace_resume_valid) && R(trace_resume_parked)) {
+    // the marker takes its place in the lane's order now, behind every older node
+    int p = R(trace_resume_port);
+    std::set<uint32_t> older = allocated;
+    for (auto& h : handed) older.erase(h.first);
+    barrier_nodes[p].push_back(older);
+    behind_barrier[p] = false;
+    parked_barriers++;
+    if (model_enabled) model_unpark(p);
+  } else if (R(trace_resume_valid) && model_enabled) {
+    model_resume();
+  }
   if (top->wa_valid) {
     uint64_t a = top->wa;
     Answer got{(int)(a >> 44 & 1), (int)(a >> 42 & 3), (int)(a >> 40 & 3), (uint32_t)(a >> 20 & 0xFFFFF),
@@ -912,8 +968,8 @@ static void settle(int stall_limit = 100000, int total_limit = 2000000) {
     fail("lane did not settle, no item retired for %d cycles", stall_limit);
   else
     fail("lane did not settle in %d cycles, still retiring items", total_limit);
-  std::printf("  engine state %d work %d agg %d held %x queues %zu %zu %zu %zu walker %zu responses %zu req_valid %d wc_count %d\n",
-              (int)R(u_nodes__DOT__state), (int)R(u_nodes__DOT__work_count), (int)R(agg_phase), (int)R(held),
+  std::printf("  engine state %d work %d agg %d waiting %d queues %zu %zu %zu %zu walker %zu responses %zu req_valid %d wc_count %d\n",
+              (int)R(u_nodes__DOT__state), (int)R(u_nodes__DOT__work_count), (int)R(agg_phase), (int)R(waiting_count),
               port_queue[0].size(), port_queue[1].size(), port_queue[2].size(), port_queue[3].size(),
               walker_queue.size(), responses.size(), (int)top->sram_req_valid, (int)R(wc_count));
   std::printf("  halted %d step %d ret %d\n", (int)R(u_nodes__DOT__halted), (int)R(u_nodes__DOT__table_step), (int)R(u_nodes__DOT__ret_state));
@@ -993,11 +1049,13 @@ static void compare_records() {
   }
   // per session, records naming one order keep the model's order
   std::map<std::pair<int, uint32_t>, std::vector<Record>> dseq, mseq;
+  // a lane busy reject leaves the commit stage at once, so it is free against the named order's engine records
   auto key = [](const Record& r) -> uint32_t {
     return r.type == 0x82 ? (uint32_t)r.body : (uint32_t)(r.body >> 32);
   };
-  for (auto& r : d) dseq[{r.session, key(r)}].push_back(r);
-  for (auto& r : m) mseq[{r.session, key(r)}].push_back(r);
+  auto group = [](const Record& r) { return r.type == 0x82 && r.flags == 18 ? r.session + 64 : r.session; };
+  for (auto& r : d) dseq[{group(r), key(r)}].push_back(r);
+  for (auto& r : m) mseq[{group(r), key(r)}].push_back(r);
   for (auto& kv : mseq) {
     if (dseq[kv.first] != kv.second && ds == ms)
       fail("records of order %08x in session %d out of order", kv.first.second, kv.first.first);
@@ -2567,6 +2625,7 @@ int main(int argc, char** argv) {
   test_adjustment_ahead();
   test_uncorrectable();
 
+  std::printf("%d lane busy rejects, %d parked barrier markers\n", lane_busy_rejects, parked_barriers);
   if (failures > 200) std::printf("only the first 200 failures are printed\n");
   std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
   if (getenv("LANE_TRACE"))
