@@ -15,6 +15,10 @@ its rates and bounds. Its rows start at R24.
 The walk cancel block (0x8B) was worked through in the same way before its
 RTL was written. Its rows start at R33.
 
+The lane's answer to a full waiting queue (reject 18) and its barrier list
+were worked through in the same way after their first RTL was written, and the
+RTL was changed for rows R35 and R36. Their rows start at R35.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -345,3 +349,44 @@ RTL was written. Its rows start at R33.
        not taken within 127 cycles goes to the ring alone, and a replay sends
        the block whole (Order ports, Report unit).
      - port unit testbench, block abandoned
+   * - R35
+     - A port's second barrier marker reaches stage 2 while the port's first
+       is parked and already due, with nothing of the port left in the
+       waiting queue. It commits at once and is acknowledged first, so the
+       port counts that acknowledgement for the first session and starts its
+       walk before the lane has applied the first marker.
+     - serious
+     - Markers wait in one barrier list per lane and leave it in order, and a
+       marker parks whenever the list is not empty (Matching lane
+       implementation, Holds). The reference model faults a marker applied
+       ahead of a parked marker of its port.
+     - model test ``model catches a marker passing its port's parked
+       marker``; lane unit testbench, parked barrier markers
+   * - R36
+     - With the queue full, a non-crossing order of another port on an
+       instrument that has an entry waiting must wait, and is rejected with
+       reason 18 although it could rest at once.
+     - serious
+     - Only a port that has an entry waiting, on an instrument that has one,
+       keeps its later new orders there in line. Other ports' orders rest or
+       trade at once unless they cross during the hold. A resting order of a
+       port whose own order waits on that instrument is still rejected with
+       reason 18 when the queue is full, because it could share a level with
+       the waiting order (README, known issues).
+     - ``hold_queue_overflow``; known issue
+   * - R37
+     - A cancel rejected with reason 18 at commit can reach the client before
+       the node engine's record of an earlier cancel of the same order.
+     - minor
+     - Interface, Requests that meet, allows a reject 18 to precede every
+       engine record of operations committed before it.
+     - lane unit testbench record order check, which takes reason 18 rejects
+       apart
+   * - R38
+     - Holds gave the waiting queue one operation every four or five cycles,
+       but a resumed new order starts an aggressor walk, and new orders leave
+       about every seven cycles.
+     - minor
+     - Holds gives the figure for new orders and for cancels apart, and the
+       margin over four ports at line rate stays above two.
+     - lane unit testbench, full waiting queue

@@ -28,14 +28,16 @@ Requests that meet
 
 Operations of one port reach a lane in that port's order. The one exception is
 a crossing order that meets a cancel's hold: it is acknowledged and waits in
-the lane. Every later new order on its instrument, of any port, is
+the lane. Every later new order of the port on its instrument is
 acknowledged and waits behind it, and so do the port's later cancels. The
 port's later barrier markers are applied once the port's operations ahead of
 them have left the lane's waiting queue. The port's later orders on other
 instruments and its journal reads are admitted ahead of them. An order that
 could share a level with a waiting order, or trade with it, is on its
 instrument and waits behind it, so price and time priority within the port are
-kept. The order between
+kept. Another port's order on the instrument is admitted at once unless it
+would cross while the hold lasts, and can rest ahead of the waiting order on
+its level or trade with it when it issues. The order between
 ports, and between a port and the walker, is chosen by the lane's admission and
 is free: the reference model accepts any admission order and checks every
 outcome against it.
@@ -77,8 +79,10 @@ outcome against it.
        full (512 operations in variant B, 64 in variant A)
      - Rejected at once with reason 18. The port's later operations go on, and
        a later order on the same instrument waits or is rejected by the same
-       rule. The reject leaves the commit stage, so a cancel's reject can
-       precede fills of the named order that were committed before it.
+       rule. The reject leaves the commit stage, so it can precede the node
+       engine's records (fills, cancels, rejects 8 and 9) of operations
+       committed before it, those of the order that a cancel names
+       included.
    * - Two orders of one session
      - In the session's message order, on one port. Each new node is appended
        to the shortest of the session's four chains in its lane.

@@ -436,9 +436,11 @@ cross is not committed. Operations that rest, on either side, are admitted. A
 crossing order that meets a hold is acknowledged all the same, with its node
 and order ID, and waits in the lane's waiting queue until the hold count is
 zero. Its fills then follow as for any crossing order, so the acknowledgement
-still precedes them. Every later new order on its instrument, of any port, is
+still precedes them. Every later new order of its port on its instrument is
 acknowledged and waits in the queue behind it, and so do the later cancels of
-its port. A barrier marker of the port waits beside the queue until the port's
+its port. New orders of other ports on the instrument rest or trade at once,
+unless they would cross while the hold lasts, because the order between ports
+is free. A barrier marker of the port waits beside the queue until the port's
 operations ahead of it have left, and is then applied. The port's new orders
 on other instruments and its journal reads are admitted meanwhile. A new order
 or cancel that must wait while the queue is full is rejected at once with

@@ -76,7 +76,7 @@ Hooks
        ``trace_admit_held``, ``trace_admit_busy``
      - ``lane_admitted(k, port)`` on the reference model, every clk_core cycle
        in which it is set, ``lane_held(k, port)`` when the operation enters
-       the lane's waiting queue or a barrier list, or ``lane_refused(k, port)``
+       the lane's waiting queue or barrier list, or ``lane_refused(k, port)``
        when it is rejected with reason 18. The model checks that the lane then
        had at least the queue's depth less two operations waiting.
    * - ``u_core.g_lane[k].u_lane.trace_resume_valid``,

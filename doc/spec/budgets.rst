@@ -347,7 +347,7 @@ waits behind it is acknowledged at its first pass too, or is not a new order,
 so no resting order of any port is delayed by the hold. With the waiting queue
 full (512 operations in one lane of variant B, 64 in variant A), a new order
 or cancel that would wait is rejected at its first pass with reason 18, and a
-barrier marker waits in its port's barrier list, so the port goes on and no
+barrier marker waits in the lane's barrier list, so the port goes on and no
 operation waits unanswered in a port queue for the hold.
 
 The commit stops only when the node engine stops or falls 506 items behind,

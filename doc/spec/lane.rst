@@ -94,7 +94,7 @@ Issue priority
    * - 1
      - band move
      - pending, pipeline empty, no aggressor walking and no operation in the
-       waiting queue or a barrier list. It then owns the
+       waiting queue or the barrier list. It then owns the
        pipeline for 2 x L / 32 operations (one per row of 32 levels, the bid
        side first)
    * - 2
@@ -108,7 +108,7 @@ Issue priority
      - no aggressor walking, no band move pending, at least 7 free entries in
        the port's report queue, work queue has room
    * - 5
-     - barrier marker that is due in a port's barrier list (see Holds)
+     - barrier marker at the head of the barrier list, when due (see Holds)
      - the waiting operation before it decided, no aggressor walking, work
        queue has room
    * - 6
@@ -118,14 +118,14 @@ Issue priority
    * - 7
      - walker request (walker cancel or chain read)
      - as for ports, no walker cancel unresolved (see Engine rate), the
-       waiting queue and barrier lists empty
+       waiting queue and barrier list empty
    * - 8
      - level update read
      - dirty level queued, room in the market data queue
 
 The work queue holds 512 items in the four block RAMs that 32 took before, and
 has room when it held at most 506 in the cycle before. A pending band
-move waits for the waiting queue and barrier lists to drain, and then stops
+move waits for the waiting queue and barrier list to drain, and then stops
 issue from sources 4, 7 and 8 until the pipeline is empty, which takes at most three cycles. The move then takes 2 x L / 32 issue cycles.
 
 Commit loop and forwarding
@@ -274,8 +274,9 @@ A new order is decided in stage 2 in this order:
 6. Otherwise the order takes the node and tag offered by the allocation FIFO,
    its order ID is ``node << 12 | tag`` and its acknowledgement is queued.
 7. If the price crosses a non-empty level of the other side and the
-   instrument's hold count is non-zero, or the instrument has a new order or
-   cancel in the lane's waiting queue, the order is not committed further. It
+   instrument's hold count is non-zero, or both the order's port and its
+   instrument have a new order or cancel in the lane's waiting queue, the
+   order is not committed further. It
    leaves its port's holding register for the waiting queue (see Holds).
 
 A waiting order that issues again skips steps 1 to 7, queues no second
@@ -373,21 +374,26 @@ are all in use.
      - Where it waits
    * - new order
      - it crosses a level of an instrument whose hold count is non-zero, or
-       its instrument has a new order or cancel of any port in the queue
+       its port has an operation in the queue and its instrument has a new
+       order or cancel in the queue
      - waiting queue
    * - cancel
      - its port has an operation in the queue
      - waiting queue
    * - barrier marker
-     - its port has an operation in the queue
-     - the port's barrier list
+     - its port has an operation in the queue, or the barrier list is not
+       empty
+     - the barrier list
    * - journal read
      - never
      -
 
 The lane counts the new orders and cancels in the queue per instrument, in a
 distributed RAM that is read in stage 1 and forwarded from stage 2 as the
-hold counts are, and counts every operation in the queue per port. A new
+hold counts are, and counts every operation in the queue per port, with the
+same forwarding. A new order is kept in line when both its instrument's count
+and its port's count are non-zero, which holds whenever the port has an entry
+on the instrument. A new
 order that waits has passed steps 1 to 6 of New orders and is acknowledged at
 its first pass, so every new order of a port is acknowledged in the time of
 a resting order, however long the hold lasts and whatever waits ahead of it.
@@ -395,16 +401,23 @@ A cancel that waits could name a waiting order, so it keeps its place. The
 port's new orders on other instruments go on. An order of the port that
 could share a level with a waiting order, or trade with it, is on the same
 instrument and waits behind it, so no two orders of one port on one level
-change places. Orders of other ports on other instruments are admitted
-meanwhile, in the free order between ports, and a waiting order trades
+change places. Orders of other ports are admitted meanwhile, on any
+instrument unless they cross while its hold lasts, in the free order between
+ports, and a waiting order trades
 against those that rest when it issues.
 
 A barrier marker could end a waiting order's session, so it must be applied
-after the port's operations ahead of it. It waits in its port's barrier list
-of 16 markers, in distributed RAM, with the number of the port's operations
+after the port's operations ahead of it. It waits in the lane's barrier list
+of 64 markers, in distributed RAM, with the number of the port's operations
 that must leave the queue before it is due, taken from the port's count of
-departures. A port never has more than 16 barriers open (Order ports, Kill
-sequence), so the list cannot overflow, and a simulation assertion checks it. A journal read needs no place behind the queue. It comes only at a
+departures. Markers leave the list in order. A marker that finds the list
+not empty parks even when the queue holds nothing of its port, because an
+earlier marker of the port may be due but not yet applied, and the lane must
+acknowledge a port's markers in the port's order. A marker that is not yet
+due delays the markers of other ports behind it, and only their
+acknowledgements. Each port has at most 16 barriers open (Order ports, Kill
+sequence), so the list cannot overflow, and a simulation assertion checks it.
+A journal read needs no place behind the queue. It comes only at a
 login, which waits for the session's walk to end, the walk waits for the
 session's barrier acknowledgements, and those wait for every operation of the
 port that was ahead of the marker. None of the session's operations can be in
@@ -424,12 +437,13 @@ stays at the head of the queue and issues again later. Otherwise it leaves the
 queue and walks the book as any crossing order, and its final operation rests
 the remainder when nothing crosses. A cancel or barrier marker leaves the
 queue or list as it issues and is applied as from its port queue. The queue
-passes one operation every four cycles in variant A (the decision in stage 2)
-and every five in variant B (then two cycles to fetch the next head from
-block RAM), 22.5 and 18 million a second at 90 MHz, against at most 5.95
-million messages a second from four ports at line rate (Rates and
-budgets). Walker cancels and band moves do not issue while the waiting queue
-or a barrier list holds an operation, so a walk cannot keep a waiting order's
+passes a cancel every four cycles in variant A (the decision in stage 2) and
+every five in variant B (then two cycles to fetch the next head from block
+RAM). A new order that leaves starts an aggressor walk, which must end before
+the next issue, so new orders leave about every seven cycles in both variants,
+12.9 million a second at 90 MHz, against at most 5.95 million messages a second
+from four ports at line rate (Rates and budgets). Walker cancels and band moves do not issue while the waiting queue
+or the barrier list holds an operation, so a walk cannot keep a waiting order's
 instrument held without a break.
 
 A new order or cancel that must wait while the queue is full is rejected at
@@ -1255,7 +1269,7 @@ only when that many writes have been granted on each port. The tag offered with 
 A barrier marker commits in stage 2 and queues a barrier item carrying the
 session and its kill reason, taken from ``client_ref[2:0]`` of the marker (3
 when zero). A marker whose port has an operation in the waiting queue
-commits only when it issues from the port's barrier list (see Holds). The port's later operations are admitted behind it at once, so a
+commits only when it issues from the barrier list (see Holds). The port's later operations are admitted behind it at once, so a
 kill delays the other sessions of the port only by the marker's own issue
 cycle. Each port has one barrier target. The lane waits until the engine has
 retired every live item up to and including the barrier item, then until every

@@ -444,6 +444,11 @@ void BookModel::lane_admitted(int lane, int port) {
   }
   Item item = queue.front();
   queue.pop_front();
+  if (item.kind == Work::Barrier)
+    for (auto& h : held_[size_t(lane)])
+      if (h.first.kind == Work::Barrier && h.first.session / 16 == port)
+        fault("lane " + std::to_string(lane) + " applied a barrier marker of port " + std::to_string(port) +
+              " ahead of the port's parked one");
   apply(lane, port, item);
   drain_auto_barriers(port, lane);
 }

@@ -470,7 +470,7 @@ void kill_walk_and_login(bool journal_via_queue) {
 }
 
 // a full waiting queue rejects with reason 18, and a parked barrier marker follows its port's waiting operations
-void waiting_queue_full(bool bad_refusal, bool bad_unpark, bool bad_resume) {
+void waiting_queue_full(bool bad_refusal, bool bad_unpark, bool bad_resume, bool bad_overtake = false) {
   Options options;
   options.barrier_traced = true;
   Bench b('A', options);
@@ -507,6 +507,12 @@ void waiting_queue_full(bool bad_refusal, bool bad_unpark, bool bad_resume) {
   for (int lane : {0, 2, 3}) b.admit(lane, 0);
   if (bad_unpark) {
     b.model.lane_unparked(1, 0);
+    CHECK(!b.model.faults().empty());
+    return;
+  }
+  if (bad_overtake) {
+    b.model.reg_write(0x0004, buyer);
+    b.model.lane_admitted(1, 0);
     CHECK(!b.model.faults().empty());
     return;
   }
@@ -1198,6 +1204,8 @@ int main() {
   test::run("model catches a refusal with room in the waiting queue", [] { waiting_queue_full(true, false, false); });
   test::run("model catches a marker applied ahead of its port", [] { waiting_queue_full(false, true, false); });
   test::run("model catches an operation passing its port's marker", [] { waiting_queue_full(false, false, true); });
+  test::run("model catches a marker passing its port's parked marker",
+            [] { waiting_queue_full(false, false, false, true); });
   test::run("walk cancel records", walk_cancel_records);
   test::run("checker catches a walk cancel record naming an order that was not walked", checker_catches_unwalked_pair);
   test::run("walk cancel blocks", walk_cancel_blocks);

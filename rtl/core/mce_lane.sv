@@ -376,39 +376,30 @@ module mce_lane #(
   logic        s2_port_waiting;
   logic [3:0][WAIT_W-1:0] port_left;
 
-  // Barrier lists. A marker of a port with entries waiting is parked with the port's departure count at which
-  // it falls due. A port has at most 16 barriers open, so a list cannot overflow.
+  // Barrier list. A marker of a port with entries waiting is parked with the port's departure count at which
+  // it falls due. Markers leave in order, and four ports have at most 64 barriers open, so the list cannot
+  // overflow.
   typedef struct packed {
     logic [5:0]        session;
     logic [2:0]        reason;
     logic [WAIT_W-1:0] due;
   } parked_t;
 
-  logic [3:0]          park_push, park_pop, park_valid, park_room, park_due;
-  parked_t             park_in;
-  parked_t [3:0]       park_head;
-  logic                park_any, park_used;
-  logic [1:0]          park_pick;
+  logic                park_push, park_pop, park_valid, park_room, park_due;
+  parked_t             park_in, park_head;
   op_t                 park_op;
 
-  for (genvar p = 0; p < 4; p++) begin : g_park
-    mce_fifo #(.WIDTH($bits(parked_t)), .DEPTH(16)) u_list (
-      .clk, .rst_n,
-      .in_valid (park_push[p]), .in_ready (park_room[p]), .in_data (park_in),
-      .out_valid (park_valid[p]), .out_ready (park_pop[p]), .out_data (park_head[p]),
-      .count ()
-    );
-    assign park_due[p] = park_valid[p] && park_head[p].due == port_left[p];
-  end
+  mce_fifo #(.WIDTH($bits(parked_t)), .DEPTH(64)) u_barriers (
+    .clk, .rst_n,
+    .in_valid (park_push), .in_ready (park_room), .in_data (park_in),
+    .out_valid (park_valid), .out_ready (park_pop), .out_data (park_head),
+    .count ()
+  );
 
-  always_comb begin
-    park_any  = park_due != '0;
-    park_used = park_valid != '0;
-    park_pick = park_due[0] ? 2'd0 : park_due[1] ? 2'd1 : park_due[2] ? 2'd2 : 2'd3;
-  end
+  assign park_due = park_valid && park_head.due == port_left[park_head.session[5:4]];
 
 `ifndef SYNTHESIS
-  always @(posedge clk) if ((park_push & ~park_room) != '0) $error("barrier list overflow");
+  always @(posedge clk) if (park_push && !park_room) $error("barrier list overflow");
 `endif
 
   assign waiting_head = waiting_t'(waiting_bits);
@@ -439,7 +430,7 @@ module mce_lane #(
     end else begin
       head_free    <= waiting_head.op != LOP_NEW || hold_mem[waiting_head.instr[IB-1:0]] == '0;
       waiting_room <= waiting_count < WAIT_W'(WAIT_DEPTH - 1);
-      waiting_empty <= waiting_count == '0 && !waiting_push && !park_used && park_push == '0;
+      waiting_empty <= waiting_count == '0 && !waiting_push && !park_valid && !park_push;
     end
   end
 
@@ -746,7 +737,7 @@ module mce_lane #(
         issue_walk = work_room;
       end else if (!agg_busy && !band_hold && work_room && port_any) begin
         issue_port = port_grant;
-      end else if (!agg_busy && work_room && park_any && !waiting_busy) begin
+      end else if (!agg_busy && work_room && park_due && !waiting_busy) begin
         issue_park = 1'b1;
       end else if (!agg_busy && work_room && waiting_valid && head_free && !waiting_busy) begin
         issue_waiting = 1'b1;
@@ -821,9 +812,9 @@ module mce_lane #(
     park_op.kind    = K_BARRIER;
     park_op.waiting = 1'b1;
     park_op.parked  = 1'b1;
-    park_op.port    = park_pick;
-    park_op.session = park_head[park_pick].session;
-    park_op.qty     = 16'(park_head[park_pick].reason);
+    park_op.port    = park_head.session[5:4];
+    park_op.session = park_head.session;
+    park_op.qty     = 16'(park_head.reason);
 
     walk_op = agg;
     if (agg_stop || !agg_found) begin
@@ -1111,7 +1102,7 @@ module mce_lane #(
   logic           s2_hold_busy;
   logic [HOLD_W-1:0] hold_next, hold_read;
   logic           hold_next_busy;
-  logic           wait_inc, wait_dec, wait_next_busy, s2_wait_busy;
+  logic           wait_inc, wait_dec, wait_next_busy, port_next_waiting, own_next_busy, s2_wait_busy;
   logic [WAIT_W-1:0] wait_read, wait_cur;
   logic           live2, sub_adj, sub_take;
   logic [L/16-1:0] cross_rest;
@@ -1134,6 +1125,12 @@ module mce_lane #(
     wait_next_busy = wait_read != '0;
     if (s2.instr == s1.instr && wait_inc) wait_next_busy = 1'b1;
     if (s2.instr == s1.instr && wait_dec) wait_next_busy = wait_read != WAIT_W'(1);
+    // the port's own entries, with the push or departure in stage 2, so that only a port with an entry
+    // waiting on an instrument that has one keeps its later orders there in line
+    port_next_waiting = port_waiting[s1.port] != '0;
+    if (s2.port == s1.port && waiting_pop) port_next_waiting = port_waiting[s1.port] != WAIT_W'(1);
+    if (s2.port == s1.port && waiting_push) port_next_waiting = 1'b1;
+    own_next_busy = wait_next_busy && port_next_waiting;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1165,11 +1162,11 @@ module mce_lane #(
       s2_is_adj    <= s1.kind == K_ADJ;
       s2_is_final  <= s1.kind == K_FINAL;
       s2_adj_qty   <= s1.qty != 16'd0;
-      s2_new_rest  <= s1.kind == K_NEW && !s1.waiting && s1_enable && s1_in_band && !s1.ioc && !wait_next_busy;
+      s2_new_rest  <= s1.kind == K_NEW && !s1.waiting && s1_enable && s1_in_band && !s1.ioc && !own_next_busy;
       s2_final_rest <= s1.kind == K_FINAL && !s1.ioc;
       s2_hold_busy <= hold_next_busy;
       hold_cur     <= hold_next;
-      s2_wait_busy <= wait_next_busy;
+      s2_wait_busy <= own_next_busy;
       wait_cur     <= wait_read;
       if (s2.instr == s1.instr && wait_inc) wait_cur <= wait_read + 1'b1;
       if (s2.instr == s1.instr && wait_dec) wait_cur <= wait_read - 1'b1;
@@ -1249,14 +1246,16 @@ module mce_lane #(
     start_agg   = 1'b0;
     waiting_push   = 1'b0;
     waiting_take   = 1'b0;
-    park_push      = '0;
-    park_pop       = '0;
-    // a new order waits when it meets a hold or a waiting entry of its instrument, a cancel or barrier
-    // marker when its port has an entry waiting
+    park_push      = 1'b0;
+    park_pop       = 1'b0;
+    // a new order waits when it meets a hold, or when its port and its instrument both have entries
+    // waiting, a cancel when its port has one
     queue_new    = (crossing && s2_hold_busy) || s2_wait_busy;
     reason       = s2.parked ? s2.qty[2:0] : s2_ref[2:0];
     queue_cancel = !s2.waiting && s2_port_waiting;
-    park_barrier = !s2.waiting && s2_port_waiting;
+    // a marker also parks behind any parked marker, which may already be due, so that the lane
+    // acknowledges a port's markers in the port's order
+    park_barrier = !s2.waiting && (s2_port_waiting || park_valid);
     hold_inc    = 1'b0;
     hold_dec    = 1'b0;
     do_work     = 1'b0;
@@ -1317,11 +1316,11 @@ module mce_lane #(
             waiting_push = 1'b1;
           end else if (s2.kind == K_BARRIER && park_barrier) begin
             pop_port             = 1'b1;
-            park_push[s2.port]   = 1'b1;
+            park_push    = 1'b1;
           end else begin
             pop_port     = !s2.waiting;
             waiting_take = s2.waiting && !s2.parked;
-            park_pop[s2.port] = s2.parked;
+            park_pop     = s2.parked;
             do_work      = 1'b1;
             case (s2.kind)
               K_CANCEL: begin
@@ -1483,10 +1482,10 @@ module mce_lane #(
   assign trace_admit_port  = s2.port;
   assign park_in = {s2.session, s2_ref[2:0], port_left[s2.port] + port_waiting[s2.port]};
 
-  assign trace_admit_held    = waiting_push || park_push != '0;
+  assign trace_admit_held    = waiting_push || park_push;
   assign trace_admit_busy    = do_reject && reject_code == RJ_BUSY;
-  assign trace_resume_valid  = waiting_pop || park_pop != '0;
-  assign trace_resume_parked = park_pop != '0;
+  assign trace_resume_valid  = waiting_pop || park_pop;
+  assign trace_resume_parked = park_pop;
   assign trace_resume_port   = s2.port;
 
   // a walker cancel takes its place in the lane's order where it commits, not at its handshake

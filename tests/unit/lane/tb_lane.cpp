@@ -281,7 +281,7 @@ struct Waiting {
 static std::deque<Waiting> waiting_orders;
 
 // waiting orders are acknowledged at admission and walk the book when the lane wakes them
-static void model_apply(const Request& q, bool alloc_available, bool waits = false) {
+static void model_apply(const Request& q, bool alloc_available, bool waits = false, bool unparked = false) {
   bool alloc_taken = false;
   uint32_t anode = 0;
   int atag = 0;
@@ -290,6 +290,10 @@ static void model_apply(const Request& q, bool alloc_available, bool waits = fal
     return;
   }
   if (q.op == LOP_BARRIER) {
+    if (!waits && !unparked)
+      for (auto& w : waiting_orders)
+        if (w.request.op == LOP_BARRIER && (w.request.session >> 4) == (q.session >> 4))
+          fail("barrier marker of session %d applied ahead of its port's parked marker", q.session);
     killing_sessions.insert(q.session);
     kill_reason_of[q.session] = (q.client_ref & 7) ? (q.client_ref & 7) : 3;
     return;
@@ -386,7 +390,7 @@ static bool model_unpark(int port) {
     }
     Request q = it->request;
     waiting_orders.erase(it);
-    model_apply(q, true);
+    model_apply(q, true, false, true);
     return true;
   }
   fail("barrier marker of port %d applied with none parked", port);

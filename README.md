@@ -204,15 +204,20 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     does not catch its two SRAM capture faults (`sram_capture_early`,
     `sram_capture_late`).
 19. The lane's waiting queue holds 512 operations in variant B and 64 in
-    variant A, whose block RAMs are all in use. With it full, a new order or
-    cancel that must wait is rejected with reason 18 (lane busy), so an
-    operation is refused that a deeper queue would have taken. Filling it
-    takes that many operations on held or waiting instruments of one lane
-    during one hold (86 us of four ports at line rate in variant B, 11 us in
-    variant A). While the queue or a barrier list holds an operation, the
-    lane's walker cancels and band moves wait.
+    variant A, whose block RAMs are all in use. With it full, the lane
+    rejects with reason 18 (lane busy) a new order that crosses an
+    instrument while a cancel holds it, a later new order of a port that has
+    an entry waiting on the same instrument, and a later cancel of such a
+    port. Such an order could have rested, so in that case the acknowledgement
+    target for resting orders is not met: the order is answered within the
+    1.5 us, but by a reject. Filling the queue takes that many operations
+    on held or waiting instruments of one lane during one hold (86 us of four
+    ports at line rate in variant B, 11 us in variant A), and a hold lasts as
+    long as the node engine's backlog ahead of its cancel. While the queue or
+    the barrier list holds an operation, the lane's walker cancels and band
+    moves wait.
 20. The lane pipeline model opens one posted tail update and posts only the
-    chain tail, and it has neither the waiting queue nor barrier markers and lists, so the engine's three open updates, its posted queue tail,
+    chain tail, and it has neither the waiting queue nor barrier markers and the barrier list, so the engine's three open updates, its posted queue tail,
     the waiting queue and the barrier targets are checked by simulation only.
 21. A transmit reset that lands within routing skew of a clk_tx edge that
     captures a frame's last byte can still split the frame-sent event from the
