@@ -311,8 +311,9 @@ Each latency line and each expectation is one check, named by its
 After the last check the log gives a ``CHECK FAIL NAME FIGURE TEXT`` line for
 each failed check, in the order found, and then the ``RESULT`` line. The
 figure of a latency bound is the largest latency over it (``8547ns``), that of
-``expect blocks-deferred`` the number of frames seen, and that of any other
-check ``-``. A failure outside the named checks is named ``run`` when it ends
+``expect blocks-deferred`` the number of frames seen, that of ``expect
+rejects`` the number of rejects, that of ``expect completion`` the time from
+the login to the completion record, and that of any other check ``-``. A failure outside the named checks is named ``run`` when it ends
 the case early and ``end`` when an end-of-case check finds it.
 
 Throughout the case, every record on links 0 to 3 goes through the checker in
@@ -509,6 +510,9 @@ as a gateway would send it again.
      - it was rejected with reason ``R``, with the order ID from the
        acknowledgement of ``ORDER`` in the detail field when ``detail`` is
        given
+   * - ``expect rejects R MIN [MAX]``
+     - ``MIN`` to ``MAX`` (default ``MIN``) orders and cancels of the case
+       were rejected with reason ``R``
    * - ``expect silent NAME``
      - no record named it
    * - ``expect filled NAME Q``
@@ -529,6 +533,10 @@ as a gateway would send it again.
        within ``T`` of the last release of the core reset
    * - ``expect walks P S N``
      - the session was killed ``N`` times and ``N`` walks ended
+   * - ``expect completion P S N [within=T]``
+     - the session's completion record arrived after its last login, with
+       ``N`` execution summaries between the two, and within ``T`` of the
+       last nibble of the login message
    * - ``expect walk-pairs P S N``
      - the session received at least ``N`` walk cancel records (0x8A) or
        blocks (0x8B)
@@ -559,7 +567,10 @@ as a gateway would send it again.
        receiver
 
 A ``latency`` line or an expectation can carry ``check=NAME``, which names
-its check for the list of known misses. A name is given once in a case.
+its check for the list of known misses. A name is given once in a case. An
+expectation can also carry ``variant=A`` or ``variant=B``, and is then read
+only in that variant, for a figure such as the room of the lane's waiting
+queue.
 
 Cases
 =====

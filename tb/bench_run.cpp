@@ -133,6 +133,11 @@ int frame_places_before[5];
 long long frame_end_before[5];
 uint32_t journal_traded[64];
 uint32_t summaries_seen[64];
+// the last login of each session, the summaries seen before it, and the completion record after it
+long long login_in[64];
+uint32_t summaries_before_login[64];
+long long completion_at[64];
+uint32_t completion_summaries[64];
 std::vector<std::string> measures;
 
 // cancel messages by the order ID they name, for the time of their first record
@@ -508,6 +513,12 @@ void own_record_checks(int port, const uint8_t* r, long long last_bit) {
       break;
     }
     case 0x85: summaries_seen[session]++; break;
+    case 0x86:
+      if (login_in[session] >= 0 && completion_at[session] < 0) {
+        completion_at[session] = last_bit;
+        completion_summaries[session] = summaries_seen[session] - summaries_before_login[session];
+      }
+      break;
     case 0x8A:
     case 0x8B: {
       walk_pairs[session]++;
@@ -624,6 +635,11 @@ void frame_in(int port, const WireItem& item, long long now) {
   if (taken && item.session >= 0) {
     int type = item.message[0];
     if (type == 0x02) logout_sent[item.session] = now;
+    if (type == 0x01) {
+      login_in[item.session] = now;
+      summaries_before_login[item.session] = summaries_seen[item.session];
+      completion_at[item.session] = -1;
+    }
     // login and replay name outbound numbers, which the checker counts its own way
     Bytes m = item.message;
     walk_records.translate_message(item.session, m.data());
@@ -828,6 +844,17 @@ void parse_line(int line, const std::string& raw) {
   while (!shown.empty() && isspace(uint8_t(shown.back()))) shown.pop_back();
 
   line_check = "line" + std::to_string(line);
+  if (op == "expect") {
+    for (size_t i = 1; i < t.size(); i++) {
+      if (t[i].rfind("variant=", 0) != 0) continue;
+      std::string listed = t[i].substr(8);
+      if (listed.empty() || listed.find_first_not_of("AB") != std::string::npos)
+        throw std::runtime_error("variant= takes A, B or AB: " + t[i]);
+      if (listed.find(variant) == std::string::npos) return;
+      t.erase(t.begin() + long(i));
+      break;
+    }
+  }
   if (op == "latency" || op == "expect") {
     for (size_t i = 1; i < t.size(); i++) {
       if (t[i].rfind("check=", 0) != 0) continue;
@@ -1380,6 +1407,48 @@ void parse_line(int line, const std::string& raw) {
         return name + " reject detail " + hex(o.reject_detail) + ", expected the order ID " + hex(target.order_id) +
                " of " + detail_of;
       });
+    } else if (what == "rejects") {
+      // expect rejects R MIN [MAX]: MIN to MAX orders and cancels of the case rejected with reason R
+      int reason = int(parse_number(t.at(2)));
+      uint32_t least = uint32_t(parse_number(t.at(3)));
+      uint32_t most = t.size() > 4 ? uint32_t(parse_number(t[4])) : least;
+      if (t.size() > 5 || most < least) throw std::runtime_error("rejects R MIN [MAX]");
+      expect_line(line, shown, [reason, least, most]() -> std::string {
+        uint32_t count = 0;
+        for (auto& entry : orders) count += entry.second.reject == reason;
+        expect_figure = std::to_string(count);
+        note(std::to_string(count) + " orders and cancels rejected with reason " + std::to_string(reason));
+        if (count >= least && count <= most) return "";
+        return std::to_string(count) + " orders and cancels rejected with reason " + std::to_string(reason) +
+               ", expected " + std::to_string(least) + (most == least ? "" : " to " + std::to_string(most));
+      });
+    } else if (what == "completion") {
+      // expect completion P S N [within=T]: after the session's last login, N execution summaries and
+      // then its completion record, the record within T of the login message's last bit
+      int port, session;
+      port_session(t, 2, port, session);
+      uint32_t summaries = uint32_t(parse_number(t.at(4)));
+      Options o = split_options(t, 5);
+      if (!o.words.empty() || o.values.size() > (o.has("within") ? 1u : 0u))
+        throw std::runtime_error("completion takes only within=T");
+      long long within = o.has("within") ? parse_time(o.get("within")) : 0;
+      int global = port * 16 + session;
+      expect_line(line, shown, [global, summaries, within]() -> std::string {
+        std::string who = "session " + std::to_string(global);
+        if (login_in[global] < 0) return who + " sent no login";
+        if (completion_at[global] < 0) return who + " got no completion record after its last login";
+        long long after = completion_at[global] - login_in[global];
+        expect_figure = std::to_string(after / NS) + "ns";
+        note(who + ": completion record " + std::to_string(after / NS) + " ns after the login, behind " +
+             std::to_string(completion_summaries[global]) + " execution summaries");
+        if (completion_summaries[global] != summaries)
+          return who + " got " + std::to_string(completion_summaries[global]) +
+                 " execution summaries before its completion record, expected " + std::to_string(summaries);
+        if (within > 0 && after > within)
+          return who + " got its completion record " + std::to_string(after / NS) + " ns after the login, bound " +
+                 std::to_string(within / NS) + " ns";
+        return "";
+      });
     } else if (what == "filled" || what == "aggressor") {
       std::string name = t.at(2);
       uint32_t quantity = uint32_t(parse_number(t.at(3)));
@@ -1882,6 +1951,8 @@ extern "C" void tb_start(int variant_code) {
     kill_write_end[s] = killing_start[s] = walk_end[s] = logout_time[s] = logout_sent[s] = -1;
     kills_started[s] = walks_done[s] = walk_pairs[s] = 0;
     journal_traded[s] = summaries_seen[s] = 0;
+    login_in[s] = completion_at[s] = -1;
+    summaries_before_login[s] = completion_summaries[s] = 0;
     for (int n = 0; n <= 6; n++) walk_blocks[s][n] = walk_blocks_replayed[s][n] = 0;
   }
   for (int n = 0; n < 5; n++) {
