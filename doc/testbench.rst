@@ -682,6 +682,28 @@ Cases
      - a buy that waits for a hold and a later buy of the same port on its
        level that rests while the hold lasts, then a sell of one lot filling
        the first buy
+   * - ``hold_queue_overflow``
+     - A, B
+     - 600 one-lot sells from four ports on an instrument held by a cancel
+       behind a 440-step chase: the sells and cancels beyond the waiting
+       queue's room rejected with reason 18 (538 or 539 in variant A, 90 or
+       91 in B), among them two cancels of ports with sells waiting, each
+       with the order ID, whose orders stay on the book. The resting bids sent
+       behind the sells on every port are acknowledged within 1.5 us, and the
+       first sells that waited trade and rest in the order sent.
+   * - ``hold_barrier_behind``
+     - A, B
+     - kills of two sessions of port 0 while a sell of one of them waits on a
+       hold behind a 600-step chase and ports 1 to 3 have filled the waiting
+       queue: the bids that port 0 sends after the kills acknowledged within
+       1.5 us, the sell trading two lots and resting once the hold ends, then
+       cancelled with reason 3 by its session's walk, and both walks ending
+   * - ``hold_journal_login``
+     - A, B
+     - a lost port's session whose orders in lane 0 trade during its walk,
+       logging in again while a sell of its port and one of another port wait
+       on a hold in that lane behind a 150-step chase: four execution
+       summaries and the completion record within 10 us of the login
    * - ``prorata_mixed_sizes``
      - B
      - pro-rata shares of orders of different sizes on both sides, 65,535-lot
