@@ -318,9 +318,10 @@ After the last check the log gives a ``CHECK FAIL NAME FIGURE TEXT`` line for
 each failed check, in the order found, and then the ``RESULT`` line. The
 figure of a latency bound is the largest latency over it (``8547ns``), that of
 ``expect blocks-deferred`` the number of frames seen, that of ``expect
-rejects`` the number of rejects, that of ``expect completion`` the time from
-the login to the completion record, and that of any other check ``-``. A failure outside the named checks is named ``run`` when it ends
-the case early and ``end`` when an end-of-case check finds it.
+rejects`` the number of rejects, that of ``expect completion`` the time up to
+the completion record, and that of any other check ``-``. A failure outside
+the named checks is named ``run`` when it ends the case early and ``end`` when
+an end-of-case check finds it.
 
 Throughout the case, every record on links 0 to 3 goes through the checker in
 wire order, and every record on link 4 through its market data check. The
@@ -539,10 +540,11 @@ as a gateway would send it again.
        within ``T`` of the last release of the core reset
    * - ``expect walks P S N``
      - the session was killed ``N`` times and ``N`` walks ended
-   * - ``expect completion P S N [within=T]``
+   * - ``expect completion P S N [within=T] [from=NAME]``
      - the session's completion record arrived after its last login, with
        ``N`` execution summaries between the two, and within ``T`` of the
-       last nibble of the login message
+       last nibble of the login message, or with ``from`` of the first
+       record that answered ``NAME``
    * - ``expect walk-pairs P S N``
      - the session received at least ``N`` walk cancel records (0x8A) or
        blocks (0x8B)
@@ -707,9 +709,10 @@ Cases
    * - ``hold_journal_login``
      - A, B
      - a lost port's session whose orders in lane 0 trade during its walk,
-       logging in again while a sell of its port and one of another port wait
+       logging in again while 40 sells of its port and of another port wait
        on a hold in that lane behind a 150-step chase: four execution
-       summaries and the completion record within 10 us of the login
+       summaries and the completion record within 5 us of the cancel that
+       ends the hold, because the journal reads do not wait behind the sells
    * - ``prorata_mixed_sizes``
      - B
      - pro-rata shares of orders of different sizes on both sides, 65,535-lot

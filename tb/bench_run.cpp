@@ -1423,30 +1423,41 @@ void parse_line(int line, const std::string& raw) {
                ", expected " + std::to_string(least) + (most == least ? "" : " to " + std::to_string(most));
       });
     } else if (what == "completion") {
-      // expect completion P S N [within=T]: after the session's last login, N execution summaries and
-      // then its completion record, the record within T of the login message's last bit
+      // expect completion P S N [within=T] [from=NAME]: after the session's last login, N execution summaries
+      // and then its completion record, the record within T of the login message's last bit, or of the
+      // first record that answered NAME
       int port, session;
       port_session(t, 2, port, session);
       uint32_t summaries = uint32_t(parse_number(t.at(4)));
       Options o = split_options(t, 5);
-      if (!o.words.empty() || o.values.size() > (o.has("within") ? 1u : 0u))
-        throw std::runtime_error("completion takes only within=T");
+      for (auto& v : o.values)
+        if (v.first != "within" && v.first != "from") throw std::runtime_error("completion takes within=T and from=NAME");
+      if (!o.words.empty()) throw std::runtime_error("completion takes within=T and from=NAME");
       long long within = o.has("within") ? parse_time(o.get("within")) : 0;
+      std::string from = o.get("from");
       int global = port * 16 + session;
-      expect_line(line, shown, [global, summaries, within]() -> std::string {
+      expect_line(line, shown, [global, summaries, within, from]() -> std::string {
         std::string who = "session " + std::to_string(global);
         if (login_in[global] < 0) return who + " sent no login";
         if (completion_at[global] < 0) return who + " got no completion record after its last login";
-        long long after = completion_at[global] - login_in[global];
+        long long start = login_in[global];
+        std::string since = "the login";
+        if (!from.empty()) {
+          const OrderInfo& event = order_named(from);
+          if (event.first_out < 0) return from + " got no record";
+          start = event.first_out;
+          since = "the first record of " + from;
+        }
+        long long after = completion_at[global] - start;
+        std::string when = after < 0 ? std::to_string(-after / NS) + " ns before " : std::to_string(after / NS) + " ns after ";
         expect_figure = std::to_string(after / NS) + "ns";
-        note(who + ": completion record " + std::to_string(after / NS) + " ns after the login, behind " +
-             std::to_string(completion_summaries[global]) + " execution summaries");
+        note(who + ": completion record " + when + since + ", " + std::to_string((completion_at[global] - login_in[global]) / NS) +
+             " ns after the login, behind " + std::to_string(completion_summaries[global]) + " execution summaries");
         if (completion_summaries[global] != summaries)
           return who + " got " + std::to_string(completion_summaries[global]) +
                  " execution summaries before its completion record, expected " + std::to_string(summaries);
         if (within > 0 && after > within)
-          return who + " got its completion record " + std::to_string(after / NS) + " ns after the login, bound " +
-                 std::to_string(within / NS) + " ns";
+          return who + " got its completion record " + when + since + ", bound " + std::to_string(within / NS) + " ns";
         return "";
       });
     } else if (what == "filled" || what == "aggressor") {
