@@ -317,9 +317,11 @@ Each latency line and each expectation is one check, named by its
 After the last check the log gives a ``CHECK FAIL NAME FIGURE TEXT`` line for
 each failed check, in the order found, and then the ``RESULT`` line. The
 figure of a latency bound is the largest latency over it (``8547ns``), that of
-``expect blocks-deferred`` the number of frames seen, and that of any other
-check ``-``. A failure outside the named checks is named ``run`` when it ends
-the case early and ``end`` when an end-of-case check finds it.
+``expect blocks-deferred`` the number of frames seen, that of ``expect
+rejects`` the number of rejects, that of ``expect completion`` the time up to
+the completion record, and that of any other check ``-``. A failure outside
+the named checks is named ``run`` when it ends the case early and ``end`` when
+an end-of-case check finds it.
 
 Throughout the case, every record on links 0 to 3 goes through the checker in
 wire order, and every record on link 4 through its market data check. The
@@ -515,6 +517,9 @@ as a gateway would send it again.
      - it was rejected with reason ``R``, with the order ID from the
        acknowledgement of ``ORDER`` in the detail field when ``detail`` is
        given
+   * - ``expect rejects R MIN [MAX]``
+     - ``MIN`` to ``MAX`` (default ``MIN``) orders and cancels of the case
+       were rejected with reason ``R``
    * - ``expect silent NAME``
      - no record named it
    * - ``expect filled NAME Q``
@@ -535,6 +540,11 @@ as a gateway would send it again.
        within ``T`` of the last release of the core reset
    * - ``expect walks P S N``
      - the session was killed ``N`` times and ``N`` walks ended
+   * - ``expect completion P S N [within=T] [from=NAME]``
+     - the session's completion record arrived after its last login, with
+       ``N`` execution summaries between the two, and within ``T`` of the
+       last nibble of the login message, or with ``from`` of the first
+       record that answered ``NAME``
    * - ``expect walk-pairs P S N``
      - the session received at least ``N`` walk cancel records (0x8A) or
        blocks (0x8B)
@@ -565,7 +575,10 @@ as a gateway would send it again.
        receiver
 
 A ``latency`` line or an expectation can carry ``check=NAME``, which names
-its check for the list of known misses. A name is given once in a case.
+its check for the list of known misses. A name is given once in a case. An
+expectation can also carry ``variant=A`` or ``variant=B``, and is then read
+only in that variant, for a figure such as the room of the lane's waiting
+queue.
 
 Cases
 =====
@@ -677,6 +690,29 @@ Cases
      - a buy that waits for a hold and a later buy of the same port on its
        level that rests while the hold lasts, then a sell of one lot filling
        the first buy
+   * - ``hold_queue_overflow``
+     - A, B
+     - 600 one-lot sells from four ports on an instrument held by a cancel
+       behind a 440-step chase: the sells and cancels beyond the waiting
+       queue's room rejected with reason 18 (538 or 539 in variant A, 90 or
+       91 in B), among them two cancels of ports with sells waiting, each
+       with the order ID, whose orders stay on the book. The resting bids sent
+       behind the sells on every port are acknowledged within 1.5 us, and the
+       first sells that waited trade and rest in the order sent.
+   * - ``hold_barrier_behind``
+     - A, B
+     - kills of two sessions of port 0 while a sell of one of them waits on a
+       hold behind a 600-step chase and ports 1 to 3 have filled the waiting
+       queue: the bids that port 0 sends after the kills acknowledged within
+       1.5 us, the sell trading two lots and resting once the hold ends, then
+       cancelled with reason 3 by its session's walk, and both walks ending
+   * - ``hold_journal_login``
+     - A, B
+     - a lost port's session whose orders in lane 0 trade during its walk,
+       logging in again while 40 sells of its port and of another port wait
+       on a hold in that lane behind a 150-step chase: four execution
+       summaries and the completion record within 5 us of the cancel that
+       ends the hold, because the journal reads do not wait behind the sells
    * - ``prorata_mixed_sizes``
      - B
      - pro-rata shares of orders of different sizes on both sides, 65,535-lot
