@@ -681,8 +681,8 @@ Cases
        within 1.5 us
    * - ``hold_queue_full``
      - A, B
-     - a cancel and 17 sells that meet its hold, one more than the waiting
-       queue holds, then a bid on another instrument, behind a 60-step chase:
+     - a cancel and 17 sells that meet its hold, then a bid on another
+       instrument, behind a 60-step chase:
        every sell and the bid acknowledged within 1.5 us, and a buy of one
        lot after the cancel filling the first sell
    * - ``hold_level_order``

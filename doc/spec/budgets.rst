@@ -348,7 +348,9 @@ so no resting order of any port is delayed by the hold. With the waiting queue
 full (512 operations in one lane of variant B, 64 in variant A), a new order
 or cancel that would wait is rejected at its first pass with reason 18, and a
 barrier marker waits in the lane's barrier list, so the port goes on and no
-operation waits unanswered in a port queue for the hold.
+operation waits unanswered in a port queue for the hold. An order rejected
+then could have rested, so in that case the target is not met by an
+acknowledgement but answered by the reject within the same time.
 
 The commit stops only when the node engine stops or falls 506 items behind,
 because the work queue takes 512.
