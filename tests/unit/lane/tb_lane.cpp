@@ -121,6 +121,7 @@ struct Record {
 };
 
 static std::vector<Record> design_records;
+static std::vector<uint64_t> design_record_cycles;
 static std::vector<Record> model_records;
 static bool rep_stall = false;
 static bool md_stall = false;
@@ -502,6 +503,22 @@ static std::deque<std::set<uint32_t>> barrier_nodes[4];
 static uint64_t barrier_ack_cycle[4], behind_barrier_cycle[4];
 static bool behind_barrier[4];
 static int lane_busy_rejects, parked_barriers;
+
+// port admissions and departures from the waiting queue and barrier lists, in cycle order
+struct Admission {
+  uint64_t cycle;
+  int port;
+  Request request;
+  bool held, busy;
+};
+struct Departure {
+  uint64_t cycle;
+  int port;
+  bool parked;
+};
+static std::vector<Admission> admissions;
+static std::vector<Departure> departures;
+
 // queue tables and chains as the barrier item retired, so that later items' links are left out of the check
 static std::vector<uint64_t> barrier_queues, barrier_chains;
 
@@ -734,6 +751,7 @@ static void tick() {
       if (get_bits(top->rep_data, p * 128 + 64, 40) != 0) fail("record with non-zero sequence or byte 3");
       if ((r.session >> 4) != p) fail("record of session %d on port %d", r.session, p);
       design_records.push_back(r);
+      design_record_cycles.push_back(cycle_count);
       if (r.type == 0x81 && !model_enabled) {
         uint32_t node = r.body >> 44;
         for (auto it = handed.begin(); it != handed.end(); ++it)
@@ -823,6 +841,7 @@ static void tick() {
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
       bool waits = R(trace_admit_held);
       bool busy = R(trace_admit_busy);
+      admissions.push_back(Admission{cycle_count, p, q, waits, busy});
       if (getenv("LANE_EVENTS"))
         std::printf("  %llu admit port %d op %d session %d instrument %d side %d price %d qty %d ref %u id %x%s\n",
                     (unsigned long long)cycle_count, p, q.op, q.session, q.instrument, q.side, q.price, q.quantity,
@@ -838,6 +857,8 @@ static void tick() {
   }
   if (R(trace_resume_valid) && getenv("LANE_EVENTS"))
     std::printf("  %llu resume%s\n", (unsigned long long)cycle_count, R(trace_resume_parked) ? " barrier" : "");
+  if (R(trace_resume_valid))
+    departures.push_back(Departure{cycle_count, (int)R(trace_resume_port), (bool)R(trace_resume_parked)});
   if (R(trace_resume_valid) && R(trace_resume_parked)) {
     // the marker takes its place in the lane's order now, behind every older node
     int p = R(trace_resume_port);
@@ -1172,7 +1193,10 @@ static void check_market_data() {
 static void begin(const char* name) {
   test_name = name;
   design_records.clear();
+  design_record_cycles.clear();
   model_records.clear();
+  admissions.clear();
+  departures.clear();
 }
 
 static void end_test(bool against_model = true) {
@@ -2413,6 +2437,231 @@ static void test_uncorrectable() {
   std::printf("%-40s %s\n", test_name.c_str(), failures ? "FAILED" : "ok");
 }
 
+// waiting queue and barrier lists
+static const int wait_depth = L > 32 ? 512 : 64;
+
+// an instrument of lane 0 that neither the model nor the lane's totals hold an order of
+static int empty_instrument(const std::set<int>& taken) {
+  for (int instrument = 0; instrument < 4 << IB; instrument += 4) {
+    if (taken.count(instrument) || !book_empty(instrument) || R(hold_mem)[instrument >> 2] != 0) continue;
+    bool empty = true;
+    for (int side = 0; side < 2; side++)
+      for (int index = 0; index < L; index++)
+        if (R(u_tables__DOT__commit_table)[level_of(instrument, side, index)] != 0) empty = false;
+    if (empty) return instrument;
+  }
+  fail("no empty instrument left");
+  return 0;
+}
+
+static bool queued(int port, uint32_t client_ref) {
+  for (auto& q : port_queue[port])
+    if (q.client_ref == client_ref) return true;
+  return false;
+}
+
+static bool ports_drained() {
+  for (int p = 0; p < 4; p++)
+    if (!port_queue[p].empty() || !in_lane[p].empty()) return false;
+  return true;
+}
+
+// cycles from the handshake of a new order to its acknowledgement on rep_valid, -1 when either is missing
+static int ack_cycles(int port, uint32_t client_ref, int limit = 400) {
+  int64_t taken = -1;
+  size_t seen = design_records.size();
+  for (int i = 0; i < limit; i++) {
+    const bool before = queued(port, client_ref);
+    const uint64_t now = cycle_count;
+    tick();
+    if (before && !queued(port, client_ref)) taken = now;
+    for (; seen < design_records.size(); seen++) {
+      const Record& r = design_records[seen];
+      if (r.type == 0x81 && (uint32_t)(r.body & 0xFFFFFFFF) == client_ref)
+        return taken < 0 ? -1 : (int)(design_record_cycles[seen] - taken);
+    }
+  }
+  return -1;
+}
+
+static const Admission* admission_by_ref(uint32_t client_ref) {
+  for (auto& a : admissions)
+    if ((a.request.op == LOP_NEW || a.request.op == LOP_CANCEL) && a.request.client_ref == client_ref) return &a;
+  return nullptr;
+}
+
+static const Admission* admission_of(int op, int session) {
+  for (auto& a : admissions)
+    if (a.request.op == op && a.request.session == session) return &a;
+  return nullptr;
+}
+
+static void expect_admission(const char* what, const Admission* a, bool held, bool busy) {
+  if (!a) fail("%s not admitted", what);
+  else if (a->held != held || a->busy != busy)
+    fail("%s admitted %s, expected %s", what, a->busy ? "busy" : a->held ? "held" : "at once",
+         busy ? "busy" : held ? "held" : "at once");
+}
+
+static const Record* reject_of(uint32_t client_ref) {
+  for (auto& r : design_records)
+    if (r.type == 0x82 && (uint32_t)(r.body >> 32) == client_ref) return &r;
+  return nullptr;
+}
+
+// Room is judged on the count of the cycle before the decision, which holds the pushes and departures
+// decided up to two cycles before it. An operation that must wait is refused exactly when that count is
+// the depth less one or more. Returns the most operations held at once.
+static int check_room_rule() {
+  std::map<uint64_t, int> change;
+  for (auto& a : admissions)
+    if (a.held && a.request.op != LOP_BARRIER) change[a.cycle]++;
+  for (auto& d : departures)
+    if (!d.parked) change[d.cycle]--;
+  std::map<uint64_t, int> count_after;
+  int count = 0, peak = 0;
+  for (auto& kv : change) {
+    count += kv.second;
+    count_after[kv.first] = count;
+    peak = std::max(peak, count);
+  }
+  for (auto& a : admissions) {
+    if (!a.busy && !(a.held && a.request.op != LOP_BARRIER)) continue;
+    auto it = count_after.upper_bound(a.cycle - 2);
+    const int before = it == count_after.begin() ? 0 : std::prev(it)->second;
+    if (a.busy != (before >= wait_depth - 1))
+      fail("operation %u of port %d %s with %d of %d waiting in the cycle before", a.request.client_ref, a.port,
+           a.busy ? "refused" : "queued", before, wait_depth);
+  }
+  return peak;
+}
+
+// Twelve one-lot asks and two of ten lots rest at the price, a buy of 16 lots trades with them, and a cancel
+// of the last ask follows its chase. The sram grants nothing until hold_until is cleared, and the chase fills
+// the engine's request fifo, so the cancel cannot settle from the node cache.
+static void hold_behind_chase(int instrument, int price) {
+  for (int i = 0; i < 12; i++) order(0, 2, instrument, 1, price, 1);
+  order(0, 2, instrument, 1, price, 10);
+  order(0, 2, instrument, 1, price, 10);
+  const uint32_t last_ask = client_ref_counter - 1;
+  settle();
+  hold_until = UINT64_MAX;
+  order(1, 18, instrument, 0, price, 16);
+  run(60);
+  cancel(0, 2, instrument, id_of(last_ask));
+  run(60);
+  if (R(hold_mem)[instrument >> 2] == 0) fail("case set-up: instrument %d not held", instrument);
+}
+
+// A cancel behind a chase holds an instrument while the sram is stalled. Four ports fill the waiting queue
+// with buys of that instrument, and further orders and a cancel that must wait are refused with reason 18.
+static void test_queue_full() {
+  char name[64];
+  std::snprintf(name, sizeof name, "waiting queue filled with %d operations", wait_depth);
+  begin(name);
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken;
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10, other_price = model_floor[other] + 5;
+
+  order(0, 2, other, 0, other_price, 1);
+  const int idle_ack = ack_cycles(0, client_ref_counter - 1);
+  if (idle_ack < 0) fail("case set-up: no acknowledgement on the idle lane");
+  settle();
+
+  hold_behind_chase(held, price);
+
+  // a crossing buy meets the hold and every later order of the instrument waits behind it
+  std::vector<uint32_t> fill_refs;
+  order(2, 34, held, 0, price, 2);
+  fill_refs.push_back(client_ref_counter - 1);
+  run(20);
+  auto buyer = [](int i) { return 16 * (i % 4) + 3 + (i / 4) % 3; };
+  for (int i = 1; i < wait_depth; i++) {
+    order(i % 4, buyer(i), held, 0, price, 2);
+    fill_refs.push_back(client_ref_counter - 1);
+  }
+  for (int i = 0; i < 20000 && !ports_drained(); i++) tick();
+  run(10);
+  int queued_now = 0;
+  for (uint32_t ref : fill_refs) {
+    const Admission* a = admission_by_ref(ref);
+    if (a && a->held && !a->busy) queued_now++;
+  }
+  if (queued_now != wait_depth) fail("%d of %d buys queued", queued_now, wait_depth);
+  if ((int)R(waiting_count) != wait_depth) fail("waiting queue holds %d, expected %d", (int)R(waiting_count), wait_depth);
+
+  // the queue is full
+  order(0, 2, held, 0, price, 2);
+  const uint32_t refused_buy = client_ref_counter - 1;
+  order(2, 34, held, 1, price + 5, 2);
+  const uint32_t refused_sell = client_ref_counter - 1;
+  const uint32_t named = id_of(fill_refs[1]);
+  cancel(1, buyer(1), held, named);
+  const uint32_t refused_cancel = client_ref_counter - 1;
+  order(0, 2, other, 0, other_price, 3);
+  const uint32_t resting_ref = client_ref_counter - 1;
+  const int held_ack = ack_cycles(0, resting_ref);
+  if (R(hold_mem)[held >> 2] == 0 || (int)R(waiting_count) != wait_depth)
+    fail("hold over before the resting order was acknowledged");
+  for (int i = 0; i < 2000 && !ports_drained(); i++) tick();
+  expect_admission("buy on the held instrument", admission_by_ref(refused_buy), false, true);
+  expect_admission("sell on the held instrument", admission_by_ref(refused_sell), false, true);
+  expect_admission("cancel of a port with operations waiting", admission_by_ref(refused_cancel), false, true);
+  expect_admission("resting order on another instrument", admission_by_ref(resting_ref), false, false);
+  for (uint32_t ref : {refused_buy, refused_sell, refused_cancel}) {
+    const Record* r = reject_of(ref);
+    const uint32_t detail = ref == refused_cancel ? named : 0;
+    if (!r || r->flags != 18 || (uint32_t)r->body != detail)
+      fail("operation %u: %s, expected reject 18 with detail %08x", ref, r ? show(*r).c_str() : "no reject", detail);
+  }
+  if (held_ack < 0 || held_ack > idle_ack + 3)
+    fail("resting order acknowledged %d cycles after its handshake during the hold, %d on the idle lane", held_ack,
+         idle_ack);
+  std::printf("  resting order acknowledged %d cycles after its handshake with the queue full, %d idle\n", held_ack,
+              idle_ack);
+
+  hold_until = 0;
+  settle();
+  const int peak = check_room_rule();
+  if (peak != wait_depth) fail("at most %d operations waited, expected %d", peak, wait_depth);
+
+  // the buys trade and rest in the order admitted
+  std::vector<uint32_t> order_admitted;
+  for (auto& a : admissions)
+    if (a.held && a.request.op == LOP_NEW) order_admitted.push_back(a.request.client_ref);
+  if (order_admitted.size() != fill_refs.size()) fail("%zu buys held", order_admitted.size());
+  std::vector<uint32_t> expect_queue;
+  bool short_seen = false;
+  int traded_orders = 0;
+  for (uint32_t ref : order_admitted) {
+    const uint32_t id = id_of(ref);
+    int traded = 0;
+    for (auto& r : design_records)
+      if (r.type == 0x83 && r.flags == 1 && (uint32_t)(r.body >> 32) == id) traded += (r.body >> 16) & 0xFFFF;
+    if (traded > 0 && short_seen) fail("buy %u traded %d after an earlier buy was left resting", ref, traded);
+    if (traded < 2) short_seen = true;
+    if (traded > 0) traded_orders++;
+    if (traded < 2) expect_queue.push_back(id >> 12);
+  }
+  std::vector<uint32_t> queue;
+  for (uint32_t n = R(u_tables__DOT__queue_table)[level_of(held, 0, price)] >> 20; n != 0 && queue.size() <= 2048;
+       n = (sram[2 * n + 1] >> 24) & 0xFFFFF)
+    queue.push_back(n);
+  if (queue != expect_queue)
+    fail("bid queue of %zu nodes at %d, expected the %zu buys left in their order of admission", queue.size(), price,
+         expect_queue.size());
+  if (traded_orders == 0) fail("case set-up: no waiting buy traded");
+  int refused = 0;
+  for (auto& a : admissions) refused += a.busy;
+  std::printf("  %d buys queued, %d of them traded, %d operations refused\n", wait_depth, traded_orders, refused);
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
 // known misses of this testbench are listed in the file given by +known_misses=, as unit/lane/<name>
 static std::string known_miss_reason(const std::string& name) {
   const std::string arg = Verilated::commandArgsPlusMatch("known_misses=");
@@ -2583,6 +2832,12 @@ int main(int argc, char** argv) {
     for (int k = 0; k < seeds && !failures; k++) test_random_kill(100 + k, 3 + k % 3, false);
     return failures ? 1 : 0;
   }
+  if (getenv("LANE_WAITING")) {
+    test_queue_full();
+    std::printf("%d lane busy rejects, %d parked barrier markers\n", lane_busy_rejects, parked_barriers);
+    std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
+    return failures ? 1 : 0;
+  }
   if (getenv("LANE_ONLY_RANDOM")) {
     rep_stall = true;
     int first = atoi(getenv("LANE_ONLY_RANDOM"));
@@ -2618,6 +2873,7 @@ int main(int argc, char** argv) {
       for (bool before : {true, false}) test_prorata_cancels(walker, before);
   }
   test_band_write_during_move();
+  test_queue_full();
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
