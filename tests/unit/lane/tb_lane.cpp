@@ -518,6 +518,7 @@ struct Departure {
 };
 static std::vector<Admission> admissions;
 static std::vector<Departure> departures;
+static std::vector<std::pair<uint64_t, int>> barrier_ack_log;   // cycle, port
 
 // queue tables and chains as the barrier item retired, so that later items' links are left out of the check
 static std::vector<uint64_t> barrier_queues, barrier_chains;
@@ -799,6 +800,7 @@ static void tick() {
     if (top->barrier_ack >> p & 1) {
       barrier_acks[p]++;
       barrier_ack_cycle[p] = cycle_count;
+      barrier_ack_log.push_back({cycle_count, p});
       if (barrier_nodes[p].empty()) {
         fail("barrier acknowledged on port %d without a barrier", p);
         continue;
@@ -1197,6 +1199,7 @@ static void begin(const char* name) {
   model_records.clear();
   admissions.clear();
   departures.clear();
+  barrier_ack_log.clear();
 }
 
 static void end_test(bool against_model = true) {
@@ -2662,6 +2665,111 @@ static void test_queue_full() {
   end_test();
 }
 
+// A crossing buy of port 2 waits on a hold, and a barrier marker of the port parks behind it. The buy is the
+// killed session's own order, or one of another session of the port.
+static void test_parked_barrier(bool own_order) {
+  begin(own_order ? "parked barrier, killed session's order waits" : "parked barrier, other session's order waits");
+  const int port = 2, killed = own_order ? 37 : 40, other_session = 38;
+  std::set<int> taken;
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10, other_price = model_floor[other] + 6;
+  const int parked_before = parked_barriers;
+
+  order(port, killed, other, 1, other_price + 8, 5);
+  const uint32_t own_rest = client_ref_counter - 1;
+  hold_behind_chase(held, price);
+
+  // the buy waits, the marker parks and the port goes on
+  order(port, own_order ? killed : other_session, held, 0, price, 12);
+  const uint32_t waiting_ref = client_ref_counter - 1;
+  Request marker;
+  marker.op = LOP_BARRIER;
+  marker.session = killed;
+  marker.client_ref = 3;
+  port_queue[port].push_back(marker);
+  order(port, other_session, other, 0, other_price, 5);
+  const uint32_t later_ref = client_ref_counter - 1;
+  Request own_journal;
+  own_journal.op = LOP_JOURNAL;
+  own_journal.session = 39;
+  port_queue[port].push_back(own_journal);
+  Request other_journal;
+  other_journal.op = LOP_JOURNAL;
+  other_journal.session = 51;
+  port_queue[3].push_back(other_journal);
+  run(200);
+  expect_admission("crossing buy", admission_by_ref(waiting_ref), true, false);
+  expect_admission("barrier marker", admission_of(LOP_BARRIER, killed), true, false);
+  expect_admission("order on another instrument behind the marker", admission_by_ref(later_ref), false, false);
+  expect_admission("journal read of the port", admission_of(LOP_JOURNAL, 39), false, false);
+  expect_admission("journal read of another port", admission_of(LOP_JOURNAL, 51), false, false);
+  if (!find_record(0x81, other_session, id_of(later_ref))) fail("order behind the marker not acknowledged during the hold");
+  if (!departures.empty()) fail("%zu departures during the hold", departures.size());
+  if (R(hold_mem)[held >> 2] == 0) fail("hold over before the checks");
+
+  // the marker is applied once the buy has left the queue, and acknowledged once the buy's node is written
+  hold_until = 0;
+  check_barrier_writes = true;
+  settle();
+  check_barrier_writes = false;
+  if (count_type(0x86, 39) != 1 || count_type(0x86, 51) != 1) fail("journal reads not answered");
+  const Admission* parked_at = admission_of(LOP_BARRIER, killed);
+  uint64_t left = 0, applied = 0;
+  for (auto& d : departures) {
+    if (d.port != port) fail("departure of port %d", d.port);
+    else if (!d.parked && !left) left = d.cycle;
+    else if (d.parked && !applied) applied = d.cycle;
+    else fail("second departure of port %d", port);
+  }
+  if (!left || !applied || applied <= left)
+    fail("buy left the queue at cycle %llu, marker applied at cycle %llu", (unsigned long long)left,
+         (unsigned long long)applied);
+  if (parked_barriers != parked_before + 1) fail("%d markers parked", parked_barriers - parked_before);
+  std::vector<uint64_t> acked;
+  for (auto& ack : barrier_ack_log)
+    if (ack.second == port) acked.push_back(ack.first);
+  if (acked.size() != 1) fail("barrier acknowledged %zu times", acked.size());
+  for (uint64_t cycle : acked)
+    if (cycle <= applied)
+      fail("barrier acknowledged at cycle %llu, its marker applied at cycle %llu", (unsigned long long)cycle,
+           (unsigned long long)applied);
+  if (parked_at && left && applied > left && acked.size() == 1 && acked[0] > applied)
+    std::printf("  marker parked %llu cycles, applied %llu cycles after the buy left, acknowledged %llu cycles later\n",
+                (unsigned long long)(applied - parked_at->cycle), (unsigned long long)(applied - left),
+                (unsigned long long)(acked[0] - applied));
+
+  // the chain read finds the killed session's orders, the buy among them when it is the session's own
+  const size_t first = answers.size();
+  chain_read(killed);
+  settle();
+  std::set<uint32_t> chained;
+  for (size_t c = first; c < answers.size(); c++) {
+    for (uint32_t n = answers[c].head; n != 0 && chained.size() <= 64; n = (sram[2 * n] >> 24) & 0xFFFFF) {
+      if (chained.count(n)) break;
+      chained.insert(n);
+    }
+  }
+  const uint32_t waiting_node = id_of(waiting_ref) >> 12;
+  if (!chained.count(id_of(own_rest) >> 12)) fail("chain read misses the killed session's resting order");
+  if (chained.count(waiting_node) != (own_order ? 1u : 0u))
+    fail("chain read %s the waiting buy, node %u", chained.count(waiting_node) ? "finds" : "misses", waiting_node);
+  for (uint32_t n : chained) {
+    const uint64_t w0 = sram[2 * n];
+    walker_cancel((n << 12) | (w0 & 0xFFF), (w0 >> 12) & 0xFFF, killed);
+  }
+  settle();
+  Request journal;
+  journal.op = LOP_JOURNAL;
+  journal.session = killed;
+  port_queue[port].push_back(journal);
+  settle();
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
 // known misses of this testbench are listed in the file given by +known_misses=, as unit/lane/<name>
 static std::string known_miss_reason(const std::string& name) {
   const std::string arg = Verilated::commandArgsPlusMatch("known_misses=");
@@ -2834,6 +2942,8 @@ int main(int argc, char** argv) {
   }
   if (getenv("LANE_WAITING")) {
     test_queue_full();
+    test_parked_barrier(true);
+    test_parked_barrier(false);
     std::printf("%d lane busy rejects, %d parked barrier markers\n", lane_busy_rejects, parked_barriers);
     std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
     return failures ? 1 : 0;
@@ -2874,6 +2984,8 @@ int main(int argc, char** argv) {
   }
   test_band_write_during_move();
   test_queue_full();
+  test_parked_barrier(true);
+  test_parked_barrier(false);
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
