@@ -1080,6 +1080,80 @@ walk of 11 ms, other sessions delayed by 1.2 us, an acknowledgement after
 1.6 us, a load of 1.429 M frames a second, and a message without its first
 record.
 
+Lane unit testbench
+===================
+
+``tests/unit/lane/tb_lane.cpp`` drives ``mce_lane`` alone in Verilator. It
+plays the four ports, the walker, the allocator and an SRAM with random
+latency, and keeps a reference book that predicts every record from the
+lane's admission hooks. ``sh tests/unit/lane/run.sh`` builds and runs every
+test for both variants. After a build, ``LANE_WAITING=1
+build/lane/tb_A/tb_lane`` (``tb_B`` for variant B) runs the tests of the
+waiting queue and the barrier lists alone. These tests end with the record
+comparison against the book and the integrity walk.
+
+.. list-table:: Tests of the waiting queue and the barrier lists
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - Checks
+   * - ``waiting queue filled with 64 operations`` (variant A), ``with 512
+       operations`` (variant B)
+     - A client cancel that follows a chase holds an instrument while the
+       SRAM grants nothing. A crossing buy meets the hold, and buys of the
+       four ports on that instrument wait behind it until the queue holds
+       its depth exactly. Two more orders on the instrument and a cancel of a
+       port with buys waiting are rejected with reason 18, with a detail of
+       zero or the cancel's order ID. Every operation that had to wait is
+       queued or refused as the queue's count of the cycle before requires. A
+       resting order on another instrument from a port whose order was
+       refused is acknowledged at most 3 cycles later than on an idle lane,
+       which the round robin of the other three ports can add. After the
+       hold the buys trade and rest in their order of admission.
+   * - ``parked barrier, killed session's order waits``, ``parked barrier,
+       other session's order waits``
+     - A crossing buy of port 2 waits on a hold, from the session that is
+       then killed or from another session of the port, and the session's
+       barrier marker follows it into the port's barrier list. The port's
+       later order on another instrument and journal reads from port 2 and
+       port 3 are admitted at once. The marker is applied after the buy has
+       left the queue, and the barrier is acknowledged once, after the
+       marker, with the buy's node written and every write granted. The
+       walker's chain read then finds the killed session's orders, the buy
+       among them when it is the session's own.
+
+.. list-table:: Results of ``run.sh`` at commit 3f3685d
+   :header-rows: 1
+
+   * - Figure
+     - Variant A
+     - Variant B
+   * - resting order acknowledged with the queue full, cycles after its
+       handshake (on an idle lane)
+     - 10 (10)
+     - 10 (10)
+   * - waiting buys that traded when the hold ended
+     - 3
+     - 6
+   * - marker applied after the buy left the queue, cycles
+     - 9, 9
+     - 9, 9
+   * - barrier acknowledged after the marker was applied, cycles
+     - 69, 79
+     - 418, 393
+   * - busy rejects in the whole run
+     - 711
+     - 184
+   * - parked barrier markers in the whole run
+     - 2
+     - 2
+
+The filling test refuses 3 operations in each variant. The other busy rejects
+come from tests with random traffic: in variant A 334 from the two random
+traffic tests and 374 from the kills during traffic, and in variant B all 181
+from the kill with reason 5 during traffic.
+
 Limits
 ======
 
