@@ -1125,10 +1125,10 @@ latency, and keeps a reference book that predicts every record from the
 lane's admission hooks. ``sh tests/unit/lane/run.sh`` builds and runs every
 test for both variants. After a build, ``LANE_WAITING=1
 build/lane/tb_A/tb_lane`` (``tb_B`` for variant B) runs the tests of the
-waiting queue and the barrier lists alone. These tests end with the record
+waiting queue and the barrier list alone. These tests end with the record
 comparison against the book and the integrity walk.
 
-.. list-table:: Tests of the waiting queue and the barrier lists
+.. list-table:: Tests of the waiting queue and the barrier list
    :header-rows: 1
    :widths: 30 70
 
@@ -1151,7 +1151,7 @@ comparison against the book and the integrity walk.
        other session's order waits``
      - A crossing buy of port 2 waits on a hold, from the session that is
        then killed or from another session of the port, and the session's
-       barrier marker follows it into the port's barrier list. The port's
+       barrier marker follows it into the lane's barrier list. The port's
        later order on another instrument and journal reads from port 2 and
        port 3 are admitted at once. The marker is applied after the buy has
        left the queue, and the barrier is acknowledged once, after the
@@ -1159,7 +1159,7 @@ comparison against the book and the integrity walk.
        walker's chain read then finds the killed session's orders, the buy
        among them when it is the session's own.
 
-.. list-table:: Results of ``run.sh`` at commit 3f3685d
+.. list-table:: Results of ``run.sh`` at the RTL of f2e8071
    :header-rows: 1
 
    * - Figure
@@ -1176,19 +1176,17 @@ comparison against the book and the integrity walk.
      - 9, 9
      - 9, 9
    * - barrier acknowledged after the marker was applied, cycles
-     - 69, 79
-     - 418, 393
+     - 85, 72
+     - 379, 404
    * - busy rejects in the whole run
-     - 711
-     - 184
+     - 1,069
+     - 292
    * - parked barrier markers in the whole run
      - 2
      - 2
 
-The filling test refuses 3 operations in each variant. The other busy rejects
-come from tests with random traffic: in variant A 334 from the two random
-traffic tests and 374 from the kills during traffic, and in variant B all 181
-from the kill with reason 5 during traffic.
+The filling test refuses 3 operations in each variant, and the other busy
+rejects come from the tests with random traffic.
 
 Limits
 ======
