@@ -408,9 +408,10 @@ against those that rest when it issues.
 
 A barrier marker could end a waiting order's session, so it must be applied
 after the port's operations ahead of it. It waits in the lane's barrier list
-of 64 markers, in distributed RAM, with the number of the port's operations
-that must leave the queue before it is due, taken from the port's count of
-departures. Markers leave the list in order. A marker that finds the list
+of 64 markers, in distributed RAM, with the queue's count of arrivals at that
+time, and falls due when the queue's count of departures reaches it, so once
+every operation queued before it has left. The other ports' operations among
+them delay only its acknowledgement. Markers leave the list in order. A marker that finds the list
 not empty parks even when the queue holds nothing of its port, because an
 earlier marker of the port may be due but not yet applied, and the lane must
 acknowledge a port's markers in the port's order. A marker that is not yet

@@ -374,11 +374,11 @@ module mce_lane #(
   logic        head_free;
   logic        waiting_empty;
   logic        s2_port_waiting;
-  logic [3:0][WAIT_W-1:0] port_left;
+  logic [WAIT_W-1:0] waiting_pushes, waiting_pops;
 
-  // Barrier list. A marker of a port with entries waiting is parked with the port's departure count at which
-  // it falls due. Markers leave in order, and four ports have at most 64 barriers open, so the list cannot
-  // overflow.
+  // Barrier list. A marker of a port with entries waiting is parked with the queue's arrival count, and falls
+  // due once every entry queued before it has left. Markers leave in order, and four ports have at most 64
+  // barriers open, so the list cannot overflow.
   typedef struct packed {
     logic [5:0]        session;
     logic [2:0]        reason;
@@ -396,7 +396,7 @@ module mce_lane #(
     .count ()
   );
 
-  assign park_due = park_valid && park_head.due == port_left[park_head.session[5:4]];
+  assign park_due = park_valid && park_head.due == waiting_pops;
 
 `ifndef SYNTHESIS
   always @(posedge clk) if (park_push && !park_room) $error("barrier list overflow");
@@ -1480,7 +1480,7 @@ module mce_lane #(
 
   assign trace_admit_valid = pop_port;
   assign trace_admit_port  = s2.port;
-  assign park_in = {s2.session, s2_ref[2:0], port_left[s2.port] + port_waiting[s2.port]};
+  assign park_in = {s2.session, s2_ref[2:0], waiting_pushes};
 
   assign trace_admit_held    = waiting_push || park_push;
   assign trace_admit_busy    = do_reject && reject_code == RJ_BUSY;
@@ -1536,7 +1536,8 @@ module mce_lane #(
       agg_floor <= '0;
       agg_floor_up <= '0;
       port_waiting   <= '0;
-      port_left      <= '0;
+      waiting_pushes <= '0;
+      waiting_pops   <= '0;
       wc_count  <= '0;
       rr_next   <= '0;
       node_limit  <= '0;
@@ -1635,8 +1636,9 @@ module mce_lane #(
       for (int p = 0; p < 4; p++) begin
         port_waiting[p] <= port_waiting[p] + WAIT_W'((waiting_push && s2.port == 2'(p)) ? 1 : 0)
                                            - WAIT_W'((waiting_pop && s2.port == 2'(p)) ? 1 : 0);
-        if (waiting_pop && s2.port == 2'(p)) port_left[p] <= port_left[p] + 1'b1;
       end
+      if (waiting_push) waiting_pushes <= waiting_pushes + 1'b1;
+      if (waiting_pop)  waiting_pops   <= waiting_pops + 1'b1;
       wc_count <= wc_count + 3'((s2_valid && !s2_sq && s2.kind == K_WCANCEL) ? 1 : 0)
                            - 3'((hold_dec && s2.walker) ? 1 : 0);
 

@@ -128,16 +128,19 @@ plant report_head_mixup mce_lane_reports.sv "if (pending[p]) out_data[p] <= read
 plant work_fetch_overlap mce_lane_fifo.sv "assign fetch     = wr_ptr != rd_ptr && !pending && (!out_valid || pop);" \
   "assign fetch     = wr_ptr != rd_ptr && (!out_valid || pop);"
 plant early_barrier mce_lane.sv "if (bar_state[p] == 2'd1 && !gap_negative(items_retired, bar_target[p])) begin" "if (bar_state[p] == 2'd1) begin"
-plant posted_link_lost mce_lane_nodes.sv "assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link, rsp_data_q[23:0]} : rsp_data_q;" "assign rsp_merged = rsp_data_q;"
+plant posted_link_lost mce_lane_nodes.sv \
+  "assign rsp_merged = fix_done ? {rsp_data_q[63:44], fix_link[rsp_fix_sel], rsp_data_q[23:0]} : rsp_data_q;" \
+  "assign rsp_merged = rsp_data_q;"
 
 # posted chain tail update
 plant_in A "after the cancel of node" posted_lookup_unblocked mce_lane_nodes.sv \
-  "assign fix_block  = fix_valid && (lookup_fix || fix_post);" "assign fix_block  = fix_valid && fix_post;"
+  "assign fix_block  = (fix_valid & lookup_fix) != '0 || (fix_post && fix_valid == '1);" \
+  "assign fix_block  = fix_post && fix_valid == '1;"
 plant_in A "sram request pushed into a full request fifo" posted_no_fifo_place mce_lane_nodes.sv \
-  "assign req_room   = fix_valid ? req_room_fix : req_room_any;" "assign req_room   = req_room_any;"
+  "    for (int n = 0; n < FIXES; n++) if (fix_open == 3'(n + 1)) req_room = req_room_fix[n];" ""
 plant_in A "barrier on port 2 acknowledged with session 42 chain 0 broken" posted_barrier_taken mce_lane_nodes.sv \
-  "                    && !(work_head.kind == W_BARRIER && fix_valid);" "                    ;" \
-  "if (work_head.kind == W_BARRIER && !fix_valid) kill_we = 1'b1;" "if (work_head.kind == W_BARRIER) kill_we = 1'b1;"
+  "                    && !(work_head.kind == W_BARRIER && fix_valid != '0);" "                    ;" \
+  "if (work_head.kind == W_BARRIER && fix_valid == '0) kill_we = 1'b1;" "if (work_head.kind == W_BARRIER) kill_we = 1'b1;"
 
 # pro-rata pass
 plant_in B "records differ" prorata_remainder_from_tail mce_lane_nodes.sv \
