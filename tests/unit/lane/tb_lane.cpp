@@ -1206,7 +1206,7 @@ static void begin(const char* name) {
   barrier_ack_log.clear();
 }
 
-static void end_test(bool against_model = true) {
+static void end_test(bool against_model = true, const char* passed = "ok") {
   settle();
   if (getenv("LANE_PLANT_IMAGE") && !resting.empty()) {
     uint32_t n = resting.begin()->first;
@@ -1215,7 +1215,7 @@ static void end_test(bool against_model = true) {
   if (against_model) compare_records();
   integrity(against_model);
   check_market_data();
-  std::printf("%-40s %s (%zu records, cycle %llu)\n", test_name.c_str(), failures ? "FAILED" : "ok",
+  std::printf("%-40s %s (%zu records, cycle %llu)\n", test_name.c_str(), failures ? "FAILED" : passed,
               design_records.size(), (unsigned long long)cycle_count);
 }
 
@@ -2445,6 +2445,7 @@ static void test_uncorrectable() {
 }
 
 // waiting queue and barrier lists
+static std::string known_miss_reason(const std::string& name);
 static const int wait_depth = L > 32 ? 512 : 64;
 
 // an instrument of lane 0 that neither the model nor the lane's totals hold an order of
@@ -2774,6 +2775,274 @@ static void test_parked_barrier(bool own_order) {
   end_test();
 }
 
+static void send_marker(int port, int session) {
+  Request marker;
+  marker.op = LOP_BARRIER;
+  marker.session = session;
+  marker.client_ref = 3;
+  port_queue[port].push_back(marker);
+}
+
+static void send_journal_read(int port, int session) {
+  Request read;
+  read.op = LOP_JOURNAL;
+  read.session = session;
+  port_queue[port].push_back(read);
+}
+
+// A crossing buy of port 2 waits on a hold and the marker of another session of the port parks behind it.
+// The marker falls due when the buy leaves, and a second marker of the port reaches the lane while ports 0,
+// 1 and 3 send crossing immediate-or-cancel orders on another instrument, which issue ahead of it.
+static void test_second_marker() {
+  begin("second marker behind a due parked marker");
+  const int port = 2, buyer = 44, first_killed = 45, second_killed = 46;
+  std::set<int> taken;
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10, other_price = model_floor[other] + 6;
+  const int parked_before = parked_barriers;
+
+  for (int session : {first_killed, second_killed})
+    if (kill_marked(session)) send_journal_read(port, session);
+  order(0, 8, other, 1, other_price, 5000);
+  settle();
+  if (kill_marked(first_killed) || kill_marked(second_killed)) fail("case set-up: a session is marked killing");
+
+  hold_behind_chase(held, price);
+  order(port, buyer, held, 0, price, 12);
+  const uint32_t buy_ref = client_ref_counter - 1;
+  send_marker(port, first_killed);
+  run(200);
+  expect_admission("crossing buy", admission_by_ref(buy_ref), true, false);
+  expect_admission("first marker", admission_of(LOP_BARRIER, first_killed), true, false);
+  if (!departures.empty()) fail("%zu departures during the hold", departures.size());
+
+  // the second marker and the other ports' orders arrive as the buy leaves
+  hold_until = 0;
+  check_barrier_writes = true;
+  uint64_t left = 0;
+  for (int i = 0; i < 20000 && !left; i++) {
+    tick();
+    for (auto& d : departures)
+      if (d.port == port && !d.parked) left = d.cycle;
+  }
+  if (!left) fail("buy did not leave the queue");
+  send_marker(port, second_killed);
+  for (int i = 0; i < 30; i++) {
+    order(0, 7, other, 0, other_price, 1, true);
+    order(1, 22, other, 0, other_price, 1, true);
+    order(3, 55, other, 0, other_price, 1, true);
+  }
+  uint64_t first_marked = 0, second_marked = 0;
+  for (int i = 0; i < 20000 && !(first_marked && second_marked); i++) {
+    tick();
+    if (!first_marked && kill_marked(first_killed)) first_marked = cycle_count;
+    if (!second_marked && kill_marked(second_killed)) second_marked = cycle_count;
+  }
+  settle();
+  check_barrier_writes = false;
+
+  // the second marker parks, and both are applied and acknowledged in the port's order
+  const Admission* second = admission_of(LOP_BARRIER, second_killed);
+  expect_admission("second marker", second, true, false);
+  std::vector<uint64_t> unparked;
+  for (auto& d : departures) {
+    if (d.port != port) fail("departure of port %d", d.port);
+    else if (d.parked) unparked.push_back(d.cycle);
+  }
+  const uint64_t first_applied = unparked.size() > 0 ? unparked[0] : 0;
+  uint64_t second_applied = 0;
+  if (second && !second->held) second_applied = second->cycle;
+  else if (unparked.size() > 1) second_applied = unparked[1];
+  if (second && (second->cycle <= left || (first_applied && first_applied <= second->cycle)))
+    fail("case set-up: second marker reached stage 2 at cycle %llu, the buy left at %llu and the first marker "
+         "was applied at %llu", (unsigned long long)second->cycle, (unsigned long long)left,
+         (unsigned long long)first_applied);
+  if (!first_applied || !second_applied || second_applied <= first_applied)
+    fail("first marker applied at cycle %llu, second at cycle %llu", (unsigned long long)first_applied,
+         (unsigned long long)second_applied);
+  if (!first_marked || !second_marked || second_marked <= first_marked)
+    fail("session %d marked killing at cycle %llu, session %d at cycle %llu", first_killed,
+         (unsigned long long)first_marked, second_killed, (unsigned long long)second_marked);
+  if (parked_barriers != parked_before + 2) fail("%d markers parked, expected 2", parked_barriers - parked_before);
+  std::vector<uint64_t> acked;
+  for (auto& ack : barrier_ack_log)
+    if (ack.second == port) acked.push_back(ack.first);
+  if (acked.size() != 2) fail("barrier acknowledged %zu times, expected 2", acked.size());
+  for (size_t k = 0; k < acked.size() && k < 2; k++) {
+    const uint64_t needed = k == 0 ? first_applied : std::max(first_applied, second_applied);
+    if (!needed || acked[k] <= needed)
+      fail("barrier acknowledgement %zu of port %d at cycle %llu, the port's marker %zu applied at cycle %llu", k + 1,
+           port, (unsigned long long)acked[k], k + 1, (unsigned long long)(k == 0 ? first_applied : second_applied));
+  }
+  if (second && second->held && first_applied > second->cycle && second_applied > first_applied && acked.size() == 2)
+    std::printf("  second marker parked %llu cycles after the buy left, markers applied %llu and %llu cycles after "
+                "it, acknowledged %llu and %llu cycles after the second\n",
+                (unsigned long long)(second->cycle - left), (unsigned long long)(first_applied - left),
+                (unsigned long long)(second_applied - left), (unsigned long long)(acked[0] - second_applied),
+                (unsigned long long)(acked[1] - second_applied));
+
+  // the killed sessions log in again
+  send_journal_read(port, first_killed);
+  send_journal_read(port, second_killed);
+  settle();
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
+// The waiting queue is filled with crossing buys of ports 0 to 2. A sell of port 3 on the held instrument,
+// above every bid, rests at once, and the same sell from port 0, which has buys waiting there, is refused.
+static void test_full_queue_other_port() {
+  begin("full waiting queue, sell of a port with nothing waiting");
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken;
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10, high = model_floor[held] + L - 2;
+  const int other_price = model_floor[other] + 5;
+
+  order(3, 53, other, 0, other_price, 1);
+  const int idle_ack = ack_cycles(3, client_ref_counter - 1);
+  if (idle_ack < 0) fail("case set-up: no acknowledgement on the idle lane");
+  settle();
+
+  hold_behind_chase(held, price);
+  order(2, 34, held, 0, price, 2);
+  run(20);
+  for (int i = 1; i < wait_depth; i++) order(i % 3, 16 * (i % 3) + 3 + (i / 3) % 3, held, 0, price, 2);
+  for (int i = 0; i < 20000 && !ports_drained(); i++) tick();
+  run(10);
+  if ((int)R(waiting_count) < wait_depth - 1)
+    fail("waiting queue holds %d, the lane refuses from %d", (int)R(waiting_count), wait_depth - 1);
+  const int full = R(waiting_count);
+
+  order(3, 53, held, 1, high, 4);
+  const uint32_t free_sell = client_ref_counter - 1;
+  const int free_ack = ack_cycles(3, free_sell);
+  const uint64_t resting_total = R(u_tables__DOT__commit_table)[level_of(held, 1, high)];
+  order(0, 3, held, 1, high, 4);
+  const uint32_t kept_sell = client_ref_counter - 1;
+  for (int i = 0; i < 2000 && !ports_drained(); i++) tick();
+  run(20);
+  if (R(hold_mem)[held >> 2] == 0 || (int)R(waiting_count) != full)
+    fail("hold over before the sells were decided");
+  expect_admission("sell of port 3", admission_by_ref(free_sell), false, false);
+  expect_admission("sell of port 0", admission_by_ref(kept_sell), false, true);
+  if (const Record* r = reject_of(free_sell)) fail("sell of port 3 rejected: %s", show(*r).c_str());
+  const Record* kept = reject_of(kept_sell);
+  if (!kept || kept->flags != 18 || (uint32_t)kept->body != 0)
+    fail("sell of port 0: %s, expected reject 18", kept ? show(*kept).c_str() : "no reject");
+  if (free_ack < 0 || free_ack > idle_ack + 3)
+    fail("sell of port 3 acknowledged %d cycles after its handshake with the queue full, %d on the idle lane",
+         free_ack, idle_ack);
+  if (resting_total != 4) fail("level of the sell of port 3 holds %llu lots at its acknowledgement, expected 4",
+                               (unsigned long long)resting_total);
+  int refused = 0;
+  for (auto& a : admissions) refused += a.busy;
+  std::printf("  sell of port 3 acknowledged %d cycles after its handshake with %d waiting, %d idle, %d operations "
+              "refused\n", free_ack, full, idle_ack, refused);
+
+  hold_until = 0;
+  settle();
+  const int peak = check_room_rule();
+  if (peak != full) fail("at most %d operations waited, %d when the sells came", peak, full);
+  std::vector<uint32_t> asks;
+  for (uint32_t n = R(u_tables__DOT__queue_table)[level_of(held, 1, high)] >> 20; n != 0 && asks.size() <= 8;
+       n = (sram[2 * n + 1] >> 24) & 0xFFFFF)
+    asks.push_back(n);
+  if (asks != std::vector<uint32_t>{id_of(free_sell) >> 12})
+    fail("ask queue at %d holds %zu nodes, expected the sell of port 3 alone", high, asks.size());
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
+// Once the hold has ended and no port sends, the waiting queue drains at its own pace: a new order starts a
+// walk each, a cancel passes the decision in stage 2 and, in variant B, the fetch of the next head. A walk
+// that finds nothing above its start wraps once, which a floor at index 0 never needs.
+static void test_waiting_rate(bool cancels, int floor) {
+  char name[80], title[96];
+  std::snprintf(name, sizeof name, "waiting_rate_%s_floor_%d", cancels ? "cancels" : "new_orders", floor);
+  std::snprintf(title, sizeof title, "waiting queue pass rate, %s, floor %d", cancels ? "cancels" : "new orders",
+                floor);
+  begin(title);
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  const int count = wait_depth - 4;
+  std::set<int> taken;
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int held_floor = model_floor[held];
+  expect_move("floor of the held instrument", held, 0, 0, floor, 0, floor);
+  const int price = floor + 10;
+
+  std::vector<uint32_t> resting_refs;
+  if (cancels) {
+    for (int i = 0; i < count; i++) {
+      order(2, 40, other, 0, model_floor[other] + i % 20, 1 + i % 5);
+      resting_refs.push_back(client_ref_counter - 1);
+    }
+    settle();
+  }
+  hold_behind_chase(held, price);
+
+  // asks that rest at once, so that the first buys trade
+  if (!cancels)
+    for (int i = 0; i < 20; i++) order(3, 54, held, 1, price - 1, 1);
+  for (int i = 0; i < 2000 && !ports_drained(); i++) tick();
+  order(2, 40, held, 0, price, 2);
+  run(20);
+  if (cancels) {
+    for (uint32_t ref : resting_refs) cancel(2, 40, other, id_of(ref));
+  } else {
+    for (int i = 1; i < count; i++) order(i % 3, 16 * (i % 3) + 3 + (i / 3) % 3, held, 0, price, 2);
+  }
+  for (int i = 0; i < 20000 && !ports_drained(); i++) tick();
+  run(10);
+  const int held_now = R(waiting_count);
+  if (held_now != (cancels ? count + 1 : count)) fail("waiting queue holds %d", held_now);
+  const size_t from = departures.size();
+  hold_until = 0;
+  int no_room = 0;
+  for (int i = 0; i < 200000 && R(waiting_count) != 0; i++) {
+    tick();
+    no_room += !R(work_room);
+  }
+  settle();
+
+  // the buy that met the hold leaves first and is left out of the cancels' figure
+  std::vector<uint64_t> left;
+  for (size_t d = from; d < departures.size(); d++)
+    if (!departures[d].parked) left.push_back(departures[d].cycle);
+  if (cancels && !left.empty()) left.erase(left.begin());
+  if ((int)left.size() != count) fail("%zu departures, expected %d", left.size(), count);
+  uint64_t widest = 0;
+  for (size_t k = 1; k < left.size(); k++) widest = std::max(widest, left[k] - left[k - 1]);
+  const double mean = left.size() > 1 ? double(left.back() - left.front()) / double(left.size() - 1) : 0.0;
+  const double limit = cancels ? (L > 32 ? 5 : 4) + 1 : 8;
+  std::printf("  %zu %s left the queue every %.2f cycles on average, at most %llu apart, the work queue without "
+              "room for %d cycles\n", left.size(), cancels ? "cancels" : "new orders", mean,
+              (unsigned long long)widest, no_room);
+
+  char miss[160] = "";
+  if (left.size() < 2 || mean > limit)
+    std::snprintf(miss, sizeof miss, "%s left the waiting queue every %.2f cycles on average, more than %.0f",
+                  cancels ? "cancels" : "new orders", mean, limit);
+  const std::string reason = known_miss_reason(name);
+  if (miss[0] && reason.empty()) fail("%s", miss);
+  if (!miss[0] && !reason.empty()) fail("unit/lane/%s passes but is listed as a known miss", name);
+
+  clear_instrument(held);
+  clear_instrument(other);
+  expect_move("floor before the test", held, 0, 0, held_floor, 0, held_floor);
+  end_test(true, miss[0] ? "known miss" : "ok");
+  if (miss[0] && !reason.empty())
+    std::printf("known miss unit/lane/%s: %s\n  expected failure: %s\n", name, reason.c_str(), miss);
+}
+
 // known misses of this testbench are listed in the file given by +known_misses=, as unit/lane/<name>
 static std::string known_miss_reason(const std::string& name) {
   const std::string arg = Verilated::commandArgsPlusMatch("known_misses=");
@@ -2948,6 +3217,11 @@ int main(int argc, char** argv) {
     test_queue_full();
     test_parked_barrier(true);
     test_parked_barrier(false);
+    test_second_marker();
+    test_full_queue_other_port();
+    test_waiting_rate(false, 0);
+    test_waiting_rate(false, 1000);
+    test_waiting_rate(true, 0);
     std::printf("%d lane busy rejects, %d parked barrier markers\n", lane_busy_rejects, parked_barriers);
     std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
     return failures ? 1 : 0;
@@ -2990,6 +3264,11 @@ int main(int argc, char** argv) {
   test_queue_full();
   test_parked_barrier(true);
   test_parked_barrier(false);
+  test_second_marker();
+  test_full_queue_other_port();
+  test_waiting_rate(false, 0);
+  test_waiting_rate(false, 1000);
+  test_waiting_rate(true, 0);
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
