@@ -1158,8 +1158,52 @@ comparison against the book and the integrity walk.
        marker, with the buy's node written and every write granted. The
        walker's chain read then finds the killed session's orders, the buy
        among them when it is the session's own.
+   * - ``second marker behind a due parked marker``
+     - A crossing buy of port 2 waits on a hold, and the marker of another
+       session of the port parks behind it. The marker falls due when the
+       buy leaves the queue. A marker of a third session of the port is sent
+       then, together with 30 crossing immediate-or-cancel orders from each
+       of ports 0, 1 and 3 on another instrument, which issue ahead of
+       parked markers. The second marker must reach stage 2 after the buy
+       has left and before the first marker is applied, and must park. The
+       markers must be applied in the port's order, both by the barrier
+       list's departures and by the kill marks of the node engine, and each
+       of the port's two barrier acknowledgements must follow the markers it
+       counts. The test fails on the RTL of 077c819, where the second marker
+       commits at once.
+   * - ``full waiting queue, sell of a port with nothing waiting``
+     - Buys of ports 0 to 2 fill the waiting queue behind a hold, as in the
+       filling test, until the lane refuses further entries. A sell of port
+       3 on the held instrument, priced above every bid, must be acknowledged
+       at most 3 cycles later than on an idle lane, with its quantity on its
+       level at that moment and its node alone on the level after the hold.
+       The same sell from port 0, which has buys waiting on the instrument,
+       must be rejected with reason 18. The test fails on the RTL of
+       077c819, which keeps every port's order on an instrument with a
+       waiting entry in line.
+   * - ``waiting queue pass rate, new orders, floor 0``, ``new orders, floor
+       1000``, ``cancels, floor 0``
+     - The queue holds four operations less than its depth (60 in variant
+       A, 508 in variant B) behind a hold. These are crossing buys of ports
+       0 to 2 behind one of port 2, the first of which trade against resting
+       asks and the rest of which rest, or cancels of port 2 behind its
+       crossing buy. No port sends once the hold has ended. The mean spacing
+       of the departures (``trace_resume_valid``) must not exceed 8 cycles
+       for new orders, or the figure of Matching lane implementation, Holds,
+       plus one for cancels (5 in variant A, 6 in variant B). The held
+       instrument's floor is set to 0 or to 1000 (index 8 in variant A, 104
+       in variant B), because a walk that finds no candidate above the
+       floor's index wraps once, at the cost of a cycle. A test listed in
+       ``tests/known_misses.txt`` as ``unit/lane/waiting_rate_new_orders_floor_1000``
+       (or the name of another of the three) reports its failure as a known
+       miss and fails if it passes.
 
-.. list-table:: Results of ``run.sh`` at the RTL of f2e8071
+The whole run was made at commit d8a5e4a, whose RTL is that of f2e8071.
+``run.sh`` stops after variant A fails, so variant B was run with
+``LANE_VARIANT=B``. ``LANE_WAITING=1`` starts these tests from another book
+and gives other cycle counts.
+
+.. list-table:: Results of ``run.sh`` at d8a5e4a
    :header-rows: 1
 
    * - Figure
@@ -1178,15 +1222,61 @@ comparison against the book and the integrity walk.
    * - barrier acknowledged after the marker was applied, cycles
      - 85, 72
      - 379, 404
+   * - second marker in stage 2, then first and second marker applied,
+       cycles after the buy left
+     - 819, 820, 824
+     - 819, 820, 824
+   * - barrier acknowledgements after the second marker was applied, cycles
+     - 1,989, 1,990
+     - 2,230, 2,231
+   * - operations waiting when the sells of ports 3 and 0 came
+     - 64
+     - 511
+   * - sell of port 3 acknowledged, cycles after its handshake (on an idle
+       lane)
+     - 10 (10)
+     - 10 (10)
+   * - new orders at floor 0, mean cycles between departures (widest gap)
+     - 7.39 (9)
+     - 7.51 (240)
+   * - new orders at floor 1000, mean cycles between departures (widest
+       gap)
+     - 8.39 (10), fails
+     - 8.05 (10), fails
+   * - cancels, mean cycles between departures (widest gap)
+     - 4.03 (5)
+     - 5.02 (6)
    * - busy rejects in the whole run
-     - 1,069
-     - 292
+     - 1,070
+     - 294
    * - parked barrier markers in the whole run
-     - 2
-     - 2
+     - 4
+     - 4
 
-The filling test refuses 3 operations in each variant, and the other busy
-rejects come from the tests with random traffic.
+The filling test refuses 3 operations in each variant. The test of port 3's
+sell refuses port 0's sell, and in variant B also the last buy, because the
+queue is full once it held 511 operations in the cycle before. The other
+busy rejects come from the tests with random traffic.
+
+The second marker reaches stage 2 only after the 90 crossing orders. A
+crossing order squashes the port operations behind it, and the round robin
+has already moved past them, so the crossing port wins again after its
+walk. With ``LANE_EVENTS=1`` in variant A the lane was seen to admit the 30
+orders of port 3, then those of port 0, then those of port 1, and only then
+the marker of port 2.
+
+The widest gap of variant B at floor 0 is the work queue without room for
+235 cycles, because the node engine's backlog of inserts reached the queue's
+limit. Without those cycles the mean is about 7.05.
+
+New orders at floor 1000 leave every 8.39 cycles in variant A and every 8.05
+in variant B, above the 8 allowed, because every walk that finds no
+candidate above the floor's index wraps once. The figure of about seven
+cycles in Matching lane implementation, Holds, holds only for a floor at
+index 0. At 8.39 cycles the queue passes 10.7 million new orders a second,
+1.8 times the 5.95 million of four ports at line rate, which is less than
+the margin of two that Design review, R38, gives. The test stays a failing
+test until the specification or the lane changes.
 
 Limits
 ======
