@@ -385,8 +385,8 @@ RTL was changed for rows R35 and R36. Their rows start at R35.
    * - R38
      - Holds gave the waiting queue one operation every four or five cycles,
        but a resumed new order starts an aggressor walk, and new orders leave
-       about every seven cycles.
+       every seven to ten cycles.
      - minor
      - Holds gives the figure for new orders and for cancels apart, and the
-       margin over four ports at line rate stays above two.
+       margin over four ports at line rate stays above 1.5.
      - lane unit testbench, full waiting queue

@@ -46,6 +46,16 @@ depth less two, a marker due at once or never parked, a journal read queued,
 a port stalled behind its marker) were each caught. ``make tb-A`` gives 51
 passes and 1 known miss, ``make tb-B`` 54 and 2.
 
+Holds first gave the queue's pass rate as one operation every four or five
+cycles, and then, from one run of the review, about seven cycles for new
+orders. The lane unit testbench's pass-rate test, written to that figure with
+a limit of eight, failed with the floor at index 1000 (8.39 cycles in
+variant A, 8.05 in B), because every walk there wraps once. Holds now gives
+seven cycles for an order that rests without a take, one more for the wrap
+and two more for a take of one level, and the test checks the bound of ten.
+The same test showed a port held back by another port's crossing orders,
+which README known issues now list.
+
 .. list-table:: One lane of variant B, stock ``synth_ecp5 -nowidelut``
    :header-rows: 1
 

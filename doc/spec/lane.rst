@@ -441,9 +441,12 @@ queue or list as it issues and is applied as from its port queue. The queue
 passes a cancel every four cycles in variant A (the decision in stage 2) and
 every five in variant B (then two cycles to fetch the next head from block
 RAM). A new order that leaves starts an aggressor walk, which must end before
-the next issue, so new orders leave about every seven cycles in both variants,
-12.9 million a second at 90 MHz, against at most 5.95 million messages a second
-from four ports at line rate (Rates and budgets). Walker cancels and band moves do not issue while the waiting queue
+the next issue. That takes seven cycles for an order that rests without a
+take, one more when the walk wraps below the floor's index, and two more when
+it takes one level, so at most ten for an order that takes one level or none.
+The queue then passes at least 9 million new orders a second at 90 MHz,
+against at most 5.95 million messages a second from four ports at line rate
+(Rates and budgets). Walker cancels and band moves do not issue while the waiting queue
 or the barrier list holds an operation, so a walk cannot keep a waiting order's
 instrument held without a break.
 

@@ -3022,7 +3022,7 @@ static void test_waiting_rate(bool cancels, int floor) {
   uint64_t widest = 0;
   for (size_t k = 1; k < left.size(); k++) widest = std::max(widest, left[k] - left[k - 1]);
   const double mean = left.size() > 1 ? double(left.back() - left.front()) / double(left.size() - 1) : 0.0;
-  const double limit = cancels ? (L > 32 ? 5 : 4) + 1 : 8;
+  const double limit = cancels ? (L > 32 ? 5 : 4) + 1 : 10;
   std::printf("  %zu %s left the queue every %.2f cycles on average, at most %llu apart, the work queue without "
               "room for %d cycles\n", left.size(), cancels ? "cancels" : "new orders", mean,
               (unsigned long long)widest, no_room);

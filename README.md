@@ -224,3 +224,12 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     byte, and while PLL B is unlocked the clk_tx sources of the event crossings
     are not held in reset (runs/2026-12-22-shell-resets.rst). Nothing times
     these paths.
+22. The lane's round robin over the ports moves past a port when its
+    operation issues, and a crossing order squashes the operations issued
+    behind it, which issue again later. A port with a backlog of crossing
+    orders can therefore be served again before the ports whose operations
+    it squashed: in the lane unit testbench's test of a second barrier
+    marker, 90 crossing orders of three ports delayed the marker of the
+    fourth by 819 cycles (about 9 us). A resting order of such a port could
+    miss the 1.5 us acknowledgement target in the same way; no case measures
+    it at the pins.
