@@ -76,16 +76,16 @@ RTL is that of c106e45.
 |---|---|---|---|
 | Specification, interface, review table, test plan | written; the walk cancel block (review rows R33, R34) is specified and built; the node engine replacement (rows R24 to R32) is specified, not built | | doc/ |
 | Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings in 912 and 950 s, and all 21 of its planted bugs caught in that mode (bug 18 not within five minutes) | runs/models.rst |
-| Reference model tests | pass | 37 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
+| Reference model tests | pass | 42 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
-| Top-level cases, variant A | 48 pass, 1 known miss (`walk_blocks_frame`), at 1733570 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns, `four_ports_long` 822 ns for 1,200 orders a port, `walker_meets` resting 1,075 ns | `make tb-A` |
-| Top-level cases, variant B | 51 pass, 2 known misses (`r22_sweep_b`, `walk_blocks_frame`), at 1733570 | the same figures as variant A for those cases | `make tb-B` |
+| Top-level cases, variant A | 51 pass, 1 known miss (`walk_blocks_frame`), at 47c9eb0 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns, `four_ports_long` 822 ns for 1,200 orders a port, `walker_meets` resting 1,075 ns (at 1733570); `hold_queue_overflow` 889 ns with 538 rejects 18, `hold_barrier_behind` 912 ns (47c9eb0) | `make tb-A` |
+| Top-level cases, variant B | 54 pass, 2 known misses (`r22_sweep_b`, `walk_blocks_frame`), at 47c9eb0 | the same figures as variant A for those cases, except 90 rejects 18 in `hold_queue_overflow` | `make tb-B` |
 | Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI, and so do the walk cancel block cases except `walk_blocks_frame`, a known miss failing only its listed check; a kill no longer holds the other sessions of its port (`kill_other_session` 730 ns) | at 1733570: `walker_meets` resting acknowledgement 1,075 ns; `walk_blocks_frame` 0 frames ended before a block (at least 1 expected) | doc/spec/walker.rst, runs/2026-12-22-waiting-queue-and-barriers.rst |
 | Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals built apart and left out, as they do not fit | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders); group totals 7,167 logic cells | doc/spec/lane.rst, runs/2026-12-21-group-totals-attempt.rst |
 | Node engine rate | measured in the lane unit testbench at f75aa6c | walker cancel 24.1 cycles (one unresolved at a time), insert 14.3, client cancel 37.9 | doc/spec/lane.rst, Engine rate |
 | Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
-| Variant A fits the device | yes | 76,659 of 83,640 TRELLIS_COMB (91.7%), 203 of 208 DP16KD (1733570); 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A`, runs/2026-12-22-fit-b.rst |
-| Variant B fits the device | yes | 80,966 of 83,640 TRELLIS_COMB (96.8%), 203 of 208 DP16KD (1733570), after small adders built from LUTs and a second LUT mapping round (100.7% at 92f6a88); 81,885 at ec1af17, the netlist that was placed | `make fit-B`, runs/2026-12-22-fit-b.rst |
+| Variant A fits the device | yes | 77,795 of 83,640 TRELLIS_COMB (93.0%), 203 of 208 DP16KD (d7e5462, RTL of 47c9eb0, in CI); 76,659 (91.7%) at 1733570; 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A`, runs/2026-12-22-fit-b.rst |
+| Variant B fits the device | yes, with 1,167 cells to spare | 82,473 of 83,640 TRELLIS_COMB (98.6%), 203 of 208 DP16KD (d7e5462, RTL of 47c9eb0, in CI), after the barrier list and reject 18 (runs/2026-12-22-waiting-queue-full.rst); 80,966 (96.8%) at 1733570, after small adders built from LUTs and a second LUT mapping round (100.7% at 92f6a88); 81,885 at ec1af17, the netlist that was placed | `make fit-B`, runs/2026-12-22-fit-b.rst |
 | Variant A placed and routed | **placed, not routed** (seeds 1 to 4 at 726c9a3, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
 | Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped; at 1733570 strict legalisation stalled (seed 1, stopped after 62 minutes, runs/2026-12-22-full-b-legalisation.rst) | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
@@ -104,7 +104,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    the commit stage's forwarding words are the largest part of each lane
    (doc/spec/lane.rst, Area). Seeds 2 to 4 were not run. On the netlist of
    1733570 (96.8%) strict legalisation made no progress for 62 minutes with
-   seed 1 and was stopped (runs/2026-12-22-full-b-legalisation.rst).
+   seed 1 and was stopped (runs/2026-12-22-full-b-legalisation.rst). The
+   lane's barrier list and reject 18 raised it to 98.6% (d7e5462), and no
+   placement was tried on that netlist.
 2. Neither variant routes, and no core clock is near its target. Variant A
    at 87.3% of its logic cells stalled in strict legalisation with the MAC
    boxes; without them (726c9a3) it legalised on four seeds, and router2
