@@ -90,6 +90,8 @@ port number. The rest of the cost is the list's distributed RAM and its read
 multiplexer, the order ID that a cancel's reject 18 carries, and the
 forwarding of the port's count into stage 2. ``make fit-B`` in CI at d7e5462
 (RTL of 47c9eb0) packs 82,473 TRELLIS_COMB (98.6%), and ``make fit-A`` 77,795
-(93.0%). Not run: place and route, lane
-timing out of context, the gate-level smoke and the lane pipeline model,
-which has neither the waiting queue nor the barrier list.
+(93.0%). The gate-level smoke (``flow/release.py
+--only gate`` on the CI netlist of variant A at d7e5462) passes, with the
+three new lane hooks taken from kept nets. Not run: place and route, lane
+timing out of context and the lane pipeline model, which has neither the
+waiting queue nor the barrier list.
