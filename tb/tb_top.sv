@@ -19,7 +19,6 @@ module tb_top;
   import "DPI-C" context function void tb_lane_held(input int lane, input int port, input longint now);
   import "DPI-C" context function void tb_lane_resumed(input int lane, input int parked, input int port,
                                                         input longint now);
-  import "DPI-C" context function void tb_lane_refused(input int lane, input int port, input longint now);
   import "DPI-C" context function void tb_walker_admitted(input int lane, input int order_id, input longint now);
   import "DPI-C" context function void tb_quarantined(input int node, input longint now);
   import "DPI-C" context function void tb_walk_done(input int session, input int cancelled, input int traded,
@@ -126,8 +125,6 @@ module tb_top;
     always @(posedge dut.u_core.clk_core) begin \
       if (dut.u_core.g_lane[k].u_lane.trace_admit_valid && dut.u_core.g_lane[k].u_lane.trace_admit_held) \
         tb_lane_held(k, int'(dut.u_core.g_lane[k].u_lane.trace_admit_port), $time); \
-      else if (dut.u_core.g_lane[k].u_lane.trace_admit_valid && dut.u_core.g_lane[k].u_lane.trace_admit_busy) \
-        tb_lane_refused(k, int'(dut.u_core.g_lane[k].u_lane.trace_admit_port), $time); \
       else if (dut.u_core.g_lane[k].u_lane.trace_admit_valid) \
         tb_lane_admitted(k, int'(dut.u_core.g_lane[k].u_lane.trace_admit_port), $time); \
       if (dut.u_core.g_lane[k].u_lane.trace_resume_valid) \

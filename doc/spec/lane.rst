@@ -364,7 +364,8 @@ count is acknowledged (see New orders) but commits no take. It moves from its
 port's holding register to the lane's waiting queue, and so does every later
 operation that could meet it. The queue holds 512 operations in three block
 RAMs in variant B, and 64 in distributed RAM in variant A, whose block RAMs
-are all in use.
+are all in use. Beyond that it continues in SRAM nodes (see Waiting queue
+overflow), so no operation is refused for room however long a hold lasts.
 
 .. list-table:: Operations that wait at their first pass
    :header-rows: 1
@@ -450,15 +451,72 @@ against at most 5.95 million messages a second from four ports at line rate
 or the barrier list holds an operation, so a walk cannot keep a waiting order's
 instrument held without a break.
 
-A new order or cancel that must wait while the queue is full is rejected at
-once with reason 18 (lane busy), and the port goes on. Room is judged on the
-queue's count of the cycle before, so the queue is full when it held 511
-operations then (variant A 63). The queue fills only when 512 operations
-(variant A 64) on held or waiting instruments of one lane arrive during one
-hold, 86 us (variant A 11 us) of the four ports at line rate, and a hold
-lasts as long as the node engine's backlog ahead of its cancel.
-A walker cancel takes no hold, because it commits with its node's exact
-quantity (see Committing a walker cancel).
+A hold lasts as long as the node engine's backlog ahead of its cancel, so
+nothing bounds the operations that can arrive during one. A walker cancel
+takes no hold, because it commits with its node's exact quantity (see
+Committing a walker cancel).
+
+Waiting queue overflow
+~~~~~~~~~~~~~~~~~~~~~~
+
+An operation that must wait while the waiting queue is full, or while its
+overflow holds anything, joins the overflow (``mce_lane_spill``) instead. The
+overflow is a singly linked list of SRAM nodes, one node an entry, taken from
+the lane's allocation FIFO like an order's node. Its entries return to the
+tail of the on-chip queue in arrival order as the queue drains, and every
+arrival joins the overflow until the last entry is back, so the queue and
+its overflow form one FIFO. The lane counts the entries of both in its
+per-port, per-instrument and arrival counts, each 20 bits wide, because
+every entry holds a node of its own and the SRAM has fewer than 2^20. A new
+order that joins the overflow is acknowledged at its first pass and takes
+its own node as any order does, so it holds two nodes while it waits.
+
+Two nodes are kept at hand while the queue holds 56 or more operations
+(variant B 504) or the overflow is in use: the tail, into which the next
+arrival is written, and the node after it, which that arrival records as its
+link. They are taken one a cycle from the allocation FIFO when it holds two
+nodes and stage 2 allocates none, so an order never finds the FIFO empty for
+them. Once the overflow is empty and the queue holds fewer than 32 (variant B
+256), they are freed again. An arrival that finds them not both at hand, or
+the overflow still writing the arrival before it, is sent back to its
+holding register and issues again, which delays it by about five cycles.
+
+.. list-table:: Overflow entry in a node
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [63:0]
+     - waiting entry, bits [63:0] (order ID, and the price and quantity or
+       the client reference)
+   * - 1
+     - [63:48]
+     - waiting entry, bits [79:64] (operation, session, instrument, side,
+       immediate-or-cancel)
+   * - 1
+     - [47:28]
+     - link, the node of the next entry
+   * - 1
+     - [27:16]
+     - tag of the link node
+   * - 1
+     - [15:0]
+     - zero, so the state field reads free and a stale cancel that names the
+       node is rejected with reason 8
+
+An arrival is written with two SRAM writes, word 0 then word 1, which go
+ahead of the node engine's requests on the lane's SRAM port. The head entry is
+read, word 1 then word 0, once the queue has room for it, no write of the
+overflow is left and the previous head's node has been freed. One entry is
+read at a time, so the overflow refills the queue at one entry per SRAM round
+trip, about 3 to 5 M entries a second. Responses come back in request order,
+and a 32-entry FIFO of one flag per request in flight tells the lane which
+are the overflow's. The node engine never reads the overflow's nodes through
+its cache, so their words are written and read only by the overflow while it
+holds them. A read that returns an uncorrectable word stops the overflow, and
+its entries stay waiting until a core reset.
 
 Node engine
 ~~~~~~~~~~~

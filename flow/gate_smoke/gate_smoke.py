@@ -34,7 +34,7 @@ UPDATE_BITS = 57
 CORE_HOOKS = [("clk_core", 1), ("core_rst_n", 1), ("kill_valid", 1), ("kill_session", 6), ("killing", 64),
               ("port_down", 4), ("rx_msg_valid", 4), ("md_valid", 4), ("md_ready", 4),
               ("md_data", LANES * UPDATE_BITS, "mce_pkg::level_update_t [%d:0]" % (LANES - 1))]
-LANE_HOOKS = [("trace_admit_valid", 1), ("trace_admit_port", 2), ("trace_admit_held", 1), ("trace_admit_busy", 1),
+LANE_HOOKS = [("trace_admit_valid", 1), ("trace_admit_port", 2), ("trace_admit_held", 1),
               ("trace_resume_valid", 1), ("trace_resume_parked", 1), ("trace_resume_port", 2),
               ("trace_walker_valid", 1), ("trace_walker_order", 32)]
 WALKER_HOOKS = [("quarantine", 1), ("quarantine_node", 20)]
@@ -45,11 +45,11 @@ MAC_HOOKS = [("tx_rst_n", 1), ("clk_tx", 1), ("tx_rec_valid", 1), ("rx_rst_n", 1
 
 # Hooks that synthesis may remove and that only report events the smoke case
 # never causes: kills, link loss, walks, quarantines, freelist jumps and the
-# first access after a reset, refusals for a full waiting queue and parked
-# barrier markers. Without a driven net they are tied to zero.
+# first access after a reset, and parked barrier markers. Without a driven net
+# they are tied to zero.
 INACTIVE = {"kill_valid", "kill_session", "killing", "port_down", "rx_msg_valid", "quarantine", "walk_done_valid",
             "walk_done_session", "walk_cancelled", "walk_traded", "bump", "free_count", "req_valid", "tx_rec_valid",
-            "trace_admit_busy", "trace_resume_parked"}
+            "trace_resume_parked"}
 MARKET_DATA = ("md_valid", "md_ready", "md_data")
 
 # Synthesis can leave a port name on a wire that no longer has a driver, so a

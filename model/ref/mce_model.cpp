@@ -535,35 +535,6 @@ void BookModel::lane_unparked(int lane, int port) {
         " with none parked");
 }
 
-// The lane rejects a new order or cancel that must wait while its waiting queue is full. Room is judged on the
-// count of the cycle before, so the queue holds at least two fewer than its depth.
-void BookModel::lane_refused(int lane, int port) {
-  if (lane < 0 || lane >= LANES || port < 0 || port >= PORTS) {
-    fault("lane_refused(" + std::to_string(lane) + ", " + std::to_string(port) + ") out of range");
-    return;
-  }
-  auto& queue = queues_[size_t(port)][size_t(lane)];
-  if (queue.empty()) {
-    fault("lane " + std::to_string(lane) + " refused an operation of port " + std::to_string(port) +
-          " with nothing queued");
-    return;
-  }
-  Item item = queue.front();
-  queue.pop_front();
-  size_t waiting = 0;
-  for (auto& h : held_[size_t(lane)])
-    if (h.first.kind != Work::Barrier) waiting++;
-  size_t depth = geometry_.variant == 'B' ? 512 : 64;
-  if (waiting + 2 < depth)
-    fault("lane " + std::to_string(lane) + " refused an operation with " + std::to_string(waiting) +
-          " of " + std::to_string(depth) + " waiting");
-  if (item.kind != Work::New && item.kind != Work::Cancel) {
-    fault("lane " + std::to_string(lane) + " refused an operation that is neither a new order nor a cancel");
-    return;
-  }
-  reject(item.session, RJ_BUSY, item.client_ref, item.kind == Work::Cancel ? item.order_id : 0);
-}
-
 void BookModel::drain_auto_barriers(int port, int lane) {
   if (options_.barrier_traced) return;
   auto& queue = queues_[size_t(port)][size_t(lane)];

@@ -25,7 +25,7 @@ enum : uint8_t {
   RJ_BAND = 5, RJ_QUANTITY = 6, RJ_NOTIONAL = 7, RJ_UNKNOWN = 8,
   RJ_NOT_OWNER = 9, RJ_KILLING = 10, RJ_BOOK_FULL = 11, RJ_LOGIN_TOKEN = 12,
   RJ_LOGIN_WALK = 13, RJ_LOGGED_IN = 14, RJ_REPLAY_RANGE = 15, RJ_SIDE = 16,
-  RJ_LEVEL_FULL = 17, RJ_BUSY = 18,
+  RJ_LEVEL_FULL = 17,
 
   CX_CLIENT = 1, CX_IOC = 2, CX_KILL = 3, CX_LINK_DOWN = 4, CX_HEARTBEAT = 5,
   CX_RESET = 6, CX_CLIENT_LOGOUT = 7,
@@ -139,7 +139,6 @@ public:
   void lane_held(int lane, int port);              // head of the (port, lane) queue waits, a new order acknowledged
   void lane_resumed(int lane);                     // the lane's oldest waiting operation is applied
   void lane_unparked(int lane, int port);          // the port's oldest parked barrier marker is applied
-  void lane_refused(int lane, int port);           // head of the (port, lane) queue rejected, waiting queue full
   void walker_admitted(int lane, uint32_t order_id);  // a walker cancel of node and tag was admitted
   void quarantined(uint32_t node);                    // a walker left the node after an uncorrectable chain word
   void walk_done(int session, uint32_t cancelled, uint32_t traded);  // walk of the session ended

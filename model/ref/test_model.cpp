@@ -469,8 +469,9 @@ void kill_walk_and_login(bool journal_via_queue) {
   must_pass(b);
 }
 
-// a full waiting queue rejects with reason 18, and a parked barrier marker follows its port's waiting operations
-void waiting_queue_full(bool bad_refusal, bool bad_unpark, bool bad_resume, bool bad_overtake = false) {
+// more crossing orders than the lane's queue holds wait behind a hold, and a parked barrier marker follows its
+// port's waiting operations
+void waiting_queue_full(bool bad_unpark, bool bad_resume, bool bad_overtake = false) {
   Options options;
   options.barrier_traced = true;
   Bench b('A', options);
@@ -483,22 +484,12 @@ void waiting_queue_full(bool bad_refusal, bool bad_unpark, bool bad_resume, bool
   b.admit(1, 1);
   CHECK(b.ack(seller, id(1, 1), 1));
 
-  // 63 crossing orders wait behind a hold, then one more is refused
-  uint32_t waiting = bad_refusal ? 3 : 63;
+  // 600 crossing orders wait behind a hold
+  uint32_t waiting = 600;
   for (uint32_t n = 0; n < waiting; n++) {
     b.order(buyer, 1, 0, 100, 1, 10 + n);
     b.model.lane_held(1, 0);
     CHECK(b.ack(buyer, id(2 + n, 1), 10 + n));
-  }
-  b.order(buyer, 1, 0, 100, 1, 200);
-  b.model.lane_refused(1, 0);
-  CHECK(b.rejected(buyer, RJ_BUSY, 200, 0));
-  b.cancel(buyer, 1, id(1, 1), 201);
-  b.model.lane_refused(1, 0);
-  CHECK(b.rejected(buyer, RJ_BUSY, 201, id(1, 1)));
-  if (bad_refusal) {
-    CHECK(!b.model.faults().empty());
-    return;
   }
 
   // a kill of the port's other session parks its marker in lane 1 and passes the other lanes
@@ -1200,12 +1191,11 @@ int main() {
   test::run("band moves", band_moves);
   test::run("kill, walk and login summary", [] { kill_walk_and_login(false); });
   test::run("kill, walk and journal read through the lanes", [] { kill_walk_and_login(true); });
-  test::run("full waiting queue and parked barrier marker", [] { waiting_queue_full(false, false, false); });
-  test::run("model catches a refusal with room in the waiting queue", [] { waiting_queue_full(true, false, false); });
-  test::run("model catches a marker applied ahead of its port", [] { waiting_queue_full(false, true, false); });
-  test::run("model catches an operation passing its port's marker", [] { waiting_queue_full(false, false, true); });
+  test::run("long waiting queue and parked barrier marker", [] { waiting_queue_full(false, false); });
+  test::run("model catches a marker applied ahead of its port", [] { waiting_queue_full(true, false); });
+  test::run("model catches an operation passing its port's marker", [] { waiting_queue_full(false, true); });
   test::run("model catches a marker passing its port's parked marker",
-            [] { waiting_queue_full(false, false, false, true); });
+            [] { waiting_queue_full(false, false, true); });
   test::run("walk cancel records", walk_cancel_records);
   test::run("checker catches a walk cancel record naming an order that was not walked", checker_catches_unwalked_pair);
   test::run("walk cancel blocks", walk_cancel_blocks);

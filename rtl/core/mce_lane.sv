@@ -128,7 +128,6 @@ module mce_lane #(
   (* keep *) logic       trace_admit_valid;
   (* keep *) logic [1:0] trace_admit_port;
   (* keep *) logic       trace_admit_held;
-  (* keep *) logic       trace_admit_busy;
   (* keep *) logic       trace_resume_valid;
   (* keep *) logic       trace_resume_parked;
   (* keep *) logic [1:0] trace_resume_port;
@@ -350,6 +349,8 @@ module mce_lane #(
   localparam bit WAIT_BLOCK = VARIANT == "B";
   localparam int WAIT_DEPTH = WAIT_BLOCK ? 512 : 64;
   localparam int WAIT_W     = $clog2(WAIT_DEPTH) + 1;
+  // with the overflow the queue's counts are bounded only by the nodes, each entry holding one of its own
+  localparam int QW         = 20;
 
   // a cancel keeps its client reference in place of the price and quantity
   typedef struct packed {
@@ -366,15 +367,32 @@ module mce_lane #(
   waiting_t    waiting_in, waiting_head;
   logic [$bits(waiting_t)-1:0] waiting_bits;
   logic [WAIT_W-1:0] waiting_count;
-  logic [3:0][WAIT_W-1:0] port_waiting;
-  logic [WAIT_W-1:0] wait_mem [NINST];
+  logic [3:0][QW-1:0] port_waiting;
+  logic [QW-1:0] wait_mem [NINST];
   logic [2:0]  waiting_stage;
   logic        waiting_busy;
   logic        waiting_take;
   logic        head_free;
   logic        waiting_empty;
   logic        s2_port_waiting;
-  logic [WAIT_W-1:0] waiting_pushes, waiting_pops;
+  logic [QW-1:0] waiting_pushes, waiting_pops;
+  logic        queue_push, spill_go, send_back;
+
+  // Overflow of the waiting queue, in SRAM nodes taken from the allocation FIFO. While it holds an entry,
+  // every arrival joins it, and its entries return to the queue's tail in order as the queue drains.
+  logic        spill_push, spill_ready, spill_busy, spill_out_valid, spill_take, spill_fault;
+  logic        spill_prepare, spill_release;
+  logic [$bits(waiting_t)-1:0] spill_out;
+  logic        spill_free_valid, spill_free_ready;
+  logic [19:0] spill_free_node;
+  logic [11:0] spill_free_tag;
+  logic        spill_req_valid, spill_req_write, spill_rsp_valid;
+  logic [20:0] spill_req_addr;
+  logic [63:0] spill_req_wdata;
+  logic [19:0] spill_count;
+  logic        onchip_push;
+  logic [$bits(waiting_t)-1:0] onchip_in;
+  logic        spill_rsp_next, owner_room;
 
   // Barrier list. A marker of a port with entries waiting is parked with the queue's arrival count, and falls
   // due once every entry queued before it has left. Markers leave in order, and four ports have at most 64
@@ -382,7 +400,7 @@ module mce_lane #(
   typedef struct packed {
     logic [5:0]        session;
     logic [2:0]        reason;
-    logic [WAIT_W-1:0] due;
+    logic [QW-1:0]     due;
   } parked_t;
 
   logic                park_push, park_pop, park_valid, park_room, park_due;
@@ -404,17 +422,28 @@ module mce_lane #(
 
   assign waiting_head = waiting_t'(waiting_bits);
 
+  // the overflow's entries reach the queue only while no arrival does
+  assign onchip_push = waiting_push || spill_out_valid;
+  assign onchip_in   = spill_out_valid ? spill_out : waiting_in;
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (waiting_push && spill_out_valid) $error("waiting queue pushed twice in one cycle");
+    if (onchip_push && waiting_count == WAIT_W'(WAIT_DEPTH)) $error("waiting queue overflow");
+  end
+`endif
+
   if (WAIT_BLOCK) begin : g_waiting_block
     mce_lane_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
       .clk, .rst_n,
-      .in_valid (waiting_push), .in_ready (), .in_data (waiting_in),
+      .in_valid (onchip_push), .in_ready (), .in_data (onchip_in),
       .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
       .count (waiting_count)
     );
   end else begin : g_waiting_lut
     mce_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
       .clk, .rst_n,
-      .in_valid (waiting_push), .in_ready (), .in_data (waiting_in),
+      .in_valid (onchip_push), .in_ready (), .in_data (onchip_in),
       .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
       .count (waiting_count)
     );
@@ -427,12 +456,18 @@ module mce_lane #(
       head_free    <= 1'b0;
       waiting_room <= 1'b0;
       waiting_empty <= 1'b1;
+      spill_prepare <= 1'b0;
+      spill_release <= 1'b0;
     end else begin
       head_free    <= waiting_head.op != LOP_NEW || hold_mem[waiting_head.instr[IB-1:0]] == '0;
       waiting_room <= waiting_count < WAIT_W'(WAIT_DEPTH - 1);
-      waiting_empty <= waiting_count == '0 && !waiting_push && !park_valid && !park_push;
+      waiting_empty <= waiting_count == '0 && !onchip_push && !park_valid && !park_push && !spill_busy
+                       && !spill_push;
+      spill_prepare <= waiting_count >= WAIT_W'(WAIT_DEPTH - 8);
+      spill_release <= waiting_count < WAIT_W'(WAIT_DEPTH / 2);
     end
   end
+
 
   // port and walker state
   logic [3:0]  port_busy;
@@ -493,6 +528,12 @@ module mce_lane #(
   logic [15:0]       items_accepted, items_retired, writes_pushed, writes_granted;
   logic [15:0]       walker_faults;
   logic              halted;
+  logic              eng_free_valid, eng_free_ready;
+  logic [19:0]       eng_free_node;
+  logic [11:0]       eng_free_tag;
+  logic              eng_req_valid, eng_req_ready, eng_req_write, eng_req_live, eng_rsp_valid;
+  logic [20:0]       eng_req_addr;
+  logic [63:0]       eng_req_wdata;
 
   assign adj_head = adj_t'(adj_bits);
 
@@ -505,10 +546,12 @@ module mce_lane #(
     .queue_raddr, .queue_rdata, .queue_we, .queue_waddr, .queue_wdata,
     .rec_valid (eng_rec_valid), .rec_ready (eng_rec_ready), .rec_data (eng_rec),
     .adj_valid, .adj_ready, .adj_data (adj_bits),
-    .free_valid, .free_ready, .free_node, .free_tag,
+    .free_valid (eng_free_valid), .free_ready (eng_free_ready), .free_node (eng_free_node),
+    .free_tag (eng_free_tag),
     .answer_valid (wa_valid), .answer (wa),
-    .sram_req_valid, .sram_req_ready, .sram_req_write, .sram_req_addr, .sram_req_wdata, .sram_req_live,
-    .sram_rsp_valid, .sram_rsp_write, .sram_rsp_rdata, .sram_rsp_uncorrectable,
+    .sram_req_valid (eng_req_valid), .sram_req_ready (eng_req_ready), .sram_req_write (eng_req_write),
+    .sram_req_addr (eng_req_addr), .sram_req_wdata (eng_req_wdata), .sram_req_live (eng_req_live),
+    .sram_rsp_valid (eng_rsp_valid), .sram_rsp_write, .sram_rsp_rdata, .sram_rsp_uncorrectable,
     .items_accepted, .items_retired, .writes_pushed, .writes_granted,
     .walker_faults, .halted
   );
@@ -1103,7 +1146,7 @@ module mce_lane #(
   logic [HOLD_W-1:0] hold_next, hold_read;
   logic           hold_next_busy;
   logic           wait_inc, wait_dec, wait_next_busy, port_next_waiting, own_next_busy, s2_wait_busy;
-  logic [WAIT_W-1:0] wait_read, wait_cur;
+  logic [QW-1:0] wait_read, wait_cur;
   logic           live2, sub_adj, sub_take;
   logic [L/16-1:0] cross_rest;
   logic           cross_bit_q, cross_ahead, own_bit, own_ahead;
@@ -1124,12 +1167,12 @@ module mce_lane #(
     wait_read      = wait_mem[s1.instr[IB-1:0]];
     wait_next_busy = wait_read != '0;
     if (s2.instr == s1.instr && wait_inc) wait_next_busy = 1'b1;
-    if (s2.instr == s1.instr && wait_dec) wait_next_busy = wait_read != WAIT_W'(1);
+    if (s2.instr == s1.instr && wait_dec) wait_next_busy = wait_read != QW'(1);
     // the port's own entries, with the push or departure in stage 2, so that only a port with an entry
     // waiting on an instrument that has one keeps its later orders there in line
     port_next_waiting = port_waiting[s1.port] != '0;
-    if (s2.port == s1.port && waiting_pop) port_next_waiting = port_waiting[s1.port] != WAIT_W'(1);
-    if (s2.port == s1.port && waiting_push) port_next_waiting = 1'b1;
+    if (s2.port == s1.port && waiting_pop) port_next_waiting = port_waiting[s1.port] != QW'(1);
+    if (s2.port == s1.port && queue_push) port_next_waiting = 1'b1;
     own_next_busy = wait_next_busy && port_next_waiting;
   end
 
@@ -1245,6 +1288,8 @@ module mce_lane #(
     do_ack      = 1'b0;
     start_agg   = 1'b0;
     waiting_push   = 1'b0;
+    spill_push     = 1'b0;
+    send_back      = 1'b0;
     waiting_take   = 1'b0;
     park_push      = 1'b0;
     park_pop       = 1'b0;
@@ -1253,6 +1298,9 @@ module mce_lane #(
     queue_new    = (crossing && s2_hold_busy) || s2_wait_busy;
     reason       = s2.parked ? s2.qty[2:0] : s2_ref[2:0];
     queue_cancel = !s2.waiting && s2_port_waiting;
+    // an arrival that must wait joins the overflow while it holds anything or the queue is full, and is
+    // sent back to its holding register while the overflow has no node at hand for it
+    spill_go     = spill_busy || !waiting_room;
     // a marker also parks behind any parked marker, which may already be due, so that the lane
     // acknowledges a port's markers in the port's order
     park_barrier = !s2.waiting && (s2_port_waiting || park_valid);
@@ -1282,8 +1330,8 @@ module mce_lane #(
             do_reject = 1'b1; reject_code = RJ_INSTRUMENT;
           end else if (!s2_in_band) begin
             do_reject = 1'b1; reject_code = RJ_BAND;
-          end else if (queue_new && !waiting_room) begin
-            do_reject = 1'b1; reject_code = RJ_BUSY;
+          end else if (queue_new && spill_go && !spill_ready) begin
+            send_back = 1'b1;
           end else if (!spare_valid) begin
             do_reject = 1'b1; reject_code = RJ_BOOK_FULL;
           end else if (!s2.ioc && total_overflow) begin
@@ -1291,7 +1339,8 @@ module mce_lane #(
           end else if (queue_new) begin
             do_alloc     = 1'b1;
             do_ack       = 1'b1;
-            waiting_push = 1'b1;
+            waiting_push = !spill_go;
+            spill_push   = spill_go;
           end else begin
             do_alloc = 1'b1;
             do_ack   = 1'b1;
@@ -1305,15 +1354,15 @@ module mce_lane #(
               work_next.kind = W_INSERT;
             end
           end
-          pop_port = !s2.waiting;
+          pop_port = !s2.waiting && !send_back;
         end
         K_CANCEL, K_BARRIER, K_JOURNAL: begin
-          if (s2.kind == K_CANCEL && queue_cancel && !waiting_room) begin
-            pop_port  = 1'b1;
-            do_reject = 1'b1; reject_code = RJ_BUSY;
+          if (s2.kind == K_CANCEL && queue_cancel && spill_go && !spill_ready) begin
+            send_back = 1'b1;
           end else if (s2.kind == K_CANCEL && queue_cancel) begin
             pop_port     = 1'b1;
-            waiting_push = 1'b1;
+            waiting_push = !spill_go;
+            spill_push   = spill_go;
           end else if (s2.kind == K_BARRIER && park_barrier) begin
             pop_port             = 1'b1;
             park_push    = 1'b1;
@@ -1374,7 +1423,8 @@ module mce_lane #(
     end
 
     squash_young  = start_agg;
-    wait_inc      = waiting_push && (s2.kind == K_NEW || s2.kind == K_CANCEL);
+    queue_push    = waiting_push || spill_push;
+    wait_inc      = queue_push;
     wait_dec      = waiting_take && (s2.kind == K_NEW || s2.kind == K_CANCEL);
   end
 
@@ -1433,11 +1483,51 @@ module mce_lane #(
   mce_fifo #(.WIDTH(32), .DEPTH(2)) u_spare (
     .clk, .rst_n,
     .in_valid (alloc_valid && !init_busy), .in_ready (spare_ready), .in_data ({alloc_node, alloc_tag}),
-    .out_valid (spare_valid), .out_ready (do_alloc), .out_data ({spare_node, spare_tag}),
+    .out_valid (spare_valid), .out_ready (do_alloc || spill_take), .out_data ({spare_node, spare_tag}),
     .count (spare_count)
   );
 
   assign alloc_ready = spare_ready && !init_busy;
+
+  mce_lane_spill #(.WIDTH($bits(waiting_t))) u_spill (
+    .clk, .rst_n,
+    .prepare (spill_prepare), .release_ok (spill_release),
+    .push (spill_push), .push_data (waiting_in), .ready (spill_ready), .busy (spill_busy),
+    .room (waiting_room), .out_valid (spill_out_valid), .out_data (spill_out),
+    .node_valid (spare_count == 2'd2 && !do_alloc), .node_in (spare_node), .tag_in (spare_tag),
+    .node_take (spill_take),
+    .free_valid (spill_free_valid), .free_ready (spill_free_ready), .free_node (spill_free_node),
+    .free_tag (spill_free_tag),
+    .req_valid (spill_req_valid), .req_ready (sram_req_ready && owner_room), .req_write (spill_req_write),
+    .req_addr (spill_req_addr), .req_wdata (spill_req_wdata),
+    .rsp_valid (spill_rsp_valid), .rsp_rdata (sram_rsp_rdata), .rsp_uncorrectable (sram_rsp_uncorrectable),
+    .count (spill_count), .fault (spill_fault)
+  );
+
+  // The overflow shares the lane's SRAM port ahead of the node engine. Responses come back in request order,
+  // so a flag per request in flight tells whose each one is.
+
+  mce_fifo #(.WIDTH(1), .DEPTH(32)) u_rsp_owner (
+    .clk, .rst_n,
+    .in_valid (sram_req_valid && sram_req_ready), .in_ready (owner_room), .in_data (spill_req_valid),
+    .out_valid (), .out_ready (sram_rsp_valid), .out_data (spill_rsp_next),
+    .count ()
+  );
+
+  assign sram_req_valid  = (spill_req_valid || eng_req_valid) && owner_room;
+  assign sram_req_write  = spill_req_valid ? spill_req_write : eng_req_write;
+  assign sram_req_addr   = spill_req_valid ? spill_req_addr : eng_req_addr;
+  assign sram_req_wdata  = spill_req_valid ? spill_req_wdata : eng_req_wdata;
+  assign sram_req_live   = spill_req_valid || eng_req_live;
+  assign eng_req_ready   = sram_req_ready && owner_room && !spill_req_valid;
+  assign eng_rsp_valid   = sram_rsp_valid && !spill_rsp_next;
+  assign spill_rsp_valid = sram_rsp_valid && spill_rsp_next && !sram_rsp_write;
+
+  assign free_valid       = eng_free_valid || spill_free_valid;
+  assign free_node        = eng_free_valid ? eng_free_node : spill_free_node;
+  assign free_tag         = eng_free_valid ? eng_free_tag : spill_free_tag;
+  assign eng_free_ready   = free_ready;
+  assign spill_free_ready = free_ready && !eng_free_valid;
 
   always_comb begin
     commit_rep_push = '0;
@@ -1482,8 +1572,7 @@ module mce_lane #(
   assign trace_admit_port  = s2.port;
   assign park_in = {s2.session, s2_ref[2:0], waiting_pushes};
 
-  assign trace_admit_held    = waiting_push || park_push;
-  assign trace_admit_busy    = do_reject && reject_code == RJ_BUSY;
+  assign trace_admit_held    = queue_push || park_push;
   assign trace_resume_valid  = waiting_pop || park_pop;
   assign trace_resume_parked = park_pop;
   assign trace_resume_port   = s2.port;
@@ -1634,10 +1723,10 @@ module mce_lane #(
 
       // waiting orders
       for (int p = 0; p < 4; p++) begin
-        port_waiting[p] <= port_waiting[p] + WAIT_W'((waiting_push && s2.port == 2'(p)) ? 1 : 0)
-                                           - WAIT_W'((waiting_pop && s2.port == 2'(p)) ? 1 : 0);
+        port_waiting[p] <= port_waiting[p] + QW'((queue_push && s2.port == 2'(p)) ? 1 : 0)
+                                           - QW'((waiting_pop && s2.port == 2'(p)) ? 1 : 0);
       end
-      if (waiting_push) waiting_pushes <= waiting_pushes + 1'b1;
+      if (queue_push) waiting_pushes <= waiting_pushes + 1'b1;
       if (waiting_pop)  waiting_pops   <= waiting_pops + 1'b1;
       wc_count <= wc_count + 3'((s2_valid && !s2_sq && s2.kind == K_WCANCEL) ? 1 : 0)
                            - 3'((hold_dec && s2.walker) ? 1 : 0);
@@ -2031,9 +2120,9 @@ module mce_lane #(
   // hooks and status kept for the testbench and for debug
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{sram_rsp_corrected, reg_wdata[31:16], trace_admit_valid, trace_admit_port, trace_admit_held, trace_admit_busy, trace_resume_valid,
+  assign unused = ^{sram_rsp_corrected, reg_wdata[31:16], trace_admit_valid, trace_admit_port, trace_admit_held, trace_resume_valid,
                     trace_resume_parked, trace_resume_port, trace_walker_valid, trace_walker_order, walker_faults,
-                    halted, rep_sel[119:118], rep_sel[103:64], md_room, spare_count};
+                    halted, spill_fault, spill_count, rep_sel[119:118], rep_sel[103:64], md_room, spare_count};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -172,7 +172,6 @@ module loopback_lane (
   logic        trace_admit_valid = 1'b0;
   logic [1:0]  trace_admit_port = '0;
   logic        trace_admit_held = 1'b0;
-  logic        trace_admit_busy = 1'b0;
   logic        trace_resume_valid = 1'b0;
   logic        trace_resume_parked = 1'b0;
   logic [1:0]  trace_resume_port = '0;

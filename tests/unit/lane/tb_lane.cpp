@@ -204,6 +204,7 @@ struct Book {
 };
 static std::map<int, Book> books;   // by global instrument
 static std::deque<std::pair<uint32_t, int>> handed;   // allocations held by the lane
+static std::set<uint32_t> overflow_nodes;   // nodes that the waiting queue's overflow took
 static std::deque<struct Request> in_lane[4];
 struct Resting {
   int instrument, side, price;
@@ -777,6 +778,14 @@ static void tick() {
     md_last[level] = {price, total};
     if ((instrument & 3) != 0) fail("level update for another lane");
   }
+  // the overflow takes the oldest node at hand, which no order then gets
+  if (R(spill_take)) {
+    if (handed.empty()) fail("overflow took a node with none at hand");
+    else {
+      overflow_nodes.insert(handed.front().first);
+      handed.pop_front();
+    }
+  }
   if (top->alloc_valid && top->alloc_ready) {
     take_alloc();
     handed.push_back({(uint32_t)alloc_offer_node, alloc_offer_tag});
@@ -788,6 +797,7 @@ static void tick() {
     if (writes_in_flight[n] != 0) fail("node %u freed with %d writes not granted", n, writes_in_flight[n]);
     if ((int)top->free_tag != node_tag[n]) fail("node %u freed with tag %d, allocated with %d", n, top->free_tag, node_tag[n]);
     allocated.erase(n);
+    overflow_nodes.erase(n);
     free_pool.push_back(n);
   }
   bool any_done = false;
@@ -846,7 +856,7 @@ static void tick() {
       }
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
       bool waits = R(trace_admit_held);
-      bool busy = R(trace_admit_busy);
+      bool busy = false;
       admissions.push_back(Admission{cycle_count, p, q, waits, busy});
       if (getenv("LANE_EVENTS"))
         std::printf("  %llu admit port %d op %d session %d instrument %d side %d price %d qty %d ref %u id %x%s\n",
@@ -1173,6 +1183,7 @@ static void integrity(bool against_model = true) {
   // every allocated node is in the book
   std::set<uint32_t> spare;
   for (auto& h : handed) spare.insert(h.first);
+  for (uint32_t n : overflow_nodes) spare.insert(n);
   for (uint32_t n : allocated) {
     if (spare.count(n)) continue;
     if (!on_queue.count(n) && !on_chain.count(n) && (sram[2 * n + 1] & 3) != 3)
@@ -1685,6 +1696,34 @@ static void measure_rates() {
   j.session = s;
   port_queue[2].push_back(j);
   settle();
+  model_enabled = true;
+}
+
+// crossing orders into one lane: one-lot buys against resting sells of three lots (a chase step that fills
+// in part, or in full every third buy, and a retire of the buy's node), then against one-lot sells (every
+// step fills in full), then retires alone (immediate-or-cancel orders that cross nothing)
+static void measure_chase_rates() {
+  begin("chase and retire rates");
+  model_enabled = false;
+  const int instruments[4] = {60, 56, 52, 48};
+  for (int i = 0; i < 64; i++) order(0, 1, instruments[i % 4], 1, 20, 3);
+  settle();
+  uint64_t start = cycle_count;
+  for (int i = 0; i < 192; i++) order(1 + i % 3, 17 + 16 * (i % 3), instruments[i % 4], 0, 20, 1);
+  settle();
+  double mixed = (double)(cycle_count - start - 64) / 192;
+  for (int i = 0; i < 64; i++) order(0, 1, instruments[i % 4], 1, 21, 1);
+  settle();
+  start = cycle_count;
+  for (int i = 0; i < 64; i++) order(1 + i % 3, 17 + 16 * (i % 3), instruments[i % 4], 0, 21, 1);
+  settle();
+  double full = (double)(cycle_count - start - 64) / 64;
+  start = cycle_count;
+  for (int i = 0; i < 64; i++) order(1 + i % 3, 17 + 16 * (i % 3), instruments[i % 4], 0, 5, 1, true);
+  settle();
+  double retire = (double)(cycle_count - start - 64) / 64;
+  std::printf("rates: one-lot buys against three-lot sells %.1f, against one-lot sells %.1f, "
+              "immediate-or-cancel retires %.1f cycles per order\n", mixed, full, retire);
   model_enabled = true;
 }
 
@@ -3198,6 +3237,7 @@ int main(int argc, char** argv) {
     return failures ? 1 : 0;
   }
   if (getenv("LANE_RATES")) {
+    measure_chase_rates();
     measure_rates();
     if (L > 32) {
       std::vector<int> mixed, single(200, 1);

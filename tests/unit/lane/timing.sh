@@ -11,7 +11,7 @@ mkdir -p "$out"
 rtl=$root/rtl
 yosys -l "$out/yosys.log" -q -p "
   read_slang $rtl/common/mce_pkg.sv $rtl/common/mce_fifo.sv $rtl/core/mce_lane_ram.sv $rtl/core/mce_lane_fifo.sv $rtl/core/mce_lane_reports.sv \
-    $rtl/core/mce_lane_tables.sv $rtl/core/mce_lane_share.sv $rtl/core/mce_lane_nodes.sv $rtl/core/mce_lane.sv \
+    $rtl/core/mce_lane_tables.sv $rtl/core/mce_lane_share.sv $rtl/core/mce_lane_nodes.sv $rtl/core/mce_lane_spill.sv $rtl/core/mce_lane.sv \
     --top mce_lane -G VARIANT=8'h$(printf '%02x' "'$variant")
   synth_ecp5 -nowidelut -top mce_lane -json $out/mce_lane.json
   tee -o $out/utilisation.txt stat
