@@ -2124,16 +2124,6 @@ extern "C" void tb_lane_resumed(int lane, int parked, int port, long long now) {
     model->lane_resumed(lane);
 }
 
-extern "C" void tb_lane_refused(int lane, int port, long long now) {
-  sim_now = now;
-  if (model->queued(port, lane) == 0) {
-    fail("lane " + std::to_string(lane) + " refused an operation from port " + std::to_string(port) +
-         " that the model has not queued");
-    return;
-  }
-  model->lane_refused(lane, port);
-}
-
 extern "C" void tb_quarantined(int node, long long now) {
   (void)now;
   model->quarantined(uint32_t(node));
