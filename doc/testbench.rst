@@ -439,6 +439,21 @@ the same time.
        pool is used up. A cancel takes its order ID from the acknowledgement
        when its frame starts, so the frames keep their times whatever the
        design answers.
+   * - ``rounds SEED COUNT PREFIX INSTR LOW HIGH MAXQTY sessions=P:S,... [messages=M] [cancels=C] [foreign=F] [ioc=I] [within=T]``
+     - ``COUNT`` rounds of random messages on instrument ``INSTR``. In each
+       round every listed session sends ``M`` messages (default 1) back to
+       back, and the next round starts once every new order of the round has
+       its first record, which fails after ``T`` (default 200 us). A message
+       is a cancel with a chance of ``C`` percent, and otherwise a new order
+       of either side at a price from ``LOW`` to ``HIGH`` for 1 to ``MAXQTY``
+       lots, immediate-or-cancel with a chance of ``I`` percent. A cancel
+       names an order of an earlier round that no cancel has named yet, of
+       another listed session with a chance of ``F`` percent or when its own
+       session has none left, and carries zero when that order was not
+       acknowledged. A cancel with no order to name is sent as a new order.
+       The messages depend on ``SEED`` alone (splitmix64), and message ``k``
+       of the ``n``-th listed session in round ``r`` is named
+       ``PREFIXr_n_k``. The chances default to zero.
    * - ``cancel P S NAME [CNAME] [instr=I] [id=X] [tagdelta=D]``
      - cancel of order ``NAME`` by the order ID from its acknowledgement,
        waiting up to 200 us for it. The cancel itself is named ``CNAME``
@@ -713,6 +728,19 @@ Cases
        on a hold in that lane behind a 150-step chase: four execution
        summaries and the completion record within 5 us of the cancel that
        ends the hold, because the journal reads do not wait behind the sells
+   * - ``hold_busy_instrument``, ``hold_busy_instrument_b``
+     - A, B
+     - 72 one-lot sells from four ports (variant B 520) that cross a bid
+       whose cancel waits behind a 60-step chase (300) on another instrument
+       of the lane: no reject 18, every sell acknowledged within 1.5 us, and
+       a buy of 72 lots (520) after the cancel filling every sell
+   * - ``hold_random_instrument``
+     - A, B
+     - four ports trading one instrument in 16 rounds of four messages a
+       port for each of three seeds (prices 10 to 12, 1 to 6 lots, a third
+       of the messages cancels, some of them of another session's order, and
+       some immediate-or-cancel orders): no reject 18, and every resting
+       order acknowledged within 1.5 us
    * - ``prorata_mixed_sizes``
      - B
      - pro-rata shares of orders of different sizes on both sides, 65,535-lot
@@ -802,6 +830,19 @@ Cases
      - four ports sending new orders at line rate for 201.6 us (300 frames
        each) on 40 instruments, each port moving to the next lane every 30
        orders, every acknowledgement within 1.5 us and none missing
+   * - ``engine_fanin_one_lane``
+     - A, B
+     - port 0 selling 3 lots at a time at line rate on four instruments of
+       one lane and, from 10 us on, ports 1 to 3 buying one lot at a time
+       from those sells at line rate, for 150 us: every resting sell
+       acknowledged within 1.5 us and no reject 2
+   * - ``engine_half_crossing_one_lane``
+     - A, B
+     - four ports at line rate for 150 us on eight instruments of one lane
+       in turn, every second order resting (bids at 2 to 9, asks at 20 to
+       27, 1 to 20 lots) and every other one crossing the best level (a buy
+       at 21 or a sell at 8, 1 to 3 lots): every resting order acknowledged
+       within 1.5 us
    * - ``r5_lost_port``
      - A, B
      - a port whose receive clock stops while port 0 fills its session's
@@ -923,6 +964,8 @@ variant B). One case can also be run directly:
 The log gives the time of every reset, kill and link event, the register
 values read at the end, the integrity walk's result and a final ``RESULT``
 line with the number of acknowledgements measured and the largest latencies.
+The same figures are noted when the end-of-case checks are judged, so they
+can be read also from a case that fails there.
 ``+verbose`` adds every inbound message and outbound record with its time, and
 the latency of every acknowledgement.
 

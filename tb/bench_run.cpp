@@ -1357,6 +1357,150 @@ void parse_line(int line, const std::string& raw) {
     });
     return;
   }
+  if (op == "rounds") {
+    // seeded random rounds, each waiting for the first records of its new orders
+    if (t.size() < 8) throw std::runtime_error("rounds SEED COUNT PREFIX INSTR LOW HIGH MAXQTY sessions=P:S,...");
+    uint64_t seed = parse_number(t[1]);
+    int count = int(parse_number(t[2]));
+    std::string prefix = t[3];
+    int instrument = int(parse_number(t[4]));
+    uint32_t low = uint32_t(parse_number(t[5]));
+    uint32_t high = uint32_t(parse_number(t[6]));
+    uint32_t most = uint32_t(parse_number(t[7]));
+    Options o = split_options(t, 8);
+    if (!o.words.empty()) throw std::runtime_error("rounds takes only KEY=VALUE options after MAXQTY");
+    for (auto& v : o.values)
+      if (v.first != "sessions" && v.first != "messages" && v.first != "cancels" && v.first != "foreign" &&
+          v.first != "ioc" && v.first != "within")
+        throw std::runtime_error("rounds takes sessions, messages, cancels, foreign, ioc and within, not " + v.first);
+    int messages = o.has("messages") ? int(parse_number(o.get("messages"))) : 1;
+    int cancels = o.has("cancels") ? int(parse_number(o.get("cancels"))) : 0;
+    int foreign = o.has("foreign") ? int(parse_number(o.get("foreign"))) : 0;
+    int ioc_share = o.has("ioc") ? int(parse_number(o.get("ioc"))) : 0;
+    long long within = o.has("within") ? parse_time(o.get("within")) : 200 * US;
+    if (count < 1 || messages < 1 || low > high || most < 1 || cancels > 100 || foreign > 100 || ioc_share > 100)
+      throw std::runtime_error(
+          "rounds needs COUNT and messages of 1 or more, LOW <= HIGH, MAXQTY of 1 or more, shares in percent");
+
+    struct Member {
+      int port, session;
+    };
+    std::vector<Member> members;
+    std::string list = o.get("sessions");
+    for (size_t at = 0; at < list.size();) {
+      size_t comma = list.find(',', at);
+      std::string entry = list.substr(at, comma == std::string::npos ? std::string::npos : comma - at);
+      size_t colon = entry.find(':');
+      if (colon == std::string::npos) throw std::runtime_error("sessions=P:S,...: " + entry);
+      Member m{int(parse_number(entry.substr(0, colon))), int(parse_number(entry.substr(colon + 1)))};
+      if (m.port < 0 || m.port > 3 || m.session < 0 || m.session > 15) throw std::runtime_error("port 0-3, session 0-15");
+      members.push_back(m);
+      at = comma == std::string::npos ? list.size() : comma + 1;
+    }
+    if (members.empty()) throw std::runtime_error("rounds needs sessions=P:S,...");
+
+    // splitmix64, so that a seed gives the same rounds on every compiler
+    uint64_t state = seed;
+    auto draw = [&state](uint64_t range) {
+      state += 0x9E3779B97F4A7C15ull;
+      uint64_t z = state;
+      z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+      z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+      return (z ^ (z >> 31)) % range;
+    };
+
+    struct Message {
+      int port, session;
+      std::string name, target;
+      bool cancel;
+      int side;
+      uint32_t price, quantity, flags;
+    };
+    // new orders of earlier rounds that no cancel has named yet, by member
+    std::vector<std::vector<std::string>> open(members.size());
+    for (int round = 0; round < count; round++) {
+      std::vector<Message> plan;
+      std::vector<std::string> news;
+      std::vector<std::vector<std::string>> fresh(members.size());
+      for (size_t m = 0; m < members.size(); m++)
+        for (int k = 0; k < messages; k++) {
+          Message msg{members[m].port, members[m].session,
+                      prefix + std::to_string(round) + "_" + std::to_string(m) + "_" + std::to_string(k), "", false, 0, 0,
+                      0, 0};
+          if (int(draw(100)) < cancels) {
+            std::vector<size_t> others;
+            for (size_t n = 0; n < members.size(); n++)
+              if (n != m && !open[n].empty()) others.push_back(n);
+            size_t owner = m;
+            if ((int(draw(100)) < foreign || open[m].empty()) && !others.empty()) owner = others[draw(others.size())];
+            if (!open[owner].empty()) {
+              size_t pick = draw(open[owner].size());
+              msg.cancel = true;
+              msg.target = open[owner][pick];
+              open[owner].erase(open[owner].begin() + long(pick));
+            }
+          }
+          if (!msg.cancel) {
+            msg.side = int(draw(2));
+            msg.price = low + uint32_t(draw(high - low + 1));
+            msg.quantity = 1 + uint32_t(draw(most));
+            msg.flags = int(draw(100)) < ioc_share ? 1 : 0;
+            news.push_back(msg.name);
+            fresh[m].push_back(msg.name);
+          }
+          declare_order(msg.name, msg.port, msg.session, instrument, next_ref++);
+          if (!msg.cancel) orders[msg.name].quantity = msg.quantity;
+          plan.push_back(msg);
+        }
+      for (size_t m = 0; m < members.size(); m++) open[m].insert(open[m].end(), fresh[m].begin(), fresh[m].end());
+
+      add_step(line, shown, [plan, instrument](long long) {
+        for (auto& msg : plan) {
+          int global = msg.port * 16 + msg.session;
+          OrderInfo& info = orders[msg.name];
+          FrameOptions f;
+          info.seq = take_sequence(global, f);
+          Bytes m;
+          if (msg.cancel) {
+            // a target that was refused has no order ID, and its cancel carries zero
+            const OrderInfo& target = orders[msg.target];
+            uint32_t id = target.acked ? target.order_id : 0;
+            info.is_cancel = true;
+            m = new_message(5, msg.session, info.seq);
+            put16(m, 8, uint32_t(instrument));
+            put32(m, 12, id);
+            put32(m, 16, info.client_ref);
+            cancel_by_target[id] = msg.name;
+          } else {
+            info.bound = latency_bound;
+            info.bound_check = latency_check;
+            m = new_message(4, msg.session, info.seq);
+            put16(m, 8, uint32_t(instrument));
+            m[10] = uint8_t(msg.side);
+            m[11] = uint8_t(msg.flags);
+            put16(m, 12, msg.price);
+            put16(m, 14, msg.quantity);
+            put32(m, 16, info.client_ref);
+          }
+          queue_message(msg.port, msg.session, m, f, msg.name);
+        }
+        return true;
+      });
+      int line_number = line;
+      add_step(line, shown, [news, within, round, line_number](long long now) {
+        for (auto& name : news)
+          if (orders[name].first_out < 0) {
+            if (poll_start < 0) poll_start = now;
+            if (now - poll_start > within)
+              fail("line " + std::to_string(line_number) + ": round " + std::to_string(round) + ", no record answered " +
+                   name + " within " + std::to_string(within / NS) + " ns");
+            return failed();
+          }
+        return true;
+      });
+    }
+    return;
+  }
   if (op == "tx-frames") {
     int link = int(parse_number(t.at(1)));
     if (link < 0 || link >= LINKS) throw std::runtime_error("tx-frames takes a link 0 to 4");
@@ -1779,6 +1923,10 @@ bool judge_case() {
       v.order = o.name;
     }
   }
+  note("acknowledgements measured " + std::to_string(acks_measured) + ", largest latency " +
+       std::to_string(latency_max / NS) + " ns (" + (latency_max_order.empty() ? "-" : latency_max_order) +
+       "), of resting orders " + std::to_string(resting_max / NS) + " ns (" +
+       (resting_max_order.empty() ? "-" : resting_max_order) + ")");
   for (auto& entry : over) {
     const Over& v = entry.second;
     std::string others = v.count > 1 ? ", " + std::to_string(v.count - 1) + " more orders over it" : "";
