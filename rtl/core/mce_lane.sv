@@ -350,7 +350,7 @@ module mce_lane #(
   localparam int WAIT_DEPTH = WAIT_BLOCK ? 512 : 64;
   localparam int WAIT_W     = $clog2(WAIT_DEPTH) + 1;
   // with the overflow the queue's counts are bounded only by the nodes, each entry holding one of its own
-  localparam int QW         = 20;
+  localparam int QW         = 21;
 
   // a cancel keeps its client reference in place of the price and quantity
   typedef struct packed {
@@ -381,7 +381,7 @@ module mce_lane #(
   // Overflow of the waiting queue, in SRAM nodes taken from the allocation FIFO. While it holds an entry,
   // every arrival joins it, and its entries return to the queue's tail in order as the queue drains.
   logic        spill_push, spill_ready, spill_busy, spill_out_valid, spill_take, spill_fault;
-  logic        spill_prepare, spill_release;
+  logic        spill_prepare, spill_release, spill_room;
   logic [$bits(waiting_t)-1:0] spill_out;
   logic        spill_free_valid, spill_free_ready;
   logic [19:0] spill_free_node;
@@ -389,7 +389,7 @@ module mce_lane #(
   logic        spill_req_valid, spill_req_write, spill_rsp_valid;
   logic [20:0] spill_req_addr;
   logic [63:0] spill_req_wdata;
-  logic [19:0] spill_count;
+  logic [20:0] spill_count;
   logic        onchip_push;
   logic [$bits(waiting_t)-1:0] onchip_in;
   logic        spill_rsp_next, owner_room;
@@ -458,12 +458,14 @@ module mce_lane #(
       waiting_empty <= 1'b1;
       spill_prepare <= 1'b0;
       spill_release <= 1'b0;
+      spill_room    <= 1'b0;
     end else begin
       head_free    <= waiting_head.op != LOP_NEW || hold_mem[waiting_head.instr[IB-1:0]] == '0;
       waiting_room <= waiting_count < WAIT_W'(WAIT_DEPTH - 1);
       waiting_empty <= waiting_count == '0 && !onchip_push && !park_valid && !park_push && !spill_busy
                        && !spill_push;
-      spill_prepare <= waiting_count >= WAIT_W'(WAIT_DEPTH - 8);
+      spill_prepare <= waiting_count >= WAIT_W'(WAIT_DEPTH - 16);
+      spill_room    <= waiting_count < WAIT_W'(WAIT_DEPTH - 8);
       spill_release <= waiting_count < WAIT_W'(WAIT_DEPTH / 2);
     end
   end
@@ -1493,7 +1495,7 @@ module mce_lane #(
     .clk, .rst_n,
     .prepare (spill_prepare), .release_ok (spill_release),
     .push (spill_push), .push_data (waiting_in), .ready (spill_ready), .busy (spill_busy),
-    .room (waiting_room), .out_valid (spill_out_valid), .out_data (spill_out),
+    .room (spill_room), .out_valid (spill_out_valid), .out_data (spill_out),
     .node_valid (spare_count == 2'd2 && !do_alloc), .node_in (spare_node), .tag_in (spare_tag),
     .node_take (spill_take),
     .free_valid (spill_free_valid), .free_ready (spill_free_ready), .free_node (spill_free_node),
