@@ -1147,6 +1147,7 @@ module mce_lane #(
   logic           s2_hold_busy;
   logic [HOLD_W-1:0] hold_next, hold_read;
   logic           hold_next_busy;
+  logic           s2_instr_waiting;
   logic           wait_inc, wait_dec, wait_next_busy, port_next_waiting, own_next_busy, s2_wait_busy;
   logic [QW-1:0] wait_read, wait_cur;
   logic           live2, sub_adj, sub_take;
@@ -1193,6 +1194,7 @@ module mce_lane #(
       s2_hold_busy <= 1'b0;
       hold_cur     <= '0;
       s2_wait_busy <= 1'b0;
+      s2_instr_waiting <= 1'b0;
       wait_cur     <= '0;
     end else begin
       s2_index_hot <= '0;
@@ -1212,6 +1214,7 @@ module mce_lane #(
       s2_hold_busy <= hold_next_busy;
       hold_cur     <= hold_next;
       s2_wait_busy <= own_next_busy;
+      s2_instr_waiting <= wait_next_busy;
       wait_cur     <= wait_read;
       if (s2.instr == s1.instr && wait_inc) wait_cur <= wait_read + 1'b1;
       if (s2.instr == s1.instr && wait_dec) wait_cur <= wait_read - 1'b1;
@@ -1299,7 +1302,9 @@ module mce_lane #(
     // waiting, a cancel when its port has one
     queue_new    = (crossing && s2_hold_busy) || s2_wait_busy;
     reason       = s2.parked ? s2.qty[2:0] : s2_ref[2:0];
-    queue_cancel = !s2.waiting && s2_port_waiting;
+    // A cancel also waits behind a new order or cancel of its instrument, which may be the order it names:
+    // that order's node is written only once it leaves the queue.
+    queue_cancel = !s2.waiting && (s2_port_waiting || s2_instr_waiting);
     // an arrival that must wait joins the overflow while it holds anything or the queue is full, and is
     // sent back to its holding register while the overflow has no node at hand for it
     spill_go     = spill_busy || !waiting_room;
