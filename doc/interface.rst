@@ -77,12 +77,14 @@ outcome against it.
        cancel's total adjustment.
    * - A new order or cancel that must wait, with the lane's waiting queue
        full (512 operations in variant B, 64 in variant A)
-     - Rejected at once with reason 18. The port's later operations go on, and
-       a later order on the same instrument waits or is rejected by the same
-       rule. The reject leaves the commit stage, so it can precede the node
-       engine's records (fills, cancels, rejects 8 and 9) of operations
-       committed before it, those of the order that a cancel names
-       included.
+     - Waits in the queue's overflow in SRAM, in arrival order with the
+       queue. A new order is acknowledged at its first pass. No operation is
+       refused for room.
+   * - A cancel from another session of an order that waits in the lane's
+       waiting queue
+     - Waits behind that order when it names the order's instrument, and is
+       then rejected with reason 9, as for a resting order of another
+       session.
    * - Two orders of one session
      - In the session's message order, on one port. Each new node is appended
        to the shortest of the session's four chains in its lane.

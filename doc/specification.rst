@@ -232,9 +232,6 @@ a core reset and continue across logins.
      - side not 0 or 1
    * - 17
      - level total would exceed 2^32 - 1 lots
-   * - 18
-     - lane busy (the order or cancel would wait behind a hold, and the lane's
-       waiting queue is full)
 
 .. list-table:: Cancel and logout reasons
    :header-rows: 1
@@ -442,9 +439,10 @@ its port. New orders of other ports on the instrument rest or trade at once,
 unless they would cross while the hold lasts, because the order between ports
 is free. A barrier marker of the port waits beside the queue until the port's
 operations ahead of it have left, and is then applied. The port's new orders
-on other instruments and its journal reads are admitted meanwhile. A new order
-or cancel that must wait while the queue is full is rejected at once with
-reason 18, so a port never waits for a hold.
+on other instruments and its journal reads are admitted meanwhile. Beyond the
+queue's 64 operations (variant B 512) the operations that must wait continue
+in SRAM nodes, so no operation is refused for room and a port never waits for a
+hold.
 
 A walker cancel takes no hold. The lane gathers its node's word 1 before the
 cancel commits, and commits it only while no take on its instrument waits for

@@ -73,12 +73,10 @@ Hooks
    * - Signal
      - Use
    * - ``u_core.g_lane[k].u_lane.trace_admit_valid``, ``trace_admit_port``,
-       ``trace_admit_held``, ``trace_admit_busy``
+       ``trace_admit_held``
      - ``lane_admitted(k, port)`` on the reference model, every clk_core cycle
-       in which it is set, ``lane_held(k, port)`` when the operation enters
-       the lane's waiting queue or barrier list, or ``lane_refused(k, port)``
-       when it is rejected with reason 18. The model checks that the lane then
-       had at least the queue's depth less two operations waiting.
+       in which it is set, or ``lane_held(k, port)`` when the operation enters
+       the lane's waiting queue, its overflow or the barrier list.
    * - ``u_core.g_lane[k].u_lane.trace_resume_valid``,
        ``trace_resume_parked``, ``trace_resume_port``
      - ``lane_resumed(k)``, when the oldest operation of the waiting queue is
@@ -709,16 +707,17 @@ Cases
      - A, B
      - 600 one-lot sells from four ports on an instrument held by a cancel
        behind a 440-step chase: the sells and cancels beyond the waiting
-       queue's room rejected with reason 18 (538 or 539 in variant A, 90 or
-       91 in B), among them two cancels of ports with sells waiting, each
-       with the order ID, whose orders stay on the book. The resting bids sent
+       queue's room continue in its overflow and none is rejected, two
+       cancels of ports with sells waiting cancel their orders and the same
+       cancels sent again are rejected with reason 8. The resting bids sent
        behind the sells on every port are acknowledged within 1.5 us, and the
-       first sells that waited trade and rest in the order sent.
+       sells that waited trade and rest in the order sent.
    * - ``hold_barrier_behind``
      - A, B
      - kills of two sessions of port 0 while a sell of one of them waits on a
        hold behind a 600-step chase and ports 1 to 3 have filled the waiting
-       queue: the bids that port 0 sends after the kills acknowledged within
+       queue and its overflow with 540 sells, none rejected: the bids that
+       port 0 sends after the kills acknowledged within
        1.5 us, the sell trading two lots and resting once the hold ends, then
        cancelled with reason 3 by its session's walk, and both walks ending
    * - ``hold_journal_login``

@@ -344,13 +344,12 @@ acknowledged at its first pass through the commit stage even when it meets a
 client cancel's hold, and then waits in the lane's waiting queue (Matching
 lane implementation, Holds), so it takes the same path. Every operation that
 waits behind it is acknowledged at its first pass too, or is not a new order,
-so no resting order of any port is delayed by the hold. With the waiting queue
-full (512 operations in one lane of variant B, 64 in variant A), a new order
-or cancel that would wait is rejected at its first pass with reason 18, and a
-barrier marker waits in the lane's barrier list, so the port goes on and no
-operation waits unanswered in a port queue for the hold. An order rejected
-then could have rested, so in that case the target is not met by an
-acknowledgement but answered by the reject within the same time.
+so no resting order of any port is delayed by the hold. Beyond the waiting
+queue's 512 operations in one lane of variant B (64 in variant A) the
+operations that would wait continue in SRAM nodes (Matching lane
+implementation, Waiting queue overflow), and a barrier marker waits in the
+lane's barrier list, so the port goes on and no operation waits unanswered in a
+port queue for the hold, however long it lasts.
 
 The commit stops only when the node engine stops or falls 506 items behind,
 because the work queue takes 512.

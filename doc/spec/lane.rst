@@ -94,7 +94,7 @@ Issue priority
    * - 1
      - band move
      - pending, pipeline empty, no aggressor walking and no operation in the
-       waiting queue or the barrier list. It then owns the
+       waiting queue, its overflow or the barrier list. It then owns the
        pipeline for 2 x L / 32 operations (one per row of 32 levels, the bid
        side first)
    * - 2
@@ -118,14 +118,14 @@ Issue priority
    * - 7
      - walker request (walker cancel or chain read)
      - as for ports, no walker cancel unresolved (see Engine rate), the
-       waiting queue and barrier list empty
+       waiting queue, its overflow and the barrier list empty
    * - 8
      - level update read
      - dirty level queued, room in the market data queue
 
 The work queue holds 512 items in the four block RAMs that 32 took before, and
 has room when it held at most 506 in the cycle before. A pending band
-move waits for the waiting queue and barrier list to drain, and then stops
+move waits for the waiting queue, its overflow and the barrier list to drain, and then stops
 issue from sources 4, 7 and 8 until the pipeline is empty, which takes at most three cycles. The move then takes 2 x L / 32 issue cycles.
 
 Commit loop and forwarding
@@ -266,7 +266,9 @@ A new order is decided in stage 2 in this order:
 
 1. Instrument disabled: reject 4.
 2. Price outside the band: reject 5.
-3. The order must wait (step 7) and the waiting queue is full: reject 18.
+3. The order must wait (step 7) and the waiting queue's overflow is not ready
+   for it: sent back to its holding register, without a record (see Waiting
+   queue overflow).
 4. Allocation FIFO empty: reject 11.
 5. Not immediate-or-cancel and its own level total plus the order quantity
    exceeds 2^32 - 1: reject 17. The check uses the full quantity even when the
@@ -379,7 +381,8 @@ overflow), so no operation is refused for room however long a hold lasts.
        order or cancel in the queue
      - waiting queue
    * - cancel
-     - its port has an operation in the queue
+     - its port has an operation in the queue, or its instrument has a new
+       order or cancel there
      - waiting queue
    * - barrier marker
      - its port has an operation in the queue, or the barrier list is not
@@ -398,7 +401,10 @@ on the instrument. A new
 order that waits has passed steps 1 to 6 of New orders and is acknowledged at
 its first pass, so every new order of a port is acknowledged in the time of
 a resting order, however long the hold lasts and whatever waits ahead of it.
-A cancel that waits could name a waiting order, so it keeps its place. The
+A cancel that waits could name a waiting order, so it keeps its place. A
+cancel of another port also waits while its instrument has a new order or
+cancel in the queue, because it too can name a waiting order, whose node is
+written only when the order leaves the queue. The
 port's new orders on other instruments go on. An order of the port that
 could share a level with a waiting order, or trade with it, is on the same
 instrument and waits behind it, so no two orders of one port on one level
@@ -461,25 +467,28 @@ Waiting queue overflow
 
 An operation that must wait while the waiting queue is full, or while its
 overflow holds anything, joins the overflow (``mce_lane_spill``) instead. The
-overflow is a singly linked list of SRAM nodes, one node an entry, taken from
-the lane's allocation FIFO like an order's node. Its entries return to the
-tail of the on-chip queue in arrival order as the queue drains, and every
-arrival joins the overflow until the last entry is back, so the queue and
-its overflow form one FIFO. The lane counts the entries of both in its
-per-port, per-instrument and arrival counts, each 20 bits wide, because
-every entry holds a node of its own and the SRAM has fewer than 2^20. A new
-order that joins the overflow is acknowledged at its first pass and takes
-its own node as any order does, so it holds two nodes while it waits.
+overflow keeps its entries in SRAM nodes, one node an entry, taken from the
+lane's allocation FIFO like an order's node. Its entries return to the tail of
+the on-chip queue in arrival order as the queue drains, and every arrival
+joins the overflow until the last entry is back, so the queue and its
+overflow form one FIFO. The lane counts the entries of both in its per-port,
+per-instrument and arrival counts, which are 21 bits wide because every entry
+holds a node of its own. A new order that joins the overflow is acknowledged
+at its first pass and takes its own node as any order does, so it holds two
+nodes while it waits.
 
-Two nodes are kept at hand while the queue holds 56 or more operations
-(variant B 504) or the overflow is in use: the tail, into which the next
-arrival is written, and the node after it, which that arrival records as its
-link. They are taken one a cycle from the allocation FIFO when it holds two
-nodes and stage 2 allocates none, so an order never finds the FIFO empty for
-them. Once the overflow is empty and the queue holds fewer than 32 (variant B
-256), they are freed again. An arrival that finds them not both at hand, or
-the overflow still writing the arrival before it, is sent back to its
-holding register and issues again, which delays it by about five cycles.
+Entries go to four strands in turn. Each strand is a singly linked list with a
+tail node, into which its next entry is written, and the node after the tail,
+which that entry records as its link. These eight nodes are taken one a cycle
+from the allocation FIFO while it holds two nodes and stage 2 allocates none,
+once the queue holds 48 operations (variant B 496) or the overflow is in use,
+and are freed again once the overflow is empty and the queue holds fewer than
+32 (variant B 256). An arrival that finds its strand's two nodes not at hand,
+or the overflow still writing the arrival before it, is sent back to its
+holding register and issues again about five cycles later. Taking nodes only
+from a full allocation FIFO leaves one for the order in stage 2, but a run of
+allocations faster than the free list refills the FIFO can still empty it, and
+an order then gets reject 11 as before.
 
 .. list-table:: Overflow entry in a node
    :header-rows: 1
@@ -497,7 +506,7 @@ holding register and issues again, which delays it by about five cycles.
        immediate-or-cancel)
    * - 1
      - [47:28]
-     - link, the node of the next entry
+     - link, the node of the strand's next entry
    * - 1
      - [27:16]
      - tag of the link node
@@ -507,16 +516,28 @@ holding register and issues again, which delays it by about five cycles.
        node is rejected with reason 8
 
 An arrival is written with two SRAM writes, word 0 then word 1, which go
-ahead of the node engine's requests on the lane's SRAM port. The head entry is
-read, word 1 then word 0, once the queue has room for it, no write of the
-overflow is left and the previous head's node has been freed. One entry is
-read at a time, so the overflow refills the queue at one entry per SRAM round
-trip, about 3 to 5 M entries a second. Responses come back in request order,
-and a 32-entry FIFO of one flag per request in flight tells the lane which
-are the overflow's. The node engine never reads the overflow's nodes through
-its cache, so their words are written and read only by the overflow while it
-holds them. A read that returns an uncorrectable word stops the overflow, and
-its entries stay waiting until a core reset.
+ahead of the node engine's requests on the lane's SRAM port. The heads are
+read in strand order, word 1 then word 0, while the queue has at least eight
+places, no write of the overflow is left and the frees of earlier entries have
+room. A strand's next head is known once its word 1 is back, so four entries
+are in flight at most, and an entry's node is freed once both its words are
+back. Responses come back in request order, and a 32-entry FIFO of one flag per
+request in flight tells the lane which are the overflow's.
+
+With four entries a round trip, the overflow refills the queue at 20 M
+entries a second at the 18-cycle round trip of an idle controller and at 7 M
+a second at a loaded round trip of 51 cycles, above the 5.95 M messages a
+second of four ports at line rate, so it empties whenever the queue drains.
+These rates are derived from the request count, not measured. While any
+operation waits in the queue or its overflow, the lane issues no walker cancel
+and starts no band move (Issue priority), so a hold that lasts keeps the
+lane's walks waiting too.
+
+The node engine reads an overflow node only for a stale cancel whose order ID
+names it, and then finds it free. A read that returns an uncorrectable word
+stops the overflow, as an uncorrectable word stops the node engine: the
+controller counts it in ECC_UNCORRECTABLE, and the lane's operations that
+must wait are sent back until a core reset.
 
 Node engine
 ~~~~~~~~~~~
@@ -1709,9 +1730,13 @@ reason. The detail field of the reject is the order ID.
      - 9
 
 A node filled in full that belongs to another session is therefore rejected
-with reason 8, because the resting check comes first. A cancel that must wait
-while the waiting queue is full is rejected with reason 18 in stage 2 and
-never reaches these checks (see Holds).
+with reason 8, because the resting check comes first. A cancel of an order
+that waits in the waiting queue waits behind it when it names the order's
+instrument (see Holds), so it meets these checks once the order has rested or
+traded. A cancel whose instrument field names another instrument is not held
+back, and can read the node of a waiting order before it has been written:
+the node's words are then whatever the SRAM held, usually an uncorrectable
+word or a free node, and the cancel is rejected with reason 8.
 
 Variant B
 ~~~~~~~~~
