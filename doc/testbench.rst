@@ -1125,28 +1125,61 @@ latency, and keeps a reference book that predicts every record from the
 lane's admission hooks. ``sh tests/unit/lane/run.sh`` builds and runs every
 test for both variants. After a build, ``LANE_WAITING=1
 build/lane/tb_A/tb_lane`` (``tb_B`` for variant B) runs the tests of the
-waiting queue and the barrier list alone. These tests end with the record
-comparison against the book and the integrity walk.
+waiting queue, its overflow and the barrier list alone. Every test ends
+with the record comparison against the book and the integrity walk.
 
-.. list-table:: Tests of the waiting queue and the barrier list
+The testbench follows the waiting queue's overflow through the lane's SRAM
+port. A request granted while ``spill_req_valid`` is asserted belongs to the
+overflow, and its words are checked against the entry layout of Matching lane
+implementation, Waiting queue overflow:
+
+- an arrival that joins the overflow (``spill_push``) is written word 0 then
+  word 1, into the node that the entry before it links, and holds exactly
+  the fields of the admitted operation, with the order's own ID for a new
+  order;
+- bits [15:0] of word 1 are zero, and its link names a node that the
+  overflow has taken and that holds no entry, with the tag that the
+  allocator gave it;
+- the oldest entry is read word 1 then word 0, and the entry given back to
+  the queue (``spill_out_valid``) is that entry;
+- the node engine writes no node while it holds an entry, and no node is
+  freed while it holds one.
+
+Every departure from the waiting queue must be of the port of the book's
+oldest waiting operation. The node set that a barrier acknowledgement
+checks leaves out the overflow's nodes and the nodes of orders that still
+wait behind the marker, because those are written only when they leave. The
+allocation model moves a node that the overflow takes (``spill_take``) from
+the lane's spare nodes to ``overflow_nodes``. At the end of every test the
+integrity walk requires ``overflow_nodes`` to be empty, so every node that the
+overflow took has been freed again, and the queue's and the overflow's counts
+to be zero.
+
+Tests that hold an instrument on purpose make a client cancel follow a chase
+while the SRAM grants nothing (``hold_until``). The tests that fill the
+overflow then grant its requests and none of the node engine's
+(``hold_passes_overflow``), so the hold lasts while the overflow fills.
+
+.. list-table:: Tests of the waiting queue, its overflow and the barrier list
    :header-rows: 1
    :widths: 30 70
 
    * - Test
      - Checks
-   * - ``waiting queue filled with 64 operations`` (variant A), ``with 512
-       operations`` (variant B)
-     - A client cancel that follows a chase holds an instrument while the
-       SRAM grants nothing. A crossing buy meets the hold, and buys of the
-       four ports on that instrument wait behind it until the queue holds
-       its depth exactly. Two more orders on the instrument and a cancel of a
-       port with buys waiting are rejected with reason 18, with a detail of
-       zero or the cancel's order ID. Every operation that had to wait is
-       queued or refused as the queue's count of the cycle before requires. A
-       resting order on another instrument from a port whose order was
-       refused is acknowledged at most 3 cycles later than on an idle lane,
+   * - ``waiting queue and overflow, 96 buys`` (variant A), ``768 buys``
+       (variant B)
+     - A crossing buy meets the hold, and buys of the four ports on that
+       instrument, one and a half times the queue's depth, wait behind it.
+       The queue then holds its depth, or one less, and the overflow the
+       rest. Every held order must be acknowledged while the hold lasts, no
+       later after its admission than an idle lane's acknowledgement after
+       the handshake. A further buy and a sell on the instrument, and a
+       cancel of a port with buys waiting, must wait with no reject. A
+       resting order on another instrument from a port with buys waiting
+       must be acknowledged at most 3 cycles later than on an idle lane,
        which the round robin of the other three ports can add. After the
-       hold the buys trade and rest in their order of admission.
+       hold the buys trade and rest in their order of admission, less any
+       that the cancel removes.
    * - ``parked barrier, killed session's order waits``, ``parked barrier,
        other session's order waits``
      - A crossing buy of port 2 waits on a hold, from the session that is
@@ -1172,15 +1205,47 @@ comparison against the book and the integrity walk.
        counts. The test fails on the RTL of 077c819, where the second marker
        commits at once.
    * - ``full waiting queue, sell of a port with nothing waiting``
-     - Buys of ports 0 to 2 fill the waiting queue behind a hold, as in the
-       filling test, until the lane refuses further entries. A sell of port
-       3 on the held instrument, priced above every bid, must be acknowledged
-       at most 3 cycles later than on an idle lane, with its quantity on its
-       level at that moment and its node alone on the level after the hold.
+     - Buys of ports 0 to 2 fill the waiting queue behind a hold and 8 of
+       them wait in the overflow. A sell of port 3 on the held instrument,
+       priced above every bid, must be acknowledged at most 3 cycles later
+       than on an idle lane, with its quantity on its level at that moment.
        The same sell from port 0, which has buys waiting on the instrument,
-       must be rejected with reason 18. The test fails on the RTL of
+       must be acknowledged and wait. After the hold the ask level holds the
+       sell of port 3 and then that of port 0. The test fails on the RTL of
        077c819, which keeps every port's order on an instrument with a
        waiting entry in line.
+   * - ``overflow, 224 operations in one hold`` (variant A), ``1792
+       operations`` (variant B)
+     - Three and a half times the queue's depth of operations wait during
+       one hold, from all four ports. Twice the depth are crossing buys and
+       buys below the asks, and then buys are mixed with cancels of each
+       port's own orders: buys waiting in the overflow, buys waiting in the
+       queue and orders resting on another instrument. A barrier marker of
+       port 1, of a session with no orders, parks after the queue has filled,
+       so that overflow entries lie ahead of it. Every held order must be
+       acknowledged at its first pass as above. After the hold, exactly the
+       operations queued ahead of the marker must have left when it is
+       applied, and its barrier must be acknowledged after that.
+   * - ``stale cancels of an overflow node``
+     - Buys of ports 1 to 3 wait in the queue and 40 of them in the
+       overflow. Session 0, on port 0 with nothing waiting, then cancels two
+       order IDs that name the node of the newest entry, which is below the
+       highest node that the lane has committed. Word 1 of an overflow node
+       reads as a free node of session 0, and word 0 gives the entry's low
+       bits as the tag and the level address. One cancel therefore takes its
+       tag and instrument from word 0, so that it meets every check but the
+       state, and the other takes the node's allocation tag. The node engine
+       must read word 1 of the node while the node holds its entry, and both
+       cancels must be rejected with reason 8.
+   * - ``overflow without its nodes, arrivals sent back``
+     - The allocator stops offering nodes while cancels of port 2 fill the
+       queue behind the hold, so the overflow has one node at hand where an
+       arrival needs two. The next cancel of port 2 and a buy of port 1 on
+       the held instrument must be sent back (``send_back``) with no
+       admission and no record, and the queue must hold no more than its
+       depth. Once nodes are offered again both must wait in the overflow,
+       the buy acknowledged at its admission. After the hold the cancels of
+       port 2 must be recorded in the order they were sent.
    * - ``waiting queue pass rate, new orders, floor 0``, ``new orders, floor
        1000``, ``cancels, floor 0``
      - The queue holds four operations less than its depth (60 in variant
@@ -1199,21 +1264,28 @@ comparison against the book and the integrity walk.
        (or the name of another of the three) reports its failure as a known
        miss and fails if it passes.
 
-The whole run was made on the RTL of 47c9eb0, with the limits of Holds.
-``run.sh`` stops after variant A fails, so variant B was run with
-``LANE_VARIANT=B``. ``LANE_WAITING=1`` starts these tests from another book
-and gives other cycle counts.
+The whole run was made on the RTL of d8588b1, with the limits of Holds and
+Waiting queue overflow. Both variants pass. ``LANE_WAITING=1`` starts these
+tests from another book and gives other cycle counts.
 
-.. list-table:: Results of ``run.sh`` on the RTL of 47c9eb0
+.. list-table:: Results of ``run.sh`` on the RTL of d8588b1
    :header-rows: 1
 
    * - Figure
      - Variant A
      - Variant B
-   * - resting order acknowledged with the queue full, cycles after its
-       handshake (on an idle lane)
+   * - resting order acknowledged with the queue full and the overflow in
+       use, cycles after its handshake (on an idle lane)
      - 10 (10)
      - 10 (10)
+   * - held orders acknowledged at their first pass, most cycles after
+       admission
+     - 6
+     - 6
+   * - operations waiting at most in the test of 1.5 depths, of them through
+       the overflow
+     - 99, 35
+     - 771, 259
    * - waiting buys that traded when the hold ended
      - 3
      - 6
@@ -1221,43 +1293,64 @@ and gives other cycle counts.
      - 9, 9
      - 9, 9
    * - barrier acknowledged after the marker was applied, cycles
-     - 85, 72
-     - 379, 404
+     - 78, 68
+     - 398, 372
    * - second marker in stage 2, then first and second marker applied,
        cycles after the buy left
      - 819, 820, 824
      - 819, 820, 824
    * - barrier acknowledgements after the second marker was applied, cycles
-     - 1,989, 1,990
-     - 2,230, 2,231
-   * - operations waiting when the sells of ports 3 and 0 came
-     - 64
-     - 511
+     - 1,971, 1,972
+     - 2,237, 2,238
+   * - queue and overflow when the sells of ports 3 and 0 came
+     - 64 and 8
+     - 511 and 9
    * - sell of port 3 acknowledged, cycles after its handshake (on an idle
        lane)
      - 10 (10)
      - 10 (10)
+   * - overflow test: operations in the overflow, cancels naming overflow
+       entries, queue entries and resting orders
+     - 160, 24, 24, 24
+     - 1,280, 192, 192, 32
+   * - overflow test: operations ahead of the marker, departures before it
+       was applied, acknowledgement after it, cycles
+     - 171, 171, 298
+     - 1,530, 1,530, 188
+   * - stale cancels rejected with reason 8
+     - 00535014, 0053500c
+     - 009b0008, 009b0008
+   * - cycles with an arrival sent back, of 400 without allocations
+     - 200
+     - 200
    * - new orders at floor 0, mean cycles between departures (widest gap)
      - 7.39 (9)
-     - 7.51 (240)
+     - 7.59 (215)
    * - new orders at floor 1000, mean cycles between departures (widest
        gap)
      - 8.39 (10)
      - 8.05 (10)
    * - cancels, mean cycles between departures (widest gap)
-     - 4.03 (5)
+     - 4.05 (5)
      - 5.02 (6)
-   * - busy rejects in the whole run
-     - 1,070
-     - 294
+   * - arrivals through the overflow in the whole run, most entries held
+     - 1,361, 512
+     - 1,962, 1,280
+   * - cycles with an arrival sent back in the whole run
+     - 2,165
+     - 3,733
    * - parked barrier markers in the whole run
-     - 4
-     - 4
+     - 5
+     - 5
 
-The filling test refuses 3 operations in each variant. The test of port 3's
-sell refuses port 0's sell, and in variant B also the last buy, because the
-queue is full once it held 511 operations in the cycle before. The other
-busy rejects come from the tests with random traffic.
+In variant A the tests with random traffic fill the queue too, and the
+overflow held up to 512 entries at once in them. The run on the RTL of
+47c9eb0 rejected 1,070 operations with reason 18 in variant A, almost all of
+them in those tests. In variant B the allocation tag of the stale cancel's node equals the tag field
+of its word 0, so the two cancels name the same order ID.
+
+In the sent-back test half of the 400 cycles carry an arrival sent back,
+from the two ports in turn.
 
 The second marker reaches stage 2 only after the 90 crossing orders. A
 crossing order squashes the port operations behind it, and the round robin
@@ -1267,11 +1360,48 @@ orders of port 3, then those of port 0, then those of port 1, and only then
 the marker of port 2.
 
 The widest gap of variant B at floor 0 is the work queue without room for
-235 cycles, because the node engine's backlog of inserts reached the queue's
-limit. Without those cycles the mean is about 7.05.
+275 cycles, because the node engine's backlog of inserts reached the queue's
+limit.
 
 New orders at floor 1000 leave less often than at floor 0, because every walk
 that finds no candidate above the floor's index wraps once.
+
+``tests/unit/lane/plant.sh`` plants faults into copies of the RTL and
+requires each run to fail. The faults of the overflow and the first failure
+each gave are these (``PLANT_ONLY=<name>``).
+
+.. list-table:: Planted faults of the overflow
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Fault
+     - Variant
+     - First failure
+   * - ``overflow_link_to_tail``: the link in word 1 names the tail node
+       instead of the next node
+     - A
+     - overflow entry links its own node, which is not the overflow's next
+       node
+   * - ``overflow_words_read_swapped``: word 0 of the head is read first
+     - A
+     - overflow read word 0 of a node before its word 1
+   * - ``overflow_entry_resting``: word 1 bits [15:0] written as 1, a
+       resting node of session 0
+     - A
+     - word 1 bits [15:0] not zero
+   * - ``overflow_nodes_kept``: the nodes at hand are never freed
+     - A
+     - nodes still held by the waiting queue's overflow at the end of a test
+
+Each of them is first seen in ``random traffic, seed 11`` of variant A. The
+link fault was also planted in variant B, where it had printed 202 failures
+when the run was stopped after three minutes. The self-linked overflow gives
+back entries without end there, so every test runs to the settle limit of
+2,000,000 cycles, and the fault is planted in variant A only.
+Without the check of word 1 bits [15:0], the resting-state fault is caught
+by the stale cancel test alone: the cancel passes every check, the node
+engine cancels the overflow node and frees it, and the entry given back
+differs from the one written.
 
 Limits
 ======

@@ -155,6 +155,7 @@ static bool trace_sram = false;
 static uint32_t hold_after_read = 0;   // a grant of a read of this word withholds the next grants
 static int hold_cycles = 0;
 static uint64_t hold_until = 0;
+static bool hold_passes_overflow = false;   // the stall of hold_until grants the overflow's requests
 static int fifo_peak = 0;
 
 static uint64_t random_pad() { return ((uint64_t)rng() << 32) | rng(); }
@@ -362,7 +363,7 @@ static void model_apply(const Request& q, bool alloc_available, bool waits = fal
 }
 
 // parked barrier markers wait in the same list and are passed over here
-static void model_resume() {
+static void model_resume(int port) {
   auto it = waiting_orders.begin();
   std::set<int> parked_ports;
   while (it != waiting_orders.end() && it->request.op == LOP_BARRIER) {
@@ -375,6 +376,9 @@ static void model_resume() {
   }
   if (parked_ports.count(it->request.session >> 4))
     fail("operation of port %d woken ahead of the port's parked barrier marker", it->request.session >> 4);
+  if ((it->request.session >> 4) != port)
+    fail("operation of port %d left the waiting queue, the oldest waiting is operation %u of port %d", port,
+         it->request.client_ref, it->request.session >> 4);
   Waiting w = *it;
   waiting_orders.erase(it);
   if (w.request.op != LOP_NEW)
@@ -397,18 +401,6 @@ static bool model_unpark(int port) {
   }
   fail("barrier marker of port %d applied with none parked", port);
   return false;
-}
-
-// a new order or cancel that must wait while the waiting queue is full
-static void model_refuse(const Request& q) {
-  size_t waiting = 0;
-  for (auto& w : waiting_orders)
-    if (w.request.op != LOP_BARRIER) waiting++;
-  size_t depth = L > 32 ? 512 : 64;
-  if (waiting + 2 < depth) fail("operation refused with %zu of %zu waiting", waiting, depth);
-  if (q.op != LOP_NEW && q.op != LOP_CANCEL) fail("refused operation %d", q.op);
-  uint64_t detail = q.op == LOP_CANCEL ? q.order_id : 0;
-  model_records.push_back(rec(0x82, q.session, 18, ((uint64_t)q.client_ref << 32) | detail));
 }
 
 static void model_execute(const Request& q, uint32_t anode, int atag) {
@@ -495,6 +487,123 @@ static int model_walker(uint64_t w) {
   return outcome;
 }
 
+// overflow of the waiting queue, as its sram writes and reads show it
+struct Entry {
+  uint16_t high;
+  uint64_t low;
+  bool operator==(const Entry& o) const { return high == o.high && low == o.low; }
+};
+struct Spilled {
+  uint32_t node;
+  Entry entry;
+  uint32_t link;
+  int link_tag;
+};
+static std::deque<Entry> overflow_expected;   // arrivals decided, not yet written
+static std::deque<Spilled> overflow_held;   // written and not yet back in the queue, oldest first
+static std::set<uint32_t> overflow_entry_nodes;
+static uint32_t overflow_word0_node, overflow_read_node, overflow_last_link;
+static uint64_t overflow_word0;
+static std::set<uint32_t> engine_overflow_reads;   // word addresses that the node engine read from a held node
+static size_t overflow_peak;
+static uint32_t highest_acked;   // highest node of an acknowledgement since reset
+static uint64_t overflow_arrivals, sent_back;
+static std::vector<std::pair<uint64_t, int>> sent_back_log;   // cycle, port
+
+static std::string show(const Entry& e) {
+  char b[64];
+  std::snprintf(b, sizeof b, "%04x_%016llx", e.high, (unsigned long long)e.low);
+  return b;
+}
+
+static void expect_overflow_entry(const Request& q) {
+  Entry e;
+  e.high = (uint16_t)((q.op & 3) << 14 | (q.session & 63) << 8 | ((q.instrument >> 2) & 63) << 2 | (q.side & 1) << 1 |
+                      (q.ioc & 1));
+  if (q.op == LOP_NEW) {
+    const uint32_t id = handed.empty() ? 0 : (handed.front().first << 12 | handed.front().second);
+    e.low = (uint64_t)((uint32_t)q.price << 16 | (q.quantity & 0xFFFF)) << 32 | id;
+  } else {
+    e.low = (uint64_t)q.client_ref << 32 | q.order_id;
+  }
+  overflow_expected.push_back(e);
+  overflow_arrivals++;
+}
+
+// an entry takes word 0 then word 1 of the node that the entry before it links, the oldest entry is read
+// word 1 first
+static void overflow_access(uint32_t addr, bool write, uint64_t data) {
+  const uint32_t node = addr >> 1;
+  if (!overflow_nodes.count(node))
+    fail("overflow %s word %u of node %u, which it did not take", write ? "wrote" : "read", addr & 1, node);
+  if (write && (addr & 1) == 0) {
+    if (overflow_word0_node) fail("overflow wrote word 0 of node %u before word 1 of node %u", node, overflow_word0_node);
+    if (overflow_last_link && node != overflow_last_link)
+      fail("overflow wrote an entry into node %u, the entry before it links node %u", node, overflow_last_link);
+    if (overflow_entry_nodes.count(node)) fail("overflow wrote node %u, which holds an entry", node);
+    overflow_word0_node = node;
+    overflow_word0 = data;
+    return;
+  }
+  if (write) {
+    if (overflow_word0_node != node) {
+      fail("overflow wrote word 1 of node %u, its last word 0 went to node %u", node, overflow_word0_node);
+      return;
+    }
+    overflow_word0_node = 0;
+    Spilled e{node, Entry{(uint16_t)(data >> 48), overflow_word0}, (uint32_t)(data >> 28 & 0xFFFFF),
+              (int)(data >> 16 & 0xFFF)};
+    if ((data & 0xFFFF) != 0)
+      fail("overflow entry in node %u has %04llx in word 1 bits [15:0]", node, (unsigned long long)(data & 0xFFFF));
+    if (e.link == node || !overflow_nodes.count(e.link) || overflow_entry_nodes.count(e.link))
+      fail("overflow entry in node %u links node %u, which is not the overflow's next node", node, e.link);
+    else if (e.link_tag != node_tag[e.link])
+      fail("overflow entry in node %u links node %u with tag %d, allocated with %d", node, e.link, e.link_tag,
+           node_tag[e.link]);
+    if (overflow_expected.empty()) {
+      fail("overflow wrote an entry into node %u with no arrival", node);
+    } else {
+      if (!(e.entry == overflow_expected.front()))
+        fail("overflow entry in node %u is %s, the arrival was %s", node, show(e.entry).c_str(),
+             show(overflow_expected.front()).c_str());
+      overflow_expected.pop_front();
+    }
+    overflow_last_link = e.link;
+    overflow_held.push_back(e);
+    overflow_entry_nodes.insert(node);
+    overflow_peak = std::max(overflow_peak, overflow_held.size());
+    return;
+  }
+  if (overflow_held.empty()) {
+    fail("overflow read word %u of node %u with no entry written", addr & 1, node);
+    return;
+  }
+  const uint32_t head = overflow_held.front().node;
+  if (node != head) fail("overflow read word %u of node %u, its oldest entry is in node %u", addr & 1, node, head);
+  if (addr & 1) {
+    if (overflow_read_node) fail("overflow read word 1 of node %u with node %u half read", node, overflow_read_node);
+    overflow_read_node = node;
+  } else {
+    if (overflow_read_node != node) fail("overflow read word 0 of node %u before its word 1", node);
+    overflow_read_node = 0;
+  }
+}
+
+// an entry that the overflow gives back to the queue is its oldest, read whole
+static void overflow_delivered(uint64_t low, uint16_t high) {
+  if (overflow_held.empty()) {
+    fail("overflow gave back entry %s with none held", show(Entry{high, low}).c_str());
+    return;
+  }
+  const Spilled& e = overflow_held.front();
+  if (!(e.entry == Entry{high, low}))
+    fail("overflow gave back entry %s, its oldest is %s in node %u", show(Entry{high, low}).c_str(),
+         show(e.entry).c_str(), e.node);
+  if (overflow_read_node) fail("overflow gave back an entry with node %u half read", overflow_read_node);
+  overflow_entry_nodes.erase(e.node);
+  overflow_held.pop_front();
+}
+
 // market data
 static std::map<int, std::pair<int, uint64_t>> md_last;   // level address -> (price, total)
 
@@ -507,14 +616,14 @@ static bool check_barrier_writes = false;
 static std::deque<std::set<uint32_t>> barrier_nodes[4];
 static uint64_t barrier_ack_cycle[4], behind_barrier_cycle[4];
 static bool behind_barrier[4];
-static int lane_busy_rejects, parked_barriers;
+static int parked_barriers;
 
 // port admissions and departures from the waiting queue and barrier lists, in cycle order
 struct Admission {
   uint64_t cycle;
   int port;
   Request request;
-  bool held, busy;
+  bool held;
 };
 struct Departure {
   uint64_t cycle;
@@ -713,7 +822,7 @@ static void tick() {
   top->alloc_node = alloc_offer_node;
   top->alloc_tag = alloc_offer_tag;
   bool ready_now = (int)(rng() % 100) < sram_ready_percent;
-  if (cycle_count < hold_until) ready_now = false;
+  if (cycle_count < hold_until && !(hold_passes_overflow && R(spill_req_valid))) ready_now = false;
   top->sram_req_ready = ready_now;
   top->sram_rsp_valid = 0;
   top->sram_rsp_write = 0;
@@ -747,6 +856,11 @@ static void tick() {
     fail("walker cancel %s word 0 of node %u", R(u_nodes__DOT__write_push) ? "wrote" : "looked up",
          R(u_nodes__DOT__lookup_addr) >> 1);
   fifo_peak = std::max(fifo_peak, (int)R(u_nodes__DOT__req_count));
+  if (R(spill_out_valid)) overflow_delivered(get_bits(R(spill_out), 0, 64), (uint16_t)get_bits(R(spill_out), 64, 16));
+  if (R(send_back)) {
+    sent_back++;
+    sent_back_log.push_back({cycle_count, (int)R(trace_admit_port)});
+  }
   for (int p = 0; p < 4; p++) {
     if ((top->rep_valid >> p & 1) && (top->rep_ready >> p & 1)) {
       Record r;
@@ -758,6 +872,7 @@ static void tick() {
       if ((r.session >> 4) != p) fail("record of session %d on port %d", r.session, p);
       design_records.push_back(r);
       design_record_cycles.push_back(cycle_count);
+      if (r.type == 0x81) highest_acked = std::max(highest_acked, (uint32_t)(r.body >> 44));
       if (r.type == 0x81 && !model_enabled) {
         uint32_t node = r.body >> 44;
         for (auto it = handed.begin(); it != handed.end(); ++it)
@@ -796,6 +911,8 @@ static void tick() {
     if (!allocated.count(n)) fail("node %u freed but not allocated", n);
     if (writes_in_flight[n] != 0) fail("node %u freed with %d writes not granted", n, writes_in_flight[n]);
     if ((int)top->free_tag != node_tag[n]) fail("node %u freed with tag %d, allocated with %d", n, top->free_tag, node_tag[n]);
+    if (overflow_entry_nodes.count(n)) fail("node %u freed while it holds an overflow entry", n);
+    if (n == overflow_last_link) overflow_last_link = 0;
     allocated.erase(n);
     overflow_nodes.erase(n);
     free_pool.push_back(n);
@@ -851,24 +968,21 @@ static void tick() {
       if (q.op == LOP_BARRIER && !R(trace_admit_held)) {
         std::set<uint32_t> older = allocated;
         for (auto& h : handed) older.erase(h.first);
+        for (uint32_t n : overflow_nodes) older.erase(n);
+        for (auto& w : waiting_orders) older.erase(w.node);
         barrier_nodes[p].push_back(older);
         behind_barrier[p] = false;
       }
       if (getenv("LANE_WATCH") && q.op == LOP_BARRIER) std::printf("  barrier admitted cycle %llu\n", (unsigned long long)cycle_count);
       bool waits = R(trace_admit_held);
-      bool busy = false;
-      admissions.push_back(Admission{cycle_count, p, q, waits, busy});
+      admissions.push_back(Admission{cycle_count, p, q, waits});
       if (getenv("LANE_EVENTS"))
         std::printf("  %llu admit port %d op %d session %d instrument %d side %d price %d qty %d ref %u id %x%s\n",
                     (unsigned long long)cycle_count, p, q.op, q.session, q.instrument, q.side, q.price, q.quantity,
-                    q.client_ref, q.order_id, waits ? " waits" : busy ? " busy" : "");
-      if (busy) {
-        lane_busy_rejects++;
-        if (model_enabled) model_refuse(q);
-      } else {
-        if (model_enabled && q.op == LOP_NEW && !waits) check_opposite_word(q);
-        if (model_enabled) model_apply(q, R(spare_valid), waits);
-      }
+                    q.client_ref, q.order_id, waits ? R(spill_push) ? " overflow" : " waits" : "");
+      if (R(spill_push)) expect_overflow_entry(q);
+      if (model_enabled && q.op == LOP_NEW && !waits) check_opposite_word(q);
+      if (model_enabled) model_apply(q, R(spare_valid), waits);
     }
   }
   if (R(trace_resume_valid) && getenv("LANE_EVENTS"))
@@ -880,12 +994,15 @@ static void tick() {
     int p = R(trace_resume_port);
     std::set<uint32_t> older = allocated;
     for (auto& h : handed) older.erase(h.first);
+    for (uint32_t n : overflow_nodes) older.erase(n);
+    // orders that still wait behind the marker are written only when they leave
+    for (auto& w : waiting_orders) older.erase(w.node);
     barrier_nodes[p].push_back(older);
     behind_barrier[p] = false;
     parked_barriers++;
     if (model_enabled) model_unpark(p);
   } else if (R(trace_resume_valid) && model_enabled) {
-    model_resume();
+    model_resume(R(trace_resume_port));
   }
   if (top->wa_valid) {
     uint64_t a = top->wa;
@@ -944,6 +1061,13 @@ static void tick() {
     r.node = addr >> 1;
     r.addr = addr;
     r.wdata = top->sram_req_wdata;
+    // the node engine keeps away from a node while it holds an overflow entry, apart from a stale cancel's read
+    if (R(spill_req_valid)) {
+      overflow_access(addr, r.write, r.wdata);
+    } else if (overflow_entry_nodes.count(r.node) || r.node == overflow_word0_node) {
+      if (r.write) fail("node engine wrote word %u of node %u, which holds an overflow entry", addr & 1, r.node);
+      else engine_overflow_reads.insert(addr);
+    }
     if (trace_sram) sram_trace.push_back({addr, (bool)top->sram_req_write});
     if (!top->sram_req_write && hold_cycles && addr == hold_after_read) {
       hold_until = cycle_count + 1 + hold_cycles;
@@ -1086,13 +1210,11 @@ static void compare_records() {
   }
   // per session, records naming one order keep the model's order
   std::map<std::pair<int, uint32_t>, std::vector<Record>> dseq, mseq;
-  // a lane busy reject leaves the commit stage at once, so it is free against the named order's engine records
   auto key = [](const Record& r) -> uint32_t {
     return r.type == 0x82 ? (uint32_t)r.body : (uint32_t)(r.body >> 32);
   };
-  auto group = [](const Record& r) { return r.type == 0x82 && r.flags == 18 ? r.session + 64 : r.session; };
-  for (auto& r : d) dseq[{group(r), key(r)}].push_back(r);
-  for (auto& r : m) mseq[{group(r), key(r)}].push_back(r);
+  for (auto& r : d) dseq[{r.session, key(r)}].push_back(r);
+  for (auto& r : m) mseq[{r.session, key(r)}].push_back(r);
   for (auto& kv : mseq) {
     if (dseq[kv.first] != kv.second && ds == ms)
       fail("records of order %08x in session %d out of order", kv.first.second, kv.first.first);
@@ -1191,6 +1313,13 @@ static void integrity(bool against_model = true) {
   }
   if (against_model && on_queue.size() != resting.size())
     fail("%zu nodes on queues, model has %zu", on_queue.size(), resting.size());
+  // the overflow gives back every node once it and the queue have drained
+  if (!overflow_nodes.empty())
+    fail("%zu nodes still held by the waiting queue's overflow, the first %u", overflow_nodes.size(),
+         *overflow_nodes.begin());
+  if (!overflow_held.empty() || !overflow_expected.empty() || R(spill_count) != 0 || R(waiting_count) != 0)
+    fail("%zu overflow entries written, %zu arrivals unwritten, overflow count %d, waiting queue count %d",
+         overflow_held.size(), overflow_expected.size(), (int)R(spill_count), (int)R(waiting_count));
   for (int i = 0; i < (1 << IB); i++)
     if (R(hold_mem)[i] != 0) fail("hold count of instrument %d is %d", i, R(hold_mem)[i]);
 }
@@ -2543,11 +2672,10 @@ static const Admission* admission_of(int op, int session) {
   return nullptr;
 }
 
-static void expect_admission(const char* what, const Admission* a, bool held, bool busy) {
+static void expect_admission(const char* what, const Admission* a, bool held) {
   if (!a) fail("%s not admitted", what);
-  else if (a->held != held || a->busy != busy)
-    fail("%s admitted %s, expected %s", what, a->busy ? "busy" : a->held ? "held" : "at once",
-         busy ? "busy" : held ? "held" : "at once");
+  else if (a->held != held)
+    fail("%s admitted %s, expected %s", what, a->held ? "held" : "at once", held ? "held" : "at once");
 }
 
 static const Record* reject_of(uint32_t client_ref) {
@@ -2556,31 +2684,89 @@ static const Record* reject_of(uint32_t client_ref) {
   return nullptr;
 }
 
-// Room is judged on the count of the cycle before the decision, which holds the pushes and departures
-// decided up to two cycles before it. An operation that must wait is refused exactly when that count is
-// the depth less one or more. Returns the most operations held at once.
-static int check_room_rule() {
+static bool any_record_of(uint32_t client_ref) {
+  for (auto& r : design_records)
+    if ((r.type == 0x81 && (uint32_t)r.body == client_ref) || (r.type == 0x82 && (uint32_t)(r.body >> 32) == client_ref))
+      return true;
+  return false;
+}
+
+// the most operations that waited at once, in the queue and its overflow together
+static int most_waiting() {
   std::map<uint64_t, int> change;
   for (auto& a : admissions)
     if (a.held && a.request.op != LOP_BARRIER) change[a.cycle]++;
   for (auto& d : departures)
     if (!d.parked) change[d.cycle]--;
-  std::map<uint64_t, int> count_after;
   int count = 0, peak = 0;
   for (auto& kv : change) {
     count += kv.second;
-    count_after[kv.first] = count;
     peak = std::max(peak, count);
   }
-  for (auto& a : admissions) {
-    if (!a.busy && !(a.held && a.request.op != LOP_BARRIER)) continue;
-    auto it = count_after.upper_bound(a.cycle - 2);
-    const int before = it == count_after.begin() ? 0 : std::prev(it)->second;
-    if (a.busy != (before >= wait_depth - 1))
-      fail("operation %u of port %d %s with %d of %d waiting in the cycle before", a.request.client_ref, a.port,
-           a.busy ? "refused" : "queued", before, wait_depth);
-  }
   return peak;
+}
+
+// Every held new order is acknowledged at its first pass, so its acknowledgement leaves no later after its
+// admission than an idle lane's does after the handshake.
+static void check_first_pass_acks(int idle_ack) {
+  std::map<uint32_t, uint64_t> ack_at;
+  for (size_t k = 0; k < design_records.size(); k++)
+    if (design_records[k].type == 0x81) ack_at[(uint32_t)design_records[k].body] = design_record_cycles[k];
+  int held = 0, missing = 0, late = 0, worst = 0;
+  for (auto& a : admissions) {
+    if (!a.held || a.request.op != LOP_NEW) continue;
+    held++;
+    auto it = ack_at.find(a.request.client_ref);
+    if (it == ack_at.end()) {
+      if (missing++ < 4) fail("held order %u not acknowledged while the hold lasts", a.request.client_ref);
+      continue;
+    }
+    const int after = (int)(it->second - a.cycle);
+    worst = std::max(worst, after);
+    if (after > idle_ack && late++ < 4)
+      fail("held order %u acknowledged %d cycles after its admission, %d after the handshake on the idle lane",
+           a.request.client_ref, after, idle_ack);
+  }
+  std::printf("  %d held orders acknowledged at their first pass, at most %d cycles after admission\n", held - missing,
+              worst);
+}
+
+static int session_of_ref(uint32_t client_ref) {
+  const Admission* a = admission_by_ref(client_ref);
+  return a ? a->request.session : -1;
+}
+
+// held buys of one level leave in admission order, so none trades after an earlier one was left resting, and
+// those left rest in that order
+static void check_buys_in_order(const std::vector<uint32_t>& refs, int instrument, int price, int quantity) {
+  std::vector<uint32_t> admitted;
+  std::set<uint32_t> wanted(refs.begin(), refs.end());
+  for (auto& a : admissions)
+    if (a.held && a.request.op == LOP_NEW && wanted.count(a.request.client_ref)) admitted.push_back(a.request.client_ref);
+  if (admitted.size() != refs.size()) fail("%zu of %zu buys held", admitted.size(), refs.size());
+  std::vector<uint32_t> expect_queue;
+  bool short_seen = false;
+  int traded_orders = 0;
+  for (uint32_t ref : admitted) {
+    const uint32_t id = id_of(ref);
+    int traded = 0;
+    for (auto& r : design_records)
+      if (r.type == 0x83 && r.flags == 1 && (uint32_t)(r.body >> 32) == id) traded += (r.body >> 16) & 0xFFFF;
+    if (traded > 0 && short_seen) fail("buy %u traded %d after an earlier buy was left resting", ref, traded);
+    if (traded < quantity) short_seen = true;
+    if (traded > 0) traded_orders++;
+    if (traded < quantity && !find_record(0x84, session_of_ref(ref), id)) expect_queue.push_back(id >> 12);
+  }
+  std::vector<uint32_t> queue;
+  for (uint32_t n = R(u_tables__DOT__queue_table)[level_of(instrument, 0, price)] >> 20; n != 0 && queue.size() <= 4096;
+       n = (sram[2 * n + 1] >> 24) & 0xFFFFF)
+    queue.push_back(n);
+  if (queue != expect_queue)
+    fail("bid queue of %zu nodes at %d, expected the %zu buys left in their order of admission", queue.size(), price,
+         expect_queue.size());
+  if (traded_orders == 0) fail("case set-up: no waiting buy traded");
+  std::printf("  %zu buys held, %d of them traded, %zu rest in admission order\n", admitted.size(), traded_orders,
+              expect_queue.size());
 }
 
 // Twelve one-lot asks and two of ten lots rest at the price, a buy of 16 lots trades with them, and a cancel
@@ -2600,11 +2786,29 @@ static void hold_behind_chase(int instrument, int price) {
   if (R(hold_mem)[instrument >> 2] == 0) fail("case set-up: instrument %d not held", instrument);
 }
 
-// A cancel behind a chase holds an instrument while the sram is stalled. Four ports fill the waiting queue
-// with buys of that instrument, and further orders and a cancel that must wait are refused with reason 18.
+// the hold lasts while the sram grants the overflow's requests and none of the node engine's
+static void hold_for_overflow(int instrument, int price) {
+  hold_behind_chase(instrument, price);
+  hold_passes_overflow = true;
+}
+
+static void release_hold() {
+  hold_until = 0;
+  hold_passes_overflow = false;
+}
+
+static void drain_ports(int limit = 40000) {
+  for (int i = 0; i < limit && !ports_drained(); i++) tick();
+  if (!ports_drained()) fail("port requests still not admitted after %d cycles", limit);
+}
+
+// Four ports send one and a half times the waiting queue's depth of buys on a held instrument. Every buy is
+// acknowledged at its first pass and waits, in the queue or its overflow, and a resting order of port 0 on
+// another instrument is acknowledged meanwhile as on an idle lane.
 static void test_queue_full() {
+  const int count = wait_depth + wait_depth / 2;
   char name[64];
-  std::snprintf(name, sizeof name, "waiting queue filled with %d operations", wait_depth);
+  std::snprintf(name, sizeof name, "waiting queue and overflow, %d buys", count);
   begin(name);
   if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
   std::set<int> taken;
@@ -2612,98 +2816,73 @@ static void test_queue_full() {
   taken.insert(held);
   const int other = empty_instrument(taken);
   const int price = model_floor[held] + 10, other_price = model_floor[other] + 5;
+  const uint64_t arrivals_before = overflow_arrivals;
 
   order(0, 2, other, 0, other_price, 1);
   const int idle_ack = ack_cycles(0, client_ref_counter - 1);
   if (idle_ack < 0) fail("case set-up: no acknowledgement on the idle lane");
   settle();
 
-  hold_behind_chase(held, price);
+  hold_for_overflow(held, price);
 
   // a crossing buy meets the hold and every later order of the instrument waits behind it
-  std::vector<uint32_t> fill_refs;
+  std::vector<uint32_t> buy_refs;
   order(2, 34, held, 0, price, 2);
-  fill_refs.push_back(client_ref_counter - 1);
+  buy_refs.push_back(client_ref_counter - 1);
   run(20);
   auto buyer = [](int i) { return 16 * (i % 4) + 3 + (i / 4) % 3; };
-  for (int i = 1; i < wait_depth; i++) {
+  for (int i = 1; i < count; i++) {
     order(i % 4, buyer(i), held, 0, price, 2);
-    fill_refs.push_back(client_ref_counter - 1);
+    buy_refs.push_back(client_ref_counter - 1);
   }
-  for (int i = 0; i < 20000 && !ports_drained(); i++) tick();
-  run(10);
+  drain_ports();
+  run(40);
   int queued_now = 0;
-  for (uint32_t ref : fill_refs) {
+  for (uint32_t ref : buy_refs) {
     const Admission* a = admission_by_ref(ref);
-    if (a && a->held && !a->busy) queued_now++;
+    if (a && a->held) queued_now++;
   }
-  if (queued_now != wait_depth) fail("%d of %d buys queued", queued_now, wait_depth);
-  if ((int)R(waiting_count) != wait_depth) fail("waiting queue holds %d, expected %d", (int)R(waiting_count), wait_depth);
+  if (queued_now != count) fail("%d of %d buys held", queued_now, count);
+  const int onchip = R(waiting_count), spilled = R(spill_count);
+  if (onchip < wait_depth - 1 || onchip + spilled != count)
+    fail("waiting queue holds %d and its overflow %d, expected %d or %d and %d together", onchip, spilled,
+         wait_depth - 1, wait_depth, count);
 
-  // the queue is full
+  // a port with buys waiting goes on with another instrument while the queue is full and the overflow in use
   order(0, 2, held, 0, price, 2);
-  const uint32_t refused_buy = client_ref_counter - 1;
+  const uint32_t late_buy = client_ref_counter - 1;
   order(2, 34, held, 1, price + 5, 2);
-  const uint32_t refused_sell = client_ref_counter - 1;
-  const uint32_t named = id_of(fill_refs[1]);
-  cancel(1, buyer(1), held, named);
-  const uint32_t refused_cancel = client_ref_counter - 1;
+  const uint32_t late_sell = client_ref_counter - 1;
+  cancel(1, buyer(1), held, id_of(buy_refs[1]));
+  const uint32_t late_cancel = client_ref_counter - 1;
   order(0, 2, other, 0, other_price, 3);
   const uint32_t resting_ref = client_ref_counter - 1;
   const int held_ack = ack_cycles(0, resting_ref);
-  if (R(hold_mem)[held >> 2] == 0 || (int)R(waiting_count) != wait_depth)
-    fail("hold over before the resting order was acknowledged");
-  for (int i = 0; i < 2000 && !ports_drained(); i++) tick();
-  expect_admission("buy on the held instrument", admission_by_ref(refused_buy), false, true);
-  expect_admission("sell on the held instrument", admission_by_ref(refused_sell), false, true);
-  expect_admission("cancel of a port with operations waiting", admission_by_ref(refused_cancel), false, true);
-  expect_admission("resting order on another instrument", admission_by_ref(resting_ref), false, false);
-  for (uint32_t ref : {refused_buy, refused_sell, refused_cancel}) {
-    const Record* r = reject_of(ref);
-    const uint32_t detail = ref == refused_cancel ? named : 0;
-    if (!r || r->flags != 18 || (uint32_t)r->body != detail)
-      fail("operation %u: %s, expected reject 18 with detail %08x", ref, r ? show(*r).c_str() : "no reject", detail);
-  }
+  if (R(hold_mem)[held >> 2] == 0 || R(spill_count) == 0)
+    fail("hold over or overflow empty before the resting order was acknowledged");
+  drain_ports();
+  run(40);
+  expect_admission("buy on the held instrument", admission_by_ref(late_buy), true);
+  expect_admission("sell on the held instrument", admission_by_ref(late_sell), true);
+  expect_admission("cancel of a port with operations waiting", admission_by_ref(late_cancel), true);
+  expect_admission("resting order on another instrument", admission_by_ref(resting_ref), false);
+  for (uint32_t ref : {late_buy, late_sell, late_cancel})
+    if (const Record* r = reject_of(ref)) fail("operation %u rejected while it waits: %s", ref, show(*r).c_str());
   if (held_ack < 0 || held_ack > idle_ack + 3)
     fail("resting order acknowledged %d cycles after its handshake during the hold, %d on the idle lane", held_ack,
          idle_ack);
-  std::printf("  resting order acknowledged %d cycles after its handshake with the queue full, %d idle\n", held_ack,
-              idle_ack);
+  std::printf("  resting order acknowledged %d cycles after its handshake with %d waiting in the queue and %d in "
+              "the overflow, %d idle\n", held_ack, onchip, spilled, idle_ack);
+  check_first_pass_acks(idle_ack);
+  buy_refs.push_back(late_buy);
 
-  hold_until = 0;
+  release_hold();
   settle();
-  const int peak = check_room_rule();
-  if (peak != wait_depth) fail("at most %d operations waited, expected %d", peak, wait_depth);
-
-  // the buys trade and rest in the order admitted
-  std::vector<uint32_t> order_admitted;
-  for (auto& a : admissions)
-    if (a.held && a.request.op == LOP_NEW) order_admitted.push_back(a.request.client_ref);
-  if (order_admitted.size() != fill_refs.size()) fail("%zu buys held", order_admitted.size());
-  std::vector<uint32_t> expect_queue;
-  bool short_seen = false;
-  int traded_orders = 0;
-  for (uint32_t ref : order_admitted) {
-    const uint32_t id = id_of(ref);
-    int traded = 0;
-    for (auto& r : design_records)
-      if (r.type == 0x83 && r.flags == 1 && (uint32_t)(r.body >> 32) == id) traded += (r.body >> 16) & 0xFFFF;
-    if (traded > 0 && short_seen) fail("buy %u traded %d after an earlier buy was left resting", ref, traded);
-    if (traded < 2) short_seen = true;
-    if (traded > 0) traded_orders++;
-    if (traded < 2) expect_queue.push_back(id >> 12);
-  }
-  std::vector<uint32_t> queue;
-  for (uint32_t n = R(u_tables__DOT__queue_table)[level_of(held, 0, price)] >> 20; n != 0 && queue.size() <= 2048;
-       n = (sram[2 * n + 1] >> 24) & 0xFFFFF)
-    queue.push_back(n);
-  if (queue != expect_queue)
-    fail("bid queue of %zu nodes at %d, expected the %zu buys left in their order of admission", queue.size(), price,
-         expect_queue.size());
-  if (traded_orders == 0) fail("case set-up: no waiting buy traded");
-  int refused = 0;
-  for (auto& a : admissions) refused += a.busy;
-  std::printf("  %d buys queued, %d of them traded, %d operations refused\n", wait_depth, traded_orders, refused);
+  const int peak = most_waiting();
+  if (peak != count + 3) fail("at most %d operations waited, expected %d", peak, count + 3);
+  std::printf("  %d operations waited at most, %llu of them through the overflow\n", peak,
+              (unsigned long long)(overflow_arrivals - arrivals_before));
+  check_buys_in_order(buy_refs, held, price, 2);
   clear_instrument(held);
   clear_instrument(other);
   end_test();
@@ -2744,11 +2923,11 @@ static void test_parked_barrier(bool own_order) {
   other_journal.session = 51;
   port_queue[3].push_back(other_journal);
   run(200);
-  expect_admission("crossing buy", admission_by_ref(waiting_ref), true, false);
-  expect_admission("barrier marker", admission_of(LOP_BARRIER, killed), true, false);
-  expect_admission("order on another instrument behind the marker", admission_by_ref(later_ref), false, false);
-  expect_admission("journal read of the port", admission_of(LOP_JOURNAL, 39), false, false);
-  expect_admission("journal read of another port", admission_of(LOP_JOURNAL, 51), false, false);
+  expect_admission("crossing buy", admission_by_ref(waiting_ref), true);
+  expect_admission("barrier marker", admission_of(LOP_BARRIER, killed), true);
+  expect_admission("order on another instrument behind the marker", admission_by_ref(later_ref), false);
+  expect_admission("journal read of the port", admission_of(LOP_JOURNAL, 39), false);
+  expect_admission("journal read of another port", admission_of(LOP_JOURNAL, 51), false);
   if (!find_record(0x81, other_session, id_of(later_ref))) fail("order behind the marker not acknowledged during the hold");
   if (!departures.empty()) fail("%zu departures during the hold", departures.size());
   if (R(hold_mem)[held >> 2] == 0) fail("hold over before the checks");
@@ -2853,8 +3032,8 @@ static void test_second_marker() {
   const uint32_t buy_ref = client_ref_counter - 1;
   send_marker(port, first_killed);
   run(200);
-  expect_admission("crossing buy", admission_by_ref(buy_ref), true, false);
-  expect_admission("first marker", admission_of(LOP_BARRIER, first_killed), true, false);
+  expect_admission("crossing buy", admission_by_ref(buy_ref), true);
+  expect_admission("first marker", admission_of(LOP_BARRIER, first_killed), true);
   if (!departures.empty()) fail("%zu departures during the hold", departures.size());
 
   // the second marker and the other ports' orders arrive as the buy leaves
@@ -2884,7 +3063,7 @@ static void test_second_marker() {
 
   // the second marker parks, and both are applied and acknowledged in the port's order
   const Admission* second = admission_of(LOP_BARRIER, second_killed);
-  expect_admission("second marker", second, true, false);
+  expect_admission("second marker", second, true);
   std::vector<uint64_t> unparked;
   for (auto& d : departures) {
     if (d.port != port) fail("departure of port %d", d.port);
@@ -2931,8 +3110,9 @@ static void test_second_marker() {
   end_test();
 }
 
-// The waiting queue is filled with crossing buys of ports 0 to 2. A sell of port 3 on the held instrument,
-// above every bid, rests at once, and the same sell from port 0, which has buys waiting there, is refused.
+// The waiting queue and its overflow hold crossing buys of ports 0 to 2. A sell of port 3 on the held
+// instrument, above every bid, rests at once, and the same sell from port 0, which has buys waiting there,
+// waits in the overflow and rests behind it once the hold has ended.
 static void test_full_queue_other_port() {
   begin("full waiting queue, sell of a port with nothing waiting");
   if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
@@ -2948,15 +3128,15 @@ static void test_full_queue_other_port() {
   if (idle_ack < 0) fail("case set-up: no acknowledgement on the idle lane");
   settle();
 
-  hold_behind_chase(held, price);
+  hold_for_overflow(held, price);
   order(2, 34, held, 0, price, 2);
   run(20);
-  for (int i = 1; i < wait_depth; i++) order(i % 3, 16 * (i % 3) + 3 + (i / 3) % 3, held, 0, price, 2);
-  for (int i = 0; i < 20000 && !ports_drained(); i++) tick();
-  run(10);
-  if ((int)R(waiting_count) < wait_depth - 1)
-    fail("waiting queue holds %d, the lane refuses from %d", (int)R(waiting_count), wait_depth - 1);
-  const int full = R(waiting_count);
+  for (int i = 1; i < wait_depth + 8; i++) order(i % 3, 16 * (i % 3) + 3 + (i / 3) % 3, held, 0, price, 2);
+  drain_ports();
+  run(40);
+  const int onchip = R(waiting_count), spilled = R(spill_count);
+  if (onchip < wait_depth - 1 || spilled == 0)
+    fail("waiting queue holds %d and its overflow %d, expected a full queue and the overflow in use", onchip, spilled);
 
   order(3, 53, held, 1, high, 4);
   const uint32_t free_sell = client_ref_counter - 1;
@@ -2964,36 +3144,320 @@ static void test_full_queue_other_port() {
   const uint64_t resting_total = R(u_tables__DOT__commit_table)[level_of(held, 1, high)];
   order(0, 3, held, 1, high, 4);
   const uint32_t kept_sell = client_ref_counter - 1;
-  for (int i = 0; i < 2000 && !ports_drained(); i++) tick();
-  run(20);
-  if (R(hold_mem)[held >> 2] == 0 || (int)R(waiting_count) != full)
-    fail("hold over before the sells were decided");
-  expect_admission("sell of port 3", admission_by_ref(free_sell), false, false);
-  expect_admission("sell of port 0", admission_by_ref(kept_sell), false, true);
+  drain_ports();
+  run(40);
+  if (R(hold_mem)[held >> 2] == 0 || R(spill_count) == 0) fail("hold over or overflow empty before the sells were decided");
+  expect_admission("sell of port 3", admission_by_ref(free_sell), false);
+  expect_admission("sell of port 0", admission_by_ref(kept_sell), true);
   if (const Record* r = reject_of(free_sell)) fail("sell of port 3 rejected: %s", show(*r).c_str());
-  const Record* kept = reject_of(kept_sell);
-  if (!kept || kept->flags != 18 || (uint32_t)kept->body != 0)
-    fail("sell of port 0: %s, expected reject 18", kept ? show(*kept).c_str() : "no reject");
+  if (const Record* r = reject_of(kept_sell)) fail("sell of port 0 rejected: %s", show(*r).c_str());
+  if (!find_record(0x81, 3, id_of(kept_sell))) fail("sell of port 0 not acknowledged while it waits");
   if (free_ack < 0 || free_ack > idle_ack + 3)
     fail("sell of port 3 acknowledged %d cycles after its handshake with the queue full, %d on the idle lane",
          free_ack, idle_ack);
   if (resting_total != 4) fail("level of the sell of port 3 holds %llu lots at its acknowledgement, expected 4",
                                (unsigned long long)resting_total);
-  int refused = 0;
-  for (auto& a : admissions) refused += a.busy;
-  std::printf("  sell of port 3 acknowledged %d cycles after its handshake with %d waiting, %d idle, %d operations "
-              "refused\n", free_ack, full, idle_ack, refused);
+  std::printf("  sell of port 3 acknowledged %d cycles after its handshake with %d waiting in the queue and %d in "
+              "the overflow, %d idle\n", free_ack, onchip, spilled, idle_ack);
 
-  hold_until = 0;
+  release_hold();
   settle();
-  const int peak = check_room_rule();
-  if (peak != full) fail("at most %d operations waited, %d when the sells came", peak, full);
   std::vector<uint32_t> asks;
   for (uint32_t n = R(u_tables__DOT__queue_table)[level_of(held, 1, high)] >> 20; n != 0 && asks.size() <= 8;
        n = (sram[2 * n + 1] >> 24) & 0xFFFFF)
     asks.push_back(n);
-  if (asks != std::vector<uint32_t>{id_of(free_sell) >> 12})
-    fail("ask queue at %d holds %zu nodes, expected the sell of port 3 alone", high, asks.size());
+  if (asks != std::vector<uint32_t>{id_of(free_sell) >> 12, id_of(kept_sell) >> 12})
+    fail("ask queue at %d holds %zu nodes, expected the sell of port 3 and then that of port 0", high, asks.size());
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
+// Four ports send three and a half times the waiting queue's depth of operations during one hold: buys that
+// cross the held instrument, buys below it, and cancels of their own orders, which wait in the overflow, in
+// the queue or rest on another instrument. A barrier marker of port 1 parks behind overflow entries and must
+// be applied once every operation queued before it has left, and before any queued after it.
+static void test_overflow_traffic() {
+  const int total = 3 * wait_depth + wait_depth / 2;
+  char name[64];
+  std::snprintf(name, sizeof name, "overflow, %d operations in one hold", total);
+  begin(name);
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken;
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10, other_floor = model_floor[other];
+  const int killed = 25, parked_before = parked_barriers;
+  const uint64_t arrivals_before = overflow_arrivals;
+  if (kill_marked(killed)) send_journal_read(1, killed);
+
+  // asks that the first buys take, and resting orders of every port to cancel during the hold
+  for (int i = 0; i < 20; i++) order(3, 60, held, 1, price + 1, 2);
+  std::vector<std::deque<std::pair<int, uint32_t>>> resting(4);
+  for (int p = 0; p < 4; p++)
+    for (int k = 0; k < 8; k++) {
+      order(p, 16 * p + 7, other, 0, other_floor + 1 + k, 3);
+      resting[p].push_back({16 * p + 7, client_ref_counter - 1});
+    }
+  settle();
+  order(2, 39, other, 1, other_floor + 20, 1);
+  const int idle_ack = ack_cycles(2, client_ref_counter - 1);
+  if (idle_ack < 0) fail("case set-up: no acknowledgement on the idle lane");
+  settle();
+
+  hold_for_overflow(held, price);
+  order(2, 34, held, 0, price + 1, 2);
+  run(20);
+  int sent = 1;
+  auto buyer = [](int p, int i) { return 16 * p + 3 + i % 3; };
+  std::vector<std::deque<std::pair<int, uint32_t>>> onchip_buys(4);
+  for (int i = 0; i < 2 * wait_depth; i++, sent++) {
+    const int p = i % 4, session = buyer(p, i / 4);
+    order(p, session, held, 0, i % 5 == 4 ? price - 3 : price + 1, 1 + i % 3);
+    if (i < wait_depth / 2) onchip_buys[p].push_back({session, client_ref_counter - 1});
+  }
+  drain_ports();
+  run(40);
+  if ((int)R(spill_count) < wait_depth) fail("case set-up: the overflow holds %d entries", (int)R(spill_count));
+
+  // cancels that name buys in the overflow, buys in the queue and resting orders, among more buys
+  std::vector<std::deque<std::pair<int, uint32_t>>> spilled_buys(4);
+  for (auto& e : overflow_held)
+    if ((e.entry.high >> 14) == LOP_NEW) spilled_buys[(e.entry.high >> 12) & 3].push_back({(e.entry.high >> 8) & 63, (uint32_t)e.entry.low});
+  int named_spilled = 0, named_onchip = 0, named_resting = 0;
+  for (int i = 0; sent < total; i++, sent++) {
+    const int p = i % 4;
+    auto take = [](std::deque<std::pair<int, uint32_t>>& from) {
+      std::pair<int, uint32_t> got = from[from.size() / 2];
+      from.erase(from.begin() + from.size() / 2);
+      return got;
+    };
+    if (i == total / 4) send_marker(1, killed);
+    switch ((i / 4) % 4) {
+      case 0:
+        if (!spilled_buys[p].empty()) {
+          auto named = take(spilled_buys[p]);
+          cancel(p, named.first, held, named.second);
+          named_spilled++;
+          continue;
+        }
+        break;
+      case 1:
+        if (!resting[p].empty()) {
+          auto named = take(resting[p]);
+          cancel(p, named.first, other, id_of(named.second));
+          named_resting++;
+          continue;
+        }
+        break;
+      case 2:
+        if (!onchip_buys[p].empty()) {
+          auto named = take(onchip_buys[p]);
+          cancel(p, named.first, held, id_of(named.second));
+          named_onchip++;
+          continue;
+        }
+        break;
+    }
+    order(p, buyer(p, i), held, 0, i % 3 ? price + 1 : price - 3, 1 + i % 2);
+  }
+  drain_ports();
+  run(40);
+  const int onchip = R(waiting_count), spilled = R(spill_count);
+  if (onchip + spilled != total) fail("waiting queue holds %d and its overflow %d, %d sent", onchip, spilled, total);
+  if (named_spilled < 16 || named_onchip < 8 || named_resting < 16)
+    fail("case set-up: %d cancels name overflow entries, %d queue entries, %d resting orders", named_spilled,
+         named_onchip, named_resting);
+  const Admission* marker = admission_of(LOP_BARRIER, killed);
+  expect_admission("barrier marker behind overflow entries", marker, true);
+  int ahead = 0;
+  for (auto& a : admissions)
+    if (a.held && a.request.op != LOP_BARRIER && marker && a.cycle < marker->cycle) ahead++;
+  if (ahead <= onchip) fail("case set-up: %d operations queued ahead of the marker, the queue holds %d", ahead, onchip);
+  if (!departures.empty()) fail("%zu departures during the hold", departures.size());
+  check_first_pass_acks(idle_ack);
+  std::printf("  %d operations waited, %d in the overflow; cancels name %d overflow entries, %d queue entries and %d "
+              "resting orders; marker behind %d operations\n", total, spilled, named_spilled, named_onchip,
+              named_resting, ahead);
+
+  release_hold();
+  check_barrier_writes = true;
+  settle();
+  check_barrier_writes = false;
+
+  // the marker is applied between the last operation ahead of it and the first behind it
+  uint64_t applied = 0;
+  int left_before = 0;
+  for (auto& d : departures) {
+    if (d.parked) {
+      if (applied) fail("second marker applied at cycle %llu", (unsigned long long)d.cycle);
+      applied = d.cycle;
+    } else if (!applied) {
+      left_before++;
+    }
+  }
+  if (!applied || left_before != ahead)
+    fail("marker applied at cycle %llu after %d departures, %d operations were queued ahead of it",
+         (unsigned long long)applied, left_before, ahead);
+  if (parked_barriers != parked_before + 1) fail("%d markers parked", parked_barriers - parked_before);
+  uint64_t acked = 0;
+  for (auto& ack : barrier_ack_log)
+    if (ack.second == 1) acked = acked ? acked : ack.first;
+  if (!acked || acked <= applied)
+    fail("barrier of port 1 acknowledged at cycle %llu, its marker applied at cycle %llu", (unsigned long long)acked,
+         (unsigned long long)applied);
+  if (!kill_marked(killed)) fail("session %d not marked killing", killed);
+  const int peak = most_waiting();
+  if (peak != total) fail("at most %d operations waited, %d sent", peak, total);
+  std::printf("  marker applied after %d departures, acknowledged %llu cycles later; %llu arrivals through the "
+              "overflow, %zu held at most\n", left_before, (unsigned long long)(acked - applied),
+              (unsigned long long)(overflow_arrivals - arrivals_before), overflow_peak);
+
+  send_journal_read(1, killed);
+  settle();
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
+// While overflow entries wait, session 0 cancels order IDs that name the node of the last entry. Word 1 of an
+// overflow node reads as a free node of session 0, and its word 0 gives the entry's low bits as the tag and
+// level address, so one cancel is built to pass every check but the state and the other carries the node's
+// allocation tag. The node engine reads the node while it holds its entry and rejects both with reason 8.
+static void test_overflow_stale_cancel() {
+  begin("stale cancels of an overflow node");
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken;
+  const int held = empty_instrument(taken);
+  const int price = model_floor[held] + 10;
+
+  hold_for_overflow(held, price);
+  order(2, 34, held, 0, price, 2);
+  run(20);
+  for (int i = 1; i < wait_depth + 40; i++) order(1 + i % 3, 16 * (1 + i % 3) + 3 + (i / 3) % 3, held, 0, price, 2);
+  drain_ports();
+  for (int i = 0; i < 2000 && (overflow_held.size() != R(spill_count) || !overflow_expected.empty()); i++) tick();
+  if (overflow_held.empty() || overflow_held.size() != R(spill_count))
+    fail("case set-up: %zu overflow entries written, overflow count %d", overflow_held.size(), (int)R(spill_count));
+
+  std::vector<uint32_t> stale_refs, stale_ids;
+  uint32_t node = 0;
+  if (!overflow_held.empty()) {
+    node = overflow_held.back().node;
+    const uint64_t word0 = sram[2 * node], word1 = sram[2 * node + 1];
+    const int tag = word0 & 0xFFF, level = (word0 >> 12) & 0xFFF;
+    const int instrument = (level >> (XB + 1)) << 2;
+    if ((word1 & 0xFF) != 0) fail("word 1 of overflow node %u reads state %llu session %llu", node,
+                                  (unsigned long long)(word1 & 3), (unsigned long long)(word1 >> 2 & 63));
+    if (highest_acked <= node) fail("case set-up: no order committed above node %u", node);
+    cancel(0, 0, instrument, node << 12 | tag);
+    stale_refs.push_back(client_ref_counter - 1);
+    stale_ids.push_back(node << 12 | tag);
+    cancel(0, 0, instrument, node << 12 | node_tag[node]);
+    stale_refs.push_back(client_ref_counter - 1);
+    stale_ids.push_back(node << 12 | node_tag[node]);
+  }
+  drain_ports();
+  run(40);
+  for (uint32_t ref : stale_refs) expect_admission("stale cancel", admission_by_ref(ref), false);
+  engine_overflow_reads.clear();
+
+  release_hold();
+  settle();
+  if (node && !engine_overflow_reads.count(2 * node + 1))
+    fail("case set-up: the node engine did not read word 1 of node %u while it held an overflow entry", node);
+  for (size_t k = 0; k < stale_refs.size(); k++) {
+    const Record* r = reject_of(stale_refs[k]);
+    if (!r || r->flags != 8 || (uint32_t)r->body != stale_ids[k])
+      fail("stale cancel of %08x: %s, expected reject 8", stale_ids[k], r ? show(*r).c_str() : "no reject");
+  }
+  std::printf("  cancels of %08x and %08x rejected, the engine read %zu words of held overflow nodes\n",
+              stale_ids.empty() ? 0 : stale_ids[0], stale_ids.size() < 2 ? 0 : stale_ids[1],
+              engine_overflow_reads.size());
+  clear_instrument(held);
+  end_test();
+}
+
+// The allocation model stops offering nodes while port 2's cancels fill the waiting queue, so the overflow
+// has one node at hand where it needs two. Port 2's next cancel and a buy of port 1 are sent back to their
+// holding registers, with no record, until nodes are offered again, and are then applied in order.
+static void test_overflow_sent_back() {
+  begin("overflow without its nodes, arrivals sent back");
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken;
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10;
+  const int count = wait_depth + 6;
+
+  std::vector<uint32_t> resting;
+  for (int i = 0; i < count; i++) {
+    order(2, 40, other, 0, model_floor[other] + i % 20, 1 + i % 4);
+    resting.push_back(client_ref_counter - 1);
+  }
+  settle();
+  hold_for_overflow(held, price);
+  order(2, 34, held, 0, price, 2);
+  order(1, 19, held, 0, price, 2);
+  drain_ports();
+  run(20);
+  if (!overflow_nodes.empty()) fail("case set-up: the overflow holds %zu nodes", overflow_nodes.size());
+
+  alloc_enabled = false;
+  std::vector<uint32_t> cancel_refs;
+  for (uint32_t ref : resting) {
+    cancel(2, 40, other, id_of(ref));
+    cancel_refs.push_back(client_ref_counter - 1);
+  }
+  const uint64_t back_before = sent_back;
+  for (int i = 0; i < 20000 && sent_back == back_before; i++) tick();
+  const uint64_t first_back = cycle_count;
+  order(1, 19, held, 0, price, 3);
+  const uint32_t late_buy = client_ref_counter - 1;
+  run(400);
+  std::set<int> ports_back;
+  int backs = 0;
+  for (auto& b : sent_back_log)
+    if (b.first >= first_back - 1) {
+      ports_back.insert(b.second);
+      backs++;
+    }
+  if (ports_back != std::set<int>{1, 2}) fail("%zu ports sent back, expected ports 1 and 2", ports_back.size());
+  if (overflow_nodes.size() >= 2 || R(spill_count) != 0)
+    fail("overflow holds %zu nodes and %d entries without allocations", overflow_nodes.size(), (int)R(spill_count));
+  if ((int)R(waiting_count) > wait_depth) fail("waiting queue holds %d", (int)R(waiting_count));
+  if (admission_by_ref(late_buy) || any_record_of(late_buy)) fail("buy admitted or answered while it is sent back");
+  int cancels_held = 0;
+  for (uint32_t ref : cancel_refs) cancels_held += admission_by_ref(ref) != nullptr;
+  if (cancels_held + 2 != (int)R(waiting_count))
+    fail("%d cancels admitted, the waiting queue holds %d", cancels_held, (int)R(waiting_count));
+  std::printf("  %d cycles of sent-back arrivals in 400, the overflow had %zu node at hand, %d cancels waiting\n", backs,
+              overflow_nodes.size(), cancels_held);
+
+  alloc_enabled = true;
+  drain_ports();
+  run(40);
+  expect_admission("buy that was sent back", admission_by_ref(late_buy), true);
+  for (uint32_t ref : cancel_refs) {
+    const Admission* a = admission_by_ref(ref);
+    if (!a || !a->held) {
+      fail("cancel %u %s", ref, a ? "admitted at once" : "not admitted");
+      break;
+    }
+  }
+  if (R(spill_count) == 0) fail("case set-up: overflow empty once nodes were offered again");
+  if (!find_record(0x81, 19, id_of(late_buy))) fail("buy that was sent back not acknowledged at its admission");
+
+  release_hold();
+  settle();
+  std::vector<uint32_t> cancelled;
+  for (auto& r : design_records)
+    if (r.type == 0x84 && r.session == 40) cancelled.push_back(r.body >> 32);
+  std::vector<uint32_t> expect;
+  for (uint32_t ref : resting) expect.push_back(id_of(ref));
+  if (cancelled != expect) fail("%zu cancels of session 40 recorded, not the %zu sent in their order", cancelled.size(), expect.size());
   clear_instrument(held);
   clear_instrument(other);
   end_test();
@@ -3216,6 +3680,12 @@ static void test_band_write_during_move() {
   }
 }
 
+static void print_waiting_figures() {
+  std::printf("%d parked barrier markers, %llu arrivals through the overflow, %zu overflow entries at most, %llu "
+              "arrivals sent back\n", parked_barriers, (unsigned long long)overflow_arrivals, overflow_peak,
+              (unsigned long long)sent_back);
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   top = new Vmce_lane;
@@ -3259,10 +3729,13 @@ int main(int argc, char** argv) {
     test_parked_barrier(false);
     test_second_marker();
     test_full_queue_other_port();
+    test_overflow_traffic();
+    test_overflow_stale_cancel();
+    test_overflow_sent_back();
     test_waiting_rate(false, 0);
     test_waiting_rate(false, 1000);
     test_waiting_rate(true, 0);
-    std::printf("%d lane busy rejects, %d parked barrier markers\n", lane_busy_rejects, parked_barriers);
+    print_waiting_figures();
     std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
     return failures ? 1 : 0;
   }
@@ -3306,6 +3779,9 @@ int main(int argc, char** argv) {
   test_parked_barrier(false);
   test_second_marker();
   test_full_queue_other_port();
+  test_overflow_traffic();
+  test_overflow_stale_cancel();
+  test_overflow_sent_back();
   test_waiting_rate(false, 0);
   test_waiting_rate(false, 1000);
   test_waiting_rate(true, 0);
@@ -3316,7 +3792,7 @@ int main(int argc, char** argv) {
   test_adjustment_ahead();
   test_uncorrectable();
 
-  std::printf("%d lane busy rejects, %d parked barrier markers\n", lane_busy_rejects, parked_barriers);
+  print_waiting_figures();
   if (failures > 200) std::printf("only the first 200 failures are printed\n");
   std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
   if (getenv("LANE_TRACE"))
