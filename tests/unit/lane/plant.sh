@@ -161,14 +161,17 @@ plant_in A "walker answer" walker_answer_always_cancelled mce_lane_nodes.sv \
 
 # waiting queue overflow
 plant_in A "which is not the overflow's next node" overflow_link_to_tail mce_lane_spill.sv \
-  "write_data <= {push_data[WIDTH-1:64], next_node, next_tag, push_data[63:0]};" \
-  "write_data <= {push_data[WIDTH-1:64], tail_node, tail_tag, push_data[63:0]};"
+  "write_data                <= {push_data[WIDTH-1:64], next_node[write_strand], next_tag[write_strand]," \
+  "write_data                <= {push_data[WIDTH-1:64], tail_node[write_strand], tail_tag[write_strand],"
 plant_in A "before its word 1" overflow_words_read_swapped mce_lane_spill.sv \
-  "req_addr  = {head_node, read_issue == 2'd2};" "req_addr  = {head_node, read_issue == 2'd1};"
+  ": read_second ? {read_node, 1'b0} : {head_node[read_strand], 1'b1};" \
+  ": read_second ? {read_node, 1'b1} : {head_node[read_strand], 1'b0};"
 plant_in A "in word 1 bits [15:0]" overflow_entry_resting mce_lane_spill.sv \
-  "req_wdata = {write_data[WIDTH+31:64], 16'd0};" "req_wdata = {write_data[WIDTH+31:64], 16'd1};"
+  "assign req_wdata = write_left[1] ? write_data[63:0] : {write_data[WIDTH+31:64], 16'd0};" \
+  "assign req_wdata = write_left[1] ? write_data[63:0] : {write_data[WIDTH+31:64], 16'd1};"
 plant_in A "still held by the waiting queue's overflow" overflow_nodes_kept mce_lane_spill.sv \
-  "if (release_ok && !prepare && !busy && !free_valid && !node_take) begin" "if (1'b0) begin"
+  "release_push = release_ok && !prepare && !busy && free_count == '0 && (tail_valid != '0 || next_valid != '0);" \
+  "release_push = 1'b0;"
 
 # hints
 plant hint_takes_slot mce_lane_nodes.sv "            if (hint_drop || (lookup_act && lookup_hint)) begin" "            if (hint_drop) begin"

@@ -502,7 +502,10 @@ struct Spilled {
 static std::deque<Entry> overflow_expected;   // arrivals decided, not yet written
 static std::deque<Spilled> overflow_held;   // written and not yet back in the queue, oldest first
 static std::set<uint32_t> overflow_entry_nodes;
-static uint32_t overflow_word0_node, overflow_read_node, overflow_last_link;
+static uint32_t overflow_word0_node, overflow_read_node;
+static uint32_t overflow_last_link[4];   // per strand, entries going to the four strands in turn
+static int overflow_write_strand;
+static size_t overflow_read_pos;   // entries of overflow_held whose reads have been issued
 static uint64_t overflow_word0;
 static std::set<uint32_t> engine_overflow_reads;   // word addresses that the node engine read from a held node
 static size_t overflow_peak;
@@ -530,16 +533,18 @@ static void expect_overflow_entry(const Request& q) {
   overflow_arrivals++;
 }
 
-// an entry takes word 0 then word 1 of the node that the entry before it links, the oldest entry is read
-// word 1 first
+// an entry takes word 0 then word 1 of the node that the entry before it in its strand links, and the entries
+// are read in their order, word 1 then word 0 of each
 static void overflow_access(uint32_t addr, bool write, uint64_t data) {
   const uint32_t node = addr >> 1;
   if (!overflow_nodes.count(node))
     fail("overflow %s word %u of node %u, which it did not take", write ? "wrote" : "read", addr & 1, node);
   if (write && (addr & 1) == 0) {
     if (overflow_word0_node) fail("overflow wrote word 0 of node %u before word 1 of node %u", node, overflow_word0_node);
-    if (overflow_last_link && node != overflow_last_link)
-      fail("overflow wrote an entry into node %u, the entry before it links node %u", node, overflow_last_link);
+    const uint32_t expect = overflow_last_link[overflow_write_strand];
+    if (expect && node != expect)
+      fail("overflow wrote an entry into node %u, the entry before it in strand %d links node %u", node,
+           overflow_write_strand, expect);
     if (overflow_entry_nodes.count(node)) fail("overflow wrote node %u, which holds an entry", node);
     overflow_word0_node = node;
     overflow_word0 = data;
@@ -568,24 +573,26 @@ static void overflow_access(uint32_t addr, bool write, uint64_t data) {
              show(overflow_expected.front()).c_str());
       overflow_expected.pop_front();
     }
-    overflow_last_link = e.link;
+    overflow_last_link[overflow_write_strand] = e.link;
+    overflow_write_strand = (overflow_write_strand + 1) % 4;
     overflow_held.push_back(e);
     overflow_entry_nodes.insert(node);
     overflow_peak = std::max(overflow_peak, overflow_held.size());
     return;
   }
-  if (overflow_held.empty()) {
-    fail("overflow read word %u of node %u with no entry written", addr & 1, node);
-    return;
-  }
-  const uint32_t head = overflow_held.front().node;
-  if (node != head) fail("overflow read word %u of node %u, its oldest entry is in node %u", addr & 1, node, head);
   if (addr & 1) {
+    if (overflow_read_pos >= overflow_held.size()) {
+      fail("overflow read word 1 of node %u with every entry written already read", node);
+      return;
+    }
+    const uint32_t next = overflow_held[overflow_read_pos].node;
+    if (node != next) fail("overflow read word 1 of node %u, its next entry to read is in node %u", node, next);
     if (overflow_read_node) fail("overflow read word 1 of node %u with node %u half read", node, overflow_read_node);
     overflow_read_node = node;
   } else {
     if (overflow_read_node != node) fail("overflow read word 0 of node %u before its word 1", node);
     overflow_read_node = 0;
+    overflow_read_pos++;
   }
 }
 
@@ -599,7 +606,8 @@ static void overflow_delivered(uint64_t low, uint16_t high) {
   if (!(e.entry == Entry{high, low}))
     fail("overflow gave back entry %s, its oldest is %s in node %u", show(Entry{high, low}).c_str(),
          show(e.entry).c_str(), e.node);
-  if (overflow_read_node) fail("overflow gave back an entry with node %u half read", overflow_read_node);
+  if (overflow_read_pos == 0) fail("overflow gave back the entry of node %u before reading it", e.node);
+  else overflow_read_pos--;
   overflow_entry_nodes.erase(e.node);
   overflow_held.pop_front();
 }
@@ -912,7 +920,8 @@ static void tick() {
     if (writes_in_flight[n] != 0) fail("node %u freed with %d writes not granted", n, writes_in_flight[n]);
     if ((int)top->free_tag != node_tag[n]) fail("node %u freed with tag %d, allocated with %d", n, top->free_tag, node_tag[n]);
     if (overflow_entry_nodes.count(n)) fail("node %u freed while it holds an overflow entry", n);
-    if (n == overflow_last_link) overflow_last_link = 0;
+    for (auto& link : overflow_last_link)
+      if (n == link) link = 0;
     allocated.erase(n);
     overflow_nodes.erase(n);
     free_pool.push_back(n);
