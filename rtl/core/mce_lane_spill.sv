@@ -40,77 +40,116 @@ module mce_lane_spill #(
   import mce_pkg::*;
 
   localparam int HIGH = WIDTH - 64;
-  localparam int SB   = $clog2(STRANDS);
+  localparam int CW   = $clog2(STRANDS) + 1;
+  // the lists take a push in the cycle of a pop while full, which a fifo of their own size would refuse
+  localparam int LD   = 2 * STRANDS;
+  localparam int LW   = $clog2(LD) + 1;
 
-  // Entries go to the strands in turn, each a linked list of nodes taken from the lane's allocation FIFO, so
-  // that one head read of every strand can be in flight. A strand keeps its tail, into which its next entry
-  // is written, and the node after it, which that entry records as its link.
-  logic [STRANDS-1:0]        tail_valid, next_valid, head_ready;
-  logic [STRANDS-1:0][19:0]  tail_node, next_node, head_node;
-  logic [STRANDS-1:0][11:0]  tail_tag, next_tag, head_tag;
-  logic [SB-1:0]             write_strand, read_strand, answer_strand;
-  logic [SB-1:0]             fill_strand;
+  // Entry i sits in node n(i) and links n(i + STRANDS), so the entries form STRANDS linked lists taken in
+  // turn, and a read of every strand's head can be in flight. The tails are kept in entry order, as are the
+  // heads: entry i is written into the oldest tail with a fresh node as its link, which becomes the newest
+  // tail, and entry i is read from the oldest head, whose word 1 gives the newest head. With the overflow
+  // empty both lists hold the same nodes.
+  logic        tails_push, tails_pop, tails_any;
+  logic [31:0] tails_in, tails_out;
+  logic [LW-1:0] tails_count;
+  logic        heads_push, heads_pop, heads_any;
+  logic [31:0] heads_in, heads_out;
+  logic        fresh_valid;
+  logic [31:0] fresh;
+
+  mce_fifo #(.WIDTH(32), .DEPTH(LD)) u_tails (
+    .clk, .rst_n,
+    .in_valid (tails_push), .in_ready (), .in_data (tails_in),
+    .out_valid (tails_any), .out_ready (tails_pop), .out_data (tails_out),
+    .count (tails_count)
+  );
+
+  mce_fifo #(.WIDTH(32), .DEPTH(LD)) u_heads (
+    .clk, .rst_n,
+    .in_valid (heads_push), .in_ready (), .in_data (heads_in),
+    .out_valid (heads_any), .out_ready (heads_pop), .out_data (heads_out),
+    .count ()
+  );
 
   // write buffer, word 0 then word 1, the entry's high bits and the link in word 1
-  logic [1:0]            write_left;
-  logic [19:0]           write_node;
-  logic [WIDTH+31:0]     write_data;
+  logic [1:0]        write_left;
+  logic [19:0]       write_node;
+  logic [WIDTH+31:0] write_data;
 
   // reads, word 1 then word 0 of each head, answered in request order
-  logic                  read_second;
-  logic [19:0]           read_node;
-  logic [2:0]            in_flight;
-  logic                  answer_second;
-  logic [HIGH-1:0]       read_high;
-  logic                  read_start;
+  logic              read_second, read_start;
+  logic [19:0]       read_node;
+  logic              answer_second;
+  logic [CW-1:0]     in_flight;
+  logic [HIGH-1:0]   read_high;
 
-  // nodes of entries that have gone back, and nodes given back once idle, waiting for the free port
-  logic                  free_push, free_pop, free_any, release_push;
-  logic [31:0]           free_in, release_in;
-  logic [2:0]            free_count;
-  logic [SB-1:0]         release_strand;
+  // nodes being read, then freed once both their words are back, and nodes given back when idle
+  logic              reading_pop, frees_push, frees_pop, frees_any, release_push;
+  logic [31:0]       reading_out, frees_in;
+  logic [LW-1:0]     frees_count;
 
-  assign ready = tail_valid[write_strand] && next_valid[write_strand] && write_left == 2'd0 && !fault;
+  mce_fifo #(.WIDTH(32), .DEPTH(LD)) u_reading (
+    .clk, .rst_n,
+    .in_valid (read_start && req_ready), .in_ready (), .in_data (heads_out),
+    .out_valid (), .out_ready (reading_pop), .out_data (reading_out),
+    .count ()
+  );
+
+  mce_fifo #(.WIDTH(32), .DEPTH(LD)) u_frees (
+    .clk, .rst_n,
+    .in_valid (frees_push), .in_ready (), .in_data (frees_in),
+    .out_valid (frees_any), .out_ready (frees_pop), .out_data ({free_node, free_tag}),
+    .count (frees_count)
+  );
+
+  assign free_valid = frees_any;
+  assign frees_pop  = frees_any && free_ready;
+
   assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid;
+  assign ready = tails_count == LW'(STRANDS) && fresh_valid && write_left == 2'd0 && !fault;
 
-  // nodes are taken ahead, each strand's tail first, which is its head too while it holds nothing
-  always_comb begin
-    fill_strand = '0;
-    for (int s = STRANDS - 1; s >= 0; s--) if (!tail_valid[s] || !next_valid[s]) fill_strand = SB'(s);
-  end
-  assign node_take = node_valid && (prepare || busy) && !(&(tail_valid & next_valid)) && !fault && !release_push;
+  // The strands' nodes are taken one a cycle, into both lists while they fill and then as the fresh node.
+  // They are given back one a cycle once the queue has drained well below full, the fresh node first.
+  assign node_take    = node_valid && (prepare || busy) && !fault && !release_push
+                        && (tails_count != LW'(STRANDS) || !fresh_valid);
+  assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);
+
+  assign tails_push = (node_take && tails_count != LW'(STRANDS)) || push;
+  assign tails_in   = push ? fresh : {node_in, tag_in};
+  assign tails_pop  = push || (release_push && !fresh_valid);
+
+  // a read starts only with no write left, so it follows every write of its node into the port
+  assign read_start = write_left == 2'd0 && !read_second && !push && count > 21'(in_flight) && heads_any
+                      && room && frees_count + LW'(in_flight) < LW'(LD) && !fault;
+  assign heads_push = (node_take && tails_count != LW'(STRANDS))
+                      || (rsp_valid && !answer_second && !rsp_uncorrectable && !fault);
+  assign heads_in   = rsp_valid ? rsp_rdata[63-HIGH -: 32] : {node_in, tag_in};
+  assign heads_pop  = (read_start && req_ready) || (release_push && !fresh_valid);
+
+  assign reading_pop = rsp_valid && answer_second;
+  assign frees_push  = (reading_pop && !rsp_uncorrectable && !fault) || release_push;
+  assign frees_in    = release_push ? (fresh_valid ? fresh : tails_out) : reading_out;
 
   // The lane takes the address and data only with req_valid. Word 1 keeps state 0 (free) in its low bits,
   // so a stale cancel that names the node is refused.
-  assign read_start = write_left == 2'd0 && !read_second && !push && count > 21'(in_flight) && head_ready[read_strand]
-                      && room && in_flight < 3'(STRANDS) && free_count + in_flight < 3'd4 && !fault;
   assign req_valid = write_left != 2'd0 || read_second || read_start;
   assign req_write = write_left != 2'd0;
   assign req_addr  = write_left != 2'd0 ? {write_node, !write_left[1]}
-                   : read_second ? {read_node, 1'b0} : {head_node[read_strand], 1'b1};
+                   : read_second ? {read_node, 1'b0} : {heads_out[31:12], 1'b1};
   assign req_wdata = write_left[1] ? write_data[63:0] : {write_data[WIDTH+31:64], 16'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_valid    <= '0;
-      next_valid    <= '0;
-      head_ready    <= '0;
-      tail_node     <= '0;
-      tail_tag      <= '0;
-      next_node     <= '0;
-      next_tag      <= '0;
-      head_node     <= '0;
-      head_tag      <= '0;
-      write_strand  <= '0;
-      read_strand   <= '0;
-      answer_strand <= '0;
+      fresh_valid   <= 1'b0;
+      fresh         <= '0;
       write_left    <= '0;
       write_node    <= '0;
       write_data    <= '0;
       read_second   <= 1'b0;
       read_node     <= '0;
-      in_flight     <= '0;
       answer_second <= 1'b0;
+      in_flight     <= '0;
       read_high     <= '0;
       count         <= '0;
       out_valid     <= 1'b0;
@@ -119,48 +158,25 @@ module mce_lane_spill #(
     end else begin
       out_valid <= 1'b0;
 
-      if (node_take) begin
-        if (!tail_valid[fill_strand]) begin
-          tail_valid[fill_strand] <= 1'b1;
-          tail_node[fill_strand]  <= node_in;
-          tail_tag[fill_strand]   <= tag_in;
-          head_node[fill_strand]  <= node_in;
-          head_tag[fill_strand]   <= tag_in;
-          head_ready[fill_strand] <= 1'b1;
-        end else begin
-          next_valid[fill_strand] <= 1'b1;
-          next_node[fill_strand]  <= node_in;
-          next_tag[fill_strand]   <= tag_in;
-        end
+      if (node_take && tails_count == LW'(STRANDS)) begin
+        fresh_valid <= 1'b1;
+        fresh       <= {node_in, tag_in};
       end
+      if (release_push && fresh_valid) fresh_valid <= 1'b0;
 
-      if (release_push) begin
-        next_valid[release_strand] <= 1'b0;
-        tail_valid[release_strand] <= next_valid[release_strand];
-        head_ready[release_strand] <= next_valid[release_strand] && head_ready[release_strand];
-      end
-
-      // an arrival is written into its strand's tail with the next node as its link
+      // an arrival is written into the oldest tail with the fresh node as its link
       if (push) begin
-        write_left                <= 2'd2;
-        write_node                <= tail_node[write_strand];
-        write_data                <= {push_data[WIDTH-1:64], next_node[write_strand], next_tag[write_strand],
-                                      push_data[63:0]};
-        tail_node[write_strand]   <= next_node[write_strand];
-        tail_tag[write_strand]    <= next_tag[write_strand];
-        next_valid[write_strand]  <= 1'b0;
-        write_strand              <= write_strand + 1'b1;
+        write_left  <= 2'd2;
+        write_node  <= tails_out[31:12];
+        write_data  <= {push_data[WIDTH-1:64], fresh, push_data[63:0]};
+        fresh_valid <= 1'b0;
       end else if (req_valid && req_ready && write_left != 2'd0) begin
         write_left <= write_left - 2'd1;
       end
 
-      // A read starts only with no write left, so it follows every write of its node into the port. The next
-      // head of a strand is known once its word 1 is back.
       if (req_ready && read_start) begin
-        read_second             <= 1'b1;
-        read_node               <= head_node[read_strand];
-        head_ready[read_strand] <= 1'b0;
-        read_strand             <= read_strand + 1'b1;
+        read_second <= 1'b1;
+        read_node   <= heads_out[31:12];
       end else if (req_ready && read_second && write_left == 2'd0) begin
         read_second <= 1'b0;
       end
@@ -168,55 +184,14 @@ module mce_lane_spill #(
       if (rsp_valid) begin
         answer_second <= !answer_second;
         if (rsp_uncorrectable) fault <= 1'b1;
-        if (!answer_second) begin
-          read_high                  <= rsp_rdata[63:64-HIGH];
-          head_node[answer_strand]   <= rsp_rdata[63-HIGH -: 20];
-          head_tag[answer_strand]    <= rsp_rdata[43-HIGH -: 12];
-          head_ready[answer_strand]  <= 1'b1;
-        end else begin
-          out_valid     <= !rsp_uncorrectable && !fault;
-          out_data      <= {read_high, rsp_rdata};
-          answer_strand <= answer_strand + 1'b1;
-        end
+        if (!answer_second) read_high <= rsp_rdata[63:64-HIGH];
+        else out_valid <= !rsp_uncorrectable && !fault;
+        if (answer_second) out_data <= {read_high, rsp_rdata};
       end
 
-      in_flight <= in_flight + 3'((req_ready && read_start) ? 1 : 0) - 3'((rsp_valid && answer_second) ? 1 : 0);
-      count <= count + 21'(push ? 1 : 0) - 21'((rsp_valid && answer_second) ? 1 : 0);
+      in_flight <= in_flight + CW'((req_ready && read_start) ? 1 : 0) - CW'((rsp_valid && answer_second) ? 1 : 0);
+      count     <= count + 21'(push ? 1 : 0) - 21'((rsp_valid && answer_second) ? 1 : 0);
     end
   end
-
-  // nodes given back one a cycle, each strand's next node before its tail, once the queue has drained well
-  // below full
-  always_comb begin
-    release_strand = '0;
-    for (int s = STRANDS - 1; s >= 0; s--) if (tail_valid[s] || next_valid[s]) release_strand = SB'(s);
-    release_push = release_ok && !prepare && !busy && free_count == '0 && (tail_valid != '0 || next_valid != '0);
-    release_in   = next_valid[release_strand] ? {next_node[release_strand], next_tag[release_strand]}
-                                              : {tail_node[release_strand], tail_tag[release_strand]};
-  end
-
-  // an entry's node is freed once both its words are back
-  logic [STRANDS-1:0][31:0] reading;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reading <= '0;
-    end else if (req_ready && read_start) begin
-      reading[read_strand] <= {head_node[read_strand], head_tag[read_strand]};
-    end
-  end
-
-  assign free_push = rsp_valid && answer_second && !rsp_uncorrectable && !fault;
-  assign free_in   = reading[answer_strand];
-
-  mce_fifo #(.WIDTH(32), .DEPTH(4)) u_frees (
-    .clk, .rst_n,
-    .in_valid (free_push || release_push), .in_ready (), .in_data (free_push ? free_in : release_in),
-    .out_valid (free_any), .out_ready (free_pop), .out_data ({free_node, free_tag}),
-    .count (free_count)
-  );
-
-  assign free_valid = free_any;
-  assign free_pop   = free_any && free_ready;
 
 endmodule

@@ -161,17 +161,17 @@ plant_in A "walker answer" walker_answer_always_cancelled mce_lane_nodes.sv \
 
 # waiting queue overflow
 plant_in A "which is not the overflow's next node" overflow_link_to_tail mce_lane_spill.sv \
-  "write_data                <= {push_data[WIDTH-1:64], next_node[write_strand], next_tag[write_strand]," \
-  "write_data                <= {push_data[WIDTH-1:64], tail_node[write_strand], tail_tag[write_strand],"
+  "write_data  <= {push_data[WIDTH-1:64], fresh, push_data[63:0]};" \
+  "write_data  <= {push_data[WIDTH-1:64], tails_out, push_data[63:0]};"
 plant_in A "before its word 1" overflow_words_read_swapped mce_lane_spill.sv \
-  ": read_second ? {read_node, 1'b0} : {head_node[read_strand], 1'b1};" \
-  ": read_second ? {read_node, 1'b1} : {head_node[read_strand], 1'b0};"
+  ": read_second ? {read_node, 1'b0} : {heads_out[31:12], 1'b1};" \
+  ": read_second ? {read_node, 1'b1} : {heads_out[31:12], 1'b0};"
 plant_in A "in word 1 bits [15:0]" overflow_entry_resting mce_lane_spill.sv \
   "assign req_wdata = write_left[1] ? write_data[63:0] : {write_data[WIDTH+31:64], 16'd0};" \
   "assign req_wdata = write_left[1] ? write_data[63:0] : {write_data[WIDTH+31:64], 16'd1};"
 plant_in A "still held by the waiting queue's overflow" overflow_nodes_kept mce_lane_spill.sv \
-  "release_push = release_ok && !prepare && !busy && free_count == '0 && (tail_valid != '0 || next_valid != '0);" \
-  "release_push = 1'b0;"
+  "assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);" \
+  "assign release_push = 1'b0;"
 
 # hints
 plant hint_takes_slot mce_lane_nodes.sv "            if (hint_drop || (lookup_act && lookup_hint)) begin" "            if (hint_drop) begin"
