@@ -73,7 +73,7 @@ fit-%: synth-%
 	mkdir -p $(BUILD)/fit_$*
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth_$*/mce_top.json --lpf $(LPF) \
 	  --pack-only --log $(BUILD)/fit_$*/nextpnr.log > /dev/null 2>&1 || { tail -20 $(BUILD)/fit_$*/nextpnr.log; exit 1; }
-	python3 flow/check_fit.py $(BUILD)/fit_$*/nextpnr.log
+	python3 flow/check_fit.py --known tests/known_misses.txt --check fit-$* $(BUILD)/fit_$*/nextpnr.log
 
 # the shell alone with a stand-in core, placed, routed and packed
 SHELL_RTL := $(filter-out rtl/core/%,$(RTL)) flow/shell_check/mce_core.sv

@@ -477,18 +477,23 @@ holds a node of its own. A new order that joins the overflow is acknowledged
 at its first pass and takes its own node as any order does, so it holds two
 nodes while it waits.
 
-Entries go to four strands in turn. Each strand is a singly linked list with a
-tail node, into which its next entry is written, and the node after the tail,
-which that entry records as its link. These eight nodes are taken one a cycle
-from the allocation FIFO while it holds two nodes and stage 2 allocates none,
-once the queue holds 48 operations (variant B 496) or the overflow is in use,
-and are freed again once the overflow is empty and the queue holds fewer than
-32 (variant B 256). An arrival that finds its strand's two nodes not at hand,
-or the overflow still writing the arrival before it, is sent back to its
-holding register and issues again about five cycles later. Taking nodes only
-from a full allocation FIFO leaves one for the order in stage 2, but a run of
-allocations faster than the free list refills the FIFO can still empty it, and
-an order then gets reject 11 as before.
+Entry i is written into node n(i) and records n(i + 4) as its link, so the
+entries form four singly linked strands taken in turn, and a read of every
+strand's head can be in flight. The overflow keeps the four oldest unwritten
+nodes in entry order (the tails), one fresh node, and the four oldest unread
+nodes in entry order (the heads). An arrival is written into the oldest tail
+with the fresh node as its link, and the fresh node becomes the newest tail.
+A read takes the oldest head, and its word 1 gives the newest head. With the
+overflow empty the tails and the heads are the same four nodes. The five nodes
+are taken one a cycle from the allocation FIFO while it holds two nodes and
+stage 2 allocates none, once the queue holds 48 operations (variant B 496) or
+the overflow is in use, and are freed again once the overflow is empty and the
+queue holds fewer than 32 (variant B 256). An arrival that finds the fresh
+node not at hand, or the overflow still writing the arrival before it, is sent
+back to its holding register and issues again about five cycles later. Taking
+nodes only from a full allocation FIFO leaves one for the order in stage 2,
+but a run of allocations faster than the free list refills the FIFO can still
+empty it, and an order then gets reject 11 as before.
 
 .. list-table:: Overflow entry in a node
    :header-rows: 1
@@ -506,7 +511,7 @@ an order then gets reject 11 as before.
        immediate-or-cancel)
    * - 1
      - [47:28]
-     - link, the node of the strand's next entry
+     - link, the node of the entry four arrivals later
    * - 1
      - [27:16]
      - tag of the link node
@@ -517,11 +522,10 @@ an order then gets reject 11 as before.
 
 An arrival is written with two SRAM writes, word 0 then word 1, which go
 ahead of the node engine's requests on the lane's SRAM port. The heads are
-read in strand order, word 1 then word 0, while the queue has at least eight
+read in entry order, word 1 then word 0, while the queue has at least eight
 places, no write of the overflow is left and the frees of earlier entries have
-room. A strand's next head is known once its word 1 is back, so four entries
-are in flight at most, and an entry's node is freed once both its words are
-back. Responses come back in request order, and a 32-entry FIFO of one flag per
+room. Four entries are in flight at most, and an entry's node is freed once
+both its words are back. Responses come back in request order, and a 32-entry FIFO of one flag per
 request in flight tells the lane which are the overflow's.
 
 With four entries a round trip, the overflow refills the queue at 20 M
