@@ -17,7 +17,10 @@ RTL was written. Its rows start at R33.
 
 The lane's answer to a full waiting queue (reject 18) and its barrier list
 were worked through in the same way after their first RTL was written, and the
-RTL was changed for rows R35 and R36. Their rows start at R35.
+RTL was changed for rows R35 and R36. Their rows start at R35. Reject 18 has
+since been replaced by the waiting queue's overflow into SRAM nodes, which was
+worked through in the same way after its first RTL was written. Its rows start
+at R39, and rows R36 and R37 now describe a design that is gone.
 
 .. list-table::
    :header-rows: 1
@@ -369,19 +372,17 @@ RTL was changed for rows R35 and R36. Their rows start at R35.
      - serious
      - Only a port that has an entry waiting, on an instrument that has one,
        keeps its later new orders there in line. Other ports' orders rest or
-       trade at once unless they cross during the hold. A resting order of a
-       port whose own order waits on that instrument is still rejected with
-       reason 18 when the queue is full, because it could share a level with
-       the waiting order (README, known issues).
-     - ``hold_queue_overflow``; known issue
+       trade at once unless they cross during the hold. With the overflow
+       (R39) no order is rejected for room any more.
+     - ``hold_queue_overflow``
    * - R37
      - A cancel rejected with reason 18 at commit can reach the client before
        the node engine's record of an earlier cancel of the same order.
      - minor
-     - Interface, Requests that meet, allows a reject 18 to precede every
-       engine record of operations committed before it.
-     - lane unit testbench record order check, which takes reason 18 rejects
-       apart
+     - Interface, Requests that meet, allowed a reject 18 to precede every
+       engine record of operations committed before it. Reject 18 is no longer
+       sent.
+     - no longer applies
    * - R38
      - Holds gave the waiting queue one operation every four or five cycles,
        but a resumed new order starts an aggressor walk, and new orders leave
@@ -390,3 +391,72 @@ RTL was changed for rows R35 and R36. Their rows start at R35.
      - Holds gives the figure for new orders and for cancels apart, and the
        margin over four ports at line rate stays above 1.5.
      - lane unit testbench, full waiting queue
+   * - R39
+     - Rejecting with reason 18 when the waiting queue is full refuses orders
+       that could rest, and a hold lasts as long as the node engine's backlog,
+       which nothing bounds (72 sells behind a 60-step chase in variant A, 520
+       behind 300 steps in B).
+     - serious
+     - The queue continues in SRAM nodes taken from the allocation FIFO
+       (Matching lane implementation, Waiting queue overflow), and no
+       operation is refused for room.
+     - ``hold_busy_instrument``, ``hold_busy_instrument_b``,
+       ``hold_queue_overflow``; lane unit testbench, waiting queue and
+       overflow
+   * - R40
+     - Random cancels and crossing orders of four ports on one instrument:
+       a cancel from another port names an order still waiting in the queue,
+       and reads its node before the node has ever been written (an
+       uncorrectable word in the testbench's SRAM).
+     - serious
+     - A cancel also waits while its instrument has a new order or cancel in
+       the queue, so it is applied once the order has rested or traded. A
+       cancel whose instrument field names another instrument can still read
+       such a node, and is rejected with reason 8 (Client cancel validation).
+     - ``hold_random_instrument``
+   * - R41
+     - The overflow's last entry returns to the queue in the cycle in which
+       an arrival that must wait reaches stage 2. The overflow no longer
+       reads as busy, so the arrival is pushed to the queue in the same cycle
+       and lost, while every count includes it: the cancel is never answered,
+       and the port's later barrier markers never fall due.
+     - serious
+     - The overflow reads as busy until its last entry has reached the
+       queue. A simulation assertion checks that the queue is never pushed
+       twice in one cycle.
+     - lane unit testbench, overflow handover
+   * - R42
+     - Read one entry a round trip, the overflow refills the queue at 5.2 M
+       entries a second at a 13-cycle SRAM latency and 1.6 M at 51, below
+       the 5.95 M messages a second of four ports at line rate, so under
+       sustained must-wait arrivals it grows until the nodes run out, and
+       walker cancels, which wait for an empty queue, never issue.
+     - serious
+     - Entries go to four strands in turn, and one head read of each is in
+       flight, about 7 M entries a second at a 51-cycle round trip.
+     - lane unit testbench, overflow refill rate and sustained arrivals
+   * - R43
+     - An uncorrectable word read from the overflow leaves its entries
+       waiting, so every port with an entry there has its next operation
+       that must wait sent back for good, and the lane's walks stop.
+     - serious
+     - As for an uncorrectable word in the node engine, the lane stops until
+       a core reset: the controller counts the error in ECC_UNCORRECTABLE.
+       No entry is given back or lost silently.
+     - lane unit testbench, uncorrectable overflow read
+   * - R44
+     - The counts of entries per port and per instrument were 20 bits, but
+       512 entries in the queue and the rest of the nodes in the overflow
+       exceed 2^20 - 1.
+     - minor
+     - The counts are 21 bits.
+     - reading
+   * - R45
+     - An arrival that finds the overflow still writing the arrival before
+       it, or without its fresh node, is sent back and blocks its port for as
+       long as the overflow's writes wait for their grants.
+     - minor
+     - The overflow's writes go ahead of the node engine's requests on the
+       lane's SRAM port, so the wait is the controller's, a few cycles when
+       it has room. Waiting queue overflow says so.
+     - lane unit testbench, sent-back arrivals (figure printed, no bound)

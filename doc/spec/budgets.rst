@@ -352,7 +352,12 @@ lane's barrier list, so the port goes on and no operation waits unanswered in a
 port queue for the hold, however long it lasts.
 
 The commit stops only when the node engine stops or falls 506 items behind,
-because the work queue takes 512.
+because the work queue takes 512. Four ports at line rate whose orders rest
+never bring it that far behind, but when a large share of them cross in one
+lane the engine applies their chases and retires more slowly than they come
+(Matching lane implementation, Engine rate), the work queue fills within about
+100 us, and the budget above then does not hold. This is not met
+(``engine_fanin_one_lane``, ``engine_half_crossing_one_lane``).
 A chase whose port's report queue is full is parked, and inserts and the
 items of other instruments pass it (Matching lane implementation, Chase
 waiting for report room). An aggressor that fills 3,200 one-lot orders keeps
@@ -516,7 +521,10 @@ A record place is 16 bytes. A frame of 64 places takes 1,024 payload bytes and
 16.6 B = 7.53 M record places a second. The fan-in case, three ports filling
 port 0's orders at line rate while port 0 sends new orders, needs 3 x 1.488 M
 passive fills and 1.488 M acknowledgements, 5.95 M records a second, which
-fits. The frames grow only while records wait, so at low load a frame holds
+fits. The lanes must also apply the fills: spread over the four lanes they do,
+but one lane's node engine applies about a third of that load (Matching lane
+implementation, Engine rate), so with every instrument of the case in one lane
+the acknowledgements wait for it and the 1.5 us target is not met. The frames grow only while records wait, so at low load a frame holds
 one record and the port carries records with 84 bytes each, which is enough at
 that load.
 

@@ -521,7 +521,10 @@ empty it, and an order then gets reject 11 as before.
        node is rejected with reason 8
 
 An arrival is written with two SRAM writes, word 0 then word 1, which go
-ahead of the node engine's requests on the lane's SRAM port. The heads are
+ahead of the node engine's requests on the lane's SRAM port, so an arrival sent
+back for the write before it waits only as long as the controller takes to
+accept two writes, and its port's later operations wait in the port
+meanwhile. The heads are
 read in entry order, word 1 then word 0, while the queue has at least eight
 places, no write of the overflow is left and the frees of earlier entries have
 room. Four entries are in flight at most, and an entry's node is freed once
@@ -1082,16 +1085,57 @@ before the writes overlaps those with the next walker cancel's issue and
 commit, and the stream takes 24.1 cycles, against the target of 20.
 
 At the top level, with the other lanes and the SRAM controller's arbitration,
-four ports at line rate (5.95 M orders a second) keep up with the engine,
-because up to three posted tail updates are open (Posted chain tail update).
-1,200 orders a port on one level, and 1,200 a port spread over the levels of
-13 to 16 instruments of one lane, are acknowledged within 822 ns to the end of
-the load (run record of the lane holds and the deep work queue). With one
-update open an insert took 18 cycles (5.0 M a second), and the load on one
-level passed 1.5 us from about the 800th order of each port, absorbed until
-then by the work queue of 512 items. The case ``four_ports_one_level`` (200
-orders a port) stays within the bound, and ``r3_four_ports`` has a worst
-acknowledgement of 724 ns.
+four ports at line rate (5.95 M orders a second) keep up with the engine while
+the orders rest, because up to three posted tail updates are open (Posted
+chain tail update). 1,200 orders a port on one level, and 1,200 a port spread
+over the levels of 13 to 16 instruments of one lane, are acknowledged within
+822 ns to the end of the load (run record of the lane holds and the deep work
+queue). With one update open an insert took 18 cycles (5.0 M a second), and
+the load on one level passed 1.5 us from about the 800th order of each port,
+absorbed until then by the work queue of 512 items. The case
+``four_ports_one_level`` (200 orders a port) stays within the bound, and
+``r3_four_ports`` has a worst acknowledgement of 724 ns.
+
+Orders that cross cost the engine more. A take queues a chase item and the
+order's end a retire or an insert, and the engine applies them one at a time.
+The lane unit testbench (``LANE_RATES=1``, the same in both variants, RTL of
+this release) measures, from the first request to the lane falling quiet:
+
+.. list-table:: Cycles per crossing order, as built
+   :header-rows: 1
+
+   * - Stream
+     - Cycles an order
+   * - 192 one-lot buys of three ports against 64 resting sells of three lots
+       on four instruments (a chase step that fills in part, every third one
+       in full, and a retire)
+     - 48.8
+   * - 64 one-lot buys against 64 one-lot sells (every chase step fills in
+       full and unlinks its node)
+     - 72.5
+   * - 64 immediate-or-cancel buys that cross nothing (a retire with its
+       cancel record)
+     - 12.5
+
+Counted by the engine's state on an idle lane with every word cached, a chase
+step that fills in part takes 16 cycles (the queue entry, the lookups of both
+words, two fill records and the write of word 1), one that fills in full 29
+(the session chain's table entries and three more writes as well), and a
+retire 12 (two word writes and the free). The rest of the measured streams is
+SRAM round trips for words that are not cached, mostly the chain neighbours
+of a node filled in full.
+
+Four ports at line rate give the engine 15.1 cycles an order. The fan-in load
+of Order ports, Fan-in, three ports of one-lot buys filling port 0's
+three-lot sells in one lane, offers one insert and three crossing orders in
+60.5 cycles, and the engine needs about 160. The work queue then fills in about
+80 us, the commit waits for the engine, and every port's acknowledgements wait
+with it (``engine_fanin_one_lane``, up to 15.7 us; ``engine_half_crossing_one_lane``,
+half of the orders crossing, up to 42 us in variant A and 254 us in variant B,
+whose pro-rata passes cost about one SRAM round trip an order). Spread over
+the four lanes the same loads pass. Keeping up with crossing orders in one
+lane needs several items in flight in the engine, which the engine as built
+does not have (README, known issues).
 
 The cycles of a walker cancel in the queue-order stream, with four
 unresolved, were counted by the engine's state in every cycle, with a copy of

@@ -620,7 +620,10 @@ backlog grows until frames reach 8 records and then stays at a few records. The
 same load fills 79% of the link at 64-record frames, so the margin is in frame
 length, not in the wire rate. Acknowledgements are taken ahead of the fills at
 every record boundary, so their latency is the one given above. The fills wait
-in class 1 and, once that queue is full, in the lanes' report queues.
+in class 1 and, once that queue is full, in the lanes' report queues. This
+holds while the orders are spread over the lanes. Held in one lane, the fills
+need more of the lane's node engine than it has (Matching lane implementation,
+Engine rate), and the acknowledgements then wait for it.
 
 Killed session's own port
 ~~~~~~~~~~~~~~~~~~~~~~~~~

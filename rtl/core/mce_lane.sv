@@ -1215,9 +1215,8 @@ module mce_lane #(
       hold_cur     <= hold_next;
       s2_wait_busy <= own_next_busy;
       s2_instr_waiting <= wait_next_busy;
-      wait_cur     <= wait_read;
-      if (s2.instr == s1.instr && wait_inc) wait_cur <= wait_read + 1'b1;
-      if (s2.instr == s1.instr && wait_dec) wait_cur <= wait_read - 1'b1;
+      // an arrival and a departure never meet in one stage 2, so one adder takes either
+      wait_cur     <= wait_read + {{(QW-1){s2.instr == s1.instr && wait_dec}}, s2.instr == s1.instr && (wait_inc || wait_dec)};
     end
   end
 
@@ -1598,8 +1597,7 @@ module mce_lane #(
     end else begin
       if (hold_inc) hold_mem[s2.instr[IB-1:0]] <= hold_cur + 1'b1;
       if (hold_dec) hold_mem[s2.instr[IB-1:0]] <= hold_cur - 1'b1;
-      if (wait_inc) wait_mem[s2.instr[IB-1:0]] <= wait_cur + 1'b1;
-      if (wait_dec) wait_mem[s2.instr[IB-1:0]] <= wait_cur - 1'b1;
+      if (wait_inc || wait_dec) wait_mem[s2.instr[IB-1:0]] <= wait_cur + {{(QW-1){wait_dec}}, 1'b1};
       if (floor_write) floor_mem[band_instr_q] <= band_floor_q;
     end
   end
@@ -1730,8 +1728,8 @@ module mce_lane #(
 
       // waiting orders
       for (int p = 0; p < 4; p++) begin
-        port_waiting[p] <= port_waiting[p] + QW'((queue_push && s2.port == 2'(p)) ? 1 : 0)
-                                           - QW'((waiting_pop && s2.port == 2'(p)) ? 1 : 0);
+        port_waiting[p] <= port_waiting[p] + {{(QW-1){waiting_pop && s2.port == 2'(p)}},
+                                              (queue_push || waiting_pop) && s2.port == 2'(p)};
       end
       if (queue_push) waiting_pushes <= waiting_pushes + 1'b1;
       if (waiting_pop)  waiting_pops   <= waiting_pops + 1'b1;

@@ -190,7 +190,7 @@ module mce_lane_spill #(
       end
 
       in_flight <= in_flight + CW'((req_ready && read_start) ? 1 : 0) - CW'((rsp_valid && answer_second) ? 1 : 0);
-      count     <= count + 21'(push ? 1 : 0) - 21'((rsp_valid && answer_second) ? 1 : 0);
+      count     <= count + {{20{reading_pop && !push}}, push ^ reading_pop};
     end
   end
 
