@@ -333,71 +333,32 @@ Lane load cases beyond the review rows
      - four ports at line rate into one lane, half of the orders taking lots
        from the best level: every resting order acknowledged within 1.5 us
 
-Every case above fails on the RTL of 47c9eb0, in each variant that it runs
-in. The wall times are for one case on one core.
+The hold cases pass in both variants, and the two engine cases are known
+misses of their latency checks alone (tests/cases/known_misses.txt), because
+the node engine applies crossing orders held in one lane more slowly than
+four ports send them (Matching lane implementation, Engine rate). Their
+figures and those of the RTL before the waiting queue's overflow are in the
+run records of the overflow and of the engine's crossing rate.
 
-.. list-table:: Results on the RTL of 47c9eb0
+.. list-table:: Results
    :header-rows: 1
 
    * - Case
      - Variant
-     - Failed checks (figure)
-     - Wall time
-   * - ``hold_busy_instrument``
-     - A
-     - ``busy`` (8 rejects 18, the last two sells of each port), ``rested``
-       (the buy took 64 lots)
-     - 9 s
-   * - ``hold_busy_instrument_b``
-     - B
-     - ``busy`` (8), ``rested`` (512 lots)
-     - 28 s
+     - Result
+   * - ``hold_busy_instrument``, ``hold_busy_instrument_b``
+     - A, B
+     - pass, no reject 18, every sell rested and filled by the last buy
    * - ``hold_random_instrument``
-     - A
-     - ``end`` (ECC_UNCORRECTABLE 2), ``busy`` (157)
-     - 13 s
-   * - ``hold_random_instrument``
-     - B
-     - ``end`` (ECC_UNCORRECTABLE 4). No reject 18.
-     - 29 s
+     - A, B
+     - pass, no reject 18 and no uncorrectable word
    * - ``engine_fanin_one_lane``
      - A, B
-     - ``sells`` (15,726 ns, 80 of the 223 sells over 1.5 us)
-     - 16 s, 17 s
+     - known miss, resting sells after up to 15,726 ns
    * - ``engine_half_crossing_one_lane``
      - A
-     - ``resting`` (42,054 ns, 92 of 448 resting orders over 1.5 us)
-     - 17 s
+     - known miss, resting orders after up to 42,054 ns
    * - ``engine_half_crossing_one_lane``
      - B
-     - ``resting`` (253,789 ns, 180 over)
-     - 35 s
+     - known miss, resting orders after up to 253,789 ns
 
-In ``hold_busy_instrument`` the sells that found room in the waiting queue
-were acknowledged within 1.5 us and rested after the hold. The sells beyond
-its room were rejected with reason 18.
-
-Each of the three seeds of ``hold_random_instrument`` refused orders and
-cancels with reason 18 in variant A when run alone (36, 41 and 45), and so
-did 13 further seeds that were tried (22 to 43). In variant B, whose queue
-takes 512 operations, none was refused. The uncorrectable words in both
-variants were read for a cancel from another port that named an order still
-waiting in the queue, whose node had not yet been written. In variant A, for
-example, an order of port 0 was acknowledged at 264.9 us and waited, a
-cancel of it from port 2 arrived at 266.8 us, both words of its node were
-read at 270.3 us without ever having been written, the cancel was rejected
-with reason 8, and the order then traded as an aggressor. Because the
-ECC_UNCORRECTABLE check comes first, the checker's finish, the model's
-faults, the integrity walk and FREE_COUNT were not judged in this case. Run
-alone in variant B, seeds 2 and 7 fail the same way and 14 of 16 seeds pass.
-
-In ``engine_fanin_one_lane`` the resting sells were acknowledged within
-1,035 ns for the first 80 us of the load. The first sell over 1.5 us was
-received about 96 us into the load, and every sell received after about
-110 us was acknowledged 15.2 to 15.7 us after its last bit. The two variants gave the same figures. In
-``engine_half_crossing_one_lane`` the first resting order over 1.5 us was
-received about 117 us into the load in variant A and about 89 us in variant
-B, and the latency grew to the end of the load. Of its 448 crossing orders
-441 traded. The other 7 are buys of the first block that came before any ask
-on their instrument and rested at 21, and 4 asks of the first block traded
-against them, so those 4 are not timed as resting orders.

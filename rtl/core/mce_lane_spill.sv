@@ -106,7 +106,8 @@ module mce_lane_spill #(
   assign free_valid = frees_any;
   assign frees_pop  = frees_any && free_ready;
 
-  assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid;
+  // after an uncorrectable read the overflow stays busy, so nothing passes the entries it lost
+  assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid || fault;
   assign ready = tails_count == LW'(STRANDS) && fresh_valid && write_left == 2'd0 && !fault;
 
   // The strands' nodes are taken one a cycle, into both lists while they fill and then as the fresh node.
