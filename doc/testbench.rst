@@ -1167,8 +1167,12 @@ latency, and keeps a reference book that predicts every record from the
 lane's admission hooks. ``sh tests/unit/lane/run.sh`` builds and runs every
 test for both variants. After a build, ``LANE_WAITING=1
 build/lane/tb_A/tb_lane`` (``tb_B`` for variant B) runs the tests of the
-waiting queue, its overflow and the barrier list alone. Every test ends
-with the record comparison against the book and the integrity walk.
+waiting queue, its overflow and the barrier list alone, and
+``LANE_OVERFLOW_FAULT=<entries>`` runs only the uncorrectable overflow read
+with that many entries in the overflow. Every test ends with the record
+comparison against the book and the integrity walk. An assertion of the RTL,
+or an arrival and an overflow entry pushed into the waiting queue in one
+cycle, fails the test in progress, and the run goes on to its summary.
 
 The testbench follows the waiting queue's overflow through the lane's SRAM
 port. A request granted while ``spill_req_valid`` is asserted belongs to the
@@ -1201,6 +1205,25 @@ Tests that hold an instrument on purpose make a client cancel follow a chase
 while the SRAM grants nothing (``hold_until``). The tests that fill the
 overflow then grant its requests and none of the node engine's
 (``hold_passes_overflow``), so the hold lasts while the overflow fills.
+
+Two more hooks of the SRAM model serve the overflow. ``gate_word`` holds back
+the response to the overflow's read of one word until ``gate_open`` holds,
+and the responses after it wait behind it, as the SRAM's order requires.
+``overflow_read_bad`` answers the overflow's next read as uncorrectable.
+From that read on, the nodes that the overflow holds, less those of entries
+already given back, belong to the stopped overflow. A free or a write of any
+of them, by the overflow or by the node engine, fails the test, and so does
+any entry given back after the read. The integrity walk then expects exactly
+these nodes at the overflow and its count unchanged, and leaves out the
+unwritten nodes of orders that wait behind it. A port whose operation is sent
+back keeps it in its holding register for good, so the idle check leaves that
+port out.
+
+A node that the engine has freed can be taken by the overflow, whose writes
+pass the node cache by. The check of the cache against the SRAM therefore
+skips a node whose last write was the overflow's, and requires only that a
+cached word 1 of such a node reads free, because a stale cancel that finds it
+is then rejected as the SRAM's word would have it.
 
 .. list-table:: Tests of the waiting queue, its overflow and the barrier list
    :header-rows: 1
@@ -1305,6 +1328,66 @@ overflow then grant its requests and none of the node engine's
        ``tests/known_misses.txt`` as ``unit/lane/waiting_rate_new_orders_floor_1000``
        (or the name of another of the three) reports its failure as a known
        miss and fails if it passes.
+   * - ``overflow hands back its last entry, cancel arrives``, ``new order
+       arrives``
+     - A cancel and then a buy of port 1, priced below the asks, wait in the
+       overflow behind a queue of cancels of port 2. The response to the read
+       of the buy's word 0 is held until an operation of port 1 that must
+       wait is in stage 1, so that the buy reaches the queue in the cycle in
+       which the operation is decided in stage 2. The operation is a cancel
+       of that buy, or a second buy of port 1 at the same price. The testbench
+       checks that the timing was met. The operation must join the overflow
+       or be sent back, never be pushed beside the entry. The cancel must be
+       answered with the buy's cancel record, and the second buy must be
+       acknowledged and rest behind the first. Afterwards every port and
+       instrument count must read zero, the queue's arrival and departure
+       counts must be equal, and a barrier marker of port 1 must be
+       acknowledged within 20,000 cycles.
+   * - ``overflow refill at SRAM latency 13``, ``latency 51``
+     - A buy of every port waits on a hold, with cancels of the four ports
+       behind them that name no order, so that the queue is full and 64
+       entries wait in the overflow. The hold then ends, and the SRAM grants
+       every request and answers each after exactly the latency. The mean
+       spacing of the entries given back (``spill_out_valid``), leaving out
+       the first four, must not exceed 15.13 cycles, which is 5.95 M entries
+       a second at 90 MHz. The cycles in which the overflow had an entry to
+       read but the queue had fewer than eight places are printed, because
+       they show where the queue's own pass rate set the pace.
+   * - ``overflow under cancels at four ports' line rate``
+     - The set-up of the refill test at latency 51. From the first entry
+       given back on, the four ports send 2,000 cancels in turn, one every 15
+       cycles, each of which must wait. The overflow must never hold more
+       than 8 entries above its count when the cancels began, and must end
+       with no more than that count. Once the cancels stop,
+       ``waiting_empty`` must be asserted within 15.13 cycles for each entry
+       still in the overflow, 6 for each in the queue (the pass rate of
+       cancels in Matching lane implementation, Holds, plus one), and two
+       round trips of 55 cycles and 16 cycles for the last reads and the last
+       decision.
+   * - ``overflow writes ungranted for 1000 cycles``
+     - Buys of the four ports fill the queue and the overflow. The SRAM then
+       grants nothing for 1,000 cycles while port 1 sends two more buys on the
+       held instrument and a resting order on another. The first buy joins
+       the overflow, and the second is sent back because the first one's
+       writes are not granted. Neither the second buy nor the resting order
+       may be admitted or answered while nothing is granted. The cycles from
+       the first send-back to the admission of each are printed. No limit is
+       specified for them, so they are not checked. All buys must then rest
+       in their order of admission.
+   * - ``uncorrectable overflow read, 13 entries``, ``4 entries``
+     - Buys of ports 2 and 3 fill the queue and the overflow, and the
+       overflow's first read is answered uncorrectable. No entry may be given
+       back afterwards, and no node that the overflow held may be freed or
+       written. A cancel of port 2 and a buy of port 3 on the held
+       instrument must be sent back for 2,000 cycles, with no admission and
+       no record. A resting order of port 0, which has nothing waiting, must
+       be acknowledged at most 3 cycles later than on the idle lane, and a
+       cancel of port 1 must be applied. The case of 13 entries keeps entries
+       beyond the four reads in flight. In the case of 4 entries every entry
+       is in flight when the fault comes. Each case stops the overflow until
+       a core reset, so the default run starts the first in a copy of the
+       process (``fork``) and runs the second itself, after the kill tests,
+       where it compares the records with the book but not the book itself.
 
 The whole run was made on the RTL of d8588b1, with the limits of Holds and
 Waiting queue overflow. Both variants pass. ``LANE_WAITING=1`` starts these
@@ -1394,6 +1477,72 @@ of its word 0, so the two cancels name the same order ID.
 In the sent-back test half of the 400 cycles carry an arrival sent back,
 from the two ports in turn.
 
+The tests of the overflow's hand-back, refill, sustained load, ungranted
+writes and uncorrectable read were run on the RTL of 72412a8. Both variants
+pass them all except ``uncorrectable overflow read, 4 entries``. The figures
+are these.
+
+.. list-table:: Results of the overflow tests on the RTL of 72412a8
+   :header-rows: 1
+
+   * - Figure
+     - Variant A
+     - Variant B
+   * - arrival of port 1 in the cycle after the last entry's response, cancel
+       and new order
+     - joins the overflow, both
+     - joins the overflow, both
+   * - refill at latency 13, cycles an entry (M a second), cycles waiting
+       for queue room
+     - 3.83 (23.5), 743
+     - 4.95 (18.2), 863
+   * - refill at latency 51, cycles an entry (M a second), cycles waiting
+       for queue room
+     - 12.44 (7.23), 1,324
+     - 12.44 (7.23), 1,600
+   * - sustained cancels, overflow when they began, at most, after 2,000
+     - 63, 64, 3
+     - 63, 64, 3
+   * - sustained cancels, cycles to ``waiting_empty`` after the last (bound)
+     - 51 (171)
+     - 53 (171)
+   * - port 1 held by a sent-back buy with nothing granted for 1,000 cycles,
+       cycles to its admission and to that of the resting order behind it
+     - 1,003, 1,008
+     - 1,003, 1,008
+   * - uncorrectable read with 13 entries, entries kept, nodes held, cycles
+       with an arrival sent back in 2,000
+     - 9, 18, about 1,060
+     - 9, 18, about 1,840
+   * - resting order of port 0 behind the stopped overflow, cycles after its
+       handshake (idle)
+     - 11 (10)
+     - 11 (10)
+
+At latency 13 the queue, not the overflow, sets the refill rate: the cancels
+leave it every 4 cycles in variant A and every 5 in variant B, and the
+overflow waits for room. At latency 51 the four reads in flight set it, at
+one entry every 12.44 cycles, in line with the 7 M a second that Waiting
+queue overflow derives for a 51-cycle round trip. Under the sustained cancels
+the overflow gave back about 2,060 entries in 30,000 cycles, one every 14.6
+cycles, because every arrival's two writes go ahead of the reads. That is
+only just above four ports at line rate, the overflow shrank by 60 entries
+in that time, and ``waiting_empty`` was never asserted while the cancels
+came.
+
+``uncorrectable overflow read, 4 entries`` fails in both variants. All four
+entries are read when the fault comes. Their responses bring ``count`` and
+the reads in flight to zero (variant A, ``LANE_OVERFLOW_FAULT=4``: fault at
+cycle 5635, ``count`` 0 and ``spill_busy`` low from cycle 5643 with
+``spill_fault`` set). The idle overflow then gives back its five strand nodes
+(nodes 93, 79, 87, 89 and 91 freed at cycles 5784 to 5793), and a cancel of
+port 2 and a buy of port 3 that must wait are pushed into the on-chip queue
+at cycles 6203 and 6204 instead of being sent back. The four lost entries
+stay in the per-port counts (port 2 counts 2), the later departures no
+longer match the book's oldest waiting operation, and the cancel is
+rejected with reason 8. Because ``run.sh`` stops at the first variant that
+fails, variant B is run with ``LANE_VARIANT=B`` until this is resolved.
+
 The second marker reaches stage 2 only after the 90 crossing orders. A
 crossing order squashes the port operations behind it, and the round robin
 has already moved past them, so the crossing port wins again after its
@@ -1434,8 +1583,22 @@ each gave are these (``PLANT_ONLY=<name>``).
    * - ``overflow_nodes_kept``: the nodes at hand are never freed
      - A
      - nodes still held by the waiting queue's overflow at the end of a test
+   * - ``overflow_one_read``: a read starts only with none in flight, so one
+       entry is read a round trip
+     - A
+     - overflow gave back an entry every 53.00 cycles at SRAM latency 51
+   * - ``overflow_handover_unguarded``: ``busy`` falls while the last entry is
+       pushed into the queue
+     - A
+     - waiting queue pushed twice in one cycle, in the hand-back test with a
+       cancel
+   * - ``overflow_fault_gives_back``: entries still come back after an
+       uncorrectable read
+     - A
+     - overflow gave back an entry after its uncorrectable read, 13 entries
 
-Each of them is first seen in ``random traffic, seed 11`` of variant A. The
+The first four are first seen in ``random traffic, seed 11`` of variant A,
+the last three in the tests named. The
 link fault was also planted in variant B, where it had printed 202 failures
 when the run was stopped after three minutes. The self-linked overflow gives
 back entries without end there, so every test runs to the settle limit of

@@ -172,6 +172,14 @@ plant_in A "in word 1 bits [15:0]" overflow_entry_resting mce_lane_spill.sv \
 plant_in A "still held by the waiting queue's overflow" overflow_nodes_kept mce_lane_spill.sv \
   "assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);" \
   "assign release_push = 1'b0;"
+plant_in A "overflow gave back an entry every" overflow_one_read mce_lane_spill.sv \
+  "assign read_start = write_left == 2'd0 && !read_second && !push && count > 21'(in_flight) && heads_any" \
+  "assign read_start = write_left == 2'd0 && !read_second && !push && in_flight == '0 && count > 21'(in_flight) && heads_any"
+plant_in A "waiting queue pushed twice in one cycle" overflow_handover_unguarded mce_lane_spill.sv \
+  "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid;" \
+  "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0;"
+plant_in A "cycles after its uncorrectable read" overflow_fault_gives_back mce_lane_spill.sv \
+  "else out_valid <= !rsp_uncorrectable && !fault;" "else out_valid <= !rsp_uncorrectable;"
 
 # hints
 plant hint_takes_slot mce_lane_nodes.sv "            if (hint_drop || (lookup_act && lookup_hint)) begin" "            if (hint_drop) begin"

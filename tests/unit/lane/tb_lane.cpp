@@ -7,6 +7,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <cstring>
 #include <deque>
 #include <functional>
 #include <map>
@@ -14,6 +15,9 @@
 #include <set>
 #include <string>
 #include <vector>
+
+#include <sys/wait.h>
+#include <unistd.h>
 
 #define R(x) (top->rootp->mce_lane__DOT__##x)
 
@@ -142,6 +146,7 @@ struct Response {
   uint32_t node;
   uint32_t addr;
   uint64_t wdata;
+  bool overflow = false;
 };
 static std::deque<Response> responses;
 static int sram_latency_min = 6, sram_latency_max = 20;
@@ -156,6 +161,10 @@ static uint32_t hold_after_read = 0;   // a grant of a read of this word withhol
 static int hold_cycles = 0;
 static uint64_t hold_until = 0;
 static bool hold_passes_overflow = false;   // the stall of hold_until grants the overflow's requests
+static uint32_t gate_word = 0;   // the response to the overflow's read of this word waits for gate_open
+static std::function<bool()> gate_open;
+static uint64_t gate_cycle = 0;   // the cycle in which the gated response was given
+static bool overflow_read_bad = false;   // the overflow's next read is answered uncorrectable
 static int fifo_peak = 0;
 
 static uint64_t random_pad() { return ((uint64_t)rng() << 32) | rng(); }
@@ -511,6 +520,14 @@ static std::set<uint32_t> engine_overflow_reads;   // word addresses that the no
 static size_t overflow_peak;
 static uint32_t highest_acked;   // highest node of an acknowledgement since reset
 static uint64_t overflow_arrivals, sent_back;
+static std::set<uint32_t> overflow_returned;   // nodes of entries given back, not yet freed
+static uint64_t overflow_return_cycle;
+static std::set<uint32_t> overflow_written;   // nodes whose last write was the overflow's
+// a stopped overflow keeps its nodes, and the ports whose operations it sends back are left out of the idle check
+static uint64_t overflow_fault_cycle;
+static std::set<uint32_t> stopped_nodes;
+static std::set<int> stopped_ports;
+static int stopped_count = -1;
 static std::vector<std::pair<uint64_t, int>> sent_back_log;   // cycle, port
 
 static std::string show(const Entry& e) {
@@ -608,6 +625,8 @@ static void overflow_delivered(uint64_t low, uint16_t high) {
          show(e.entry).c_str(), e.node);
   if (overflow_read_pos == 0) fail("overflow gave back the entry of node %u before reading it", e.node);
   else overflow_read_pos--;
+  overflow_returned.insert(e.node);
+  overflow_return_cycle = cycle_count;
   overflow_entry_nodes.erase(e.node);
   overflow_held.pop_front();
 }
@@ -697,6 +716,14 @@ static void check_cache_images() {
     if ((states >> (2 * e) & 3) != 2) continue;
     uint32_t addr = get_bits(R(u_nodes__DOT__entry_addr), 21 * e, 21);
     uint64_t data = R(u_nodes__DOT__entry_data)[e];
+    // A node that the engine freed can be taken by the overflow, whose writes pass the node cache by. The stale
+    // image is harmless while its word 1 reads free, as the entry's word 1 does.
+    if (overflow_written.count(addr >> 1)) {
+      if ((addr & 1) && (data & 3) != 0)
+        fail("cache entry %d holds word 1 of node %u in state %llu, the overflow has written the node since", e,
+             addr >> 1, (unsigned long long)(data & 3));
+      continue;
+    }
     if (data != sram[addr])
       fail("cache entry %d holds %016llx for word %x, the sram %016llx", e, (unsigned long long)data, addr,
            (unsigned long long)sram[addr]);
@@ -837,6 +864,15 @@ static void tick() {
   top->sram_rsp_corrected = 0;
   top->sram_rsp_uncorrectable = 0;
   bool respond = !responses.empty() && responses.front().due <= cycle_count;
+  if (respond && gate_word && responses.front().overflow && !responses.front().write &&
+      responses.front().addr == gate_word) {
+    if (gate_open && gate_open()) {
+      gate_word = 0;
+      gate_cycle = cycle_count;
+    } else {
+      respond = false;
+    }
+  }
   if (respond) {
     top->sram_rsp_valid = 1;
     top->sram_rsp_write = responses.front().write;
@@ -844,6 +880,13 @@ static void tick() {
     if (inject_uncorrectable && !responses.front().write) {
       top->sram_rsp_uncorrectable = 1;
       inject_uncorrectable = false;
+    }
+    if (overflow_read_bad && responses.front().overflow && !responses.front().write) {
+      top->sram_rsp_uncorrectable = 1;
+      overflow_read_bad = false;
+      overflow_fault_cycle = cycle_count;
+      stopped_nodes = overflow_nodes;
+      for (uint32_t n : overflow_returned) stopped_nodes.erase(n);
     }
   }
   top->rep_ready = rep_stall ? (rng() & 0xF) : 0xF;
@@ -864,6 +907,10 @@ static void tick() {
     fail("walker cancel %s word 0 of node %u", R(u_nodes__DOT__write_push) ? "wrote" : "looked up",
          R(u_nodes__DOT__lookup_addr) >> 1);
   fifo_peak = std::max(fifo_peak, (int)R(u_nodes__DOT__req_count));
+  if (R(waiting_push) && R(spill_out_valid)) fail("waiting queue pushed twice in one cycle, by an arrival and by the overflow");
+  if (overflow_fault_cycle && R(spill_out_valid))
+    fail("overflow gave back an entry %llu cycles after its uncorrectable read",
+         (unsigned long long)(cycle_count - overflow_fault_cycle));
   if (R(spill_out_valid)) overflow_delivered(get_bits(R(spill_out), 0, 64), (uint16_t)get_bits(R(spill_out), 64, 16));
   if (R(send_back)) {
     sent_back++;
@@ -920,6 +967,8 @@ static void tick() {
     if (writes_in_flight[n] != 0) fail("node %u freed with %d writes not granted", n, writes_in_flight[n]);
     if ((int)top->free_tag != node_tag[n]) fail("node %u freed with tag %d, allocated with %d", n, top->free_tag, node_tag[n]);
     if (overflow_entry_nodes.count(n)) fail("node %u freed while it holds an overflow entry", n);
+    if (stopped_nodes.count(n)) fail("node %u freed, the stopped overflow holds it", n);
+    overflow_returned.erase(n);
     for (auto& link : overflow_last_link)
       if (n == link) link = 0;
     allocated.erase(n);
@@ -1070,7 +1119,15 @@ static void tick() {
     r.node = addr >> 1;
     r.addr = addr;
     r.wdata = top->sram_req_wdata;
+    r.overflow = R(spill_req_valid);
+    if (r.write && stopped_nodes.count(r.node))
+      fail("%s wrote word %u of node %u, the stopped overflow holds it", R(spill_req_valid) ? "overflow" : "node engine",
+           addr & 1, r.node);
     // the node engine keeps away from a node while it holds an overflow entry, apart from a stale cancel's read
+    if (r.write) {
+      if (R(spill_req_valid)) overflow_written.insert(r.node);
+      else overflow_written.erase(r.node);
+    }
     if (R(spill_req_valid)) {
       overflow_access(addr, r.write, r.wdata);
     } else if (overflow_entry_nodes.count(r.node) || r.node == overflow_word0_node) {
@@ -1101,6 +1158,10 @@ static void tick() {
   // write grants reach the lane with the response
   top->clk = 1;
   top->eval();
+  if (Verilated::threadContextp()->gotError()) {
+    fail("simulation assertion of the RTL fired");
+    Verilated::threadContextp()->gotError(false);
+  }
   cycle_count++;
   check_cache_unique();
 }
@@ -1112,7 +1173,8 @@ static void run(int cycles) {
 static bool lane_idle() {
   return R(u_nodes__DOT__state) == 0 && R(u_nodes__DOT__work_count) == 0 && responses.empty() &&
          R(agg_phase) == 0 && !top->sram_req_valid && port_queue[0].empty() && port_queue[1].empty() &&
-         in_lane[0].empty() && in_lane[1].empty() && in_lane[2].empty() && in_lane[3].empty() &&
+         (in_lane[0].empty() || stopped_ports.count(0)) && (in_lane[1].empty() || stopped_ports.count(1)) &&
+         (in_lane[2].empty() || stopped_ports.count(2)) && (in_lane[3].empty() || stopped_ports.count(3)) &&
          wc_in_lane.empty() && expected_answers.empty() &&
          port_queue[2].empty() && port_queue[3].empty() && walker_queue.empty() &&
          !R(u_nodes__DOT__free_out_valid);
@@ -1315,6 +1377,9 @@ static void integrity(bool against_model = true) {
   std::set<uint32_t> spare;
   for (auto& h : handed) spare.insert(h.first);
   for (uint32_t n : overflow_nodes) spare.insert(n);
+  // orders that wait behind a stopped overflow keep their nodes unwritten
+  if (overflow_fault_cycle)
+    for (auto& w : waiting_orders) spare.insert(w.node);
   for (uint32_t n : allocated) {
     if (spare.count(n)) continue;
     if (!on_queue.count(n) && !on_chain.count(n) && (sram[2 * n + 1] & 3) != 3)
@@ -1322,13 +1387,22 @@ static void integrity(bool against_model = true) {
   }
   if (against_model && on_queue.size() != resting.size())
     fail("%zu nodes on queues, model has %zu", on_queue.size(), resting.size());
-  // the overflow gives back every node once it and the queue have drained
-  if (!overflow_nodes.empty())
-    fail("%zu nodes still held by the waiting queue's overflow, the first %u", overflow_nodes.size(),
-         *overflow_nodes.begin());
-  if (!overflow_held.empty() || !overflow_expected.empty() || R(spill_count) != 0 || R(waiting_count) != 0)
-    fail("%zu overflow entries written, %zu arrivals unwritten, overflow count %d, waiting queue count %d",
-         overflow_held.size(), overflow_expected.size(), (int)R(spill_count), (int)R(waiting_count));
+  // the overflow gives back every node once it and the queue have drained, unless it has stopped
+  if (overflow_fault_cycle) {
+    if (overflow_nodes != stopped_nodes)
+      fail("the stopped overflow holds %zu nodes, %zu at its uncorrectable read", overflow_nodes.size(),
+           stopped_nodes.size());
+    if ((int)R(spill_count) != stopped_count || !R(spill_fault) || R(waiting_count) != 0)
+      fail("stopped overflow count %d, expected %d, fault %d, waiting queue count %d", (int)R(spill_count),
+           stopped_count, (int)R(spill_fault), (int)R(waiting_count));
+  } else {
+    if (!overflow_nodes.empty())
+      fail("%zu nodes still held by the waiting queue's overflow, the first %u", overflow_nodes.size(),
+           *overflow_nodes.begin());
+    if (!overflow_held.empty() || !overflow_expected.empty() || R(spill_count) != 0 || R(waiting_count) != 0)
+      fail("%zu overflow entries written, %zu arrivals unwritten, overflow count %d, waiting queue count %d",
+           overflow_held.size(), overflow_expected.size(), (int)R(spill_count), (int)R(waiting_count));
+  }
   for (int i = 0; i < (1 << IB); i++)
     if (R(hold_mem)[i] != 0) fail("hold count of instrument %d is %d", i, R(hold_mem)[i]);
 }
@@ -3689,6 +3763,408 @@ static void test_band_write_during_move() {
   }
 }
 
+// waiting counts of the lane, which must all read zero once the queue and its overflow have drained
+static void check_waiting_counts() {
+  for (int p = 0; p < 4; p++)
+    if (get_bits(R(port_waiting), 21 * p, 21) != 0)
+      fail("port %d counts %llu operations waiting", p, (unsigned long long)get_bits(R(port_waiting), 21 * p, 21));
+  for (int i = 0; i < (1 << IB); i++)
+    if (R(wait_mem)[i] != 0) fail("instrument %d counts %u operations waiting", 4 * i, (unsigned)R(wait_mem)[i]);
+  if (R(waiting_pushes) != R(waiting_pops))
+    fail("%u arrivals counted into the waiting queue, %u departures", (unsigned)R(waiting_pushes),
+         (unsigned)R(waiting_pops));
+}
+
+// A hold fills the waiting queue with cancels of port 2 behind its crossing buy, and a cancel and a buy of port
+// 1, priced below the asks, wait in the overflow. The response to the read of the buy's word 0 is held until an
+// operation of port 1 that must wait is in stage 1, so that the entry reaches the queue in the cycle in which
+// the operation is decided in stage 2. The operation is a cancel of that buy, or a second buy of port 1 at its
+// price. The cancels in the queue start no walk, so nothing squashes the operation in stage 2.
+static void test_overflow_handover(bool new_order) {
+  begin(new_order ? "overflow hands back its last entry, new order arrives"
+                  : "overflow hands back its last entry, cancel arrives");
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken{4};
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10, low = price - 3;
+  const int marker_session = new_order ? 28 : 27;
+  if (kill_marked(marker_session)) send_journal_read(1, marker_session);
+
+  hold_for_overflow(held, price);
+  order(2, 34, held, 0, price, 2);
+  run(20);
+  for (int i = 1; i < wait_depth; i++) cancel(2, 34, other, 0);
+  drain_ports();
+  run(40);
+  cancel(1, 19, other, 0);
+  order(1, 19, held, 0, low, 2);
+  const uint32_t last_buy = client_ref_counter - 1;
+  drain_ports();
+  for (int i = 0; i < 2000 && (overflow_held.size() != R(spill_count) || !overflow_expected.empty()); i++) tick();
+  if (R(spill_count) < 2 || overflow_held.size() != R(spill_count)) {
+    fail("case set-up: overflow count %d, %zu entries written", (int)R(spill_count), overflow_held.size());
+    release_hold();
+    settle();
+    end_test();
+    return;
+  }
+  const uint32_t last_node = overflow_held.back().node;
+
+  // the arrival is offered once the held response is due, and the response is given with the arrival in stage 1
+  gate_word = 2 * last_node;
+  gate_open = [] { return (R(port_stage) >> 5 & 1) && R(s1_valid); };
+  gate_cycle = 0;
+  release_hold();
+  for (int i = 0; i < 200000; i++) {
+    if (!responses.empty() && responses.front().overflow && !responses.front().write &&
+        responses.front().addr == gate_word && responses.front().due <= cycle_count)
+      break;
+    tick();
+  }
+  const uint32_t named = id_of(last_buy);
+  if (new_order) order(1, 19, held, 0, low, 3);
+  else cancel(1, 19, held, named);
+  const uint32_t arrival_ref = client_ref_counter - 1;
+  for (int i = 0; i < 400 && gate_word; i++) tick();
+  const char* outcome = "missed";
+  if (gate_word) {
+    fail("case set-up: the held response was never given, port 1 never reached stage 1");
+    gate_word = 0;
+  } else {
+    // the entry reaches the queue in the cycle after its response, and the arrival must be decided then
+    const uint64_t back_before = sent_back;
+    tick();
+    const bool entry_back = overflow_return_cycle == gate_cycle + 1;
+    const Admission* a = admission_by_ref(arrival_ref);
+    if (a && a->cycle == gate_cycle + 1) outcome = a->held ? "joined the overflow" : "was admitted at once";
+    else if (sent_back != back_before) outcome = "was sent back";
+    if (!entry_back || !strcmp(outcome, "missed"))
+      fail("case set-up: entry back %d, arrival of port 1 %s in the cycle after the response", (int)entry_back,
+           outcome);
+  }
+  gate_open = nullptr;
+  settle();
+
+  expect_admission(new_order ? "buy of port 1 behind the last entry" : "cancel of port 1 behind the last entry",
+                   admission_by_ref(arrival_ref), true);
+  if (new_order) {
+    const uint32_t second = id_of(arrival_ref);
+    if (!find_record(0x81, 19, second)) fail("buy behind the last entry not acknowledged");
+    std::vector<uint32_t> bids;
+    for (uint32_t n = R(u_tables__DOT__queue_table)[level_of(held, 0, low)] >> 20; n != 0 && bids.size() <= 8;
+         n = (sram[2 * n + 1] >> 24) & 0xFFFFF)
+      bids.push_back(n);
+    if (bids != std::vector<uint32_t>{named >> 12, second >> 12})
+      fail("bid queue at %d holds %zu nodes, expected the last entry's buy and then the one behind it", low,
+           bids.size());
+  } else if (!find_record(0x84, 19, named)) {
+    fail("cancel of order %08x behind the last entry not answered with its cancel record", named);
+  }
+  check_waiting_counts();
+  std::printf("  response of node %u given at cycle %llu, the %s in the next cycle %s\n", last_node,
+              (unsigned long long)gate_cycle, new_order ? "buy" : "cancel", outcome);
+
+  // a marker of port 1 must fall due and be acknowledged
+  const int acks_before = barrier_acks[1];
+  send_marker(1, marker_session);
+  for (int i = 0; i < 20000 && barrier_acks[1] == acks_before; i++) tick();
+  if (barrier_acks[1] == acks_before) fail("barrier marker of port 1 not acknowledged in 20,000 cycles");
+  send_journal_read(1, marker_session);
+  settle();
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
+// Buys of every port wait on a hold, and cancels of the four ports that name no order fill the queue behind
+// them, 64 of them in the overflow. Once the hold ends the SRAM answers every request after exactly the given
+// latency and grants every request.
+static void overflow_backlog(int held, int other, int extra) {
+  const int price = model_floor[held] + 10;
+  hold_for_overflow(held, price);
+  order(2, 34, held, 0, price, 2);
+  run(20);
+  for (int p : {0, 1, 3}) order(p, 16 * p + 3, held, 0, price, 2);
+  drain_ports();
+  for (int i = 0; i < wait_depth - 4 + extra; i++) cancel(i % 4, 16 * (i % 4) + 3, other, 0);
+  drain_ports();
+  for (int i = 0; i < 2000 && (overflow_held.size() != R(spill_count) || !overflow_expected.empty()); i++) tick();
+}
+
+static const double line_rate_cycles = 90.0 / 5.95;
+
+static void test_overflow_refill(int latency) {
+  char name[80];
+  std::snprintf(name, sizeof name, "overflow refill at SRAM latency %d", latency);
+  begin(name);
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken{4};
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  overflow_backlog(held, other, 64);
+  const int spilled = R(spill_count);
+  if (spilled < 60 || (int)R(waiting_count) < wait_depth - 1)
+    fail("case set-up: the queue holds %d and the overflow %d", (int)R(waiting_count), spilled);
+
+  const int save_min = sram_latency_min, save_max = sram_latency_max, save_ready = sram_ready_percent;
+  sram_latency_min = sram_latency_max = latency;
+  sram_ready_percent = 100;
+  release_hold();
+  std::vector<uint64_t> back;
+  int no_room = 0;
+  for (int i = 0; i < 100000 && (R(spill_count) != 0 || R(spill_out_valid)); i++) {
+    if (R(spill_out_valid)) back.push_back(cycle_count);
+    if (R(spill_count) > R(u_spill__DOT__in_flight) && !R(spill_room)) no_room++;
+    tick();
+  }
+  if (R(spill_out_valid)) back.push_back(cycle_count);
+  sram_latency_min = save_min;
+  sram_latency_max = save_max;
+  sram_ready_percent = save_ready;
+
+  // the first four entries wait for the queue to drain and for their round trip, and are left out
+  double per_entry = 0;
+  if ((int)back.size() != spilled || back.size() < 8) {
+    fail("%zu entries given back, the overflow held %d", back.size(), spilled);
+  } else {
+    per_entry = double(back.back() - back[4]) / double(back.size() - 5);
+    if (per_entry > line_rate_cycles)
+      fail("overflow gave back an entry every %.2f cycles at SRAM latency %d, more than %.2f (5.95 M a second)",
+           per_entry, latency, line_rate_cycles);
+  }
+  std::printf("  %d entries given back every %.2f cycles (%.2f M a second at 90 MHz), %d cycles waiting for queue "
+              "room\n", spilled, per_entry, per_entry > 0 ? 90.0 / per_entry : 0.0, no_room);
+  settle();
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
+// With the overflow refilling at SRAM latency 51, the four ports send cancels at one every 15 cycles, every one
+// of which must wait. The overflow must not grow, and once the cancels stop the queue and the overflow must be
+// empty within the refill rate's time for what they hold.
+static void test_overflow_sustained() {
+  const int latency = 51, period = 15, arrivals = 2000;
+  begin("overflow under cancels at four ports' line rate");
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken{4};
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  overflow_backlog(held, other, 64);
+  const int save_min = sram_latency_min, save_max = sram_latency_max, save_ready = sram_ready_percent;
+  sram_latency_min = sram_latency_max = latency;
+  sram_ready_percent = 100;
+  release_hold();
+  for (int i = 0; i < 100000 && !R(spill_out_valid); i++) tick();
+  const int start = R(spill_count);
+  if (start < 32) fail("case set-up: the overflow holds %d entries when it starts to refill", start);
+
+  int peak = start, backlog = 0, empty_cycles = 0;
+  for (int c = 0; c < arrivals * period; c++) {
+    if (c % period == 0) cancel((c / period) % 4, 16 * ((c / period) % 4) + 3, other, 0);
+    tick();
+    peak = std::max(peak, (int)R(spill_count));
+    int queued_now = 0;
+    for (int p = 0; p < 4; p++) queued_now += port_queue[p].size();
+    backlog = std::max(backlog, queued_now);
+    empty_cycles += R(waiting_empty);
+  }
+  const int spilled = R(spill_count), onchip = R(waiting_count);
+  if (peak > start + 8) fail("overflow grew from %d to %d entries under the cancels", start, peak);
+  if (spilled > start) fail("overflow holds %d entries after the cancels, %d when they started", spilled, start);
+
+  // the overflow gives back an entry at least every 15.1 cycles and a cancel leaves the queue every 6 at most,
+  // with two round trips for the last reads and the last decision
+  const int bound = (int)(line_rate_cycles * spilled + 6 * onchip) + 2 * (latency + 4) + 16;
+  const uint64_t stopped = cycle_count;
+  for (int i = 0; i < bound + 1000 && !R(waiting_empty); i++) tick();
+  const int took = (int)(cycle_count - stopped);
+  if (!R(waiting_empty)) fail("waiting_empty still low %d cycles after the cancels stopped", took);
+  else if (took > bound)
+    fail("waiting_empty rose %d cycles after the cancels stopped, with %d entries in the overflow and %d in the "
+         "queue, more than %d", took, spilled, onchip, bound);
+  sram_latency_min = save_min;
+  sram_latency_max = save_max;
+  sram_ready_percent = save_ready;
+  std::printf("  overflow %d entries at the first refill, at most %d, %d after %d cancels, %d in the queue; empty "
+              "%d cycles later (bound %d), waiting_empty in %d cycles of the %d, port backlog at most %d\n", start,
+              peak, spilled, arrivals, onchip, took, bound, empty_cycles, arrivals * period, backlog);
+  settle();
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
+// The overflow's writes wait while the SRAM grants nothing. An arrival of port 1 that must wait then finds the
+// write of the arrival before it still open, is sent back and holds the port. A resting order of the port on
+// another instrument waits behind it. The cycles for which the port is held are printed, with no limit.
+static void test_overflow_stalled_writes(int stall) {
+  char name[80];
+  std::snprintf(name, sizeof name, "overflow writes ungranted for %d cycles", stall);
+  begin(name);
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken{4};
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10;
+  std::vector<uint32_t> buy_refs;
+
+  hold_for_overflow(held, price);
+  order(2, 34, held, 0, price, 2);
+  buy_refs.push_back(client_ref_counter - 1);
+  run(20);
+  for (int i = 1; i < wait_depth + 4; i++) {
+    order(i % 4, 16 * (i % 4) + 3, held, 0, price, 2);
+    buy_refs.push_back(client_ref_counter - 1);
+  }
+  drain_ports();
+  for (int i = 0; i < 2000 && (overflow_held.size() != R(spill_count) || !overflow_expected.empty()); i++) tick();
+  if (R(spill_count) == 0) fail("case set-up: the overflow is empty");
+
+  hold_passes_overflow = false;
+  const uint64_t back_before = sent_back;
+  order(1, 19, held, 0, price, 2);
+  buy_refs.push_back(client_ref_counter - 1);
+  order(1, 19, held, 0, price, 2);
+  const uint32_t sent_ref = client_ref_counter - 1;
+  buy_refs.push_back(sent_ref);
+  order(1, 20, other, 0, model_floor[other] + 3, 1);
+  const uint32_t resting_ref = client_ref_counter - 1;
+  for (int i = 0; i < 2000 && sent_back == back_before; i++) tick();
+  const uint64_t first_back = cycle_count;
+  if (sent_back == back_before) fail("case set-up: no arrival sent back");
+  run(stall);
+  if (admission_by_ref(sent_ref) || any_record_of(sent_ref) || any_record_of(resting_ref))
+    fail("port 1 admitted or answered while the SRAM granted nothing");
+  hold_until = UINT64_MAX;
+  hold_passes_overflow = true;
+  drain_ports();
+  const Admission* a = admission_by_ref(sent_ref);
+  const Admission* r = admission_by_ref(resting_ref);
+  expect_admission("buy that was sent back", a, true);
+  expect_admission("resting order behind it", r, false);
+  std::printf("  port 1 held %lld cycles from the first send-back to the buy's admission, its resting order "
+              "admitted %lld cycles after the first send-back\n", a ? (long long)(a->cycle - first_back) : -1LL,
+              r ? (long long)(r->cycle - first_back) : -1LL);
+  release_hold();
+  settle();
+  check_buys_in_order(buy_refs, held, price, 2);
+  clear_instrument(held);
+  clear_instrument(other);
+  end_test();
+}
+
+// The overflow's first read comes back uncorrectable while ports 2 and 3 have entries in it. The overflow must
+// stop: no entry is given back, no node it holds is freed or written, and the operations of those ports that
+// must wait are sent back. Ports 0 and 1, with nothing waiting, go on as on an idle lane. The lane stays so
+// until a core reset, so this runs last among the tests that wait, and leaves ports 0 and 1 and instrument 4
+// free for the tests after it.
+static void test_overflow_fault(int entries, bool against_model) {
+  char name[80];
+  std::snprintf(name, sizeof name, "uncorrectable overflow read, %d entries", entries);
+  begin(name);
+  if (R(waiting_count) != 0) fail("case set-up: %d operations waiting", (int)R(waiting_count));
+  std::set<int> taken{4};
+  const int held = empty_instrument(taken);
+  taken.insert(held);
+  const int other = empty_instrument(taken);
+  const int price = model_floor[held] + 10, other_price = model_floor[other] + 5;
+
+  order(0, 5, other, 0, other_price, 1);
+  const int idle_ack = ack_cycles(0, client_ref_counter - 1);
+  if (idle_ack < 0) fail("case set-up: no acknowledgement on the idle lane");
+  order(1, 21, other, 1, other_price + 10, 2);
+  const uint32_t port1_resting = client_ref_counter - 1;
+  settle();
+
+  hold_for_overflow(held, price);
+  order(2, 34, held, 0, price, 2);
+  run(20);
+  for (int i = 1; i < wait_depth + entries - 1; i++) order(2 + i % 2, 16 * (2 + i % 2) + 3, held, 0, price, 2);
+  drain_ports();
+  for (int i = 0; i < 2000 && (overflow_held.size() != R(spill_count) || !overflow_expected.empty()); i++) tick();
+  const int spilled = R(spill_count);
+  if (spilled != entries) fail("case set-up: the overflow holds %d entries, expected %d", spilled, entries);
+
+  overflow_read_bad = true;
+  release_hold();
+  for (int i = 0; i < 100000 && !overflow_fault_cycle; i++) tick();
+  if (!overflow_fault_cycle) {
+    fail("case set-up: the overflow read nothing");
+    overflow_read_bad = false;
+  }
+  for (int i = 0; i < 100000 && R(waiting_count) != 0; i++) tick();
+  run(200);
+  stopped_count = R(spill_count);
+  if (!R(spill_fault)) fail("overflow fault not set after its uncorrectable read");
+
+  // operations that must wait are sent back, and hold their ports
+  const uint64_t back_before = sent_back;
+  cancel(2, 35, held, 0);
+  const uint32_t sent_cancel = client_ref_counter - 1;
+  order(3, 51, held, 0, price, 1);
+  const uint32_t sent_buy = client_ref_counter - 1;
+  run(2000);
+  std::set<int> ports_back;
+  for (auto& b : sent_back_log)
+    if (b.first > overflow_fault_cycle) ports_back.insert(b.second);
+  if (sent_back == back_before || ports_back != std::set<int>{2, 3})
+    fail("after the fault %llu arrivals sent back, from %zu ports, expected ports 2 and 3",
+         (unsigned long long)(sent_back - back_before), ports_back.size());
+  for (uint32_t ref : {sent_cancel, sent_buy})
+    if (admission_by_ref(ref) || any_record_of(ref)) fail("operation %u admitted or answered after the fault", ref);
+  stopped_ports = {2, 3};
+
+  // ports with nothing waiting go on
+  order(0, 5, other, 0, other_price, 3);
+  const int stopped_ack = ack_cycles(0, client_ref_counter - 1);
+  if (stopped_ack < 0 || stopped_ack > idle_ack + 3)
+    fail("resting order acknowledged %d cycles after its handshake behind the stopped overflow, %d on the idle lane",
+         stopped_ack, idle_ack);
+  cancel(1, 21, other, id_of(port1_resting));
+  settle();
+  if (!find_record(0x84, 21, id_of(port1_resting))) fail("cancel of port 1 with nothing waiting not applied");
+  if ((int)R(spill_count) != stopped_count) fail("overflow count moved from %d to %d", stopped_count, (int)R(spill_count));
+  std::printf("  fault at cycle %llu, %d of %d entries kept, %zu nodes held, %llu cycles with an arrival sent back "
+              "in 2000, resting order acknowledged %d cycles after its handshake (%d idle)\n",
+              (unsigned long long)overflow_fault_cycle, stopped_count, spilled, stopped_nodes.size(),
+              (unsigned long long)(sent_back - back_before), stopped_ack, idle_ack);
+  clear_instrument(other);
+  if (!against_model) compare_records();
+  end_test(against_model);
+}
+
+// Each fault case stops the overflow until a core reset, so the case with entries beyond the four reads in
+// flight runs in a copy of the process, and the case in which every entry is in flight runs here.
+static void overflow_fault_cases(bool against_model) {
+  std::fflush(stdout);
+  const int failures_before = failures;
+  const pid_t child = fork();
+  if (child == 0) {
+    test_overflow_fault(13, against_model);
+    std::fflush(stdout);
+    _exit(failures != failures_before ? 1 : 0);
+  }
+  int status = 0;
+  if (child < 0 || waitpid(child, &status, 0) != child || !WIFEXITED(status) || WEXITSTATUS(status) != 0)
+    fail("uncorrectable overflow read with entries beyond the reads in flight failed or did not run");
+  test_overflow_fault(4, against_model);
+}
+
+static void overflow_tests() {
+  test_overflow_handover(false);
+  test_overflow_handover(true);
+  test_overflow_refill(13);
+  test_overflow_refill(51);
+  test_overflow_sustained();
+  test_overflow_stalled_writes(1000);
+}
+
 static void print_waiting_figures() {
   std::printf("%d parked barrier markers, %llu arrivals through the overflow, %zu overflow entries at most, %llu "
               "arrivals sent back\n", parked_barriers, (unsigned long long)overflow_arrivals, overflow_peak,
@@ -3697,6 +4173,8 @@ static void print_waiting_figures() {
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
+  // an assertion of the RTL counts as a failure of the test in progress, and the run goes on to its summary
+  Verilated::threadContextp()->fatalOnError(false);
   top = new Vmce_lane;
   top->rst_n = 1;
   top->clk = 0;
@@ -3732,6 +4210,12 @@ int main(int argc, char** argv) {
     for (int k = 0; k < seeds && !failures; k++) test_random_kill(100 + k, 3 + k % 3, false);
     return failures ? 1 : 0;
   }
+  if (getenv("LANE_OVERFLOW_FAULT")) {
+    test_overflow_fault(atoi(getenv("LANE_OVERFLOW_FAULT")), true);
+    print_waiting_figures();
+    std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
+    return failures ? 1 : 0;
+  }
   if (getenv("LANE_WAITING")) {
     test_queue_full();
     test_parked_barrier(true);
@@ -3744,6 +4228,8 @@ int main(int argc, char** argv) {
     test_waiting_rate(false, 0);
     test_waiting_rate(false, 1000);
     test_waiting_rate(true, 0);
+    overflow_tests();
+    overflow_fault_cases(true);
     print_waiting_figures();
     std::printf("%s: %d failure(s)\n", failures ? "LANE TESTS FAILED" : "LANE TESTS PASSED", failures);
     return failures ? 1 : 0;
@@ -3794,11 +4280,14 @@ int main(int argc, char** argv) {
   test_waiting_rate(false, 0);
   test_waiting_rate(false, 1000);
   test_waiting_rate(true, 0);
+  overflow_tests();
   if (opposite_checks == 0) fail("no order was checked against the opposite side's word");
   test_kill(3);
   test_kill(4);
   test_two_barriers();
   test_adjustment_ahead();
+  // the kill cases leave nodes that the model does not hold, so the book is not compared
+  overflow_fault_cases(false);
   test_uncorrectable();
 
   print_waiting_figures();
