@@ -176,10 +176,13 @@ plant_in A "overflow gave back an entry every" overflow_one_read mce_lane_spill.
   "assign read_start = write_left == 2'd0 && !read_second && !push && count > 21'(in_flight) && heads_any" \
   "assign read_start = write_left == 2'd0 && !read_second && !push && in_flight == '0 && count > 21'(in_flight) && heads_any"
 plant_in A "waiting queue pushed twice in one cycle" overflow_handover_unguarded mce_lane_spill.sv \
-  "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid;" \
-  "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0;"
+  "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid || fault;" \
+  "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || fault;"
 plant_in A "cycles after its uncorrectable read" overflow_fault_gives_back mce_lane_spill.sv \
   "else out_valid <= !rsp_uncorrectable && !fault;" "else out_valid <= !rsp_uncorrectable;"
+plant_in A "admitted or answered after the fault" overflow_fault_not_busy mce_lane_spill.sv \
+  "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid || fault;" \
+  "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid;"
 
 # hints
 plant hint_takes_slot mce_lane_nodes.sv "            if (hint_drop || (lookup_act && lookup_hint)) begin" "            if (hint_drop) begin"
