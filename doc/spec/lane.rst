@@ -531,11 +531,16 @@ room. Four entries are in flight at most, and an entry's node is freed once
 both its words are back. Responses come back in request order, and a 32-entry FIFO of one flag per
 request in flight tells the lane which are the overflow's.
 
-With four entries a round trip, the overflow refills the queue at 20 M
+With four entries a round trip, the overflow refills the queue at about 20 M
 entries a second at the 18-cycle round trip of an idle controller and at 7 M
 a second at a loaded round trip of 51 cycles, above the 5.95 M messages a
 second of four ports at line rate, so it empties whenever the queue drains.
-These rates are derived from the request count, not measured. While any
+The lane unit testbench, with every request granted at a fixed latency, gives
+back an entry every 12.44 cycles at 51 (7.23 M a second) and every 3.83 cycles
+at 13, where the queue's own pass rate sets the figure. With cancels of four
+ports arriving every 15 cycles behind the overflow, each arrival's two writes
+go ahead of the reads and an entry comes back every 14.6 cycles, so the
+overflow still shrinks, slowly. While any
 operation waits in the queue or its overflow, the lane issues no walker cancel
 and starts no band move (Issue priority), so a hold that lasts keeps the
 lane's walks waiting too.

@@ -74,18 +74,18 @@ RTL is that of c106e45.
 
 | Item | State | Figure | Record |
 |---|---|---|---|
-| Specification, interface, review table, test plan | written; the walk cancel block (review rows R33, R34) is specified and built; the node engine replacement (rows R24 to R32) is specified, not built | | doc/ |
+| Specification, interface, review table, test plan | written; the walk cancel block (review rows R33, R34) and the waiting queue's overflow (rows R39 to R45) are specified and built; the node engine replacement (rows R24 to R32) is specified, not built | | doc/ |
 | Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings in 912 and 950 s, and all 21 of its planted bugs caught in that mode (bug 18 not within five minutes) | runs/models.rst |
-| Reference model tests | pass | 42 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
+| Reference model tests | pass | 41 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
-| Top-level cases, variant A | 51 pass, 1 known miss (`walk_blocks_frame`), at 47c9eb0 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns, `four_ports_long` 822 ns for 1,200 orders a port, `walker_meets` resting 1,075 ns (at 1733570); `hold_queue_overflow` 889 ns with 538 rejects 18, `hold_barrier_behind` 912 ns (47c9eb0) | `make tb-A` |
-| Top-level cases, variant B | 54 pass, 2 known misses (`r22_sweep_b`, `walk_blocks_frame`), at 47c9eb0 | the same figures as variant A for those cases, except 90 rejects 18 in `hold_queue_overflow` | `make tb-B` |
+| Top-level cases, variant A | 53 pass, 3 known misses (`walk_blocks_frame`, `engine_fanin_one_lane`, `engine_half_crossing_one_lane`), at 1c7896b | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns, `four_ports_long` 822 ns for 1,200 orders a port, `walker_meets` resting 1,075 ns (at 1733570); no reject 18 in `hold_queue_overflow` (989 ns), `hold_busy_instrument` (1,130 ns) and `hold_random_instrument` (1,266 ns); **`engine_fanin_one_lane` resting sells after up to 15,726 ns, `engine_half_crossing_one_lane` 42,054 ns** | `make tb-A`, runs/2026-12-23-waiting-queue-overflow.rst |
+| Top-level cases, variant B | 56 pass, 4 known misses (also `r22_sweep_b`), at 573e699 | the same figures as variant A for those cases, `hold_busy_instrument_b` 1,126 ns; **`engine_half_crossing_one_lane` 253,789 ns** | `make tb-B`, runs/2026-12-23-engine-crossing-one-lane.rst |
 | Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI, and so do the walk cancel block cases except `walk_blocks_frame`, a known miss failing only its listed check; a kill no longer holds the other sessions of its port (`kill_other_session` 730 ns) | at 1733570: `walker_meets` resting acknowledgement 1,075 ns; `walk_blocks_frame` 0 frames ended before a block (at least 1 expected) | doc/spec/walker.rst, runs/2026-12-22-waiting-queue-and-barriers.rst |
 | Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals built apart and left out, as they do not fit | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders); group totals 7,167 logic cells | doc/spec/lane.rst, runs/2026-12-21-group-totals-attempt.rst |
-| Node engine rate | measured in the lane unit testbench at f75aa6c | walker cancel 24.1 cycles (one unresolved at a time), insert 14.3, client cancel 37.9 | doc/spec/lane.rst, Engine rate |
+| Node engine rate | measured in the lane unit testbench; **crossing orders held in one lane outrun it** | at 573e699: insert 14.2 cycles, client cancel 40.8, walker cancel 24.4 (one unresolved at a time), a one-lot buy against three-lot sells 48.8 (chase step and retire), against one-lot sells 72.5, an immediate-or-cancel retire 12.5, against 15.1 cycles an order from four ports at line rate | doc/spec/lane.rst, Engine rate, runs/2026-12-23-engine-crossing-one-lane.rst |
 | Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
-| Variant A fits the device | yes | 77,795 of 83,640 TRELLIS_COMB (93.0%), 203 of 208 DP16KD (d7e5462, RTL of 47c9eb0, in CI); 76,659 (91.7%) at 1733570; 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A`, runs/2026-12-22-fit-b.rst |
-| Variant B fits the device | yes, with 1,167 cells to spare | 82,473 of 83,640 TRELLIS_COMB (98.6%), 203 of 208 DP16KD (d7e5462, RTL of 47c9eb0, in CI), after the barrier list and reject 18 (runs/2026-12-22-waiting-queue-full.rst); 80,966 (96.8%) at 1733570, after small adders built from LUTs and a second LUT mapping round (100.7% at 92f6a88); 81,885 at ec1af17, the netlist that was placed | `make fit-B`, runs/2026-12-22-fit-b.rst |
+| Variant A fits the device | yes, with 995 cells to spare | 82,645 of 83,640 TRELLIS_COMB (98.8%), 203 of 208 DP16KD (573e699, after the waiting queue's overflow); 77,795 (93.0%) at d7e5462; 73,011 (87.3%) at ec1af17, the netlist that was placed | `make fit-A`, runs/2026-12-23-waiting-queue-overflow.rst |
+| Variant B fits the device | **no**, a known miss of `fit-B` | 86,345 of 83,640 TRELLIS_COMB (103.2%, 573e699) since the waiting queue's overflow; 82,473 (98.6%) at d7e5462; 81,885 at ec1af17, the netlist that was placed | `make fit-B`, runs/2026-12-23-waiting-queue-overflow.rst |
 | Variant A placed and routed | **placed, not routed** (seeds 1 to 4 at 726c9a3, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
 | Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped; at 1733570 strict legalisation stalled (seed 1, stopped after 62 minutes, runs/2026-12-22-full-b-legalisation.rst) | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
@@ -105,8 +105,12 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    (doc/spec/lane.rst, Area). Seeds 2 to 4 were not run. On the netlist of
    1733570 (96.8%) strict legalisation made no progress for 62 minutes with
    seed 1 and was stopped (runs/2026-12-22-full-b-legalisation.rst). The
-   lane's barrier list and reject 18 raised it to 98.6% (d7e5462), and no
-   placement was tried on that netlist.
+   lane's barrier list raised it to 98.6% (d7e5462), and the waiting queue's
+   overflow to 103.2% (573e699), so variant B no longer packs into the device
+   at all: `fit-B` is a known miss of TRELLIS_COMB alone. The overflow costs
+   about 1,000 logic cells a lane (its unit, the multiplexers that share the
+   lane's SRAM port, free port and queue input, and 21-bit waiting counts),
+   and no saving of that size in variant B's other units was found.
 2. Neither variant routes, and no core clock is near its target. Variant A
    at 87.3% of its logic cells stalled in strict legalisation with the MAC
    boxes; without them (726c9a3) it legalised on four seeds, and router2
@@ -174,13 +178,24 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     a fill that empties it reads the bad word and stops the lane until a core
     reset (review row R25). The mark that prevents this belongs to the
     replacement engine.
-11. One aggressor whose fills wait for a slow port's report queue stops the
-    lane's admission for every port once the work queue holds 506 items
-    (review row R26, 26 before the queue took 512). Four ports at line rate
-    into one lane, on one level or spread over its levels, are acknowledged
-    within 822 ns for 1,200 orders each (`four_ports_long`); a saturated lane
-    made its ports drop frames at their receive buffers before the engine
-    posted its tail updates, and no longer load has been run since.
+11. The node engine applies one item at a time, and four ports at line rate
+    into one lane outrun it once a large share of their orders cross: a
+    one-lot buy that fills a resting order costs a chase step and a retire,
+    48.8 cycles in the lane unit testbench against the 15.1 cycles an order
+    that four ports leave, and a client cancel 40.8. The work queue then
+    fills, the commit waits for the engine, and every port's
+    acknowledgements wait with it. `engine_fanin_one_lane` (the fan-in load
+    of Order ports, Fan-in, with its instruments in one lane) acknowledges
+    resting sells after up to 15,726 ns in both variants, and
+    `engine_half_crossing_one_lane` resting orders after up to 42,054 ns in
+    variant A and 253,789 ns in variant B. Both are known misses of their
+    latency checks (runs/2026-12-23-engine-crossing-one-lane.rst). The same
+    loads spread over the four lanes pass, and loads whose orders rest pass
+    in one lane (`four_ports_long`, 822 ns for 1,200 orders a port). A fix
+    needs several items in flight in the engine, which was not started. For
+    the same reason one aggressor whose fills wait for a slow port's report
+    queue stops the lane's admission for every port once the work queue holds
+    506 items (review row R26).
 12. A second walker cancel of a node already on the journal puts it on the
     journal again and adjusts the level total again. The walker never sends
     one, and the specification does not make it a fault.
@@ -205,19 +220,19 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     (`model/ref/mutants.sh`) run by hand, not in CI, and `make tb-planted`
     does not catch its two SRAM capture faults (`sram_capture_early`,
     `sram_capture_late`).
-19. The lane's waiting queue holds 512 operations in variant B and 64 in
-    variant A, whose block RAMs are all in use. With it full, the lane
-    rejects with reason 18 (lane busy) a new order that crosses an
-    instrument while a cancel holds it, a later new order of a port that has
-    an entry waiting on the same instrument, and a later cancel of such a
-    port. Such an order could have rested, so in that case the acknowledgement
-    target for resting orders is not met: the order is answered within the
-    1.5 us, but by a reject. Filling the queue takes that many operations
-    on held or waiting instruments of one lane during one hold (86 us of four
-    ports at line rate in variant B, 11 us in variant A), and a hold lasts as
-    long as the node engine's backlog ahead of its cancel. While the queue or
-    the barrier list holds an operation, the lane's walker cancels and band
-    moves wait.
+19. The lane's waiting queue continues in SRAM nodes once it is full, so no
+    operation is refused for room, but while the queue or its overflow holds
+    an operation the lane's walker cancels and band moves wait, so a hold
+    that lasts keeps the lane's walks waiting. A cancel whose instrument field
+    names another instrument than its order's can still read the node of an
+    order waiting in the queue before the node is written, and is rejected
+    with reason 8 (an uncorrectable word counted if the node was never
+    written). An uncorrectable word read from the overflow stops it until a
+    core reset, and the lane's operations that must wait are then sent back
+    to their ports. An arrival sent back while the overflow's previous writes
+    wait for the controller holds its port (1,003 cycles when nothing was
+    granted for 1,000, lane unit testbench). The overflow's refill rate at the
+    pins is derived, not measured (runs/2026-12-23-waiting-queue-overflow.rst).
 20. The lane pipeline model opens one posted tail update and posts only the
     chain tail, and it has neither the waiting queue nor barrier markers and the barrier list, so the engine's three open updates, its posted queue tail,
     the waiting queue and the barrier targets are checked by simulation only.
@@ -235,3 +250,6 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     fourth by 819 cycles (about 9 us). A resting order of such a port could
     miss the 1.5 us acknowledgement target in the same way; no case measures
     it at the pins.
+23. Variant A packs at 98.8% of its logic cells (573e699) since the waiting
+    queue's overflow, up from 93.0%, which leaves 995 cells for any later
+    change and makes placement harder still (known issue 2).
