@@ -11,7 +11,7 @@ now load one lane this way, and the lane unit testbench measures what a
 crossing order costs the engine. The engine was not changed, so both cases
 are known misses of their latency checks.
 
-.. list-table:: Lane unit testbench, ``LANE_RATES=1``, both variants alike
+.. list-table:: Lane unit testbench, ``LANE_RATES=1`` at b1257e2, both variants alike
    :header-rows: 1
 
    * - Stream

@@ -83,8 +83,12 @@ reason 18.
 The cost is the overflow itself, the multiplexers that share the lane's SRAM
 port, free port and queue input with it, and counts of 21 bits instead of 7 to
 10. ``make fit-A`` and ``make fit-B`` give the figures in the README, and
-variant B no longer packs into the device. Not run: place and route, lane
-timing out of context, the gate-level smoke on the new netlist, and the lane
-pipeline model, which has neither the waiting queue nor its overflow. The
-refill rates of four strands are derived from the request count, not
-measured at the pins.
+variant B no longer packs into the device: in CI at 3b84004 variant A packs
+82,709 TRELLIS_COMB (98.9%) and variant B 86,507 (103.4%), against 77,795 and
+82,473 before. The gate-level smoke (``flow/release.py --only gate`` on
+variant A's netlist of the same RTL) passes without the ``trace_admit_busy``
+hook. The lane unit testbench measures the refill of four strands at 12.44
+cycles an entry at a fixed SRAM latency of 51 cycles, and the first version's
+single reads, planted back as ``overflow_one_read``, at 53. Not run: place and
+route, lane timing out of context, the lane pipeline model, which has neither
+the waiting queue nor its overflow, and any refill rate at the pins.

@@ -1103,8 +1103,8 @@ absorbed until then by the work queue of 512 items. The case
 
 Orders that cross cost the engine more. A take queues a chase item and the
 order's end a retire or an insert, and the engine applies them one at a time.
-The lane unit testbench (``LANE_RATES=1``, the same in both variants, RTL of
-this release) measures, from the first request to the lane falling quiet:
+The lane unit testbench (``LANE_RATES=1``, the same in both variants, at
+b1257e2) measures, from the first request to the lane falling quiet:
 
 .. list-table:: Cycles per crossing order, as built
    :header-rows: 1
