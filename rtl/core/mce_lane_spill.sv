@@ -120,8 +120,9 @@ module mce_lane_spill #(
   assign tails_in   = push ? fresh : {node_in, tag_in};
   assign tails_pop  = push || (release_push && !fresh_valid);
 
-  // a read starts only with no write left, so it follows every write of its node into the port
-  assign read_start = write_left == 2'd0 && !read_second && !push && count > 21'(in_flight) && heads_any
+  // A read starts only with no write left, so it follows every write of its node into the port. An arrival
+  // in the same cycle goes to another node, and the read leaves stage 2's decision off the request.
+  assign read_start = write_left == 2'd0 && !read_second && count > 21'(in_flight) && heads_any
                       && room && frees_count + LW'(in_flight) < LW'(LD) && !fault;
   assign heads_push = (node_take && tails_count != LW'(STRANDS))
                       || (rsp_valid && !answer_second && !rsp_uncorrectable && !fault);

@@ -173,8 +173,8 @@ plant_in A "still held by the waiting queue's overflow" overflow_nodes_kept mce_
   "assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);" \
   "assign release_push = 1'b0;"
 plant_in A "overflow gave back an entry every" overflow_one_read mce_lane_spill.sv \
-  "assign read_start = write_left == 2'd0 && !read_second && !push && count > 21'(in_flight) && heads_any" \
-  "assign read_start = write_left == 2'd0 && !read_second && !push && in_flight == '0 && count > 21'(in_flight) && heads_any"
+  "assign read_start = write_left == 2'd0 && !read_second && count > 21'(in_flight) && heads_any" \
+  "assign read_start = write_left == 2'd0 && !read_second && in_flight == '0 && count > 21'(in_flight) && heads_any"
 plant_in A "waiting queue pushed twice in one cycle" overflow_handover_unguarded mce_lane_spill.sv \
   "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid || fault;" \
   "assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || fault;"
