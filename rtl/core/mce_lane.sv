@@ -368,6 +368,7 @@ module mce_lane #(
   logic [$bits(waiting_t)-1:0] waiting_bits;
   logic [WAIT_W-1:0] waiting_count;
   logic [3:0][QW-1:0] port_waiting;
+  logic [3:0]        port_nonzero;
   logic [QW-1:0] wait_mem [NINST];
   logic [2:0]  waiting_stage;
   logic        waiting_busy;
@@ -404,17 +405,35 @@ module mce_lane #(
   } parked_t;
 
   logic                park_push, park_pop, park_valid, park_room, park_due;
-  parked_t             park_in, park_head;
+  logic                list_valid, head_valid, head_take;
+  parked_t             park_in, park_head, list_head;
   op_t                 park_op;
 
   mce_fifo #(.WIDTH($bits(parked_t)), .DEPTH(64)) u_barriers (
     .clk, .rst_n,
     .in_valid (park_push), .in_ready (park_room), .in_data (park_in),
-    .out_valid (park_valid), .out_ready (park_pop), .out_data (park_head),
+    .out_valid (list_valid), .out_ready (head_take), .out_data (list_head),
     .count ()
   );
 
-  assign park_due = park_valid && park_head.due == waiting_pops;
+  // The head marker is held in a register, so that its due count is compared from a flip-flop rather than
+  // through the list's distributed RAM on the way to issue. A marker parked into an empty list reaches it
+  // a cycle later.
+  assign head_take  = list_valid && (!head_valid || park_pop);
+  assign park_valid = head_valid || list_valid;
+  assign park_due   = head_valid && park_head.due == waiting_pops;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      park_head  <= '0;
+    end else if (head_take) begin
+      head_valid <= 1'b1;
+      park_head  <= list_head;
+    end else if (park_pop) begin
+      head_valid <= 1'b0;
+    end
+  end
 
 `ifndef SYNTHESIS
   always @(posedge clk) if (park_push && !park_room) $error("barrier list overflow");
@@ -1568,7 +1587,7 @@ module mce_lane #(
   assign req_ready = init_busy ? 4'd0 : ~in_valid;
   assign wc_ready  = !init_busy && !wc_held_valid;
   assign waiting_pop     = waiting_take;
-  assign s2_port_waiting = port_waiting[s2.port] != '0;
+  assign s2_port_waiting = port_nonzero[s2.port];
   assign waiting_in = {s2.kind == K_NEW ? LOP_NEW : LOP_CANCEL,
                        s2.session, s2.instr, s2.side, s2.ioc,
                        s2.kind == K_NEW ? {s2.price, s2.qty} : s2_ref,
@@ -1630,6 +1649,7 @@ module mce_lane #(
       agg_floor <= '0;
       agg_floor_up <= '0;
       port_waiting   <= '0;
+      port_nonzero   <= '0;
       waiting_pushes <= '0;
       waiting_pops   <= '0;
       wc_count  <= '0;
@@ -1727,9 +1747,12 @@ module mce_lane #(
       if (start_agg) agg_phase <= A_SETUP;
 
       // waiting orders
+      // each port's count and whether it is non-zero, which stage 2 reads from a flip-flop
       for (int p = 0; p < 4; p++) begin
         port_waiting[p] <= port_waiting[p] + {{(QW-1){waiting_pop && s2.port == 2'(p)}},
                                               (queue_push || waiting_pop) && s2.port == 2'(p)};
+        if (queue_push && s2.port == 2'(p)) port_nonzero[p] <= 1'b1;
+        if (waiting_pop && s2.port == 2'(p)) port_nonzero[p] <= port_waiting[p] != QW'(1);
       end
       if (queue_push) waiting_pushes <= waiting_pushes + 1'b1;
       if (waiting_pop)  waiting_pops   <= waiting_pops + 1'b1;
