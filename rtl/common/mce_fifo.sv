@@ -15,7 +15,7 @@ module mce_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] mem [DEPTH];
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
   logic [AW:0] wr_ptr, rd_ptr;
 
   assign count     = wr_ptr - rd_ptr;
