@@ -1234,8 +1234,10 @@ module mce_lane #(
       hold_cur     <= hold_next;
       s2_wait_busy <= own_next_busy;
       s2_instr_waiting <= wait_next_busy;
-      // an arrival and a departure never meet in one stage 2, so one adder takes either
-      wait_cur     <= wait_read + {{(QW-1){s2.instr == s1.instr && wait_dec}}, s2.instr == s1.instr && (wait_inc || wait_dec)};
+      // Only a waiting operation departs and only another one arrives, so the step's sign is known from
+      // s2.waiting and one adder runs beside the decision, which only selects.
+      wait_cur     <= (s2.instr == s1.instr && (wait_inc || wait_dec)) ? wait_read + {{(QW-1){s2.waiting}}, 1'b1}
+                                                                       : wait_read;
     end
   end
 
@@ -1616,7 +1618,7 @@ module mce_lane #(
     end else begin
       if (hold_inc) hold_mem[s2.instr[IB-1:0]] <= hold_cur + 1'b1;
       if (hold_dec) hold_mem[s2.instr[IB-1:0]] <= hold_cur - 1'b1;
-      if (wait_inc || wait_dec) wait_mem[s2.instr[IB-1:0]] <= wait_cur + {{(QW-1){wait_dec}}, 1'b1};
+      if (wait_inc || wait_dec) wait_mem[s2.instr[IB-1:0]] <= wait_cur + {{(QW-1){s2.waiting}}, 1'b1};
       if (floor_write) floor_mem[band_instr_q] <= band_floor_q;
     end
   end
@@ -1749,8 +1751,8 @@ module mce_lane #(
       // waiting orders
       // each port's count and whether it is non-zero, which stage 2 reads from a flip-flop
       for (int p = 0; p < 4; p++) begin
-        port_waiting[p] <= port_waiting[p] + {{(QW-1){waiting_pop && s2.port == 2'(p)}},
-                                              (queue_push || waiting_pop) && s2.port == 2'(p)};
+        if ((queue_push || waiting_pop) && s2.port == 2'(p))
+          port_waiting[p] <= port_waiting[p] + {{(QW-1){s2.waiting}}, 1'b1};
         if (queue_push && s2.port == 2'(p)) port_nonzero[p] <= 1'b1;
         if (waiting_pop && s2.port == 2'(p)) port_nonzero[p] <= port_waiting[p] != QW'(1);
       end

@@ -81,6 +81,7 @@ module mce_lane_spill #(
   logic              read_second, read_start;
   logic [19:0]       read_node;
   logic              answer_second;
+  logic              push_q;
   logic [CW-1:0]     in_flight;
   logic [HIGH-1:0]   read_high;
 
@@ -151,6 +152,7 @@ module mce_lane_spill #(
       read_second   <= 1'b0;
       read_node     <= '0;
       answer_second <= 1'b0;
+      push_q        <= 1'b0;
       in_flight     <= '0;
       read_high     <= '0;
       count         <= '0;
@@ -192,7 +194,9 @@ module mce_lane_spill #(
       end
 
       in_flight <= in_flight + CW'((req_ready && read_start) ? 1 : 0) - CW'((rsp_valid && answer_second) ? 1 : 0);
-      count     <= count + {{20{reading_pop && !push}}, push ^ reading_pop};
+      // an arrival is counted a cycle late, off stage 2's decision, while its writes keep the overflow busy
+      push_q    <= push;
+      count     <= count + {{20{reading_pop && !push_q}}, push_q ^ reading_pop};
     end
   end
 
