@@ -85,7 +85,36 @@ port, free port and queue input with it, and counts of 21 bits instead of 7 to
 10. ``make fit-A`` and ``make fit-B`` give the figures in the README, and
 variant B no longer packs into the device: in CI at 3b84004 variant A packs
 82,709 TRELLIS_COMB (98.9%) and variant B 86,507 (103.4%), against 77,795 and
-82,473 before. The gate-level smoke (``flow/release.py --only gate`` on
+82,473 before.
+
+Out of context (``tests/unit/lane/timing.sh``, stock synthesis) the lane of
+variant A first reached 72.66 MHz (seed 1) against 92.37 at c01de7f. The
+barrier list's due compare, now 21 bits, followed the list's distributed RAM
+read into issue. The head marker became a register and each port's non-empty
+flag a flip-flop, and then the list went into a block RAM whose output
+register took the head's place (78.22 MHz), so the FIFO memories are now
+marked distributed (94.39 MHz). Variant B then fell to 77.21 MHz on a path
+from stage 2's decision through the waiting counts' one adder into the
+per-instrument RAM, and the adder now takes its sign from ``s2.waiting``.
+
+.. list-table:: Lane out of context, MHz after routing (target 120)
+   :header-rows: 1
+
+   * - RTL
+     - A, seeds 1 / 2 / 3
+     - B, seeds 1 / 2 / 3
+   * - c01de7f
+     - 92.37 / 91.01 / not run
+     - 92.79 / 83.70 / not run
+   * - 3dbb4bd
+     - 77.45 / 84.41 / 85.83
+     - 71.64 / 78.93 / 80.30
+
+The remaining loss is on stage 2's decision, which now also steers the
+arrival into the queue or the overflow and feeds the counts' forwarding into
+stage 1 (variant B, seed 1: crossing test, ``spill_push``, ``queue_push``, the
+counts' enables) and, in variant A seed 1, on the waiting queue's count into
+issue. It was not worked further. The gate-level smoke (``flow/release.py --only gate`` on
 variant A's netlist of the same RTL) passes without the ``trace_admit_busy``
 hook. The lane unit testbench measures the refill of four strands at 12.44
 cycles an entry at a fixed SRAM latency of 51 cycles, and the first version's

@@ -90,7 +90,7 @@ RTL is that of c106e45.
 | Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped; at 1733570 strict legalisation stalled (seed 1, stopped after 62 minutes, runs/2026-12-22-full-b-legalisation.rst) | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
 | Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, before the walkers); not made since | | runs/2026-12-21-full-a-shell.rst |
-| Unit timing out of context | lane and SRAM controller short of the third of margin; MAC and port met | lane A 98.43 and lane B 91.01 MHz (seed 1, dea2210, with the stock synthesis of `tests/unit/lane/timing.sh`), lane B 107.83, 99.23 and 101.34 with the flow's synthesis (seeds 1 to 3, the lane of 92f6a88) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3; port 125.2 MHz (120, seed 1, 05ba737) | runs/2026-12-21-shell-area.rst, tests/unit/*/timing.sh |
+| Unit timing out of context | lane and SRAM controller short of the third of margin; MAC and port met | **lane A 77.45, 84.41 and 85.83 MHz and lane B 71.64, 78.93 and 80.30 (seeds 1 to 3, 3dbb4bd, since the waiting queue's overflow), against 92.37 and 91.01 (A) and 92.79 and 83.70 (B) at c01de7f (seeds 1 and 2)**, all with the stock synthesis of `tests/unit/lane/timing.sh`; lane A 98.43 and lane B 91.01 MHz (seed 1, dea2210), lane B 107.83, 99.23 and 101.34 with the flow's synthesis (seeds 1 to 3, the lane of 92f6a88) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3; port 125.2 MHz (120, seed 1, 05ba737) | runs/2026-12-21-shell-area.rst, tests/unit/*/timing.sh |
 | Line coverage 90% | met | 93.4% of 3,954 RTL lines (variant A, 34 cases) and 95.0% of 4,064 (variant B, 38 cases) at 726c9a3, whose RTL is that of c106e45 | `python3 flow/release.py build/release --only coverage` |
 
 ## Known issues
@@ -122,7 +122,12 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    crossing report and the bitstream exist only for 78bce80 and 428fb56,
    and the release rule (every clock on the committed seed and one other)
    is not met.
-3. Out of context the lane reaches 98.43 MHz in variant A and 91.01 MHz in
+3. Out of context the lane reaches 77.45 to 85.83 MHz in variant A and 71.64
+   to 80.30 MHz in variant B (seeds 1 to 3, 3dbb4bd), against 91.01 to 92.79
+   at c01de7f, before the waiting queue's overflow: its decision in stage 2
+   now also feeds the arrival's push, the counts' forwarding into stage 1 and
+   their enables (runs/2026-12-23-waiting-queue-overflow.rst). Earlier it
+   reached 98.43 MHz in variant A and 91.01 MHz in
    variant B (seed 1, dea2210) with the stock synthesis that
    `tests/unit/lane/timing.sh` still runs, and variant B's lane of 92f6a88
    reaches 99.23 to 107.83 MHz with the flow's synthesis
