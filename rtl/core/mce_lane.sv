@@ -368,7 +368,6 @@ module mce_lane #(
   logic [$bits(waiting_t)-1:0] waiting_bits;
   logic [WAIT_W-1:0] waiting_count;
   logic [3:0][QW-1:0] port_waiting;
-  logic [3:0]        port_nonzero;
   logic [QW-1:0] wait_mem [NINST];
   logic [2:0]  waiting_stage;
   logic        waiting_busy;
@@ -418,9 +417,8 @@ module mce_lane #(
 
   // The head marker is held in a register, so that its due count is compared from a flip-flop rather than
   // through the list's distributed RAM on the way to issue. A marker parked into an empty list reaches it
-  // a cycle later.
+  // a cycle later. Whether any marker is parked is a flip-flop too, because stage 2 decides on it.
   assign head_take  = list_valid && (!head_valid || park_pop);
-  assign park_valid = head_valid || list_valid;
   assign park_due   = head_valid && park_head.due == waiting_pops;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -433,6 +431,11 @@ module mce_lane #(
     end else if (park_pop) begin
       head_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) park_valid <= 1'b0;
+    else        park_valid <= park_push || list_valid || (head_valid && !park_pop);
   end
 
 `ifndef SYNTHESIS
@@ -452,21 +455,12 @@ module mce_lane #(
   end
 `endif
 
-  if (WAIT_BLOCK) begin : g_waiting_block
-    mce_lane_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
-      .clk, .rst_n,
-      .in_valid (onchip_push), .in_ready (), .in_data (onchip_in),
-      .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
-      .count (waiting_count)
-    );
-  end else begin : g_waiting_lut
-    mce_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH)) u_waiting (
-      .clk, .rst_n,
-      .in_valid (onchip_push), .in_ready (), .in_data (onchip_in),
-      .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
-      .count (waiting_count)
-    );
-  end
+  mce_lane_fifo #(.WIDTH($bits(waiting_t)), .DEPTH(WAIT_DEPTH), .BLOCK(WAIT_BLOCK)) u_waiting (
+    .clk, .rst_n,
+    .in_valid (onchip_push), .in_ready (), .in_data (onchip_in),
+    .out_valid (waiting_valid), .out_ready (waiting_pop), .out_data (waiting_bits),
+    .count (waiting_count)
+  );
 
   // A waiting new order issues once its instrument's hold count reads zero, and stage 2 checks again. Any
   // other waiting operation issues at once. Room is judged a cycle early, for at most one push a cycle.
@@ -1166,9 +1160,18 @@ module mce_lane #(
   logic           s2_hold_busy;
   logic [HOLD_W-1:0] hold_next, hold_read;
   logic           hold_next_busy;
-  logic           s2_instr_waiting;
-  logic           wait_inc, wait_dec, wait_next_busy, port_next_waiting, own_next_busy, s2_wait_busy;
-  logic [QW-1:0] wait_read, wait_cur;
+  logic           s2_instr_waiting, s2_wait_busy;
+  logic [QW-1:0]  wait_read, port_read, wait_base, port_base;
+  logic           wait_ahead, port_ahead, wait_ahead_q, port_ahead_q, pop_ahead_q;
+  logic           wait_zero, wait_one, port_zero, port_one;
+  logic           s2_wait_zero, s2_wait_one, s2_port_zero, s2_port_one;
+  logic           same_instr, same_port, s2_rest_ready;
+  logic [2:0]     wait_step, port_step;
+  // the waiting queue's arrivals and departures, applied to the counts a cycle after the decision
+  logic           s3_push, s3_pop;
+  logic [IB-1:0]  s3_instr;
+  logic [1:0]     s3_port;
+  logic [QW-1:0]  s3_wait, s3_port_count;
   logic           live2, sub_adj, sub_take;
   logic [L/16-1:0] cross_rest;
   logic           cross_bit_q, cross_ahead, own_bit, own_ahead;
@@ -1185,17 +1188,20 @@ module mce_lane #(
     hold_next_busy = hold_read != '0;
     if (s2.instr == s1.instr && hold_inc) hold_next_busy = 1'b1;
     if (s2.instr == s1.instr && hold_dec) hold_next_busy = hold_read != HOLD_W'(1);
-    // waiting new orders and cancels of the instrument, counted the same way
-    wait_read      = wait_mem[s1.instr[IB-1:0]];
-    wait_next_busy = wait_read != '0;
-    if (s2.instr == s1.instr && wait_inc) wait_next_busy = 1'b1;
-    if (s2.instr == s1.instr && wait_dec) wait_next_busy = wait_read != QW'(1);
-    // the port's own entries, with the push or departure in stage 2, so that only a port with an entry
-    // waiting on an instrument that has one keeps its later orders there in line
-    port_next_waiting = port_waiting[s1.port] != '0;
-    if (s2.port == s1.port && waiting_pop) port_next_waiting = port_waiting[s1.port] != QW'(1);
-    if (s2.port == s1.port && queue_push) port_next_waiting = 1'b1;
-    own_next_busy = wait_next_busy && port_next_waiting;
+  end
+
+  // Waiting entries per instrument and per port. The counts are written a cycle after the decision, from
+  // registers, so stage 1 applies the step of the op a stage ahead of stage 2 and stage 2 that of the op
+  // just ahead of it. Each count is tested against 0 and 1 here, and stage 2 only selects.
+  always_comb begin
+    wait_read  = wait_mem[s1.instr[IB-1:0]];
+    wait_ahead = (s3_push || s3_pop) && s3_instr == s1.instr[IB-1:0];
+    wait_zero  = wait_ahead ? s3_pop && wait_read == QW'(1) : wait_read == '0;
+    wait_one   = wait_ahead ? wait_read == (s3_pop ? QW'(2) : '0) : wait_read == QW'(1);
+    port_read  = port_waiting[s1.port];
+    port_ahead = (s3_push || s3_pop) && s3_port == s1.port;
+    port_zero  = port_ahead ? s3_pop && port_read == QW'(1) : port_read == '0;
+    port_one   = port_ahead ? port_read == (s3_pop ? QW'(2) : '0) : port_read == QW'(1);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1212,9 +1218,17 @@ module mce_lane #(
       s2_final_rest <= 1'b0;
       s2_hold_busy <= 1'b0;
       hold_cur     <= '0;
-      s2_wait_busy <= 1'b0;
-      s2_instr_waiting <= 1'b0;
-      wait_cur     <= '0;
+      wait_base    <= '0;
+      port_base    <= '0;
+      wait_ahead_q <= 1'b0;
+      port_ahead_q <= 1'b0;
+      pop_ahead_q  <= 1'b0;
+      s2_wait_zero <= 1'b0;
+      s2_wait_one  <= 1'b0;
+      s2_port_zero <= 1'b0;
+      s2_port_one  <= 1'b0;
+      same_instr   <= 1'b0;
+      same_port    <= 1'b0;
     end else begin
       s2_index_hot <= '0;
       s2_index_hot[index_of(s1.level)] <= 1'b1;
@@ -1228,17 +1242,41 @@ module mce_lane #(
       s2_is_adj    <= s1.kind == K_ADJ;
       s2_is_final  <= s1.kind == K_FINAL;
       s2_adj_qty   <= s1.qty != 16'd0;
-      s2_new_rest  <= s1.kind == K_NEW && !s1.waiting && s1_enable && s1_in_band && !s1.ioc && !own_next_busy;
+      s2_new_rest  <= s1.kind == K_NEW && !s1.waiting && s1_enable && s1_in_band && !s1.ioc;
       s2_final_rest <= s1.kind == K_FINAL && !s1.ioc;
       s2_hold_busy <= hold_next_busy;
       hold_cur     <= hold_next;
-      s2_wait_busy <= own_next_busy;
-      s2_instr_waiting <= wait_next_busy;
-      // Only a waiting operation departs and only another one arrives, so the step's sign is known from
-      // s2.waiting and one adder runs beside the decision, which only selects.
-      wait_cur     <= (s2.instr == s1.instr && (wait_inc || wait_dec)) ? wait_read + {{(QW-1){s2.waiting}}, 1'b1}
-                                                                       : wait_read;
+      wait_base    <= wait_read;
+      port_base    <= port_read;
+      wait_ahead_q <= wait_ahead;
+      port_ahead_q <= port_ahead;
+      pop_ahead_q  <= s3_pop;
+      s2_wait_zero <= wait_zero;
+      s2_wait_one  <= wait_one;
+      s2_port_zero <= port_zero;
+      s2_port_one  <= port_one;
+      same_instr   <= s2.instr[IB-1:0] == s1.instr[IB-1:0];
+      same_port    <= s2.port == s1.port;
     end
+  end
+
+  // The op just ahead has left stage 2, and its arrival or departure is taken from the stage 3 registers.
+  // Only a waiting op departs and only another one arrives, so the sign of a step follows s2.waiting. The
+  // new counts add the steps of the two ops ahead and of this op to the count as read, in one adder.
+
+  function automatic logic [2:0] step_of(input logic taken, input logic down);
+    return taken ? (down ? 3'b111 : 3'b001) : 3'b000;
+  endfunction
+
+  always_comb begin
+    s2_instr_waiting = (same_instr && s3_push) || !(same_instr && s3_pop ? s2_wait_one : s2_wait_zero);
+    s2_port_waiting  = (same_port && s3_push) || !(same_port && s3_pop ? s2_port_one : s2_port_zero);
+    s2_wait_busy     = s2_instr_waiting && s2_port_waiting;
+    s2_rest_ready    = s2_new_rest && !s2_wait_busy;
+    wait_step = step_of(wait_ahead_q, pop_ahead_q) + step_of(same_instr && (s3_push || s3_pop), s3_pop)
+              + step_of(1'b1, s2.waiting);
+    port_step = step_of(port_ahead_q, pop_ahead_q) + step_of(same_port && (s3_push || s3_pop), s3_pop)
+              + step_of(1'b1, s2.waiting);
   end
 
   // Order IDs and client references stay in their holding registers, which are emptied in stage 2 at the
@@ -1300,7 +1338,7 @@ module mce_lane #(
     sub_total  = sub_adj || sub_take;
 
     // the new total and bit need no validity, because an invalid op does not write
-    sum_new     = (s2_new_rest && spare_valid && !crossing && !total_overflow) || final_rest;
+    sum_new     = (s2_rest_ready && spare_valid && !crossing && !total_overflow) || final_rest;
     total_new   = sum_new ? total_sum : (s2_is_take && take_all) ? '0 : (s2_is_take || s2_is_adj) ? total_diff
                 : total_cur;
     nonzero_new = sum_new || (s2_is_take ? !take_all : s2_is_adj ? !total_equal : nonzero_cur);
@@ -1451,8 +1489,6 @@ module mce_lane #(
 
     squash_young  = start_agg;
     queue_push    = waiting_push || spill_push;
-    wait_inc      = queue_push;
-    wait_dec      = waiting_take && (s2.kind == K_NEW || s2.kind == K_CANCEL);
   end
 
   // the block rams are written a cycle after the commit, from the first forwarding register
@@ -1519,7 +1555,7 @@ module mce_lane #(
   mce_lane_spill #(.WIDTH($bits(waiting_t))) u_spill (
     .clk, .rst_n,
     .prepare (spill_prepare), .release_ok (spill_release),
-    .push (spill_push), .push_data (waiting_in), .ready (spill_ready), .busy (spill_busy),
+    .push_in (spill_push), .push_in_data (waiting_in), .ready (spill_ready), .busy (spill_busy),
     .room (spill_room), .out_valid (spill_out_valid), .out_data (spill_out),
     .node_valid (spare_count == 2'd2 && !do_alloc), .node_in (spare_node), .tag_in (spare_tag),
     .node_take (spill_take),
@@ -1589,7 +1625,6 @@ module mce_lane #(
   assign req_ready = init_busy ? 4'd0 : ~in_valid;
   assign wc_ready  = !init_busy && !wc_held_valid;
   assign waiting_pop     = waiting_take;
-  assign s2_port_waiting = port_nonzero[s2.port];
   assign waiting_in = {s2.kind == K_NEW ? LOP_NEW : LOP_CANCEL,
                        s2.session, s2.instr, s2.side, s2.ioc,
                        s2.kind == K_NEW ? {s2.price, s2.qty} : s2_ref,
@@ -1618,7 +1653,7 @@ module mce_lane #(
     end else begin
       if (hold_inc) hold_mem[s2.instr[IB-1:0]] <= hold_cur + 1'b1;
       if (hold_dec) hold_mem[s2.instr[IB-1:0]] <= hold_cur - 1'b1;
-      if (wait_inc || wait_dec) wait_mem[s2.instr[IB-1:0]] <= wait_cur + {{(QW-1){s2.waiting}}, 1'b1};
+      if (s3_push || s3_pop) wait_mem[s3_instr] <= s3_wait;
       if (floor_write) floor_mem[band_instr_q] <= band_floor_q;
     end
   end
@@ -1651,7 +1686,12 @@ module mce_lane #(
       agg_floor <= '0;
       agg_floor_up <= '0;
       port_waiting   <= '0;
-      port_nonzero   <= '0;
+      s3_push        <= 1'b0;
+      s3_pop         <= 1'b0;
+      s3_instr       <= '0;
+      s3_port        <= '0;
+      s3_wait        <= '0;
+      s3_port_count  <= '0;
       waiting_pushes <= '0;
       waiting_pops   <= '0;
       wc_count  <= '0;
@@ -1749,13 +1789,13 @@ module mce_lane #(
       if (start_agg) agg_phase <= A_SETUP;
 
       // waiting orders
-      // each port's count and whether it is non-zero, which stage 2 reads from a flip-flop
-      for (int p = 0; p < 4; p++) begin
-        if ((queue_push || waiting_pop) && s2.port == 2'(p))
-          port_waiting[p] <= port_waiting[p] + {{(QW-1){s2.waiting}}, 1'b1};
-        if (queue_push && s2.port == 2'(p)) port_nonzero[p] <= 1'b1;
-        if (waiting_pop && s2.port == 2'(p)) port_nonzero[p] <= port_waiting[p] != QW'(1);
-      end
+      s3_push       <= queue_push;
+      s3_pop        <= waiting_pop;
+      s3_instr      <= s2.instr[IB-1:0];
+      s3_port       <= s2.port;
+      s3_wait       <= wait_base + {{(QW-3){wait_step[2]}}, wait_step};
+      s3_port_count <= port_base + {{(QW-3){port_step[2]}}, port_step};
+      if (s3_push || s3_pop) port_waiting[s3_port] <= s3_port_count;
       if (queue_push) waiting_pushes <= waiting_pushes + 1'b1;
       if (waiting_pop)  waiting_pops   <= waiting_pops + 1'b1;
       wc_count <= wc_count + 3'((s2_valid && !s2_sq && s2.kind == K_WCANCEL) ? 1 : 0)

@@ -7,8 +7,8 @@ module mce_lane_spill #(
 
   input  logic             prepare,
   input  logic             release_ok,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
+  input  logic             push_in,
+  input  logic [WIDTH-1:0] push_in_data,
   output logic             ready,
   output logic             busy,
   input  logic             room,
@@ -58,30 +58,47 @@ module mce_lane_spill #(
   logic        fresh_valid;
   logic [31:0] fresh;
 
-  mce_fifo #(.WIDTH(32), .DEPTH(LD)) u_tails (
+  // the lane's allocation reaches the node take, so the lists take their data in every cycle with room
+  mce_lane_fifo #(.WIDTH(32), .DEPTH(LD), .BLOCK(1'b0)) u_tails (
     .clk, .rst_n,
     .in_valid (tails_push), .in_ready (), .in_data (tails_in),
     .out_valid (tails_any), .out_ready (tails_pop), .out_data (tails_out),
     .count (tails_count)
   );
 
-  mce_fifo #(.WIDTH(32), .DEPTH(LD)) u_heads (
+  mce_lane_fifo #(.WIDTH(32), .DEPTH(LD), .BLOCK(1'b0)) u_heads (
     .clk, .rst_n,
     .in_valid (heads_push), .in_ready (), .in_data (heads_in),
     .out_valid (heads_any), .out_ready (heads_pop), .out_data (heads_out),
     .count ()
   );
 
-  // write buffer, word 0 then word 1, the entry's high bits and the link in word 1
-  logic [1:0]        write_left;
+  // The arrival is registered before it is applied, so the lane's decision drives only flip-flops. Its
+  // word 0 is requested in that next cycle, which the decision itself used to start, so the overflow's
+  // requests, nodes and counts keep their cycles.
+  logic             push;
+  logic [WIDTH-1:0] push_data;
+  logic             writing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push      <= 1'b0;
+      push_data <= '0;
+    end else begin
+      push <= push_in;
+      if (!writing) push_data <= push_in_data;
+    end
+  end
+
+  // words left to write, word 0 then word 1, and the link that goes into word 1
+  logic [1:0]        write_left, word_left;
   logic [19:0]       write_node;
-  logic [WIDTH+31:0] write_data;
+  logic [31:0]       link;
 
   // reads, word 1 then word 0 of each head, answered in request order
   logic              read_second, read_start;
   logic [19:0]       read_node;
   logic              answer_second;
-  logic              push_q;
   logic [CW-1:0]     in_flight;
   logic [HIGH-1:0]   read_high;
 
@@ -108,13 +125,15 @@ module mce_lane_spill #(
   assign frees_pop  = frees_any && free_ready;
 
   // after an uncorrectable read the overflow stays busy, so nothing passes the entries it lost
-  assign busy  = count != '0 || in_flight != '0 || write_left != 2'd0 || out_valid || fault;
-  assign ready = tails_count == LW'(STRANDS) && fresh_valid && write_left == 2'd0 && !fault;
+  assign writing   = push || write_left != 2'd0;
+  assign word_left = push ? 2'd2 : write_left;
+  assign busy      = count != '0 || in_flight != '0 || writing || out_valid || fault;
+  assign ready     = tails_count == LW'(STRANDS) && fresh_valid && !writing && !fault;
 
   // The strands' nodes are taken one a cycle, into both lists while they fill and then as the fresh node.
   // They are given back one a cycle once the queue has drained well below full, the fresh node first.
   assign node_take    = node_valid && (prepare || busy) && !fault && !release_push
-                        && (tails_count != LW'(STRANDS) || !fresh_valid);
+                        && (tails_count != LW'(STRANDS) || !fresh_valid || push);
   assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);
 
   assign tails_push = (node_take && tails_count != LW'(STRANDS)) || push;
@@ -123,7 +142,7 @@ module mce_lane_spill #(
 
   // A read starts only with no write left, so it follows every write of its node into the port. An arrival
   // in the same cycle goes to another node, and the read leaves stage 2's decision off the request.
-  assign read_start = write_left == 2'd0 && !read_second && count > 21'(in_flight) && heads_any
+  assign read_start = !writing && !read_second && count > 21'(in_flight) && heads_any
                       && room && frees_count + LW'(in_flight) < LW'(LD) && !fault;
   assign heads_push = (node_take && tails_count != LW'(STRANDS))
                       || (rsp_valid && !answer_second && !rsp_uncorrectable && !fault);
@@ -136,11 +155,11 @@ module mce_lane_spill #(
 
   // The lane takes the address and data only with req_valid. Word 1 keeps state 0 (free) in its low bits,
   // so a stale cancel that names the node is refused.
-  assign req_valid = write_left != 2'd0 || read_second || read_start;
-  assign req_write = write_left != 2'd0;
-  assign req_addr  = write_left != 2'd0 ? {write_node, !write_left[1]}
+  assign req_valid = writing || read_second || read_start;
+  assign req_write = writing;
+  assign req_addr  = writing ? {push ? tails_out[31:12] : write_node, !word_left[1]}
                    : read_second ? {read_node, 1'b0} : {heads_out[31:12], 1'b1};
-  assign req_wdata = write_left[1] ? write_data[63:0] : {write_data[WIDTH+31:64], 16'd0};
+  assign req_wdata = word_left[1] ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,11 +167,10 @@ module mce_lane_spill #(
       fresh         <= '0;
       write_left    <= '0;
       write_node    <= '0;
-      write_data    <= '0;
+      link          <= '0;
       read_second   <= 1'b0;
       read_node     <= '0;
       answer_second <= 1'b0;
-      push_q        <= 1'b0;
       in_flight     <= '0;
       read_high     <= '0;
       count         <= '0;
@@ -162,26 +180,27 @@ module mce_lane_spill #(
     end else begin
       out_valid <= 1'b0;
 
+      // an arrival is written into the oldest tail with the fresh node as its link, and the next fresh node
+      // can be taken in the same cycle
+      if (push) fresh_valid <= 1'b0;
       if (node_take && tails_count == LW'(STRANDS)) begin
         fresh_valid <= 1'b1;
         fresh       <= {node_in, tag_in};
       end
       if (release_push && fresh_valid) fresh_valid <= 1'b0;
 
-      // an arrival is written into the oldest tail with the fresh node as its link
       if (push) begin
-        write_left  <= 2'd2;
-        write_node  <= tails_out[31:12];
-        write_data  <= {push_data[WIDTH-1:64], fresh, push_data[63:0]};
-        fresh_valid <= 1'b0;
-      end else if (req_valid && req_ready && write_left != 2'd0) begin
+        write_left <= req_ready ? 2'd1 : 2'd2;
+        write_node <= tails_out[31:12];
+        link       <= fresh;
+      end else if (req_ready && write_left != 2'd0) begin
         write_left <= write_left - 2'd1;
       end
 
       if (req_ready && read_start) begin
         read_second <= 1'b1;
         read_node   <= heads_out[31:12];
-      end else if (req_ready && read_second && write_left == 2'd0) begin
+      end else if (req_ready && read_second && !writing) begin
         read_second <= 1'b0;
       end
 
@@ -194,9 +213,7 @@ module mce_lane_spill #(
       end
 
       in_flight <= in_flight + CW'((req_ready && read_start) ? 1 : 0) - CW'((rsp_valid && answer_second) ? 1 : 0);
-      // an arrival is counted a cycle late, off stage 2's decision, while its writes keep the overflow busy
-      push_q    <= push;
-      count     <= count + {{20{reading_pop && !push_q}}, push_q ^ reading_pop};
+      count     <= count + {{20{reading_pop && !push}}, push ^ reading_pop};
     end
   end
 

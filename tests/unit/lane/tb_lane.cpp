@@ -843,7 +843,8 @@ static void trace_cycle() {
   if (top->free_valid) trace_word((uint64_t)top->free_node << 12 | top->free_tag);
   if (top->sram_req_valid) {
     trace_word((uint64_t)top->sram_req_write << 24 | (uint64_t)top->sram_req_live << 23 | top->sram_req_addr);
-    trace_word(top->sram_req_wdata);
+    // a read's write data is not looked at by the controller
+    if (top->sram_req_write) trace_word(top->sram_req_wdata);
   }
   if (top->reg_ack) trace_word(top->reg_rdata);
   if (trace_file) std::fprintf(trace_file, "\n");
