@@ -1568,14 +1568,39 @@ module mce_lane #(
   );
 
   // The overflow shares the lane's SRAM port ahead of the node engine. Responses come back in request order,
-  // so a flag per request in flight tells whose each one is.
+  // so a flag per request in flight tells whose each one is. The head flag and the full flag are
+  // flip-flops, loaded for the next cycle, so that the node engine's ready and response valid do not
+  // follow the flags' memory read or the pointers' subtraction.
+  logic       owner_push, owner_full, owner_ahead;
+  logic [5:0] owner_wr, owner_rd, owner_wr_next, owner_rd_next;
+  (* ram_style = "distributed" *) logic owner_mem [32];
 
-  mce_fifo #(.WIDTH(1), .DEPTH(32)) u_rsp_owner (
-    .clk, .rst_n,
-    .in_valid (sram_req_valid && sram_req_ready), .in_ready (owner_room), .in_data (spill_req_valid),
-    .out_valid (), .out_ready (sram_rsp_valid), .out_data (spill_rsp_next),
-    .count ()
-  );
+  always_comb begin
+    owner_push    = sram_req_valid && sram_req_ready;
+    owner_wr_next = owner_wr + 6'(owner_push);
+    owner_rd_next = owner_rd + 6'(sram_rsp_valid);
+    owner_ahead   = owner_rd_next == owner_wr ? spill_req_valid : owner_mem[owner_rd_next[4:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (owner_push) owner_mem[owner_wr[4:0]] <= spill_req_valid;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_wr       <= '0;
+      owner_rd       <= '0;
+      owner_full     <= 1'b0;
+      spill_rsp_next <= 1'b0;
+    end else begin
+      owner_wr       <= owner_wr_next;
+      owner_rd       <= owner_rd_next;
+      owner_full     <= owner_wr_next[4:0] == owner_rd_next[4:0] && owner_wr_next[5] != owner_rd_next[5];
+      spill_rsp_next <= owner_ahead;
+    end
+  end
+
+  assign owner_room = !owner_full;
 
   assign sram_req_valid  = (spill_req_valid || eng_req_valid) && owner_room;
   assign sram_req_write  = spill_req_valid ? spill_req_write : eng_req_write;
@@ -1818,7 +1843,8 @@ module mce_lane #(
           if (bar_count[p] == 5'd1) bar_state[p] <= 2'd0;
         end
       end
-      if (s2_valid && !s2_sq && s2.kind == K_BARRIER && do_work) begin
+      // a marker that is not parked is applied, which is known without the rest of the decision
+      if (s2_valid && !s2_sq && s2.kind == K_BARRIER && !park_barrier) begin
         bar_state[s2.port]  <= 2'd1;
         bar_target[s2.port] <= items_accepted + 16'(work_push ? 1 : 0) + 16'd1;
         bar_count[s2.port]  <= bar_count[s2.port] + 5'(bar_done[s2.port] ? 0 : 1);

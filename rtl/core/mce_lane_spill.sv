@@ -100,6 +100,7 @@ module mce_lane_spill #(
   logic [19:0]       read_node;
   logic              answer_second;
   logic [CW-1:0]     in_flight;
+  logic              unread;
   logic [HIGH-1:0]   read_high;
 
   // nodes being read, then freed once both their words are back, and nodes given back when idle
@@ -141,8 +142,10 @@ module mce_lane_spill #(
   assign tails_pop  = push || (release_push && !fresh_valid);
 
   // A read starts only with no write left, so it follows every write of its node into the port. An arrival
-  // in the same cycle goes to another node, and the read leaves stage 2's decision off the request.
-  assign read_start = !writing && !read_second && count > 21'(in_flight) && heads_any
+  // in the same cycle goes to another node, and the read leaves stage 2's decision off the request. With
+  // at most STRANDS reads in flight, an unread entry is found from the count's low bits and a zero test.
+  assign unread     = count[20:CW] != '0 || count[CW-1:0] > in_flight;
+  assign read_start = !writing && !read_second && unread && heads_any
                       && room && frees_count + LW'(in_flight) < LW'(LD) && !fault;
   assign heads_push = (node_take && tails_count != LW'(STRANDS))
                       || (rsp_valid && !answer_second && !rsp_uncorrectable && !fault);
