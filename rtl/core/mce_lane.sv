@@ -392,7 +392,7 @@ module mce_lane #(
   logic [20:0] spill_count;
   logic        onchip_push;
   logic [$bits(waiting_t)-1:0] onchip_in;
-  logic        spill_rsp_next, owner_room;
+  logic        spill_rsp_next, owner_room, spill_node_valid;
 
   // Barrier list. A marker of a port with entries waiting is parked with the queue's arrival count, and falls
   // due once every entry queued before it has left. Markers leave in order, and four ports have at most 64
@@ -1165,7 +1165,9 @@ module mce_lane #(
   logic           wait_ahead, port_ahead, wait_ahead_q, port_ahead_q, pop_ahead_q;
   logic           wait_zero, wait_one, port_zero, port_one;
   logic           s2_wait_zero, s2_wait_one, s2_port_zero, s2_port_one;
-  logic           same_instr, same_port, s2_rest_ready;
+  logic           s2_rest_ready;
+  // the arrival or departure of the op just ahead, registered with the match of its instrument or port
+  logic           push_same_instr, pop_same_instr, push_same_port, pop_same_port;
   logic [2:0]     wait_step, port_step;
   // the waiting queue's arrivals and departures, applied to the counts a cycle after the decision
   logic           s3_push, s3_pop;
@@ -1227,8 +1229,10 @@ module mce_lane #(
       s2_wait_one  <= 1'b0;
       s2_port_zero <= 1'b0;
       s2_port_one  <= 1'b0;
-      same_instr   <= 1'b0;
-      same_port    <= 1'b0;
+      push_same_instr <= 1'b0;
+      pop_same_instr  <= 1'b0;
+      push_same_port  <= 1'b0;
+      pop_same_port   <= 1'b0;
     end else begin
       s2_index_hot <= '0;
       s2_index_hot[index_of(s1.level)] <= 1'b1;
@@ -1255,8 +1259,10 @@ module mce_lane #(
       s2_wait_one  <= wait_one;
       s2_port_zero <= port_zero;
       s2_port_one  <= port_one;
-      same_instr   <= s2.instr[IB-1:0] == s1.instr[IB-1:0];
-      same_port    <= s2.port == s1.port;
+      push_same_instr <= queue_push && s2.instr[IB-1:0] == s1.instr[IB-1:0];
+      pop_same_instr  <= waiting_pop && s2.instr[IB-1:0] == s1.instr[IB-1:0];
+      push_same_port  <= queue_push && s2.port == s1.port;
+      pop_same_port   <= waiting_pop && s2.port == s1.port;
     end
   end
 
@@ -1269,13 +1275,13 @@ module mce_lane #(
   endfunction
 
   always_comb begin
-    s2_instr_waiting = (same_instr && s3_push) || !(same_instr && s3_pop ? s2_wait_one : s2_wait_zero);
-    s2_port_waiting  = (same_port && s3_push) || !(same_port && s3_pop ? s2_port_one : s2_port_zero);
+    s2_instr_waiting = push_same_instr || !(pop_same_instr ? s2_wait_one : s2_wait_zero);
+    s2_port_waiting  = push_same_port || !(pop_same_port ? s2_port_one : s2_port_zero);
     s2_wait_busy     = s2_instr_waiting && s2_port_waiting;
     s2_rest_ready    = s2_new_rest && !s2_wait_busy;
-    wait_step = step_of(wait_ahead_q, pop_ahead_q) + step_of(same_instr && (s3_push || s3_pop), s3_pop)
+    wait_step = step_of(wait_ahead_q, pop_ahead_q) + step_of(push_same_instr || pop_same_instr, pop_same_instr)
               + step_of(1'b1, s2.waiting);
-    port_step = step_of(port_ahead_q, pop_ahead_q) + step_of(same_port && (s3_push || s3_pop), s3_pop)
+    port_step = step_of(port_ahead_q, pop_ahead_q) + step_of(push_same_port || pop_same_port, pop_same_port)
               + step_of(1'b1, s2.waiting);
   end
 
@@ -1552,12 +1558,14 @@ module mce_lane #(
 
   assign alloc_ready = spare_ready && !init_busy;
 
+  assign spill_node_valid = spare_count == 2'd2 && !do_alloc;
+
   mce_lane_spill #(.WIDTH($bits(waiting_t))) u_spill (
     .clk, .rst_n,
     .prepare (spill_prepare), .release_ok (spill_release),
     .push_in (spill_push), .push_in_data (waiting_in), .ready (spill_ready), .busy (spill_busy),
     .room (spill_room), .out_valid (spill_out_valid), .out_data (spill_out),
-    .node_valid (spare_count == 2'd2 && !do_alloc), .node_in (spare_node), .tag_in (spare_tag),
+    .node_valid (spill_node_valid), .node_in (spare_node), .tag_in (spare_tag),
     .node_take (spill_take),
     .free_valid (spill_free_valid), .free_ready (spill_free_ready), .free_node (spill_free_node),
     .free_tag (spill_free_tag),

@@ -59,12 +59,21 @@ module mce_lane_spill #(
   logic [31:0] fresh;
 
   // the lane's allocation reaches the node take, so the lists take their data in every cycle with room
+  logic tails_room;
+
   mce_lane_fifo #(.WIDTH(32), .DEPTH(LD), .BLOCK(1'b0)) u_tails (
     .clk, .rst_n,
-    .in_valid (tails_push), .in_ready (), .in_data (tails_in),
+    .in_valid (tails_push), .in_ready (tails_room), .in_data (tails_in),
     .out_valid (tails_any), .out_ready (tails_pop), .out_data (tails_out),
-    .count (tails_count)
+    .count ()
   );
+
+  // the tails' count is kept in a register of its own, off the list's pointers, because the lane's
+  // decision reads it through ready
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) tails_count <= '0;
+    else        tails_count <= tails_count + LW'(tails_push && tails_room) - LW'(tails_pop && tails_any);
+  end
 
   mce_lane_fifo #(.WIDTH(32), .DEPTH(LD), .BLOCK(1'b0)) u_heads (
     .clk, .rst_n,
@@ -133,11 +142,18 @@ module mce_lane_spill #(
 
   // The strands' nodes are taken one a cycle, into both lists while they fill and then as the fresh node.
   // They are given back one a cycle once the queue has drained well below full, the fresh node first.
-  assign node_take    = node_valid && (prepare || busy) && !fault && !release_push
-                        && (tails_count != LW'(STRANDS) || !fresh_valid || push);
+  // node_valid follows the lane's decision late in the cycle, so the other terms are combined ahead of it.
+  (* keep *) logic want_fill, want_fresh;
+  logic            fill_take;
+
+  assign want_fill    = (prepare || busy) && !fault && !release_push && tails_count != LW'(STRANDS);
+  assign want_fresh   = (prepare || busy) && !fault && !release_push && tails_count == LW'(STRANDS)
+                        && (!fresh_valid || push);
+  assign fill_take    = node_valid && want_fill;
+  assign node_take    = node_valid && (want_fill || want_fresh);
   assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);
 
-  assign tails_push = (node_take && tails_count != LW'(STRANDS)) || push;
+  assign tails_push = fill_take || push;
   assign tails_in   = push ? fresh : {node_in, tag_in};
   assign tails_pop  = push || (release_push && !fresh_valid);
 
@@ -147,7 +163,7 @@ module mce_lane_spill #(
   assign unread     = count[20:CW] != '0 || count[CW-1:0] > in_flight;
   assign read_start = !writing && !read_second && unread && heads_any
                       && room && frees_count + LW'(in_flight) < LW'(LD) && !fault;
-  assign heads_push = (node_take && tails_count != LW'(STRANDS))
+  assign heads_push = fill_take
                       || (rsp_valid && !answer_second && !rsp_uncorrectable && !fault);
   assign heads_in   = rsp_valid ? rsp_rdata[63-HIGH -: 32] : {node_in, tag_in};
   assign heads_pop  = (read_start && req_ready) || (release_push && !fresh_valid);
@@ -186,7 +202,7 @@ module mce_lane_spill #(
       // an arrival is written into the oldest tail with the fresh node as its link, and the next fresh node
       // can be taken in the same cycle
       if (push) fresh_valid <= 1'b0;
-      if (node_take && tails_count == LW'(STRANDS)) begin
+      if (node_valid && want_fresh) begin
         fresh_valid <= 1'b1;
         fresh       <= {node_in, tag_in};
       end
