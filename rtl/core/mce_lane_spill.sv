@@ -100,7 +100,8 @@ module mce_lane_spill #(
   end
 
   // words left to write, word 0 then word 1, and the link that goes into word 1
-  logic [1:0]        write_left, word_left;
+  logic [1:0]        write_left;
+  logic              word_first;
   logic [19:0]       write_node;
   logic [31:0]       link;
 
@@ -136,7 +137,7 @@ module mce_lane_spill #(
 
   // after an uncorrectable read the overflow stays busy, so nothing passes the entries it lost
   assign writing   = push || write_left != 2'd0;
-  assign word_left = push ? 2'd2 : write_left;
+  assign word_first = push || write_left[1];
   assign busy      = count != '0 || in_flight != '0 || writing || out_valid || fault;
   assign ready     = tails_count == LW'(STRANDS) && fresh_valid && !writing && !fault;
 
@@ -176,9 +177,9 @@ module mce_lane_spill #(
   // so a stale cancel that names the node is refused.
   assign req_valid = writing || read_second || read_start;
   assign req_write = writing;
-  assign req_addr  = writing ? {push ? tails_out[31:12] : write_node, !word_left[1]}
+  assign req_addr  = writing ? {push ? tails_out[31:12] : write_node, !word_first}
                    : read_second ? {read_node, 1'b0} : {heads_out[31:12], 1'b1};
-  assign req_wdata = word_left[1] ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd0};
+  assign req_wdata = word_first ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

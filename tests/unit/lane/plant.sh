@@ -167,8 +167,8 @@ plant_in A "before its word 1" overflow_words_read_swapped mce_lane_spill.sv \
   ": read_second ? {read_node, 1'b0} : {heads_out[31:12], 1'b1};" \
   ": read_second ? {read_node, 1'b1} : {heads_out[31:12], 1'b0};"
 plant_in A "in word 1 bits [15:0]" overflow_entry_resting mce_lane_spill.sv \
-  "assign req_wdata = word_left[1] ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd0};" \
-  "assign req_wdata = word_left[1] ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd1};"
+  "assign req_wdata = word_first ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd0};" \
+  "assign req_wdata = word_first ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd1};"
 plant_in A "still held by the waiting queue's overflow" overflow_nodes_kept mce_lane_spill.sv \
   "assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);" \
   "assign release_push = 1'b0;"
