@@ -1266,10 +1266,9 @@ module mce_lane #(
     end
   end
 
-  // The op just ahead has left stage 2, and its arrival or departure is taken from the stage 3 registers.
+  // The op just ahead has left stage 2, and its arrival or departure comes from flags registered with it.
   // Only a waiting op departs and only another one arrives, so the sign of a step follows s2.waiting. The
   // new counts add the steps of the two ops ahead and of this op to the count as read, in one adder.
-
   function automatic logic [2:0] step_of(input logic taken, input logic down);
     return taken ? (down ? 3'b111 : 3'b001) : 3'b000;
   endfunction
