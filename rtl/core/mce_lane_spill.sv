@@ -59,21 +59,12 @@ module mce_lane_spill #(
   logic [31:0] fresh;
 
   // the lane's allocation reaches the node take, so the lists take their data in every cycle with room
-  logic tails_room;
-
   mce_lane_fifo #(.WIDTH(32), .DEPTH(LD), .BLOCK(1'b0)) u_tails (
     .clk, .rst_n,
-    .in_valid (tails_push), .in_ready (tails_room), .in_data (tails_in),
+    .in_valid (tails_push), .in_ready (), .in_data (tails_in),
     .out_valid (tails_any), .out_ready (tails_pop), .out_data (tails_out),
-    .count ()
+    .count (tails_count)
   );
-
-  // the tails' count is kept in a register of its own, off the list's pointers, because the lane's
-  // decision reads it through ready
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) tails_count <= '0;
-    else        tails_count <= tails_count + LW'(tails_push && tails_room) - LW'(tails_pop && tails_any);
-  end
 
   mce_lane_fifo #(.WIDTH(32), .DEPTH(LD), .BLOCK(1'b0)) u_heads (
     .clk, .rst_n,
