@@ -129,8 +129,6 @@ module mce_lane_spill #(
   // after an uncorrectable read the overflow stays busy, so nothing passes the entries it lost
   assign writing   = push || write_left != 2'd0;
   assign word_first = push || write_left[1];
-  assign busy      = count != '0 || in_flight != '0 || writing || out_valid || fault;
-  assign ready     = tails_count == LW'(STRANDS) && fresh_valid && !writing && !fault;
 
   // The strands' nodes are taken one a cycle, into both lists while they fill and then as the fresh node.
   // They are given back one a cycle once the queue has drained well below full, the fresh node first.
@@ -171,6 +169,53 @@ module mce_lane_spill #(
   assign req_addr  = writing ? {push ? tails_out[31:12] : write_node, !word_first}
                    : read_second ? {read_node, 1'b0} : {heads_out[31:12], 1'b1};
   assign req_wdata = word_first ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd0};
+
+  // Busy and ready are flip-flops loaded from the next state of their terms, so the lane's decision starts
+  // from them. Ready is kept for both outcomes of this cycle's node take, which follows the decision, and
+  // the take picks one a cycle later.
+  logic [LW-1:0] tails_kept;
+  logic [1:0]    left_next;
+  logic          fresh_kept;
+  logic          fault_next;
+  logic          ready_base;
+  logic          ready_none, ready_took, took_q;
+  logic          count_zero_next;
+  logic [CW-1:0] flight_next;
+  logic          busy_q;
+
+  always_comb begin
+    tails_kept = tails_count + LW'(push) - LW'(tails_pop);
+    fresh_kept = fresh_valid;
+    if (push) fresh_kept = 1'b0;
+    if (release_push && fresh_valid) fresh_kept = 1'b0;
+    left_next = write_left;
+    if (push) left_next = req_ready ? 2'd1 : 2'd2;
+    else if (req_ready && write_left != 2'd0) left_next = write_left - 2'd1;
+    fault_next = fault || (rsp_valid && rsp_uncorrectable);
+    ready_base = !push_in && left_next == 2'd0 && !fault_next;
+    count_zero_next = push == reading_pop ? count == '0 : reading_pop && count == 21'd1;
+    flight_next = in_flight + CW'((req_ready && read_start) ? 1 : 0) - CW'((rsp_valid && answer_second) ? 1 : 0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_none <= 1'b0;
+      ready_took <= 1'b0;
+      took_q     <= 1'b0;
+      busy_q     <= 1'b0;
+    end else begin
+      ready_none <= ready_base && tails_kept == LW'(STRANDS) && fresh_kept;
+      ready_took <= ready_base && (want_fill ? tails_kept + 1'b1 == LW'(STRANDS) && fresh_kept
+                                            : tails_kept == LW'(STRANDS) && (fresh_kept || want_fresh));
+      took_q     <= node_valid;
+      busy_q     <= !count_zero_next || flight_next != '0 || push_in || left_next != 2'd0
+                    || (rsp_valid && answer_second && !rsp_uncorrectable && !fault) || fault_next;
+    end
+  end
+
+  assign ready = took_q ? ready_took : ready_none;
+  assign busy  = busy_q;
+
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
