@@ -127,29 +127,54 @@ module mce_regs #(
   end
 
   // read select
-  // A read takes two register stages, each link's word by offset and then
-  // the word by link, because the address registers feed the five MACs on
-  // both sides of the die and one stage from the address to host_rdata
-  // crossed it twice.
-  logic [4:0][31:0] link_word;
-  logic [4:0]       link_select;
-  logic             link_selected;
-  logic             global_hit;
-  logic [31:0]      global_word;
-  logic             local_hit;
-  logic [31:0]      local_data;
+  // The link words are read back from a copy in distributed RAM, because a
+  // select from the flip-flops of five links cost about 400 LUTs. The copy is
+  // filled with the reset values after a reset, and an access waits in SELECT
+  // until the fill is done.
+  logic [31:0] low_copy  [16];
+  logic [15:0] high_copy [16];
+  logic [4:0]  copy_fill;
+  logic        copy_filling;
+  logic [3:0]  copy_index;
+  logic        copy_low_write, copy_high_write;
+  logic [31:0] copy_low_data;
+  logic [15:0] copy_high_data;
+  logic        link_selected;
+  logic        link_word_selected;
+  logic        global_hit;
+  logic [31:0] global_word;
+  logic        local_hit;
+  logic [31:0] local_data;
+  logic        write_local;
+
+  // one word per link and address, low and high halves apart
+  assign copy_filling = !copy_fill[4];
+  assign copy_index   = copy_filling ? copy_fill[3:0] : {link, offset[1]};
+
+  always_comb begin
+    copy_low_write  = copy_filling || (write_local && link_selected && !offset[2] && offset[0]);
+    copy_high_write = copy_filling || (write_local && link_selected && !offset[2] && !offset[0]);
+    copy_low_data   = pending_wdata;
+    copy_high_data  = pending_wdata[15:0];
+    if (copy_filling) begin
+      copy_low_data  = copy_fill[0] ? 32'hFFFF_FFFF : 32'(copy_fill[3:1]);
+      copy_high_data = copy_fill[0] ? 16'hFFFF : 16'h0200;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
-    for (int n = 0; n < 5; n++) begin
-      case (offset[1:0])
-        2'd0: link_word[n] <= {16'h0, mac_hi[n]};
-        2'd1: link_word[n] <= mac_lo[n];
-        2'd2: link_word[n] <= {16'h0, peer_hi[n]};
-        default: link_word[n] <= peer_lo[n];
-      endcase
-      link_select[n] <= link_hit && !offset[2] && link == 3'(n);
-    end
-    link_selected <= link_hit;
+    if (copy_low_write)  low_copy[copy_index]  <= copy_low_data;
+    if (copy_high_write) high_copy[copy_index] <= copy_high_data;
+  end
+
+  always_ff @(posedge clk_core or negedge control_rst_n) begin
+    if (!control_rst_n)    copy_fill <= '0;
+    else if (copy_filling) copy_fill <= copy_fill + 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    link_selected      <= link_hit;
+    link_word_selected <= link_hit && !offset[2];
 
     global_hit <= 1'b1;
     case (pending_addr)
@@ -175,8 +200,8 @@ module mce_regs #(
   always_comb begin
     local_hit  = link_selected || global_hit;
     local_data = global_word;
-    for (int n = 0; n < 5; n++)
-      if (link_select[n]) local_data = local_data | link_word[n];
+    if (link_word_selected)
+      local_data = offset[0] ? low_copy[{link, offset[1]}] : {16'h0, high_copy[{link, offset[1]}]};
   end
 
   // access sequence
@@ -189,7 +214,6 @@ module mce_regs #(
 
   state_e     state;
   logic [5:0] wait_count;
-  logic       write_local;
   logic       counter_read, count_answer;
   logic [31:0] count_data;
 
@@ -224,7 +248,7 @@ module mce_regs #(
           end
         end
 
-        SELECT: state <= LOCAL;
+        SELECT: if (!copy_filling) state <= LOCAL;
 
         LOCAL: begin
           // nothing is forwarded while the core is in reset, because its

@@ -236,9 +236,12 @@ module tb_spi_regs;
     expect_reg(16'h0001, {16'd32, 16'd256}, "GEOMETRY");
     expect_reg(16'h0002, {18'h0, 1'b0, 1'b0, 5'b01010, 5'b10101, 1'b0, 1'b1}, "STATUS");
     expect_reg(16'h0008, 32'd1000, "HEARTBEAT reset");
-    expect_reg(16'h0040 + 8 * 3, 32'h0000_0200, "PORT_MAC_HI reset");
-    expect_reg(16'h0041 + 8 * 3, 32'h0000_0003, "PORT_MAC_LO reset");
-    expect_reg(16'h0043 + 8 * 4, 32'hFFFF_FFFF, "PORT_PEER_LO reset");
+    for (int n = 0; n < 5; n++) begin
+      expect_reg(16'h0040 + 8 * n, 32'h0000_0200, "PORT_MAC_HI reset");
+      expect_reg(16'h0041 + 8 * n, 32'(n), "PORT_MAC_LO reset");
+      expect_reg(16'h0042 + 8 * n, 32'h0000_FFFF, "PORT_PEER_HI reset");
+      expect_reg(16'h0043 + 8 * n, 32'hFFFF_FFFF, "PORT_PEER_LO reset");
+    end
     expect_reg(16'h0005, 32'h89AB_CDEF, "KILLING_LO");
     expect_reg(16'h0006, 32'h0123_4567, "KILLING_HI");
 
@@ -255,6 +258,21 @@ module tb_spi_regs;
     if (mac_source[2] !== 48'h5678_CAFE_F00D) begin
       $display("FAIL mac_source[2] 0x%012h", mac_source[2]);
       errors++;
+    end
+    // every link word, with the other links' words unchanged
+    for (int n = 0; n < 5; n++)
+      for (int w = 0; w < 4; w++)
+        write_reg(16'h0040 + 8 * n + w, {8'(n), 8'(w), 16'hA5C3 ^ 16'(17 * n + w)});
+    for (int n = 0; n < 5; n++) begin
+      for (int w = 0; w < 4; w++) begin
+        data = {8'(n), 8'(w), 16'hA5C3 ^ 16'(17 * n + w)};
+        expect_reg(16'h0040 + 8 * n + w, w[0] ? data : {16'h0, data[15:0]}, "link word write");
+      end
+      if (mac_source[n] !== {16'hA5C3 ^ 16'(17 * n), 8'(n), 8'd1, 16'hA5C3 ^ 16'(17 * n + 1)} ||
+          mac_peer[n] !== {16'hA5C3 ^ 16'(17 * n + 2), 8'(n), 8'd3, 16'hA5C3 ^ 16'(17 * n + 3)}) begin
+        $display("FAIL link %0d addresses 0x%012h 0x%012h", n, mac_source[n], mac_peer[n]);
+        errors++;
+      end
     end
     write_reg(16'h0003, 32'h0000_0184);
     expect_reg(16'h0003, 32'h0000_0084, "RESET write");
