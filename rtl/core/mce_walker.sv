@@ -60,16 +60,16 @@ module mce_walker #(
   assign walk_start  = start_valid && start_ready;
   assign start_ready = !busy;
 
-  // requests waiting for their lane, the chain read first and then walker
-  // cancels; bit 44 marks the chain read, whose other bits are zero
+  // walker cancels waiting for their lane
   logic [3:0]       queue_push;
-  logic [44:0]      queue_in;
+  logic [43:0]      queue_in;
   logic [3:0]       queue_pop;
   logic [3:0]       queue_valid;
-  logic [3:0][44:0] queue_out;
+  logic [3:0][43:0] queue_out;
   logic [3:0][3:0]  queue_count;
 
   // per lane
+  logic [3:0]      chains_pending;
   logic [3:0][2:0] reads;
   logic [3:0][3:0] unanswered;
   logic [3:0]      lane_room;
@@ -88,16 +88,18 @@ module mce_walker #(
   logic [19:0] read_node;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    mce_fifo #(.WIDTH(45), .DEPTH(QUEUE)) u_queue (
+    mce_fifo #(.WIDTH(44), .DEPTH(QUEUE)) u_queue (
       .clk, .rst_n,
       .in_valid (queue_push[k]), .in_ready (), .in_data (queue_in),
       .out_valid (queue_valid[k]), .out_ready (queue_pop[k]), .out_data (queue_out[k]),
       .count (queue_count[k])
     );
 
-    assign wc[k]        = {queue_out[k][44], WALKER, queue_out[k][43:0], session};
-    assign wc_valid[k]  = busy && queue_valid[k];
-    assign queue_pop[k] = busy && queue_valid[k] && wc_ready[k];
+    // the chain read goes first
+    assign wc[k]        = chains_pending[k] ? {2'b10 | 2'(WALKER), 44'd0, session}
+                                            : {2'b00 | 2'(WALKER), queue_out[k], session};
+    assign wc_valid[k]  = busy && (chains_pending[k] || queue_valid[k]);
+    assign queue_pop[k] = busy && !chains_pending[k] && queue_valid[k] && wc_ready[k];
 
     assign answered[k]    = busy && wa_valid[k] && wa[k].walker == WALKER;
     assign took_entry[k]  = answered[k] && wa[k].outcome == WA_CHAIN;
@@ -111,11 +113,14 @@ module mce_walker #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        reads[k]      <= '0;
-        unanswered[k] <= '0;
+        chains_pending[k] <= 1'b0;
+        reads[k]          <= '0;
+        unanswered[k]     <= '0;
       end else begin
+        if (walk_start) chains_pending[k] <= 1'b1;
+        else if (wc_valid[k] && wc_ready[k]) chains_pending[k] <= 1'b0;
         reads[k]      <= reads[k] + 3'(req_load && pick[3:2] == 2'(k)) - 3'(rsp_valid_q && rsp_chain_q[3:2] == 2'(k));
-        unanswered[k] <= unanswered[k] + 4'(queue_pop[k] && !queue_out[k][44]) - 4'(answered[k] && !took_entry[k]);
+        unanswered[k] <= unanswered[k] + 4'(queue_pop[k]) - 4'(answered[k] && !took_entry[k]);
       end
     end
   end
@@ -188,14 +193,11 @@ module mce_walker #(
     end
   end
 
-  // A walk starts with all four queues empty and no read in flight, so its
-  // chain reads never meet a response.
-  assign queue_in = walk_start ? {1'b1, 44'd0} : {1'b0, read_node, rsp_data_q[23:0]};
+  assign queue_in = {read_node, rsp_data_q[23:0]};
 
   always_comb begin
     queue_push = '0;
-    if (walk_start) queue_push = '1;
-    else if (rsp_valid_q && !rsp_bad_q) queue_push[rsp_chain_q[3:2]] = 1'b1;
+    if (rsp_valid_q && !rsp_bad_q) queue_push[rsp_chain_q[3:2]] = 1'b1;
   end
 
   assign quarantine      = rsp_valid_q && rsp_bad_q;
@@ -310,7 +312,7 @@ module mce_walker #(
       if (unanswered[k] != '0 || queue_valid[k] || reads[k] != '0) lanes_quiet = 1'b0;
   end
 
-  assign walk_end = busy && !done_valid && entry_seen == '1 && lanes_quiet
+  assign walk_end = busy && !done_valid && entry_seen == '1 && chains_pending == '0 && lanes_quiet
                  && mode == '0 && inflight == '0 && !sram_req_valid && !rsp_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
