@@ -157,18 +157,15 @@ module mce_port_report #(
   logic [5:1][31:0]   gathered;
   logic               gather_freeze;
   logic               head_walker;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0][QW-1:0] class_out;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]         head_code;
   logic [7:0]         head_kind;
   logic [2:0][75:0]   class_head;
 
-  assign head_code = class_out[0][77:76];
-  assign head_kind = class_out[2][83:76];
-
+  // Reasons and types are kept in the bits that their class uses: a reject
+  // reason in five bits, a fill's reason in one, and a class 2 reason in three
+  // with the low four bits of its type, all of which are 0x8n.
   for (genvar c = 0; c < 3; c++) begin : g_class
-    localparam int WIDTH = c == 0 ? 78 : c == 1 ? 76 : 85;
+    localparam int WIDTH = c == 0 ? 75 : c == 1 ? 69 : 76;
 
     logic [WIDTH-1:0] store [CLASS_DEPTH];
     logic [WIDTH-1:0] in_data;
@@ -178,16 +175,20 @@ module mce_port_report #(
     logic [CW:0]      count;
     logic [2:0]       popped;
 
-    always_comb begin
-      in_data = WIDTH'(slot);
-      if (c == 0) in_data = WIDTH'({slot_code, slot[75:0]});
-      if (c == 1) in_data = WIDTH'(slot[75:0]);
-      if (c == 2) in_data = WIDTH'({walker_cancel(slot[83:76], slot[71:64]), slot});
-    end
+    assign out_data = store[read_pointer[CW-1:0]];
 
-    assign out_data      = store[read_pointer[CW-1:0]];
-    assign class_out[c]  = QW'(out_data);
-    assign class_head[c] = out_data[75:0];
+    if (c == 0) begin : g_replies
+      assign in_data       = {slot_code, slot[75:72], slot[68:64], slot[63:0]};
+      assign class_head[c] = {out_data[72:69], 3'd0, out_data[68:0]};
+      assign head_code     = out_data[74:73];
+    end else if (c == 1) begin : g_fills
+      assign in_data       = {slot[75:72], slot[64], slot[63:0]};
+      assign class_head[c] = {out_data[68:65], 7'd0, out_data[64:0]};
+    end else begin : g_others
+      assign in_data       = {walker_cancel(slot[83:76], slot[71:64]), slot[79:76], slot[75:72], slot[66:0]};
+      assign class_head[c] = {out_data[70:67], 5'd0, out_data[66:0]};
+      assign head_kind     = {4'h8, out_data[74:71]};
+    end
 
     always_ff @(posedge clk) begin
       if (class_push[c]) store[write_pointer[CW-1:0]] <= in_data;
@@ -227,7 +228,7 @@ module mce_port_report #(
       assign head_walker = out_data[WIDTH-1];
       assign grow        = !gather_freeze && members != 3'd6 && count > (CW + 1)'(members) &&
                            head_walker && partner[37] && partner[36] == out_data[66] &&
-                           partner[35:32] == out_data[75:72];
+                           partner[35:32] == out_data[70:67];
 
       always_ff @(posedge clk) begin
         if (class_push[c])
