@@ -137,7 +137,7 @@ BUGS = [
      "assign class_ready[2] = class_valid[2] && !replay_turn &&",
      "assign class_ready[2] = class_valid[2] && !replay_turn && (members != 3'd1 || !head_walker) &&"),
     ("pair session", "rtl/core/mce_port_report.sv",
-     "partner[35:32] == out_data[75:72];", "1'b1;"),
+     "partner[35:32] == out_data[70:67];", "1'b1;"),
     ("block", "rtl/core/mce_port_report.sv",
      "if (tail_load && tail_fresh) class_pop[2] = members;",
      "if (tail_load && tail_fresh) class_pop[2] = 3'd6;"),
