@@ -43,27 +43,35 @@ module mce_port_report #(
     logic [63:0] body;
   } entry_t;
 
-  function automatic logic [1:0] class_of(input logic [7:0] kind);
+  // A record taken in keeps the low four bits of its type, all types of a
+  // port being 0x8n, and the low five bits of its reason, none being above 18.
+  // The sequence number is left out too, because it is stamped later.
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [3:0]  session;
+    logic [4:0]  reason;
+    logic [63:0] body;
+  } slot_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic slot_t squeeze(input record_t r);
+    return {r[123:120], r[115:112], r[108:104], r[63:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [1:0] class_of(input logic [3:0] kind);
     case (kind)
-      mce_pkg::REC_ACK, mce_pkg::REC_REJECT, mce_pkg::REC_LOGIN_ACK: return 2'd0;
-      mce_pkg::REC_FILL:                                             return 2'd1;
-      default:                                                       return 2'd2;
+      4'(mce_pkg::REC_ACK), 4'(mce_pkg::REC_REJECT), 4'(mce_pkg::REC_LOGIN_ACK): return 2'd0;
+      4'(mce_pkg::REC_FILL):                                                     return 2'd1;
+      default:                                                                   return 2'd2;
     endcase
   endfunction
 
   // a walker cancel is a cancel record with the reason of a kill that sends its records
-  function automatic logic walker_cancel(input logic [7:0] kind, input logic [7:0] reason);
-    return kind == mce_pkg::REC_CANCEL && (reason == mce_pkg::CX_KILL || reason == mce_pkg::CX_CLIENT_LOGOUT);
+  function automatic logic walker_cancel(input logic [3:0] kind, input logic [4:0] reason);
+    return kind == 4'(mce_pkg::REC_CANCEL) &&
+           (reason == 5'(mce_pkg::CX_KILL) || reason == 5'(mce_pkg::CX_CLIENT_LOGOUT));
   endfunction
-
-  // the queues also leave out the sequence number, which is stamped later
-  localparam int QW = 84;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [QW-1:0] squeeze(input record_t r);
-    return {r[127:120], r[115:112], r[111:104], r[63:0]};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // the sequence table is filled with 1 after a reset, and nothing is taken until
   // the fill is done; the fill starts a cycle late, once its data register holds 1
@@ -86,12 +94,12 @@ module mce_port_report #(
   // admission, one source per cycle in turn (lanes 0 to 3, then the session unit),
   // through one register so that the queue writes start from flip-flops
   logic [2:0]    turn;
-  logic [QW-1:0] offered;
+  slot_t         offered;
   logic          offered_valid;
   logic          take;
   logic          journal_end;
   logic          slot_valid;
-  logic [QW-1:0] slot;
+  slot_t         slot;
   logic [1:0]    slot_class;
   logic [1:0]    slot_code;
   logic          slot_move;
@@ -109,7 +117,7 @@ module mce_port_report #(
 
   assign slot_move   = slot_valid && class_room[slot_class];
   assign take        = running && offered_valid && (!slot_valid || slot_move);
-  assign journal_end = turn != 3'd4 && offered[83:76] == mce_pkg::REC_COMPLETION;
+  assign journal_end = turn != 3'd4 && offered.kind == 4'(mce_pkg::REC_COMPLETION);
 
   always_comb begin
     rep_ready     = '0;
@@ -135,15 +143,15 @@ module mce_port_report #(
     end else begin
       turn <= (turn == 3'd4) ? 3'd0 : turn + 3'd1;
       journal_end_valid   <= take && journal_end;
-      journal_end_session <= offered[75:72];
+      journal_end_session <= offered.session;
       if (slot_move) slot_valid <= 1'b0;
       if (take) begin
         slot_valid <= !journal_end;
         slot       <= offered;
-        slot_class <= class_of(offered[83:76]);
-        slot_code  <= offered[83:76] == mce_pkg::REC_ACK       ? 2'd0 :
-                      offered[83:76] == mce_pkg::REC_LOGIN_ACK ? 2'd2 :
-                      offered[71:64] == mce_pkg::RJ_REPLAY_RANGE ? 2'd3 : 2'd1;
+        slot_class <= class_of(offered.kind);
+        slot_code  <= offered.kind == 4'(mce_pkg::REC_ACK)           ? 2'd0 :
+                      offered.kind == 4'(mce_pkg::REC_LOGIN_ACK)     ? 2'd2 :
+                      offered.reason == 5'(mce_pkg::RJ_REPLAY_RANGE) ? 2'd3 : 2'd1;
       end
     end
   end
@@ -161,9 +169,7 @@ module mce_port_report #(
   logic [7:0]         head_kind;
   logic [2:0][75:0]   class_head;
 
-  // Reasons and types are kept in the bits that their class uses: a reject
-  // reason in five bits, a fill's reason in one, and a class 2 reason in three
-  // with the low four bits of its type, all of which are 0x8n.
+  // a fill's reason is kept in one bit and a class 2 reason in three
   for (genvar c = 0; c < 3; c++) begin : g_class
     localparam int WIDTH = c == 0 ? 75 : c == 1 ? 69 : 76;
 
@@ -178,14 +184,14 @@ module mce_port_report #(
     assign out_data = store[read_pointer[CW-1:0]];
 
     if (c == 0) begin : g_replies
-      assign in_data       = {slot_code, slot[75:72], slot[68:64], slot[63:0]};
+      assign in_data       = {slot_code, slot.session, slot.reason, slot.body};
       assign class_head[c] = {out_data[72:69], 3'd0, out_data[68:0]};
       assign head_code     = out_data[74:73];
     end else if (c == 1) begin : g_fills
-      assign in_data       = {slot[75:72], slot[64], slot[63:0]};
+      assign in_data       = {slot.session, slot.reason[0], slot.body};
       assign class_head[c] = {out_data[68:65], 7'd0, out_data[64:0]};
     end else begin : g_others
-      assign in_data       = {walker_cancel(slot[83:76], slot[71:64]), slot[79:76], slot[75:72], slot[66:0]};
+      assign in_data       = {walker_cancel(slot.kind, slot.reason), slot.kind, slot.session, slot.reason[2:0], slot.body};
       assign class_head[c] = {out_data[70:67], 5'd0, out_data[66:0]};
       assign head_kind     = {4'h8, out_data[74:71]};
     end
@@ -232,7 +238,7 @@ module mce_port_report #(
 
       always_ff @(posedge clk) begin
         if (class_push[c])
-          partner_store[write_pointer[CW-1:0]] <= {in_data[WIDTH-1], slot[66], slot[75:72], slot[63:32]};
+          partner_store[write_pointer[CW-1:0]] <= {in_data[WIDTH-1], slot.reason[2], slot.session, slot.body[63:32]};
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
