@@ -295,7 +295,7 @@ module mce_lane_nodes #(
   logic        hint_yield;
   logic [2:0]  hint_reads;
   logic        links_load;
-  logic [63:0] links_word;
+  logic [63:0] read_word;
 
   // a lookup takes two cycles, compare then act, and the next slot is picked in the act cycle
   logic [1:0]  lookup_phase;
@@ -795,7 +795,7 @@ module mce_lane_nodes #(
   assign links_load = (rsp_read && entry_links[rsp_entry] && !entry_drop[rsp_entry] && !rsp_bad_q)
                    || (lookup_act && lookup_hint && lookup_source == 2'd0 && lookup_hit
                        && entry_state[lookup_index] == CE_VALID);
-  assign links_word = rsp_read ? rsp_data_q : cache_rdata;
+  assign read_word = rsp_read ? rsp_data_q : cache_rdata;
   assign links_bit = rsp_read ? entry_bit[rsp_entry] : lookup_addr[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -810,18 +810,28 @@ module mce_lane_nodes #(
       hint_half <= hint_half_next;
       if (hint_done && lookup_source == 2'd1) link_prev_valid <= 1'b0;
       if (hint_done && lookup_source == 2'd2) link_next_valid <= 1'b0;
-      if (links_load && !link_prev_valid && w_prev(links_word) != 20'd0) begin
+      if (links_load && !link_prev_valid && w_prev(read_word) != 20'd0) begin
         link_prev_valid <= 1'b1;
-        link_prev_addr  <= {w_prev(links_word), links_bit};
+        link_prev_addr  <= {w_prev(read_word), links_bit};
       end
-      if (links_load && !link_next_valid && w_next(links_word) != 20'd0) begin
+      if (links_load && !link_next_valid && w_next(read_word) != 20'd0) begin
         link_next_valid <= 1'b1;
-        link_next_addr  <= {w_next(links_word), links_bit};
+        link_next_addr  <= {w_next(read_word), links_bit};
       end
       hint_reads <= hint_reads + 3'((entry_alloc && lookup_hint) ? 1 : 0)
                                - 3'((rsp_read && entry_hint[rsp_entry]) ? 1 : 0);
     end
   end
+
+  // the own words load from a response or from a cache hit, never both in one cycle
+  logic       load_cached;
+  logic [1:0] load_own;
+
+  assign load_cached = lookup_act && !lookup_hint && !lookup_wonly && lookup_hit && entry_state[lookup_index] == CE_VALID;
+  assign load_own[0] = (rsp_read && !entry_drop[rsp_entry] && slot_state[S_W0] == SL_WAIT && slot_entry[S_W0] == rsp_entry)
+                    || (load_cached && lookup_slot == 3'(S_W0));
+  assign load_own[1] = (rsp_read && !entry_drop[rsp_entry] && slot_state[S_W1] == SL_WAIT && slot_entry[S_W1] == rsp_entry)
+                    || (load_cached && lookup_slot == 3'(S_W1));
 
   // main sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -911,11 +921,9 @@ module mce_lane_nodes #(
             end
           end
         end
-        if (!entry_drop[rsp_entry]) begin
-          if (slot_state[S_W0] == SL_WAIT && slot_entry[S_W0] == rsp_entry) slot_data[S_W0] <= rsp_data_q;
-          if (slot_state[S_W1] == SL_WAIT && slot_entry[S_W1] == rsp_entry) slot_data[S_W1] <= rsp_data_q;
-        end
       end
+      if (load_own[0]) slot_data[S_W0] <= read_word;
+      if (load_own[1]) slot_data[S_W1] <= read_word;
 
       lookup_hit   <= match_hit && !(rsp_read && rsp_bad_q && !entry_drop[rsp_entry] && rsp_entry == match_index);
       lookup_index <= match_index;
@@ -943,8 +951,6 @@ module mce_lane_nodes #(
                 slot_state[lookup_slot] <= SL_HAVE;
               end else if (lookup_hit && entry_state[lookup_index] == CE_VALID) begin
                 slot_state[lookup_slot] <= SL_HAVE;
-                if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
-                if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
               end else if (fix_post) begin
                 slot_state[lookup_slot] <= SL_NONE;
                 slot_dirty[lookup_slot] <= 1'b0;
