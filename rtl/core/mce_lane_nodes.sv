@@ -192,7 +192,7 @@ module mce_lane_nodes #(
   logic [1:0]  chain_pick;
   logic [5:0]  table_session;
 
-  // the word bit of a slot address follows from its role, and both own words use the node of the second
+  // the word bit of a slot address follows from its role, and both own words use the item's node
   logic [SLOTS-1:0][19:0] slot_node;
   logic [SLOTS-1:0][1:0] slot_state;
   logic [SLOTS-1:0][3:0]  slot_entry;
@@ -215,8 +215,7 @@ module mce_lane_nodes #(
   logic [15:0] adj_qty;
   logic [11:0] adj_level;
   logic        do_free;
-  logic [19:0] free_node_pending;
-  logic [11:0] free_tag_pending;
+  logic [11:0] release_tag;
   record_t     emit_record;
   logic        second_fill;
   logic        fin_record;
@@ -507,10 +506,13 @@ module mce_lane_nodes #(
   mce_fifo #(.WIDTH(48), .DEPTH(16)) u_frees (
     .clk, .rst_n,
     .in_valid (free_push), .in_ready (free_in_ready),
-    .in_data ({free_node_pending, free_tag_pending, writes_pushed}),
+    .in_data ({item.node, release_tag, writes_pushed}),
     .out_valid (free_out_valid), .out_ready (free_valid && free_ready), .out_data (free_out),
     .count (free_count)
   );
+
+  // a chase step or a journal read frees the node whose word 0 it holds, every other item the node it names
+  assign release_tag = (item.kind == W_CHASE || item.kind == W_JOURNAL) ? slot_data[S_W0][11:0] : item.tag;
 
   logic [15:0] free_wait;
   assign free_wait  = writes_granted - free_out[15:0];
@@ -573,7 +575,7 @@ module mce_lane_nodes #(
         pick_index = 3'(k);
       end
     end
-    pick_addr  = {slot_node[pick_index == 3'(S_W0) ? 3'(S_W1) : pick_index], pick_index[0]};
+    pick_addr  = {pick_index[2:1] == 2'd1 ? item.node : slot_node[pick_index], pick_index[0]};
     fetch_done = slot_busy == '0;
 
     // hints go whenever no slot needs the lookups and no write does, the items' own words first. a source
@@ -870,8 +872,6 @@ module mce_lane_nodes #(
       adj_qty        <= '0;
       adj_level      <= '0;
       do_free        <= 1'b0;
-      free_node_pending <= '0;
-      free_tag_pending  <= '0;
       emit_record    <= '0;
       second_fill    <= 1'b0;
       fin_record     <= 1'b0;
@@ -993,7 +993,6 @@ module mce_lane_nodes #(
                   slot_state[S_W0] <= SL_NEED;
                   slot_wonly[S_W0] <= 1'b1;
                   slot_dirty[S_W0] <= 1'b1;
-                  slot_node[S_W1]  <= work_head.node;
                   slot_state[S_W1] <= SL_NEED;
                   slot_wonly[S_W1] <= 1'b1;
                   slot_dirty[S_W1] <= 1'b1;
@@ -1007,7 +1006,6 @@ module mce_lane_nodes #(
                 end
                 W_CANCEL:  state <= E_CX_0;
                 W_WCANCEL: begin
-                  slot_node[S_W1]  <= work_head.node;
                   slot_state[S_W1] <= head_node_ok ? SL_NEED : SL_NONE;
                   state            <= E_WC_0;
                 end
@@ -1094,7 +1092,6 @@ module mce_lane_nodes #(
             slot_dirty  <= '0;
             item.node   <= queue_entry[39:20];
             slot_state[S_W0] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            slot_node[S_W1]  <= queue_entry[39:20];
             slot_state[S_W1] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_IDLE : E_CH_2);
           end
@@ -1165,10 +1162,8 @@ module mce_lane_nodes #(
           end
 
           E_CH_7: begin
-            free_node_pending <= item.node;
-            free_tag_pending  <= slot_data[S_W0][11:0];
-            ret_state         <= E_CH_8;
-            state             <= state_e'(kill_node ? E_CH_8 : E_FREE);
+            ret_state <= E_CH_8;
+            state     <= state_e'(kill_node ? E_CH_8 : E_FREE);
           end
 
           E_CH_8: begin
@@ -1178,7 +1173,6 @@ module mce_lane_nodes #(
           // client cancel
           E_CX_0: begin
             reject_reason <= 8'd8;
-            slot_node[S_W1]  <= item.node;
             if (item.node == 20'd0) begin
               state <= E_CX_REJ;
             end else if (item.tag[1:0] != 2'(LANE)) begin
@@ -1243,8 +1237,6 @@ module mce_lane_nodes #(
             emit_record       <= make_record(REC_CANCEL, item.session, CX_CLIENT,
                                              {item.node, item.tag, slot_data[S_W1][23:8], 16'd0});
             fin_record        <= 1'b1;
-            free_node_pending <= item.node;
-            free_tag_pending  <= item.tag;
             do_free           <= 1'b1;
             slot_data[S_W1]   <= {40'd0, slot_data[S_W1][23:2], NODE_FREE};
             slot_dirty[S_W1]  <= 1'b1;
@@ -1272,8 +1264,6 @@ module mce_lane_nodes #(
             adj_walker        <= 1'b1;
             do_free           <= 1'b0;
             fin_record        <= 1'b0;
-            free_node_pending <= item.node;
-            free_tag_pending  <= item.tag;
             answer_outcome    <= WA_FAULT;
             if (slot_state[S_W1] == SL_NONE) begin
               walker_faults <= walker_faults + 16'd1;
@@ -1349,7 +1339,6 @@ module mce_lane_nodes #(
           // Node of an order that did not rest. Both words are written, because a node from the bump pointer
           // has never been written and a client may still cancel its order ID.
           E_RT_0: begin
-            slot_node[S_W1]  <= item.node;
             slot_state[S_W1] <= SL_NEED;
             slot_data[S_W1]  <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_wonly[S_W1] <= 1'b1;
@@ -1358,8 +1347,6 @@ module mce_lane_nodes #(
             slot_data[S_W0]  <= {40'd0, item.level, item.tag};
             slot_wonly[S_W0] <= 1'b1;
             slot_dirty[S_W0] <= 1'b1;
-            free_node_pending <= item.node;
-            free_tag_pending  <= item.tag;
             emit_record <= make_record(REC_CANCEL, item.session, CX_IOC, {item.node, item.tag, item.qty, 16'd0});
             after_emit  <= E_RT_1;
             state       <= state_e'(item.qty != 16'd0 ? E_EMIT : E_RT_1);
@@ -1377,7 +1364,6 @@ module mce_lane_nodes #(
             slot_state       <= '0;
             item.node        <= journal_entry[39:20];
             slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            slot_node[S_W1]  <= journal_entry[39:20];
             slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             emit_record      <= make_record(REC_COMPLETION, item.session, 8'h00, 64'd0);
             after_emit       <= E_IDLE;
@@ -1387,8 +1373,6 @@ module mce_lane_nodes #(
           E_JR_2: if (fetch_done) begin
             emit_record <= make_record(REC_SUMMARY, item.session, 8'h00,
                                        {item.node, slot_data[S_W0][11:0], slot_data[S_W1][23:8], 16'd0});
-            free_node_pending <= item.node;
-            free_tag_pending  <= slot_data[S_W0][11:0];
             journal_entry     <= {node_qnext, node_qnext == 20'd0 ? 20'd0 : journal_entry[19:0]};
             slot_data[S_W1]   <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_dirty[S_W1]  <= 1'b1;
@@ -1463,7 +1447,6 @@ module mce_lane_nodes #(
               slot_dirty       <= '0;
               item.node        <= pass_next;
               slot_state[S_W0] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
-              slot_node[S_W1]  <= pass_next;
               slot_state[S_W1] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
               state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
             end
