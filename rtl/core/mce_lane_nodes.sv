@@ -170,7 +170,7 @@ module mce_lane_nodes #(
   logic       kill_we;
   logic [5:0] kill_waddr;
   logic [3:0] kill_wdata;
-  logic [3:0] node_kill, item_kill;
+  logic [3:0] node_kill;
 
   always_ff @(posedge clk) begin
     if (kill_we) kill_table[kill_waddr] <= kill_wdata;
@@ -1295,8 +1295,8 @@ module mce_lane_nodes #(
               slot_dirty[S_W1]    <= slot_data[S_W1][1:0] == NODE_RESTING;
               adj_qty             <= slot_data[S_W1][1:0] == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8];
               do_free             <= slot_data[S_W1][1:0] == NODE_RESTING;
-              fin_record          <= slot_data[S_W1][1:0] != NODE_FILLED && !silent(item_kill);
-              emit_record         <= make_record(REC_CANCEL, item.session, {5'd0, item_kill[2:0]},
+              fin_record          <= slot_data[S_W1][1:0] != NODE_FILLED && !silent(node_kill);
+              emit_record         <= make_record(REC_CANCEL, item.session, {5'd0, node_kill[2:0]},
                                                  {item.node, item.tag,
                                                   slot_data[S_W1][1:0] == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8],
                                                   16'd0});
@@ -1518,9 +1518,9 @@ module mce_lane_nodes #(
     end
   end
 
-  // kill marks follow item order, and the table is cleared with the other tables after reset
+  // Kill marks follow item order, and the table is cleared with the other tables after reset. It has one read
+  // port, because a walker cancel uses the mark only after it has found its node's session to be the item's.
   assign node_kill = kill_table[slot_data[S_W1][7:2]];
-  assign item_kill = kill_table[item.session];
 
   always_comb begin
     kill_we    = init_busy;
