@@ -15,32 +15,31 @@ module mce_lane_share (
 
   // reciprocal floor((2^33 - 1) / total), one quotient bit a cycle. the quotient's bit 32 is zero for every
   // total above 1, so the division starts at bit 31 with the remainder 1.
+  // the quotient bits shift in behind a marker bit, which reaches bit 32 when the last has been formed
   logic [31:0] level_total;
+  logic [32:0] quotient;
   logic [31:0] reciprocal;
   logic [31:0] remainder;
-  logic [5:0]  bits_left;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] trial;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign trial = {1'b0, remainder, 1'b1} - {2'b00, level_total};
-  assign ready = bits_left == 6'd0;
+  assign ready      = quotient[32];
+  assign reciprocal = quotient[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_total <= '0;
-      reciprocal  <= '0;
+      quotient    <= {1'b1, 32'd0};
       remainder   <= '0;
-      bits_left   <= '0;
     end else if (start) begin
       level_total <= total;
-      reciprocal  <= '0;
+      quotient    <= 33'd1;
       remainder   <= 32'd1;
-      bits_left   <= 6'd32;
-    end else if (bits_left != 6'd0) begin
-      reciprocal <= {reciprocal[30:0], !trial[33]};
-      remainder  <= trial[33] ? {remainder[30:0], 1'b1} : trial[31:0];
-      bits_left  <= bits_left - 6'd1;
+    end else if (!ready) begin
+      quotient  <= {quotient[31:0], !trial[33]};
+      remainder <= trial[33] ? {remainder[30:0], 1'b1} : trial[31:0];
     end
   end
 
