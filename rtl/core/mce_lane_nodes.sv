@@ -205,6 +205,7 @@ module mce_lane_nodes #(
   logic [S_W1:S_W0]       slot_bad;
 
   logic [15:0] fill;
+  logic        partial_fill;
   logic        full_fill;
   logic        kill_node;
   logic        kill_silent;
@@ -233,8 +234,11 @@ module mce_lane_nodes #(
   logic [19:0] pass_head;
   logic [19:0] pass_tail;
   logic [19:0] pass_next;
-  logic [16:0] pass_given;
+  // what the first pass has not given yet, with a borrow bit, is counted down in place and left as the remainder
+  logic        pass_borrow;
   logic [15:0] pass_left;
+  logic        pass_at_tail;
+  logic        pass_last;
   logic        pass_state;
   logic        head_prorata;
   logic        prefetch_busy;
@@ -307,7 +311,6 @@ module mce_lane_nodes #(
   logic        lookup_hit;
   logic [3:0]  lookup_index;
   logic [ENTRIES-1:0] victim_ok;
-  logic [ENTRIES-1:0] victim_hot;
   logic [3:0]  victim_ptr;
   logic        victim_any;
   logic [3:0]  victim_pick;
@@ -334,14 +337,16 @@ module mce_lane_nodes #(
       lookup_match[e] = entry_state[e] != CE_FREE && match_pair[e] == '1;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
-    victim_hot   = victim_ok & (~victim_ok + 1'b1);
     // at most one entry matches, so its index is the or of the matching indices
     match_hit  = lookup_match != '0;
     victim_any = victim_ok != '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (lookup_match[e]) match_index = match_index | 4'(e);
-      if (victim_hot[e])   victim_pick = victim_pick | 4'(e);
     end
+
+    // lowest entry that can be taken
+    for (int e = ENTRIES - 1; e >= 0; e--) if (victim_ok[e]) victim_pick = 4'(e);
+
     // victims are taken round robin while the next entry in turn can be taken, so that the words of the last
     // few items stay cached
     if (victim_ok[victim_ptr]) victim_pick = victim_ptr;
@@ -633,6 +638,7 @@ module mce_lane_nodes #(
   logic [19:0] chain_tail;
   logic [19:0] node_cprev, node_cnext, node_qprev, node_qnext;
 
+  assign partial_fill = item.qty < slot_data[S_W1][23:8];
   assign node_cprev = w_prev(slot_data[S_W0]);
   assign node_cnext = w_next(slot_data[S_W0]);
   assign node_qprev = w_prev(slot_data[S_W1]);
@@ -882,7 +888,7 @@ module mce_lane_nodes #(
       pass_head      <= '0;
       pass_tail      <= '0;
       pass_next      <= '0;
-      pass_given     <= '0;
+      pass_borrow    <= 1'b0;
       pass_left      <= '0;
       items_retired  <= '0;
       writes_pushed  <= '0;
@@ -1097,8 +1103,8 @@ module mce_lane_nodes #(
           end
 
           E_CH_2: if (fetch_done) begin
-            fill        <= item.qty < slot_data[S_W1][23:8] ? item.qty : slot_data[S_W1][23:8];
-            full_fill   <= item.qty >= slot_data[S_W1][23:8];
+            fill        <= partial_fill ? item.qty : slot_data[S_W1][23:8];
+            full_fill   <= !partial_fill;
             kill_node   <= node_kill[3];
             kill_silent <= silent(node_kill);
             node_state  <= slot_data[S_W1][1:0];
@@ -1398,7 +1404,7 @@ module mce_lane_nodes #(
         if (PRORATA && work_pop) begin
           pass_prorata <= head_prorata;
           pass_second  <= 1'b0;
-          pass_given   <= '0;
+          {pass_borrow, pass_left} <= {1'b0, work_head.qty};
           if (head_prorata) ret_state <= E_PR_0;
         end
 
@@ -1461,7 +1467,7 @@ module mce_lane_nodes #(
               fill        <= 16'd1;
               full_fill   <= slot_data[S_W1][23:8] == 16'd1;
               pass_next   <= node_qnext;
-              if (node_qnext != 20'd0 && (pass_second ? pass_left != 16'd1 : item.node != pass_tail)) begin
+              if (node_qnext != 20'd0 && (pass_second ? !pass_last : !pass_at_tail)) begin
                 slot_node[S_QNEXT]  <= node_qnext;
                 slot_state[S_QNEXT] <= SL_NEED;
                 slot_node[S_CPREV]  <= node_qnext;
@@ -1474,20 +1480,19 @@ module mce_lane_nodes #(
             E_PR_3: if (share_valid) begin
               fill       <= share_value;
               full_fill  <= 1'b0;
-              pass_given <= pass_given + 17'(share_value);
+              {pass_borrow, pass_left} <= {pass_borrow, pass_left} - 17'(share_value);
               state      <= state_e'(share_value == 16'd0 ? E_PR_4 : E_CH_3);
             end
 
             // the remainder is given one lot a node from the head, and is below the number of nodes
             E_PR_4: if (!prefetch_busy) begin
-              if (!pass_second && item.node == pass_tail) begin
+              if (!pass_second && pass_at_tail) begin
                 pass_second <= 1'b1;
-                pass_left   <= item.qty - pass_given[15:0];
                 pass_next   <= pass_head;
-                state       <= state_e'(17'(item.qty) == pass_given ? E_IDLE : E_PR_1);
+                state       <= state_e'({pass_borrow, pass_left} == 17'd0 ? E_IDLE : E_PR_1);
               end else begin
                 if (pass_second) pass_left <= pass_left - 16'd1;
-                state <= state_e'((pass_second && pass_left == 16'd1) ? E_IDLE : E_PR_1);
+                state <= state_e'((pass_second && pass_last) ? E_IDLE : E_PR_1);
               end
             end
 
@@ -1591,8 +1596,10 @@ module mce_lane_nodes #(
   // pro-rata shares
   // one lot below the total always goes to the head node, as in a chase, so it takes no pass
   assign head_prorata   = PRORATA && work_head.kind == W_CHASE && work_head.qty != 16'd1
-                          && 32'(work_head.qty) < {work_head.node, work_head.tag};
+                          && (work_head.node[19:4] != 16'd0 || work_head.qty < {work_head.node[3:0], work_head.tag});
   assign share_start    = work_pop && head_prorata;
+  assign pass_at_tail   = item.node == pass_tail;
+  assign pass_last      = pass_left == 16'd1;
   assign share_in       = !halted && !init_busy && state == E_PR_2 && fetch_done && !pass_second && share_ready;
   assign pass_state     = PRORATA && state >= E_PR_0 && state <= E_PR_5;
   assign prefetch_busy  = slot_state[S_QNEXT] == SL_NEED || slot_state[S_CPREV] == SL_NEED
