@@ -143,6 +143,8 @@ module mce_lane_nodes #(
   work_t             work_in;
   work_t             work_head;
 
+  logic [$clog2(WORK_DEPTH):0] live_step;
+
   assign work_in   = work_t'(work_data);
   assign work_head = work_t'(work_out_data);
 
@@ -153,13 +155,19 @@ module mce_lane_nodes #(
     .count (work_count)
   );
 
+  // one adder counts the live items in and out
+  always_comb begin
+    live_step = '0;
+    if (work_valid && work_in.live) live_step = live_step + 1'b1;
+    if (work_pop && work_head.live) live_step = live_step - 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_queued    <= '0;
       items_accepted <= '0;
     end else begin
-      live_queued <= live_queued + ($clog2(WORK_DEPTH)+1)'((work_valid && work_in.live) ? 1 : 0)
-                                 - ($clog2(WORK_DEPTH)+1)'((work_pop && work_head.live) ? 1 : 0);
+      live_queued <= live_queued + live_step;
       if (work_valid) items_accepted <= items_accepted + 16'd1;
     end
   end
@@ -317,7 +325,8 @@ module mce_lane_nodes #(
   logic        victim_found;
   logic [3:0]  victim_index;
 
-  // two address bits a lut, kept apart because synthesis maps the whole compare to about 1.5 times the luts
+  // two address bits a lut, and the last bit with the entry state, kept apart because synthesis maps the whole
+  // compare to about 1.5 times the luts
   (* keep *) logic [ENTRIES-1:0][10:0] match_pair;
   logic [20:0] entry_word;
   logic [ENTRIES-1:0] entry_bit;
@@ -332,9 +341,9 @@ module mce_lane_nodes #(
       entry_word = entry_addr[e];
       entry_bit[e] = entry_word[0];
       for (int b = 0; b < 10; b++) word_pair[b] = entry_word[2*b+:2] == lookup_addr[2*b+:2];
-      word_pair[10] = entry_word[20] == lookup_addr[20];
+      word_pair[10] = entry_word[20] == lookup_addr[20] && entry_state[e] != CE_FREE;
       match_pair[e] = word_pair;
-      lookup_match[e] = entry_state[e] != CE_FREE && match_pair[e] == '1;
+      lookup_match[e] = match_pair[e] == '1;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
     // at most one entry matches, so its index is the or of the matching indices
@@ -490,7 +499,7 @@ module mce_lane_nodes #(
       for (int n = 0; n < FIXES; n++) req_room_fix[n] <= req_count <= 4'(5 - n);
       lookup_wonly  <= !lookup_hint && slot_wonly[lookup_slot];
       lookup_post   <= !lookup_hint && item.kind == W_INSERT && (lookup_slot == 3'(S_CPREV) || lookup_slot == 3'(S_QPREV));
-      for (int k = 0; k < FIXES; k++) lookup_fix[k] <= lookup_match[fix_entry[k]];
+      for (int k = 0; k < FIXES; k++) lookup_fix[k] <= match_hit && match_index == fix_entry[k];
       if (fix_done) fix_valid[rsp_fix_sel] <= 1'b0;
       if (lookup_act && fix_post) begin
         fix_valid[fix_free] <= 1'b1;
