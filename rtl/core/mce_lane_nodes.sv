@@ -214,6 +214,7 @@ module mce_lane_nodes #(
 
   logic [15:0] fill;
   logic        partial_fill;
+  logic [15:0] fill_left;
   logic        full_fill;
   logic        kill_node;
   logic        kill_silent;
@@ -635,8 +636,9 @@ module mce_lane_nodes #(
     updated = entry;
     if (first) updated.head = next;
     if (last) updated.tail = prev;
-    if (first ? last : entry.head == 20'd0) updated.length = '0;
-    else if (entry.length != 20'd0) updated.length = shorter;
+    // a count already at zero stays there
+    if ((first ? last : entry.head == 20'd0) || entry.length == 20'd0) updated.length = '0;
+    else updated.length = shorter;
     return updated;
   endfunction
 
@@ -647,7 +649,8 @@ module mce_lane_nodes #(
   logic [19:0] chain_tail;
   logic [19:0] node_cprev, node_cnext, node_qprev, node_qnext;
 
-  assign partial_fill = item.qty < slot_data[S_W1][23:8];
+  // one subtraction gives the chase's partial fill and what the aggressor has left after a full one
+  assign {partial_fill, fill_left} = {1'b0, item.qty} - {1'b0, slot_data[S_W1][23:8]};
   assign node_cprev = w_prev(slot_data[S_W0]);
   assign node_cnext = w_next(slot_data[S_W0]);
   assign node_qprev = w_prev(slot_data[S_W1]);
@@ -1171,7 +1174,7 @@ module mce_lane_nodes #(
             end
             slot_data[S_W1]  <= {40'd0, 16'd0, slot_data[S_W1][7:2], kill_node ? NODE_FILLED : NODE_FREE};
             slot_dirty[S_W1] <= 1'b1;
-            item.qty         <= item.qty - fill;
+            item.qty         <= fill_left;
             ret_state        <= E_CH_7;
             state            <= E_WRITE;
           end
