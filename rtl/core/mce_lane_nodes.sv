@@ -1127,13 +1127,13 @@ module mce_lane_nodes #(
           // aggressor fill, then the passive fill
           E_CH_3: begin
             second_fill <= 1'b1;
-            after_emit  <= state_e'(second_fill ? E_CH_4 : E_CH_3);
+            after_emit  <= state_e'(second_fill ? (pass_prorata ? E_PR_5 : E_CH_4) : E_CH_3);
             if (!second_fill)
               emit_record <= make_record(REC_FILL, item.session, 8'h01, {item.id, fill, item.price});
             else
               emit_record <= make_record(REC_FILL, slot_data[S_W1][7:2], 8'h00,
                                          {item.node, slot_data[S_W0][11:0], fill, item.price});
-            state <= state_e'((second_fill && kill_silent) ? E_CH_4 : E_EMIT);
+            state <= state_e'((second_fill && kill_silent) ? (pass_prorata ? E_PR_5 : E_CH_4) : E_EMIT);
           end
 
           E_CH_4: begin
@@ -1141,9 +1141,14 @@ module mce_lane_nodes #(
               slot_data[S_W1][23:8] <= slot_data[S_W1][23:8] - fill;
               if (kill_node && node_state == NODE_RESTING) slot_data[S_W1][1:0] <= NODE_JOURNAL;
               slot_dirty[S_W1] <= 1'b1;
-              ret_state        <= E_IDLE;
+              ret_state        <= state_e'(pass_prorata ? E_PR_4 : E_IDLE);
               state            <= E_WRITE;
             end else begin
+              // an order that the second pass empties can leave the middle of its queue
+              if (pass_prorata) begin
+                slot_node[S_QPREV]  <= node_qprev;
+                slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
+              end
               slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
               slot_node[S_CPREV]  <= node_cprev;
@@ -1161,8 +1166,12 @@ module mce_lane_nodes #(
           // queue and chain tables are written in this cycle
           E_CH_6: if (fetch_done) begin
             if (slot_state[S_QNEXT] == SL_HAVE) begin
-              slot_link[S_QNEXT] <= 20'd0;
+              slot_link[S_QNEXT] <= pass_prorata ? node_qprev : 20'd0;
               slot_dirty[S_QNEXT] <= 1'b1;
+            end
+            if (pass_prorata && slot_state[S_QPREV] == SL_HAVE) begin
+              slot_link[S_QPREV]  <= node_qnext;
+              slot_dirty[S_QPREV] <= 1'b1;
             end
             if (slot_state[S_CPREV] == SL_HAVE) begin
               slot_link[S_CPREV] <= node_cnext;
@@ -1174,7 +1183,9 @@ module mce_lane_nodes #(
             end
             slot_data[S_W1]  <= {40'd0, 16'd0, slot_data[S_W1][7:2], kill_node ? NODE_FILLED : NODE_FREE};
             slot_dirty[S_W1] <= 1'b1;
-            item.qty         <= fill_left;
+            // every share of a pass is formed from the item's quantity, which only a chase counts down
+            if (!pass_prorata) item.qty <= fill_left;
+            if (pass_prorata) queue_entry <= queue_unlinked;
             ret_state        <= E_CH_7;
             state            <= E_WRITE;
           end
@@ -1185,7 +1196,7 @@ module mce_lane_nodes #(
           end
 
           E_CH_8: begin
-            state     <= state_e'(item.qty == 16'd0 ? E_IDLE : E_CH_0);
+            state     <= state_e'(pass_prorata ? E_PR_4 : item.qty == 16'd0 ? E_IDLE : E_CH_0);
           end
 
           // client cancel
@@ -1411,8 +1422,8 @@ module mce_lane_nodes #(
           default: state <= E_IDLE;
         endcase
 
-        // pro-rata pass. its own states are here, and in the chase states that it shares, the assignments below
-        // take the place of the chase's, so variant a keeps its sequencer as it was.
+        // Pro-rata pass. Its own states are here, and the chase states that it shares test pass_prorata, which is
+        // constant zero in variant A.
         if (PRORATA && work_pop) begin
           pass_prorata <= head_prorata;
           pass_second  <= 1'b0;
@@ -1424,33 +1435,6 @@ module mce_lane_nodes #(
           // the case above sends a pass state to idle, so it holds here unless it moves on below
           if (pass_state) state <= state;
           case (state)
-            E_CH_3: if (second_fill) begin
-              after_emit <= E_PR_5;
-              if (kill_silent) state <= E_PR_5;
-            end
-
-            // an order that the second pass empties can leave the middle of its queue
-            E_CH_4: begin
-              if (!full_fill) ret_state <= E_PR_4;
-              if (full_fill) begin
-                slot_node[S_QPREV]  <= node_qprev;
-                slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
-              end
-            end
-
-            E_CH_6: if (fetch_done) begin
-              if (slot_state[S_QNEXT] == SL_HAVE) slot_link[S_QNEXT] <= node_qprev;
-              if (slot_state[S_QPREV] == SL_HAVE) begin
-                slot_link[S_QPREV]  <= node_qnext;
-                slot_dirty[S_QPREV] <= 1'b1;
-              end
-              queue_entry <= queue_unlinked;
-              // every share is formed from the item's quantity, which the chase would count down
-              item.qty    <= item.qty;
-            end
-
-            E_CH_8: state <= E_PR_4;
-
             // the pass runs from the head to the tail that the queue has now, which was its tail at the commit
             E_PR_0: begin
               pass_head <= queue_entry[39:20];
@@ -1696,7 +1680,8 @@ module mce_lane_nodes #(
         end
         E_CH_6: begin
           queue_we_next    = fetch_done;
-          queue_wdata_next = {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
+          queue_wdata_next = pass_prorata ? queue_unlinked
+                                          : {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
           chain_we_next    = fetch_done && !kill_node && chain_hit[2];
           chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
           chain_wdata_next = chain_after;
@@ -1730,7 +1715,6 @@ module mce_lane_nodes #(
         end
         default: ;
       endcase
-      if (PRORATA && pass_prorata && state == E_CH_6) queue_wdata_next = queue_unlinked;
     end
   end
 
