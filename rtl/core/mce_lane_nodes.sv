@@ -248,7 +248,6 @@ module mce_lane_nodes #(
   logic [15:0] pass_left;
   logic        pass_at_tail;
   logic        pass_last;
-  logic        pass_state;
   logic        head_prorata;
   logic        prefetch_busy;
   logic [39:0] queue_unlinked;
@@ -733,7 +732,7 @@ module mce_lane_nodes #(
 
   assign entry_alloc = lookup_act && !lookup_hit;
   assign entry_unpin = !halted && !init_busy && ((state == E_IDLE && !was_idle) || state == E_CH_8 || state == E_JR_1
-                                                 || (pass_state && state == E_PR_4));
+                                                 || (PRORATA && state == E_PR_4));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1419,11 +1418,72 @@ module mce_lane_nodes #(
             state     <= E_FREE;
           end
 
+          // Pro-rata pass. Variant A never enters its states, and leaves one at once as it leaves any other
+          // unused state. The pass runs from the head to the tail that the queue has now, which was its tail at the
+          // commit.
+          E_PR_0: if (!PRORATA) state <= E_IDLE; else begin
+            pass_head <= queue_entry[39:20];
+            pass_tail <= queue_entry[19:0];
+            pass_next <= queue_entry[39:20];
+            state     <= E_PR_1;
+          end
+
+          E_PR_1: if (!PRORATA) state <= E_IDLE; else begin
+            slot_state       <= '0;
+            slot_wonly       <= '0;
+            slot_dirty       <= '0;
+            item.node        <= pass_next;
+            slot_state[S_W0] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
+            slot_state[S_W1] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
+            state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
+          end
+
+          // the next node's words are looked up behind this one. where a lot empties the node, its unlink takes
+          // the slots over, and the words stay in the cache for the next step.
+          E_PR_2: if (!PRORATA) state <= E_IDLE; else if (fetch_done && (pass_second || share_ready)) begin
+            kill_node   <= node_kill[3];
+            kill_silent <= silent(node_kill);
+            node_state  <= slot_data[S_W1][1:0];
+            second_fill <= 1'b0;
+            fill        <= 16'd1;
+            full_fill   <= slot_data[S_W1][23:8] == 16'd1;
+            pass_next   <= node_qnext;
+            if (node_qnext != 20'd0 && (pass_second ? !pass_last : !pass_at_tail)) begin
+              slot_node[S_QNEXT]  <= node_qnext;
+              slot_state[S_QNEXT] <= SL_NEED;
+              slot_node[S_CPREV]  <= node_qnext;
+              slot_state[S_CPREV] <= SL_NEED;
+            end
+            state <= state_e'(pass_second ? E_CH_3 : E_PR_3);
+          end
+
+          // first pass share, which is below the node's quantity because the fill is below the total
+          E_PR_3: if (!PRORATA) state <= E_IDLE; else if (share_valid) begin
+            fill       <= share_value;
+            full_fill  <= 1'b0;
+            {pass_borrow, pass_left} <= {pass_borrow, pass_left} - 17'(share_value);
+            state      <= state_e'(share_value == 16'd0 ? E_PR_4 : E_CH_3);
+          end
+
+          // the remainder is given one lot a node from the head, and is below the number of nodes
+          E_PR_4: if (!PRORATA) state <= E_IDLE; else if (!prefetch_busy) begin
+            if (!pass_second && pass_at_tail) begin
+              pass_second <= 1'b1;
+              pass_next   <= pass_head;
+              state       <= state_e'({pass_borrow, pass_left} == 17'd0 ? E_IDLE : E_PR_1);
+            end else begin
+              if (pass_second) pass_left <= pass_left - 16'd1;
+              state <= state_e'((pass_second && pass_last) ? E_IDLE : E_PR_1);
+            end
+          end
+
+          // the writes take the lookup port, so they wait for the next node's lookups to go
+          E_PR_5: if (!PRORATA) state <= E_IDLE; else if (!prefetch_busy) state <= E_CH_4;
+
           default: state <= E_IDLE;
         endcase
 
-        // Pro-rata pass. Its own states are here, and the chase states that it shares test pass_prorata, which is
-        // constant zero in variant A.
+        // a pass is marked as its item is taken, and the chase states that it shares test the mark
         if (PRORATA && work_pop) begin
           pass_prorata <= head_prorata;
           pass_second  <= 1'b0;
@@ -1431,73 +1491,6 @@ module mce_lane_nodes #(
           if (head_prorata) ret_state <= E_PR_0;
         end
 
-        if (PRORATA && pass_prorata) begin
-          // the case above sends a pass state to idle, so it holds here unless it moves on below
-          if (pass_state) state <= state;
-          case (state)
-            // the pass runs from the head to the tail that the queue has now, which was its tail at the commit
-            E_PR_0: begin
-              pass_head <= queue_entry[39:20];
-              pass_tail <= queue_entry[19:0];
-              pass_next <= queue_entry[39:20];
-              state     <= E_PR_1;
-            end
-
-            E_PR_1: begin
-              slot_state       <= '0;
-              slot_wonly       <= '0;
-              slot_dirty       <= '0;
-              item.node        <= pass_next;
-              slot_state[S_W0] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
-              slot_state[S_W1] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
-              state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
-            end
-
-            // the next node's words are looked up behind this one. where a lot empties the node, its unlink takes
-            // the slots over, and the words stay in the cache for the next step.
-            E_PR_2: if (fetch_done && (pass_second || share_ready)) begin
-              kill_node   <= node_kill[3];
-              kill_silent <= silent(node_kill);
-              node_state  <= slot_data[S_W1][1:0];
-              second_fill <= 1'b0;
-              fill        <= 16'd1;
-              full_fill   <= slot_data[S_W1][23:8] == 16'd1;
-              pass_next   <= node_qnext;
-              if (node_qnext != 20'd0 && (pass_second ? !pass_last : !pass_at_tail)) begin
-                slot_node[S_QNEXT]  <= node_qnext;
-                slot_state[S_QNEXT] <= SL_NEED;
-                slot_node[S_CPREV]  <= node_qnext;
-                slot_state[S_CPREV] <= SL_NEED;
-              end
-              state <= state_e'(pass_second ? E_CH_3 : E_PR_3);
-            end
-
-            // first pass share, which is below the node's quantity because the fill is below the total
-            E_PR_3: if (share_valid) begin
-              fill       <= share_value;
-              full_fill  <= 1'b0;
-              {pass_borrow, pass_left} <= {pass_borrow, pass_left} - 17'(share_value);
-              state      <= state_e'(share_value == 16'd0 ? E_PR_4 : E_CH_3);
-            end
-
-            // the remainder is given one lot a node from the head, and is below the number of nodes
-            E_PR_4: if (!prefetch_busy) begin
-              if (!pass_second && pass_at_tail) begin
-                pass_second <= 1'b1;
-                pass_next   <= pass_head;
-                state       <= state_e'({pass_borrow, pass_left} == 17'd0 ? E_IDLE : E_PR_1);
-              end else begin
-                if (pass_second) pass_left <= pass_left - 16'd1;
-                state <= state_e'((pass_second && pass_last) ? E_IDLE : E_PR_1);
-              end
-            end
-
-            // the writes take the lookup port, so they wait for the next node's lookups to go
-            E_PR_5: if (!prefetch_busy) state <= E_CH_4;
-
-            default: ;
-          endcase
-        end
       end
     end
   end
@@ -1597,7 +1590,6 @@ module mce_lane_nodes #(
   assign pass_at_tail   = item.node == pass_tail;
   assign pass_last      = pass_left == 16'd1;
   assign share_in       = !halted && !init_busy && state == E_PR_2 && fetch_done && !pass_second && share_ready;
-  assign pass_state     = PRORATA && state >= E_PR_0 && state <= E_PR_5;
   assign prefetch_busy  = slot_state[S_QNEXT] == SL_NEED || slot_state[S_CPREV] == SL_NEED
                           || (lookup_phase != 2'd0 && !lookup_hint);
   assign queue_unlinked = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
