@@ -1004,6 +1004,11 @@ module mce_lane_nodes #(
               table_step    <= 3'd1;
               table_last    <= 3'd7;
               table_session <= work_head.session;
+              if (PRORATA) begin
+                pass_prorata             <= head_prorata;
+                pass_second              <= 1'b0;
+                {pass_borrow, pass_left} <= {1'b0, work_head.qty};
+              end
               case (work_head.kind)
                 W_BARRIER: state <= E_DONE;
                 W_INSERT: begin
@@ -1018,7 +1023,7 @@ module mce_lane_nodes #(
                 end
                 W_CHASE: begin
                   table_last <= 3'd1;
-                  ret_state  <= E_CH_1;
+                  ret_state  <= state_e'(head_prorata ? E_PR_0 : E_CH_1);
                   state      <= E_TABLES;
                 end
                 W_CANCEL:  state <= E_CX_0;
@@ -1482,15 +1487,6 @@ module mce_lane_nodes #(
 
           default: state <= E_IDLE;
         endcase
-
-        // a pass is marked as its item is taken, and the chase states that it shares test the mark
-        if (PRORATA && work_pop) begin
-          pass_prorata <= head_prorata;
-          pass_second  <= 1'b0;
-          {pass_borrow, pass_left} <= {1'b0, work_head.qty};
-          if (head_prorata) ret_state <= E_PR_0;
-        end
-
       end
     end
   end
