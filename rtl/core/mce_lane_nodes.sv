@@ -846,11 +846,12 @@ module mce_lane_nodes #(
   logic       load_cached;
   logic [1:0] load_own;
 
-  assign load_cached = lookup_act && !lookup_hint && !lookup_wonly && lookup_hit && entry_state[lookup_index] == CE_VALID;
-  assign load_own[0] = (rsp_read && !entry_drop[rsp_entry] && slot_state[S_W0] == SL_WAIT && slot_entry[S_W0] == rsp_entry)
-                    || (load_cached && lookup_slot == 3'(S_W0));
-  assign load_own[1] = (rsp_read && !entry_drop[rsp_entry] && slot_state[S_W1] == SL_WAIT && slot_entry[S_W1] == rsp_entry)
-                    || (load_cached && lookup_slot == 3'(S_W1));
+  assign load_cached = lookup_act && !lookup_hint && !lookup_wonly && lookup_hit
+                    && entry_state[lookup_index] == CE_VALID;
+  assign load_own[0] = (rsp_read && !entry_drop[rsp_entry] && slot_state[S_W0] == SL_WAIT
+                        && slot_entry[S_W0] == rsp_entry) || (load_cached && lookup_slot == 3'(S_W0));
+  assign load_own[1] = (rsp_read && !entry_drop[rsp_entry] && slot_state[S_W1] == SL_WAIT
+                        && slot_entry[S_W1] == rsp_entry) || (load_cached && lookup_slot == 3'(S_W1));
 
   // main sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1543,13 +1544,12 @@ module mce_lane_nodes #(
   assign free_push = (state == E_FREE && !halted && !init_busy) || (finish && do_free);
 
   always_comb begin
-    req_push   = 1'b0;
-    write_push = 1'b0;
-    req_in     = '0;
-    cache_we = 1'b0;
-    cache_windex = '0;
-    cache_wdata  = '0;
-    cache_wdata = store_data;
+    req_push     = 1'b0;
+    write_push   = 1'b0;
+    req_in       = '0;
+    cache_we     = 1'b0;
+    cache_windex = write_entry;
+    cache_wdata  = store_data;
     if (rsp_read && !entry_drop[rsp_entry]) begin
       cache_we     = 1'b1;
       cache_windex = rsp_entry;
@@ -1564,11 +1564,10 @@ module mce_lane_nodes #(
         req_in   = {1'b0, lookup_addr, 64'd0, req_live, victim_index};
       end
       if ((state == E_WRITE || (state == E_INS_2 && fetch_done)) && lookup_phase == 2'd3) begin
-        write_push   = 1'b1;
-        req_push     = 1'b1;
-        req_in       = {1'b1, lookup_addr, store_data, req_live, 4'd0};
-        cache_we     = 1'b1;
-        cache_windex = write_entry;
+        write_push = 1'b1;
+        req_push   = 1'b1;
+        req_in     = {1'b1, lookup_addr, store_data, req_live, 4'd0};
+        cache_we   = 1'b1;
       end
     end
   end
