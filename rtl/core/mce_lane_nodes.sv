@@ -143,6 +143,8 @@ module mce_lane_nodes #(
   work_t             work_in;
   work_t             work_head;
 
+  logic [$clog2(WORK_DEPTH):0] live_step;
+
   assign work_in   = work_t'(work_data);
   assign work_head = work_t'(work_out_data);
 
@@ -153,13 +155,19 @@ module mce_lane_nodes #(
     .count (work_count)
   );
 
+  // one adder counts the live items in and out
+  always_comb begin
+    live_step = '0;
+    if (work_valid && work_in.live) live_step = live_step + 1'b1;
+    if (work_pop && work_head.live) live_step = live_step - 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_queued    <= '0;
       items_accepted <= '0;
     end else begin
-      live_queued <= live_queued + ($clog2(WORK_DEPTH)+1)'((work_valid && work_in.live) ? 1 : 0)
-                                 - ($clog2(WORK_DEPTH)+1)'((work_pop && work_head.live) ? 1 : 0);
+      live_queued <= live_queued + live_step;
       if (work_valid) items_accepted <= items_accepted + 16'd1;
     end
   end
@@ -170,7 +178,7 @@ module mce_lane_nodes #(
   logic       kill_we;
   logic [5:0] kill_waddr;
   logic [3:0] kill_wdata;
-  logic [3:0] node_kill, item_kill;
+  logic [3:0] node_kill;
 
   always_ff @(posedge clk) begin
     if (kill_we) kill_table[kill_waddr] <= kill_wdata;
@@ -192,7 +200,7 @@ module mce_lane_nodes #(
   logic [1:0]  chain_pick;
   logic [5:0]  table_session;
 
-  // the word bit of a slot address follows from its role, and both own words use the node of the second
+  // the word bit of a slot address follows from its role, and both own words use the item's node
   logic [SLOTS-1:0][19:0] slot_node;
   logic [SLOTS-1:0][1:0] slot_state;
   logic [SLOTS-1:0][3:0]  slot_entry;
@@ -205,6 +213,8 @@ module mce_lane_nodes #(
   logic [S_W1:S_W0]       slot_bad;
 
   logic [15:0] fill;
+  logic        partial_fill;
+  logic [15:0] fill_left;
   logic        full_fill;
   logic        kill_node;
   logic        kill_silent;
@@ -215,8 +225,7 @@ module mce_lane_nodes #(
   logic [15:0] adj_qty;
   logic [11:0] adj_level;
   logic        do_free;
-  logic [19:0] free_node_pending;
-  logic [11:0] free_tag_pending;
+  logic [11:0] release_tag;
   record_t     emit_record;
   logic        second_fill;
   logic        fin_record;
@@ -234,9 +243,11 @@ module mce_lane_nodes #(
   logic [19:0] pass_head;
   logic [19:0] pass_tail;
   logic [19:0] pass_next;
-  logic [16:0] pass_given;
+  // what the first pass has not given yet, with a borrow bit, is counted down in place and left as the remainder
+  logic        pass_borrow;
   logic [15:0] pass_left;
-  logic        pass_state;
+  logic        pass_at_tail;
+  logic        pass_last;
   logic        head_prorata;
   logic        prefetch_busy;
   logic [39:0] queue_unlinked;
@@ -295,7 +306,7 @@ module mce_lane_nodes #(
   logic        hint_yield;
   logic [2:0]  hint_reads;
   logic        links_load;
-  logic [63:0] links_word;
+  logic [63:0] read_word;
 
   // a lookup takes two cycles, compare then act, and the next slot is picked in the act cycle
   logic [1:0]  lookup_phase;
@@ -308,14 +319,14 @@ module mce_lane_nodes #(
   logic        lookup_hit;
   logic [3:0]  lookup_index;
   logic [ENTRIES-1:0] victim_ok;
-  logic [ENTRIES-1:0] victim_hot;
   logic [3:0]  victim_ptr;
   logic        victim_any;
   logic [3:0]  victim_pick;
   logic        victim_found;
   logic [3:0]  victim_index;
 
-  // two address bits a lut, kept apart because synthesis maps the whole compare to about 1.5 times the luts
+  // two address bits a lut, and the last bit with the entry state, kept apart because synthesis maps the whole
+  // compare to about 1.5 times the luts
   (* keep *) logic [ENTRIES-1:0][10:0] match_pair;
   logic [20:0] entry_word;
   logic [ENTRIES-1:0] entry_bit;
@@ -330,19 +341,21 @@ module mce_lane_nodes #(
       entry_word = entry_addr[e];
       entry_bit[e] = entry_word[0];
       for (int b = 0; b < 10; b++) word_pair[b] = entry_word[2*b+:2] == lookup_addr[2*b+:2];
-      word_pair[10] = entry_word[20] == lookup_addr[20];
+      word_pair[10] = entry_word[20] == lookup_addr[20] && entry_state[e] != CE_FREE;
       match_pair[e] = word_pair;
-      lookup_match[e] = entry_state[e] != CE_FREE && match_pair[e] == '1;
+      lookup_match[e] = match_pair[e] == '1;
       victim_ok[e]    = entry_state[e] == CE_FREE || (entry_state[e] == CE_VALID && !entry_pin[e]);
     end
-    victim_hot   = victim_ok & (~victim_ok + 1'b1);
     // at most one entry matches, so its index is the or of the matching indices
     match_hit  = lookup_match != '0;
     victim_any = victim_ok != '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (lookup_match[e]) match_index = match_index | 4'(e);
-      if (victim_hot[e])   victim_pick = victim_pick | 4'(e);
     end
+
+    // lowest entry that can be taken
+    for (int e = ENTRIES - 1; e >= 0; e--) if (victim_ok[e]) victim_pick = 4'(e);
+
     // victims are taken round robin while the next entry in turn can be taken, so that the words of the last
     // few items stay cached
     if (victim_ok[victim_ptr]) victim_pick = victim_ptr;
@@ -486,7 +499,7 @@ module mce_lane_nodes #(
       for (int n = 0; n < FIXES; n++) req_room_fix[n] <= req_count <= 4'(5 - n);
       lookup_wonly  <= !lookup_hint && slot_wonly[lookup_slot];
       lookup_post   <= !lookup_hint && item.kind == W_INSERT && (lookup_slot == 3'(S_CPREV) || lookup_slot == 3'(S_QPREV));
-      for (int k = 0; k < FIXES; k++) lookup_fix[k] <= lookup_match[fix_entry[k]];
+      for (int k = 0; k < FIXES; k++) lookup_fix[k] <= match_hit && match_index == fix_entry[k];
       if (fix_done) fix_valid[rsp_fix_sel] <= 1'b0;
       if (lookup_act && fix_post) begin
         fix_valid[fix_free] <= 1'b1;
@@ -507,10 +520,13 @@ module mce_lane_nodes #(
   mce_fifo #(.WIDTH(48), .DEPTH(16)) u_frees (
     .clk, .rst_n,
     .in_valid (free_push), .in_ready (free_in_ready),
-    .in_data ({free_node_pending, free_tag_pending, writes_pushed}),
+    .in_data ({item.node, release_tag, writes_pushed}),
     .out_valid (free_out_valid), .out_ready (free_valid && free_ready), .out_data (free_out),
     .count (free_count)
   );
+
+  // a chase step or a journal read frees the node whose word 0 it holds, every other item the node it names
+  assign release_tag = (item.kind == W_CHASE || item.kind == W_JOURNAL) ? slot_data[S_W0][11:0] : item.tag;
 
   logic [15:0] free_wait;
   assign free_wait  = writes_granted - free_out[15:0];
@@ -573,7 +589,7 @@ module mce_lane_nodes #(
         pick_index = 3'(k);
       end
     end
-    pick_addr  = {slot_node[pick_index == 3'(S_W0) ? 3'(S_W1) : pick_index], pick_index[0]};
+    pick_addr  = {pick_index[2:1] == 2'd1 ? item.node : slot_node[pick_index], pick_index[0]};
     fetch_done = slot_busy == '0;
 
     // hints go whenever no slot needs the lookups and no write does, the items' own words first. a source
@@ -619,8 +635,9 @@ module mce_lane_nodes #(
     updated = entry;
     if (first) updated.head = next;
     if (last) updated.tail = prev;
-    if (first ? last : entry.head == 20'd0) updated.length = '0;
-    else if (entry.length != 20'd0) updated.length = shorter;
+    // a count already at zero stays there
+    if ((first ? last : entry.head == 20'd0) || entry.length == 20'd0) updated.length = '0;
+    else updated.length = shorter;
     return updated;
   endfunction
 
@@ -631,6 +648,8 @@ module mce_lane_nodes #(
   logic [19:0] chain_tail;
   logic [19:0] node_cprev, node_cnext, node_qprev, node_qnext;
 
+  // one subtraction gives the chase's partial fill and what the aggressor has left after a full one
+  assign {partial_fill, fill_left} = {1'b0, item.qty} - {1'b0, slot_data[S_W1][23:8]};
   assign node_cprev = w_prev(slot_data[S_W0]);
   assign node_cnext = w_next(slot_data[S_W0]);
   assign node_qprev = w_prev(slot_data[S_W1]);
@@ -713,7 +732,7 @@ module mce_lane_nodes #(
 
   assign entry_alloc = lookup_act && !lookup_hit;
   assign entry_unpin = !halted && !init_busy && ((state == E_IDLE && !was_idle) || state == E_CH_8 || state == E_JR_1
-                                                 || (pass_state && state == E_PR_4));
+                                                 || (PRORATA && state == E_PR_4));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -795,7 +814,7 @@ module mce_lane_nodes #(
   assign links_load = (rsp_read && entry_links[rsp_entry] && !entry_drop[rsp_entry] && !rsp_bad_q)
                    || (lookup_act && lookup_hint && lookup_source == 2'd0 && lookup_hit
                        && entry_state[lookup_index] == CE_VALID);
-  assign links_word = rsp_read ? rsp_data_q : cache_rdata;
+  assign read_word = rsp_read ? rsp_data_q : cache_rdata;
   assign links_bit = rsp_read ? entry_bit[rsp_entry] : lookup_addr[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -810,18 +829,29 @@ module mce_lane_nodes #(
       hint_half <= hint_half_next;
       if (hint_done && lookup_source == 2'd1) link_prev_valid <= 1'b0;
       if (hint_done && lookup_source == 2'd2) link_next_valid <= 1'b0;
-      if (links_load && !link_prev_valid && w_prev(links_word) != 20'd0) begin
+      if (links_load && !link_prev_valid && w_prev(read_word) != 20'd0) begin
         link_prev_valid <= 1'b1;
-        link_prev_addr  <= {w_prev(links_word), links_bit};
+        link_prev_addr  <= {w_prev(read_word), links_bit};
       end
-      if (links_load && !link_next_valid && w_next(links_word) != 20'd0) begin
+      if (links_load && !link_next_valid && w_next(read_word) != 20'd0) begin
         link_next_valid <= 1'b1;
-        link_next_addr  <= {w_next(links_word), links_bit};
+        link_next_addr  <= {w_next(read_word), links_bit};
       end
       hint_reads <= hint_reads + 3'((entry_alloc && lookup_hint) ? 1 : 0)
                                - 3'((rsp_read && entry_hint[rsp_entry]) ? 1 : 0);
     end
   end
+
+  // the own words load from a response or from a cache hit, never both in one cycle
+  logic       load_cached;
+  logic [1:0] load_own;
+
+  assign load_cached = lookup_act && !lookup_hint && !lookup_wonly && lookup_hit
+                    && entry_state[lookup_index] == CE_VALID;
+  assign load_own[0] = (rsp_read && !entry_drop[rsp_entry] && slot_state[S_W0] == SL_WAIT
+                        && slot_entry[S_W0] == rsp_entry) || (load_cached && lookup_slot == 3'(S_W0));
+  assign load_own[1] = (rsp_read && !entry_drop[rsp_entry] && slot_state[S_W1] == SL_WAIT
+                        && slot_entry[S_W1] == rsp_entry) || (load_cached && lookup_slot == 3'(S_W1));
 
   // main sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -860,8 +890,6 @@ module mce_lane_nodes #(
       adj_qty        <= '0;
       adj_level      <= '0;
       do_free        <= 1'b0;
-      free_node_pending <= '0;
-      free_tag_pending  <= '0;
       emit_record    <= '0;
       second_fill    <= 1'b0;
       fin_record     <= 1'b0;
@@ -872,7 +900,7 @@ module mce_lane_nodes #(
       pass_head      <= '0;
       pass_tail      <= '0;
       pass_next      <= '0;
-      pass_given     <= '0;
+      pass_borrow    <= 1'b0;
       pass_left      <= '0;
       items_retired  <= '0;
       writes_pushed  <= '0;
@@ -911,11 +939,9 @@ module mce_lane_nodes #(
             end
           end
         end
-        if (!entry_drop[rsp_entry]) begin
-          if (slot_state[S_W0] == SL_WAIT && slot_entry[S_W0] == rsp_entry) slot_data[S_W0] <= rsp_data_q;
-          if (slot_state[S_W1] == SL_WAIT && slot_entry[S_W1] == rsp_entry) slot_data[S_W1] <= rsp_data_q;
-        end
       end
+      if (load_own[0]) slot_data[S_W0] <= read_word;
+      if (load_own[1]) slot_data[S_W1] <= read_word;
 
       lookup_hit   <= match_hit && !(rsp_read && rsp_bad_q && !entry_drop[rsp_entry] && rsp_entry == match_index);
       lookup_index <= match_index;
@@ -943,8 +969,6 @@ module mce_lane_nodes #(
                 slot_state[lookup_slot] <= SL_HAVE;
               end else if (lookup_hit && entry_state[lookup_index] == CE_VALID) begin
                 slot_state[lookup_slot] <= SL_HAVE;
-                if (lookup_slot == 3'(S_W0)) slot_data[S_W0] <= cache_rdata;
-                if (lookup_slot == 3'(S_W1)) slot_data[S_W1] <= cache_rdata;
               end else if (fix_post) begin
                 slot_state[lookup_slot] <= SL_NONE;
                 slot_dirty[lookup_slot] <= 1'b0;
@@ -981,13 +1005,17 @@ module mce_lane_nodes #(
               table_step    <= 3'd1;
               table_last    <= 3'd7;
               table_session <= work_head.session;
+              if (PRORATA) begin
+                pass_prorata             <= head_prorata;
+                pass_second              <= 1'b0;
+                {pass_borrow, pass_left} <= {1'b0, work_head.qty};
+              end
               case (work_head.kind)
                 W_BARRIER: state <= E_DONE;
                 W_INSERT: begin
                   slot_state[S_W0] <= SL_NEED;
                   slot_wonly[S_W0] <= 1'b1;
                   slot_dirty[S_W0] <= 1'b1;
-                  slot_node[S_W1]  <= work_head.node;
                   slot_state[S_W1] <= SL_NEED;
                   slot_wonly[S_W1] <= 1'b1;
                   slot_dirty[S_W1] <= 1'b1;
@@ -996,12 +1024,11 @@ module mce_lane_nodes #(
                 end
                 W_CHASE: begin
                   table_last <= 3'd1;
-                  ret_state  <= E_CH_1;
+                  ret_state  <= state_e'(head_prorata ? E_PR_0 : E_CH_1);
                   state      <= E_TABLES;
                 end
                 W_CANCEL:  state <= E_CX_0;
                 W_WCANCEL: begin
-                  slot_node[S_W1]  <= work_head.node;
                   slot_state[S_W1] <= head_node_ok ? SL_NEED : SL_NONE;
                   state            <= E_WC_0;
                 end
@@ -1088,14 +1115,13 @@ module mce_lane_nodes #(
             slot_dirty  <= '0;
             item.node   <= queue_entry[39:20];
             slot_state[S_W0] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            slot_node[S_W1]  <= queue_entry[39:20];
             slot_state[S_W1] <= queue_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             state            <= state_e'(queue_entry[39:20] == 20'd0 ? E_IDLE : E_CH_2);
           end
 
           E_CH_2: if (fetch_done) begin
-            fill        <= item.qty < slot_data[S_W1][23:8] ? item.qty : slot_data[S_W1][23:8];
-            full_fill   <= item.qty >= slot_data[S_W1][23:8];
+            fill        <= partial_fill ? item.qty : slot_data[S_W1][23:8];
+            full_fill   <= !partial_fill;
             kill_node   <= node_kill[3];
             kill_silent <= silent(node_kill);
             node_state  <= slot_data[S_W1][1:0];
@@ -1106,13 +1132,13 @@ module mce_lane_nodes #(
           // aggressor fill, then the passive fill
           E_CH_3: begin
             second_fill <= 1'b1;
-            after_emit  <= state_e'(second_fill ? E_CH_4 : E_CH_3);
+            after_emit  <= state_e'(second_fill ? (pass_prorata ? E_PR_5 : E_CH_4) : E_CH_3);
             if (!second_fill)
               emit_record <= make_record(REC_FILL, item.session, 8'h01, {item.id, fill, item.price});
             else
               emit_record <= make_record(REC_FILL, slot_data[S_W1][7:2], 8'h00,
                                          {item.node, slot_data[S_W0][11:0], fill, item.price});
-            state <= state_e'((second_fill && kill_silent) ? E_CH_4 : E_EMIT);
+            state <= state_e'((second_fill && kill_silent) ? (pass_prorata ? E_PR_5 : E_CH_4) : E_EMIT);
           end
 
           E_CH_4: begin
@@ -1120,9 +1146,14 @@ module mce_lane_nodes #(
               slot_data[S_W1][23:8] <= slot_data[S_W1][23:8] - fill;
               if (kill_node && node_state == NODE_RESTING) slot_data[S_W1][1:0] <= NODE_JOURNAL;
               slot_dirty[S_W1] <= 1'b1;
-              ret_state        <= E_IDLE;
+              ret_state        <= state_e'(pass_prorata ? E_PR_4 : E_IDLE);
               state            <= E_WRITE;
             end else begin
+              // an order that the second pass empties can leave the middle of its queue
+              if (pass_prorata) begin
+                slot_node[S_QPREV]  <= node_qprev;
+                slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
+              end
               slot_node[S_QNEXT]  <= node_qnext;
               slot_state[S_QNEXT] <= node_qnext != 20'd0 ? SL_NEED : SL_NONE;
               slot_node[S_CPREV]  <= node_cprev;
@@ -1140,8 +1171,12 @@ module mce_lane_nodes #(
           // queue and chain tables are written in this cycle
           E_CH_6: if (fetch_done) begin
             if (slot_state[S_QNEXT] == SL_HAVE) begin
-              slot_link[S_QNEXT] <= 20'd0;
+              slot_link[S_QNEXT] <= pass_prorata ? node_qprev : 20'd0;
               slot_dirty[S_QNEXT] <= 1'b1;
+            end
+            if (pass_prorata && slot_state[S_QPREV] == SL_HAVE) begin
+              slot_link[S_QPREV]  <= node_qnext;
+              slot_dirty[S_QPREV] <= 1'b1;
             end
             if (slot_state[S_CPREV] == SL_HAVE) begin
               slot_link[S_CPREV] <= node_cnext;
@@ -1153,26 +1188,25 @@ module mce_lane_nodes #(
             end
             slot_data[S_W1]  <= {40'd0, 16'd0, slot_data[S_W1][7:2], kill_node ? NODE_FILLED : NODE_FREE};
             slot_dirty[S_W1] <= 1'b1;
-            item.qty         <= item.qty - fill;
+            // every share of a pass is formed from the item's quantity, which only a chase counts down
+            if (!pass_prorata) item.qty <= fill_left;
+            if (pass_prorata) queue_entry <= queue_unlinked;
             ret_state        <= E_CH_7;
             state            <= E_WRITE;
           end
 
           E_CH_7: begin
-            free_node_pending <= item.node;
-            free_tag_pending  <= slot_data[S_W0][11:0];
-            ret_state         <= E_CH_8;
-            state             <= state_e'(kill_node ? E_CH_8 : E_FREE);
+            ret_state <= E_CH_8;
+            state     <= state_e'(kill_node ? E_CH_8 : E_FREE);
           end
 
           E_CH_8: begin
-            state     <= state_e'(item.qty == 16'd0 ? E_IDLE : E_CH_0);
+            state     <= state_e'(pass_prorata ? E_PR_4 : item.qty == 16'd0 ? E_IDLE : E_CH_0);
           end
 
           // client cancel
           E_CX_0: begin
             reject_reason <= 8'd8;
-            slot_node[S_W1]  <= item.node;
             if (item.node == 20'd0) begin
               state <= E_CX_REJ;
             end else if (item.tag[1:0] != 2'(LANE)) begin
@@ -1237,8 +1271,6 @@ module mce_lane_nodes #(
             emit_record       <= make_record(REC_CANCEL, item.session, CX_CLIENT,
                                              {item.node, item.tag, slot_data[S_W1][23:8], 16'd0});
             fin_record        <= 1'b1;
-            free_node_pending <= item.node;
-            free_tag_pending  <= item.tag;
             do_free           <= 1'b1;
             slot_data[S_W1]   <= {40'd0, slot_data[S_W1][23:2], NODE_FREE};
             slot_dirty[S_W1]  <= 1'b1;
@@ -1266,8 +1298,6 @@ module mce_lane_nodes #(
             adj_walker        <= 1'b1;
             do_free           <= 1'b0;
             fin_record        <= 1'b0;
-            free_node_pending <= item.node;
-            free_tag_pending  <= item.tag;
             answer_outcome    <= WA_FAULT;
             if (slot_state[S_W1] == SL_NONE) begin
               walker_faults <= walker_faults + 16'd1;
@@ -1299,8 +1329,8 @@ module mce_lane_nodes #(
               slot_dirty[S_W1]    <= slot_data[S_W1][1:0] == NODE_RESTING;
               adj_qty             <= slot_data[S_W1][1:0] == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8];
               do_free             <= slot_data[S_W1][1:0] == NODE_RESTING;
-              fin_record          <= slot_data[S_W1][1:0] != NODE_FILLED && !silent(item_kill);
-              emit_record         <= make_record(REC_CANCEL, item.session, {5'd0, item_kill[2:0]},
+              fin_record          <= slot_data[S_W1][1:0] != NODE_FILLED && !silent(node_kill);
+              emit_record         <= make_record(REC_CANCEL, item.session, {5'd0, node_kill[2:0]},
                                                  {item.node, item.tag,
                                                   slot_data[S_W1][1:0] == NODE_FILLED ? 16'd0 : slot_data[S_W1][23:8],
                                                   16'd0});
@@ -1343,7 +1373,6 @@ module mce_lane_nodes #(
           // Node of an order that did not rest. Both words are written, because a node from the bump pointer
           // has never been written and a client may still cancel its order ID.
           E_RT_0: begin
-            slot_node[S_W1]  <= item.node;
             slot_state[S_W1] <= SL_NEED;
             slot_data[S_W1]  <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_wonly[S_W1] <= 1'b1;
@@ -1352,8 +1381,6 @@ module mce_lane_nodes #(
             slot_data[S_W0]  <= {40'd0, item.level, item.tag};
             slot_wonly[S_W0] <= 1'b1;
             slot_dirty[S_W0] <= 1'b1;
-            free_node_pending <= item.node;
-            free_tag_pending  <= item.tag;
             emit_record <= make_record(REC_CANCEL, item.session, CX_IOC, {item.node, item.tag, item.qty, 16'd0});
             after_emit  <= E_RT_1;
             state       <= state_e'(item.qty != 16'd0 ? E_EMIT : E_RT_1);
@@ -1371,7 +1398,6 @@ module mce_lane_nodes #(
             slot_state       <= '0;
             item.node        <= journal_entry[39:20];
             slot_state[S_W0] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
-            slot_node[S_W1]  <= journal_entry[39:20];
             slot_state[S_W1] <= journal_entry[39:20] != 20'd0 ? SL_NEED : SL_NONE;
             emit_record      <= make_record(REC_COMPLETION, item.session, 8'h00, 64'd0);
             after_emit       <= E_IDLE;
@@ -1381,8 +1407,6 @@ module mce_lane_nodes #(
           E_JR_2: if (fetch_done) begin
             emit_record <= make_record(REC_SUMMARY, item.session, 8'h00,
                                        {item.node, slot_data[S_W0][11:0], slot_data[S_W1][23:8], 16'd0});
-            free_node_pending <= item.node;
-            free_tag_pending  <= slot_data[S_W0][11:0];
             journal_entry     <= {node_qnext, node_qnext == 20'd0 ? 20'd0 : journal_entry[19:0]};
             slot_data[S_W1]   <= {40'd0, 16'd0, item.session, NODE_FREE};
             slot_dirty[S_W1]  <= 1'b1;
@@ -1400,114 +1424,70 @@ module mce_lane_nodes #(
             state     <= E_FREE;
           end
 
+          // Pro-rata pass. Variant A never enters its states, and leaves one at once as it leaves any other
+          // unused state. The pass runs from the head to the tail that the queue has now, which was its tail at the
+          // commit.
+          E_PR_0: if (!PRORATA) state <= E_IDLE; else begin
+            pass_head <= queue_entry[39:20];
+            pass_tail <= queue_entry[19:0];
+            pass_next <= queue_entry[39:20];
+            state     <= E_PR_1;
+          end
+
+          E_PR_1: if (!PRORATA) state <= E_IDLE; else begin
+            slot_state       <= '0;
+            slot_wonly       <= '0;
+            slot_dirty       <= '0;
+            item.node        <= pass_next;
+            slot_state[S_W0] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
+            slot_state[S_W1] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
+            state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
+          end
+
+          // the next node's words are looked up behind this one. where a lot empties the node, its unlink takes
+          // the slots over, and the words stay in the cache for the next step.
+          E_PR_2: if (!PRORATA) state <= E_IDLE; else if (fetch_done && (pass_second || share_ready)) begin
+            kill_node   <= node_kill[3];
+            kill_silent <= silent(node_kill);
+            node_state  <= slot_data[S_W1][1:0];
+            second_fill <= 1'b0;
+            fill        <= 16'd1;
+            full_fill   <= slot_data[S_W1][23:8] == 16'd1;
+            pass_next   <= node_qnext;
+            if (node_qnext != 20'd0 && (pass_second ? !pass_last : !pass_at_tail)) begin
+              slot_node[S_QNEXT]  <= node_qnext;
+              slot_state[S_QNEXT] <= SL_NEED;
+              slot_node[S_CPREV]  <= node_qnext;
+              slot_state[S_CPREV] <= SL_NEED;
+            end
+            state <= state_e'(pass_second ? E_CH_3 : E_PR_3);
+          end
+
+          // first pass share, which is below the node's quantity because the fill is below the total
+          E_PR_3: if (!PRORATA) state <= E_IDLE; else if (share_valid) begin
+            fill       <= share_value;
+            full_fill  <= 1'b0;
+            {pass_borrow, pass_left} <= {pass_borrow, pass_left} - 17'(share_value);
+            state      <= state_e'(share_value == 16'd0 ? E_PR_4 : E_CH_3);
+          end
+
+          // the remainder is given one lot a node from the head, and is below the number of nodes
+          E_PR_4: if (!PRORATA) state <= E_IDLE; else if (!prefetch_busy) begin
+            if (!pass_second && pass_at_tail) begin
+              pass_second <= 1'b1;
+              pass_next   <= pass_head;
+              state       <= state_e'({pass_borrow, pass_left} == 17'd0 ? E_IDLE : E_PR_1);
+            end else begin
+              if (pass_second) pass_left <= pass_left - 16'd1;
+              state <= state_e'((pass_second && pass_last) ? E_IDLE : E_PR_1);
+            end
+          end
+
+          // the writes take the lookup port, so they wait for the next node's lookups to go
+          E_PR_5: if (!PRORATA) state <= E_IDLE; else if (!prefetch_busy) state <= E_CH_4;
+
           default: state <= E_IDLE;
         endcase
-
-        // pro-rata pass. its own states are here, and in the chase states that it shares, the assignments below
-        // take the place of the chase's, so variant a keeps its sequencer as it was.
-        if (PRORATA && work_pop) begin
-          pass_prorata <= head_prorata;
-          pass_second  <= 1'b0;
-          pass_given   <= '0;
-          if (head_prorata) ret_state <= E_PR_0;
-        end
-
-        if (PRORATA && pass_prorata) begin
-          // the case above sends a pass state to idle, so it holds here unless it moves on below
-          if (pass_state) state <= state;
-          case (state)
-            E_CH_3: if (second_fill) begin
-              after_emit <= E_PR_5;
-              if (kill_silent) state <= E_PR_5;
-            end
-
-            // an order that the second pass empties can leave the middle of its queue
-            E_CH_4: begin
-              if (!full_fill) ret_state <= E_PR_4;
-              if (full_fill) begin
-                slot_node[S_QPREV]  <= node_qprev;
-                slot_state[S_QPREV] <= node_qprev != 20'd0 ? SL_NEED : SL_NONE;
-              end
-            end
-
-            E_CH_6: if (fetch_done) begin
-              if (slot_state[S_QNEXT] == SL_HAVE) slot_link[S_QNEXT] <= node_qprev;
-              if (slot_state[S_QPREV] == SL_HAVE) begin
-                slot_link[S_QPREV]  <= node_qnext;
-                slot_dirty[S_QPREV] <= 1'b1;
-              end
-              queue_entry <= queue_unlinked;
-              // every share is formed from the item's quantity, which the chase would count down
-              item.qty    <= item.qty;
-            end
-
-            E_CH_8: state <= E_PR_4;
-
-            // the pass runs from the head to the tail that the queue has now, which was its tail at the commit
-            E_PR_0: begin
-              pass_head <= queue_entry[39:20];
-              pass_tail <= queue_entry[19:0];
-              pass_next <= queue_entry[39:20];
-              state     <= E_PR_1;
-            end
-
-            E_PR_1: begin
-              slot_state       <= '0;
-              slot_wonly       <= '0;
-              slot_dirty       <= '0;
-              item.node        <= pass_next;
-              slot_state[S_W0] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
-              slot_node[S_W1]  <= pass_next;
-              slot_state[S_W1] <= pass_next != 20'd0 ? SL_NEED : SL_NONE;
-              state            <= state_e'(pass_next == 20'd0 ? E_IDLE : E_PR_2);
-            end
-
-            // the next node's words are looked up behind this one. where a lot empties the node, its unlink takes
-            // the slots over, and the words stay in the cache for the next step.
-            E_PR_2: if (fetch_done && (pass_second || share_ready)) begin
-              kill_node   <= node_kill[3];
-              kill_silent <= silent(node_kill);
-              node_state  <= slot_data[S_W1][1:0];
-              second_fill <= 1'b0;
-              fill        <= 16'd1;
-              full_fill   <= slot_data[S_W1][23:8] == 16'd1;
-              pass_next   <= node_qnext;
-              if (node_qnext != 20'd0 && (pass_second ? pass_left != 16'd1 : item.node != pass_tail)) begin
-                slot_node[S_QNEXT]  <= node_qnext;
-                slot_state[S_QNEXT] <= SL_NEED;
-                slot_node[S_CPREV]  <= node_qnext;
-                slot_state[S_CPREV] <= SL_NEED;
-              end
-              state <= state_e'(pass_second ? E_CH_3 : E_PR_3);
-            end
-
-            // first pass share, which is below the node's quantity because the fill is below the total
-            E_PR_3: if (share_valid) begin
-              fill       <= share_value;
-              full_fill  <= 1'b0;
-              pass_given <= pass_given + 17'(share_value);
-              state      <= state_e'(share_value == 16'd0 ? E_PR_4 : E_CH_3);
-            end
-
-            // the remainder is given one lot a node from the head, and is below the number of nodes
-            E_PR_4: if (!prefetch_busy) begin
-              if (!pass_second && item.node == pass_tail) begin
-                pass_second <= 1'b1;
-                pass_left   <= item.qty - pass_given[15:0];
-                pass_next   <= pass_head;
-                state       <= state_e'(17'(item.qty) == pass_given ? E_IDLE : E_PR_1);
-              end else begin
-                if (pass_second) pass_left <= pass_left - 16'd1;
-                state <= state_e'((pass_second && pass_left == 16'd1) ? E_IDLE : E_PR_1);
-              end
-            end
-
-            // the writes take the lookup port, so they wait for the next node's lookups to go
-            E_PR_5: if (!prefetch_busy) state <= E_CH_4;
-
-            default: ;
-          endcase
-        end
       end
     end
   end
@@ -1529,9 +1509,9 @@ module mce_lane_nodes #(
     end
   end
 
-  // kill marks follow item order, and the table is cleared with the other tables after reset
+  // Kill marks follow item order, and the table is cleared with the other tables after reset. It has one read
+  // port, because a walker cancel uses the mark only after it has found its node's session to be the item's.
   assign node_kill = kill_table[slot_data[S_W1][7:2]];
-  assign item_kill = kill_table[item.session];
 
   always_comb begin
     kill_we    = init_busy;
@@ -1564,13 +1544,12 @@ module mce_lane_nodes #(
   assign free_push = (state == E_FREE && !halted && !init_busy) || (finish && do_free);
 
   always_comb begin
-    req_push   = 1'b0;
-    write_push = 1'b0;
-    req_in     = '0;
-    cache_we = 1'b0;
-    cache_windex = '0;
-    cache_wdata  = '0;
-    cache_wdata = store_data;
+    req_push     = 1'b0;
+    write_push   = 1'b0;
+    req_in       = '0;
+    cache_we     = 1'b0;
+    cache_windex = write_entry;
+    cache_wdata  = store_data;
     if (rsp_read && !entry_drop[rsp_entry]) begin
       cache_we     = 1'b1;
       cache_windex = rsp_entry;
@@ -1585,11 +1564,10 @@ module mce_lane_nodes #(
         req_in   = {1'b0, lookup_addr, 64'd0, req_live, victim_index};
       end
       if ((state == E_WRITE || (state == E_INS_2 && fetch_done)) && lookup_phase == 2'd3) begin
-        write_push   = 1'b1;
-        req_push     = 1'b1;
-        req_in       = {1'b1, lookup_addr, store_data, req_live, 4'd0};
-        cache_we     = 1'b1;
-        cache_windex = write_entry;
+        write_push = 1'b1;
+        req_push   = 1'b1;
+        req_in     = {1'b1, lookup_addr, store_data, req_live, 4'd0};
+        cache_we   = 1'b1;
       end
     end
   end
@@ -1602,10 +1580,11 @@ module mce_lane_nodes #(
   // pro-rata shares
   // one lot below the total always goes to the head node, as in a chase, so it takes no pass
   assign head_prorata   = PRORATA && work_head.kind == W_CHASE && work_head.qty != 16'd1
-                          && 32'(work_head.qty) < {work_head.node, work_head.tag};
+                          && (work_head.node[19:4] != 16'd0 || work_head.qty < {work_head.node[3:0], work_head.tag});
   assign share_start    = work_pop && head_prorata;
+  assign pass_at_tail   = item.node == pass_tail;
+  assign pass_last      = pass_left == 16'd1;
   assign share_in       = !halted && !init_busy && state == E_PR_2 && fetch_done && !pass_second && share_ready;
-  assign pass_state     = PRORATA && state >= E_PR_0 && state <= E_PR_5;
   assign prefetch_busy  = slot_state[S_QNEXT] == SL_NEED || slot_state[S_CPREV] == SL_NEED
                           || (lookup_phase != 2'd0 && !lookup_hint);
   assign queue_unlinked = {node_qprev == 20'd0 ? node_qnext : queue_entry[39:20],
@@ -1688,7 +1667,8 @@ module mce_lane_nodes #(
         end
         E_CH_6: begin
           queue_we_next    = fetch_done;
-          queue_wdata_next = {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
+          queue_wdata_next = pass_prorata ? queue_unlinked
+                                          : {node_qnext, node_qnext == 20'd0 ? 20'd0 : queue_entry[19:0]};
           chain_we_next    = fetch_done && !kill_node && chain_hit[2];
           chain_waddr_next = {1'b0, table_session, chain_hit[1:0]};
           chain_wdata_next = chain_after;
@@ -1722,7 +1702,6 @@ module mce_lane_nodes #(
         end
         default: ;
       endcase
-      if (PRORATA && pass_prorata && state == E_CH_6) queue_wdata_next = queue_unlinked;
     end
   end
 
