@@ -1664,7 +1664,8 @@ module mce_lane #(
 
   assign trace_admit_valid = pop_port;
   assign trace_admit_port  = s2.port;
-  assign park_in = {s2.session, s2_ref[2:0], waiting_pushes};
+  // the arrival count takes a push a cycle late, and a marker parks behind every arrival decided before it
+  assign park_in = {s2.session, s2_ref[2:0], waiting_pushes + QW'(s3_push)};
 
   assign trace_admit_held    = queue_push || park_push;
   assign trace_resume_valid  = waiting_pop || park_pop;
@@ -1828,7 +1829,7 @@ module mce_lane #(
       s3_wait       <= wait_base + {{(QW-3){wait_step[2]}}, wait_step};
       s3_port_count <= port_base + {{(QW-3){port_step[2]}}, port_step};
       if (s3_push || s3_pop) port_waiting[s3_port] <= s3_port_count;
-      if (queue_push) waiting_pushes <= waiting_pushes + 1'b1;
+      if (s3_push) waiting_pushes <= waiting_pushes + 1'b1;
       if (waiting_pop)  waiting_pops   <= waiting_pops + 1'b1;
       wc_count <= wc_count + 3'((s2_valid && !s2_sq && s2.kind == K_WCANCEL) ? 1 : 0)
                            - 3'((hold_dec && s2.walker) ? 1 : 0);
