@@ -393,9 +393,12 @@ overflow), so no operation is refused for room however long a hold lasts.
      -
 
 The lane counts the new orders and cancels in the queue per instrument, in a
-distributed RAM that is read in stage 1 and forwarded from stage 2 as the
-hold counts are, and counts every operation in the queue per port, with the
-same forwarding. A new order is kept in line when both its instrument's count
+distributed RAM, and every operation in the queue per port. A count is
+written a cycle after the decision that changes it, from stage 3 registers.
+Stage 1 reads it, adds the step of the operation in stage 3 and tests the
+result against zero and one, and stage 2 applies the step of the operation
+just ahead, which reaches it as flags already matched on instrument and port,
+so stage 2 only selects. One adder per count forms the value written. A new order is kept in line when both its instrument's count
 and its port's count are non-zero, which holds whenever the port has an entry
 on the instrument. A new
 order that waits has passed steps 1 to 6 of New orders and is acknowledged at
@@ -524,12 +527,16 @@ An arrival is written with two SRAM writes, word 0 then word 1, which go
 ahead of the node engine's requests on the lane's SRAM port, so an arrival sent
 back for the write before it waits only as long as the controller takes to
 accept two writes, and its port's later operations wait in the port
-meanwhile. The heads are
+meanwhile. The overflow registers an arrival and requests its word 0 in the
+next cycle, and its busy and ready outputs are flip-flops loaded from the
+next state of their terms, ready once for each outcome of the cycle's node
+take, so the lane's decision starts from registers. The heads are
 read in entry order, word 1 then word 0, while the queue has at least eight
 places, no write of the overflow is left and the frees of earlier entries have
 room. Four entries are in flight at most, and an entry's node is freed once
-both its words are back. Responses come back in request order, and a 32-entry FIFO of one flag per
-request in flight tells the lane which are the overflow's.
+both its words are back. Responses come back in request order, and a memory
+of 32 flags, one per request in flight, tells the lane which are the
+overflow's. Its head and full flags are flip-flops loaded a cycle ahead.
 
 With four entries a round trip, the overflow refills the queue at about 20 M
 entries a second at the 18-cycle round trip of an idle controller and at 7 M
@@ -2084,7 +2091,9 @@ Area
 
 The figures below are for one lane synthesized alone with Yosys
 (``read_slang`` and ``synth_ecp5 -nowidelut``, as the lane's timing script
-does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
+does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4, at
+commit fcc61e3 (run record Variant B back in the device, and the lane's
+clock).
 
 .. list-table:: One lane as built
    :header-rows: 1
@@ -2093,23 +2102,23 @@ does), with logic cells counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4.
      - Variant A
      - Variant B
    * - LUT4
-     - 7,113
-     - 10,060
+     - 9,017
+     - 9,802
    * - CCU2C
-     - 467
-     - 647
+     - 618
+     - 814
    * - TRELLIS_DPR16X4
-     - 163
-     - 173
+     - 353
+     - 257
    * - logic cells
-     - 8,699
-     - 12,046
+     - 11,665
+     - 12,458
    * - TRELLIS_FF
-     - 4,748
-     - 6,565
+     - 5,614
+     - 6,504
    * - DP16KD
      - 34
-     - 31
+     - 34
    * - MULT18X18D
      - 0
      - 7

@@ -339,7 +339,11 @@ source per cycle in turn (lanes 0 to 3, then the session unit), so each source
 is served at least every 5 cycles. A record taken passes through one register
 into one of three class queues of 16 records. It waits in that register while
 its class queue has fewer than two free places. A journal end record from a
-lane is taken like any other but goes to no queue (see Login).
+lane is taken like any other but goes to no queue (see Login). Every record
+type of a port is 0x8n and no reason exceeds 18, so the unit keeps the type's
+low four bits and the reason in five bits from the register on, and each
+class queue keeps only the bits its class uses, 75, 69 and 76 bits an entry
+for classes 0, 1 and 2.
 
 .. list-table:: Report classes, highest first
    :header-rows: 1

@@ -114,6 +114,12 @@ saturate at 2^32 - 1 and clear when written.
      - 0
      - frames sent
 
+The four address registers of each link are read back from a copy in
+distributed RAM, which the register unit fills with their reset values in the
+16 clk_core cycles after its reset. An access that arrives during the fill
+waits in the unit's select step until it ends, up to 178 ns (Clocks and
+resets, SPI host port).
+
 .. list-table:: SRAM controller and free list
    :header-rows: 1
 

@@ -562,6 +562,11 @@ is seen. At 10 MHz this leaves 800 ns.
    * - margin
      - 234 ns
 
+An access that reaches the register unit within 16 cycles of its reset also
+waits for the link registers' read copy (Register map), up to 178 ns, so the
+first read after that reset is answered 784 ns after the rising edge of its
+last address bit, with 56 ns of margin.
+
 The host port testbench reads an address that no unit answers at 10 MHz and
 receives its no-answer value, so the answer is held in time. It measured the
 answer held 550 ns after the rising edge of the last address bit before the

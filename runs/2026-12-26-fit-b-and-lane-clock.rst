@@ -1,0 +1,119 @@
+Variant B back in the device, and the lane's clock
+==================================================
+
+The waiting queue's overflow took variant B over the device (86,452 of
+83,640 TRELLIS_COMB at b952eb5) and the lane out of context from about
+92 MHz to 77.45 (A) and 71.64 MHz (B) on seed 1. Both were worked on without
+changing what the design does at the lane's ports: every lane change below
+keeps the lane unit testbench's port trace hash, and the top-level cases give
+the figures they gave before, known misses included.
+
+Area
+----
+
+The node engine lost the most. Its own words now load through the one
+multiplexer that the hints already used, the free takes its node and tag
+from the item or word 0, the kill table has one read port, several adders
+and compares were folded, and the pro-rata pass's states joined the
+sequencer's case instead of a second case after it, which synthesis had
+built as a second multiplexer rank. Outside the lanes, the register unit
+reads the link address registers back from a distributed-RAM copy instead of
+a select over five links' flip-flops, and the report unit's class queues keep
+only the type and reason bits that their class uses.
+
+.. list-table:: Logic cells of single units (LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4, synthesized alone)
+   :header-rows: 1
+
+   * - Unit
+     - b952eb5
+     - fcc61e3
+   * - node engine, variant A
+     - 4,400
+     - 4,118
+   * - node engine, variant B
+     - 5,493
+     - 4,853
+   * - register unit, hierarchy kept, variant B
+     - 961
+     - 659
+   * - four report units, hierarchy kept, variant B
+     - 6,882
+     - 6,583
+
+.. list-table:: ``make fit-A`` and ``make fit-B``, TRELLIS_COMB of 83,640
+   :header-rows: 1
+
+   * - Variant
+     - b952eb5
+     - fcc61e3
+   * - A
+     - 82,882 (99.1%)
+     - 80,990 (96.8%)
+   * - B
+     - 86,452 (103.4%)
+     - 83,018 (99.3%)
+
+DP16KD stays at 203 of 208 in both. ``fit-B`` leaves the known misses.
+
+Tried and dropped: a walker whose chain read entered each lane's request
+queue as a marked entry lost 84 cells alone but grew the whole design (fit-B
+86,171 to 86,356); synthesis with wide LUTs gave one lane of variant B 14,592
+TRELLIS_COMB against 14,235, and ABC's area mode in the second mapping round
+13,503 against 13,550 (a third round 13,678), so the flow's synthesis was
+left as it is. Mapping noise is about 40 cells in the engine alone and 100 in
+a lane, so changes below that were not taken on their own figure.
+
+Lane clock
+----------
+
+Stage 2's decision steered each arrival into the waiting queue or the
+overflow and fed the waiting counts' forwarding into stage 1, their adders
+and enables, and the overflow's own write state. The counts are now written a
+cycle later from stage 3 registers, stage 2 only selects, the overflow
+registers its arrival, and its busy and ready outputs, the response owner's
+head and full flags and the barrier list's flags are flip-flops loaded from
+their next state. The queue's arrival count takes a push from stage 3 too,
+and a marker adds that push to the count it parks with.
+
+.. list-table:: ``tests/unit/lane/timing.sh``, MHz after routing out of context
+   :header-rows: 1
+
+   * - RTL
+     - A, seeds 1, 2, 3
+     - B, seeds 1, 2, 3
+   * - c01de7f (before the overflow)
+     - 92.37, 91.01, not run
+     - 92.79, 83.70, not run
+   * - b952eb5
+     - 77.45, 84.41, 85.83
+     - 71.64, 78.93, 80.30
+   * - fcc61e3
+     - FIGURE_A
+     - FIGURE_B
+
+The figures of b952eb5 for seeds 2 and 3 are those of 3dbb4bd, whose lane is
+the same. Between netlists that differ in a few cells the same seed moved by
+5 to 10 MHz (variant A seed 2 gave 97.14 MHz one commit before fcc61e3 and
+87.98 at it), so a single seed decides little.
+
+WORST_PATHS
+
+Checks
+------
+
+The lane unit testbench prints the same lines as at b952eb5 in both variants
+and the port trace hashes d4643a3f4ff28b12 (A, 370,018 cycles) and
+4f6d9322eb65b01c (B, 1,391,155 cycles), with the trace leaving out the
+don't-care write data of read requests. Every planted lane fault is detected.
+``make tb-A`` gives 53 passed and 3 known misses, ``make tb-B`` 56 and 4,
+with the listed figures (15,726, 42,054, 253,789 and 2,145 ns). The register
+unit's copy is filled in 16 cycles after its reset, and an access in that
+time waits up to 178 ns, within the host port's 840 ns (Clocks and resets,
+SPI host port). The shell testbench reads every link address register after
+reset and after a write.
+
+The port out of context (``tests/unit/port/timing.sh A``) reached 94.53,
+93.78 and 90.72 MHz on seeds 1 to 3 at b952eb5 and 94.25, 89.29 and 88.74
+after the report unit's change, against 120, with its worst path from the
+replay ring's write pointer to the report unit's pick, which was not changed.
+Not run: the lane pipeline model, and the port on the final commit.
