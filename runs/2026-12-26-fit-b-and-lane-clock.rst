@@ -87,16 +87,42 @@ and a marker adds that push to the count it parks with.
    * - b952eb5
      - 77.45, 84.41, 85.83
      - 71.64, 78.93, 80.30
+   * - f6353e6
+     - 94.70, 97.14, stopped
+     - 90.97, 96.39, 97.28
    * - fcc61e3
-     - FIGURE_A
-     - FIGURE_B
+     - not routed, 87.98, not routed
+     - 91.70, 95.20, 87.87
 
 The figures of b952eb5 for seeds 2 and 3 are those of 3dbb4bd, whose lane is
-the same. Between netlists that differ in a few cells the same seed moved by
-5 to 10 MHz (variant A seed 2 gave 97.14 MHz one commit before fcc61e3 and
-87.98 at it), so a single seed decides little.
+the same. f6353e6 is fcc61e3 without the arrival count's register stage. Its
+seed 3 of variant A was stopped unfinished to free a core. At fcc61e3 router1
+took about 50 minutes for variant B's seed 1, and had not finished variant
+A's seeds 1 and 3 after an hour, oscillating around 400 overused wires, when
+they were stopped (variant A seed 1 was estimated at 83.27 MHz after
+placement). Between
+netlists that differ in a few cells the same seed moved by 5 to 10 MHz
+(variant A seed 2 gave 97.14 MHz at f6353e6 and 87.98 at fcc61e3), so a
+single seed decides little.
 
-WORST_PATHS
+::
+
+    B, seed 1, f6353e6 (10.99 ns, 8.98 ns of it routing)
+      nonzero_new -> crossing -> hold_next_busy -> spill_push -> do_ack
+      -> queue_push -> waiting_pushes (clock enable)
+    B, seeds 1 and 3, fcc61e3
+      nonzero_new -> crossing -> hold_next_busy -> do_ack -> u_spill.node_valid
+      -> want_fill -> u_spill.u_heads.wr_ptr (clock enable)
+    A, seed 2, fcc61e3
+      u_nodes.node_kill -> adj_walker -> release_tag -> rep_sel
+
+The first of these ended the commit before fcc61e3, which takes the arrival
+count's enable from a register. The overflow's node take follows the
+decision within the cycle, because the lane offers a node only while its
+allocation FIFO holds two and stage 2 takes none, and an attempt to offer it
+only while no new order is in stage 2 left the lane unsettled after 100,000
+cycles in one random traffic seed of the lane unit testbench (variant A,
+seed 12), and was reverted.
 
 Checks
 ------

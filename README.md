@@ -86,31 +86,28 @@ RTL is that of c106e45.
 | Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
 | Variant A fits the device | yes, with 2,650 cells to spare | 80,990 of 83,640 TRELLIS_COMB (96.8%), 203 of 208 DP16KD at fcc61e3; 82,882 (99.1%) at 8d5da88, after the waiting queue's overflow; 73,011 (87.3%) at ec1af17 | `make fit-A`, runs/2026-12-26-fit-b-and-lane-clock.rst |
 | Variant B fits the device | yes, with 622 cells to spare | 83,018 of 83,640 TRELLIS_COMB (99.3%), 203 of 208 DP16KD at fcc61e3; 86,452 (103.4%) at 8d5da88, after the waiting queue's overflow; 81,885 (97.9%) at ec1af17 | `make fit-B`, runs/2026-12-26-fit-b-and-lane-clock.rst |
-| Variant A placed and routed | **placed, not routed** (seeds 1 to 4 at 726c9a3, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
-| Variant B placed and routed | **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped; at 1733570 strict legalisation stalled (seed 1, stopped after 62 minutes, runs/2026-12-22-full-b-legalisation.rst) | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
+| Variant A placed and routed | **not placed at fcc61e3** (seeds 1 and 2, strict legalisation stalled, runs/2026-12-26-full-layout.rst); **placed, not routed** at 726c9a3 (seeds 1 to 4, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
+| Variant B placed and routed | **not placed at fcc61e3** (seeds 1 and 2, strict legalisation stalled, runs/2026-12-26-full-layout.rst); **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped; at 1733570 strict legalisation stalled (seed 1, stopped after 62 minutes, runs/2026-12-22-full-b-legalisation.rst) | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
 | Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, before the walkers); not made since | | runs/2026-12-21-full-a-shell.rst |
-| Unit timing out of context | lane and SRAM controller short of the third of margin; MAC and port met | **lane A 77.45, 84.41 and 85.83 MHz and lane B 71.64, 78.93 and 80.30 (seeds 1 to 3, 3dbb4bd, since the waiting queue's overflow), against 92.37 and 91.01 (A) and 92.79 and 83.70 (B) at c01de7f (seeds 1 and 2)**, all with the stock synthesis of `tests/unit/lane/timing.sh`; lane A 98.43 and lane B 91.01 MHz (seed 1, dea2210), lane B 107.83, 99.23 and 101.34 with the flow's synthesis (seeds 1 to 3, the lane of 92f6a88) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3; port 125.2 MHz (120, seed 1, 05ba737) | runs/2026-12-21-shell-area.rst, tests/unit/*/timing.sh |
+| Unit timing out of context | lane, port and SRAM controller short of the third of margin; MAC met | **lane out of context (stock synthesis of `tests/unit/lane/timing.sh`): at fcc61e3 A seed 2 87.98 MHz and B seeds 1 to 3 91.70, 95.20 and 87.87, while A's seeds 1 and 3 had not routed after an hour (router1 oscillating around 400 overused wires) and were stopped; one commit earlier (f6353e6, one register stage apart) A 94.70 and 97.14 (seeds 1, 2) and B 90.97, 96.39 and 97.28 (seeds 1 to 3)**, against 92.37 (A) and 92.79 (B) on seed 1 at c01de7f and 77.45 (A) and 71.64 (B) at b952eb5; port 94.53, 93.78 and 90.72 MHz at b952eb5 and 94.25, 89.29 and 88.74 with the report unit's narrowed queues (seeds 1 to 3, 91d158a) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3 | runs/2026-12-26-fit-b-and-lane-clock.rst, tests/unit/*/timing.sh |
 | Line coverage 90% | met | 93.4% of 3,954 RTL lines (variant A, 34 cases) and 95.0% of 4,064 (variant B, 38 cases) at 726c9a3, whose RTL is that of c106e45 | `python3 flow/release.py build/release --only coverage` |
 
 ## Known issues
 
 Each is open. CI reports the listed ones as known misses, never as passes.
 
-1. Variant B fits the device at 97.9% of its logic cells (ec1af17) but does
-   not route: router2's overused wires fell to 44,523 and then grew on every
-   iteration to 88,059 at the seventeenth, when the run was stopped
-   (runs/2026-12-21-full-b-placed.rst). Its lanes are most of the design, and
-   the commit stage's forwarding words are the largest part of each lane
-   (doc/spec/lane.rst, Area). Seeds 2 to 4 were not run. On the netlist of
-   1733570 (96.8%) strict legalisation made no progress for 62 minutes with
-   seed 1 and was stopped (runs/2026-12-22-full-b-legalisation.rst). The
-   lane's barrier list raised it to 98.6% (d7e5462), and the waiting queue's
-   overflow to 103.4% (3b84004), so variant B no longer packs into the device
-   at all: `fit-B` is a known miss of TRELLIS_COMB alone. The overflow costs
-   about 1,000 logic cells a lane (its unit, the multiplexers that share the
-   lane's SRAM port, free port and queue input, and 21-bit waiting counts),
-   and no saving of that size in variant B's other units was found.
+1. Variant B fits the device again, at 99.3% of its logic cells (83,018 of
+   83,640 TRELLIS_COMB at fcc61e3, 103.4% at b952eb5), after the node
+   engine, the register unit and the report unit were made smaller
+   (runs/2026-12-26-fit-b-and-lane-clock.rst), and variant A packs at 96.8%.
+   Neither places: with seeds 1 and 2 of both variants strict legalisation
+   made no progress for 75 minutes and was stopped, as it did for
+   variant A at b952eb5 (99.1%) for 101 minutes
+   (runs/2026-12-26-full-layout.rst). The last finished layouts are variant
+   A placed at 726c9a3 with the RTL of c106e45 and variant B placed at
+   ec1af17 (97.9%), where router2 diverged (runs/2026-12-21-full-b-placed.rst).
+   The lanes are most of the design (doc/spec/lane.rst, Area).
 2. Neither variant routes, and no core clock is near its target. Variant A
    at 87.3% of its logic cells stalled in strict legalisation with the MAC
    boxes; without them (726c9a3) it legalised on four seeds, and router2
@@ -122,21 +119,21 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    crossing report and the bitstream exist only for 78bce80 and 428fb56,
    and the release rule (every clock on the committed seed and one other)
    is not met.
-3. Out of context the lane reaches 77.45 to 85.83 MHz in variant A and 71.64
-   to 80.30 MHz in variant B (seeds 1 to 3, 3dbb4bd), against 91.01 to 92.79
-   at c01de7f, before the waiting queue's overflow: its decision in stage 2
-   now also feeds the arrival's push, the counts' forwarding into stage 1 and
-   their enables (runs/2026-12-23-waiting-queue-overflow.rst). Earlier it
-   reached 98.43 MHz in variant A and 91.01 MHz in
-   variant B (seed 1, dea2210) with the stock synthesis that
-   `tests/unit/lane/timing.sh` still runs, and variant B's lane of 92f6a88
-   reaches 99.23 to 107.83 MHz with the flow's synthesis
-   (runs/2026-12-22-fit-b.rst), against the 120 MHz that leaves a third of
-   margin. The unit timing scripts do not yet run the flow's synthesis
-   steps. The worst paths are now the
-   issue selection into stage 0 and the node engine's cache allocation
-   (doc/spec/lane.rst, Variant A crossing test). The SRAM controller reaches
-   186.5 MHz against 200 (seed 1).
+3. Out of context the lane does not reach the 120 MHz that leaves a third of
+   margin, and on seed 1 it does not reliably reach even its figures before
+   the waiting queue's overflow (92.37 MHz in variant A, 92.79 in variant B
+   at c01de7f). Since the waiting counts, the overflow's outputs and the
+   arrival count are taken from registers, it reached 94.70 and 97.14 MHz
+   (A, seeds 1 and 2) and 90.97, 96.39 and 97.28 (B, seeds 1 to 3) at
+   f6353e6, and 87.98 (A, seed 2), 91.70, 95.20 and 87.87 (B, seeds 1 to
+   3) at fcc61e3, where variant A's seeds 1 and 3 did not route within an
+   hour. A seed moves by 5 to 10 MHz between netlists a few cells apart.
+   The worst paths run from stage 2's crossing test through the decision
+   into the overflow's node take and list pointers (variant B), and from the
+   node engine's kill mark through its record into the report queue select
+   (variant A) (runs/2026-12-26-fit-b-and-lane-clock.rst). The SRAM
+   controller reaches 186.5 MHz against 200 (seed 1).
+
 4. A 64K-order session held in one lane is not cancelled within 10 ms:
    29.878 ms at full load at the pins, and 21.982 ms on one level, at
    ec1af17. A lane applies one walker cancel at a time (24.1 cycles in the
@@ -218,7 +215,10 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     1,439 ns behind a walk cancel block (Order ports, Acknowledgement
     latency); the testbench measures at most 1,027 ns (`r6_fanin`).
 14. The lane and the port are over the requirements' LUT estimates, so
-    `tests/unit/port/timing.sh` fails its 4,300-cell limit.
+    `tests/unit/port/timing.sh` fails its 4,300-cell limit, and the port out
+    of context reaches 88.74 to 94.25 MHz against 120 (seeds 1 to 3, 91d158a;
+    90.72 to 94.53 at b952eb5), its worst path from the replay ring's write
+    pointer to the report unit's pick.
 15. The receive input delay (70 taps) and the SRAM pin timing rest on assumed
     data sheet figures; nextpnr gives the global clock network no delay, so no
     tool checks the receive window.
@@ -265,6 +265,3 @@ Each is open. CI reports the listed ones as known misses, never as passes.
     fourth by 819 cycles (about 9 us). A resting order of such a port could
     miss the 1.5 us acknowledgement target in the same way; no case measures
     it at the pins.
-23. Variant A packs at 99.1% of its logic cells (8d5da88) since the waiting
-    queue's overflow, up from 93.0%, which leaves 758 cells for any later
-    change and makes placement harder still (known issue 2).
