@@ -136,15 +136,34 @@ module mce_lane_spill #(
   (* keep *) logic want_fill, want_fresh;
   logic            fill_take;
 
-  assign want_fill    = (prepare || busy) && !fault && !release_push && tails_count != LW'(STRANDS);
-  assign want_fresh   = (prepare || busy) && !fault && !release_push && tails_count == LW'(STRANDS)
+  // A node taken to fill the lists enters them a cycle later from a register, so the lane's node offer,
+  // which follows its decision, drives no list pointer. The lists are not read before the overflow's first
+  // arrival, which comes at least two cycles after the last fill, and the count held includes the node.
+  logic            fill_q;
+  logic [31:0]     fill_node;
+  logic [LW-1:0]   tails_held;
+
+  assign tails_held = tails_count + LW'(fill_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_q    <= 1'b0;
+      fill_node <= '0;
+    end else begin
+      fill_q    <= fill_take;
+      fill_node <= {node_in, tag_in};
+    end
+  end
+
+  assign want_fill    = (prepare || busy) && !fault && !release_push && tails_held != LW'(STRANDS);
+  assign want_fresh   = (prepare || busy) && !fault && !release_push && tails_held == LW'(STRANDS)
                         && (!fresh_valid || push);
   assign fill_take    = node_valid && want_fill;
   assign node_take    = node_valid && (want_fill || want_fresh);
-  assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);
+  assign release_push = release_ok && !prepare && !busy && frees_count == '0 && !fill_q && (tails_any || fresh_valid);
 
-  assign tails_push = fill_take || push;
-  assign tails_in   = push ? fresh : {node_in, tag_in};
+  assign tails_push = fill_q || push;
+  assign tails_in   = push ? fresh : fill_node;
   assign tails_pop  = push || (release_push && !fresh_valid);
 
   // A read starts only with no write left, so it follows every write of its node into the port. An arrival
@@ -153,9 +172,9 @@ module mce_lane_spill #(
   assign unread     = count[20:CW] != '0 || count[CW-1:0] > in_flight;
   assign read_start = !writing && !read_second && unread && heads_any
                       && room && frees_count + LW'(in_flight) < LW'(LD) && !fault;
-  assign heads_push = fill_take
+  assign heads_push = fill_q
                       || (rsp_valid && !answer_second && !rsp_uncorrectable && !fault);
-  assign heads_in   = rsp_valid ? rsp_rdata[63-HIGH -: 32] : {node_in, tag_in};
+  assign heads_in   = rsp_valid ? rsp_rdata[63-HIGH -: 32] : fill_node;
   assign heads_pop  = (read_start && req_ready) || (release_push && !fresh_valid);
 
   assign reading_pop = rsp_valid && answer_second;
@@ -184,7 +203,7 @@ module mce_lane_spill #(
   logic          busy_q;
 
   always_comb begin
-    tails_kept = tails_count + LW'(push) - LW'(tails_pop);
+    tails_kept = tails_held + LW'(push) - LW'(tails_pop);
     fresh_kept = fresh_valid;
     if (push) fresh_kept = 1'b0;
     if (release_push && fresh_valid) fresh_kept = 1'b0;
