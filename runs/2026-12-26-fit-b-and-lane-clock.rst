@@ -53,7 +53,10 @@ only the type and reason bits that their class uses.
      - 86,452 (103.4%)
      - 83,018 (99.3%)
 
-DP16KD stays at 203 of 208 in both. ``fit-B`` leaves the known misses.
+DP16KD stays at 203 of 208 in both. ``fit-B`` leaves the known misses. The
+clean-checkout CI run of b3d3328, whose RTL is that of fcc61e3, packed
+81,165 (A) and 83,289 (B), so two syntheses of the same sources differ by up
+to about 300 cells, and variant B has only that much room.
 
 Tried and dropped: a walker whose chain read entered each lane's request
 queue as a marked entry lost 84 cells alone but grew the whole design (fit-B
@@ -73,7 +76,9 @@ cycle later from stage 3 registers, stage 2 only selects, the overflow
 registers its arrival, and its busy and ready outputs, the response owner's
 head and full flags and the barrier list's flags are flip-flops loaded from
 their next state. The queue's arrival count takes a push from stage 3 too,
-and a marker adds that push to the count it parks with.
+and a marker adds that push to the count it parks with. Last, a node that
+the overflow takes to fill its lists enters them a cycle later from a
+register, so the lane's node offer no longer drives the lists' pointers.
 
 .. list-table:: ``tests/unit/lane/timing.sh``, MHz after routing out of context
    :header-rows: 1
@@ -93,6 +98,9 @@ and a marker adds that push to the count it parks with.
    * - fcc61e3
      - not routed, 87.98, not routed
      - 91.70, 95.20, 87.87
+   * - 7da5196
+     - 95.82, 81.49, 95.35
+     - 101.98, 96.85, 100.08
 
 The figures of b952eb5 for seeds 2 and 3 are those of 3dbb4bd, whose lane is
 the same. f6353e6 is fcc61e3 without the arrival count's register stage. Its
@@ -116,13 +124,16 @@ single seed decides little.
     A, seed 2, fcc61e3
       u_nodes.node_kill -> adj_walker -> release_tag -> rep_sel
 
-The first of these ended the commit before fcc61e3, which takes the arrival
-count's enable from a register. The overflow's node take follows the
-decision within the cycle, because the lane offers a node only while its
-allocation FIFO holds two and stage 2 takes none, and an attempt to offer it
-only while no new order is in stage 2 left the lane unsettled after 100,000
-cycles in one random traffic seed of the lane unit testbench (variant A,
-seed 12), and was reverted.
+The first of these ended at f6353e6, and fcc61e3 takes the arrival count's
+enable from a register. The second ended at fcc61e3, and 7da5196 puts the
+filled node into the lists a cycle later. The overflow's node take itself
+still follows the decision within the cycle, because the lane offers a node
+only while its allocation FIFO holds two and stage 2 takes none, and an
+attempt to offer it only while no new order is in stage 2 left the lane
+unsettled after 100,000 cycles in one random traffic seed of the lane unit
+testbench (variant A, seed 12), and was reverted. At 7da5196 variant A's
+seed 2 ends on the overflow's request into the lane's SRAM port and the
+response owner's write pointer (12.27 ns, 9.50 ns of it routing).
 
 Checks
 ------

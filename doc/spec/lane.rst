@@ -530,7 +530,11 @@ accept two writes, and its port's later operations wait in the port
 meanwhile. The overflow registers an arrival and requests its word 0 in the
 next cycle, and its busy and ready outputs are flip-flops loaded from the
 next state of their terms, ready once for each outcome of the cycle's node
-take, so the lane's decision starts from registers. The heads are
+take, so the lane's decision starts from registers. A node taken to fill
+the lists enters them a cycle later from a register, and the count that the
+overflow tests includes it, so the node offer, which follows the decision,
+drives no list pointer. The lists are not read before the first arrival,
+which comes at least two cycles after the last fill. The heads are
 read in entry order, word 1 then word 0, while the queue has at least eight
 places, no write of the overflow is left and the frees of earlier entries have
 room. Four entries are in flight at most, and an entry's node is freed once

@@ -84,21 +84,24 @@ RTL is that of c106e45.
 | Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals built apart and left out, as they do not fit | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders); group totals 7,167 logic cells | doc/spec/lane.rst, runs/2026-12-21-group-totals-attempt.rst |
 | Node engine rate | measured in the lane unit testbench; **crossing orders held in one lane outrun it** | at b1257e2 (the engine unchanged since): insert 14.2 cycles, client cancel 40.8, walker cancel 24.4 (one unresolved at a time), a one-lot buy against three-lot sells 48.8 (chase step and retire), against one-lot sells 72.5, an immediate-or-cancel retire 12.5, against 15.1 cycles an order from four ports at line rate; hints of the next chase's head gave 47.7 and 61.1 and were not kept | doc/spec/lane.rst, Engine rate, runs/2026-12-23-engine-crossing-one-lane.rst, runs/2026-12-25-engine-head-hints.rst |
 | Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
-| Variant A fits the device | yes, with 2,650 cells to spare | 80,990 of 83,640 TRELLIS_COMB (96.8%), 203 of 208 DP16KD at fcc61e3; 82,882 (99.1%) at 8d5da88, after the waiting queue's overflow; 73,011 (87.3%) at ec1af17 | `make fit-A`, runs/2026-12-26-fit-b-and-lane-clock.rst |
-| Variant B fits the device | yes, with 622 cells to spare | 83,018 of 83,640 TRELLIS_COMB (99.3%), 203 of 208 DP16KD at fcc61e3; 86,452 (103.4%) at 8d5da88, after the waiting queue's overflow; 81,885 (97.9%) at ec1af17 | `make fit-B`, runs/2026-12-26-fit-b-and-lane-clock.rst |
+| Variant A fits the device | yes, with about 2,500 cells to spare | 80,990 of 83,640 TRELLIS_COMB (96.8%) at fcc61e3, and 81,165 (97.0%) in CI at b3d3328, whose RTL is the same; 203 of 208 DP16KD; 82,882 (99.1%) at 8d5da88, after the waiting queue's overflow; 73,011 (87.3%) at ec1af17 | `make fit-A`, runs/2026-12-26-fit-b-and-lane-clock.rst |
+| Variant B fits the device | yes, with about 350 to 620 cells to spare | 83,018 of 83,640 TRELLIS_COMB (99.3%) at fcc61e3, and 83,289 (99.6%) in CI at b3d3328, whose RTL is the same; 203 of 208 DP16KD; 86,452 (103.4%) at 8d5da88, after the waiting queue's overflow; 81,885 (97.9%) at ec1af17 | `make fit-B`, runs/2026-12-26-fit-b-and-lane-clock.rst |
 | Variant A placed and routed | **not placed at fcc61e3** (seeds 1 and 2, strict legalisation stalled, runs/2026-12-26-full-layout.rst); **placed, not routed** at 726c9a3 (seeds 1 to 4, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
 | Variant B placed and routed | **not placed at fcc61e3** (seeds 1 and 2, strict legalisation stalled, runs/2026-12-26-full-layout.rst); **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped; at 1733570 strict legalisation stalled (seed 1, stopped after 62 minutes, runs/2026-12-22-full-b-legalisation.rst) | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
 | Bitstream of variant A | packed at 428fb56 (`make pack VARIANT=A`, before the walkers); not made since | | runs/2026-12-21-full-a-shell.rst |
-| Unit timing out of context | lane, port and SRAM controller short of the third of margin; MAC met | **lane out of context (stock synthesis of `tests/unit/lane/timing.sh`): at fcc61e3 A seed 2 87.98 MHz and B seeds 1 to 3 91.70, 95.20 and 87.87, while A's seeds 1 and 3 had not routed after an hour (router1 oscillating around 400 overused wires) and were stopped; one commit earlier (f6353e6, one register stage apart) A 94.70 and 97.14 (seeds 1, 2) and B 90.97, 96.39 and 97.28 (seeds 1 to 3)**, against 92.37 (A) and 92.79 (B) on seed 1 at c01de7f and 77.45 (A) and 71.64 (B) at b952eb5; port 94.53, 93.78 and 90.72 MHz at b952eb5 and 94.25, 89.29 and 88.74 with the report unit's narrowed queues (seeds 1 to 3, 91d158a) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3 | runs/2026-12-26-fit-b-and-lane-clock.rst, tests/unit/*/timing.sh |
+| Unit timing out of context | lane, port and SRAM controller short of the third of margin; MAC met | lane out of context (stock synthesis of `tests/unit/lane/timing.sh`) at 7da5196: A 95.82, **81.49** and 95.35 MHz (seeds 1 to 3), B 101.98, 96.85 and 100.08 (seeds 1 to 3), against 92.37 (A) and 92.79 (B) on seed 1 at c01de7f and 77.45 (A) and 71.64 (B) at b952eb5; port 94.53, 93.78 and 90.72 MHz at b952eb5 and 94.25, 89.29 and 88.74 with the report unit's narrowed queues (seeds 1 to 3, 91d158a) against 120; SRAM 186.5 MHz (200, seed 1, fa9afe3); MAC receive clocks 211.8 to 219.5, clk_tx 230.1 to 241.9 (166), seeds 1 to 3 at fa9afe3 | runs/2026-12-26-fit-b-and-lane-clock.rst, tests/unit/*/timing.sh |
 | Line coverage 90% | met | 93.4% of 3,954 RTL lines (variant A, 34 cases) and 95.0% of 4,064 (variant B, 38 cases) at 726c9a3, whose RTL is that of c106e45 | `python3 flow/release.py build/release --only coverage` |
 
 ## Known issues
 
 Each is open. CI reports the listed ones as known misses, never as passes.
 
-1. Variant B fits the device again, at 99.3% of its logic cells (83,018 of
-   83,640 TRELLIS_COMB at fcc61e3, 103.4% at b952eb5), after the node
+1. Variant B fits the device again, at 99.3% to 99.6% of its logic cells
+   (83,018 and 83,289 of 83,640 TRELLIS_COMB in two syntheses of the RTL of
+   fcc61e3, 103.4% at b952eb5), with so little room that a change of a few
+   hundred cells, or the run-to-run spread of synthesis, can take it over
+   the device again. It was brought back after the node
    engine, the register unit and the report unit were made smaller
    (runs/2026-12-26-fit-b-and-lane-clock.rst), and variant A packs at 96.8%.
    Neither places: with seeds 1 and 2 of both variants strict legalisation
@@ -120,18 +123,15 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    and the release rule (every clock on the committed seed and one other)
    is not met.
 3. Out of context the lane does not reach the 120 MHz that leaves a third of
-   margin, and on seed 1 it does not reliably reach even its figures before
-   the waiting queue's overflow (92.37 MHz in variant A, 92.79 in variant B
-   at c01de7f). Since the waiting counts, the overflow's outputs and the
-   arrival count are taken from registers, it reached 94.70 and 97.14 MHz
-   (A, seeds 1 and 2) and 90.97, 96.39 and 97.28 (B, seeds 1 to 3) at
-   f6353e6, and 87.98 (A, seed 2), 91.70, 95.20 and 87.87 (B, seeds 1 to
-   3) at fcc61e3, where variant A's seeds 1 and 3 did not route within an
-   hour. A seed moves by 5 to 10 MHz between netlists a few cells apart.
-   The worst paths run from stage 2's crossing test through the decision
-   into the overflow's node take and list pointers (variant B), and from the
-   node engine's kill mark through its record into the report queue select
-   (variant A) (runs/2026-12-26-fit-b-and-lane-clock.rst). The SRAM
+   margin. Since the waiting counts, the overflow's outputs, its list fills
+   and the arrival count are taken from registers, it reaches 95.82 and
+   81.49 and 95.35 MHz in variant A (seeds 1 to 3) and 101.98, 96.85 and
+   100.08 in variant B (seeds 1 to 3) at 7da5196, against 92.37 and 92.79 on
+   seed 1 before the waiting queue's overflow (c01de7f). A seed moves by 5 to
+   10 MHz between netlists a few cells apart, and router1 took up to an
+   hour on some seeds of the commits before. Variant A's seed 2 ends on the
+   overflow's request into the lane's SRAM port and the response owner's
+   write pointer (runs/2026-12-26-fit-b-and-lane-clock.rst). The SRAM
    controller reaches 186.5 MHz against 200 (seed 1).
 
 4. A 64K-order session held in one lane is not cancelled within 10 ms:
