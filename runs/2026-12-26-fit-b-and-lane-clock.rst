@@ -26,7 +26,7 @@ only the type and reason bits that their class uses.
 
    * - Unit
      - b952eb5
-     - fcc61e3
+     - after (engine cf137c9, units 91d158a)
    * - node engine, variant A
      - 4,400
      - 4,118
@@ -45,18 +45,26 @@ only the type and reason bits that their class uses.
 
    * - Variant
      - b952eb5
+     - f6353e6
      - fcc61e3
+     - a8b4679
    * - A
      - 82,882 (99.1%)
      - 80,990 (96.8%)
+     - 81,165 (97.0%)
+     - 81,142 (97.0%)
    * - B
      - 86,452 (103.4%)
      - 83,018 (99.3%)
+     - 83,289 (99.6%)
+     - 83,459 (99.8%)
 
 DP16KD stays at 203 of 208 in both. ``fit-B`` leaves the known misses. The
-clean-checkout CI run of b3d3328, whose RTL is that of fcc61e3, packed
-81,165 (A) and 83,289 (B), so two syntheses of the same sources differ by up
-to about 300 cells, and variant B has only that much room.
+last three commits differ only in a few registers of the lane, and the
+synthesis is repeatable (a8b4679 gave 83,459 in the clean-checkout CI run,
+in a second checkout at another path and in the work tree), so the spread
+is the mapping's response to small changes, and variant B has 181 cells to
+spare.
 
 Tried and dropped: a walker whose chain read entered each lane's request
 queue as a marked entry lost 84 cells alone but grew the whole design (fit-B

@@ -4,8 +4,8 @@ Full-size layout after the area and clock work
 Both variants were placed from the netlists of ``make synth-A`` and ``make
 synth-B`` at fcc61e3 with ``flow/pnr.sh`` (the committed LPF, the
 floorplan with the MAC boxes, the static placer and router2), seeds 1 and 2
-each, side by side. Variant A packs 80,990 TRELLIS_COMB (96.8%) and variant B
-83,018 (99.3%). For comparison, variant A at b952eb5 (82,882, 99.1%) was
+each, side by side. Variant A packs 81,165 TRELLIS_COMB (97.0%) and variant B
+83,289 (99.6%). For comparison, variant A at b952eb5 (82,882, 99.1%) was
 placed with seed 1 earlier the same day.
 
 .. list-table::
@@ -39,7 +39,7 @@ growing.
 The runs decided that the area work alone does not make either variant
 placeable with the committed floorplan. Variant A legalised at 87.3% only
 without the MAC boxes or with boxes that nothing else may enter
-(runs/2026-12-21-legalisation-a.rst), and at 96.8% it has far less room than
+(runs/2026-12-21-legalisation-a.rst), and at 97.0% it has far less room than
 then. No placement picture exists, because no placement finished, and so no
 crossing report and no bitstream were made. The last finished layouts remain
 those listed in the README: variant A placed at 726c9a3 with the RTL of

@@ -78,14 +78,14 @@ RTL is that of c106e45.
 | Protocol models | ownership and link models pass and catch all their planted bugs; **the lane pipeline model is over its five-minute budget** since the node engine's hints were added to it | `make model` at c106e45: ownership 113 s, link 99 s; lane pipeline 10,657,863 states in 419 s with four threads, its quarantine and parked-chase settings in 912 and 950 s, and all 21 of its planted bugs caught in that mode (bug 18 not within five minutes) | runs/models.rst |
 | Reference model tests | pass | 41 + 16 cases; `model/ref/mutants.sh` (by hand, not in CI) catches all 23 planted bugs at c106e45 | `make refmodel` |
 | Unit testbenches | pass | shell, MAC, SRAM, free list, lane, share unit, walker, port | `make unit` |
-| Top-level cases, variant A | 53 pass, 3 known misses (`walk_blocks_frame`, `engine_fanin_one_lane`, `engine_half_crossing_one_lane`), at fcc61e3 | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns, `four_ports_long` 822 ns for 1,200 orders a port, `walker_meets` resting 1,075 ns (at 1733570); no reject 18 in `hold_queue_overflow` (989 ns), `hold_busy_instrument` (1,130 ns) and `hold_random_instrument` (1,266 ns); **`engine_fanin_one_lane` resting sells after up to 15,726 ns, `engine_half_crossing_one_lane` 42,054 ns** | `make tb-A`, runs/2026-12-23-waiting-queue-overflow.rst |
-| Top-level cases, variant B | 56 pass, 4 known misses (also `r22_sweep_b`), at fcc61e3 | the same figures as variant A for those cases, `hold_busy_instrument_b` 1,126 ns; **`engine_half_crossing_one_lane` 253,789 ns** | `make tb-B`, runs/2026-12-23-engine-crossing-one-lane.rst |
+| Top-level cases, variant A | 53 pass, 3 known misses (`walk_blocks_frame`, `engine_fanin_one_lane`, `engine_half_crossing_one_lane`), at a8b4679 in CI | `r3_four_ports` worst acknowledgement 780 ns, `r6_fanin` 1,027 ns, `four_ports_long` 822 ns for 1,200 orders a port, `walker_meets` resting 1,075 ns (at 1733570); no reject 18 in `hold_queue_overflow` (989 ns), `hold_busy_instrument` (1,130 ns) and `hold_random_instrument` (1,266 ns); **`engine_fanin_one_lane` resting sells after up to 15,726 ns, `engine_half_crossing_one_lane` 42,054 ns** | `make tb-A`, runs/2026-12-23-waiting-queue-overflow.rst |
+| Top-level cases, variant B | 56 pass, 4 known misses (also `r22_sweep_b`), at a8b4679 in CI | the same figures as variant A for those cases, `hold_busy_instrument_b` 1,126 ns; **`engine_half_crossing_one_lane` 253,789 ns** | `make tb-B`, runs/2026-12-23-engine-crossing-one-lane.rst |
 | Walkers and every kill source | built; the kill, link-down, three-way kill, heartbeat-lapse, lost-port, uneven-chain, chain-ECC and walker-meets-fill cases pass in CI, and so do the walk cancel block cases except `walk_blocks_frame`, a known miss failing only its listed check; a kill no longer holds the other sessions of its port (`kill_other_session` 730 ns) | at 1733570: `walker_meets` resting acknowledgement 1,075 ns; `walk_blocks_frame` 0 frames ended before a block (at least 1 expected) | doc/spec/walker.rst, runs/2026-12-22-waiting-queue-and-barriers.rst |
 | Variant B allocation | pro-rata built, exact to the model in every pro-rata case; group totals built apart and left out, as they do not fit | a pass costs about one SRAM round trip per order (about 105 us for 200 one-lot orders); group totals 7,167 logic cells | doc/spec/lane.rst, runs/2026-12-21-group-totals-attempt.rst |
 | Node engine rate | measured in the lane unit testbench; **crossing orders held in one lane outrun it** | at b1257e2 (the engine unchanged since): insert 14.2 cycles, client cancel 40.8, walker cancel 24.4 (one unresolved at a time), a one-lot buy against three-lot sells 48.8 (chase step and retire), against one-lot sells 72.5, an immediate-or-cancel retire 12.5, against 15.1 cycles an order from four ports at line rate; hints of the next chase's head gave 47.7 and 61.1 and were not kept | doc/spec/lane.rst, Engine rate, runs/2026-12-23-engine-crossing-one-lane.rst, runs/2026-12-25-engine-head-hints.rst |
 | Full-load kill runs (variant A, at the pins) | **10 ms met over four lanes and for the lapse, not in one lane**; every order cancelled, model and integrity walk pass | ec1af17, 64K orders: over four lanes 6.697 ms, heartbeat lapse 6.566 ms, in one lane **29.878 ms**, on one level **21.982 ms**; worst resting acknowledgement 1.073 us; delay of other sessions 0.016 to 0.256 us; every short run within its limits (`lost_cancel` 0.864 us); **`kill_own` (the killed session's port loaded too) did not end within 60 ms at full scale**; the 512K lost-port runs not made at full size | runs/2026-12-21-full-load-engine.rst |
-| Variant A fits the device | yes, with about 2,500 cells to spare | 80,990 of 83,640 TRELLIS_COMB (96.8%) at fcc61e3, and 81,165 (97.0%) in CI at b3d3328, whose RTL is the same; 203 of 208 DP16KD; 82,882 (99.1%) at 8d5da88, after the waiting queue's overflow; 73,011 (87.3%) at ec1af17 | `make fit-A`, runs/2026-12-26-fit-b-and-lane-clock.rst |
-| Variant B fits the device | yes, with about 350 to 620 cells to spare | 83,018 of 83,640 TRELLIS_COMB (99.3%) at fcc61e3, and 83,289 (99.6%) in CI at b3d3328, whose RTL is the same; 203 of 208 DP16KD; 86,452 (103.4%) at 8d5da88, after the waiting queue's overflow; 81,885 (97.9%) at ec1af17 | `make fit-B`, runs/2026-12-26-fit-b-and-lane-clock.rst |
+| Variant A fits the device | yes, with 2,498 cells to spare | 81,142 of 83,640 TRELLIS_COMB (97.0%) at a8b4679 in CI, 203 of 208 DP16KD; 80,990 (96.8%) at f6353e6; 82,882 (99.1%) at 8d5da88, after the waiting queue's overflow; 73,011 (87.3%) at ec1af17 | `make fit-A`, runs/2026-12-26-fit-b-and-lane-clock.rst |
+| Variant B fits the device | yes, with 181 cells to spare | 83,459 of 83,640 TRELLIS_COMB (99.8%) at a8b4679 in CI, 203 of 208 DP16KD; 83,018 (99.3%) at f6353e6 and 83,289 (99.6%) at fcc61e3; 86,452 (103.4%) at 8d5da88, after the waiting queue's overflow; 81,885 (97.9%) at ec1af17 | `make fit-B`, runs/2026-12-26-fit-b-and-lane-clock.rst |
 | Variant A placed and routed | **not placed at fcc61e3** (seeds 1 and 2, strict legalisation stalled, runs/2026-12-26-full-layout.rst); **placed, not routed** at 726c9a3 (seeds 1 to 4, the RTL of c106e45): placement legalises only without the MAC boxes (or with boxes that nothing else may enter), and router2 diverged on every seed after reaching about 14,000 overused wires | estimated after placement: clk_core 59.6 to 65.9 MHz (90), clk_sram 131.2 to 141.6 (150), clk_tx 112.7 to 118.5 (125), worst receive clock 109.1 to 133.4 (125) | runs/2026-12-21-legalisation-a.rst, runs/2026-12-21-full-a-nomac.rst |
 | Variant B placed and routed | **not placed at fcc61e3** (seeds 1 and 2, strict legalisation stalled, runs/2026-12-26-full-layout.rst); **placed, not routed** (ec1af17, seed 1): router2 diverged from its seventh iteration and was stopped; at 1733570 strict legalisation stalled (seed 1, stopped after 62 minutes, runs/2026-12-22-full-b-legalisation.rst) | clk_core 68.4 MHz estimated after placement (90), clk_sram 142.9 (150) | runs/2026-12-21-full-b-placed.rst |
 | Crossing report | 180 crossings, 0 failed, on each of seeds 1 to 4 at 78bce80 (before the walkers); not made since, as no later run routed | | runs/2026-12-21-full-a-shell.rst |
@@ -97,13 +97,13 @@ RTL is that of c106e45.
 
 Each is open. CI reports the listed ones as known misses, never as passes.
 
-1. Variant B fits the device again, at 99.3% to 99.6% of its logic cells
-   (83,018 and 83,289 of 83,640 TRELLIS_COMB in two syntheses of the RTL of
-   fcc61e3, 103.4% at b952eb5), with so little room that a change of a few
-   hundred cells, or the run-to-run spread of synthesis, can take it over
-   the device again. It was brought back after the node
+1. Variant B fits the device again, at 99.8% of its logic cells (83,459 of
+   83,640 TRELLIS_COMB at a8b4679 in CI, 103.4% at b952eb5), with so little
+   room that any change can take it over the device again: commits that
+   differ in a few registers moved it between 83,018 and 83,459. It was
+   brought back after the node
    engine, the register unit and the report unit were made smaller
-   (runs/2026-12-26-fit-b-and-lane-clock.rst), and variant A packs at 96.8%.
+   (runs/2026-12-26-fit-b-and-lane-clock.rst), and variant A packs at 97.0%.
    Neither places: with seeds 1 and 2 of both variants strict legalisation
    made no progress for 75 minutes and was stopped, as it did for
    variant A at b952eb5 (99.1%) for 101 minutes
