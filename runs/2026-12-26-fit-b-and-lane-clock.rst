@@ -149,7 +149,9 @@ Checks
 The lane unit testbench prints the same lines as at b952eb5 in both variants
 and the port trace hashes d4643a3f4ff28b12 (A, 370,018 cycles) and
 4f6d9322eb65b01c (B, 1,391,155 cycles), with the trace leaving out the
-don't-care write data of read requests. Every planted lane fault is detected.
+don't-care write data of read requests. ``tests/unit/lane/plant.sh`` detects
+all 59 planted lane faults and the corrupted image at 7a6f538, after three
+overflow plants were moved to the overflow's new busy and release lines.
 ``make tb-A`` gives 53 passed and 3 known misses, ``make tb-B`` 56 and 4,
 with the listed figures (15,726, 42,054, 253,789 and 2,145 ns). The register
 unit's copy is filled in 16 cycles after its reset, and an access in that

@@ -170,19 +170,19 @@ plant_in A "in word 1 bits [15:0]" overflow_entry_resting mce_lane_spill.sv \
   "assign req_wdata = word_first ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd0};" \
   "assign req_wdata = word_first ? push_data[63:0] : {push_data[WIDTH-1:64], link, 16'd1};"
 plant_in A "still held by the waiting queue's overflow" overflow_nodes_kept mce_lane_spill.sv \
-  "assign release_push = release_ok && !prepare && !busy && frees_count == '0 && (tails_any || fresh_valid);" \
+  "assign release_push = release_ok && !prepare && !busy && frees_count == '0 && !fill_q && (tails_any || fresh_valid);" \
   "assign release_push = 1'b0;"
 plant_in A "overflow gave back an entry every" overflow_one_read mce_lane_spill.sv \
   "assign read_start = !writing && !read_second && unread && heads_any" \
   "assign read_start = !writing && !read_second && in_flight == '0 && unread && heads_any"
 plant_in A "waiting queue pushed twice in one cycle" overflow_handover_unguarded mce_lane_spill.sv \
-  "assign busy      = count != '0 || in_flight != '0 || writing || out_valid || fault;" \
-  "assign busy      = count != '0 || in_flight != '0 || writing || fault;"
+  "|| (rsp_valid && answer_second && !rsp_uncorrectable && !fault) || fault_next;" \
+  "|| fault_next;"
 plant_in A "cycles after its uncorrectable read" overflow_fault_gives_back mce_lane_spill.sv \
   "else out_valid <= !rsp_uncorrectable && !fault;" "else out_valid <= !rsp_uncorrectable;"
 plant_in A "admitted or answered after the fault" overflow_fault_not_busy mce_lane_spill.sv \
-  "assign busy      = count != '0 || in_flight != '0 || writing || out_valid || fault;" \
-  "assign busy      = count != '0 || in_flight != '0 || writing || out_valid;"
+  "|| (rsp_valid && answer_second && !rsp_uncorrectable && !fault) || fault_next;" \
+  "|| (rsp_valid && answer_second && !rsp_uncorrectable && !fault);"
 
 # hints
 plant hint_takes_slot mce_lane_nodes.sv "            if (hint_drop || (lookup_act && lookup_hint)) begin" "            if (hint_drop) begin"
