@@ -101,9 +101,9 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    83,640 TRELLIS_COMB at a8b4679 in CI, 103.4% at b952eb5), with so little
    room that any change can take it over the device again: commits that
    differ in a few registers moved it between 83,018 and 83,459. It was
-   brought back after the node
-   engine, the register unit and the report unit were made smaller
-   (runs/2026-12-26-fit-b-and-lane-clock.rst), and variant A packs at 97.0%.
+   brought back after the node engine, the register unit and the report unit
+   were made smaller (runs/2026-12-26-fit-b-and-lane-clock.rst), and variant
+   A packs at 97.0%.
    Neither places: with seeds 1 and 2 of both variants strict legalisation
    made no progress for 75 minutes and was stopped, as it did for
    variant A at b952eb5 (99.1%) for 101 minutes
@@ -124,8 +124,8 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    is not met.
 3. Out of context the lane does not reach the 120 MHz that leaves a third of
    margin. Since the waiting counts, the overflow's outputs, its list fills
-   and the arrival count are taken from registers, it reaches 95.82 and
-   81.49 and 95.35 MHz in variant A (seeds 1 to 3) and 101.98, 96.85 and
+   and the arrival count are taken from registers, it reaches 95.82, 81.49
+   and 95.35 MHz in variant A (seeds 1 to 3) and 101.98, 96.85 and
    100.08 in variant B (seeds 1 to 3) at 7da5196, against 92.37 and 92.79 on
    seed 1 before the waiting queue's overflow (c01de7f). A seed moves by 5 to
    10 MHz between netlists a few cells apart, and router1 took up to an
@@ -133,7 +133,6 @@ Each is open. CI reports the listed ones as known misses, never as passes.
    overflow's request into the lane's SRAM port and the response owner's
    write pointer (runs/2026-12-26-fit-b-and-lane-clock.rst). The SRAM
    controller reaches 186.5 MHz against 200 (seed 1).
-
 4. A 64K-order session held in one lane is not cancelled within 10 ms:
    29.878 ms at full load at the pins, and 21.982 ms on one level, at
    ec1af17. A lane applies one walker cancel at a time (24.1 cycles in the
